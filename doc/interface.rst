@@ -1,0 +1,191 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, protocols and registers of Samburu-MTR
+.. ===========================================================================
+
+=====================================
+Samburu-MTR Ports and Registers
+=====================================
+
+1. Top-level ports
+==================
+
+The ports of ``mtr_top`` are listed below by interface. Input delays and
+output delays count from the clock named in the timing column.
+
+================== ======= ===== ========================= ==============================
+Port               Dir     Bits  Timing                    Edge
+================== ======= ===== ========================= ==============================
+clk_smp            in      1     180 MHz                   north
+clk_bus            in      1     100 MHz                   north
+rst_n              in      1     asynchronous              north
+bus_rst_n          in      1     asynchronous              north
+smp_w_data         in      64    clk_smp, 2.5 ns           west
+smp_e_data         in      64    clk_smp, 2.5 ns           east
+det_w_clk          out     1     clk_half forwarded        west
+det_w_data         out     128   det_w_clk, 4.4 ns         west
+det_w_valid        out     2     det_w_clk, 4.4 ns         west
+det_w_ready        in      2     det_w_clk, 4.4 ns         west
+det_e_clk          out     1     clk_half forwarded        east
+det_e_data         out     128   det_e_clk, 4.4 ns         east
+det_e_valid        out     2     det_e_clk, 4.4 ns         east
+det_e_ready        in      2     det_e_clk, 4.4 ns         east
+srv_clk            out     1     clk_qtr forwarded         south
+srv_offset         out     16    srv_clk, 11 ns            south
+srv_slope          out     16    srv_clk, 11 ns            south
+srv_update         out     1     srv_clk, 11 ns            south
+srv_lock           out     16    srv_clk, 11 ns            south
+srv_loop_lock      out     1     srv_clk, 11 ns            south
+reg_req            in      1     asynchronous              north
+reg_write          in      1     asynchronous, held        north
+reg_addr           in      8     asynchronous, held        north
+reg_wdata          in      16    asynchronous, held        north
+reg_ack            out     1     clk_qtr                   north
+reg_rdata          out     16    clk_qtr                   north
+wbus_in            in      146   clk_bus, 4.5 ns           north
+wbus_out           out     146   clk_bus, 4.0 ns           south
+test_mode          in      1     static                    north
+scan_en            in      1     static in func            north
+scan_in            in      20    shift                     north
+scan_out           out     20    shift                     north
+================== ======= ===== ========================= ==============================
+
+1.1 Samples
+-----------
+
+``smp_w_data`` carries tracks 0 to 7 and ``smp_e_data`` tracks 8 to 15.
+Track *t* of a bus occupies bits ``8*(t mod 8) + 7`` down to ``8*(t mod 8)``.
+One sample of every track is taken on every rising edge of ``clk_smp``.
+There is no valid signal: the ADC never stops.
+
+1.2 Detector
+------------
+
+Each detector port bit covers one partition. Bit 0 of ``det_w_*`` is
+``u_quad0``, bit 1 is ``u_quad1``, bit 0 of ``det_e_*`` is ``u_quad2`` and bit
+1 is ``u_quad3``. Partition bit *p* of a port owns data bits ``64*p + 63``
+down to ``64*p``. Within those 64 bits, track *k* of the partition (0 to 3)
+owns 16 bits starting at ``16*k``. The earlier interpolant of the pair is in
+the low byte.
+
+A word is transferred on a rising edge of the forwarded clock at which both
+valid and ready are high. Valid, once high, stays high with the same data
+until the word is transferred. Every track starts its output at the same
+symbol, and the four valid bits follow one common cadence, so the 16 streams
+are aligned in content always, and in time while the four ready inputs are
+equal.
+
+1.3 Servo
+---------
+
+``srv_offset`` and ``srv_slope`` are the intercept and the slope of the last
+fit, in the offset format (section 2.3 of the specification) and in samples
+per track. They change together on the ``srv_clk`` edge at which
+``srv_update`` is high for one cycle, which is the first ``clk_qtr`` cycle in
+which the new offsets are in effect in all tracks. ``srv_lock[t]`` is the
+sync lock of track *t*. ``srv_loop_lock`` is the velocity loop lock.
+
+1.4 Register port
+-----------------
+
+The register port uses a four-phase request/acknowledge handshake. The
+controller sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
+``reg_req``, and holds all four until ``reg_ack`` is high. The block
+synchronizes ``reg_req`` on ``clk_qtr`` (two stages), performs the access in
+one cycle, and raises ``reg_ack``. For a read, ``reg_rdata`` is valid from
+the edge on which ``reg_ack`` rises until ``reg_ack`` falls. The controller
+then lowers ``reg_req``, and the block lowers ``reg_ack`` once it has seen
+``reg_req`` low. A new request may be raised once ``reg_ack`` is low. An
+access to an address not in the register map completes normally, a write is
+ignored and a read returns zero.
+
+1.5 Write bus
+-------------
+
+``wbus_out`` is ``wbus_in`` delayed by exactly two ``clk_bus`` cycles. Both
+stages are cleared to zero by ``bus_rst_n``.
+
+2. Partition ports
+==================
+
+Every partition port except clocks, resets, test ports and ``det_ready`` is
+driven by or drives a flip-flop next to the pin. The partition sees only its
+own four tracks, numbered 0 to 3 locally.
+
+=============== ===== ===== =========== ===================================================
+Port            Dir   Bits  Clock       Content
+=============== ===== ===== =========== ===================================================
+clk_smp         in    1                 sample clock
+clk_half        in    1                 half-rate clock
+clk_qtr         in    1                 quarter-rate clock
+rst_smp_n       in    1     clk_smp     domain reset, released at divider phase 0
+rst_half_n      in    1     clk_half    domain reset, released at divider phase 0
+rst_qtr_n       in    1     clk_qtr     domain reset, released at divider phase 0
+smp_data        in    32    clk_smp     four tracks' samples, track k at bits 8k+7:8k
+det_data        out   64    clk_half    four tracks' interpolant pairs
+det_valid       out   1     clk_half    detector word valid
+det_ready       in    1     clk_half    detector word accepted
+loop_err        out   12    clk_smp     sum of the active tracks' timing errors
+loop_act        out   4     clk_smp     active-track mask
+loop_phase      in    16    clk_smp     common phase
+blk_err         out   64    clk_qtr     four frozen block errors, 16 bits each
+blk_drop        out   4     clk_qtr     track was in dropout or disabled during the block
+blk_done        out   4     clk_qtr     toggles when a track freezes its block error
+off_data        in    64    clk_qtr     four track offsets, 16 bits each
+off_apply       in    1     clk_smp     apply strobe, one cycle
+dsk_mark        out   40    clk_half    four due positions, 10 bits each
+dsk_have        out   11    clk_half    serviceable position and no-limit flag
+dsk_found       out   4     clk_half    mark found and not yet started, per track
+dsk_start       in    1     clk_half    read start strobe
+dsk_pos         in    10    clk_half    common due position of the start
+dsk_cadence     in    1     clk_half    one pair per track to be read
+cfg_track_en    in    4     clk_qtr     track enables
+cfg_drop_thr    in    8     clk_qtr     envelope threshold
+cfg_sync_tol    in    3     clk_qtr     mark mismatch tolerance
+cfg_blk_len     in    12    clk_qtr     data symbols per block
+sts_lock        out   4     clk_qtr     sync lock per track
+sts_drop        out   4     clk_qtr     dropout per track
+sts_ovf         out   4     clk_qtr     FIFO overflow event, one cycle per event
+sts_stuff_ovf   out   4     clk_qtr     stuff beyond the slack, one cycle per event
+sts_nomark      out   4     clk_qtr     start taken without a mark of this track
+test_mode       in    1                 test mode
+scan_en         in    1                 scan enable
+scan_in         in    4                 scan chain inputs
+scan_out        out   4                 scan chain outputs
+=============== ===== ===== =========== ===================================================
+
+3. Registers
+============
+
+Registers are 16 bits wide on the quarter-rate clock. Fields not listed read
+as zero. Reset values apply after ``rst_n``.
+
+===== ============== ====== ======== ===========================================================
+Addr  Name           Access Reset    Content
+===== ============== ====== ======== ===========================================================
+0x00  ID             RO     0x4D54   block identifier
+0x01  CTRL           RW     0x0003   bit 0 loop enable, bit 1 solver enable
+0x02  TRACK_EN       RW     0xFFFF   track enable, bit t for track t
+0x03  KP             RW     0x0040   proportional gain, unsigned, 8 bits
+0x04  KI             RW     0x0008   integral gain, unsigned, 8 bits
+0x05  DROP_THR       RW     0x0018   envelope threshold, 8 bits
+0x06  SYNC_TOL       RW     0x0002   mark mismatch tolerance, 3 bits
+0x07  SLOPE_THR      RW     0x00A0   fit denominator threshold for a slope update, 16 bits
+0x08  BLK_LEN        RW     0x0400   data symbols per block, 12 bits, values below 512 read and act as 512
+0x09  OFF_CLAMP      RW     0x0800   largest offset step per apply, 12 fraction bits, values above 0x0BFF act as 0x0BFF
+0x0A  LOCK_THR       RW     0x0010   loop lock threshold on the mean error magnitude
+0x10  LOCK           RO     0x0000   sync lock, bit t for track t
+0x11  DROP           RO     0x0000   dropout, bit t for track t
+0x12  OVF            W1C    0x0000   FIFO overflow seen, bit t for track t
+0x13  STUFF_OVF      W1C    0x0000   stuff beyond the slack seen, bit t for track t
+0x14  NOMARK         W1C    0x0000   start taken without this track's mark, bit t for track t
+0x15  SOLVE          RO     0x0000   bit 0 slope held, bit 1 too few tracks, bits 15:8 solve count
+0x16  FREQ           RO     0x0000   loop integrator, most significant 16 bits
+0x17  FIT_OFFSET     RO     0x0000   intercept of the last fit
+0x18  FIT_SLOPE      RO     0x0000   slope of the last fit
+0x20  OFFSET0..15    RO     0x0000   offsets now in effect, 0x20 + t for track t
+===== ============== ====== ======== ===========================================================
+
+A W1C bit is cleared by writing 1 to it. When an event sets a bit in the same
+cycle as a write clears it, the bit stays set, so that no event is lost.
+A write to a read-only register is ignored.

@@ -1,0 +1,203 @@
+.. ===========================================================================
+.. specification.rst
+.. Samburu-MTR block specification
+.. ===========================================================================
+
+==========================================
+Samburu-MTR Timing Recovery and Deskew
+==========================================
+
+1. Design
+=========
+
+Samburu-MTR recovers symbol timing on the 16 tracks of a half-inch tape read
+head and aligns the tracks in content and in time. It is implemented in IHP
+SG13G2 and runs from a 180 MHz sample clock. The block is built in two levels.
+The partition ``mtr_quad`` serves four tracks and is hardened once and placed
+four times. The top ``mtr_top`` holds the four partitions and a central
+north-south spine with the velocity loop, the skew-model solver, the deskew
+control, the register port, the clock and reset control and two stages of the
+buffer manager's write bus.
+
+Each track carries 8-bit ADC samples at the sample rate. The track's
+interpolator produces one interpolant per symbol, the slicer decides the
+symbol, and the timing-error detector measures how far the interpolant lies
+from the symbol centre. The errors of all active tracks drive one common
+velocity loop, because tape speed moves every track alike. The remaining
+per-track timing is an offset that the solver fits, once per data block, to
+a straight line across the head. Deskew uses the sync mark at the start of
+every block to read the 16 tracks' FIFOs so that the same symbol of every
+track leaves the block in the same output word.
+
+The partition instances are listed below.
+
+=========== ============ ========== ==============
+Instance    Position     Tracks     Orientation
+=========== ============ ========== ==============
+u_quad0     north-west   0 to 3     R0
+u_quad1     south-west   4 to 7     MX
+u_quad2     north-east   8 to 11    MY
+u_quad3     south-east   12 to 15   R180
+=========== ============ ========== ==============
+
+The track number is also the track's position across the tape, which the skew
+model uses.
+
+2. Tape format and symbol rate
+==============================
+
+2.1 Block format
+----------------
+
+Every track carries a sequence of data blocks. The format below is the one
+the block expects. Symbols are binary, and a symbol of value 1 is written as
+a positive pulse.
+
+=============== ======================= =====================================
+Field           Length (symbols)        Content
+=============== ======================= =====================================
+preamble        at least 64             repeated 1, 1, 0, 0
+sync mark       32                      ``32'h1ACF_FC1D``, most significant bit first
+data            ``BLK_LEN`` (register)  user data
+=============== ======================= =====================================
+
+The next block's preamble follows the data directly. ``BLK_LEN`` is at least
+512, so consecutive marks of one track are further apart than the largest
+skew between tracks (480 symbols) plus the deskew search time.
+
+2.2 Symbol rate
+---------------
+
+The supported symbol rate lies between 0.90 and 1.00 of the sample rate. At
+the top of the range one interpolant is produced in every sample cycle. Below
+it, the interpolation position moves later by the rate difference in every
+cycle, and a cycle in which it crosses a sample boundary produces no
+interpolant (a skip). A stuff, which needs two interpolants in one cycle, is
+needed only for a short time after an offset is applied or the loop steps
+back. It is made by moving the interpolation window back by one sample.
+
+2.3 Number formats
+------------------
+
+The formats below hold at every port and register that carries them.
+
+=================== ======= ============================================
+Quantity            Bits    Format
+=================== ======= ============================================
+ADC sample          8       two's complement, -128 to 127
+interpolant         8       two's complement, saturated
+phase, offset       16      unsigned, 4 integer and 12 fraction bits, in samples, modulo 16 samples
+interpolation phase 12      unsigned fraction of a sample (mu)
+timing error        10      two's complement, one value per interpolant
+symbol position     10      count of interpolants written to a track's FIFO, modulo 1024
+=================== ======= ============================================
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The divided clocks come from one divider in the spine. Every divided rising
+edge is a rising edge of ``clk_smp``. Divider phase 0 is the ``clk_smp``
+edge on which both divided clocks rise.
+
+============= =========== =============================== ===================================
+Clock         Frequency   Source                          Runs
+============= =========== =============================== ===================================
+clk_smp       180 MHz     port, north edge                interpolators, TEDs, phase accumulators, sync detectors, loop error path, apply
+clk_half      90 MHz      divider                         deskew FIFOs, detector outputs, deskew control, loop filter and common phase
+clk_qtr       45 MHz      divider                         solver, register port and register file, servo outputs, offset shadows
+clk_bus       100 MHz     port, north edge                the two write-bus stages only
+det_w_clk     90 MHz      clk_half forwarded, west edge   timing reference of the west detector port
+det_e_clk     90 MHz      clk_half forwarded, east edge   timing reference of the east detector port
+srv_clk       45 MHz      clk_qtr forwarded, south edge   timing reference of the servo port
+============= =========== =============================== ===================================
+
+The divider is two flip-flops on ``clk_smp``. The first toggles and gives
+``clk_half``. The second toggles when the first is low and gives
+``clk_qtr``. The ``clk_smp`` branch passes through a mux of the same cell and
+a delay matched to the divider's clock-to-output, so the three roots leave the
+die centre together. When ``test_mode`` is high, each divided-clock mux
+selects the output of that matched delay, so that every clock is ``clk_smp``
+in scan shift and the roots stay matched.
+
+3.2 Resets
+----------
+
+The block has two reset inputs, both active low and asynchronous at the pin.
+
+=========== ============================================= ================================
+Reset       Clears                                        Minimum low time
+=========== ============================================= ================================
+rst_n       all logic on clk_smp, clk_half and clk_qtr    16 clk_smp cycles (89 ns)
+bus_rst_n   the two write-bus stages                      3 clk_bus cycles (30 ns)
+=========== ============================================= ================================
+
+Assertion of ``rst_n`` clears the domain logic at once. The divider alone is
+reset synchronously on ``clk_smp`` into the state in which both divided
+clocks are low, so that no divided clock is cut into a runt pulse. On release
+the divider leaves reset first. The three domain resets are then released
+together on one ``clk_smp`` edge at divider phase 0, so that no synchronous
+domain runs while another is still held. The release follows the rising edge
+of ``rst_n`` by at most 12 ``clk_smp`` cycles. The minimum low time covers two
+synchronizer stages, the divider's synchronous reset and one full
+``clk_qtr`` cycle with margin.
+
+``bus_rst_n`` clears the write-bus stages alone, and ``rst_n`` does not touch
+them. Each reset reaches its logic through a synchronizer. When ``test_mode``
+is high, every internal reset is held inactive.
+
+While ``rst_n`` is low or its release is pending, ``det_w_valid``,
+``det_e_valid``, ``srv_update`` and ``reg_ack`` are low, every lock flag is
+low, and a request on the register port is not accepted. A request that is
+still high when the reset ends is served as a new request.
+
+3.3 Modes
+---------
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are low.
+In ``shift``, both are high, and every clock runs at 25 MHz.
+
+4. Track data path
+==================
+
+The track data path lives in ``mtr_quad``. Each of its four tracks contains
+the units below, in data-flow order, all on ``clk_smp`` unless stated.
+
+=============== ==============================================================
+Unit            Function
+=============== ==============================================================
+input register  8-bit sample captured at the partition pin
+farrow          cubic Farrow interpolator over ``NTAPS`` samples (planned 6, range 4 to 8), window of ``NTAPS`` + 2 samples
+ted             slicer and decision-directed timing-error detector
+phase_acc       common phase plus track offset, interpolation phase, skip or stuff decision, closed in one cycle
+sync_det        sync-mark correlator on slicer decisions, mark position and lock
+dropout         envelope detector and track enable
+blk_err         timing error accumulated over one data block, frozen at block end
+deskew_fifo     pair packing, SRAM write and read, read position in symbols, output register with skid entry (clk_smp and clk_half)
+=============== ==============================================================
+
+Sections 4.1 to 4.7 give each unit's function exactly. The reference model
+(``model/``) implements them bit for bit.
+
+.. The unit sections 4.1 to 4.7 are filled in with each unit.
+
+5. Spine
+========
+
+=============== ============= ================================================
+Unit            Clock         Function
+=============== ============= ================================================
+clk_ctrl        clk_smp       divider, test muxes, matched path, forwarded-clock drivers
+rst_ctrl        all           reset synchronizers and aligned release
+vloop           clk_smp, clk_half  loop error sum, scaling by the active count, PI filter, common phase
+solver          clk_qtr       block-error capture, least-squares fit, 16 offsets, apply request
+dsk_ctrl        clk_half      mark collection, common read start, common cadence
+apply           clk_smp       one-cycle apply strobe at divider phase 0
+regs            clk_qtr       register port, register file, status
+srv_out         clk_qtr       skew estimates and lock flags to the south edge
+wbus_pipe       clk_bus       two 146-bit stages
+=============== ============= ================================================
+
+.. The unit sections are filled in with each unit.
