@@ -1,0 +1,259 @@
+.. ===========================================================================
+.. spec_track.rst
+.. Track data path units, sections 4.1 to 4.6
+.. ===========================================================================
+
+==============================
+Samburu-MTR Track Data Path
+==============================
+
+The track data path of one track is the module ``mtr_track``. The partition
+``mtr_quad`` places four of them. All of its logic runs on ``clk_smp`` and is
+cleared by ``rst_smp_n``. The sections below give the arithmetic of each unit
+exactly. The model ``model/track.py`` implements it bit for bit and cycle for
+cycle, and ``model/farrow_coefs.py`` generates the interpolator coefficients
+in ``rtl/farrow_coef_pkg.sv``.
+
+Every input except ``sample`` and ``loop_phase`` comes from a register that
+changes rarely or, for ``off_apply``, once per apply. Every output leaves a
+flip-flop. The ports of ``mtr_track`` are listed below.
+
+=============== ===== ===== ===============================================================
+Port            Dir   Bits  Content
+=============== ===== ===== ===============================================================
+sample          in    8     ADC sample, registered at the partition pin
+loop_phase      in    16    common phase, registered at the partition pin
+off_value       in    16    track offset from the ``clk_qtr`` shadow register
+off_apply       in    1     one-cycle strobe, ``off_value`` takes effect
+cfg_enable      in    1     track enable
+cfg_drop_thr    in    8     envelope threshold
+cfg_sync_tol    in    3     mark mismatch tolerance
+cfg_blk_len     in    12    data symbols per block, values below 512 act as 512
+sym_data        out   8     interpolant
+sym_valid       out   1     interpolant valid
+sym_first       out   1     with ``sym_valid``, the first data symbol after a mark
+err             out   10    timing error, zero when not valid or not active
+active          out   1     track enabled and not in dropout
+blk_end         out   1     one-cycle pulse, both hold registers updated
+blk_err_hold    out   16    block error of the last block
+blk_drop_hold   out   1     dropout or disabled during the last block
+lock            out   1     sync lock
+drop            out   1     dropout or disabled
+stuff_ovf       out   1     one-cycle pulse, stuff beyond the slack
+=============== ===== ===== ===============================================================
+
+4.0 Pipeline
+============
+
+The units follow each other as in the table below. A cycle count is the
+number of ``clk_smp`` edges from the register named in the first column to the
+register named in the second. The interpolator output register is the
+reference point of the loop latency.
+
+======================================== ======================================== ======
+From                                     To                                       Cycles
+======================================== ======================================== ======
+``sample`` port                          delay line head                          1
+phase_acc output (``mu``, ``win``)       interpolator output register             10
+``sample`` port                          interpolator output, newest tap           11
+interpolator output register             ``sym_data``, ``sym_valid``              2
+interpolator output register             ``err``                                  3
+interpolator output register             ``drop``                                 2
+mark's last symbol at interpolator out   ``sym_first`` with the next interpolant  3 or more
+``sym_data`` of the last data symbol     ``blk_end``, hold registers              2
+======================================== ======================================== ======
+
+The error of an interpolant appears on ``err`` one cycle after the
+interpolant appears on ``sym_data``.
+
+4.1 Farrow interpolator
+=======================
+
+The delay line holds ``NTAPS`` + 2 samples. Its head ``line[0]`` loads
+``sample`` in every cycle and ``line[i]`` loads ``line[i-1]``. The window
+for the slack value ``win`` (0, 1 or 2, from phase_acc) is, oldest first,
+
+    ``w[m] = line[win + NTAPS - 1 - m]``, for ``m`` = 0 to ``NTAPS`` - 1.
+
+The interpolant lies between ``w[c]`` and ``w[c+1]`` with ``c`` =
+(``NTAPS`` - 1) / 2 rounded down. It is the cubic in the phase
+``mu`` (12 bits, of which the upper ``MU_BITS`` = 10 are used, ``M`` =
+``mu`` >> 2)
+
+    ``y = ((v3 * M + v2) * M + v1) * M + v0``
+
+evaluated from the inside out, where every product is divided by 2^10 and
+rounded down before its sum is formed. The branch values are sums over the
+window with integer coefficients at a scale of 2^7 (``COEF_FRAC``):
+
+=========== =================================================================
+Branch      Value
+=========== =================================================================
+v0          ``w[c] * 128 + 64`` (centre sample with the rounding offset)
+v1          ``sum(C1[m] * w[m])``
+v2          ``sum(C2[m] * w[m])``
+v3          ``(w[c+1] - w[c]) * 128 - v1 - v2``
+=========== =================================================================
+
+Branch 3 is tied to branches 1 and 2 so that ``mu`` = 0 returns ``w[c]`` and
+``mu`` = 1 returns ``w[c+1]`` exactly, and the interpolant does not jump
+when the window moves by one sample. ``C1`` and ``C2`` are the least-squares
+fit of the cubic to an ideal fractional delay over 0 to 0.25 of the sample
+rate, rounded to integers. They are listed below for every ``NTAPS``.
+
+====== ============================================ ============================================
+NTAPS  C1 (m = 0 upwards)                           C2 (m = 0 upwards)
+====== ============================================ ============================================
+4      -62, -42, 131, -33                           91, -169, 80, 4
+5      21, -104, 8, 94, -18                         -22, 136, -222, 120, -11
+6      14, -84, -26, 130, -43, 10                   -18, 124, -202, 99, 3, -6
+7      -6, 32, -114, 9, 102, -29, 6                 6, -37, 156, -239, 128, -12, -1
+8      -4, 24, -96, -17, 129, -49, 16, -3           5, -31, 143, -220, 108, 2, -9, 2
+====== ============================================ ============================================
+
+The output is ``y`` arithmetically shifted right by 7 and saturated to the
+range -128 to 127. The register widths below are the bounds of each value
+for the worst input, so no intermediate value overflows. Only the widths for
+``NTAPS`` = 7 and 8 differ from those for 6, by one bit in ``v2`` and ``h2``.
+
+========= ============ ===================================================
+Register  Bits (N=6)   Content
+========= ============ ===================================================
+v1, v2    17, 17       branch sums, also their halves
+v3        17           branch 3
+h2        17           ``v3 * M / 2^10 + v2``
+h1        17           ``h2 * M / 2^10 + v1``
+h0        16           ``h1 * M / 2^10 + v0``
+========= ============ ===================================================
+
+The pipeline has ten stages after the phase_acc register. Each multiply-add
+takes two stages: the first forms the products of the value with the upper
+and the lower five bits of ``M``, the second adds both products and the
+addend. ``M``, the centre sample and ``emit`` travel with the data.
+
+===== ====================================================================
+Stage Content
+===== ====================================================================
+1     window selected by ``win``, ``M``, ``emit`` as valid
+2     half sums of branches 1 and 2 (taps below ``NTAPS`` / 2 and the rest)
+3     ``v1``, ``v2``, ``v3``
+4     products of ``v3``
+5     ``h2``
+6     products of ``h2``
+7     ``h1``
+8     products of ``h1``
+9     ``h0``
+10    output ``y``, saturated, and its valid
+===== ====================================================================
+
+4.2 Slicer and timing-error detector
+====================================
+
+The slicer decides ``a = +1`` when ``y >= 0`` and ``a = -1`` otherwise. The
+detector is the Mueller-Muller form over consecutive valid interpolants,
+
+    ``e(k) = y(k) * a(k-1) - y(k-1) * a(k)``
+
+where ``k - 1`` is the last valid interpolant before ``k``, so a pair spans a
+skip. Both products are sign changes, and ``e`` lies within -255 to 255.
+The first stage registers ``y`` and ``a``, the second the two products, the
+third the difference. The error register holds zero when its interpolant is
+not valid or when ``active`` is low. A positive error means that the
+interpolant lies before the symbol centre, and the common phase must then
+move up. The previous interpolant and decision are cleared by reset.
+
+4.3 Phase accumulator
+=====================
+
+The accumulator keeps the interpolation phase ``mu`` (12 bits), the slack
+value ``win``, the last common phase seen, the offset in effect and a
+recentre flag. All phase arithmetic uses the 14 least significant bits,
+because every step is below one sample. In every cycle
+
+    ``d = (loop_phase - theta_last) + (off_apply ? off_value - offset : 0)``
+
+    ``x = mu + d``, read as a 14-bit two's complement number
+
+and the next state follows the table below. The common phase is stored in
+every cycle and the offset on ``off_apply``.
+
+=========================== =========================== ======== =====================
+Condition                   Next ``mu``                 ``emit`` ``win``
+=========================== =========================== ======== =====================
+``x >= 4096``, ``win > 0``  ``x - 4096``                1        ``win - 1``
+``x >= 4096``, ``win = 0``  ``x - 4096``                0 (skip) 0
+``x < 0``, ``win < 2``      ``x + 4096``                1        ``win + 1`` (stuff)
+``x < 0``, ``win = 2``      ``x + 4096``                1        2, ``stuff_ovf``
+recentre, ``win > 0``       ``x``                       1        ``win - 1``
+otherwise                   ``x``                       1        unchanged
+=========================== =========================== ======== =====================
+
+The first two rows are the normal operation below the top symbol rate. The
+phase moves later by ``d`` in every cycle, and the interpolant spacing is
+right on average, with a deviation of at most one step ``d`` around a skip.
+
+The inputs must keep ``|d|`` below 4096, so that ``x`` crosses at most one
+sample boundary. The common phase must move by at most 0x400 (0.25 sample) in
+one ``clk_smp`` cycle and the offset step by at most ``OFF_CLAMP`` (0x0BFF),
+which gives at most 0x0FFF.
+
+A stuff keeps the interpolation instant and moves the window back. A stuff
+beyond the slack cannot move the window, so the instant jumps one sample
+later and one symbol is lost. ``stuff_ovf`` is then high for one cycle.
+
+The recentre flag is set by the last data symbol of a block (section 4.4) and
+is cleared in the cycle after ``win`` reaches 0. While it is set, a cycle
+that would leave ``win`` unchanged moves the window one sample forward. The
+interpolation instant then jumps one sample later, in the preamble of the
+next block, and about one preamble symbol is lost. Every block therefore
+starts with the full slack of two samples, so the next apply can stuff twice.
+
+Reset clears every register, so ``mu`` = 0 and ``win`` = 0.
+
+4.4 Sync detector
+=================
+
+A 32-bit shift register takes the decision bit (1 when ``y >= 0``) of every
+valid interpolant, the oldest decision in bit 31. One cycle after each shift,
+the mismatch with ``32'h1ACF_FC1D`` is counted in four bytes, and in the
+following cycle the four counts are added. A hit is a total of at most
+``cfg_sync_tol`` while the search is open.
+
+A hit closes the search and marks the next valid interpolant after the
+mark's last symbol with ``sym_first``. The interpolants reach ``sym_data``
+two cycles after the interpolator output, so the marked interpolant and its
+flag appear together. The marked interpolant is the first of ``BLK_LEN`` data
+symbols (``BLK_LEN`` = ``cfg_blk_len``, or 512 when smaller). The last of
+them reopens the search and sets the recentre flag of section 4.3.
+
+The lock is set by a hit. Each valid interpolant after it is counted, and the
+lock is cleared when the count reaches ``BLK_LEN`` + 1024 without a further
+hit. Reset clears the lock and opens the search.
+
+4.5 Dropout detector
+====================
+
+The envelope ``env`` is an unsigned 12-bit value with four fraction bits. On
+every valid interpolant
+
+    ``env = env + ((|y| * 16 - env) >>> 4)``
+
+with an arithmetic shift. ``drop`` is registered in every cycle as
+``(env >> 4) < cfg_drop_thr`` or ``cfg_enable`` low, and ``active`` is its
+inverse. Reset clears ``env`` and sets ``drop``. From reset, the envelope of
+a signal of constant magnitude 80 passes the default threshold of 24 after
+six interpolants.
+
+4.6 Block error
+===============
+
+The block accumulator is a 21-bit signed sum of ``err`` over the ``BLK_LEN``
+data symbols of a block. At the last of them, ``blk_err_hold`` takes the
+complete sum arithmetically shifted right by 6 and sign-extended to 16 bits,
+the accumulator is cleared, and ``blk_end`` is high for one cycle. The sum
+never exceeds 4095 * 255 in magnitude, so neither the accumulator nor the
+hold register can overflow.
+
+``blk_drop_hold`` takes the OR of ``drop`` over every cycle since the
+previous ``blk_end``, the preamble and the mark included. A block error is
+usable only when this flag is low. Reset clears both hold registers.
