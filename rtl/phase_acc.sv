@@ -1,0 +1,83 @@
+// ============================================================================
+// phase_acc.sv
+// Interpolation phase with skip, stuff and recentre
+// ============================================================================
+
+module phase_acc (
+  input  logic        clk_smp,
+  input  logic        rst_smp_n,
+  input  logic [15:0] loop_phase,
+  input  logic [15:0] off_value,
+  input  logic        off_apply,
+  input  logic        recentre,
+  output logic [11:0] mu,
+  output logic [1:0]  win,
+  output logic        emit,
+  output logic        stuff_ovf
+);
+
+  // Every step is below one sample, so 14 phase bits hold x without aliasing.
+  logic [13:0] theta_last;
+  logic [13:0] offset;
+  logic        recentre_pending;
+  logic [13:0] common_step;
+  logic [13:0] offset_step;
+  logic [13:0] x;
+  logic        forward;
+  logic        backward;
+  logic [1:0]  win_next;
+  logic        emit_next;
+  logic        overflow_next;
+
+  // Phase step
+  assign common_step = loop_phase[13:0] - theta_last;
+  assign offset_step = off_apply ? off_value[13:0] - offset : 14'd0;
+  assign x = {2'b00, mu} + common_step + offset_step;
+  assign backward = x[13];
+  assign forward = ~x[13] & x[12];
+
+  // Slack decision
+  always_comb begin
+    win_next = win;
+    emit_next = 1'b1;
+    overflow_next = 1'b0;
+    if (forward) begin
+      if (win != 2'd0) begin
+        win_next = win - 2'd1;
+      end else begin
+        emit_next = 1'b0;
+      end
+    end else if (backward) begin
+      if (win != 2'd2) begin
+        win_next = win + 2'd1;
+      end else begin
+        overflow_next = 1'b1;
+      end
+    end else if (recentre_pending && win != 2'd0) begin
+      win_next = win - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      mu <= '0;
+      win <= '0;
+      emit <= 1'b0;
+      stuff_ovf <= 1'b0;
+      theta_last <= '0;
+      offset <= '0;
+      recentre_pending <= 1'b0;
+    end else begin
+      mu <= x[11:0];
+      win <= win_next;
+      emit <= emit_next;
+      stuff_ovf <= overflow_next;
+      theta_last <= loop_phase[13:0];
+      if (off_apply) begin
+        offset <= off_value[13:0];
+      end
+      recentre_pending <= (recentre_pending | recentre) & (win_next != 2'd0);
+    end
+  end
+
+endmodule
