@@ -1,0 +1,20 @@
+// ============================================================================
+// clk_mux2.sv
+// Clock multiplexer on the kit mux cell
+// ============================================================================
+
+module clk_mux2 (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
+endmodule
