@@ -1,0 +1,86 @@
+// ============================================================================
+// solver_div.sv
+// Radix-16 rounded divider for the skew fit
+// ============================================================================
+
+module solver_div (
+  input  logic               clk_qtr,
+  input  logic               rst_qtr_n,
+  input  logic               start,
+  input  logic signed [31:0] numerator,
+  input  logic        [12:0] denominator,
+  output logic signed [15:0] quotient
+);
+
+  // ==========================================================================
+  // Setup: magnitude, rounding and overflow
+  // ==========================================================================
+
+  // Half the divisor is added to the magnitude, so the quotient rounds to
+  // nearest. A quotient of 2^15 or more saturates to 0x7FFF.
+  logic [31:0] magnitude;
+  logic        overflow_next;
+
+  assign magnitude     = (numerator[31] ? ~numerator : numerator) + 32'(numerator[31]) + 32'(denominator[12:1]);
+  assign overflow_next = magnitude >= {4'd0, denominator, 15'd0};
+
+  // ==========================================================================
+  // Four restoring steps per cycle
+  // ==========================================================================
+
+  logic [12:0] remainder;
+  logic [15:0] dividend;
+  logic [14:0] bits;
+  logic        negative;
+  logic        overflow;
+  logic [12:0] remainder_next;
+  logic [15:0] dividend_next;
+  logic [3:0]  digit;
+
+  always_comb begin
+    logic [13:0] trial;
+    remainder_next = remainder;
+    dividend_next  = dividend;
+    for (int k = 3; k >= 0; k--) begin
+      trial = {remainder_next, dividend_next[15]};
+      dividend_next = {dividend_next[14:0], 1'b0};
+      if (trial >= {1'b0, denominator}) begin
+        trial    = trial - {1'b0, denominator};
+        digit[k] = 1'b1;
+      end else begin
+        digit[k] = 1'b0;
+      end
+      remainder_next = trial[12:0];
+    end
+  end
+
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      remainder <= '0;
+      dividend  <= '0;
+      bits      <= '0;
+      negative  <= 1'b0;
+      overflow  <= 1'b0;
+    end else if (start) begin
+      remainder <= magnitude[28:16];
+      dividend  <= magnitude[15:0];
+      bits      <= '0;
+      negative  <= numerator[31];
+      overflow  <= overflow_next;
+    end else begin
+      remainder <= remainder_next;
+      dividend  <= dividend_next;
+      bits      <= {bits[10:0], digit};
+    end
+  end
+
+  // ==========================================================================
+  // Signed, saturated result after the fourth step
+  // ==========================================================================
+
+  logic [14:0] limited;
+
+  assign limited  = overflow ? 15'h7FFF : bits;
+  assign quotient = negative ? -$signed({1'b0, limited}) : $signed({1'b0, limited});
+
+endmodule
