@@ -1,0 +1,273 @@
+// ============================================================================
+// deskew_fifo.sv
+// Per-track deskew FIFO with symbol-exact read position
+// ============================================================================
+
+module deskew_fifo (
+  input  logic        clk_smp,
+  input  logic        rst_smp_n,
+  input  logic        clk_half,
+  input  logic        rst_half_n,
+
+  input  logic [7:0]  sym_data,
+  input  logic        sym_valid,
+  input  logic        sym_first,
+  input  logic        enable,
+  input  logic        drop,
+
+  input  logic [9:0]  read_count,
+  input  logic [9:0]  read_lag,
+  input  logic        start,
+  input  logic [9:0]  start_pos,
+  input  logic        issue_word,
+  input  logic        issue_prime,
+  input  logic        rd_capture,
+  input  logic        prev_load,
+  input  logic        out_from_skid,
+  input  logic        out_from_rd,
+  input  logic        skid_from_rd,
+
+  output logic [9:0]  fill,
+  output logic        counted,
+  output logic        prime_need,
+  output logic        found,
+  output logic [9:0]  due,
+  output logic        ovf_event,
+  output logic        nomark_event,
+  output logic [15:0] out_data
+);
+
+  // --------------------------------------------------------------------------
+  // Pair packing (clk_smp)
+  // --------------------------------------------------------------------------
+
+  logic [9:0]  sym_count;
+  logic [7:0]  low_byte;
+  logic [15:0] pair_data;
+  logic        pair_toggle;
+  logic [9:0]  mark_smp;
+  logic        mark_toggle;
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      sym_count   <= '0;
+      low_byte    <= '0;
+      pair_data   <= '0;
+      pair_toggle <= 1'b0;
+      mark_smp    <= '0;
+      mark_toggle <= 1'b0;
+    end else if (sym_valid) begin
+      sym_count <= sym_count + 10'd1;
+      if (!sym_count[0]) begin
+        low_byte <= sym_data;
+      end else begin
+        pair_data   <= {sym_data, low_byte};
+        pair_toggle <= ~pair_toggle;
+      end
+      if (sym_first) begin
+        mark_smp    <= sym_count;
+        mark_toggle <= ~mark_toggle;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SRAM write (clk_half)
+  // --------------------------------------------------------------------------
+
+  // At most one pair completes per clk_half cycle, so a toggle compare
+  // is enough to hand each pair over exactly once.
+  logic        pair_seen;
+  logic        wr_en;
+  logic [15:0] wr_data;
+  logic [9:0]  wr_count;
+
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      pair_seen <= 1'b0;
+      wr_en     <= 1'b0;
+      wr_data   <= '0;
+      wr_count  <= '0;
+    end else begin
+      pair_seen <= pair_toggle;
+      wr_en     <= pair_toggle ^ pair_seen;
+      wr_data   <= pair_data;
+      if (wr_en) begin
+        wr_count <= wr_count + 10'd2;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read position and alignment state
+  // --------------------------------------------------------------------------
+
+  logic [9:0] read_pos;
+  logic       run;
+  logic       aligned;
+  logic       mark_seen;
+  logic [9:0] mark_pos;
+
+  // fill in symbols between the write count and the read position
+  assign fill    = wr_count - read_pos;
+  assign counted = run & enable & ~drop;
+
+  logic fill_high;
+  logic fill_ok;
+
+  assign fill_high = fill > 10'd508;
+  assign fill_ok   = (fill >= 10'd2) & ~fill_high;
+
+  // due position
+  logic [9:0] mark_age;
+  logic [9:0] age_limited;
+  logic [9:0] read_ahead;
+
+  assign mark_age    = wr_count - mark_pos;
+  assign age_limited = mark_age[9] ? 10'd0 : (mark_age[8] ? 10'd256 : {2'b00, mark_age[7:0]});
+  assign read_ahead  = read_count + read_lag;
+
+  // An unaligned track reports the earliest start position whose data has
+  // surely been written, so that it never holds the common start ahead.
+  assign due = aligned ? (mark_pos - read_pos + read_count) : (read_ahead - age_limited);
+
+  // start positions
+  logic [9:0] aligned_base;
+  logic [9:0] nomark_base;
+  logic       moved;
+
+  assign aligned_base = mark_pos - start_pos + read_count;
+  assign nomark_base  = wr_count - read_lag;
+  assign moved        = ~run | (aligned_base != read_pos);
+  assign prime_need   = start & found & enable & moved & aligned_base[0];
+
+  // events
+  logic found_expired;
+
+  assign found_expired = mark_age[9:6] == 4'b1001;
+  assign ovf_event     = run & enable & fill_high;
+  assign nomark_event  = start & enable & ~found;
+
+  logic [9:0] step;
+
+  assign step = issue_word ? 10'd2 : 10'd0;
+
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      read_pos  <= '0;
+      run       <= 1'b0;
+      aligned   <= 1'b0;
+      mark_seen <= 1'b0;
+      mark_pos  <= '0;
+      found     <= 1'b0;
+    end else begin
+      mark_seen <= mark_toggle;
+
+      // mark capture
+      if (mark_toggle != mark_seen) begin
+        mark_pos <= mark_smp;
+        found    <= enable;
+      end else if (start | found_expired | ~enable) begin
+        found <= 1'b0;
+      end
+
+      // alignment
+      if (!enable) begin
+        run      <= 1'b0;
+        aligned  <= 1'b0;
+        read_pos <= read_pos + step;
+      end else if (start & found) begin
+        run      <= 1'b1;
+        aligned  <= 1'b1;
+        read_pos <= aligned_base + step;
+      end else if (fill_high & run) begin
+        run      <= 1'b0;
+        aligned  <= 1'b0;
+        read_pos <= read_pos + step;
+      end else if (start & ~run) begin
+        run      <= 1'b1;
+        read_pos <= nomark_base + step;
+      end else begin
+        read_pos <= read_pos + step;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SRAM
+  // --------------------------------------------------------------------------
+
+  logic        rd_en;
+  logic [8:0]  next_pos;
+  logic [7:0]  rd_addr;
+  logic [15:0] rd_data;
+
+  // A word reads the entry holding the later symbol of the pair, a prime
+  // reads the entry holding the earlier one.
+  assign rd_en    = (issue_word | issue_prime) & run & fill_ok;
+  assign next_pos = read_pos[9:1] + {8'd0, read_pos[0]};
+  assign rd_addr  = issue_prime ? read_pos[8:1] : next_pos[7:0];
+
+  sram_2p_256x16 u_sram (
+    .clk_half (clk_half),
+    .wr_en    (wr_en),
+    .wr_addr  (wr_count[8:1]),
+    .wr_data  (wr_data),
+    .rd_en    (rd_en),
+    .rd_addr  (rd_addr),
+    .rd_data  (rd_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read pipeline and output registers
+  // --------------------------------------------------------------------------
+
+  logic        sram_odd;
+  logic        sram_lane;
+  logic [15:0] rd_q;
+  logic        rd_odd;
+  logic        rd_lane;
+  logic [15:0] prev_entry;
+  logic [15:0] skid_data;
+  logic [15:0] word;
+
+  assign word = !rd_lane ? 16'h0000 : (rd_odd ? {rd_q[7:0], prev_entry[15:8]} : rd_q);
+
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      sram_odd   <= 1'b0;
+      sram_lane  <= 1'b0;
+      rd_q       <= '0;
+      rd_odd     <= 1'b0;
+      rd_lane    <= 1'b0;
+      prev_entry <= '0;
+      skid_data  <= '0;
+      out_data   <= '0;
+    end else begin
+      sram_odd  <= read_pos[0];
+      sram_lane <= rd_en & enable;
+
+      // B_DOUT is registered before any logic
+      if (rd_capture) begin
+        rd_q    <= rd_data;
+        rd_odd  <= sram_odd;
+        rd_lane <= sram_lane;
+      end
+
+      if (prev_load) begin
+        prev_entry <= rd_q;
+      end
+
+      if (skid_from_rd) begin
+        skid_data <= word;
+      end
+
+      if (out_from_skid) begin
+        out_data <= skid_data;
+      end else if (out_from_rd) begin
+        out_data <= word;
+      end
+    end
+  end
+
+endmodule
