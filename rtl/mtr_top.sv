@@ -362,8 +362,19 @@ module mtr_top (
   // Deskew control
   // ==========================================================================
 
-  // dsk_ctrl is connected here once its port list is fixed. Until then the
-  // partitions' dsk_start, dsk_pos and dsk_cadence inputs are undriven.
+  dsk_ctrl u_dsk_ctrl (
+    .clk_half    (clk_half_root),
+    .rst_half_n  (rst_half_n),
+    .dsk_mark    (dsk_mark),
+    .dsk_found   (dsk_found),
+    .dsk_have    (dsk_have),
+    .trk_en      (cfg_track_en),
+    .trk_drop    (sts_drop),
+    .trk_lock    (sts_lock),
+    .dsk_start   (dsk_start),
+    .dsk_pos     (dsk_pos),
+    .dsk_cadence (dsk_cadence)
+  );
 
   // ==========================================================================
   // Register port
