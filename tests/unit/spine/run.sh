@@ -27,4 +27,4 @@ run() {
 cd "$root/rtl"
 run clk_rst_tb clk_ctrl.sv rst_ctrl.sv clk_mux2.sv clk_buf.sv clk_dly.sv sync_2ff.sv rst_sync.sv $models
 run regs_tb regs.sv sync_2ff.sv
-#run wbus_tb wbus_pipe.sv rst_sync.sv
+run wbus_tb wbus_pipe.sv rst_sync.sv
