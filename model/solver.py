@@ -134,6 +134,7 @@ class Solver:
         update = self.count == REQUEST_EDGE + 1 and (apply_ack ^ self.ack_last)
         self.srv_update = int(update)
         self.ack_last = apply_ack
+        self.done_last = blk_done
 
         if update:
             self.fit_offset = self.state.fit_offset
