@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+# ============================================================================
+# track_cases.py
+# Unit test vectors of the track data path
+# ============================================================================
+"""Writes tests/cases/track/ from the model: phase_acc.hex (random phase and
+offset steps up to the limits) and track_n<NTAPS>.hex (a tape signal through
+mtr_track with a simple loop closed in the generator)."""
+
+import pathlib
+import random
+
+import numpy as np
+
+import track
+
+OUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "track"
+COMMON_LIMIT = 0x400
+OFF_CLAMP = 0x0BFF
+ONE = 4096
+
+
+# ----------------------------------------------------------------------------
+# phase_acc
+# ----------------------------------------------------------------------------
+def phase_acc_case(cycles=6000, seed=11):
+    rng = random.Random(seed)
+    acc = track.PhaseAcc()
+    theta = 0
+    offset = 0
+    shadow = 0
+    lines = []
+    limits = {"up": 0, "down": 0}
+    for n in range(cycles):
+        mode = rng.random()
+        if mode < 0.05:
+            common = rng.choice((COMMON_LIMIT, -COMMON_LIMIT))
+        elif mode < 0.5:
+            common = rng.randint(-COMMON_LIMIT, COMMON_LIMIT)
+        else:
+            common = rng.randint(0, 0x200)
+        apply = int(rng.random() < 0.04)
+        if apply:
+            if rng.random() < 0.5:
+                step = OFF_CLAMP if common >= 0 else -OFF_CLAMP
+                common = COMMON_LIMIT if step > 0 else -COMMON_LIMIT
+            else:
+                step = rng.randint(-OFF_CLAMP, OFF_CLAMP)
+            shadow = (offset + step) & 0xFFFF
+        elif rng.random() < 0.1:
+            # the shadow may change between applies without effect
+            shadow = rng.randint(0, 0xFFFF)
+        recentre = int(rng.random() < 0.01)
+        theta = (theta + common) & 0xFFFF
+        d = common + (track.signed(shadow - offset, 16) if apply else 0)
+        assert abs(d) < ONE
+        if d == OFF_CLAMP + COMMON_LIMIT:
+            limits["up"] += 1
+        if d == -(OFF_CLAMP + COMMON_LIMIT):
+            limits["down"] += 1
+        if apply:
+            offset = shadow
+        out = acc.step(theta, shadow, apply, recentre)
+        word = (theta << 36) | (shadow << 20) | (apply << 19) | (recentre << 18)
+        word |= (out["mu"] << 4) | (out["win"] << 2) | (out["emit"] << 1) | out["stuff_ovf"]
+        lines.append(f"{word:013x}")
+    return lines, limits
+
+
+# ----------------------------------------------------------------------------
+# Tape signal
+# ----------------------------------------------------------------------------
+def raised_cosine(t, beta=0.5):
+    t = np.asarray(t, float)
+    den = 1 - (2 * beta * t) ** 2
+    safe = np.where(np.abs(den) < 1e-9, 1.0, den)
+    edge = np.pi / 4 * np.sinc(1 / (2 * beta))
+    return np.where(np.abs(den) < 1e-9, edge, np.sinc(t) * np.cos(np.pi * beta * t) / safe)
+
+
+def tape_symbols(rng, blocks, blk_len):
+    symbols = []
+    data = []
+    for _ in range(blocks):
+        symbols += [1, 1, 0, 0] * 16
+        symbols += [(track.MARK >> (31 - i)) & 1 for i in range(32)]
+        block = [rng.randint(0, 1) for _ in range(blk_len)]
+        data.append(block)
+        symbols += block
+    return np.array(symbols), data
+
+
+def tape_samples(symbols, period, delay, count, amplitude):
+    levels = 2.0 * symbols - 1
+    index = np.arange(len(levels))
+    out = []
+    for n in range(count):
+        t = n - delay
+        j = int(t / period)
+        lo = max(0, j - 8)
+        hi = min(len(levels), j + 9)
+        v = np.sum(levels[lo:hi] * raised_cosine((t - index[lo:hi] * period) / period)) * amplitude[n]
+        out.append(int(np.clip(np.round(v), -128, 127)) & 0xFF)
+    return out
+
+
+def track_case(ntaps, cycles, seed=5):
+    rng = random.Random(seed)
+    rate = 0.95
+    blk_len = 512
+    symbols, data = tape_symbols(rng, 4, blk_len)
+    amplitude = np.full(cycles, 80.0)
+    amplitude[1500:1560] = 4.0
+    samples = tape_samples(symbols, 1 / rate, 10.3, cycles, amplitude)
+
+    model = track.Track(ntaps)
+    integ = (1 - rate) * ONE
+    theta = 0.0
+    offset = 0
+    lines = []
+    outs = []
+    for n in range(cycles):
+        apply = 0
+        common_cap = COMMON_LIMIT
+        # offset steps at the clamp, together with the largest common step
+        if n in (900, 2300):
+            offset = (offset + OFF_CLAMP) & 0xFFFF
+            apply = 1
+        if n in (940, 2340):
+            offset = (offset - OFF_CLAMP) & 0xFFFF
+            apply = 1
+        enable = 0 if 1800 <= n < 1830 else 1
+        config = (enable, 0x18, 2, blk_len if n < 1000 else 100)
+        theta_word = int(theta) & 0xFFFF
+        out = model.step(samples[n], theta_word, offset, apply, *config)
+        outs.append(out)
+
+        error = track.signed(out["err"], 10)
+        integ += error / 32
+        step = integ + error * 1.25
+        if n in (900, 940, 2300, 2340):
+            step = COMMON_LIMIT if n in (900, 2300) else -COMMON_LIMIT
+        step = max(-common_cap, min(common_cap, step))
+        theta = (theta + step) % 65536
+
+        word = (samples[n] << 56) | (theta_word << 40) | (offset << 24) | (apply << 23)
+        word |= (config[0] << 22) | (config[1] << 14) | (config[2] << 11)
+        inputs = (word << 12) | config[3]
+        outputs = out["sym_data"] | (out["sym_valid"] << 8) | (out["sym_first"] << 9)
+        outputs |= (out["err"] << 10) | (out["active"] << 20) | (out["blk_end"] << 21)
+        outputs |= (out["blk_err_hold"] << 22) | (out["blk_drop_hold"] << 38) | (out["lock"] << 39)
+        outputs |= (out["drop"] << 40) | (out["stuff_ovf"] << 41)
+        lines.append(f"{inputs:019x}{outputs:011x}")
+
+    # every complete data block decodes to the transmitted data
+    decisions = [int(track.signed(o["sym_data"], 8) >= 0) for o in outs if o["sym_valid"]]
+    firsts = [i for i, o in enumerate([o for o in outs if o["sym_valid"]]) if o["sym_first"]]
+    errors = []
+    for number, i in enumerate(firsts):
+        block = decisions[i:i + blk_len]
+        errors.append(sum(a != b for a, b in zip(block, data[number])))
+    summary = {
+        "firsts": firsts,
+        "bit_errors": errors,
+        "blk_end": sum(o["blk_end"] for o in outs),
+        "stuff_ovf": sum(o["stuff_ovf"] for o in outs),
+        "lock_end": outs[-1]["lock"],
+    }
+    return lines, summary
+
+
+if __name__ == "__main__":
+    OUT.mkdir(parents=True, exist_ok=True)
+    lines, limits = phase_acc_case()
+    (OUT / "phase_acc.hex").write_text("\n".join(lines) + "\n")
+    print("phase_acc", len(lines), "cycles, limit steps", limits)
+    for ntaps in (4, 6, 8):
+        lines, summary = track_case(ntaps, 2600)
+        (OUT / f"track_n{ntaps}.hex").write_text("\n".join(lines) + "\n")
+        print(f"track_n{ntaps}", len(lines), "cycles", summary)
