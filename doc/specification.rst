@@ -122,6 +122,10 @@ die centre together. When ``test_mode`` is high, each divided-clock mux
 selects the output of that matched delay, so that every clock is ``clk_smp``
 in scan shift and the roots stay matched.
 
+The divider, the clock muxes, the forwarded-clock drivers and the simulation
+model of the matched delay are specified in section 1 of the spine control
+units document.
+
 3.2 Resets
 ----------
 
@@ -147,6 +151,11 @@ synchronizer stages, the divider's synchronous reset and one full
 ``bus_rst_n`` clears the write-bus stages alone, and ``rst_n`` does not touch
 them. Each reset reaches its logic through a synchronizer. When ``test_mode``
 is high, every internal reset is held inactive.
+
+The release edge by edge, the stop of the divided clocks, the need of the
+logic behind each minimum low time and the outcome of each reset alone are
+given in section 2 of the spine control units document. The domain resets
+rise 2 to 4 ``clk_smp`` cycles after ``rst_n`` rises.
 
 While ``rst_n`` is low or its release is pending, ``det_w_valid``,
 ``det_e_valid``, ``srv_update`` and ``reg_ack`` are low, every lock flag is

@@ -240,7 +240,7 @@ module clk_rst_tb;
       fail($sformatf("%s: domain reset not asserted at once", label));
     end
     #(low_cycles * SMP_PERIOD - 0.01);
-    if (low_cycles > 3 && (clk_half_root || clk_qtr_root)) begin
+    if (low_cycles > 4 && (clk_half_root || clk_qtr_root)) begin
       fail($sformatf("%s: divided clocks not stopped low", label));
     end
     check_release(label);
@@ -258,11 +258,11 @@ module clk_rst_tb;
     repeat (40) @(posedge clk_smp_root);
 
     // Reset in every divider phase, at three points of the cycle, at the
-    // logic's own minimum length and at the specification's
+    // logic's own minimum length of three cycles and at the specification's
     for (int phase = 0; phase < 4; phase++) begin
-      pulse_reset(phase, 0.05, 2);
-      pulse_reset(phase, 0.50, 2);
-      pulse_reset(phase, 0.95, 2);
+      pulse_reset(phase, 0.05, 3);
+      pulse_reset(phase, 0.50, 3);
+      pulse_reset(phase, 0.95, 3);
       pulse_reset(phase, 0.30, 16);
     end
 

@@ -1,0 +1,335 @@
+.. ===========================================================================
+.. spec_spine.rst
+.. Clock, reset, register, servo and write-bus units of the spine
+.. ===========================================================================
+
+================================
+Samburu-MTR Spine Control Units
+================================
+
+The spine of ``mtr_top`` holds, besides the loop, solver and deskew units, the
+clock control ``clk_ctrl``, the reset control ``rst_ctrl``, the register file
+``regs``, the servo output registers ``srv_out`` and the write-bus stages
+``wbus_pipe``. This document gives their behaviour at the cycle level. It
+completes sections 3.1 and 3.2 of the specification and the register port of
+section 1.4 of the interface document.
+
+1. Clock control
+================
+
+1.1 Divider
+-----------
+
+The divider is two flip-flops clocked by the ``clk_smp`` port net. The first
+(``div_half_q``) toggles on every edge and drives ``clk_half``. The second
+(``div_qtr_q``) toggles on every edge at which the first is low and drives
+``clk_qtr``. Both are cleared synchronously while ``div_run`` from the reset
+control is low, and they have no asynchronous clear. The states after each
+``clk_smp`` edge are listed below, counted from the first edge after the
+divider leaves reset.
+
+============== ============ =========== ==========================
+Divider phase  clk_half     clk_qtr     Edge
+============== ============ =========== ==========================
+0              rises        rises       both divided clocks rise
+1              falls        high
+2              rises        falls
+3              falls        low
+============== ============ =========== ==========================
+
+Because every divided edge is made on a ``clk_smp`` edge, every high and low
+time of a divided or forwarded clock is a whole number of ``clk_smp`` cycles
+and never shorter than one. When the divider is cleared, a high time in
+progress ends on that edge. The last ``clk_qtr`` pulse before a reset can
+therefore be one ``clk_smp`` cycle long instead of two, but no pulse is ever
+cut between two edges.
+
+1.2 Clock roots
+---------------
+
+The three synchronous clocks leave ``clk_ctrl`` through one cell type each, so
+their roots are matched. The instances are listed below. Every cell is a kit
+cell inside a wrapper and must be kept as it is by the flow.
+
+===================== ====================== ========================================== ==================
+Instance              Cell                   Inputs                                     Output
+===================== ====================== ========================================== ==================
+u_dly_smp/u_cell      sg13g2_dlygate4sd1_1   ``clk_smp`` port                           matched branch
+u_mux_smp/u_cell      sg13g2_mux2_2          A0 and A1 matched branch, S ``test_mode``  ``clk_smp`` root
+u_mux_half/u_cell     sg13g2_mux2_2          A0 ``div_half_q``, A1 matched branch       ``clk_half`` root
+u_mux_qtr/u_cell      sg13g2_mux2_2          A0 ``div_qtr_q``, A1 matched branch        ``clk_qtr`` root
+u_fwd_det_w/u_cell    sg13g2_buf_4           ``clk_half`` root                          ``det_w_clk``
+u_fwd_det_e/u_cell    sg13g2_buf_4           ``clk_half`` root                          ``det_e_clk``
+u_fwd_srv/u_cell      sg13g2_buf_4           ``clk_qtr`` root                           ``srv_clk``
+===================== ====================== ========================================== ==================
+
+The paths are relative to ``u_clk_ctrl``. The generated clocks ``clk_half``
+and ``clk_qtr`` are defined on the X pins of ``u_mux_half`` and ``u_mux_qtr``.
+With ``test_mode`` high, each divided-clock mux selects the matched branch, so
+all three roots carry ``clk_smp`` with equal delay.
+
+The delay cell was chosen against the scan flip-flop that the divider becomes.
+The values below are from OpenSTA with the kit's Liberty, 0.15 ns input slew
+and a mux as load.
+
+=========================================== ============ ============
+Path                                        slow (ns)    fast (ns)
+=========================================== ============ ============
+sg13g2_sdfrbpq_1 CLK to Q, then mux          0.58         0.25
+sg13g2_dlygate4sd1_1, then mux               0.56         0.25
+=========================================== ============ ============
+
+Every register of the block, the partitions included, is clocked by one of
+the three roots, except the two divider flip-flops.
+
+1.3 Simulation model of the matched delay
+-----------------------------------------
+
+In a zero-delay simulation, a clock taken from a flip-flop changes one
+scheduling step after a clock that is only buffered from the same port. With
+a plain buffer as the model of the matched delay, every ``clk_half`` and
+``clk_qtr`` register would take the value that a ``clk_smp`` register loads
+on the same edge, which silicon never does. The file
+``rtl/sim/sg13g2_dlygate4sd1_1.v`` is therefore the simulation model of the
+delay cell. Its output follows its input through a nonblocking assignment, as
+a flip-flop's output does, so the three roots change in the same step and
+every crossing takes the value from before the common edge. Every simulation
+of ``mtr_top``, on RTL or on a netlist, must use this model in place of the
+kit's model of that cell. Inputs on ``clk_smp`` must then change away from
+the rising edge of the port, as they would at the pins.
+
+2. Reset control
+================
+
+2.1 Release
+-----------
+
+``rst_n`` passes through a two-stage synchronizer on the ``clk_smp`` root
+(``u_sync_rst``) that has no asynchronous clear. Its output, ``div_run``,
+enables the divider. Three release flip-flops, one on each synchronous root,
+are cleared by ``rst_n`` directly and load ``div_run`` on their own clock.
+They drive ``rst_smp_n``, ``rst_half_n`` and ``rst_qtr_n``.
+
+The release is listed below. Edge *E* is the first ``clk_smp`` edge at which
+the synchronizer takes ``rst_n`` high.
+
+============ ===================================================================
+Edge         Event
+============ ===================================================================
+E            first synchronizer stage high
+E + 1        ``div_run`` high
+E + 2        divider phase 0, first divided edges, the three domain resets rise
+E + 3        first active ``clk_smp`` edge
+E + 4        first active ``clk_half`` edge
+E + 6        first active ``clk_qtr`` edge
+============ ===================================================================
+
+The domain resets therefore rise 2 to 3 ``clk_smp`` cycles after ``rst_n``
+rises, or 3 to 4 if the first stage resolves late, which is within the 12
+cycles of specification section 3.2. The release flip-flops are released from
+``rst_n`` while ``div_run`` is still low, so that event can never upset them.
+A counter on ``clk_smp`` that is cleared by ``rst_smp_n`` holds the divider
+phase of the last edge.
+
+2.2 Assertion
+-------------
+
+A falling ``rst_n`` clears the three release flip-flops at once, so every
+domain register is cleared without a clock. The first synchronizer stage
+takes the low level on the first or second ``clk_smp`` edge, ``div_run``
+falls on the next edge, and the divider is cleared on the edge after that.
+The divided and forwarded clocks thus stop low at the third or fourth
+``clk_smp`` edge after ``rst_n`` falls and stay low until the release edge.
+
+2.3 Minimum lengths
+-------------------
+
+The minimum low time of each reset is listed below, with what the logic
+itself needs.
+
+=========== ============================ ================================================================
+Reset       Minimum (specification)      Need of the logic
+=========== ============================ ================================================================
+rst_n       16 ``clk_smp`` cycles        3 cycles, so that ``div_run`` is low before ``rst_n`` rises
+bus_rst_n   3 ``clk_bus`` cycles         a pulse that reaches every clear pin, one cycle is ample
+=========== ============================ ================================================================
+
+The three cycles are one cycle to the first edge, one for a first stage
+that resolves late and one for the second stage. A shorter ``rst_n`` pulse
+can end while ``div_run`` is still high. It clears the domain registers, but
+the release flip-flops then load a high ``div_run`` on an edge that may lie
+close to the end of the pulse, and the release is not at divider phase 0.
+The 16 cycles of the specification hold the three with margin for the reset
+tree, and a full ``clk_qtr`` period passes with the divided clocks stopped. Every register of the three domains has an
+asynchronous clear, so no pipeline needs a clock to empty.
+
+2.4 Reset of one domain alone
+-----------------------------
+
+The outcome of each reset alone is given below.
+
+=========== ==============================================================================
+Reset       Outcome
+=========== ==============================================================================
+rst_n       Every register on ``clk_smp``, ``clk_half`` and ``clk_qtr`` is cleared, the
+            registers take their reset values, the sticky status and the offsets return to
+            zero, ``det_*_valid``, ``srv_update``, ``reg_ack`` and every lock flag are low,
+            and the forwarded clocks stop low. The write bus keeps running.
+bus_rst_n   Both write-bus stages clear at once and ``wbus_out`` is zero. Stage 1 loads
+            ``wbus_in`` again on the third ``clk_bus`` edge after ``bus_rst_n`` rises
+            (the fourth if the first stage resolves late), and ``wbus_out`` shows it one
+            edge later. The synchronous domains are not affected.
+=========== ==============================================================================
+
+2.5 Test mode
+-------------
+
+With ``test_mode`` high, ``div_run`` and the four internal resets are held
+high, so scan shift and capture never clear a register.
+
+3. Register port
+================
+
+3.1 Handshake
+-------------
+
+``reg_req`` passes through a two-stage synchronizer on ``clk_qtr``
+(``u_sync_req``) that is cleared by ``rst_qtr_n``. The access takes place in
+the cycle in which the synchronized request is high and ``reg_ack`` is still
+low. On the edge that ends that cycle, a write updates its register, a read
+loads ``reg_rdata``, and ``reg_ack`` rises. ``reg_ack`` falls on the second
+edge after the synchronizer takes ``reg_req`` low. The timing is listed below
+in ``clk_qtr`` edges.
+
+=================================================== ==========
+Event                                               Edges
+=================================================== ==========
+``reg_req`` rises to ``reg_ack`` rises               3 or 4
+``reg_req`` falls to ``reg_ack`` falls               3 or 4
+=================================================== ==========
+
+``reg_rdata`` changes only on the edge of a read access, so it holds the last
+read value from then on. ``reg_write``, ``reg_addr`` and ``reg_wdata`` are
+used without a synchronizer, because the controller holds them from before
+``reg_req`` rises, at least one ``clk_qtr`` cycle before the access, until
+``reg_ack`` is seen high. Their paths to the register file must be shorter than
+one ``clk_qtr`` period.
+
+While ``rst_qtr_n`` is low, the synchronizer and ``reg_ack`` are held low, so
+no request is accepted. A request that is high when the reset ends is served
+as a new request, its access taking place on the third ``clk_qtr`` edge after
+the release.
+
+3.2 Register file
+-----------------
+
+The register file follows the map of interface section 3. The points below
+are not visible from the map alone.
+
+* A write to ``BLK_LEN`` stores 0x0200 when bits 11 to 9 of the data are zero,
+  so values below 512 read and act as 512.
+* ``OFF_CLAMP`` stores its 12 bits as written. The solver receives 0x0BFF when
+  the stored value is 0x0C00 or above.
+* ``OFFSET0`` to ``OFFSET15`` read a copy of the solver's offset bus that is
+  taken in the cycle in which the solver signals that the new offsets are in
+  effect. Between a solve and its apply they read the offsets in use.
+* ``FREQ`` is read from a ``clk_half`` register. The crossing is synchronous
+  and the value read is the one present before the access edge.
+* ``LOCK``, ``DROP``, ``SOLVE``, ``FIT_OFFSET`` and ``FIT_SLOPE`` are read
+  directly from the partitions' and the solver's ``clk_qtr`` registers.
+
+3.3 Requests that meet a status update
+--------------------------------------
+
+An access and a status update can meet on one address in one ``clk_qtr``
+cycle. The outcome of every such case is given below.
+
+======================================= ====================================================================
+Case                                    Outcome
+======================================= ====================================================================
+W1C write and an event on one bit       the bit is set after the cycle, so no event is lost
+W1C write and an event on another bit   the written bits clear and the event's bit is set
+W1C read and an event                   the read returns the bits before the event, the next read shows it
+RO status read while its source changes the read returns the source as it was before the access edge
+OFFSET read and new offsets in effect   the read returns the previous offsets, a later read the new ones
+Write to a read-only address            ignored, so no status update is lost
+RW write                                no status source writes an RW register, so there is no conflict
+Request while ``rst_n`` is low          not accepted, served as a new request after the release
+======================================= ====================================================================
+
+4. Servo outputs
+================
+
+``srv_out`` drives every servo port from a ``clk_qtr`` flip-flop. The outputs
+are listed below with their source.
+
+=============== ===== ====================================================================
+Port            Bits  Source
+=============== ===== ====================================================================
+srv_offset      16    the solver's ``fit_offset``, loaded on the edge that raises ``srv_update``
+srv_slope       16    the solver's ``fit_slope``, loaded on the same edge
+srv_update      1     the solver's ``srv_update``, one ``clk_qtr`` cycle later
+srv_lock        16    the partitions' ``sts_lock``, one ``clk_qtr`` cycle later
+srv_loop_lock   1     the velocity loop's lock flag, taken on each ``clk_qtr`` edge
+=============== ===== ====================================================================
+
+The servo ports are timed from ``srv_clk``, which is the ``clk_qtr`` root
+through one buffer. ``srv_offset`` and ``srv_slope`` change only together with
+a ``srv_update`` pulse, and all of them are zero while ``rst_n`` is low.
+
+5. Write bus
+============
+
+``wbus_pipe`` holds two 146-bit registers on ``clk_bus``. Stage 1 is placed at
+the north end of the spine and stage 2 at the south end, so ``wbus_out`` is
+``wbus_in`` two ``clk_bus`` cycles later. ``bus_rst_n`` reaches both stages
+through its own synchronizer (``u_rst_ctrl/u_sync_bus``), which clears them at
+once and releases them on the second ``clk_bus`` edge after ``bus_rst_n``
+rises. No other logic is on ``clk_bus``.
+
+6. Top level
+============
+
+6.1 Connections
+---------------
+
+``mtr_top`` places the partitions without a parameter override. Partition *p*
+takes its slice of every spine bus, which is bits ``w*p + w - 1`` down to
+``w*p`` for a port of *w* bits per partition, and its own bit of
+``off_apply``, ``dsk_start`` and ``dsk_cadence``. The sample and detector
+slices are listed below.
+
+=========== ====================== ====================== ===================
+Instance    Samples                Detector data          Handshake bit
+=========== ====================== ====================== ===================
+u_quad0     ``smp_w_data[31:0]``   ``det_w_data[63:0]``   ``det_w_*[0]``
+u_quad1     ``smp_w_data[63:32]``  ``det_w_data[127:64]`` ``det_w_*[1]``
+u_quad2     ``smp_e_data[31:0]``   ``det_e_data[63:0]``   ``det_e_*[0]``
+u_quad3     ``smp_e_data[63:32]``  ``det_e_data[127:64]`` ``det_e_*[1]``
+=========== ====================== ====================== ===================
+
+``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` belong to partition *p*. Bits
+19 to 16 are the spine's own chains, two on the synchronous clocks and two on
+``clk_bus``, and ``scan_out[19:16]`` is tied low until scan insertion.
+
+6.2 Size
+--------
+
+The spine was synthesized with Yosys (``synth``, ``abc -D 5000``) against the
+kit's slow Liberty, with ``mtr_quad`` as a black box. The cell counts per unit
+are listed below. They are estimates before placement and buffering.
+
+=============== ========
+Unit            Cells
+=============== ========
+clk_ctrl        13
+rst_ctrl        14
+regs            1,462
+srv_out         82
+wbus_pipe       292
+vloop           3,180
+solver          11,410
+apply           11
+dsk_ctrl        2,194
+Total           20,004
+=============== ========
