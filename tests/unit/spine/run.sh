@@ -28,3 +28,8 @@ cd "$root/rtl"
 run clk_rst_tb clk_ctrl.sv rst_ctrl.sv clk_mux2.sv clk_buf.sv clk_dly.sv sync_2ff.sv rst_sync.sv $models
 run regs_tb regs.sv sync_2ff.sv
 run wbus_tb wbus_pipe.sv rst_sync.sv
+
+# Whole top level with the partitions and the SRAM models
+sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+run top_tb farrow_coef_pkg.sv $(ls *.sv | grep -v farrow_coef_pkg) $models \
+    "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
