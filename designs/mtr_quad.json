@@ -1,0 +1,102 @@
+{
+  "top": "mtr_quad",
+  "files": [
+    "rtl/farrow_coef_pkg.sv",
+    "rtl/mtr_quad.sv",
+    "rtl/mtr_track.sv",
+    "rtl/farrow.sv",
+    "rtl/phase_acc.sv",
+    "rtl/ted.sv",
+    "rtl/sync_det.sv",
+    "rtl/dropout.sv",
+    "rtl/blk_err.sv",
+    "rtl/deskew_fifo.sv",
+    "rtl/dsk_read.sv",
+    "rtl/sram_2p_256x16.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_smp",
+      "period_ns": 5.5556,
+      "target_ns": 5.5556
+    },
+    {
+      "port": "clk_half",
+      "period_ns": 11.1112,
+      "target_ns": 11.1112
+    },
+    {
+      "port": "clk_qtr",
+      "period_ns": 22.2223,
+      "target_ns": 22.2223
+    }
+  ],
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_qtr_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mtr_tb",
+    "files": [
+      "rtl/mtr_top.sv",
+      "rtl/clk_ctrl.sv",
+      "rtl/clk_mux2.sv",
+      "rtl/clk_buf.sv",
+      "rtl/clk_dly.sv",
+      "rtl/rst_ctrl.sv",
+      "rtl/rst_sync.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/vloop.sv",
+      "rtl/solver.sv",
+      "rtl/solver_div.sv",
+      "rtl/apply.sv",
+      "rtl/dsk_ctrl.sv",
+      "rtl/regs.sv",
+      "rtl/srv_out.sv",
+      "rtl/wbus_pipe.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/*.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mtr_quad/config.mk",
+    "sdc": [
+      "constraints/mtr_quad_func.sdc",
+      "constraints/mtr_quad_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_clock",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,186 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their coverage
+.. ===========================================================================
+
+=====================================
+Samburu-MTR Design Review Findings
+=====================================
+
+1. First review
+===============
+
+The plan was reviewed before design work for faults in ordinary operation, at
+limits, errors and mode changes, and against its budgets. Each finding below
+gives the failing case, its severity, the fix taken into the specification and
+the test or run that covers it. A coverage entry that names a bench run refers
+to a run of the top-level testbench (``tb/mtr_tb.sv``, section 2 of the
+verification plan), and an entry that names a script refers to ``scripts/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One interpolator per track gives one interpolant per cycle. A track
+       whose phase dithers around a sample boundary, or a tape 0.1 % fast,
+       needs two interpolants in one cycle, so a symbol is lost or the FIFO
+       overflows.
+     - serious
+     - The symbol rate never exceeds the sample rate over the specified
+       range. The Farrow window holds NTAPS + 2 samples, and a transient stuff
+       moves it back one sample. A stuff beyond the slack is flagged and
+       counted.
+     - bench runs ``workload`` (zero offset), ``rate_low`` (bottom of the
+       range, stuff burst beyond the slack)
+   * - DR-2
+     - A FIFO entry holds a pair. With marks on opposite halves of an entry,
+       equal read pointers leave one track a sample late, so every odd mark
+       difference fails.
+     - serious
+     - The read position is kept in symbols, with the previous entry held so
+       that a pair can start on either half.
+     - bench run ``skew`` (odd and even mark differences, 239 included)
+   * - DR-3
+     - No port carried mark positions or a common start, so each partition
+       aligned to its own latest track and the partitions drifted apart.
+     - serious
+     - ``dsk_ctrl`` in the spine collects the 16 due positions, sets one common
+       read start and sends one common cadence to all partitions through equal
+       register depth.
+     - bench runs ``skew`` (marks spread over all partitions) and ``dropout``
+       (one track disabled)
+   * - DR-4
+     - At the largest spread only 11 to 14 entries remain, so a short stall of
+       ``det_ready`` overwrites unread data, and at zero offset the backlog
+       never drains.
+     - serious
+     - The specification derives the stall budget as a total count, states that
+       the backlog drains only below the sample rate, flags overflow and
+       realigns at the next mark.
+     - bench run ``stall`` (budget spent in scattered cycles, and one cycle
+       more)
+   * - DR-5
+     - With only tracks 0 and 1 active the fit's denominator is 1, and a small
+       error difference moves track 15's offset by 1.5 samples in one apply.
+     - serious
+     - The slope is updated only above a denominator threshold, else the offset
+       alone is fitted with the slope held. Each offset step is clamped below
+       one sample.
+     - bench run ``dropout`` (active sets {0, 1} and {7, 8})
+   * - DR-6
+     - A plain masked error sum lets the loop gain fall 16 times with 15 tracks
+       in dropout, and damping drops from 0.7 to about 0.18.
+     - serious
+     - The sum is scaled by one over the active count from a 16-entry table,
+       and the integrator holds when no track is active.
+     - bench run ``dropout`` (12 and 15 tracks in dropout during a velocity
+       ramp)
+   * - DR-7
+     - In shift mode the divided-clock muxes took ``clk_smp`` ahead of its
+       matched delay, which skews every ``clk_smp`` register 0.5 ns late.
+     - serious
+     - The test input of each divided-clock mux takes the output of the
+       matched delay.
+     - flat skew script in both modes and the scan shift simulation (not yet
+       run)
+   * - DR-8
+     - Spine leaf trees without a latency target clock a solver register about
+       1.7 ns before the partition registers and break the crossing skew.
+     - serious
+     - Spine leaves are padded at their roots to the partition's pin-to-register
+       latency, read per corner from its timing views.
+     - flat timing and skew scripts at both corners (not yet run)
+   * - DR-9
+     - Port buffers had no rows in the edge channels, so 196 west-edge ports
+       would detour through a 25 um channel.
+     - serious
+     - Edge channels contain powered rows, and each port buffer is placed
+       beside its pin by script.
+     - top placement run and the electrical check of ``signoff run``
+       (not yet run)
+   * - DR-10
+     - A Horner multiply-add needs 4.4 to 5.6 ns against a 4.3 ns stage.
+     - serious
+     - Each multiply-add takes two pipeline stages.
+     - placed timing of ``mtr_quad`` at the slow corner
+   * - DR-11
+     - An asynchronous clear of the divider just after a phase-0 edge cuts a
+       runt pulse onto every divided and forwarded clock.
+     - minor
+     - The divider is reset synchronously on ``clk_smp`` into the low state.
+     - bench run ``resets`` (reset in every divider phase)
+   * - DR-12
+     - The solve budget allowed two cycles for the last sample to reach the
+       block accumulator against three to five for the listed pipeline.
+     - minor
+     - The row is derived from NTAPS and the RTL's stage count.
+     - bench run ``latency`` (solve-and-update measured at the ports)
+   * - DR-13
+     - The divider's scan flip-flop and mux take 0.8 to 0.9 ns, not 0.5 ns.
+     - minor
+     - The clock budget uses 0.9 ns, 4.1 ns insertion delay in all.
+     - flat insertion-delay script (not yet run)
+
+2. Second review
+================
+
+A second reading of the plan and the requirements raised the cases below.
+Each held for the plan as written, and each is now settled in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A locked track 100 samples behind nominal loses its sync mark in a
+       dropout. Its start taken from the skew model is 100 symbols out,
+       because the TED measures error only to the nearest symbol.
+     - serious
+     - A track without a mark in a block keeps its running read position,
+       which the previous alignment set, and is flagged. A track that has
+       never been aligned is flagged as having no position.
+     - bench run ``nomark``
+   * - SR-2
+     - No block-end indication reached the solver, so with tracks 480 samples
+       apart the fit combined errors of two blocks.
+     - serious
+     - Each track toggles ``blk_done`` when it freezes its block error and
+       holds the frozen value until its next block end. The solver captures
+       when every active track is done, or at a timeout, and counts its
+       budget from the latest track's last sample.
+     - bench run ``skew``
+   * - SR-3
+     - An offset step of 0.98 sample and a common-phase step of 0.08 in one
+       cycle cross two sample boundaries, but the accumulator makes one skip.
+     - serious
+     - The offset step is clamped so that its magnitude plus the largest
+       common-phase step per sample cycle (0.25 sample) stays below one
+       sample, in both directions.
+     - bench run ``offset_limit`` and the phase accumulator unit check
+   * - SR-4
+     - A stall on one detector port leaves that partition a pair behind, and
+       the common cadence never lets it catch up, so isolated stalls add up
+       to an overflow.
+     - serious
+     - Each partition counts the cadences that it could not serve and serves
+       them in later cycles, with or without a cadence.
+     - bench run ``stall`` (one port only, symbol rate 0.9)
+   * - SR-5
+     - At the top symbol rate no skip ever restores the stuff slack, so a third
+       negative offset step loses a symbol.
+     - serious
+     - At each block end the window is returned to its newest position while
+       the track is in its preamble, and the deskew start absorbs the move.
+     - bench run ``offset_limit``

@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# mtr_quad.toml
+# Partition sign-off configuration
+# -----------------------------------------------------------------------------
+
+include  = "signoff/mtr_quad.limits.toml"
+design   = "designs/mtr_quad.json"
+patience = 4
+
+[files]
+synth = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/1_2_yosys.v"
+odb   = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/6_final.odb"
+gds   = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/6_final.gds"
+
+[sim]
+models = ["rtl/sim/sg13g2_dlygate4sd1_1.v"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mtr_quad_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mtr_quad_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted in the physical flow"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "test controls, constant in each mode"
