@@ -28,7 +28,7 @@ SPAN = 5
 
 # Pipeline depths in clk_smp cycles
 PIN_DELAY = 1
-FARROW_DELAY = 8
+FARROW_DELAY = 10
 ERROR_DELAY = 5
 
 
@@ -164,6 +164,11 @@ def run(rate, skew, cycles, active=None, kp=0x40, ki=0x08, solve_every=0, seed=1
     return trace, np.array(residual), tracks, fit
 
 
+def ramp_down(cycle):
+    # 0.1 of the sample rate over 10,000 cycles, after the first lock
+    return 1.0 - 0.1 * min(max(cycle - 1500, 0) / 10000.0, 1.0)
+
+
 def lock_cycle(trace):
     for cycle, (lock, _) in enumerate(trace):
         if lock:
@@ -177,8 +182,7 @@ def main():
     cases = [
         ("rate 1.00", dict(rate=1.0, skew=np.zeros(TRACKS), cycles=3000), 600),
         ("rate 0.99", dict(rate=0.99, skew=np.zeros(TRACKS), cycles=3000), 900),
-        ("rate 0.95", dict(rate=0.95, skew=np.zeros(TRACKS), cycles=6000), None),
-        ("rate 0.90", dict(rate=0.90, skew=np.zeros(TRACKS), cycles=12000), None),
+        ("ramp 1.00 to 0.90", dict(rate=1.0, skew=np.zeros(TRACKS) + 0.3, cycles=13000, ramp=ramp_down), None),
         ("rate 1.00, 4 tracks", dict(rate=1.0, skew=np.zeros(TRACKS), cycles=3000, active=[1] * 4 + [0] * 12), 600),
         ("rate 1.00, 1 track", dict(rate=1.0, skew=np.zeros(TRACKS), cycles=3000, active=[1] + [0] * 15), 600),
     ]
