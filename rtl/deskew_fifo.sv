@@ -112,11 +112,14 @@ module deskew_fifo (
   assign fill    = wr_count - read_pos;
   assign counted = run & enable & ~drop;
 
+  // A fill of 960 and above is a read position up to 64 symbols ahead of
+  // the write count, which a start with a low due position can leave
+  // behind. It waits for data and is no overflow.
   logic fill_high;
   logic fill_ok;
 
-  assign fill_high = fill > 10'd508;
-  assign fill_ok   = (fill >= 10'd2) & ~fill_high;
+  assign fill_high = (fill > 10'd508) & (fill < 10'd960);
+  assign fill_ok   = (fill >= 10'd2) & (fill <= 10'd508);
 
   // due position
   logic [9:0] mark_age;
@@ -127,9 +130,10 @@ module deskew_fifo (
   assign age_limited = mark_age[9] ? 10'd0 : (mark_age[8] ? 10'd256 : {2'b00, mark_age[7:0]});
   assign read_ahead  = read_count + read_lag;
 
-  // An unaligned track reports the earliest start position whose data has
-  // surely been written, so that it never holds the common start ahead.
-  assign due = aligned ? (mark_pos - read_pos + read_count) : (read_ahead - age_limited);
+  // An unaligned track reports a start position that its data reaches
+  // about when the start arrives, 16 symbols ahead of what is written now,
+  // so that it holds the common start back as little as possible.
+  assign due = aligned ? (mark_pos - read_pos + read_count) : (read_ahead - age_limited - 10'd16);
 
   // start positions
   logic [9:0] aligned_base;

@@ -1,0 +1,414 @@
+#!/usr/bin/env python3
+# ============================================================================
+# deskew.py
+# Bit-exact clock-cycle model of the deskew path
+# ============================================================================
+"""Each class holds the registers of one RTL unit.  A clk_smp edge ends every
+model cycle and a clk_half edge ends every odd one.  comb() gives the
+combinational values from the registers and inputs of the cycle, and the
+edge methods compute the next registers from them."""
+
+FILL_LIMIT = 508
+BEHIND = 960
+DUE_LEAD = 16
+ROUND_LIMIT = 255
+HOLDOFF = 5
+OWED_MAX = 0x1FF
+
+
+def wrap10(value):
+    return value & 0x3FF
+
+
+def later(a, b):
+    return (a ^ 0x200) > (b ^ 0x200)
+
+
+# ----------------------------------------------------------------------------
+# deskew_fifo
+# ----------------------------------------------------------------------------
+class Fifo:
+    def __init__(self):
+        # clk_smp
+        self.sym_count = 0
+        self.low_byte = 0
+        self.pair_data = 0
+        self.pair_toggle = 0
+        self.mark_smp = 0
+        self.mark_toggle = 0
+        # clk_half
+        self.pair_seen = 0
+        self.wr_en = 0
+        self.wr_data = 0
+        self.wr_count = 0
+        self.read_pos = 0
+        self.run = 0
+        self.aligned = 0
+        self.mark_seen = 0
+        self.mark_pos = 0
+        self.found = 0
+        self.sram_odd = 0
+        self.sram_lane = 0
+        self.rd_q = 0
+        self.rd_odd = 0
+        self.rd_lane = 0
+        self.prev_entry = 0
+        self.skid_data = 0
+        self.out_data = 0
+        self.mem = [0] * 256
+        self.dout = 0
+
+    def smp_edge(self, valid, first, data):
+        if not valid:
+            return
+        count = self.sym_count
+        self.sym_count = wrap10(count + 1)
+        if count & 1:
+            self.pair_data = (data << 8) | self.low_byte
+            self.pair_toggle ^= 1
+        else:
+            self.low_byte = data
+        if first:
+            self.mark_smp = count
+            self.mark_toggle ^= 1
+
+    def comb(self, enable, drop, read_count, read_lag, start, start_pos):
+        c = {}
+        c["fill"] = fill = wrap10(self.wr_count - self.read_pos)
+        c["counted"] = self.run & enable & (1 - drop)
+        c["fill_high"] = int(FILL_LIMIT < fill < BEHIND)
+        c["fill_ok"] = int(2 <= fill <= FILL_LIMIT)
+        age = wrap10(self.wr_count - self.mark_pos)
+        c["age"] = age
+        if age & 0x200:
+            limited = 0
+        elif age & 0x100:
+            limited = 256
+        else:
+            limited = age & 0xFF
+        ahead = wrap10(read_count + read_lag)
+        if self.aligned:
+            c["due"] = wrap10(self.mark_pos - self.read_pos + read_count)
+        else:
+            c["due"] = wrap10(ahead - limited - DUE_LEAD)
+        c["aligned_base"] = base = wrap10(self.mark_pos - start_pos + read_count)
+        c["nomark_base"] = wrap10(self.wr_count - read_lag)
+        moved = (not self.run) or base != self.read_pos
+        c["prime_need"] = int(start and self.found and enable and moved and (base & 1))
+        c["expired"] = int((age >> 6) == 9)
+        c["ovf_event"] = int(self.run and enable and c["fill_high"])
+        c["nomark_event"] = int(start and enable and not self.found)
+        return c
+
+    def word(self):
+        if not self.rd_lane:
+            return 0
+        if self.rd_odd:
+            return ((self.rd_q & 0xFF) << 8) | (self.prev_entry >> 8)
+        return self.rd_q
+
+    def half_edge(self, c, enable, start, start_pos, read_count, read_lag, ctl):
+        issue_word = ctl["issue_word"]
+        issue_prime = ctl["issue_prime"]
+        step = 2 if issue_word else 0
+        rd_en = (issue_word or issue_prime) and self.run and c["fill_ok"]
+        next_pos = ((self.read_pos >> 1) + (self.read_pos & 1)) & 0x1FF
+        rd_addr = ((self.read_pos >> 1) & 0xFF) if issue_prime else (next_pos & 0xFF)
+        word = self.word()
+
+        # SRAM, the two ports never share an address
+        if self.wr_en:
+            assert not (rd_en and rd_addr == (self.wr_count >> 1) & 0xFF), "port clash"
+        new_dout = self.mem[rd_addr] if rd_en else self.dout
+        if self.wr_en:
+            self.mem[(self.wr_count >> 1) & 0xFF] = self.wr_data
+
+        nxt = {}
+        nxt["pair_seen"] = self.pair_toggle
+        nxt["wr_en"] = self.pair_toggle ^ self.pair_seen
+        nxt["wr_data"] = self.pair_data
+        nxt["wr_count"] = wrap10(self.wr_count + 2) if self.wr_en else self.wr_count
+        nxt["mark_seen"] = self.mark_toggle
+        if self.mark_toggle != self.mark_seen:
+            nxt["mark_pos"] = self.mark_smp
+            nxt["found"] = enable
+        elif start or c["expired"] or not enable:
+            nxt["found"] = 0
+
+        if not enable:
+            nxt["run"] = 0
+            nxt["aligned"] = 0
+            nxt["read_pos"] = wrap10(self.read_pos + step)
+        elif start and self.found:
+            nxt["run"] = 1
+            nxt["aligned"] = 1
+            nxt["read_pos"] = wrap10(c["aligned_base"] + step)
+        elif c["fill_high"] and self.run:
+            nxt["run"] = 0
+            nxt["aligned"] = 0
+            nxt["read_pos"] = wrap10(self.read_pos + step)
+        elif start and not self.run:
+            nxt["run"] = 1
+            nxt["read_pos"] = wrap10(c["nomark_base"] + step)
+        else:
+            nxt["read_pos"] = wrap10(self.read_pos + step)
+
+        nxt["sram_odd"] = self.read_pos & 1
+        nxt["sram_lane"] = int(bool(rd_en and enable))
+        if ctl["rd_capture"]:
+            nxt["rd_q"] = self.dout
+            nxt["rd_odd"] = self.sram_odd
+            nxt["rd_lane"] = self.sram_lane
+        if ctl["prev_load"]:
+            nxt["prev_entry"] = self.rd_q
+        if ctl["skid_from_rd"]:
+            nxt["skid_data"] = word
+        if ctl["out_from_skid"]:
+            nxt["out_data"] = self.skid_data
+        elif ctl["out_from_rd"]:
+            nxt["out_data"] = word
+        nxt["dout"] = new_dout
+        return nxt
+
+
+# ----------------------------------------------------------------------------
+# dsk_read
+# ----------------------------------------------------------------------------
+class Read:
+    def __init__(self):
+        self.owed = 0
+        self.prime_pending = 0
+        self.read_count = 0
+        self.sram_valid = 0
+        self.sram_prime = 0
+        self.rd_valid = 0
+        self.rd_prime = 0
+        self.out_valid = 0
+        self.skid_valid = 0
+
+    def lag(self, cadence):
+        pairs = (self.owed + cadence + 1) & 0x3FF
+        return ((pairs & 0x1FF) << 1) & 0x3FF
+
+    def comb(self, cadence, det_ready, fills, counted):
+        c = {}
+        starved = any(counted[k] and fills[k] < 2 for k in range(4))
+        held = self.sram_valid + self.rd_valid + self.out_valid + self.skid_valid
+        leave = self.out_valid & det_ready
+        room = (held - leave) <= 2
+        c["issue_prime"] = int(self.prime_pending and room)
+        c["issue_word"] = int((not self.prime_pending) and room
+                              and (self.owed != 0 or cadence) and not starved)
+        rd_word = self.rd_valid & (1 - self.rd_prime)
+        out_free = (1 - self.out_valid) | leave
+        c["leave"] = leave
+        c["out_free"] = out_free
+        c["rd_word"] = rd_word
+        c["out_from_skid"] = out_free & self.skid_valid
+        c["out_from_rd"] = out_free & (1 - self.skid_valid) & rd_word
+        c["skid_from_rd"] = rd_word & int(out_free == self.skid_valid)
+        c["prev_load"] = c["out_from_rd"] | c["skid_from_rd"] | (self.rd_valid & self.rd_prime)
+        c["rd_capture"] = self.sram_valid
+        return c
+
+    def have(self, fills, counted):
+        used = [0 if f & 0x200 else f for f in fills]
+        if counted[0] and counted[1]:
+            low = min(used[0], used[1])
+        else:
+            low = used[0] if counted[0] else used[1]
+        if counted[2] and counted[3]:
+            high = min(used[2], used[3])
+        else:
+            high = used[2] if counted[2] else used[3]
+        low_any = counted[0] or counted[1]
+        high_any = counted[2] or counted[3]
+        if low_any and high_any:
+            least = min(low, high)
+        else:
+            least = low if low_any else high
+        none = 0 if (low_any or high_any) else 1
+        return (none << 10) | wrap10(self.read_count + least)
+
+    def half_edge(self, c, cadence, start, prime_need):
+        nxt = {}
+        if cadence and not c["issue_word"] and self.owed != OWED_MAX:
+            nxt["owed"] = self.owed + 1
+        elif not cadence and c["issue_word"]:
+            nxt["owed"] = self.owed - 1
+        nxt["prime_pending"] = int((self.prime_pending and not c["issue_prime"])
+                                   or (start and any(prime_need)))
+        if c["issue_word"]:
+            nxt["read_count"] = wrap10(self.read_count + 2)
+        nxt["sram_valid"] = c["issue_word"] | c["issue_prime"]
+        nxt["sram_prime"] = c["issue_prime"]
+        nxt["rd_valid"] = self.sram_valid | (c["rd_word"] & (1 - c["out_from_rd"]) & (1 - c["skid_from_rd"]))
+        nxt["rd_prime"] = self.sram_valid & self.sram_prime
+        nxt["out_valid"] = c["out_from_skid"] | c["out_from_rd"] | (self.out_valid & (1 - c["leave"]))
+        nxt["skid_valid"] = c["skid_from_rd"] | (self.skid_valid & (1 - c["out_free"]))
+        return nxt
+
+
+# ----------------------------------------------------------------------------
+# mtr_quad deskew part: pin registers, four FIFOs, read control
+# ----------------------------------------------------------------------------
+class Quad:
+    def __init__(self):
+        self.fifos = [Fifo() for _ in range(4)]
+        self.read = Read()
+        self.start_q = 0
+        self.start_pos_q = 0
+        self.cadence_q = 0
+        self.dsk_mark = [0] * 4
+        self.dsk_have = 0x400
+        self.dsk_found = [0] * 4
+        self.ovf = [0] * 4
+        self.nomark = [0] * 4
+
+    def det_valid(self):
+        return self.read.out_valid
+
+    def det_data(self):
+        return [f.out_data for f in self.fifos]
+
+    def half_edge(self, enable, drop, det_ready, dsk_start, dsk_pos, dsk_cadence):
+        rd = self.read
+        cad = self.cadence_q
+        lag = rd.lag(cad)
+        fc = [self.fifos[k].comb(enable[k], drop[k], rd.read_count, lag,
+                                 self.start_q, self.start_pos_q) for k in range(4)]
+        fills = [c["fill"] for c in fc]
+        counted = [c["counted"] for c in fc]
+        ctl = rd.comb(cad, det_ready, fills, counted)
+        have = rd.have(fills, counted)
+        prime_need = [c["prime_need"] for c in fc]
+        nf = [self.fifos[k].half_edge(fc[k], enable[k], self.start_q, self.start_pos_q,
+                                      rd.read_count, lag, ctl) for k in range(4)]
+        nr = rd.half_edge(ctl, cad, self.start_q, prime_need)
+        self.ovf = [c["ovf_event"] for c in fc]
+        self.nomark = [c["nomark_event"] for c in fc]
+        found = [f.found for f in self.fifos]
+        # commit
+        for fifo, nxt in zip(self.fifos, nf):
+            fifo.__dict__.update(nxt)
+        rd.__dict__.update(nr)
+        self.dsk_mark = [c["due"] for c in fc]
+        self.dsk_have = have
+        self.dsk_found = found
+        self.start_q = dsk_start
+        self.start_pos_q = dsk_pos
+        self.cadence_q = dsk_cadence
+
+
+# ----------------------------------------------------------------------------
+# dsk_ctrl
+# ----------------------------------------------------------------------------
+class Ctrl:
+    def __init__(self):
+        self.due_q = [0] * 16
+        self.found_q = [0] * 16
+        self.en_q = [0] * 16
+        self.drop_q = [0] * 16
+        self.lock_q = [0] * 16
+        self.read_count = 0
+        self.started = 0
+        self.reading = 0
+        self.holdoff = 0
+        self.round_age = 0
+        self.go_q = 0
+        self.part_valid = [0] * 4
+        self.part_distance = [0] * 4
+        self.part_due = [0] * 4
+        self.dsk_start = 0
+        self.dsk_pos = 0
+        self.dsk_cadence = 0
+
+    def half_edge(self, dsk_mark, dsk_found, dsk_have, trk_en, trk_drop, trk_lock):
+        expected = [self.en_q[t] and not self.drop_q[t] and (self.lock_q[t] or not self.started)
+                    for t in range(16)]
+        all_found = all(self.found_q[t] or not expected[t] for t in range(16))
+        round_open = any(self.found_q) and self.holdoff == 0
+        go = int(round_open and (all_found or self.round_age == ROUND_LIMIT))
+
+        best_valid = [0] * 4
+        best_distance = [0] * 4
+        best_due = [0] * 4
+        for p in range(4):
+            for k in range(4):
+                t = 4 * p + k
+                dist = wrap10(self.due_q[t] - self.read_count)
+                if self.found_q[t] and (not best_valid[p] or later(dist, best_distance[p])):
+                    best_valid[p] = 1
+                    best_distance[p] = dist
+                    best_due[p] = self.due_q[t]
+        top_valid = 0
+        top_distance = 0
+        start_pos = 0
+        for p in range(4):
+            if self.part_valid[p] and (not top_valid or later(self.part_distance[p], top_distance)):
+                top_valid = 1
+                top_distance = self.part_distance[p]
+                start_pos = self.part_due[p]
+
+        next_count = wrap10(self.read_count + 2)
+        ready = True
+        for p in range(4):
+            have = dsk_have[p]
+            ahead = wrap10(have - next_count)
+            ready = ready and ((have >> 10) or not (ahead & 0x200))
+        cadence = int(self.reading and ready)
+
+        # registers
+        self.dsk_start = self.go_q
+        self.dsk_pos = start_pos
+        self.dsk_cadence = cadence
+        if cadence:
+            self.read_count = next_count
+        self.part_valid = best_valid
+        self.part_distance = best_distance
+        self.part_due = best_due
+        holdoff = self.holdoff
+        if self.started and holdoff == 1:
+            self.reading = 1
+        self.go_q = go
+        if go:
+            self.started = 1
+            self.holdoff = HOLDOFF
+        elif holdoff:
+            self.holdoff = holdoff - 1
+        self.round_age = self.round_age + 1 if (round_open and not go) else 0
+        self.due_q = [m for part in dsk_mark for m in part]
+        self.found_q = [f for part in dsk_found for f in part]
+        self.en_q = list(trk_en)
+        self.drop_q = list(trk_drop)
+        self.lock_q = list(trk_lock)
+
+
+# ----------------------------------------------------------------------------
+# Four partitions and the spine control
+# ----------------------------------------------------------------------------
+class Deskew:
+    def __init__(self):
+        self.quads = [Quad() for _ in range(4)]
+        self.ctrl = Ctrl()
+        self.cycle = 0
+
+    def step(self, syms, enable, drop, lock, det_ready):
+        """One clk_smp cycle.  syms[t] = (valid, first, data); enable, drop,
+        lock are 16 flags and det_ready 4 flags, held for a clk_half cycle."""
+        half = self.cycle & 1
+        if half:
+            ctrl = self.ctrl
+            marks = [q.dsk_mark for q in self.quads]
+            founds = [q.dsk_found for q in self.quads]
+            haves = [q.dsk_have for q in self.quads]
+            start, pos, cadence = ctrl.dsk_start, ctrl.dsk_pos, ctrl.dsk_cadence
+            for p, q in enumerate(self.quads):
+                q.half_edge(enable[4 * p:4 * p + 4], drop[4 * p:4 * p + 4], det_ready[p],
+                            start, pos, cadence)
+            ctrl.half_edge(marks, founds, haves, enable, drop, lock)
+        for p, q in enumerate(self.quads):
+            for k in range(4):
+                valid, first, data = syms[4 * p + k]
+                q.fifos[k].smp_edge(valid, first, data)
+        self.cycle += 1

@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_vectors.py
+# Deskew scenarios, model run, property checks and vectors
+# ============================================================================
+"""Usage: gen_vectors.py OUTDIR [CASE ...]
+
+Writes OUTDIR/CASE.stim (one line per clk_smp cycle) and OUTDIR/CASE.exp (one
+line per clk_half cycle) for dsk_unit_tb, and checks the model's own
+properties on the way."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
+
+import deskew  # noqa: E402
+
+PREAMBLE = 64
+MARK_LEN = 32
+
+
+# ----------------------------------------------------------------------------
+# Track streams
+# ----------------------------------------------------------------------------
+class Stream:
+    """Symbols of one track: a common emit pattern delayed by the skew.
+    The data byte is the low byte of the symbol's index in the tape's own
+    symbol sequence, so aligned tracks carry equal bytes."""
+
+    def __init__(self, skew, blk_len):
+        self.skew = skew
+        self.period = PREAMBLE + MARK_LEN + blk_len
+        self.index = 0
+        self.missing_marks = set()
+
+    def symbol(self):
+        index = self.index
+        self.index += 1
+        position = index % self.period
+        block = index // self.period
+        first = int(position == PREAMBLE + MARK_LEN and block not in self.missing_marks)
+        return first, index & 0xFF
+
+
+class Scenario:
+    def __init__(self, name, cycles, rate=1.0, blk_len=512, seed=1):
+        self.name = name
+        self.cycles = cycles
+        self.rate = rate
+        self.blk_len = blk_len
+        self.rng = random.Random(seed)
+        self.skews = [0] * 16
+        self.enable = [[1] * 16 for _ in range(cycles)]
+        self.drop = [[0] * 16 for _ in range(cycles)]
+        self.ready = [[1] * 4 for _ in range(cycles)]
+        self.missing = {}
+        self.slips = {}
+        self.exempt = {}
+
+    def set_range(self, table, start, stop, index, value):
+        for c in range(start & ~1, min(stop & ~1, self.cycles)):
+            table[c][index] = value
+
+    def emits(self):
+        acc = 0.0
+        pattern = []
+        for _ in range(self.cycles + 600):
+            acc += self.rate
+            if acc >= 1.0 - 1e-9:
+                acc -= 1.0
+                pattern.append(1)
+            else:
+                pattern.append(0)
+        return pattern
+
+
+def run(scn):
+    model = deskew.Deskew()
+    pattern = scn.emits()
+    streams = [deskew_stream(scn, t) for t in range(16)]
+    stim = []
+    exp = []
+    lock = [0] * 16
+    trace = []
+    for c in range(scn.cycles):
+        syms = []
+        for t in range(16):
+            s = streams[t]
+            moment = c - s.skew
+            valid = pattern[moment] if moment >= 0 else 0
+            if valid and (t, s.index) in scn.slips:
+                s.index += 1
+            if valid:
+                first, data = s.symbol()
+                if first:
+                    lock[t] = 1
+            else:
+                first, data = 0, 0
+            syms.append((valid, first, data))
+        enable = scn.enable[c]
+        drop = scn.drop[c]
+        ready = scn.ready[c]
+        record = None
+        if c & 1:
+            ctrl = model.ctrl
+            record = {
+                "valid": [q.det_valid() for q in model.quads],
+                "data": [q.det_data() for q in model.quads],
+                "start": ctrl.dsk_start, "pos": ctrl.dsk_pos, "cadence": ctrl.dsk_cadence,
+                "owed": [q.read.owed for q in model.quads],
+                "run": [f.run for q in model.quads for f in q.fifos],
+                "aligned": [f.aligned for q in model.quads for f in q.fifos],
+            }
+        model.step(syms, enable, drop, list(lock), ready)
+        if record is not None:
+            record["ovf"] = [v for q in model.quads for v in q.ovf]
+            record["nomark"] = [v for q in model.quads for v in q.nomark]
+            record["ready"] = list(ready)
+            record["enable"] = list(enable)
+            trace.append(record)
+        word = 0
+        for t in range(16):
+            valid, first, data = syms[t]
+            word |= ((valid << 9) | (first << 8) | data) << (10 * t)
+        word |= bits(enable) << 160
+        word |= bits(drop) << 176
+        word |= bits(lock) << 192
+        word |= bits(ready) << 208
+        stim.append(word)
+    for r in trace:
+        word = 0
+        for p in range(4):
+            for k in range(4):
+                word |= r["data"][p][k] << (64 * p + 16 * k)
+        word |= bits(r["valid"]) << 256
+        word |= r["cadence"] << 260
+        word |= r["pos"] << 261
+        word |= r["start"] << 271
+        word |= bits(r["nomark"]) << 272
+        word |= bits(r["ovf"]) << 288
+        exp.append(word)
+    return stim, exp, trace
+
+
+def deskew_stream(scn, t):
+    s = Stream(scn.skews[t], scn.blk_len)
+    s.missing_marks = scn.missing.get(t, set())
+    return s
+
+
+def bits(flags):
+    value = 0
+    for i, f in enumerate(flags):
+        value |= int(f) << i
+    return value
+
+
+# ----------------------------------------------------------------------------
+# Properties of the model run
+# ----------------------------------------------------------------------------
+def check(scn, trace, expect_ovf=False, moves=False):
+    """Returns a list of failures: words of aligned, enabled tracks must
+    carry equal bytes, each pair must hold consecutive symbols, every
+    partition's stream must advance by one pair per transfer unless a start
+    moved it, and overflow must appear only where expected."""
+    fails = []
+    transfers = [0] * 4
+    last = [None] * 4
+    ovf_seen = False
+    for h, r in enumerate(trace):
+        if any(r["ovf"]):
+            ovf_seen = True
+        for p in range(4):
+            if not (r["valid"][p] and r["ready"][p]):
+                continue
+            transfers[p] += 1
+            low = {}
+            for k in range(4):
+                t = 4 * p + k
+                if all(trace[max(0, h - j)]["aligned"][t] for j in range(5)) and r["enable"][t]:
+                    value = r["data"][p][k]
+                    low[t] = value & 0xFF
+                    if value >> 8 != ((value & 0xFF) + 1) & 0xFF:
+                        fails.append(f"half {h} track {t}: pair {value:04x} not consecutive")
+            if not low:
+                continue
+            values = sorted(low.values())
+            common = max(set(values), key=values.count)
+            for t, v in low.items():
+                if v != common and t not in scn.exempt.get(h // 64, ()):
+                    fails.append(f"half {h} track {t}: byte {v:02x} against {common:02x}")
+            if last[p] is not None and (common - last[p]) & 0xFF != 2 and not moves:
+                fails.append(f"half {h} quad {p}: stream jumps from {last[p]:02x} to {common:02x}")
+            last[p] = common
+    if ovf_seen != expect_ovf:
+        fails.append(f"overflow seen {ovf_seen}, expected {expect_ovf}")
+    return fails, transfers
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+def case_skew():
+    """Spread of 480 samples over all four partitions, odd and even mark
+    differences (239 included), rate 1.0, every ready high."""
+    scn = Scenario("skew", 9000)
+    skews = [0, 480, 239, 1, 240, 120, 77, 478, 2, 479, 300, 13, 241, 400, 100, 55]
+    scn.skews = skews
+    return scn, {}
+
+
+def case_rate90():
+    """Rate 0.9, isolated det_ready low cycles on partition 1 only; the backlog
+    drains without overflow."""
+    scn = Scenario("rate90", 12000, rate=0.9, seed=3)
+    scn.skews = [scn.rng.randrange(0, 481) for _ in range(16)]
+    for c in range(3000, 11000, 40):
+        scn.set_range(scn.ready, c, c + 2, 1, 0)
+    return scn, {}
+
+
+def case_nomark():
+    """A locked track misses its mark, a track is disabled, a track is in
+    dropout for a stretch and a track slips one symbol and is realigned."""
+    scn = Scenario("nomark", 12000, rate=0.95, seed=5)
+    scn.skews = [scn.rng.randrange(0, 481) for _ in range(16)]
+    scn.missing = {5: {2}, 12: {0}}
+    for c in range(scn.cycles):
+        scn.enable[c][9] = 0
+    scn.set_range(scn.drop, 3000, 5000, 2, 1)
+    scn.slips = {(14, 1500): True}
+    # the slipped track is one symbol early until the next start moves it
+    for slot in range(10, 21):
+        scn.exempt[slot] = (14,)
+    return scn, {"moves": True}
+
+
+def case_stall(extra):
+    """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
+    the budget holds, one cycle more overflows."""
+    scn = Scenario(f"stall{extra}", 5000)
+    scn.skews = [0] * 16
+    scn.skews[0] = 480
+    scn.skews[15] = 0
+    scn.set_range(scn.ready, 3000, 3000 + 2 * (STALL_BUDGET + extra), 0, 0)
+    return scn, {"expect_ovf": extra > 0, "moves": extra > 0}
+
+
+STALL_BUDGET = 0
+
+
+def stall_budget():
+    """Largest number of half-rate cycles with det_ready low at the largest
+    spread before an overflow, found from the model."""
+    good = 0
+    for n in range(0, 40):
+        scn = Scenario("budget", 5000)
+        scn.skews = [0] * 16
+        scn.skews[0] = 480
+        scn.set_range(scn.ready, 3000, 3000 + 2 * n, 0, 0)
+        _, _, trace = run(scn)
+        if any(any(r["ovf"]) for r in trace):
+            return good
+        good = n
+    return good
+
+
+def main():
+    global STALL_BUDGET
+    out = sys.argv[1]
+    names = sys.argv[2:] or ["skew", "rate90", "nomark", "stall"]
+    os.makedirs(out, exist_ok=True)
+    cases = []
+    for name in names:
+        if name == "stall":
+            STALL_BUDGET = stall_budget()
+            print(f"stall budget {STALL_BUDGET} half-rate cycles")
+            cases += [case_stall(0), case_stall(1)]
+        else:
+            cases.append(globals()["case_" + name]())
+    failed = False
+    for scn, opts in cases:
+        stim, exp, trace = run(scn)
+        fails, transfers = check(scn, trace, opts.get("expect_ovf", False), opts.get("moves", False))
+        starts = sum(r["start"] for r in trace)
+        print(f"{scn.name}: {scn.cycles} cycles, transfers {transfers}, starts {starts}, "
+              f"max owed {max(max(r['owed']) for r in trace)}")
+        for f in fails[:10]:
+            print("  model property:", f)
+        failed |= bool(fails)
+        with open(os.path.join(out, scn.name + ".stim"), "w") as fh:
+            for w in stim:
+                fh.write(f"{w:053x}\n")
+        with open(os.path.join(out, scn.name + ".exp"), "w") as fh:
+            for w in exp:
+                fh.write(f"{w:076x}\n")
+        with open(os.path.join(out, scn.name + ".cycles"), "w") as fh:
+            fh.write(f"{scn.cycles}\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
