@@ -90,18 +90,18 @@ def tape_symbols(rng, blocks, blk_len):
     return np.array(symbols), data
 
 
+def tape_sample(levels, period, t, amplitude):
+    index = np.arange(len(levels))
+    j = int(t / period)
+    lo = max(0, j - 8)
+    hi = min(len(levels), j + 9)
+    v = np.sum(levels[lo:hi] * raised_cosine((t - index[lo:hi] * period) / period)) * amplitude
+    return int(np.clip(np.round(v), -128, 127)) & 0xFF
+
+
 def tape_samples(symbols, period, delay, count, amplitude):
     levels = 2.0 * symbols - 1
-    index = np.arange(len(levels))
-    out = []
-    for n in range(count):
-        t = n - delay
-        j = int(t / period)
-        lo = max(0, j - 8)
-        hi = min(len(levels), j + 9)
-        v = np.sum(levels[lo:hi] * raised_cosine((t - index[lo:hi] * period) / period)) * amplitude[n]
-        out.append(int(np.clip(np.round(v), -128, 127)) & 0xFF)
-    return out
+    return [tape_sample(levels, period, n - delay, amplitude[n]) for n in range(count)]
 
 
 def track_case(ntaps, cycles, seed=5):
@@ -169,6 +169,65 @@ def track_case(ntaps, cycles, seed=5):
     return lines, summary
 
 
+def recentre_case(ntaps, cycles, seed=7):
+    """Top symbol rate, three offset applies of -OFF_CLAMP in a row, one after
+    each block end, with the track's signal moving earlier by the same step."""
+    rng = random.Random(seed)
+    blk_len = 512
+    symbols, data = tape_symbols(rng, 4, blk_len)
+    levels = 2.0 * symbols - 1
+    model = track.Track(ntaps)
+    integ = 0.0
+    theta = 0.0
+    offset = 0
+    delay = 10.3
+    applies = []
+    lines = []
+    outs = []
+    for n in range(cycles):
+        apply = 0
+        if applies and applies[-1] == n and len(applies) <= 3:
+            offset = (offset - OFF_CLAMP) & 0xFFFF
+            delay -= OFF_CLAMP / ONE
+            apply = 1
+        sample = tape_sample(levels, 1.0, n - delay, 80.0)
+        config = (1, 0x18, 2, blk_len)
+        theta_word = int(theta) & 0xFFFF
+        out = model.step(sample, theta_word, offset, apply, *config)
+        outs.append(out)
+        if out["blk_end"]:
+            applies.append(n + 20)
+
+        error = track.signed(out["err"], 10)
+        integ += error / 32
+        step = max(-COMMON_LIMIT, min(COMMON_LIMIT, integ + error * 1.25))
+        theta = (theta + step) % 65536
+
+        word = (sample << 56) | (theta_word << 40) | (offset << 24) | (apply << 23)
+        word |= (config[0] << 22) | (config[1] << 14) | (config[2] << 11)
+        inputs = (word << 12) | config[3]
+        outputs = out["sym_data"] | (out["sym_valid"] << 8) | (out["sym_first"] << 9)
+        outputs |= (out["err"] << 10) | (out["active"] << 20) | (out["blk_end"] << 21)
+        outputs |= (out["blk_err_hold"] << 22) | (out["blk_drop_hold"] << 38) | (out["lock"] << 39)
+        outputs |= (out["drop"] << 40) | (out["stuff_ovf"] << 41)
+        lines.append(f"{inputs:019x}{outputs:011x}")
+
+    valid = [o for o in outs if o["sym_valid"]]
+    decisions = [int(track.signed(o["sym_data"], 8) >= 0) for o in valid]
+    firsts = [i for i, o in enumerate(valid) if o["sym_first"]]
+    errors = [sum(a != b for a, b in zip(decisions[i:i + blk_len], data[k])) for k, i in enumerate(firsts)]
+    # no data symbol lost, no stuff beyond the slack
+    assert len(firsts) == 4 and not any(errors)
+    assert not any(o["stuff_ovf"] for o in outs)
+    summary = {
+        "firsts": firsts,
+        "bit_errors": errors,
+        "applies": applies[:3],
+        "stuff_ovf": sum(o["stuff_ovf"] for o in outs),
+    }
+    return lines, summary
+
+
 if __name__ == "__main__":
     OUT.mkdir(parents=True, exist_ok=True)
     lines, limits = phase_acc_case()
@@ -178,3 +237,6 @@ if __name__ == "__main__":
         lines, summary = track_case(ntaps, 2600)
         (OUT / f"track_n{ntaps}.hex").write_text("\n".join(lines) + "\n")
         print(f"track_n{ntaps}", len(lines), "cycles", summary)
+    lines, summary = recentre_case(6, 2600)
+    (OUT / "recentre_n6.hex").write_text("\n".join(lines) + "\n")
+    print("recentre_n6", len(lines), "cycles", summary)

@@ -21,4 +21,8 @@ for ntaps in 4 6 8; do
   $BUILD/track_n$ntaps/Vtb_track | tee $BUILD/track_n$ntaps.log
 done
 
+verilator --binary --timing -Wno-fatal -Wno-UNUSEDSIGNAL --top-module tb_track -GNTAPS=6 -GCASE=1 \
+  -Mdir $BUILD/recentre_n6 $RTL tests/unit/track/tb_track.sv
+$BUILD/recentre_n6/Vtb_track | tee $BUILD/recentre_n6.log
+
 ! grep -h FAIL $BUILD/*.log

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module tb_track #(
-  parameter int NTAPS = 6
+  parameter int NTAPS = 6,
+  parameter int CASE  = 0
 );
 
   localparam int CYCLES = 2600;
@@ -68,7 +69,11 @@ module tb_track #(
   assign seen = {2'b00, stuff_ovf, drop, lock, blk_drop_hold, blk_err_hold, blk_end, active, err, sym_first, sym_valid, sym_data};
 
   initial begin
-    $readmemh($sformatf("tests/cases/track/track_n%0d.hex", NTAPS), vectors);
+    if (CASE == 1) begin
+      $readmemh($sformatf("tests/cases/track/recentre_n%0d.hex", NTAPS), vectors);
+    end else begin
+      $readmemh($sformatf("tests/cases/track/track_n%0d.hex", NTAPS), vectors);
+    end
     repeat (2) @(negedge clk_smp);
     rst_smp_n = 1'b1;
     for (int n = 0; n < CYCLES; n++) begin
@@ -91,9 +96,9 @@ module tb_track #(
       @(negedge clk_smp);
     end
     if (errors == 0) begin
-      $display("PASS track NTAPS %0d, %0d cycles, %0d marks, %0d block ends", NTAPS, CYCLES, firsts, ends);
+      $display("PASS track case %0d NTAPS %0d, %0d cycles, %0d marks, %0d block ends", CASE, NTAPS, CYCLES, firsts, ends);
     end else begin
-      $display("FAIL track NTAPS %0d, %0d mismatches", NTAPS, errors);
+      $display("FAIL track case %0d NTAPS %0d, %0d mismatches", CASE, NTAPS, errors);
     end
     $finish;
   end
