@@ -1,0 +1,351 @@
+.. ===========================================================================
+.. spec_deskew.rst
+.. Deskew FIFO, partition logic and deskew control
+.. ===========================================================================
+
+==========================================
+Samburu-MTR Deskew and Partition Logic
+==========================================
+
+Every track writes its interpolants into its own two-port SRAM, and all 16
+tracks are read at one common read count, so that the same symbol of every
+track leaves in the same detector word. The read count ``S`` counts symbols
+modulo 1024 and advances by one pair per read. Each track keeps a base
+``B`` and reads at ``R = B + S``, so a start that changes ``B`` aligns a
+track by exactly one symbol, odd or even. ``dsk_ctrl`` in the spine chooses
+the common start from the marks of all tracks and sends one read cadence to
+the four partitions. The model ``model/deskew.py`` implements sections 4.7,
+4.8 and 5.5 bit for bit and cycle for cycle.
+
+All arithmetic on positions is modulo 1024. A distance is a difference of two
+positions modulo 1024. Where it is read as signed, values 512 to 1023 are
+negative.
+
+4.7 Deskew FIFO
+===============
+
+4.7.1 Write side
+----------------
+
+The FIFO counts every valid interpolant in the write count ``W`` (10 bits,
+``clk_smp``). An interpolant with ``W`` even is held, and the next one
+completes a pair with the earlier interpolant in the low byte. At most one
+pair completes per ``clk_half`` cycle. It is written on port A of the SRAM
+at entry ``W[8:1]`` two ``clk_half`` edges after it completes, and the
+written count ``Wh`` (``clk_half``) then advances by 2. An entry may be read
+from the cycle after the edge that wrote it, so the two ports never use one
+address in one cycle.
+
+The mark position of a track is the write count of its interpolant with
+``sym_first``. It crosses to ``clk_half`` with a toggle and is held in
+``mark``, and the track's found flag is set if the track is enabled.
+
+4.7.2 Track state
+-----------------
+
+Each track keeps its read position ``R`` (``clk_half``), which equals
+``B + S`` at every edge, and two flags. ``run`` says that the track is read,
+counted in the serviceable position and output. ``aligned`` says that its
+``B`` was set from one of its own marks. Reset clears both. The fill of a
+track is ``fill = Wh - R``.
+
+The states are listed below with what moves the track between them.
+
+=================== ===== ======= ===================================================================
+State               run   aligned Entered by
+=================== ===== ======= ===================================================================
+idle                0     0       reset, disable, overflow
+positioned          1     0       a start while idle and without a mark of this track
+aligned             1     1       a start with a mark of this track, from any state
+=================== ===== ======= ===================================================================
+
+A start applies to each enabled track in the priority below. Every enabled
+track without a mark at a start raises ``sts_nomark``.
+
+======================== ===================================================
+Condition                New read position
+======================== ===================================================
+found                    ``R = mark - P + S`` (``aligned``)
+overflow in this cycle   unchanged, track becomes idle
+not found, ``run`` set   unchanged, the track keeps its alignment
+not found, idle          ``R = Wh - lag`` (positioned)
+======================== ===================================================
+
+``P`` is the start position ``dsk_pos``, and ``lag`` is
+``2 * (owed + cadence + 1)``, the largest distance between the spine's read
+count and the partition's own (section 4.8). A positioned track therefore
+starts at its write count, and its content is not aligned to the others.
+
+The found flag is cleared by a start, by disable, and when the mark has aged
+past 576 symbols (``Wh - mark`` in 576 to 639), because marks of one track
+are at least 608 symbols apart and a start comes at most 512 symbols after
+the first mark of its round. A new mark in the cycle of a start keeps the
+flag set.
+
+4.7.3 Due position
+------------------
+
+Each track reports a due position on ``dsk_mark``. For an aligned track it
+is ``mark - R + S``, the read count at which its first data symbol is read
+under its present base. For any other track it is the start position at
+which its data will just about exist when the start arrives:
+``S + lag - min(age, 256) - 16`` where ``age = Wh - mark`` and ages of 512 and
+above count as 0. The limit of 256 keeps the value within half the position
+range of ``S``.
+
+4.7.4 Overflow
+--------------
+
+A running, enabled track with a fill from 509 to 959 overflows. It raises
+``sts_ovf`` and becomes idle. Its lane outputs zeros until the next start
+with its mark realigns it. A fill of 960 and above is a read position up to
+64 symbols ahead of the write count, which a start may leave for a few
+cycles. It is no overflow, and reads wait for data.
+
+A running track is read only with a fill from 2 to 508. The write at the next
+edge then lies at most 255 entries ahead of the oldest entry still needed, so
+it never meets a read address.
+
+4.7.5 Read side
+---------------
+
+A read of the pair at ``R`` reads entry ``(R + 1) >> 1`` on port B. For an
+even ``R`` the entry holds the pair. For an odd ``R`` the earlier symbol is
+the high byte of the previous entry, which the FIFO keeps from its last read.
+When a start moves a track to an odd ``R``, the partition issues one prime
+read of entry ``R >> 1`` before the next word, which loads the previous entry
+and produces no word. The pair is formed as below.
+
+=========== ==================================================
+``R``       Output lane (16 bits)
+=========== ==================================================
+even        ``{entry[15:8], entry[7:0]}``
+odd         ``{entry[7:0], previous[15:8]}``
+=========== ==================================================
+
+Port B output is registered before any logic. The lane is zero when the
+track is disabled or was not read.
+
+4.8 Partition read control and detector output
+===============================================
+
+4.8.1 Cadence and owed reads
+----------------------------
+
+``dsk_cadence``, ``dsk_start`` and ``dsk_pos`` are registered at the pin. A
+registered cadence asks for one word. The partition counts the words it owes
+in ``owed`` (9 bits, saturating at 511) and issues a word read in a cycle
+when all of the following hold.
+
+* A word is owed or a cadence arrives.
+* No prime read is pending.
+* The read register, output register and skid entry can hold it
+  (words in the SRAM stage, read register, output register and skid entry,
+  minus a word that leaves in this cycle, are at most 2).
+* No counted track has a fill below 2.
+
+So an owed word is served in any later cycle, whether or not a cadence
+arrives, and a backlog drains whenever the symbol rate is below the sample
+rate. The partition's own read count ``S_p`` advances by 2 with every word
+read. The words of every partition are read at the same sequence of read
+counts, so the four detector ports stay aligned in content whatever their
+ready inputs do.
+
+4.8.2 Output
+------------
+
+``det_valid`` is the output register's valid flag and ``det_data`` its four
+lanes, track ``k`` at bits ``16k + 15`` to ``16k``. A word is transferred on
+an edge with ``det_ready`` high. ``det_ready`` enters the issue decision and
+the output registers without a register, because a registered ready would
+need a second skid entry to keep one word per cycle.
+
+4.8.3 Serviceable position
+--------------------------
+
+``dsk_have[9:0]`` is ``S_p`` plus the smallest fill of the counted tracks,
+which are running, enabled and not in dropout. A fill of 512 and above
+counts as 0. ``dsk_have[10]`` is set when no track is counted. It is
+registered at the pin and only grows between starts, so a value one cycle old
+is safe.
+
+4.9 Partition registers
+=======================
+
+The partition's own logic besides the FIFOs is listed below. Every port
+except clocks, resets, test ports and ``det_ready`` is driven by or drives a
+flip-flop next to the pin.
+
+=================== ========== ==============================================================
+Function            Clock      Content
+=================== ========== ==============================================================
+input registers     clk_smp    ``smp_data``, ``loop_phase``, ``off_apply``
+offset shadows      clk_qtr    ``off_data`` loaded in every cycle, feeding ``off_value``
+configuration       clk_qtr    ``cfg_*`` registered once
+loop error sum      clk_smp    pair sums of ``err``, then the 12-bit sum, two stages after the error register
+block results       clk_qtr    ``blk_err``, ``blk_drop`` and the ``blk_done`` toggles
+status              clk_qtr    ``sts_lock``, ``sts_drop`` and the event pulses
+deskew outputs      clk_half   ``dsk_mark``, ``dsk_have``, ``dsk_found``
+=================== ========== ==============================================================
+
+``blk_done[k]`` toggles on the ``clk_smp`` edge after each ``blk_end`` of
+track ``k`` and is sampled on ``clk_qtr`` together with the held block error.
+Each event (``sts_ovf``, ``sts_nomark``, ``sts_stuff_ovf``) is counted in its
+own clock domain and the count is compared on ``clk_qtr``, so the output is
+high for one ``clk_qtr`` cycle per event, and events closer together than one
+``clk_qtr`` cycle give one pulse. ``scan_out`` is tied low until scan
+insertion.
+
+5.5 Deskew control
+==================
+
+5.5.1 Ports
+-----------
+
+``dsk_ctrl`` runs on ``clk_half``. Partition ``p`` is ``u_quad<p>``. Every
+output is one flip-flop per partition so that it can be placed beside its
+partition.
+
+=========== ===== ===== ======================================================================
+Port        Dir   Bits  Content
+=========== ===== ===== ======================================================================
+clk_half    in    1     half-rate clock
+rst_half_n  in    1     domain reset
+dsk_mark    in    160   due positions, partition ``p`` at bits ``40p + 39`` to ``40p``
+dsk_found   in    16    found flags, partition ``p`` at bits ``4p + 3`` to ``4p``
+dsk_have    in    44    serviceable positions, partition ``p`` at bits ``11p + 10`` to ``11p``
+trk_en      in    16    track enables (``clk_qtr``, register TRACK_EN)
+trk_drop    in    16    dropout flags (``clk_qtr``, the partitions' ``sts_drop``)
+trk_lock    in    16    sync lock flags (``clk_qtr``, the partitions' ``sts_lock``)
+dsk_start   out   4     start strobe, bit ``p``
+dsk_pos     out   40    start position, partition ``p`` at bits ``10p + 9`` to ``10p``
+dsk_cadence out   4     read cadence, bit ``p``
+=========== ===== ===== ======================================================================
+
+``dsk_mark``, ``dsk_found`` and the ``trk_*`` inputs are registered on entry.
+``dsk_have`` is used as it arrives from the partitions' output registers.
+
+5.5.2 Start
+-----------
+
+A round opens with the first found flag. The expected tracks are those
+enabled and not in dropout, and after the first start also locked, because
+no track is locked before its first mark. The start is issued when every
+expected track has found its mark, or 256 ``clk_half`` cycles after the round
+opened. The largest spread of 480 samples takes 240 of them. After a start,
+found flags are ignored for five cycles, until the partitions' cleared flags
+have come back.
+
+The start position ``P`` is the due position of the found tracks that lies
+furthest ahead of the read count ``S``, with distances read as signed. For a
+block whose tracks are aligned, every due is the same and no base moves. A
+track that lies behind the others in content moves them back, so that its
+first data symbol is read with theirs. A track that lies ahead adopts ``P``.
+
+5.5.3 Cadence
+-------------
+
+Reading begins six cycles after the first start decision, once the
+partitions' serviceable positions reflect the start. From then on a cadence
+is sent in every cycle in which, for every partition with ``dsk_have[10]`` low,
+``dsk_have[9:0] - (S + 2)`` lies in 0 to 511, and ``S`` then advances by 2.
+At a symbol rate equal to the sample rate and with every ready high, a
+cadence leaves in every cycle and every partition transfers a word in every
+``clk_half`` cycle, which is 16 samples per ``clk_smp`` cycle.
+
+6. Latency
+==========
+
+Latencies are counted in edges of the clock named and were read from the RTL
+in the model. The mark latency runs from the ``clk_smp`` cycle in which the
+last track of a round presents ``sym_first`` to its FIFO.
+
+=================================================== ================= ============
+From                                                To                Cycles
+=================================================== ================= ============
+``sym_first`` of the last mark                      found flag        2 to 3 ``clk_smp``
+found flag                                          ``dsk_start`` pin 4 ``clk_half``
+``sym_first`` of the last mark                      ``dsk_start`` pin 10 to 11 ``clk_smp``
+``dsk_start`` pin                                   new bases used    2 ``clk_half``
+``dsk_cadence`` pin                                 ``det_valid``     4 ``clk_half``
+fill change                                         ``dsk_cadence``   2 ``clk_half``
+=================================================== ================= ============
+
+A cadence whose word is not held back by a full output reaches ``det_valid``
+in four ``clk_half`` cycles: pin register, SRAM read, read register and output
+register.
+
+7. Stall budget
+===============
+
+At a symbol rate equal to the sample rate every cycle of ``det_ready`` low at
+a partition leaves it one word behind the cadence for good, so each such
+cycle adds 2 symbols to the fill of every one of its tracks. The budget is
+the total number of ``clk_half`` cycles of ``det_ready`` low, in one burst or
+scattered, before the fullest track overflows. It is derived below for a
+skew of +-240 samples.
+
+=============================================================== ==========
+Quantity                                                        Symbols
+=============================================================== ==========
+SRAM depth, 256 entries of a pair                               512
+largest fill before overflow                                    508
+fill of the latest track in steady state (loop floor)           8
+spread between the latest and the earliest track                480
+stuff slack in use on the earliest track                        1
+fill of the earliest track                                      489
+left for stalls                                                 19
+=============================================================== ==========
+
+The budget is therefore 9 ``clk_half`` cycles of ``det_ready`` low at +-240
+samples and a symbol rate equal to the sample rate. Eleven cycles always
+overflow. The tenth overflows only when the earliest track holds one symbol
+more, from stuff slack in use or from a fractional skew, and the model with
+whole-sample skews and no stuff shows 10 cycles without overflow and overflow
+at 11. The entries between 508 and 512 symbols keep the write of the next
+edge away from the oldest entry still needed. The loop floor of 8 symbols is
+the pair being read plus the data written during the three cycles of the
+fill-to-cadence loop.
+
+Below the top of the symbol-rate range the partition serves owed words in
+cycles without a cadence, so a backlog drains. At a symbol rate of 0.9 of the
+sample rate the spread is 432 symbols, a single burst may last 34 cycles, and
+one owed word is repaid in about every ten ``clk_half`` cycles. An overflow
+raises ``sts_ovf``, and the track is realigned at the next start with its
+mark.
+
+8. Cases at the limits
+======================
+
+The rules for the cases below are given above. The directed cases that show
+each one are listed with it.
+
+=============================================== ============================================================================
+Case                                            Rule and directed cases
+=============================================== ============================================================================
+a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump); the first mark of one track missing (NOMARK set, that track aligned from the second block on); a track in dropout across its mark.
+every track must finish a block                 ``blk_done[k]`` toggles once per block end of track ``k``. Cases: a toggle per block on every enabled track; no toggle on a track without blocks; two block ends of one track in consecutive ``clk_qtr`` windows give two toggles.
+backlog from a stall on one detector port       Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark).
+odd and even mark differences                   The base is kept in symbols. Cases: skews of 0, 1, 239, 240, 241, 479 and 480 samples over all four partitions (every lane carries the same symbol index).
+=============================================== ============================================================================
+
+9. Unit checks
+==============
+
+``tests/unit/deskew/run.sh`` builds the four partitions' deskew logic and
+``dsk_ctrl`` with the kit's SRAM model and compares every ``clk_half`` cycle of
+``det_data``, ``det_valid``, ``dsk_start``, ``dsk_pos``, ``dsk_cadence`` and
+the overflow and no-mark events with the model. The model run also checks
+that the lanes of aligned tracks carry equal symbol indices, that each pair
+holds consecutive symbols, and that overflow appears only where expected.
+The cases are listed below.
+
+=========== ========================================================================================
+Case        Content
+=========== ========================================================================================
+skew        rate 1.0, skews of 0 to 480 samples over all partitions, odd and even differences
+rate90      rate 0.9, random skews, one-cycle stalls on one port every 20 cycles
+nomark      rate 0.95, a missed mark of an aligned track, a missed first mark, a disabled track, a dropout, a one-symbol slip
+stall0      rate 1.0, spread 480, a burst of ``det_ready`` low of the budget found by the model
+stall1      the same burst one cycle longer, overflow expected
+=========== ========================================================================================
