@@ -24,6 +24,13 @@ def later(a, b):
     return (a ^ 0x200) > (b ^ 0x200)
 
 
+def pick(a, b):
+    """Candidates are (valid, distance, due); a wins a tie."""
+    if b[0] and (not a[0] or later(b[1], a[1])):
+        return b
+    return a
+
+
 # ----------------------------------------------------------------------------
 # deskew_fifo
 # ----------------------------------------------------------------------------
@@ -316,9 +323,7 @@ class Ctrl:
         self.holdoff = 0
         self.round_age = 0
         self.go_q = 0
-        self.part_valid = [0] * 4
-        self.part_distance = [0] * 4
-        self.part_due = [0] * 4
+        self.part = [(0, 0, 0)] * 4
         self.dsk_start = 0
         self.dsk_pos = 0
         self.dsk_cadence = 0
@@ -330,25 +335,12 @@ class Ctrl:
         round_open = any(self.found_q) and self.holdoff == 0
         go = int(round_open and (all_found or self.round_age == ROUND_LIMIT))
 
-        best_valid = [0] * 4
-        best_distance = [0] * 4
-        best_due = [0] * 4
-        for p in range(4):
-            for k in range(4):
-                t = 4 * p + k
-                dist = wrap10(self.due_q[t] - self.read_count)
-                if self.found_q[t] and (not best_valid[p] or later(dist, best_distance[p])):
-                    best_valid[p] = 1
-                    best_distance[p] = dist
-                    best_due[p] = self.due_q[t]
-        top_valid = 0
-        top_distance = 0
-        start_pos = 0
-        for p in range(4):
-            if self.part_valid[p] and (not top_valid or later(self.part_distance[p], top_distance)):
-                top_valid = 1
-                top_distance = self.part_distance[p]
-                start_pos = self.part_due[p]
+        cands = [(self.found_q[t], wrap10(self.due_q[t] - self.read_count), self.due_q[t])
+                 for t in range(16)]
+        best = [pick(pick(cands[4 * p], cands[4 * p + 1]), pick(cands[4 * p + 2], cands[4 * p + 3]))
+                for p in range(4)]
+        top = pick(pick(self.part[0], self.part[1]), pick(self.part[2], self.part[3]))
+        start_pos = top[2]
 
         next_count = wrap10(self.read_count + 2)
         ready = True
@@ -364,9 +356,7 @@ class Ctrl:
         self.dsk_cadence = cadence
         if cadence:
             self.read_count = next_count
-        self.part_valid = best_valid
-        self.part_distance = best_distance
-        self.part_due = best_due
+        self.part = best
         holdoff = self.holdoff
         if self.started and holdoff == 1:
             self.reading = 1

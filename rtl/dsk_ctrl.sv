@@ -101,69 +101,58 @@ module dsk_ctrl (
   // ==========================================================================
 
   // Latest due among the found tracks, as a signed distance from the read
-  // count, first within each partition and then across partitions.
-  logic [9:0] distance [16];
-  logic       best_valid [4];
-  logic [9:0] best_distance [4];
-  logic [9:0] best_due [4];
-  logic       part_valid [4];
-  logic [9:0] part_distance [4];
-  logic [9:0] part_due [4];
+  // count, first within each partition and then across partitions. Each
+  // stage is a balanced tree of two levels, with the lower index winning a
+  // tie.
+  typedef struct packed {
+    logic       valid;
+    logic [9:0] distance;
+    logic [9:0] due;
+  } candidate_t;
 
-  function automatic logic later(input logic [9:0] a, input logic [9:0] b);
-    later = {~a[9], a[8:0]} > {~b[9], b[8:0]};
+  function automatic candidate_t pick(input candidate_t a, input candidate_t b);
+    logic b_later;
+    b_later = {~b.distance[9], b.distance[8:0]} > {~a.distance[9], a.distance[8:0]};
+    if (b.valid & (~a.valid | b_later)) begin
+      pick = b;
+    end else begin
+      pick = a;
+    end
   endfunction
+
+  candidate_t track_candidate [16];
+  candidate_t part_best [4];
+  candidate_t part_q [4];
 
   always_comb begin
     for (int t = 0; t < 16; t++) begin
-      distance[t] = due_q[10*t +: 10] - read_count;
+      track_candidate[t].valid    = found_q[t];
+      track_candidate[t].distance = due_q[10*t +: 10] - read_count;
+      track_candidate[t].due      = due_q[10*t +: 10];
     end
     for (int p = 0; p < 4; p++) begin
-      best_valid[p]    = 1'b0;
-      best_distance[p] = '0;
-      best_due[p]      = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (found_q[4*p + k] & (~best_valid[p] | later(distance[4*p + k], best_distance[p]))) begin
-          best_valid[p]    = 1'b1;
-          best_distance[p] = distance[4*p + k];
-          best_due[p]      = due_q[10*(4*p + k) +: 10];
-        end
-      end
+      part_best[p] = pick(pick(track_candidate[4*p], track_candidate[4*p + 1]),
+                          pick(track_candidate[4*p + 2], track_candidate[4*p + 3]));
     end
   end
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       for (int p = 0; p < 4; p++) begin
-        part_valid[p]    <= 1'b0;
-        part_distance[p] <= '0;
-        part_due[p]      <= '0;
+        part_q[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        part_valid[p]    <= best_valid[p];
-        part_distance[p] <= best_distance[p];
-        part_due[p]      <= best_due[p];
+        part_q[p] <= part_best[p];
       end
     end
   end
 
-  logic       top_valid;
-  logic [9:0] top_distance;
+  candidate_t top_best;
   logic [9:0] start_pos;
 
-  always_comb begin
-    top_valid    = 1'b0;
-    top_distance = '0;
-    start_pos    = '0;
-    for (int p = 0; p < 4; p++) begin
-      if (part_valid[p] & (~top_valid | later(part_distance[p], top_distance))) begin
-        top_valid    = 1'b1;
-        top_distance = part_distance[p];
-        start_pos    = part_due[p];
-      end
-    end
-  end
+  assign top_best  = pick(pick(part_q[0], part_q[1]), pick(part_q[2], part_q[3]));
+  assign start_pos = top_best.due;
 
   // ==========================================================================
   // Cadence
