@@ -113,8 +113,8 @@ NTAPS  C1 (m = 0 upwards)                           C2 (m = 0 upwards)
 
 The output is ``y`` arithmetically shifted right by 7 and saturated to the
 range -128 to 127. The register widths below are the bounds of each value
-for the worst input, so no intermediate value overflows. Only the widths for
-``NTAPS`` = 7 and 8 differ from those for 6, by one bit in ``v2`` and ``h2``.
+for the worst input, so no intermediate value overflows. The package holds
+them for every ``NTAPS``, and they differ from those below by one bit at most.
 
 ========= ============ ===================================================
 Register  Bits (N=6)   Content
