@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the mtr_quad partition
+# ============================================================================
+
+MTR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export MTR_CONSTRAINTS = $(MTR_ROOT)/constraints
+export MTR_SCRIPTS     = $(MTR_ROOT)/flow/scripts
+
+export DESIGN_NAME     = mtr_quad
+export DESIGN_NICKNAME = mtr_quad
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+SRAM     = RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export MTR_SRAM = $(SRAM)
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# Synthesis maps against the slow corner, where setup is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES          ?= $(sort $(wildcard $(MTR_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = $(MTR_CONSTRAINTS)/mtr_quad_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 5555.6
+export ABC_AREA                = 1
+export REMOVE_ABC_BUFFERS      = 1
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 100
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline derived in the implementation document (section 2)
+QUAD_WIDTH  ?= 1408.80
+QUAD_HEIGHT ?= 1296.54
+QUAD_MARGIN_X ?= 7.68
+QUAD_MARGIN_Y ?= 7.56
+export DIE_AREA  = 0 0 $(QUAD_WIDTH) $(QUAD_HEIGHT)
+export CORE_AREA = $(QUAD_MARGIN_X) $(QUAD_MARGIN_Y) \
+                   $(shell echo "$(QUAD_WIDTH) - $(QUAD_MARGIN_X)" | bc) \
+                   $(shell echo "$(QUAD_HEIGHT) - $(QUAD_MARGIN_Y)" | bc)
+
+export MAKE_TRACKS         = $(MTR_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL       = $(MTR_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export POST_FLOORPLAN_TCL  = $(MTR_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(MTR_SCRIPTS)/mtr_quad_pins.tcl
+export MACRO_PLACEMENT_TCL = $(MTR_SCRIPTS)/mtr_quad_macros.tcl
+export TAPCELL_TCL         = $(MTR_SCRIPTS)/cut_rows.tcl
+export PDN_TCL             = $(MTR_SCRIPTS)/mtr_quad_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(MTR_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(MTR_SCRIPTS)/post_cts.tcl
+export MTR_SDC                = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.05

@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the mtr_top level
+# ============================================================================
+
+MTR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export MTR_CONSTRAINTS = $(MTR_ROOT)/constraints
+export MTR_SCRIPTS     = $(MTR_ROOT)/flow/scripts
+
+export DESIGN_NAME     = mtr_top
+export DESIGN_NICKNAME = mtr_top
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The partition enters as the abstract of its placed database.
+QUAD_RESULTS ?= $(MTR_ROOT)/build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base
+
+export ADDITIONAL_LEFS = $(QUAD_RESULTS)/mtr_quad.lef
+export ADDITIONAL_LIBS = $(QUAD_RESULTS)/mtr_quad_slow.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(QUAD_RESULTS)/mtr_quad_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(QUAD_RESULTS)/mtr_quad_fast.lib
+# The SRAM's view only lets the partition's RTL parse while mtr_quad is a
+# black box.
+export LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES          ?= $(sort $(wildcard $(MTR_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_BLACKBOXES        = mtr_quad
+export SDC_FILE                = $(MTR_CONSTRAINTS)/mtr_top_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 5555.6
+export ABC_AREA                = 1
+export REMOVE_ABC_BUFFERS      = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline derived in the implementation document (section 2)
+TOP_WIDTH  ?= 3184.32
+TOP_HEIGHT ?= 2653.56
+export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0.96 3.78 $(shell echo "$(TOP_WIDTH) - 0.96" | bc) $(shell echo "$(TOP_HEIGHT) - 3.78" | bc)
+
+export MAKE_TRACKS         = $(MTR_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL       = $(MTR_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal1
+export PRE_FLOORPLAN_TCL   = $(MTR_SCRIPTS)/mtr_top_keep.tcl
+export IO_CONSTRAINTS      = $(MTR_SCRIPTS)/mtr_top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(MTR_SCRIPTS)/mtr_top_macros.tcl
+export TAPCELL_TCL         = $(MTR_SCRIPTS)/mtr_top_rows.tcl
+export PDN_TCL             = $(MTR_SCRIPTS)/mtr_top_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(MTR_SCRIPTS)/mtr_top_port_buffers.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(MTR_SCRIPTS)/post_cts.tcl
+export MTR_SDC                = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.05
