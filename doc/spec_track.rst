@@ -170,12 +170,13 @@ value ``win``, the last common phase seen, the offset in effect and a
 recentre flag. All phase arithmetic uses the 14 least significant bits,
 because every step is below one sample. In every cycle
 
-    ``d = (loop_phase - theta_last) + (off_apply ? off_value - offset : 0)``
+    ``d = (emit ? loop_phase - theta_last : 0) + (off_apply ? off_value - offset : 0)``
 
     ``x = mu + d``, read as a 14-bit two's complement number
 
-and the next state follows the table below. The common phase is stored in
-every cycle and the offset on ``off_apply``.
+where ``emit`` is the accumulator's own output register, low in the cycle
+after a skip. The next state follows the table below. The common phase is
+stored in every cycle and the offset on ``off_apply``.
 
 =========================== =========================== ======== =====================
 Condition                   Next ``mu``                 ``emit`` ``win``
@@ -188,9 +189,20 @@ recentre, ``win > 0``       ``x``                       1        ``win - 1``
 otherwise                   ``x``                       1        unchanged
 =========================== =========================== ======== =====================
 
-The first two rows are the normal operation below the top symbol rate. The
-phase moves later by ``d`` in every cycle, and the interpolant spacing is
-right on average, with a deviation of at most one step ``d`` around a skip.
+The first two rows are the normal operation below the top symbol rate. Each
+emitted interpolant lies one sample plus the common step after the one
+before it. A skip already places the next interpolant one symbol on, at
+``mu`` exactly, so the common step of the cycle after a skip is dropped and
+not carried over. The interpolant spacing is then the same across a skip as
+elsewhere. The offset step is always added.
+
+The common phase is therefore counted in drift per emitted symbol, and only
+its difference from one cycle to the next has a meaning. At a symbol rate
+*r* the common step settles at ``4096 * (1 / r - 1)`` per cycle (0x1C7 at
+0.90, 0xD8 at 0.95). The case generator ``model/track_cases.py`` closes a
+loop at rates 0.90 and 0.95 and groups the interpolants by their count since
+the last skip. The mean timing error of a group must not vary by 0.01 sample
+or more across the groups.
 
 The inputs must keep ``|d|`` below 4096, so that ``x`` crosses at most one
 sample boundary. The common phase must move by at most 0x400 (0.25 sample) in

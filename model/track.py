@@ -54,7 +54,8 @@ class PhaseAcc:
     def step(self, loop_phase, off_value, off_apply, recentre):
         out = self.outputs()
         bits = self.PHASE_BITS
-        common = wrap(loop_phase, bits) - self.theta
+        # no common step in the cycle after a skip
+        common = wrap(loop_phase, bits) - self.theta if self.emit else 0
         step = wrap(off_value, bits) - self.offset if off_apply else 0
         x = signed(self.mu + common + step, bits)
 

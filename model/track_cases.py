@@ -114,7 +114,7 @@ def track_case(ntaps, cycles, seed=5):
     samples = tape_samples(symbols, 1 / rate, 10.3, cycles, amplitude)
 
     model = track.Track(ntaps)
-    integ = (1 - rate) * ONE
+    integ = (1 / rate - 1) * ONE
     theta = 0.0
     offset = 0
     lines = []
@@ -167,6 +167,43 @@ def track_case(ntaps, cycles, seed=5):
         "lock_end": outs[-1]["lock"],
     }
     return lines, summary
+
+
+def timing_case(ntaps, rate, cycles=8000, settle=2000, seed=3):
+    """Closed loop at a fixed symbol rate without offsets or dropout.  Returns
+    the worst distance, in samples, of the emitted interpolation instants from
+    the symbol centres after the loop has settled, and the peak-to-peak range
+    of its mean over the interpolants grouped by their count since a skip
+    (the part that follows the skips, free of the loop's own jitter)."""
+    rng = random.Random(seed)
+    symbols, _ = tape_symbols(rng, int(cycles * rate / 600) + 2, 512)
+    delay = 10.3
+    samples = tape_samples(symbols, 1 / rate, delay, cycles, np.full(cycles, 80.0))
+    model = track.Track(ntaps)
+    centre = (ntaps - 1) // 2
+    integ = (1 / rate - 1) * ONE
+    theta = 0.0
+    since_skip = 0
+    groups = {}
+    worst = 0.0
+    for n in range(cycles):
+        phase = model.phase.outputs()
+        if not phase["emit"]:
+            since_skip = 0
+        elif n >= settle:
+            instant = n - phase["win"] - ntaps + centre + (phase["mu"] >> 2) / 1024
+            position = (instant - delay) * rate
+            deviation = (position - round(position)) / rate
+            worst = max(worst, abs(deviation))
+            groups.setdefault(since_skip, []).append(deviation)
+            since_skip += 1
+        out = model.step(samples[n], int(theta) & 0xFFFF, 0, 0, 1, 0x18, 2, 512)
+        error = track.signed(out["err"], 10)
+        integ += error / 32
+        step = max(-COMMON_LIMIT, min(COMMON_LIMIT, integ + error * 1.25))
+        theta = (theta + step) % 65536
+    means = [np.mean(v) for v in groups.values() if len(v) >= 20]
+    return worst, float(max(means) - min(means))
 
 
 def recentre_case(ntaps, cycles, seed=7):
@@ -240,3 +277,8 @@ if __name__ == "__main__":
     lines, summary = recentre_case(6, 2600)
     (OUT / "recentre_n6.hex").write_text("\n".join(lines) + "\n")
     print("recentre_n6", len(lines), "cycles", summary)
+    # no sawtooth after the skips: its peak-to-peak stays below 0.01 sample
+    for rate in (0.90, 0.95):
+        worst, sawtooth = timing_case(6, rate)
+        print(f"rate {rate:.2f}: worst instant error {worst:.3f} sample, sawtooth {sawtooth:.4f} sample")
+        assert sawtooth < 0.01

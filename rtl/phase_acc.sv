@@ -30,7 +30,9 @@ module phase_acc (
   logic        overflow_next;
 
   // Phase step
-  assign common_step = loop_phase[13:0] - theta_last;
+  // The common step is dropped in the cycle after a skip, because the skip
+  // has already moved the instant by one whole symbol.
+  assign common_step = emit ? loop_phase[13:0] - theta_last : 14'd0;
   assign offset_step = off_apply ? off_value[13:0] - offset : 14'd0;
   assign x = {2'b00, mu} + common_step + offset_step;
   assign backward = x[13];
