@@ -55,9 +55,12 @@ the first toggle. The 128 cycles (512 samples) cover the largest skew of 480
 samples and are shorter than the shortest block period (608 symbols), so a
 track never ends two blocks within one round and two blocks are never mixed.
 
-At the close, the solver registers all 16 block errors in one cycle. A track
-is fitted when it was seen, is enabled and has ``blk_drop`` low. Every other
-track is captured as zero and left out. A round that closes while a solve is
+The close is registered, together with the set of fitted tracks, and all 16
+block errors are registered on the next edge. The capture enable therefore
+leaves a flip-flop and reaches its 256 loads within one cycle. A fitted track
+does not end another block for at least 600 symbols, so its error is still
+the one of the round. A track is fitted when it was seen, is enabled and has
+``blk_drop`` low. Every other track is captured as zero and left out. A round that closes while a solve is
 in progress is held and captured in the cycle after the solve ends. With
 ``cfg_solver_en`` low, no round opens and a round in progress is dropped.
 
@@ -153,21 +156,21 @@ loads the pin register).
 Stage                                                  Cycles  Edge
 ====================================================== ======= =====
 last sample to ``blk_done`` at the pin                 5       0
-capture                                                1       1
-partial sums by track-number bit, n, Sx, Sxx           1       2
-Sy, Sxy, D                                             1       3
-products, slope threshold                              1       4
-numerators                                             1       5
-divider setup: magnitude, rounding, overflow           1       6
-four radix-16 steps (16 quotient bits)                 4       10
-signed results                                         1       11
-16 offsets, four per cycle                             4       15
-apply request, shadows loaded                          1       16
-strobe at divider phase 0                              1       17
-first cycle in effect, ``srv_update``                  1       18
+round close registered, fitted set                     1       1
+capture                                                1       2
+partial sums by track-number bit, n, Sx, Sxx           1       3
+Sy, Sxy, D                                             1       4
+products, slope threshold                              1       5
+numerators                                             1       6
+divider setup: magnitude, rounding, overflow           1       7
+four radix-16 steps (16 quotient bits)                 4       11
+signed results                                         1       12
+16 offsets, four per cycle                             4       16
+apply request, shadows loaded                          1       17
+strobe at divider phase 0                              1       18
+first cycle in effect, ``srv_update``                  1       19
 ====================================================== ======= =====
 
-The new offsets are in effect 23 ``clk_qtr`` cycles after the latest track's
+The new offsets are in effect 24 ``clk_qtr`` cycles after the latest track's
 last data sample, against a limit of 30. A solve keeps the solver busy for
-18 cycles, and a new round can be captured in the cycle after
-``srv_update``.
+19 cycles, and a new round can close in the cycle after ``srv_update``.

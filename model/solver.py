@@ -12,10 +12,10 @@ QUOTIENT_LIMIT = 0x7FFF
 # offset units already, and a positive error asks for a later phase)
 CORRECTION_SIGN = 1
 
-# clk_qtr edges from the capture edge
+# clk_qtr edges from the edge that closes the round
 TOO_FEW_EDGE = 2
-GROUP_EDGE = 11
-REQUEST_EDGE = 15
+GROUP_EDGE = 12
+REQUEST_EDGE = 16
 
 
 def signed(value, bits):
@@ -110,7 +110,8 @@ class Solver:
         self.seen = 0
         self.timer = 0
         self.count = 0
-        self.capture = None
+        self.capture = 0
+        self.include = 0
         self.apply_req = 0
         self.ack_last = 0
         self.srv_update = 0
@@ -129,7 +130,7 @@ class Solver:
         all_in = seen_all != 0 and (expected & ~seen_all) == 0
         timeout = round_open and self.timer == ROUND_TIMEOUT - 1
         busy = self.count != 0
-        capture = solver_en and not busy and (all_in or timeout)
+        close = solver_en and not busy and (all_in or timeout)
 
         update = self.count == REQUEST_EDGE + 1 and (apply_ack ^ self.ack_last)
         self.srv_update = int(update)
@@ -156,16 +157,20 @@ class Solver:
         elif 0 < self.count < REQUEST_EDGE:
             self.count += 1
 
+        # errors are taken one edge after the close
+        if self.capture:
+            errors = [blk_err >> (16 * t) & 0xFFFF for t in range(TRACKS)]
+            errors = [e if self.include >> t & 1 else 0 for t, e in enumerate(errors)]
+            result = self.state.solve(errors, [self.include >> t & 1 for t in range(TRACKS)], slope_thr, off_clamp)
+            self.pending_too_few = self.state.too_few
+            self.pending_offsets = result
+        self.capture = int(close)
+
         if not solver_en:
             self.seen = 0
             self.timer = 0
-        elif capture:
-            include = seen_all & track_en & ~blk_drop
-            errors = [blk_err >> (16 * t) & 0xFFFF for t in range(TRACKS)]
-            errors = [e if include >> t & 1 else 0 for t, e in enumerate(errors)]
-            result = self.state.solve(errors, [include >> t & 1 for t in range(TRACKS)], slope_thr, off_clamp)
-            self.pending_too_few = self.state.too_few
-            self.pending_offsets = result
+        elif close:
+            self.include = seen_all & track_en & ~blk_drop
             self.seen = 0
             self.timer = 0
             self.count = 1

@@ -30,11 +30,11 @@ module solver (
   // ==========================================================================
 
   localparam logic [4:0] STEP_TOO_FEW = 5'd2;
-  localparam logic [4:0] STEP_DIVIDE  = 5'd5;
-  localparam logic [4:0] STEP_RESULT  = 5'd10;
-  localparam logic [4:0] STEP_GROUP   = 5'd11;
-  localparam logic [4:0] STEP_REQUEST = 5'd15;
-  localparam logic [4:0] STEP_WAIT    = 5'd16;
+  localparam logic [4:0] STEP_DIVIDE  = 5'd6;
+  localparam logic [4:0] STEP_RESULT  = 5'd11;
+  localparam logic [4:0] STEP_GROUP   = 5'd12;
+  localparam logic [4:0] STEP_REQUEST = 5'd16;
+  localparam logic [4:0] STEP_WAIT    = 5'd17;
 
   logic [4:0] count;
 
@@ -56,7 +56,7 @@ module solver (
   logic        round_open;
   logic        all_in;
   logic        timeout;
-  logic        capture;
+  logic        close;
 
   assign toggle     = (blk_done ^ done_last) & cfg_track_en;
   assign seen_all   = seen | toggle;
@@ -64,8 +64,8 @@ module solver (
   assign round_open = |seen;
   assign all_in     = (|seen_all) && ((expected & ~seen_all) == 16'd0);
   assign timeout    = round_open && (timer == 7'd127);
-  assign capture    = cfg_solver_en && (count == 5'd0) && (all_in || timeout);
-  assign fitted    = seen_all & cfg_track_en & ~blk_drop;
+  assign close      = cfg_solver_en && (count == 5'd0) && (all_in || timeout);
+  assign fitted     = seen_all & cfg_track_en & ~blk_drop;
 
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
@@ -74,7 +74,7 @@ module solver (
       timer     <= '0;
     end else begin
       done_last <= blk_done;
-      if (!cfg_solver_en || capture) begin
+      if (!cfg_solver_en || close) begin
         seen  <= '0;
         timer <= '0;
       end else begin
@@ -92,23 +92,37 @@ module solver (
   // Capture
   // ==========================================================================
 
-  // Left-out tracks are captured as zero, so the sums need no mask. Every
-  // stage below runs freely from these registers, which hold until the next
-  // capture, so later stages read earlier stage registers directly.
+  // The round's close is registered, and the errors are taken one cycle
+  // later, so the 256 enables start at a flip-flop. A fitted track ended its
+  // block at least 600 symbols before its next block end, so its error is
+  // still the one of this round. Left-out tracks are captured as zero, and
+  // every stage below runs freely from these registers, which hold until
+  // the next capture.
+  logic               capture;
   logic signed [15:0] error [16];
   logic        [15:0] mask;
+
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      capture <= 1'b0;
+      mask    <= '0;
+    end else begin
+      capture <= close;
+      if (close) begin
+        mask <= fitted;
+      end
+    end
+  end
 
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       for (int t = 0; t < 16; t++) begin
         error[t] <= '0;
       end
-      mask <= '0;
     end else if (capture) begin
       for (int t = 0; t < 16; t++) begin
-        error[t] <= fitted[t] ? blk_err[16*t +: 16] : 16'd0;
+        error[t] <= mask[t] ? blk_err[16*t +: 16] : 16'd0;
       end
-      mask <= fitted;
     end
   end
 
@@ -350,7 +364,7 @@ module solver (
       ack_last   <= apply_ack;
       srv_update <= update;
 
-      if (capture) begin
+      if (close) begin
         count <= 5'd1;
       end else if (update) begin
         count <= 5'd0;
