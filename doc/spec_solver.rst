@@ -56,10 +56,11 @@ samples and are shorter than the shortest block period (608 symbols), so a
 track never ends two blocks within one round and two blocks are never mixed.
 
 The close is registered, together with the set of fitted tracks, and all 16
-block errors are registered on the next edge. The capture enable therefore
-leaves a flip-flop and reaches its 256 loads within one cycle. A fitted track
-does not end another block for at least 600 symbols, so its error is still
-the one of the round. A track is fitted when it was seen, is enabled and has
+block errors are taken on the next edge (the capture edge). Tracks 12 to 15
+go straight into the sums, and the other twelve errors are registered. The
+capture enable therefore leaves a flip-flop and reaches its loads within one
+cycle. A fitted track does not end another block for at least 600 symbols,
+so its error is still the one of the round. A track is fitted when it was seen, is enabled and has
 ``blk_drop`` low. Every other track is captured as zero and left out. A round that closes while a solve is
 in progress is held and captured in the cycle after the solve ends. With
 ``cfg_solver_en`` low, no round opens and a round in progress is dropped.
@@ -77,6 +78,18 @@ complement, 16 bits):
     ``D = n*Sxx - Sx*Sx``.
 
 ``D`` is 5,440 with all 16 tracks and 1 with tracks 0 and 1 alone.
+
+``n``, ``Sx``, ``Sxx`` and ``D`` follow from the fitted set alone. ``Sy`` and
+``Sxy`` are accumulated over four cycles, four tracks per cycle, from tracks
+12 to 15 on the capture edge down to tracks 0 to 3. With ``Q`` the sum of a
+group's four errors and ``L = y1 + 2*y2 + 3*y3`` (``yj`` the error of the
+group's track *j*), each cycle takes
+
+    ``Sxy = Sxy + 4*Sy + L`` and ``Sy = Sy + Q``,
+
+both from zero on the capture edge. The term ``4*Sy`` gives every group its
+track-number weight, so the sums need no multiplier. Two multipliers then
+form the intercept's numerator in one cycle and the slope's in the next.
 
 3.2 Intercept and slope
 -----------------------
@@ -157,20 +170,36 @@ Stage                                                  Cycles  Edge
 ====================================================== ======= =====
 last sample to ``blk_done`` at the pin                 5       0
 round close registered, fitted set                     1       1
-capture                                                1       2
-partial sums by track-number bit, n, Sx, Sxx           1       3
-Sy, Sxy, D                                             1       4
-products, slope threshold                              1       5
-numerators                                             1       6
-divider setup: magnitude, rounding, overflow           1       7
-four radix-16 steps (16 quotient bits)                 4       11
-signed results                                         1       12
-16 offsets, four per cycle                             4       16
-apply request, shadows loaded                          1       17
-strobe at divider phase 0                              1       18
-first cycle in effect, ``srv_update``                  1       19
+capture, sums of tracks 12 to 15, n, Sx, Sxx           1       2
+sums of tracks 11 to 0, D, slope threshold             3       5
+intercept numerator                                    1       6
+slope numerator                                        1       7
+divider setup: magnitude, rounding, overflow           1       8
+four radix-16 steps (16 quotient bits)                 4       12
+signed results                                         1       13
+16 offsets, four per cycle                             4       17
+apply request, shadows loaded                          1       18
+strobe at divider phase 0                              1       19
+first cycle in effect, ``srv_update``                  1       20
 ====================================================== ======= =====
 
-The new offsets are in effect 24 ``clk_qtr`` cycles after the latest track's
+The new offsets are in effect 25 ``clk_qtr`` cycles after the latest track's
 last data sample, against a limit of 30. A solve keeps the solver busy for
-19 cycles, and a new round can close in the cycle after ``srv_update``.
+20 cycles, and a new round can close in the cycle after ``srv_update``.
+
+6. Timing
+=========
+
+Every solver path runs from a ``clk_qtr`` register to a ``clk_qtr``
+register. The table below gives the longest paths after a quick synthesis at
+the slow corner with ideal clocks and 0.667 ns of setup uncertainty, against
+the 22.2 ns period. The capture enable leaves one flip-flop and reaches the
+queue and sum registers unbuffered in that synthesis, so its buffering and the
+scan flip-flops must fit in the slack.
+
+=============================================== ========== =========
+Path                                            Arrival    Slack
+=============================================== ========== =========
+slope threshold to divider setup                15.4 ns    +5.8 ns
+capture enable to queue and sum registers       12.7 ns    +8.5 ns
+=============================================== ========== =========

@@ -14,8 +14,8 @@ CORRECTION_SIGN = 1
 
 # clk_qtr edges from the edge that closes the round
 TOO_FEW_EDGE = 2
-GROUP_EDGE = 12
-REQUEST_EDGE = 16
+GROUP_EDGE = 13
+REQUEST_EDGE = 17
 
 
 def signed(value, bits):

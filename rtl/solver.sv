@@ -26,15 +26,17 @@ module solver (
 );
 
   // ==========================================================================
-  // Sequence steps, counted in clk_qtr cycles from the capture
+  // Sequence steps, counted in clk_qtr cycles from the round's close
   // ==========================================================================
 
-  localparam logic [4:0] STEP_TOO_FEW = 5'd2;
-  localparam logic [4:0] STEP_DIVIDE  = 5'd6;
-  localparam logic [4:0] STEP_RESULT  = 5'd11;
-  localparam logic [4:0] STEP_GROUP   = 5'd12;
-  localparam logic [4:0] STEP_REQUEST = 5'd16;
-  localparam logic [4:0] STEP_WAIT    = 5'd17;
+  localparam logic [4:0] STEP_TOO_FEW   = 5'd2;
+  localparam logic [4:0] STEP_SUM_LAST  = 5'd4;
+  localparam logic [4:0] STEP_NUMERATOR = 5'd5;
+  localparam logic [4:0] STEP_DIVIDE    = 5'd7;
+  localparam logic [4:0] STEP_RESULT    = 5'd12;
+  localparam logic [4:0] STEP_GROUP     = 5'd13;
+  localparam logic [4:0] STEP_REQUEST   = 5'd17;
+  localparam logic [4:0] STEP_WAIT      = 5'd18;
 
   logic [4:0] count;
 
@@ -92,15 +94,13 @@ module solver (
   // Capture
   // ==========================================================================
 
-  // The round's close is registered, and the errors are taken one cycle
-  // later, so the 256 enables start at a flip-flop. A fitted track ended its
-  // block at least 600 symbols before its next block end, so its error is
-  // still the one of this round. Left-out tracks are captured as zero, and
-  // every stage below runs freely from these registers, which hold until
-  // the next capture.
+  // The round's close is registered with the fitted set, and the errors are
+  // taken on the next edge, so the capture enable starts at a flip-flop. A
+  // fitted track does not end another block for 600 symbols, so its error is
+  // still the one of this round. Left-out tracks are taken as zero.
   logic               capture;
-  logic signed [15:0] error [16];
   logic        [15:0] mask;
+  logic signed [15:0] pin_error [16];
 
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
@@ -114,124 +114,117 @@ module solver (
     end
   end
 
+  for (genvar t = 0; t < 16; t++) begin : g_pin
+    assign pin_error[t] = mask[t] ? blk_err[16*t +: 16] : 16'd0;
+  end
+
+  // Tracks 12 to 15 go into the sums on the capture edge. The other three
+  // groups wait in a queue, tracks 8 to 11 at its head.
+  logic signed [15:0] queue [3][4];
+
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
-      for (int t = 0; t < 16; t++) begin
-        error[t] <= '0;
+      for (int g = 0; g < 3; g++) begin
+        for (int j = 0; j < 4; j++) begin
+          queue[g][j] <= '0;
+        end
       end
     end else if (capture) begin
-      for (int t = 0; t < 16; t++) begin
-        error[t] <= mask[t] ? blk_err[16*t +: 16] : 16'd0;
+      for (int g = 0; g < 3; g++) begin
+        for (int j = 0; j < 4; j++) begin
+          queue[g][j] <= pin_error[8 - 4*g + j];
+        end
       end
+    end else begin
+      queue[0] <= queue[1];
+      queue[1] <= queue[2];
     end
   end
 
   // ==========================================================================
-  // Partial sums by track-number bit
+  // Counts from the fitted set
   // ==========================================================================
 
-  logic signed [18:0] sum_even;
-  logic signed [18:0] sum_bit [4];
-  logic        [4:0]  n;
-  logic        [6:0]  sx;
-  logic        [10:0] sxx;
-  logic signed [18:0] sum_even_next;
-  logic signed [18:0] sum_bit_next [4];
-  logic        [4:0]  n_next;
-  logic        [6:0]  sx_next;
-  logic        [10:0] sxx_next;
+  logic [4:0]  n;
+  logic [6:0]  sx;
+  logic [10:0] sxx;
+  logic [4:0]  n_next;
+  logic [6:0]  sx_next;
+  logic [10:0] sxx_next;
+  logic [12:0] d;
+  logic [15:0] n_sxx;
+  logic [13:0] sx_squared;
+  logic        held;
 
   always_comb begin
-    sum_even_next = '0;
-    for (int b = 0; b < 4; b++) begin
-      sum_bit_next[b] = '0;
-    end
     n_next   = '0;
     sx_next  = '0;
     sxx_next = '0;
     for (int t = 0; t < 16; t++) begin
-      if (t % 2 == 0) begin
-        sum_even_next = sum_even_next + 19'(error[t]);
-      end
-      for (int b = 0; b < 4; b++) begin
-        if (((t >> b) & 1) == 1) begin
-          sum_bit_next[b] = sum_bit_next[b] + 19'(error[t]);
-        end
-      end
       n_next   = n_next + 5'(mask[t]);
       sx_next  = sx_next + (mask[t] ? 7'(t) : 7'd0);
       sxx_next = sxx_next + (mask[t] ? 11'(t * t) : 11'd0);
     end
   end
 
-  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
-    if (!rst_qtr_n) begin
-      sum_even <= '0;
-      for (int b = 0; b < 4; b++) begin
-        sum_bit[b] <= '0;
-      end
-      n   <= '0;
-      sx  <= '0;
-      sxx <= '0;
-    end else begin
-      sum_even <= sum_even_next;
-      for (int b = 0; b < 4; b++) begin
-        sum_bit[b] <= sum_bit_next[b];
-      end
-      n   <= n_next;
-      sx  <= sx_next;
-      sxx <= sxx_next;
-    end
-  end
-
-  // ==========================================================================
-  // Sums and denominator
-  // ==========================================================================
-
-  logic signed [19:0] sy;
-  logic signed [22:0] sxy;
-  logic        [12:0] d;
-  logic        [15:0] n_sxx;
-  logic        [13:0] sx_squared;
-
   assign n_sxx      = n * sxx;
   assign sx_squared = sx * sx;
 
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
-      sy  <= '0;
-      sxy <= '0;
-      d   <= '0;
+      n    <= '0;
+      sx   <= '0;
+      sxx  <= '0;
+      d    <= '0;
+      held <= 1'b0;
     end else begin
-      sy  <= 20'(sum_even) + 20'(sum_bit[0]);
-      sxy <= 23'(sum_bit[0]) + (23'(sum_bit[1]) <<< 1) + (23'(sum_bit[2]) <<< 2) + (23'(sum_bit[3]) <<< 3);
-      d   <= 13'(n_sxx - 16'(sx_squared));
+      n    <= n_next;
+      sx   <= sx_next;
+      sxx  <= sxx_next;
+      d    <= 13'(n_sxx - 16'(sx_squared));
+      held <= {3'd0, d} < cfg_slope_thr;
     end
   end
 
   // ==========================================================================
-  // Numerator products and threshold
+  // Error sums, four tracks per cycle
   // ==========================================================================
 
-  logic signed [27:0] n_sxy;
-  logic signed [26:0] sx_sy;
-  logic signed [30:0] sy_sxx;
-  logic signed [29:0] sx_sxy;
-  logic               held;
+  // Groups arrive from tracks 12-15 down to 0-3. Adding four times the
+  // running Sy to Sxy before each group weights group g by 4g, so no
+  // multiplier is needed.
+  logic signed [15:0] lane_error [4];
+  logic signed [16:0] pair_odd;
+  logic signed [16:0] pair_even;
+  logic signed [16:0] pair_high;
+  logic signed [17:0] quad;
+  logic signed [19:0] local_sum;
+  logic signed [19:0] sy;
+  logic signed [22:0] sxy;
+  logic signed [19:0] sy_base;
+  logic signed [22:0] sxy_base;
+  logic               summing;
+
+  for (genvar j = 0; j < 4; j++) begin : g_lane
+    assign lane_error[j] = capture ? pin_error[12 + j] : queue[0][j];
+  end
+
+  assign pair_odd  = 17'(lane_error[1]) + 17'(lane_error[3]);
+  assign pair_even = 17'(lane_error[0]) + 17'(lane_error[2]);
+  assign pair_high = 17'(lane_error[2]) + 17'(lane_error[3]);
+  assign quad      = 18'(pair_odd) + 18'(pair_even);
+  assign local_sum = 20'(pair_odd) + (20'(pair_high) <<< 1);
+  assign sy_base   = capture ? 20'sd0 : sy;
+  assign sxy_base  = capture ? 23'sd0 : sxy + (23'(sy) <<< 2);
+  assign summing   = capture || (count >= 5'd2 && count <= STEP_SUM_LAST);
 
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
-      n_sxy  <= '0;
-      sx_sy  <= '0;
-      sy_sxx <= '0;
-      sx_sxy <= '0;
-      held   <= 1'b0;
-    end else begin
-      n_sxy  <= sxy * $signed({1'b0, n});
-      sx_sy  <= sy * $signed({1'b0, sx});
-      sy_sxx <= sy * $signed({1'b0, sxx});
-      sx_sxy <= sxy * $signed({1'b0, sx});
-      held   <= {3'd0, d} < cfg_slope_thr;
+      sy  <= '0;
+      sxy <= '0;
+    end else if (summing) begin
+      sy  <= sy_base + 20'(quad);
+      sxy <= sxy_base + 23'(local_sum);
     end
   end
 
@@ -239,16 +232,31 @@ module solver (
   // Numerators
   // ==========================================================================
 
+  // Two multipliers serve both numerators, the intercept's in the first
+  // cycle and the slope's in the second.
+  logic               first;
+  logic        [10:0] sy_factor;
+  logic        [6:0]  sxy_factor;
+  logic signed [30:0] sy_product;
+  logic signed [29:0] sxy_product;
   logic signed [31:0] numerator_a;
   logic signed [28:0] numerator_b;
+
+  assign first       = count == STEP_NUMERATOR;
+  assign sy_factor   = first ? sxx : 11'(sx);
+  assign sxy_factor  = first ? sx : 7'(n);
+  assign sy_product  = sy * $signed({1'b0, sy_factor});
+  assign sxy_product = sxy * $signed({1'b0, sxy_factor});
 
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       numerator_a <= '0;
       numerator_b <= '0;
     end else begin
-      numerator_a <= 32'(sy_sxx) - 32'(sx_sxy);
-      numerator_b <= 29'(n_sxy) - 29'(sx_sy);
+      if (first) begin
+        numerator_a <= 32'(sy_product) - 32'(sxy_product);
+      end
+      numerator_b <= 29'(sxy_product) - 29'(sy_product);
     end
   end
 
