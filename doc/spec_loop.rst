@@ -68,10 +68,10 @@ The gain stage registers
     ``prop = (e * KP) >>> 7`` and ``inc = e * KI``.
 
 The integrator ``integ`` counts in 2^-21 sample per ``clk_smp`` cycle. It
-takes ``integ + inc``, saturated to 0 and 0x38000. These bounds are symbol
-rates of 1.0 and 0.891 of the sample rate, which covers the supported range.
-``freq`` is ``integ[24:9]``, the integrator in 2^-12 sample per cycle (0 to
-0x1C0). In the same stage the phase step is registered as
+takes ``integ + inc``, saturated to 0 and 0x3F000. These bounds are symbol
+rates of 1.0 and 0.890 of the sample rate (section 2.3), which covers the
+supported range. ``freq`` is ``integ[24:9]``, the integrator in 2^-12 sample
+per cycle (0 to 0x1F8). In the same stage the phase step is registered as
 
     ``step = freq + prop``, saturated to -0x400 and +0x400,
 
@@ -89,8 +89,13 @@ sample cycle and by ``2 * step`` per ``clk_half`` cycle. The four copies are
 equal in every cycle. They are placed at the partition pins.
 
 A positive timing error (interpolant early) raises the phase, which moves
-every track's interpolation position later. At a symbol rate *r* the
-integrator settles at ``4096 * (1 - r)`` per cycle (0x19A at 0.90).
+every track's interpolation position later. A track's phase accumulator
+adds the common phase difference of a cycle only when it emitted an
+interpolant in the cycle before, and a skip moves its position by one whole
+sample. The common phase therefore counts in drift per emitted symbol, and
+the interpolants of a track are evenly spaced between and across skips. At
+a symbol rate *r* the integrator settles at ``4096 * (1 - r) / r`` (0x1C7 at
+0.90).
 
 2.4 Lock
 --------
@@ -114,19 +119,20 @@ factor of about 0.7 and a natural frequency of about 0.35% of the symbol
 rate.
 
 The closed loop was run against a stand-in channel (ideal interpolation,
-the phase-accumulator rules of the track data path, 10 cycles from the
-phase accumulator to the interpolator output and the pipeline depths of
-section 4). The results are listed below. Lock times include the 512 cycles
-of lock qualification.
+the phase-accumulator rules of the track data path including the skipped
+common step after a skip, 10 cycles from the phase accumulator to the
+interpolator output and the pipeline depths of section 4). The results are
+listed below. Lock times include the 512 cycles of lock qualification, and
+the lock was held to the end of every run.
 
-========================================== ============ =====================
-Case                                       Lock cycle   Residual error (rms)
-========================================== ============ =====================
-rate 1.00, 16 tracks                       519          0.002 sample
-rate 0.99 from reset                       843          0.006 sample
-rate 1.00, 4 tracks and 1 track active     519          0.003 sample
-rate 1.00 to 0.90 over 10,000 cycles       745          0.028 sample at 0.90
-========================================== ============ =====================
+========================================== ============ ========== =====================
+Case                                       Lock cycle   ``freq``   Residual error (rms)
+========================================== ============ ========== =====================
+rate 1.00, 16 tracks                       519          0          0.002 sample
+rate 0.99 from reset                       845          0x02A      0.006 sample
+rate 1.00, 4 tracks and 1 track active     519          0          0.003 sample
+rate 1.00 to 0.90 over 10,000 cycles       745          0x1C8      0.005 sample at 0.90
+========================================== ============ ========== =====================
 
 The loop acquires a rate within about 1% of its integrator value. A larger
 step in tape speed must be made as a ramp (0.1 of the sample rate in 10,000

@@ -8,7 +8,7 @@ RECIPROCAL = [256, 128, 85, 64, 51, 43, 37, 32, 28, 26, 23, 21, 20, 18, 17, 16]
 
 # Integrator bounds in 2^-21 sample per clk_smp cycle
 INTEG_LOW = 0
-INTEG_HIGH = 0x1C0 << 9
+INTEG_HIGH = 0x1F8 << 9
 
 STEP_LIMIT = 0x400
 PROP_SHIFT = 7

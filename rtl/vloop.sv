@@ -24,7 +24,7 @@ module vloop (
   // ==========================================================================
 
   localparam logic signed [24:0] INTEG_LOW  = 25'sd0;
-  localparam logic signed [24:0] INTEG_HIGH = 25'sd229376;
+  localparam logic signed [24:0] INTEG_HIGH = 25'sd258048;
   localparam logic signed [13:0] STEP_LOW   = -14'sd1024;
   localparam logic signed [13:0] STEP_HIGH  = 14'sd1024;
 

@@ -69,6 +69,7 @@ class Tracks:
         self.offset = np.zeros(TRACKS, dtype=int)
         self.previous_y = np.zeros(TRACKS)
         self.previous_a = np.ones(TRACKS)
+        self.emitted = np.zeros(TRACKS, dtype=bool)
         self.emits = 0
         self.skips = 0
         self.stuff_overflow = 0
@@ -78,7 +79,9 @@ class Tracks:
         if apply:
             delta_offset = offset_new - self.offset
             self.offset = offset_new.copy()
-        d = ((loop_phase - self.theta) + delta_offset) & 0xFFFF
+        # no common step in the cycle after a skip
+        common = np.where(self.emitted, loop_phase - self.theta, 0)
+        d = (common + delta_offset) & 0xFFFF
         d = np.where(d >= 0x8000, d - 0x10000, d)
         self.theta = loop_phase
         x = self.mu + d
@@ -93,6 +96,7 @@ class Tracks:
         self.stuff_overflow += int(np.sum(backward & (self.win == 2)))
         self.win = np.where(stuff, self.win + 1, self.win)
         self.mu = np.where(forward, x - 4096, np.where(backward, x + 4096, x))
+        self.emitted = emit
         self.skips += int(np.sum(skip))
         self.emits += int(np.sum(emit))
         time = cycle + self.mu / 4096.0 - self.win
@@ -178,7 +182,7 @@ def lock_cycle(trace):
 
 def main():
     failures = 0
-    print("%-28s %10s %10s %12s %10s" % ("case", "lock", "freq", "rms (smp)", "stuff ovf"))
+    print("%-28s %10s %8s %10s %12s %10s" % ("case", "lock", "at end", "freq", "rms (smp)", "stuff ovf"))
     cases = [
         ("rate 1.00", dict(rate=1.0, skew=np.zeros(TRACKS), cycles=3000), 600),
         ("rate 0.99", dict(rate=0.99, skew=np.zeros(TRACKS), cycles=3000), 900),
@@ -192,8 +196,9 @@ def main():
         tail = residual[-500:]
         rms = float(np.sqrt(np.nanmean(tail ** 2)))
         freq = loop.signed(trace[-1][1], 16)
-        print("%-28s %10s %10d %12.4f %10d" % (name, locked, freq, rms, tracks.stuff_overflow))
-        if locked is None or (bound is not None and locked > bound) or rms > 0.08:
+        held = trace[-1][0]
+        print("%-28s %10s %8d %10d %12.4f %10d" % (name, locked, held, freq, rms, tracks.stuff_overflow))
+        if locked is None or not held or (bound is not None and locked > bound) or rms > 0.08:
             failures += 1
 
     # skew line fitted by the solver at rate 1.0
@@ -201,8 +206,8 @@ def main():
     trace, residual, tracks, fit = run(rate=1.0, skew=skew, cycles=12000, solve_every=1024)
     tail = residual[-500:]
     rms = float(np.sqrt(np.nanmean(tail ** 2)))
-    print("%-28s %10s %10d %12.4f %10d" % ("skew line, solver", lock_cycle(trace), loop.signed(trace[-1][1], 16),
-                                           rms, tracks.stuff_overflow))
+    print("%-28s %10s %8d %10d %12.4f %10d" % ("skew line, solver", lock_cycle(trace), trace[-1][0],
+                                                loop.signed(trace[-1][1], 16), rms, tracks.stuff_overflow))
     print("fit offset %d slope %d solves %d" % (loop.signed(fit.fit_offset, 16), loop.signed(fit.fit_slope, 16),
                                                 fit.solve_count))
     if rms > 0.08:
