@@ -164,8 +164,11 @@ common phase accumulator                               clk_smp    1       17
 
 The common phase is updated 17 ``clk_smp`` cycles after the interpolant (16
 when the spine input register is loaded on the edge before a ``clk_half``
-edge), against a limit of 22. The partition pin register and the phase
-accumulator add 2 cycles outside this bound.
+edge), against a limit of 22. The partition pin register, the phase
+accumulator and the 10 interpolator stages close the loop outside this
+bound. With 11 or 12 interpolator stages the closed-loop run of section 3
+still locks and holds lock in every case, with the lock at rate 0.99 after
+933 and 1,031 cycles.
 
 5. Timing
 =========

@@ -160,10 +160,12 @@ edge, the first in which the new offsets are in effect in every track.
 
 The solve latency is counted in ``clk_qtr`` edges from the edge on which the
 latest track's ``blk_done`` toggles at the partition pin (edge 0). The
-track data path takes the first row, from its last data sample at the pin
-(11 ``clk_smp`` cycles to the interpolator output register, 2 to the
-symbol, 2 to the hold registers, and at most 4 to the ``clk_qtr`` edge that
-loads the pin register).
+track data path takes the first row. The last data sample is taken by the
+partition's input register and reaches the interpolator output register 11
+``clk_smp`` cycles later, the symbol 2 cycles after that, the hold registers
+after 2 more and the done toggle after 1. The ``clk_qtr`` pin register loads
+the toggle at most 4 cycles later, which gives 20 ``clk_smp`` cycles, or 5
+``clk_qtr`` cycles. The stages are listed below.
 
 ====================================================== ======= =====
 Stage                                                  Cycles  Edge
@@ -184,8 +186,10 @@ first cycle in effect, ``srv_update``                  1       20
 ====================================================== ======= =====
 
 The new offsets are in effect 25 ``clk_qtr`` cycles after the latest track's
-last data sample, against a limit of 30. A solve keeps the solver busy for
-20 cycles, and a new round can close in the cycle after ``srv_update``.
+last data sample, against a limit of 30. Every further interpolator stage
+adds one ``clk_smp`` cycle to the first row, so one or two more stages make
+it 6 and the total 26. A solve keeps the solver busy for 20 cycles, and a
+new round can close in the cycle after ``srv_update``.
 
 6. Timing
 =========
