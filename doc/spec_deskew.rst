@@ -163,9 +163,12 @@ need a second skid entry to keep one word per cycle.
 4.8.3 Serviceable position
 --------------------------
 
-``dsk_have[9:0]`` is ``S_p`` plus the smallest fill of the counted tracks,
-which are running, enabled and not in dropout. A fill of 512 and above
-counts as 0. ``dsk_have[10]`` is set when no track is counted. It is
+``dsk_have[9:0]`` is ``S_p`` plus the smallest fill of the counted tracks.
+A track is counted when it is running and was enabled and not in dropout at
+the previous ``clk_half`` edge. The enable and the dropout flag are
+registered on ``clk_half`` before they enter the read control, because a
+``clk_smp`` flip-flop feeding ``clk_half`` logic is timed against one
+``clk_smp`` period. A fill of 512 and above counts as 0. ``dsk_have[10]`` is set when no track is counted. It is
 registered at the pin and only grows between starts, so a value one cycle old
 is safe.
 

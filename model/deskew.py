@@ -48,6 +48,7 @@ class Fifo:
         self.wr_en = 0
         self.wr_data = 0
         self.wr_count = 0
+        self.count_mask = 0
         self.read_pos = 0
         self.run = 0
         self.aligned = 0
@@ -79,10 +80,10 @@ class Fifo:
             self.mark_smp = count
             self.mark_toggle ^= 1
 
-    def comb(self, enable, drop, read_count, read_lag, start, start_pos):
+    def comb(self, enable, read_count, read_lag, start, start_pos):
         c = {}
         c["fill"] = fill = wrap10(self.wr_count - self.read_pos)
-        c["counted"] = self.run & enable & (1 - drop)
+        c["counted"] = self.run & self.count_mask
         c["fill_high"] = int(FILL_LIMIT < fill < BEHIND)
         c["fill_ok"] = int(2 <= fill <= FILL_LIMIT)
         age = wrap10(self.wr_count - self.mark_pos)
@@ -114,7 +115,7 @@ class Fifo:
             return ((self.rd_q & 0xFF) << 8) | (self.prev_entry >> 8)
         return self.rd_q
 
-    def half_edge(self, c, enable, start, start_pos, read_count, read_lag, ctl):
+    def half_edge(self, c, enable, drop, start, start_pos, read_count, read_lag, ctl):
         issue_word = ctl["issue_word"]
         issue_prime = ctl["issue_prime"]
         step = 2 if issue_word else 0
@@ -131,6 +132,7 @@ class Fifo:
             self.mem[(self.wr_count >> 1) & 0xFF] = self.wr_data
 
         nxt = {}
+        nxt["count_mask"] = int(enable and not drop)
         nxt["pair_seen"] = self.pair_toggle
         nxt["wr_en"] = self.pair_toggle ^ self.pair_seen
         nxt["wr_data"] = self.pair_data
@@ -282,14 +284,14 @@ class Quad:
         rd = self.read
         cad = self.cadence_q
         lag = rd.lag(cad)
-        fc = [self.fifos[k].comb(enable[k], drop[k], rd.read_count, lag,
+        fc = [self.fifos[k].comb(enable[k], rd.read_count, lag,
                                  self.start_q, self.start_pos_q) for k in range(4)]
         fills = [c["fill"] for c in fc]
         counted = [c["counted"] for c in fc]
         ctl = rd.comb(cad, det_ready, fills, counted)
         have = rd.have(fills, counted)
         prime_need = [c["prime_need"] for c in fc]
-        nf = [self.fifos[k].half_edge(fc[k], enable[k], self.start_q, self.start_pos_q,
+        nf = [self.fifos[k].half_edge(fc[k], enable[k], drop[k], self.start_q, self.start_pos_q,
                                       rd.read_count, lag, ctl) for k in range(4)]
         nr = rd.half_edge(ctl, cad, self.start_q, prime_need)
         self.ovf = [c["ovf_event"] for c in fc]

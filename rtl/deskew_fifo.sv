@@ -108,9 +108,14 @@ module deskew_fifo (
   logic       mark_seen;
   logic [9:0] mark_pos;
 
+  // The dropout flag is a clk_smp flop. It is taken into a clk_half flop
+  // with the enable before the read control, because that logic is far
+  // longer than the one clk_smp period a crossing is timed against.
+  logic count_mask;
+
   // fill in symbols between the write count and the read position
   assign fill    = wr_count - read_pos;
-  assign counted = run & enable & ~drop;
+  assign counted = run & count_mask;
 
   // A fill of 960 and above is a read position up to 64 symbols ahead of
   // the write count, which a start with a low due position can leave
@@ -158,14 +163,16 @@ module deskew_fifo (
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      read_pos  <= '0;
-      run       <= 1'b0;
-      aligned   <= 1'b0;
-      mark_seen <= 1'b0;
-      mark_pos  <= '0;
-      found     <= 1'b0;
+      count_mask <= 1'b0;
+      read_pos   <= '0;
+      run        <= 1'b0;
+      aligned    <= 1'b0;
+      mark_seen  <= 1'b0;
+      mark_pos   <= '0;
+      found      <= 1'b0;
     end else begin
-      mark_seen <= mark_toggle;
+      count_mask <= enable & ~drop;
+      mark_seen  <= mark_toggle;
 
       // mark capture
       if (mark_toggle != mark_seen) begin
