@@ -7,7 +7,9 @@
 
 Branch 0 is the centre sample and branch 3 follows from branches 1 and 2, so
 that mu = 0 returns w[c] and mu = 1 returns w[c + 1] exactly.  Running the file
-writes rtl/farrow_coef_pkg.sv.
+writes rtl/farrow_coef_pkg.sv.  The Horner values keep HORNER_FRAC fraction
+bits of the output, which holds the interpolant within one LSB of the exact
+cubic (section 4.1 of the track data path specification).
 """
 
 import math
@@ -18,6 +20,7 @@ import numpy as np
 
 COEF_FRAC = 7
 MU_BITS = 10
+HORNER_FRAC = 3
 NTAPS_RANGE = range(4, 9)
 BAND = 0.5
 
@@ -66,10 +69,8 @@ def widths(ntaps):
     """Register widths of the branch sums and Horner results."""
     q0, q1, q2, q3 = branches(ntaps)
     peak = 128
+    shift = COEF_FRAC - HORNER_FRAC
     mus = np.arange(1 << MU_BITS) / (1 << MU_BITS)
-    v1 = peak * sum(abs(v) for v in q1)
-    v2 = peak * sum(abs(v) for v in q2)
-    v3 = peak * sum(abs(v) for v in q3)
     p2 = np.zeros_like(mus)
     p1 = np.zeros_like(mus)
     p0 = np.zeros_like(mus)
@@ -77,9 +78,13 @@ def widths(ntaps):
         p2 += np.abs(q3[m] * mus + q2[m])
         p1 += np.abs((q3[m] * mus + q2[m]) * mus + q1[m])
         p0 += np.abs(((q3[m] * mus + q2[m]) * mus + q1[m]) * mus + q0[m])
-    h2 = math.ceil(peak * p2.max()) + 1
-    h1 = math.ceil(peak * p1.max()) + 2
-    h0 = math.ceil(peak * p0.max()) + 3 + (1 << (COEF_FRAC - 1))
+    v1 = peak * sum(abs(v) for v in q1)
+    v2 = peak * sum(abs(v) for v in q2)
+    v3 = peak * sum(abs(v) for v in q3)
+    # one unit of margin per truncation ahead of each value
+    h2 = math.ceil(peak * p2.max() / (1 << shift)) + 2
+    h1 = math.ceil(peak * p1.max() / (1 << shift)) + 4
+    h0 = math.ceil(peak * p0.max() / (1 << COEF_FRAC)) + 1
     return {
         "V1": signed_bits(v1),
         "V2": signed_bits(v2),
@@ -99,9 +104,10 @@ def package_text():
     lines.append("")
     lines.append("package farrow_coef_pkg;")
     lines.append("")
-    lines.append(f"  localparam int COEF_FRAC = {COEF_FRAC};")
-    lines.append(f"  localparam int MU_BITS   = {MU_BITS};")
-    for name, index in (("coef1", 1), ("coef2", 2)):
+    lines.append(f"  localparam int COEF_FRAC   = {COEF_FRAC};")
+    lines.append(f"  localparam int MU_BITS     = {MU_BITS};")
+    lines.append(f"  localparam int HORNER_FRAC = {HORNER_FRAC};")
+    for name, index in (("coef1", 1), ("coef2", 2), ("coef3", 3)):
         lines.append("")
         lines.append(f"  function automatic int {name}(input int ntaps, input int tap);")
         lines.append("    case (ntaps)")
@@ -138,4 +144,4 @@ if __name__ == "__main__":
         out = pathlib.Path(sys.argv[1])
     out.write_text(package_text())
     for n in NTAPS_RANGE:
-        print(n, branches(n)[1], branches(n)[2], widths(n))
+        print(n, branches(n)[1:], widths(n))

@@ -45,6 +45,7 @@ class PhaseAcc:
         self.emit = 0
         self.theta = 0
         self.offset = 0
+        self.offset_step = 0
         self.pending = 0
         self.stuff_ovf = 0
 
@@ -56,7 +57,7 @@ class PhaseAcc:
         bits = self.PHASE_BITS
         # no common step in the cycle after a skip
         common = wrap(loop_phase, bits) - self.theta if self.emit else 0
-        step = wrap(off_value, bits) - self.offset if off_apply else 0
+        step = self.offset_step if off_apply else 0
         x = signed(self.mu + common + step, bits)
 
         win = self.win
@@ -85,6 +86,7 @@ class PhaseAcc:
         self.emit = emit
         self.stuff_ovf = overflow
         self.theta = wrap(loop_phase, bits)
+        self.offset_step = signed(wrap(off_value, bits) - self.offset, bits)
         if off_apply:
             self.offset = wrap(off_value, bits)
         return out
@@ -97,97 +99,81 @@ class Farrow:
     def __init__(self, ntaps=6):
         self.ntaps = ntaps
         self.centre = fc.centre(ntaps)
-        self.half = ntaps // 2
-        _, self.c1, self.c2, _ = fc.branches(ntaps)
+        _, self.c1, self.c2, self.c3 = fc.branches(ntaps)
         self.w = fc.widths(ntaps)
-        self.frac = fc.COEF_FRAC
+        self.frac = fc.HORNER_FRAC
+        self.shift = fc.COEF_FRAC - fc.HORNER_FRAC
         self.mu_bits = fc.MU_BITS
         self.line = [0] * (ntaps + 2)
-        zero_window = {"taps": [0] * ntaps, "mu": 0, "valid": 0}
-        self.window = dict(zero_window)
-        self.b1 = {"a1": 0, "b1": 0, "a2": 0, "b2": 0, "c": 0, "diff": 0, "mu": 0, "valid": 0}
-        self.b2 = {"v1": 0, "v2": 0, "v3": 0, "c": 0, "mu": 0, "valid": 0}
-        self.m1a = {"high": 0, "low": 0, "v2": 0, "v1": 0, "c": 0, "mu": 0, "valid": 0}
-        self.m1b = {"h": 0, "v1": 0, "c": 0, "mu": 0, "valid": 0}
-        self.m2a = {"high": 0, "low": 0, "v1": 0, "c": 0, "mu": 0, "valid": 0}
-        self.m2b = {"h": 0, "c": 0, "mu": 0, "valid": 0}
-        self.m3a = {"high": 0, "low": 0, "c": 0, "valid": 0}
-        self.m3b = {"h": 0, "valid": 0}
+        self.window = {"taps": [0] * ntaps, "mu": 0, "valid": 0}
+        self.sums = {"v1": 0, "v2": 0, "v3": 0, "c": 0, "mu": 0, "valid": 0}
+        self.branch = {"a1": 0, "a2": 0, "a3": 0, "c": 0, "mu": 0, "valid": 0}
+        self.m2 = {"t": 0, "a1": 0, "c": 0, "mu": 0, "valid": 0}
+        self.h2 = {"h": 0, "a1": 0, "c": 0, "mu": 0, "valid": 0}
+        self.m1 = {"t": 0, "c": 0, "mu": 0, "valid": 0}
+        self.h1 = {"h": 0, "c": 0, "mu": 0, "valid": 0}
+        self.m0 = {"t": 0, "valid": 0}
+        self.h0 = {"h": 0, "valid": 0}
         self.y = 0
         self.valid = 0
 
     def outputs(self):
         return {"y": self.y, "valid": self.valid}
 
-    def multiply(self, value, mu):
-        split = self.mu_bits // 2
-        high = value * (mu >> split)
-        low = value * (mu & ((1 << split) - 1))
-        return high, low
-
-    def accumulate(self, high, low, addend, width):
-        split = self.mu_bits // 2
-        total = (high << split) + low + (addend << self.mu_bits)
-        return signed(total >> self.mu_bits, width)
-
     def step(self, sample, mu, win, emit):
         out = self.outputs()
         n = self.ntaps
-        c = self.centre
         w = self.w
+        frac = self.frac
+        bits = self.mu_bits
 
-        y = saturate(self.m3b["h"] >> self.frac, 8)
-        valid = self.m3b["valid"]
+        y = saturate(self.h0["h"], 8)
+        valid = self.h0["valid"]
 
-        v0 = (self.m3a["c"] << self.frac) + (1 << (self.frac - 1))
-        m3b = {"h": self.accumulate(self.m3a["high"], self.m3a["low"], v0, w["H0"]),
-               "valid": self.m3a["valid"]}
+        # sums and products in carry-save form are modelled by their value
+        h0 = {"h": signed(self.m0["t"] >> (bits + frac), w["H0"]), "valid": self.m0["valid"]}
 
-        high, low = self.multiply(self.m2b["h"], self.m2b["mu"])
-        m3a = {"high": high, "low": low, "c": self.m2b["c"], "valid": self.m2b["valid"]}
+        v0 = (self.h1["c"] << frac) + (1 << (frac - 1)) + 1
+        m0 = {"t": self.h1["h"] * self.h1["mu"] + (v0 << bits), "valid": self.h1["valid"]}
 
-        m2b = {"h": self.accumulate(self.m2a["high"], self.m2a["low"], self.m2a["v1"], w["H1"]),
-               "c": self.m2a["c"], "mu": self.m2a["mu"], "valid": self.m2a["valid"]}
+        h1 = {"h": signed(self.m1["t"] >> bits, w["H1"]),
+              "c": self.m1["c"], "mu": self.m1["mu"], "valid": self.m1["valid"]}
 
-        high, low = self.multiply(self.m1b["h"], self.m1b["mu"])
-        m2a = {"high": high, "low": low, "v1": self.m1b["v1"], "c": self.m1b["c"],
-               "mu": self.m1b["mu"], "valid": self.m1b["valid"]}
+        m1 = {"t": self.h2["h"] * self.h2["mu"] + (self.h2["a1"] << bits),
+              "c": self.h2["c"], "mu": self.h2["mu"], "valid": self.h2["valid"]}
 
-        m1b = {"h": self.accumulate(self.m1a["high"], self.m1a["low"], self.m1a["v2"], w["H2"]),
-               "v1": self.m1a["v1"], "c": self.m1a["c"], "mu": self.m1a["mu"],
-               "valid": self.m1a["valid"]}
+        h2 = {"h": signed(self.m2["t"] >> bits, w["H2"]), "a1": self.m2["a1"],
+              "c": self.m2["c"], "mu": self.m2["mu"], "valid": self.m2["valid"]}
 
-        high, low = self.multiply(self.b2["v3"], self.b2["mu"])
-        m1a = {"high": high, "low": low, "v2": self.b2["v2"], "v1": self.b2["v1"],
-               "c": self.b2["c"], "mu": self.b2["mu"], "valid": self.b2["valid"]}
-
-        b = self.b1
-        b2 = {"v1": signed(b["a1"] + b["b1"], w["V1"]),
-              "v2": signed(b["a2"] + b["b2"], w["V2"]),
-              "v3": signed((b["diff"] << self.frac) - b["a1"] - b["b1"] - b["a2"] - b["b2"], w["V3"]),
+        b = self.branch
+        m2 = {"t": b["a3"] * b["mu"] + (b["a2"] << bits), "a1": b["a1"],
               "c": b["c"], "mu": b["mu"], "valid": b["valid"]}
 
+        q = self.sums
+        branch = {"a1": signed(q["v1"], w["V1"]) >> self.shift,
+                  "a2": signed(q["v2"], w["V2"]) >> self.shift,
+                  "a3": signed(q["v3"], w["V3"]) >> self.shift,
+                  "c": q["c"], "mu": q["mu"], "valid": q["valid"]}
+
         taps = self.window["taps"]
-        b1 = {"a1": sum(self.c1[m] * taps[m] for m in range(self.half)),
-              "b1": sum(self.c1[m] * taps[m] for m in range(self.half, n)),
-              "a2": sum(self.c2[m] * taps[m] for m in range(self.half)),
-              "b2": sum(self.c2[m] * taps[m] for m in range(self.half, n)),
-              "c": taps[c], "diff": taps[c + 1] - taps[c],
-              "mu": self.window["mu"], "valid": self.window["valid"]}
+        sums = {"v1": sum(self.c1[m] * taps[m] for m in range(n)),
+                "v2": sum(self.c2[m] * taps[m] for m in range(n)),
+                "v3": sum(self.c3[m] * taps[m] for m in range(n)),
+                "c": taps[self.centre], "mu": self.window["mu"], "valid": self.window["valid"]}
 
         window = {"taps": [self.line[win + n - 1 - m] for m in range(n)],
-                  "mu": mu >> (12 - self.mu_bits), "valid": emit}
+                  "mu": mu >> (12 - bits), "valid": emit}
 
         self.line = [signed(sample, 8)] + self.line[:-1]
         self.window = window
-        self.b1 = b1
-        self.b2 = b2
-        self.m1a = m1a
-        self.m1b = m1b
-        self.m2a = m2a
-        self.m2b = m2b
-        self.m3a = m3a
-        self.m3b = m3b
+        self.sums = sums
+        self.branch = branch
+        self.m2 = m2
+        self.h2 = h2
+        self.m1 = m1
+        self.h1 = h1
+        self.m0 = m0
+        self.h0 = h0
         self.y = y
         self.valid = valid
         return out

@@ -31,6 +31,7 @@ def phase_acc_case(cycles=6000, seed=11):
     shadow = 0
     lines = []
     limits = {"up": 0, "down": 0}
+    planned = None
     for n in range(cycles):
         mode = rng.random()
         if mode < 0.05:
@@ -39,14 +40,18 @@ def phase_acc_case(cycles=6000, seed=11):
             common = rng.randint(-COMMON_LIMIT, COMMON_LIMIT)
         else:
             common = rng.randint(0, 0x200)
-        apply = int(rng.random() < 0.04)
+        # the shadow takes a new offset one cycle ahead of its apply
+        apply = int(planned is not None)
         if apply:
+            if abs(planned) == OFF_CLAMP:
+                common = COMMON_LIMIT if planned > 0 else -COMMON_LIMIT
+            planned = None
+        elif rng.random() < 0.04:
             if rng.random() < 0.5:
-                step = OFF_CLAMP if common >= 0 else -OFF_CLAMP
-                common = COMMON_LIMIT if step > 0 else -COMMON_LIMIT
+                planned = OFF_CLAMP if common >= 0 else -OFF_CLAMP
             else:
-                step = rng.randint(-OFF_CLAMP, OFF_CLAMP)
-            shadow = (offset + step) & 0xFFFF
+                planned = rng.randint(-OFF_CLAMP, OFF_CLAMP)
+            shadow = (offset + planned) & 0xFFFF
         elif rng.random() < 0.1:
             # the shadow may change between applies without effect
             shadow = rng.randint(0, 0xFFFF)
@@ -123,11 +128,11 @@ def track_case(ntaps, cycles, seed=5):
         apply = 0
         common_cap = COMMON_LIMIT
         # offset steps at the clamp, together with the largest common step
-        if n in (900, 2300):
+        if n in (899, 2299):
             offset = (offset + OFF_CLAMP) & 0xFFFF
-            apply = 1
-        if n in (940, 2340):
+        if n in (939, 2339):
             offset = (offset - OFF_CLAMP) & 0xFFFF
+        if n in (900, 940, 2300, 2340):
             apply = 1
         enable = 0 if 1800 <= n < 1830 else 1
         config = (enable, 0x18, 2, blk_len if n < 1000 else 100)
@@ -223,8 +228,9 @@ def recentre_case(ntaps, cycles, seed=7):
     outs = []
     for n in range(cycles):
         apply = 0
-        if applies and applies[-1] == n and len(applies) <= 3:
+        if applies and applies[-1] == n + 1 and len(applies) <= 3:
             offset = (offset - OFF_CLAMP) & 0xFFFF
+        if applies and applies[-1] == n and len(applies) <= 3:
             delay -= OFF_CLAMP / ONE
             apply = 1
         sample = tape_sample(levels, 1.0, n - delay, 80.0)

@@ -19,20 +19,127 @@ module farrow
 );
 
   localparam int CENTRE = (NTAPS - 1) / 2;
-  localparam int HALF   = NTAPS / 2;
-  localparam int SPLIT  = MU_BITS / 2;
+  localparam int SHIFT  = COEF_FRAC - HORNER_FRAC;
   localparam int W_V1   = width_v1(NTAPS);
   localparam int W_V2   = width_v2(NTAPS);
   localparam int W_V3   = width_v3(NTAPS);
+  localparam int W_A1   = W_V1 - SHIFT;
+  localparam int W_A2   = W_V2 - SHIFT;
+  localparam int W_A3   = W_V3 - SHIFT;
   localparam int W_H2   = width_h2(NTAPS);
   localparam int W_H1   = width_h1(NTAPS);
   localparam int W_H0   = width_h0(NTAPS);
 
-  // Sums are formed modulo 2^(MU_BITS + result width), which holds every
-  // bit kept after the shift because each result is within its width.
+  // Carry-save vectors hold each product and addend modulo 2^(T_*), which
+  // keeps every bit of the result above the MU_BITS fraction bits.
   localparam int T_H2 = W_H2 + MU_BITS;
   localparam int T_H1 = W_H1 + MU_BITS;
-  localparam int T_H0 = W_H0 + MU_BITS;
+  localparam int T_H0 = W_H0 + HORNER_FRAC + MU_BITS;
+
+  // Branch rows
+  // Every nonzero digit of a coefficient in canonical signed-digit form gives
+  // one row, the tap shifted by the digit position. A negative digit adds the
+  // inverted row, and the ones that complete its negation are gathered in one
+  // constant row.
+  localparam int DIGITS = 10;
+
+  function automatic int coef(input int branch, input int tap);
+    case (branch)
+      1: return coef1(NTAPS, tap);
+      2: return coef2(NTAPS, tap);
+      default: return coef3(NTAPS, tap);
+    endcase
+  endfunction
+
+  function automatic int digit(input int value, input int position);
+    int rest;
+    int result;
+    rest = value;
+    result = 0;
+    for (int p = 0; p <= position; p++) begin
+      result = (rest % 2 == 0) ? 0 : 2 - (((rest % 4) + 4) % 4);
+      rest = (rest - result) / 2;
+    end
+    return result;
+  endfunction
+
+  function automatic int largest(input int first, input int second);
+    return first > second ? first : second;
+  endfunction
+
+  function automatic int row_count(input int branch);
+    int count;
+    count = 1;
+    for (int m = 0; m < NTAPS; m++) begin
+      for (int p = 0; p < DIGITS; p++) begin
+        if (digit(coef(branch, m), p) != 0) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  localparam int ROWS_V1  = row_count(1);
+  localparam int ROWS_V2  = row_count(2);
+  localparam int ROWS_V3  = row_count(3);
+  localparam int ROWS_H   = MU_BITS + 1;
+  localparam int MAX_ROWS = largest(largest(ROWS_V1, ROWS_V2), largest(ROWS_V3, ROWS_H));
+  localparam int WIDE     = 32;
+
+  function automatic logic [MAX_ROWS-1:0][WIDE-1:0] branch_rows(input int branch, input logic [NTAPS-1:0][7:0] taps);
+    logic [MAX_ROWS-1:0][WIDE-1:0] rows;
+    int index;
+    int correction;
+    int value;
+    rows = '0;
+    index = 0;
+    correction = 0;
+    for (int m = 0; m < NTAPS; m++) begin
+      for (int p = 0; p < DIGITS; p++) begin
+        value = digit(coef(branch, m), p);
+        if (value > 0) begin
+          rows[index] = WIDE'($signed(taps[m])) << p;
+          index++;
+        end else if (value < 0) begin
+          rows[index] = ~(WIDE'($signed(taps[m])) << p);
+          correction++;
+          index++;
+        end
+      end
+    end
+    rows[index] = WIDE'(correction);
+    return rows;
+  endfunction
+
+  // Horner rows: the value once per set bit of the factor, and the addend
+  function automatic logic [MAX_ROWS-1:0][WIDE-1:0] product_rows(input logic signed [WIDE-1:0] value,
+                                                                 input logic [MU_BITS-1:0]     factor,
+                                                                 input logic signed [WIDE-1:0] addend);
+    logic [MAX_ROWS-1:0][WIDE-1:0] rows;
+    rows = '0;
+    for (int j = 0; j < MU_BITS; j++) begin
+      rows[j] = factor[j] ? value << j : '0;
+    end
+    rows[MU_BITS] = addend << MU_BITS;
+    return rows;
+  endfunction
+
+  // Carry-save tree
+  // Rows are taken three at a time from the head of a queue and their sum and
+  // carry go to its tail, which gives a Wallace tree of full-adder rows.
+  function automatic logic [1:0][WIDE-1:0] carry_save(input logic [MAX_ROWS-1:0][WIDE-1:0] rows, input int count);
+    logic [3*MAX_ROWS-1:0][WIDE-1:0] queue;
+    queue = '0;
+    queue[MAX_ROWS-1:0] = rows;
+    for (int k = 0; k < MAX_ROWS - 2; k++) begin
+      if (k < count - 2) begin
+        queue[count + 2*k] = queue[3*k] ^ queue[3*k + 1] ^ queue[3*k + 2];
+        queue[count + 2*k + 1] = ((queue[3*k] & queue[3*k + 1]) | (queue[3*k] & queue[3*k + 2]) | (queue[3*k + 1] & queue[3*k + 2])) << 1;
+      end
+    end
+    return {queue[3*count - 5], queue[3*count - 6]};
+  endfunction
 
   // Delay line
   logic [NTAPS+1:0][7:0] line;
@@ -46,15 +153,13 @@ module farrow
   end
 
   // Stage 1: window
-  logic signed [7:0]   window [NTAPS];
-  logic [MU_BITS-1:0]  mu_1;
-  logic                valid_1;
+  logic [NTAPS-1:0][7:0] window;
+  logic [MU_BITS-1:0]    mu_1;
+  logic                  valid_1;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      for (int m = 0; m < NTAPS; m++) begin
-        window[m] <= '0;
-      end
+      window <= '0;
       mu_1 <= '0;
       valid_1 <= 1'b0;
     end else begin
@@ -66,107 +171,105 @@ module farrow
     end
   end
 
-  // Stage 2: half sums of branches 1 and 2
-  logic signed [W_V1-1:0] low1_next;
-  logic signed [W_V1-1:0] high1_next;
-  logic signed [W_V2-1:0] low2_next;
-  logic signed [W_V2-1:0] high2_next;
+  // Stage 2: branch sums in carry-save form
+  logic [1:0][WIDE-1:0]  save_v1;
+  logic [1:0][WIDE-1:0]  save_v2;
+  logic [1:0][WIDE-1:0]  save_v3;
+  logic [W_V1-1:0]       sum1_2;
+  logic [W_V1-1:0]       carry1_2;
+  logic [W_V2-1:0]       sum2_2;
+  logic [W_V2-1:0]       carry2_2;
+  logic [W_V3-1:0]       sum3_2;
+  logic [W_V3-1:0]       carry3_2;
+  logic signed [7:0]     centre_2;
+  logic [MU_BITS-1:0]    mu_2;
+  logic                  valid_2;
 
-  always_comb begin
-    low1_next = '0;
-    high1_next = '0;
-    low2_next = '0;
-    high2_next = '0;
-    for (int m = 0; m < HALF; m++) begin
-      low1_next = low1_next + W_V1'(window[m]) * W_V1'(coef1(NTAPS, m));
-      low2_next = low2_next + W_V2'(window[m]) * W_V2'(coef2(NTAPS, m));
-    end
-    for (int m = HALF; m < NTAPS; m++) begin
-      high1_next = high1_next + W_V1'(window[m]) * W_V1'(coef1(NTAPS, m));
-      high2_next = high2_next + W_V2'(window[m]) * W_V2'(coef2(NTAPS, m));
-    end
-  end
-
-  logic signed [W_V1-1:0] low1_2;
-  logic signed [W_V1-1:0] high1_2;
-  logic signed [W_V2-1:0] low2_2;
-  logic signed [W_V2-1:0] high2_2;
-  logic signed [7:0]      centre_2;
-  logic signed [8:0]      slope_2;
-  logic [MU_BITS-1:0]     mu_2;
-  logic                   valid_2;
+  assign save_v1 = carry_save(branch_rows(1, window), ROWS_V1);
+  assign save_v2 = carry_save(branch_rows(2, window), ROWS_V2);
+  assign save_v3 = carry_save(branch_rows(3, window), ROWS_V3);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      low1_2 <= '0;
-      high1_2 <= '0;
-      low2_2 <= '0;
-      high2_2 <= '0;
+      sum1_2 <= '0;
+      carry1_2 <= '0;
+      sum2_2 <= '0;
+      carry2_2 <= '0;
+      sum3_2 <= '0;
+      carry3_2 <= '0;
       centre_2 <= '0;
-      slope_2 <= '0;
       mu_2 <= '0;
       valid_2 <= 1'b0;
     end else begin
-      low1_2 <= low1_next;
-      high1_2 <= high1_next;
-      low2_2 <= low2_next;
-      high2_2 <= high2_next;
+      sum1_2 <= save_v1[0][W_V1-1:0];
+      carry1_2 <= save_v1[1][W_V1-1:0];
+      sum2_2 <= save_v2[0][W_V2-1:0];
+      carry2_2 <= save_v2[1][W_V2-1:0];
+      sum3_2 <= save_v3[0][W_V3-1:0];
+      carry3_2 <= save_v3[1][W_V3-1:0];
       centre_2 <= window[CENTRE];
-      slope_2 <= 9'(window[CENTRE+1]) - 9'(window[CENTRE]);
       mu_2 <= mu_1;
       valid_2 <= valid_1;
     end
   end
 
-  // Stage 3: branch values
-  logic signed [W_V1-1:0] v1_3;
-  logic signed [W_V2-1:0] v2_3;
-  logic signed [W_V3-1:0] v3_3;
+  // Stage 3: branch values, truncated to HORNER_FRAC fraction bits
+  logic [W_V1-1:0] v1_2;
+  logic [W_V2-1:0] v2_2;
+  logic [W_V3-1:0] v3_2;
+
+  assign v1_2 = sum1_2 + carry1_2;
+  assign v2_2 = sum2_2 + carry2_2;
+  assign v3_2 = sum3_2 + carry3_2;
+
+  logic signed [W_A1-1:0] a1_3;
+  logic signed [W_A2-1:0] a2_3;
+  logic signed [W_A3-1:0] a3_3;
   logic signed [7:0]      centre_3;
   logic [MU_BITS-1:0]     mu_3;
   logic                   valid_3;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      v1_3 <= '0;
-      v2_3 <= '0;
-      v3_3 <= '0;
+      a1_3 <= '0;
+      a2_3 <= '0;
+      a3_3 <= '0;
       centre_3 <= '0;
       mu_3 <= '0;
       valid_3 <= 1'b0;
     end else begin
-      v1_3 <= low1_2 + high1_2;
-      v2_3 <= low2_2 + high2_2;
-      v3_3 <= (W_V3'(slope_2) <<< COEF_FRAC) - W_V3'(low1_2) - W_V3'(high1_2) - W_V3'(low2_2) - W_V3'(high2_2);
+      a1_3 <= v1_2[W_V1-1:SHIFT];
+      a2_3 <= v2_2[W_V2-1:SHIFT];
+      a3_3 <= v3_2[W_V3-1:SHIFT];
       centre_3 <= centre_2;
       mu_3 <= mu_2;
       valid_3 <= valid_2;
     end
   end
 
-  // Stage 4: products of v3
-  logic signed [W_V3+SPLIT-1:0]   upper_4;
-  logic signed [W_V3+SPLIT-1:0]   lower_4;
-  logic signed [W_V2-1:0]         v2_4;
-  logic signed [W_V1-1:0]         v1_4;
-  logic signed [7:0]              centre_4;
-  logic [MU_BITS-1:0]             mu_4;
-  logic                           valid_4;
+  // Stage 4: a3 * M + a2 in carry-save form
+  logic [1:0][WIDE-1:0] save_h2;
+  logic [T_H2-1:0]      sum_4;
+  logic [T_H2-1:0]      carry_4;
+  logic signed [W_A1-1:0] a1_4;
+  logic signed [7:0]      centre_4;
+  logic [MU_BITS-1:0]     mu_4;
+  logic                   valid_4;
+
+  assign save_h2 = carry_save(product_rows(WIDE'(a3_3), mu_3, WIDE'(a2_3)), ROWS_H);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      upper_4 <= '0;
-      lower_4 <= '0;
-      v2_4 <= '0;
-      v1_4 <= '0;
+      sum_4 <= '0;
+      carry_4 <= '0;
+      a1_4 <= '0;
       centre_4 <= '0;
       mu_4 <= '0;
       valid_4 <= 1'b0;
     end else begin
-      upper_4 <= v3_3 * $signed({1'b0, mu_3[MU_BITS-1:SPLIT]});
-      lower_4 <= v3_3 * $signed({1'b0, mu_3[SPLIT-1:0]});
-      v2_4 <= v2_3;
-      v1_4 <= v1_3;
+      sum_4 <= save_h2[0][T_H2-1:0];
+      carry_4 <= save_h2[1][T_H2-1:0];
+      a1_4 <= a1_3;
       centre_4 <= centre_3;
       mu_4 <= mu_3;
       valid_4 <= valid_3;
@@ -174,51 +277,51 @@ module farrow
   end
 
   // Stage 5: h2
-  logic signed [T_H2-1:0] sum_h2;
+  logic [T_H2-1:0]        total_h2;
   logic signed [W_H2-1:0] h2_5;
-  logic signed [W_V1-1:0] v1_5;
+  logic signed [W_A1-1:0] a1_5;
   logic signed [7:0]      centre_5;
   logic [MU_BITS-1:0]     mu_5;
   logic                   valid_5;
 
-  assign sum_h2 = (T_H2'(upper_4) <<< SPLIT) + T_H2'(lower_4) + (T_H2'(v2_4) <<< MU_BITS);
+  assign total_h2 = sum_4 + carry_4;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       h2_5 <= '0;
-      v1_5 <= '0;
+      a1_5 <= '0;
       centre_5 <= '0;
       mu_5 <= '0;
       valid_5 <= 1'b0;
     end else begin
-      h2_5 <= sum_h2[T_H2-1:MU_BITS];
-      v1_5 <= v1_4;
+      h2_5 <= total_h2[T_H2-1:MU_BITS];
+      a1_5 <= a1_4;
       centre_5 <= centre_4;
       mu_5 <= mu_4;
       valid_5 <= valid_4;
     end
   end
 
-  // Stage 6: products of h2
-  logic signed [W_H2+SPLIT-1:0] upper_6;
-  logic signed [W_H2+SPLIT-1:0] lower_6;
-  logic signed [W_V1-1:0]     v1_6;
-  logic signed [7:0]          centre_6;
-  logic [MU_BITS-1:0]         mu_6;
-  logic                       valid_6;
+  // Stage 6: h2 * M + a1 in carry-save form
+  logic [1:0][WIDE-1:0] save_h1;
+  logic [T_H1-1:0]      sum_6;
+  logic [T_H1-1:0]      carry_6;
+  logic signed [7:0]    centre_6;
+  logic [MU_BITS-1:0]   mu_6;
+  logic                 valid_6;
+
+  assign save_h1 = carry_save(product_rows(WIDE'(h2_5), mu_5, WIDE'(a1_5)), ROWS_H);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      upper_6 <= '0;
-      lower_6 <= '0;
-      v1_6 <= '0;
+      sum_6 <= '0;
+      carry_6 <= '0;
       centre_6 <= '0;
       mu_6 <= '0;
       valid_6 <= 1'b0;
     end else begin
-      upper_6 <= h2_5 * $signed({1'b0, mu_5[MU_BITS-1:SPLIT]});
-      lower_6 <= h2_5 * $signed({1'b0, mu_5[SPLIT-1:0]});
-      v1_6 <= v1_5;
+      sum_6 <= save_h1[0][T_H1-1:0];
+      carry_6 <= save_h1[1][T_H1-1:0];
       centre_6 <= centre_5;
       mu_6 <= mu_5;
       valid_6 <= valid_5;
@@ -226,13 +329,13 @@ module farrow
   end
 
   // Stage 7: h1
-  logic signed [T_H1-1:0] sum_h1;
+  logic [T_H1-1:0]        total_h1;
   logic signed [W_H1-1:0] h1_7;
   logic signed [7:0]      centre_7;
   logic [MU_BITS-1:0]     mu_7;
   logic                   valid_7;
 
-  assign sum_h1 = (T_H1'(upper_6) <<< SPLIT) + T_H1'(lower_6) + (T_H1'(v1_6) <<< MU_BITS);
+  assign total_h1 = sum_6 + carry_6;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
@@ -241,48 +344,50 @@ module farrow
       mu_7 <= '0;
       valid_7 <= 1'b0;
     end else begin
-      h1_7 <= sum_h1[T_H1-1:MU_BITS];
+      h1_7 <= total_h1[T_H1-1:MU_BITS];
       centre_7 <= centre_6;
       mu_7 <= mu_6;
       valid_7 <= valid_6;
     end
   end
 
-  // Stage 8: products of h1
-  logic signed [W_H1+SPLIT-1:0] upper_8;
-  logic signed [W_H1+SPLIT-1:0] lower_8;
-  logic signed [7:0]          centre_8;
-  logic                       valid_8;
+  // Stage 8: h1 * M + v0 in carry-save form
+  // v0 carries half an LSB for the rounding and one unit more, which centres
+  // the error of the truncated intermediate values.
+  logic signed [WIDE-1:0] v0_7;
+  logic [1:0][WIDE-1:0]   save_h0;
+  logic [T_H0-1:0]        sum_8;
+  logic [T_H0-1:0]        carry_8;
+  logic                   valid_8;
+
+  assign v0_7 = (WIDE'(centre_7) <<< HORNER_FRAC) + WIDE'((1 << (HORNER_FRAC - 1)) + 1);
+  assign save_h0 = carry_save(product_rows(WIDE'(h1_7), mu_7, v0_7), ROWS_H);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      upper_8 <= '0;
-      lower_8 <= '0;
-      centre_8 <= '0;
+      sum_8 <= '0;
+      carry_8 <= '0;
       valid_8 <= 1'b0;
     end else begin
-      upper_8 <= h1_7 * $signed({1'b0, mu_7[MU_BITS-1:SPLIT]});
-      lower_8 <= h1_7 * $signed({1'b0, mu_7[SPLIT-1:0]});
-      centre_8 <= centre_7;
+      sum_8 <= save_h0[0][T_H0-1:0];
+      carry_8 <= save_h0[1][T_H0-1:0];
       valid_8 <= valid_7;
     end
   end
 
-  // Stage 9: h0 shifted, with the rounding offset in v0
-  logic signed [T_H0-1:0] v0_8;
-  logic signed [T_H0-1:0] sum_h0;
-  logic signed [W_H0-COEF_FRAC-1:0] h0_9;
-  logic                             valid_9;
+  // Stage 9: h0, the interpolant before saturation
+  logic [T_H0-1:0]        total_h0;
+  logic signed [W_H0-1:0] h0_9;
+  logic                   valid_9;
 
-  assign v0_8 = (T_H0'(centre_8) <<< (MU_BITS + COEF_FRAC)) + (T_H0'(1) <<< (MU_BITS + COEF_FRAC - 1));
-  assign sum_h0 = (T_H0'(upper_8) <<< SPLIT) + T_H0'(lower_8) + v0_8;
+  assign total_h0 = sum_8 + carry_8;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       h0_9 <= '0;
       valid_9 <= 1'b0;
     end else begin
-      h0_9 <= sum_h0[T_H0-1:MU_BITS+COEF_FRAC];
+      h0_9 <= total_h0[T_H0-1:MU_BITS+HORNER_FRAC];
       valid_9 <= valid_8;
     end
   end
@@ -291,8 +396,8 @@ module farrow
   logic over;
   logic under;
 
-  assign over = ~h0_9[W_H0-COEF_FRAC-1] & (h0_9[W_H0-COEF_FRAC-2:7] != '0);
-  assign under = h0_9[W_H0-COEF_FRAC-1] & (h0_9[W_H0-COEF_FRAC-2:7] != '1);
+  assign over = ~h0_9[W_H0-1] & (h0_9[W_H0-2:7] != '0);
+  assign under = h0_9[W_H0-1] & (h0_9[W_H0-2:7] != '1);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin

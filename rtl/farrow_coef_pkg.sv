@@ -5,8 +5,9 @@
 
 package farrow_coef_pkg;
 
-  localparam int COEF_FRAC = 7;
-  localparam int MU_BITS   = 10;
+  localparam int COEF_FRAC   = 7;
+  localparam int MU_BITS     = 10;
+  localparam int HORNER_FRAC = 3;
 
   function automatic int coef1(input int ntaps, input int tap);
     case (ntaps)
@@ -130,6 +131,67 @@ package farrow_coef_pkg;
     endcase
   endfunction
 
+  function automatic int coef3(input int ntaps, input int tap);
+    case (ntaps)
+      4: begin
+        case (tap)
+          0: return   -29;
+          1: return    83;
+          2: return   -83;
+          3: return    29;
+          default: return 0;
+        endcase
+      end
+      5: begin
+        case (tap)
+          0: return     1;
+          1: return   -32;
+          2: return    86;
+          3: return   -86;
+          4: return    29;
+          default: return 0;
+        endcase
+      end
+      6: begin
+        case (tap)
+          0: return     4;
+          1: return   -40;
+          2: return   100;
+          3: return  -101;
+          4: return    40;
+          5: return    -4;
+          default: return 0;
+        endcase
+      end
+      7: begin
+        case (tap)
+          0: return     0;
+          1: return     5;
+          2: return   -42;
+          3: return   102;
+          4: return  -102;
+          5: return    41;
+          6: return    -5;
+          default: return 0;
+        endcase
+      end
+      8: begin
+        case (tap)
+          0: return    -1;
+          1: return     7;
+          2: return   -47;
+          3: return   109;
+          4: return  -109;
+          5: return    47;
+          6: return    -7;
+          7: return     1;
+          default: return 0;
+        endcase
+      end
+      default: return 0;
+    endcase
+  endfunction
+
   function automatic int width_v1(input int ntaps);
     case (ntaps)
       4: return 17;
@@ -165,33 +227,33 @@ package farrow_coef_pkg;
 
   function automatic int width_h2(input int ntaps);
     case (ntaps)
-      4: return 17;
-      5: return 17;
-      6: return 17;
-      7: return 18;
-      8: return 18;
+      4: return 13;
+      5: return 13;
+      6: return 13;
+      7: return 14;
+      8: return 14;
       default: return 0;
     endcase
   endfunction
 
   function automatic int width_h1(input int ntaps);
     case (ntaps)
-      4: return 17;
-      5: return 17;
-      6: return 17;
-      7: return 17;
-      8: return 17;
+      4: return 13;
+      5: return 13;
+      6: return 13;
+      7: return 13;
+      8: return 13;
       default: return 0;
     endcase
   endfunction
 
   function automatic int width_h0(input int ntaps);
     case (ntaps)
-      4: return 16;
-      5: return 16;
-      6: return 16;
-      7: return 16;
-      8: return 16;
+      4: return  9;
+      5: return  9;
+      6: return  9;
+      7: return  9;
+      8: return  9;
       default: return 0;
     endcase
   endfunction

@@ -20,8 +20,10 @@ module phase_acc (
   logic [13:0] theta_last;
   logic [13:0] offset;
   logic        recentre_pending;
-  logic [13:0] common_step;
   logic [13:0] offset_step;
+  logic [13:0] offset_add;
+  logic [13:0] x_hold;
+  logic [13:0] x_moved;
   logic [13:0] x;
   logic        forward;
   logic        backward;
@@ -31,10 +33,12 @@ module phase_acc (
 
   // Phase step
   // The common step is dropped in the cycle after a skip, because the skip
-  // has already moved the instant by one whole symbol.
-  assign common_step = emit ? loop_phase[13:0] - theta_last : 14'd0;
-  assign offset_step = off_apply ? off_value[13:0] - offset : 14'd0;
-  assign x = {2'b00, mu} + common_step + offset_step;
+  // has already moved the instant by one whole symbol. Both sums are formed
+  // and emit selects one at the end, which keeps it off the carry chains.
+  assign offset_add = off_apply ? offset_step : 14'd0;
+  assign x_hold = {2'b00, mu} + offset_add;
+  assign x_moved = {2'b00, mu} + loop_phase[13:0] - theta_last + offset_add;
+  assign x = emit ? x_moved : x_hold;
   assign backward = x[13];
   assign forward = ~x[13] & x[12];
 
@@ -68,6 +72,7 @@ module phase_acc (
       stuff_ovf <= 1'b0;
       theta_last <= '0;
       offset <= '0;
+      offset_step <= '0;
       recentre_pending <= 1'b0;
     end else begin
       mu <= x[11:0];
@@ -78,6 +83,9 @@ module phase_acc (
       if (off_apply) begin
         offset <= off_value[13:0];
       end
+      // off_value holds in the cycle before off_apply, so the offset step
+      // is taken one cycle early and off the carry chain.
+      offset_step <= off_value[13:0] - offset;
       recentre_pending <= (recentre_pending | recentre) & (win_next != 2'd0);
     end
   end
