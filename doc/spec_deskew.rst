@@ -123,8 +123,9 @@ even        ``{entry[15:8], entry[7:0]}``
 odd         ``{entry[7:0], previous[15:8]}``
 =========== ==================================================
 
-Port B output is registered before any logic. The lane is zero when the
-track is disabled or was not read.
+Port B output is registered before any logic. The SRAM keeps its output
+until the next read, so a word that the read register cannot take yet waits
+there. The lane is zero when the track is disabled or was not read.
 
 4.8 Partition read control and detector output
 ===============================================
@@ -139,9 +140,8 @@ when all of the following hold.
 
 * A word is owed or a cadence arrives.
 * No prime read is pending.
-* The read register, output register and skid entry can hold it
-  (words in the SRAM stage, read register, output register and skid entry,
-  minus a word that leaves in this cycle, are at most 2).
+* The SRAM output, read register, output register and skid entry are not
+  all full.
 * No counted track has a fill below 2.
 
 So an owed word is served in any later cycle, whether or not a cadence
@@ -156,9 +156,32 @@ ready inputs do.
 
 ``det_valid`` is the output register's valid flag and ``det_data`` its four
 lanes, track ``k`` at bits ``16k + 15`` to ``16k``. A word is transferred on
-an edge with ``det_ready`` high. ``det_ready`` enters the issue decision and
-the output registers without a register, because a registered ready would
-need a second skid entry to keep one word per cycle.
+an edge with ``det_ready`` high.
+
+Each word passes through four holding places, each of which can wait: the
+SRAM output, the read register, the skid entry and the output register. The
+moves at each edge are given below.
+
+======================= =====================================================
+Place                   Loaded when
+======================= =====================================================
+read register           the SRAM output holds a word, and the read register is empty or the skid entry is empty
+skid entry              the read register holds a word and the skid entry is empty
+output register         the output register is empty or ``det_ready`` is high, from the skid entry if it is full, else from the read register
+======================= =====================================================
+
+A word in the read register moves on at every edge at which the skid entry
+is empty, either into the output register or into the skid entry. While the
+skid entry is full, the read register waits, even in a cycle in which the
+skid entry moves on. Because the SRAM output serves as the fourth place, a
+read can be issued from the registered state alone and one word per
+``clk_half`` cycle still flows with ``det_ready`` high.
+
+``det_ready`` therefore enters no issue decision. It drives one load enable
+of the 64 output data flip-flops and the next state of ``det_valid`` and of
+the skid entry's valid flag, each through one or two gates. The previous
+entry of an odd read position is the high byte of the read register,
+taken whenever the read register is loaded.
 
 4.8.3 Serviceable position
 --------------------------

@@ -162,20 +162,18 @@ class Fifo:
         else:
             nxt["read_pos"] = wrap10(self.read_pos + step)
 
-        nxt["sram_odd"] = self.read_pos & 1
-        nxt["sram_lane"] = int(bool(rd_en and enable))
+        if issue_word or issue_prime:
+            nxt["sram_odd"] = self.read_pos & 1
+            nxt["sram_lane"] = int(bool(rd_en and enable))
         if ctl["rd_capture"]:
             nxt["rd_q"] = self.dout
             nxt["rd_odd"] = self.sram_odd
             nxt["rd_lane"] = self.sram_lane
-        if ctl["prev_load"]:
             nxt["prev_entry"] = self.rd_q
-        if ctl["skid_from_rd"]:
+        if ctl["skid_load"]:
             nxt["skid_data"] = word
-        if ctl["out_from_skid"]:
-            nxt["out_data"] = self.skid_data
-        elif ctl["out_from_rd"]:
-            nxt["out_data"] = word
+        if ctl["out_load"]:
+            nxt["out_data"] = self.skid_data if ctl["out_select"] else word
         nxt["dout"] = new_dout
         return nxt
 
@@ -188,10 +186,9 @@ class Read:
         self.owed = 0
         self.prime_pending = 0
         self.read_count = 0
-        self.sram_valid = 0
+        self.sram_full = 0
         self.sram_prime = 0
-        self.rd_valid = 0
-        self.rd_prime = 0
+        self.rd_word = 0
         self.out_valid = 0
         self.skid_valid = 0
 
@@ -202,22 +199,14 @@ class Read:
     def comb(self, cadence, det_ready, fills, counted):
         c = {}
         starved = any(counted[k] and fills[k] < 2 for k in range(4))
-        held = self.sram_valid + self.rd_valid + self.out_valid + self.skid_valid
-        leave = self.out_valid & det_ready
-        room = (held - leave) <= 2
+        room = not (self.sram_full and self.rd_word and self.skid_valid)
         c["issue_prime"] = int(self.prime_pending and room)
         c["issue_word"] = int((not self.prime_pending) and room
                               and (self.owed != 0 or cadence) and not starved)
-        rd_word = self.rd_valid & (1 - self.rd_prime)
-        out_free = (1 - self.out_valid) | leave
-        c["leave"] = leave
-        c["out_free"] = out_free
-        c["rd_word"] = rd_word
-        c["out_from_skid"] = out_free & self.skid_valid
-        c["out_from_rd"] = out_free & (1 - self.skid_valid) & rd_word
-        c["skid_from_rd"] = rd_word & int(out_free == self.skid_valid)
-        c["prev_load"] = c["out_from_rd"] | c["skid_from_rd"] | (self.rd_valid & self.rd_prime)
-        c["rd_capture"] = self.sram_valid
+        c["rd_capture"] = int(self.sram_full and not (self.rd_word and self.skid_valid))
+        c["skid_load"] = int(self.rd_word and not self.skid_valid)
+        c["out_select"] = self.skid_valid
+        c["out_load"] = int((self.skid_valid or self.rd_word) and (not self.out_valid or det_ready))
         return c
 
     def have(self, fills, counted):
@@ -239,7 +228,7 @@ class Read:
         none = 0 if (low_any or high_any) else 1
         return (none << 10) | wrap10(self.read_count + least)
 
-    def half_edge(self, c, cadence, start, prime_need):
+    def half_edge(self, c, cadence, det_ready, start, prime_need):
         nxt = {}
         if cadence and not c["issue_word"] and self.owed != OWED_MAX:
             nxt["owed"] = self.owed + 1
@@ -249,12 +238,17 @@ class Read:
                                    or (start and any(prime_need)))
         if c["issue_word"]:
             nxt["read_count"] = wrap10(self.read_count + 2)
-        nxt["sram_valid"] = c["issue_word"] | c["issue_prime"]
-        nxt["sram_prime"] = c["issue_prime"]
-        nxt["rd_valid"] = self.sram_valid | (c["rd_word"] & (1 - c["out_from_rd"]) & (1 - c["skid_from_rd"]))
-        nxt["rd_prime"] = self.sram_valid & self.sram_prime
-        nxt["out_valid"] = c["out_from_skid"] | c["out_from_rd"] | (self.out_valid & (1 - c["leave"]))
-        nxt["skid_valid"] = c["skid_from_rd"] | (self.skid_valid & (1 - c["out_free"]))
+        issue = c["issue_word"] or c["issue_prime"]
+        nxt["sram_full"] = int(issue or (self.sram_full and not c["rd_capture"]))
+        if issue:
+            nxt["sram_prime"] = c["issue_prime"]
+        nxt["rd_word"] = int((c["rd_capture"] and not self.sram_prime)
+                             or (self.rd_word and self.skid_valid))
+        nxt["out_valid"] = int((self.out_valid and not det_ready) or self.skid_valid or self.rd_word)
+        if self.skid_valid:
+            nxt["skid_valid"] = int(not det_ready)
+        else:
+            nxt["skid_valid"] = int(self.rd_word and self.out_valid and not det_ready)
         return nxt
 
 
@@ -293,7 +287,7 @@ class Quad:
         prime_need = [c["prime_need"] for c in fc]
         nf = [self.fifos[k].half_edge(fc[k], enable[k], drop[k], self.start_q, self.start_pos_q,
                                       rd.read_count, lag, ctl) for k in range(4)]
-        nr = rd.half_edge(ctl, cad, self.start_q, prime_need)
+        nr = rd.half_edge(ctl, cad, det_ready, self.start_q, prime_need)
         self.ovf = [c["ovf_event"] for c in fc]
         self.nomark = [c["nomark_event"] for c in fc]
         found = [f.found for f in self.fifos]

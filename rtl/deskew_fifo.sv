@@ -22,10 +22,9 @@ module deskew_fifo (
   input  logic        issue_word,
   input  logic        issue_prime,
   input  logic        rd_capture,
-  input  logic        prev_load,
-  input  logic        out_from_skid,
-  input  logic        out_from_rd,
-  input  logic        skid_from_rd,
+  input  logic        out_load,
+  input  logic        out_select,
+  input  logic        skid_load,
 
   output logic [9:0]  fill,
   output logic        counted,
@@ -238,11 +237,11 @@ module deskew_fifo (
   logic [15:0] rd_q;
   logic        rd_odd;
   logic        rd_lane;
-  logic [15:0] prev_entry;
+  logic [7:0]  prev_high;
   logic [15:0] skid_data;
   logic [15:0] word;
 
-  assign word = !rd_lane ? 16'h0000 : (rd_odd ? {rd_q[7:0], prev_entry[15:8]} : rd_q);
+  assign word = !rd_lane ? 16'h0000 : (rd_odd ? {rd_q[7:0], prev_high} : rd_q);
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
@@ -251,32 +250,30 @@ module deskew_fifo (
       rd_q       <= '0;
       rd_odd     <= 1'b0;
       rd_lane    <= 1'b0;
-      prev_entry <= '0;
+      prev_high  <= '0;
       skid_data  <= '0;
       out_data   <= '0;
     end else begin
-      sram_odd  <= read_pos[0];
-      sram_lane <= rd_en & enable;
+      if (issue_word | issue_prime) begin
+        sram_odd  <= read_pos[0];
+        sram_lane <= rd_en & enable;
+      end
 
       // B_DOUT is registered before any logic
       if (rd_capture) begin
-        rd_q    <= rd_data;
-        rd_odd  <= sram_odd;
-        rd_lane <= sram_lane;
+        rd_q       <= rd_data;
+        rd_odd     <= sram_odd;
+        rd_lane    <= sram_lane;
+        prev_high  <= rd_q[15:8];
       end
 
-      if (prev_load) begin
-        prev_entry <= rd_q;
-      end
-
-      if (skid_from_rd) begin
+      if (skid_load) begin
         skid_data <= word;
       end
 
-      if (out_from_skid) begin
-        out_data <= skid_data;
-      end else if (out_from_rd) begin
-        out_data <= word;
+      // det_ready reaches only this load enable
+      if (out_load) begin
+        out_data <= out_select ? skid_data : word;
       end
     end
   end

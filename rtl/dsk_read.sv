@@ -19,10 +19,9 @@ module dsk_read (
   output logic        issue_word,
   output logic        issue_prime,
   output logic        rd_capture,
-  output logic        prev_load,
-  output logic        out_from_skid,
-  output logic        out_from_rd,
-  output logic        skid_from_rd,
+  output logic        out_load,
+  output logic        out_select,
+  output logic        skid_load,
   output logic        out_valid,
   output logic [10:0] have
 );
@@ -33,10 +32,9 @@ module dsk_read (
 
   logic [8:0] owed;
   logic       prime_pending;
-  logic       sram_valid;
+  logic       sram_full;
   logic       sram_prime;
-  logic       rd_valid;
-  logic       rd_prime;
+  logic       rd_word;
   logic       skid_valid;
 
   logic [9:0] lag_pairs;
@@ -57,43 +55,34 @@ module dsk_read (
   // Issue
   // --------------------------------------------------------------------------
 
-  // Words in flight and held may not exceed the three registers that can
-  // hold them (read register, output register and skid entry).
-  logic [2:0] held;
-  logic       leave;
-  logic       room;
+  // The SRAM output, read register, output register and skid entry hold
+  // one word each. A read is issued unless all four are full, and never
+  // looks at det_ready, so that det_ready only loads the output register.
+  logic room;
 
-  assign held  = {2'b00, sram_valid} + {2'b00, rd_valid} + {2'b00, out_valid} + {2'b00, skid_valid};
-  assign leave = out_valid & det_ready;
-  assign room  = (held - {2'b00, leave}) <= 3'd2;
-
+  assign room        = ~(sram_full & rd_word & skid_valid);
   assign issue_prime = prime_pending & room;
   assign issue_word  = ~prime_pending & room & ((owed != 9'd0) | cadence) & (starved == 4'b0000);
 
   // --------------------------------------------------------------------------
-  // Output register and skid entry
+  // Read register, output register and skid entry
   // --------------------------------------------------------------------------
 
-  logic rd_word;
-  logic out_free;
-
-  assign rd_word       = rd_valid & ~rd_prime;
-  assign out_free      = ~out_valid | leave;
-  assign out_from_skid = out_free & skid_valid;
-  assign out_from_rd   = out_free & ~skid_valid & rd_word;
-  assign skid_from_rd  = rd_word & (out_free == skid_valid);
-  assign prev_load     = out_from_rd | skid_from_rd | (rd_valid & rd_prime);
-  assign rd_capture    = sram_valid;
+  // The read register waits while the skid entry is full, so that it moves
+  // without det_ready. The SRAM keeps its output until it is captured.
+  assign rd_capture = sram_full & ~(rd_word & skid_valid);
+  assign skid_load  = rd_word & ~skid_valid;
+  assign out_select = skid_valid;
+  assign out_load   = (skid_valid | rd_word) & (~out_valid | det_ready);
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       owed          <= '0;
       prime_pending <= 1'b0;
       read_count    <= '0;
-      sram_valid    <= 1'b0;
+      sram_full     <= 1'b0;
       sram_prime    <= 1'b0;
-      rd_valid      <= 1'b0;
-      rd_prime      <= 1'b0;
+      rd_word       <= 1'b0;
       out_valid     <= 1'b0;
       skid_valid    <= 1'b0;
     end else begin
@@ -109,13 +98,14 @@ module dsk_read (
         read_count <= read_count + 10'd2;
       end
 
-      sram_valid <= issue_word | issue_prime;
-      sram_prime <= issue_prime;
+      sram_full <= issue_word | issue_prime | (sram_full & ~rd_capture);
+      if (issue_word | issue_prime) begin
+        sram_prime <= issue_prime;
+      end
 
-      rd_valid   <= sram_valid | (rd_word & ~out_from_rd & ~skid_from_rd);
-      rd_prime   <= sram_valid & sram_prime;
-      out_valid  <= out_from_skid | out_from_rd | (out_valid & ~leave);
-      skid_valid <= skid_from_rd | (skid_valid & ~out_free);
+      rd_word    <= (rd_capture & ~sram_prime) | (rd_word & skid_valid);
+      out_valid  <= (out_valid & ~det_ready) | skid_valid | rd_word;
+      skid_valid <= skid_valid ? ~det_ready : (rd_word & out_valid & ~det_ready);
     end
   end
 

@@ -134,10 +134,9 @@ module mtr_quad #(
   logic        issue_word;
   logic        issue_prime;
   logic        rd_capture;
-  logic        prev_load;
-  logic        out_from_skid;
-  logic        out_from_rd;
-  logic        skid_from_rd;
+  logic        out_load;
+  logic        out_select;
+  logic        skid_load;
   logic        out_valid;
   logic [10:0] have;
 
@@ -195,10 +194,9 @@ module mtr_quad #(
       .issue_word    (issue_word),
       .issue_prime   (issue_prime),
       .rd_capture    (rd_capture),
-      .prev_load     (prev_load),
-      .out_from_skid (out_from_skid),
-      .out_from_rd   (out_from_rd),
-      .skid_from_rd  (skid_from_rd),
+      .out_load      (out_load),
+      .out_select    (out_select),
+      .skid_load     (skid_load),
       .fill          (fill[10*k +: 10]),
       .counted       (counted[k]),
       .prime_need    (prime_need[k]),
@@ -229,10 +227,9 @@ module mtr_quad #(
     .issue_word    (issue_word),
     .issue_prime   (issue_prime),
     .rd_capture    (rd_capture),
-    .prev_load     (prev_load),
-    .out_from_skid (out_from_skid),
-    .out_from_rd   (out_from_rd),
-    .skid_from_rd  (skid_from_rd),
+    .out_load      (out_load),
+    .out_select    (out_select),
+    .skid_load     (skid_load),
     .out_valid     (out_valid),
     .have          (have)
   );

@@ -83,10 +83,9 @@ module dsk_unit_tb;
     logic        issue_word;
     logic        issue_prime;
     logic        rd_capture;
-    logic        prev_load;
-    logic        out_from_skid;
-    logic        out_from_rd;
-    logic        skid_from_rd;
+    logic        out_load;
+    logic        out_select;
+    logic        skid_load;
     logic [10:0] have;
     logic [39:0] fill;
     logic [3:0]  counted;
@@ -114,10 +113,9 @@ module dsk_unit_tb;
         .issue_word    (issue_word),
         .issue_prime   (issue_prime),
         .rd_capture    (rd_capture),
-        .prev_load     (prev_load),
-        .out_from_skid (out_from_skid),
-        .out_from_rd   (out_from_rd),
-        .skid_from_rd  (skid_from_rd),
+        .out_load      (out_load),
+        .out_select    (out_select),
+        .skid_load     (skid_load),
         .fill          (fill[10*k +: 10]),
         .counted       (counted[k]),
         .prime_need    (prime_need[k]),
@@ -143,10 +141,9 @@ module dsk_unit_tb;
       .issue_word    (issue_word),
       .issue_prime   (issue_prime),
       .rd_capture    (rd_capture),
-      .prev_load     (prev_load),
-      .out_from_skid (out_from_skid),
-      .out_from_rd   (out_from_rd),
-      .skid_from_rd  (skid_from_rd),
+      .out_load      (out_load),
+      .out_select    (out_select),
+      .skid_load     (skid_load),
       .out_valid     (det_valid[p]),
       .have          (have)
     );
