@@ -202,17 +202,17 @@ The partition's own logic besides the FIFOs is listed below. Every port
 except clocks, resets, test ports and ``det_ready`` is driven by or drives a
 flip-flop next to the pin.
 
-=================== ========== ==============================================================
+=================== ========== ==========================================================================================================
 Function            Clock      Content
-=================== ========== ==============================================================
+=================== ========== ==========================================================================================================
 input registers     clk_smp    ``smp_data``, ``loop_phase``, ``off_apply``
 offset shadows      clk_qtr    ``off_data`` loaded in every cycle, feeding ``off_value``
 configuration       clk_qtr    ``cfg_*`` registered once
-loop error sum      clk_smp    pair sums of ``err``, then the 12-bit sum, two stages after the error register
+loop error sum      clk_smp    pair sums of ``err``, then the 12-bit sum, two stages after the error register, with the mask that gated those errors
 block results       clk_qtr    ``blk_err``, ``blk_drop`` and the ``blk_done`` toggles
 status              clk_qtr    ``sts_lock``, ``sts_drop`` and the event pulses
 deskew outputs      clk_half   ``dsk_mark``, ``dsk_have``, ``dsk_found``
-=================== ========== ==============================================================
+=================== ========== ==========================================================================================================
 
 ``blk_done[k]`` toggles on the ``clk_smp`` edge after each ``blk_end`` of
 track ``k`` and is sampled on ``clk_qtr`` together with the held block error.
@@ -221,6 +221,12 @@ own clock domain and the count is compared on ``clk_qtr``, so the output is
 high for one ``clk_qtr`` cycle per event, and events closer together than one
 ``clk_qtr`` cycle give one pulse. ``scan_out`` is tied low until scan
 insertion.
+
+A track's active flag gates its error register at the next edge, so
+``loop_act`` is the active mask delayed by three ``clk_smp`` edges and
+``loop_err`` the error registers delayed by two. Both then describe the
+same errors, and a track that enters dropout leaves the sum and the mask in
+the same cycle.
 
 5.5 Deskew control
 ==================
@@ -375,3 +381,23 @@ nomark      rate 0.95, a missed mark of an aligned track, a missed first mark, a
 stall0      rate 1.0, spread 480, a burst of ``det_ready`` low of the budget found by the model
 stall1      the same burst one cycle longer, overflow expected
 =========== ========================================================================================
+
+``tests/unit/quad/run.sh`` builds ``mtr_quad`` with its real tracks and the
+kit's SRAM model and checks the partition's own registers against the
+tracks' outputs, which it reads inside the design, over 200000 ``clk_smp``
+cycles. The stimulus carries marked blocks on four skewed tracks, stretches
+of backward phase drift with per-track offsets (stuffs beyond the slack),
+starts without cadence (no-mark events and overflows), random
+``det_ready``, a track enable toggled and the dropout threshold changed. The
+checks are listed below.
+
+=========================== ===================================================================================
+Check                       Rule
+=========================== ===================================================================================
+loop error sum              ``loop_err`` is the sum of the four error registers two edges earlier, ``loop_act`` the active mask three edges earlier
+offset shadows              every track's ``off_value`` is ``off_data`` of the previous ``clk_qtr`` edge
+configuration               every track's ``cfg_*`` input is the port value of the previous ``clk_qtr`` edge
+block results               ``blk_done`` toggles once per ``blk_end``, one ``clk_qtr`` edge after the toggle flip-flop, with ``blk_err`` equal to the value frozen at that block end, ``blk_drop`` follows the hold flag
+status                      ``sts_lock`` and ``sts_drop`` follow the tracks one ``clk_qtr`` edge late
+events                      ``sts_stuff_ovf``, ``sts_ovf`` and ``sts_nomark`` are high in the ``clk_qtr`` cycle after each window between two ``clk_qtr`` edges that holds at least one event, and low otherwise
+=========================== ===================================================================================

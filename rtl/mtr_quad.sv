@@ -254,23 +254,28 @@ module mtr_quad #(
   // Loop error sum
   // ==========================================================================
 
+  // The active mask gates the error register one edge later, so it takes
+  // one stage more than the errors to stay with the word it describes.
   logic [10:0] err_low;
   logic [10:0] err_high;
-  logic [3:0]  active_q;
+  logic [3:0]  active_err;
+  logic [3:0]  active_sum;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      err_low  <= '0;
-      err_high <= '0;
-      active_q <= '0;
-      loop_err <= '0;
-      loop_act <= '0;
+      err_low    <= '0;
+      err_high   <= '0;
+      active_err <= '0;
+      active_sum <= '0;
+      loop_err   <= '0;
+      loop_act   <= '0;
     end else begin
-      err_low  <= {err[0][9], err[0]} + {err[1][9], err[1]};
-      err_high <= {err[2][9], err[2]} + {err[3][9], err[3]};
-      active_q <= active;
-      loop_err <= {err_low[10], err_low} + {err_high[10], err_high};
-      loop_act <= active_q;
+      err_low    <= {err[0][9], err[0]} + {err[1][9], err[1]};
+      err_high   <= {err[2][9], err[2]} + {err[3][9], err[3]};
+      active_err <= active;
+      active_sum <= active_err;
+      loop_err   <= {err_low[10], err_low} + {err_high[10], err_high};
+      loop_act   <= active_sum;
     end
   end
 
