@@ -148,6 +148,8 @@ takes two stages: the first reduces the terms to a sum and a carry vector in
 a tree of full-adder rows, the second adds the two vectors. The branch sums
 take one row per nonzero digit of each coefficient in canonical signed-digit
 form, and each multiply-add one row per bit of ``M`` and one for the addend.
+Every row holds its value with the sign bit inverted in place of a sign
+extension, and one constant row per tree removes the offsets this adds.
 ``M``, the centre sample and ``emit`` travel with the data.
 
 ===== ====================================================================

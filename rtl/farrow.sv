@@ -29,6 +29,7 @@ module farrow
   localparam int W_H2   = width_h2(NTAPS);
   localparam int W_H1   = width_h1(NTAPS);
   localparam int W_H0   = width_h0(NTAPS);
+  localparam int W_V0   = 8 + HORNER_FRAC;
 
   // Carry-save vectors hold each product and addend modulo 2^(T_*), which
   // keeps every bit of the result above the MU_BITS fraction bits.
@@ -38,9 +39,10 @@ module farrow
 
   // Branch rows
   // Every nonzero digit of a coefficient in canonical signed-digit form gives
-  // one row, the tap shifted by the digit position. A negative digit adds the
-  // inverted row, and the ones that complete its negation are gathered in one
-  // constant row.
+  // one row, the tap or its inverse shifted by the digit position. Each row
+  // carries its tap as eight bits with the sign bit inverted, which adds
+  // 2^7 in place of the sign extension. The constant row removes these
+  // offsets and adds the ones that complete the negations.
   localparam int DIGITS = 10;
 
   function automatic int coef(input int branch, input int tap);
@@ -83,45 +85,68 @@ module farrow
   localparam int ROWS_V1  = row_count(1);
   localparam int ROWS_V2  = row_count(2);
   localparam int ROWS_V3  = row_count(3);
-  localparam int ROWS_H   = MU_BITS + 1;
+  localparam int ROWS_H   = MU_BITS + 2;
   localparam int MAX_ROWS = largest(largest(ROWS_V1, ROWS_V2), largest(ROWS_V3, ROWS_H));
   localparam int WIDE     = 32;
 
   function automatic logic [MAX_ROWS-1:0][WIDE-1:0] branch_rows(input int branch, input logic [NTAPS-1:0][7:0] taps);
     logic [MAX_ROWS-1:0][WIDE-1:0] rows;
+    logic [WIDE-1:0]               correction;
     int index;
-    int correction;
     int value;
     rows = '0;
+    correction = '0;
     index = 0;
-    correction = 0;
     for (int m = 0; m < NTAPS; m++) begin
       for (int p = 0; p < DIGITS; p++) begin
         value = digit(coef(branch, m), p);
-        if (value > 0) begin
-          rows[index] = WIDE'($signed(taps[m])) << p;
-          index++;
-        end else if (value < 0) begin
-          rows[index] = ~(WIDE'($signed(taps[m])) << p);
-          correction++;
+        if (value != 0) begin
+          if (value > 0) begin
+            rows[index] = WIDE'({~taps[m][7], taps[m][6:0]}) << p;
+          end else begin
+            rows[index] = WIDE'({taps[m][7], ~taps[m][6:0]}) << p;
+            correction = correction + (WIDE'(1) << p);
+          end
+          correction = correction - (WIDE'(1) << (7 + p));
           index++;
         end
       end
     end
-    rows[index] = WIDE'(correction);
+    rows[index] = correction;
     return rows;
   endfunction
 
-  // Horner rows: the value once per set bit of the factor, and the addend
-  function automatic logic [MAX_ROWS-1:0][WIDE-1:0] product_rows(input logic signed [WIDE-1:0] value,
-                                                                 input logic [MU_BITS-1:0]     factor,
-                                                                 input logic signed [WIDE-1:0] addend);
+  // Horner rows
+  // Row j holds the value when bit j of the factor is set and 2^(width-1)
+  // otherwise, with the sign bit inverted as for the branch rows. The addend
+  // follows, and the constant row removes all offsets.
+  function automatic logic [MAX_ROWS-1:0][WIDE-1:0] product_rows(input logic [WIDE-1:0] value,
+                                                                 input int                width,
+                                                                 input logic [MU_BITS-1:0] factor,
+                                                                 input logic [WIDE-1:0] addend,
+                                                                 input int                addend_width);
     logic [MAX_ROWS-1:0][WIDE-1:0] rows;
+    logic [WIDE-1:0]               field;
+    logic [WIDE-1:0]               correction;
     rows = '0;
-    for (int j = 0; j < MU_BITS; j++) begin
-      rows[j] = factor[j] ? value << j : '0;
+    correction = '0;
+    field = '0;
+    for (int b = 0; b < width - 1; b++) begin
+      field[b] = value[b];
     end
-    rows[MU_BITS] = addend << MU_BITS;
+    field[width-1] = ~value[width-1];
+    for (int j = 0; j < MU_BITS; j++) begin
+      rows[j] = (factor[j] ? field : WIDE'(1) << (width - 1)) << j;
+      correction = correction - (WIDE'(1) << (width - 1 + j));
+    end
+    field = '0;
+    for (int b = 0; b < addend_width - 1; b++) begin
+      field[b] = addend[b];
+    end
+    field[addend_width-1] = ~addend[addend_width-1];
+    rows[MU_BITS] = field << MU_BITS;
+    correction = correction - (WIDE'(1) << (addend_width - 1 + MU_BITS));
+    rows[MU_BITS+1] = correction;
     return rows;
   endfunction
 
@@ -256,7 +281,7 @@ module farrow
   logic [MU_BITS-1:0]     mu_4;
   logic                   valid_4;
 
-  assign save_h2 = carry_save(product_rows(WIDE'(a3_3), mu_3, WIDE'(a2_3)), ROWS_H);
+  assign save_h2 = carry_save(product_rows(WIDE'(a3_3), W_A3, mu_3, WIDE'(a2_3), W_A2), ROWS_H);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
@@ -310,7 +335,7 @@ module farrow
   logic [MU_BITS-1:0]   mu_6;
   logic                 valid_6;
 
-  assign save_h1 = carry_save(product_rows(WIDE'(h2_5), mu_5, WIDE'(a1_5)), ROWS_H);
+  assign save_h1 = carry_save(product_rows(WIDE'(h2_5), W_H2, mu_5, WIDE'(a1_5), W_A1), ROWS_H);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
@@ -354,14 +379,14 @@ module farrow
   // Stage 8: h1 * M + v0 in carry-save form
   // v0 carries half an LSB for the rounding and one unit more, which centres
   // the error of the truncated intermediate values.
-  logic signed [WIDE-1:0] v0_7;
+  logic [W_V0-1:0]        v0_7;
   logic [1:0][WIDE-1:0]   save_h0;
   logic [T_H0-1:0]        sum_8;
   logic [T_H0-1:0]        carry_8;
   logic                   valid_8;
 
-  assign v0_7 = (WIDE'(centre_7) <<< HORNER_FRAC) + WIDE'((1 << (HORNER_FRAC - 1)) + 1);
-  assign save_h0 = carry_save(product_rows(WIDE'(h1_7), mu_7, v0_7), ROWS_H);
+  assign v0_7 = {centre_7, HORNER_FRAC'((1 << (HORNER_FRAC - 1)) + 1)};
+  assign save_h0 = carry_save(product_rows(WIDE'(h1_7), W_H1, mu_7, WIDE'(v0_7), W_V0), ROWS_H);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
