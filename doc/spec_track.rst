@@ -66,6 +66,25 @@ mark's last symbol at interpolator out   ``sym_first`` with the next interpolant
 The error of an interpolant appears on ``err`` one cycle after the
 interpolant appears on ``sym_data``.
 
+The default of ``NTAPS`` is 4. The partition was estimated at 17,000 cells,
+of which about 1,000 per deskew FIFO and 1,500 of partition logic leave
+2,875 per track. The table below gives the cells of each unit after a quick
+synthesis at the slow corner, and every ``NTAPS`` lies above the estimate,
+4 the least.
+
+=================== ======= ======= =======
+Unit                NTAPS 4 NTAPS 6 NTAPS 8
+=================== ======= ======= =======
+farrow              4,156   4,678   5,264
+phase_acc           448     448     448
+sync_det            457     457     457
+blk_err             224     224     224
+dropout             169     169     169
+ted                 154     154     154
+mtr_track           5,581   6,096   6,678
+partition estimate  27,824  29,884  32,212
+=================== ======= ======= =======
+
 4.1 Farrow interpolator
 =======================
 

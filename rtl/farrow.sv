@@ -6,7 +6,7 @@
 module farrow
   import farrow_coef_pkg::*;
 #(
-  parameter int NTAPS = 6
+  parameter int NTAPS = 4
 ) (
   input  logic        clk_smp,
   input  logic        rst_smp_n,

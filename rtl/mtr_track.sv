@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mtr_track #(
-  parameter int NTAPS = 6
+  parameter int NTAPS = 4
 ) (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
