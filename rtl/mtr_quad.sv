@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mtr_quad #(
-  parameter int NTAPS = 6
+  parameter int NTAPS = 4
 ) (
   input  logic        clk_smp,
   input  logic        clk_half,
