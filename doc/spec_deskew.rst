@@ -14,18 +14,18 @@ modulo 1024 and advances by one pair per read. Each track keeps a base
 ``B`` and reads at ``R = B + S``, so a start that changes ``B`` aligns a
 track by exactly one symbol, odd or even. ``dsk_ctrl`` in the spine chooses
 the common start from the marks of all tracks and sends one read cadence to
-the four partitions. The model ``model/deskew.py`` implements sections 4.7,
-4.8 and 5.5 bit for bit and cycle for cycle.
+the four partitions. The model ``model/deskew.py`` implements sections 1 to
+4 bit for bit and cycle for cycle.
 
 All arithmetic on positions is modulo 1024. A distance is a difference of two
 positions modulo 1024. Where it is read as signed, values 512 to 1023 are
 negative.
 
-4.7 Deskew FIFO
-===============
+1. Deskew FIFO
+==============
 
-4.7.1 Write side
-----------------
+1.1 Write side
+--------------
 
 The FIFO counts every valid interpolant in the write count ``W`` (10 bits,
 ``clk_smp``). An interpolant with ``W`` even is held, and the next one
@@ -40,8 +40,8 @@ The mark position of a track is the write count of its interpolant with
 ``sym_first``. It crosses to ``clk_half`` with a toggle and is held in
 ``mark``, and the track's found flag is set if the track is enabled.
 
-4.7.2 Track state
------------------
+1.2 Track state
+---------------
 
 Each track keeps its read position ``R`` (``clk_half``), which equals
 ``B + S`` at every edge, and two flags. ``run`` says that the track is read,
@@ -73,7 +73,7 @@ not found, idle          ``R = Wh - lag`` (positioned)
 
 ``P`` is the start position ``dsk_pos``, and ``lag`` is
 ``2 * (owed + cadence + 1)``, the largest distance between the spine's read
-count and the partition's own (section 4.8). A positioned track therefore
+count and the partition's own (section 2). A positioned track therefore
 starts at its write count, and its content is not aligned to the others.
 
 The found flag is cleared by a start, by disable, and when the mark has aged
@@ -82,8 +82,8 @@ are at least 608 symbols apart and a start comes at most 512 symbols after
 the first mark of its round. A new mark in the cycle of a start keeps the
 flag set.
 
-4.7.3 Due position
-------------------
+1.3 Due position
+----------------
 
 Each track reports a due position on ``dsk_mark``. For an aligned track it
 is ``mark - R + S``, the read count at which its first data symbol is read
@@ -93,8 +93,8 @@ which its data will just about exist when the start arrives:
 above count as 0. The limit of 256 keeps the value within half the position
 range of ``S``.
 
-4.7.4 Overflow
---------------
+1.4 Overflow
+------------
 
 A running, enabled track with a fill from 509 to 959 overflows. It raises
 ``sts_ovf`` and becomes idle. Its lane outputs zeros until the next start
@@ -106,8 +106,8 @@ A running track is read only with a fill from 2 to 508. The write at the next
 edge then lies at most 255 entries ahead of the oldest entry still needed, so
 it never meets a read address.
 
-4.7.5 Read side
----------------
+1.5 Read side
+-------------
 
 A read of the pair at ``R`` reads entry ``(R + 1) >> 1`` on port B. For an
 even ``R`` the entry holds the pair. For an odd ``R`` the earlier symbol is
@@ -127,11 +127,11 @@ Port B output is registered before any logic. The SRAM keeps its output
 until the next read, so a word that the read register cannot take yet waits
 there. The lane is zero when the track is disabled or was not read.
 
-4.8 Partition read control and detector output
-===============================================
+2. Partition read control and detector output
+=============================================
 
-4.8.1 Cadence and owed reads
-----------------------------
+2.1 Cadence and owed reads
+--------------------------
 
 ``dsk_cadence``, ``dsk_start`` and ``dsk_pos`` are registered at the pin. A
 registered cadence asks for one word. The partition counts the words it owes
@@ -151,8 +151,8 @@ read. The words of every partition are read at the same sequence of read
 counts, so the four detector ports stay aligned in content whatever their
 ready inputs do.
 
-4.8.2 Output
-------------
+2.2 Output
+----------
 
 ``det_valid`` is the output register's valid flag and ``det_data`` its four
 lanes, track ``k`` at bits ``16k + 15`` to ``16k``. A word is transferred on
@@ -183,8 +183,8 @@ the skid entry's valid flag, each through one or two gates. The previous
 entry of an odd read position is the high byte of the read register,
 taken whenever the read register is loaded.
 
-4.8.3 Serviceable position
---------------------------
+2.3 Serviceable position
+------------------------
 
 ``dsk_have[9:0]`` is ``S_p`` plus the smallest fill of the counted tracks.
 A track is counted when it is running and was enabled and not in dropout at
@@ -195,8 +195,8 @@ registered on ``clk_half`` before they enter the read control, because a
 registered at the pin and only grows between starts, so a value one cycle old
 is safe.
 
-4.9 Partition registers
-=======================
+3. Partition registers
+======================
 
 The partition's own logic besides the FIFOs is listed below. Every port
 except clocks, resets, test ports and ``det_ready`` is driven by or drives a
@@ -228,11 +228,11 @@ A track's active flag gates its error register at the next edge, so
 same errors, and a track that enters dropout leaves the sum and the mask in
 the same cycle.
 
-5.5 Deskew control
-==================
+4. Deskew control
+=================
 
-5.5.1 Ports
------------
+4.1 Ports
+---------
 
 ``dsk_ctrl`` runs on ``clk_half``. Partition ``p`` is ``u_quad<p>``. Every
 output is one flip-flop per partition so that it can be placed beside its
@@ -257,8 +257,8 @@ dsk_cadence out   4     read cadence, bit ``p``
 ``dsk_mark``, ``dsk_found`` and the ``trk_*`` inputs are registered on entry.
 ``dsk_have`` is used as it arrives from the partitions' output registers.
 
-5.5.2 Start
------------
+4.2 Start
+---------
 
 A round opens with the first found flag. The expected tracks are those
 enabled and not in dropout, and after the first start also locked, because
@@ -274,8 +274,8 @@ block whose tracks are aligned, every due is the same and no base moves. A
 track that lies behind the others in content moves them back, so that its
 first data symbol is read with theirs. A track that lies ahead adopts ``P``.
 
-5.5.3 Cadence
--------------
+4.3 Cadence
+-----------
 
 Reading begins six cycles after the first start decision, once the
 partitions' serviceable positions reflect the start. From then on a cadence
@@ -285,7 +285,7 @@ At a symbol rate equal to the sample rate and with every ready high, a
 cadence leaves in every cycle and every partition transfers a word in every
 ``clk_half`` cycle, which is 16 samples per ``clk_smp`` cycle.
 
-6. Latency
+5. Latency
 ==========
 
 Latencies are counted in edges of the clock named and were read from the RTL
@@ -307,7 +307,7 @@ A cadence whose word is not held back by a full output reaches ``det_valid``
 in four ``clk_half`` cycles: pin register, SRAM read, read register and output
 register.
 
-7. Stall budget
+6. Stall budget
 ===============
 
 At a symbol rate equal to the sample rate every cycle of ``det_ready`` low at
@@ -346,7 +346,7 @@ one owed word is repaid in about every ten ``clk_half`` cycles. An overflow
 raises ``sts_ovf``, and the track is realigned at the next start with its
 mark.
 
-8. Cases at the limits
+7. Cases at the limits
 ======================
 
 The rules for the cases below are given above. The directed cases that show
@@ -361,7 +361,7 @@ backlog from a stall on one detector port       Owed words are read in later cyc
 odd and even mark differences                   The base is kept in symbols. Cases: skews of 0, 1, 239, 240, 241, 479 and 480 samples over all four partitions (every lane carries the same symbol index).
 =============================================== ============================================================================
 
-9. Unit checks
+8. Unit checks
 ==============
 
 ``tests/unit/deskew/run.sh`` builds the four partitions' deskew logic and

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. spec_track.rst
-.. Track data path units, sections 4.1 to 4.6
+.. Arithmetic and pipeline of the track data path
 .. ===========================================================================
 
 ==============================
@@ -42,8 +42,8 @@ drop            out   1     dropout or disabled
 stuff_ovf       out   1     one-cycle pulse, stuff beyond the slack
 =============== ===== ===== ===============================================================
 
-4.0 Pipeline
-============
+1. Pipeline
+===========
 
 The units follow each other as in the table below. A cycle count is the
 number of ``clk_smp`` edges from the register named in the first column to the
@@ -85,8 +85,8 @@ mtr_track           5,581   6,096   6,678
 partition estimate  27,824  29,884  32,212
 =================== ======= ======= =======
 
-4.1 Farrow interpolator
-=======================
+2. Farrow interpolator
+======================
 
 The delay line holds ``NTAPS`` + 2 samples. Its head ``line[0]`` loads
 ``sample`` in every cycle and ``line[i]`` loads ``line[i-1]``. The window
@@ -186,8 +186,8 @@ Stage Content
 10    output ``y``, saturated, and its valid
 ===== ====================================================================
 
-4.2 Slicer and timing-error detector
-====================================
+3. Slicer and timing-error detector
+===================================
 
 The slicer decides ``a = +1`` when ``y >= 0`` and ``a = -1`` otherwise. The
 detector is the Mueller-Muller form over consecutive valid interpolants,
@@ -202,8 +202,8 @@ not valid or when ``active`` is low. A positive error means that the
 interpolant lies before the symbol centre, and the common phase must then
 move up. The previous interpolant and decision are cleared by reset.
 
-4.3 Phase accumulator
-=====================
+4. Phase accumulator
+====================
 
 The accumulator keeps the interpolation phase ``mu`` (12 bits), the slack
 value ``win``, the last common phase seen, the offset in effect and a
@@ -258,7 +258,7 @@ A stuff keeps the interpolation instant and moves the window back. A stuff
 beyond the slack cannot move the window, so the instant jumps one sample
 later and one symbol is lost. ``stuff_ovf`` is then high for one cycle.
 
-The recentre flag is set by the last data symbol of a block (section 4.4) and
+The recentre flag is set by the last data symbol of a block (section 5) and
 is cleared in the cycle after ``win`` reaches 0. While it is set, a cycle
 that would leave ``win`` unchanged moves the window one sample forward. The
 interpolation instant then jumps one sample later, in the preamble of the
@@ -267,8 +267,8 @@ starts with the full slack of two samples, so the next apply can stuff twice.
 
 Reset clears every register, so ``mu`` = 0 and ``win`` = 0.
 
-4.4 Sync detector
-=================
+5. Sync detector
+================
 
 A 32-bit shift register takes the decision bit (1 when ``y >= 0``) of every
 valid interpolant, the oldest decision in bit 31. One cycle after each shift,
@@ -281,14 +281,14 @@ mark's last symbol with ``sym_first``. The interpolants reach ``sym_data``
 two cycles after the interpolator output, so the marked interpolant and its
 flag appear together. The marked interpolant is the first of ``BLK_LEN`` data
 symbols (``BLK_LEN`` = ``cfg_blk_len``, or 512 when smaller). The last of
-them reopens the search and sets the recentre flag of section 4.3.
+them reopens the search and sets the recentre flag of section 4.
 
 The lock is set by a hit. Each valid interpolant after it is counted, and the
 lock is cleared when the count reaches ``BLK_LEN`` + 1024 without a further
 hit. Reset clears the lock and opens the search.
 
-4.5 Dropout detector
-====================
+6. Dropout detector
+===================
 
 The envelope ``env`` is an unsigned 12-bit value with four fraction bits. On
 every valid interpolant
@@ -301,8 +301,8 @@ inverse. Reset clears ``env`` and sets ``drop``. From reset, the envelope of
 a signal of constant magnitude 80 passes the default threshold of 24 after
 six interpolants.
 
-4.6 Block error
-===============
+7. Block error
+==============
 
 The block accumulator is a 21-bit signed sum of ``err`` over the ``BLK_LEN``
 data symbols of a block. At the last of them, ``blk_err_hold`` takes the

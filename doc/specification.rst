@@ -178,35 +178,74 @@ the units below, in data-flow order, all on ``clk_smp`` unless stated.
 Unit            Function
 =============== ==============================================================
 input register  8-bit sample captured at the partition pin
-farrow          cubic Farrow interpolator over ``NTAPS`` samples (planned 6, range 4 to 8), window of ``NTAPS`` + 2 samples
+farrow          cubic Farrow interpolator over ``NTAPS`` samples (4 to 8, set to 4), window of ``NTAPS`` + 2 samples
 ted             slicer and decision-directed timing-error detector
 phase_acc       common phase plus track offset, interpolation phase, skip or stuff decision, closed in one cycle
 sync_det        sync-mark correlator on slicer decisions, mark position and lock
 dropout         envelope detector and track enable
 blk_err         timing error accumulated over one data block, frozen at block end
-deskew_fifo     pair packing, SRAM write and read, read position in symbols, output register with skid entry (clk_smp and clk_half)
+deskew_fifo     pair packing, SRAM write and read, read position in symbols (clk_smp and clk_half)
+dsk_read        the partition's common read control, owed reads, output register with skid entry (clk_half)
 =============== ==============================================================
 
-Sections 4.1 to 4.7 give each unit's function exactly. The reference model
-(``model/``) implements them bit for bit.
+The arithmetic and pipeline of every unit are specified in two documents,
+listed below. The reference model in ``model/`` implements both bit for bit.
 
-.. The unit sections 4.1 to 4.7 are filled in with each unit.
+=============================================== ==============================================
+Document                                        Content
+=============================================== ==============================================
+Samburu-MTR Track Data Path                     Farrow, TED, phase accumulator, sync detector, dropout, block error
+Samburu-MTR Deskew and Partition Logic          deskew FIFO, partition read control, partition registers, deskew control, stall budget
+=============================================== ==============================================
 
 5. Spine
 ========
 
-=============== ============= ================================================
-Unit            Clock         Function
-=============== ============= ================================================
-clk_ctrl        clk_smp       divider, test muxes, matched path, forwarded-clock drivers
-rst_ctrl        all           reset synchronizers and aligned release
-vloop           clk_smp, clk_half  loop error sum, scaling by the active count, PI filter, common phase
-solver          clk_qtr       block-error capture, least-squares fit, 16 offsets, apply request
-dsk_ctrl        clk_half      mark collection, common read start, common cadence
-apply           clk_smp       one-cycle apply strobe at divider phase 0
-regs            clk_qtr       register port, register file, status
-srv_out         clk_qtr       skew estimates and lock flags to the south edge
-wbus_pipe       clk_bus       two 146-bit stages
-=============== ============= ================================================
+The spine contains the units below.
 
-.. The unit sections are filled in with each unit.
+=============== ================== ================================================
+Unit            Clock              Function
+=============== ================== ================================================
+clk_ctrl        clk_smp            divider, test muxes, matched path, forwarded-clock drivers
+rst_ctrl        all                reset synchronizers and aligned release
+vloop           clk_smp, clk_half  loop error sum, scaling by the active count, PI filter, common phase
+solver          clk_qtr            block-error capture, least-squares fit, 16 offsets, apply request
+dsk_ctrl        clk_half           mark collection, common read start, common cadence
+apply           clk_smp            one-cycle apply strobe at divider phase 0
+regs            clk_qtr            register port, register file, status
+srv_out         clk_qtr            skew estimates and lock flags to the south edge
+wbus_pipe       clk_bus            two 146-bit stages
+=============== ================== ================================================
+
+The units are specified in the documents below.
+
+=============================================== ==============================================
+Document                                        Content
+=============================================== ==============================================
+Samburu-MTR Velocity Loop                       error path, PI filter, common phase, lock, loop latency
+Samburu-MTR Skew Solver and Apply               capture, fit, offsets, apply strobe, solve latency
+Samburu-MTR Deskew and Partition Logic          deskew control (section 4)
+Samburu-MTR Spine Control Units                 clock and reset control, register port, servo outputs, write bus
+=============================================== ==============================================
+
+6. Latency budgets
+==================
+
+The two loop bounds of the architecture are met as listed below. Each count is
+derived stage by stage from the RTL in the document named.
+
+=================================== ========== ========== ============================================
+Path                                Bound      RTL        Derivation
+=================================== ========== ========== ============================================
+interpolator output to common phase 22 clk_smp 17 clk_smp Samburu-MTR Velocity Loop, section 4
+block's last sample to new offsets  30 clk_qtr 25 clk_qtr Samburu-MTR Skew Solver and Apply, section 5
+phase accumulator and skip or stuff 1 clk_smp  1 clk_smp  Samburu-MTR Track Data Path, section 4
+=================================== ========== ========== ============================================
+
+7. Floorplan and clocking
+=========================
+
+The floorplan, pin placement, power grid, clock tree and scan structure of
+both levels, with the derivation of the partition core, the die outline and
+the clock budgets, are given in the implementation document (Samburu-MTR
+Implementation).

@@ -9,7 +9,7 @@ Branch 0 is the centre sample and branch 3 follows from branches 1 and 2, so
 that mu = 0 returns w[c] and mu = 1 returns w[c + 1] exactly.  Running the file
 writes rtl/farrow_coef_pkg.sv.  The Horner values keep HORNER_FRAC fraction
 bits of the output, which holds the interpolant within one LSB of the exact
-cubic (section 4.1 of the track data path specification).
+cubic (section 2 of the track data path specification).
 """
 
 import math
