@@ -6,13 +6,14 @@
 # Reciprocal of the active track count, 256 / n rounded, n = 1 to 16
 RECIPROCAL = [256, 128, 85, 64, 51, 43, 37, 32, 28, 26, 23, 21, 20, 18, 17, 16]
 
-# Integrator bounds in 2^-21 sample per clk_smp cycle
-INTEG_LOW = 0
-INTEG_HIGH = 0x1F8 << 9
-
 STEP_LIMIT = 0x400
 PROP_SHIFT = 7
-FREQ_SHIFT = 9
+PROP_ROUND = 1 << (PROP_SHIFT - 1)
+FREQ_SHIFT = 12
+
+# Integrator bounds in 2^-24 sample per clk_smp cycle
+INTEG_LOW = 0
+INTEG_HIGH = 0x1F8 << FREQ_SHIFT
 
 
 def signed(value, bits):
@@ -82,7 +83,7 @@ class VLoop:
         else:
             error = signed((self.total * RECIPROCAL[self.count - 1] + 128) >> 8, 12)
 
-        prop = (self.error * kp) >> PROP_SHIFT
+        prop = (self.error * kp + PROP_ROUND) >> PROP_SHIFT
         increment = self.error * ki
         magnitude = -self.error if self.error < 0 else self.error
         mean_acc = self.mean_acc + magnitude - (self.mean_acc >> 4)
@@ -116,7 +117,7 @@ class VLoop:
         self.lock_count = lock_count
         self.lock = lock
 
-    def edge(self, loop_err, loop_act, loop_en=1, kp=0x40, ki=0x08, lock_thr=0x10):
+    def edge(self, loop_err, loop_act, loop_en=1, kp=0x1C, ki=0x14, lock_thr=0x20):
         """loop_err: four signed 12-bit sums, loop_act: 16-bit mask."""
         self.edge_count += 1
         phase = [(self.phase[p] + self.step) & 0xFFFF for p in range(4)]

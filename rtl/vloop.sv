@@ -20,11 +20,11 @@ module vloop (
 );
 
   // ==========================================================================
-  // Integrator bounds, 2^-21 sample per clk_smp cycle
+  // Integrator bounds, 2^-24 sample per clk_smp cycle
   // ==========================================================================
 
-  localparam logic signed [24:0] INTEG_LOW  = 25'sd0;
-  localparam logic signed [24:0] INTEG_HIGH = 25'sd258048;
+  localparam logic signed [22:0] INTEG_LOW  = 23'sd0;
+  localparam logic signed [22:0] INTEG_HIGH = 23'sd2064384;
   localparam logic signed [13:0] STEP_LOW   = -14'sd1024;
   localparam logic signed [13:0] STEP_HIGH  = 14'sd1024;
 
@@ -158,7 +158,7 @@ module vloop (
   logic        [14:0] mean_acc;
   logic               hold4;
 
-  assign prop_product = error * $signed({1'b0, cfg_kp});
+  assign prop_product = error * $signed({1'b0, cfg_kp}) + 20'sd64;
   assign magnitude    = error[11] ? 12'(-error) : 12'(error);
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
@@ -179,15 +179,15 @@ module vloop (
   // Integrator, phase step and lock
   // ==========================================================================
 
-  logic signed [24:0] integ;
-  logic signed [25:0] integ_sum;
+  logic        [20:0] integ;
+  logic signed [22:0] integ_sum;
   logic signed [13:0] step_sum;
   logic signed [11:0] step;
   logic        [7:0]  lock_count;
   logic               lock_fail;
 
-  assign integ_sum = 26'(integ) + 26'(increment);
-  assign step_sum  = 14'(integ[24:9]) + 14'(prop);
+  assign integ_sum = $signed({2'b00, integ}) + 23'(increment);
+  assign step_sum  = $signed({5'd0, integ[20:12]}) + 14'(prop);
   assign lock_fail = hold4 || ({5'd0, mean_acc[14:4]} >= cfg_lock_thr);
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
@@ -197,12 +197,12 @@ module vloop (
       lock_count <= '0;
       loop_lock  <= 1'b0;
     end else begin
-      if (integ_sum < 26'(INTEG_LOW)) begin
-        integ <= INTEG_LOW;
-      end else if (integ_sum > 26'(INTEG_HIGH)) begin
-        integ <= INTEG_HIGH;
+      if (integ_sum < INTEG_LOW) begin
+        integ <= 21'(INTEG_LOW);
+      end else if (integ_sum > INTEG_HIGH) begin
+        integ <= 21'(INTEG_HIGH);
       end else begin
-        integ <= integ_sum[24:0];
+        integ <= integ_sum[20:0];
       end
 
       if (step_sum < STEP_LOW) begin
@@ -224,7 +224,7 @@ module vloop (
     end
   end
 
-  assign freq = integ[24:9];
+  assign freq = {7'd0, integ[20:12]};
 
   // ==========================================================================
   // Common phase, one accumulator per partition (clk_smp)

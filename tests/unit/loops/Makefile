@@ -25,6 +25,6 @@ solver:
 	$(BUILD)/solver/Vsolver_apply_tb $(CASES)/solver.vec
 
 closed:
-	python3 closed_loop.py
+	python3 system_loop.py
 
 .PHONY: all vectors vloop solver closed

@@ -17,8 +17,6 @@ import os
 import random
 import sys
 
-import numpy as np
-
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 import loop  # noqa: E402
@@ -28,23 +26,23 @@ CASES = os.path.join(HERE, "..", "..", "cases", "loops")
 
 
 def vloop_vectors(path):
-    import closed_loop
+    import system
 
     rng = random.Random(7)
     stimulus = []
 
-    # recorded partition sums from a closed run at rate 0.99
+    # recorded partition sums from an acquisition at rate 0.995 with the reset gains
     recorded = []
     original = loop.VLoop.edge
 
-    def record(self, loop_err, loop_act, **keywords):
+    def record(self, loop_err, loop_act, *arguments):
         recorded.append((list(loop_err), loop_act))
-        original(self, loop_err, loop_act, **keywords)
+        original(self, loop_err, loop_act, *arguments)
 
     loop.VLoop.edge = record
-    closed_loop.run(rate=0.99, skew=np.zeros(16) + 0.3, cycles=1500)
+    system.run(1500, rate=0.995, delay=system.bench_delay(intercept=0.3))
     loop.VLoop.edge = original
-    config = (1, 0x40, 0x08, 0x10)
+    config = (1, 0x1C, 0x14, 0x20)
     for err, act in recorded:
         stimulus.append((config, err, act))
 
