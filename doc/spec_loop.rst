@@ -65,13 +65,16 @@ damping does not change with dropout.
 
 The gain stage registers
 
-    ``prop = (e * KP) >>> 7`` and ``inc = e * KI``.
+    ``prop = (e * KP + 64) >>> 7`` and ``inc = e * KI``.
 
-The integrator ``integ`` counts in 2^-21 sample per ``clk_smp`` cycle. It
-takes ``integ + inc``, saturated to 0 and 0x3F000. These bounds are symbol
-rates of 1.0 and 0.890 of the sample rate (section 2.3), which covers the
-supported range. ``freq`` is ``integ[24:9]``, the integrator in 2^-12 sample
-per cycle (0 to 0x1F8). In the same stage the phase step is registered as
+The proportional term is rounded, because a truncated one pushes the phase
+down by half a step and the integrator cannot answer it at rate 1.00, where
+it rests on its lower bound. The integrator ``integ`` counts in 2^-24 sample
+per ``clk_smp`` cycle. It takes ``integ + inc``, saturated to 0 and 0x1F8000.
+These bounds are symbol rates of 1.0 and 0.890 of the sample rate (section
+2.3), which covers the supported range. ``freq`` is ``integ >> 12``, the
+integrator in 2^-12 sample per cycle (0 to 0x1F8). In the same stage the
+phase step is registered as
 
     ``step = freq + prop``, saturated to -0x400 and +0x400,
 
@@ -111,33 +114,81 @@ first cycle at or above it, or when the loop holds.
 3. Gains and acquisition
 ========================
 
-The timing-error detector gives about 125 counts per sample of timing error
-on a raised-cosine pulse (roll-off 0.5) at ±80 counts. With this detector
-gain the reset values KP = 0x40 and KI = 0x08 give a proportional gain of
-0.030 and an integral gain of 4.8 x 10^-4 per symbol, which is a damping
-factor of about 0.7 and a natural frequency of about 0.35% of the symbol
-rate.
+3.1 Loop transfer function
+--------------------------
 
-The closed loop was run against a stand-in channel (ideal interpolation,
-the phase-accumulator rules of the track data path including the skipped
-common step after a skip, 10 cycles from the phase accumulator to the
-interpolator output and the pipeline depths of section 4). The results are
-listed below. Lock times include the 512 cycles of lock qualification, and
-the lock was held to the end of every run.
+The timing-error detector of the track data path, with the real
+interpolator (``NTAPS`` = 4) at an amplitude of 80, gives ``Kd`` = 136 counts
+per sample of timing error on random data and 250 on the preamble, where
+every symbol pair carries a transition or a slope. The scaled error ``e`` is
+``2 * Kd * x`` for a common timing error ``x`` in samples. Per ``clk_smp``
+cycle the loop is then
 
-========================================== ============ ========== =====================
-Case                                       Lock cycle   ``freq``   Residual error (rms)
-========================================== ============ ========== =====================
-rate 1.00, 16 tracks                       519          0          0.002 sample
-rate 0.99 from reset                       845          0x02A      0.006 sample
-rate 1.00, 4 tracks and 1 track active     519          0          0.003 sample
-rate 1.00 to 0.90 over 10,000 cycles       745          0x1C8      0.005 sample at 0.90
-========================================== ============ ========== =====================
+    ``L(s) = (Kp / s) * exp(-29 s) + (Ki / s^2) * exp(-31 s)``
 
-The loop acquires a rate within about 1% of its integrator value. A larger
-step in tape speed must be made as a ramp (0.1 of the sample rate in 10,000
-cycles is tracked), because a decision-directed detector does not pull in a
-frequency error of several percent.
+    ``Kp = Kd * KP / 2^18``, ``Ki = Kd * KI / 2^24``
+
+The delay is 28 ``clk_smp`` edges from a change of ``step`` through the
+partition pin register, the phase accumulator, the interpolator, the detector
+and section 4 back to ``step``, plus half a cycle each for the pair sum and
+the two-cycle hold of ``step``. The integral path takes one ``clk_half``
+stage more. The figures below are taken from this function at the reset
+gains, KP = 0x1C and KI = 0x14.
+
+=================== ========== ========== ===============================
+Quantity            Data       Preamble   Unit
+=================== ========== ========== ===============================
+Kp                  0.0145     0.0267     per cycle
+Ki                  1.6e-4     3.0e-4     per cycle squared
+damping             0.57       0.77
+natural frequency   0.0127     0.0173     rad per cycle
+crossover           0.0171     0.0282     rad per cycle
+phase margin        28         21         degrees
+gain margin         9.9        4.6        dB, at 0.046 rad per cycle
+=================== ========== ========== ===============================
+
+The delay sets the bandwidth. With KP = 0x40 the preamble crossover lies
+at 0.061 rad per cycle, where the delay alone turns the phase by 101
+degrees, and the loop is unstable there (phase margin -26 degrees, gain
+margin -3.7 dB). Note that a loop which acquires on the preamble must be
+stable at the preamble's detector gain, which is 1.8 times that of data.
+
+3.2 Acquisition and tracking
+----------------------------
+
+The closed loop of the 16 tracks is modelled cycle by cycle in
+``model/system.py`` with the bit-exact unit models and the register depths
+of ``mtr_quad`` and ``mtr_top``, on the tape of the top-level testbench
+(lead-in preamble, blocks of 512 data symbols, per-track delay of an integer
+skew plus the tape phase plus 0.01 sample per track). Lock cycles include
+the 512 cycles of lock qualification. The results at the reset gains are
+listed below.
+
+========================================== ============ ========== ===================
+Case                                       Lock cycle   ``freq``   Worst error
+========================================== ============ ========== ===================
+rate 1.00, tape phase 0 to 0.9 in 0.1      543 to 809   0          0.086 sample
+rate 0.995, tape phase 0, 0.3, 0.6         703 to 847   0x015      0.087 sample
+rate 1.00 to 0.90 over 10,000 cycles       769, held    0x1C7      0.206 sample
+rate 1.00 to 0.95 over 3,000 cycles        769          0x0D8      0.247 sample
+rate 1.00, 4 tracks and 1 track active     769, 765     0          0.085 sample
+========================================== ============ ========== ===================
+
+A ramp of the symbol rate leaves a static timing error of its slope over
+``Ki``, about 0.07 sample at 0.1 of the sample rate in 10,000 cycles. Its
+mean error magnitude (``acc >>> 4``) then lies at 17 to 26, which the lock
+threshold of 0x20 holds, while a loop that slips cycles lies at 50 or more.
+The ramp of 3,000 cycles is tracked without a slip but leaves lock.
+
+The hold-in range is the integrator range, 1.00 to 0.890. The pull-in range
+from an integrator value is at least 0.5% and less than 1% of the symbol
+rate. The proportional
+path can hold at most ``Kp`` times the detector's largest output, which is
+0.011 sample per cycle on the preamble, and the cycle slips of a larger
+offset arrive at the loop 28 cycles late, which is a quarter of the slip
+period at 1%, so they give the integrator no mean error. A tape that starts
+at 0.99 of the sample rate from reset therefore slips cycles and is not
+acquired. A step in tape speed larger than 0.5% must be made as a ramp.
 
 4. Latency
 ==========
@@ -166,9 +217,7 @@ The common phase is updated 17 ``clk_smp`` cycles after the interpolant (16
 when the spine input register is loaded on the edge before a ``clk_half``
 edge), against a limit of 22. The partition pin register, the phase
 accumulator and the 10 interpolator stages close the loop outside this
-bound. With 11 or 12 interpolator stages the closed-loop run of section 3
-still locks and holds lock in every case, with the lock at rate 0.99 after
-933 and 1,031 cycles.
+bound, and the whole loop is 28 edges (section 3.1).
 
 5. Timing
 =========
