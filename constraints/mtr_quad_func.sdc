@@ -10,11 +10,12 @@
 # The divided clocks arrive as ports from the spine. They are modelled as
 # clocks of their own periods with rising edges on clk_smp edges at time zero,
 # so every crossing among the three is timed as one period of the faster
-# clock. clk_qtr is four clk_smp periods exactly (22.2224 ns), because at
-# 22.2223 ns the edges drift and a crossing is timed against a 0.1 ps pair.
-create_clock -name clk_smp  -period 5.5556  [get_ports clk_smp]
-create_clock -name clk_half -period 11.1112 [get_ports clk_half]
-create_clock -name clk_qtr  -period 22.2224 [get_ports clk_qtr]
+# clock. The periods are exact multiples that the flow's SDC writer keeps at
+# four decimals (5.5555, 11.1110 and 22.2220 ns), because periods that drift
+# apart make OpenSTA time a crossing against a 0.1 ps edge pair.
+create_clock -name clk_smp  -period 5.5555  [get_ports clk_smp]
+create_clock -name clk_half -period 11.1110 [get_ports clk_half]
+create_clock -name clk_qtr  -period 22.2220 [get_ports clk_qtr]
 
 set_clock_uncertainty -setup 0.167 [get_clocks clk_smp]
 set_clock_uncertainty -setup 0.334 [get_clocks clk_half]

@@ -12,13 +12,12 @@
 create_clock -name clk_smp -period 40.0 [get_ports clk_smp]
 create_clock -name clk_bus -period 40.0 [get_ports clk_bus]
 
-# Forwarded clocks, timed at their output ports
-create_generated_clock -name det_w_clk -source [get_pins {u_clk_ctrl.u_mux_half.u_cell/X}] \
-    -divide_by 1 [get_ports det_w_clk]
-create_generated_clock -name det_e_clk -source [get_pins {u_clk_ctrl.u_mux_half.u_cell/X}] \
-    -divide_by 1 [get_ports det_e_clk]
-create_generated_clock -name srv_clk   -source [get_pins {u_clk_ctrl.u_mux_qtr.u_cell/X}] \
-    -divide_by 1 [get_ports srv_clk]
+# Forwarded clocks, timed at their output ports. Their source is the
+# clk_smp port, because with the mux outputs as source OpenSTA did not
+# finish a path search in this mode.
+create_generated_clock -name det_w_clk -source [get_ports clk_smp] -divide_by 1 [get_ports det_w_clk]
+create_generated_clock -name det_e_clk -source [get_ports clk_smp] -divide_by 1 [get_ports det_e_clk]
+create_generated_clock -name srv_clk   -source [get_ports clk_smp] -divide_by 1 [get_ports srv_clk]
 
 set_clock_uncertainty -setup 1.2  [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]

@@ -54,9 +54,13 @@ quad-clean:
 # Top
 # ----------------------------------------------------------------------------
 
-# The top's netlist needs no partition view, its database does
+# The top's netlist needs no partition view, its database does. Yosys
+# writes the black box's parameters on each partition instance, which the
+# Verilog readers of OpenROAD and sign-off refuse, so they are dropped.
 top-synth:
 	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
+	sed -i -E '/^ *mtr_quad #\($$/,/^ *\) u_quad[0-9]+ \($$/{/^ *mtr_quad #\($$/d;/^ *\./d;s/^ *\) (u_quad[0-9]+) \($$/  mtr_quad \1 (/}' \
+	    $(TOP_RESULTS)/1_2_yosys.v
 
 top-floorplan: top-synth quad-abstract
 	$(TOP_FLOW) floorplan

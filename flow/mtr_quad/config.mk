@@ -76,6 +76,7 @@ export PDN_TCL             = $(MTR_SCRIPTS)/mtr_quad_pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(MTR_SCRIPTS)/global_connect.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MTR_SCRIPTS)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -70,6 +70,7 @@ export PDN_TCL             = $(MTR_SCRIPTS)/mtr_top_pdn.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(MTR_SCRIPTS)/global_connect.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MTR_SCRIPTS)/mtr_top_port_buffers.tcl
 
 # ----------------------------------------------------------------------------

@@ -11,6 +11,7 @@ set constraints [expr {[info exists ::env(CI_SDC)] ? $::env(CI_SDC) : $::env(SDC
 set failures    {}
 
 read_db $database
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
