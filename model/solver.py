@@ -8,9 +8,18 @@ ROUND_TIMEOUT = 128
 CLAMP_LIMIT = 0x0BFF
 QUOTIENT_LIMIT = 0x7FFF
 
-# Offset correction per unit of fitted block error (the block error is in
-# offset units already, and a positive error asks for a later phase)
+# A positive block error asks for a later phase
 CORRECTION_SIGN = 1
+
+# Correction per solve, in eighths of the fitted error
+GAIN_EIGHTHS = 5
+
+# Detector gain on random data, counts per sample at an amplitude of 80
+DETECTOR_GAIN = 125
+
+# Reciprocal table of BLK_LEN over the six bits below its leading one
+SCALE_BITS = 10
+BLK_LEN_MIN = 512
 
 # clk_qtr edges from the edge that closes the round
 TOO_FEW_EDGE = 2
@@ -38,6 +47,30 @@ def divide(numerator, denominator):
     return -quotient if negative else quotient
 
 
+def reciprocal(blk_len):
+    """Scale entry and exponent for a BLK_LEN, as solver registers them.
+
+    The block error is (sum of e) >> 6 over blk_len symbols and the offset
+    counts 4096 per sample, so one count of block error is
+    2^18 / (DETECTOR_GAIN * blk_len) of offset.  The entry is that factor
+    times the gain, at 2^SCALE_BITS, for the bottom of the six-bit bucket."""
+    if blk_len < BLK_LEN_MIN:
+        blk_len = BLK_LEN_MIN
+    exponent = 2 if blk_len >> 11 & 1 else 1 if blk_len >> 10 & 1 else 0
+    mantissa = blk_len >> (3 + exponent) & 63
+    entry = (GAIN_EIGHTHS * (1 << 23) // (DETECTOR_GAIN * (64 + mantissa)) + 1) >> 1
+    return entry, exponent
+
+
+def scale(quotient, blk_len):
+    """Quotient in block-error counts to a correction in offset units."""
+    entry, exponent = reciprocal(blk_len)
+    shift = SCALE_BITS + exponent
+    magnitude = (abs(quotient) * entry + (1 << (shift - 1))) >> shift
+    magnitude = min(magnitude, QUOTIENT_LIMIT)
+    return -magnitude if quotient < 0 else magnitude
+
+
 def sums(errors, mask):
     n = sx = sxx = sy = sxy = 0
     for t in range(TRACKS):
@@ -50,7 +83,7 @@ def sums(errors, mask):
     return n, sx, sxx, sy, sxy
 
 
-def fit(errors, mask, slope_thr):
+def fit(errors, mask, slope_thr, blk_len):
     """Returns (too_few, held, correction intercept, correction slope)."""
     n, sx, sxx, sy, sxy = sums(errors, mask)
     if n < 2:
@@ -63,6 +96,8 @@ def fit(errors, mask, slope_thr):
     else:
         intercept = divide(sy * sxx - sx * sxy, d)
         slope = divide(n * sxy - sx * sy, d)
+    intercept = scale(intercept, blk_len)
+    slope = scale(slope, blk_len)
     return False, held, CORRECTION_SIGN * intercept, CORRECTION_SIGN * slope
 
 
@@ -82,9 +117,9 @@ class Fit:
         self.slope_held = 0
         self.too_few = 0
 
-    def solve(self, errors, include, slope_thr, off_clamp):
+    def solve(self, errors, include, slope_thr, off_clamp, blk_len):
         mask = sum(1 << t for t in range(TRACKS) if include[t])
-        too_few, held, intercept, slope = fit([signed(e, 16) for e in errors], mask, slope_thr)
+        too_few, held, intercept, slope = fit([signed(e, 16) for e in errors], mask, slope_thr, blk_len)
         self.too_few = int(too_few)
         if too_few:
             return None
@@ -112,6 +147,7 @@ class Solver:
         self.count = 0
         self.capture = 0
         self.include = 0
+        self.blk_len = 0
         self.apply_req = 0
         self.ack_last = 0
         self.srv_update = 0
@@ -122,7 +158,8 @@ class Solver:
         self.slope_held = 0
         self.too_few = 0
 
-    def edge(self, blk_err, blk_drop, blk_done, trk_lock, track_en, solver_en, slope_thr, off_clamp, apply_ack):
+    def edge(self, blk_err, blk_drop, blk_done, trk_lock, track_en, solver_en, slope_thr, off_clamp, blk_len,
+             apply_ack):
         toggle = (blk_done ^ self.done_last) & track_en
         seen_all = self.seen | toggle
         expected = track_en & trk_lock
@@ -161,7 +198,8 @@ class Solver:
         if self.capture:
             errors = [blk_err >> (16 * t) & 0xFFFF for t in range(TRACKS)]
             errors = [e if self.include >> t & 1 else 0 for t, e in enumerate(errors)]
-            result = self.state.solve(errors, [self.include >> t & 1 for t in range(TRACKS)], slope_thr, off_clamp)
+            result = self.state.solve(errors, [self.include >> t & 1 for t in range(TRACKS)], slope_thr, off_clamp,
+                                      self.blk_len)
             self.pending_too_few = self.state.too_few
             self.pending_offsets = result
         self.capture = int(close)
@@ -171,6 +209,7 @@ class Solver:
             self.timer = 0
         elif close:
             self.include = seen_all & track_en & ~blk_drop
+            self.blk_len = blk_len
             self.seen = 0
             self.timer = 0
             self.count = 1

@@ -198,7 +198,8 @@ class System:
         off_data = self.solver.off_data
         loop_err = [part.loop_err for part in self.partitions]
         loop_act = sum(part.loop_act << (4 * p) for p, part in enumerate(self.partitions))
-        blk_err = sum(part.blk_err[k] << (16 * (4 * p + k)) for p, part in enumerate(self.partitions)
+        # Python integers, because a numpy value would overflow in the 256-bit word
+        blk_err = sum(int(part.blk_err[k]) << (16 * (4 * p + k)) for p, part in enumerate(self.partitions)
                       for k in range(4))
         blk_drop = sum(part.blk_drop << (4 * p) for p, part in enumerate(self.partitions))
         blk_done = sum(part.blk_done << (4 * p) for p, part in enumerate(self.partitions))
@@ -213,7 +214,7 @@ class System:
         request = self.solver.apply_req
         if qtr_edge:
             self.solver.edge(blk_err, blk_drop, blk_done, sts_lock, config["track_en"], config["solver_en"],
-                             config["slope_thr"], config["off_clamp"], self.apply.ack)
+                             config["slope_thr"], config["off_clamp"], config["blk_len"], self.apply.ack)
         self.apply.edge(request)
         return instants
 

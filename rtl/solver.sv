@@ -14,6 +14,7 @@ module solver (
   input  logic         cfg_solver_en,
   input  logic [15:0]  cfg_slope_thr,
   input  logic [11:0]  cfg_off_clamp,
+  input  logic [11:0]  cfg_blk_len,
   output logic [255:0] off_data,
   output logic         apply_req,
   input  logic         apply_ack,
@@ -265,9 +266,11 @@ module solver (
   // ==========================================================================
 
   // With the slope held, the intercept is the mean error alone.
-  logic               divide;
-  logic signed [15:0] quotient_a;
-  logic signed [15:0] quotient_b;
+  logic        divide;
+  logic [14:0] magnitude_a;
+  logic [14:0] magnitude_b;
+  logic        negative_a;
+  logic        negative_b;
 
   assign divide = count == STEP_DIVIDE;
 
@@ -277,7 +280,8 @@ module solver (
     .start       (divide),
     .numerator   (held ? 32'(sy) : numerator_a),
     .denominator (held ? 13'(n) : d),
-    .quotient    (quotient_a)
+    .magnitude   (magnitude_a),
+    .negative    (negative_a)
   );
 
   solver_div u_div_b (
@@ -286,8 +290,79 @@ module solver (
     .start       (divide),
     .numerator   (32'(numerator_b)),
     .denominator (d),
-    .quotient    (quotient_b)
+    .magnitude   (magnitude_b),
+    .negative    (negative_b)
   );
+
+  // ==========================================================================
+  // Correction scale
+  // ==========================================================================
+
+  // A block error counts (sum of e) >> 6 over BLK_LEN symbols, and the
+  // detector gives DETECTOR_GAIN counts per sample on random data, so one
+  // count is 2^18 / (DETECTOR_GAIN * BLK_LEN) in offset units. The entry
+  // holds that factor times 5/8 at 2^10 for the bottom of the BLK_LEN bucket
+  // given by the six bits below the leading one, so the gain lies within
+  // +1.6% of 5/8. It is taken with the round.
+  localparam int DETECTOR_GAIN = 125;
+  localparam int GAIN_EIGHTHS  = 5;
+
+  function automatic logic [767:0] reciprocal_table();
+    for (int m = 0; m < 64; m++) begin
+      reciprocal_table[12*m +: 12] = 12'((GAIN_EIGHTHS * (1 << 23) / (DETECTOR_GAIN * (64 + m)) + 1) / 2);
+    end
+  endfunction
+
+  localparam logic [767:0] RECIPROCAL = reciprocal_table();
+
+  logic [1:0]  exponent_next;
+  logic [5:0]  mantissa;
+  logic [11:0] entry;
+  logic [1:0]  exponent;
+
+  always_comb begin
+    if (cfg_blk_len[11]) begin
+      exponent_next = 2'd2;
+      mantissa      = cfg_blk_len[10:5];
+    end else if (cfg_blk_len[10]) begin
+      exponent_next = 2'd1;
+      mantissa      = cfg_blk_len[9:4];
+    end else if (cfg_blk_len[9]) begin
+      exponent_next = 2'd0;
+      mantissa      = cfg_blk_len[8:3];
+    end else begin
+      exponent_next = 2'd0;
+      mantissa      = 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      entry    <= '0;
+      exponent <= '0;
+    end else if (close) begin
+      entry    <= RECIPROCAL[12*mantissa +: 12];
+      exponent <= exponent_next;
+    end
+  end
+
+  // Rounded magnitude times the entry, saturated, then the sign
+  function automatic logic signed [15:0] scaled(logic [14:0] magnitude, logic negative, logic [11:0] factor,
+                                                logic [1:0] shift);
+    logic [27:0] product;
+    logic [17:0] rounded;
+    logic [14:0] limited;
+    product = 28'(magnitude) * 28'(factor) + (28'd512 << shift);
+    rounded = 18'(product >> (5'd10 + 5'(shift)));
+    limited = (rounded > 18'h07FFF) ? 15'h7FFF : rounded[14:0];
+    return negative ? -$signed({1'b0, limited}) : $signed({1'b0, limited});
+  endfunction
+
+  logic signed [15:0] quotient_a;
+  logic signed [15:0] quotient_b;
+
+  assign quotient_a = scaled(magnitude_a, negative_a, entry, exponent);
+  assign quotient_b = scaled(magnitude_b, negative_b, entry, exponent);
 
   // ==========================================================================
   // Offsets, four tracks per cycle

@@ -9,7 +9,8 @@ module solver_div (
   input  logic               start,
   input  logic signed [31:0] numerator,
   input  logic        [12:0] denominator,
-  output logic signed [15:0] quotient
+  output logic        [14:0] magnitude,
+  output logic               negative
 );
 
   // ==========================================================================
@@ -18,11 +19,11 @@ module solver_div (
 
   // Half the divisor is added to the magnitude, so the quotient rounds to
   // nearest. A quotient of 2^15 or more saturates to 0x7FFF.
-  logic [31:0] magnitude;
+  logic [31:0] rounded;
   logic        overflow_next;
 
-  assign magnitude     = (numerator[31] ? ~numerator : numerator) + 32'(numerator[31]) + 32'(denominator[12:1]);
-  assign overflow_next = magnitude >= {4'd0, denominator, 15'd0};
+  assign rounded       = (numerator[31] ? ~numerator : numerator) + 32'(numerator[31]) + 32'(denominator[12:1]);
+  assign overflow_next = rounded >= {4'd0, denominator, 15'd0};
 
   // ==========================================================================
   // Four restoring steps per cycle
@@ -31,7 +32,6 @@ module solver_div (
   logic [12:0] remainder;
   logic [15:0] dividend;
   logic [14:0] bits;
-  logic        negative;
   logic        overflow;
   logic [12:0] remainder_next;
   logic [15:0] dividend_next;
@@ -62,8 +62,8 @@ module solver_div (
       negative  <= 1'b0;
       overflow  <= 1'b0;
     end else if (start) begin
-      remainder <= magnitude[28:16];
-      dividend  <= magnitude[15:0];
+      remainder <= rounded[28:16];
+      dividend  <= rounded[15:0];
       bits      <= '0;
       negative  <= numerator[31];
       overflow  <= overflow_next;
@@ -75,12 +75,9 @@ module solver_div (
   end
 
   // ==========================================================================
-  // Signed, saturated result after the fourth step
+  // Saturated magnitude after the fourth step
   // ==========================================================================
 
-  logic [14:0] limited;
-
-  assign limited  = overflow ? 15'h7FFF : bits;
-  assign quotient = negative ? -$signed({1'b0, limited}) : $signed({1'b0, limited});
+  assign magnitude = overflow ? 15'h7FFF : bits;
 
 endmodule

@@ -9,7 +9,7 @@ vloop.vec, one line per clk_smp edge after the reset release:
     C en kp ki thr          configuration from this edge on
     E err act | phase3 phase2 phase1 phase0 freq lock
 solver.vec, one line per change, clk_smp edge numbers:
-    I edge blk_err drop done lock track_en solver_en slope_thr off_clamp
+    I edge blk_err drop done lock track_en solver_en slope_thr off_clamp blk_len
     O edge off_data apply_req srv_update fit_offset fit_slope count held few off_apply
 """
 
@@ -92,14 +92,16 @@ class SolverScenario:
     def build(self):
         rng = self.rng
         state = dict(errors=[0] * 16, drop=0, done=0, lock=0xFFFF, track_en=0xFFFF, solver_en=1,
-                     slope_thr=0xA0, off_clamp=0x800)
+                     slope_thr=0xA0, off_clamp=0x800, blk_len=0x400)
         edge = 40
         blocks = []
         cases = ["line", "line", "noise", "pair01", "pair78", "single", "timeout", "huge", "clamp",
-                 "disabled", "held", "line", "drop", "solver_off", "line", "small"]
+                 "disabled", "held", "line", "drop", "solver_off", "line", "small", "line", "line", "line",
+                 "huge", "small"]
         for case in cases:
             config = dict(slope_thr=0xA0, off_clamp=rng.choice([0x800, 0x0BFF, 0xFFF, 0x123]),
-                          track_en=0xFFFF, lock=0xFFFF, solver_en=1)
+                          track_en=0xFFFF, lock=0xFFFF, solver_en=1,
+                          blk_len=rng.choice([0x200, 0x400, 0xFFF, 0x1FF, 0x5DC, 0x800, 0x7FF]))
             active = list(range(16))
             offset = rng.randrange(-1500, 1500)
             slope = rng.randrange(-200, 200)
@@ -152,7 +154,7 @@ def solver_vectors(path):
     scenario = SolverScenario(11)
     blocks, end = scenario.build()
     inputs = dict(errors=[0] * 16, drop=0, done=0, lock=0xFFFF, track_en=0xFFFF, solver_en=1,
-                  slope_thr=0xA0, off_clamp=0x800)
+                  slope_thr=0xA0, off_clamp=0x800, blk_len=0x400)
     model = solver.Solver()
     apply = loop.Apply()
     lines = []
@@ -172,16 +174,16 @@ def solver_vectors(path):
                 block_index += 1
         word = sum(inputs["errors"][t] << (16 * t) for t in range(16))
         record = (word, inputs["drop"], inputs["done"], inputs["lock"], inputs["track_en"], inputs["solver_en"],
-                  inputs["slope_thr"], inputs["off_clamp"])
+                  inputs["slope_thr"], inputs["off_clamp"], inputs["blk_len"])
         if record != last_in:
-            lines.append("I %d %064x %04x %04x %04x %04x %x %04x %03x" % ((edge,) + record))
+            lines.append("I %d %064x %04x %04x %04x %04x %x %04x %03x %03x" % ((edge,) + record))
             last_in = record
 
         request = model.apply_req
         acknowledge = apply.ack
         if edge % 4 == 0:
             model.edge(word, inputs["drop"], inputs["done"], inputs["lock"], inputs["track_en"],
-                       inputs["solver_en"], inputs["slope_thr"], inputs["off_clamp"], acknowledge)
+                       inputs["solver_en"], inputs["slope_thr"], inputs["off_clamp"], inputs["blk_len"], acknowledge)
         apply.edge(request)
 
         out = (model.off_word, model.apply_req, model.srv_update, model.fit_offset, model.fit_slope,

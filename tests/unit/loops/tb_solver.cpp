@@ -87,6 +87,7 @@ int main(int argc, char** argv) {
       top.cfg_solver_en = std::stoul(f[5], nullptr, 16);
       top.cfg_slope_thr = std::stoul(f[6], nullptr, 16);
       top.cfg_off_clamp = std::stoul(f[7], nullptr, 16);
+      top.cfg_blk_len = std::stoul(f[8], nullptr, 16);
       next++;
     }
     top.eval();
