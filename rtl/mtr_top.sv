@@ -338,6 +338,7 @@ module mtr_top (
     .cfg_track_en  (cfg_track_en),
     .cfg_solver_en (cfg_solver_en),
     .cfg_slope_thr (cfg_slope_thr),
+    .cfg_blk_len   (cfg_blk_len),
     .cfg_off_clamp (cfg_off_clamp),
     .off_data      (off_data),
     .apply_req     (apply_req),
