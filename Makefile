@@ -9,16 +9,27 @@ JOBS    ?= 4
 
 include flow/flow.mk
 
-.PHONY: ci lock bench mutants early model signoff
+.PHONY: ci lint lock bench mutants early signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants ci-quad-place early check-floorplan
+ci: lint bench mutants ci-quad-place early check-floorplan
 
 lock:
 	$(SIGNOFF) lock
+
+# Port connections and widths of the whole RTL, with the kit's cell and SRAM models
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mtr_top.json'))['files']))")
+
+lint:
+	verilator --lint-only -DFUNCTIONAL -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	    -Werror-PINMISSING -Werror-PINNOTFOUND -Werror-IMPLICIT -Werror-MULTIDRIVEN \
+	    --top-module mtr_top $(RTL_FILES) $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
+	    $(KIT_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 bench:
 	$(SIGNOFF) run signoff/mtr_quad.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_quad_bench
