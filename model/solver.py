@@ -91,13 +91,10 @@ def fit(errors, mask, slope_thr, blk_len):
     d = n * sxx - sx * sx
     held = d < slope_thr
     if held:
-        intercept = divide(sy, n)
-        slope = 0
-    else:
-        intercept = divide(sy * sxx - sx * sxy, d)
-        slope = divide(n * sxy - sx * sy, d)
-    intercept = scale(intercept, blk_len)
-    slope = scale(slope, blk_len)
+        return False, True, 0, 0
+    # the line pivots about the fitted tracks' mean position, -b * sx / n
+    intercept = scale(divide(sx * sx * sy - n * sx * sxy, n * d), blk_len)
+    slope = scale(divide(n * sxy - sx * sy, d), blk_len)
     return False, held, CORRECTION_SIGN * intercept, CORRECTION_SIGN * slope
 
 

@@ -207,8 +207,10 @@ class System:
 
         self.outputs = []
         for p, part in enumerate(self.partitions):
+            # each partition sees its own four enable bits, as cfg_track_en in mtr_top
+            local = dict(config, track_en=config["track_en"] >> (4 * p) & 0xF)
             self.outputs += part.edge(samples[4 * p:4 * p + 4], positions[4 * p:4 * p + 4], loop_phase[p],
-                                      off_apply, qtr_edge, off_data[4 * p:4 * p + 4], config)
+                                      off_apply, qtr_edge, off_data[4 * p:4 * p + 4], local)
 
         self.vloop.edge(loop_err, loop_act, config["loop_en"], config["kp"], config["ki"], config["lock_thr"])
         request = self.solver.apply_req

@@ -153,6 +153,8 @@ module solver (
   logic [6:0]  sx_next;
   logic [10:0] sxx_next;
   logic [12:0] d;
+  logic [16:0] n_d;
+  logic [10:0] n_sx;
   logic [15:0] n_sxx;
   logic [13:0] sx_squared;
   logic        held;
@@ -177,12 +179,16 @@ module solver (
       sx   <= '0;
       sxx  <= '0;
       d    <= '0;
+      n_d  <= '0;
+      n_sx <= '0;
       held <= 1'b0;
     end else begin
       n    <= n_next;
       sx   <= sx_next;
       sxx  <= sxx_next;
       d    <= 13'(n_sxx - 16'(sx_squared));
+      n_d  <= n * d;
+      n_sx <= n * sx;
       held <= {3'd0, d} < cfg_slope_thr;
     end
   end
@@ -233,19 +239,23 @@ module solver (
   // Numerators
   // ==========================================================================
 
-  // Two multipliers serve both numerators, the intercept's in the first
-  // cycle and the slope's in the second.
+  // The intercept pivots the line about the fitted tracks' mean position,
+  // -b * Sx / n, so a solve leaves the mean timing of the fitted tracks to
+  // the velocity loop. A common correction here would integrate the loop's
+  // lag in a speed ramp and pull it out of lock. Two multipliers serve both
+  // numerators, the intercept's in the first cycle and the slope's in the
+  // second.
   logic               first;
-  logic        [10:0] sy_factor;
-  logic        [6:0]  sxy_factor;
-  logic signed [30:0] sy_product;
-  logic signed [29:0] sxy_product;
-  logic signed [31:0] numerator_a;
+  logic        [13:0] sy_factor;
+  logic        [10:0] sxy_factor;
+  logic signed [34:0] sy_product;
+  logic signed [34:0] sxy_product;
+  logic signed [35:0] numerator_a;
   logic signed [28:0] numerator_b;
 
   assign first       = count == STEP_NUMERATOR;
-  assign sy_factor   = first ? sxx : 11'(sx);
-  assign sxy_factor  = first ? sx : 7'(n);
+  assign sy_factor   = first ? sx_squared : 14'(sx);
+  assign sxy_factor  = first ? n_sx : 11'(n);
   assign sy_product  = sy * $signed({1'b0, sy_factor});
   assign sxy_product = sxy * $signed({1'b0, sxy_factor});
 
@@ -255,7 +265,7 @@ module solver (
       numerator_b <= '0;
     end else begin
       if (first) begin
-        numerator_a <= 32'(sy_product) - 32'(sxy_product);
+        numerator_a <= 36'(sy_product) - 36'(sxy_product);
       end
       numerator_b <= 29'(sxy_product) - 29'(sy_product);
     end
@@ -265,7 +275,7 @@ module solver (
   // Divisions
   // ==========================================================================
 
-  // With the slope held, the intercept is the mean error alone.
+  // With the slope held, both results are zero and the offsets stay.
   logic        divide;
   logic [14:0] magnitude_a;
   logic [14:0] magnitude_b;
@@ -274,17 +284,23 @@ module solver (
 
   assign divide = count == STEP_DIVIDE;
 
-  solver_div u_div_a (
+  solver_div #(
+    .NUM_BITS (36),
+    .DEN_BITS (17)
+  ) u_div_a (
     .clk_qtr     (clk_qtr),
     .rst_qtr_n   (rst_qtr_n),
     .start       (divide),
-    .numerator   (held ? 32'(sy) : numerator_a),
-    .denominator (held ? 13'(n) : d),
+    .numerator   (numerator_a),
+    .denominator (n_d),
     .magnitude   (magnitude_a),
     .negative    (negative_a)
   );
 
-  solver_div u_div_b (
+  solver_div #(
+    .NUM_BITS (32),
+    .DEN_BITS (13)
+  ) u_div_b (
     .clk_qtr     (clk_qtr),
     .rst_qtr_n   (rst_qtr_n),
     .start       (divide),
@@ -405,7 +421,7 @@ module solver (
         offset[t] <= '0;
       end
     end else if (count == STEP_RESULT) begin
-      line  <= 21'(quotient_a);
+      line  <= held ? 21'sd0 : 21'(quotient_a);
       slope <= held ? 16'sd0 : quotient_b;
     end else if (write) begin
       line <= line + (21'(slope) <<< 2);

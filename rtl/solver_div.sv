@@ -3,12 +3,15 @@
 // Radix-16 rounded divider for the skew fit
 // ============================================================================
 
-module solver_div (
-  input  logic               clk_qtr,
-  input  logic               rst_qtr_n,
-  input  logic               start,
-  input  logic signed [31:0] numerator,
-  input  logic        [12:0] denominator,
+module solver_div #(
+  parameter int NUM_BITS = 32,
+  parameter int DEN_BITS = 13
+) (
+  input  logic                        clk_qtr,
+  input  logic                        rst_qtr_n,
+  input  logic                        start,
+  input  logic signed [NUM_BITS-1:0]  numerator,
+  input  logic        [DEN_BITS-1:0]  denominator,
   output logic        [14:0] magnitude,
   output logic               negative
 );
@@ -19,26 +22,27 @@ module solver_div (
 
   // Half the divisor is added to the magnitude, so the quotient rounds to
   // nearest. A quotient of 2^15 or more saturates to 0x7FFF.
-  logic [31:0] rounded;
-  logic        overflow_next;
+  logic [NUM_BITS-1:0] rounded;
+  logic                overflow_next;
 
-  assign rounded       = (numerator[31] ? ~numerator : numerator) + 32'(numerator[31]) + 32'(denominator[12:1]);
-  assign overflow_next = rounded >= {4'd0, denominator, 15'd0};
+  assign rounded       = (numerator[NUM_BITS-1] ? ~numerator : numerator) + NUM_BITS'(numerator[NUM_BITS-1])
+                       + NUM_BITS'(denominator >> 1);
+  assign overflow_next = rounded >= (NUM_BITS'(denominator) << 15);
 
   // ==========================================================================
   // Four restoring steps per cycle
   // ==========================================================================
 
-  logic [12:0] remainder;
-  logic [15:0] dividend;
-  logic [14:0] bits;
-  logic        overflow;
-  logic [12:0] remainder_next;
-  logic [15:0] dividend_next;
-  logic [3:0]  digit;
+  logic [DEN_BITS-1:0] remainder;
+  logic [15:0]         dividend;
+  logic [14:0]         bits;
+  logic                overflow;
+  logic [DEN_BITS-1:0] remainder_next;
+  logic [15:0]         dividend_next;
+  logic [3:0]          digit;
 
   always_comb begin
-    logic [13:0] trial;
+    logic [DEN_BITS:0] trial;
     remainder_next = remainder;
     dividend_next  = dividend;
     for (int k = 3; k >= 0; k--) begin
@@ -50,7 +54,7 @@ module solver_div (
       end else begin
         digit[k] = 1'b0;
       end
-      remainder_next = trial[12:0];
+      remainder_next = trial[DEN_BITS-1:0];
     end
   end
 
@@ -62,7 +66,7 @@ module solver_div (
       negative  <= 1'b0;
       overflow  <= 1'b0;
     end else if (start) begin
-      remainder <= rounded[28:16];
+      remainder <= rounded[16 +: DEN_BITS];
       dividend  <= rounded[15:0];
       bits      <= '0;
       negative  <= numerator[31];
