@@ -28,7 +28,16 @@ quad-synth:
 	$(QUAD_FLOW) synth
 	$(QUAD_FLOW) synth-report
 
+# ORFS does not track its configuration, hooks and sourced constraints, so
+# a change to any of them starts the level again from the floorplan.
+QUAD_INPUTS = $(MTR_ROOT)/flow/mtr_quad/config.mk $(MTR_ROOT)/constraints/mtr_quad_func.sdc \
+              $(filter-out %/ci_check.tcl %/mtr_top_%,$(wildcard $(MTR_ROOT)/flow/scripts/*.tcl))
+TOP_INPUTS  = $(MTR_ROOT)/flow/mtr_top/config.mk $(MTR_ROOT)/constraints/mtr_top_func.sdc \
+              $(filter-out %/ci_check.tcl %/mtr_quad_% %/scan_%,$(wildcard $(MTR_ROOT)/flow/scripts/*.tcl))
+
 quad-floorplan: quad-synth
+	@if [ -n "$$(find $(QUAD_INPUTS) -newer $(QUAD_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
+	    $(QUAD_FLOW) clean_floorplan clean_place clean_cts; fi
 	$(QUAD_FLOW) floorplan
 
 quad-gp: quad-floorplan
@@ -63,6 +72,8 @@ top-synth:
 	    $(TOP_RESULTS)/1_2_yosys.v
 
 top-floorplan: top-synth quad-abstract
+	@if [ -n "$$(find $(TOP_INPUTS) -newer $(TOP_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
+	    $(TOP_FLOW) clean_floorplan clean_place; fi
 	$(TOP_FLOW) floorplan
 
 top-place: top-floorplan

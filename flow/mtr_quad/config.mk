@@ -50,8 +50,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 100
 # ----------------------------------------------------------------------------
 
 # Outline derived in the implementation document (section 2)
-QUAD_WIDTH  ?= 1408.80
-QUAD_HEIGHT ?= 1296.54
+QUAD_WIDTH  ?= 1314.72
+QUAD_HEIGHT ?= 1217.16
 QUAD_MARGIN_X ?= 7.68
 QUAD_MARGIN_Y ?= 7.56
 export DIE_AREA  = 0 0 $(QUAD_WIDTH) $(QUAD_HEIGHT)

@@ -48,8 +48,8 @@ export REMOVE_ABC_BUFFERS      = 1
 # ----------------------------------------------------------------------------
 
 # Outline derived in the implementation document (section 2)
-TOP_WIDTH  ?= 3184.32
-TOP_HEIGHT ?= 2653.56
+TOP_WIDTH  ?= 2993.76
+TOP_HEIGHT ?= 2494.80
 export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0.96 3.78 $(shell echo "$(TOP_WIDTH) - 0.96" | bc) $(shell echo "$(TOP_HEIGHT) - 3.78" | bc)
 

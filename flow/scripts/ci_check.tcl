@@ -19,8 +19,8 @@ set micron [$block getDbUnitsPerMicron]
 # Constraints that match nothing
 # ----------------------------------------------------------------------------
 
-# Each object query of the SDC is wrapped, so that an empty match is counted
-# instead of passing as a warning.
+# Each object query of the SDC is wrapped, so that a pattern that matches
+# nothing is counted instead of passing as a warning.
 namespace eval ::ci {
     variable unmatched {}
 }
@@ -28,8 +28,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename $command ::ci::$command
     proc $command {args} [string map [list COMMAND $command] {
         set found [::ci::COMMAND {*}$args]
-        if {![llength $found] && "-quiet" ni $args} {
-            lappend ::ci::unmatched "COMMAND $args"
+        if {"-quiet" ni $args && "-of_objects" ni $args} {
+            foreach pattern [lindex $args end] {
+                if {![llength [::ci::COMMAND -quiet {*}[lrange $args 0 end-1] $pattern]]} {
+                    lappend ::ci::unmatched "COMMAND $pattern"
+                }
+            }
         }
         return $found
     }]

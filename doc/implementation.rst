@@ -1,0 +1,367 @@
+.. ===========================================================================
+.. implementation.rst
+.. Floorplan, power grid, clocks, constraints and scan
+.. ===========================================================================
+
+======================================
+Samburu-MTR Physical Implementation
+======================================
+
+1. Design
+=========
+
+The block is implemented with OpenROAD-flow-scripts in two levels. The
+partition ``mtr_quad`` is hardened once, with its four SRAMs, and its
+abstract is placed four times in ``mtr_top``. The partitions stand two by two
+around a spine that runs the full height of the die. Every figure below names
+the flow run that produced it. The runs are listed in ``runs/runs.csv`` and
+the ones that decided something have a record in ``runs/``.
+
+The physical targets are those of the specification. Partition utilization is
+52 % (50 to 54 %) of the core, counting standard cells and macros on the
+routed database. The die is a 1.2:1 rectangle, wider than tall, and plain
+channels are at most 25 um wide. Partitions route signals on Metal1 to Metal5
+and the top on Metal1 to TopMetal1, and TopMetal2 carries power only.
+
+2. Partition floorplan
+======================
+
+2.1 Size
+--------
+
+The core is derived from the cell area measured on placed database q4 (RTL
+commit 62f80db), at the planned routed utilization. The clock tree and the
+repairs after it are expected to add 5 % to the placed cell area, which is the
+growth that the placed database still lacks. The derivation is given below.
+
+=============================================== ================
+Quantity                                        Value
+=============================================== ================
+synthesized cells, q4 (ABC buffers removed)     33,442
+cell area at floorplan, scan flip-flops, q4     471,969 um2
+cell area after placement and repair, q4        555,081 um2
+expected routed cell area (+5 %)                582,835 um2
+SRAM area, four RM_IHPSG13_2P_256x16_c2_bm_bist 230,082 um2
+core at 52 %                                    1,563,302 um2
+core chosen (2707 sites by 318 rows)            1299.36 x 1202.04 um
+core margin, x and y                            7.68 um, 7.56 um
+partition outline                               1314.72 x 1217.16 um
+=============================================== ================
+
+The width and height follow from the die ratio of section 3.1, which ties the
+partition width to its height. The margins are one site pitch multiple and two
+rows, and they hold the pins.
+
+2.2 SRAM rows
+-------------
+
+The four SRAMs stand in two rows of two, flush with the north and south core
+edges and with the west core edge. The SRAM pins lie on one long edge of the
+macro, so the north row is placed R0 and the south row MX, and both rows face
+the logic band between them. The script finds the SRAMs by master name and
+places them in instance-name order. Tracks 0 and 1 take the north row and
+tracks 2 and 3 the south row, track 0 and 2 at the west end. The two SRAMs of
+a row are 20 um apart.
+
+Rows are cut 10 um beside every SRAM and 20 um before its pin edge. The logic
+band between the keep-outs is 888 um high, and a column of 429 um east of the
+SRAM rows runs the full core height beside the spine edge.
+
+2.3 Pins
+--------
+
+Pins are placed by constraint in the floorplan, on Metal3 along the west and
+east edges, at least four tracks apart. The west edge faces the die edge and
+the east edge faces the spine (R0 view). The sides are given below.
+
+=================================================== ======= ===============================
+Ports                                               Edge    Span
+=================================================== ======= ===============================
+``smp_data``, ``det_data``, ``det_valid``,          west    logic band, tracks 0 to 3 from
+``det_ready``                                               north to south
+clocks and domain resets                            east    mid-height, +-15 um
+``cfg_*``, ``sts_*``, ``test_mode``, ``scan_*``     east    north half
+``loop_*``, ``blk_*``, ``off_*``, ``dsk_*``         east    south half, from 20 um
+``VDD``, ``VSS``                                    top     TopMetal1 straps
+=================================================== ======= ===============================
+
+In ``mtr_top`` the south half of a partition's east edge is its end nearest
+the die centre in every orientation, because the south partitions are
+mirrored.
+
+3. Top floorplan
+================
+
+3.1 Outline
+-----------
+
+The die holds two partition columns, the spine between them and edge channels
+on all four sides. With partition outline *w* x *h*, spine width *s*, edge
+channels *e_x* and *e_y* and the channel *c* between the two partitions of a
+column, the die is (2 *w* + *s* + 2 *e_x*) x (2 *h* + *c* + 2 *e_y*). The
+ratio of 1.2 then fixes the partition width for a given height, which section
+2.1 used with a spine of 326 um (the planned 320 um rounded to the site
+grid). The figures are given below.
+
+============================= ==================================
+Quantity                      Value
+============================= ==================================
+edge channels, west and east  20.16 um (40 sites)
+edge channels, north, south   22.68 um (6 rows)
+channel between partitions    15.12 um (4 rows)
+spine                         323.94 um
+die                           2993.76 x 2494.80 um (1.2000)
+============================= ==================================
+
+The edge channels keep whole standard-cell rows for the port buffers. After
+global placement a script moves each port buffer beside its pin, and
+detailed placement legalizes it in the channel's rows.
+
+3.2 Partitions
+--------------
+
+The partitions are placed by instance name as shown below. The top reads the
+abstract of the placed partition (``3_place``), one Liberty view per corner,
+each written in a session of its own.
+
+========= ============ =============
+Instance  Position     Orientation
+========= ============ =============
+u_quad0   north-west   R0
+u_quad1   south-west   MX
+u_quad2   north-east   MY
+u_quad3   south-east   R180
+========= ============ =============
+
+3.3 Pins
+--------
+
+The samples and detector ports of each partition lie on the west or east die
+edge level with that partition's logic band, and the forwarded detector clock
+lies level with the channel between the two partitions. ``wbus_in`` with the
+clock and reset inputs lies within the spine's span of the north edge, and
+``wbus_out`` within its span of the south edge. The register port is on the
+north edge west of the spine, the test ports east of it, and the servo port on
+the south edge east of the spine.
+
+4. Power grid
+=============
+
+The partition grid is listed below. ``VDDARRAY`` of every SRAM is joined to
+``VDD``. Metal1 rails reach the upper grid through the Metal4 straps, because
+with Metal5 straps in the grid pdngen builds no via stack from Metal1 to
+TopMetal1 and stops on unrepaired channels (PDN-0179, run s1).
+
+=============== ========= ========= ========= ========================================
+Layer           Width     Pitch     Offset    Use
+=============== ========= ========= ========= ========================================
+Metal1          0.44 um   rows                rails
+Metal4          1.0 um    75.6 um   13.6 um   under the TopMetal1 straps
+Metal5          2.2 um    50.4 um   10.0 um   logic band
+Metal5          2.2 um    20.16 um  4.0 um    over each SRAM, across its Metal4 pins
+TopMetal1       3.2 um    75.6 um   13.6 um   straps and partition supply pins
+=============== ========= ========= ========= ========================================
+
+The top grid is listed below. TopMetal2 straps run east-west over the whole
+die and are the top's supply pins at both die edges. They join the
+partitions' TopMetal1 pins by a macro grid that holds only the via
+connection.
+
+=============== ========= ========= ========= ========================================
+Layer           Width     Pitch     Offset    Use
+=============== ========= ========= ========= ========================================
+Metal1          0.44 um   rows                rails in the spine and edge channels
+TopMetal1       2.2 um    74.325 um 2.04 um   one pair in each west and east edge channel, five pairs in the spine
+TopMetal2       5.0 um    75.6 um   20.0 um   whole die, supply pins
+=============== ========= ========= ========= ========================================
+
+5. Clocks and constraints
+=========================
+
+5.1 Clocks
+----------
+
+Each level has a functional SDC (``*_func.sdc``) and a shift SDC
+(``*_shift.sdc``) for sign-off, and the flow reads a third one
+(``*_flow.sdc``). The flow SDC sources the functional one with ``test_mode``
+and ``scan_en`` left free, so that the scan paths are timed at the
+functional periods and receive hold repair. Setup uncertainty is 3 % of each
+period, hold uncertainty 50 ps, and derates are 5 % early and late on cells
+and nets. After the clock tree the flow sources the SDC again with
+``::clock_tree_built`` set, which propagates the clocks and counts the port
+delays from the mean clock arrival at the registers.
+
+In ``mtr_quad`` the three clocks are ports and are defined as clocks of their
+own periods with their rising edges at time zero. Every divided rising edge
+is then a ``clk_smp`` rising edge, and each of the six directed crossings is
+timed as one period of the faster clock, as the specification requires. The
+periods must be exact multiples at the four decimals that the flow's SDC
+writer keeps, because periods that drift apart make OpenSTA time a crossing
+against a 0.1 ps edge pair (run q3). The periods are given below.
+
+========== ============= ==================
+Clock      Partition     Top
+========== ============= ==================
+clk_smp    5.5555 ns     5.5556 ns, port
+clk_half   11.1110 ns    divide by 2
+clk_qtr    22.2220 ns    divide by 4
+clk_bus                  10.0 ns, port
+========== ============= ==================
+
+In ``mtr_top`` the divided clocks are generated clocks on the outputs of the
+clock muxes ``u_clk_ctrl.u_mux_half.u_cell/X`` and
+``u_clk_ctrl.u_mux_qtr.u_cell/X``, with the ``clk_smp`` port as source. The
+forwarded clocks ``det_w_clk``, ``det_e_clk`` and ``srv_clk`` are generated
+clocks on their output ports, with the mux outputs as source in ``func`` and
+the ``clk_smp`` port in ``shift``. The seven kit cells of ``clk_ctrl`` (matched
+delay, three muxes, three forwarding buffers) are kept from buffer removal and
+sizing.
+
+5.2 Partition port budgets
+--------------------------
+
+Every partition port except clocks, resets, test ports and ``det_ready`` is
+registered next to its pin, and at the top it meets a spine register across a
+channel. The path outside the partition holds the spine register's
+clock-to-output (0.5 ns), up to about 1.4 mm of buffered route from the spine
+to the partition pin (2.1 ns at the slow corner) and an allowance for skew
+between the spine and the partition. The path inside holds the port buffer,
+the route to the pin register and its setup (1.1 ns in all). Each data port
+therefore leaves 70 % of its clock period outside. ``det_ready`` reaches the
+skid control without a register and keeps half of the period. Each domain
+reset leaves a spine register beside the partition's clock pins and fans out
+to all registers of its domain, so the partition keeps 75 % of the period for
+its reset tree (2.4 ns measured in run q1). The budgets are given below, as
+the larger input or output delay (the smaller is 0).
+
+====================================================== ======== =========== ===========
+Ports                                                  Clock    Share       Delay
+====================================================== ======== =========== ===========
+``smp_data``, ``loop_phase``, ``off_apply``            clk_smp  70 %        3.889 ns
+``loop_err``, ``loop_act``                             clk_smp  70 %        3.889 ns
+``dsk_start``, ``dsk_pos``, ``dsk_cadence``            clk_half 70 %        7.778 ns
+``det_data``, ``det_valid``, ``dsk_mark``,             clk_half 70 %        7.778 ns
+``dsk_have``, ``dsk_found``
+``det_ready``                                          clk_half 50 %        5.556 ns
+``off_data``, ``cfg_*``                                clk_qtr  70 %        15.556 ns
+``blk_err``, ``blk_drop``, ``blk_done``, ``sts_*``     clk_qtr  70 %        15.556 ns
+``rst_smp_n``, ``rst_half_n``, ``rst_qtr_n``           own      25 %        1.389, 2.778, 5.556 ns
+``scan_in``, ``scan_out``                              clk_smp  25 %        1.389 ns
+every port in ``shift``                                own      25 %        10.0 ns
+====================================================== ======== =========== ===========
+
+Driver and load are ``sg13g2_buf_4`` and 20 fF at every port. Sign-off holds
+the SDC to these budgets through the ``[[timing.port]]`` entries of the
+partition's configuration.
+
+5.3 Top port budgets
+--------------------
+
+The top budgets are those of the interface table. Sample and write-bus ports
+and the register port outputs count from the mean clock arrival at their
+registers. Detector and servo ports count from the forwarded clock at its
+pin. Other ports are at 25 % of their clock's period. Scan chains 0 to 17 are
+timed on ``clk_smp`` and chains 18 and 19 on ``clk_bus``.
+
+5.4 Exceptions
+--------------
+
+The exceptions of all SDCs are listed below.
+
+============== ======================================= ===================================================
+SDC            Exception                               Reason
+============== ======================================= ===================================================
+quad, top func ``set_case_analysis 0`` on test inputs  both are low in ``func``
+quad, top shift ``set_case_analysis 1`` on test inputs both are high in ``shift``
+top func       ``set_max_delay 22.2223`` and hold      register port inputs, synchronized on ``clk_qtr``
+               false path from ``reg_*`` inputs        and held while the request is high
+top func       ``set_max_delay 5.5556`` and hold       ``rst_n`` reaches its synchronizer and clears the
+               false path from ``rst_n``               domain reset registers at once
+top func       ``set_max_delay 10.0`` and hold false   ``bus_rst_n`` reaches only its synchronizer
+               path from ``bus_rst_n``
+top shift      ``set_max_delay 22.2223`` and hold      asynchronous inputs, held through a shift
+               false path from the same inputs
+quad, top flow ``set_max_delay 40.0`` and hold false   static test inputs, sized for one shift period
+               path from the test inputs
+top flow       ``set_case_analysis 0`` on the three    the clock muxes pass the divided clocks while
+               clock-mux selects                       ``test_mode`` is left free
+============== ======================================= ===================================================
+
+6. Scan
+=======
+
+``scan_replace`` swaps every flip-flop for its mux-D twin in the floorplan
+step (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``), ahead of the power grid,
+because it crashes on IHP once the grid is built. After global placement a
+script stitches four chains by location. The scan flip-flops are ordered in
+a serpentine over 20 um bands from south to north and cut into four equal
+runs, ``scan_in[k]`` feeds the first of run *k*, and a buffer drives
+``scan_out[k]`` from the last one in place of the tie cell of the RTL. A chain
+that would end on the first stage of a synchronizer (``*sync*q1*``) ends one
+flip-flop earlier. Every scan enable pin is on ``scan_en``. In run q5 the
+chains hold 1,025 and 1,026 flip-flops.
+
+At the top, chains 0 to 15 are the partitions' (``scan_in[4p+k]`` for
+partition *p*), chains 16 and 17 run on the spine's synchronous clocks and
+chains 18 and 19 on ``clk_bus``.
+
+7. Flow
+=======
+
+The flow runs from ``flow/flow.mk``, which the top-level Makefile includes.
+The ORFS work folders lie under ``build/flow/mtr_quad`` and
+``build/flow/mtr_top``. The targets are listed below.
+
+==================== =================================================================
+Target               Result
+==================== =================================================================
+``quad-synth``       partition netlist and per-module cell report (``synth_stat.txt``)
+``quad-floorplan``   outline, SRAM rows, pins, scan flip-flops, power grid
+``quad-gp``          global placement with the chains stitched (``3_3_place_gp.odb``)
+``quad-place``       placement through detailed placement (``3_place.odb``)
+``quad-abstract``    LEF and slow and fast Liberty of the placed partition
+``top-synth``        top netlist with the partitions as black boxes
+``top-floorplan``    top outline, partitions, pins and grid
+``top-place``        top placement
+``ci-quad-check``    constraint, macro and supply checks on the placed partition
+``check-floorplan``  floorplan and scan targets on the placed partition
+``ci-quad-place``    ``quad-place``, then both checks
+==================== =================================================================
+
+Synthesis maps against the slow corner with the ABC area script, which maps
+for delay on this kit, and keeps modules above 100 NAND2 equivalents so that
+cells are counted per unit. The flow times both corners (``CORNERS = slow
+fast``, each with the SRAM's Liberty), and global placement is timing-driven.
+Buffers added by repair get their supplies in a hook after detailed
+placement.
+
+8. Checks
+=========
+
+``flow/scripts/ci_check.tcl`` fails on any of the following in the placed
+partition:
+
+* an object query of the SDC that matches nothing;
+* an unconstrained endpoint, an unclocked register, a port without delay, a
+  combinational loop or a bad generated clock (``check_setup``);
+* a macro that is not fixed, lies outside the core, is off the manufacturing
+  grid or overlaps another macro;
+* a supply pin that is not on a supply net, or a supply net that
+  ``check_power_grid`` does not pass.
+
+``scripts/check_floorplan.tcl`` holds the placed partition and the flow's
+settings to the floorplan and scan targets:
+
+* utilization at placement between 40 and 54 %;
+* SRAM rows R0 flush with the core top and MX flush with the core bottom, on
+  the manufacturing grid;
+* no cell inside the SRAM keep-outs;
+* every pin on its side and span, supply pins on TopMetal1 and no signal pin
+  above Metal5;
+* four chains from ``scan_in`` to ``scan_out`` that hold every scan flip-flop,
+  differ by at most two flip-flops and do not end on a synchronizer's first
+  stage, every scan enable driven from ``scan_en`` and no plain flip-flop left;
+* ``MAX_ROUTING_LAYER`` of Metal5 and no supply shape on TopMetal2.
+
+How each check was seen to fail on a bad input is recorded in
+``runs/ci_checks.rst``.

@@ -1,0 +1,7 @@
+run,level,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,note
+s1,mtr_quad stub,stub,floorplan (grid failed),,,,,,,,PDN-0179 with Metal5 straps in the core grid; Metal4 straps added
+q1,mtr_quad,3671186,detailed placement,-1.78,-2739.90,,0.32 % tiles,,614156,47,reset and scan_en budgets too tight; RTL paths in farrow and dropout to fifo; area and utilization at floorplan
+q2,mtr_quad,6c1cb03,detailed placement,-0.38,-5.92,62 endpoints,,,651219,49.4,RTL paths only; CI check failed on 2024 unconnected supply pins of repair buffers
+q3,mtr_quad,2aad3f8,detailed placement,-3.98,-796.44,62 endpoints,4.99 % tiles,,617702,47.5,periods of 5.555575 and 11.11115 ns written back as 5.5556 and 11.1112 ns (STA-1010)
+q4,mtr_quad,62f80db,detailed placement,0.030,0.00,61 endpoints,0.32 % tiles,,555081,44.0,periods 5.5555 / 11.1110 / 22.2220 ns; core 1.786 mm2 too large for 52 %
+q5,mtr_quad,303dbc6,detailed placement,0.130,0.00,-0.419 (ideal clocks),0.67 % tiles,,555577,50.3,outline 1314.72 x 1217.16 um from q4; CI check and floorplan check pass
