@@ -31,6 +31,7 @@ cfg_track_en    in    16    clk_qtr    TRACK_EN register
 cfg_solver_en   in    1     clk_qtr    CTRL bit 1
 cfg_slope_thr   in    16    clk_qtr    SLOPE_THR register
 cfg_off_clamp   in    12    clk_qtr    OFF_CLAMP register
+cfg_blk_len     in    12    clk_qtr    BLK_LEN register
 off_data        out   256   clk_qtr    offsets, track *t* at ``16t+15:16t``
 apply_req       out   1     clk_qtr    toggles once per solve
 apply_ack       in    1     clk_smp    toggles when the strobe has been issued
@@ -79,7 +80,7 @@ complement, 16 bits):
 
 ``D`` is 5,440 with all 16 tracks and 1 with tracks 0 and 1 alone.
 
-``n``, ``Sx``, ``Sxx`` and ``D`` follow from the fitted set alone. ``Sy`` and
+``n``, ``Sx``, ``Sxx``, ``D``, ``n*D`` and ``n*Sx`` follow from the fitted set alone. ``Sy`` and
 ``Sxy`` are accumulated over four cycles, four tracks per cycle, from tracks
 12 to 15 on the capture edge down to tracks 0 to 3. With ``Q`` the sum of a
 group's four errors and ``L = y1 + 2*y2 + 3*y3`` (``yj`` the error of the
@@ -95,38 +96,79 @@ form the intercept's numerator in one cycle and the slope's in the next.
 -----------------------
 
 With ``n`` below 2, the offsets are kept, no apply is made, and ``too_few``
-is set. Otherwise ``too_few`` is cleared and the fit is one of the two below.
+is set. Otherwise ``too_few`` is cleared and the fit is one of the two below,
+in block-error counts before the scale of section 3.3.
 
 ================== ============================================ ==============================
 Condition          Intercept ``a``                              Slope ``b``
 ================== ============================================ ==============================
-D >= SLOPE_THR     ``(Sy*Sxx - Sx*Sxy) / D``                    ``(n*Sxy - Sx*Sy) / D``
-D < SLOPE_THR      ``Sy / n``                                   0, the model's slope is held
+D >= SLOPE_THR     ``(Sx*Sx*Sy - n*Sx*Sxy) / (n*D)``            ``(n*Sxy - Sx*Sy) / D``
+D < SLOPE_THR      0                                            0, the model's slope is held
 ================== ============================================ ==============================
+
+The intercept is ``-b * Sx / n``, so the fitted line pivots about the mean
+track number of the fitted set and a solve does not move the mean timing of
+the fitted tracks. The velocity loop already holds that mean at zero error,
+and it is the same set of tracks. A solve that also corrected the mean error
+would integrate the loop's lag in a speed ramp (0.07 sample in a ramp of 0.1
+of the sample rate over 10,000 cycles), move every offset by about 0.045
+sample per solve and pull the loop out of lock. With the slope held, the
+offsets therefore stay as they are, and the apply is made with zero steps.
 
 Every quotient is rounded to nearest, halves away from zero, and saturated
 to ±0x7FFF. It is computed as ``(|N| + floor(D/2)) / D`` on magnitudes with
-the sign of ``N`` applied after.
+the sign of ``N`` applied after. The intercept's divider takes a 36-bit
+numerator and a 17-bit denominator, the slope's 32 and 13 bits.
 
 3.3 Scale and sign
 ------------------
 
-The block error is the sum of the detector errors over the block shifted
-right by 6. At about 125 counts per sample and the reset BLK_LEN of 1,024
-data symbols, one count of block error is about 1/2000 sample. The solver
-takes ``a`` and ``b`` as offsets in 1/4096 sample directly, so each solve
-corrects about 0.5 of the fitted error at the reset BLK_LEN, 0.25 at 512
-and 1.95 times at 4,095, where the correction still converges but rings. A positive block error means early interpolants, and
-a positive offset step moves the track later.
+The block error is the sum of the detector errors over ``BLK_LEN`` data
+symbols shifted right by 6. The detector gives ``Kd`` = 125 counts per
+sample of timing error on random data at an amplitude of 80 with the
+``NTAPS`` 4 interpolator. This was measured on the system model
+(``model/system.py``) with the loop and the solver off and 16 fixed track
+timings, from the mean block error against the mean timing error of each
+track, and it lies between 123 and 126 for errors up to ±0.3 sample. One
+count of block error is therefore ``2^18 / (Kd * BLK_LEN)`` in offset units
+(1/4,096 sample). Both quotients are multiplied by
 
-In the closed-loop run with a skew of 0.3 - 0.04 *t* samples across the
-head, the skew model reached an intercept of 1,218/4,096 and a slope of
--163/4,096 sample per track after 11 solves.
+    ``F = G * 2^18 / (Kd * BLK_LEN)``, with the gain ``G`` = 5/8,
+
+so that one solve removes 5/8 of the measured slope at every ``BLK_LEN``.
+``F`` is 2.56 at 512, 1.28 at 1,024 and 0.32 at 4,095. Without it the
+fraction was 0.24 at 512, 0.49 at 1,024 and 1.95 at 4,095.
+
+``F`` is read from a table of 64 entries of 12 bits at a scale of 2^10,
+indexed by the six bits of ``BLK_LEN`` below its leading one,
+
+    ``R[m] = round(5 * 2^22 / (125 * (64 + m)))``, ``m`` = 0 to 63,
+
+and the product is shifted right by 10 plus the position of the leading
+one above bit 9 (0, 1 or 2), rounded and saturated to ±0x7FFF. A
+``BLK_LEN`` below 512 counts as 512. The entry is for the bottom of its
+bucket, so the gain lies between 5/8 and 1.6% above it, and it is exact at
+512, 1,024 and 2,048. The entry and the shift are registered when the round
+closes.
+
+The gain is chosen from the behaviour of a block estimate. Its noise on
+the testbench's tape is 2.3 counts, or 0.0023 sample per track, at
+``BLK_LEN`` 512 and 0.0014 sample at 1,024. A gain ``G`` leaves an offset
+jitter of ``sqrt(G / (2 - G))`` times that, 0.67 times at 5/8, so noise
+allows any gain up to 1. The gain is held below 1 for two other reasons.
+``Kd`` grows with the signal amplitude, so 5/8 reaches 1 only at 1.6 times
+the nominal amplitude. With whole-symbol skews of up to ±240 samples, the
+earliest tracks' next blocks are mostly read before the apply, so the next
+solve sees part of the error that was already corrected, and a gain near 1
+overshoots. At 5/8, four solves leave 2% of an initial skew line.
+
+A positive block error means early interpolants, and a positive offset step
+moves the track later.
 
 3.4 Offsets
 -----------
 
-Each track's step is ``a + b*t``, clamped to ±``min(OFF_CLAMP, 0x0BFF)``,
+Each track's step is ``a + b*t`` after the scale, clamped to ±``min(OFF_CLAMP, 0x0BFF)``,
 and its offset becomes ``offset + step`` modulo 16 samples. Every track is
 moved, fitted or not, so that a track in dropout follows the skew model.
 Four tracks are written per cycle, tracks 0 to 3 first. The skew model
@@ -137,6 +179,57 @@ updated with ``srv_update``.
 With the clamp at 0x0BFF and the common phase step at 0x400 at most, a
 track's phase moves by less than one sample in any sample cycle, so one
 skip or stuff always suffices.
+
+3.5 Skew model and its range
+----------------------------
+
+The deskew FIFOs remove the whole-symbol skew of every track. What is left
+is each track's fine timing against the common phase, and the solver
+assumes that it lies on a straight line across the head. The assumption
+holds while every track lies within the detector's range of that line,
+which is less than half a symbol at every track.
+
+A track that lies half a symbol or more from the line sits on the wrong
+side of the detector's S-curve. Its block error then has the wrong sign or
+the wrong size, and it pulls the fitted line away from the other tracks.
+The clamp keeps any one step below ``OFF_CLAMP``, so such a track cannot
+move an offset by a sample in one apply, but the line does not converge
+while it is fitted. A track whose slicer decisions are wrong finds no sync
+mark, loses its lock, is no longer expected and leaves the fit. A track
+that keeps its lock while it is off the line must be disabled in
+``TRACK_EN`` or removed through ``blk_drop``. A head whose fine skew is
+not a straight line leaves each track's difference from the best line as a
+static timing error, which the solver does not remove.
+
+3.6 Closed-loop results
+-----------------------
+
+The system model, with the bit-exact solver in the loop, is run on the
+testbench's tape with a fine skew of 0.3 + 0.02 *t* sample on top of
+whole-symbol skews drawn from ±240 samples, both extremes present, at
+``BLK_LEN`` 512 unless stated. The mean timing error of each track is taken
+between one ``srv_update`` and the next. The results are listed below.
+
+=============================== ========= ============ ============ ============
+Case                            Removed   Solves to    After four   After four
+                                by one    0.05 sample  solves       solves,
+                                solve                  absolute     against mean
+=============================== ========= ============ ============ ============
+rate 1.00, two skew draws       0.62      2            0.010        0.009
+ramp 1.00 to 0.90, two draws    0.62-0.66 2            0.072        0.009
+rate 1.00, ``BLK_LEN`` 1,024    0.63      2            0.003        0.002
+rate 1.00, ``BLK_LEN`` 4,095    0.63      2            0.002        0.002
+=============================== ========= ============ ============ ============
+
+In the ramp, the velocity loop lags by about 0.07 sample in common, which
+no track offset removes (section 3.2), and the lag is the absolute figure.
+The skew about the mean is removed as at rate 1.00.
+
+With all tracks enabled until the third solve and then tracks 0 and 1, or 7
+and 8, alone, ``D`` is 1 and the slope is held at the value already found
+(84/4,096 sample per track) in all 8 later solves. No offset moves by more
+than 0.094 sample in any apply, and the 16 tracks stay within 0.004 sample
+of their mean.
 
 4. Apply
 ========
@@ -172,13 +265,13 @@ Stage                                                  Cycles  Edge
 ====================================================== ======= =====
 last sample to ``blk_done`` at the pin                 5       0
 round close registered, fitted set                     1       1
-capture, sums of tracks 12 to 15, n, Sx, Sxx           1       2
-sums of tracks 11 to 0, D, slope threshold             3       5
+capture, sums of tracks 12 to 15, n, Sx, Sxx, scale    1       2
+sums of tracks 11 to 0, D, n*D, n*Sx, slope threshold  3       5
 intercept numerator                                    1       6
 slope numerator                                        1       7
 divider setup: magnitude, rounding, overflow           1       8
 four radix-16 steps (16 quotient bits)                 4       12
-signed results                                         1       13
+scaled and signed results                              1       13
 16 offsets, four per cycle                             4       17
 apply request, shadows loaded                          1       18
 strobe at divider phase 0                              1       19
@@ -195,15 +288,21 @@ new round can close in the cycle after ``srv_update``.
 =========
 
 Every solver path runs from a ``clk_qtr`` register to a ``clk_qtr``
-register. The table below gives the longest paths after a quick synthesis at
-the slow corner with ideal clocks and 0.667 ns of setup uncertainty, against
-the 22.2 ns period. The capture enable leaves one flip-flop and reaches the
-queue and sum registers unbuffered in that synthesis, so its buffering and the
-scan flip-flops must fit in the slack.
+register. The table below gives the result of a quick synthesis (Yosys,
+``abc -D 5000``) at the slow corner (1.08 V, 125 C), timed by OpenSTA with
+ideal clocks and 0.667 ns of setup uncertainty against the 22.2 ns period.
+The capture enable leaves one flip-flop and reaches the queue and sum
+registers unbuffered in that synthesis, so its buffering and the scan
+flip-flops must fit in the slack.
 
-=============================================== ========== =========
-Path                                            Arrival    Slack
-=============================================== ========== =========
-slope threshold to divider setup                15.4 ns    +5.8 ns
-capture enable to queue and sum registers       12.7 ns    +8.5 ns
-=============================================== ========== =========
+=================================== ============ ============ =========
+Quantity                            Unscaled fit Scaled fit   Unit
+=================================== ============ ============ =========
+cells                               8,913        12,650
+flip-flops                          855          904
+worst arrival                       15.4         17.0         ns
+worst slack                         +5.8         +4.4         ns
+=================================== ============ ============ =========
+
+The added cells are the wider intercept divider (17-bit remainder), the
+wider numerator multipliers and the two scale multipliers.
