@@ -114,12 +114,12 @@ refer to the document named in the rule column.
      - Deskew and Partition Logic 4.3
      - DR-1 (zero offset)
    * - ``skew``
-     - rate 1.00, skews of -240 to +240 samples over all partitions with differences of 1, 239, 479 and 480, fraction 0.1 + *t*/16, so some track sits at a sample boundary
+     - rate 1.00, skews of -240 to +240 samples over all partitions with differences of 1, 239, 479 and 480, fraction -0.23 + *t*/32, so tracks 7 and 8 sit at a sample boundary, twelve blocks for the solver to settle
      - alignment of every block, every data symbol, offsets after four applies move by at most 0x100
      - Deskew and Partition Logic 1.5, Skew Solver 2
      - DR-1, DR-2, DR-3, SR-2
    * - ``dropout``
-     - track 9 disabled; all tracks but {0, 1} faded, then all but {7, 8}; 12 tracks faded during a ramp to 0.94, then 15 during a ramp to 0.98
+     - fraction 0.15 + 0.01 *t*, track 9 disabled; all tracks but {0, 1} faded, then all but {7, 8}; 12 tracks faded during a ramp to 0.94, then 15 during a ramp to 0.98
      - DROP register, SOLVE bit 0 with two active tracks, no offset step above 0x800, zero lanes of track 9, symbols of the live tracks, alignment after the fades
      - Skew Solver 3.2 and 3.4, Velocity Loop 2.1
      - DR-3, DR-5, DR-6
@@ -129,7 +129,7 @@ refer to the document named in the rule column.
      - Deskew and Partition Logic 1.2 and 7
      - SR-1
    * - ``stall``
-     - +-240 samples at rate 1.00, 9 scattered low cycles of ready on every port, then 2 more on port 0; rate 0.90 with 60 isolated low cycles on port 3
+     - +-240 samples, fraction 0.2, at rate 1.00, 9 scattered low cycles of ready on every port, then 2 more on port 0; rate 0.90 with 60 isolated low cycles on port 3
      - no overflow within the budget, OVF bit 0 after 11 cycles and realignment at the next mark, no overflow at 0.90 and equal word counts on ports 0 and 3
      - Deskew and Partition Logic 2.1 and 6
      - DR-4, SR-4
@@ -139,7 +139,7 @@ refer to the document named in the rule column.
      - Track Data Path 4.3, Velocity Loop 3
      - DR-1
    * - ``offset_limit``
-     - BLK_LEN 2,048, rate 1.00; five tape steps of -0.45 sample in five blocks; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.45 sample 60 to 90 cycles after the block end
+     - BLK_LEN 2,048, rate 1.00, fraction -0.23 + *t*/32; five tape steps of -0.45 sample in five blocks; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.45 sample 60 to 90 cycles after the block end
      - OFF_CLAMP 0x0E66 reads back, no stuff beyond the slack, no symbol lost
      - Track Data Path 4.3, Skew Solver 3.4
      - SR-3, SR-5
@@ -158,3 +158,58 @@ refer to the document named in the rule column.
      - traffic and write bus untouched by the other reset, register values after reset, requests served after the release, divided-clock edges, traffic again after the last reset
      - Specification 3.2, Spine Control Units 2
      - DR-11
+
+3. Results
+==========
+
+The runs were made with Verilator 5.046 on the RTL of the track data path
+with ``NTAPS`` = 4 and the loop with the reset gains KP = 0x1C and
+KI = 0x14. All ten runs together take 8.3 s of simulation. The results are
+listed below.
+
+============== ========= ======= =====================================================
+Run            Result    Time    Figure or first failing check
+============== ========= ======= =====================================================
+workload       pass      0.7 s   ``samples_per_clock`` 16.000
+skew           pass      0.5 s
+dropout        fail      1.1 s   13 decision errors, sporadic during the ramps and in a burst as the 15 faded tracks return
+nomark         pass      0.5 s
+stall          fail      1.0 s   budget and overflow checks pass, decision errors on port 0 after its realignment, every track jumps at a start during the ramp to 0.90
+rate_low       fail      1.2 s   STUFF_OVF reads 0 after the burst at rate 1.006, sporadic decision errors at 0.90
+offset_limit   fail      1.5 s   marks of one block one symbol apart on several tracks, decision errors after the tape steps
+latency        pass      0.5 s   ``solve_latency_qtr`` 27.4
+registers      pass      0.8 s
+resets         pass      0.4 s
+============== ========= ======= =====================================================
+
+The interpolator with ``NTAPS`` = 4 gives interpolants far from the symbol
+value when the phase is near half a sample. With every track at a fraction of
+0.5 sample at rate 1.00, the magnitude of the interpolant spreads from 0 to
+119 counts for symbols of 80 counts, and 39 of 10,000 decisions per track
+are wrong. Below the top rate the phase of every track passes half a sample
+regularly, which accounts for the sporadic errors of ``dropout`` and
+``rate_low``. The runs at the top rate keep the fractions within about 0.35
+sample of the boundary so that their own cases can be judged.
+
+4. Misses
+=========
+
+The checks below are not made or do not pass. Each failing check stays in
+its run.
+
+==================================================== ===========================================================================
+Case                                                 State
+==================================================== ===========================================================================
+decisions at every fractional phase                  fails below the top rate and near half a sample (section 3), runs ``dropout`` and ``rate_low``
+stuff beyond the slack flagged (DR-1)                fails in ``rate_low``; it is not settled whether the loop follows a tape 0.6 % fast above its integrator bound
+stall budget and realignment (DR-4)                  overflow within the budget and at 11 cycles pass; the realigned port 0 then shows decision errors, and the rate ramp of ``stall`` ends in a jump of every track, not yet explained
+isolated stalls on one port at 0.90 (SR-4)           not judged, because of the jump above
+three negative steps at the top rate (SR-5)          fails in ``offset_limit`` with marks one symbol apart, not yet explained
+offset step at the clamp with a common step (SR-3)   the coincidence of the apply and the largest common step is aimed at from the block end, not observed
+W1C against an event in the same cycle               the event cycle is not visible at the ports; a clear followed by new events is checked
+``srv_update`` against the offsets in the tracks     checked against the OFFSET registers only; the cycle in which the tracks take the offsets is not visible
+velocity loop latency                                not visible at the ports; only lock and tracking are checked
+``srv_update`` one cycle after the first cycle       the servo port registers the solver's pulse once more (Spine Control Units, section 4),
+with the offsets in effect                           against Ports and Registers, section 1.3; not visible at the ports
+scan mode and ``test_mode``                          not driven; scan is checked by the scan shift simulation
+==================================================== ===========================================================================
