@@ -209,7 +209,6 @@ offset step at the clamp with a common step (SR-3)   the coincidence of the appl
 W1C against an event in the same cycle               the event cycle is not visible at the ports; a clear followed by new events is checked
 ``srv_update`` against the offsets in the tracks     checked against the OFFSET registers only; the cycle in which the tracks take the offsets is not visible
 velocity loop latency                                not visible at the ports; only lock and tracking are checked
-``srv_update`` one cycle after the first cycle       the servo port registers the solver's pulse once more (Spine Control Units, section 4),
-with the offsets in effect                           against Ports and Registers, section 1.3; not visible at the ports
+late ``srv_update`` at the servo port                the port pulse follows the first cycle with the offsets in effect by one cycle (Spine Control Units, section 4, against Ports and Registers, section 1.3), not visible at the ports
 scan mode and ``test_mode``                          not driven; scan is checked by the scan shift simulation
 ==================================================== ===========================================================================
