@@ -100,8 +100,8 @@ on all four sides. With partition outline *w* x *h*, spine width *s*, edge
 channels *e_x* and *e_y* and the channel *c* between the two partitions of a
 column, the die is (2 *w* + *s* + 2 *e_x*) x (2 *h* + *c* + 2 *e_y*). The
 ratio of 1.2 then fixes the partition width for a given height, which section
-2.1 used with a spine of 326 um (the planned 320 um rounded to the site
-grid). The figures are given below.
+2.1 used with a spine of about 326 um (the planned 320 um with margin). The
+spine left after rounding to the site and row grids is 324.00 um. The figures are given below.
 
 ============================= ==================================
 Quantity                      Value
@@ -109,7 +109,7 @@ Quantity                      Value
 edge channels, west and east  20.16 um (40 sites)
 edge channels, north, south   22.68 um (6 rows)
 channel between partitions    15.12 um (4 rows)
-spine                         323.94 um
+spine                         324.00 um
 die                           2993.76 x 2494.80 um (1.2000)
 ============================= ==================================
 
@@ -121,8 +121,10 @@ detailed placement legalizes it in the channel's rows.
 --------------
 
 The partitions are placed by instance name as shown below. The top reads the
-abstract of the placed partition (``3_place``), one Liberty view per corner,
-each written in a session of its own.
+abstract of the partition after its clock tree (``4_cts``), one Liberty view
+per corner, each written in a session of its own. An abstract of the placed
+partition is not usable for timing, because its clock nets are still
+unbuffered and its views carry a clock insertion of 10.2 ns (run t1).
 
 ========= ============ =============
 Instance  Position     Orientation
@@ -319,7 +321,8 @@ Target               Result
 ``quad-floorplan``   outline, SRAM rows, pins, scan flip-flops, power grid
 ``quad-gp``          global placement with the chains stitched (``3_3_place_gp.odb``)
 ``quad-place``       placement through detailed placement (``3_place.odb``)
-``quad-abstract``    LEF and slow and fast Liberty of the placed partition
+``quad-cts``         clock tree and repair after it (``4_cts.odb``)
+``quad-abstract``    LEF and slow and fast Liberty of the partition after its tree
 ``top-synth``        top netlist with the partitions as black boxes
 ``top-floorplan``    top outline, partitions, pins and grid
 ``top-place``        top placement
@@ -365,3 +368,64 @@ settings to the floorplan and scan targets:
 
 How each check was seen to fail on a bad input is recorded in
 ``runs/ci_checks.rst``.
+
+9. Results
+==========
+
+9.1 Cells per unit
+------------------
+
+Synthesis of RTL commit 62f80db (runs q4 and q5) gives the cells below for
+one instance of each unit, as synthesized and before the flow removes the
+1,126 ABC buffers. Areas leave out the SRAMs.
+
+=============== ========== =========== ============= =============
+Unit            Instances  Cells each  Flip-flops    Area each
+=============== ========== =========== ============= =============
+farrow          4          5,274       504           67,967 um2
+deskew_fifo     4          1,197       158           17,739 um2
+sync_det        4          623         98            9,774 um2
+phase_acc       4          550         59            7,424 um2
+blk_err         4          307         41            4,367 um2
+dropout         4          222         13            2,493 um2
+ted             4          172         48            3,520 um2
+dsk_read        1          546         24            6,026 um2
+mtr_quad (own)  1          687         405           22,749 um2
+total                      34,568      4,285         711,887 um2
+=============== ========== =========== ============= =============
+
+The total includes the four SRAMs (230,140 um2 in synthesis) and is 33,442
+cells without the ABC buffers, against the plan's 17,000. The four Farrow
+interpolators hold 61 % of the cells. The top's spine synthesizes to 23,749
+cells (run t2).
+
+9.2 Placement and clock tree
+----------------------------
+
+The figures of the last runs are given below. Timing is at the slow corner
+with 5 % derates; placement figures have ideal clocks.
+
+================================= =============== =============== ===============
+Figure                            q5 (placed)     q6 (tree)       t2 (top placed)
+================================= =============== =============== ===============
+instances                         37,126                          25,096
+standard-cell area                555,577 um2                     331,742 um2
+utilization                       50.3 %
+WNS                               +0.130 ns       +0.026 ns       +0.509 ns
+TNS                               0               0               0
+worst hold slack                  -0.419 ns       +0.050 ns       549 endpoints
+global placement overflow         0.67 % tiles                    3.75 % tiles
+================================= =============== =============== ===============
+
+After the tree the mean register latency at the slow corner is 1.60 ns on
+``clk_smp``, 1.53 ns on ``clk_half`` and 0.73 ns on ``clk_qtr``. The
+``clk_qtr`` tree is not yet padded to the others.
+
+9.3 Not yet run
+---------------
+
+The following steps are open: global and detailed routing of both levels,
+the partition views from a routed database, the top's scan chains, the
+padding of the partition's shorter clock trees and of the spine's leaf trees
+to the partition latency, and the flat timing and skew scripts. The routed
+utilization of 52 % rests on the 5 % growth estimated in section 2.1.

@@ -49,12 +49,14 @@ quad-place: quad-floorplan
 quad-cts: quad-place
 	$(QUAD_FLOW) cts
 
-# Placed abstract for the top, enough until the partition is routed. Each
-# corner's view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output.
-quad-abstract: quad-place
-	$(QUAD_FLOW) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(QUAD_FLOW) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+# Abstract of the partition after its clock tree, enough until it is
+# routed. Before the tree its clock nets are unbuffered and the views carry
+# a clock insertion of 10 ns. Each corner's view is written in a session of
+# its own, because with both corners loaded the fast view takes the slow
+# clock-to-output.
+quad-abstract: quad-cts
+	$(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract
+	$(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract
 
 quad-clean:
 	rm -rf $(QUAD_WORK)

@@ -5,3 +5,6 @@ q2,mtr_quad,6c1cb03,detailed placement,-0.38,-5.92,62 endpoints,,,651219,49.4,RT
 q3,mtr_quad,2aad3f8,detailed placement,-3.98,-796.44,62 endpoints,4.99 % tiles,,617702,47.5,periods of 5.555575 and 11.11115 ns written back as 5.5556 and 11.1112 ns (STA-1010)
 q4,mtr_quad,62f80db,detailed placement,0.030,0.00,61 endpoints,0.32 % tiles,,555081,44.0,periods 5.5555 / 11.1110 / 22.2220 ns; core 1.786 mm2 too large for 52 %
 q5,mtr_quad,303dbc6,detailed placement,0.130,0.00,-0.419 (ideal clocks),0.67 % tiles,,555577,50.3,outline 1314.72 x 1217.16 um from q4; CI check and floorplan check pass
+t1,mtr_top,,detailed placement,-12.71,-3041.32,739 endpoints,4.76 % tiles,,334601,,partitions as abstract of 3_place; their views carry 10.16 ns clock insertion
+q6,mtr_quad,303dbc6,clock tree and repair,0.026,0.00,0.050,,,,,q5 after CTS and post-CTS repair; mean latency clk_smp 1.60 ns clk_half 1.53 ns clk_qtr 0.73 ns (slow)
+t2,mtr_top,cb4353a,detailed placement,0.509,0.00,549 endpoints,3.75 % tiles,,331742,,partitions as abstract of 4_cts (q6); 815 port buffers in the edge channels

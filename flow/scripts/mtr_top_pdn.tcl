@@ -5,7 +5,7 @@
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+source $::env(MTR_SCRIPTS)/global_connect.tcl
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
