@@ -301,7 +301,8 @@ runs, ``scan_in[k]`` feeds the first of run *k*, and a buffer drives
 ``scan_out[k]`` from the last one in place of the tie cell of the RTL. A chain
 that would end on the first stage of a synchronizer (``*sync*q1*``) ends one
 flip-flop earlier. Every scan enable pin is on ``scan_en``. In run q5 the
-chains hold 1,025 and 1,026 flip-flops.
+chains hold 1,025 and 1,026 flip-flops, 4,103 in all (ten of the 4,113
+synthesized flip-flops are removed as dead logic in the floorplan step).
 
 At the top, chains 0 to 15 are the partitions' (``scan_in[4p+k]`` for
 partition *p*), chains 16 and 17 run on the spine's synchronous clocks and
@@ -391,7 +392,7 @@ dropout         4          222         13            2,493 um2
 ted             4          172         48            3,520 um2
 dsk_read        1          546         24            6,026 um2
 mtr_quad (own)  1          687         405           22,749 um2
-total                      34,568      4,285         711,887 um2
+total                      34,568      4,113         711,887 um2
 =============== ========== =========== ============= =============
 
 The total includes the four SRAMs (230,140 um2 in synthesis) and is 33,442

@@ -39,8 +39,8 @@ global placement overflow         4.76 % of tiles    3.75 % of tiles
 ================================= ================== ==================
 
 Both runs read the partition views with ideal top clocks. Where the overflow
-of 3.75 % lies was not examined, and no global route has judged it yet.
-global route. The top's flow SDC leaves 28 asynchronous inputs without an
+of 3.75 % lies was not examined, and no global route has judged it yet. The
+top's flow SDC leaves 28 asynchronous inputs without an
 input delay (bounded by ``set_max_delay``) and the three forwarded clock
 ports without an output delay, which the CI check of the partition would
 report for the top. The early sign-off run passes the top's constraints.
