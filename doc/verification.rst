@@ -139,7 +139,7 @@ refer to the document named in the rule column.
      - Track Data Path 4.3, Velocity Loop 3
      - DR-1
    * - ``offset_limit``
-     - BLK_LEN 2,048, rate 1.00, fraction -0.23 + *t*/32; five tape steps of -0.45 sample in five blocks; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.45 sample 60 to 90 cycles after the block end
+     - BLK_LEN 2,048, rate 1.00, fraction -0.23 + *t*/32; eight tape steps of -0.3 sample, two per block; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.3 sample 60 to 90 cycles after the block end
      - OFF_CLAMP 0x0E66 reads back, no stuff beyond the slack, no symbol lost
      - Track Data Path 4.3, Skew Solver 3.4
      - SR-3, SR-5
@@ -175,8 +175,8 @@ skew           pass      0.5 s
 dropout        fail      1.1 s   13 decision errors, sporadic during the ramps and in a burst as the 15 faded tracks return
 nomark         pass      0.5 s
 stall          fail      1.0 s   budget and overflow checks pass, decision errors on port 0 after its realignment, every track jumps at a start during the ramp to 0.90
-rate_low       fail      1.2 s   STUFF_OVF reads 0 after the burst at rate 1.006, sporadic decision errors at 0.90
-offset_limit   fail      1.5 s   marks of one block one symbol apart on several tracks, decision errors after the tape steps
+rate_low       fail      1.2 s   STUFF_OVF reads 0 after the tape at rate 1.006 (the loop slips cycles), sporadic decision errors at 0.90
+offset_limit   fail      1.5 s   marks of the first judged block one symbol apart on several tracks, before any tape step, then decision errors
 latency        pass      0.5 s   ``solve_latency_qtr`` 27.4
 registers      pass      0.8 s
 resets         pass      0.4 s
@@ -201,10 +201,10 @@ its run.
 Case                                                 State
 ==================================================== ===========================================================================
 decisions at every fractional phase                  fails below the top rate and near half a sample (section 3), runs ``dropout`` and ``rate_low``
-stuff beyond the slack flagged (DR-1)                fails in ``rate_low``; it is not settled whether the loop follows a tape 0.6 % fast above its integrator bound
+stuff beyond the slack flagged (DR-1)                fails in ``rate_low``: at its integrator floor the loop does not follow a tape 0.6 % fast and slips cycles instead, so the burst is not reached from the ports
 stall budget and realignment (DR-4)                  overflow within the budget and at 11 cycles pass; the realigned port 0 then shows decision errors, and the rate ramp of ``stall`` ends in a jump of every track, not yet explained
 isolated stalls on one port at 0.90 (SR-4)           not judged, because of the jump above
-three negative steps at the top rate (SR-5)          fails in ``offset_limit`` with marks one symbol apart, not yet explained
+three negative steps at the top rate (SR-5)          fails in ``offset_limit``: marks one symbol apart already in the first judged block at BLK_LEN 2,048, not yet explained
 offset step at the clamp with a common step (SR-3)   the coincidence of the apply and the largest common step is aimed at from the block end, not observed
 W1C against an event in the same cycle               the event cycle is not visible at the ports; a clear followed by new events is checked
 ``srv_update`` against the offsets in the tracks     checked against the OFFSET registers only; the cycle in which the tracks take the offsets is not visible

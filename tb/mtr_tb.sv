@@ -1463,13 +1463,14 @@ module mtr_tb;
     judge_start(16'hFFFF);
     latency_check = 1'b1;
 
-    // Five backward common steps in five blocks, 2.25 samples in all
-    for (int i = 0; i < 5; i++) begin
-      wait_update(2);
-      smp_cycles(block_span / 3);
+    // Eight backward common steps of 0.3 sample, two per block, 2.4 samples in all
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0)
+        wait_update(2);
+      smp_cycles(block_span / 4);
       for (int t = 0; t < TRACKS; t++)
-        mask_near(t, 4, 40);
-      shift_tape(-0.45);
+        mask_near(t, 4, 80);
+      shift_tape(-0.3);
     end
     wait_blocks(1.0);
     reg_expect(REG_STUFF_OVF, 16'h0000, "backward steps at the top rate");
@@ -1484,8 +1485,8 @@ module mtr_tb;
         @(posedge clk_smp);
       smp_cycles(60 + 10 * i);
       for (int t = 0; t < TRACKS; t++)
-        mask_near(t, 4, 40);
-      shift_tape(i % 2 == 0 ? -0.45 : 0.45);
+        mask_near(t, 4, 80);
+      shift_tape(i % 2 == 0 ? -0.3 : 0.3);
       wait_blocks(0.5);
     end
     wait_blocks(2.0);
