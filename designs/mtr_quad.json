@@ -75,7 +75,16 @@
     "seconds": 40,
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=dropout",
+      "+test=nomark",
+      "+test=stall",
+      "+test=rate_low",
+      "+test=offset_limit",
+      "+test=latency",
+      "+test=registers",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

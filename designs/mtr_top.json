@@ -64,7 +64,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=dropout",
+      "+test=nomark",
+      "+test=stall",
+      "+test=rate_low",
+      "+test=offset_limit",
+      "+test=latency",
+      "+test=registers",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
