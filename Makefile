@@ -9,7 +9,7 @@ JOBS    ?= 4
 
 include flow/flow.mk
 
-.PHONY: ci lint lock bench mutants early signoff
+.PHONY: ci lint lock bench mutants early signoff picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -41,3 +41,18 @@ mutants:
 early: ci-quad-place top-synth
 	$(SIGNOFF) run signoff/mtr_quad.toml --early $(QUAD_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/ci_quad_early
 	$(SIGNOFF) run signoff/mtr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/ci_top_early
+
+# ----------------------------------------------------------------------------
+# Layout picture of the top for the README
+# ----------------------------------------------------------------------------
+
+PICTURE_ODB ?= $(TOP_RESULTS)/3_place.odb
+PICTURE_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+               $(QUAD_RESULTS)/mtr_quad.lef
+
+picture:
+	mkdir -p build/picture
+	ODB=$(PICTURE_ODB) DEF=build/picture/top.def openroad -no_splash -exit scripts/write_def.tcl
+	python3 scripts/layout_picture.py build/picture/top.def doc/layout_top.png $(PICTURE_LEF)
