@@ -49,8 +49,8 @@ partition outline                               1314.72 x 1217.16 um
 =============================================== ================
 
 The width and height follow from the die ratio of section 3.1, which ties the
-partition width to its height. The margins are one site pitch multiple and two
-rows, and they hold the pins.
+partition width to its height. The margins are 16 sites and two rows wide,
+and they hold the pins.
 
 2.2 SRAM rows
 -------------
@@ -60,7 +60,7 @@ edges and with the west core edge. The SRAM pins lie on one long edge of the
 macro, so the north row is placed R0 and the south row MX, and both rows face
 the logic band between them. The script finds the SRAMs by master name and
 places them in instance-name order. Tracks 0 and 1 take the north row and
-tracks 2 and 3 the south row, track 0 and 2 at the west end. The two SRAMs of
+tracks 2 and 3 the south row, tracks 0 and 2 at the west end. The two SRAMs of
 a row are 20 um apart.
 
 Rows are cut 10 um beside every SRAM and 20 um before its pin edge. The logic
@@ -101,7 +101,8 @@ channels *e_x* and *e_y* and the channel *c* between the two partitions of a
 column, the die is (2 *w* + *s* + 2 *e_x*) x (2 *h* + *c* + 2 *e_y*). The
 ratio of 1.2 then fixes the partition width for a given height, which section
 2.1 used with a spine of about 326 um (the planned 320 um with margin). The
-spine left after rounding to the site and row grids is 324.00 um. The figures are given below.
+spine left after rounding to the site and row grids is 324.00 um. The figures
+are given below.
 
 ============================= ==================================
 Quantity                      Value

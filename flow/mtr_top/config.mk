@@ -10,6 +10,7 @@ export MTR_SCRIPTS     = $(MTR_ROOT)/flow/scripts
 export DESIGN_NAME     = mtr_top
 export DESIGN_NICKNAME = mtr_top
 export PLATFORM        = ihp-sg13g2
+export NUM_CORES      ?= 8
 
 # ----------------------------------------------------------------------------
 # Libraries
