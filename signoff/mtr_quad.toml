@@ -35,6 +35,32 @@ name = "shift"
 sdc  = ["constraints/mtr_quad_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets from the top's plan
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 25]
+output_pct = [0, 25]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
+
+[[timing.port]]
+name       = ["smp_data*", "loop_phase*", "off_apply", "off_data*", "cfg_*", "dsk_start", "dsk_pos*", "dsk_cadence"]
+modes      = ["func"]
+input_pct  = [0, 70]
+
+[[timing.port]]
+name       = ["det_ready"]
+modes      = ["func"]
+input_pct  = [0, 50]
+
+[[timing.port]]
+name       = ["loop_err*", "loop_act*", "det_data*", "det_valid", "dsk_mark*", "dsk_have*", "dsk_found*", "blk_*", "sts_*"]
+modes      = ["func"]
+output_pct = [0, 70]
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
