@@ -10,6 +10,10 @@ that mu = 0 returns w[c] and mu = 1 returns w[c + 1] exactly.  Running the file
 writes rtl/farrow_coef_pkg.sv.  The Horner values keep HORNER_FRAC fraction
 bits of the output, which holds the interpolant within one LSB of the exact
 cubic (section 2 of the track data path specification).
+
+The fit runs over 0 to BAND_EDGE of the sample rate.  A run-limited read
+signal keeps nearly all of its power below this edge, and a wider fit than
+0.35 loses eye opening at the top symbol rate for NTAPS 6.
 """
 
 import math
@@ -22,7 +26,7 @@ COEF_FRAC = 7
 MU_BITS = 10
 HORNER_FRAC = 3
 NTAPS_RANGE = range(4, 9)
-BAND = 0.5
+BAND_EDGE = 0.35
 
 
 def centre(ntaps):
@@ -36,7 +40,7 @@ def design(ntaps):
     for mu in np.linspace(0.0, 1.0, 65):
         a = mu - mu ** 3
         b = mu ** 2 - mu ** 3
-        for w in np.linspace(0.0, BAND * math.pi, 48):
+        for w in np.linspace(0.0, 2 * math.pi * BAND_EDGE, 48):
             e = np.exp(1j * w * np.arange(ntaps))
             base = (1 - mu ** 3) * e[c] + mu ** 3 * e[c + 1]
             row = np.concatenate([a * e, b * e])

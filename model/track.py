@@ -7,6 +7,8 @@
 of one clk_smp cycle, returns the register outputs seen during that cycle and
 then performs the clock edge."""
 
+import numpy as np
+
 import farrow_coefs as fc
 
 MARK = 0x1ACFFC1D
@@ -177,6 +179,135 @@ class Farrow:
         self.y = y
         self.valid = valid
         return out
+
+
+# ----------------------------------------------------------------------------
+# Interpolator quality on the read signal
+# ----------------------------------------------------------------------------
+# The read signal of section 2.4 of the block specification: a binary
+# full-response raised-cosine signal, every run at least two symbols long.
+ROLL_OFFS = (0.10, 0.25)
+RATES = (0.90, 0.95, 1.00)
+AMPLITUDES = (32, 64)
+REACH = 32
+ARITHMETIC = {}
+
+
+def raised_cosine(x, roll_off):
+    x = np.asarray(x, dtype=float)
+    denominator = 1.0 - (2.0 * roll_off * x) ** 2
+    singular = np.abs(denominator) < 1e-9
+    shaped = np.sinc(x) * np.cos(np.pi * roll_off * x) / np.where(singular, 1.0, denominator)
+    return np.where(singular, np.sinc(x) * np.pi / 4.0, shaped)
+
+
+def interpolate(ntaps, taps, phase):
+    """Bit-exact interpolants of the Farrow arithmetic for a batch of windows
+    (taps, oldest first) at the 10-bit phases M."""
+    if ntaps not in ARITHMETIC:
+        ARITHMETIC[ntaps] = (fc.branches(ntaps), fc.widths(ntaps))
+    (_, c1, c2, c3), w = ARITHMETIC[ntaps]
+    shift = fc.COEF_FRAC - fc.HORNER_FRAC
+    frac = fc.HORNER_FRAC
+    bits = fc.MU_BITS
+    taps = np.asarray(taps, dtype=np.int64)
+    phase = np.asarray(phase, dtype=np.int64)
+
+    def signed_array(value, width):
+        value = value & ((1 << width) - 1)
+        return np.where(value >> (width - 1), value - (1 << width), value)
+
+    a1 = signed_array(taps @ np.array(c1, dtype=np.int64), w["V1"]) >> shift
+    a2 = signed_array(taps @ np.array(c2, dtype=np.int64), w["V2"]) >> shift
+    a3 = signed_array(taps @ np.array(c3, dtype=np.int64), w["V3"]) >> shift
+    h2 = signed_array((a3 * phase + (a2 << bits)) >> bits, w["H2"])
+    h1 = signed_array((h2 * phase + (a1 << bits)) >> bits, w["H1"])
+    v0 = (taps[:, fc.centre(ntaps)] << frac) + (1 << (frac - 1)) + 1
+    h0 = signed_array((h1 * phase + (v0 << bits)) >> (bits + frac), w["H0"])
+    return np.clip(h0, -128, 127)
+
+
+def symbol_pulses(ntaps, rate, roll_off, phase):
+    """Pulse of the symbol at distance d (rows, -REACH to REACH) seen at every
+    tap (columns) when the interpolant falls on a symbol centre at phase M."""
+    offsets = (np.arange(ntaps) - fc.centre(ntaps) - phase / (1 << fc.MU_BITS)) * rate
+    distance = np.arange(-REACH, REACH + 1)
+    return raised_cosine(distance[:, None] + offsets[None, :], roll_off)
+
+
+def worst_patterns(responses):
+    """Symbols, indexed by distance -REACH to REACH, that give the smallest
+    interpolant for a +1 at distance 0, among sequences whose runs are at
+    least two long, for every row of responses.  State: symbol and whether
+    its run is already two long."""
+    count, size = responses.shape
+    rows = np.arange(count)
+    # a short run follows a long run of the other symbol
+    sources = {0: [3], 1: [0, 1], 2: [1], 3: [2, 3]}
+    cost = np.zeros((count, 4))
+    back = np.zeros((size, count, 4), dtype=int)
+    for i in range(size):
+        new = np.full((count, 4), np.inf)
+        for state in range(4):
+            symbol = 1 if state >> 1 else -1
+            if i == REACH and symbol < 0:
+                continue
+            if i == 0:
+                new[:, state] = responses[:, i] * symbol
+                continue
+            choice = np.array(sources[state])[np.argmin(cost[:, sources[state]], axis=1)]
+            new[:, state] = cost[rows, choice] + responses[:, i] * symbol
+            back[i, :, state] = choice
+        cost = new
+    state = np.argmin(cost, axis=1)
+    symbols = np.zeros((count, size), dtype=int)
+    for i in range(size - 1, -1, -1):
+        symbols[:, i] = np.where(state >> 1, 1, -1)
+        state = back[i, rows, state]
+    return symbols
+
+
+def run_limited_symbols(rng, count):
+    """Maximum-entropy binary data with every run at least two symbols long."""
+    lengths = 1 + rng.geometric(1.0 - 2.0 / (1.0 + 5 ** 0.5), size=count)
+    first = 1 if rng.random() < 0.5 else -1
+    signs = first * (1 - 2 * (np.arange(count) % 2))
+    return np.repeat(signs, lengths)[:count]
+
+
+def interpolator_quality(ntaps, rate, phases=64, symbols=2000, seed=1):
+    """Worst eye opening and rms error of the interpolants at the symbol
+    centres, as fractions of the amplitude, over the phase range, the roll-off
+    range and the amplitude range.  The eye takes the worst run-limited
+    pattern of each phase through the bit-exact arithmetic, and the rms error
+    takes random run-limited data."""
+    rng = np.random.default_rng(seed)
+    steps = (np.arange(phases) << fc.MU_BITS) // phases + (1 << fc.MU_BITS) // (2 * phases)
+    branches = fc.branches(ntaps)
+    interpolate(ntaps, np.zeros((1, ntaps)), [0])
+    eye = np.inf
+    squares = []
+    for roll_off in ROLL_OFFS:
+        pulses = [symbol_pulses(ntaps, rate, roll_off, phase) for phase in steps]
+        responses = []
+        for phase, pulse in zip(steps, pulses):
+            mu = phase / (1 << fc.MU_BITS)
+            weights = sum(np.array(branch) * mu ** power for power, branch in enumerate(branches))
+            responses.append(pulse[::-1] @ weights)
+        patterns = worst_patterns(np.array(responses))[:, ::-1]
+        for amplitude in AMPLITUDES:
+            data = run_limited_symbols(rng, symbols + 2 * REACH)
+            for phase, pulse, pattern in zip(steps, pulses, patterns):
+                for sign in (1, -1):
+                    level = sign * (pattern @ pulse) * amplitude
+                    taps = np.clip(np.floor(level + 0.5), -128, 127)[None, :]
+                    eye = min(eye, sign * interpolate(ntaps, taps, [phase])[0] / amplitude)
+                windows = np.stack([np.convolve(data, pulse[:, m], mode="valid")
+                                    for m in range(ntaps)], axis=1) * amplitude
+                taps = np.clip(np.floor(windows + 0.5), -128, 127)
+                y = interpolate(ntaps, taps, np.full(len(taps), phase))
+                squares.append(((y - amplitude * data[REACH:REACH + len(y)]) / amplitude) ** 2)
+    return float(eye), float(np.sqrt(np.mean(np.concatenate(squares))))
 
 
 # ----------------------------------------------------------------------------
@@ -399,3 +530,10 @@ class Track:
         self.dropout.step(fa["y"], fa["valid"], enable, drop_thr)
         self.blk.step(te["err"], dr["drop"], sy["data_tag"], sy["last_tag"])
         return out
+
+
+if __name__ == "__main__":
+    for count in fc.NTAPS_RANGE:
+        for rate in RATES:
+            eye, error = interpolator_quality(count, rate)
+            print(f"NTAPS {count} rate {rate:.2f}: eye {100 * eye:5.1f} %, rms error {100 * error:5.1f} %")

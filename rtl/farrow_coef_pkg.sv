@@ -13,56 +13,56 @@ package farrow_coef_pkg;
     case (ntaps)
       4: begin
         case (tap)
-          0: return   -62;
-          1: return   -42;
-          2: return   131;
-          3: return   -33;
+          0: return   -88;
+          1: return   -23;
+          2: return   133;
+          3: return   -49;
           default: return 0;
         endcase
       end
       5: begin
         case (tap)
-          0: return    21;
-          1: return  -104;
-          2: return     8;
-          3: return    94;
-          4: return   -18;
+          0: return    37;
+          1: return  -119;
+          2: return     9;
+          3: return   107;
+          4: return   -33;
           default: return 0;
         endcase
       end
       6: begin
         case (tap)
-          0: return    14;
-          1: return   -84;
-          2: return   -26;
+          0: return    28;
+          1: return  -103;
+          2: return   -13;
           3: return   130;
-          4: return   -43;
-          5: return    10;
+          4: return   -54;
+          5: return    20;
           default: return 0;
         endcase
       end
       7: begin
         case (tap)
-          0: return    -6;
-          1: return    32;
-          2: return  -114;
+          0: return   -14;
+          1: return    45;
+          2: return  -124;
           3: return     9;
-          4: return   102;
-          5: return   -29;
-          6: return     6;
+          4: return   112;
+          5: return   -41;
+          6: return    14;
           default: return 0;
         endcase
       end
       8: begin
         case (tap)
-          0: return    -4;
-          1: return    24;
-          2: return   -96;
-          3: return   -17;
-          4: return   129;
-          5: return   -49;
-          6: return    16;
-          7: return    -3;
+          0: return   -11;
+          1: return    37;
+          2: return  -111;
+          3: return    -8;
+          4: return   130;
+          5: return   -58;
+          6: return    26;
+          7: return    -8;
           default: return 0;
         endcase
       end
@@ -74,56 +74,56 @@ package farrow_coef_pkg;
     case (ntaps)
       4: begin
         case (tap)
-          0: return    91;
-          1: return  -169;
-          2: return    80;
-          3: return     4;
+          0: return   127;
+          1: return  -206;
+          2: return    96;
+          3: return    10;
           default: return 0;
         endcase
       end
       5: begin
         case (tap)
-          0: return   -22;
-          1: return   136;
-          2: return  -222;
-          3: return   120;
-          4: return   -11;
+          0: return   -41;
+          1: return   161;
+          2: return  -241;
+          3: return   125;
+          4: return    -7;
           default: return 0;
         endcase
       end
       6: begin
         case (tap)
-          0: return   -18;
-          1: return   124;
-          2: return  -202;
-          3: return    99;
-          4: return     3;
-          5: return    -6;
+          0: return   -35;
+          1: return   151;
+          2: return  -227;
+          3: return   110;
+          4: return     5;
+          5: return   -12;
           default: return 0;
         endcase
       end
       7: begin
         case (tap)
-          0: return     6;
-          1: return   -37;
-          2: return   156;
-          3: return  -239;
-          4: return   128;
-          5: return   -12;
-          6: return    -1;
+          0: return    15;
+          1: return   -54;
+          2: return   175;
+          3: return  -251;
+          4: return   130;
+          5: return    -8;
+          6: return    -6;
           default: return 0;
         endcase
       end
       8: begin
         case (tap)
-          0: return     5;
-          1: return   -31;
-          2: return   143;
-          3: return  -220;
-          4: return   108;
-          5: return     2;
-          6: return    -9;
-          7: return     2;
+          0: return    13;
+          1: return   -48;
+          2: return   165;
+          3: return  -239;
+          4: return   117;
+          5: return     4;
+          6: return   -15;
+          7: return     6;
           default: return 0;
         endcase
       end
@@ -135,56 +135,56 @@ package farrow_coef_pkg;
     case (ntaps)
       4: begin
         case (tap)
-          0: return   -29;
-          1: return    83;
-          2: return   -83;
-          3: return    29;
+          0: return   -39;
+          1: return   101;
+          2: return  -101;
+          3: return    39;
           default: return 0;
         endcase
       end
       5: begin
         case (tap)
-          0: return     1;
-          1: return   -32;
-          2: return    86;
-          3: return   -86;
-          4: return    29;
+          0: return     4;
+          1: return   -42;
+          2: return   104;
+          3: return  -104;
+          4: return    40;
           default: return 0;
         endcase
       end
       6: begin
         case (tap)
-          0: return     4;
-          1: return   -40;
-          2: return   100;
-          3: return  -101;
-          4: return    40;
-          5: return    -4;
+          0: return     7;
+          1: return   -48;
+          2: return   112;
+          3: return  -112;
+          4: return    49;
+          5: return    -8;
           default: return 0;
         endcase
       end
       7: begin
         case (tap)
-          0: return     0;
-          1: return     5;
-          2: return   -42;
-          3: return   102;
-          4: return  -102;
-          5: return    41;
-          6: return    -5;
+          0: return    -1;
+          1: return     9;
+          2: return   -51;
+          3: return   114;
+          4: return  -114;
+          5: return    49;
+          6: return    -8;
           default: return 0;
         endcase
       end
       8: begin
         case (tap)
-          0: return    -1;
-          1: return     7;
-          2: return   -47;
-          3: return   109;
-          4: return  -109;
-          5: return    47;
-          6: return    -7;
-          7: return     1;
+          0: return    -2;
+          1: return    11;
+          2: return   -54;
+          3: return   119;
+          4: return  -119;
+          5: return    54;
+          6: return   -11;
+          7: return     2;
           default: return 0;
         endcase
       end
@@ -195,7 +195,7 @@ package farrow_coef_pkg;
   function automatic int width_v1(input int ntaps);
     case (ntaps)
       4: return 17;
-      5: return 16;
+      5: return 17;
       6: return 17;
       7: return 17;
       8: return 17;
@@ -206,8 +206,8 @@ package farrow_coef_pkg;
   function automatic int width_v2(input int ntaps);
     case (ntaps)
       4: return 17;
-      5: return 17;
-      6: return 17;
+      5: return 18;
+      6: return 18;
       7: return 18;
       8: return 18;
       default: return 0;
@@ -216,8 +216,8 @@ package farrow_coef_pkg;
 
   function automatic int width_v3(input int ntaps);
     case (ntaps)
-      4: return 16;
-      5: return 16;
+      4: return 17;
+      5: return 17;
       6: return 17;
       7: return 17;
       8: return 17;
@@ -228,8 +228,8 @@ package farrow_coef_pkg;
   function automatic int width_h2(input int ntaps);
     case (ntaps)
       4: return 13;
-      5: return 13;
-      6: return 13;
+      5: return 14;
+      6: return 14;
       7: return 14;
       8: return 14;
       default: return 0;
