@@ -66,23 +66,28 @@ mark's last symbol at interpolator out   ``sym_first`` with the next interpolant
 The error of an interpolant appears on ``err`` one cycle after the
 interpolant appears on ``sym_data``.
 
-The default of ``NTAPS`` is 4. The partition was estimated at 17,000 cells,
-of which about 1,000 per deskew FIFO and 1,500 of partition logic leave
-2,875 per track. The table below gives the cells of each unit after a quick
-synthesis at the slow corner, and every ``NTAPS`` lies above the estimate,
-4 the least.
+The default of ``NTAPS`` is 4, the smallest length that keeps the eye of
+the read signal open by at least half the amplitude (section 2). The
+partition was estimated at 17,000 cells, of which about 1,000 per deskew FIFO
+and 1,500 of partition logic leave 2,875 per track. The table below gives the
+cells of each unit after a quick synthesis at the slow corner (Yosys,
+``abc -D 5000``), with the worst slack from OpenSTA against 5.555 ns with
+ideal clocks and 0.167 ns of uncertainty. Every ``NTAPS`` lies above the
+estimate. Taken alone, the estimate would pick 4, the nearest, so both
+criteria agree here.
 
 =================== ======= ======= =======
 Unit                NTAPS 4 NTAPS 6 NTAPS 8
 =================== ======= ======= =======
-farrow              4,156   4,678   5,264
+farrow              4,243   4,839   5,576
 phase_acc           448     448     448
 sync_det            457     457     457
 blk_err             224     224     224
 dropout             169     169     169
 ted                 154     154     154
-mtr_track           5,581   6,096   6,678
-partition estimate  27,824  29,884  32,212
+mtr_track           5,695   6,291   7,028
+worst slack (ns)    +0.65   +0.59   +0.51
+partition estimate  28,280  30,664  33,612
 =================== ======= ======= =======
 
 2. Farrow interpolator
@@ -116,18 +121,53 @@ v3          ``sum(C3[m] * w[m])``, with ``C3[m] = 128 * ((m = c + 1) - (m = c)) 
 Branch 3 is tied to branches 1 and 2 so that ``mu`` = 0 returns ``w[c]`` and
 ``mu`` = 1 returns ``w[c+1]`` exactly, and the interpolant does not jump
 when the window moves by one sample. ``C1`` and ``C2`` are the least-squares
-fit of the cubic to an ideal fractional delay over 0 to 0.25 of the sample
+fit of the cubic to an ideal fractional delay over 0 to 0.35 of the sample
 rate, rounded to integers. They are listed below for every ``NTAPS``.
 
 ====== ============================================ ============================================
 NTAPS  C1 (m = 0 upwards)                           C2 (m = 0 upwards)
 ====== ============================================ ============================================
-4      -62, -42, 131, -33                           91, -169, 80, 4
-5      21, -104, 8, 94, -18                         -22, 136, -222, 120, -11
-6      14, -84, -26, 130, -43, 10                   -18, 124, -202, 99, 3, -6
-7      -6, 32, -114, 9, 102, -29, 6                 6, -37, 156, -239, 128, -12, -1
-8      -4, 24, -96, -17, 129, -49, 16, -3           5, -31, 143, -220, 108, 2, -9, 2
+4      -88, -23, 133, -49                           127, -206, 96, 10
+5      37, -119, 9, 107, -33                        -41, 161, -241, 125, -7
+6      28, -103, -13, 130, -54, 20                  -35, 151, -227, 110, 5, -12
+7      -14, 45, -124, 9, 112, -41, 14               15, -54, 175, -251, 130, -8, -6
+8      -11, 37, -111, -8, 130, -58, 26, -8          13, -48, 165, -239, 117, 4, -15, 6
 ====== ============================================ ============================================
+
+The band edge of 0.35 follows from the read signal of section 2.4 of the block
+specification. Its runs of at least two symbols keep nearly all of its power
+below a quarter of the symbol rate, and its pulse reaches 0.625 of the sample
+rate at the top symbol rate, so part of it is aliased whatever the fit.
+Against a fit to 0.25, the worst eye at the top rate is 2 % of the amplitude
+wider for ``NTAPS`` 4 and 1 % narrower for ``NTAPS`` 6, and the rms error is
+lower at every rate. A fit to 0.40 narrows the eye of ``NTAPS`` 6 by a
+further 2 %.
+
+The accuracy on the read signal is given below for every ``NTAPS``, from
+``model/track.py`` (run as a script). The interpolants are taken exactly at
+the symbol centres, at 64 phases spread over ``mu`` in 0 to 1, for roll-offs
+0.10 and 0.25 and amplitudes of 32 and 64 counts. The eye opening is the
+smallest ``a * y`` over every phase, divided by the amplitude, for the worst
+run-limited pattern of each phase, found by dynamic programming over 65
+symbols and passed through the ADC rounding and the bit-exact arithmetic.
+The rms error is that of ``y`` against the symbol level over 2,000 random
+run-limited symbols per phase, also divided by the amplitude.
+
+====== =============== =============== =============== =============== =============== ===============
+NTAPS  Eye at 0.90     Eye at 0.95     Eye at 1.00     Error at 0.90   Error at 0.95   Error at 1.00
+====== =============== =============== =============== =============== =============== ===============
+4      78.1 %          71.9 %          68.8 %          7.3 %           8.9 %           10.8 %
+5      75.0 %          70.3 %          64.1 %          6.1 %           7.9 %           10.0 %
+6      75.0 %          68.8 %          64.1 %          5.2 %           7.0 %           9.1 %
+7      78.1 %          71.9 %          62.5 %          4.7 %           6.6 %           8.9 %
+8      81.2 %          71.9 %          65.6 %          4.3 %           6.2 %           8.4 %
+====== =============== =============== =============== =============== =============== ===============
+
+Every length keeps the eye open by more than half the amplitude, so the
+smallest, 4, is the default. Longer windows lower the rms error but not the
+worst eye at the top rate, which is set by the aliased part of the pulse that
+no window can restore. The figures hold for exact timing. The timing jitter
+of the loop and the noise of the channel must fit in the remaining margin.
 
 The interpolant ``y / 128``, saturated to the range -128 to 127, is
 delivered faithfully rounded. It differs from the exact value of the cubic
@@ -147,7 +187,7 @@ in every Horner value, which is the fewest that hold this bound.
 one unit more, which centres the error of the five truncations. Each of them
 loses less than 1/8 LSB, weighted by at most ``M`` cubed, squared or once,
 so the error lies between -1.0 and +0.625 LSB. Over 40,000 random windows
-and phases the model gives at most 0.83 LSB for ``NTAPS`` 4, 6 and 8.
+and phases the model gives at most 0.84 LSB for ``NTAPS`` 4, 6 and 8.
 
 The register widths below are the bounds of each value for the worst input,
 so no intermediate value overflows. The package holds them for every
@@ -156,9 +196,12 @@ so no intermediate value overflows. The package holds them for every
 ========= ============ ===================================================
 Register  Bits (N=6)   Content
 ========= ============ ===================================================
-v1 to v3  17           branch sums, as sum and carry vectors
-a1 to a3  13           truncated branch values
-h2, h1    13           Horner values, ``t`` as sum and carry vectors of 23 bits
+v1, v3    17           branch sums, as sum and carry vectors
+v2        18           branch sum, as sum and carry vectors
+a1, a3    13           truncated branch values
+a2        14           truncated branch value
+h2        14           Horner value, ``t`` as sum and carry vectors of 24 bits
+h1        13           Horner value, ``t`` as sum and carry vectors of 23 bits
 h0        9            interpolant before saturation
 ========= ============ ===================================================
 
