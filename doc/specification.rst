@@ -92,6 +92,44 @@ timing error        10      two's complement, one value per interpolant
 symbol position     10      count of interpolants written to a track's FIFO, modulo 1024
 =================== ======= ============================================
 
+2.4 Read signal at the ADC
+--------------------------
+
+The drive's equalizer and anti-alias filter deliver a binary full-response
+signal. Every symbol is a raised-cosine pulse, and the sample at a symbol
+centre is +A for a 1 and -A for a 0. The data are channel symbols of a
+run-length-limited code in which every run of equal symbols is at least two
+long, and the preamble meets the same rule. The signal that the block
+supports is given below.
+
+=================== ============================================================
+Property            Range
+=================== ============================================================
+pulse               raised cosine, roll-off 0.10 to 0.25
+symbol rate         0.90 to 1.00 of the sample rate
+amplitude A         32 to 64 counts at the symbol centre
+run length          at least 2 symbols, except in the sync mark
+=================== ============================================================
+
+The run-length rule is needed because the signal is sampled once per symbol.
+A run of alternating symbols is a tone at half the symbol rate, and at the top
+rate every sample of it falls on a zero crossing when the samples lie half a
+symbol from the centres. No interpolator can then restore it, whatever its
+length or the roll-off, and with unconstrained data the eye closes at rates
+near 1.00 and phases near 0.5. With runs of at least two, the signal's power
+lies mostly below a quarter of the symbol rate. The sync mark contains three
+single-symbol runs in a row once, which the mismatch tolerance of the sync
+detector covers.
+
+The signal peaks at 1.76 A for a roll-off of 0.10, or 113 counts at the top
+amplitude, so the ADC does not clip. With ``NTAPS`` 4, the interpolants at
+the symbol centres keep an eye opening of at least 68 % of A for every
+interpolation phase, rate, roll-off and amplitude above, and their rms error
+is at most 11 % of A. Both figures come from the bit-exact model for exact
+timing, noise and loop jitter excluded. Their derivation and the figures for
+every ``NTAPS`` are given in section 2 of the track data path document
+(Samburu-MTR Track Data Path).
+
 3. Clocks, resets and modes
 ===========================
 
