@@ -117,9 +117,10 @@ rate every sample of it falls on a zero crossing when the samples lie half a
 symbol from the centres. No interpolator can then restore it, whatever its
 length or the roll-off, and with unconstrained data the eye closes at rates
 near 1.00 and phases near 0.5. With runs of at least two, the signal's power
-lies mostly below a quarter of the symbol rate. The sync mark contains three
-single-symbol runs in a row once, which the mismatch tolerance of the sync
-detector covers.
+lies mostly below a quarter of the symbol rate. The sync mark contains up to
+three single-symbol runs in a row. Its eye is narrower, at least 18 % of A at
+the top rate for ``NTAPS`` 4 from the interpolator's linear response, but
+stays open.
 
 The signal peaks at 1.76 A for a roll-off of 0.10, or 113 counts at the top
 amplitude, so the ADC does not clip. With ``NTAPS`` 4, the interpolants at
