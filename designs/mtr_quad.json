@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/mtr_quad/config.mk",
     "sdc": [
-      "constraints/mtr_quad_func.sdc",
-      "constraints/mtr_quad_shift.sdc"
+      "constraints/mtr_quad_func.sdc"
     ]
   },
   "goal": {

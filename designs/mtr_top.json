@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/mtr_top/config.mk",
     "sdc": [
-      "constraints/mtr_top_func.sdc",
-      "constraints/mtr_top_shift.sdc"
+      "constraints/mtr_top_func.sdc"
     ]
   },
   "goal": {

@@ -81,8 +81,9 @@ equal.
 ``srv_offset`` and ``srv_slope`` are the intercept and the slope of the last
 fit, in the offset format (section 2.3 of the specification) and in samples
 per track. They change together on the ``srv_clk`` edge at which
-``srv_update`` is high for one cycle, which is the first ``clk_qtr`` cycle in
-which the new offsets are in effect in all tracks. ``srv_lock[t]`` is the
+``srv_update`` is high for one cycle, which is the second ``clk_qtr`` cycle
+in which the new offsets are in effect in all tracks, because the servo
+output register adds one cycle to the solver's own indication. ``srv_lock[t]`` is the
 sync lock of track *t*. ``srv_loop_lock`` is the velocity loop lock.
 
 1.4 Register port
@@ -189,3 +190,77 @@ Addr  Name           Access Reset    Content
 A W1C bit is cleared by writing 1 to it. When an event sets a bit in the same
 cycle as a write clears it, the bit stays set, so that no event is lost.
 A write to a read-only register is ignored.
+
+4. Requests that meet
+=====================
+
+Two requests can meet on one address or one resource in the same cycle. The
+outcome of every such case is given below. Where the order is free, the
+table says so.
+
+4.1 Register port and status
+----------------------------
+
+An access and a status update can meet on one address in one ``clk_qtr``
+cycle.
+
+======================================= ====================================================================
+Case                                    Outcome
+======================================= ====================================================================
+W1C write and an event on the same bit  the bit is set after the cycle, so no event is lost
+W1C write and an event on another bit   the written bits clear and the event's bit is set
+W1C read and an event                   the read returns the bits before the event, the next read shows it
+RO status read while its source changes the read returns the source as it was before the access edge
+OFFSET read and new offsets in effect   the read returns the previous offsets, a later read the new ones
+write to a read-only address            ignored, so no status update is lost
+RW write while a solve runs             SLOPE_THR, OFF_CLAMP and BLK_LEN are taken when a solve round closes, so a write acts from the next round
+RW write of TRACK_EN while a round runs a track disabled during a round is left out of that round's fit
+======================================= ====================================================================
+
+4.2 Solve and apply
+-------------------
+
+One solve runs at a time, and its apply strobe reaches every track on the same
+``clk_smp`` edge.
+
+======================================= ====================================================================
+Case                                    Outcome
+======================================= ====================================================================
+round closes while a solve runs         the round is held and captured in the cycle after the solve ends
+new offsets while an apply is pending   cannot occur: the next offsets come from the next round, which needs another block end of every fitted track, at least 100 ``clk_qtr`` cycles after the strobe
+apply strobe and a skip or stuff        the offset step and the common-phase step of that cycle are added together, and one skip or stuff results, because their sum stays below one sample
+solver disabled during a round          the round is dropped and the offsets in effect are kept
+fewer than two tracks fitted            the offsets are kept, no apply is made, and SOLVE bit 1 is set
+======================================= ====================================================================
+
+4.3 Mark and realignment
+------------------------
+
+A track's sync mark and a common start can meet on the same track.
+
+======================================= ====================================================================
+Case                                    Outcome
+======================================= ====================================================================
+mark in the cycle of a start            the found flag stays set, and the mark is used at the next start
+mark of a track while it is idle        the track is realigned at the next start with its mark
+overflow in the cycle of a start        the track becomes idle, and the start does not move it
+start without this track's mark         an aligned track keeps its read position, and NOMARK is set
+two marks of one track in one round     cannot occur: marks of one track are at least 608 symbols apart, and a round ends within 512 symbols
+======================================= ====================================================================
+
+4.4 Reset and handshakes
+------------------------
+
+A reset can meet every handshake of the block. No port accepts a transfer
+while the logic behind it is in reset.
+
+======================================= ====================================================================
+Case                                    Outcome
+======================================= ====================================================================
+``rst_n`` during a register access      ``reg_ack`` falls at once, the access is lost, and a request still high at the release is served as a new request
+``rst_n`` while a detector word waits   ``det_*_valid`` falls at once, and the word is dropped; streams start again at the first common start after the release
+``rst_n`` between solve and apply       the offsets return to zero and no strobe is issued
+``rst_n`` and ``bus_rst_n`` together    each clears its own logic, in any order
+``bus_rst_n`` alone                     the write bus is cleared and restarts; the synchronous domains run on
+``rst_n`` alone                         the synchronous domains are cleared and restart; the write bus runs on
+======================================= ====================================================================
