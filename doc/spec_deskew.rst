@@ -106,6 +106,14 @@ A running track is read only with a fill from 2 to 508. The write at the next
 edge then lies at most 255 entries ahead of the oldest entry still needed, so
 it never meets a read address.
 
+A track in dropout is not counted (section 2.3), so the reads go on without
+it. When it is later in time than every counted track, its read position runs
+ahead of its write count by up to the difference of the two tracks' skews,
+and its lane is zero for those words. The symbols written in that stretch are
+not output. Once the track is counted again, its fill of 960 and above holds
+every read of the partition until its data is there, so that no word with a
+zero lane is read after the dropout ends.
+
 1.5 Read side
 -------------
 
@@ -142,7 +150,7 @@ when all of the following hold.
 * No prime read is pending.
 * The SRAM output, read register, output register and skid entry are not
   all full.
-* No counted track has a fill below 2.
+* No counted track has a fill below 2 or of 960 and above.
 
 So an owed word is served in any later cycle, whether or not a cadence
 arrives, and a backlog drains whenever the symbol rate is below the sample
@@ -380,6 +388,7 @@ rate90      rate 0.9, random skews, one-cycle stalls on one port every 20 cycles
 nomark      rate 0.95, a missed mark of an aligned track, a missed first mark, a disabled track, a dropout, a one-symbol slip
 stall0      rate 1.0, spread 480, a burst of ``det_ready`` low of the budget found by the model
 stall1      the same burst one cycle longer, overflow expected
+dropback    rate 0.95, the latest track in dropout while a backlog drains, reads held on its return
 =========== ========================================================================================
 
 ``tests/unit/quad/run.sh`` builds ``mtr_quad`` with its real tracks and the

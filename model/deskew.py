@@ -198,7 +198,7 @@ class Read:
 
     def comb(self, cadence, det_ready, fills, counted):
         c = {}
-        starved = any(counted[k] and fills[k] < 2 for k in range(4))
+        starved = any(counted[k] and (fills[k] < 2 or fills[k] >= BEHIND) for k in range(4))
         room = not (self.sram_full and self.rd_word and self.skid_valid)
         c["issue_prime"] = int(self.prime_pending and room)
         c["issue_word"] = int((not self.prime_pending) and room

@@ -42,12 +42,15 @@ module dsk_read (
   assign lag_pairs = {1'b0, owed} + {9'd0, cadence} + 10'd1;
   assign read_lag  = {lag_pairs[8:0], 1'b0};
 
-  // a counted track without a complete pair holds every read
+  // A counted track without a complete pair holds every read. A fill of
+  // 960 and above is a read position ahead of the write count, left by a
+  // start or by reads that went on while the track was in dropout, so it
+  // holds the reads as well.
   logic [3:0] starved;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      starved[k] = counted[k] & (fill[10*k +: 10] < 10'd2);
+      starved[k] = counted[k] & ((fill[10*k +: 10] < 10'd2) | (fill[10*k + 6 +: 4] == 4'hF));
     end
   end
 

@@ -179,6 +179,8 @@ def check(scn, trace, expect_ovf=False, moves=False):
             low = {}
             for k in range(4):
                 t = 4 * p + k
+                if t in scn.exempt.get(h // 64, ()):
+                    continue
                 if all(trace[max(0, h - j)]["aligned"][t] for j in range(5)) and r["enable"][t]:
                     value = r["data"][p][k]
                     low[t] = value & 0xFF
@@ -189,7 +191,7 @@ def check(scn, trace, expect_ovf=False, moves=False):
             values = sorted(low.values())
             common = max(set(values), key=values.count)
             for t, v in low.items():
-                if v != common and t not in scn.exempt.get(h // 64, ()):
+                if v != common:
                     fails.append(f"half {h} track {t}: byte {v:02x} against {common:02x}")
             if last[p] is not None and (common - last[p]) & 0xFF != 2 and not moves:
                 fails.append(f"half {h} quad {p}: stream jumps from {last[p]:02x} to {common:02x}")
@@ -237,6 +239,21 @@ def case_nomark():
     return scn, {"moves": True}
 
 
+def case_dropback():
+    """The latest track is in dropout while the others drain a backlog, so
+    its read position runs ahead of its writes; after the dropout the reads
+    wait until its data is there."""
+    scn = Scenario("dropback", 9000, rate=0.95, seed=7)
+    scn.skews = [scn.rng.randrange(0, 21) for _ in range(16)]
+    scn.skews[13] = 60
+    scn.set_range(scn.drop, 2400, 4470, 13, 1)
+    scn.set_range(scn.ready, 2000, 2080, 0, 0)
+    # lanes of the faded track read ahead of its data are zero
+    for slot in range(18, 35):
+        scn.exempt[slot] = (13,)
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -270,7 +287,7 @@ def stall_budget():
 def main():
     global STALL_BUDGET
     out = sys.argv[1]
-    names = sys.argv[2:] or ["skew", "rate90", "nomark", "stall"]
+    names = sys.argv[2:] or ["skew", "rate90", "nomark", "dropback", "stall"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
