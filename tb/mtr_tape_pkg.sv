@@ -15,6 +15,8 @@ package mtr_tape_pkg;
   localparam int          LEAD_LEN      = 1024;
   localparam int          SYMBOLS       = 65536;
   localparam int          BLOCKS        = 100;
+  localparam int          RUN_MIN       = 2;
+  localparam int          RUN_MAX       = 6;
   localparam int          TRACKS        = 16;
 
   // ==========================================================================
@@ -86,24 +88,23 @@ package mtr_tape_pkg;
   // Pulse shape
   // ==========================================================================
 
-  localparam real PI           = 3.14159265358979;
-  localparam real ROLL_OFF     = 0.5;
-  localparam int  PULSE_REACH  = 4;
-  localparam int  PULSE_STEPS  = 256;
-  localparam int  PULSE_POINTS = 2 * PULSE_REACH * PULSE_STEPS + 1;
+  localparam real PI              = 3.14159265358979;
+  localparam int  PULSE_STEPS     = 256;
+  localparam int  PULSE_REACH_MAX = 24;
+  localparam int  PULSE_POINTS    = 2 * PULSE_REACH_MAX * PULSE_STEPS + 1;
 
-  function automatic real raised_cosine(input real x);
+  function automatic real raised_cosine(input real x, input real roll_off);
     real sinc;
     real denominator;
     if (x > -1.0e-9 && x < 1.0e-9)
       return 1.0;
     sinc = $sin(PI * x) / (PI * x);
-    denominator = 1.0 - (2.0 * ROLL_OFF * x) * (2.0 * ROLL_OFF * x);
+    denominator = 1.0 - (2.0 * roll_off * x) * (2.0 * roll_off * x);
 
     // The limit at |x| = 1 / (2 * roll-off) is pi / 4 times the sinc there
     if (denominator > -1.0e-6 && denominator < 1.0e-6)
       return sinc * PI / 4.0;
-    return sinc * $cos(PI * ROLL_OFF * x) / denominator;
+    return sinc * $cos(PI * roll_off * x) / denominator;
   endfunction
 
   // ==========================================================================

@@ -174,6 +174,9 @@ module mtr_tb;
   bit          masked    [TRACKS][SYMBOLS];
   logic [31:0] block_key [TRACKS][BLOCKS];
   real         pulse     [PULSE_POINTS];
+  int          pulse_reach = 4;
+  real         roll_off    = 0.25;
+  real         signal_level = 56.0;
   int          blk_len    = 512;
   int          block_span = PREAMBLE_LEN + MARK_LEN + 512;
 
@@ -194,45 +197,96 @@ module mtr_tb;
     return n >= LEAD_LEN && n < SYMBOLS && (n - LEAD_LEN) % block_span >= PREAMBLE_LEN + MARK_LEN;
   endfunction
 
+  // Data of one block in runs of RUN_MIN to RUN_MAX equal symbols. A last run
+  // cut to one symbol takes the value before it, so no single run is left at
+  // the preamble.
+  function automatic void fill_data(input int t, input int first, inout logic [31:0] state);
+    int  last;
+    int  length;
+    bit  level;
+    state = xorshift(state);
+    level = state[7];
+    last = first + blk_len;
+    if (last > SYMBOLS)
+      last = SYMBOLS;
+    for (int n = first; n < last; n += length) begin
+      state = xorshift(state);
+      length = RUN_MIN + int'(state[30:8] % (RUN_MAX - RUN_MIN + 1));
+      for (int i = n; i < n + length && i < last; i++)
+        tx_symbol[t][i] = (i == last - 1 && i == n) ? ~level : level;
+      level = ~level;
+    end
+  endfunction
+
+  function automatic logic [31:0] data_key(input int t, input int first);
+    logic [31:0] key;
+    for (int i = 0; i < 32; i++)
+      key[31 - i] = tx_symbol[t][first + i];
+    return key;
+  endfunction
+
   function automatic void build_tape(input int data_length);
     logic [31:0] state;
-    int          position;
-    int          block;
+    int          first;
+    bit          unique_key;
     blk_len = data_length;
     block_span = PREAMBLE_LEN + MARK_LEN + data_length;
-    for (int i = 0; i < PULSE_POINTS; i++)
-      pulse[i] = raised_cosine(real'(i - PULSE_REACH * PULSE_STEPS) / real'(PULSE_STEPS));
     for (int t = 0; t < TRACKS; t++) begin
       state = 32'h6A09_E667 ^ (32'h9E37_79B9 * (t + 1)) ^ seed;
       for (int n = 0; n < SYMBOLS; n++) begin
         masked[t][n] = 1'b0;
-        if (n < LEAD_LEN) begin
+        if (n < LEAD_LEN)
           tx_symbol[t][n] = (n % 4) < 2;
-        end else begin
-          position = (n - LEAD_LEN) % block_span;
-          block = (n - LEAD_LEN) / block_span;
-          if (position < PREAMBLE_LEN) begin
-            tx_symbol[t][n] = (position % 4) < 2;
-          end else if (position < PREAMBLE_LEN + MARK_LEN) begin
-            tx_symbol[t][n] = SYNC_MARK[31 - (position - PREAMBLE_LEN)];
-          end else begin
-            state = xorshift(state);
-            tx_symbol[t][n] = state[16];
-          end
-          if (position == PREAMBLE_LEN + MARK_LEN + 31 && block < BLOCKS) begin
-            for (int i = 0; i < 32; i++)
-              block_key[t][block][i] = tx_symbol[t][n - i];
-          end
-        end
+        else if ((n - LEAD_LEN) % block_span < PREAMBLE_LEN)
+          tx_symbol[t][n] = ((n - LEAD_LEN) % block_span % 4) < 2;
+        else if ((n - LEAD_LEN) % block_span < PREAMBLE_LEN + MARK_LEN)
+          tx_symbol[t][n] = SYNC_MARK[31 - ((n - LEAD_LEN) % block_span - PREAMBLE_LEN)];
       end
+
+      // The first 32 data symbols name the block, so they differ between blocks
+      for (int block = 0; data_first(block) < SYMBOLS; block++) begin
+        first = data_first(block);
+        do begin
+          fill_data(t, first, state);
+          unique_key = 1'b1;
+          if (block < BLOCKS && first + 32 <= SYMBOLS) begin
+            block_key[t][block] = data_key(t, first);
+            for (int b = 0; b < block; b++)
+              if (block_key[t][b] == block_key[t][block])
+                unique_key = 1'b0;
+          end
+        end while (!unique_key);
+      end
+
+      // Run-length rule of the read signal, the mark excepted
+      for (int n = LEAD_LEN + 1; n < SYMBOLS - 1; n++)
+        if (tx_symbol[t][n] != tx_symbol[t][n - 1] && tx_symbol[t][n] != tx_symbol[t][n + 1]
+            && ((n - LEAD_LEN) % block_span < PREAMBLE_LEN
+                || (n - LEAD_LEN) % block_span >= PREAMBLE_LEN + MARK_LEN))
+          fail($sformatf("tape of track %0d has a single-symbol run at %0d", t, n));
     end
+  endfunction
+
+  // Pulse table over the largest reach; the sum stops where every tail value
+  // stays below a tenth of a count
+  function automatic void build_pulse();
+    int centre;
+    int last;
+    centre = PULSE_REACH_MAX * PULSE_STEPS;
+    last = 0;
+    for (int i = 0; i < PULSE_POINTS; i++) begin
+      pulse[i] = raised_cosine(real'(i - centre) / real'(PULSE_STEPS), roll_off);
+      if (i >= centre && signal_level * (pulse[i] < 0.0 ? -pulse[i] : pulse[i]) >= 0.1)
+        last = i - centre;
+    end
+    pulse_reach = last / PULSE_STEPS + 1;
+    if (pulse_reach > PULSE_REACH_MAX)
+      pulse_reach = PULSE_REACH_MAX;
   endfunction
 
   // ==========================================================================
   // Tape: signal generator
   // ==========================================================================
-
-  localparam real AMPLITUDE = 80.0;
 
   real    tape_phase             = 260.0;
   real    rate                   = 1.0;
@@ -256,15 +310,15 @@ module mtr_tb;
     int     index;
     int     level;
     position = track_position(t);
-    first = $rtoi($floor(position)) - PULSE_REACH + 1;
+    first = $rtoi($floor(position)) - pulse_reach + 1;
     sum = 0.0;
-    for (int n = first; n < first + 2 * PULSE_REACH; n++) begin
-      index = $rtoi((position - real'(n)) * PULSE_STEPS + PULSE_REACH * PULSE_STEPS + 0.5);
+    for (int n = first; n < first + 2 * pulse_reach; n++) begin
+      index = $rtoi((position - real'(n)) * PULSE_STEPS + PULSE_REACH_MAX * PULSE_STEPS + 0.5);
       if (n >= 0 && n < SYMBOLS && index >= 0 && index < PULSE_POINTS)
         sum += tx_symbol[t][n] ? pulse[index] : -pulse[index];
     end
     noise_state = xorshift(noise_state);
-    level = $rtoi($floor(amplitude[t] * sum + real'(noise_state[1:0]) * 0.5 - 0.25 + 0.5));
+    level = $rtoi($floor(amplitude[t] * sum + real'(noise_state[1:0]) * 0.25 + 0.125));
     if (level > 127)
       level = 127;
     if (level < -128)
@@ -294,7 +348,7 @@ module mtr_tb;
         smp_w_data[8 * t +: 8] = sample;
       else
         smp_e_data[8 * (t - 8) +: 8] = sample;
-      if (amplitude[t] < AMPLITUDE / 2.0)
+      if (amplitude[t] < signal_level / 2.0)
         mask_near(t, 8, 24);
     end
 
@@ -302,7 +356,7 @@ module mtr_tb;
     any = 1'b0;
     latest = 0.0;
     for (int t = 0; t < TRACKS; t++) begin
-      if (tracks_on[t] && amplitude[t] >= AMPLITUDE / 2.0) begin
+      if (tracks_on[t] && amplitude[t] >= signal_level / 2.0) begin
         if (!any || track_position(t) < latest)
           latest = track_position(t);
         any = 1'b1;
@@ -808,13 +862,32 @@ module mtr_tb;
   // Sequences shared by the runs
   // ==========================================================================
 
+  // Pulse roll-off and symbol-centre amplitude of the run, before tape_setup
+  function automatic void set_signal(input real pulse_roll_off, input real level);
+    roll_off = pulse_roll_off;
+    signal_level = level;
+  endfunction
+
+  // +roll_off= and +amplitude= replace the run's own values
+  function automatic void signal_override();
+    real value;
+    if ($value$plusargs("roll_off=%f", value))
+      roll_off = value;
+    if ($value$plusargs("amplitude=%f", value))
+      signal_level = value;
+  endfunction
+
   function automatic void tape_setup(input real start_rate, input int data_length);
+    signal_override();
     build_tape(data_length);
+    build_pulse();
+    $display("tape: roll-off %0.2f, amplitude %0.0f counts, pulse over +-%0d symbols, BLK_LEN %0d",
+             roll_off, signal_level, pulse_reach, data_length);
     rate = start_rate;
     rate_target = start_rate;
     for (int t = 0; t < TRACKS; t++) begin
       delay[t] = 0.0;
-      amplitude[t] = AMPLITUDE;
+      amplitude[t] = signal_level;
     end
   endfunction
 
@@ -967,6 +1040,7 @@ module mtr_tb;
   task automatic run_skew();
     int skew [TRACKS];
     skew = '{-240, -1, 238, 239, -239, 100, -101, 0, 37, -38, 121, -122, 200, -201, 1, 240};
+    set_signal(0.10, 56.0);
     tape_setup(1.0, 512);
     set_skew(skew, -0.23, 1.0 / 32.0);
     power_up();
@@ -1014,7 +1088,7 @@ module mtr_tb;
       reg_read_word(REG_SOLVE, value);
       if (!value[0])
         fail($sformatf("slope not held with active set 0x%04h, SOLVE 0x%04h", live, value));
-      fade(~live, AMPLITUDE);
+      fade(~live, signal_level);
       wait_blocks(3.0);
       latency_check = 1'b1;
       live = 16'h0180;
@@ -1028,10 +1102,10 @@ module mtr_tb;
     wait_blocks(9.0);
     live = 16'h0040;
     fade(~live, 1.0);
-    fade(live, AMPLITUDE);
+    fade(live, signal_level);
     ramp_rate(0.98, 4000);
     wait_blocks(8.0);
-    fade(16'hFFFF, AMPLITUDE);
+    fade(16'hFFFF, signal_level);
     wait_blocks(4.0);
     require_aligned(tracks_on);
   endtask
@@ -1049,7 +1123,7 @@ module mtr_tb;
     amplitude[t] = 1.0;
     while (track_position(t) < real'(first + 24 + MARK_LEN + 24))
       @(posedge clk_smp);
-    amplitude[t] = AMPLITUDE;
+    amplitude[t] = signal_level;
   endtask
 
   task automatic run_nomark();
@@ -1059,6 +1133,7 @@ module mtr_tb;
     for (int t = 0; t < TRACKS; t++)
       skew[t] = random_below(61) - 30;
     skew[5] = 100;
+    set_signal(0.25, 32.0);
     tape_setup(1.0, 512);
     set_skew(skew, 0.1, 0.01);
 
@@ -1083,7 +1158,7 @@ module mtr_tb;
     end
 
     // Track 12 comes up and joins the alignment at its first mark
-    amplitude[12] = AMPLITUDE;
+    amplitude[12] = signal_level;
     wait_blocks(4.0);
     judge_start(16'hFFFF);
     wait_blocks(2.0);
@@ -1228,7 +1303,7 @@ module mtr_tb;
     end
 
     // Overflow events from a stall of port 0 against write-one-to-clear
-    fade(16'hFFFF, AMPLITUDE);
+    fade(16'hFFFF, signal_level);
     configure();
     wait_lock(16'hFFFF, 16);
     reg_expect(REG_DROP, 16'h0000, "full signal");
@@ -1520,7 +1595,7 @@ module mtr_tb;
       mismatches[t] = 0;
       slips[t] = 0;
       delay[t] = 0.0;
-      amplitude[t] = AMPLITUDE;
+      amplitude[t] = signal_level;
     end
     for (int i = 0; i < 3; i++)
       wbus_history[i] = '0;
