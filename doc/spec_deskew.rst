@@ -315,6 +315,15 @@ A cadence whose word is not held back by a full output reaches ``det_valid``
 in four ``clk_half`` cycles: pin register, SRAM read, read register and output
 register.
 
+Note that the new bases are used 14 or 15 ``clk_smp`` cycles after the last
+mark's ``sym_first``, while at a symbol rate equal to the sample rate the read
+count reaches the latest track's first data symbol about 12 cycles after it.
+A start therefore usually arrives after ``S`` has passed ``P``. This is
+harmless while no base moves. A track whose due differs from ``P``, for
+example after a recentre has dropped one of its preamble symbols, is moved
+after its first data symbols were read, so its mark leaves one word away from
+the others and one symbol is repeated or lost after it.
+
 6. Stall budget
 ===============
 
