@@ -49,7 +49,11 @@ if {![info exists ::mtr_test_free]} {
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without drivers, because write_timing_model
+# counts the clock port's driver into every arc.
+if {![info exists ::mtr_no_drivers]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

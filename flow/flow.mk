@@ -17,8 +17,9 @@ TOP_WORK   ?= $(MTR_ROOT)/build/flow/mtr_top
 TOP_FLOW    = $(ORFS) DESIGN_CONFIG=$(MTR_ROOT)/flow/mtr_top/config.mk WORK_HOME=$(TOP_WORK) QUAD_RESULTS=$(QUAD_RESULTS)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mtr_top/base
 
-.PHONY: quad-synth quad-floorplan quad-place quad-gp quad-cts quad-abstract quad-clean
-.PHONY: top-synth top-floorplan top-place top-clean ci-quad-place ci-quad-check check-floorplan
+.PHONY: quad-synth quad-floorplan quad-place quad-gp quad-cts quad-grt quad-route quad-final quad-views
+.PHONY: quad-abstract quad-clean top-synth top-floorplan top-place top-clean
+.PHONY: ci-quad-place ci-quad-check check-floorplan quad-utilization quad-clocks
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -28,35 +29,69 @@ quad-synth:
 	$(QUAD_FLOW) synth
 	$(QUAD_FLOW) synth-report
 
-# ORFS does not track its configuration, hooks and sourced constraints, so
-# a change to any of them starts the level again from the floorplan.
-QUAD_INPUTS = $(MTR_ROOT)/flow/mtr_quad/config.mk $(MTR_ROOT)/constraints/mtr_quad_func.sdc \
-              $(filter-out %/ci_check.tcl %/mtr_top_%,$(wildcard $(MTR_ROOT)/flow/scripts/*.tcl))
-TOP_INPUTS  = $(MTR_ROOT)/flow/mtr_top/config.mk $(MTR_ROOT)/constraints/mtr_top_func.sdc \
-              $(filter-out %/ci_check.tcl %/mtr_quad_% %/scan_%,$(wildcard $(MTR_ROOT)/flow/scripts/*.tcl))
+# ORFS does not track its hooks and sourced constraints, so a stage whose
+# own inputs changed starts the level again from that stage. ORFS does not
+# track config.mk either: after a change to it, name the stage to restart
+# from, as in 'make quad-route QUAD_FROM=cts'.
+QUAD_FROM ?=
+QUAD_SCRIPTS = $(MTR_ROOT)/flow/scripts
+QUAD_FLOORPLAN_INPUTS = $(MTR_ROOT)/constraints/mtr_quad_func.sdc $(MTR_ROOT)/constraints/mtr_quad_flow.sdc \
+                        $(addprefix $(QUAD_SCRIPTS)/,make_tracks.tcl fastroute.tcl scan_replace.tcl cut_rows.tcl \
+                        mtr_quad_pins.tcl mtr_quad_macros.tcl mtr_quad_pdn.tcl scan_stitch.tcl global_connect.tcl)
+QUAD_CTS_INPUTS       = $(addprefix $(QUAD_SCRIPTS)/,mtr_quad_pre_cts.tcl mtr_quad_post_cts.tcl post_cts.tcl)
+QUAD_ROUTE_INPUTS     = $(addprefix $(QUAD_SCRIPTS)/,mtr_quad_pre_grt.tcl mtr_quad_fill.tcl)
+
+TOP_INPUTS = $(MTR_ROOT)/flow/mtr_top/config.mk $(MTR_ROOT)/constraints/mtr_top_func.sdc \
+             $(filter-out %/ci_check.tcl %/mtr_quad_% %/scan_%,$(wildcard $(MTR_ROOT)/flow/scripts/*.tcl))
+
+# $(call quad_restart,STAGE,INPUTS,DATABASE,CLEAN TARGETS)
+define quad_restart
+	@if [ "$(QUAD_FROM)" = "$(1)" ] || [ -n "$$(find $(2) -newer $(QUAD_RESULTS)/$(3) 2>/dev/null)" ]; then \
+	    $(QUAD_FLOW) $(4); fi
+endef
 
 quad-floorplan: quad-synth
-	@if [ -n "$$(find $(QUAD_INPUTS) -newer $(QUAD_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
-	    $(QUAD_FLOW) clean_floorplan clean_place clean_cts; fi
+	$(call quad_restart,floorplan,$(QUAD_FLOORPLAN_INPUTS),2_1_floorplan.odb,clean_floorplan clean_place clean_cts clean_route clean_finish)
 	$(QUAD_FLOW) floorplan
 
 quad-gp: quad-floorplan
 	$(QUAD_FLOW) $(QUAD_RESULTS)/3_3_place_gp.odb
 
 quad-place: quad-floorplan
+	@if [ "$(QUAD_FROM)" = place ]; then $(QUAD_FLOW) clean_place clean_cts clean_route clean_finish; fi
 	$(QUAD_FLOW) place
 
 quad-cts: quad-place
+	$(call quad_restart,cts,$(QUAD_CTS_INPUTS),4_1_cts.odb,clean_cts clean_route clean_finish)
 	$(QUAD_FLOW) cts
 
-# Abstract of the partition after its clock tree, enough until it is
-# routed. Before the tree its clock nets are unbuffered and the views carry
-# a clock insertion of 10 ns. Each corner's view is written in a session of
-# its own, because with both corners loaded the fast view takes the slow
-# clock-to-output.
+# Global route with its repair and antenna repair, the stage at which
+# routing ideas are judged
+quad-grt: quad-cts
+	$(call quad_restart,route,$(QUAD_ROUTE_INPUTS),5_1_grt.odb,clean_route clean_finish)
+	$(QUAD_FLOW) grt
+
+quad-route: quad-grt
+	$(QUAD_FLOW) route
+
+# Final database, netlist, DEF, SPEF and GDS
+quad-final: quad-route
+	$(QUAD_FLOW) finish
+
+# Abstract of the partition after its clock tree, for a top that starts
+# before the partition is routed
 quad-abstract: quad-cts
 	$(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract
 	$(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract
+
+# Views of the routed partition: LEF, one Liberty file per corner and the
+# netlist. Each corner is written in a session of its own, because with
+# several corners loaded every view takes the slow clock-to-output.
+QUAD_VIEWS = $(MTR_ROOT)/flow/scripts/mtr_quad_views.tcl
+quad-views: quad-final
+	$(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_typ CORNERS=typ
+	$(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
 
 quad-clean:
 	rm -rf $(QUAD_WORK)
@@ -97,6 +132,15 @@ check-floorplan:
 # the check at another database or constraint file.
 ci-quad-check:
 	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/flow/scripts/ci_check.tcl RUN_LOG_NAME_STEM=ci_check
+
+# Partition utilization of the routed database, 50 to 54 %
+quad-utilization:
+	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=check_utilization
+
+# Insertion delay and skew of the three clocks at both corners, in both modes
+quad-clocks:
+	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_func CLOCK_MODE=func
+	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_shift CLOCK_MODE=shift
 
 # The CI runs the partition through placement and stops on any failure of
 # either check.

@@ -26,7 +26,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 name = "mtr_quad"
 lef  = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/mtr_quad.lef"
 gds  = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/6_final.gds"
-lib  = { slow = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/mtr_quad_slow.lib", fast = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/mtr_quad_fast.lib" }
+lib  = { slow = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/mtr_quad_slow.lib", typical = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/mtr_quad_typ.lib", fast = "build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/mtr_quad_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -29,6 +29,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # Synthesis maps against the slow corner, where setup is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -37,7 +39,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export VERILOG_FILES          ?= $(sort $(wildcard $(MTR_ROOT)/rtl/*.sv))
+# MTR_RTL can point at an exported commit, so that a run builds the
+# committed RTL and not the working tree.
+MTR_RTL ?= $(MTR_ROOT)/rtl
+export VERILOG_FILES          ?= $(sort $(wildcard $(MTR_RTL)/*.sv))
 export SYNTH_HDL_FRONTEND      = slang
 export SDC_FILE                = $(MTR_CONSTRAINTS)/mtr_quad_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS  = 5555.6
@@ -84,9 +89,22 @@ export POST_GLOBAL_PLACE_TCL  = $(MTR_SCRIPTS)/scan_stitch.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# Liberty's fanout limit of 8 binds the tree too, at the leaves and along
+# the trunk.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(MTR_SCRIPTS)/mtr_quad_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(MTR_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL           = $(MTR_SCRIPTS)/mtr_quad_post_cts.tcl
 export MTR_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(MTR_SCRIPTS)/mtr_quad_pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(MTR_SCRIPTS)/mtr_quad_fill.tcl
+
+# Plain fill only, because the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
