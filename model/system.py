@@ -9,9 +9,9 @@ depths of mtr_top.  One call of System.edge() is one clk_smp edge after the
 reset release, and every unit takes the register outputs present before it.
 
 The tape is that of the top-level testbench: a lead-in of 1,024 preamble
-symbols, then blocks of preamble, mark and data, each symbol a raised-cosine
-pulse of roll-off 0.5 at an amplitude of 80, sampled at a per-track delay and
-a tape speed that may ramp."""
+symbols, then blocks of preamble, mark and data in runs of 2 to 6 symbols,
+each symbol a raised-cosine pulse of the given roll-off and amplitude,
+sampled at a per-track delay and a tape speed that may ramp."""
 
 import math
 
@@ -31,38 +31,62 @@ MARK = 0x1ACFFC1D
 PREAMBLE = 64
 MARK_LEN = 32
 LEAD_IN = 1024
-AMPLITUDE = 80.0
-ROLL_OFF = 0.5
-REACH = 4
+AMPLITUDE = 56.0
+ROLL_OFF = 0.25
+RUN_MIN = 2
+RUN_MAX = 6
+REACH_MAX = 24
 
 
-def raised_cosine(x):
+def raised_cosine(x, roll_off):
     x = np.asarray(x, dtype=float)
     sinc = np.sinc(x)
-    denominator = 1.0 - (2.0 * ROLL_OFF * x) ** 2
+    denominator = 1.0 - (2.0 * roll_off * x) ** 2
     singular = np.abs(denominator) < 1e-6
-    shaped = sinc * np.cos(math.pi * ROLL_OFF * x) / np.where(singular, 1.0, denominator)
+    shaped = sinc * np.cos(math.pi * roll_off * x) / np.where(singular, 1.0, denominator)
     return np.where(singular, sinc * math.pi / 4.0, shaped)
+
+
+def pulse_reach(roll_off, amplitude):
+    """Symbols each side until every tail value stays below a tenth of a count."""
+    x = np.arange(0, REACH_MAX * 256) / 256.0
+    tail = np.nonzero(amplitude * np.abs(raised_cosine(x, roll_off)) >= 0.1)[0]
+    return min(int(x[tail[-1]]) + 1, REACH_MAX)
+
+
+def run_limited(rng, count):
+    """Runs of RUN_MIN to RUN_MAX equal symbols, as the testbench writes its data."""
+    lengths = rng.integers(RUN_MIN, RUN_MAX + 1, size=count // RUN_MIN + 1)
+    levels = (np.arange(lengths.size) + rng.integers(0, 2)) % 2
+    return np.repeat(levels, lengths)[:count]
 
 
 class Tape:
     """Symbols and samples of the 16 tracks.
 
     delay is per track in samples, start the symbol position of the first
-    sample, rate a function of the cycle (symbols per sample)."""
+    sample, rate a function of the cycle (symbols per sample).  data selects
+    run-limited data ("runs") or preamble ("preamble") for the data field."""
 
-    def __init__(self, blk_len=512, symbols=40000, seed=1, delay=None, start=294.0, rate=None):
+    def __init__(self, blk_len=512, symbols=40000, seed=1, delay=None, start=294.0, rate=None,
+                 roll_off=ROLL_OFF, amplitude=AMPLITUDE, lead_in=LEAD_IN, data="runs"):
         rng = np.random.default_rng(seed)
         self.blk_len = blk_len
+        self.roll_off = roll_off
+        self.amplitude = amplitude
+        self.reach = pulse_reach(roll_off, amplitude)
         span = PREAMBLE + MARK_LEN + blk_len
         index = np.arange(symbols)
-        position = (index - LEAD_IN) % span
+        position = (index - lead_in) % span
         preamble = ((index % 4) < 2).astype(int)
         mark_bit = (MARK >> np.clip(31 - (position - PREAMBLE), 0, 31)) & 1
-        data = rng.integers(0, 2, size=(TRACKS, symbols))
+        if data == "preamble":
+            fill = np.tile(preamble, (TRACKS, 1))
+        else:
+            fill = np.array([run_limited(rng, symbols) for _ in range(TRACKS)])
         body = np.where(position < PREAMBLE, preamble,
-                        np.where(position < PREAMBLE + MARK_LEN, mark_bit, data))
-        bits = np.where(index < LEAD_IN, preamble, body)
+                        np.where(position < PREAMBLE + MARK_LEN, mark_bit, fill))
+        bits = np.where(index < lead_in, preamble, body)
         self.symbols = 2.0 * bits - 1.0
         self.delay = np.zeros(TRACKS) if delay is None else np.asarray(delay, dtype=float)
         self.phase = start
@@ -73,15 +97,16 @@ class Tape:
     def sample(self):
         """Samples of the next cycle, and the symbol positions they lie at."""
         position = self.phase - self.delay
-        first = np.floor(position).astype(int) - REACH + 1
+        first = np.floor(position).astype(int) - self.reach + 1
         total = np.zeros(TRACKS)
-        for k in range(2 * REACH):
+        for k in range(2 * self.reach):
             n = first + k
             valid = (n >= 0) & (n < self.symbols.shape[1])
             symbol = self.symbols[np.arange(TRACKS), np.clip(n, 0, self.symbols.shape[1] - 1)]
-            total += np.where(valid, symbol * raised_cosine(position - n), 0.0)
-        dither = self.noise.integers(0, 4, size=TRACKS) * 0.5 - 0.25
-        level = np.clip(np.floor(AMPLITUDE * total + dither + 0.5), -128, 127).astype(int)
+            total += np.where(valid, symbol * raised_cosine(position - n, self.roll_off), 0.0)
+        # unbiased dither of +-3/8 count, as the testbench adds it
+        dither = self.noise.integers(0, 4, size=TRACKS) * 0.25 + 0.125
+        level = np.clip(np.floor(self.amplitude * total + dither), -128, 127).astype(int)
         self.phase += self.rate(self.cycle)
         self.cycle += 1
         return level, position
@@ -270,10 +295,10 @@ class Record:
 
 
 def run(cycles, rate=1.0, delay=None, seed=1, start=294.0, ramp_to=None, ramp_begin=3000, ramp_cycles=10000,
-        **config):
+        roll_off=ROLL_OFF, amplitude=AMPLITUDE, lead_in=LEAD_IN, **config):
     rate_of = ramp(rate, ramp_to, ramp_begin, ramp_cycles) if ramp_to is not None else (lambda cycle: rate)
     tape = Tape(blk_len=config.get("blk_len", 512), symbols=int(cycles * 1.02) + 400, seed=seed,
-                delay=delay, start=start, rate=rate_of)
+                delay=delay, start=start, rate=rate_of, roll_off=roll_off, amplitude=amplitude, lead_in=lead_in)
     system = System(tape, **config)
     record = Record()
     for _ in range(cycles):
@@ -285,6 +310,36 @@ def run(cycles, rate=1.0, delay=None, seed=1, start=294.0, ramp_to=None, ramp_be
         record.lock.append(system.vloop.lock)
         record.freq.append(system.vloop.freq)
     return system, record
+
+
+# ----------------------------------------------------------------------------
+# Detector gain
+# ----------------------------------------------------------------------------
+def detector_gain(amplitude, roll_off, data="runs", cycles=6000, settle=200, spread=0.2, seed=2):
+    """Counts of timing error per sample on one interpolant, loop and solver off.
+
+    Every track sits at its own fixed timing error between -spread and
+    +spread sample, and the gain is the fitted slope of each track's mean
+    error against its mean timing, sign turned so that early is positive."""
+    timing = np.linspace(-spread, spread, TRACKS)
+    tape = Tape(blk_len=1 << 20, symbols=cycles + 400, seed=seed, delay=timing, start=300.0,
+                roll_off=roll_off, amplitude=amplitude, lead_in=0, data=data)
+    model = System(tape, loop_en=0, solver_en=0)
+    errors = np.zeros(TRACKS)
+    counts = np.zeros(TRACKS)
+    deviation = np.zeros(TRACKS)
+    for cycle in range(cycles):
+        instants = model.edge()
+        if cycle < settle:
+            continue
+        err = np.array([track.signed(out["err"], 10) for out in model.outputs])
+        valid = np.array([out["active"] for out in model.outputs])
+        errors += np.where(valid, err, 0)
+        counts += valid
+        deviation += [position - round(position) for position, _ in instants]
+    mean_error = errors / np.maximum(counts, 1)
+    mean_timing = deviation / (cycles - settle)
+    return -float(np.polyfit(mean_timing, mean_error, 1)[0])
 
 
 if __name__ == "__main__":
