@@ -117,7 +117,7 @@ class VLoop:
         self.lock_count = lock_count
         self.lock = lock
 
-    def edge(self, loop_err, loop_act, loop_en=1, kp=0x1C, ki=0x14, lock_thr=0x20):
+    def edge(self, loop_err, loop_act, loop_en=1, kp=0x20, ki=0x10, lock_thr=0x30):
         """loop_err: four signed 12-bit sums, loop_act: 16-bit mask."""
         self.edge_count += 1
         phase = [(self.phase[p] + self.step) & 0xFFFF for p in range(4)]

@@ -14,11 +14,11 @@ CORRECTION_SIGN = 1
 # Correction per solve, in eighths of the fitted error
 GAIN_EIGHTHS = 5
 
-# Detector gain on random data, counts per sample at an amplitude of 80
-DETECTOR_GAIN = 125
+# Detector gain on run-limited data, counts per sample at an amplitude of 48
+DETECTOR_GAIN = 67
 
 # Reciprocal table of BLK_LEN over the six bits below its leading one
-SCALE_BITS = 10
+SCALE_BITS = 9
 BLK_LEN_MIN = 512
 
 # clk_qtr edges from the edge that closes the round
@@ -58,7 +58,7 @@ def reciprocal(blk_len):
         blk_len = BLK_LEN_MIN
     exponent = 2 if blk_len >> 11 & 1 else 1 if blk_len >> 10 & 1 else 0
     mantissa = blk_len >> (3 + exponent) & 63
-    entry = (GAIN_EIGHTHS * (1 << 23) // (DETECTOR_GAIN * (64 + mantissa)) + 1) >> 1
+    entry = (GAIN_EIGHTHS * (1 << (SCALE_BITS + 13)) // (DETECTOR_GAIN * (64 + mantissa)) + 1) >> 1
     return entry, exponent
 
 

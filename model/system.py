@@ -193,7 +193,7 @@ class Partition:
 # System, mtr_top without deskew
 # ----------------------------------------------------------------------------
 DEFAULT_CONFIG = {
-    "loop_en": 1, "solver_en": 1, "track_en": 0xFFFF, "kp": 0x1C, "ki": 0x14, "lock_thr": 0x20,
+    "loop_en": 1, "solver_en": 1, "track_en": 0xFFFF, "kp": 0x20, "ki": 0x10, "lock_thr": 0x30,
     "drop_thr": 0x18, "sync_tol": 2, "blk_len": 512, "slope_thr": 0xA0, "off_clamp": 0x800,
 }
 

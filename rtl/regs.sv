@@ -120,14 +120,14 @@ module regs (
     if (!rst_qtr_n) begin
       ctrl_q      <= 2'b11;
       track_en_q  <= 16'hFFFF;
-      kp_q        <= 8'h1C;
-      ki_q        <= 8'h14;
+      kp_q        <= 8'h20;
+      ki_q        <= 8'h10;
       drop_thr_q  <= 8'h18;
       sync_tol_q  <= 3'h2;
       slope_thr_q <= 16'h00A0;
       blk_len_q   <= 12'h400;
       off_clamp_q <= 12'h800;
-      lock_thr_q  <= 16'h0020;
+      lock_thr_q  <= 16'h0030;
     end else if (write_access) begin
       case (reg_addr)
         ADDR_CTRL:      ctrl_q      <= reg_wdata[1:0];

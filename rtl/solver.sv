@@ -315,17 +315,18 @@ module solver (
   // ==========================================================================
 
   // A block error counts (sum of e) >> 6 over BLK_LEN symbols, and the
-  // detector gives DETECTOR_GAIN counts per sample on random data, so one
-  // count is 2^18 / (DETECTOR_GAIN * BLK_LEN) in offset units. The entry
-  // holds that factor times 5/8 at 2^10 for the bottom of the BLK_LEN bucket
-  // given by the six bits below the leading one, so the gain lies within
-  // +1.6% of 5/8. It is taken with the round.
-  localparam int DETECTOR_GAIN = 125;
+  // detector gives DETECTOR_GAIN counts per sample on run-limited data at an
+  // amplitude of 48, so one count is 2^18 / (DETECTOR_GAIN * BLK_LEN) in
+  // offset units. The entry holds that factor times 5/8 at 2^9 for the bottom
+  // of the BLK_LEN bucket given by the six bits below the leading one, so the
+  // gain lies within +1.6% of 5/8 at that amplitude. It is taken with the
+  // round.
+  localparam int DETECTOR_GAIN = 67;
   localparam int GAIN_EIGHTHS  = 5;
 
   function automatic logic [767:0] reciprocal_table();
     for (int m = 0; m < 64; m++) begin
-      reciprocal_table[12*m +: 12] = 12'((GAIN_EIGHTHS * (1 << 23) / (DETECTOR_GAIN * (64 + m)) + 1) / 2);
+      reciprocal_table[12*m +: 12] = 12'((GAIN_EIGHTHS * (1 << 22) / (DETECTOR_GAIN * (64 + m)) + 1) / 2);
     end
   endfunction
 
@@ -368,8 +369,8 @@ module solver (
     logic [27:0] product;
     logic [17:0] rounded;
     logic [14:0] limited;
-    product = 28'(magnitude) * 28'(factor) + (28'd512 << shift);
-    rounded = 18'(product >> (5'd10 + 5'(shift)));
+    product = 28'(magnitude) * 28'(factor) + (28'd256 << shift);
+    rounded = 18'(product >> (5'd9 + 5'(shift)));
     limited = (rounded > 18'h07FFF) ? 15'h7FFF : rounded[14:0];
     return negative ? -$signed({1'b0, limited}) : $signed({1'b0, limited});
   endfunction

@@ -42,7 +42,7 @@ def vloop_vectors(path):
     loop.VLoop.edge = record
     system.run(1500, rate=0.995, delay=system.bench_delay(intercept=0.3))
     loop.VLoop.edge = original
-    config = (1, 0x1C, 0x14, 0x20)
+    config = (1, 0x20, 0x10, 0x30)
     for err, act in recorded:
         stimulus.append((config, err, act))
 

@@ -111,14 +111,14 @@ module regs_tb;
     reset_value[8'h00] = 16'h4D54;
     reset_value[8'h01] = 16'h0003;
     reset_value[8'h02] = 16'hFFFF;
-    reset_value[8'h03] = 16'h001C;
-    reset_value[8'h04] = 16'h0014;
+    reset_value[8'h03] = 16'h0020;
+    reset_value[8'h04] = 16'h0010;
     reset_value[8'h05] = 16'h0018;
     reset_value[8'h06] = 16'h0002;
     reset_value[8'h07] = 16'h00A0;
     reset_value[8'h08] = 16'h0400;
     reset_value[8'h09] = 16'h0800;
-    reset_value[8'h0A] = 16'h0020;
+    reset_value[8'h0A] = 16'h0030;
 
     // Request during reset is not accepted, and is served once reset ends
     #7.3;
@@ -144,9 +144,9 @@ module regs_tb;
     for (int addr = 0; addr < 64; addr++) expect_reg(addr[7:0], reset_value[addr]);
     expect_reg(8'h80, 16'h0000);
     expect_reg(8'hFF, 16'h0000);
-    if (!cfg_loop_en || !cfg_solver_en || cfg_track_en !== 16'hFFFF || cfg_kp !== 8'h1C || cfg_ki !== 8'h14 ||
+    if (!cfg_loop_en || !cfg_solver_en || cfg_track_en !== 16'hFFFF || cfg_kp !== 8'h20 || cfg_ki !== 8'h10 ||
         cfg_drop_thr !== 8'h18 || cfg_sync_tol !== 3'h2 || cfg_slope_thr !== 16'h00A0 || cfg_blk_len !== 12'h400 ||
-        cfg_off_clamp !== 12'h800 || cfg_lock_thr !== 16'h0020) fail("configuration outputs differ from reset values");
+        cfg_off_clamp !== 12'h800 || cfg_lock_thr !== 16'h0030) fail("configuration outputs differ from reset values");
 
     // Read-write fields
     write_reg(8'h01, 16'hFFFE);
@@ -277,7 +277,7 @@ module regs_tb;
     reg_req = 1'b0;
     #(2 * QTR_PERIOD);
     rst_qtr_n = 1'b1;
-    expect_reg(8'h03, 16'h001C);
+    expect_reg(8'h03, 16'h0020);
 
     $display("%0d accesses", accesses);
     if (errors == 0) begin

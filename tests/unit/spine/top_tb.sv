@@ -147,7 +147,7 @@ module top_tb;
     rst_n = 1'b1;
     @(posedge dut.rst_smp_n);
     access(1'b0, 8'h03, 16'h0000, value);
-    if (value !== 16'h001C) fail($sformatf("KP reads %04h after reset", value));
+    if (value !== 16'h0020) fail($sformatf("KP reads %04h after reset", value));
 
     repeat (2000) @(posedge clk_smp);
     if (scan_out[19:16] !== 4'b0000) fail("top scan outputs not tied low");
