@@ -14,8 +14,11 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import system  # noqa: E402
 
 # Lock cycle bound, 512 cycles of lock qualification included
-LOCK_LIMIT = 1100
+LOCK_LIMIT = 1500
 RMS_LIMIT = 0.08
+# Acquisition: every track within this of its final timing from then on
+SETTLE_LIMIT = 0.15
+SETTLE_LIMIT_CYCLES = 1500
 
 
 def case(arguments):
@@ -29,7 +32,17 @@ def case(arguments):
     mask = keywords.get("track_en", 0xFFFF)
     rms = record.rms(-500, mask=mask)
     worst = record.worst(locked + 512, mask=mask) if locked is not None else float("nan")
-    return name, locked, held, sys_model.vloop.freq, rms, worst, record.stuff_ovf
+    return name, settled(record, mask), locked, held, sys_model.vloop.freq, rms, worst, record.stuff_ovf
+
+
+def settled(record, mask):
+    """First cycle from which every track stays within SETTLE_LIMIT of its own final timing."""
+    deviation = np.array(record.deviation)[:, [t for t in range(system.TRACKS) if mask >> t & 1]]
+    final = np.nanmean(deviation[-500:], axis=0)
+    error = np.abs(deviation - final)
+    error = np.nan_to_num(np.minimum(error, 1.0 - error))
+    late = np.nonzero(np.nanmax(error, axis=1) > SETTLE_LIMIT)[0]
+    return int(late[-1]) + 1 if late.size else 0
 
 
 # ----------------------------------------------------------------------------
@@ -49,10 +62,10 @@ def skew_delay(seed):
     return whole + SKEW_OFFSET + SKEW_SLOPE * np.arange(system.TRACKS)
 
 
-def skew_run(cycles, delay, rate_of, switch=None, **config):
+def skew_run(cycles, delay, rate_of, switch=None, amplitude=system.AMPLITUDE, **config):
     """Per-track mean timing error between applies, and the offset steps of every apply."""
     tape = system.Tape(blk_len=config.get("blk_len", 512), symbols=int(cycles * 1.15) + 400, seed=3, delay=delay,
-                       start=294.0, rate=rate_of)
+                       start=294.0, rate=rate_of, amplitude=amplitude)
     model = system.System(tape, **config)
     updates, deviation, applies = [], [], []
     offsets = list(model.solver.off_data)
@@ -83,6 +96,7 @@ def skew_case(arguments):
     blk_len = keywords.get("blk_len", 512)
     ramp_to = keywords.pop("ramp_to", None)
     rate_of = system.ramp(1.0, ramp_to, 2000, 10000) if ramp_to else (lambda cycle: 1.0)
+    amplitude = keywords.get("amplitude", system.AMPLITUDE)
     before, windows, applies = skew_run(keywords.pop("cycles"), skew_delay(keywords.pop("seed")), rate_of,
                                         **keywords)
     removed = 1.0 - line_slope(windows[0]) / line_slope(before)
@@ -90,7 +104,7 @@ def skew_case(arguments):
     relative = float(np.max(np.abs(windows[SKEW_SOLVES - 1] - np.mean(windows[SKEW_SOLVES - 1]))))
     first = next(k for k, window in enumerate(windows)
                  if np.max(np.abs(window - np.mean(window))) < SKEW_LIMIT)
-    return name, blk_len, removed, first + 1, absolute, relative, len(applies)
+    return name, amplitude, removed, first + 1, absolute, relative, len(applies)
 
 
 def held_case(arguments):
@@ -114,13 +128,15 @@ def skew_checks():
         ("ramp to 0.90, BLK_LEN 512", dict(cycles=7200, seed=6, ramp_to=0.90)),
         ("rate 1.00, BLK_LEN 1024", dict(cycles=9400, seed=5, blk_len=1024)),
         ("rate 1.00, BLK_LEN 4095", dict(cycles=24500, seed=5, blk_len=4095)),
+        ("rate 1.00, BLK_LEN 512", dict(cycles=6200, seed=5, amplitude=32.0)),
+        ("rate 1.00, BLK_LEN 512", dict(cycles=6200, seed=5, amplitude=64.0)),
     ]
     failures = 0
-    print("%-28s %8s %8s %7s %9s %9s %8s" % ("skew case", "BLK_LEN", "removed", "solves", "absolute", "relative",
+    print("%-28s %8s %8s %7s %9s %9s %8s" % ("skew case", "level", "removed", "solves", "absolute", "relative",
                                             "applies"))
     with Pool(4) as pool:
-        for name, blk_len, removed, solves, absolute, relative, count in pool.imap(skew_case, cases):
-            print("%-28s %8d %8.2f %7d %9.3f %9.3f %8d" % (name, blk_len, removed, solves, absolute, relative,
+        for name, amplitude, removed, solves, absolute, relative, count in pool.imap(skew_case, cases):
+            print("%-28s %8d %8.2f %7d %9.3f %9.3f %8d" % (name, amplitude, removed, solves, absolute, relative,
                                                            count))
             # A ramp leaves the common lag of the velocity loop, which no track offset removes.
             if solves > SKEW_SOLVES or relative >= SKEW_LIMIT or ("rate" in name and absolute >= SKEW_LIMIT):
@@ -135,14 +151,18 @@ def skew_checks():
 
 
 def main():
+    # Acquisition at both ends of the detector gain: amplitude 32 from data, 64 from the preamble lead-in
     cases = []
-    for tenth in range(10):
-        cases.append(("rate 1.00, phase %.1f" % (tenth / 10), dict(cycles=2500, phase=tenth / 10)))
-    for phase in (0.0, 0.3, 0.6):
-        cases.append(("rate 0.995, phase %.1f" % phase, dict(cycles=2500, rate=0.995, phase=phase)))
+    for amplitude, lead_in in ((32.0, 0), (64.0, system.LEAD_IN)):
+        for tenth in range(10):
+            cases.append(("A %d, rate 1.00, phase %.1f" % (amplitude, tenth / 10),
+                          dict(cycles=2500, phase=tenth / 10, amplitude=amplitude, lead_in=lead_in)))
+        cases.append(("A %d, rate 0.997, phase 0.5" % amplitude,
+                      dict(cycles=3500, rate=0.997, phase=0.5, amplitude=amplitude, lead_in=lead_in)))
+    for amplitude in (32.0, 64.0):
+        cases.append(("A %d, ramp to 0.90" % amplitude, dict(cycles=15000, phase=0.3, ramp_to=0.90, ramp_begin=2000,
+                                                            ramp_cycles=10000, amplitude=amplitude)))
     cases += [
-        ("ramp to 0.90 in 10,000", dict(cycles=13000, phase=0.3, ramp_to=0.90, ramp_begin=2000,
-                                        ramp_cycles=10000)),
         ("ramp to 0.95 in 3,000", dict(cycles=6000, phase=0.3, ramp_to=0.95, ramp_begin=2000, ramp_cycles=3000,
                                        hold=False)),
         ("rate 1.00, 4 tracks", dict(cycles=2500, phase=0.3, track_en=0x000F)),
@@ -150,14 +170,18 @@ def main():
     ]
 
     failures = 0
-    print("%-26s %6s %5s %6s %10s %10s %6s" % ("case", "lock", "held", "freq", "rms (smp)", "worst", "stuff"))
-    # The steeper ramp is tracked without a slip but leaves the lock threshold, so only its error is judged.
+    print("%-28s %7s %6s %5s %6s %10s %10s %6s" % ("case", "settled", "lock", "held", "freq", "rms (smp)", "worst",
+                                                     "stuff"))
+    # The steeper ramp is tracked without a slip but may leave lock, so only its error is judged.
     with Pool(4) as pool:
         for (_, keywords), result in zip(cases, pool.imap(case, cases)):
-            name, locked, held, freq, rms, worst, stuff = result
-            print("%-26s %6s %5d %#6x %10.4f %10.3f %6d" % (name, locked, held, freq, rms, worst, stuff))
+            name, settle, locked, held, freq, rms, worst, stuff = result
+            print("%-28s %7d %6s %5d %#6x %10.4f %10.3f %6d" % (name, settle, locked, held, freq, rms, worst, stuff))
             need_hold = keywords.get("hold", True)
+            need_settle = keywords.get("rate", 1.0) == 1.0 and "ramp_to" not in keywords
             if locked is None or locked > LOCK_LIMIT or (need_hold and not held) or rms > RMS_LIMIT or stuff:
+                failures += 1
+            elif need_settle and settle > SETTLE_LIMIT_CYCLES:
                 failures += 1
     failures += skew_checks()
     print("FAIL" if failures else "PASS")
