@@ -32,6 +32,7 @@ cfg_blk_len     in    12    data symbols per block, values below 512 act as 512
 sym_data        out   8     interpolant
 sym_valid       out   1     interpolant valid
 sym_first       out   1     with ``sym_valid``, the first data symbol after a mark
+sym_skip        out   2     with ``sym_valid``, symbols a recentre dropped just before this one
 err             out   10    timing error, zero when not valid or not active
 active          out   1     track enabled and not in dropout
 blk_end         out   1     one-cycle pulse, both hold registers updated
@@ -64,7 +65,9 @@ mark's last symbol at interpolator out   ``sym_first`` with the next interpolant
 ======================================== ======================================== ======
 
 The error of an interpolant appears on ``err`` one cycle after the
-interpolant appears on ``sym_data``.
+interpolant appears on ``sym_data``. The skip count of section 4 travels
+with its interpolant through every stage and appears on ``sym_skip``
+together with it.
 
 The default of ``NTAPS`` is 4, the smallest length that keeps the eye of
 the read signal open by at least half the amplitude (section 2). The
@@ -89,6 +92,10 @@ mtr_track           5,695   6,291   7,028
 worst slack (ns)    +0.65   +0.59   +0.51
 partition estimate  28,280  30,664  33,612
 =================== ======= ======= =======
+
+The skip count adds 22 flip-flops per track. With it, the same synthesis
+gives 5,710 cells for ``mtr_track`` at ``NTAPS`` 4 with a worst slack of
++0.92 ns, against 5,695 cells and +0.72 ns from the same script without it.
 
 2. Farrow interpolator
 ======================
@@ -212,7 +219,7 @@ take one row per nonzero digit of each coefficient in canonical signed-digit
 form, and each multiply-add one row per bit of ``M`` and one for the addend.
 Every row holds its value with the sign bit inverted in place of a sign
 extension, and one constant row per tree removes the offsets this adds.
-``M``, the centre sample and ``emit`` travel with the data.
+``M``, the centre sample, ``emit`` and the skip count travel with the data.
 
 ===== ====================================================================
 Stage Content
@@ -273,7 +280,7 @@ Condition                   Next ``mu``                 ``emit`` ``win``
 ``x >= 4096``, ``win = 0``  ``x - 4096``                0 (skip) 0
 ``x < 0``, ``win < 2``      ``x + 4096``                1        ``win + 1`` (stuff)
 ``x < 0``, ``win = 2``      ``x + 4096``                1        2, ``stuff_ovf``
-recentre, ``win > 0``       ``x``                       1        ``win - 1``
+recentre, ``win > 0``       ``x``                       1        0, ``skip = win``
 otherwise                   ``x``                       1        unchanged
 =========================== =========================== ======== =====================
 
@@ -302,11 +309,21 @@ beyond the slack cannot move the window, so the instant jumps one sample
 later and one symbol is lost. ``stuff_ovf`` is then high for one cycle.
 
 The recentre flag is set by the last data symbol of a block (section 5) and
-is cleared in the cycle after ``win`` reaches 0. While it is set, a cycle
-that would leave ``win`` unchanged moves the window one sample forward. The
-interpolation instant then jumps one sample later, in the preamble of the
-next block, and about one preamble symbol is lost. Every block therefore
-starts with the full slack of two samples, so the next apply can stuff twice.
+is cleared in the cycle after ``win`` reaches 0. While it is set, the first
+cycle that would leave ``win`` unchanged moves the window forward by ``win``
+samples at once. The interpolation instant then jumps ``win`` samples
+later, about 13 symbols into the preamble of the next block, and that many
+preamble symbols are lost. Every block therefore starts with the full slack
+of two samples, so the next apply can stuff twice.
+
+The lost symbols are reported, because at the top symbol rate they would
+otherwise move the track's symbol positions against those of the other
+tracks. ``skip`` (2 bits) is ``win`` in the cycle of the move and 0 in
+every other cycle. It travels with the interpolant of that cycle, the first
+one after the lost symbols, to ``sym_skip``. The deskew FIFO then repeats a
+neighbouring symbol in their place (Samburu-MTR Deskew and Partition Logic,
+section 1.6). A stuff beyond the slack also loses a symbol but is not
+reported, because it is an error event of its own.
 
 Reset clears every register, so ``mu`` = 0 and ``win`` = 0.
 

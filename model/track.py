@@ -49,10 +49,12 @@ class PhaseAcc:
         self.offset = 0
         self.offset_step = 0
         self.pending = 0
+        self.skip = 0
         self.stuff_ovf = 0
 
     def outputs(self):
-        return {"mu": self.mu, "win": self.win, "emit": self.emit, "stuff_ovf": self.stuff_ovf}
+        return {"mu": self.mu, "win": self.win, "emit": self.emit, "skip": self.skip,
+                "stuff_ovf": self.stuff_ovf}
 
     def step(self, loop_phase, off_value, off_apply, recentre):
         out = self.outputs()
@@ -64,6 +66,7 @@ class PhaseAcc:
 
         win = self.win
         emit = 1
+        skip = 0
         overflow = 0
         if x >= self.ONE:
             mu = x - self.ONE
@@ -79,13 +82,16 @@ class PhaseAcc:
                 overflow = 1
         else:
             mu = x
+            # a recentre drops the whole slack at once
             if self.pending and win > 0:
-                win -= 1
+                skip = win
+                win = 0
 
         self.pending = int((self.pending or recentre) and win != 0)
         self.mu = mu
         self.win = win
         self.emit = emit
+        self.skip = skip
         self.stuff_ovf = overflow
         self.theta = wrap(loop_phase, bits)
         self.offset_step = signed(wrap(off_value, bits) - self.offset, bits)
@@ -118,11 +124,13 @@ class Farrow:
         self.h0 = {"h": 0, "valid": 0}
         self.y = 0
         self.valid = 0
+        # skip count of every stage, beside valid
+        self.skips = [0] * 10
 
     def outputs(self):
-        return {"y": self.y, "valid": self.valid}
+        return {"y": self.y, "valid": self.valid, "skip": self.skips[-1]}
 
-    def step(self, sample, mu, win, emit):
+    def step(self, sample, mu, win, emit, skip=0):
         out = self.outputs()
         n = self.ntaps
         w = self.w
@@ -178,6 +186,7 @@ class Farrow:
         self.h0 = h0
         self.y = y
         self.valid = valid
+        self.skips = [skip] + self.skips[:-1]
         return out
 
 
@@ -502,6 +511,8 @@ class Track:
         self.sync = SyncDet()
         self.dropout = Dropout()
         self.blk = BlkErr()
+        # skip count beside sym_data
+        self.skips = [0, 0]
 
     def step(self, sample, loop_phase, off_value, off_apply, enable, drop_thr, sync_tol, blk_len):
         ph = self.phase.outputs()
@@ -514,6 +525,7 @@ class Track:
             "sym_data": wrap(sy["sym_data"], 8),
             "sym_valid": sy["sym_valid"],
             "sym_first": sy["sym_first"],
+            "sym_skip": self.skips[-1],
             "err": wrap(te["err"], 10),
             "active": 1 - dr["drop"],
             "blk_end": bl["blk_end"],
@@ -524,7 +536,8 @@ class Track:
             "stuff_ovf": ph["stuff_ovf"],
         }
         self.phase.step(loop_phase, off_value, off_apply, sy["last_tag"])
-        self.farrow.step(sample, ph["mu"], ph["win"], ph["emit"])
+        self.farrow.step(sample, ph["mu"], ph["win"], ph["emit"], ph["skip"])
+        self.skips = [fa["skip"]] + self.skips[:-1]
         self.ted.step(fa["y"], fa["valid"], 1 - dr["drop"])
         self.sync.step(fa["y"], fa["valid"], sync_tol, blk_len)
         self.dropout.step(fa["y"], fa["valid"], enable, drop_thr)

@@ -67,7 +67,8 @@ def phase_acc_case(cycles=6000, seed=11):
             offset = shadow
         out = acc.step(theta, shadow, apply, recentre)
         word = (theta << 36) | (shadow << 20) | (apply << 19) | (recentre << 18)
-        word |= (out["mu"] << 4) | (out["win"] << 2) | (out["emit"] << 1) | out["stuff_ovf"]
+        word |= (out["skip"] << 16) | (out["mu"] << 4) | (out["win"] << 2) | (out["emit"] << 1)
+        word |= out["stuff_ovf"]
         lines.append(f"{word:013x}")
     return lines, limits
 
@@ -154,7 +155,7 @@ def track_case(ntaps, cycles, seed=5):
         outputs = out["sym_data"] | (out["sym_valid"] << 8) | (out["sym_first"] << 9)
         outputs |= (out["err"] << 10) | (out["active"] << 20) | (out["blk_end"] << 21)
         outputs |= (out["blk_err_hold"] << 22) | (out["blk_drop_hold"] << 38) | (out["lock"] << 39)
-        outputs |= (out["drop"] << 40) | (out["stuff_ovf"] << 41)
+        outputs |= (out["drop"] << 40) | (out["stuff_ovf"] << 41) | (out["sym_skip"] << 42)
         lines.append(f"{inputs:019x}{outputs:011x}")
 
     # every complete data block decodes to the transmitted data
@@ -252,7 +253,7 @@ def recentre_case(ntaps, cycles, seed=7):
         outputs = out["sym_data"] | (out["sym_valid"] << 8) | (out["sym_first"] << 9)
         outputs |= (out["err"] << 10) | (out["active"] << 20) | (out["blk_end"] << 21)
         outputs |= (out["blk_err_hold"] << 22) | (out["blk_drop_hold"] << 38) | (out["lock"] << 39)
-        outputs |= (out["drop"] << 40) | (out["stuff_ovf"] << 41)
+        outputs |= (out["drop"] << 40) | (out["stuff_ovf"] << 41) | (out["sym_skip"] << 42)
         lines.append(f"{inputs:019x}{outputs:011x}")
 
     valid = [o for o in outs if o["sym_valid"]]
@@ -262,9 +263,13 @@ def recentre_case(ntaps, cycles, seed=7):
     # no data symbol lost, no stuff beyond the slack
     assert len(firsts) == 4 and not any(errors)
     assert not any(o["stuff_ovf"] for o in outs)
+    # every recentre that drops symbols flags them beside sym_data
+    skips = [o["sym_skip"] for o in valid if o["sym_skip"]]
+    assert skips
     summary = {
         "firsts": firsts,
         "bit_errors": errors,
+        "skips": skips,
         "applies": applies[:3],
         "stuff_ovf": sum(o["stuff_ovf"] for o in outs),
     }

@@ -14,8 +14,10 @@ module farrow
   input  logic [11:0] mu,
   input  logic [1:0]  win,
   input  logic        emit,
+  input  logic [1:0]  skip,
   output logic [7:0]  y,
-  output logic        y_valid
+  output logic        y_valid,
+  output logic [1:0]  y_skip
 );
 
   localparam int CENTRE = (NTAPS - 1) / 2;
@@ -181,18 +183,21 @@ module farrow
   logic [NTAPS-1:0][7:0] window;
   logic [MU_BITS-1:0]    mu_1;
   logic                  valid_1;
+  logic [1:0]            skip_1;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       window <= '0;
       mu_1 <= '0;
       valid_1 <= 1'b0;
+      skip_1 <= '0;
     end else begin
       for (int m = 0; m < NTAPS; m++) begin
         window[m] <= line[32'(win) + NTAPS - 1 - m];
       end
       mu_1 <= mu[11 -: MU_BITS];
       valid_1 <= emit;
+      skip_1 <= skip;
     end
   end
 
@@ -209,6 +214,7 @@ module farrow
   logic signed [7:0]     centre_2;
   logic [MU_BITS-1:0]    mu_2;
   logic                  valid_2;
+  logic [1:0]            skip_2;
 
   assign save_v1 = carry_save(branch_rows(1, window), ROWS_V1);
   assign save_v2 = carry_save(branch_rows(2, window), ROWS_V2);
@@ -225,6 +231,7 @@ module farrow
       centre_2 <= '0;
       mu_2 <= '0;
       valid_2 <= 1'b0;
+      skip_2 <= '0;
     end else begin
       sum1_2 <= save_v1[0][W_V1-1:0];
       carry1_2 <= save_v1[1][W_V1-1:0];
@@ -235,6 +242,7 @@ module farrow
       centre_2 <= window[CENTRE];
       mu_2 <= mu_1;
       valid_2 <= valid_1;
+      skip_2 <= skip_1;
     end
   end
 
@@ -253,6 +261,7 @@ module farrow
   logic signed [7:0]      centre_3;
   logic [MU_BITS-1:0]     mu_3;
   logic                   valid_3;
+  logic [1:0]             skip_3;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
@@ -262,6 +271,7 @@ module farrow
       centre_3 <= '0;
       mu_3 <= '0;
       valid_3 <= 1'b0;
+      skip_3 <= '0;
     end else begin
       a1_3 <= v1_2[W_V1-1:SHIFT];
       a2_3 <= v2_2[W_V2-1:SHIFT];
@@ -269,6 +279,7 @@ module farrow
       centre_3 <= centre_2;
       mu_3 <= mu_2;
       valid_3 <= valid_2;
+      skip_3 <= skip_2;
     end
   end
 
@@ -280,6 +291,7 @@ module farrow
   logic signed [7:0]      centre_4;
   logic [MU_BITS-1:0]     mu_4;
   logic                   valid_4;
+  logic [1:0]             skip_4;
 
   assign save_h2 = carry_save(product_rows(WIDE'(a3_3), W_A3, mu_3, WIDE'(a2_3), W_A2), ROWS_H);
 
@@ -291,6 +303,7 @@ module farrow
       centre_4 <= '0;
       mu_4 <= '0;
       valid_4 <= 1'b0;
+      skip_4 <= '0;
     end else begin
       sum_4 <= save_h2[0][T_H2-1:0];
       carry_4 <= save_h2[1][T_H2-1:0];
@@ -298,6 +311,7 @@ module farrow
       centre_4 <= centre_3;
       mu_4 <= mu_3;
       valid_4 <= valid_3;
+      skip_4 <= skip_3;
     end
   end
 
@@ -308,6 +322,7 @@ module farrow
   logic signed [7:0]      centre_5;
   logic [MU_BITS-1:0]     mu_5;
   logic                   valid_5;
+  logic [1:0]             skip_5;
 
   assign total_h2 = sum_4 + carry_4;
 
@@ -318,12 +333,14 @@ module farrow
       centre_5 <= '0;
       mu_5 <= '0;
       valid_5 <= 1'b0;
+      skip_5 <= '0;
     end else begin
       h2_5 <= total_h2[T_H2-1:MU_BITS];
       a1_5 <= a1_4;
       centre_5 <= centre_4;
       mu_5 <= mu_4;
       valid_5 <= valid_4;
+      skip_5 <= skip_4;
     end
   end
 
@@ -334,6 +351,7 @@ module farrow
   logic signed [7:0]    centre_6;
   logic [MU_BITS-1:0]   mu_6;
   logic                 valid_6;
+  logic [1:0]           skip_6;
 
   assign save_h1 = carry_save(product_rows(WIDE'(h2_5), W_H2, mu_5, WIDE'(a1_5), W_A1), ROWS_H);
 
@@ -344,12 +362,14 @@ module farrow
       centre_6 <= '0;
       mu_6 <= '0;
       valid_6 <= 1'b0;
+      skip_6 <= '0;
     end else begin
       sum_6 <= save_h1[0][T_H1-1:0];
       carry_6 <= save_h1[1][T_H1-1:0];
       centre_6 <= centre_5;
       mu_6 <= mu_5;
       valid_6 <= valid_5;
+      skip_6 <= skip_5;
     end
   end
 
@@ -359,6 +379,7 @@ module farrow
   logic signed [7:0]      centre_7;
   logic [MU_BITS-1:0]     mu_7;
   logic                   valid_7;
+  logic [1:0]             skip_7;
 
   assign total_h1 = sum_6 + carry_6;
 
@@ -368,11 +389,13 @@ module farrow
       centre_7 <= '0;
       mu_7 <= '0;
       valid_7 <= 1'b0;
+      skip_7 <= '0;
     end else begin
       h1_7 <= total_h1[T_H1-1:MU_BITS];
       centre_7 <= centre_6;
       mu_7 <= mu_6;
       valid_7 <= valid_6;
+      skip_7 <= skip_6;
     end
   end
 
@@ -384,6 +407,7 @@ module farrow
   logic [T_H0-1:0]        sum_8;
   logic [T_H0-1:0]        carry_8;
   logic                   valid_8;
+  logic [1:0]             skip_8;
 
   assign v0_7 = {centre_7, HORNER_FRAC'((1 << (HORNER_FRAC - 1)) + 1)};
   assign save_h0 = carry_save(product_rows(WIDE'(h1_7), W_H1, mu_7, WIDE'(v0_7), W_V0), ROWS_H);
@@ -393,10 +417,12 @@ module farrow
       sum_8 <= '0;
       carry_8 <= '0;
       valid_8 <= 1'b0;
+      skip_8 <= '0;
     end else begin
       sum_8 <= save_h0[0][T_H0-1:0];
       carry_8 <= save_h0[1][T_H0-1:0];
       valid_8 <= valid_7;
+      skip_8 <= skip_7;
     end
   end
 
@@ -404,6 +430,7 @@ module farrow
   logic [T_H0-1:0]        total_h0;
   logic signed [W_H0-1:0] h0_9;
   logic                   valid_9;
+  logic [1:0]             skip_9;
 
   assign total_h0 = sum_8 + carry_8;
 
@@ -411,9 +438,11 @@ module farrow
     if (!rst_smp_n) begin
       h0_9 <= '0;
       valid_9 <= 1'b0;
+      skip_9 <= '0;
     end else begin
       h0_9 <= total_h0[T_H0-1:MU_BITS+HORNER_FRAC];
       valid_9 <= valid_8;
+      skip_9 <= skip_8;
     end
   end
 
@@ -428,6 +457,7 @@ module farrow
     if (!rst_smp_n) begin
       y <= '0;
       y_valid <= 1'b0;
+      y_skip <= '0;
     end else begin
       if (over) begin
         y <= 8'h7F;
@@ -437,6 +467,7 @@ module farrow
         y <= h0_9[7:0];
       end
       y_valid <= valid_9;
+      y_skip <= skip_9;
     end
   end
 

@@ -19,6 +19,7 @@ module mtr_track #(
   output logic [7:0]  sym_data,
   output logic        sym_valid,
   output logic        sym_first,
+  output logic [1:0]  sym_skip,
   output logic [9:0]  err,
   output logic        active,
   output logic        blk_end,
@@ -32,8 +33,11 @@ module mtr_track #(
   logic [11:0] mu;
   logic [1:0]  win;
   logic        emit;
+  logic [1:0]  skip;
   logic [7:0]  y;
   logic        y_valid;
+  logic [1:0]  y_skip;
+  logic [1:0]  stage_skip;
   logic        data_tag;
   logic        last_tag;
 
@@ -49,6 +53,7 @@ module mtr_track #(
     .mu         (mu),
     .win        (win),
     .emit       (emit),
+    .skip       (skip),
     .stuff_ovf  (stuff_ovf)
   );
 
@@ -61,8 +66,10 @@ module mtr_track #(
     .mu        (mu),
     .win       (win),
     .emit      (emit),
+    .skip      (skip),
     .y         (y),
-    .y_valid   (y_valid)
+    .y_valid   (y_valid),
+    .y_skip    (y_skip)
   );
 
   ted u_ted (
@@ -88,6 +95,17 @@ module mtr_track #(
     .last_tag     (last_tag),
     .lock         (lock)
   );
+
+  // skip count beside sym_data, two cycles after the interpolator
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      stage_skip <= '0;
+      sym_skip   <= '0;
+    end else begin
+      stage_skip <= y_skip;
+      sym_skip   <= stage_skip;
+    end
+  end
 
   dropout u_dropout (
     .clk_smp      (clk_smp),

@@ -13,6 +13,7 @@ module phase_acc (
   output logic [11:0] mu,
   output logic [1:0]  win,
   output logic        emit,
+  output logic [1:0]  skip,
   output logic        stuff_ovf
 );
 
@@ -29,6 +30,7 @@ module phase_acc (
   logic        backward;
   logic [1:0]  win_next;
   logic        emit_next;
+  logic [1:0]  skip_next;
   logic        overflow_next;
 
   // Phase step
@@ -43,9 +45,12 @@ module phase_acc (
   assign forward = ~x[13] & x[12];
 
   // Slack decision
+  // A recentre drops the whole slack at once and reports how many samples
+  // the window moved, so that deskew can give the dropped symbols back.
   always_comb begin
     win_next = win;
     emit_next = 1'b1;
+    skip_next = 2'd0;
     overflow_next = 1'b0;
     if (forward) begin
       if (win != 2'd0) begin
@@ -60,7 +65,8 @@ module phase_acc (
         overflow_next = 1'b1;
       end
     end else if (recentre_pending && win != 2'd0) begin
-      win_next = win - 2'd1;
+      win_next = 2'd0;
+      skip_next = win;
     end
   end
 
@@ -69,6 +75,7 @@ module phase_acc (
       mu <= '0;
       win <= '0;
       emit <= 1'b0;
+      skip <= '0;
       stuff_ovf <= 1'b0;
       theta_last <= '0;
       offset <= '0;
@@ -78,6 +85,7 @@ module phase_acc (
       mu <= x[11:0];
       win <= win_next;
       emit <= emit_next;
+      skip <= skip_next;
       stuff_ovf <= overflow_next;
       theta_last <= loop_phase[13:0];
       if (off_apply) begin

@@ -16,6 +16,7 @@ module tb_phase_acc;
   logic [11:0] mu;
   logic [1:0]  win;
   logic        emit;
+  logic [1:0]  skip;
   logic        stuff_ovf;
 
   logic [51:0] vectors [CYCLES];
@@ -31,6 +32,7 @@ module tb_phase_acc;
     .mu         (mu),
     .win        (win),
     .emit       (emit),
+    .skip       (skip),
     .stuff_ovf  (stuff_ovf)
   );
 
@@ -41,10 +43,10 @@ module tb_phase_acc;
     repeat (2) @(negedge clk_smp);
     rst_smp_n = 1'b1;
     for (int n = 0; n < CYCLES; n++) begin
-      if ({mu, win, emit, stuff_ovf} != vectors[n][15:0]) begin
+      if ({skip, mu, win, emit, stuff_ovf} != vectors[n][17:0]) begin
         errors++;
         if (errors < 10) begin
-          $display("cycle %0d: mu %h win %0d emit %0b ovf %0b, expected %h", n, mu, win, emit, stuff_ovf, vectors[n][15:0]);
+          $display("cycle %0d: skip %0d mu %h win %0d emit %0b ovf %0b, expected %h", n, skip, mu, win, emit, stuff_ovf, vectors[n][17:0]);
         end
       end
       loop_phase = vectors[n][51:36];

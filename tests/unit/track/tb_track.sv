@@ -23,6 +23,7 @@ module tb_track #(
   logic [7:0]  sym_data;
   logic        sym_valid;
   logic        sym_first;
+  logic [1:0]  sym_skip;
   logic [9:0]  err;
   logic        active;
   logic        blk_end;
@@ -54,6 +55,7 @@ module tb_track #(
     .sym_data      (sym_data),
     .sym_valid     (sym_valid),
     .sym_first     (sym_first),
+    .sym_skip      (sym_skip),
     .err           (err),
     .active        (active),
     .blk_end       (blk_end),
@@ -66,7 +68,7 @@ module tb_track #(
 
   always #2.5 clk_smp = ~clk_smp;
 
-  assign seen = {2'b00, stuff_ovf, drop, lock, blk_drop_hold, blk_err_hold, blk_end, active, err, sym_first, sym_valid, sym_data};
+  assign seen = {sym_skip, stuff_ovf, drop, lock, blk_drop_hold, blk_err_hold, blk_end, active, err, sym_first, sym_valid, sym_data};
 
   initial begin
     if (CASE == 1) begin
