@@ -73,7 +73,9 @@ valid and ready are high. Valid, once high, stays high with the same data
 until the word is transferred. Every track starts its output at the same
 symbol, and the four valid bits follow one common cadence, so the 16 streams
 are aligned in content always, and in time while the four ready inputs are
-equal.
+equal. Note that a track's lane can carry one or two preamble symbols
+repeated in place of symbols dropped when its interpolator returns its stuff
+slack after a block. The marks and the data of every lane stay aligned.
 
 1.3 Servo
 ---------
@@ -167,14 +169,14 @@ Addr  Name           Access Reset    Content
 0x00  ID             RO     0x4D54   block identifier
 0x01  CTRL           RW     0x0003   bit 0 loop enable, bit 1 solver enable
 0x02  TRACK_EN       RW     0xFFFF   track enable, bit t for track t
-0x03  KP             RW     0x001C   proportional gain, unsigned, 8 bits
-0x04  KI             RW     0x0014   integral gain, unsigned, 8 bits
+0x03  KP             RW     0x0020   proportional gain, unsigned, 8 bits
+0x04  KI             RW     0x0010   integral gain, unsigned, 8 bits
 0x05  DROP_THR       RW     0x0018   envelope threshold, 8 bits
 0x06  SYNC_TOL       RW     0x0002   mark mismatch tolerance, 3 bits
 0x07  SLOPE_THR      RW     0x00A0   fit denominator threshold for a slope update, 16 bits
 0x08  BLK_LEN        RW     0x0400   data symbols per block, 12 bits, values below 512 read and act as 512
 0x09  OFF_CLAMP      RW     0x0800   largest offset step per apply, 12 fraction bits, values above 0x0BFF act as 0x0BFF
-0x0A  LOCK_THR       RW     0x0020   loop lock threshold on the mean error magnitude
+0x0A  LOCK_THR       RW     0x0030   loop lock threshold on the mean error magnitude
 0x10  LOCK           RO     0x0000   sync lock, bit t for track t
 0x11  DROP           RO     0x0000   dropout, bit t for track t
 0x12  OVF            W1C    0x0000   FIFO overflow seen, bit t for track t

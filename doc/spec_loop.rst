@@ -114,15 +114,36 @@ first cycle at or above it, or when the loop holds.
 3. Gains and acquisition
 ========================
 
-3.1 Loop transfer function
+3.1 Detector gain
+-----------------
+
+The timing-error detector of the track data path, with the ``NTAPS`` 4
+interpolator, gives the gains ``Kd`` below in counts per sample of timing
+error on one interpolant. They are measured on ``model/system.py``
+(``detector_gain``) with the loop and the solver off and the 16 tracks held
+at fixed timing errors from -0.2 to +0.2 sample, on the read signal of
+section 2.4 of the block specification.
+
+=========== ========= ========= ========= =========
+Pattern     Roll-off  A = 32    A = 48    A = 64
+=========== ========= ========= ========= =========
+data        0.10      44.9      67.3      89.8
+data        0.25      44.1      66.4      88.4
+preamble    0.10      99.5      148.9     199.3
+preamble    0.25      99.2      150.0     199.6
+=========== ========= ========= ========= =========
+
+The gain is proportional to the amplitude and nearly independent of the
+roll-off. The preamble carries a transition in every second symbol, while
+the data carry one in every four on average, so the preamble gives 2.2 times
+the gain of data. Over the supported signal ``Kd`` therefore spans 44 to 200,
+a factor of 4.5.
+
+3.2 Loop transfer function
 --------------------------
 
-The timing-error detector of the track data path, with the real
-interpolator (``NTAPS`` = 4) at an amplitude of 80, gives ``Kd`` = 136 counts
-per sample of timing error on random data and 250 on the preamble, where
-every symbol pair carries a transition or a slope. The scaled error ``e`` is
-``2 * Kd * x`` for a common timing error ``x`` in samples. Per ``clk_smp``
-cycle the loop is then
+The scaled error ``e`` is ``2 * Kd * x`` for a common timing error ``x`` in
+samples. Per ``clk_smp`` cycle the loop is
 
     ``L(s) = (Kp / s) * exp(-29 s) + (Ki / s^2) * exp(-31 s)``
 
@@ -133,62 +154,97 @@ partition pin register, the phase accumulator, the interpolator, the detector
 and section 4 back to ``step``, plus half a cycle each for the pair sum and
 the two-cycle hold of ``step``. The integral path takes one ``clk_half``
 stage more. The figures below are taken from this function at the reset
-gains, KP = 0x1C and KI = 0x14.
+gains, KP = 0x20 and KI = 0x10, at the four corners of the detector gain.
+The ramp error is that of a symbol-rate ramp of 0.1 of the sample rate over
+10,000 cycles, ``1e-5 / Ki``.
 
-=================== ========== ========== ===============================
-Quantity            Data       Preamble   Unit
-=================== ========== ========== ===============================
-Kp                  0.0145     0.0267     per cycle
-Ki                  1.6e-4     3.0e-4     per cycle squared
-damping             0.57       0.77
-natural frequency   0.0127     0.0173     rad per cycle
-crossover           0.0171     0.0282     rad per cycle
-phase margin        28         21         degrees
-gain margin         9.9        4.6        dB, at 0.046 rad per cycle
-=================== ========== ========== ===============================
+=================== ========== ========== ========== ========== ======================
+Quantity            A 32 data  A 64 data  A 32 pre.  A 64 pre.  Unit
+=================== ========== ========== ========== ========== ======================
+Kd                  44         89         99         200        counts per sample
+Kp                  0.0054     0.0109     0.0121     0.0244     per cycle
+Ki                  4.2e-5     8.5e-5     9.4e-5     1.9e-4     per cycle squared
+damping             0.41       0.59       0.62       0.88
+natural frequency   0.0065     0.0092     0.0097     0.0138     rad per cycle
+crossover           0.0076     0.0126     0.0137     0.0252     rad per cycle
+phase margin        31         37         37         31         degrees
+gain margin         19.2       13.0       12.1       6.0        dB, at 0.049 rad per cycle
+ramp error          0.24       0.12       0.11       0.05       sample
+=================== ========== ========== ========== ========== ======================
 
-The delay sets the bandwidth. With KP = 0x40 the preamble crossover lies
-at 0.061 rad per cycle, where the delay alone turns the phase by 101
-degrees, and the loop is unstable there (phase margin -26 degrees, gain
-margin -3.7 dB). Note that a loop which acquires on the preamble must be
-stable at the preamble's detector gain, which is 1.8 times that of data.
+The gains are a compromise between the two ends. The loop delay bounds the
+crossover at the highest gain, and the speed ramp bounds the integral gain
+at the lowest, because its static error is the slope over ``Ki``. The
+reset values give equal phase margins at both ends. A higher KI lowers the
+ramp error and the margins together (KI = 0x14 with KP = 0x21: 0.19 sample,
+26 degrees). A lower KI leaves more margin but loses the ramp at amplitude
+32 (KI = 0x0C with KP = 0x18: the loop slips cycles within the first 800
+cycles of the ramp). The former values, KP = 0x1C and KI = 0x14, set on a signal of
+roll-off 0.5 and amplitude 80, give 25 degrees and 6.6 dB at the highest gain
+and 22 degrees at the lowest.
 
-3.2 Acquisition and tracking
+The error is not normalised by the track's amplitude. The amplitude range is
+exactly one octave, and a power-of-two scale chosen from the dropout
+envelope cannot narrow it, because each scale step leaves a factor of two
+between the ends of its own range. A finer scale needs a multiplier per track
+in the partition, and even an exact one leaves the factor of 2.2 between
+preamble and data. With that factor alone, a phase margin of 40 degrees and a
+gain margin of 8 dB at the preamble still leave a ramp error of 0.20 sample
+on data, so the gain is not worth the cells.
+
+3.3 Acquisition and tracking
 ----------------------------
 
 The closed loop of the 16 tracks is modelled cycle by cycle in
 ``model/system.py`` with the bit-exact unit models and the register depths
 of ``mtr_quad`` and ``mtr_top``, on the tape of the top-level testbench
-(lead-in preamble, blocks of 512 data symbols, per-track delay of an integer
-skew plus the tape phase plus 0.01 sample per track). Lock cycles include
-the 512 cycles of lock qualification. The results at the reset gains are
-listed below.
+(blocks of 512 data symbols in runs of 2 to 6, roll-off 0.25, per-track
+delay of an integer skew plus the tape phase plus 0.01 sample per track).
+At amplitude 32 the tape starts in data, which is the lowest detector gain.
+At amplitude 64 it starts with the lead-in of 1,024 preamble symbols, which
+is the highest. A case is settled from the cycle after which every track
+stays within 0.15 sample of its final timing. Lock cycles include the 512
+cycles of lock qualification. The results at the reset gains are listed
+below, from ``tests/unit/loops/system_loop.py``.
 
-========================================== ============ ========== ===================
-Case                                       Lock cycle   ``freq``   Worst error
-========================================== ============ ========== ===================
-rate 1.00, tape phase 0 to 0.9 in 0.1      543 to 809   0          0.086 sample
-rate 0.995, tape phase 0, 0.3, 0.6         703 to 847   0x015      0.087 sample
-rate 1.00 to 0.90 over 10,000 cycles       769, held    0x1C7      0.206 sample
-rate 1.00 to 0.95 over 3,000 cycles        769          0x0D8      0.247 sample
-rate 1.00, 4 tracks and 1 track active     769, 765     0          0.085 sample
-========================================== ============ ========== ===================
+========================================== ============ ============ ========== ===================
+Case                                       Settled      Lock cycle   ``freq``   Worst error
+========================================== ============ ============ ========== ===================
+A 32, rate 1.00, tape phase 0 to 0.9       0 to 608     559 to 567   0          0.084 sample
+A 64, rate 1.00, tape phase 0 to 0.9       0 to 206     545 to 763   0          0.083 sample
+A 32, rate 0.997, tape phase 0.5           817          563          0x00D      0.112 sample
+A 64, rate 0.997, tape phase 0.5           161          707          0x00C      0.088 sample
+A 32, rate 1.00 to 0.90 over 10,000 cycles tracked      641, held    0x1C8      0.377 sample
+A 64, rate 1.00 to 0.90 over 10,000 cycles tracked      723, held    0x1C7      0.195 sample
+A 56, rate 1.00 to 0.95 over 3,000 cycles  tracked      729          0x0D8      0.309 sample
+A 56, rate 1.00, 4 tracks and 1 track      137, 67      707, 621     0          0.022 sample
+========================================== ============ ============ ========== ===================
 
-A ramp of the symbol rate leaves a static timing error of its slope over
-``Ki``, about 0.07 sample at 0.1 of the sample rate in 10,000 cycles. Its
-mean error magnitude (``acc >>> 4``) then lies at 17 to 26, which the lock
-threshold of 0x20 holds, while a loop that slips cycles lies at 50 or more.
-The ramp of 3,000 cycles is tracked without a slip but leaves lock.
+Every tape phase at rate 1.00 settles within 610 cycles. The worst error
+includes the spread of 0.15 sample across the tracks that the solver
+removes. In the ramps it is the static error of section 3.2 plus that
+spread.
 
 The hold-in range is the integrator range, 1.00 to 0.890. The pull-in range
-from an integrator value is at least 0.5% and less than 1% of the symbol
-rate. The proportional
-path can hold at most ``Kp`` times the detector's largest output, which is
-0.011 sample per cycle on the preamble, and the cycle slips of a larger
-offset arrive at the loop 28 cycles late, which is a quarter of the slip
-period at 1%, so they give the integrator no mean error. A tape that starts
-at 0.99 of the sample rate from reset therefore slips cycles and is not
-acquired. A step in tape speed larger than 0.5% must be made as a ramp.
+from the integrator's floor is at least 0.3% and less than 0.5% of the
+symbol rate. At rate 0.995 the loop slips cycles for 3,000 cycles at both
+amplitudes, from the preamble lead-in or from data, at tape phases 0 and
+0.5. The proportional path cannot hold the offset at the detector's largest
+output, and the slips give the integrator almost no mean error. A tape that starts at 0.995 of the
+sample rate from reset is therefore not acquired, and a step in tape speed
+larger than 0.3% must be made as a ramp.
+
+3.4 Lock threshold
+------------------
+
+The lock detector's mean error magnitude (``acc >>> 4``) lies at 0 to 6 in
+lock at rate 1.00 and rises to 40 in a ramp to 0.90 at either amplitude.
+``LOCK_THR`` is 0x30, so lock is held through the ramp. While the loop slips
+cycles at rate 0.995 the same value lies at 4 to 21 at amplitude 32 and 7 to
+26 at amplitude 64, because the 16 tracks' errors average out over a slip.
+Note that ``loop_lock`` therefore shows that the common error is small, and
+not that the loop is locked. A slipping loop can be told only from the
+tracks' sync lock, which needs correct decisions over a whole mark.
 
 4. Latency
 ==========
@@ -217,7 +273,7 @@ The common phase is updated 17 ``clk_smp`` cycles after the interpolant (16
 when the spine input register is loaded on the edge before a ``clk_half``
 edge), against a limit of 22. The partition pin register, the phase
 accumulator and the 10 interpolator stages close the loop outside this
-bound, and the whole loop is 28 edges (section 3.1).
+bound, and the whole loop is 28 edges (section 3.2).
 
 5. Timing
 =========
