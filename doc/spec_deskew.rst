@@ -38,7 +38,9 @@ address in one cycle.
 
 The mark position of a track is the write count of its interpolant with
 ``sym_first``. It crosses to ``clk_half`` with a toggle and is held in
-``mark``, and the track's found flag is set if the track is enabled.
+``mark``, and the track's found flag is set if the track is enabled. The
+write count of an interpolant with a nonzero ``sym_skip`` crosses the same
+way, with the count, into the drop record of section 1.6.
 
 1.2 Track state
 ---------------
@@ -65,7 +67,7 @@ track without a mark at a start raises ``sts_nomark``.
 ======================== ===================================================
 Condition                New read position
 ======================== ===================================================
-found                    ``R = mark - P + S`` (``aligned``)
+found                    ``R = mark - P + S`` (``aligned``), section 1.6
 overflow in this cycle   unchanged, track becomes idle
 not found, ``run`` set   unchanged, the track keeps its alignment
 not found, idle          ``R = Wh - lag`` (positioned)
@@ -86,8 +88,9 @@ flag set.
 ----------------
 
 Each track reports a due position on ``dsk_mark``. For an aligned track it
-is ``mark - R + S``, the read count at which its first data symbol is read
-under its present base. For any other track it is the start position at
+is ``mark + n - R + S``, the read count at which its first data symbol is read
+under its present base, where ``n`` is the count of dropped symbols that
+the reads have not yet passed (section 1.6). For any other track it is the start position at
 which its data will just about exist when the start arrives:
 ``S + lag - min(age, 256) - 16`` where ``age = Wh - mark`` and ages of 512 and
 above count as 0. The limit of 256 keeps the value within half the position
@@ -131,9 +134,45 @@ even        ``{entry[15:8], entry[7:0]}``
 odd         ``{entry[7:0], previous[15:8]}``
 =========== ==================================================
 
-Port B output is registered before any logic. The SRAM keeps its output
+A word that repeats a symbol (section 1.6) carries its low byte in both
+halves. Port B output is registered before any logic. The SRAM keeps its output
 until the next read, so a word that the read register cannot take yet waits
 there. The lane is zero when the track is disabled or was not read.
+
+1.6 Dropped symbols
+-------------------
+
+At the end of every block a track that holds stuff slack drops one or two
+preamble symbols (Samburu-MTR Track Data Path, section 4). Its later
+symbols then sit at write counts one or two lower than the other tracks'
+equal symbols. The FIFO gives the symbols back on the read side, so that
+the due position does not change and no start has to move the track.
+
+The drop record holds the write count ``D`` of the first symbol after the
+drop and the count ``n`` (0 to 2). The read of the pair at ``R`` with
+``D - R`` equal to 0 or 1 repeats the earlier symbol of the pair in both
+halves, and the read position then advances by 1 in place of 2. ``D`` takes
+``R + 1`` and ``n`` falls by one, so a second dropped symbol repeats on the
+next word. From there on the track reads every symbol with its base one
+lower per dropped symbol. Its lanes carry the same symbols as the others,
+except the one or two words at the drop, whose repeated symbol stands in
+place of a preamble symbol. No prime read is needed, because the byte kept
+from the last read is the right one for an odd ``R``.
+
+Only a running track repeats. The record is set by every new drop, and
+cleared by disable and when ``Wh - D`` lies in 576 to 639, so that a track
+that was idle never finds an old record. A start with a mark of the track
+keeps the read position when ``mark + n - P + S`` equals ``R``. Otherwise
+it takes that value when it lies at or before ``D``, which keeps the record,
+and ``mark - P + S`` with the record cleared when it lies after ``D``.
+
+The drop lies about 80 symbols before the next mark, and at the top rate the
+reads pass it 8 to 500 symbols after it was written. A record is therefore
+always passed before the next drop of the same track. The logic adds about
+340 cells per track. The deskew part of the partition (four FIFOs with the
+SRAM as a black box and ``dsk_read``) was synthesized as in section 1 of the
+track data path document. It gives 5,546 cells and a worst ``clk_half``
+slack of +1.20 ns, against 4,197 cells and +2.05 ns without the record.
 
 2. Partition read control and detector output
 =============================================
@@ -319,10 +358,11 @@ Note that the new bases are used 14 or 15 ``clk_smp`` cycles after the last
 mark's ``sym_first``, while at a symbol rate equal to the sample rate the read
 count reaches the latest track's first data symbol about 12 cycles after it.
 A start therefore usually arrives after ``S`` has passed ``P``. This is
-harmless while no base moves. A track whose due differs from ``P``, for
-example after a recentre has dropped one of its preamble symbols, is moved
-after its first data symbols were read, so its mark leaves one word away from
-the others and one symbol is repeated or lost after it.
+harmless because no base moves at a start of aligned tracks. The symbols that
+a recentre drops are given back at the drop (section 1.6), so they do not
+change the due. Only a track that lies apart from the others by a whole
+symbol, after a slip or a missed mark, is moved late, and its mark then
+leaves one word away from the others.
 
 6. Stall budget
 ===============
@@ -398,7 +438,13 @@ nomark      rate 0.95, a missed mark of an aligned track, a missed first mark, a
 stall0      rate 1.0, spread 480, a burst of ``det_ready`` low of the budget found by the model
 stall1      the same burst one cycle longer, overflow expected
 dropback    rate 0.95, the latest track in dropout while a backlog drains, reads held on its return
+recentre    rate 1.0, ``BLK_LEN`` 1024, spread 480, drops of one and two preamble symbols on 16 tracks over three blocks, the latest track among them
 =========== ========================================================================================
+
+In the case recentre, every dropped symbol must give exactly one word with a
+repeated symbol, and every other word must be aligned. The same case without
+the skip counts, which is the design without the drop record, gives several
+hundred misaligned words.
 
 ``tests/unit/quad/run.sh`` builds ``mtr_quad`` with its real tracks and the
 kit's SRAM model and checks the partition's own registers against the

@@ -75,6 +75,11 @@ cycle, and a cycle in which it crosses a sample boundary produces no
 interpolant (a skip). A stuff, which needs two interpolants in one cycle, is
 needed only for a short time after an offset is applied or the loop steps
 back. It is made by moving the interpolation window back by one sample.
+After the last data symbol of every block the window returns to its forward
+position, which drops one or two symbols early in the next preamble. The
+deskew FIFO repeats a neighbouring symbol in their place, so the tracks stay
+aligned in content and the marks keep their common position (section 1.6
+of the deskew document, Samburu-MTR Deskew and Partition Logic).
 
 2.3 Number formats
 ------------------

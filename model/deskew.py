@@ -43,6 +43,9 @@ class Fifo:
         self.pair_toggle = 0
         self.mark_smp = 0
         self.mark_toggle = 0
+        self.skip_smp = 0
+        self.skip_count_smp = 0
+        self.skip_toggle = 0
         # clk_half
         self.pair_seen = 0
         self.wr_en = 0
@@ -55,10 +58,15 @@ class Fifo:
         self.mark_seen = 0
         self.mark_pos = 0
         self.found = 0
+        self.skip_seen = 0
+        self.drop_pos = 0
+        self.drop_count = 0
         self.sram_odd = 0
+        self.sram_repeat = 0
         self.sram_lane = 0
         self.rd_q = 0
         self.rd_odd = 0
+        self.rd_repeat = 0
         self.rd_lane = 0
         self.prev_entry = 0
         self.skid_data = 0
@@ -66,7 +74,7 @@ class Fifo:
         self.mem = [0] * 256
         self.dout = 0
 
-    def smp_edge(self, valid, first, data):
+    def smp_edge(self, valid, first, data, skip=0):
         if not valid:
             return
         count = self.sym_count
@@ -79,6 +87,10 @@ class Fifo:
         if first:
             self.mark_smp = count
             self.mark_toggle ^= 1
+        if skip:
+            self.skip_smp = count
+            self.skip_count_smp = skip
+            self.skip_toggle ^= 1
 
     def comb(self, enable, read_count, read_lag, start, start_pos):
         c = {}
@@ -96,13 +108,20 @@ class Fifo:
             limited = age & 0xFF
         ahead = wrap10(read_count + read_lag)
         if self.aligned:
-            c["due"] = wrap10(self.mark_pos - self.read_pos + read_count)
+            c["due"] = wrap10(self.mark_pos + self.drop_count - self.read_pos + read_count)
         else:
             c["due"] = wrap10(ahead - limited - DUE_LEAD)
+        # symbols dropped by a recentre and not yet passed by the reads
+        c["drop_here"] = int(self.drop_count != 0 and wrap10(self.drop_pos - self.read_pos) < 2)
+        c["drop_expired"] = int((wrap10(self.wr_count - self.drop_pos) >> 6) == 9)
         c["aligned_base"] = base = wrap10(self.mark_pos - start_pos + read_count)
+        early = wrap10(base + self.drop_count)
+        c["keep_drop"] = int(self.drop_count != 0 and not (wrap10(self.drop_pos - early) & 0x200))
+        c["still"] = still = int(self.run and early == self.read_pos)
+        c["start_base"] = early if c["keep_drop"] else base
         c["nomark_base"] = wrap10(self.wr_count - read_lag)
-        moved = (not self.run) or base != self.read_pos
-        c["prime_need"] = int(start and self.found and enable and moved and (base & 1))
+        c["moving"] = int(start and self.found and not still)
+        c["prime_need"] = int(c["moving"] and enable and (c["start_base"] & 1))
         c["expired"] = int((age >> 6) == 9)
         c["ovf_event"] = int(self.run and enable and c["fill_high"])
         c["nomark_event"] = int(start and enable and not self.found)
@@ -112,13 +131,19 @@ class Fifo:
         if not self.rd_lane:
             return 0
         if self.rd_odd:
-            return ((self.rd_q & 0xFF) << 8) | (self.prev_entry >> 8)
-        return self.rd_q
+            pair = ((self.rd_q & 0xFF) << 8) | (self.prev_entry >> 8)
+        else:
+            pair = self.rd_q
+        if self.rd_repeat:
+            return ((pair & 0xFF) << 8) | (pair & 0xFF)
+        return pair
 
     def half_edge(self, c, enable, drop, start, start_pos, read_count, read_lag, ctl):
         issue_word = ctl["issue_word"]
         issue_prime = ctl["issue_prime"]
         step = 2 if issue_word else 0
+        repeat = int(issue_word and self.run and c["drop_here"] and not c["moving"])
+        advance = 1 if repeat else step
         rd_en = (issue_word or issue_prime) and self.run and c["fill_ok"]
         next_pos = ((self.read_pos >> 1) + (self.read_pos & 1)) & 0x1FF
         rd_addr = ((self.read_pos >> 1) & 0xFF) if issue_prime else (next_pos & 0xFF)
@@ -144,30 +169,45 @@ class Fifo:
         elif start or c["expired"] or not enable:
             nxt["found"] = 0
 
+        nxt["skip_seen"] = self.skip_toggle
+        if self.skip_toggle != self.skip_seen:
+            nxt["drop_pos"] = self.skip_smp
+            nxt["drop_count"] = self.skip_count_smp
+        elif not enable or c["drop_expired"] or (c["moving"] and not c["keep_drop"]):
+            nxt["drop_count"] = 0
+        elif repeat:
+            nxt["drop_pos"] = wrap10(self.read_pos + 1)
+            nxt["drop_count"] = self.drop_count - 1
+
         if not enable:
             nxt["run"] = 0
             nxt["aligned"] = 0
             nxt["read_pos"] = wrap10(self.read_pos + step)
-        elif start and self.found:
+        elif c["moving"]:
             nxt["run"] = 1
             nxt["aligned"] = 1
-            nxt["read_pos"] = wrap10(c["aligned_base"] + step)
+            nxt["read_pos"] = wrap10(c["start_base"] + step)
+        elif start and self.found:
+            nxt["aligned"] = 1
+            nxt["read_pos"] = wrap10(self.read_pos + advance)
         elif c["fill_high"] and self.run:
             nxt["run"] = 0
             nxt["aligned"] = 0
-            nxt["read_pos"] = wrap10(self.read_pos + step)
+            nxt["read_pos"] = wrap10(self.read_pos + advance)
         elif start and not self.run:
             nxt["run"] = 1
             nxt["read_pos"] = wrap10(c["nomark_base"] + step)
         else:
-            nxt["read_pos"] = wrap10(self.read_pos + step)
+            nxt["read_pos"] = wrap10(self.read_pos + advance)
 
         if issue_word or issue_prime:
             nxt["sram_odd"] = self.read_pos & 1
+            nxt["sram_repeat"] = repeat
             nxt["sram_lane"] = int(bool(rd_en and enable))
         if ctl["rd_capture"]:
             nxt["rd_q"] = self.dout
             nxt["rd_odd"] = self.sram_odd
+            nxt["rd_repeat"] = self.sram_repeat
             nxt["rd_lane"] = self.sram_lane
             nxt["prev_entry"] = self.rd_q
         if ctl["skid_load"]:
@@ -380,8 +420,10 @@ class Deskew:
         self.cycle = 0
 
     def step(self, syms, enable, drop, lock, det_ready):
-        """One clk_smp cycle.  syms[t] = (valid, first, data); enable, drop,
-        lock are 16 flags and det_ready 4 flags, held for a clk_half cycle."""
+        """One clk_smp cycle.  syms[t] = (valid, first, data) or (valid, first,
+        data, skip), skip being the count of symbols a recentre dropped just
+        before this one; enable, drop, lock are 16 flags and det_ready 4 flags,
+        held for a clk_half cycle."""
         half = self.cycle & 1
         if half:
             ctrl = self.ctrl
@@ -395,6 +437,5 @@ class Deskew:
             ctrl.half_edge(marks, founds, haves, enable, drop, lock)
         for p, q in enumerate(self.quads):
             for k in range(4):
-                valid, first, data = syms[4 * p + k]
-                q.fifos[k].smp_edge(valid, first, data)
+                q.fifos[k].smp_edge(*syms[4 * p + k])
         self.cycle += 1

@@ -12,6 +12,7 @@ module deskew_fifo (
   input  logic [7:0]  sym_data,
   input  logic        sym_valid,
   input  logic        sym_first,
+  input  logic [1:0]  sym_skip,
   input  logic        enable,
   input  logic        drop,
 
@@ -46,15 +47,21 @@ module deskew_fifo (
   logic        pair_toggle;
   logic [9:0]  mark_smp;
   logic        mark_toggle;
+  logic [9:0]  skip_smp;
+  logic [1:0]  skip_count_smp;
+  logic        skip_toggle;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      sym_count   <= '0;
-      low_byte    <= '0;
-      pair_data   <= '0;
-      pair_toggle <= 1'b0;
-      mark_smp    <= '0;
-      mark_toggle <= 1'b0;
+      sym_count      <= '0;
+      low_byte       <= '0;
+      pair_data      <= '0;
+      pair_toggle    <= 1'b0;
+      mark_smp       <= '0;
+      mark_toggle    <= 1'b0;
+      skip_smp       <= '0;
+      skip_count_smp <= '0;
+      skip_toggle    <= 1'b0;
     end else if (sym_valid) begin
       sym_count <= sym_count + 10'd1;
       if (!sym_count[0]) begin
@@ -66,6 +73,12 @@ module deskew_fifo (
       if (sym_first) begin
         mark_smp    <= sym_count;
         mark_toggle <= ~mark_toggle;
+      end
+      // the symbols dropped by a recentre lie just before this one
+      if (sym_skip != 2'd0) begin
+        skip_smp       <= sym_count;
+        skip_count_smp <= sym_skip;
+        skip_toggle    <= ~skip_toggle;
       end
     end
   end
@@ -106,6 +119,9 @@ module deskew_fifo (
   logic       aligned;
   logic       mark_seen;
   logic [9:0] mark_pos;
+  logic       skip_seen;
+  logic [9:0] drop_pos;
+  logic [1:0] drop_count;
 
   // The dropout flag is a clk_smp flop. It is taken into a clk_half flop
   // with the enable before the read control, because that logic is far
@@ -137,17 +153,43 @@ module deskew_fifo (
   // An unaligned track reports a start position that its data reaches
   // about when the start arrives, 16 symbols ahead of what is written now,
   // so that it holds the common start back as little as possible.
-  assign due = aligned ? (mark_pos - read_pos + read_count) : (read_ahead - age_limited - 10'd16);
+  // Dropped symbols not yet passed still count, so that a recentre
+  // leaves the due position where it was.
+  assign due = aligned ? (mark_pos + 10'(drop_count) - read_pos + read_count) : (read_ahead - age_limited - 10'd16);
+
+  // Dropped symbols
+  // The pair read at drop_pos - 1 or drop_pos repeats its earlier symbol
+  // and the read position then moves by one, once per dropped symbol. The
+  // lanes stay aligned from there on, and a start need not move the track.
+  logic [9:0] drop_ahead;
+  logic [9:0] drop_age;
+  logic       drop_here;
+  logic       drop_expired;
+
+  assign drop_ahead   = drop_pos - read_pos;
+  assign drop_here    = (drop_count != 2'd0) & (drop_ahead[9:1] == 9'd0);
+  assign drop_age     = wr_count - drop_pos;
+  assign drop_expired = drop_age[9:6] == 4'b1001;
 
   // start positions
   logic [9:0] aligned_base;
+  logic [9:0] early_base;
+  logic [9:0] early_lead;
+  logic       keep_drop;
+  logic       still;
+  logic [9:0] start_base;
   logic [9:0] nomark_base;
-  logic       moved;
 
+  // aligned_base holds for the symbols after the drop, early_base for
+  // those before it, where the start leaves the read position.
   assign aligned_base = mark_pos - start_pos + read_count;
+  assign early_base   = aligned_base + 10'(drop_count);
+  assign early_lead   = drop_pos - early_base;
+  assign keep_drop    = (drop_count != 2'd0) & ~early_lead[9];
+  assign still        = run & (early_base == read_pos);
+  assign start_base   = keep_drop ? early_base : aligned_base;
   assign nomark_base  = wr_count - read_lag;
-  assign moved        = ~run | (aligned_base != read_pos);
-  assign prime_need   = start & found & enable & moved & aligned_base[0];
+  assign prime_need   = start & found & enable & ~still & start_base[0];
 
   // events
   logic found_expired;
@@ -156,9 +198,15 @@ module deskew_fifo (
   assign ovf_event     = run & enable & fill_high;
   assign nomark_event  = start & enable & ~found;
 
+  logic       moving;
+  logic       repeat_now;
   logic [9:0] step;
+  logic [9:0] advance;
 
-  assign step = issue_word ? 10'd2 : 10'd0;
+  assign moving     = start & found & ~still;
+  assign repeat_now = issue_word & run & drop_here & ~moving;
+  assign step       = issue_word ? 10'd2 : 10'd0;
+  assign advance    = repeat_now ? 10'd1 : step;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
@@ -169,9 +217,24 @@ module deskew_fifo (
       mark_seen  <= 1'b0;
       mark_pos   <= '0;
       found      <= 1'b0;
+      skip_seen  <= 1'b0;
+      drop_pos   <= '0;
+      drop_count <= '0;
     end else begin
       count_mask <= enable & ~drop;
       mark_seen  <= mark_toggle;
+      skip_seen  <= skip_toggle;
+
+      // drop record
+      if (skip_toggle != skip_seen) begin
+        drop_pos   <= skip_smp;
+        drop_count <= skip_count_smp;
+      end else if (~enable | drop_expired | (moving & ~keep_drop)) begin
+        drop_count <= 2'd0;
+      end else if (repeat_now) begin
+        drop_pos   <= read_pos + 10'd1;
+        drop_count <= drop_count - 2'd1;
+      end
 
       // mark capture
       if (mark_toggle != mark_seen) begin
@@ -186,19 +249,22 @@ module deskew_fifo (
         run      <= 1'b0;
         aligned  <= 1'b0;
         read_pos <= read_pos + step;
-      end else if (start & found) begin
+      end else if (moving) begin
         run      <= 1'b1;
         aligned  <= 1'b1;
-        read_pos <= aligned_base + step;
+        read_pos <= start_base + step;
+      end else if (start & found) begin
+        aligned  <= 1'b1;
+        read_pos <= read_pos + advance;
       end else if (fill_high & run) begin
         run      <= 1'b0;
         aligned  <= 1'b0;
-        read_pos <= read_pos + step;
+        read_pos <= read_pos + advance;
       end else if (start & ~run) begin
         run      <= 1'b1;
         read_pos <= nomark_base + step;
       end else begin
-        read_pos <= read_pos + step;
+        read_pos <= read_pos + advance;
       end
     end
   end
@@ -233,36 +299,44 @@ module deskew_fifo (
   // --------------------------------------------------------------------------
 
   logic        sram_odd;
+  logic        sram_repeat;
   logic        sram_lane;
   logic [15:0] rd_q;
   logic        rd_odd;
+  logic        rd_repeat;
   logic        rd_lane;
   logic [7:0]  prev_high;
   logic [15:0] skid_data;
+  logic [15:0] pair;
   logic [15:0] word;
 
-  assign word = !rd_lane ? 16'h0000 : (rd_odd ? {rd_q[7:0], prev_high} : rd_q);
+  assign pair = rd_odd ? {rd_q[7:0], prev_high} : rd_q;
+  assign word = !rd_lane ? 16'h0000 : {rd_repeat ? pair[7:0] : pair[15:8], pair[7:0]};
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      sram_odd   <= 1'b0;
-      sram_lane  <= 1'b0;
-      rd_q       <= '0;
-      rd_odd     <= 1'b0;
-      rd_lane    <= 1'b0;
+      sram_odd    <= 1'b0;
+      sram_repeat <= 1'b0;
+      sram_lane   <= 1'b0;
+      rd_q        <= '0;
+      rd_odd      <= 1'b0;
+      rd_repeat   <= 1'b0;
+      rd_lane     <= 1'b0;
       prev_high  <= '0;
       skid_data  <= '0;
       out_data   <= '0;
     end else begin
       if (issue_word | issue_prime) begin
-        sram_odd  <= read_pos[0];
-        sram_lane <= rd_en & enable;
+        sram_odd    <= read_pos[0];
+        sram_repeat <= repeat_now;
+        sram_lane   <= rd_en & enable;
       end
 
       // B_DOUT is registered before any logic
       if (rd_capture) begin
         rd_q       <= rd_data;
         rd_odd     <= sram_odd;
+        rd_repeat  <= sram_repeat;
         rd_lane    <= sram_lane;
         prev_high  <= rd_q[15:8];
       end

@@ -120,6 +120,7 @@ module mtr_quad #(
   logic [7:0]  sym_data      [4];
   logic [3:0]  sym_valid;
   logic [3:0]  sym_first;
+  logic [1:0]  sym_skip      [4];
   logic [9:0]  err           [4];
   logic [3:0]  active;
   logic [3:0]  blk_end;
@@ -167,6 +168,7 @@ module mtr_quad #(
       .sym_data      (sym_data[k]),
       .sym_valid     (sym_valid[k]),
       .sym_first     (sym_first[k]),
+      .sym_skip      (sym_skip[k]),
       .err           (err[k]),
       .active        (active[k]),
       .blk_end       (blk_end[k]),
@@ -185,6 +187,7 @@ module mtr_quad #(
       .sym_data      (sym_data[k]),
       .sym_valid     (sym_valid[k]),
       .sym_first     (sym_first[k]),
+      .sym_skip      (sym_skip[k]),
       .enable        (track_en_q[k]),
       .drop          (drop[k]),
       .read_count    (read_count),

@@ -32,14 +32,15 @@ module dsk_unit_tb;
   // Vectors
   // --------------------------------------------------------------------------
 
-  // stimulus per clk_smp cycle: ready[3:0], lock, drop, enable, 16 x {valid, first, data}
-  logic [211:0] stimulus [CYCLES_MAX];
+  // stimulus per clk_smp cycle: 16 x skip[1:0], ready[3:0], lock, drop, enable, 16 x {valid, first, data}
+  logic [243:0] stimulus [CYCLES_MAX];
   // expected per clk_half cycle: ovf, nomark, start, pos, cadence, valid, data
   logic [303:0] expected [CYCLES_MAX / 2];
 
   int cycles;
 
   logic [159:0] symbols;
+  logic [31:0]  skips;
   logic [15:0]  enable;
   logic [15:0]  drop;
   logic [15:0]  lock;
@@ -104,6 +105,7 @@ module dsk_unit_tb;
         .sym_data      (symbols[10*T +: 8]),
         .sym_valid     (symbols[10*T + 9]),
         .sym_first     (symbols[10*T + 8]),
+        .sym_skip      (skips[2*T +: 2]),
         .enable        (enable[T]),
         .drop          (drop[T]),
         .read_count    (read_count),
@@ -196,12 +198,12 @@ module dsk_unit_tb;
     if (!$value$plusargs("cycles=%d", cycles)) begin
       $fatal(1, "no +cycles");
     end
-    {det_ready, lock, drop, enable, symbols} = stimulus[0];
+    {skips, det_ready, lock, drop, enable, symbols} = stimulus[0];
     // release inside the cycle that ends on an edge of clk_smp alone
     #32;
     rst_n = 1'b1;
     forever begin
-      {det_ready, lock, drop, enable, symbols} = stimulus[cycle];
+      {skips, det_ready, lock, drop, enable, symbols} = stimulus[cycle];
       if (cycle[0]) begin
         if (seen !== expected[cycle / 2]) begin
           errors++;

@@ -34,6 +34,7 @@ class Stream:
         self.period = PREAMBLE + MARK_LEN + blk_len
         self.index = 0
         self.missing_marks = set()
+        self.skip = 0
 
     def symbol(self):
         index = self.index
@@ -41,7 +42,8 @@ class Stream:
         position = index % self.period
         block = index // self.period
         first = int(position == PREAMBLE + MARK_LEN and block not in self.missing_marks)
-        return first, index & 0xFF
+        skip, self.skip = self.skip, 0
+        return first, index & 0xFF, skip
 
 
 class Scenario:
@@ -57,6 +59,8 @@ class Scenario:
         self.ready = [[1] * 4 for _ in range(cycles)]
         self.missing = {}
         self.slips = {}
+        self.drops = {}
+        self.flagged = True
         self.exempt = {}
 
     def set_range(self, table, start, stop, index, value):
@@ -92,13 +96,18 @@ def run(scn):
             valid = pattern[moment] if moment >= 0 else 0
             if valid and (t, s.index) in scn.slips:
                 s.index += 1
+            # a recentre drops symbols and flags the next one
+            if valid and (t, s.index) in scn.drops:
+                count = scn.drops[(t, s.index)]
+                s.index += count
+                s.skip = count if scn.flagged else 0
             if valid:
-                first, data = s.symbol()
+                first, data, skip = s.symbol()
                 if first:
                     lock[t] = 1
             else:
-                first, data = 0, 0
-            syms.append((valid, first, data))
+                first, data, skip = 0, 0, 0
+            syms.append((valid, first, data, skip))
         enable = scn.enable[c]
         drop = scn.drop[c]
         ready = scn.ready[c]
@@ -122,8 +131,9 @@ def run(scn):
             trace.append(record)
         word = 0
         for t in range(16):
-            valid, first, data = syms[t]
+            valid, first, data, skip = syms[t]
             word |= ((valid << 9) | (first << 8) | data) << (10 * t)
+            word |= skip << (212 + 2 * t)
         word |= bits(enable) << 160
         word |= bits(drop) << 176
         word |= bits(lock) << 192
@@ -169,6 +179,13 @@ def check(scn, trace, expect_ovf=False, moves=False):
     transfers = [0] * 4
     last = [None] * 4
     ovf_seen = False
+    # a lane that repeats a symbol next to a drop: the symbol before it, or
+    # one of the two after it
+    repeats = {}
+    for (t, index), count in scn.drops.items():
+        for value in (index - 1, index + count, index + count + 1):
+            repeats.setdefault(t, set()).add(value & 0xFF)
+    repeated = [0] * 16
     for h, r in enumerate(trace):
         if any(r["ovf"]):
             ovf_seen = True
@@ -183,6 +200,9 @@ def check(scn, trace, expect_ovf=False, moves=False):
                     continue
                 if all(trace[max(0, h - j)]["aligned"][t] for j in range(5)) and r["enable"][t]:
                     value = r["data"][p][k]
+                    if value >> 8 == value & 0xFF and value & 0xFF in repeats.get(t, ()):
+                        repeated[t] += 1
+                        continue
                     low[t] = value & 0xFF
                     if value >> 8 != ((value & 0xFF) + 1) & 0xFF:
                         fails.append(f"half {h} track {t}: pair {value:04x} not consecutive")
@@ -198,6 +218,12 @@ def check(scn, trace, expect_ovf=False, moves=False):
             last[p] = common
     if ovf_seen != expect_ovf:
         fails.append(f"overflow seen {ovf_seen}, expected {expect_ovf}")
+    # every dropped symbol gives exactly one repeated lane
+    expected = [0] * 16
+    for (t, _), count in scn.drops.items():
+        expected[t] += count
+    if repeated != expected:
+        fails.append(f"repeated lanes {repeated}, expected {expected}")
     return fails, transfers
 
 
@@ -254,6 +280,21 @@ def case_dropback():
     return scn, {}
 
 
+def case_recentre(flagged=True):
+    """Rate 1.0, BLK_LEN 1024 and a spread of 480 samples.  In three blocks
+    a recentre drops one preamble symbol on several tracks, two on one of
+    them and on the latest track; the dues stay equal, so no start moves a
+    track and every mark leaves in one word."""
+    scn = Scenario("recentre", 9000, blk_len=1024, seed=9)
+    scn.skews = [0, 480, 239, 1, 240, 120, 77, 478, 2, 479, 300, 13, 241, 400, 100, 55]
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    for block, tracks in ((2, (0, 3, 6, 9, 10)), (3, (1, 4, 7, 11, 12, 14)), (4, (2, 5, 8, 13, 15))):
+        for t in tracks:
+            scn.drops[(t, block * period + 13)] = 2 if t in (9, 1, 5) else 1
+    scn.flagged = flagged
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -287,7 +328,7 @@ def stall_budget():
 def main():
     global STALL_BUDGET
     out = sys.argv[1]
-    names = sys.argv[2:] or ["skew", "rate90", "nomark", "dropback", "stall"]
+    names = sys.argv[2:] or ["skew", "rate90", "nomark", "dropback", "recentre", "stall"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
@@ -298,6 +339,12 @@ def main():
         else:
             cases.append(globals()["case_" + name]())
     failed = False
+    if "recentre" in names:
+        # without the flags (the design before the drop record) the case fails
+        scn, opts = case_recentre(flagged=False)
+        fails, _ = check(scn, run(scn)[2])
+        print(f"recentre without skip flags: {len(fails)} property failures")
+        failed |= not fails
     for scn, opts in cases:
         stim, exp, trace = run(scn)
         fails, transfers = check(scn, trace, opts.get("expect_ovf", False), opts.get("moves", False))
@@ -309,7 +356,7 @@ def main():
         failed |= bool(fails)
         with open(os.path.join(out, scn.name + ".stim"), "w") as fh:
             for w in stim:
-                fh.write(f"{w:053x}\n")
+                fh.write(f"{w:061x}\n")
         with open(os.path.join(out, scn.name + ".exp"), "w") as fh:
             for w in exp:
                 fh.write(f"{w:076x}\n")
