@@ -110,9 +110,10 @@ The intercept is ``-b * Sx / n``, so the fitted line pivots about the mean
 track number of the fitted set and a solve does not move the mean timing of
 the fitted tracks. The velocity loop already holds that mean at zero error,
 and it is the same set of tracks. A solve that also corrected the mean error
-would integrate the loop's lag in a speed ramp (0.07 sample in a ramp of 0.1
-of the sample rate over 10,000 cycles), move every offset by about 0.045
-sample per solve and pull the loop out of lock. With the slope held, the
+would integrate the loop's lag in a speed ramp (0.13 sample at amplitude 56
+in a ramp of 0.1 of the sample rate over 10,000 cycles, 0.24 at 32), move
+every offset by most of that lag in each solve and pull the loop out of
+lock. With the slope held, the
 offsets therefore stay as they are, and the apply is made with zero steps.
 
 Every quotient is rounded to nearest, halves away from zero, and saturated
@@ -124,43 +125,41 @@ numerator and a 17-bit denominator, the slope's 32 and 13 bits.
 ------------------
 
 The block error is the sum of the detector errors over ``BLK_LEN`` data
-symbols shifted right by 6. The detector gives ``Kd`` = 125 counts per
-sample of timing error on random data at an amplitude of 80 with the
-``NTAPS`` 4 interpolator. This was measured on the system model
-(``model/system.py``) with the loop and the solver off and 16 fixed track
-timings, from the mean block error against the mean timing error of each
-track, and it lies between 123 and 126 for errors up to ±0.3 sample. One
-count of block error is therefore ``2^18 / (Kd * BLK_LEN)`` in offset units
-(1/4,096 sample). Both quotients are multiplied by
+symbols shifted right by 6. On data in runs of 2 to 6 symbols the detector
+gain ``Kd`` is proportional to the amplitude, 44 counts per sample of timing
+error at an amplitude of 32 and 89 at 64, for both roll-offs (section 3.1 of
+Samburu-MTR Velocity Loop). The scale is set for the middle of the range,
+``Kd`` = 67 at an amplitude of 48. One count of block error is
+``2^18 / (Kd * BLK_LEN)`` in offset units (1/4,096 sample), and both
+quotients are multiplied by
 
-    ``F = G * 2^18 / (Kd * BLK_LEN)``, with the gain ``G`` = 5/8,
+    ``F = G * 2^18 / (67 * BLK_LEN)``, with the gain ``G`` = 5/8.
 
-so that one solve removes 5/8 of the measured slope at every ``BLK_LEN``.
-``F`` is 2.56 at 512, 1.28 at 1,024 and 0.32 at 4,095. Without it the
-fraction was 0.24 at 512, 0.49 at 1,024 and 1.95 at 4,095.
+One solve therefore removes ``G * Kd / 67`` of the measured slope at every
+``BLK_LEN``. That is 5/8 at amplitude 48, 0.42 at 32 and 0.83 at 64.
+``F`` is 4.78 at 512, 2.39 at 1,024 and 0.60 at 4,095.
 
-``F`` is read from a table of 64 entries of 12 bits at a scale of 2^10,
+``F`` is read from a table of 64 entries of 12 bits at a scale of 2^9,
 indexed by the six bits of ``BLK_LEN`` below its leading one,
 
-    ``R[m] = round(5 * 2^22 / (125 * (64 + m)))``, ``m`` = 0 to 63,
+    ``R[m] = round(5 * 2^21 / (67 * (64 + m)))``, ``m`` = 0 to 63,
 
-and the product is shifted right by 10 plus the position of the leading
+and the product is shifted right by 9 plus the position of the leading
 one above bit 9 (0, 1 or 2), rounded and saturated to ±0x7FFF. A
 ``BLK_LEN`` below 512 counts as 512. The entry is for the bottom of its
-bucket, so the gain lies between 5/8 and 1.6% above it, and it is exact at
-512, 1,024 and 2,048. The entry and the shift are registered when the round
-closes.
+bucket, so the gain lies between its nominal value and 1.6% above it, and it
+is exact at 512, 1,024 and 2,048. The largest entry is 2,445, so the scale of
+2^9 keeps the table at 12 bits. The entry and the shift are registered when
+the round closes.
 
-The gain is chosen from the behaviour of a block estimate. Its noise on
-the testbench's tape is 2.3 counts, or 0.0023 sample per track, at
-``BLK_LEN`` 512 and 0.0014 sample at 1,024. A gain ``G`` leaves an offset
-jitter of ``sqrt(G / (2 - G))`` times that, 0.67 times at 5/8, so noise
-allows any gain up to 1. The gain is held below 1 for two other reasons.
-``Kd`` grows with the signal amplitude, so 5/8 reaches 1 only at 1.6 times
-the nominal amplitude. With whole-symbol skews of up to ±240 samples, the
-earliest tracks' next blocks are mostly read before the apply, so the next
-solve sees part of the error that was already corrected, and a gain near 1
-overshoots. At 5/8, four solves leave 2% of an initial skew line.
+A gain ``G`` leaves an offset jitter of ``sqrt(G / (2 - G))`` times the
+noise of one block estimate, so noise allows any gain up to 1. The gain is
+held below 1 over the whole amplitude range for another reason. With
+whole-symbol skews of up to ±240 samples, the earliest tracks' next blocks
+are mostly read before the apply, so the next solve sees part of the error
+that was already corrected, and a gain near 1 overshoots. Set for the middle
+of the range, the gain stays at 0.83 or below at the top amplitude, and four
+solves at the bottom amplitude still leave only 13% of an initial skew line.
 
 A positive block error means early interpolants, and a positive offset step
 moves the track later.
@@ -207,29 +206,32 @@ static timing error, which the solver does not remove.
 The system model, with the bit-exact solver in the loop, is run on the
 testbench's tape with a fine skew of 0.3 + 0.02 *t* sample on top of
 whole-symbol skews drawn from ±240 samples, both extremes present, at
-``BLK_LEN`` 512 unless stated. The mean timing error of each track is taken
-between one ``srv_update`` and the next. The results are listed below.
+``BLK_LEN`` 512 and an amplitude of 56 unless stated. The mean timing error
+of each track is taken between one ``srv_update`` and the next. The results
+are listed below, from ``tests/unit/loops/system_loop.py``.
 
 =============================== ========= ============ ============ ============
 Case                            Removed   Solves to    After four   After four
                                 by one    0.05 sample  solves       solves,
                                 solve                  absolute     against mean
 =============================== ========= ============ ============ ============
-rate 1.00, two skew draws       0.62      2            0.010        0.009
-ramp 1.00 to 0.90, two draws    0.62-0.66 2            0.072        0.009
-rate 1.00, ``BLK_LEN`` 1,024    0.63      2            0.003        0.002
-rate 1.00, ``BLK_LEN`` 4,095    0.63      2            0.002        0.002
+rate 1.00, two skew draws       0.70      1            0.008        0.006
+ramp 1.00 to 0.90, two draws    0.69-0.76 1            0.132        0.006
+rate 1.00, ``BLK_LEN`` 1,024    0.73      1            0.007        0.004
+rate 1.00, ``BLK_LEN`` 4,095    0.72      1            0.003        0.000
+rate 1.00, amplitude 32         0.40      2            0.014        0.011
+rate 1.00, amplitude 64         0.82      1            0.003        0.002
 =============================== ========= ============ ============ ============
 
-In the ramp, the velocity loop lags by about 0.07 sample in common, which
-no track offset removes (section 3.2), and the lag is the absolute figure.
-The skew about the mean is removed as at rate 1.00.
+The fraction removed by one solve follows ``G * Kd / 67`` (0.73 at 56, 0.42
+at 32, 0.83 at 64). In the ramp, the velocity loop lags by about 0.13 sample
+in common, which no track offset removes (section 3.2), and the lag is the
+absolute figure. The skew about the mean is removed as at rate 1.00.
 
 With all tracks enabled until the third solve and then tracks 0 and 1, or 7
 and 8, alone, ``D`` is 1 and the slope is held at the value already found
-(84/4,096 sample per track) in all 8 later solves. No offset moves by more
-than 0.094 sample in any apply, and the 16 tracks stay within 0.004 sample
-of their mean.
+in all 8 later solves. No offset moves by more than 0.107 sample in any
+apply, and the 16 tracks stay within 0.024 sample of their mean.
 
 4. Apply
 ========
