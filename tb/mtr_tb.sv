@@ -95,7 +95,7 @@ module mtr_tb;
 
   function automatic void fail(input string text);
     errors++;
-    if (errors <= 40)
+    if (errors <= 100)
       $display("%0.1f ns ERROR %s", $realtime, text);
   endfunction
 
@@ -758,15 +758,26 @@ module mtr_tb;
     reg_rdata_last = reg_rdata_seen;
   end
 
+  // An access aimed at a clk_qtr edge raises reg_req in the middle of the
+  // cycle three edges before it, so both synchronizer stages see it at once.
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [15:0] wdata,
-                            output logic [15:0] rdata);
+                            output logic [15:0] rdata, input longint at_edge = -1);
     int     waited;
     longint edges;
     reg_write = write;
     reg_addr = addr;
     reg_wdata = wdata;
-    @(posedge clk_bus);
-    async_delay(1.0 + random_below(8));
+    if (at_edge < 0) begin
+      @(posedge clk_bus);
+      async_delay(1.0 + random_below(8));
+    end else begin
+      @(negedge srv_clk);
+      while (srv_edges < at_edge - 3)
+        @(negedge srv_clk);
+      if (srv_edges != at_edge - 3)
+        fail($sformatf("access aimed at clk_qtr edge %0d requested after edge %0d", at_edge, srv_edges));
+      async_delay(0.3);
+    end
     reg_req = 1'b1;
     edges = srv_edges;
     waited = 0;
@@ -780,6 +791,8 @@ module mtr_tb;
       fail($sformatf("no reg_ack for address 0x%02h", addr));
     else if (!in_reset && (ack_rise_count - edges < 3 || ack_rise_count - edges > 4))
       fail($sformatf("reg_ack rose %0d clk_qtr edges after reg_req", ack_rise_count - edges));
+    if (at_edge >= 0 && ack_rise_count != at_edge)
+      fail($sformatf("access aimed at clk_qtr edge %0d took place at edge %0d", at_edge, ack_rise_count));
     rdata = reg_rdata;
     async_delay(1.0 + random_below(8));
     reg_req = 1'b0;
@@ -1126,6 +1139,103 @@ module mtr_tb;
     amplitude[t] = signal_level;
   endtask
 
+  // Next clk_qtr edge of a periodic event at least 40 edges ahead
+  function automatic longint next_edge(input longint target, input longint period);
+    return target + period * ((srv_edges + 40 - target + period - 1) / period);
+  endfunction
+
+  // A W1C bit whose event recurs every block or every few blocks at one
+  // clk_qtr phase. Reads
+  // find the event's cycle, which is the last one in which a read still
+  // returns the bit clear. A clear one cycle earlier or in that cycle must
+  // leave the bit set, and one cycle later it must clear it.
+  task automatic w1c_in_event_cycle(input logic [7:0] addr, input int index);
+    longint      block_edges;
+    longint      period;
+    longint      clear_edge;
+    longint      set_edge;
+    longint      last_clear;
+    longint      target;
+    logic [15:0] mask;
+    logic [15:0] value;
+    logic [15:0] ignored;
+    bit          found;
+    bit          is_set;
+    int          changes;
+    bit          seen [3];
+    block_edges = longint'(block_span / 4);
+    set_edge = 0;
+    period = 0;
+    mask = 16'h0001 << index;
+
+    // Coarse: clear the bit and read until it is set again, twice, which
+    // gives the window of the event and its period in whole blocks
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write_word(addr, mask);
+      clear_edge = ack_rise_count;
+      found = 1'b0;
+      while (!found && srv_edges < clear_edge + 3 * block_edges) begin
+        reg_read_word(addr, value);
+        if ((value & mask) != 16'h0000) begin
+          found = 1'b1;
+          period = ack_rise_count - set_edge;
+          set_edge = ack_rise_count;
+        end else begin
+          clear_edge = ack_rise_count;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("no event on bit %0d of register 0x%02h within three blocks", index, addr));
+        return;
+      end
+    end
+    period = block_edges * ((period + block_edges / 2) / block_edges);
+    if (period == 0) begin
+      fail($sformatf("events on bit %0d of register 0x%02h less than a block apart", index, addr));
+      return;
+    end
+
+    // Fine: one read per period at each edge of the window, after a clear
+    last_clear = -1;
+    changes = 0;
+    is_set = 1'b0;
+    for (longint c = clear_edge; c <= set_edge; c++) begin
+      target = next_edge(c, period);
+      reg_access(1'b1, addr, mask, ignored, target - 24);
+      reg_access(1'b0, addr, 16'h0000, value, target);
+      if (c > clear_edge && ((value & mask) != 16'h0000) != is_set)
+        changes++;
+      is_set = (value & mask) != 16'h0000;
+      if (!is_set)
+        last_clear = target;
+    end
+    if (last_clear < 0 || changes != 1 || !is_set) begin
+      fail($sformatf("event on bit %0d of register 0x%02h not at one phase of its period", index, addr));
+      return;
+    end
+
+    // Clears one cycle before, in and one cycle after the event's cycle
+    for (int d = -1; d <= 1; d++) begin
+      target = next_edge(last_clear, period);
+      reg_access(1'b1, addr, mask, ignored, target + d);
+      reg_access(1'b0, addr, 16'h0000, value, target + 30);
+      seen[d + 1] = (value & mask) != 16'h0000;
+    end
+    $display("W1C of bit %0d of register 0x%02h, event at clk_qtr phase %0d of %0d: clear before the event %0d, in its cycle %0d, after %0d",
+             index, addr, last_clear % period, period, seen[0], seen[1], seen[2]);
+    if (!seen[0] || seen[2])
+      fail($sformatf("W1C around the event cycle: before %0d, after %0d, expected 1 and 0", seen[0], seen[2]));
+    if (!seen[1])
+      fail($sformatf("W1C in the cycle of an event cleared bit %0d of register 0x%02h", index, addr));
+  endtask
+
+  bit mark_fading = 1'b0;
+
+  task automatic fade_every_mark(input int t);
+    while (mark_fading)
+      fade_mark(t, $rtoi(track_position(t) - real'(LEAD_LEN)) / block_span + 1);
+  endtask
+
   task automatic run_nomark();
     int          skew [TRACKS];
     int          block;
@@ -1163,6 +1273,15 @@ module mtr_tb;
     judge_start(16'hFFFF);
     wait_blocks(2.0);
     require_aligned(16'hFFFF);
+
+    // The mark of track 5 lost in every block: a clear against the no-mark event
+    mark_fading = 1'b1;
+    fork
+      fade_every_mark(5);
+    join_none
+    wait_blocks(2.0);
+    w1c_in_event_cycle(REG_NOMARK, 5);
+    mark_fading = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1341,7 +1460,7 @@ module mtr_tb;
   // Run: resets
   // ==========================================================================
 
-  // Move to a given clk_smp cycle of the clk_qtr period, phase 0 at its rising edge
+  // Move to a given clk_smp cycle of the clk_qtr period, phase 0 at its rising target
   task automatic to_divider_phase(input int phase);
     @(posedge srv_clk);
     smp_cycles(phase);
@@ -1421,7 +1540,6 @@ module mtr_tb;
   task automatic run_stall();
     int          skew [TRACKS];
     logic [15:0] value;
-    longint      words [4];
     skew = '{-240, -200, -150, -101, -60, -31, -1, 0, 1, 32, 61, 100, 151, 199, 239, 240};
     tape_setup(1.0, 512);
     set_skew(skew, 0.2, 0.0);
@@ -1448,19 +1566,7 @@ module mtr_tb;
     reg_write_word(REG_OVF, value);
     wait_blocks(2.0);
     judge_resume(16'h000F);
-    wait_blocks(1.5);
-
-    // Isolated stalls on one port at the bottom of the range drain
-    ramp_rate(0.90, 10000);
-    wait_blocks(18.0);
-    stall_gap[3] = 20;
-    stall_left[3] = 60;
-    wait_blocks(5.0);
-    reg_expect(REG_OVF, 16'h0000, "isolated stalls on port 3 at rate 0.90");
-    for (int p = 0; p < 4; p++)
-      words[p] = transfers[p];
-    if (words[3] < words[0] - 1 || words[3] > words[0] + 1)
-      fail($sformatf("port 3 moved %0d words, port 0 %0d", words[3], words[0]));
+    wait_blocks(2.0);
     require_aligned(16'hFFFF);
   endtask
 
@@ -1483,19 +1589,6 @@ module mtr_tb;
     wait_blocks(2.0);
     judge_start(16'hFFFF);
 
-    // Tape 0.6 % fast for 700 cycles: more than two stuffs between recentres
-    judge_pause(16'hFFFF);
-    ramp_rate(1.006, 100);
-    smp_cycles(700);
-    ramp_rate(1.0, 100);
-    wait_blocks(1.0);
-    reg_read_word(REG_STUFF_OVF, value);
-    if (value != 16'hFFFF)
-      fail($sformatf("STUFF_OVF 0x%04h after a stuff burst beyond the slack", value));
-    reg_write_word(REG_STUFF_OVF, 16'hFFFF);
-    wait_blocks(1.5);
-    judge_resume(16'hFFFF);
-
     // Ramp to the bottom of the range and hold
     ramp_rate(0.90, 10000);
     wait_blocks(18.0);
@@ -1509,6 +1602,20 @@ module mtr_tb;
     if (per_clock < 14.3 || per_clock > 14.5)
       fail($sformatf("%0.3f samples per clock at rate 0.90, 14.4 expected", per_clock));
     reg_expect(REG_STUFF_OVF, 16'h0000, "rate 0.90");
+
+    // Isolated one-cycle stalls on port 3 drain between them
+    stall_gap[3] = 20;
+    stall_left[3] = 100;
+    while (stall_left[3] > 0)
+      @(posedge clk_smp);
+    wait_blocks(1.0);
+    reg_read_word(REG_OVF, value);
+    $display("100 isolated stalls on port 3 at rate 0.90: OVF 0x%04h, words %0d on port 0 and %0d on port 3",
+             value, transfers[0], transfers[3]);
+    if (value != 16'h0000)
+      fail($sformatf("OVF 0x%04h after isolated stalls on port 3 at rate 0.90", value));
+    if (transfers[3] < transfers[0] - 1 || transfers[3] > transfers[0] + 1)
+      fail($sformatf("port 3 moved %0d words, port 0 %0d", transfers[3], transfers[0]));
     require_aligned(16'hFFFF);
   endtask
 
@@ -1566,7 +1673,31 @@ module mtr_tb;
     end
     wait_blocks(2.0);
     reg_expect(REG_STUFF_OVF, 16'h0000, "clamped offset steps");
-    require_aligned(16'hFFFF);
+
+    // Eleven backward steps of 0.3 sample within one block, each followed by
+    // the loop. No skip restores the slack at this rate, so every track stuffs
+    // at least three times and the third finds no slack.
+    judge_pause(16'hFFFF);
+    wait_update(2);
+    smp_cycles(50);
+    for (int i = 0; i < 11; i++) begin
+      for (int t = 0; t < TRACKS; t++)
+        mask_near(t, 4, 160);
+      shift_tape(-0.3);
+      smp_cycles(120);
+    end
+    smp_cycles(300);
+    reg_read_word(REG_STUFF_OVF, value);
+    $display("stuff burst at rate 1.00: STUFF_OVF 0x%04h", value);
+    if (value != 16'hFFFF)
+      fail($sformatf("STUFF_OVF 0x%04h after three stuffs in one block", value));
+    reg_write_word(REG_STUFF_OVF, 16'hFFFF);
+
+    // Realigned at the next marks
+    wait_blocks(2.0);
+    judge_resume(16'hFFFF);
+    wait_blocks(2.0);
+    reg_expect(REG_STUFF_OVF, 16'h0000, "after the stuff burst");
   endtask
 
   // ==========================================================================
