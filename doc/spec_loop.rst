@@ -179,9 +179,9 @@ reset values give equal phase margins at both ends. A higher KI lowers the
 ramp error and the margins together (KI = 0x14 with KP = 0x21: 0.19 sample,
 26 degrees). A lower KI leaves more margin but loses the ramp at amplitude
 32 (KI = 0x0C with KP = 0x18: the loop slips cycles within the first 800
-cycles of the ramp). The former values, KP = 0x1C and KI = 0x14, set on a signal of
-roll-off 0.5 and amplitude 80, give 25 degrees and 6.6 dB at the highest gain
-and 22 degrees at the lowest.
+cycles of the ramp). The former values, KP = 0x1C and KI = 0x14, set on a
+signal of roll-off 0.5 and amplitude 80, give 25 degrees and 6.6 dB at the
+highest gain and 22 degrees at the lowest.
 
 The error is not normalised by the track's amplitude. The amplitude range is
 exactly one octave, and a power-of-two scale chosen from the dropout
