@@ -9,7 +9,7 @@ JOBS    ?= 4
 
 include flow/flow.mk
 
-.PHONY: ci lint lock bench mutants early signoff picture
+.PHONY: ci lint lock bench mutants early signoff picture xcheck
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -56,3 +56,10 @@ picture:
 	mkdir -p build/picture
 	ODB=$(PICTURE_ODB) DEF=build/picture/top.def openroad -no_splash -exit scripts/write_def.tcl
 	python3 scripts/layout_picture.py build/picture/top.def doc/layout_top.png $(PICTURE_LEF)
+
+# ----------------------------------------------------------------------------
+# Four-state check of the synthesized netlists after reset
+# ----------------------------------------------------------------------------
+
+xcheck: quad-synth top-synth
+	sh tests/xcheck/run.sh
