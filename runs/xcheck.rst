@@ -15,7 +15,8 @@ cycles and released. The check then reads the forwarded clocks, the valid,
 update, lock and acknowledge outputs and one bit of each data output at 400
 ``clk_smp`` edges.
 
-The netlists were those of the flow at RTL commit 5049e5f. The run took
+The partition netlist was synthesized from commit 9e1da81 and the top netlist
+from commit cb4353a. The run took
 7 minutes 45 seconds, most of it in Icarus's elaboration of the flat netlist.
 
 ::
