@@ -51,14 +51,14 @@ package mtr_tape_pkg;
       REG_ID:        return 16'h4D54;
       REG_CTRL:      return 16'h0003;
       REG_TRACK_EN:  return 16'hFFFF;
-      REG_KP:        return 16'h001C;
-      REG_KI:        return 16'h0014;
+      REG_KP:        return 16'h0020;
+      REG_KI:        return 16'h0010;
       REG_DROP_THR:  return 16'h0018;
       REG_SYNC_TOL:  return 16'h0002;
       REG_SLOPE_THR: return 16'h00A0;
       REG_BLK_LEN:   return 16'h0400;
       REG_OFF_CLAMP: return 16'h0800;
-      REG_LOCK_THR:  return 16'h0020;
+      REG_LOCK_THR:  return 16'h0030;
       default:       return 16'h0000;
     endcase
   endfunction
