@@ -427,7 +427,7 @@ module mtr_tb;
         slips[t]++;
         synced[t] = 1'b0;
         if (judging && judge_mask[t])
-          fail($sformatf("track %0d jumped to a mark far from its count", t));
+          fail($sformatf("track %0d jumped to a mark %0d symbols from its count", t, found_next - next_index[t]));
       end
       return;
     end
