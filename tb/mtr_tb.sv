@@ -380,6 +380,7 @@ module mtr_tb;
   // Detector ports: symbol and alignment check
   // ==========================================================================
 
+  logic [15:0] lane_seen       = '0;
   bit          synced          [TRACKS];
   int          next_index      [TRACKS];
   longint      received        [TRACKS];
@@ -449,7 +450,7 @@ module mtr_tb;
           && symbol != tx_symbol[t][next_index[t]]) begin
         mismatches[t]++;
         if (mismatches[t] <= 2)
-          fail($sformatf("track %0d symbol %0d decoded %0d", t, next_index[t], symbol));
+          fail($sformatf("track %0d symbol %0d decoded %0d (lane 0x%04h)", t, next_index[t], symbol, lane_seen));
       end
       next_index[t]++;
     end
@@ -527,6 +528,7 @@ module mtr_tb;
       for (int k = 0; k < 4; k++) begin
         if (lanes_zero_check && !tracks_on[4 * p + k] && data[16 * k +: 16] != 16'h0000)
           fail($sformatf("disabled track %0d lane not zero", 4 * p + k));
+        lane_seen = data[16 * k +: 16];
         feed(4 * p + k, !data[16 * k + 7]);
         feed(4 * p + k, !data[16 * k + 15]);
       end
