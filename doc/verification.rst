@@ -20,22 +20,43 @@ exceeds its cycle limit.
 1.1 Tape signal
 ---------------
 
-Each track carries the block format of the specification (section 2.1): a
-preamble of 64 symbols of 1, 1, 0, 0, the mark ``32'h1ACF_FC1D`` and
-``BLK_LEN`` data symbols from a per-track pseudo-random sequence. A lead-in
-of 1,024 preamble symbols precedes the first block, so that the loop can
-settle before the first mark. The runs write ``BLK_LEN`` through the
-register port first, 512 unless stated.
+The tape signal is the supported read signal of the specification (section
+2.4). Each track carries the block format of section 2.1: a preamble of 64
+symbols of 1, 1, 0, 0, the mark ``32'h1ACF_FC1D`` and ``BLK_LEN`` data
+symbols. A lead-in of 1,024 preamble symbols precedes the first block, so
+that the loop can settle before the first mark. The runs write ``BLK_LEN``
+through the register port first, 512 unless stated.
+
+The data symbols come in runs of equal symbols, each run two to six symbols
+long, with the length drawn from a per-track xorshift sequence and the value
+alternating. A last run that the end of the data field would cut to one
+symbol takes the value before it. The first 32 data symbols identify the
+block, so a block whose 32 symbols repeat an earlier block of its track is
+drawn again. The testbench checks every track's tape for a single-symbol run
+outside the mark before the run starts.
 
 The sample of track *t* at a ``clk_smp`` edge is the sum of the symbols
-(+1 or -1) weighted by a raised-cosine pulse with a roll-off of 0.5,
-truncated to four symbols on each side, at the track's symbol position. The
-position is the common tape phase minus the track's delay. The tape phase
-advances by the symbol rate in every sample cycle, and a rate change is a
-linear ramp. The delay holds the whole-sample skew of the track and a
-fractional part that is a straight line across the head. The amplitude is
-80 counts, with a dither of half a count, rounded and saturated to 8 bits.
-A dropout sets a track's amplitude to 1 count for a stretch.
+(+1 or -1) weighted by a raised-cosine pulse at the track's symbol position,
+times the amplitude, with a dither of up to 3/8 count, rounded and saturated
+to 8 bits. The pulse is taken from a table of 256 points per symbol and is
+summed over as many symbols on each side as carry a value of 0.1 count or
+more. The signal of each run is listed below.
+
+=================== ========== =========== ======================
+Runs                Roll-off   Amplitude   Pulse reach (symbols)
+=================== ========== =========== ======================
+``skew``            0.10       56          +-13
+``nomark``          0.25       32          +-6
+every other run     0.25       56          +-9
+=================== ========== =========== ======================
+
+The plusargs ``+roll_off=`` and ``+amplitude=`` replace a run's values.
+
+The position of a track is the common tape phase minus the track's delay.
+The tape phase advances by the symbol rate in every sample cycle, and a rate
+change is a linear ramp. The delay holds the whole-sample skew of the track
+and a fractional part that is a straight line across the head. A dropout
+sets a track's amplitude to 1 count for a stretch.
 
 1.2 Detector check
 ------------------
@@ -48,8 +69,10 @@ advances the track's expected symbol index, and every data symbol is
 compared with the transmitted one. Symbols transmitted while a track was
 faded, and symbols around a deliberate tape step, are not compared.
 
-A recentre may drop a preamble symbol (Samburu-MTR Track Data Path, section
-4.3), so the index of a synchronised track is taken again from each mark. At
+A recentre drops a preamble symbol, which the FIFO gives back as a repeated
+symbol (Samburu-MTR Deskew and Partition Logic, section 1.6), and a stuff
+beyond the slack loses one, so the index of a synchronised track is taken
+again from each mark. At
 each mark the testbench records the word position of the first data symbol.
 Every judged track of a block must give the same position, which is the
 content alignment of the interface (Samburu-MTR Ports and Registers, section
@@ -92,6 +115,47 @@ another process ended on the same time step. The ``clk_smp`` edges therefore
 lie on even picoseconds, the ``clk_bus`` edges on 1 modulo 4, and every other
 delay of the testbench ends on 3 modulo 4.
 
+1.5 Register access in a given cycle
+------------------------------------
+
+An access can be aimed at a ``clk_qtr`` edge. The testbench then raises
+``reg_req`` in the middle of the cycle three edges before it, so that both
+synchronizer stages take it at once, and checks that ``reg_ack`` rises on
+exactly that edge (Samburu-MTR Spine Control Units, section 3.1). The access
+takes place in the cycle that this edge ends.
+
+The case of a W1C write and an event on one bit in one cycle (Spine Control
+Units, section 3.3) uses the no-mark event in run ``nomark``. With the mark
+of track 5 faded in every block at rate 1.00, the event recurs at one
+``clk_qtr`` phase, every second block as measured. Two passes of reads, each
+after a clear, give a window of about six edges and the period. One read per
+period at each edge of the window, each after a clear, then finds the event's
+cycle, which is the last one in which a read still returns the bit clear,
+because a read in that cycle returns the bits before the event. Clears are
+then placed one cycle before, in and one cycle after that cycle, each
+followed by a read, which must return the bit set, set and clear.
+
+An overflow from a held detector port was tried first and does not serve.
+Its cycle after the start of the stall moved by several cycles from one
+trial to the next, and the overflows of a port held low do not recur at one
+phase.
+
+1.6 Stuff beyond the slack
+--------------------------
+
+At rate 1.00 no skip gives slack back, so only the recentre at the end of a
+block does. Run ``offset_limit`` makes eleven backward tape steps of 0.3
+sample, 120 cycles apart, within one block, and the loop follows each step
+with its proportional path. The interpolation instant of every track moves
+back by 3.3 samples between two recentres, so it crosses a sample boundary
+backwards at least three times, and the third crossing finds both samples of
+slack in use. The track then loses one symbol (Samburu-MTR Track Data Path,
+section 4), which the testbench sees as a slip at the next mark, and
+``STUFF_OVF`` must read 0xFFFF. Judging is paused from the first step to two
+blocks after the last one. A tape faster than the sample rate does not serve,
+because the integrator rests at its bound at rate 1.00 and the proportional
+path alone lags a ramp. A tape at 1.006 left the loop slipping cycles.
+
 2. Runs
 =======
 
@@ -114,7 +178,7 @@ refer to the document named in the rule column.
      - Deskew and Partition Logic 4.3
      - DR-1 (zero offset)
    * - ``skew``
-     - rate 1.00, skews of -240 to +240 samples over all partitions with differences of 1, 239, 479 and 480, fraction -0.23 + *t*/32, so tracks 7 and 8 sit at a sample boundary, twelve blocks for the solver to settle
+     - roll-off 0.10, rate 1.00, skews of -240 to +240 samples over all partitions with differences of 1, 239, 479 and 480, fraction -0.23 + *t*/32, so tracks 7 and 8 sit at a sample boundary, twelve blocks for the solver to settle
      - alignment of every block, every data symbol, offsets after four applies move by at most 0x100
      - Deskew and Partition Logic 1.5, Skew Solver 2
      - DR-1, DR-2, DR-3, SR-2
@@ -124,25 +188,25 @@ refer to the document named in the rule column.
      - Skew Solver 3.2 and 3.4, Velocity Loop 2.1
      - DR-3, DR-5, DR-6
    * - ``nomark``
-     - track 5 at +100 samples loses its mark in two blocks; track 12 is faded until the others are aligned
-     - track 5 stays aligned and NOMARK bit 5 is set, track 12 joins the alignment at its first mark
-     - Deskew and Partition Logic 1.2 and 7
+     - amplitude 32, track 5 at +100 samples loses its mark in two blocks; track 12 is faded until the others are aligned; then track 5 loses its mark in every block
+     - track 5 stays aligned and NOMARK bit 5 is set, track 12 joins the alignment at its first mark, a W1C clear in the cycle of the no-mark event leaves the bit set (section 1.5)
+     - Deskew and Partition Logic 1.2 and 7, Spine Control Units 3.3
      - SR-1
    * - ``stall``
-     - +-240 samples, fraction 0.2, at rate 1.00, 9 scattered low cycles of ready on every port, then 2 more on port 0; rate 0.90 with 60 isolated low cycles on port 3
-     - no overflow within the budget, OVF bit 0 after 11 cycles and realignment at the next mark, no overflow at 0.90 and equal word counts on ports 0 and 3
-     - Deskew and Partition Logic 2.1 and 6
-     - DR-4, SR-4
+     - +-240 samples, fraction 0.2, at rate 1.00, 9 scattered low cycles of ready on every port, then 2 more on port 0
+     - no overflow within the budget, OVF bit 0 after 11 cycles and realignment at the next mark
+     - Deskew and Partition Logic 1.4 and 6
+     - DR-4
    * - ``rate_low``
-     - rate 1.006 for 700 cycles, then a ramp from 1.00 to 0.90 over 10,000 cycles
-     - STUFF_OVF set on every track and realignment after the burst, symbols through the ramp, 14.4 samples per clock at 0.90
-     - Track Data Path 4.3, Velocity Loop 3
-     - DR-1
+     - ramp from 1.00 to 0.90 over 10,000 cycles, then 100 isolated low cycles of ready on port 3, at least 20 ``clk_half`` cycles apart
+     - symbols through the ramp, 14.4 samples per clock at 0.90, no stuff beyond the slack, no overflow after the stalls and equal word counts on ports 0 and 3
+     - Velocity Loop 3, Deskew and Partition Logic 6
+     - DR-1, SR-4
    * - ``offset_limit``
-     - BLK_LEN 2,048, rate 1.00, fraction -0.23 + *t*/32; eight tape steps of -0.3 sample, two per block; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.3 sample 60 to 90 cycles after the block end
-     - OFF_CLAMP 0x0E66 reads back, no stuff beyond the slack, no symbol lost
-     - Track Data Path 4.3, Skew Solver 3.4
-     - SR-3, SR-5
+     - BLK_LEN 2,048, rate 1.00, fraction -0.23 + *t*/32; eight tape steps of -0.3 sample, two per block; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.3 sample 60 to 90 cycles after the block end; then eleven steps of -0.3 sample 120 cycles apart within one block
+     - OFF_CLAMP 0x0E66 reads back, no stuff beyond the slack and no symbol lost in the first two parts; STUFF_OVF set on every track after the eleven steps, realignment at the next marks
+     - Track Data Path 4, Skew Solver 3.4
+     - DR-1, SR-3, SR-5
    * - ``latency``
      - random skews within +-150 samples, ramp to 0.95, fraction 0.4 - 0.015 *t*
      - solve-and-update latency per block (``FIGURE solve_latency_qtr``), OFFSET registers change only at ``srv_update``
@@ -162,34 +226,60 @@ refer to the document named in the rule column.
 3. Results
 ==========
 
-The runs were made with Verilator 5.046 on the RTL of the track data path
-with ``NTAPS`` = 4 and the loop with the reset gains KP = 0x1C and
-KI = 0x14. All ten runs together take 8.3 s of simulation. The results are
-listed below.
+The runs were made with Verilator 5.046 through the sign-off bench check
+on the RTL of commit 1b48cef (the FIFO's drop record) with the loop gains of
+commit 0d75192 (KP = 0x20, KI = 0x10, LOCK_THR = 0x30) and ``NTAPS`` = 4.
+All ten runs together take 17.8 s of simulation. The results are listed
+below.
 
 ============== ========= ======= =====================================================
 Run            Result    Time    Figure or first failing check
 ============== ========= ======= =====================================================
-workload       pass      0.7 s   ``samples_per_clock`` 16.000
-skew           pass      0.5 s
-dropout        fail      1.1 s   13 decision errors, sporadic during the ramps and in a burst as the 15 faded tracks return
-nomark         pass      0.5 s
-stall          fail      1.0 s   budget and overflow checks pass, decision errors on port 0 after its realignment, every track jumps at a start during the ramp to 0.90
-rate_low       fail      1.2 s   STUFF_OVF reads 0 after the tape at rate 1.006 (the loop slips cycles), sporadic decision errors at 0.90
-offset_limit   fail      1.5 s   marks of the first judged block one symbol apart on several tracks, before any tape step, then decision errors
-latency        pass      0.5 s   ``solve_latency_qtr`` 27.4
-registers      pass      0.8 s
-resets         pass      0.4 s
+workload       pass      1.4 s   ``samples_per_clock`` 16.000
+skew           pass      1.5 s
+dropout        fail      2.4 s   12 decision errors in zero lanes of six tracks as 15 faded tracks return
+nomark         fail      2.6 s   a zero lane on track 5, then shifted content and a jump of 148 symbols on every judged track
+stall          fail      0.9 s   one zero lane on track 0 after its realignment
+rate_low       pass      2.0 s   14.405 samples per clock at 0.90, 9,148 words on ports 0 and 3 after 100 stalls
+offset_limit   pass      3.7 s   STUFF_OVF 0xFFFF after the eleven steps, none before
+latency        pass      1.0 s   ``solve_latency_qtr`` 27.4
+registers      pass      1.4 s
+resets         pass      0.9 s
 ============== ========= ======= =====================================================
 
-The interpolator with ``NTAPS`` = 4 gives interpolants far from the symbol
-value when the phase is near half a sample. With every track at a fraction of
-0.5 sample at rate 1.00, the magnitude of the interpolant spreads from 0 to
-119 counts for symbols of 80 counts, and 39 of 10,000 decisions per track
-are wrong. Below the top rate the phase of every track passes half a sample
-regularly, which accounts for the sporadic errors of ``dropout`` and
-``rate_low``. The runs at the top rate keep the fractions within about 0.35
-sample of the boundary so that their own cases can be judged.
+The W1C case of section 1.5 found the no-mark event of track 5 at one
+``clk_qtr`` phase every second block. Bit 5 of NOMARK read back as below.
+
+========================================== ========
+Clear placed                               Bit 5
+========================================== ========
+one cycle before the event's cycle         1
+in the event's cycle                       1
+one cycle after the event's cycle          0
+========================================== ========
+
+The remaining failures are described below as far as the ports show them.
+Each error names the 16-bit lane that carried the symbol, and a lane of
+0x0000 decodes as two decisions of 1.
+
+``dropout``. All decision errors are zero lanes on tracks 1, 2, 4, 5, 8
+and 14 within 90 ns at 119.7 us, after 15 faded tracks return at rate 0.98.
+Each is a single word in place of a data word, because the symbols after it
+decode correctly. Deskew and Partition Logic, section 1.4, requires that no
+word with a zero lane is read after a dropout ends. The sporadic errors of
+the earlier stimulus near half-sample phases are gone.
+
+``nomark``. The first error is a zero lane on track 5 (+100 samples, the
+latest track) at the first two data symbols of block 4, before any of its
+marks is faded. At 21.4 us and 22.4 us tracks 0 to 15 show errors in lanes
+with full-amplitude symbols around the end of block 4 and the start of
+block 5, and at 23.3 us the next mark of every judged track lies 148 symbols
+from its count. Track 5 later jumps as well. The run fails in the same way at
+an amplitude of 56, so the amplitude of 32 is not the cause.
+
+``stall``. The budget of 9 cycles and the overflow at 11 cycles pass. In the
+first block judged after the realignment of port 0, one word of track 0 has a
+zero lane (symbols 6,020 and 6,021) and the rest of the stream is correct.
 
 4. Misses
 =========
@@ -200,15 +290,15 @@ its run.
 ==================================================== ===========================================================================
 Case                                                 State
 ==================================================== ===========================================================================
-decisions at every fractional phase                  fails below the top rate and near half a sample (section 3), runs ``dropout`` and ``rate_low``
-stuff beyond the slack flagged (DR-1)                fails in ``rate_low``: at its integrator floor the loop does not follow a tape 0.6 % fast and slips cycles instead, so the burst is not reached from the ports
-stall budget and realignment (DR-4)                  overflow within the budget and at 11 cycles pass; the realigned port 0 then shows decision errors, and the rate ramp of ``stall`` ends in a jump of every track, not yet explained
-isolated stalls on one port at 0.90 (SR-4)           not judged, because of the jump above
-three negative steps at the top rate (SR-5)          fails in ``offset_limit``: marks one symbol apart already in the first judged block at BLK_LEN 2,048, not yet explained
+no zero lane after a dropout ends                    fails in ``dropout``: six returning tracks each carry one zero lane (section 3)
+content alignment with a track late by 100 samples   fails in ``nomark``: a zero lane on track 5, then shifted content and a jump of 148 symbols on every judged track, not yet explained
+stall budget and realignment (DR-4)                  overflow within the budget and at 11 cycles pass; the realigned port 0 then shows one zero lane on track 0
 offset step at the clamp with a common step (SR-3)   the coincidence of the apply and the largest common step is aimed at from the block end, not observed
-W1C against an event in the same cycle               the event cycle is not visible at the ports; a clear followed by new events is checked
 ``srv_update`` against the offsets in the tracks     checked against the OFFSET registers only; the cycle in which the tracks take the offsets is not visible
 velocity loop latency                                not visible at the ports; only lock and tracking are checked
 late ``srv_update`` at the servo port                the port pulse follows the first cycle with the offsets in effect by one cycle (Spine Control Units, section 4, against Ports and Registers, section 1.3), not visible at the ports
+W1C against an overflow in the same cycle            checked on the no-mark event only; an overflow's cycle is not repeatable from the ports (section 1.5)
+stuff beyond the slack below the top rate            not driven; the skips restore the slack there
+roll-off 0.10 with amplitude 32                      not combined in one run; each limit is driven alone (section 1.1)
 scan mode and ``test_mode``                          not driven; scan is checked by the scan shift simulation
 ==================================================== ===========================================================================
