@@ -269,13 +269,14 @@ decode correctly. Deskew and Partition Logic, section 1.4, requires that no
 word with a zero lane is read after a dropout ends. The sporadic errors of
 the earlier stimulus near half-sample phases are gone.
 
-``nomark``. The first error is a zero lane on track 5 (+100 samples, the
-latest track) at the first two data symbols of block 4, before any of its
-marks is faded. At 21.4 us and 22.4 us tracks 0 to 15 show errors in lanes
-with full-amplitude symbols around the end of block 4 and the start of
-block 5, and at 23.3 us the next mark of every judged track lies 148 symbols
-from its count. Track 5 later jumps as well. The run fails in the same way at
-an amplitude of 56, so the amplitude of 32 is not the cause.
+``nomark``. The mark of track 5 (+100 samples, the latest track) is faded
+in block 3, and track 5 stays aligned through that block. In block 4, whose
+mark is present, its first data word has a zero lane. At 21.4 us and
+22.4 us, around the end of block 4 and the start of block 5, tracks 0 to 15
+show errors in lanes with full-amplitude symbols, and at 23.3 us the next
+mark of every judged track lies 148 symbols from its count. Track 5 jumps as
+well at 30.0 us. The run fails in the same way at an amplitude of 56, so the
+amplitude of 32 is not the cause.
 
 ``stall``. The budget of 9 cycles and the overflow at 11 cycles pass. In the
 first block judged after the realignment of port 0, one word of track 0 has a
@@ -291,7 +292,7 @@ its run.
 Case                                                 State
 ==================================================== ===========================================================================
 no zero lane after a dropout ends                    fails in ``dropout``: six returning tracks each carry one zero lane (section 3)
-content alignment with a track late by 100 samples   fails in ``nomark``: a zero lane on track 5, then shifted content and a jump of 148 symbols on every judged track, not yet explained
+alignment after a lost mark                          fails in ``nomark``: a zero lane on track 5 in the block after its lost mark, then shifted content and a jump of 148 symbols on every judged track, not yet explained
 stall budget and realignment (DR-4)                  overflow within the budget and at 11 cycles pass; the realigned port 0 then shows one zero lane on track 0
 offset step at the clamp with a common step (SR-3)   the coincidence of the apply and the largest common step is aimed at from the block end, not observed
 ``srv_update`` against the offsets in the tracks     checked against the OFFSET registers only; the cycle in which the tracks take the offsets is not visible

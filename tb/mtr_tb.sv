@@ -1129,6 +1129,8 @@ module mtr_tb;
   // Run: nomark
   // ==========================================================================
 
+  bit mark_fading = 1'b0;
+
   // A fade over the mark of one block of a track, at the tape's own position
   task automatic fade_mark(input int t, input int block);
     int first;
@@ -1136,6 +1138,8 @@ module mtr_tb;
     while (track_position(t) < real'(first))
       @(posedge clk_smp);
     amplitude[t] = 1.0;
+    if (!mark_fading)
+      $display("%0.1f ns mark of track %0d faded in block %0d", $realtime, t, block);
     while (track_position(t) < real'(first + 24 + MARK_LEN + 24))
       @(posedge clk_smp);
     amplitude[t] = signal_level;
@@ -1230,8 +1234,6 @@ module mtr_tb;
     if (!seen[1])
       fail($sformatf("W1C in the cycle of an event cleared bit %0d of register 0x%02h", index, addr));
   endtask
-
-  bit mark_fading = 1'b0;
 
   task automatic fade_every_mark(input int t);
     while (mark_fading)
