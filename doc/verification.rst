@@ -150,8 +150,8 @@ with its proportional path. The interpolation instant of every track moves
 back by 3.3 samples between two recentres, so it crosses a sample boundary
 backwards at least three times, and the third crossing finds both samples of
 slack in use. The track then loses one symbol (Samburu-MTR Track Data Path,
-section 4), which the testbench sees as a slip at the next mark, and
-``STUFF_OVF`` must read 0xFFFF. Judging is paused from the first step to two
+section 4). ``STUFF_OVF`` must read 0xFFFF, and at its next mark every track
+must come out one symbol short, or two when it crossed four times. Judging is paused from the first step to two
 blocks after the last one. A tape faster than the sample rate does not serve,
 because the integrator rests at its bound at rate 1.00 and the proportional
 path alone lags a ramp. A tape at 1.006 left the loop slipping cycles.
@@ -204,7 +204,7 @@ refer to the document named in the rule column.
      - DR-1, SR-4
    * - ``offset_limit``
      - BLK_LEN 2,048, rate 1.00, fraction -0.23 + *t*/32; eight tape steps of -0.3 sample, two per block; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.3 sample 60 to 90 cycles after the block end; then eleven steps of -0.3 sample 120 cycles apart within one block
-     - OFF_CLAMP 0x0E66 reads back, no stuff beyond the slack and no symbol lost in the first two parts; STUFF_OVF set on every track after the eleven steps, realignment at the next marks
+     - OFF_CLAMP 0x0E66 reads back, no stuff beyond the slack and no symbol lost in the first two parts; STUFF_OVF set on every track after the eleven steps, one or two symbols lost per track, realignment at the next marks
      - Track Data Path 4, Skew Solver 3.4
      - DR-1, SR-3, SR-5
    * - ``latency``
@@ -241,7 +241,7 @@ dropout        fail      2.4 s   12 decision errors in zero lanes of six tracks 
 nomark         fail      2.6 s   a zero lane on track 5, then shifted content and a jump of 148 symbols on every judged track
 stall          fail      0.9 s   one zero lane on track 0 after its realignment
 rate_low       pass      2.0 s   14.405 samples per clock at 0.90, 9,148 words on ports 0 and 3 after 100 stalls
-offset_limit   pass      3.7 s   STUFF_OVF 0xFFFF after the eleven steps, none before
+offset_limit   pass      3.7 s   STUFF_OVF 0xFFFF after the eleven steps and none before, one symbol lost per track
 latency        pass      1.0 s   ``solve_latency_qtr`` 27.4
 registers      pass      1.4 s
 resets         pass      0.9 s

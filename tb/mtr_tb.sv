@@ -387,6 +387,7 @@ module mtr_tb;
   logic [63:0] history         [TRACKS];
   int          mismatches      [TRACKS];
   int          slips           [TRACKS];
+  int          slip_sum        [TRACKS];
   int          marks_judged    [TRACKS];
   longint      block_offset    [BLOCKS];
   bit          block_offset_set [BLOCKS];
@@ -397,8 +398,10 @@ module mtr_tb;
   // Every judged track of a block reads its mark at the same word position
   function automatic void mark_found(input int t, input int block, input int found_next);
     longint offset;
-    if (synced[t] && next_index[t] != found_next)
+    if (synced[t] && next_index[t] != found_next) begin
       slips[t]++;
+      slip_sum[t] += found_next - next_index[t];
+    end
     synced[t] = 1'b1;
     next_index[t] = found_next;
     offset = longint'(found_next) - received[t];
@@ -1635,6 +1638,7 @@ module mtr_tb;
 
   task automatic run_offset_limit();
     int          skew [TRACKS];
+    int          lost [TRACKS];
     logic [15:0] value;
     int          block;
     for (int t = 0; t < TRACKS; t++)
@@ -1684,6 +1688,8 @@ module mtr_tb;
     judge_pause(16'hFFFF);
     wait_update(2);
     smp_cycles(50);
+    for (int t = 0; t < TRACKS; t++)
+      lost[t] = slip_sum[t];
     for (int i = 0; i < 11; i++) begin
       for (int t = 0; t < TRACKS; t++)
         mask_near(t, 4, 160);
@@ -1697,11 +1703,17 @@ module mtr_tb;
       fail($sformatf("STUFF_OVF 0x%04h after three stuffs in one block", value));
     reg_write_word(REG_STUFF_OVF, 16'hFFFF);
 
-    // Realigned at the next marks
+    // Realigned at the next marks, each track one or two symbols short
     wait_blocks(2.0);
     judge_resume(16'hFFFF);
     wait_blocks(2.0);
     reg_expect(REG_STUFF_OVF, 16'h0000, "after the stuff burst");
+    for (int t = 0; t < TRACKS; t++) begin
+      lost[t] = slip_sum[t] - lost[t];
+      if (lost[t] < 1 || lost[t] > 2)
+        fail($sformatf("track %0d lost %0d symbols in the stuff burst, 1 or 2 expected", t, lost[t]));
+    end
+    $display("symbols lost in the stuff burst: %p", lost);
   endtask
 
   // ==========================================================================
@@ -1729,6 +1741,7 @@ module mtr_tb;
     for (int t = 0; t < TRACKS; t++) begin
       mismatches[t] = 0;
       slips[t] = 0;
+      slip_sum[t] = 0;
       delay[t] = 0.0;
       amplitude[t] = signal_level;
     end
