@@ -39,7 +39,7 @@ QUAD_FLOORPLAN_INPUTS = $(MTR_ROOT)/constraints/mtr_quad_func.sdc $(MTR_ROOT)/co
                         $(addprefix $(QUAD_SCRIPTS)/,make_tracks.tcl fastroute.tcl scan_replace.tcl cut_rows.tcl \
                         mtr_quad_pins.tcl mtr_quad_macros.tcl mtr_quad_pdn.tcl scan_stitch.tcl global_connect.tcl)
 QUAD_CTS_INPUTS       = $(addprefix $(QUAD_SCRIPTS)/,mtr_quad_pre_cts.tcl mtr_quad_post_cts.tcl post_cts.tcl)
-QUAD_ROUTE_INPUTS     = $(addprefix $(QUAD_SCRIPTS)/,mtr_quad_pre_grt.tcl mtr_quad_fill.tcl)
+QUAD_ROUTE_INPUTS     = $(addprefix $(QUAD_SCRIPTS)/,mtr_quad_pre_grt.tcl mtr_quad_fill.tcl mtr_quad_post_drt.tcl)
 
 TOP_INPUTS = $(MTR_ROOT)/flow/mtr_top/config.mk $(MTR_ROOT)/constraints/mtr_top_func.sdc \
              $(filter-out %/ci_check.tcl %/mtr_quad_% %/scan_%,$(wildcard $(MTR_ROOT)/flow/scripts/*.tcl))

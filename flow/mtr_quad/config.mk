@@ -105,6 +105,8 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export PRE_GLOBAL_ROUTE_TCL = $(MTR_SCRIPTS)/mtr_quad_pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(MTR_SCRIPTS)/mtr_quad_fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(MTR_SCRIPTS)/mtr_quad_post_drt.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Plain fill only, because the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
