@@ -72,11 +72,10 @@ faded, and symbols around a deliberate tape step, are not compared.
 A recentre drops a preamble symbol, which the FIFO gives back as a repeated
 symbol (Samburu-MTR Deskew and Partition Logic, section 1.6), and a stuff
 beyond the slack loses one, so the index of a synchronised track is taken
-again from each mark. At
-each mark the testbench records the word position of the first data symbol.
-Every judged track of a block must give the same position, which is the
-content alignment of the interface (Samburu-MTR Ports and Registers, section
-1.2). A mark more than eight symbols away from the expected index of a judged
+again from each mark. At each mark the testbench records the word position
+of the first data symbol. Every judged track of a block must give the same
+position, which is the content alignment of the interface (Samburu-MTR Ports
+and Registers, section 1.2). A mark more than eight symbols away from the expected index of a judged
 track is a fault. Judging starts after the lock flags of the expected tracks
 are high and two further blocks have passed.
 
@@ -119,10 +118,10 @@ delay of the testbench ends on 3 modulo 4.
 ------------------------------------
 
 An access can be aimed at a ``clk_qtr`` edge. The testbench then raises
-``reg_req`` in the middle of the cycle three edges before it, so that both
-synchronizer stages take it at once, and checks that ``reg_ack`` rises on
-exactly that edge (Samburu-MTR Spine Control Units, section 3.1). The access
-takes place in the cycle that this edge ends.
+``reg_req`` in the middle of the cycle three edges before it, far from any
+edge, so that the synchronizer takes it on the next edge, and checks that
+``reg_ack`` rises on exactly that edge (Samburu-MTR Spine Control Units,
+section 3.1). The access takes place in the cycle that this edge ends.
 
 The case of a W1C write and an event on one bit in one cycle (Spine Control
 Units, section 3.3) uses the no-mark event in run ``nomark``. With the mark
@@ -135,10 +134,9 @@ because a read in that cycle returns the bits before the event. Clears are
 then placed one cycle before, in and one cycle after that cycle, each
 followed by a read, which must return the bit set, set and clear.
 
-An overflow from a held detector port was tried first and does not serve.
-Its cycle after the start of the stall moved by several cycles from one
-trial to the next, and the overflows of a port held low do not recur at one
-phase.
+An overflow from a held detector port does not serve. Its cycle after the
+start of the stall moved by up to seven cycles from one trial to the next,
+and the overflows of a port held low do not recur at one phase.
 
 1.6 Stuff beyond the slack
 --------------------------
@@ -229,21 +227,21 @@ refer to the document named in the rule column.
 The runs were made with Verilator 5.046 through the sign-off bench check
 on the RTL of commit 1b48cef (the FIFO's drop record) with the loop gains of
 commit 0d75192 (KP = 0x20, KI = 0x10, LOCK_THR = 0x30) and ``NTAPS`` = 4.
-All ten runs together take 17.8 s of simulation. The results are listed
+All ten runs together take 20.1 s of simulation. The results are listed
 below.
 
 ============== ========= ======= =====================================================
 Run            Result    Time    Figure or first failing check
 ============== ========= ======= =====================================================
-workload       pass      1.4 s   ``samples_per_clock`` 16.000
+workload       pass      1.5 s   ``samples_per_clock`` 16.000
 skew           pass      1.5 s
-dropout        fail      2.4 s   12 decision errors in zero lanes of six tracks as 15 faded tracks return
-nomark         fail      2.6 s   a zero lane on track 5, then shifted content and a jump of 148 symbols on every judged track
-stall          fail      0.9 s   one zero lane on track 0 after its realignment
-rate_low       pass      2.0 s   14.405 samples per clock at 0.90, 9,148 words on ports 0 and 3 after 100 stalls
-offset_limit   pass      3.7 s   STUFF_OVF 0xFFFF after the eleven steps and none before, one symbol lost per track
+dropout        fail      2.6 s   12 decision errors in zero lanes of six tracks as 15 faded tracks return
+nomark         fail      2.9 s   a zero lane on track 5, then shifted content and a jump of 148 symbols on every judged track
+stall          fail      1.1 s   one zero lane on track 0 after its realignment
+rate_low       pass      2.6 s   14.405 samples per clock at 0.90, 9,148 words on ports 0 and 3 after 100 stalls
+offset_limit   pass      4.5 s   STUFF_OVF 0xFFFF after the eleven steps and none before, one symbol lost per track
 latency        pass      1.0 s   ``solve_latency_qtr`` 27.4
-registers      pass      1.4 s
+registers      pass      1.6 s
 resets         pass      0.9 s
 ============== ========= ======= =====================================================
 
@@ -264,8 +262,8 @@ Each error names the 16-bit lane that carried the symbol, and a lane of
 
 ``dropout``. All decision errors are zero lanes on tracks 1, 2, 4, 5, 8
 and 14 within 90 ns at 119.7 us, after 15 faded tracks return at rate 0.98.
-Each is a single word in place of a data word, because the symbols after it
-decode correctly. Deskew and Partition Logic, section 1.4, requires that no
+Each zero word replaces one data word, as the symbols after it decode
+correctly. Deskew and Partition Logic, section 1.4, requires that no
 word with a zero lane is read after a dropout ends. The sporadic errors of
 the earlier stimulus near half-sample phases are gone.
 
