@@ -298,6 +298,7 @@ velocity loop latency                                not visible at the ports; o
 late ``srv_update`` at the servo port                the port pulse follows the first cycle with the offsets in effect by one cycle (Spine Control Units, section 4, against Ports and Registers, section 1.3), not visible at the ports
 W1C against an overflow in the same cycle            checked on the no-mark event only; an overflow's cycle is not repeatable from the ports (section 1.5)
 stuff beyond the slack below the top rate            not driven; the skips restore the slack there
-roll-off 0.10 with amplitude 32                      not combined in one run; each limit is driven alone (section 1.1)
+roll-off 0.10 with amplitude 32                      not in a listed run; with ``+roll_off=0.10 +amplitude=32``, ``rate_low`` and ``latency`` decide the first data symbol wrong (interpolant 0 to 2 counts) when it is a 0 after the mark's last single 1, at rates 0.90 to 0.95
+stuff burst at amplitude 32                          not in a listed run; with ``+amplitude=32`` the loop, at half the detector gain, does not follow the steps of ``offset_limit``, STUFF_OVF stays 0 and every track loses 4 symbols
 scan mode and ``test_mode``                          not driven; scan is checked by the scan shift simulation
 ==================================================== ===========================================================================
