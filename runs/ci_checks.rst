@@ -53,3 +53,35 @@ misspelt bus pattern (``smp_dat[*]``) stopped the SDC read with a bare
 ``stoi`` error. The wrapper now tries each pattern on its own. The pin-side,
 keep-out, scan-chain and routing-layer rules of the floorplan check were not
 tried on a bad input.
+
+Checks of the routed partition
+------------------------------
+
+The two scripts that judge the routed partition were also seen to fail on a
+bad input. The utilization check was run on a copy of the global-route
+database of run q7 from which the four SRAMs had been removed in an
+OpenROAD session outside the repository. The clock check was run on the
+first tree of run q7, whose delay cells had been judged without their
+wires. Both stopped make with an error, and both pass on the database of
+run q7 as built.
+
+================================ ============================================= ===========================
+Fault                            Command                                       Check that failed
+================================ ============================================= ===========================
+SRAMs removed                    ``quad-utilization UTIL_ODB=nosram.odb``      utilization out of range
+``clk_half`` padded 1.0 ns late  ``quad-clocks CLOCK_ODB=4_cts.odb            crossing skew
+                                 CLOCK_SPEF=``
+================================ ============================================= ===========================
+
+The tools' own lines were:
+
+::
+
+   UTILIZATION: cells 612968 um2, macros 0 um2, core 1561883 um2, 39.25 %
+   UTILIZATION FAIL: utilization 39.25 % lies outside 50 to 54 %
+
+   CLOCKS FAIL: func slow clk_half: insertion delay 2.699 ns over 2.0 ns
+   CLOCKS FAIL: func slow clk_smp to clk_half: skew 0.883 to 1.157 ns beyond 0.5 ns
+
+The unplaced-instance rule of the utilization check and the within-domain
+skew rule of the clock check were not tried on a bad input.

@@ -8,3 +8,4 @@ q5,mtr_quad,303dbc6,detailed placement,0.130,0.00,-0.419 (ideal clocks),0.67 % t
 t1,mtr_top,,detailed placement,-12.71,-3041.32,739 endpoints,4.76 % tiles,,334601,,partitions as abstract of 3_place; their views carry 10.16 ns clock insertion
 q6,mtr_quad,303dbc6,clock tree and repair,0.026,0.00,0.050,,,,,q5 after CTS and post-CTS repair; mean latency clk_smp 1.60 ns clk_half 1.53 ns clk_qtr 0.73 ns (slow)
 t2,mtr_top,cb4353a,detailed placement,0.509,0.00,549 endpoints,3.75 % tiles,,331742,,partitions as abstract of 4_cts (q6); 815 port buffers in the edge channels
+q7,mtr_quad,9e1da81,GDS and views,0.082,0.00,-0.014 (4 endpoints fast),0,0,612979,53.98,"SRAM clocks on the clk_half tree, roots padded (1.591 / 1.667 / 1.598 ns slow); 1092 buf_16 in the tree; sign-off stopped on a netlist with a delay cell and its net of one name, hold -0.024 ns, SRAM output 71.5 fF, scan_in unbuffered"
