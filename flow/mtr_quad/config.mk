@@ -85,6 +85,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(MTR_SCRIPTS)/global_connect.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MTR_SCRIPTS)/scan_stitch.tcl
 
+# Repair sizes nets 20 % under their capacitance limits, because an SRAM
+# output net sized at the limit reached 71.5 fF against 64 fF once routed
+# (run q7).
+export CAP_MARGIN             = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
@@ -93,11 +98,18 @@ export POST_GLOBAL_PLACE_TCL  = $(MTR_SCRIPTS)/scan_stitch.tcl
 # the trunk.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# Left to itself the tree builder took sg13g2_buf_16 for all 1,092 tree
+# buffers (49,500 um2, 8 % of the cell area, run q7), where eight sinks
+# need far less drive.
+export CTS_BUF_LIST           = sg13g2_buf_8 sg13g2_buf_4
 export PRE_CTS_TCL            = $(MTR_SCRIPTS)/mtr_quad_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(MTR_SCRIPTS)/mtr_quad_post_cts.tcl
 export MTR_SDC                = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 0.05
+# With a margin of 0.05 ns, five endpoints missed hold by up to 24 ps at
+# the fast corner once extracted (run q7).
+export HOLD_SLACK_MARGIN      = 0.1
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -116,12 +116,12 @@ proc mean_latency {clock} {
 proc pad_root {port cell location} {
     set block [ord::get_db_block]
     set input [[$block findBTerm $port] getNet]
-    set output [odb::dbNet_create $block "${port}_pad_[incr ::mtr_pad_count]"]
+    set output [odb::dbNet_create $block "${port}_delayed_[incr ::mtr_pad_count]"]
     foreach iterm [$input getITerms] {
         $iterm disconnect
         $iterm connect $output
     }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${port}_pad_$::mtr_pad_count"]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${port}_delay_$::mtr_pad_count"]
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
     $inst setLocation {*}$location

@@ -36,6 +36,7 @@ proc net_of {block iterm name} {
 
 set enable [[$block findBTerm scan_en] getNet]
 set buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set core   [$block getCoreArea]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
@@ -49,13 +50,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
 
-    # Scan input
+    # Scan input: a buffer beside the pin, because the flow buffered the
+    # ports before the chains existed
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $port connect $previous
+    set input [$port getNet]
+    if {$input eq "NULL"} {
+        set input [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $input
     }
+    set receiver [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$receiver findITerm A] connect $input
+    [$receiver findITerm X] connect $previous
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$buffer getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$buffer getHeight], [$pin yMin]))}]
+    $receiver setLocation $x $y
+    $receiver setPlacementStatus PLACED
 
     foreach entry $order {
         set inst [lindex $entry 3]
