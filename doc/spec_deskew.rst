@@ -84,6 +84,17 @@ are at least 608 symbols apart and a start comes at most 512 symbols after
 the first mark of its round. A new mark in the cycle of a start keeps the
 flag set.
 
+A track that missed the last start (enabled and not found at it) can find
+the mark of that block afterwards, for example when it was in dropout and
+so not waited for. Such a mark is checked one cycle after it is taken. If
+the track is aligned and its due position (section 1.3) equals the
+position of the last start, the track already reads the block in line with
+the others, and the found flag is not set. The mark would otherwise open a
+round of its own, which waits for tracks that have already started and
+runs into the marks of the next block. That round's start then moves
+tracks by the difference of two blocks' due positions. Any other mark after
+a missed start sets the flag one cycle late.
+
 1.3 Due position
 ----------------
 
@@ -109,13 +120,15 @@ A running track is read only with a fill from 2 to 508. The write at the next
 edge then lies at most 255 entries ahead of the oldest entry still needed, so
 it never meets a read address.
 
-A track in dropout is not counted (section 2.3), so the reads go on without
-it. When it is later in time than every counted track, its read position runs
-ahead of its write count by up to the difference of the two tracks' skews,
-and its lane is zero for those words. The symbols written in that stretch are
-not output. Once the track is counted again, its fill of 960 and above holds
-every read of the partition until its data is there, so that no word with a
-zero lane is read after the dropout ends.
+A track in dropout stays counted (section 2.3). Its interpolants keep
+coming at the common rate, so the reads wait for its data like any other
+track's, and its read position never passes its write count. Its lane then
+carries the interpolants of the faded signal, and the symbols written after
+the signal returns are output in place. No word of an enabled, running track
+has a zero lane, during a dropout or after it. If the reads went on without
+a faded track that lies later than the others, they would pass its write
+count, and the words read before the dropout flag falls would carry zero
+lanes in place of symbols written after the signal returned.
 
 1.5 Read side
 -------------
@@ -173,6 +186,11 @@ always passed before the next drop of the same track. The logic adds about
 SRAM as a black box and ``dsk_read``) was synthesized as in section 1 of the
 track data path document. It gives 5,546 cells and a worst ``clk_half``
 slack of +1.20 ns, against 4,197 cells and +2.05 ns without the record.
+The check of late marks (section 1.2) adds two flip-flops and a 10-bit
+compare per track and the last start position per partition, and the
+dropout flag no longer enters the FIFO. A synthesis of the same part with
+the SRAM left unlinked, so that its paths are not timed, gives 5,690 cells
+and +1.71 ns, against 5,552 cells and +1.69 ns before these changes.
 
 2. Partition read control and detector output
 =============================================
@@ -234,13 +252,10 @@ taken whenever the read register is loaded.
 ------------------------
 
 ``dsk_have[9:0]`` is ``S_p`` plus the smallest fill of the counted tracks.
-A track is counted when it is running and was enabled and not in dropout at
-the previous ``clk_half`` edge. The enable and the dropout flag are
-registered on ``clk_half`` before they enter the read control, because a
-``clk_smp`` flip-flop feeding ``clk_half`` logic is timed against one
-``clk_smp`` period. A fill of 512 and above counts as 0. ``dsk_have[10]`` is set when no track is counted. It is
-registered at the pin and only grows between starts, so a value one cycle old
-is safe.
+A track is counted when it is running and enabled, in dropout or not
+(section 1.4). A fill of 512 and above counts as 0. ``dsk_have[10]`` is set
+when no track is counted. It is registered at the pin and only grows between
+starts, so a value one cycle old is safe.
 
 3. Partition registers
 ======================
@@ -403,6 +418,14 @@ one owed word is repaid in about every ten ``clk_half`` cycles. An overflow
 raises ``sts_ovf``, and the track is realigned at the next start with its
 mark.
 
+Note that the realignment needs the backlog to have drained. At a symbol
+rate equal to the sample rate the backlog never drains, so after 11 cycles
+the earliest track of that partition would need a fill of 489 + 2 * 11 = 511
+symbols or more at every word. Each start with its mark therefore realigns
+it and it overflows again in the next cycle, until the symbol rate falls.
+Skipping the owed words would free the space, but the partition's words
+would then no longer match the other partitions' words one for one.
+
 7. Cases at the limits
 ======================
 
@@ -412,9 +435,9 @@ each one are listed with it.
 =============================================== ============================================================================
 Case                                            Rule and directed cases
 =============================================== ============================================================================
-a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump); the first mark of one track missing (NOMARK set, that track aligned from the second block on); a track in dropout across its mark.
+a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark. A mark found after the start at that start's position sets no found flag (section 1.2). Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump); the first mark of one track missing (NOMARK set, that track aligned from the second block on); a track in dropout across its mark, whose mark is found after the start (no start moves a track).
 every track must finish a block                 ``blk_done[k]`` toggles once per block end of track ``k``. Cases: a toggle per block on every enabled track; no toggle on a track without blocks; two block ends of one track in consecutive ``clk_qtr`` windows give two toggles.
-backlog from a stall on one detector port       Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark).
+backlog from a stall on one detector port       Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark once the backlog has drained below the top rate, section 6).
 odd and even mark differences                   The base is kept in symbols. Cases: skews of 0, 1, 239, 240, 241, 479 and 480 samples over all four partitions (every lane carries the same symbol index).
 =============================================== ============================================================================
 
@@ -437,14 +460,18 @@ rate90      rate 0.9, random skews, one-cycle stalls on one port every 20 cycles
 nomark      rate 0.95, a missed mark of an aligned track, a missed first mark, a disabled track, a dropout, a one-symbol slip
 stall0      rate 1.0, spread 480, a burst of ``det_ready`` low of the budget found by the model
 stall1      the same burst one cycle longer, overflow expected
-dropback    rate 0.95, the latest track in dropout while a backlog drains, reads held on its return
+dropback    rate 0.95, the latest track in dropout while a backlog drains, every lane aligned and never zero
+latemark    rate 1.0, the latest track in dropout across its mark in one block, its mark found after the start, no start moves a track
 recentre    rate 1.0, ``BLK_LEN`` 1024, spread 480, drops of one and two preamble symbols on 16 tracks over three blocks, the latest track among them
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a
 repeated symbol, and every other word must be aligned. The same case without
 the skip counts, which is the design without the drop record, gives several
-hundred misaligned words.
+hundred misaligned words. With reads that go on without a track in dropout,
+the case dropback gives zero lanes on the faded track, and without the check
+of late marks, the case latemark moves the late track by a block's due
+difference and overflows it.
 
 ``tests/unit/quad/run.sh`` builds ``mtr_quad`` with its real tracks and the
 kit's SRAM model and checks the partition's own registers against the

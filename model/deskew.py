@@ -51,7 +51,6 @@ class Fifo:
         self.wr_en = 0
         self.wr_data = 0
         self.wr_count = 0
-        self.count_mask = 0
         self.read_pos = 0
         self.run = 0
         self.aligned = 0
@@ -61,6 +60,8 @@ class Fifo:
         self.skip_seen = 0
         self.drop_pos = 0
         self.drop_count = 0
+        self.missed = 0
+        self.late_mark = 0
         self.sram_odd = 0
         self.sram_repeat = 0
         self.sram_lane = 0
@@ -92,10 +93,11 @@ class Fifo:
             self.skip_count_smp = skip
             self.skip_toggle ^= 1
 
-    def comb(self, enable, read_count, read_lag, start, start_pos):
+    def comb(self, enable, read_count, read_lag, start, start_pos, last_pos):
         c = {}
         c["fill"] = fill = wrap10(self.wr_count - self.read_pos)
-        c["counted"] = self.run & self.count_mask
+        # a track in dropout stays counted, so the reads never pass its writes
+        c["counted"] = int(self.run and enable)
         c["fill_high"] = int(FILL_LIMIT < fill < BEHIND)
         c["fill_ok"] = int(2 <= fill <= FILL_LIMIT)
         age = wrap10(self.wr_count - self.mark_pos)
@@ -125,6 +127,10 @@ class Fifo:
         c["expired"] = int((age >> 6) == 9)
         c["ovf_event"] = int(self.run and enable and c["fill_high"])
         c["nomark_event"] = int(start and enable and not self.found)
+        # a mark after a missed start, checked against that start a cycle later
+        c["capture"] = capture = int(self.mark_toggle != self.mark_seen)
+        c["late_capture"] = int(capture and (self.missed or (start and not self.found)))
+        c["confirmed"] = int(self.run and self.aligned and c["due"] == last_pos)
         return c
 
     def word(self):
@@ -138,7 +144,7 @@ class Fifo:
             return ((pair & 0xFF) << 8) | (pair & 0xFF)
         return pair
 
-    def half_edge(self, c, enable, drop, start, start_pos, read_count, read_lag, ctl):
+    def half_edge(self, c, enable, start, start_pos, read_count, read_lag, ctl):
         issue_word = ctl["issue_word"]
         issue_prime = ctl["issue_prime"]
         step = 2 if issue_word else 0
@@ -157,17 +163,24 @@ class Fifo:
             self.mem[(self.wr_count >> 1) & 0xFF] = self.wr_data
 
         nxt = {}
-        nxt["count_mask"] = int(enable and not drop)
         nxt["pair_seen"] = self.pair_toggle
         nxt["wr_en"] = self.pair_toggle ^ self.pair_seen
         nxt["wr_data"] = self.pair_data
         nxt["wr_count"] = wrap10(self.wr_count + 2) if self.wr_en else self.wr_count
         nxt["mark_seen"] = self.mark_toggle
-        if self.mark_toggle != self.mark_seen:
+        if c["capture"]:
             nxt["mark_pos"] = self.mark_smp
-            nxt["found"] = enable
+        nxt["late_mark"] = int(c["late_capture"] and enable)
+        if c["capture"]:
+            nxt["found"] = int(enable and not c["late_capture"])
+        elif self.late_mark:
+            nxt["found"] = int(enable and not c["confirmed"])
         elif start or c["expired"] or not enable:
             nxt["found"] = 0
+        if c["capture"] or not enable:
+            nxt["missed"] = 0
+        elif start and not self.found:
+            nxt["missed"] = 1
 
         nxt["skip_seen"] = self.skip_toggle
         if self.skip_toggle != self.skip_seen:
@@ -224,6 +237,7 @@ class Fifo:
 class Read:
     def __init__(self):
         self.owed = 0
+        self.last_pos = 0
         self.prime_pending = 0
         self.read_count = 0
         self.sram_full = 0
@@ -268,7 +282,7 @@ class Read:
         none = 0 if (low_any or high_any) else 1
         return (none << 10) | wrap10(self.read_count + least)
 
-    def half_edge(self, c, cadence, det_ready, start, prime_need):
+    def half_edge(self, c, cadence, det_ready, start, start_pos, prime_need):
         nxt = {}
         if cadence and not c["issue_word"] and self.owed != OWED_MAX:
             nxt["owed"] = self.owed + 1
@@ -276,6 +290,9 @@ class Read:
             nxt["owed"] = self.owed - 1
         nxt["prime_pending"] = int((self.prime_pending and not c["issue_prime"])
                                    or (start and any(prime_need)))
+        # start position of the last start, for marks found after it
+        if start:
+            nxt["last_pos"] = start_pos
         if c["issue_word"]:
             nxt["read_count"] = wrap10(self.read_count + 2)
         issue = c["issue_word"] or c["issue_prime"]
@@ -314,20 +331,20 @@ class Quad:
     def det_data(self):
         return [f.out_data for f in self.fifos]
 
-    def half_edge(self, enable, drop, det_ready, dsk_start, dsk_pos, dsk_cadence):
+    def half_edge(self, enable, det_ready, dsk_start, dsk_pos, dsk_cadence):
         rd = self.read
         cad = self.cadence_q
         lag = rd.lag(cad)
         fc = [self.fifos[k].comb(enable[k], rd.read_count, lag,
-                                 self.start_q, self.start_pos_q) for k in range(4)]
+                                 self.start_q, self.start_pos_q, rd.last_pos) for k in range(4)]
         fills = [c["fill"] for c in fc]
         counted = [c["counted"] for c in fc]
         ctl = rd.comb(cad, det_ready, fills, counted)
         have = rd.have(fills, counted)
         prime_need = [c["prime_need"] for c in fc]
-        nf = [self.fifos[k].half_edge(fc[k], enable[k], drop[k], self.start_q, self.start_pos_q,
+        nf = [self.fifos[k].half_edge(fc[k], enable[k], self.start_q, self.start_pos_q,
                                       rd.read_count, lag, ctl) for k in range(4)]
-        nr = rd.half_edge(ctl, cad, det_ready, self.start_q, prime_need)
+        nr = rd.half_edge(ctl, cad, det_ready, self.start_q, self.start_pos_q, prime_need)
         self.ovf = [c["ovf_event"] for c in fc]
         self.nomark = [c["nomark_event"] for c in fc]
         found = [f.found for f in self.fifos]
@@ -432,8 +449,7 @@ class Deskew:
             haves = [q.dsk_have for q in self.quads]
             start, pos, cadence = ctrl.dsk_start, ctrl.dsk_pos, ctrl.dsk_cadence
             for p, q in enumerate(self.quads):
-                q.half_edge(enable[4 * p:4 * p + 4], drop[4 * p:4 * p + 4], det_ready[p],
-                            start, pos, cadence)
+                q.half_edge(enable[4 * p:4 * p + 4], det_ready[p], start, pos, cadence)
             ctrl.half_edge(marks, founds, haves, enable, drop, lock)
         for p, q in enumerate(self.quads):
             for k in range(4):

@@ -14,12 +14,12 @@ module deskew_fifo (
   input  logic        sym_first,
   input  logic [1:0]  sym_skip,
   input  logic        enable,
-  input  logic        drop,
 
   input  logic [9:0]  read_count,
   input  logic [9:0]  read_lag,
   input  logic        start,
   input  logic [9:0]  start_pos,
+  input  logic [9:0]  last_pos,
   input  logic        issue_word,
   input  logic        issue_prime,
   input  logic        rd_capture,
@@ -123,14 +123,11 @@ module deskew_fifo (
   logic [9:0] drop_pos;
   logic [1:0] drop_count;
 
-  // The dropout flag is a clk_smp flop. It is taken into a clk_half flop
-  // with the enable before the read control, because that logic is far
-  // longer than the one clk_smp period a crossing is timed against.
-  logic count_mask;
-
-  // fill in symbols between the write count and the read position
+  // A track in dropout stays counted. Its interpolants keep coming at the
+  // common rate, and the reads must never pass its write count, because
+  // the symbols they pass would be lost when the signal returns.
   assign fill    = wr_count - read_pos;
-  assign counted = run & count_mask;
+  assign counted = run & enable;
 
   // A fill of 960 and above is a read position up to 64 symbols ahead of
   // the write count, which a start with a low due position can leave
@@ -208,9 +205,23 @@ module deskew_fifo (
   assign step       = issue_word ? 10'd2 : 10'd0;
   assign advance    = repeat_now ? 10'd1 : step;
 
+  // Marks after the start
+  // A track that missed the last start and then finds a mark exactly at
+  // the position of that start is already aligned for the block. The mark
+  // must not open a round of its own, which would run into the next
+  // block's marks, so it is checked one cycle later and dropped.
+  logic missed;
+  logic late_mark;
+  logic capture;
+  logic late_capture;
+  logic confirmed;
+
+  assign capture      = mark_toggle != mark_seen;
+  assign late_capture = capture & (missed | (start & ~found));
+  assign confirmed    = run & aligned & (due == last_pos);
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      count_mask <= 1'b0;
       read_pos   <= '0;
       run        <= 1'b0;
       aligned    <= 1'b0;
@@ -220,8 +231,9 @@ module deskew_fifo (
       skip_seen  <= 1'b0;
       drop_pos   <= '0;
       drop_count <= '0;
+      missed     <= 1'b0;
+      late_mark  <= 1'b0;
     end else begin
-      count_mask <= enable & ~drop;
       mark_seen  <= mark_toggle;
       skip_seen  <= skip_toggle;
 
@@ -237,11 +249,21 @@ module deskew_fifo (
       end
 
       // mark capture
-      if (mark_toggle != mark_seen) begin
+      if (capture) begin
         mark_pos <= mark_smp;
-        found    <= enable;
+      end
+      late_mark <= late_capture & enable;
+      if (capture) begin
+        found <= enable & ~late_capture;
+      end else if (late_mark) begin
+        found <= enable & ~confirmed;
       end else if (start | found_expired | ~enable) begin
         found <= 1'b0;
+      end
+      if (capture | ~enable) begin
+        missed <= 1'b0;
+      end else if (start & ~found) begin
+        missed <= 1'b1;
       end
 
       // alignment

@@ -9,6 +9,7 @@ module dsk_read (
 
   input  logic        cadence,
   input  logic        start,
+  input  logic [9:0]  start_pos,
   input  logic        det_ready,
   input  logic [39:0] fill,
   input  logic [3:0]  counted,
@@ -16,6 +17,7 @@ module dsk_read (
 
   output logic [9:0]  read_count,
   output logic [9:0]  read_lag,
+  output logic [9:0]  last_pos,
   output logic        issue_word,
   output logic        issue_prime,
   output logic        rd_capture,
@@ -81,6 +83,7 @@ module dsk_read (
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       owed          <= '0;
+      last_pos      <= '0;
       prime_pending <= 1'b0;
       read_count    <= '0;
       sram_full     <= 1'b0;
@@ -93,6 +96,11 @@ module dsk_read (
         owed <= owed + 9'd1;
       end else if (~cadence & issue_word) begin
         owed <= owed - 9'd1;
+      end
+
+      // start position of the last start, for marks found after it
+      if (start) begin
+        last_pos <= start_pos;
       end
 
       prime_pending <= (prime_pending & ~issue_prime) | (start & (prime_need != 4'b0000));

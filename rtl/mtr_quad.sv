@@ -132,6 +132,7 @@ module mtr_quad #(
 
   logic [9:0]  read_count;
   logic [9:0]  read_lag;
+  logic [9:0]  last_pos;
   logic        issue_word;
   logic        issue_prime;
   logic        rd_capture;
@@ -189,11 +190,11 @@ module mtr_quad #(
       .sym_first     (sym_first[k]),
       .sym_skip      (sym_skip[k]),
       .enable        (track_en_q[k]),
-      .drop          (drop[k]),
       .read_count    (read_count),
       .read_lag      (read_lag),
       .start         (start_q),
       .start_pos     (start_pos_q),
+      .last_pos      (last_pos),
       .issue_word    (issue_word),
       .issue_prime   (issue_prime),
       .rd_capture    (rd_capture),
@@ -221,12 +222,14 @@ module mtr_quad #(
     .rst_half_n    (rst_half_n),
     .cadence       (cadence_q),
     .start         (start_q),
+    .start_pos     (start_pos_q),
     .det_ready     (det_ready),
     .fill          (fill),
     .counted       (counted),
     .prime_need    (prime_need),
     .read_count    (read_count),
     .read_lag      (read_lag),
+    .last_pos      (last_pos),
     .issue_word    (issue_word),
     .issue_prime   (issue_prime),
     .rd_capture    (rd_capture),

@@ -81,6 +81,7 @@ module dsk_unit_tb;
 
     logic [9:0]  read_count;
     logic [9:0]  read_lag;
+    logic [9:0]  last_pos;
     logic        issue_word;
     logic        issue_prime;
     logic        rd_capture;
@@ -107,11 +108,11 @@ module dsk_unit_tb;
         .sym_first     (symbols[10*T + 8]),
         .sym_skip      (skips[2*T +: 2]),
         .enable        (enable[T]),
-        .drop          (drop[T]),
         .read_count    (read_count),
         .read_lag      (read_lag),
         .start         (start_q),
         .start_pos     (start_pos_q),
+        .last_pos      (last_pos),
         .issue_word    (issue_word),
         .issue_prime   (issue_prime),
         .rd_capture    (rd_capture),
@@ -134,12 +135,14 @@ module dsk_unit_tb;
       .rst_half_n    (rst_n),
       .cadence       (cadence_q),
       .start         (start_q),
+      .start_pos     (start_pos_q),
       .det_ready     (det_ready[p]),
       .fill          (fill),
       .counted       (counted),
       .prime_need    (prime_need),
       .read_count    (read_count),
       .read_lag      (read_lag),
+      .last_pos      (last_pos),
       .issue_word    (issue_word),
       .issue_prime   (issue_prime),
       .rd_capture    (rd_capture),

@@ -266,17 +266,28 @@ def case_nomark():
 
 
 def case_dropback():
-    """The latest track is in dropout while the others drain a backlog, so
-    its read position runs ahead of its writes; after the dropout the reads
-    wait until its data is there."""
+    """The latest track is in dropout while the others drain a backlog.  It
+    stays counted, so the reads never pass its writes, and its lane is
+    aligned and never zero, during the dropout and after it."""
     scn = Scenario("dropback", 9000, rate=0.95, seed=7)
     scn.skews = [scn.rng.randrange(0, 21) for _ in range(16)]
     scn.skews[13] = 60
     scn.set_range(scn.drop, 2400, 4470, 13, 1)
     scn.set_range(scn.ready, 2000, 2080, 0, 0)
-    # lanes of the faded track read ahead of its data are zero
-    for slot in range(18, 35):
-        scn.exempt[slot] = (13,)
+    return scn, {}
+
+
+def case_latemark():
+    """Rate 1.0.  The latest track is in dropout across its mark in block 2,
+    so the start goes without it and its mark is found afterwards at the
+    position of that start.  The mark must open no round of its own: no
+    start moves a track, and every lane stays aligned."""
+    scn = Scenario("latemark", 9000, seed=11)
+    scn.skews = [scn.rng.randrange(0, 201) for _ in range(16)]
+    scn.skews[5] = 330
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    mark = scn.skews[5] + 2 * period + PREAMBLE + MARK_LEN
+    scn.set_range(scn.drop, mark - 60, mark + 40, 5, 1)
     return scn, {}
 
 
@@ -328,7 +339,7 @@ def stall_budget():
 def main():
     global STALL_BUDGET
     out = sys.argv[1]
-    names = sys.argv[2:] or ["skew", "rate90", "nomark", "dropback", "recentre", "stall"]
+    names = sys.argv[2:] or ["skew", "rate90", "nomark", "dropback", "latemark", "recentre", "stall"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
