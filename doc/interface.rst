@@ -244,7 +244,7 @@ A track's sync mark and a common start can meet on the same track.
 Case                                    Outcome
 ======================================= ====================================================================
 mark in the cycle of a start            on a track found at that start, the found flag stays set, and the mark is used at the next start
-mark in or after a start without it     an aligned track whose mark lies at that start's position stays as it is and sets no found flag, any other track's mark is used at the next start
+mark in or after a start without it     an aligned track whose mark lies at that start's position stays as it is and sets no found flag, any other track's mark is used at the next start, except one checked in the cycle of a later start, which is dropped
 mark of a track while it is idle        the track is realigned at the next start with its mark, once the backlog of its partition leaves room (Deskew and Partition Logic, section 6)
 overflow in the cycle of a start        the track becomes idle, and the start does not move it
 start without this track's mark         an aligned track keeps its read position, and NOMARK is set

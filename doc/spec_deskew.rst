@@ -93,7 +93,11 @@ the others, and the found flag is not set. The mark would otherwise open a
 round of its own, which waits for tracks that have already started and
 runs into the marks of the next block. That round's start then moves
 tracks by the difference of two blocks' due positions. Any other mark after
-a missed start sets the flag one cycle late.
+a missed start sets the flag one cycle late. When a start arrives in the
+cycle of the check, the due position is compared with that start's
+position. A match raises no ``sts_nomark``, and a mark that does not match
+is dropped, because it belongs to the block of that start and would move
+the track by a block at the next one.
 
 1.3 Due position
 ----------------
@@ -189,8 +193,8 @@ slack of +1.20 ns, against 4,197 cells and +2.05 ns without the record.
 The check of late marks (section 1.2) adds two flip-flops and a 10-bit
 compare per track and the last start position per partition, and the
 dropout flag no longer enters the FIFO. A synthesis of the same part with
-the SRAM left unlinked, so that its paths are not timed, gives 5,690 cells
-and +1.71 ns, against 5,552 cells and +1.69 ns before these changes.
+the SRAM left unlinked, so that its paths are not timed, gives 5,687 cells
+and +1.93 ns, against 5,552 cells and +1.69 ns before these changes.
 
 2. Partition read control and detector output
 =============================================
@@ -461,7 +465,7 @@ nomark      rate 0.95, a missed mark of an aligned track, a missed first mark, a
 stall0      rate 1.0, spread 480, a burst of ``det_ready`` low of the budget found by the model
 stall1      the same burst one cycle longer, overflow expected
 dropback    rate 0.95, the latest track in dropout while a backlog drains, every lane aligned and never zero
-latemark    rate 1.0, the latest track in dropout across its mark in one block, its mark found after the start, no start moves a track
+latemark    rate 1.0, the latest tracks without a mark in one block and in dropout across it in the next, their marks found in the cycles around and after the start, no start moves a track
 recentre    rate 1.0, ``BLK_LEN`` 1024, spread 480, drops of one and two preamble symbols on 16 tracks over three blocks, the latest track among them
 =========== ========================================================================================
 

@@ -126,11 +126,13 @@ class Fifo:
         c["prime_need"] = int(c["moving"] and enable and (c["start_base"] & 1))
         c["expired"] = int((age >> 6) == 9)
         c["ovf_event"] = int(self.run and enable and c["fill_high"])
-        c["nomark_event"] = int(start and enable and not self.found)
         # a mark after a missed start, checked against that start a cycle later
         c["capture"] = capture = int(self.mark_toggle != self.mark_seen)
         c["late_capture"] = int(capture and (self.missed or (start and not self.found)))
-        c["confirmed"] = int(self.run and self.aligned and c["due"] == last_pos)
+        check_pos = start_pos if start else last_pos
+        c["confirmed"] = int(self.run and self.aligned and c["due"] == check_pos)
+        c["late_start"] = int(start and self.late_mark and c["confirmed"])
+        c["nomark_event"] = int(start and enable and not self.found and not c["late_start"])
         return c
 
     def word(self):
@@ -174,12 +176,12 @@ class Fifo:
         if c["capture"]:
             nxt["found"] = int(enable and not c["late_capture"])
         elif self.late_mark:
-            nxt["found"] = int(enable and not c["confirmed"])
+            nxt["found"] = int(enable and not c["confirmed"] and not start)
         elif start or c["expired"] or not enable:
             nxt["found"] = 0
         if c["capture"] or not enable:
             nxt["missed"] = 0
-        elif start and not self.found:
+        elif start and not self.found and not c["late_start"]:
             nxt["missed"] = 1
 
         nxt["skip_seen"] = self.skip_toggle

@@ -193,7 +193,6 @@ module deskew_fifo (
 
   assign found_expired = mark_age[9:6] == 4'b1001;
   assign ovf_event     = run & enable & fill_high;
-  assign nomark_event  = start & enable & ~found;
 
   logic       moving;
   logic       repeat_now;
@@ -209,16 +208,24 @@ module deskew_fifo (
   // A track that missed the last start and then finds a mark exactly at
   // the position of that start is already aligned for the block. The mark
   // must not open a round of its own, which would run into the next
-  // block's marks, so it is checked one cycle later and dropped.
-  logic missed;
-  logic late_mark;
-  logic capture;
-  logic late_capture;
-  logic confirmed;
+  // block's marks, so it is checked one cycle later and dropped. A start
+  // in the cycle of the check is checked against its own position, and a
+  // mark that does not match it is dropped too, because it belongs to the
+  // block of that start and would move the track at the next one.
+  logic       missed;
+  logic       late_mark;
+  logic       capture;
+  logic       late_capture;
+  logic [9:0] check_pos;
+  logic       confirmed;
+  logic       late_start;
 
   assign capture      = mark_toggle != mark_seen;
   assign late_capture = capture & (missed | (start & ~found));
-  assign confirmed    = run & aligned & (due == last_pos);
+  assign check_pos    = start ? start_pos : last_pos;
+  assign confirmed    = run & aligned & (due == check_pos);
+  assign late_start   = start & late_mark & confirmed;
+  assign nomark_event = start & enable & ~found & ~late_start;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
@@ -256,13 +263,13 @@ module deskew_fifo (
       if (capture) begin
         found <= enable & ~late_capture;
       end else if (late_mark) begin
-        found <= enable & ~confirmed;
+        found <= enable & ~confirmed & ~start;
       end else if (start | found_expired | ~enable) begin
         found <= 1'b0;
       end
       if (capture | ~enable) begin
         missed <= 1'b0;
-      end else if (start & ~found) begin
+      end else if (start & ~found & ~late_start) begin
         missed <= 1'b1;
       end
 

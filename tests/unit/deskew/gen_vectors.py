@@ -278,16 +278,20 @@ def case_dropback():
 
 
 def case_latemark():
-    """Rate 1.0.  The latest track is in dropout across its mark in block 2,
-    so the start goes without it and its mark is found afterwards at the
-    position of that start.  The mark must open no round of its own: no
-    start moves a track, and every lane stays aligned."""
+    """Rate 1.0.  The latest tracks miss their marks in block 1 and are in
+    dropout across their marks in block 2, so the start goes without them,
+    and their marks are found after it or in the cycles around it, one of
+    them in the cycle before it.  No such mark may open a round of its own:
+    no start moves a track, and every lane stays aligned."""
     scn = Scenario("latemark", 9000, seed=11)
     scn.skews = [scn.rng.randrange(0, 201) for _ in range(16)]
-    scn.skews[5] = 330
+    scn.skews[0] = 300
     period = PREAMBLE + MARK_LEN + scn.blk_len
-    mark = scn.skews[5] + 2 * period + PREAMBLE + MARK_LEN
-    scn.set_range(scn.drop, mark - 60, mark + 40, 5, 1)
+    for step, t in enumerate((5, 6, 7, 9, 10, 11, 13, 14)):
+        scn.skews[t] = 301 + 3 * step
+        scn.missing[t] = {1}
+        mark = scn.skews[t] + 2 * period + PREAMBLE + MARK_LEN
+        scn.set_range(scn.drop, mark - 60, mark + 40, t, 1)
     return scn, {}
 
 
