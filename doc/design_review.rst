@@ -14,8 +14,10 @@ The plan was reviewed before design work for faults in ordinary operation, at
 limits, errors and mode changes, and against its budgets. Each finding below
 gives the failing case, its severity, the fix taken into the specification and
 the test or run that covers it. A coverage entry that names a bench run refers
-to a run of the top-level testbench (``tb/mtr_tb.sv``, section 2 of the
-verification plan), and an entry that names a script refers to ``scripts/``.
+to a run of the top-level testbench (``tb/mtr_tb.sv``, described in the
+verification plan, Samburu-MTR Top-Level Verification), and a run name such as
+q5 refers to the run table in ``runs/``. Results are those of the bench on the
+RTL of the README's commit.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,7 @@ verification plan), and an entry that names a script refers to ``scripts/``.
        moves it back one sample. A stuff beyond the slack is flagged and
        counted.
      - bench runs ``workload`` (zero offset), ``rate_low`` (bottom of the
-       range, stuff burst beyond the slack)
+       range) and ``offset_limit`` (stuff burst beyond the slack): pass
    * - DR-2
      - A FIFO entry holds a pair. With marks on opposite halves of an entry,
        equal read pointers leave one track a sample late, so every odd mark
@@ -45,7 +47,8 @@ verification plan), and an entry that names a script refers to ``scripts/``.
      - serious
      - The read position is kept in symbols, with the previous entry held so
        that a pair can start on either half.
-     - bench run ``skew`` (odd and even mark differences, 239 included)
+     - bench run ``skew`` (odd and even mark differences, 239 included):
+       pass
    * - DR-3
      - No port carried mark positions or a common start, so each partition
        aligned to its own latest track and the partitions drifted apart.
@@ -54,7 +57,7 @@ verification plan), and an entry that names a script refers to ``scripts/``.
        read start and sends one common cadence to all partitions through equal
        register depth.
      - bench runs ``skew`` (marks spread over all partitions) and ``dropout``
-       (one track disabled)
+       (one track disabled): pass
    * - DR-4
      - At the largest spread only 11 to 14 entries remain, so a short stall of
        ``det_ready`` overwrites unread data, and at zero offset the backlog
@@ -64,7 +67,8 @@ verification plan), and an entry that names a script refers to ``scripts/``.
        the backlog drains only below the sample rate, flags overflow and
        realigns at the next mark.
      - bench run ``stall`` (budget spent in scattered cycles, and one cycle
-       more)
+       more): the budget and the overflow pass; the realignment that the run
+       then expects at the top rate fails, a listed miss
    * - DR-5
      - With only tracks 0 and 1 active the fit's denominator is 1, and a small
        error difference moves track 15's offset by 1.5 samples in one apply.
@@ -72,7 +76,7 @@ verification plan), and an entry that names a script refers to ``scripts/``.
      - The slope is updated only above a denominator threshold, else the offset
        alone is fitted with the slope held. Each offset step is clamped below
        one sample.
-     - bench run ``dropout`` (active sets {0, 1} and {7, 8})
+     - bench run ``dropout`` (active sets {0, 1} and {7, 8}): pass
    * - DR-6
      - A plain masked error sum lets the loop gain fall 16 times with 15 tracks
        in dropout, and damping drops from 0.7 to about 0.18.
@@ -80,7 +84,7 @@ verification plan), and an entry that names a script refers to ``scripts/``.
      - The sum is scaled by one over the active count from a 16-entry table,
        and the integrator holds when no track is active.
      - bench run ``dropout`` (12 and 15 tracks in dropout during a velocity
-       ramp)
+       ramp): pass
    * - DR-7
      - In shift mode the divided-clock muxes took ``clk_smp`` ahead of its
        matched delay, which skews every ``clk_smp`` register 0.5 ns late.
@@ -102,25 +106,27 @@ verification plan), and an entry that names a script refers to ``scripts/``.
      - serious
      - Edge channels contain powered rows, and each port buffer is placed
        beside its pin by script.
-     - top placement run and the electrical check of ``signoff run``
-       (not yet run)
+     - top placement run t2 (815 port buffers placed in the edge
+       channels); the electrical check of ``signoff run`` is not yet run
    * - DR-10
      - A Horner multiply-add needs 4.4 to 5.6 ns against a 4.3 ns stage.
      - serious
      - Each multiply-add takes two pipeline stages.
-     - placed timing of ``mtr_quad`` at the slow corner
+     - placed timing of ``mtr_quad`` at the slow corner: +0.130 ns in run
+       q5, +0.026 ns after the clock tree in run q6
    * - DR-11
      - An asynchronous clear of the divider just after a phase-0 edge cuts a
        runt pulse onto every divided and forwarded clock.
      - minor
      - The divider is reset synchronously on ``clk_smp`` into the low state.
-     - bench run ``resets`` (reset in every divider phase)
+     - bench run ``resets`` (reset in every divider phase): pass
    * - DR-12
      - The solve budget allowed two cycles for the last sample to reach the
        block accumulator against three to five for the listed pipeline.
      - minor
      - The row is derived from NTAPS and the RTL's stage count.
-     - bench run ``latency`` (solve-and-update measured at the ports)
+     - bench run ``latency`` (solve-and-update measured at the ports):
+       27.4 of 30 cycles, pass
    * - DR-13
      - The divider's scan flip-flop and mux take 0.8 to 0.9 ns, not 0.5 ns.
      - minor
@@ -151,7 +157,7 @@ specification.
      - A track without a mark in a block keeps its running read position,
        which the previous alignment set, and is flagged. A track that has
        never been aligned is flagged as having no position.
-     - bench run ``nomark``
+     - bench run ``nomark``: pass
    * - SR-2
      - No block-end indication reached the solver, so with tracks 480 samples
        apart the fit combined errors of two blocks.
@@ -160,7 +166,7 @@ specification.
        holds the frozen value until its next block end. The solver captures
        when every active track is done, or at a timeout, and counts its
        budget from the latest track's last sample.
-     - bench run ``skew``
+     - bench run ``skew``: pass
    * - SR-3
      - An offset step of 0.98 sample and a common-phase step of 0.08 in one
        cycle cross two sample boundaries, but the accumulator makes one skip.
@@ -168,7 +174,8 @@ specification.
      - The offset step is clamped so that its magnitude plus the largest
        common-phase step per sample cycle (0.25 sample) stays below one
        sample, in both directions.
-     - bench run ``offset_limit`` and the phase accumulator unit check
+     - bench run ``offset_limit`` and the phase accumulator unit check:
+       pass
    * - SR-4
      - A stall on one detector port leaves that partition a pair behind, and
        the common cadence never lets it catch up, so isolated stalls add up
@@ -176,11 +183,14 @@ specification.
      - serious
      - Each partition counts the cadences that it could not serve and serves
        them in later cycles, with or without a cadence.
-     - bench run ``stall`` (one port only, symbol rate 0.9)
+     - bench run ``rate_low`` (isolated stalls on one port at symbol rate
+       0.90): pass
    * - SR-5
      - At the top symbol rate no skip ever restores the stuff slack, so a third
        negative offset step loses a symbol.
      - serious
      - At each block end the window is returned to its newest position while
-       the track is in its preamble, and the deskew start absorbs the move.
-     - bench run ``offset_limit``
+       the track is in its preamble. The deskew FIFO records the symbols that
+       the move drops and repeats one preamble symbol in their place, so that
+       no start has to move the track.
+     - bench run ``offset_limit`` and the deskew unit case ``recentre``: pass
