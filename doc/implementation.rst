@@ -290,6 +290,39 @@ top flow       ``set_case_analysis 0`` on the three    the clock muxes pass the 
                clock-mux selects                       ``test_mode`` is left free
 ============== ======================================= ===================================================
 
+5.5 Partition clock trees
+-------------------------
+
+The three partition clocks are built as separate trees, one from each clock
+port, with leaf clusters of at most eight sinks and a buffer at least every
+100 um of trunk, because the kit's Liberty allows a fanout of eight on clock
+nets too. The tree builder would give the SRAM clock pins a macro tree of
+their own, which clocked them 0.41 ns before the ``clk_half`` registers in
+run q6. Their pins are therefore taken off the net before the tree is built,
+and both pins of each SRAM are then joined to the nearest ``clk_half`` leaf
+net that stays within the fanout limit.
+
+The trees are then padded to one target latency, the longest mean register
+latency of the three at the slow corner. Delay cells are put in series
+between the clock port and the tree's root buffer, beside the root buffer.
+Each step tries every delay cell and a small buffer and keeps the one that
+lands nearest the target, and the chain ends when no cell brings the mean
+nearer. The results of run q7 are given below.
+
+=================== =========== =========== =========== ===================================
+Clock               Before      After       Fast        Padding
+=================== =========== =========== =========== ===================================
+``clk_smp``         1.591 ns    1.591 ns    0.788 ns    none (target)
+``clk_half``        1.400 ns    1.667 ns    0.800 ns    ``sg13g2_dlygate4sd1_1``
+``clk_qtr``         0.726 ns    1.598 ns    0.706 ns    ``sg13g2_dlygate4sd3_1``, ``sd1_1``
+=================== =========== =========== =========== ===================================
+
+Latencies are register means from the clock port, at the slow corner before
+and after padding and at the fast corner after it. The port constraints are
+read again once the tree is built, so that the port budgets count from the
+padded mean, and timing repair follows at both corners with a hold margin of
+50 ps.
+
 6. Scan
 =======
 
@@ -323,7 +356,11 @@ Target               Result
 ``quad-floorplan``   outline, SRAM rows, pins, scan flip-flops, power grid
 ``quad-gp``          global placement with the chains stitched (``3_3_place_gp.odb``)
 ``quad-place``       placement through detailed placement (``3_place.odb``)
-``quad-cts``         clock tree and repair after it (``4_cts.odb``)
+``quad-cts``         clock tree, padding and repair after it (``4_cts.odb``)
+``quad-grt``         global route, repair and antenna repair (``5_1_grt.odb``)
+``quad-route``       detailed route with fill cells (``5_route.odb``)
+``quad-final``       final database, netlist, DEF, SPEF and GDS (``6_final.*``)
+``quad-views``       LEF and slow, typical and fast Liberty of the routed partition
 ``quad-abstract``    LEF and slow and fast Liberty of the partition after its tree
 ``top-synth``        top netlist with the partitions as black boxes
 ``top-floorplan``    top outline, partitions, pins and grid
@@ -331,7 +368,16 @@ Target               Result
 ``ci-quad-check``    constraint, macro and supply checks on the placed partition
 ``check-floorplan``  floorplan and scan targets on the placed partition
 ``ci-quad-place``    ``quad-place``, then both checks
+``quad-utilization`` utilization of the routed partition
+``quad-clocks``      insertion delay and skew of the routed partition, both modes
 ==================== =================================================================
+
+Each partition stage starts again, with every later stage, when one of its
+own hook scripts or constraints is newer than its database. ORFS does not
+track ``config.mk``, so after a change there the stage to start from is
+named, as in ``make quad-route QUAD_FROM=cts``. ``MTR_RTL`` points the
+synthesis at an exported commit, so that a run builds the committed RTL and
+not a working tree.
 
 Synthesis maps against the slow corner with the ABC area script, which maps
 for delay on this kit, and keeps modules above 100 NAND2 equivalents so that
@@ -339,6 +385,27 @@ cells are counted per unit. The flow times both corners (``CORNERS = slow
 fast``, each with the SRAM's Liberty), and global placement is timing-driven.
 Buffers added by repair get their supplies in a hook after detailed
 placement.
+
+Global routing keeps 65 % of the Metal2 tracks, 50 % of Metal3 and 15 % of
+Metal4 and Metal5 for the detailed router, because Metal2 carries the pin
+escapes. Placement still reads a flat 0.3 on every layer. Signals route on
+Metal2 to Metal5 and Metal1 serves pin access only. Ahead of global routing,
+an ``sg13g2_antennanp`` diode is placed beside every input pin, because the
+partition's abstract carries no antenna gate area and the top's router
+cannot see the gates behind a partition input. Antenna repair then runs
+after global and after detailed routing. Fill cells without decap
+(``sg13g2_fill_1`` to ``_8``) are placed before detailed routing, so that
+the router routes around them.
+
+The views are written from the final database and its SPEF, one corner in
+each session, because with several corners loaded every view takes the slow
+clock-to-output. They are timed from the flow SDC with ``::mtr_no_drivers``
+set, which leaves out the port drivers, because ``write_timing_model``
+counts the clock port's driver into every arc. The source latency is set to
+zero, so that the views carry the partition's own insertion delay. The files
+are ``mtr_quad.lef``, ``mtr_quad_slow.lib``, ``mtr_quad_typ.lib``,
+``mtr_quad_fast.lib`` and the netlist ``6_final.v`` in the partition's
+results folder.
 
 8. Checks
 =========
@@ -367,6 +434,18 @@ settings to the floorplan and scan targets:
   differ by at most two flip-flops and do not end on a synchronizer's first
   stage, every scan enable driven from ``scan_en`` and no plain flip-flop left;
 * ``MAX_ROUTING_LAYER`` of Metal5 and no supply shape on TopMetal2.
+
+Two scripts judge the routed partition:
+
+* ``scripts/check_utilization.tcl`` fails when standard cells and macros,
+  without fill and decap cells, cover less than 50 % or more than 54 % of
+  the core, or when an instance is not placed;
+* ``scripts/check_clocks.tcl`` reads the extracted database at both corners
+  in one mode (``CLOCK_MODE``). It reports every clock's register and SRAM
+  latencies from its port and fails when the latest register exceeds the
+  partition's insertion budget of 2.0 ns, when the spread within a domain
+  exceeds 0.6 ns, or when capture less launch latency on a path between
+  ``clk_smp`` and a divided clock exceeds 0.5 ns either way.
 
 How each check was seen to fail on a bad input is recorded in
 ``runs/ci_checks.rst``.
@@ -419,9 +498,42 @@ worst hold slack                  -0.419 ns       +0.050 ns       549 endpoints
 global placement overflow         0.67 % tiles                    3.75 % tiles
 ================================= =============== =============== ===============
 
-After the tree the mean register latency at the slow corner is 1.60 ns on
-``clk_smp``, 1.53 ns on ``clk_half`` and 0.73 ns on ``clk_qtr``. The
-``clk_qtr`` tree is not yet padded to the others.
+In run q6 the mean register latency after the tree at the slow corner was
+1.60 ns on ``clk_smp``, 1.53 ns on ``clk_half`` and 0.73 ns on ``clk_qtr``,
+before the trees were padded (section 5.5).
+
+9.3 Routing
+-----------
+
+Runs q7 and q8 took the partition to GDS. The figures below come from the
+flow's extraction and from the two checks of section 8. Run q8 carries a
+newer RTL and the fixes that run q7 and its sign-off called for (records
+``runs/q7.rst`` and ``runs/q8.rst``).
+
+================================= ==================== ====================
+Figure                            q7                   q8
+================================= ==================== ====================
+RTL commit                        9e1da81              9186a40
+synthesized cells, no ABC buffers 33,105               36,629
+global route overflow             0                    0
+WNS, TNS (slow)                   +0.082 ns, 0         +0.083 ns, 0
+worst hold (fast)                 -0.014 ns            +0.067 ns
+router violations, antennas       0, 0                 0, 0
+wire length                       1,309,490 um         1,418,627 um
+cell area, fill aside             612,979 um2          635,073 um2
+utilization                       53.98 %              55.39 %
+insertion delay, latest (slow)    1.542 ns             1.600 ns
+skew within a domain (slow)       0.174 ns             0.207 ns
+crossing skew, worst (slow)       0.214 ns             0.227 ns
+IR drop, VDD (flow)               1.22 %               1.14 %
+================================= ==================== ====================
+
+The cell area grew 10.6 % (q7) and 6.4 % (q8) from placement to routing,
+against the 5 % of section 2.1, and the synthesized area without the SRAMs
+grew 8.8 % after run q4. Run q8 is therefore 1.4 points over the 54 %
+limit, although its clock tree of ``sg13g2_buf_8`` is 21,700 um2 smaller
+than the ``sg13g2_buf_16`` tree of run q7. A routed 52 % with the q8 netlist needs a core of
+1,664,000 um2, 6.5 % more than the present one.
 
 9.3 Not yet run
 ---------------

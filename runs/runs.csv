@@ -9,3 +9,4 @@ t1,mtr_top,,detailed placement,-12.71,-3041.32,739 endpoints,4.76 % tiles,,33460
 q6,mtr_quad,303dbc6,clock tree and repair,0.026,0.00,0.050,,,,,q5 after CTS and post-CTS repair; mean latency clk_smp 1.60 ns clk_half 1.53 ns clk_qtr 0.73 ns (slow)
 t2,mtr_top,cb4353a,detailed placement,0.509,0.00,549 endpoints,3.75 % tiles,,331742,,partitions as abstract of 4_cts (q6); 815 port buffers in the edge channels
 q7,mtr_quad,9e1da81,GDS and views,0.082,0.00,-0.014 (4 endpoints fast),0,0,612979,53.98,"SRAM clocks on the clk_half tree, roots padded (1.591 / 1.667 / 1.598 ns slow); 1092 buf_16 in the tree; sign-off stopped on a netlist with a delay cell and its net of one name, hold -0.024 ns, SRAM output 71.5 fF, scan_in unbuffered"
+q8,mtr_quad,9186a40,GDS and views,0.083,0.00,0.067,0,0,635073,55.39,"q7 fixes: delay cells named apart, scan_in buffers, hold margin 0.1 ns, cap margin 20 %, tree of buf_8 (27,809 um2); RTL +8.8 % area since q4, utilization over 54 %; clocks check passes; whole sign-off run on this database"
