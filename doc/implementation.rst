@@ -122,8 +122,9 @@ detailed placement legalizes it in the channel's rows.
 --------------
 
 The partitions are placed by instance name as shown below. The top reads the
-abstract of the partition after its clock tree (``4_cts``), one Liberty view
-per corner, each written in a session of its own. An abstract of the placed
+views of the routed partition (``quad-views``), one Liberty view per corner,
+each written in a session of its own. Before the partition is routed it reads
+the abstract after the partition's tree (``4_cts``) instead. An abstract of the placed
 partition is not usable for timing, because its clock nets are still
 unbuffered and its views carry a clock insertion of 10.2 ns (run t1).
 

@@ -79,10 +79,12 @@ quad-final: quad-route
 	$(QUAD_FLOW) finish
 
 # Abstract of the partition after its clock tree, for a top that starts
-# before the partition is routed
+# before the partition is routed. It writes the same files as quad-views,
+# so it leaves the views of a routed partition in place.
 quad-abstract: quad-cts
-	$(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract
-	$(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract
+	@if [ -f $(QUAD_RESULTS)/6_final.odb ]; then echo "quad-abstract: routed views of $(QUAD_RESULTS) kept"; else \
+	    $(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract && \
+	    $(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract; fi
 
 # Views of the routed partition: LEF, one Liberty file per corner and the
 # netlist. Each corner is written in a session of its own, because with
