@@ -394,14 +394,66 @@ module mtr_tb;
   bit          judging         = 1'b0;
   logic [15:0] judge_mask      = '0;
   int          misaligned      = 0;
+  int          repeats         [TRACKS];
+
+  // The first symbols of every stream are kept until its first mark
+  localparam int RX_DEPTH = 4096;
+  bit          rx_symbol       [TRACKS][RX_DEPTH];
+  logic [15:0] rx_lane         [TRACKS][RX_DEPTH / 2];
+  bit          first_checked   [TRACKS];
+  int          first_index     = 0;
+  bit          first_index_set = 1'b0;
+  bit          first_words     = 1'b1;
 
   // Every judged track of a block reads its mark at the same word position
+  function automatic bit is_mark(input int n);
+    return n >= LEAD_LEN && n < SYMBOLS && (n - LEAD_LEN) % block_span >= PREAMBLE_LEN
+           && (n - LEAD_LEN) % block_span < PREAMBLE_LEN + MARK_LEN;
+  endfunction
+
+  // Streams are aligned in content from their first word. At the first mark
+  // of a stream that began at most a block earlier, every symbol received
+  // since the first word is judged, the preamble aside, and the symbol of
+  // the first word must be the same on every track.
+  function automatic void first_words_check(input int t, input int found_next);
+    int first;
+    int n;
+    int wrong;
+    first_checked[t] = 1'b1;
+    if (!first_words || received[t] > block_span + 2 * MARK_LEN || !tracks_on[t])
+      return;
+    first = found_next - int'(received[t]);
+    wrong = 0;
+    for (int k = 0; k < int'(received[t]); k++) begin
+      n = first + k;
+      if (n >= 0 && !masked[t][n] && (is_data(n) || is_mark(n)) && rx_symbol[t][k] != tx_symbol[t][n]) begin
+        wrong++;
+        if (wrong <= 2)
+          fail($sformatf("track %0d symbol %0d of word %0d after its first start decoded %0d (lane 0x%04h)",
+                         t, n, k / 2, rx_symbol[t][k], rx_lane[t][k / 2]));
+      end
+    end
+    if (!first_index_set) begin
+      first_index = first;
+      first_index_set = 1'b1;
+    end else if (first != first_index) begin
+      fail($sformatf("track %0d began its stream at symbol %0d, other tracks at %0d", t, first, first_index));
+    end
+  endfunction
+
   function automatic void mark_found(input int t, input int block, input int found_next);
     longint offset;
     if (synced[t] && next_index[t] != found_next) begin
       slips[t]++;
       slip_sum[t] += found_next - next_index[t];
+      if (judging && judge_mask[t])
+        fail($sformatf("track %0d mark of block %0d %0d symbols from its count", t, block, found_next - next_index[t]));
     end
+    if (synced[t] && judging && judge_mask[t] && repeats[t] > 2)
+      fail($sformatf("track %0d repeated %0d preamble symbols before block %0d", t, repeats[t], block));
+    repeats[t] = 0;
+    if (!synced[t] && !first_checked[t])
+      first_words_check(t, found_next);
     synced[t] = 1'b1;
     next_index[t] = found_next;
     offset = longint'(found_next) - received[t];
@@ -445,15 +497,29 @@ module mtr_tb;
     end
   endfunction
 
-  function automatic void feed(input int t, input bit symbol);
+  // A dropped preamble symbol comes back as a word of two equal symbols,
+  // so a preamble symbol may differ from the tape only in such a word.
+  function automatic void feed(input int t, input bit symbol, input bit pair_equal);
+    int n;
+    if (received[t] < RX_DEPTH) begin
+      rx_symbol[t][received[t]] = symbol;
+      rx_lane[t][received[t] / 2] = lane_seen;
+    end
     received[t]++;
     history[t] = {history[t][62:0], symbol};
     if (synced[t]) begin
-      if (judging && judge_mask[t] && is_data(next_index[t]) && !masked[t][next_index[t]]
-          && symbol != tx_symbol[t][next_index[t]]) begin
-        mismatches[t]++;
-        if (mismatches[t] <= 2)
-          fail($sformatf("track %0d symbol %0d decoded %0d (lane 0x%04h)", t, next_index[t], symbol, lane_seen));
+      n = next_index[t];
+      if (judging && judge_mask[t] && n >= 0 && n < SYMBOLS && !masked[t][n] && symbol != tx_symbol[t][n]) begin
+        if (is_data(n) || is_mark(n)) begin
+          mismatches[t]++;
+          if (mismatches[t] <= 2)
+            fail($sformatf("track %0d symbol %0d decoded %0d (lane 0x%04h)", t, n, symbol, lane_seen));
+        end else if (n >= LEAD_LEN) begin
+          repeats[t]++;
+          if (!pair_equal)
+            fail($sformatf("track %0d preamble symbol %0d decoded %0d in a word of two symbols (lane 0x%04h)",
+                           t, n, symbol, lane_seen));
+        end
       end
       next_index[t]++;
     end
@@ -487,7 +553,10 @@ module mtr_tb;
       received[t] = 0;
       history[t] = '0;
       marks_judged[t] = 0;
+      repeats[t] = 0;
+      first_checked[t] = 1'b0;
     end
+    first_index_set = 1'b0;
     for (int b = 0; b < BLOCKS; b++)
       block_offset_set[b] = 1'b0;
   endfunction
@@ -532,8 +601,8 @@ module mtr_tb;
         if (lanes_zero_check && !tracks_on[4 * p + k] && data[16 * k +: 16] != 16'h0000)
           fail($sformatf("disabled track %0d lane not zero", 4 * p + k));
         lane_seen = data[16 * k +: 16];
-        feed(4 * p + k, !data[16 * k + 7]);
-        feed(4 * p + k, !data[16 * k + 15]);
+        feed(4 * p + k, !data[16 * k + 7], data[16 * k + 7] == data[16 * k + 15]);
+        feed(4 * p + k, !data[16 * k + 15], data[16 * k + 7] == data[16 * k + 15]);
       end
     end
     port_valid_last[p] = valid;
@@ -645,48 +714,78 @@ module mtr_tb;
   bit  det_w_rose = 1'b0;
   bit  det_e_rose = 1'b0;
   bit  srv_rose   = 1'b0;
+  bit  divided    = 1'b1;
 
   function automatic bit same_time(input real a, input real b);
     return a - b < 0.002 && b - a < 0.002;
   endfunction
 
   always @(posedge det_w_clk) begin
-    if (!same_time($realtime, last_smp_rise))
+    if (!divided) begin
+      det_w_fall = -1.0;
+      det_w_rise = -1.0;
+    end else if (!same_time($realtime, last_smp_rise))
       fail("det_w_clk rose off a clk_smp edge");
-    if (det_w_fall >= 0.0 && $realtime - det_w_fall < smp_period - 0.01)
+    else if (det_w_fall >= 0.0 && $realtime - det_w_fall < smp_period - 0.01)
       fail("det_w_clk low pulse shorter than one clk_smp period");
-    det_w_rise = $realtime;
-    det_w_rose = 1'b1;
+    if (divided) begin
+      det_w_rise = $realtime;
+      det_w_rose = 1'b1;
+    end
   end
 
   always @(negedge det_w_clk) begin
-    if (det_w_rise >= 0.0 && !same_time($realtime - det_w_rise, smp_period))
+    if (divided && det_w_rise >= 0.0 && !same_time($realtime - det_w_rise, smp_period))
       fail($sformatf("det_w_clk high for %0.3f ns", $realtime - det_w_rise));
-    det_w_fall = $realtime;
+    det_w_fall = divided ? $realtime : -1.0;
   end
 
   always @(posedge det_e_clk) begin
-    if (!same_time($realtime, last_smp_rise))
+    if (divided && !same_time($realtime, last_smp_rise))
       fail("det_e_clk rose off a clk_smp edge");
     det_e_rise = $realtime;
-    det_e_rose = 1'b1;
+    det_e_rose = divided;
   end
 
   always @(posedge srv_clk) begin
-    if (!same_time($realtime, last_smp_rise))
-      fail("srv_clk rose off a clk_smp edge");
-    if (srv_fall >= 0.0 && $realtime - srv_fall < 2.0 * smp_period - 0.01)
-      fail("srv_clk low pulse shorter than two clk_smp periods");
-    srv_rise = $realtime;
-    srv_rose = 1'b1;
+    if (!divided) begin
+      srv_fall = -1.0;
+      srv_rise = -1.0;
+    end else begin
+      if (!same_time($realtime, last_smp_rise))
+        fail("srv_clk rose off a clk_smp edge");
+      if (srv_fall >= 0.0 && $realtime - srv_fall < 2.0 * smp_period - 0.01)
+        fail("srv_clk low pulse shorter than two clk_smp periods");
+      srv_rise = $realtime;
+      srv_rose = 1'b1;
+    end
   end
 
   always @(negedge srv_clk) begin
     // A reset may end a high time after one clk_smp cycle, never between edges
-    if (srv_rise >= 0.0 && !same_time($realtime - srv_rise, 2.0 * smp_period)
+    if (divided && srv_rise >= 0.0 && !same_time($realtime - srv_rise, 2.0 * smp_period)
         && !(!rst_n && same_time($realtime - srv_rise, smp_period)))
       fail($sformatf("srv_clk high for %0.3f ns", $realtime - srv_rise));
-    srv_fall = $realtime;
+    srv_fall = divided ? $realtime : -1.0;
+  end
+
+  // In test mode every forwarded clock is a copy of clk_smp. The bench looks
+  // at them a quarter period after each clk_smp edge.
+  bit  test_clocks = 1'b0;
+  int  copies      = 0;
+
+  always @(clk_smp) begin
+    bit level;
+    level = clk_smp;
+    if (test_clocks) begin
+      async_delay(smp_period / 4.0);
+      if (test_clocks) begin
+        copies++;
+        if (det_w_clk != level || det_e_clk != level || srv_clk != level)
+          fail($sformatf("test mode: det_w_clk %0d, det_e_clk %0d, srv_clk %0d a quarter period after clk_smp went to %0d",
+                         det_w_clk, det_e_clk, srv_clk, level));
+      end
+    end
   end
 
   // Every srv_clk edge is a divider phase 0 edge, where both divided clocks rise
@@ -1004,6 +1103,7 @@ module mtr_tb;
   // ==========================================================================
 
   logic [15:0] offsets_seen [TRACKS];
+  int          fits_checked = 0;
 
   task automatic read_offsets(output logic [15:0] values [TRACKS]);
     for (int t = 0; t < TRACKS; t++)
@@ -1019,6 +1119,24 @@ module mtr_tb;
       @(posedge srv_clk);
     if (updates == count_start)
       fail("no srv_update");
+    else
+      check_fit_port();
+  endtask
+
+  // The servo port and FIT_OFFSET and FIT_SLOPE hold the same fit
+  task automatic check_fit_port();
+    logic [15:0] offset;
+    logic [15:0] slope;
+    int          count_start;
+    count_start = updates;
+    reg_read_word(REG_FIT_OFFSET, offset);
+    reg_read_word(REG_FIT_SLOPE, slope);
+    if (updates != count_start)
+      return;
+    fits_checked++;
+    if (offset != srv_offset_last || slope != srv_slope_last)
+      fail($sformatf("FIT_OFFSET 0x%04h and FIT_SLOPE 0x%04h, srv_offset 0x%04h and srv_slope 0x%04h",
+                     offset, slope, srv_offset_last, srv_slope_last));
   endtask
 
   function automatic int phase_difference(input logic [15:0] a, input logic [15:0] b);
@@ -1361,6 +1479,7 @@ module mtr_tb;
     logic [15:0] pattern;
     logic [7:0]  addr;
     logic [7:0]  unmapped [8];
+    logic [15:0] held [MAPPED];
     tape_setup(1.0, 512);
     fade(16'hFFFF, 0.0);
 
@@ -1409,6 +1528,23 @@ module mtr_tb;
         reg_write_word(addr, reset_value(addr));
         reg_expect(addr, reset_value(addr), "restored");
       end
+    end
+
+    // A distinct value in every read-write register, then every register read
+    // back, so that a write that also lands in another register shows
+    for (int i = 0; i < MAPPED; i++)
+      reg_read_word(mapped_address(i), held[i]);
+    for (int i = 1; i < 11; i++)
+      reg_write_word(mapped_address(i), distinct_list[i]);
+    for (int i = 0; i < MAPPED; i++) begin
+      addr = mapped_address(i);
+      reg_expect(addr, write_mask(addr) != 16'h0000 ? read_back(addr, distinct_list[i]) : held[i], "distinct values");
+    end
+    for (int i = 1; i < 11; i++)
+      reg_write_word(mapped_address(i), reset_value(mapped_address(i)));
+    for (int i = 0; i < MAPPED; i++) begin
+      addr = mapped_address(i);
+      reg_expect(addr, write_mask(addr) != 16'h0000 ? reset_value(addr) : held[i], "reset values written back");
     end
 
     // Read-only and clear-on-one registers ignore a write of zero
@@ -1462,6 +1598,8 @@ module mtr_tb;
   endtask
 
   logic [15:0] pattern_list [4] = '{16'hFFFF, 16'h0000, 16'h5A5A, 16'hA5A5};
+  logic [15:0] distinct_list [11] = '{16'h0000, 16'h0002, 16'h5AC3, 16'h0037, 16'h0049, 16'h0051,
+                                      16'h0005, 16'h1234, 16'h0765, 16'h0987, 16'h2468};
 
   // ==========================================================================
   // Run: resets
@@ -1530,6 +1668,26 @@ module mtr_tb;
       in_reset = 1'b0;
     end
 
+    // A short stretch of test mode, with rst_n held high. The logic runs on
+    // clk_smp throughout, so a reset brings it back.
+    in_reset = 1'b1;
+    checker_clear();
+    divided = 1'b0;
+    async_delay(1.0);
+    test_mode = 1'b1;
+    smp_cycles(4);
+    test_clocks = 1'b1;
+    smp_cycles(32);
+    test_clocks = 1'b0;
+    if (copies < 60)
+      fail($sformatf("test mode: %0d clk_smp half periods looked at", copies));
+    test_mode = 1'b0;
+    smp_cycles(4);
+    reset_pulse(16);
+    smp_cycles(8);
+    divided = 1'b1;
+    in_reset = 1'b0;
+
     // Traffic again after the last reset
     reg_write_word(REG_KI, reset_value(REG_KI));
     configure();
@@ -1571,7 +1729,10 @@ module mtr_tb;
     if (!value[0] || value[15:4] != 12'h000)
       fail($sformatf("OVF 0x%04h after 11 stall cycles on port 0", value));
     reg_write_word(REG_OVF, value);
-    wait_blocks(2.0);
+
+    // The backlog drains only below the top rate, and track 0 then realigns
+    ramp_rate(0.97, 2000);
+    wait_blocks(4.0);
     judge_resume(16'h000F);
     wait_blocks(2.0);
     require_aligned(16'hFFFF);
@@ -1653,11 +1814,13 @@ module mtr_tb;
     judge_start(16'hFFFF);
     latency_check = 1'b1;
 
-    // Eight backward common steps of 0.3 sample, two per block, 2.4 samples in all
+    // Eight backward common steps of 0.3 sample, four per block, 2.4 samples
+    // in all. Every track crosses a sample boundary once or twice per block
+    // and drops as many preamble symbols at the block end.
     for (int i = 0; i < 8; i++) begin
-      if (i % 2 == 0)
+      if (i % 4 == 0)
         wait_update(2);
-      smp_cycles(block_span / 4);
+      smp_cycles(block_span / 6);
       for (int t = 0; t < TRACKS; t++)
         mask_near(t, 4, 80);
       shift_tape(-0.3);
@@ -1727,6 +1890,8 @@ module mtr_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", smp_period))
       smp_period = 5.5556;
+    if (!$value$plusargs("first_words=%d", first_words))
+      first_words = 1'b1;
     bench_random = xorshift(32'h2545_F491 ^ seed);
     for (int p = 0; p < 4; p++) begin
       port_valid_last[p] = 1'b0;
