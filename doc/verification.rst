@@ -69,15 +69,27 @@ advances the track's expected symbol index, and every data symbol is
 compared with the transmitted one. Symbols transmitted while a track was
 faded, and symbols around a deliberate tape step, are not compared.
 
-A recentre drops a preamble symbol, which the FIFO gives back as a repeated
-symbol (Samburu-MTR Deskew and Partition Logic, section 1.6), and a stuff
-beyond the slack loses one, so the index of a synchronised track is taken
-again from each mark. At each mark the testbench records the word position
-of the first data symbol. Every judged track of a block must give the same
-position, which is the content alignment of the interface (Samburu-MTR Ports
-and Registers, section 1.2). A mark more than eight symbols away from the expected index of a judged
-track is a fault. Judging starts after the lock flags of the expected tracks
-are high and two further blocks have passed.
+A recentre drops one or two preamble symbols, which the FIFO gives back as
+repeated symbols (Samburu-MTR Deskew and Partition Logic, section 1.6). A
+judged track must therefore find every mark at exactly its expected index,
+and its preamble symbols may differ from the tape only in a word whose two
+halves are equal, at most twice per block. Mark symbols are compared like
+data symbols. A stuff beyond the slack loses a symbol, so the index is taken
+again from each mark, and the runs that cause one pause judging around it.
+At each mark the testbench records the word position of the first data
+symbol. Every judged track of a block must give the same position, which is
+the content alignment of the interface (Samburu-MTR Ports and Registers,
+section 1.2). Judging starts after the lock flags of the expected tracks are
+high and two further blocks have passed.
+
+The first symbols of every stream are judged as well. The testbench keeps
+the decisions of each lane from the first transferred word. When a track
+shows its first mark within a block of that word, every data and mark
+symbol received since the first word is compared with the tape, and the
+first word must carry the same symbol index on every track. This covers the
+prime read of a start that leaves a track at an odd read position (Deskew
+and Partition Logic, section 1.5), which the judging of later blocks never
+sees. The plusarg ``+first_words=0`` turns this check off.
 
 The same monitor checks the handshake at every rising edge of the forwarded
 clock: a word offered with ``det_ready`` low must still be offered, with the
@@ -93,10 +105,11 @@ Interface           Check
 =================== ==============================================================================
 divided clocks      every rising edge of ``det_w_clk``, ``det_e_clk`` and ``srv_clk`` is a ``clk_smp`` edge, ``srv_clk`` rises only with ``det_w_clk``, high times of one and two cycles (one at a reset), no low time shorter than one or two cycles
 reset               while ``rst_n`` is low, ``det_*_valid``, ``srv_update``, ``reg_ack`` and the lock flags are low, and the divided clocks stop low from the fifth ``clk_smp`` edge
-servo               ``srv_offset`` and ``srv_slope`` change only with ``srv_update``, which is one cycle long
+servo               ``srv_offset`` and ``srv_slope`` change only with ``srv_update``, which is one cycle long, and after each update awaited by a run they equal ``FIT_OFFSET`` and ``FIT_SLOPE`` read through the register port
 solve latency       from the latest live track's last data sample at the ports to ``srv_update``, at most 30 ``clk_qtr`` cycles, one update per block (where enabled)
 register port       ``reg_ack`` rises 3 or 4 ``clk_qtr`` edges after ``reg_req`` rises and falls 3 or 4 edges after it falls, rises only for a request, and ``reg_rdata`` of a read holds while ``reg_ack`` is high
 write bus           ``wbus_out`` is ``wbus_in`` of two ``clk_bus`` cycles before, zero while ``bus_rst_n`` is low and for three cycles after it rises, exact from the sixth
+test mode           in run ``resets`` only: while ``test_mode`` is high, ``det_w_clk``, ``det_e_clk`` and ``srv_clk`` equal ``clk_smp`` a quarter period after each of its edges (specification, section 3.1)
 =================== ==============================================================================
 
 1.4 Timing of the stimulus
@@ -154,6 +167,17 @@ blocks after the last one. A tape faster than the sample rate does not serve,
 because the integrator rests at its bound at rate 1.00 and the proportional
 path alone lags a ramp. A tape at 1.006 left the loop slipping cycles.
 
+1.7 Dropped symbols
+-------------------
+
+The first part of run ``offset_limit`` makes four backward steps of 0.3
+sample in each of two blocks at rate 1.00, which is 1.2 samples per block.
+Every track crosses a sample boundary backwards once or twice in each of
+these blocks and holds as much slack at the block end, so every track drops
+one or two preamble symbols at the recentre. With judging on, each track
+must show them as repeated symbols and find its next mark at exactly its
+count, with ``STUFF_OVF`` still zero.
+
 2. Runs
 =======
 
@@ -177,7 +201,7 @@ refer to the document named in the rule column.
      - DR-1 (zero offset)
    * - ``skew``
      - roll-off 0.10, rate 1.00, skews of -240 to +240 samples over all partitions with differences of 1, 239, 479 and 480, fraction -0.23 + *t*/32, so tracks 7 and 8 sit at a sample boundary, twelve blocks for the solver to settle
-     - alignment of every block, every data symbol, offsets after four applies move by at most 0x100
+     - alignment of every block, every data symbol, offsets after four applies move by at most 0x100, fit registers against the servo port
      - Deskew and Partition Logic 1.5, Skew Solver 2
      - DR-1, DR-2, DR-3, SR-2
    * - ``dropout``
@@ -191,8 +215,8 @@ refer to the document named in the rule column.
      - Deskew and Partition Logic 1.2 and 7, Spine Control Units 3.3
      - SR-1
    * - ``stall``
-     - +-240 samples, fraction 0.2, at rate 1.00, 9 scattered low cycles of ready on every port, then 2 more on port 0
-     - no overflow within the budget, OVF bit 0 after 11 cycles and realignment at the next mark
+     - +-240 samples, fraction 0.2, at rate 1.00, 9 scattered low cycles of ready on every port, then 2 more on port 0, then a ramp to 0.97
+     - no overflow within the budget, OVF bit 0 after 11 cycles, realignment of port 0 once its backlog has drained
      - Deskew and Partition Logic 1.4 and 6
      - DR-4
    * - ``rate_low``
@@ -201,8 +225,8 @@ refer to the document named in the rule column.
      - Velocity Loop 3, Deskew and Partition Logic 6
      - DR-1, SR-4
    * - ``offset_limit``
-     - BLK_LEN 2,048, rate 1.00, fraction -0.23 + *t*/32; eight tape steps of -0.3 sample, two per block; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.3 sample 60 to 90 cycles after the block end; then eleven steps of -0.3 sample 120 cycles apart within one block
-     - OFF_CLAMP 0x0E66 reads back, no stuff beyond the slack and no symbol lost in the first two parts; STUFF_OVF set on every track after the eleven steps, one or two symbols lost per track, realignment at the next marks
+     - BLK_LEN 2,048, rate 1.00, fraction -0.23 + *t*/32; eight tape steps of -0.3 sample, four per block; then OFF_CLAMP 0x200, a slope change of +-0.25 sample per block and a common step of 0.3 sample 60 to 90 cycles after the block end; then eleven steps of -0.3 sample 120 cycles apart within one block
+     - OFF_CLAMP 0x0E66 reads back, no stuff beyond the slack, one or two preamble symbols repeated per track and block and every mark at its count in the first two parts (section 1.7); STUFF_OVF set on every track after the eleven steps, one or two symbols lost per track, realignment at the next marks
      - Track Data Path 4, Skew Solver 3.4
      - DR-1, SR-3, SR-5
    * - ``latency``
@@ -212,73 +236,52 @@ refer to the document named in the rule column.
      - DR-12
    * - ``registers``
      - no signal first, then full signal with port 0 stalled
-     - a request held through reset, reset values, read-write masks, BLK_LEN floor, read-only and unmapped addresses, OVF set by overflow, W1C of one bit, events after clears
+     - a request held through reset, reset values, read-write masks, a distinct value in every read-write register with all 27 registers read back, BLK_LEN floor, read-only and unmapped addresses, OVF set by overflow, W1C of one bit, events after clears
      - Ports and Registers 1.4 and 3, Spine Control Units 3
      -
    * - ``resets``
-     - ``bus_rst_n`` alone in traffic, ``rst_n`` alone in traffic, ``rst_n`` at 16 to 19 cycles from each divider phase, alone and with ``bus_rst_n``, a write request held across each
-     - traffic and write bus untouched by the other reset, register values after reset, requests served after the release, divided-clock edges, traffic again after the last reset
+     - ``bus_rst_n`` alone in traffic, ``rst_n`` alone in traffic, ``rst_n`` at 16 to 19 cycles from each divider phase, alone and with ``bus_rst_n``, a write request held across each, 32 cycles of ``test_mode`` followed by ``rst_n``
+     - traffic and write bus untouched by the other reset, register values after reset, requests served after the release, divided-clock edges, forwarded clocks in test mode, traffic again after the last reset
      - Specification 3.2, Spine Control Units 2
      - DR-11
 
 3. Results
 ==========
 
-The runs were made with Verilator 5.046 through the sign-off bench check
-on the RTL of commit 1b48cef (the FIFO's drop record) with the loop gains of
-commit 0d75192 (KP = 0x20, KI = 0x10, LOCK_THR = 0x30) and ``NTAPS`` = 4.
-All ten runs together take 20.1 s of simulation. The results are listed
-below.
+The runs were made with Verilator 5.046 on the RTL of commit c0dc4ef and
+the testbench of commit 23e262d, with ``NTAPS`` = 4. All ten runs together
+take 17.7 s of simulation. Six runs fail the check of the first words
+(section 1.2) and pass every other check when it is turned off. The results
+are listed below.
 
 ============== ========= ======= =====================================================
 Run            Result    Time    Figure or first failing check
 ============== ========= ======= =====================================================
-workload       pass      1.5 s   ``samples_per_clock`` 16.000
-skew           pass      1.5 s
-dropout        fail      2.6 s   12 decision errors in zero lanes of six tracks as 15 faded tracks return
-nomark         fail      2.9 s   a zero lane on track 5, then shifted content and a jump of 148 symbols on every judged track
-stall          fail      1.1 s   one zero lane on track 0 after its realignment
-rate_low       pass      2.6 s   14.405 samples per clock at 0.90, 9,148 words on ports 0 and 3 after 100 stalls
-offset_limit   pass      4.5 s   STUFF_OVF 0xFFFF after the eleven steps and none before, one symbol lost per track
-latency        pass      1.0 s   ``solve_latency_qtr`` 27.4
-registers      pass      1.6 s
-resets         pass      0.9 s
+workload       pass      1.1 s   ``samples_per_clock`` 16.000
+skew           pass      1.1 s
+dropout        fail      2.7 s   first word of track 5 (symbol 1,134) reads lane 0xC600
+nomark         fail      1.8 s   first word of track 5 (symbol 1,134)
+stall          pass      0.9 s   port 0 realigned after the ramp to 0.97
+rate_low       pass      2.1 s   14.405 samples per clock at 0.90
+offset_limit   fail      4.3 s   first word of track 5 (symbol 1,134); with the check off, STUFF_OVF 0xFFFF after the eleven steps, one symbol lost per track
+latency        fail      1.1 s   first word of track 12 (symbol 1,134) reads lane 0xCF00; ``solve_latency_qtr`` 27.4
+registers      fail      1.6 s   first words of tracks 8, 9 and 12 after the realignment of the stalled port
+resets         fail      0.9 s   first word of track 5 after power-up and after a mid-run reset (lane 0xD132)
 ============== ========= ======= =====================================================
 
-The W1C case of section 1.5 found the no-mark event of track 5 at one
-``clk_qtr`` phase every second block. Bit 5 of NOMARK read back as below.
-
-========================================== ========
-Clear placed                               Bit 5
-========================================== ========
-one cycle before the event's cycle         1
-in the event's cycle                       1
-one cycle after the event's cycle          0
-========================================== ========
-
-The remaining failures are described below as far as the ports show them.
-Each error names the 16-bit lane that carried the symbol, and a lane of
-0x0000 decodes as two decisions of 1.
-
-``dropout``. All decision errors are zero lanes on tracks 1, 2, 4, 5, 8
-and 14 within 90 ns at 119.7 us, after 15 faded tracks return at rate 0.98.
-Each zero word replaces one data word, as the symbols after it decode
-correctly. Deskew and Partition Logic, section 1.4, requires that no
-word with a zero lane is read after a dropout ends. The sporadic errors of
-the earlier stimulus near half-sample phases are gone.
-
-``nomark``. The mark of track 5 (+100 samples, the latest track) is faded
-in block 3, and track 5 stays aligned through that block. In block 4, whose
-mark is present, its first data word has a zero lane. At 21.4 us and
-22.4 us, around the end of block 4 and the start of block 5, tracks 0 to 15
-show errors in lanes with full-amplitude symbols, and at 23.3 us the next
-mark of every judged track lies 148 symbols from its count. Track 5 jumps as
-well at 30.0 us. The run fails in the same way at an amplitude of 56, so the
-amplitude of 32 is not the cause.
-
-``stall``. The budget of 9 cycles and the overflow at 11 cycles pass. In the
-first block judged after the realignment of port 0, one word of track 0 has a
-zero lane (symbols 6,020 and 6,021) and the rest of the stream is correct.
+Every failure of the first words is the earlier symbol of the first word of
+one track, while the later symbol and every following word are correct and
+the track's stream begins at the same symbol index as the others. After
+power-up the low byte reads 0x00, and after a reset in traffic it reads an
+interpolant of the earlier stream (0x32 where the tape holds a 0). The
+earlier symbol of an odd read position comes from the byte kept from the
+last read, so the word shows the state of a prime read that did not load the
+previous entry (Deskew and Partition Logic, section 1.5). The affected
+track is the latest in the runs where the skews are known (track 5 at +100
+samples in ``nomark``). With ``+first_words=0`` on these six runs, all ten
+runs pass. The stuff burst of ``offset_limit`` again costs every track
+exactly one symbol, and the W1C case of ``nomark`` reads 1, 1 and 0 with the
+event at ``clk_qtr`` phase 79 of 152.
 
 4. Misses
 =========
@@ -289,9 +292,7 @@ its run.
 ==================================================== ===========================================================================
 Case                                                 State
 ==================================================== ===========================================================================
-no zero lane after a dropout ends                    fails in ``dropout``: six returning tracks each carry one zero lane (section 3)
-alignment after a lost mark                          fails in ``nomark``: a zero lane on track 5 in the block after its lost mark, then shifted content and a jump of 148 symbols on every judged track, not yet explained
-stall budget and realignment (DR-4)                  overflow within the budget and at 11 cycles pass; the realigned port 0 then shows one zero lane on track 0
+first word of every stream                           fails in six runs: the earlier symbol of one track's first word is the kept byte, not the tape's symbol (section 3)
 offset step at the clamp with a common step (SR-3)   the coincidence of the apply and the largest common step is aimed at from the block end, not observed
 ``srv_update`` against the offsets in the tracks     checked against the OFFSET registers only; the cycle in which the tracks take the offsets is not visible
 velocity loop latency                                not visible at the ports; only lock and tracking are checked
@@ -300,5 +301,6 @@ W1C against an overflow in the same cycle            checked on the no-mark even
 stuff beyond the slack below the top rate            not driven; the skips restore the slack there
 roll-off 0.10 with amplitude 32                      not in a listed run; with ``+roll_off=0.10 +amplitude=32``, ``rate_low`` and ``latency`` decide the first data symbol wrong (interpolant 0 to 2 counts) when it is a 0 after the mark's last single 1, at rates 0.90 to 0.95
 stuff burst at amplitude 32                          not in a listed run; with ``+amplitude=32`` the loop, at half the detector gain, does not follow the steps of ``offset_limit``, STUFF_OVF stays 0 and every track loses 4 symbols
-scan mode and ``test_mode``                          not driven; scan is checked by the scan shift simulation
+scan mode and ``test_mode``                          forwarded clocks checked in a short ``test_mode`` stretch of ``resets``; internal resets held inactive and scan shift not visible here, scan is checked by the scan shift simulation
+realignment at rate 1.00 after a stall               not reachable: the backlog drains only below the top rate (Deskew and Partition Logic, section 6), so ``stall`` ramps to 0.97 first
 ==================================================== ===========================================================================
