@@ -10,3 +10,5 @@ q6,mtr_quad,303dbc6,clock tree and repair,0.026,0.00,0.050,,,,,q5 after CTS and 
 t2,mtr_top,cb4353a,detailed placement,0.509,0.00,549 endpoints,3.75 % tiles,,331742,,partitions as abstract of 4_cts (q6); 815 port buffers in the edge channels
 q7,mtr_quad,9e1da81,GDS and views,0.082,0.00,-0.014 (4 endpoints fast),0,0,612979,53.98,"SRAM clocks on the clk_half tree, roots padded (1.591 / 1.667 / 1.598 ns slow); 1092 buf_16 in the tree; sign-off stopped on a netlist with a delay cell and its net of one name, hold -0.024 ns, SRAM output 71.5 fF, scan_in unbuffered"
 q8,mtr_quad,9186a40,GDS and views,0.083,0.00,0.067,0,0,635073,55.39,"q7 fixes: delay cells named apart, scan_in buffers, hold margin 0.1 ns, cap margin 20 %, tree of buf_8 (27,809 um2); RTL +8.8 % area since q4, utilization over 54 %; clocks check passes; whole sign-off run on this database"
+f1q,mtr_quad,9908fd2,clock tree and repair,-0.010,-0.01,,,,,55,"placed: setup -0.43 ns (apply strobe of one flop into four phase accumulators through 2 ns of fan-out), hold -0.42 ns before hold repair; 38,361 cells synthesized; 53 % placed"
+f1t,mtr_top,9908fd2,detailed placement,0.73,0.00,,,,,,"partitions as abstract of f1q's tree; spine 23,699 cells synthesized; ideal clocks"
