@@ -142,7 +142,12 @@ even ``R`` the entry holds the pair. For an odd ``R`` the earlier symbol is
 the high byte of the previous entry, which the FIFO keeps from its last read.
 When a start moves a track to an odd ``R``, the partition issues one prime
 read of entry ``R >> 1`` before the next word, which loads the previous entry
-and produces no word. The pair is formed as below.
+and produces no word. The prime waits for data under the same fill rule as a
+word (section 2.1). A start usually leaves the latest track ahead of its
+write count, and a prime issued then would be dropped by the track's read
+enable, so the read register would take the stale SRAM output as the
+previous entry and the earlier symbol of the first word would be wrong. The
+pair is formed as below.
 
 =========== ==================================================
 ``R``       Output lane (16 bits)
@@ -194,7 +199,11 @@ The check of late marks (section 1.2) adds two flip-flops and a 10-bit
 compare per track and the last start position per partition, and the
 dropout flag no longer enters the FIFO. A synthesis of the same part with
 the SRAM left unlinked, so that its paths are not timed, gives 5,687 cells
-and +1.93 ns, against 5,552 cells and +1.69 ns before these changes.
+and +1.93 ns, against 5,552 cells and +1.69 ns before these changes. With
+the prime read waiting for data (section 1.5) the same script gives 5,666
+cells and +3.01 ns. The wait lengthens the port B address path, which is
+timed only with the SRAM model linked, and its slack there falls from
++6.87 ns to +5.89 ns.
 
 2. Partition read control and detector output
 =============================================
@@ -213,8 +222,9 @@ when all of the following hold.
   all full.
 * No counted track has a fill below 2 or of 960 and above.
 
-So an owed word is served in any later cycle, whether or not a cadence
-arrives, and a backlog drains whenever the symbol rate is below the sample
+A pending prime read is issued under the last two conditions, and words
+wait until it has been issued. So an owed word is served in any later cycle,
+whether or not a cadence arrives, and a backlog drains whenever the symbol rate is below the sample
 rate. The partition's own read count ``S_p`` advances by 2 with every word
 read. The words of every partition are read at the same sequence of read
 counts, so the four detector ports stay aligned in content whatever their
@@ -453,13 +463,15 @@ odd and even mark differences                   The base is kept in symbols. Cas
 ``det_data``, ``det_valid``, ``dsk_start``, ``dsk_pos``, ``dsk_cadence`` and
 the overflow and no-mark events with the model. The model run also checks
 that the lanes of aligned tracks carry equal symbol indices, that each pair
-holds consecutive symbols, and that overflow appears only where expected.
+holds consecutive symbols, that the first word of every partition does so on
+every aligned track, and that overflow appears only where expected.
 The cases are listed below.
 
 =========== ========================================================================================
 Case        Content
 =========== ========================================================================================
 skew        rate 1.0, skews of 0 to 480 samples over all partitions, odd and even differences
+prime       as skew, with the marks of five tracks at odd write counts, the three latest among them, so that the first start leaves tracks without data at odd read positions
 rate90      rate 0.9, random skews, one-cycle stalls on one port every 20 cycles
 nomark      rate 0.95, a missed mark of an aligned track, a missed first mark, a disabled track, a dropout, a one-symbol slip
 stall0      rate 1.0, spread 480, a burst of ``det_ready`` low of the budget found by the model
@@ -472,7 +484,9 @@ recentre    rate 1.0, ``BLK_LEN`` 1024, spread 480, drops of one and two preambl
 In the case recentre, every dropped symbol must give exactly one word with a
 repeated symbol, and every other word must be aligned. The same case without
 the skip counts, which is the design without the drop record, gives several
-hundred misaligned words. With reads that go on without a track in dropout,
+hundred misaligned words. With a prime read that does not wait for data,
+the case prime gives a first word whose earlier symbol is 0x00 on tracks 1,
+7 and 9. With reads that go on without a track in dropout,
 the case dropback gives zero lanes on the faded track, and without the check
 of late marks, the case latemark moves the late track by a block's due
 difference and overflows it.

@@ -256,7 +256,8 @@ class Read:
         c = {}
         starved = any(counted[k] and (fills[k] < 2 or fills[k] >= BEHIND) for k in range(4))
         room = not (self.sram_full and self.rd_word and self.skid_valid)
-        c["issue_prime"] = int(self.prime_pending and room)
+        # a prime waits for data like a word, or it reads an unwritten entry
+        c["issue_prime"] = int(self.prime_pending and room and not starved)
         c["issue_word"] = int((not self.prime_pending) and room
                               and (self.owed != 0 or cadence) and not starved)
         c["rd_capture"] = int(self.sram_full and not (self.rd_word and self.skid_valid))

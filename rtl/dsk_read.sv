@@ -65,8 +65,12 @@ module dsk_read (
   // looks at det_ready, so that det_ready only loads the output register.
   logic room;
 
-  assign room        = ~(sram_full & rd_word & skid_valid);
-  assign issue_prime = prime_pending & room;
+  assign room = ~(sram_full & rd_word & skid_valid);
+
+  // A start usually leaves the latest track ahead of its write count. Its
+  // prime waits for data like a word, because a prime read that the fill
+  // gate drops loads the stale SRAM output as the previous entry.
+  assign issue_prime = prime_pending & room & (starved == 4'b0000);
   assign issue_word  = ~prime_pending & room & ((owed != 9'd0) | cadence) & (starved == 4'b0000);
 
   // --------------------------------------------------------------------------

@@ -62,6 +62,7 @@ class Scenario:
         self.drops = {}
         self.flagged = True
         self.exempt = {}
+        self.heads = {}
 
     def set_range(self, table, start, stop, index, value):
         for c in range(start & ~1, min(stop & ~1, self.cycles)):
@@ -157,6 +158,7 @@ def run(scn):
 def deskew_stream(scn, t):
     s = Stream(scn.skews[t], scn.blk_len)
     s.missing_marks = scn.missing.get(t, set())
+    s.index = scn.heads.get(t, 0)
     return s
 
 
@@ -186,6 +188,7 @@ def check(scn, trace, expect_ovf=False, moves=False):
         for value in (index - 1, index + count, index + count + 1):
             repeats.setdefault(t, set()).add(value & 0xFF)
     repeated = [0] * 16
+    first = {}
     for h, r in enumerate(trace):
         if any(r["ovf"]):
             ovf_seen = True
@@ -193,6 +196,8 @@ def check(scn, trace, expect_ovf=False, moves=False):
             if not (r["valid"][p] and r["ready"][p]):
                 continue
             transfers[p] += 1
+            if transfers[p] == 1:
+                fails += first_word(h, p, r, first)
             low = {}
             for k in range(4):
                 t = 4 * p + k
@@ -227,6 +232,23 @@ def check(scn, trace, expect_ovf=False, moves=False):
     return fails, transfers
 
 
+def first_word(h, p, r, first):
+    """The first word of every partition carries consecutive symbols and
+    the same symbol index on every aligned, enabled track."""
+    fails = []
+    for k in range(4):
+        t = 4 * p + k
+        if not (r["aligned"][t] and r["enable"][t]):
+            continue
+        value = r["data"][p][k]
+        first[t] = value & 0xFF
+        if value >> 8 != ((value & 0xFF) + 1) & 0xFF:
+            fails.append(f"half {h} track {t}: first pair {value:04x} not consecutive")
+    if len(set(first.values())) > 1:
+        fails.append(f"half {h} quad {p}: first words {sorted(set(first.values()))} differ")
+    return fails
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -236,6 +258,17 @@ def case_skew():
     scn = Scenario("skew", 9000)
     skews = [0, 480, 239, 1, 240, 120, 77, 478, 2, 479, 300, 13, 241, 400, 100, 55]
     scn.skews = skews
+    return scn, {}
+
+
+def case_prime():
+    """Rate 1.0, spread of 480 samples, and tracks whose marks lie at odd
+    write counts, among them the latest one, so that the first start leaves
+    them at odd read positions while the latest has no data yet.  The
+    first word of every partition must be aligned."""
+    scn = Scenario("prime", 6000)
+    scn.skews = [0, 480, 239, 1, 240, 120, 77, 478, 2, 479, 300, 13, 241, 400, 100, 55]
+    scn.heads = {1: 1, 7: 3, 9: 1, 13: 1, 4: 1}
     return scn, {}
 
 
@@ -343,7 +376,8 @@ def stall_budget():
 def main():
     global STALL_BUDGET
     out = sys.argv[1]
-    names = sys.argv[2:] or ["skew", "rate90", "nomark", "dropback", "latemark", "recentre", "stall"]
+    names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
+                            "stall"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
