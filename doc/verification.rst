@@ -304,3 +304,36 @@ stuff burst at amplitude 32                          not in a listed run; with `
 scan mode and ``test_mode``                          forwarded clocks checked in a short ``test_mode`` stretch of ``resets``; internal resets held inactive and scan shift not visible here, scan is checked by the scan shift simulation
 realignment at rate 1.00 after a stall               not reachable: the backlog drains only below the top rate (Deskew and Partition Logic, section 6), so ``stall`` ramps to 0.97 first
 ==================================================== ===========================================================================
+
+5. Mutants
+==========
+
+The mutant check was run on the RTL of commit c0dc4ef with the testbench of
+commit 23e262d, through a copy of the configuration that adds
+``+first_words=0`` to the six runs that fail the first-word check on this RTL.
+The figures are listed below with those of the earlier trial (seven runs,
+RTL of about 1b48cef, the testbench before these checks).
+
+================ ========= ========= =========
+Draw             Trial     Now       Required
+================ ========= ========= =========
+all modules      19 of 30  24 of 30  26 of 30
+control logic    11 of 20  13 of 20  14 of 20
+================ ========= ========= =========
+
+The survivors are listed below with what the ports show of each.
+
+================================================ ===========================================================================
+Survivor                                         Reach from the ports
+================================================ ===========================================================================
+``off_apply_q`` never reset                      none: ``clk_smp`` runs through every reset, so the flip-flop takes the apply unit's reset output before the release
+``skip_seen`` never reset                        none: the record taken at the first edge after a reset holds the reset values, with a count of 0
+``drop_count`` never reset                       only a reset between a drop and its read, with a start that keeps the record; not driven
+``repeat_now`` in the drop record                not caught by the drops of ``offset_limit``; the affected track's drop in a judged block is not confirmed
+``skip_toggle`` inverted                         as above
+``found`` in ``start & found``, ``start`` in the found flag   the first start of the runs with ``+first_words=0`` is not judged
+``slice_valid`` stuck                            the mark detector has its own slicer, so lock is unaffected; the error reaches only the loop and the fit, which converge for skews on a straight line
+SRAM data bit 11, Farrow sum bit 2               the testbench decodes the sign only; a magnitude band (68 % of the amplitude) does not see 8 counts at 56
+dropout envelope LSB, OFF_CLAMP limit bit 4      a signal within one count of the threshold, a clamp between 0x0C00 and 0x0FFF that acts on a step; not driven
+divider overflow                                 a fit whose quotient leaves its range; not driven
+================================================ ===========================================================================
