@@ -290,6 +290,12 @@ status              clk_qtr    ``sts_lock``, ``sts_drop`` and the event pulses
 deskew outputs      clk_half   ``dsk_mark``, ``dsk_have``, ``dsk_found``
 =================== ========== ==========================================================================================================
 
+The ``off_apply`` register is one flip-flop for the four tracks. Its
+fan-out drives only each track's offset step register and offset enable,
+through one gate each, so every phase accumulator takes the strobe from a
+register of its own track, two ``clk_smp`` edges after the pin (Samburu-MTR
+Track Data Path, section 4).
+
 ``blk_done[k]`` toggles on the ``clk_smp`` edge after each ``blk_end`` of
 track ``k`` and is sampled on ``clk_qtr`` together with the held block error.
 Each event (``sts_ovf``, ``sts_nomark``, ``sts_stuff_ovf``) is counted in its

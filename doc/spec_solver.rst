@@ -247,8 +247,12 @@ in the ``clk_smp`` cycle that begins at a phase-0 edge.
 The solver toggles ``apply_req`` one cycle after the last offsets are
 written, so the shadow registers, which load ``off_data`` on every
 ``clk_qtr`` edge, hold them one ``clk_qtr`` cycle before the strobe leaves
-the spine. ``srv_update`` is high in the ``clk_qtr`` cycle after the strobe
-edge, the first in which the new offsets are in effect in every track.
+the spine. The strobe passes the partition's pin register and then each
+track's offset step register, which is loaded with the step and is zero in
+every other cycle, so every track moves its interpolation phase on the third
+``clk_smp`` edge after the strobe edge. ``srv_update`` is high in the
+``clk_qtr`` cycle after the strobe edge, the first that begins with the new
+offsets in effect in every track.
 
 5. Latency
 ==========
@@ -277,8 +281,14 @@ scaled and signed results                              1       13
 16 offsets, four per cycle                             4       17
 apply request, shadows loaded                          1       18
 strobe at divider phase 0                              1       19
+pin register, step register, phase accumulator         0       19
 first cycle in effect, ``srv_update``                  1       20
 ====================================================== ======= =====
+
+The strobe takes three ``clk_smp`` edges from the spine to the phase
+accumulators, so the new offsets are in effect one ``clk_smp`` cycle before
+edge 20 and ``srv_update`` keeps its cycle. One more register on this path
+would still leave them in effect from edge 20.
 
 The new offsets are in effect 25 ``clk_qtr`` cycles after the latest track's
 last data sample, against a limit of 30. Every further interpolator stage

@@ -23,8 +23,8 @@ Port            Dir   Bits  Content
 =============== ===== ===== ===============================================================
 sample          in    8     ADC sample, registered at the partition pin
 loop_phase      in    16    common phase, registered at the partition pin
-off_value       in    16    track offset from the ``clk_qtr`` shadow register, held from the cycle before ``off_apply``
-off_apply       in    1     one-cycle strobe, ``off_value`` takes effect
+off_value       in    16    track offset from the ``clk_qtr`` shadow register, read in the cycle of ``off_apply``
+off_apply       in    1     one-cycle strobe, ``off_value`` takes effect one cycle later
 cfg_enable      in    1     track enable
 cfg_drop_thr    in    8     envelope threshold
 cfg_sync_tol    in    3     mark mismatch tolerance
@@ -55,6 +55,7 @@ reference point of the loop latency.
 From                                     To                                       Cycles
 ======================================== ======================================== ======
 ``sample`` port                          delay line head                          1
+``off_apply`` port                       phase_acc output with the new offset     2
 phase_acc output (``mu``, ``win``)       interpolator output register             10
 ``sample`` port                          interpolator output, newest tap           11
 interpolator output register             ``sym_data``, ``sym_valid``              2
@@ -96,6 +97,22 @@ partition estimate  28,280  30,664  33,612
 The skip count adds 22 flip-flops per track. With it, the same synthesis
 gives 5,710 cells for ``mtr_track`` at ``NTAPS`` 4 with a worst slack of
 +0.92 ns, against 5,695 cells and +0.72 ns from the same script without it.
+
+The offset strobe ends at a register of each track (section 4). The results
+below are from a synthesis with the same options at ``NTAPS`` 4 and 0.5 ns of
+input delay on every input, before and after that register.
+
+==================================== ========== ==========
+Quantity                             Before     After
+==================================== ========== ==========
+cells                                5,704      5,726
+worst slack from ``off_apply``       +1.15 ns   +4.38 ns
+worst slack from the step register   +1.35 ns   +1.40 ns
+worst slack of any path              +0.74 ns   +0.57 ns
+==================================== ========== ==========
+
+The worst path of both runs starts at ``loop_phase`` and ends at the recentre
+flag. Its logic is unchanged, and the difference is the mapping's variation.
 
 2. Farrow interpolator
 ======================
@@ -260,18 +277,25 @@ value ``win``, the last common phase seen, the offset in effect and a
 recentre flag. All phase arithmetic uses the 14 least significant bits,
 because every step is below one sample. In every cycle
 
-    ``d = (emit ? loop_phase - theta_last : 0) + (off_apply ? offset_step : 0)``
+    ``d = (emit ? loop_phase - theta_last : 0) + offset_step``
 
     ``x = mu + d``, read as a 14-bit two's complement number
 
 where ``emit`` is the accumulator's own output register, low in the cycle
 after a skip. The next state follows the table below. The common phase is
-stored in every cycle and the offset on ``off_apply``. ``offset_step`` is
-registered in every cycle as ``off_value - offset``, which takes the
-subtraction off the one-cycle loop. ``off_value`` must therefore hold its
-value in the cycle before ``off_apply``. The partition meets this, because
-its shadow registers hold the new offsets one ``clk_qtr`` cycle before the
-strobe.
+stored in every cycle. On ``off_apply`` the offset takes ``off_value`` and
+``offset_step`` takes ``off_value - offset``. In every other cycle
+``offset_step`` is cleared, so the sums add it without a select and the
+new offset moves ``mu`` one cycle after the strobe.
+
+The step register is the track's own copy of the strobe. The partition has
+one ``off_apply`` flip-flop for its four tracks, and its fan-out buffering
+leaves no time for the sums of the accumulator. It therefore drives only the
+step register and the offset enable of every track, each through one gate.
+``off_value`` is read in the cycle of ``off_apply``, the cycle before the
+step reaches the accumulator, and must hold the new offset then. The
+partition meets this, because its shadow registers hold the new offsets one
+``clk_qtr`` cycle before the strobe leaves the spine.
 
 =========================== =========================== ======== =====================
 Condition                   Next ``mu``                 ``emit`` ``win``

@@ -185,6 +185,8 @@ class Partition:
         self.sample_q = list(samples)
         self.position_q = list(positions)
         self.loop_phase_q = loop_phase
+        # one strobe register per partition, then each track's step register
+        # in PhaseAcc, so the offsets move mu on the third edge after the spine
         self.off_apply_q = off_apply
         return outputs
 

@@ -61,8 +61,7 @@ class PhaseAcc:
         bits = self.PHASE_BITS
         # no common step in the cycle after a skip
         common = wrap(loop_phase, bits) - self.theta if self.emit else 0
-        step = self.offset_step if off_apply else 0
-        x = signed(self.mu + common + step, bits)
+        x = signed(self.mu + common + self.offset_step, bits)
 
         win = self.win
         emit = 1
@@ -94,7 +93,8 @@ class PhaseAcc:
         self.skip = skip
         self.stuff_ovf = overflow
         self.theta = wrap(loop_phase, bits)
-        self.offset_step = signed(wrap(off_value, bits) - self.offset, bits)
+        # the step register holds the strobe's step for one cycle
+        self.offset_step = signed(wrap(off_value, bits) - self.offset, bits) if off_apply else 0
         if off_apply:
             self.offset = wrap(off_value, bits)
         return out

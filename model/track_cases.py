@@ -32,6 +32,7 @@ def phase_acc_case(cycles=6000, seed=11):
     lines = []
     limits = {"up": 0, "down": 0}
     planned = None
+    landing = 0
     for n in range(cycles):
         mode = rng.random()
         if mode < 0.05:
@@ -40,11 +41,15 @@ def phase_acc_case(cycles=6000, seed=11):
             common = rng.randint(-COMMON_LIMIT, COMMON_LIMIT)
         else:
             common = rng.randint(0, 0x200)
+        # an apply's step is added in the cycle after it
+        step = landing
+        landing = 0
+        if abs(step) == OFF_CLAMP:
+            common = COMMON_LIMIT if step > 0 else -COMMON_LIMIT
         # the shadow takes a new offset one cycle ahead of its apply
         apply = int(planned is not None)
         if apply:
-            if abs(planned) == OFF_CLAMP:
-                common = COMMON_LIMIT if planned > 0 else -COMMON_LIMIT
+            landing = track.signed(shadow - offset, 16)
             planned = None
         elif rng.random() < 0.04:
             if rng.random() < 0.5:
@@ -57,7 +62,7 @@ def phase_acc_case(cycles=6000, seed=11):
             shadow = rng.randint(0, 0xFFFF)
         recentre = int(rng.random() < 0.01)
         theta = (theta + common) & 0xFFFF
-        d = common + (track.signed(shadow - offset, 16) if apply else 0)
+        d = common + step
         assert abs(d) < ONE
         if d == OFF_CLAMP + COMMON_LIMIT:
             limits["up"] += 1

@@ -22,7 +22,6 @@ module phase_acc (
   logic [13:0] offset;
   logic        recentre_pending;
   logic [13:0] offset_step;
-  logic [13:0] offset_add;
   logic [13:0] x_hold;
   logic [13:0] x_moved;
   logic [13:0] x;
@@ -37,9 +36,8 @@ module phase_acc (
   // The common step is dropped in the cycle after a skip, because the skip
   // has already moved the instant by one whole symbol. Both sums are formed
   // and emit selects one at the end, which keeps it off the carry chains.
-  assign offset_add = off_apply ? offset_step : 14'd0;
-  assign x_hold = {2'b00, mu} + offset_add;
-  assign x_moved = {2'b00, mu} + loop_phase[13:0] - theta_last + offset_add;
+  assign x_hold = {2'b00, mu} + offset_step;
+  assign x_moved = {2'b00, mu} + loop_phase[13:0] - theta_last + offset_step;
   assign x = emit ? x_moved : x_hold;
   assign backward = x[13];
   assign forward = ~x[13] & x[12];
@@ -88,12 +86,13 @@ module phase_acc (
       skip <= skip_next;
       stuff_ovf <= overflow_next;
       theta_last <= loop_phase[13:0];
+      // The strobe comes from one partition flop through a long fan-out, so
+      // it ends here. The step register is this track's own copy of it,
+      // zero in every other cycle, and the step is added one cycle later.
       if (off_apply) begin
         offset <= off_value[13:0];
       end
-      // off_value holds in the cycle before off_apply, so the offset step
-      // is taken one cycle early and off the carry chain.
-      offset_step <= off_value[13:0] - offset;
+      offset_step <= off_apply ? off_value[13:0] - offset : 14'd0;
       recentre_pending <= (recentre_pending | recentre) & (win_next != 2'd0);
     end
   end

@@ -135,6 +135,7 @@ module quad_tb;
   logic [7:0]  cfg_drop_thr_in [4];
   logic [2:0]  cfg_sync_tol_in [4];
   logic [11:0] cfg_blk_len_in  [4];
+  logic [13:0] offset_step     [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_probe
     assign err[k]             = dut.g_track[k].u_track.err;
@@ -152,6 +153,7 @@ module quad_tb;
     assign cfg_drop_thr_in[k] = dut.g_track[k].u_track.cfg_drop_thr;
     assign cfg_sync_tol_in[k] = dut.g_track[k].u_track.cfg_sync_tol;
     assign cfg_blk_len_in[k]  = dut.g_track[k].u_track.cfg_blk_len;
+    assign offset_step[k]     = dut.g_track[k].u_track.u_phase_acc.offset_step;
   end
 
   // ==========================================================================
@@ -290,6 +292,41 @@ module quad_tb;
       act_hist[1] = act_hist[0];
       act_hist[0] = active;
       smp_edges++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Offset strobe depth
+  // --------------------------------------------------------------------------
+
+  // Every track's step register must take off_value minus the offset in
+  // effect on the second clk_smp edge after off_apply at the pin and hold
+  // zero otherwise, so that all four tracks step on one edge.
+  logic        apply_last = 1'b0;
+  logic [13:0] offset_ref [4];
+  logic [13:0] step_ref   [4];
+  int          steps_checked = 0;
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      offset_ref[k] = '0;
+      step_ref[k]   = '0;
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    if (rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        if (offset_step[k] !== step_ref[k]) begin
+          fail($sformatf("offset step %0d %h, expected %h", k, offset_step[k], step_ref[k]));
+        end
+        steps_checked += (step_ref[k] != '0) ? 1 : 0;
+        step_ref[k] = apply_last ? off_value[k][13:0] - offset_ref[k] : '0;
+        if (apply_last) begin
+          offset_ref[k] = off_value[k][13:0];
+        end
+      end
+      apply_last = off_apply;
     end
   end
 
@@ -465,6 +502,7 @@ module quad_tb;
     $display("block ends %0d %0d %0d %0d, blk_done toggles %0d %0d %0d %0d, active changes %0d",
              blk_ends[0], blk_ends[1], blk_ends[2], blk_ends[3],
              done_toggles[0], done_toggles[1], done_toggles[2], done_toggles[3], act_changes);
+    $display("offset steps checked %0d", steps_checked);
     for (int k = 0; k < 4; k++) begin
       if (blk_ends[k] - done_toggles[k] > 1 || blk_ends[k] < done_toggles[k]) begin
         fail($sformatf("track %0d: %0d block ends against %0d toggles", k, blk_ends[k], done_toggles[k]));
