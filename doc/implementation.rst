@@ -536,11 +536,58 @@ limit, although its clock tree of ``sg13g2_buf_8`` is 21,700 um2 smaller
 than the ``sg13g2_buf_16`` tree of run q7. A routed 52 % with the q8 netlist needs a core of
 1,664,000 um2, 6.5 % more than the present one.
 
-9.3 Not yet run
----------------
+9.4 Sign-off
+------------
 
-The following steps are open: global and detailed routing of both levels,
-the partition views from a routed database, the top's scan chains, the
-padding of the partition's shorter clock trees and of the spine's leaf trees
-to the partition latency, and the flat timing and skew scripts. The routed
-utilization of 52 % rests on the 5 % growth estimated in section 2.1.
+The first whole sign-off run of the partition judged the database of run q8
+against the RTL and bench of the working tree at the time of the run. The
+checks are listed below by result.
+
+=============== ===================================================================
+Result          Checks
+=============== ===================================================================
+passed          lock, design, size, equiv, placement, macros, grid, antenna,
+                routing, power, ir, drc, lvs, corners, parasitics, slack,
+                clocks, electrical, sdc, constrained, exceptions
+failed          bench, coverage, mutants, gatesim, rtl, structure, crossings,
+                record
+not applicable  frozen, rebuilt, levels, goals, faults
+=============== ===================================================================
+
+Sign-off's own figures are given below.
+
+================================= ====================
+Figure                            q8
+================================= ====================
+setup slack (all modes, corners)  +0.053 ns
+hold slack (all modes, corners)   +0.062 ns
+cell area                         635,070 um2
+wire length                       1,418,600 um
+power (workload)                  92.4 mW
+static IR drop                    0.26 %
+utilization                       55.39 %
+clock latency, skew               1.608 ns, 0.216 ns
+port skew                         0.149 ns
+clock slew (typical)              83 ps
+timed endpoints                   26,730
+================================= ====================
+
+The layout checks and the timing checks pass. Of the failures, rtl compares
+the layout with a newer RTL (the deskew unit changed during the run), bench,
+coverage and mutants fail on RTL bench runs, gatesim fails alike on the
+synthesized and the final netlist, and structure and crossings need entries
+in the partition's sign-off configuration (unread inputs, and the fixed
+phase of the three clocks). Each failing item stands in
+``signoff/pending``. Density was not checked.
+
+9.5 Open
+--------
+
+The following items are open:
+
+* the partition outline, derived again from the present cell area (a core
+  of 1,664,000 um2 for 52 % routed), and the top's die with it;
+* the ``rtl``, ``structure`` and ``crossings`` items of sign-off, and the
+  gate simulations, which fail from reset on both netlists;
+* routing of the top, its scan chains, the padding of the spine's leaf trees
+  to the partition latency, and the flat timing and skew scripts.
