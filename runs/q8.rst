@@ -83,8 +83,28 @@ of 1,664,000 um2, 6.5 % more than now, which moves the top's die as well.
 Sign-off
 --------
 
-The whole sign-off run was started on the q8 database. Its results stand in
-the implementation document, section 9.4, and the failing items in
-``signoff/pending``. The RTL moved on during the run (commits 8497926 and
-c0dc4ef changed the deskew unit), so checks that compare the layout with
-the RTL of the working tree judge a newer RTL than the one built.
+The whole sign-off run on the q8 database ended as follows:
+
+::
+
+   PASS  slack        42 of 42 items passed, 150 s
+   PASS  routing      6 of 6 items passed, 310 s
+   PASS  lvs          10 of 10 items passed, 360 s
+   PASS  drc          3 of 3 items passed, 1292 s
+   SIGNOFF FAIL mtr_quad (not signed off): 21 passed; failed: bench, coverage,
+   mutants, gatesim, rtl, structure, crossings, record
+
+Every q7 finding is gone: the netlist reads, no net lacks parasitics, hold
+and capacitance pass at every corner and every port has its buffer.
+Sign-off read setup +0.053 ns and hold +0.062 ns, against +0.083 and
++0.067 ns from the flow's single extraction.
+
+The RTL moved on during the run (commits 8497926 and c0dc4ef changed the
+deskew unit), so the rtl check compared the layout with a newer RTL than
+the one built. The bench runs that fail do so on the RTL, and coverage and
+mutants stop on them. The gate simulations fail from reset on the
+synthesized and the final netlist alike, with the spine's outputs wrong as
+well, so their cause is not in the layout and was not found here. Structure
+and crossings need entries in the partition's sign-off configuration, and
+record needs a first recorded run. Each failing item stands in
+``signoff/pending``, with the utilization of the project's own check.
