@@ -3,8 +3,8 @@
 # Fill cells ahead of detailed routing
 # ============================================================================
 
-# Fill placed before the router is routed around and stays clean, fill
-# placed after it breaks spacing to the finished wires.
+# The fill goes in before the router, which then routes around it and
+# leaves it clean.
 filler_placement $::env(FILL_CELLS)
 check_placement
 source $::env(MTR_SCRIPTS)/global_connect.tcl
