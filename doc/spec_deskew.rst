@@ -116,9 +116,12 @@ range of ``S``.
 
 A running, enabled track with a fill from 509 to 959 overflows. It raises
 ``sts_ovf`` and becomes idle. Its lane outputs zeros until the next start
-with its mark realigns it. A fill of 960 and above is a read position up to
-64 symbols ahead of the write count, which a start may leave for a few
-cycles. It is no overflow, and reads wait for data.
+with its mark realigns it. Words read before the overflow and still held
+in the output places (section 2.2) leave unchanged, so the stream of the
+track goes on from the last of them at the realigned block, and the
+symbols in between are not output. A fill of 960 and above is a read
+position up to 64 symbols ahead of the write count, which a start may
+leave for a few cycles. It is no overflow, and reads wait for data.
 
 A running track is read only with a fill from 2 to 508. The write at the next
 edge then lies at most 255 entries ahead of the oldest entry still needed, so
