@@ -16,8 +16,8 @@ module mtr_tb;
 
   logic         clk_smp       = 1'b0;
   logic         clk_bus       = 1'b0;
-  logic         rst_n         = 1'b0;
-  logic         bus_rst_n     = 1'b0;
+  logic         rst_n         = 1'b1;
+  logic         bus_rst_n     = 1'b1;
   logic [63:0]  smp_w_data    = '0;
   logic [63:0]  smp_e_data    = '0;
   logic         det_w_clk;
@@ -404,6 +404,7 @@ module mtr_tb;
   int          first_index     = 0;
   bit          first_index_set = 1'b0;
   bit          first_words     = 1'b1;
+  int          hold_received   [TRACKS];
 
   // Every judged track of a block reads its mark at the same word position
   function automatic bit is_mark(input int n);
@@ -415,24 +416,56 @@ module mtr_tb;
   // of a stream that began at most a block earlier, every symbol received
   // since the first word is judged, the preamble aside, and the symbol of
   // the first word must be the same on every track.
+  function automatic int first_words_wrong(input int t, input int first, input int from, input int to,
+                                          input bit report);
+    int n;
+    int wrong;
+    wrong = 0;
+    for (int k = from; k < to; k++) begin
+      n = first + k;
+      if (n >= 0 && !masked[t][n] && (is_data(n) || is_mark(n)) && rx_symbol[t][k] != tx_symbol[t][n]) begin
+        wrong++;
+        if (report && wrong <= 2)
+          fail($sformatf("track %0d symbol %0d of word %0d after its first start decoded %0d (lane 0x%04h)",
+                         t, n, k / 2, rx_symbol[t][k], rx_lane[t][k / 2]));
+      end
+    end
+    return wrong;
+  endfunction
+
+  // A held port can overflow a track that has not yet reached its first mark.
+  // Its stream then carries the words sent and held before the overflow, from
+  // the common start, and goes on at the realigned block, so the mark gives
+  // the start of the second part only. The change must come on a word
+  // boundary within the words that the port held (HELD_WORDS).
+  localparam int HELD_WORDS = 5;
+
   function automatic void first_words_check(input int t, input int found_next);
     int first;
-    int n;
+    int base;
+    int split;
+    int best;
     int wrong;
     first_checked[t] = 1'b1;
     if (!first_words || received[t] > block_span + 2 * MARK_LEN || !tracks_on[t])
       return;
     first = found_next - int'(received[t]);
-    wrong = 0;
-    for (int k = 0; k < int'(received[t]); k++) begin
-      n = first + k;
-      if (n >= 0 && !masked[t][n] && (is_data(n) || is_mark(n)) && rx_symbol[t][k] != tx_symbol[t][n]) begin
-        wrong++;
-        if (wrong <= 2)
-          fail($sformatf("track %0d symbol %0d of word %0d after its first start decoded %0d (lane 0x%04h)",
-                         t, n, k / 2, rx_symbol[t][k], rx_lane[t][k / 2]));
+    if (hold_received[t] >= 0 && first_index_set && first != first_index) begin
+      base = hold_received[t] - hold_received[t] % 2;
+      split = base;
+      best = -1;
+      for (int m = base; m <= base + 2 * HELD_WORDS && m <= int'(received[t]); m += 2) begin
+        wrong = first_words_wrong(t, first_index, 0, m, 1'b0) + first_words_wrong(t, first, m, int'(received[t]), 1'b0);
+        if (best < 0 || wrong < best) begin
+          best = wrong;
+          split = m;
+        end
       end
+      void'(first_words_wrong(t, first_index, 0, split, 1'b1));
+      void'(first_words_wrong(t, first, split, int'(received[t]), 1'b1));
+      return;
     end
+    void'(first_words_wrong(t, first, 0, int'(received[t]), 1'b1));
     if (!first_index_set) begin
       first_index = first;
       first_index_set = 1'b1;
@@ -555,6 +588,7 @@ module mtr_tb;
       marks_judged[t] = 0;
       repeats[t] = 0;
       first_checked[t] = 1'b0;
+      hold_received[t] = -1;
     end
     first_index_set = 1'b0;
     for (int b = 0; b < BLOCKS; b++)
@@ -577,8 +611,12 @@ module mtr_tb;
   bit          in_reset        = 1'b1;
 
   function automatic bit next_ready(input int p);
-    if (stall_hold[p])
+    if (stall_hold[p]) begin
+      for (int t = 4 * p; t < 4 * p + 4; t++)
+        if (hold_received[t] < 0 && !first_checked[t] && received[t] > 0)
+          hold_received[t] = int'(received[t]);
       return 1'b0;
+    end
     stall_since[p]++;
     if (stall_left[p] > 0 && stall_since[p] > stall_gap[p] && random_below(4) == 0) begin
       stall_left[p]--;
@@ -714,7 +752,7 @@ module mtr_tb;
   bit  det_w_rose = 1'b0;
   bit  det_e_rose = 1'b0;
   bit  srv_rose   = 1'b0;
-  bit  divided    = 1'b1;
+  bit  divided    = 1'b0;
 
   function automatic bit same_time(input real a, input real b);
     return a - b < 0.002 && b - a < 0.002;
@@ -803,11 +841,21 @@ module mtr_tb;
   // Reset behaviour at the ports
   // ==========================================================================
 
+  // From a random start a register holds its value until a falling clear
+  // reaches it, and the divider is cleared only on the third or fourth
+  // clk_smp edge after rst_n falls. No output is judged before that edge.
+  localparam int RESET_ACTS = 4;
+
   longint rst_low_since  = 0;
+  bit     reset_acted    = 1'b0;
 
   always @(posedge clk_smp) begin
+    if (!rst_n && smp_cycle - rst_low_since >= RESET_ACTS && !reset_acted) begin
+      reset_acted = 1'b1;
+      divided = 1'b1;
+    end
     if (!rst_n) begin
-      if (smp_cycle - rst_low_since >= 1) begin
+      if (smp_cycle - rst_low_since >= RESET_ACTS) begin
         if (det_w_valid != 2'b00 || det_e_valid != 2'b00)
           fail("detector valid high while rst_n is low");
         if (srv_update || reg_ack || srv_lock != '0 || srv_loop_lock)
@@ -851,12 +899,14 @@ module mtr_tb;
   // reg_ack and reg_rdata change on the edge before the falling edge that sees them
   always @(posedge srv_clk) begin
     srv_rise_time = $realtime;
-    if (reg_ack_seen && !reg_ack_last && !reg_req_last)
-      fail("reg_ack rose without reg_req");
-    if (!reg_ack_seen && reg_ack_last && reg_req_last && rst_n)
-      fail("reg_ack fell while reg_req was high");
-    if (reg_ack_seen && reg_ack_last && !reg_write && reg_rdata_seen != reg_rdata_last)
-      fail("reg_rdata changed while reg_ack was high");
+    if (reset_acted) begin
+      if (reg_ack_seen && !reg_ack_last && !reg_req_last)
+        fail("reg_ack rose without reg_req");
+      if (!reg_ack_seen && reg_ack_last && reg_req_last && rst_n)
+        fail("reg_ack fell while reg_req was high");
+      if (reg_ack_seen && reg_ack_last && !reg_write && reg_rdata_seen != reg_rdata_last)
+        fail("reg_rdata changed while reg_ack was high");
+    end
     reg_ack_last = reg_ack_seen;
     reg_req_last = reg_req;
     reg_rdata_last = reg_rdata_seen;
@@ -945,17 +995,19 @@ module mtr_tb;
   always @(negedge clk_bus) begin
     logic [145:0] next;
     bus_cycle++;
-    if (!bus_rst_n) begin
-      if (bus_cycle - bus_low_since >= 1 && wbus_out != '0)
-        fail("wbus_out not cleared while bus_rst_n is low");
-    end else if (bus_cycle - bus_release > 5) begin
-      if (wbus_out !== wbus_history[1])
-        fail($sformatf("wbus_out %h, wbus_in two clk_bus cycles before %h", wbus_out[31:0], wbus_history[1][31:0]));
-    end else if (bus_cycle - bus_release <= 3) begin
-      if (wbus_out != '0)
-        fail("wbus_out loaded before the release of bus_rst_n");
-    end else if (wbus_out != '0 && wbus_out !== wbus_history[1]) begin
-      fail("wbus_out neither cleared nor delayed input after bus_rst_n");
+    if (reset_acted) begin
+      if (!bus_rst_n) begin
+        if (bus_cycle - bus_low_since >= 1 && wbus_out != '0)
+          fail("wbus_out not cleared while bus_rst_n is low");
+      end else if (bus_cycle - bus_release > 5) begin
+        if (wbus_out !== wbus_history[1])
+          fail($sformatf("wbus_out %h, wbus_in two clk_bus cycles before %h", wbus_out[31:0], wbus_history[1][31:0]));
+      end else if (bus_cycle - bus_release <= 3) begin
+        if (wbus_out != '0)
+          fail("wbus_out loaded before the release of bus_rst_n");
+      end else if (wbus_out != '0 && wbus_out !== wbus_history[1]) begin
+        fail("wbus_out neither cleared nor delayed input after bus_rst_n");
+      end
     end
     for (int i = 0; i < 5; i++) begin
       wbus_state = xorshift(wbus_state);
@@ -1920,6 +1972,11 @@ module mtr_tb;
       run_smp_clock();
       run_bus_clock();
     join_none
+
+    // Both resets fall after the start, so that every clear sees an edge
+    async_delay(1.0);
+    rst_n = 1'b0;
+    bus_rst_n = 1'b0;
 
     case (test_name)
       "workload":     run_workload();
