@@ -91,6 +91,17 @@ prime read of a start that leaves a track at an odd read position (Deskew
 and Partition Logic, section 1.5), which the judging of later blocks never
 sees. The plusarg ``+first_words=0`` turns this check off.
 
+A track whose port is held before its first mark can overflow and be
+realigned by a later start (Deskew and Partition Logic, section 1.4). Its
+stream then holds the words sent or held before the overflow, which continue
+from the common start, and goes on at the realigned block, so the first mark
+gives the start of the second part only. Such a track is judged in two
+parts. Every symbol up to the change is compared with the tape from the
+common start, and every symbol after it with the tape from the start given
+by the mark. The change must fall on a word boundary within five words of
+the symbols received when the hold began, which covers the four words held
+in the port's pipeline.
+
 The same monitor checks the handshake at every rising edge of the forwarded
 clock: a word offered with ``det_ready`` low must still be offered, with the
 same data, at the next edge. The lanes of a disabled track must be zero.
@@ -98,13 +109,21 @@ same data, at the next edge. The lanes of a disabled track must be zero.
 1.3 Other checks
 ----------------
 
+Both resets start high and fall 1 ns into every run, so that each
+asynchronous clear sees a falling edge. No output is judged before the
+fourth ``clk_smp`` edge after ``rst_n`` falls. In a gate-level simulation
+from a random start, a register keeps its random value until a falling clear
+reaches it, and the divider, which is reset synchronously, is cleared only on
+the third or fourth edge (Samburu-MTR Spine Control Units, section 2.2). The
+same figure applies to every later reset.
+
 The checks below run in every run.
 
 =================== ==============================================================================
 Interface           Check
 =================== ==============================================================================
 divided clocks      every rising edge of ``det_w_clk``, ``det_e_clk`` and ``srv_clk`` is a ``clk_smp`` edge, ``srv_clk`` rises only with ``det_w_clk``, high times of one and two cycles (one at a reset), no low time shorter than one or two cycles
-reset               while ``rst_n`` is low, ``det_*_valid``, ``srv_update``, ``reg_ack`` and the lock flags are low, and the divided clocks stop low from the fifth ``clk_smp`` edge
+reset               while ``rst_n`` is low, ``det_*_valid``, ``srv_update``, ``reg_ack`` and the lock flags are low from the fourth ``clk_smp`` edge, and the divided clocks stop low from the fifth
 servo               ``srv_offset`` and ``srv_slope`` change only with ``srv_update``, which is one cycle long, and after each update awaited by a run they equal ``FIT_OFFSET`` and ``FIT_SLOPE`` read through the register port
 solve latency       from the latest live track's last data sample at the ports to ``srv_update``, at most 30 ``clk_qtr`` cycles, one update per block (where enabled)
 register port       ``reg_ack`` rises 3 or 4 ``clk_qtr`` edges after ``reg_req`` rises and falls 3 or 4 edges after it falls, rises only for a request, and ``reg_rdata`` of a read holds while ``reg_ack`` is high
@@ -248,40 +267,30 @@ refer to the document named in the rule column.
 3. Results
 ==========
 
-The runs were made with Verilator 5.046 on the RTL of commit c0dc4ef and
-the testbench of commit 23e262d, with ``NTAPS`` = 4. All ten runs together
-take 17.7 s of simulation. Six runs fail the check of the first words
-(section 1.2) and pass every other check when it is turned off. The results
-are listed below.
+The runs were made with Verilator 5.046 on the RTL of commit 0e2bebb and
+the testbench of commit 9d91001, with ``NTAPS`` = 4. All ten runs pass,
+with the check of the first words on, and take 67 s of wall time together
+with the build. The results are listed below.
 
-============== ========= ======= =====================================================
-Run            Result    Time    Figure or first failing check
-============== ========= ======= =====================================================
-workload       pass      1.1 s   ``samples_per_clock`` 16.000
-skew           pass      1.1 s
-dropout        fail      2.7 s   first word of track 5 (symbol 1,134) reads lane 0xC600
-nomark         fail      1.8 s   first word of track 5 (symbol 1,134)
-stall          pass      0.9 s   port 0 realigned after the ramp to 0.97
-rate_low       pass      2.1 s   14.405 samples per clock at 0.90
-offset_limit   fail      4.3 s   first word of track 5 (symbol 1,134); with the check off, STUFF_OVF 0xFFFF after the eleven steps, one symbol lost per track
-latency        fail      1.1 s   first word of track 12 (symbol 1,134) reads lane 0xCF00; ``solve_latency_qtr`` 27.4
-registers      fail      1.6 s   first words of tracks 8, 9 and 12 after the realignment of the stalled port
-resets         fail      0.9 s   first word of track 5 after power-up and after a mid-run reset (lane 0xD132)
-============== ========= ======= =====================================================
+============== ========= =====================================================
+Run            Result    Figure or note
+============== ========= =====================================================
+workload       pass      ``samples_per_clock`` 16.000
+skew           pass
+dropout        pass
+nomark         pass
+stall          pass      port 0 realigned after the ramp to 0.97
+rate_low       pass
+offset_limit   pass
+latency        pass      ``solve_latency_qtr`` 27.4
+registers      pass      tracks 0 to 3 judged in two parts across the overflow
+resets         pass
+============== ========= =====================================================
 
-Every failure of the first words is the earlier symbol of the first word of
-one track, while the later symbol and every following word are correct and
-the track's stream begins at the same symbol index as the others. After
-power-up the low byte reads 0x00, and after a reset in traffic it reads an
-interpolant of the earlier stream (0x32 where the tape holds a 0). The
-earlier symbol of an odd read position comes from the byte kept from the
-last read, so the word shows the state of a prime read that did not load the
-previous entry (Deskew and Partition Logic, section 1.5). The affected
-track is the latest in the runs where the skews are known (track 5 at +100
-samples in ``nomark``). With ``+first_words=0`` on these six runs, all ten
-runs pass. The stuff burst of ``offset_limit`` again costs every track
-exactly one symbol, and the W1C case of ``nomark`` reads 1, 1 and 0 with the
-event at ``clk_qtr`` phase 79 of 152.
+In ``registers``, port 0 is held after 14 words and four more words leave
+after the release. Tracks 0 to 3 thus carry 36 symbols from the common start
+(symbol 8,430) and then the realigned block from symbol 13,102, and both
+parts match the tape.
 
 4. Misses
 =========
@@ -292,7 +301,7 @@ its run.
 ==================================================== ===========================================================================
 Case                                                 State
 ==================================================== ===========================================================================
-first word of every stream                           fails in six runs: the earlier symbol of one track's first word is the kept byte, not the tape's symbol (section 3)
+first word of a track overflowed before its mark     the head is judged only when another track has already set the common start
 offset step at the clamp with a common step (SR-3)   the coincidence of the apply and the largest common step is aimed at from the block end, not observed
 ``srv_update`` against the offsets in the tracks     checked against the OFFSET registers only; the cycle in which the tracks take the offsets is not visible
 velocity loop latency                                not visible at the ports; only lock and tracking are checked
