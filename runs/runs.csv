@@ -12,3 +12,5 @@ q7,mtr_quad,9e1da81,GDS and views,0.082,0.00,-0.014 (4 endpoints fast),0,0,61297
 q8,mtr_quad,9186a40,GDS and views,0.083,0.00,0.067,0,0,635073,55.39,"q7 fixes: delay cells named apart, scan_in buffers, hold margin 0.1 ns, cap margin 20 %, tree of buf_8 (27,809 um2); RTL +8.8 % area since q4, utilization over 54 %; clocks check passes; whole sign-off run on this database"
 f1q,mtr_quad,9908fd2,clock tree and repair,-0.010,-0.01,,,,,55,"placed: setup -0.43 ns (apply strobe of one flop into four phase accumulators through 2 ns of fan-out), hold -0.42 ns before hold repair; 38,361 cells synthesized; 53 % placed"
 f1t,mtr_top,9908fd2,detailed placement,0.73,0.00,,,,,,"partitions as abstract of f1q's tree; spine 23,699 cells synthesized; ideal clocks"
+f2q,mtr_quad,0e2bebb,clock tree and repair,0.31,0.00,0.091,,,,55,"placed setup +0.31 ns with the apply strobe ending at each track's step register; after the tree no setup violation, hold repaired to 0.1 ns margin less 0.009 ns; 38,341 cells synthesized"
+f2t,mtr_top,0e2bebb,detailed placement,0.92,0.00,,,,,,"partitions as abstract of f2q's tree; spine 23,699 cells; ideal clocks"
