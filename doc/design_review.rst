@@ -66,9 +66,9 @@ RTL of the README's commit.
      - The specification derives the stall budget as a total count, states that
        the backlog drains only below the sample rate, flags overflow and
        realigns at the next mark.
-     - bench run ``stall`` (budget spent in scattered cycles, and one cycle
-       more): the budget and the overflow pass; the realignment that the run
-       then expects at the top rate fails, a listed miss
+     - bench run ``stall`` (budget spent in scattered cycles, one cycle
+       more, and the realignment once the backlog drains below the top rate):
+       pass
    * - DR-5
      - With only tracks 0 and 1 active the fit's denominator is 1, and a small
        error difference moves track 15's offset by 1.5 samples in one apply.
