@@ -578,7 +578,10 @@ coverage and mutants fail on RTL bench runs, gatesim fails alike on the
 synthesized and the final netlist, and structure and crossings need entries
 in the partition's sign-off configuration (unread inputs, and the fixed
 phase of the three clocks). Each failing item stands in
-``signoff/pending``. Density was not checked.
+``signoff/pending``. A second run on the same database, with those rows in
+place, left bench as the one failed check (rows of runs that passed by
+then) and recorded the figures in ``runs/signoff.csv``. Density was not
+checked.
 
 9.5 Open
 --------

@@ -108,3 +108,16 @@ well, so their cause is not in the layout and was not found here. Structure
 and crossings need entries in the partition's sign-off configuration, and
 record needs a first recorded run. Each failing item stands in
 ``signoff/pending``, with the utilization of the project's own check.
+
+A second whole run on the same database, with the pending rows in place,
+recorded the figures in ``runs/signoff.csv`` and ended as follows:
+
+::
+
+   SIGNOFF FAIL mtr_quad (not signed off): 21 passed; failed: bench; open:
+   coverage, mutants, gatesim, rtl, structure, crossings
+
+The bench failed only on pending rows of runs that pass on the newer RTL,
+which were then removed. The rtl check then found 676 of 4,415 registers
+changed, with four RTL commits past the layout.
+
