@@ -65,13 +65,12 @@ first tree of run q7, whose delay cells had been judged without their
 wires. Both stopped make with an error, and both pass on the database of
 run q7 as built.
 
-================================ ============================================= ===========================
-Fault                            Command                                       Check that failed
-================================ ============================================= ===========================
-SRAMs removed                    ``quad-utilization UTIL_ODB=nosram.odb``      utilization out of range
-``clk_half`` padded 1.0 ns late  ``quad-clocks CLOCK_ODB=4_cts.odb            crossing skew
-                                 CLOCK_SPEF=``
-================================ ============================================= ===========================
+================================ ================================================= ===========================
+Fault                            Command                                           Check that failed
+================================ ================================================= ===========================
+SRAMs removed                    ``quad-utilization UTIL_ODB=nosram.odb``          utilization out of range
+``clk_half`` padded 1.0 ns late  ``quad-clocks CLOCK_ODB=4_cts.odb CLOCK_SPEF=``   crossing skew
+================================ ================================================= ===========================
 
 The tools' own lines were:
 
