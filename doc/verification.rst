@@ -330,6 +330,11 @@ all modules      19 of 30  24 of 30  26 of 30
 control logic    11 of 20  13 of 20  14 of 20
 ================ ========= ========= =========
 
+The check was run again through the project's own configuration on commit
+39d386b, where all ten runs pass with every check on. It gave the same
+figures, 24 of 30 and 13 of 20, in 729 s. Both draws stay below their
+bars, and the item stands in the pending list.
+
 The survivors are listed below with what the ports show of each.
 
 ================================================ ===========================================================================
