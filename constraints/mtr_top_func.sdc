@@ -115,8 +115,9 @@ set_output_delay {*}$qtr -min 0.0   [get_ports {reg_ack reg_rdata[*]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_n reaches its synchronizer and clears the domain reset flip-flops at
-# once, so it is bounded by one clk_smp period and has no hold check.
+# rst_n reaches only the two stages of its synchronizer on clk_smp, which it
+# clears at once, so it is bounded by one clk_smp period and has no hold
+# check.
 set_max_delay 5.5556 -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous reset, see the bound above
 set_false_path -hold -from [get_ports rst_n]

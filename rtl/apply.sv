@@ -47,17 +47,21 @@ module apply (
     end
   end
 
-  // One flop per partition, placed at the partition pins.
-  (* keep *) logic [3:0] strobe;
+  // Strobe flops
+  // Each partition gets its own flop, placed at its pins. The keep attribute
+  // stops synthesis from merging the four into one.
+  for (genvar part = 0; part < 4; part++) begin : g_strobe
+    (* keep *) logic strobe;
 
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
-      strobe <= '0;
-    end else begin
-      strobe <= {4{fire}};
+    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+      if (!rst_smp_n) begin
+        strobe <= 1'b0;
+      end else begin
+        strobe <= fire;
+      end
     end
-  end
 
-  assign off_apply = strobe;
+    assign off_apply[part] = strobe;
+  end
 
 endmodule

@@ -18,50 +18,59 @@ module rst_ctrl (
   output logic rst_bus_n
 );
 
+  logic rst_chain_n;
   logic run_sync;
-  logic clear_n;
   logic rst_smp_q;
   logic rst_half_q;
   logic rst_qtr_q;
 
-  // rst_n synchronizer
-  // It has no asynchronous clear, so the divider's clear is synchronous on
-  // both edges and can never cut a divided clock short.
-  sync_2ff u_sync_rst (
+  // rst_n entry
+  // The raw reset reaches this chain alone. It clears both stages at once and
+  // is released on clk_smp, and every other use of rst_n follows its output.
+  rst_sync u_sync_rst (
+    .clk       (clk_smp),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_chain_n)
+  );
+
+  // Divider run
+  // The chain falls asynchronously, so its output passes two more stages
+  // without a clear. The divider then stops and starts on clk_smp edges alone
+  // and can never cut a divided clock short.
+  sync_2ff u_sync_run (
     .clk      (clk_smp),
     .rst_n    (1'b1),
-    .data_in  (rst_n),
+    .data_in  (rst_chain_n),
     .data_out (run_sync)
   );
 
   assign div_run = run_sync | test_mode;
 
   // Domain release
-  // Each flop is cleared by rst_n at once and loads run_sync on its own
+  // Each flop is cleared by the chain at once and loads run_sync on its own
   // clock. The divider leaves reset on the same edge as run_sync is taken,
   // so the first divided edges after reset are this release edge at divider
-  // phase 0. When rst_n rises, run_sync is still low, so the release of the
-  // asynchronous clear can never upset these flops.
-  assign clear_n = rst_n | test_mode;
-
-  always_ff @(posedge clk_smp or negedge clear_n) begin
-    if (!clear_n) begin
+  // phase 0. The chain rises while run_sync and the divided clocks are still
+  // low, so the end of the clear can never upset these flops.
+  always_ff @(posedge clk_smp or negedge rst_chain_n) begin
+    if (!rst_chain_n) begin
       rst_smp_q <= 1'b0;
     end else begin
       rst_smp_q <= run_sync;
     end
   end
 
-  always_ff @(posedge clk_half or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk_half or negedge rst_chain_n) begin
+    if (!rst_chain_n) begin
       rst_half_q <= 1'b0;
     end else begin
       rst_half_q <= run_sync;
     end
   end
 
-  always_ff @(posedge clk_qtr or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk_qtr or negedge rst_chain_n) begin
+    if (!rst_chain_n) begin
       rst_qtr_q <= 1'b0;
     end else begin
       rst_qtr_q <= run_sync;

@@ -44,6 +44,7 @@ export SDC_FILE                = $(MTR_CONSTRAINTS)/mtr_top_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS  = 5555.6
 export ABC_AREA                = 1
 export REMOVE_ABC_BUFFERS      = 1
+export SYNTH_CANONICALIZE_TCL  = $(MTR_SCRIPTS)/mtr_top_synth_keep.tcl
 
 # sg13g2_dlygate4sd1_1 is the matched delay of the clk_smp root, and its
 # simulation model is written for that place alone.
