@@ -103,3 +103,12 @@ load_ff    = 20
 [[goal]]
 figure = "bench_samples_per_clock"
 min    = 16.0
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# -----------------------------------------------------------------------------
+
+# 3084.48 x 2570.40 um, 1.2:1, from 52 % partition utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7928348
