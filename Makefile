@@ -89,19 +89,28 @@ handoff: quad-views top-final
 	cp constraints/mtr_top_func.sdc constraints/mtr_top_shift.sdc $(HANDOFF)/mtr_top/
 
 # ----------------------------------------------------------------------------
-# Layout picture of the top for the README
+# Layout pictures of the top and the partition
 # ----------------------------------------------------------------------------
 
-PICTURE_ODB ?= $(TOP_RESULTS)/3_place.odb
-PICTURE_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
-               $(QUAD_RESULTS)/mtr_quad.lef
+# The top is drawn with the partition's cells and SRAMs in each instance.
+# PICTURE_ODB can point at a copy of the top, because a new top run
+# rewrites its results folder.
+PICTURE_ODB      ?= $(TOP_RESULTS)/6_final.odb
+PICTURE_QUAD_ODB ?= $(QUAD_RESULTS)/6_final.odb
+PICTURE_DIR      ?= build/picture
+PICTURE_LEF       = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+                    $(QUAD_RESULTS)/mtr_quad.lef
 
 picture:
-	mkdir -p build/picture
-	ODB=$(PICTURE_ODB) DEF=build/picture/top.def openroad -no_splash -exit scripts/write_def.tcl
-	python3 scripts/layout_picture.py build/picture/top.def doc/layout_top.png $(PICTURE_LEF)
+	mkdir -p $(PICTURE_DIR)
+	ODB=$(PICTURE_QUAD_ODB) DEF=$(PICTURE_DIR)/mtr_quad.def openroad -no_splash -threads 1 -exit scripts/write_def.tcl
+	ODB=$(PICTURE_ODB) DEF=$(PICTURE_DIR)/mtr_top.def openroad -no_splash -threads 1 -exit scripts/write_def.tcl
+	python3 scripts/layout_picture.py $(PICTURE_DIR)/mtr_top.def doc/layout_top.png \
+	    --partition $(PICTURE_DIR)/mtr_quad.def --width 960 --tile 30 --lef $(PICTURE_LEF)
+	python3 scripts/layout_picture.py $(PICTURE_DIR)/mtr_quad.def doc/layout_quad.png \
+	    --width 800 --tile 15 --lef $(PICTURE_LEF)
 
 # ----------------------------------------------------------------------------
 # Four-state check of the synthesized netlists after reset

@@ -1,6 +1,6 @@
 # ============================================================================
 # write_def.tcl
-# Writes the DEF of a database for the layout picture
+# DEF of a database for the layout pictures
 # ============================================================================
 
 read_db $::env(ODB)
