@@ -10,8 +10,10 @@ TOP_RESULTS  ?= $(MTR_ROOT)/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base
 # Tables and path reports of the flat runs
 FLAT_OUT ?= $(MTR_ROOT)/build/flat
 
-# Run names for the crossing report, as in 'make crossing-report FLAT_RUN="q9 and t3"'
-FLAT_RUN ?=
+# Runs named in the crossing report, as in 'make crossing-report TOP_RUN=t5'.
+# Left empty, the last run of each level in runs/runs.csv is named.
+QUAD_RUN ?=
+TOP_RUN  ?=
 
 FLAT_STA = QUAD_RESULTS=$(QUAD_RESULTS) TOP_RESULTS=$(TOP_RESULTS) FLAT_OUT=$(FLAT_OUT) sta -no_splash -exit
 
@@ -41,8 +43,8 @@ flat-clocks:
 
 # Deliverable 1 from the func tables of flat-timing
 crossing-report:
-	cd $(MTR_ROOT) && python3 scripts/crossing_report.py --tables $(FLAT_OUT) --run "$(FLAT_RUN)" --output doc/crossing_report.rst \
-	    --command "make crossing-report"
+	cd $(MTR_ROOT) && python3 scripts/crossing_report.py --tables $(FLAT_OUT) --quad-run "$(QUAD_RUN)" --top-run "$(TOP_RUN)" \
+	    --pdk-root "$(PDK_ROOT)" --flow-home "$(FLOW_HOME)" --output doc/crossing_report.rst --command "make crossing-report"
 
 channels:
 	CHANNEL_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_splash -exit $(MTR_ROOT)/scripts/check_channels.tcl

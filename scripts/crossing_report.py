@@ -5,9 +5,11 @@
 # ============================================================================
 
 import argparse
+import csv
 import datetime
 import os
 import re
+import subprocess
 import sys
 
 CLOCKS = ["clk_smp", "clk_half", "clk_qtr"]
@@ -69,6 +71,40 @@ def multicycle_exceptions(root):
     return found
 
 
+def last_runs(root):
+    """Last run of each level in the run list."""
+    runs = {}
+    path = os.path.join(root, "runs", "runs.csv")
+    if os.path.exists(path):
+        with open(path) as table:
+            for row in csv.DictReader(table):
+                runs[row["level"]] = row["run"]
+    return runs
+
+
+def source_of(name, root, kit, runs):
+    """Input named from the kit variables or the repository, and what made it."""
+    for variable, folder, source in kit:
+        if folder and name.startswith(folder.rstrip("/") + "/"):
+            return variable + name[len(folder.rstrip("/")):], source
+    for base in (root, os.path.realpath(root)):
+        if name.startswith(base + "/"):
+            relative = name[len(base) + 1:]
+            break
+    else:
+        return name, "outside the repository"
+    level = re.match(r"build/flow/([^/]+)/", relative)
+    if level:
+        return relative, f"run {runs[level.group(1)]}" if runs.get(level.group(1)) else "unnamed run"
+    if relative.startswith("build/"):
+        return relative, "build folder"
+    changed = subprocess.run(["git", "-C", root, "status", "--porcelain", "--", relative],
+                             capture_output=True, text=True).stdout.strip()
+    commit = subprocess.run(["git", "-C", root, "log", "-1", "--format=%h", "--", relative],
+                            capture_output=True, text=True).stdout.strip()
+    return relative, "working tree" if changed or not commit else f"commit {commit}"
+
+
 def rule(widths):
     return " ".join("=" * width for width in widths)
 
@@ -87,7 +123,10 @@ def table_lines(header, rows):
 def main():
     parser = argparse.ArgumentParser(description="Writes the crossing report from the flat timing tables.")
     parser.add_argument("--tables", default="build/flat", help="folder of timing_func_CORNER.tsv")
-    parser.add_argument("--run", default="", help="names of the runs that built the layouts")
+    parser.add_argument("--quad-run", default="", help="run that built the partition, else the last in runs/runs.csv")
+    parser.add_argument("--top-run", default="", help="run that built the top, else the last in runs/runs.csv")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", ""))
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     parser.add_argument("--output", default="doc/crossing_report.rst")
     parser.add_argument("--command", default="python3 scripts/crossing_report.py", help="command named in the first line")
     parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -137,10 +176,16 @@ def main():
         if not phase:
             failures.append(f"{place} names no divider phase in its comment")
 
-    run = arguments.run or "unnamed runs"
-    inputs = sorted(set(tables["slow"][0] + tables["fast"][0]), key=lambda item: item[1])
+    root = os.path.abspath(arguments.root)
+    runs = last_runs(root)
+    runs["mtr_quad"] = arguments.quad_run or runs.get("mtr_quad", "")
+    runs["mtr_top"] = arguments.top_run or runs.get("mtr_top", "")
+    kit = [("$PDK_ROOT", arguments.pdk_root, "PDK"), ("$FLOW_HOME", arguments.flow_home, "ORFS platform")]
+    names = sorted(set(name for _, name in tables["slow"][0] + tables["fast"][0]))
+    shown = sorted(source_of(name, root, kit, runs) for name in names)
+    made = f"partition run {runs['mtr_quad'] or 'unnamed'} and top run {runs['mtr_top'] or 'unnamed'}"
     lines = [
-        f".. Written by '{arguments.command}' from the flat timing of {run}.",
+        f".. Written by '{arguments.command}' from the flat timing of {made}.",
         ".. ===========================================================================",
         ".. crossing_report.rst",
         ".. Worst slack of the six clock crossings",
@@ -192,12 +237,12 @@ def main():
         "3. Inputs",
         "=========",
         "",
-        "The flat timing read the files below, given with their times of change.",
+        "The flat timing read the files below. Kit files are named from",
+        "``$PDK_ROOT`` and ``$FLOW_HOME``, layouts by the run that built them and",
+        "constraints by the commit that last changed them.",
         "",
     ]
-    root = os.path.abspath(arguments.root)
-    shown = [[stamp, f"``{os.path.relpath(name, root) if name.startswith(root) else name}``"] for stamp, name in inputs]
-    lines += table_lines(["Changed (UTC)", "File"], shown)
+    lines += table_lines(["File", "Source"], [[f"``{name}``", source] for name, source in shown])
 
     with open(arguments.output, "w") as report:
         report.write("\n".join(lines) + "\n")
