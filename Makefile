@@ -78,15 +78,7 @@ signoff:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF = build/handoff
-
-handoff: quad-views top-final
-	mkdir -p $(HANDOFF)/mtr_quad $(HANDOFF)/mtr_top
-	cp $(QUAD_RESULTS)/6_final.gds $(QUAD_RESULTS)/mtr_quad.lef $(QUAD_RESULTS)/mtr_quad_*.lib \
-	    $(QUAD_RESULTS)/6_final.v $(QUAD_RESULTS)/6_final.spef $(HANDOFF)/mtr_quad/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mtr_top/
-	cp constraints/mtr_quad_func.sdc constraints/mtr_quad_shift.sdc $(HANDOFF)/mtr_quad/
-	cp constraints/mtr_top_func.sdc constraints/mtr_top_shift.sdc $(HANDOFF)/mtr_top/
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Layout pictures of the top and the partition

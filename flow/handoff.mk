@@ -1,0 +1,155 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views of mtr_quad and mtr_top
+# ============================================================================
+
+# The views are made from the results folders as they stand. TOP_RESULTS
+# and QUAD_RESULTS can point at copies of the final databases, and HANDOFF
+# at another folder.
+HANDOFF         ?= $(MTR_ROOT)/build/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS  = slow typ fast
+HANDOFF_MODES    = func shift
+
+QUAD_HANDOFF = $(HANDOFF)/mtr_quad
+TOP_HANDOFF  = $(HANDOFF)/mtr_top
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_TCL  = $(MTR_ROOT)/flow/scripts
+
+OPENROAD_HANDOFF = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
+
+.PHONY: handoff handoff-views handoff-quad handoff-top interface-check
+
+# ----------------------------------------------------------------------------
+# Libraries and RC rules by corner
+# ----------------------------------------------------------------------------
+
+KIT_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist
+
+CELL_LIB_slow = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ  = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Resistance and capacitance factors on the kit's reference rules, from the
+# totals that the kit's max, nom and min rule sets extract on the partition
+# of run q10 (Samburu-MTR Integration Notes, section 6)
+HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RC_SCALE_slow     = 1.019 1.115
+RC_SCALE_typ      = 1.000 1.000
+RC_SCALE_fast     = 0.981 0.879
+
+# ----------------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------------
+
+# handoff builds both levels first. handoff-views takes the results as they
+# stand and never starts the flow.
+handoff: quad-views top-final
+	$(MAKE) handoff-views
+
+handoff-views: handoff-quad handoff-top
+	@cd $(HANDOFF) && ls -l mtr_quad mtr_top
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+QUAD_VIEW_FILES = mtr_quad.gds mtr_quad.lef mtr_quad.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),mtr_quad_$(corner).lib mtr_quad_$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),mtr_quad_$(mode).sdc)
+
+handoff-quad: $(addprefix $(QUAD_HANDOFF)/,$(QUAD_VIEW_FILES))
+
+# The partition's LEF and Liberty are those that the top was built on.
+$(QUAD_HANDOFF)/mtr_quad.gds: $(QUAD_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(QUAD_HANDOFF)/mtr_quad.v: $(QUAD_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(QUAD_HANDOFF)/mtr_quad.lef: $(QUAD_RESULTS)/mtr_quad.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(QUAD_HANDOFF)/mtr_quad_%.lib: $(QUAD_RESULTS)/mtr_quad_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(QUAD_HANDOFF)/mtr_quad_%.spef: $(QUAD_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RC_SCALE="$(RC_SCALE_$*)" HANDOFF_SPEF=$@ \
+	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_spef.tcl > $(HANDOFF_LOGS)/mtr_quad_spef_$*.log 2>&1
+
+$(QUAD_HANDOFF)/mtr_quad_%.sdc: $(QUAD_RESULTS)/6_final.odb $(QUAD_HANDOFF)/mtr_quad_typ.spef \
+                                $(MTR_ROOT)/constraints/mtr_quad_%.sdc $(HANDOFF_TCL)/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_SPEF=$(QUAD_HANDOFF)/mtr_quad_typ.spef HANDOFF_LIBS="$(CELL_LIB_typ) $(SRAM_LIB)_typ_1p20V_25C.lib" \
+	    HANDOFF_SDC_IN=$(MTR_ROOT)/constraints/mtr_quad_$*.sdc HANDOFF_SDC_OUT=$@ \
+	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_sdc.tcl > $(HANDOFF_LOGS)/mtr_quad_sdc_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_VIEW_FILES = mtr_top.gds mtr_top.lef mtr_top_pins.rpt mtr_top.v \
+                 $(foreach corner,$(HANDOFF_CORNERS),mtr_top_$(corner).lib mtr_top_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),mtr_top_$(mode).sdc)
+
+handoff-top: $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEW_FILES))
+
+# The GDS holds the partitions' GDS and so every cell of the block.
+$(TOP_HANDOFF)/mtr_top.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/mtr_top.v: $(TOP_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEF abstract for chip integration, with the pin map and the check of the
+# LEF against the database
+$(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top_pins.rpt &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/mtr_top_abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_LEF=$(TOP_HANDOFF)/mtr_top.lef HANDOFF_PINS=$(TOP_HANDOFF)/mtr_top_pins.rpt \
+	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/mtr_top_abstract.tcl > $(HANDOFF_LOGS)/mtr_top_abstract.log 2>&1
+	@grep "LEF CHECK" $(TOP_HANDOFF)/mtr_top_pins.rpt
+
+$(TOP_HANDOFF)/mtr_top_%.spef: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RC_SCALE="$(RC_SCALE_$*)" HANDOFF_SPEF=$@ \
+	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_spef.tcl > $(HANDOFF_LOGS)/mtr_top_spef_$*.log 2>&1
+
+# One corner a session, because with several corners loaded the fast model
+# takes the slow clock-to-output and hides hold misses. The model is timed
+# with the flow's constraints, so that the scan ports have arcs.
+$(TOP_HANDOFF)/mtr_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/mtr_top_%.spef $(QUAD_RESULTS)/mtr_quad_%.lib \
+                              $(MTR_ROOT)/constraints/mtr_top_flow.sdc $(MTR_ROOT)/constraints/mtr_top_func.sdc \
+                              $(HANDOFF_TCL)/mtr_top_views.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_SPEF=$(TOP_HANDOFF)/mtr_top_$*.spef HANDOFF_CORNER=$* \
+	    HANDOFF_LIBS="$(CELL_LIB_$*) $(QUAD_RESULTS)/mtr_quad_$*.lib" \
+	    MTR_CONSTRAINTS=$(MTR_ROOT)/constraints HANDOFF_SDC=$(MTR_ROOT)/constraints/mtr_top_flow.sdc \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_LOGS)/mtr_top_model_$*.sdc HANDOFF_LIB=$@ \
+	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/mtr_top_views.tcl > $(HANDOFF_LOGS)/mtr_top_lib_$*.log 2>&1
+
+$(TOP_HANDOFF)/mtr_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/mtr_top_typ.spef $(QUAD_RESULTS)/mtr_quad_typ.lib \
+                              $(MTR_ROOT)/constraints/mtr_top_%.sdc $(HANDOFF_TCL)/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_SPEF=$(TOP_HANDOFF)/mtr_top_typ.spef HANDOFF_LIBS="$(CELL_LIB_typ) $(QUAD_RESULTS)/mtr_quad_typ.lib" \
+	    HANDOFF_SDC_IN=$(MTR_ROOT)/constraints/mtr_top_$*.sdc HANDOFF_SDC_OUT=$@ \
+	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_sdc.tcl > $(HANDOFF_LOGS)/mtr_top_sdc_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Interface document against the netlists and the register file
+# ----------------------------------------------------------------------------
+
+INTERFACE_DOC ?= $(MTR_ROOT)/doc/interface.rst
+
+interface-check: $(TOP_HANDOFF)/mtr_top.lef
+	python3 $(MTR_ROOT)/scripts/check_interface.py --doc $(INTERFACE_DOC) \
+	    --top-rtl $(MTR_ROOT)/rtl/mtr_top.sv --top-netlist $(TOP_RESULTS)/6_final.v \
+	    --quad-rtl $(MTR_ROOT)/rtl/mtr_quad.sv --quad-netlist $(QUAD_RESULTS)/6_final.v \
+	    --regs $(MTR_ROOT)/rtl/regs.sv --lef $(TOP_HANDOFF)/mtr_top.lef
