@@ -66,9 +66,9 @@ $(QUAD_HANDOFF)/mtr_quad.gds: $(QUAD_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(QUAD_HANDOFF)/mtr_quad.v: $(QUAD_RESULTS)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(QUAD_HANDOFF)/mtr_quad.v: $(QUAD_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_NETLIST=$@ $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_netlist.tcl > $(HANDOFF_LOGS)/mtr_quad_netlist.log 2>&1
 
 $(QUAD_HANDOFF)/mtr_quad.lef: $(QUAD_RESULTS)/mtr_quad.lef
 	@mkdir -p $(@D)
@@ -105,9 +105,9 @@ $(TOP_HANDOFF)/mtr_top.gds: $(TOP_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/mtr_top.v: $(TOP_RESULTS)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(TOP_HANDOFF)/mtr_top.v: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_NETLIST=$@ $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_netlist.tcl > $(HANDOFF_LOGS)/mtr_top_netlist.log 2>&1
 
 # LEF abstract for chip integration, with the pin map and the check of the
 # LEF against the database
