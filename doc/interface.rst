@@ -74,7 +74,11 @@ until the word is transferred. While valid is low, the data holds its last
 word, or zero after a reset. Every track starts its output at the same
 symbol, and the four valid bits follow one common cadence, so the 16 streams
 are aligned in content always, and in time while the four ready inputs are
-equal. Note that a track's lane can carry one or two preamble symbols
+equal. Every ``clk_half`` cycle of ready low at a partition leaves that
+partition one word behind for good. At a symbol rate equal to the sample
+rate and a skew of 240 samples either way, the receiver may hold a ready
+input low for at most 9 ``clk_half`` cycles in all before the fullest track
+overflows (Deskew and Partition Logic, section 6). Note that a track's lane can carry one or two preamble symbols
 repeated in place of symbols dropped when its interpolator returns its stuff
 slack after a block. The marks and the data of every lane stay aligned.
 
@@ -216,11 +220,31 @@ W1C read and an event                   the read returns the bits before the eve
 RO status read while its source changes the read returns the source as it was before the access edge
 OFFSET read and new offsets in effect   the read returns the previous offsets, a later read the new ones
 write to a read-only address            ignored, so no status update is lost
-RW write while a solve runs             SLOPE_THR, OFF_CLAMP and BLK_LEN are taken when a solve round closes, so a write acts from the next round
-RW write of TRACK_EN while a round runs a track disabled during a round is left out of that round's fit
+RW write                                no status source writes an RW register, so there is no conflict
+two accesses                            cannot occur, because the handshake admits one access at a time and a new request waits for ``reg_ack`` low
 ======================================= ====================================================================
 
-4.2 Solve and apply
+4.2 Register writes and the logic that reads them
+-------------------------------------------------
+
+A write stores its value on the ``clk_qtr`` edge of the access, the spine's
+logic reads the register from the next edge on, and each partition takes its
+copy of ``TRACK_EN``, ``DROP_THR``, ``SYNC_TOL`` and ``BLK_LEN`` one
+``clk_qtr`` edge later. The cases in which a write lands while the logic is
+part-way through a use are given below.
+
+======================================= ====================================================================
+Case                                    Outcome
+======================================= ====================================================================
+KP or KI write while the loop runs      each loop update uses the gains stored at its edge, so updates between a write of KP and a write of KI use one new and one old gain
+CTRL bit 0 cleared while the loop runs  the scaled error is forced to zero, so the integrator and FREQ hold their value
+TRACK_EN write while a round is open    a track disabled before the round closes is left out of its fit, and a locked track enabled during the round is waited for until the round closes, at the latest 128 ``clk_qtr`` cycles after the round's first block end
+BLK_LEN write while a block runs        the solver takes BLK_LEN when a round closes and each track at its next sync mark, so a block in progress keeps its length
+SLOPE_THR write during a solve          the solve compares its fit with SLOPE_THR before its result, within 12 ``clk_qtr`` cycles of the round's close, and SOLVE bit 0 takes the comparison again at the apply, so a write during a solve may or may not act on it and can leave SOLVE bit 0 unlike the decision made, and SLOPE_THR is to be written with CTRL bit 1 low
+OFF_CLAMP write during a solve          the offset steps are clamped four tracks a cycle, tracks 0 to 3 first, in the 13th to 16th ``clk_qtr`` cycles after the round's close, so a write in that window clamps the tracks stepped before it with the old value, and OFF_CLAMP is to be written with CTRL bit 1 low
+======================================= ====================================================================
+
+4.3 Solve and apply
 -------------------
 
 One solve runs at a time, and its apply strobe reaches every track on the same
@@ -233,10 +257,11 @@ round closes while a solve runs         the round is held and captured in the cy
 new offsets while an apply is pending   cannot occur: the next offsets come from the next round, which needs another block end of every fitted track, at least 100 ``clk_qtr`` cycles after the strobe
 apply strobe and a skip or stuff        the offset step and the common-phase step of that cycle are added together, and one skip or stuff results, because their sum stays below one sample
 solver disabled during a round          the round is dropped and the offsets in effect are kept
+solver disabled during a solve          the solve completes and its offsets are applied, and no new round opens
 fewer than two tracks fitted            the offsets are kept, no apply is made, and SOLVE bit 1 is set
 ======================================= ====================================================================
 
-4.3 Mark and realignment
+4.4 Mark and realignment
 ------------------------
 
 A track's sync mark and a common start can meet on the same track.
@@ -252,7 +277,7 @@ start without this track's mark         an aligned track keeps its read position
 two marks of one track in one round     cannot occur: marks of one track are at least 608 symbols apart, and a round ends within 512 symbols
 ======================================= ====================================================================
 
-4.4 Reset and handshakes
+4.5 Reset and handshakes
 ------------------------
 
 A reset can meet every handshake of the block. No port accepts a transfer

@@ -148,8 +148,8 @@ $(TOP_HANDOFF)/mtr_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/mtr_top_
 
 INTERFACE_DOC ?= $(MTR_ROOT)/doc/interface.rst
 
-interface-check: $(TOP_HANDOFF)/mtr_top.lef
+interface-check: $(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top.v $(QUAD_HANDOFF)/mtr_quad.v
 	python3 $(MTR_ROOT)/scripts/check_interface.py --doc $(INTERFACE_DOC) \
-	    --top-rtl $(MTR_ROOT)/rtl/mtr_top.sv --top-netlist $(TOP_RESULTS)/6_final.v \
-	    --quad-rtl $(MTR_ROOT)/rtl/mtr_quad.sv --quad-netlist $(QUAD_RESULTS)/6_final.v \
+	    --top-rtl $(MTR_ROOT)/rtl/mtr_top.sv --top-netlist $(TOP_HANDOFF)/mtr_top.v \
+	    --quad-rtl $(MTR_ROOT)/rtl/mtr_quad.sv --quad-netlist $(QUAD_HANDOFF)/mtr_quad.v \
 	    --regs $(MTR_ROOT)/rtl/regs.sv --lef $(TOP_HANDOFF)/mtr_top.lef
