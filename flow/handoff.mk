@@ -18,7 +18,7 @@ HANDOFF_TCL  = $(MTR_ROOT)/flow/scripts
 
 OPENROAD_HANDOFF = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-views handoff-quad handoff-top interface-check
+.PHONY: handoff handoff-views handoff-quad handoff-top handoff-check interface-check
 
 # ----------------------------------------------------------------------------
 # Libraries and RC rules by corner
@@ -37,7 +37,7 @@ CELL_LIB_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
 HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RC_SCALE_slow     = 1.019 1.115
 RC_SCALE_typ      = 1.000 1.000
-RC_SCALE_fast     = 0.981 0.879
+RC_SCALE_fast     = 0.981 0.878
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -78,7 +78,7 @@ $(QUAD_HANDOFF)/mtr_quad_%.lib: $(QUAD_RESULTS)/mtr_quad_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(QUAD_HANDOFF)/mtr_quad_%.spef: $(QUAD_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl
+$(QUAD_HANDOFF)/mtr_quad_%.spef: $(QUAD_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl $(MTR_ROOT)/flow/handoff.mk
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_ODB=$< HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RC_SCALE="$(RC_SCALE_$*)" HANDOFF_SPEF=$@ \
 	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_spef.tcl > $(HANDOFF_LOGS)/mtr_quad_spef_$*.log 2>&1
@@ -117,7 +117,7 @@ $(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top_pins.rpt &: $(TOP_RESULTS)/6_f
 	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/mtr_top_abstract.tcl > $(HANDOFF_LOGS)/mtr_top_abstract.log 2>&1
 	@grep "LEF CHECK" $(TOP_HANDOFF)/mtr_top_pins.rpt
 
-$(TOP_HANDOFF)/mtr_top_%.spef: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl
+$(TOP_HANDOFF)/mtr_top_%.spef: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl $(MTR_ROOT)/flow/handoff.mk
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_ODB=$< HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RC_SCALE="$(RC_SCALE_$*)" HANDOFF_SPEF=$@ \
 	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_spef.tcl > $(HANDOFF_LOGS)/mtr_top_spef_$*.log 2>&1
@@ -153,3 +153,32 @@ interface-check: $(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top.v $(QUAD_HAND
 	    --top-rtl $(MTR_ROOT)/rtl/mtr_top.sv --top-netlist $(TOP_HANDOFF)/mtr_top.v \
 	    --quad-rtl $(MTR_ROOT)/rtl/mtr_quad.sv --quad-netlist $(QUAD_HANDOFF)/mtr_quad.v \
 	    --regs $(MTR_ROOT)/rtl/regs.sv --lef $(TOP_HANDOFF)/mtr_top.lef
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+
+# Each level's netlist, SPEF and mode SDC are read together in sta, one
+# corner and mode a session. Any warning fails the check, because it means
+# a SPEF or SDC line that names nothing in the netlist.
+handoff-check: export HANDOFF_LIBS_mtr_quad_slow = $(CELL_LIB_slow) $(SRAM_LIB)_slow_1p08V_125C.lib
+handoff-check: export HANDOFF_LIBS_mtr_quad_typ  = $(CELL_LIB_typ) $(SRAM_LIB)_typ_1p20V_25C.lib
+handoff-check: export HANDOFF_LIBS_mtr_quad_fast = $(CELL_LIB_fast) $(SRAM_LIB)_fast_1p32V_m55C.lib
+handoff-check: export HANDOFF_LIBS_mtr_top_slow  = $(CELL_LIB_slow) $(QUAD_HANDOFF)/mtr_quad_slow.lib
+handoff-check: export HANDOFF_LIBS_mtr_top_typ   = $(CELL_LIB_typ) $(QUAD_HANDOFF)/mtr_quad_typ.lib
+handoff-check: export HANDOFF_LIBS_mtr_top_fast  = $(CELL_LIB_fast) $(QUAD_HANDOFF)/mtr_quad_fast.lib
+
+handoff-check: handoff-views
+	@mkdir -p $(HANDOFF_LOGS); failed=""; \
+	for level in mtr_quad mtr_top; do for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_LOGS)/check_$${level}_$${corner}_$${mode}.log; \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	        sta -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_TCL)/handoff_check.tcl > $$log 2>&1; \
+	    status=$$?; problems=$$(grep -c -E '^(Warning|Error)' $$log); \
+	    grep "^HANDOFF VIEWS" $$log; \
+	    if [ $$status -ne 0 ] || [ $$problems -ne 0 ] || ! grep -q "^HANDOFF VIEWS" $$log; then \
+	        echo "HANDOFF VIEWS FAIL: $$level $$corner $$mode, exit $$status, $$problems warnings or errors in $$log"; \
+	        failed="$$failed $$level.$$corner.$$mode"; fi; \
+	done; done; done; \
+	if [ -n "$$failed" ]; then exit 1; fi; \
+	echo "HANDOFF VIEWS PASS: every level, corner and mode read without a warning"

@@ -129,6 +129,30 @@ foreach net {VDD VSS} {
     }
 }
 
+# Write-bus stage flip-flops
+puts $report "\nWrite-bus stages"
+puts $report [format "%-7s %6s %9s %9s %9s %9s" Stage Flops "West um" "South um" "East um" "North um"]
+# The database keeps the bus index escaped, as in stage1_q\[5\].
+foreach {stage pattern} {1 {u_wbus_pipe.stage1_q\\\[\d+\\\]\$_DFF} 2 {u_wbus_pipe.wbus_out\\\[\d+\\\]\$_DFF}} {
+    set count 0
+    set box {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^$pattern" [$inst getName]]} continue
+        incr count
+        set bbox [$inst getBBox]
+        set corners [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {$box eq ""} { set box $corners }
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($x1, [$bbox xMin])}] [expr {min($y1, [$bbox yMin])}] \
+                      [expr {max($x2, [$bbox xMax])}] [expr {max($y2, [$bbox yMax])}]]
+    }
+    if {$count == 0} {
+        utl::error FLW 988 "no flip-flop of write-bus stage $stage found"
+    }
+    puts $report [format "%-7s %6d %9.2f %9.2f %9.2f %9.2f" $stage $count \
+        {*}[lmap value $box {expr {$value / $micron}}]]
+}
+
 # ----------------------------------------------------------------------------
 # LEF against the database
 # ----------------------------------------------------------------------------
