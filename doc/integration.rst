@@ -7,65 +7,388 @@
 Samburu-MTR Integration Notes
 =================================
 
-1. Hand-off views
-=================
-
-The block is delivered as the hard macro ``mtr_top`` with the partition
-``mtr_quad`` inside it. The views below are built by ``make views`` from a
-clean checkout. Figures and the state of sign-off are given in the README.
-
-=================== ===================================================
-View                Content
-=================== ===================================================
-GDS                 ``mtr_top`` with four placed copies of ``mtr_quad``
-LEF                 abstract of ``mtr_top``, pins on the die edges
-Liberty             one file per corner (slow, typical, fast), each written in a session of its own
-Verilog netlist     routed netlist of each level
-SPEF                extracted parasitics of each level, per corner
-SDC                 ``constraints/mtr_top_func.sdc`` and ``constraints/mtr_top_shift.sdc``
-=================== ===================================================
-
-2. Clocks and resets
-====================
-
-``clk_smp`` comes from the drive's sample PLL and ``clk_bus`` from the buffer
-manager. Both enter on the north edge. The block makes ``clk_half`` and
-``clk_qtr`` itself and forwards them as ``det_w_clk``, ``det_e_clk`` and
-``srv_clk``. The detector and servo ports must be captured with these
-forwarded clocks, not with a copy of ``clk_smp`` taken outside the block.
-
-``rst_n`` must be held low for at least 16 ``clk_smp`` cycles with
-``clk_smp`` running, and ``bus_rst_n`` for at least 3 ``clk_bus`` cycles.
-Both may be asserted and released at any time, in any order. After ``rst_n``
-rises, the register port answers once ``reg_ack`` can rise, which is at most
-12 ``clk_smp`` cycles plus the two synchronizer stages on ``clk_qtr``.
-
-3. Start-up sequence
-====================
-
-The block runs from its reset values. A drive controller normally writes
-``TRACK_EN`` and ``BLK_LEN`` for the format in use, and may adjust ``KP``,
-``KI`` and ``DROP_THR``. The velocity loop acquires when the tape speed lies
-within about 1 % of the rate that the integrator holds. After reset the
-integrator holds the top of the symbol-rate range, so the tape must be brought
-up to speed with the loop running, or within 1 % of the top rate before the
-loop is enabled. The detector ports start delivering data at the first common
-start, which follows the first sync mark of the latest enabled track.
-
-4. Test
-=======
-
-``test_mode`` and ``scan_en`` are high in scan shift, and every clock then
-runs at 25 MHz. ``test_mode`` holds every internal reset inactive and makes
-every internal clock a copy of ``clk_smp``. The block has 20 scan chains. Bits
-``4p+3`` to ``4p`` of ``scan_in`` and ``scan_out`` are the chains of partition
-``u_quad<p>``, bits 16 and 17 are the spine's synchronous logic, and bits 18
-and 19 are the write-bus stages on ``clk_bus``.
-
-5. Power
+1. Block
 ========
 
-The block has one supply, VDD and VSS, at 1.2 V. The SRAMs' array supply joins
-VDD inside the block. TopMetal2 carries power only. Its straps run east-west
-over the whole die and must be fed at both ends, on the west and east die
-edges. No signal of the chip may cross the block on TopMetal2 over a strap.
+Samburu-MTR is delivered as the hard macro ``mtr_top``. It holds four placed
+copies of the partition ``mtr_quad`` and the spine between them, and its GDS
+contains every cell of the block, the partitions' SRAMs included. Signals are
+routed on Metal1 to TopMetal1. TopMetal2 carries the supply straps only. The
+outline is given below.
+
+=========================== ============================== ====================================
+Figure                      Value                          Source
+=========================== ============================== ====================================
+die                         3084.48 x 2570.40 um, 1.2:1    Samburu-MTR Physical Implementation, section 3.1
+area                        7.928 mm2                      same
+partitions                  four of 1360.32 x 1254.96 um   run q10
+standard cells of the spine 29,436 (414,052 um2)           run t5
+signal pins                 826 on all four edges          run t5, pin report
+supply pins                 VDD and VSS on TopMetal2       run t5, pin report
+=========================== ============================== ====================================
+
+The figures of this document come from the routed top of run t5 and the
+partition of run q10, which it was built on, and they are to be taken again
+on the final run. The block is not signed off. Its open items are listed in
+the README.
+
+2. Pins
+=======
+
+2.1 Pins by edge
+----------------
+
+Every signal pin lies on a die edge. The pin counts below are read from the
+top's database by ``make handoff-views`` (pin report ``mtr_top_pins.rpt``,
+run t5).
+
+====== ====== ================================================================================
+Edge   Pins   Ports
+====== ====== ================================================================================
+north  235    clocks, resets, register port, ``wbus_in``, test and scan ports
+south  197    servo port, ``wbus_out``
+west   197    ``smp_w_data``, detector port west with ``det_w_clk``
+east   197    ``smp_e_data``, detector port east with ``det_e_clk``
+====== ====== ================================================================================
+
+2.2 Pin positions
+-----------------
+
+The span of each port along its edge is given below, in um from the west end
+of the north and south edges and from the south end of the west and east
+edges (run t5). North and south pins are on Metal2, west and east pins on
+Metal3.
+
+================= ======= ======== ======= ============ ============
+Port              Dir     Bits     Edge    From um      To um
+================= ======= ======== ======= ============ ============
+reg_ack           out     1        north   1330.08
+reg_rdata         out     16       north   1331.04      1370.40
+reg_wdata         in      16       north   1332.96      1367.52
+reg_addr          in      8        north   1335.84      1369.44
+reg_req           in      1        north   1342.56
+reg_write         in      1        north   1358.88
+wbus_in           in      146      north   1555.68      1698.72
+clk_smp           in      1        north   1625.76
+clk_bus           in      1        north   1626.72
+rst_n             in      1        north   1627.68
+bus_rst_n         in      1        north   1628.64
+scan_in           in      20       north   1714.08      1953.12
+scan_out          out     20       north   1729.44      1747.68
+test_mode         in      1        north   1748.64
+scan_en           in      1        north   1749.60
+wbus_out          out     146      south   1385.76      1524.96
+srv_slope         out     16       south   1714.08      1751.52
+srv_offset        out     16       south   1716.00      1761.12
+srv_lock          out     16       south   1716.96      1759.20
+srv_loop_lock     out     1        south   1721.76
+srv_update        out     1        south   1740.96
+srv_clk           out     1        south   1762.08
+det_w_data        out     128      west    618.66       1951.74
+smp_w_data        in      64       west    632.10       1938.30
+det_w_clk         out     1        west    648.06
+det_w_valid       out     2        west    659.82       1910.58
+det_w_ready       in      2        west    658.98       1911.42
+det_e_*, smp_e_*                   east    as west
+================= ======= ======== ======= ============ ============
+
+Each west and east pin stands level with the partition pin that it serves,
+so the pins of ``u_quad0`` and ``u_quad2`` lie in the upper half of their
+edge and those of ``u_quad1`` and ``u_quad3`` in the lower half. The
+forwarded detector clocks lie level with the channel between the two
+partitions of their column.
+
+3. Power
+========
+
+The block has one supply, VDD and VSS at 1.2 V. The SRAMs' array supply
+joins VDD inside the block. Each net has 34 TopMetal2 straps of 5.0 um
+running east-west over the whole die at a pitch of 75.6 um. The lowest VSS
+strap starts at y = 21.28 um and the lowest VDD strap at y = 31.28 um. Every
+strap is a pin at the west and at the east die edge, and the block must be
+fed at both ends of every strap. The LEF blocks every routing layer over the
+whole die, TopMetal2 included, so the chip routes no signal over the block.
+
+The block's static IR-drop limit of 3 % per rail is shared between the two
+levels, because their drops add. Each level has 1.5 % of VDD as its
+sign-off limit. The drops measured by sign-off from ideal supplies at the
+pins are listed below.
+
+=========== ========== ============ ===========
+Level       Limit      Measured     Run
+=========== ========== ============ ===========
+mtr_quad    1.5 %      0.27 %       q10
+mtr_top     1.5 %      0.19 %       t5
+block       3.0 %      0.46 %       q10 in t5
+=========== ========== ============ ===========
+
+The block therefore uses 0.46 % (5.5 mV) of its 3 % inside, measured from
+the TopMetal2 pins. The drop of the chip's grid up to the pins adds to it.
+Each partition draws 92.5 mW under the sign-off workload (run q10). The
+top's power was not recorded.
+
+4. Clocks
+=========
+
+The block's clocks are listed below. Both input clocks enter on the north
+edge next to the spine, where the trunk of the clock tree starts, and the
+divided clocks are made at the die centre.
+
+=========== ======== ============ ================ ======================================================
+Clock       Pin      Edge         Frequency        Origin
+=========== ======== ============ ================ ======================================================
+clk_smp     in       north        180 MHz          the drive's sample PLL, root of every synchronous clock
+clk_bus     in       north        100 MHz          the buffer manager, write-bus stages only
+det_w_clk   out      west         90 MHz           ``clk_half`` forwarded
+det_e_clk   out      east         90 MHz           ``clk_half`` forwarded
+srv_clk     out      south        45 MHz           ``clk_qtr`` forwarded
+=========== ======== ============ ================ ======================================================
+
+Every divided rising edge is a rising edge of ``clk_smp``, and the divider
+starts at the release of ``rst_n`` (Samburu-MTR Timing Recovery and Deskew, section 3.1).
+The mean register latency of the spine from the clock pins is given below
+in ns (run t5, pin driven ideally).
+
+=========== ========= ========= =========
+Clock       Slow      Typical   Fast
+=========== ========= ========= =========
+clk_smp     3.468     2.184     1.476
+clk_half    3.646     2.300     1.555
+clk_qtr     3.677     2.317     1.566
+clk_bus     0.537     0.339     0.229
+=========== ========= ========= =========
+
+The latest register of the block, partitions included, is clocked 4.021 ns
+after the ``clk_smp`` pin at the slow corner and 1.901 ns at the fast corner
+(flat timing of run t5 with q10).
+
+A port on a divided clock is timed against the forwarded clock of its
+interface at the block's pin. The detector ports are timed against
+``det_w_clk`` and ``det_e_clk``, and the servo port against ``srv_clk``, so
+the receiver must capture them with these clocks and not with a copy of
+``clk_smp`` taken outside the block. At chip level each forwarded clock is a
+generated clock on its pin of the macro, divided by 2 (detector) or by 4
+(servo) from the macro's ``clk_smp`` pin. The register port outputs come
+from ``clk_qtr`` flip-flops and are asynchronous to the controller.
+``reg_rdata`` is loaded on the edge on which ``reg_ack`` rises, so it is
+stable once the controller has synchronized ``reg_ack``.
+
+5. Resets
+=========
+
+Both resets are active low and asynchronous at the pin, and each reaches its
+logic through a synchronizer inside the block. They may be asserted and
+released at any time and in any order. Their minimum low times are those of
+Samburu-MTR Timing Recovery and Deskew, section 3.2, and are given below.
+
+=========== ============================================ ================================
+Reset       Clears                                       Minimum low time
+=========== ============================================ ================================
+rst_n       all logic on clk_smp, clk_half and clk_qtr   16 clk_smp cycles (89 ns), with clk_smp running
+bus_rst_n   the two write-bus stages                     3 clk_bus cycles (30 ns), with clk_bus running
+=========== ============================================ ================================
+
+The chip times neither release, because the block synchronizes both. A
+register request that is high when ``rst_n`` ends is served as a new
+request (Samburu-MTR Spine Control Units, section 3.1).
+
+6. Port budgets
+===============
+
+The budgets below are the block's constraints, in ns, as the largest input
+or output delay that the chip may use. The smallest is 0 on every port.
+Budgets named at the mean arrival count from the clock edge at the mean of
+the block's registers of that clock, and the hand-off SDC names the register
+used. Both modes assume an ``sg13g2_buf_4`` driver on every input and 20 fF
+on every output. The budgets of ``func`` are listed below.
+
+=========================================== ====== ============================== =========
+Ports                                       Dir    Reference                      Budget
+=========================================== ====== ============================== =========
+``smp_w_data``, ``smp_e_data``              in     clk_smp, mean arrival          2.5
+``det_*_data``, ``det_*_valid``             out    ``det_*_clk`` at its pin       4.4
+``det_*_ready``                             in     ``det_*_clk`` at its pin       4.4
+``srv_*``                                   out    ``srv_clk`` at its pin         11.0
+``reg_ack``, ``reg_rdata``                  out    clk_qtr, mean arrival          5.556
+``reg_req``, ``reg_write``, ``reg_addr``,   in     none, no hold check            22.2223
+``reg_wdata``
+``rst_n``                                   in     none, no hold check            5.5556
+``bus_rst_n``                               in     none, no hold check            10.0
+``wbus_in``                                 in     clk_bus, mean arrival          4.5
+``wbus_out``                                out    clk_bus, mean arrival          4.0
+``scan_in``, ``scan_out``, bits 17 to 0     both   clk_smp, mean arrival          1.389
+``scan_in``, ``scan_out``, bits 19 and 18   both   clk_bus, mean arrival          2.5
+``test_mode``, ``scan_en``                  in     held at 0                      static
+=========================================== ====== ============================== =========
+
+A budget without a reference is the longest path allowed from the pin to
+its first register, counted without clock latency.
+
+In ``shift`` every clock runs at 25 MHz (40 ns), ``test_mode`` and
+``scan_en`` are held at 1, and every clock inside the block is ``clk_smp``.
+Each port is then given 10.0 ns, 25 % of the period, against the clock of
+its interface: ``clk_smp`` for the samples, the register outputs and scan
+bits 17 to 0, the forwarded clocks for the detector and servo ports, and
+``clk_bus`` for the write bus and scan bits 19 and 18. The register port
+inputs and both resets are bounded by 22.2223 ns without a hold check.
+
+7. Scan
+=======
+
+``test_mode`` and ``scan_en`` are high in scan shift. ``test_mode`` holds
+every internal reset inactive and makes every internal clock a copy of
+``clk_smp``. The block has 20 scan chains, listed below (run t5).
+
+============ ================= ============ ===============================================
+Chains       Clock in shift    Flip-flops   Content
+============ ================= ============ ===============================================
+0 to 15      clk_smp           1,086        chain 4p + k is chain k of ``u_quad<p>``
+                               or 1,087     (1,087 for k = 3)
+16           clk_smp           1,056        spine, from ``u_vloop`` to ``u_regs``
+17           clk_smp           1,057        spine, from ``u_solver`` to ``u_srv_out``
+18           clk_bus           147          write-bus stage 1
+19           clk_bus           147          write-bus stages 1 and 2
+============ ================= ============ ===============================================
+
+The chains hold 19,787 flip-flops. The scan flush passes on the routed top of
+run t5.
+
+8. Write bus
+============
+
+``wbus_out`` is ``wbus_in`` delayed by exactly two ``clk_bus`` cycles. Both
+stages are cleared by ``bus_rst_n`` and by nothing else. Stage 1 is planned
+at the north end of the spine and stage 2 at the south end (Samburu-MTR
+Spine Control Units, section 5).
+The flip-flops of both stages as placed in run t5 are given below, in um.
+
+======= =========== ============ ============ ============ ============
+Stage   Flip-flops  West         South        East         North
+======= =========== ============ ============ ============ ============
+1       146         1400.16      2317.14      1685.28      2540.16
+2       146         1395.36      2294.46      1681.92      2513.70
+======= =========== ============ ============ ============ ============
+
+In run t5 both stages therefore stand at the north end, and the route from
+stage 2 to ``wbus_out`` on the south edge crosses the die inside the block.
+It meets the 6.0 ns that the output budget leaves of the ``clk_bus`` period,
+so the chip may use the budgets of section 6 as they stand.
+
+9. Hand-off views
+=================
+
+9.1 Views
+---------
+
+The views of both levels are written by ``make handoff`` into
+``build/handoff/mtr_quad`` and ``build/handoff/mtr_top``. The views of one
+level are listed below, with ``<level>`` for ``mtr_quad`` or ``mtr_top``.
+
+=============================== ==================================================================
+File                            Content
+=============================== ==================================================================
+``<level>.gds``                 final GDS, the top's with the partitions merged
+``<level>.lef``                 abstract, every occupied layer blocked, supply pins on TopMetal1
+                                (partition) or TopMetal2 (top)
+``<level>_<corner>.lib``        timing model at the slow, typical and fast corner, each written in
+                                a session of its own
+``<level>.v``                   final netlist with the antenna diodes, without fill and decap
+``<level>_<corner>.spef``       parasitics extracted per corner
+``<level>_<mode>.sdc``          constraints of ``func`` and ``shift`` as resolved on the layout
+``mtr_top_pins.rpt``            pins by edge, port spans, supply pins and write-bus stages
+=============================== ==================================================================
+
+The partition's LEF and Liberty are the views that the top was built on
+(``make -f flow/flow.mk quad-views``). The netlists are written from the
+final databases with the antenna diodes kept, because the SPEF names them.
+With the flow's netlist, which leaves them out, sta warns on 11,547 lines
+of the top's SPEF that name nothing. The SDC files are the mode constraints
+read on the routed layout and written back, so they need none of the
+sign-off command's procedures and name the reference register of each
+budget.
+
+9.2 Timing models
+-----------------
+
+Each Liberty file is written from the final database with that corner's
+SPEF and the flow constraints of the level, without input drivers, because
+the model writer would count a driver into every arc. With several corners
+loaded the fast model takes the slow clock-to-output and hides hold misses,
+so each corner has a session of its own.
+
+The model writer relates every arc to a port on which a clock is defined.
+The top's divided clocks are defined inside the block, so the top's model
+has arcs only for the ports on ``clk_smp`` and ``clk_bus`` (samples, write
+bus, scan, test and reset inputs). The detector, servo and register ports
+have no arcs, and the arcs of ``det_w_clk``, ``det_e_clk`` and ``srv_clk``
+are related to the pins themselves, which Liberty readers drop (OpenSTA
+warning 1212). These ports must be timed against the budgets of section 6,
+or with the top's netlist, SPEF and SDC. The partition's model covers every
+port, because its three clocks are ports.
+
+9.3 Parasitics
+--------------
+
+The kit gives one reference rule set for OpenRCX, which is nominal, and
+three rule sets (min, nom, max) generated with open tools. The latter
+extract 2.2 to 2.8 times the capacitance of the reference set, so the
+reference set is extracted at every corner and scaled by the spread between
+the kit's max, nom and min sets. The totals of each set on the partition of
+run q10 and the factors taken from them are given below.
+
+==================== ============ ============= ============ ============
+Rule set             Capacitance  Resistance    C factor     R factor
+==================== ============ ============= ============ ============
+reference            207.2 pF     5.962 Mohm    typical      typical
+open nom             519.4 pF     5.974 Mohm    1            1
+open max             579.0 pF     6.086 Mohm    1.115 slow   1.019 slow
+open min             456.0 pF     5.862 Mohm    0.878 fast   0.981 fast
+==================== ============ ============= ============ ============
+
+The typical SPEF therefore equals the flow's own extraction, and the slow and
+fast SPEF scale the resistance and both capacitances of every net by the
+factors of their corner.
+
+9.4 Timing with the views
+-------------------------
+
+``make handoff-check`` reads each level's netlist, SPEF and SDC together in
+sta, one corner and mode a session, and fails on any warning. On run t5 with
+q10 every session reads without a warning. The worst slacks are given below
+in ns.
+
+=========== ====== ========== ========== ==========
+Level       Mode   Corner     Setup      Hold
+=========== ====== ========== ========== ==========
+mtr_quad    func   slow       +0.067     +0.209
+mtr_quad    func   fast       +0.937     +0.041
+mtr_top     func   slow       -0.496     -0.037
+mtr_top     func   typical    +1.731     -0.050
+mtr_top     func   fast       +2.286     -0.058
+mtr_top     shift  fast       +18.750    -0.032
+=========== ====== ========== ========== ==========
+
+The top is timed here on the partition's model, so these figures are those
+of the top alone. The misses are the open items of run t5.
+
+10. Rebuild
+===========
+
+The views are rebuilt by the make targets below. Each view has its own
+rule, so a target redoes only what its inputs changed.
+
+============================= ====================================================================
+Target                        Result
+============================= ====================================================================
+``make handoff``              both levels through the flow, then the views (hours)
+``make handoff-views``        the views from the results as they stand, about 3 minutes on 2 threads
+``make handoff-check``        the views read back in sta, 12 sessions, about 2 minutes
+``make interface-check``      the interface document against the RTL, the hand-off netlists, the
+                              top's LEF and the register file
+============================= ====================================================================
+
+``TOP_RESULTS`` and ``QUAD_RESULTS`` name the results folders of the two
+levels, and ``HANDOFF`` the output folder, so that the views can be written
+from a copy of a database, as in
+``make handoff-views TOP_RESULTS=build/top_copy HANDOFF=build/handoff_copy``.
+``HANDOFF_THREADS`` sets the threads of each session (2).

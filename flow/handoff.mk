@@ -33,7 +33,7 @@ CELL_LIB_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Resistance and capacitance factors on the kit's reference rules, from the
 # totals that the kit's max, nom and min rule sets extract on the partition
-# of run q10 (Samburu-MTR Integration Notes, section 6)
+# of run q10 (Samburu-MTR Integration Notes, section 9.3)
 HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RC_SCALE_slow     = 1.019 1.115
 RC_SCALE_typ      = 1.000 1.000

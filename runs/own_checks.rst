@@ -244,3 +244,70 @@ The worst hold at the slow corner is ``det_e_clk`` to ``clk_half`` at
 ``u_quad2/u_read/out_select``. Every target fails on the routed top except
 channels, and the crossing report was written from these data. The
 figures were taken at commit aa29963 with the script change above.
+
+Hand-off views and interface
+============================
+
+Three checks guard the hand-off views and the interface document. Each
+runs from ``flow/handoff.mk`` and fails where its script fails.
+
+======================== ================================== ==================================================
+Target                   Script                             Judges
+======================== ================================== ==================================================
+``handoff-views``        ``flow/scripts/mtr_top_abstract``  every pin of the top's database in its LEF on the
+                         ``.tcl``                           same die edge, VDD and VSS as TopMetal2 pins with
+                                                            the database's count of shapes at the west and
+                                                            east edges
+``handoff-check``        ``flow/scripts/handoff_check.tcl`` each level's netlist, SPEF and SDC read in sta
+                                                            without a warning, every corner and mode
+``interface-check``      ``scripts/check_interface.py``     port tables of the interface document against the
+                                                            RTL, the hand-off netlists and the LEF's edges,
+                                                            the register table against ``rtl/regs.sv``
+======================== ================================== ==================================================
+
+The interface check reads the reset value of a register from the register
+file only. LOCK, DROP, SOLVE, FREQ, FIT_OFFSET and FIT_SLOPE read logic
+outside it, so their reset values are listed as not checked on every run.
+
+Bad inputs
+----------
+
+Each check was run once on a spoilt input, on the routed top of run t5
+(``6_final`` of 10:31 UTC, copied before the work) and the partition of run
+q10. Every run below exited with status 1.
+
+======================== ================================================ ============================================
+Check                    Bad input                                        Rule that failed
+======================== ================================================ ============================================
+LEF check                the top's LEF with the pin ``det_w_clk`` deleted pin missing from the LEF
+LEF check                the top's LEF without the VSS shapes at the      supply pin edges and shape count
+                         west edge
+``handoff-check``        the flow's ``6_final.v`` of the top, which       warnings on SPEF lines, six top sessions
+                         leaves out the antenna diodes, as the hand-off
+                         netlist
+``interface-check``      ``tests/cases/interface/interface_renamed_port`` port and reset value
+                         ``.rst``, with ``det_w_ready`` renamed and the
+                         reset of KP altered
+======================== ================================================ ============================================
+
+The tools' own lines were:
+
+::
+
+   [ERROR FLW-0986] LEF CHECK FAIL: .../bad_pin.lef, 1 findings, first: pin det_w_clk missing from the LEF
+
+   LEF CHECK FAIL: pin VSS on 'east' in the LEF, 'east west' in the database
+   LEF CHECK FAIL: supply pin VSS has 0 west and 34 east TopMetal2 shapes in the LEF, 68 68 in the database
+
+   HANDOFF VIEWS: mtr_top  func  typ  setup   1.732 ns  hold  -0.050 ns
+   HANDOFF VIEWS FAIL: mtr_top typ func, exit 0, 11547 warnings or errors in .../check_mtr_top_typ_func.log
+
+   INTERFACE CHECK FAIL: top-level ports: det_w_rdy is not a port of rtl/mtr_top.sv
+   INTERFACE CHECK FAIL: top-level ports: port det_w_ready of rtl/mtr_top.sv is not in the document
+   INTERFACE CHECK FAIL: register KP resets to 0x0040 in the document, 0x0020 in the register file
+
+With the hand-off netlist, which keeps the diodes, all twelve sessions of
+``handoff-check`` pass, and the interface check passes on the interface
+document. The partition sessions passed in the bad run too, since only the
+top's netlist was spoilt. The LEF's edge rule of the interface check was not
+tried on a bad input.

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -270,16 +271,17 @@ def main():
     register_rows = find_table(tables, ["Addr", "Name", "Access", "Reset"], "registers")
 
     misses = []
-    compare_ports(top, verilog_ports(args.top_rtl, "mtr_top"), "top-level ports", args.top_rtl, misses)
-    compare_ports(top, verilog_ports(args.top_netlist, "mtr_top"), "top-level ports", args.top_netlist, misses)
-    compare_ports(quad, verilog_ports(args.quad_rtl, "mtr_quad"), "partition ports", args.quad_rtl, misses)
-    compare_ports(quad, verilog_ports(args.quad_netlist, "mtr_quad"), "partition ports", args.quad_netlist, misses)
+    for ports, path, module, what in ((top, args.top_rtl, "mtr_top", "top-level ports"),
+                                      (top, args.top_netlist, "mtr_top", "top-level ports"),
+                                      (quad, args.quad_rtl, "mtr_quad", "partition ports"),
+                                      (quad, args.quad_netlist, "mtr_quad", "partition ports")):
+        compare_ports(ports, verilog_ports(path, module), what, os.path.relpath(path), misses)
 
     edges = lef_edges(args.lef)
     for name, port in top.items():
         edge = port["row"][4]
         if name in edges and edges[name] != {edge}:
-            misses.append(f"top-level ports: {name} on the {edge} edge in the document, {' and '.join(sorted(edges[name]))} in {args.lef}")
+            misses.append(f"top-level ports: {name} on the {edge} edge in the document, {' and '.join(sorted(edges[name]))} in {os.path.relpath(args.lef)}")
 
     unchecked = []
     compare_registers(register_rows, register_file(args.regs), misses, unchecked)
