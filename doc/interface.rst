@@ -240,8 +240,8 @@ KP or KI write while the loop runs      each loop update uses the gains stored a
 CTRL bit 0 cleared while the loop runs  the scaled error is forced to zero, so the integrator and FREQ hold their value
 TRACK_EN write while a round is open    a track disabled before the round closes is left out of its fit, and a locked track enabled during the round is waited for until the round closes, at the latest 128 ``clk_qtr`` cycles after the round's first block end
 BLK_LEN write while a block runs        the solver takes BLK_LEN when a round closes and each track at its next sync mark, so a block in progress keeps its length
-SLOPE_THR write during a solve          the solve compares its fit with SLOPE_THR before its result, within 12 ``clk_qtr`` cycles of the round's close, and SOLVE bit 0 takes the comparison again at the apply, so a write during a solve may or may not act on it and can leave SOLVE bit 0 unlike the decision made, and SLOPE_THR is to be written with CTRL bit 1 low
-OFF_CLAMP write during a solve          the offset steps are clamped four tracks a cycle, tracks 0 to 3 first, in the 13th to 16th ``clk_qtr`` cycles after the round's close, so a write in that window clamps the tracks stepped before it with the old value, and OFF_CLAMP is to be written with CTRL bit 1 low
+SLOPE_THR write during a solve          the solve compares its fit with SLOPE_THR within 12 ``clk_qtr`` cycles of the round's close and SOLVE bit 0 repeats the comparison at the apply, so a write during a solve may act on it or not and SOLVE bit 0 can differ from the decision made (write SLOPE_THR with CTRL bit 1 low)
+OFF_CLAMP write during a solve          the offset steps are clamped four tracks a cycle, tracks 0 to 3 first, in the 13th to 16th ``clk_qtr`` cycles after the round's close, so a write in that window clamps the tracks stepped before it with the old value (write OFF_CLAMP with CTRL bit 1 low)
 ======================================= ====================================================================
 
 4.3 Solve and apply
