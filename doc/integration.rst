@@ -371,6 +371,33 @@ mtr_top     shift  fast       +18.750    -0.032
 The top is timed here on the partition's model, so these figures are those
 of the top alone. The misses are the open items of run t5.
 
+The same sessions give the worst slack of each port group of the top
+against its budget of section 6. The figures of ``func`` are given below in
+ns, setup at the slow corner and hold at the fast corner, where each is
+worst.
+
+=============================== ========== ==========
+Ports                           Setup      Hold
+=============================== ========== ==========
+``smp_w_data``, ``smp_e_data``  +1.312     +0.217
+``det_*_ready``                 +4.340     -0.032
+``det_*_data``, ``det_*_valid`` +4.107     +0.609
+``srv_*``                       +7.161     +0.535
+register port inputs            +11.983    no check
+``reg_ack``, ``reg_rdata``      +13.956    +0.310
+``rst_n``, ``bus_rst_n``        +4.498     no check
+``wbus_in``                     +3.915     +0.088
+``wbus_out``                    +2.160     +0.516
+``scan_in``                     +1.266     +0.093
+``scan_out``                    +1.112     +0.194
+=============================== ========== ==========
+
+Every port group meets its budget except the hold of ``det_w_ready`` and
+``det_e_ready``, which miss by 0.032 ns at the fast corner (0.009 ns of
+margin at the typical corner). Until that is repaired, the receiver must
+hold each ready input at least 0.032 ns after the rising edge of its
+forwarded clock at the block's pin.
+
 10. Rebuild
 ===========
 

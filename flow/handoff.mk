@@ -175,7 +175,7 @@ handoff-check: handoff-views
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 	        sta -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_TCL)/handoff_check.tcl > $$log 2>&1; \
 	    status=$$?; problems=$$(grep -c -E '^(Warning|Error)' $$log); \
-	    grep "^HANDOFF VIEWS" $$log; \
+	    grep "^HANDOFF" $$log; \
 	    if [ $$status -ne 0 ] || [ $$problems -ne 0 ] || ! grep -q "^HANDOFF VIEWS" $$log; then \
 	        echo "HANDOFF VIEWS FAIL: $$level $$corner $$mode, exit $$status, $$problems warnings or errors in $$log"; \
 	        failed="$$failed $$level.$$corner.$$mode"; fi; \
