@@ -55,21 +55,67 @@ proc partition_latency {clock corner} {
 # Tap padding
 # ----------------------------------------------------------------------------
 
-# Delay cells go in series ahead of each tap buffer. Every step tries each
-# cell and keeps the one that brings the worse corner nearest its target,
-# and the chain ends when no cell brings it nearer.
-proc spine_error {clock targets} {
+# Each spine register belongs to the tap whose tree reaches it, found by
+# walking up from its clock pin through the tree's buffers.
+set tap_nets {}
+foreach {root tap} $::mtr_taps {
+    dict set tap_nets [[[[$block findInst $tap] findITerm X] getNet] getName] $tap
+}
+
+proc tap_above {net tap_nets} {
+    while {![dict exists $tap_nets [$net getName]]} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {[[$inst getMaster] isSequential] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return [dict get $tap_nets [$net getName]]
+}
+
+set tap_pins {}
+dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+        set tap [tap_above [[sta::sta_to_db_pin $pin] getNet] $tap_nets]
+        if {$tap ne ""} {
+            dict lappend tap_pins $tap $pin
+        }
+    }
+}
+
+# Mean arrival of a tap's registers at both corners, and the worse of the
+# two errors against the targets
+proc tap_error {clock pins targets} {
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
     set worst 0.0
     set means {}
     foreach corner {slow fast} {
-        set mean [mean_clock_arrival $clock $corner]
+        set sum 0.0
+        foreach pin $pins {
+            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            set sum [expr {$sum + [dict get $found $clock $corner]}]
+        }
+        set mean [sta::time_sta_ui [expr {$sum / [llength $pins]}]]
         lappend means $mean
         set worst [expr {max($worst, abs([dict get $targets $corner] - $mean))}]
     }
     return [list $worst {*}$means]
 }
 
+# Delay cells go in series ahead of each tap buffer. Every step tries each
+# cell and keeps the one that brings the worse corner nearest its target,
+# and the chain ends when no cell brings it nearer.
 proc pad_tap {tap cell} {
     set block [ord::get_db_block]
     set input [$tap findITerm A]
@@ -98,26 +144,27 @@ proc unpad_tap {tap inst} {
 }
 
 set ::mtr_pad_count 0
-foreach {clock tap_net} {clk_smp clk_smp_tap clk_half clk_half_tap clk_qtr clk_qtr_tap} {
-    foreach iterm [[$block findNet $tap_net] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set tap [$iterm getInst]
-        }
+foreach {root name} $::mtr_taps {
+    set clock "clk_$root"
+    set tap [$block findInst $name]
+    if {![dict exists $tap_pins $name]} {
+        utl::error FLW 990 "$name reaches no register"
     }
+    set pins [dict get $tap_pins $name]
     set targets {}
     foreach corner {slow fast} {
         dict set targets $corner [partition_latency $clock $corner]
     }
-    lassign [spine_error $clock $targets] error slow fast
-    utl::info FLW 992 [format "%s: partition latency %.3f / %.3f ns, spine %.3f / %.3f ns (slow / fast)" \
-        $clock [dict get $targets slow] [dict get $targets fast] $slow $fast]
+    lassign [tap_error $clock $pins $targets] error slow fast
+    utl::info FLW 992 [format "%s: partition latency %.3f / %.3f ns, %d registers at %.3f / %.3f ns (slow / fast)" \
+        $name [dict get $targets slow] [dict get $targets fast] [llength $pins] $slow $fast]
     set cells 0
     while {1} {
         set best ""
         set best_error $error
         foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_buf_1} {
             set inst [pad_tap $tap $cell]
-            set trial [lindex [spine_error $clock $targets] 0]
+            set trial [lindex [tap_error $clock $pins $targets] 0]
             unpad_tap $tap $inst
             if {$trial < $best_error} {
                 set best $cell
@@ -128,11 +175,11 @@ foreach {clock tap_net} {clk_smp clk_smp_tap clk_half clk_half_tap clk_qtr clk_q
             break
         }
         pad_tap $tap $best
-        lassign [spine_error $clock $targets] error slow fast
+        lassign [tap_error $clock $pins $targets] error slow fast
         incr cells
-        utl::info FLW 993 [format "%s tap padded with %s, spine %.3f / %.3f ns" $clock $best $slow $fast]
+        utl::info FLW 993 [format "%s padded with %s, %.3f / %.3f ns" $name $best $slow $fast]
     }
-    utl::info FLW 994 [format "%s: %d padding cells, spine %.3f / %.3f ns against %.3f / %.3f ns" $clock $cells \
+    utl::info FLW 994 [format "%s: %d padding cells, %.3f / %.3f ns against %.3f / %.3f ns" $name $cells \
         $slow $fast [dict get $targets slow] [dict get $targets fast]]
 }
 

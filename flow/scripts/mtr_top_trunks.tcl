@@ -76,6 +76,17 @@ proc centre_of {box} {
 }
 
 # ----------------------------------------------------------------------------
+# Trunk columns
+# ----------------------------------------------------------------------------
+
+# With every trunk on the centre line, global routing overflowed in that
+# one column of cells and its incremental route after repair did not end
+# (run t5). Each trunk therefore runs on its own column, 15 um apart.
+foreach {name offset} {input -30 smp -15 half 0 qtr 15 srv 30} {
+    dict set ::mtr_column $name [expr {$::mtr_centre_x + round($offset * $micron)}]
+}
+
+# ----------------------------------------------------------------------------
 # clk_smp trunk from the north pin to the die centre
 # ----------------------------------------------------------------------------
 
@@ -97,7 +108,7 @@ set sinks [loads_of $port_net]
 lassign [centre_of [[lindex [$port getBPins] 0] getBBox]] pin_x pin_y
 set start_y [expr {$pin_y - 10 * $micron}]
 set first [trunk_buffer clk_smp_trunk_buffer_0 $::mtr_trunk_cell $pin_x $start_y $port_net clk_smp_trunk_0]
-set last [trunk_chain clk_smp_trunk $first $pin_x $start_y $::mtr_centre_x $::mtr_centre_y]
+set last [trunk_chain clk_smp_trunk $first $pin_x $start_y [dict get $::mtr_column input] $::mtr_centre_y]
 move_loads $sinks $last
 
 set trunk_nets [list $port_net]
@@ -145,9 +156,16 @@ foreach iterm $sinks {
 # ----------------------------------------------------------------------------
 
 # Each mux drives a centre buffer. From it one trunk runs north and one
-# south to the partition clock pins at mid-height, and a tap buffer takes
-# the spine's own registers, whose leaf tree the builder makes. The tap is
+# south to the partition clock pins at mid-height, and tap buffers take the
+# spine's own registers, whose leaf trees the builder makes. The taps are
 # padded after the tree.
+
+# The spine's registers of one clock spread over the die's height, and one
+# tree over all of them clocked the velocity loop's clk_half registers
+# 0.7 ns after the clk_smp registers that they feed (run t5). Each clock's
+# spine registers are cut by height into bands of equal count, and each
+# band gets its own tap and tree.
+set bands 4
 set forwarded {
     half {u_clk_ctrl.u_fwd_det_w.u_cell det_w_clk u_clk_ctrl.u_fwd_det_e.u_cell det_e_clk}
     qtr  {u_clk_ctrl.u_fwd_srv.u_cell srv_clk}
@@ -176,7 +194,8 @@ foreach root {smp half qtr} {
         }
     }
 
-    set centre [trunk_buffer "clk_${root}_centre_buffer" $::mtr_trunk_cell $::mtr_centre_x $::mtr_centre_y \
+    set column [dict get $::mtr_column $root]
+    set centre [trunk_buffer "clk_${root}_centre_buffer" $::mtr_trunk_cell $column $::mtr_centre_y \
         $root_net "clk_${root}_centre"]
 
     foreach side {north south} {
@@ -186,15 +205,35 @@ foreach root {smp half qtr} {
             set pin_y [expr {$pin_y + [lindex [centre_of [$iterm getBBox]] 1]}]
         }
         set pin_y [expr {$pin_y / [llength $pins]}]
-        set end [trunk_chain "clk_${root}_$side" $centre $::mtr_centre_x $::mtr_centre_y \
-            $::mtr_centre_x $pin_y "clk_${root}_${side}_pins"]
+        set end [trunk_chain "clk_${root}_$side" $centre $column $::mtr_centre_y \
+            $column $pin_y "clk_${root}_${side}_pins"]
         move_loads $pins $end
     }
 
-    set tap [trunk_buffer "clk_${root}_tap_buffer" sg13g2_buf_8 $::mtr_centre_x $::mtr_centre_y \
-        $centre "clk_${root}_tap"]
-    move_loads $spine $tap
-    lappend ::mtr_taps $root [$tap getName]
+    set ranked {}
+    foreach iterm $spine {
+        lappend ranked [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set count [llength $ranked]
+    for {set band 0} {$band < $bands} {incr band} {
+        set members [lrange $ranked [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+        if {![llength $members]} {
+            continue
+        }
+        set band_y 0
+        foreach member $members {
+            set band_y [expr {$band_y + [lindex $member 0]}]
+        }
+        set band_y [expr {$band_y / [llength $members]}]
+        set feed [trunk_chain "clk_${root}_band_$band" $centre $column $::mtr_centre_y $column $band_y]
+        set tap [trunk_buffer "clk_${root}_tap_${band}_buffer" sg13g2_buf_8 $column $band_y $feed \
+            "clk_${root}_tap_$band"]
+        move_loads [lmap member $members {lindex $member 1}] $tap
+        lappend ::mtr_taps $root "clk_${root}_tap_${band}_buffer"
+        utl::info FLW 985 [format "clk_%s band %d: %d spine sinks, tap at y %.1f um" $root $band \
+            [llength $members] [expr {$band_y / double($micron)}]]
+    }
 
     # Forwarded clocks: det_w_clk and det_e_clk along the channel between
     # the partitions of each column, srv_clk down the spine and along the
@@ -206,17 +245,18 @@ foreach root {smp half qtr} {
             set x [expr {max([$die xMin] + 10 * $micron, min([$die xMax] - 10 * $micron, $x))}]
             set y [expr {max([$die yMin] + 10 * $micron, min([$die yMax] - 10 * $micron, $y))}]
             if {$port eq "srv_clk"} {
-                set corner [trunk_chain "${port}_spine" $centre $::mtr_centre_x $::mtr_centre_y $::mtr_centre_x $y]
-                set end [trunk_chain "${port}_edge" $corner $::mtr_centre_x $y $x $y "${port}_source"]
+                set srv_x [dict get $::mtr_column srv]
+                set corner [trunk_chain "${port}_spine" $centre $srv_x $::mtr_centre_y $srv_x $y]
+                set end [trunk_chain "${port}_edge" $corner $srv_x $y $x $y "${port}_source"]
             } else {
-                set end [trunk_chain "${port}_channel" $centre $::mtr_centre_x $::mtr_centre_y $x $::mtr_centre_y \
+                set end [trunk_chain "${port}_channel" $centre $column $::mtr_centre_y $x $::mtr_centre_y \
                     "${port}_source"]
             }
             move_loads [list $driver] $end
         }
     }
-    utl::info FLW 987 [format "clk_%s: %d and %d partition pins, %d spine sinks on the tap" $root \
-        [llength $north] [llength $south] [llength $spine]]
+    utl::info FLW 987 [format "clk_%s: %d and %d partition pins, %d spine sinks on %d taps" $root \
+        [llength $north] [llength $south] [llength $spine] $bands]
 }
 
 # ----------------------------------------------------------------------------
@@ -224,7 +264,10 @@ foreach root {smp half qtr} {
 # ----------------------------------------------------------------------------
 
 # clk_bus has no partition, and the builder takes it from its port.
-set leaf_nets [list clk_smp_tap clk_half_tap clk_qtr_tap [[[$block findBTerm clk_bus] getNet] getName]]
+set leaf_nets [list [[[$block findBTerm clk_bus] getNet] getName]]
+foreach {root tap} $::mtr_taps {
+    lappend leaf_nets [[[[$block findInst $tap] findITerm X] getNet] getName]
+}
 set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
