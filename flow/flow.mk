@@ -25,7 +25,7 @@ TOP_FLOW    = $(ORFS) DESIGN_CONFIG=$(MTR_ROOT)/flow/mtr_top/config.mk WORK_HOME
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mtr_top/base
 
 .PHONY: quad-synth quad-floorplan quad-place quad-gp quad-cts quad-grt quad-route quad-final quad-views
-.PHONY: quad-abstract quad-clean top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
+.PHONY: quad-abstract quad-clean top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-rounds top-clean
 .PHONY: ci-quad-place ci-quad-check check-floorplan quad-utilization quad-clocks
 
 # ----------------------------------------------------------------------------
@@ -147,7 +147,7 @@ TOP_PLACE_INPUTS     = $(addprefix $(TOP_SCRIPTS)/,mtr_top_post_gpl.tcl mtr_top_
                        mtr_top_clock_cells.tcl mtr_top_scan_stitch.tcl)
 TOP_CTS_INPUTS       = $(QUAD_RESULTS)/mtr_quad_slow.lib $(QUAD_RESULTS)/mtr_quad_fast.lib \
                        $(addprefix $(TOP_SCRIPTS)/,mtr_top_trunks.tcl mtr_top_post_cts.tcl)
-TOP_ROUTE_INPUTS     = $(addprefix $(TOP_SCRIPTS)/,mtr_top_pre_grt.tcl mtr_top_fill.tcl mtr_top_post_drt.tcl)
+TOP_ROUTE_INPUTS     = $(addprefix $(TOP_SCRIPTS)/,mtr_top_pre_grt.tcl mtr_top_post_grt.tcl mtr_top_fill.tcl mtr_top_post_drt.tcl)
 
 # $(call top_restart,STAGE,INPUTS,CLEAN TARGETS)
 define top_restart
@@ -181,6 +181,40 @@ top-route: top-grt
 # Final database, netlist, DEF, SPEF and the GDS with the partitions merged
 top-final: top-route
 	$(TOP_FLOW) finish
+
+# ECO on the routed top, in two rounds of one corner each. Sign-off
+# extracts the layout, the ECO script repairs on those parasitics and
+# routes the touched nets again, and the flow's final report makes 6_final
+# of a new variant: eco_setup from base at the slow corner (slew,
+# capacitance, setup), then eco from eco_setup at the fast corner (hold).
+# The eco variant is the top's result, with its GDS. The ECO runs again
+# when the base layout or the script changes.
+SIGNOFF        ?= signoff
+TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/mtr_top
+TOP_FINAL       = $(TOP_VARIANTS)/eco
+TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/mtr_top_eco.tcl $(MTR_ROOT)/flow/mtr_top/config.mk
+
+# $(call top_eco_round,FROM,TO,CORNER)
+define top_eco_round
+	$(SIGNOFF) run $(MTR_ROOT)/signoff/mtr_top.toml --only parasitics -D variant=$(1) -j $(FLOW_JOBS) \
+	    --out $(MTR_ROOT)/build/signoff/mtr_top_$(1)_parasitics
+	MTR_ECO_CORNER=$(3) MTR_ECO_FROM=$(TOP_VARIANTS)/$(1) MTR_ECO_SPEF=$(MTR_ROOT)/build/signoff/mtr_top_$(1)_parasitics/parasitics \
+	MTR_ECO_SETUP_MARGIN=0.05 MTR_ECO_HOLD_MARGIN=0.05 \
+	    $(TOP_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(TOP_SCRIPTS)/mtr_top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_FLOW) FLOW_VARIANT=$(2) do-6_report
+endef
+
+top-eco: top-final
+	@sum=$$(cat $(TOP_ECO_INPUTS) | sha256sum | cut -c1-16); \
+	if [ "$(TOP_FROM)" != "eco" ] && [ "$$(cat $(TOP_FINAL)/.inputs_eco 2>/dev/null)" = "$$sum" ] && \
+	    [ -f $(TOP_FINAL)/6_final.gds ]; then echo "top-eco: up to date"; else \
+	    rm -rf $(TOP_VARIANTS)/eco_setup $(TOP_FINAL) && $(MAKE) -f $(MTR_ROOT)/flow/flow.mk top-eco-rounds && \
+	    echo $$sum > $(TOP_FINAL)/.inputs_eco; fi
+
+top-eco-rounds:
+	$(call top_eco_round,base,eco_setup,slow)
+	$(call top_eco_round,eco_setup,eco,fast)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -5,7 +5,7 @@
 
 # Run in openroad. CHANNEL_ODB names another database.
 set root     [file normalize [file join [file dirname [info script]] ..]]
-set database $root/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base/6_final.odb
+set database $root/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/eco/6_final.odb
 if {[info exists ::env(CHANNEL_ODB)] && $::env(CHANNEL_ODB) ne ""} {
     set database $::env(CHANNEL_ODB)
 }

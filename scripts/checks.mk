@@ -5,7 +5,8 @@
 
 MTR_ROOT     ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 QUAD_RESULTS ?= $(MTR_ROOT)/build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base
-TOP_RESULTS  ?= $(MTR_ROOT)/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base
+# The top's final layout is that of its ECO.
+TOP_FINAL    ?= $(MTR_ROOT)/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/eco
 
 # Tables and path reports of the flat runs
 FLAT_OUT ?= $(MTR_ROOT)/build/flat
@@ -15,7 +16,7 @@ FLAT_OUT ?= $(MTR_ROOT)/build/flat
 QUAD_RUN ?=
 TOP_RUN  ?=
 
-FLAT_STA = QUAD_RESULTS=$(QUAD_RESULTS) TOP_RESULTS=$(TOP_RESULTS) FLAT_OUT=$(FLAT_OUT) sta -no_splash -exit
+FLAT_STA = QUAD_RESULTS=$(QUAD_RESULTS) TOP_RESULTS=$(TOP_FINAL) FLAT_OUT=$(FLAT_OUT) sta -no_splash -exit
 
 .PHONY: flat-timing flat-clocks crossing-report channels
 
@@ -47,4 +48,4 @@ crossing-report:
 	    --pdk-root "$(PDK_ROOT)" --flow-home "$(FLOW_HOME)" --output doc/crossing_report.rst --command "make crossing-report"
 
 channels:
-	CHANNEL_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_splash -exit $(MTR_ROOT)/scripts/check_channels.tcl
+	CHANNEL_ODB=$(TOP_FINAL)/6_final.odb openroad -no_splash -exit $(MTR_ROOT)/scripts/check_channels.tcl

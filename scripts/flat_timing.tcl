@@ -26,7 +26,7 @@ set label  [expr {[info exists ::flat_label] ? $::flat_label : "FLAT TIMING"}]
 # ----------------------------------------------------------------------------
 
 set quad_results [setting QUAD_RESULTS $root/build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base]
-set top_results  [setting TOP_RESULTS $root/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base]
+set top_results  [setting TOP_RESULTS $root/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/eco]
 set quad_netlist [setting FLAT_QUAD_NETLIST $quad_results/6_final.v]
 set quad_spef    [setting FLAT_QUAD_SPEF $quad_results/6_final.spef]
 set top_netlist  [setting FLAT_TOP_NETLIST $top_results/6_final.v]

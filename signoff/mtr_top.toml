@@ -7,10 +7,15 @@ include  = "signoff/mtr_top.limits.toml"
 design   = "designs/mtr_top.json"
 patience = 6
 
+# The final layout is that of the ECO on the routed base layout; the ECO
+# reads this file's extraction of the base layout (-D variant=base).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base/1_2_yosys.v"
-odb   = "build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base/6_final.odb"
-gds   = "build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base/6_final.gds"
+odb   = "build/flow/mtr_top/results/ihp-sg13g2/mtr_top/$variant/6_final.odb"
+gds   = "build/flow/mtr_top/results/ihp-sg13g2/mtr_top/$variant/6_final.gds"
 
 [sim]
 models = ["rtl/sim/sg13g2_dlygate4sd1_1.v"]

@@ -84,6 +84,9 @@ export POST_GLOBAL_PLACE_TCL  = $(MTR_SCRIPTS)/mtr_top_post_gpl.tcl
 # Repair sizes nets 20 % under their capacitance limits, as in the
 # partition, because routed nets come out above their placed estimate.
 export CAP_MARGIN             = 20
+# Routed slews came out 4 % above the limit (run t5), so slews get the same
+# margin.
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -105,6 +108,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(MTR_SCRIPTS)/mtr_top_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MTR_SCRIPTS)/mtr_top_post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(MTR_SCRIPTS)/mtr_top_fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(MTR_SCRIPTS)/mtr_top_post_drt.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

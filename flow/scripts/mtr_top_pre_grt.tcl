@@ -17,13 +17,14 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.1
 
-# With the pins level with their partition pins, run t5 ended with eight
-# tracks of overflow on Metal4 and TopMetal1, in one row of cells at the
-# die centre, at 30 % use over all. The detailed router takes those.
+# Run t5 ended with eight tracks of overflow in the column of cells at the
+# die centre, where every clock trunk ran, at 30 % use over all. The trunks
+# now have columns of their own, and the detailed router takes any rest.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
-# The incremental route after repair at this stage had not ended after 17
-# minutes on that overflow (run t5), so the top repairs after its tree only.
+# The incremental route after repair had not ended after 17 minutes on that
+# overflow (run t5). Repair runs in the POST_GLOBAL_ROUTE_TCL hook instead,
+# followed by a second full route.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ set -eu
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 work="$root/build/scan"
 quad="${SCAN_QUAD:-$root/build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/6_final.v}"
-top="${SCAN_TOP:-$root/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base/6_final.v}"
+top="${SCAN_TOP:-$root/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/eco/6_final.v}"
 liberty="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 levels="quad top"

@@ -1,0 +1,166 @@
+# ============================================================================
+# mtr_top_eco.tcl
+# Timing and electrical ECO on the routed top
+# ============================================================================
+
+# Reads a routed database with sign-off's extracted parasitics of one
+# corner, repairs what they show and routes the touched nets again. The
+# result is 6_1_fill of another variant, from which the flow's final report
+# and GDS steps make 6_final.
+#
+# One corner is loaded a session. With both loaded, the divided clocks took
+# the slow corner's latency up to the divider at the fast corner too, and
+# hold read -0.93 ns where sign-off found -0.06 ns (run t5). A slow session
+# therefore repairs slew, capacitance and setup, and a fast session after
+# it repairs hold.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set corner  $::env(MTR_ECO_CORNER)
+set from    $::env(MTR_ECO_FROM)
+set spef    $::env(MTR_ECO_SPEF)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+}
+read_db $from/6_final.odb
+read_sdc $from/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+read_spef -corner $corner [glob $spef/${corner}_*.spef]
+
+proc eco_report {label} {
+    puts "$label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report "before the ECO ($corner)"
+
+# ----------------------------------------------------------------------------
+# State before the edits
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+remove_fillers
+
+# Placement and pins of every net, so that the nets whose pins change or
+# move can be found after the edits
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,],[$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set before [$net getName] [net_signature $net]
+}
+
+# Only new and resized cells may move in legalization.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+if {$corner eq "slow"} {
+    repair_design_helper
+    repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -verbose
+} else {
+    repair_timing -hold -hold_margin $::env(MTR_ECO_HOLD_MARGIN) -verbose
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        incr moved
+    }
+}
+utl::info FLW 971 "$moved new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+source $::env(MTR_SCRIPTS)/global_connect.tcl
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+utl::info FLW 972 "$touched nets routed again"
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again.
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_placement
+    source $::env(MTR_SCRIPTS)/global_connect.tcl
+    detailed_route {*}$route_args
+    incr round
+}
+utl::info FLW 973 "$round rounds of antenna repair after the ECO route"
+check_antennas -report_file $reports/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+source $::env(MTR_SCRIPTS)/global_connect.tcl
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+# Slack on placement estimates of the new nets, for the log only; sign-off
+# extracts the routed result.
+eco_report "after the ECO ($corner, touched nets not extracted)"
+
+orfs_write_db $results/6_1_fill.odb
+orfs_write_sdc $results/6_1_fill.sdc
