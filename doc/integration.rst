@@ -299,7 +299,12 @@ File                            Content
 =============================== ==================================================================
 
 The partition's LEF and Liberty are the views that the top was built on
-(``make -f flow/flow.mk quad-views``). The netlists are written from the
+(``make -f flow/flow.mk quad-views``). Both LEF files are written with
+``write_abstract_lef -bloat_occupied_layers``, so each layer that a level
+uses is blocked by one rectangle over its outline. Without the option the
+top's abstract lists its blockages shape by shape (8,114 rectangles in the
+file against 1,875), with gaps between the top's wires that the chip router
+use. The netlists are written from the
 final databases with the antenna diodes kept, because the SPEF names them.
 With the flow's netlist, which leaves them out, sta warns on 11,547 lines
 of the top's SPEF that name nothing. The SDC files are the mode constraints
@@ -323,8 +328,8 @@ bus, scan, test and reset inputs). The detector, servo and register ports
 have no arcs, and the arcs of ``det_w_clk``, ``det_e_clk`` and ``srv_clk``
 are related to the pins themselves, which Liberty readers drop (OpenSTA
 warning 1212). These ports must be timed against the budgets of section 6,
-or with the top's netlist, SPEF and SDC. The partition's model covers every
-port, because its three clocks are ports.
+or with the top's netlist, SPEF and SDC. The partition's three clocks are
+ports, so its model has arcs on every signal port except ``test_mode``.
 
 9.3 Parasitics
 --------------
