@@ -304,8 +304,10 @@ The partition's LEF and Liberty are the views that the top was built on
 uses is blocked by one rectangle over its outline. Without the option the
 top's abstract lists its blockages shape by shape (8,114 rectangles in the
 file against 1,875), with gaps between the top's wires that the chip router
-use. The netlists are written from the
-final databases with the antenna diodes kept, because the SPEF names them.
+could not use.
+
+The netlists are written from the final databases with the antenna diodes
+kept, because the SPEF names them.
 With the flow's netlist, which leaves them out, sta warns on 11,547 lines
 of the top's SPEF that name nothing. The SDC files are the mode constraints
 read on the routed layout and written back, so they need none of the
