@@ -111,8 +111,7 @@ whole die, TopMetal2 included, so the chip routes no signal over the block.
 
 The block's static IR-drop limit of 3 % per rail is shared between the two
 levels, because their drops add. Each level has 1.5 % of VDD as its
-sign-off limit. The drops measured by sign-off from ideal supplies at the
-pins are listed below.
+sign-off limit. The drops measured by sign-off are listed below.
 
 =========== ========== ============ ===========
 Level       Limit      Measured     Run
@@ -122,8 +121,8 @@ mtr_top     1.5 %      0.19 %       t5
 block       3.0 %      0.46 %       q10 in t5
 =========== ========== ============ ===========
 
-The block therefore uses 0.46 % (5.5 mV) of its 3 % inside, measured from
-the TopMetal2 pins. The drop of the chip's grid up to the pins adds to it.
+The block therefore uses 0.46 % (5.5 mV) of its 3 % in its own grids. A
+drop of the chip's grid up to the block's TopMetal2 pins adds to it.
 Each partition draws 92.5 mW under the sign-off workload (run q10). The
 top's power was not recorded.
 
