@@ -288,6 +288,8 @@ LEF check                the top's LEF without the VSS shapes at the      supply
 ``interface-check``      ``tests/cases/interface/interface_renamed_port`` port and reset value
                          ``.rst``, with ``det_w_ready`` renamed and the
                          reset of KP altered
+``interface-check``      a copy of the interface document with            pin edge against the LEF
+                         ``srv_clk`` on the north edge
 ======================== ================================================ ============================================
 
 The tools' own lines were:
@@ -306,8 +308,9 @@ The tools' own lines were:
    INTERFACE CHECK FAIL: top-level ports: port det_w_ready of rtl/mtr_top.sv is not in the document
    INTERFACE CHECK FAIL: register KP resets to 0x0040 in the document, 0x0020 in the register file
 
+   INTERFACE CHECK FAIL: top-level ports: srv_clk on the north edge in the document, south in .../mtr_top.lef
+
 With the hand-off netlist, which keeps the diodes, all twelve sessions of
 ``handoff-check`` pass, and the interface check passes on the interface
 document. The partition sessions passed in the bad run too, since only the
-top's netlist was spoilt. The LEF's edge rule of the interface check was not
-tried on a bad input.
+top's netlist was spoilt.
