@@ -893,31 +893,69 @@ module mtr_tb;
   // The clk_half and clk_qtr registers would keep their random values through
   // the first reset, since their clocks are stopped. rst_n therefore starts
   // high until every release flip-flop has loaded div_run, which takes at most
-  // six clk_smp edges.
+  // eight clk_smp edges.
   localparam int RESET_START = 8;
 
-  longint rst_low_since  = 0;
-  bit     reset_acted    = 1'b0;
+  // The divided clocks restart on the release edge, at divider phase 0, which
+  // is the fifth clk_smp edge after rst_n rises, or the sixth if the first
+  // synchronizer stage resolves late.
+  localparam int RELEASE_FIRST = 5;
+  localparam int RELEASE_LAST  = 6;
+
+  longint rst_low_since   = 0;
+  longint rst_high_since  = 0;
+  bit     reset_acted     = 1'b0;
+  bit     release_pending = 1'b0;
+  longint half_restart    = -1;
+  longint qtr_restart     = -1;
+  real    release_time    = -1.0;
 
   always @(posedge clk_smp) begin
     if (!rst_n && smp_cycle - rst_low_since >= RESET_ACTS && !reset_acted) begin
       reset_acted = 1'b1;
       divided = 1'b1;
     end
-    if (!rst_n) begin
+    if (!rst_n || (release_pending && half_restart < 0)) begin
       if (smp_cycle - rst_low_since >= RESET_ACTS) begin
         if (det_w_valid != 2'b00 || det_e_valid != 2'b00)
-          fail("detector valid high while rst_n is low");
+          fail("detector valid high before the release of rst_n");
         if (srv_update || reg_ack || srv_lock != '0 || srv_loop_lock)
-          fail("srv_update, reg_ack or a lock flag high while rst_n is low");
+          fail("srv_update, reg_ack or a lock flag high before the release of rst_n");
       end
-      if (smp_cycle - rst_low_since >= 5 && (det_w_clk || det_e_clk || srv_clk))
+      if (!rst_n && smp_cycle - rst_low_since >= 5 && (det_w_clk || det_e_clk || srv_clk))
         fail("divided clock high while rst_n is low");
+    end
+    if (rst_n && release_pending && smp_cycle - rst_high_since == RELEASE_LAST + 2) begin
+      release_pending = 1'b0;
+      if (half_restart < rst_high_since + RELEASE_FIRST || half_restart > rst_high_since + RELEASE_LAST)
+        fail($sformatf("divided clocks restarted %0d clk_smp edges after rst_n rose", half_restart - rst_high_since));
+      else if (qtr_restart != half_restart)
+        fail("srv_clk restarted on another edge than det_w_clk");
     end
   end
 
   always @(negedge rst_n) begin
     rst_low_since = smp_cycle;
+  end
+
+  always @(posedge rst_n) begin
+    rst_high_since = smp_cycle;
+    release_pending = reset_acted && !test_mode;
+    half_restart = -1;
+    qtr_restart = -1;
+  end
+
+  // Release edge
+  always @(posedge det_w_clk) begin
+    if (release_pending && half_restart < 0) begin
+      half_restart = smp_cycle;
+      release_time = $realtime;
+    end
+  end
+
+  always @(posedge srv_clk) begin
+    if (release_pending && qtr_restart < 0)
+      qtr_restart = smp_cycle;
   end
 
   // ==========================================================================
@@ -1695,6 +1733,7 @@ module mtr_tb;
     reg_req = 1'b0;
     while (reg_ack)
       @(posedge clk_bus);
+    served_after_release("request held through the reset");
     in_reset = 1'b0;
 
     // Reset values; DROP follows the envelope and is judged below
@@ -1794,6 +1833,15 @@ module mtr_tb;
   // Run: resets
   // ==========================================================================
 
+  // A request raised before the release is served as a new request, with its
+  // access on the third clk_qtr edge after the release edge
+  task automatic served_after_release(input string what);
+    int edges;
+    edges = $rtoi((ack_edge - release_time) / smp_period + 0.5);
+    if (release_time < 0.0 || edges != 12)
+      fail($sformatf("%s: access %0d clk_smp edges after the release, 12 expected", what, edges));
+  endtask
+
   // Move to a given clk_smp cycle of the clk_qtr period, phase 0 at its rising target
   task automatic to_divider_phase(input int phase);
     @(posedge srv_clk);
@@ -1827,9 +1875,11 @@ module mtr_tb;
     smp_cycles(random_below(50));
     reset_pulse(16);
     reg_expect(REG_KP, reset_value(REG_KP), "KP after rst_n");
+    served_after_release("request raised as rst_n rose");
     in_reset = 1'b0;
 
-    // Minimum length in every divider phase, alone and with bus_rst_n
+    // Minimum length in every divider phase, alone and with bus_rst_n. In the
+    // last two phases bus_rst_n ends at its own minimum inside rst_n.
     for (int phase = 0; phase < 8; phase++) begin
       to_divider_phase(phase % 4);
       if (phase >= 4)
@@ -1841,6 +1891,13 @@ module mtr_tb;
       rst_n = 1'b0;
       in_reset = 1'b1;
       checker_clear();
+      if (phase >= 6)
+        fork
+          begin
+            async_delay(30.0 + 0.1 * random_below(30));
+            bus_rst_n = 1'b1;
+          end
+        join_none
       smp_cycles(16 + phase / 2);
       async_delay(0.1 * random_below(50));
       bus_rst_n = 1'b1;
@@ -1853,6 +1910,7 @@ module mtr_tb;
       reg_req = 1'b0;
       while (reg_ack)
         @(posedge clk_bus);
+      served_after_release($sformatf("request held through the reset in phase %0d", phase));
       reg_expect(REG_KI, 16'(phase + 1), "write held through the reset");
       in_reset = 1'b0;
     end
