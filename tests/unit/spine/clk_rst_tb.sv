@@ -11,6 +11,10 @@ module clk_rst_tb;
   localparam real BUS_PERIOD = 10.0;
   localparam real EPSILON    = 0.001;
 
+  // Release edge, counted in clk_smp edges from the rise of rst_n
+  localparam int RELEASE_FIRST = 5;
+  localparam int RELEASE_LAST  = 6;
+
   logic clk_smp = 1'b0;
   logic clk_bus = 1'b0;
   logic rst_n = 1'b0;
@@ -193,7 +197,8 @@ module clk_rst_tb;
   int release_best = 1000;
 
   // Raise rst_n, then require the three domain resets to rise on one clk_smp
-  // edge that is a rising edge of both divided clocks, within 12 edges.
+  // edge that is a rising edge of both divided clocks, the fifth or sixth
+  // after rst_n.
   task automatic check_release(input string label);
     int edges_before;
     int edges_taken;
@@ -219,7 +224,7 @@ module clk_rst_tb;
     if (!clk_half_root || !clk_qtr_root || release_time - half_change > 0.011 || release_time - qtr_change > 0.011) begin
       fail($sformatf("%s: release not at divider phase 0", label));
     end
-    if (edges_taken > 12) begin
+    if (edges_taken < RELEASE_FIRST || edges_taken > RELEASE_LAST) begin
       fail($sformatf("%s: release after %0d clk_smp edges", label, edges_taken));
     end
     if (edges_taken > release_worst) release_worst = edges_taken;
@@ -258,11 +263,11 @@ module clk_rst_tb;
     repeat (40) @(posedge clk_smp_root);
 
     // Reset in every divider phase, at three points of the cycle, at the
-    // logic's own minimum length of three cycles and at the specification's
+    // logic's own minimum length of one cycle and at the specification's
     for (int phase = 0; phase < 4; phase++) begin
-      pulse_reset(phase, 0.05, 3);
-      pulse_reset(phase, 0.50, 3);
-      pulse_reset(phase, 0.95, 3);
+      pulse_reset(phase, 0.05, 1);
+      pulse_reset(phase, 0.50, 1);
+      pulse_reset(phase, 0.95, 1);
       pulse_reset(phase, 0.30, 16);
     end
 
