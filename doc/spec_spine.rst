@@ -104,42 +104,65 @@ the rising edge of the port, as they would at the pins.
 2.1 Release
 -----------
 
-``rst_n`` passes through a two-stage synchronizer on the ``clk_smp`` root
-(``u_sync_rst``) that has no asynchronous clear. Its output, ``div_run``,
-enables the divider. Three release flip-flops, one on each synchronous root,
-are cleared by ``rst_n`` directly and load ``div_run`` on their own clock.
-They drive ``rst_smp_n``, ``rst_half_n`` and ``rst_qtr_n``.
+``rst_n`` reaches one reset synchronizer on the ``clk_smp`` root
+(``u_sync_rst``) and no other logic. Both of its stages are cleared by
+``rst_n`` at once and are released on the clock. Its output
+(``rst_chain_n``) clears the three release flip-flops, one on each
+synchronous root, and passes two more ``clk_smp`` stages without a clear
+(``u_sync_run``). The output of these stages (``run_sync``) gives
+``div_run``, which enables the divider, and the release flip-flops load it on
+their own clocks. They drive ``rst_smp_n``, ``rst_half_n`` and
+``rst_qtr_n``. The registers of the reset control are listed below.
+
+=================== ========== ================ ===============================
+Register            Clock      Cleared by       Input
+=================== ========== ================ ===============================
+u_sync_rst, 2 ff    clk_smp    ``rst_n``        high, then the first stage
+u_sync_run, 2 ff    clk_smp    none             ``rst_chain_n``, then the first stage
+rst_smp_q           clk_smp    ``rst_chain_n``  ``run_sync``
+rst_half_q          clk_half   ``rst_chain_n``  ``run_sync``
+rst_qtr_q           clk_qtr    ``rst_chain_n``  ``run_sync``
+u_sync_bus, 2 ff    clk_bus    ``bus_rst_n``    high, then the first stage
+=================== ========== ================ ===============================
 
 The release is listed below. Edge *E* is the first ``clk_smp`` edge at which
-the synchronizer takes ``rst_n`` high.
+the first stage of ``u_sync_rst`` goes high. It is the first edge after
+``rst_n`` rises, or the second if that stage resolves late.
 
 ============ ===================================================================
 Edge         Event
 ============ ===================================================================
-E            first synchronizer stage high
-E + 1        ``div_run`` high
-E + 2        divider phase 0, first divided edges, the three domain resets rise
-E + 3        first active ``clk_smp`` edge
-E + 4        first active ``clk_half`` edge
-E + 6        first active ``clk_qtr`` edge
+E            first stage of ``u_sync_rst`` high
+E + 1        ``rst_chain_n`` high, the clear of the release flip-flops ends
+E + 2        first stage of ``u_sync_run`` high
+E + 3        ``div_run`` high
+E + 4        divider phase 0, first divided edges, the three domain resets rise
+E + 5        first active ``clk_smp`` edge
+E + 6        first active ``clk_half`` edge
+E + 8        first active ``clk_qtr`` edge
 ============ ===================================================================
 
-The domain resets therefore rise 2 to 3 ``clk_smp`` cycles after ``rst_n``
-rises, or 3 to 4 if the first stage resolves late, which is within the 12
-cycles of specification section 3.2. The release flip-flops are released from
-``rst_n`` while ``div_run`` is still low, so that event can never upset them.
-A counter on ``clk_smp`` that is cleared by ``rst_smp_n`` holds the divider
-phase of the last edge.
+The domain resets therefore rise on the fifth ``clk_smp`` edge after
+``rst_n`` rises, or on the sixth if the first stage resolves late, which is
+4 to 6 cycles after ``rst_n``. The divided clocks restart on the same edge, so the release is
+seen at the ports as the first rising edge of ``det_w_clk``, ``det_e_clk``
+and ``srv_clk`` after ``rst_n`` rises. ``run_sync`` is low on edges E + 1 to
+E + 3, so the release flip-flops load a low level when their clear ends and
+cannot be upset by it. A counter on ``clk_smp`` that is cleared by
+``rst_smp_n`` holds the divider phase of the last edge.
 
 2.2 Assertion
 -------------
 
-A falling ``rst_n`` clears the three release flip-flops at once, so every
-domain register is cleared without a clock. The first synchronizer stage
-takes the low level on the first or second ``clk_smp`` edge, ``div_run``
-falls on the next edge, and the divider is cleared on the edge after that.
-The divided and forwarded clocks thus stop low at the third or fourth
-``clk_smp`` edge after ``rst_n`` falls and stay low until the release edge.
+A falling ``rst_n`` clears both stages of ``u_sync_rst`` at once, and
+``rst_chain_n`` clears the three release flip-flops, so every domain register
+is cleared without a clock. The path is the clear-to-output delay of two
+flip-flops and the reset trees. The first stage of ``u_sync_run`` takes the
+low level on the first or second ``clk_smp`` edge after ``rst_n`` falls,
+``div_run`` falls on the next edge, and the divider is cleared on the edge
+after that. The divided and forwarded clocks thus stop low at the third or
+fourth ``clk_smp`` edge after ``rst_n`` falls and stay low until the release
+edge.
 
 2.3 Minimum lengths
 -------------------
@@ -150,18 +173,24 @@ itself needs.
 =========== ============================ ================================================================
 Reset       Minimum (specification)      Need of the logic
 =========== ============================ ================================================================
-rst_n       16 ``clk_smp`` cycles        3 cycles, so that ``div_run`` is low before ``rst_n`` rises
+rst_n       16 ``clk_smp`` cycles        1 cycle, so that ``u_sync_run`` takes the low level before edge E
 bus_rst_n   3 ``clk_bus`` cycles         a pulse that reaches every clear pin, one cycle is ample
 =========== ============================ ================================================================
 
-The three cycles are one cycle to the first edge, one for a first stage
-that resolves late and one for the second stage. A shorter ``rst_n`` pulse
-can end while ``div_run`` is still high. It clears the domain registers, but
-the release flip-flops then load a high ``div_run`` on an edge that may lie
-close to the end of the pulse, and the release is not at divider phase 0.
-The 16 cycles of the specification hold the three with margin for the reset
-tree, and a full ``clk_qtr`` period passes with the divided clocks stopped. Every register of the three domains has an
-asynchronous clear, so no pipeline needs a clock to empty.
+A pulse of one cycle contains a ``clk_smp`` edge before edge E at which
+``rst_chain_n`` is already low, so ``u_sync_run`` has taken the low level by
+edge E. ``div_run`` is then low on edges E + 1 to E + 3, the divider is
+stopped from E + 1, and the release falls on E + 4 at divider phase 0 as
+after a long pulse. A shorter pulse still clears every domain register
+through ``u_sync_rst``. ``u_sync_run`` can then miss it, however, and a
+release flip-flop can load a high ``div_run`` on E + 1 or E + 2, so that its
+domain runs for one or two cycles off divider phase 0 before the release.
+
+The 16 cycles of the specification hold the one cycle with margin for the
+reset tree. The divided clocks stop on the third or fourth edge after
+``rst_n`` falls, so they stay stopped for at least 17 cycles, more than a
+full ``clk_qtr`` period, before the release. Every register of the three
+domains has an asynchronous clear, so no pipeline needs a clock to empty.
 
 2.4 Reset of one domain alone
 -----------------------------
@@ -184,8 +213,9 @@ bus_rst_n   Both write-bus stages clear at once and ``wbus_out`` is zero. Stage 
 2.5 Test mode
 -------------
 
-With ``test_mode`` high, ``div_run`` and the four internal resets are held
-high, so scan shift and capture never clear a register.
+With ``test_mode`` high, ``rst_n`` and ``bus_rst_n`` do not clear their
+synchronizers, and ``rst_chain_n``, ``div_run`` and the four internal resets
+are held high, so scan shift and capture never clear a register.
 
 3. Register port
 ================

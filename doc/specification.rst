@@ -182,15 +182,19 @@ rst_n       all logic on clk_smp, clk_half and clk_qtr    16 clk_smp cycles (89 
 bus_rst_n   the two write-bus stages                      3 clk_bus cycles (30 ns)
 =========== ============================================= ================================
 
-Assertion of ``rst_n`` clears the domain logic at once. The divider alone is
-reset synchronously on ``clk_smp`` into the state in which both divided
-clocks are low, so that no divided clock is cut into a runt pulse. On release
-the divider leaves reset first. The three domain resets are then released
-together on one ``clk_smp`` edge at divider phase 0, so that no synchronous
-domain runs while another is still held. The release follows the rising edge
-of ``rst_n`` by at most 12 ``clk_smp`` cycles. The minimum low time covers two
-synchronizer stages, the divider's synchronous reset and one full
-``clk_qtr`` cycle with margin.
+``rst_n`` drives nothing but a two-stage reset synchronizer on ``clk_smp``,
+which it clears at once and which is released on the clock. Assertion of
+``rst_n`` clears the domain logic at once through the synchronizer's output.
+The divider alone is reset synchronously on ``clk_smp`` into the state in
+which both divided clocks are low, so that no divided clock is cut into a
+runt pulse. On release the divider leaves reset first. The three domain
+resets are then released together on one ``clk_smp`` edge at divider phase 0,
+so that no synchronous domain runs while another is still held. This release
+edge is the fifth ``clk_smp`` edge after ``rst_n`` rises, or the sixth if the
+synchronizer's first stage resolves late, so the domain resets rise 4 to 6
+``clk_smp`` cycles after ``rst_n``. The minimum low time covers the
+synchronizer, the stop of the divided clocks and one full ``clk_qtr`` cycle
+with the clocks stopped, with margin.
 
 ``bus_rst_n`` clears the write-bus stages alone, and ``rst_n`` does not touch
 them. Each reset reaches its logic through a synchronizer. When ``test_mode``
@@ -198,8 +202,7 @@ is high, every internal reset is held inactive.
 
 The release edge by edge, the stop of the divided clocks, the need of the
 logic behind each minimum low time and the outcome of each reset alone are
-given in section 2 of the spine control units document. The domain resets
-rise 2 to 4 ``clk_smp`` cycles after ``rst_n`` rises.
+given in section 2 of the spine control units document.
 
 While ``rst_n`` is low or its release is pending, ``det_w_valid``,
 ``det_e_valid``, ``srv_update`` and ``reg_ack`` are low, every lock flag is
