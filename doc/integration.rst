@@ -413,15 +413,16 @@ rule, so a target redoes only what its inputs changed.
 ============================= ====================================================================
 Target                        Result
 ============================= ====================================================================
-``make handoff``              both levels through the flow, then the views (hours)
+``make handoff``              both levels through the flow and the top's ECO, then the views (hours)
 ``make handoff-views``        the views from the results as they stand, about 3 minutes on 2 threads
 ``make handoff-check``        the views read back in sta, 12 sessions, about 2 minutes
 ``make interface-check``      the interface document against the RTL, the hand-off netlists, the
                               top's LEF and the register file
 ============================= ====================================================================
 
-``TOP_RESULTS`` and ``QUAD_RESULTS`` name the results folders of the two
-levels, and ``HANDOFF`` the output folder, so that the views can be written
-from a copy of a database, as in
-``make handoff-views TOP_RESULTS=build/top_copy HANDOFF=build/handoff_copy``.
+The top's views are made from its ECO variant. ``TOP_FINAL`` and
+``QUAD_RESULTS`` name the results folders of the two levels, and
+``HANDOFF`` the output folder, so that the views can be written from a copy
+of a database, as in
+``make handoff-views TOP_FINAL=build/top_copy HANDOFF=build/handoff_copy``.
 ``HANDOFF_THREADS`` sets the threads of each session (2).

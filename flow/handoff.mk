@@ -3,9 +3,9 @@
 # Hand-off views of mtr_quad and mtr_top
 # ============================================================================
 
-# The views are made from the results folders as they stand. TOP_RESULTS
-# and QUAD_RESULTS can point at copies of the final databases, and HANDOFF
-# at another folder.
+# The views are made from the results folders as they stand, the top's
+# being its ECO variant. TOP_FINAL and QUAD_RESULTS can point at copies of
+# the final databases, and HANDOFF at another folder.
 HANDOFF         ?= $(MTR_ROOT)/build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS  = slow typ fast
@@ -45,7 +45,7 @@ RC_SCALE_fast     = 0.981 0.878
 
 # handoff builds both levels first. handoff-views takes the results as they
 # stand and never starts the flow.
-handoff: quad-views top-final
+handoff: quad-views top-eco
 	$(MAKE) handoff-views
 
 handoff-views: handoff-quad handoff-top
@@ -101,23 +101,23 @@ TOP_VIEW_FILES = mtr_top.gds mtr_top.lef mtr_top_pins.rpt mtr_top.v \
 handoff-top: $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEW_FILES))
 
 # The GDS holds the partitions' GDS and so every cell of the block.
-$(TOP_HANDOFF)/mtr_top.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_HANDOFF)/mtr_top.gds: $(TOP_FINAL)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/mtr_top.v: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_netlist.tcl
+$(TOP_HANDOFF)/mtr_top.v: $(TOP_FINAL)/6_final.odb $(HANDOFF_TCL)/handoff_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_ODB=$< HANDOFF_NETLIST=$@ $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_netlist.tcl > $(HANDOFF_LOGS)/mtr_top_netlist.log 2>&1
 
 # LEF abstract for chip integration, with the pin map and the check of the
 # LEF against the database
-$(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top_pins.rpt &: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/mtr_top_abstract.tcl
+$(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top_pins.rpt &: $(TOP_FINAL)/6_final.odb $(HANDOFF_TCL)/mtr_top_abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_ODB=$< HANDOFF_LEF=$(TOP_HANDOFF)/mtr_top.lef HANDOFF_PINS=$(TOP_HANDOFF)/mtr_top_pins.rpt \
 	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/mtr_top_abstract.tcl > $(HANDOFF_LOGS)/mtr_top_abstract.log 2>&1
 	@grep "LEF CHECK" $(TOP_HANDOFF)/mtr_top_pins.rpt
 
-$(TOP_HANDOFF)/mtr_top_%.spef: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl $(MTR_ROOT)/flow/handoff.mk
+$(TOP_HANDOFF)/mtr_top_%.spef: $(TOP_FINAL)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl $(MTR_ROOT)/flow/handoff.mk
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_ODB=$< HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RC_SCALE="$(RC_SCALE_$*)" HANDOFF_SPEF=$@ \
 	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_spef.tcl > $(HANDOFF_LOGS)/mtr_top_spef_$*.log 2>&1
@@ -125,7 +125,7 @@ $(TOP_HANDOFF)/mtr_top_%.spef: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff
 # One corner a session, because with several corners loaded the fast model
 # takes the slow clock-to-output and hides hold misses. The model is timed
 # with the flow's constraints, so that the scan ports have arcs.
-$(TOP_HANDOFF)/mtr_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/mtr_top_%.spef $(QUAD_RESULTS)/mtr_quad_%.lib \
+$(TOP_HANDOFF)/mtr_top_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_HANDOFF)/mtr_top_%.spef $(QUAD_RESULTS)/mtr_quad_%.lib \
                               $(MTR_ROOT)/constraints/mtr_top_flow.sdc $(MTR_ROOT)/constraints/mtr_top_func.sdc \
                               $(HANDOFF_TCL)/mtr_top_views.tcl
 	@mkdir -p $(HANDOFF_LOGS)
@@ -135,7 +135,7 @@ $(TOP_HANDOFF)/mtr_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/mtr_top_
 	    HANDOFF_MODEL_SDC=$(HANDOFF_LOGS)/mtr_top_model_$*.sdc HANDOFF_LIB=$@ \
 	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/mtr_top_views.tcl > $(HANDOFF_LOGS)/mtr_top_lib_$*.log 2>&1
 
-$(TOP_HANDOFF)/mtr_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/mtr_top_typ.spef $(QUAD_RESULTS)/mtr_quad_typ.lib \
+$(TOP_HANDOFF)/mtr_top_%.sdc: $(TOP_FINAL)/6_final.odb $(TOP_HANDOFF)/mtr_top_typ.spef $(QUAD_RESULTS)/mtr_quad_typ.lib \
                               $(MTR_ROOT)/constraints/mtr_top_%.sdc $(HANDOFF_TCL)/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_ODB=$< HANDOFF_SPEF=$(TOP_HANDOFF)/mtr_top_typ.spef HANDOFF_LIBS="$(CELL_LIB_typ) $(QUAD_RESULTS)/mtr_quad_typ.lib" \

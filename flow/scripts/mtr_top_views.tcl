@@ -53,7 +53,9 @@ while {[gets $file line] >= 0} {
 close $file
 set missing {}
 foreach port [lsort -unique [lmap pin [get_ports *] {regsub {\[\d+\]$} [get_name $pin] {}}]] {
-    if {![dict exists $covered $port] && ![string match clk_* $port]} { lappend missing $port }
+    if {![dict exists $covered $port] && ![string match clk_* $port] && $port ni {VDD VSS}} {
+        lappend missing $port
+    }
 }
 utl::info FLW 974 "model $corner: [dict size $covered] ports with arcs, none on [join $missing {, }]"
 utl::info FLW 975 "model $corner: arcs related to the pin itself on [join [dict keys $self_related] {, }]"
