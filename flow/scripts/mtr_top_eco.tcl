@@ -27,8 +27,13 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $library
 }
 read_db $from/6_final.odb
-read_sdc $from/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The flow's constraints are read afresh, without the hold exceptions that
+# the tree step adds for the multi-corner sessions of the flow.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(MTR_SDC)
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
