@@ -116,6 +116,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Plain fill only, because the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# The stage reports time paths from the clock inputs, and that search had
+# not ended after 10 minutes at global routing (runs t5 and t6), since
+# test_mode selects the clocks ahead of their reference pins. The project's
+# own timing sessions and sign-off report instead.
+export SKIP_REPORT_METRICS = 1
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
