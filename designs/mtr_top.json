@@ -74,7 +74,8 @@
       "+test=latency",
       "+test=registers",
       "+test=resets",
-      "+test=whole_skew"
+      "+test=whole_skew",
+      "+test=late_start"
     ]
   },
   "spec": "doc/specification.rst",

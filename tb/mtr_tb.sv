@@ -2194,6 +2194,92 @@ module mtr_tb;
   endtask
 
   // ==========================================================================
+  // Run: late_start
+  // ==========================================================================
+
+  task automatic wait_track(input int t, input int position);
+    while (track_position(t) < real'(position))
+      @(posedge clk_smp);
+  endtask
+
+  task automatic run_late_start();
+    int          skew [TRACKS];
+    int          block;
+    int          first;
+    logic [15:0] late;
+    logic [15:0] value;
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(41) - 20;
+    skew[15] = 30;
+    skew[2] = 38;
+    skew[5] = 40;
+    skew[12] = 42;
+    late = 16'h1024;
+    set_signal(0.25, 56.5);
+    tape_setup(1.0, 1024);
+    set_skew(skew, 0.0, 0.0);
+    power_up();
+    wait_lock(16'hFFFF, 16);
+    wait_blocks(2.0);
+    judge_start(16'hFFFF);
+
+    // Every track samples its symbol centres. Symbol levels of 56 and 57
+    // counts leave timing errors of one count at most, with zero mean, so
+    // every block error is 0 or -1. The slope then rounds to zero and the
+    // intercept to one count at most, 5 offset units per apply. Reading the
+    // sixteen offsets takes about a block, so one step can span two applies.
+    check_offset_steps(3, 10, "symbol centres");
+
+    // Tracks 2, 5 and 12 lose their lock and return 8, 10 and 12 samples
+    // behind track 15, the latest locked track. Their first marks are then
+    // checked one clk_half cycle before the start, in its cycle and one
+    // cycle after it, and only the last of them misses the start.
+    fade(late, 0.0);
+    wait_blocks(3.0);
+    reg_read_word(REG_LOCK, value);
+    if ((value & late) != 16'h0000)
+      fail($sformatf("LOCK 0x%04h after three blocks without the marks of 0x%04h", value, late));
+    block = block_ahead();
+    wait_track(15, data_first(block) + 100);
+    fade(late, signal_level);
+    reg_write_word(REG_NOMARK, 16'hFFFF);
+    wait_track(15, data_first(block + 1) + 100);
+    reg_read_word(REG_NOMARK, value);
+    if (value != 16'h1000)
+      fail($sformatf("NOMARK 0x%04h after marks checked before, in and after the cycle of the start, 0x1000 expected",
+                     value));
+    reg_expect(REG_LOCK, 16'hFFFF, "lock after the late marks");
+    wait_blocks(1.0);
+
+    // Port 2 falls 90 words behind for good. Track 10 steps 4 samples ahead
+    // in content, and four common steps of -0.3 sample make every track drop
+    // one or two preamble symbols at the block end. The next start moves
+    // track 10 back while its reads still lie about 100 symbols before its
+    // drop, and its symbols from 140 before the next mark must be aligned.
+    stall_hold[2] = 1'b1;
+    repeat (90) @(posedge det_e_clk);
+    stall_hold[2] = 1'b0;
+    block = block_ahead();
+    first = data_first(block);
+    wait_track(12, first + 40);
+
+    // track 10 ahead until that start
+    for (int n = $rtoi(track_position(10)) - 8; n < data_first(block + 1) - 140; n++)
+      masked[10][n] = 1'b1;
+    delay[10] -= 4.0 * rate;
+
+    for (int i = 0; i < 4; i++) begin
+      wait_track(12, first + 100 + 150 * i);
+      for (int t = 0; t < TRACKS; t++)
+        mask_near(t, 4, 80);
+      shift_tape(-0.3);
+    end
+    wait_blocks(3.0);
+    reg_expect(REG_STUFF_OVF, 16'h0000, "four backward steps");
+    require_aligned(16'hFFFF);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2257,6 +2343,7 @@ module mtr_tb;
       "rate_low":     run_rate_low();
       "offset_limit": run_offset_limit();
       "whole_skew":   run_whole_skew();
+      "late_start":   run_late_start();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 
