@@ -18,14 +18,11 @@ set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.1
 
 # Run t5 ended with eight tracks of overflow in the column of cells at the
-# die centre, where every clock trunk ran, at 30 % use over all. The trunks
-# now have columns of their own, and the detailed router takes any rest.
+# die centre, where every clock trunk ran, and the incremental route after
+# repair did not end on it. The trunks now have columns of their own, and
+# the flow's repair and incremental routes run as they stand. Any overflow
+# left is for the detailed router.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
-
-# The incremental route after repair had not ended after 17 minutes on that
-# overflow (run t5). Repair runs in the POST_GLOBAL_ROUTE_TCL hook instead,
-# followed by a second full route.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 # ----------------------------------------------------------------------------
 # Antenna diodes at the partition edges
