@@ -17,7 +17,45 @@ include tests/scan/scan.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: lint bench coverage mutants ci-quad-place early check-floorplan
+# The parts of ci run at once, each in a make of its own with its own log
+# in build/ci. A failed part stops no other one, and ci prints the log of
+# every failed part at the end and then fails. The thread counts fill the
+# 15 cores of the CI machine, where the top's mutants and the partition
+# flow are the longest parts. A smaller machine takes lower counts on the
+# command line. check-floorplan runs within ci-quad-place. The flow's
+# copies of the sources are made before the parts start, so that the two
+# flow parts only compare them.
+CI_LOGS           = build/ci
+CI_PARTS         ?= 9
+CI_JOBS          ?= 2
+CI_FLOW_JOBS     ?= 3
+TOP_MUTANT_JOBS  ?= 9
+QUAD_MUTANT_JOBS ?= 3
+CI_PART_LIST     ?= mutants-top mutants-quad early-quad early-top coverage-top coverage-quad \
+                    bench-top bench-quad lint
+CI_RESULTS        = ^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|CI-CHECK|CHECK-FLOORPLAN|%Error| +fail | +error )
+
+ci: flow-src
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); start=$$(date +%s); status=0; failed=""; \
+	$(MAKE) --no-print-directory -k -j $(CI_PARTS) $(addprefix ci-part-,$(CI_PART_LIST)) || status=1; \
+	for part in $(CI_PART_LIST); do \
+	    [ -f $(CI_LOGS)/$$part.passed ] && continue; \
+	    failed="$$failed $$part"; \
+	    echo "==== $(CI_LOGS)/$$part.log"; cat $(CI_LOGS)/$$part.log; \
+	done; \
+	echo "make ci: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ] || [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
+	echo "make ci: every part passed"
+
+# Each part's result lines go out in one write, so that parts that end
+# together do not mix their lines.
+ci-part-%:
+	@echo "ci: $* started"; start=$$(date +%s); result=FAILED; \
+	$(MAKE) --no-print-directory -S -j1 $* JOBS=$(CI_JOBS) FLOW_JOBS=$(CI_FLOW_JOBS) > $(CI_LOGS)/$*.log 2>&1 && \
+	    result=passed && touch $(CI_LOGS)/$*.passed; \
+	lines=$$(grep -E '$(CI_RESULTS)' $(CI_LOGS)/$*.log | sed -E 's/; not run: .*//; s/^/$*: /'; \
+	    echo "ci: $* $$result in $$(( $$(date +%s) - start )) s"); \
+	echo "$$lines"; [ $$result = passed ]
 
 lock:
 	$(SIGNOFF) lock
@@ -33,19 +71,38 @@ lint:
 	    --top-module mtr_top $(RTL_FILES) $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
 	    $(KIT_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-bench:
+.PHONY: bench-quad bench-top coverage-quad coverage-top mutants-top mutants-quad early-quad early-top
+
+bench: bench-quad bench-top
+
+bench-quad:
 	$(SIGNOFF) run signoff/mtr_quad.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_quad_bench
+
+bench-top:
 	$(SIGNOFF) run signoff/mtr_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_top_bench
 
-coverage:
+coverage: coverage-quad coverage-top
+
+coverage-quad:
 	$(SIGNOFF) run signoff/mtr_quad.toml --only coverage -j $(JOBS) --out build/signoff/ci_quad_coverage
+
+coverage-top:
 	$(SIGNOFF) run signoff/mtr_top.toml --only coverage -j $(JOBS) --out build/signoff/ci_top_coverage
 
-mutants:
-	$(SIGNOFF) run signoff/mtr_top.toml --only mutants -j $(JOBS) --out build/signoff/ci_top_mutants
+mutants: mutants-top mutants-quad
 
-early: ci-quad-place top-synth
+mutants-top:
+	$(SIGNOFF) run signoff/mtr_top.toml --only mutants -j $(TOP_MUTANT_JOBS) --out build/signoff/ci_top_mutants
+
+mutants-quad:
+	$(SIGNOFF) run signoff/mtr_quad.toml --only mutants -j $(QUAD_MUTANT_JOBS) --out build/signoff/ci_quad_mutants
+
+early: early-quad early-top
+
+early-quad: ci-quad-place
 	$(SIGNOFF) run signoff/mtr_quad.toml --early $(QUAD_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/ci_quad_early
+
+early-top: top-synth
 	$(SIGNOFF) run signoff/mtr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/ci_top_early
 
 # ----------------------------------------------------------------------------
