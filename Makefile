@@ -118,7 +118,7 @@ OWN_CHECKS = quad-utilization quad-clocks channels flat-timing flat-clocks cross
              xcheck scan-sim deliverable2
 
 signoff:
-	$(MAKE) -f flow/flow.mk quad-views top-final FLOW_JOBS=$(SIGNOFF_JOBS)
+	$(MAKE) -f flow/flow.mk quad-views top-eco FLOW_JOBS=$(SIGNOFF_JOBS)
 	@failed=""; \
 	for level in mtr_quad mtr_top; do \
 	    mkdir -p build/signoff; \

@@ -415,9 +415,14 @@ hold margin of 0.1 ns.
 ------------------
 
 The top's trunks are placed by script before the tree builder runs, and the
-builder makes only the leaf trees below four tap nets. The trunk cells are
-``sg13g2_buf_16`` at most 250 um apart. They are listed below from the
-clock pins to the leaves.
+builder makes only the leaf trees below the spine's tap nets and
+``clk_bus``. The trunk cells are ``sg13g2_buf_16`` at most 250 um apart.
+Each trunk runs on a column of its own, 15 um from the next, from 30 um
+west of the die centre (the ``clk_smp`` input trunk) to 30 um east of it
+(``srv_clk``). With every trunk on the centre line, global routing
+overflowed in that one column and its incremental route after repair did
+not end (run t5). The trunks are listed below from the clock pins to the
+leaves.
 
 =============================== ==============================================================
 Trunk                           Path
@@ -430,10 +435,10 @@ clock roots                     divider, matched delay and the three clock muxes
 partition trunks                from each centre buffer north and south along the spine to
                                 the partitions' mid-height, the last buffer driving the clock
                                 pins of both partitions of its row
-spine taps                      from each centre buffer through its padding to a tap buffer
-                                (``sg13g2_buf_8``), whose net ``clk_smp_tap``,
-                                ``clk_half_tap`` or ``clk_qtr_tap`` takes every spine
-                                register of the clock
+spine taps                      from each centre buffer along its column to four tap buffers
+                                (``sg13g2_buf_8``), each through its own padding, whose nets
+                                ``clk_smp_tap_0`` to ``clk_qtr_tap_3`` take the spine
+                                registers of one band of the spine's height
 ``det_w_clk``, ``det_e_clk``    from the ``clk_half`` centre buffer along the channel between
                                 the partitions of each column to the forwarding buffer beside
                                 the pin
@@ -442,8 +447,13 @@ spine taps                      from each centre buffer through its padding to a
 ``clk_bus``                     built by the tree builder from the port
 =============================== ==============================================================
 
-The leaf trees are built by ``clock_tree_synthesis -clk_nets`` with the
-three tap nets and ``clk_bus``, clusters of at most eight sinks and a buffer
+The spine registers of each clock are cut by height into four bands of
+equal count, and each band has its own tap and leaf tree. In run t5 one
+tree took all spine registers of a clock over the spine's 2.2 mm, its
+level-4 nets spanned up to 900 um, and the velocity loop's ``clk_half``
+registers were clocked 0.7 ns after the ``clk_smp`` registers that they
+feed, which cost 0.5 ns of setup. The leaf trees are built by
+``clock_tree_synthesis -clk_nets`` with the twelve tap nets and ``clk_bus``, clusters of at most eight sinks and a buffer
 at least every 100 um, because the kit's fanout limit of eight holds on clock
 nets too. A net left out of the list is not buffered again, so the trunks
 stay as placed. Each divider flip-flop drives its mux directly and every
@@ -463,7 +473,9 @@ the mean of the ``min_clock_tree_path`` and ``max_clock_tree_path`` rise
 values. Delay cells go in series ahead of each tap buffer. Each step tries
 ``sg13g2_dlygate4sd3_1``, ``sd2_1``, ``sg13g2_buf_2`` and ``buf_1`` and
 keeps the one that brings the worse corner nearest its target, and the
-chain ends when no cell brings it nearer. ``sg13g2_dlygate4sd1_1`` is kept
+chain ends when no cell brings it nearer. Each tap is padded on the mean of
+its own registers, which are found by walking up from each register's
+clock pin through the tree's buffers. ``sg13g2_dlygate4sd1_1`` is kept
 out of the flow, because its simulation model serves the matched delay
 alone. The flow times both corners in one session, in which a divided
 clock's fast latency takes the slow latency up to the divider. The fast
@@ -572,6 +584,9 @@ Target               Result
 ``top-route``        detailed route with fill cells and antenna repair (``5_route.odb``)
 ``top-final``        final database, netlist, SPEF and GDS with the partitions merged
                      (``6_final.*``)
+``top-eco``          two ECO rounds on the routed top, one corner each, and the final
+                     database, netlist, SPEF and GDS of the ``eco`` variant, which is
+                     the top's result
 ``ci-quad-check``    constraint, macro and supply checks on the placed partition
 ``check-floorplan``  floorplan and scan targets on the placed partition
 ``ci-quad-place``    ``quad-place``, then both checks
@@ -611,6 +626,24 @@ cannot see the gates behind a partition input. Antenna repair then runs
 after global and after detailed routing. Fill cells without decap
 (``sg13g2_fill_1`` to ``_8``) are placed before detailed routing, so that
 the router routes around them.
+
+The top repairs at global route with the flow's own repair and
+incremental routes, which end in seconds once the trunks are off the
+centre column. The routed top then passes through an ECO stage
+(``top-eco``, ``flow/scripts/mtr_top_eco.tcl``) in two rounds. Each round
+reads sign-off's extraction of the layout at one corner, repairs on it,
+lets only new and resized cells move in legalization, removes the wires of
+every net whose pins changed or moved, and routes those nets again with an
+incremental global route and the detailed router. The first round loads
+the slow corner and repairs slew, capacitance and setup, with a setup
+margin of 0.05 ns. The second loads the fast corner and repairs hold, with
+a hold margin of 0.05 ns. One corner is loaded a session, because with
+both loaded OpenSTA takes the slow corner's latency up to the divider into
+the divided clocks at the fast corner too. On the routed top of run t5,
+hold read -0.93 ns with both corners loaded and -0.06 ns with the fast
+corner alone, as sign-off found. The flow's own repair at the tree and at
+global route loads both corners, so its hold figures for the divided
+clocks are not used, and hold is closed in the fast round.
 
 The views are written from the final database and its SPEF, one corner in
 each session, because with several corners loaded every view takes the slow
