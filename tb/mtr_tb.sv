@@ -2225,9 +2225,10 @@ module mtr_tb;
 
     // Every track samples its symbol centres. Symbol levels of 56 and 57
     // counts leave timing errors of one count at most, with zero mean, so
-    // every block error is 0 or -1. The slope then rounds to zero and the
-    // intercept to one count at most, 5 offset units per apply. Reading the
-    // sixteen offsets takes about a block, so one step can span two applies.
+    // every block error lies within two counts of zero. The slope then
+    // rounds to zero and the intercept to two counts at most, 4.8 offset
+    // units per apply. Reading the sixteen offsets takes about a block, so
+    // one step can span two applies.
     check_offset_steps(3, 10, "symbol centres");
 
     // Tracks 2, 5 and 12 lose their lock and return 8, 10 and 12 samples
