@@ -47,6 +47,7 @@ Runs                Roll-off   Amplitude   Pulse reach (symbols)
 =================== ========== =========== ======================
 ``skew``            0.10       56          +-13
 ``nomark``          0.25       32          +-6
+``late_start``      0.25       56.5        +-9
 every other run     0.25       56          +-9
 =================== ========== =========== ======================
 
@@ -269,6 +270,11 @@ refer to the document named in the rule column.
      - rms error of the interpolants at the symbol centres at most 4 % of the amplitude in each byte of every lane, over three blocks; then SLOPE_THR 1 lets three tracks fit a slope (SOLVE bit 0 clear), no offset step of track 15 above 0x0BFF in three applies and one of exactly 0x0BFF, zero lanes of the disabled tracks
      - Track Data Path 2, Skew Solver 3.2 and 3.4, Spine Control Units 3
      -
+   * - ``late_start``
+     - rate 1.00, ``BLK_LEN`` 1,024, whole-sample skews within +-20 samples, track 15 at +30 and tracks 2, 5 and 12 at +38, +40 and +42; tracks 2, 5 and 12 silent for three blocks and back in mid-block; then port 2 held for 90 cycles, track 10 stepped 4 samples ahead and four common steps of -0.3 sample within one block
+     - no offset step above 10 units in three applies at the symbol centres (section 5.2); LOCK of the silent tracks clear, then NOMARK exactly 0x1000 after their first marks, which are checked one ``clk_half`` cycle before, in and after the cycle of the start; every symbol of track 10 from 140 symbols before the mark at which the start moves it back; no stuff beyond the slack
+     - Deskew and Partition Logic 1.2, 1.6 and 5, Skew Solver 3.2
+     -
 
 3. Results
 ==========
@@ -293,6 +299,7 @@ latency        pass      ``solve_latency_qtr`` 27.4
 registers      pass      tracks 0 to 3 judged in two parts across the overflow
 resets         pass
 whole_skew     pass      rms error 0.0 % of the amplitude, track 15 step 0x0BFF
+late_start     pass      added with the testbench of commit 8a8d751
 ============== ========= =====================================================
 
 In ``registers``, port 0 is held after 14 words and four more words leave
@@ -332,15 +339,17 @@ The mutant check was run through the project's configuration on the RTL of
 commit 0e2bebb with the testbench of commit 48b2a14, eleven runs, in 1,016 s
 with three jobs. The draw is the one of commit 39d386b, because the RTL did
 not change. With the testbench of commit 3e96b7b it was run again in 964 s,
-with the same figures and survivors. The figures are listed below with
-those of the earlier checks.
+with the same figures and survivors. The reset entry of commit 98b1a05
+replaced nine mutants of the draw. On that RTL, with the testbench of commit
+8a8d751 and its twelve runs, the check gives the same figures and survivors
+in 1,037 s. The figures are listed below with those of the earlier checks.
 
-================ ========= ========= ========= ========= ========= =========
-Draw             Trial     39d386b   2887983   48b2a14   3e96b7b   Required
-================ ========= ========= ========= ========= ========= =========
-all modules      19 of 30  24 of 30  26 of 30  26 of 30  26 of 30  26 of 30
-control logic    11 of 20  13 of 20  14 of 20  15 of 20  15 of 20  14 of 20
-================ ========= ========= ========= ========= ========= =========
+================ ========= ========= ========= ========= ========= ========= =========
+Draw             Trial     39d386b   2887983   48b2a14   3e96b7b   8a8d751   Required
+================ ========= ========= ========= ========= ========= ========= =========
+all modules      19 of 30  24 of 30  26 of 30  26 of 30  26 of 30  26 of 30  26 of 30
+control logic    11 of 20  13 of 20  14 of 20  15 of 20  15 of 20  15 of 20  14 of 20
+================ ========= ========= ========= ========= ========= ========= =========
 
 Four survivors of commit 39d386b are now caught. Run ``whole_skew`` catches
 the SRAM data bit 11 of track 15. An interpolant taken at ``mu`` = 0 is the
@@ -376,19 +385,21 @@ divider overflow                                 a slope quotient of 2^15 or mor
 
 The check of ``mtr_quad`` draws its own 50 mutants in the partition and
 runs them through the same testbench, with every partition instance
-mutated. It was last run on the RTL of commit 0e2bebb with the testbench of
-commit 3e96b7b, in 382 s with three jobs. The figures are listed below with
-those of the earlier checks.
+mutated. It was last run on the partition RTL of commit 0e2bebb, unchanged
+since, and the spine of commit 98b1a05, with the testbench of commit
+8a8d751, in 313 s with three jobs. Both draws meet their bars. The figures
+are listed below with those of the earlier checks.
 
-================ ========= ========= ========= =========
-Draw             2887983   48b2a14   3e96b7b   Required
-================ ========= ========= ========= =========
-all modules      18 of 30  22 of 30  23 of 30  26 of 30
-control logic    14 of 20  14 of 20  15 of 20  14 of 20
-================ ========= ========= ========= =========
+================ ========= ========= ========= ========= =========
+Draw             2887983   48b2a14   3e96b7b   8a8d751   Required
+================ ========= ========= ========= ========= =========
+all modules      18 of 30  22 of 30  23 of 30  26 of 30  26 of 30
+control logic    14 of 20  14 of 20  15 of 20  15 of 20  14 of 20
+================ ========= ========= ========= ========= =========
 
-Two checks were added. The detector data must hold its last word while
-valid is low (Ports and Registers, section 1.2), and the testbench compares
+With the testbench of commit 3e96b7b two checks were added. The detector
+data must hold its last word while valid is low (Ports and Registers,
+section 1.2), and the testbench compares
 it at every edge of the forwarded clock outside reset. Every run then
 catches the output load without a word, which copies the read register
 into the output register while the port is idle, for example after a prime
@@ -402,22 +413,53 @@ prime waits in the SRAM output. The prime flag loaded by every read turns
 that prime into a word, and every track of the partition comes out one word
 late. The run catches it with each of the six bench seeds tried.
 
-The all-modules draw stays three catches short of its bar, and the control
-draw meets its bar with one in hand. The survivors are listed below.
+The testbench of commit 8a8d751 adds run ``late_start``, whose three parts
+each catch one survivor of the all-modules draw.
+
+The run first holds every track at its symbol centres, with whole-sample
+skews and an amplitude of 56.5, so that the ADC rounding gives symbol
+levels of 56 and 57 counts in equal parts. Every detector error is then -1,
+0 or 1 with zero mean, and every block error lies within two counts of zero.
+The slope of the fit rounds to zero and the intercept to two counts at most,
+4.8 offset units per apply at ``BLK_LEN`` 1,024 (Skew Solver, section 3.2).
+No offset may move by more than 10 units between two reads of all sixteen,
+since one read of them takes about a block and can span an apply. With bit 4 of the detector error
+stuck at 0, every error of -1 reads -17 on one track per partition. The
+fit then tilts at every apply, and the outer tracks move by 12 to 20 units.
+
+Tracks 2, 5 and 12 then stay silent until their lock falls and return in
+mid-block 8, 10 and 12 samples behind track 15, the latest locked track. The
+start follows the found flag of track 15 by five ``clk_half`` edges at the
+partition (Deskew and Partition Logic, section 5), and a late mark is
+checked one cycle after it is taken, so the first marks of the three tracks
+are checked one cycle before, in and one cycle after the cycle of the start.
+Only track 12 misses the start, and NOMARK must read exactly 0x1000 (section
+1.2). The start term of the late start, inverted, raises NOMARK for track 5
+as well.
+
+Port 2 is then held for 90 cycles at rate 1.00, which leaves partition 2
+about 90 words behind for good. Track 10 steps 4 samples ahead in content,
+and four common steps of -0.3 sample make every track drop one or two
+preamble symbols at the block end. The next start moves track 10 back by 4
+symbols while its reads lie about 100 symbols before its drop, so it keeps
+the drop record (section 1.6). Its symbols from 140 before the next mark,
+about 40 data symbols and the preamble up to the drop, must match the tape.
+With the sign of the early lead stuck at 1 the start clears the record, and
+track 10 reads one symbol behind the other tracks until the drop.
+
+The all-modules draw meets its bar with no margin, and the control draw
+meets its bar with one in hand. The survivors are listed below.
 
 ================================================ ===========================================================================
 Survivor                                         Reach from the ports
 ================================================ ===========================================================================
 ``loop_phase_q`` never reset                     none, as ``off_apply_q`` above
 stuff event count, bit 1 of the increment        none: the count still changes at every event, so every event still gives a pulse
-detector error bit 4 stuck at 0                  a negative error below 16 counts reads 16 lower; the errors at the centres of ``whole_skew`` are exactly zero, and in ``skew`` the interpolants move by 0.4 counts rms at most
 Farrow ``not`` in the ``h1`` rows                below one count: 0.04 counts rms at most in ``skew``
 block error held, block drop held, data tag      the fit sees partial or scaled errors of one track per partition and still converges to the same offsets; 0.05 counts rms at most in ``skew``
 odd flag of a read loaded always                 only when a read waits in the SRAM output across a change of the read position's parity, from a repeated symbol or a start that moves a running track; the repeated symbol then comes from a neighbouring position, and a word of two equal preamble symbols passes the check
 due of an unaligned track, bit 3 of the age      moves the first start by up to 8 symbols and leaves every stream aligned; every run begins its streams at data symbol 14 (from 0) of block 0 with and without it, and the interface does not fix that symbol
-``start`` in the late start                      only for a late mark checked in the cycle of a start, which no run aims at
 starved at a fill of 896                         none in practice: such a fill is an overflow, which stops the track in the next cycle
-sign of the early lead stuck at 1                only a start that moves a track between a recentre drop and the read of its position; the symbols read off are then in the preamble
 ================================================ ===========================================================================
 
 6. Coverage
