@@ -447,6 +447,10 @@ about 40 data symbols and the preamble up to the drop, must match the tape.
 With the sign of the early lead stuck at 1 the start clears the record, and
 track 10 reads one symbol behind the other tracks until the drop.
 
+The run passes, and catches all three, with each of the bench seeds 1 to 5.
+It also passes the gate-level simulation of the partition's synthesized and
+final netlists from every start.
+
 The all-modules draw meets its bar with no margin, and the control draw
 meets its bar with one in hand. The survivors are listed below.
 
