@@ -125,7 +125,9 @@ The checks below run in every run.
 Interface           Check
 =================== ==============================================================================
 divided clocks      every rising edge of ``det_w_clk``, ``det_e_clk`` and ``srv_clk`` is a ``clk_smp`` edge, ``srv_clk`` rises only with ``det_w_clk``, high times of one and two cycles (one at a reset), no low time shorter than one or two cycles
-reset               while ``rst_n`` is low, ``det_*_valid``, ``srv_update``, ``reg_ack`` and the lock flags are low from the fourth ``clk_smp`` edge, and the divided clocks stop low from the fifth
+reset               from the fourth ``clk_smp`` edge after ``rst_n`` falls until the release, ``det_*_valid``, ``srv_update``, ``reg_ack`` and the lock flags are low, and the divided clocks stop low from the fifth
+release             the divided clocks restart on the fifth or sixth ``clk_smp`` edge after ``rst_n`` rises, ``srv_clk`` on the same edge as ``det_w_clk``
+first access        a register request raised before the release, or held through the reset, is served on the third ``clk_qtr`` edge after the release
 servo               ``srv_offset`` and ``srv_slope`` change only with ``srv_update``, which is one cycle long, and after each update awaited by a run they equal ``FIT_OFFSET`` and ``FIT_SLOPE`` read through the register port
 solve latency       from the latest live track's last data sample at the ports to ``srv_update``, at most 30 ``clk_qtr`` cycles, one update per block (where enabled)
 register port       ``reg_ack`` rises 3 or 4 ``clk_qtr`` edges after ``reg_req`` rises and falls 3 or 4 edges after it falls, rises only for a request, and ``reg_rdata`` of a read holds while ``reg_ack`` is high
