@@ -19,3 +19,4 @@ t3,mtr_top,0e2bebb,global route (stopped),-0.75,,-0.52,not converged,,,,"q8 view
 t4,mtr_top,0e2bebb,global route (stopped),0.06,0.00,-0.01,not converged,,,,"q9 views; divider output buffered, spine taps within 0.04 ns of the partition latency (slow 3.408 / 3.449 / 3.756 ns); global route overflowed in the edge channels, where pins stood up to 79 um from their partition pins"
 q10,mtr_quad,44d21f3,GDS and views,0.085,0.00,0.058,0,0,636446,51.96,"q9 placement; every padding chain of up to three cells tried: clk_qtr sd3+sd2+buf_2 to 1.716 ns against 1.796 (q9: 1.917); crossing skew in the partition 0.228 ns (q9: 0.418); replaces q9 under build/flow"
 t5,mtr_top,0e2bebb,detailed route and antenna repair,-0.63,-4.67,-0.17,0,,,,"q9 views; edge pins level with partition pins, reserve 0.4 / 0.3 / 0.1, forwarded-clock port hold left to one-corner timing, no incremental repair at global route; timing at global route with one corner loaded (hold at fast, 40 endpoints); detailed route 0 violations, 136 antenna nets before repair; sign-off not run"
+t6,mtr_top,98b1a05,GDS (base) and sign-off,0.09,0.00,-0.058 (fast; 4 endpoints),0,0,422733,,"q10 views; spine registers in four bands per clock with their own taps; trunks on own columns; flow repair at global route with incremental routes of 6 s; whole sign-off of the base: 27 pass, hold -0.058 ns on det_w_ready, 9 nets over 300 fF; flat clocks pass (crossing skew -0.351 to 0.281 ns slow, shift skew 0.365 ns)"

@@ -122,13 +122,18 @@ source $::env(MTR_SCRIPTS)/global_connect.tcl
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
+# The detailed router also rips up nets near the changes. On the clk_smp
+# trunk, whose nets have a non-default rule, that left five nets open at
+# their drivers in run t6, with no violation reported. Those nets are
+# therefore routed afresh too.
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]
+            || [$net getNonDefaultRule] ne "NULL"} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

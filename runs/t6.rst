@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. t6.rst
+.. Top on the q10 views with banded spine taps, repair and ECO
+.. ===========================================================================
+
+Run t6: top with banded spine taps and its ECO
+==============================================
+
+Run t6 built ``mtr_top`` in ``build/flow/mtr_top`` from synthesis of RTL
+commit 98b1a05 on the views of partition run q10, the partition that
+sign-off judges. The RTL differs from the frozen commit 0e2bebb in two
+places, each with its reason from a report: ``rst_ctrl`` takes ``rst_n``
+into one two-stage reset synchronizer and nothing else (sign-off crossings,
+reset/rst_n, run t5), and ``apply`` keeps its four ``off_apply`` strobe
+flip-flops apart (synthesis had merged them into one, run t5).
+
+Changes from run t5
+-------------------
+
+The changes and their reasons are listed below.
+
+==================================== ===================================================
+Change                               Reason in run t5
+==================================== ===================================================
+clock trunks on columns 15 um apart  every trunk ran on the centre line, global routing
+                                     overflowed in that column, and the incremental
+                                     route after repair did not end
+spine registers of each clock in     one tree over the spine's 2.2 mm clocked
+four bands, each with its own tap,   ``u_vloop.step`` (``clk_half``) at 4.35 ns and its
+tree and padding                     load ``u_vloop.loop_phase`` (``clk_smp``) at
+                                     3.38 ns at the slow corner, -0.499 ns of setup
+the flow's repair at global route    no repair had run after global routing
+and its incremental routes
+``SLEW_MARGIN`` 20 %                 a routed slew 4 % over its limit
+ECO stage ``top-eco``, two rounds of hold read -0.93 ns with both corners loaded and
+one corner each                      -0.06 ns with one, as in sign-off
+``SKIP_REPORT_METRICS`` in the       the global-route report did not end; it had been
+configuration                        given on the command line
+==================================== ===================================================
+
+Clock tree
+----------
+
+Each clock's spine registers fell into four bands of 51 to 52
+(``clk_smp``), 133 (``clk_half``) and 344 to 345 (``clk_qtr``) registers.
+The builder made trees of depth 2 to 7 below the twelve taps, and each tap
+was padded to its own target. The flow's lines are given below for the
+first tap of each clock, with both corners loaded as in the flow.
+
+::
+
+   [INFO FLW-0994] clk_smp_tap_0_buffer: 3 padding cells, 3.419 / 1.530 ns against 3.388 / 1.564 ns
+   [INFO FLW-0994] clk_half_tap_0_buffer: 1 padding cells, 3.116 / 1.974 ns against 3.118 / 1.997 ns
+   [INFO FLW-0994] clk_qtr_tap_0_buffer: 1 padding cells, 3.321 / 2.079 ns against 3.218 / 2.034 ns
+
+With one corner loaded at the slow corner and placement parasitics, the
+partition pins see ``clk_smp`` at 1.98 ns, ``clk_half`` at 2.09 to 2.11 ns
+and ``clk_qtr`` at 2.03 to 2.04 ns, and the spine's mean register latency
+is 3.41, 3.49 and 3.62 ns. The padding loop took 16 minutes of the 19-minute
+tree step, because each trial estimates the parasitics of the whole top.
+
+Global and detailed routing
+---------------------------
+
+The first global route ended without overflow in 31 s, against 81 s and an
+overflowed centre column in run t5. The flow's repair then ran with both of
+its incremental routes, each of which ended in 6 s.
+
+::
+
+   [INFO RSZ-0059] Removed 15 buffers.
+   [INFO RSZ-0040] Inserted 33 buffers.
+   [INFO RSZ-0051] Resized 52 instances: 52 up, 0 up match, 0 down, 0 VT
+   Took 6 seconds: global_route -end_incremental ... congestion_post_repair_timing.rpt
+
+The global-route report of the flow had not ended 7 minutes after the
+repair began in the first attempt, and the stage was run again with
+``SKIP_REPORT_METRICS``, now in the configuration. A first attempt at an
+own repair between two full routes stopped on ``EST-0104`` (inconsistent
+parasitics state), and the flow's own repair replaced it.
+
+Detailed routing went from 19,825 violations to none in nine rounds, and
+four rounds of antenna repair took 121 nets to none. The routed top holds
+29,838 standard cells in 422,733 um2, 2,012 of them antenna diodes. The
+route step took 54 minutes.
+
+Sign-off of the routed base
+---------------------------
+
+A whole sign-off run on the base variant (``-D variant=base``, 8 jobs,
+1,075 s) passed 27 checks and failed three, as listed below. The reset
+crossing, setup and slew now pass, and their pending rows were stale.
+
+::
+
+   FAIL  crossings    6 of 7 items passed, 68 s
+           fail pending/reset/rst_n: nothing fails under the pending row mtr_top:crossings:reset/rst_n: remove the row
+   FAIL  electrical   17 of 20 items passed, 114 s
+           fail capacitance/func/slow_1p08V_125C: 9 pins over; worst place6773/X 325 fF (at most 300), _40634_/Y 324.7 fF (at most 300)
+   FAIL  slack        32 of 37 items passed, 116 s
+           fail hold/func/fast_1p32V_m40C: -0.057875 ns (at least 0), det_w_ready[0] to u_quad0/det_ready; 4 of 5421 endpoints miss, by 0.1025 ns in all
+   PASS  drc          3 of 3 items passed, 1067 s
+   PASS  mutants      2 of 2 items passed, 1075 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+
+Setup passes at every corner. The hold misses are the detector-ready
+inputs, whose hold the flow leaves out after the tree, and the capacitance
+misses are long routed nets above the flow's estimate. Both are for the
+ECO.
+
+Flat clocks and timing of the base
+----------------------------------
+
+``make flat-clocks`` and ``make flat-timing`` ran on the base variant with
+partition q10. Every clock figure passes, as listed below with those of
+run t5.
+
+=============================================== ================= =================
+Figure, slow corner                             run t5            run t6 base
+=============================================== ================= =================
+latest insertion delay                          4.021 ns          3.747 ns
+skew in a domain, ``clk_smp`` / ``clk_half``     0.240 / 0.587 ns  0.223 / 0.308 ns
+crossing skew ``clk_half`` to ``clk_smp``       -0.566 to 0.008   -0.299 to 0.047
+crossing skew ``clk_smp`` to ``clk_half``       -0.034 to 0.523   -0.069 to 0.281
+``clk_smp`` skew in ``shift``                   0.644 ns          0.365 ns
+flat setup, slow                                -0.293 ns         +0.287 ns
+flat hold, fast                                 -0.092 ns         -0.117 ns
+=============================================== ================= =================
+
+Flat hold misses at four endpoints. The worst are the detector-ready paths
+into ``u_read/out_select`` of ``u_quad0`` and ``u_quad2`` (-0.117 and
+-0.084 ns at the fast corner), the same miss as at the top. Two more lie
+on scan hops, ``u_quad0/u_read/prime_pending`` (``clk_smp`` to
+``clk_half``, -0.032 ns) and ``u_regs.cfg_drop_thr[6]`` (``clk_smp`` to
+``clk_qtr``, -0.018 ns). The partition pins see ``clk_half`` about 0.1 ns
+after ``clk_smp``, which the partition's own hold margin does not cover on
+its shortest crossing hops.
