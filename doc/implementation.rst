@@ -484,24 +484,27 @@ sign-off's, although the difference between spine and partition is, because
 both carry the same error. The latencies are checked with one corner loaded
 in the table below.
 
-The results of run t5 are given below. The target and padded figures are
-the flow's, with both corners loaded, and the last column gives the spine's
-mean register latency with one corner loaded, after repair.
+The results of run t6 are given below for the first tap of each clock.
+The target and padded figures are the flow's, with both corners loaded.
+The other taps lie within 0.05 ns of their targets, except
+``clk_qtr_tap_0`` at 0.10 ns above its slow target.
 
-============ ==================== ==================== ============================= ====================
-Clock        Target, slow / fast  Padded, slow / fast  Padding                       One corner
-============ ==================== ==================== ============================= ====================
-``clk_smp``  3.350 / 1.535 ns     3.382 / 1.505 ns     ``dlygate4sd3_1``, ``sd2_1``, 3.406 / 1.514 ns
-                                                       ``buf_2``
-``clk_half`` 3.078 / 1.963 ns     3.078 / 1.945 ns     ``dlygate4sd2_1``, ``buf_1``  3.448 / 1.548 ns
-``clk_qtr``  3.373 / 2.086 ns     3.408 / 2.107 ns     ``dlygate4sd3_1``             3.758 / 1.702 ns
-``clk_bus``                                                                          0.616 / 0.268 ns
-============ ==================== ==================== ============================= ====================
+==================== ==================== ==================== =======
+Tap                  Target, slow / fast  Padded, slow / fast  Cells
+==================== ==================== ==================== =======
+``clk_smp_tap_0``    3.388 / 1.564 ns     3.419 / 1.530 ns     3
+``clk_half_tap_0``   3.118 / 1.997 ns     3.116 / 1.974 ns     1
+``clk_qtr_tap_0``    3.218 / 2.034 ns     3.321 / 2.079 ns     1
+==================== ==================== ==================== =======
 
-With one corner loaded the spine's latest mean is 3.76 ns against the
-5.1 ns insertion limit, and the means of the three synchronous clocks lie
-within 0.35 ns of each other at the slow corner and 0.19 ns at the fast
-one.
+Flat over the die with one corner loaded (``make flat-clocks``, run t6
+before its ECO, with partition q10), the latest register is clocked at
+3.75 ns against the 5.1 ns limit, the skew in each domain is at most
+0.31 ns in ``func`` and 0.37 ns in ``shift``, and the skew at crossing
+registers lies within -0.35 and 0.28 ns, all at the slow corner. The
+partition pins see ``clk_half`` about 0.1 ns after ``clk_smp`` at the slow
+corner, which costs the partition's shortest ``clk_smp`` to ``clk_half``
+scan hops up to 0.07 ns of hold in flat timing.
 
 After the padding the flow SDC is read again with ``::clock_tree_built``
 set, and timing is repaired at both corners with a hold margin of 0.1 ns.
@@ -511,8 +514,9 @@ are not there with one corner loaded, so hold is judged with one corner
 at a time. The forwarded clocks carry the same error, and repair put 1,056
 delay cells on the detector and servo ports, which filled the edge channels
 (run t5). The flow therefore leaves the hold checks of those ports out
-after the tree, and the forwarded clocks are balanced by hand against their
-data and judged with one corner loaded.
+after the tree and at global route. Their hold is repaired in the fast
+round of the ECO (section 7), which loads one corner and the constraints
+without those exceptions.
 
 6. Scan
 =======
