@@ -182,13 +182,14 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# ECO on the routed top, in two rounds of one corner each. Sign-off
-# extracts the layout, the ECO script repairs on those parasitics and
-# routes the touched nets again, and the flow's final report makes 6_final
-# of a new variant: eco_setup from base at the slow corner (slew,
-# capacitance, setup), then eco from eco_setup at the fast corner (hold).
-# The eco variant is the top's result, with its GDS. The ECO runs again
-# when the base layout or the script changes.
+# ECO on the routed top. Sign-off extracts the layout, the ECO script
+# repairs on those parasitics at one corner and routes the touched nets
+# again, and the flow's final report and GDS steps make 6_final of the eco
+# variant, the top's result. One round runs, at the fast corner (hold). A
+# slow round (slew, capacitance, setup) is written but not run: on run t6
+# its repair saw the SPEF-annotated nets through wire-load models, and its
+# new buffers took setup from +0.09 to -0.29 ns and slew over the limit.
+# The ECO runs again when the base layout or the script changes.
 SIGNOFF        ?= signoff
 TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/mtr_top
 TOP_FINAL       = $(TOP_VARIANTS)/eco
@@ -208,12 +209,11 @@ top-eco: top-final
 	@sum=$$(cat $(TOP_ECO_INPUTS) | sha256sum | cut -c1-16); \
 	if [ "$(TOP_FROM)" != "eco" ] && [ "$$(cat $(TOP_FINAL)/.inputs_eco 2>/dev/null)" = "$$sum" ] && \
 	    [ -f $(TOP_FINAL)/6_final.gds ]; then echo "top-eco: up to date"; else \
-	    rm -rf $(TOP_VARIANTS)/eco_setup $(TOP_FINAL) && $(MAKE) -f $(MTR_ROOT)/flow/flow.mk top-eco-rounds && \
+	    rm -rf $(TOP_FINAL) && $(MAKE) -f $(MTR_ROOT)/flow/flow.mk top-eco-rounds && \
 	    echo $$sum > $(TOP_FINAL)/.inputs_eco; fi
 
 top-eco-rounds:
-	$(call top_eco_round,base,eco_setup,slow)
-	$(call top_eco_round,eco_setup,eco,fast)
+	$(call top_eco_round,base,eco,fast)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 
 top-clean:
