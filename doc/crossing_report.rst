@@ -1,4 +1,4 @@
-.. Written by 'make crossing-report' from the flat timing of partition run q10 and top run t5.
+.. Written by 'make crossing-report' from the flat timing of partition run q10 and top run t6.
 .. ===========================================================================
 .. crossing_report.rst
 .. Worst slack of the six clock crossings
@@ -20,12 +20,12 @@ slack of each crossing is given below in ns.
 =================== =========== =========== ========== ==========
 Crossing            Setup, slow Setup, fast Hold, slow Hold, fast
 =================== =========== =========== ========== ==========
-clk_smp to clk_half +0.527      +2.769      +0.039     -0.039
-clk_smp to clk_qtr  +0.532      +2.619      -0.006     -0.078
-clk_half to clk_smp -0.293      +2.669      +0.375     +0.125
-clk_half to clk_qtr +4.529      +8.095      +0.246     +0.083
-clk_qtr to clk_smp  +0.514      +3.138      +0.561     +0.170
-clk_qtr to clk_half +0.685      +6.535      +0.804     +0.284
+clk_smp to clk_half +0.711      +2.764      +0.039     -0.032
+clk_smp to clk_qtr  +0.776      +2.395      +0.037     -0.009
+clk_half to clk_smp +0.287      +2.876      +0.322     +0.081
+clk_half to clk_qtr +4.269      +7.915      +0.162     +0.028
+clk_qtr to clk_smp  +0.483      +3.389      +0.569     +0.166
+clk_qtr to clk_half +1.492      +6.905      +0.815     +0.286
 =================== =========== =========== ========== ==========
 
 The worst path of each crossing at the slow corner for setup and at the
@@ -34,17 +34,17 @@ fast corner for hold is listed below.
 =================== =========== ============================================================ ======================================================================
 Crossing            Check       Startpoint                                                   Endpoint
 =================== =========== ============================================================ ======================================================================
-clk_smp to clk_half setup, slow ``u_vloop.err_prev[27]$_DFF_PN0_/Q``                         ``u_vloop.pair[38]$_DFF_PN0_/D``
+clk_smp to clk_half setup, slow ``u_vloop.err_in[25]$_DFF_PN0_/Q``                           ``u_vloop.pair[27]$_DFF_PN0_/D``
 clk_smp to clk_half hold, fast  ``u_quad0/g_track[3].u_track.u_farrow/sum_4[9]$_DFF_PN0_/Q`` ``u_quad0/u_read/prime_pending$_DFF_PN0_/SCD``
-clk_smp to clk_qtr  setup, slow ``_42416_/Q``                                                ``u_solver.fit_offset[12]$_DFFE_PN0P_/D``
-clk_smp to clk_qtr  hold, fast  ``u_vloop.err_prev[13]$_DFF_PN0_/Q``                         ``u_solver.done_last[10]$_DFF_PN0_/SCD``
-clk_half to clk_smp setup, slow ``u_vloop.step[1]$_DFF_PN0_/Q``                              ``u_vloop.loop_phase[15]$_DFF_PN0_/D``
+clk_smp to clk_qtr  setup, slow ``u_vloop.loop_phase[15]$_DFF_PN0_/Q``                       ``u_regs.cfg_lock_thr[8]$_DFFE_PN0P_/SCD``
+clk_smp to clk_qtr  hold, fast  ``u_quad3/g_track[3].u_track.u_sync_det/search$_DFF_PN1_/Q`` ``u_quad3/drop_thr_q[5]$_DFF_PN0_/SCD``
+clk_half to clk_smp setup, slow ``u_vloop.step[2]$_DFF_PN0_/Q``                              ``u_vloop.loop_phase[15]$_DFF_PN0_/D``
 clk_half to clk_smp hold, fast  ``u_quad1/g_track[0].u_fifo/wr_data[11]$_DFF_PN0_/Q``        ``u_quad1/g_track[0].u_fifo/pair_data[11]$_DFFE_PN0P_/SCD``
-clk_half to clk_qtr setup, slow ``u_vloop.integ[17]$_DFF_PN0_/Q``                            ``u_regs.reg_rdata[5]$_DFFE_PN0P_/D``
-clk_half to clk_qtr hold, fast  ``u_quad3/nomark_count[1]$_DFFE_PN0P_/Q``                    ``u_quad3/nomark_seen[1]$_DFF_PN0_/D``
-clk_qtr to clk_smp  setup, slow ``u_quad0/off_shadow[1]$_DFF_PN0_/Q``                        ``u_quad0/g_track[0].u_track.u_phase_acc/offset_step[12]$_DFF_PN0_/D``
+clk_half to clk_qtr setup, slow ``u_vloop.integ[19]$_DFF_PN0_/Q``                            ``u_regs.reg_rdata[7]$_DFFE_PN0P_/D``
+clk_half to clk_qtr hold, fast  ``u_quad1/nomark_count[1]$_DFFE_PN0P_/Q``                    ``u_quad1/nomark_seen[1]$_DFF_PN0_/D``
+clk_qtr to clk_smp  setup, slow ``u_quad3/off_shadow[1]$_DFF_PN0_/Q``                        ``u_quad3/g_track[0].u_track.u_phase_acc/offset_step[12]$_DFF_PN0_/D``
 clk_qtr to clk_smp  hold, fast  ``u_quad2/drop_thr_q[3]$_DFF_PN0_/Q``                        ``u_quad2/stuff_count[10]$_DFFE_PN0P_/SCD``
-clk_qtr to clk_half setup, slow ``u_regs.cfg_kp[6]$_DFFE_PN0P_/Q``                           ``u_vloop.prop[11]$_DFF_PN0_/D``
+clk_qtr to clk_half setup, slow ``u_regs.cfg_kp[2]$_DFFE_PN0P_/Q``                           ``u_vloop.prop[11]$_DFF_PN0_/D``
 clk_qtr to clk_half hold, fast  ``u_quad0/nomark_seen[0]$_DFF_PN0_/Q``                       ``u_quad0/ovf_count[0]$_DFFE_PN0P_/SCD``
 =================== =========== ============================================================ ======================================================================
 
@@ -57,18 +57,20 @@ crossing relies on a divider phase.
 3. Inputs
 =========
 
-The flat timing read the files below, given with their times of change.
+The flat timing read the files below. Kit files are named from
+``$PDK_ROOT`` and ``$FLOW_HOME``, layouts by the run that built them and
+constraints by the commit that last changed them.
 
-=================== ====================================================================================================
-Changed (UTC)       File
-=================== ====================================================================================================
-1970-01-01 00:00:01 ``/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
-1970-01-01 00:00:01 ``/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
-1970-01-01 00:00:01 ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib``
-1970-01-01 00:00:01 ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib``
-2026-12-24 08:20:02 ``build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/6_final.spef``
-2026-12-24 08:19:53 ``build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/6_final.v``
-2026-12-24 10:31:56 ``build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base/6_final.spef``
-2026-12-24 10:31:47 ``build/flow/mtr_top/results/ihp-sg13g2/mtr_top/base/6_final.v``
-2026-12-24 00:32:49 ``constraints/mtr_top_func.sdc``
-=================== ====================================================================================================
+===================================================================================================== ==============
+File                                                                                                  Source
+===================================================================================================== ==============
+``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``                            ORFS platform
+``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib``                            ORFS platform
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib`` PDK
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib`` PDK
+``build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/6_final.spef``                                 run q10
+``build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base/6_final.v``                                    run q10
+``build/flow/mtr_top/results/ihp-sg13g2/mtr_top/eco/6_final.spef``                                    run t6
+``build/flow/mtr_top/results/ihp-sg13g2/mtr_top/eco/6_final.v``                                       run t6
+``constraints/mtr_top_func.sdc``                                                                      commit 98b1a05
+===================================================================================================== ==============

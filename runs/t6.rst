@@ -136,3 +136,34 @@ on scan hops, ``u_quad0/u_read/prime_pending`` (``clk_smp`` to
 ``clk_qtr``, -0.018 ns). The partition pins see ``clk_half`` about 0.1 ns
 after ``clk_smp``, which the partition's own hold margin does not cover on
 its shortest crossing hops.
+
+ECO
+---
+
+The ECO script was first run in two rounds, slow then fast. The slow
+round's ``repair_design`` saw the extracted nets through wire-load models
+(``EST-0027 no estimated parasitics``) and put 46 buffers on 111 nets.
+Extracted again, that layout read -0.29 ns of setup (TNS -1.11 ns), four
+pins over the slew limit and new buffers at 410 fF, against +0.09 ns and
+325 fF before. The first attempt also left five ``clk_smp`` trunk nets,
+which carry a non-default rule, open at their drivers after the router's
+rip-up, with no violation reported; sign-off's extraction found them
+(``5 of 28937 loaded nets have no or partial parasitics``). The ECO now
+routes those nets afresh, and only the fast round runs.
+
+The fast round on the base layout loaded the fast corner with sign-off's
+extraction and the flow constraints without the hold exceptions of the
+detector ports.
+
+::
+
+   before the ECO (fast)
+   worst slack min -0.06
+   [INFO RSZ-0046] Found 9 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% |  -0.058 |  -0.103 | u_quad0/det_ready
+   final |       0 |       9 |            0 |    +0.0% |   0.074 |   0.000 | u_solver.off_data[155]$_DFFE_PN0P_/SCD
+   [INFO FLW-0972] 26 nets routed again
+   [INFO FLW-0973] 0 rounds of antenna repair after the ECO route
+
+The round took about 8 minutes with its detailed route, and the final
+report and GDS of the ``eco`` variant 1.5 minutes more.
