@@ -588,7 +588,7 @@ Target               Result
 ``top-route``        detailed route with fill cells and antenna repair (``5_route.odb``)
 ``top-final``        final database, netlist, SPEF and GDS with the partitions merged
                      (``6_final.*``)
-``top-eco``          hold ECO on the routed top at the fast corner, and the final
+``top-eco``          two ECO rounds on the routed top, slow then fast, and the final
                      database, netlist, SPEF and GDS of the ``eco`` variant, which is
                      the top's result
 ``ci-quad-check``    constraint, macro and supply checks on the placed partition
@@ -634,26 +634,27 @@ the router routes around them.
 The top repairs at global route with the flow's own repair and
 incremental routes, which end in seconds once the trunks are off the
 centre column. The routed top then passes through an ECO stage
-(``top-eco``, ``flow/scripts/mtr_top_eco.tcl``). It reads sign-off's
-extraction of the layout at one corner, repairs on it, lets only new and
-resized cells move in legalization, removes the wires of every net whose
-pins changed or moved and of the non-default-rule trunk nets, and routes
-those nets again with an incremental global route and the detailed router.
-Without the trunk nets in that list, the router had left five of them open
-at their drivers with no violation reported. The round loads the fast
-corner and repairs hold with a margin of 0.05 ns. One corner is loaded a
-session, because with both loaded OpenSTA takes the slow corner's latency
-up to the divider into the divided clocks at the fast corner too. On the
-routed top of run t5, hold read -0.93 ns with both corners loaded and
--0.06 ns with the fast corner alone, as sign-off found. The flow's own
-repair at the tree and at global route loads both corners, so its hold
-figures for the divided clocks are not used.
+(``top-eco``, ``flow/scripts/mtr_top_eco.tcl``) in two rounds. Each round
+reads sign-off's extraction of the layout at one corner, repairs, lets only
+new and resized cells move in legalization, removes the wires of every net
+whose pins changed or moved and of the non-default-rule trunk nets, and
+routes those nets again with an incremental global route and the detailed
+router. Without the trunk nets in that list, the router had left five of
+them open at their drivers with no violation reported.
 
-The script also has a slow round for slew, capacitance and setup, which
-the flow does not run. On run t6 its repair saw the extracted nets through
+The first round loads the slow corner. Its ``repair_design`` reads the
+global-route estimate with a capacitance margin of 40 %, and its setup
+repair the extraction. On the extracted nets alone the repair fell back to
 wire-load models (EST-0027), and its 46 new buffers took setup from
-+0.09 ns to -0.29 ns and put four pins over the slew limit. The routed
-nets over 300 fF (nine in run t6) stay open.
++0.09 ns to -0.29 ns (run t6). The estimate lies below the extraction on
+long nets, which is why the margin is twice the flow's. The second round
+loads the fast corner and repairs hold with a margin of 0.05 ns. One
+corner is loaded a session, because with both loaded OpenSTA takes the
+slow corner's latency up to the divider into the divided clocks at the
+fast corner too. On the routed top of run t5, hold read -0.93 ns with both
+corners loaded and -0.06 ns with the fast corner alone, as sign-off found.
+The flow's own repair at the tree and at global route loads both corners,
+so its hold figures for the divided clocks are not used.
 
 The views are written from the final database and its SPEF, one corner in
 each session, because with several corners loaded every view takes the slow

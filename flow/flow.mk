@@ -182,26 +182,26 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# ECO on the routed top. Sign-off extracts the layout, the ECO script
-# repairs on those parasitics at one corner and routes the touched nets
-# again, and the flow's final report and GDS steps make 6_final of the eco
-# variant, the top's result. One round runs, at the fast corner (hold). A
-# slow round (slew, capacitance, setup) is written but not run: on run t6
-# its repair saw the SPEF-annotated nets through wire-load models, and its
-# new buffers took setup from +0.09 to -0.29 ns and slew over the limit.
-# The ECO runs again when the base layout or the script changes.
+# ECO on the routed top, in two rounds of one corner each. Sign-off
+# extracts the layout, the ECO script repairs at one corner and routes the
+# touched nets again, and the flow's final report makes 6_final of a new
+# variant: eco_setup from base at the slow corner (slew and capacitance on
+# the global-route estimate with a 40 % margin, then setup), then eco from
+# eco_setup at the fast corner (hold). The eco variant is the top's result,
+# with its GDS. The ECO runs again when the base layout or the script
+# changes.
 SIGNOFF        ?= signoff
 TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/mtr_top
 TOP_FINAL       = $(TOP_VARIANTS)/eco
 TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/mtr_top_eco.tcl $(MTR_ROOT)/flow/mtr_top/config.mk
 
-# $(call top_eco_round,FROM,TO,CORNER)
+# $(call top_eco_round,FROM,TO,CORNER,SETTINGS)
 define top_eco_round
 	$(SIGNOFF) run $(MTR_ROOT)/signoff/mtr_top.toml --only parasitics -D variant=$(1) -j $(FLOW_JOBS) \
 	    --out $(MTR_ROOT)/build/signoff/mtr_top_$(1)_parasitics
 	MTR_ECO_CORNER=$(3) MTR_ECO_FROM=$(TOP_VARIANTS)/$(1) MTR_ECO_SPEF=$(MTR_ROOT)/build/signoff/mtr_top_$(1)_parasitics/parasitics \
 	MTR_ECO_SETUP_MARGIN=0.05 MTR_ECO_HOLD_MARGIN=0.05 \
-	    $(TOP_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(TOP_SCRIPTS)/mtr_top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	    $(TOP_FLOW) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(TOP_SCRIPTS)/mtr_top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_FLOW) FLOW_VARIANT=$(2) do-6_report
 endef
 
@@ -209,11 +209,12 @@ top-eco: top-final
 	@sum=$$(cat $(TOP_ECO_INPUTS) | sha256sum | cut -c1-16); \
 	if [ "$(TOP_FROM)" != "eco" ] && [ "$$(cat $(TOP_FINAL)/.inputs_eco 2>/dev/null)" = "$$sum" ] && \
 	    [ -f $(TOP_FINAL)/6_final.gds ]; then echo "top-eco: up to date"; else \
-	    rm -rf $(TOP_FINAL) && $(MAKE) -f $(MTR_ROOT)/flow/flow.mk top-eco-rounds && \
+	    rm -rf $(TOP_VARIANTS)/eco_setup $(TOP_FINAL) && $(MAKE) -f $(MTR_ROOT)/flow/flow.mk top-eco-rounds && \
 	    echo $$sum > $(TOP_FINAL)/.inputs_eco; fi
 
 top-eco-rounds:
-	$(call top_eco_round,base,eco,fast)
+	$(call top_eco_round,base,eco_setup,slow,CAP_MARGIN=40)
+	$(call top_eco_round,eco_setup,eco,fast)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 
 top-clean:

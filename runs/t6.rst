@@ -140,20 +140,42 @@ its shortest crossing hops.
 ECO
 ---
 
-The ECO script was first run in two rounds, slow then fast. The slow
-round's ``repair_design`` saw the extracted nets through wire-load models
-(``EST-0027 no estimated parasitics``) and put 46 buffers on 111 nets.
-Extracted again, that layout read -0.29 ns of setup (TNS -1.11 ns), four
-pins over the slew limit and new buffers at 410 fF, against +0.09 ns and
-325 fF before. The first attempt also left five ``clk_smp`` trunk nets,
-which carry a non-default rule, open at their drivers after the router's
-rip-up, with no violation reported; sign-off's extraction found them
-(``5 of 28937 loaded nets have no or partial parasitics``). The ECO now
-routes those nets afresh, and only the fast round runs.
+The ECO was run four ways, each reading sign-off's extraction of the
+layout. The results are listed below, all at the slow corner on the
+extraction of the result, with the layout in ``build/flow/mtr_top``.
 
-The fast round on the base layout loaded the fast corner with sign-off's
-extraction and the flow constraints without the hold exceptions of the
-detector ports.
+=========================================== ============ ================ ===============================
+ECO                                         Setup, slow  Nets over 300 fF Other
+=========================================== ============ ================ ===============================
+none (base)                                 +0.09 ns     9 (325 fF)       hold -0.058 ns fast
+slow round on the extraction alone          -0.29 ns     6 (410 fF)       4 pins over the slew limit
+fast round alone (hold)                     +0.093 ns    9 (325 fF)       hold +0.074 ns, sign-off OPEN
+slow round on the estimate, 40 % margin     +0.10 ns     2 (340 fF)       no slew miss
+=========================================== ============ ================ ===============================
+
+The slow round on the extraction alone read the annotated nets through
+wire-load models (``EST-0027 no estimated parasitics``) and put 46 buffers
+on 111 nets without their wires. The same attempt left five ``clk_smp``
+trunk nets, which carry a non-default rule, open at their drivers after the
+router's rip-up, with no violation reported. Sign-off's extraction found
+them (``5 of 28937 loaded nets have no or partial parasitics``), and the
+ECO now routes those nets afresh.
+
+The slow round on the global-route estimate found 99 capacitance
+violations at the 40 % margin and put in 108 buffers, with no setup
+violation after them. Its result is the ``eco_setup`` variant, and the fast
+round runs on it.
+
+::
+
+   [INFO RSZ-0036] Found 99 capacitance violations.
+   [INFO RSZ-0038] Inserted 108 buffers in 114 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO FLW-0972] 217 nets routed again
+   [INFO FLW-0973] 1 rounds of antenna repair after the ECO route
+
+The fast round alone on the base layout, which sign-off judged OPEN with
+its figures recorded, is given below.
 
 ::
 
@@ -163,7 +185,3 @@ detector ports.
        0 |       0 |       0 |            0 |    +0.0% |  -0.058 |  -0.103 | u_quad0/det_ready
    final |       0 |       9 |            0 |    +0.0% |   0.074 |   0.000 | u_solver.off_data[155]$_DFFE_PN0P_/SCD
    [INFO FLW-0972] 26 nets routed again
-   [INFO FLW-0973] 0 rounds of antenna repair after the ECO route
-
-The round took about 8 minutes with its detailed route, and the final
-report and GDS of the ``eco`` variant 1.5 minutes more.

@@ -91,7 +91,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The repair reads the global-route estimate, because on the extracted nets
+# alone it fell back to wire-load models (EST-0027) and its buffers took
+# setup to -0.29 ns (run t6). The estimate lies below the extraction on
+# long nets, so this round runs with a capacitance margin of 40 %.
 if {$corner eq "slow"} {
+    estimate_parasitics -global_routing
     repair_design_helper
     repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -verbose
 } else {
