@@ -144,7 +144,7 @@ include flow/handoff.mk
 # The top is drawn with the partition's cells and SRAMs in each instance.
 # PICTURE_ODB can point at a copy of the top, because a new top run
 # rewrites its results folder.
-PICTURE_ODB      ?= $(TOP_RESULTS)/6_final.odb
+PICTURE_ODB      ?= $(TOP_FINAL)/6_final.odb
 PICTURE_QUAD_ODB ?= $(QUAD_RESULTS)/6_final.odb
 PICTURE_DIR      ?= build/picture
 PICTURE_LEF       = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

@@ -20,12 +20,12 @@ slack of each crossing is given below in ns.
 =================== =========== =========== ========== ==========
 Crossing            Setup, slow Setup, fast Hold, slow Hold, fast
 =================== =========== =========== ========== ==========
-clk_smp to clk_half +0.711      +2.764      +0.039     -0.032
-clk_smp to clk_qtr  +0.776      +2.395      +0.037     -0.009
-clk_half to clk_smp +0.287      +2.876      +0.322     +0.081
-clk_half to clk_qtr +4.269      +7.915      +0.162     +0.028
-clk_qtr to clk_smp  +0.483      +3.389      +0.569     +0.166
-clk_qtr to clk_half +1.492      +6.905      +0.815     +0.286
+clk_smp to clk_half +0.719      +2.765      +0.040     -0.031
+clk_smp to clk_qtr  +0.783      +2.400      +0.037     -0.009
+clk_half to clk_smp +0.302      +2.864      +0.322     +0.081
+clk_half to clk_qtr +4.245      +7.904      +0.161     +0.028
+clk_qtr to clk_smp  +0.482      +3.389      +0.569     +0.166
+clk_qtr to clk_half +1.495      +6.907      +0.816     +0.287
 =================== =========== =========== ========== ==========
 
 The worst path of each crossing at the slow corner for setup and at the

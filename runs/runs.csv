@@ -20,3 +20,4 @@ t4,mtr_top,0e2bebb,global route (stopped),0.06,0.00,-0.01,not converged,,,,"q9 v
 q10,mtr_quad,44d21f3,GDS and views,0.085,0.00,0.058,0,0,636446,51.96,"q9 placement; every padding chain of up to three cells tried: clk_qtr sd3+sd2+buf_2 to 1.716 ns against 1.796 (q9: 1.917); crossing skew in the partition 0.228 ns (q9: 0.418); replaces q9 under build/flow"
 t5,mtr_top,0e2bebb,detailed route and antenna repair,-0.63,-4.67,-0.17,0,,,,"q9 views; edge pins level with partition pins, reserve 0.4 / 0.3 / 0.1, forwarded-clock port hold left to one-corner timing, no incremental repair at global route; timing at global route with one corner loaded (hold at fast, 40 endpoints); detailed route 0 violations, 136 antenna nets before repair; sign-off not run"
 t6,mtr_top,98b1a05,GDS (base) and sign-off,0.09,0.00,-0.058 (fast; 4 endpoints),0,0,422733,,"q10 views; spine registers in four bands per clock with their own taps; trunks on own columns; flow repair at global route with incremental routes of 6 s; whole sign-off of the base: 27 pass, hold -0.058 ns on det_w_ready, 9 nets over 300 fF; flat clocks pass (crossing skew -0.351 to 0.281 ns slow, shift skew 0.365 ns)"
+t6e,mtr_top,98b1a05,ECO (slow then fast) and sign-off,0.099,0.00,0.073,0,0,425200,,"t6 with its two ECO rounds: 108 buffers on the global-route estimate at 40 % capacitance margin, 9 hold buffers at the fast corner; SIGNOFF OPEN, 29 checks pass, 2 nets over 300 fF (worst 342.9 fF); recorded in runs/signoff.csv; flat clocks pass, flat hold -0.031 ns on a partition scan hop"

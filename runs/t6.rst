@@ -185,3 +185,60 @@ its figures recorded, is given below.
        0 |       0 |       0 |            0 |    +0.0% |  -0.058 |  -0.103 | u_quad0/det_ready
    final |       0 |       9 |            0 |    +0.0% |   0.074 |   0.000 | u_solver.off_data[155]$_DFFE_PN0P_/SCD
    [INFO FLW-0972] 26 nets routed again
+
+Sign-off of the final top
+-------------------------
+
+The whole sign-off run on the ``eco`` variant (8 jobs, recorded with
+``--record``) ended OPEN. Every check passes but the capacitance items of
+``electrical``, which the pending row covers.
+
+::
+
+   OPEN  electrical   15 of 19 items passed, 90 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout9623/X 342.9 fF (at most 300), fanout9634/X 327.1 fF (at most 300)
+           fail capacitance/func/typ_1p20V_25C: 1 pins over; worst fanout9623/X 308.6 fF (at most 300)
+   PASS  slack        36 of 36 items passed, 90 s
+   SIGNOFF OPEN mtr_top (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+The figures before and after are listed below.
+
+============================ ================== ================== ==================
+Figure                       t5                 t6 base            t6 with ECO
+============================ ================== ================== ==================
+setup, slow                  -0.499 ns          +0.09 ns           +0.099 ns
+hold, all corners            -0.060 ns          -0.058 ns          +0.073 ns
+nets over 300 fF             13 (366 fF)        9 (325 fF)         2 (343 fF)
+slew misses                  1                  0                  0
+reset crossing               fail               pass               pass
+checks passed                26                 27                 29
+standard-cell area           414,052 um2        422,733 um2        425,200 um2
+power                        393 mW             394 mW             394 mW
+============================ ================== ================== ==================
+
+On the final layout the own checks give the figures below, with partition
+q10.
+
+=========================== ===================================================
+Check                       Result
+=========================== ===================================================
+``make flat-clocks``        pass in both modes and at both corners
+``make flat-timing``        setup +0.294 ns; hold -0.031 ns at the fast corner
+                            on the scan hop into ``u_quad0/u_read/prime_pending``
+``make crossing-report``    written, fails on the hold of ``clk_smp`` to
+                            ``clk_half`` (-0.031 ns) and ``clk_qtr`` (-0.009 ns)
+``make channels``           pass
+``make scan-sim``           pass, 20 chains, 19,792 flip-flops
+``make deliverable2``       pass, four Verilator starts
+``make handoff-views``      every view of both levels, read back without a
+                            warning by ``make handoff-check``
+``make interface-check``    pass
+=========================== ===================================================
+
+Deliverable 2 also ran four-state in Icarus (``D2_SIM=icarus``) on the
+routed netlist of the fast round alone (the layout that preceded the final
+one by the slow round) and passed. It was not repeated on the final
+netlist.
+
+Not run on the final layout: the stricter antenna deck of the kit's rules,
+and a release run from a clean checkout.

@@ -10,39 +10,42 @@ ports deliver the 16 streams aligned in content and in time. The block is
 built in two levels: the partition `mtr_quad` (four tracks, four SRAMs) is
 hardened once and placed four times around the spine in the top `mtr_top`.
 
-![Routed top, run t5](doc/layout_top.png)
+![Routed top, run t6](doc/layout_top.png)
 
-The picture shows the floorplan of the routed top of run t5: the four
-partitions with their SRAMs, standard-cell density, the spine, the port
-buffers in the edge channels and the clock trunks, with the supply straps
-dimmed. It is made by `make picture` (`scripts/layout_picture.py`).
+The picture shows the floorplan of the final top of run t6: the four
+partitions of run q10 with their SRAMs, standard-cell density, the spine,
+the port buffers in the edge channels and the clock trunks, with the supply
+straps dimmed. It is made by `make picture` (`scripts/layout_picture.py`).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measurement. The RTL is that of commit 98b1a05 (the frozen RTL of 0e2bebb
 with two changes from sign-off reports, listed below), the bench that of
-commit 8a8d751, the partition is run q10 and the top run t6, each named in
-`runs/runs.csv`. `mtr_quad` is signed off; `mtr_top` is not.
+commit 8a8d751, the partition is run q10 and the top run t6 with its two
+ECO rounds, each named in `runs/runs.csv`. `mtr_quad` is signed off;
+`mtr_top` is not (SIGNOFF OPEN on two routed nets over their capacitance
+limit).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 samples per sample clock | 16.000 | bench `workload` |
 | Velocity loop latency | at most 22 `clk_smp` | 17 | RTL stage count, Samburu-MTR Velocity Loop |
 | Solve-and-update latency | at most 30 `clk_qtr` | 25 by stage count, 26.9 measured at the ports | bench `latency` |
-| Setup, slow corner, 3 % uncertainty | slack >= 0 | partition +0.068 ns (q10); top +0.09 ns (t6 base); flat +0.287 ns (t6 base with q10) | `signoff`, `make flat-timing` |
-| Hold, slow and fast, 50 ps | slack >= 0 | partition +0.041 ns (q10); top -0.058 ns fast on `det_w_ready` (t6 base); flat -0.117 ns fast | `signoff`, `make flat-timing` |
-| Insertion delay, synchronous clocks | at most 5.1 ns | 3.747 ns flat, slow (t6 base with q10) | `make flat-clocks` |
-| Skew in a domain | 0.6 ns | 0.308 ns in `func`, 0.365 ns for `clk_smp` in `shift`, slow (t6 base with q10); partition 0.222 ns (q10) | `make flat-clocks`, `make quad-clocks` |
-| Skew at crossing registers | 0.5 ns | -0.351 to 0.281 ns slow (t6 base with q10); partition 0.228 ns (q10) | `make flat-clocks`, `make quad-clocks` |
+| Setup, slow corner, 3 % uncertainty | slack >= 0 | partition +0.068 ns (q10); top +0.099 ns (t6); flat +0.294 ns (t6 with q10) | `signoff`, `make flat-timing` |
+| Hold, slow and fast, 50 ps | slack >= 0 | partition +0.041 ns (q10); top +0.073 ns (t6); flat -0.031 ns fast on one partition scan hop | `signoff`, `make flat-timing` |
+| Insertion delay, synchronous clocks | at most 5.1 ns | 3.75 ns flat, slow (t6 with q10) | `make flat-clocks` |
+| Skew in a domain | 0.6 ns | at most 0.31 ns in `func` and 0.37 ns in `shift`, slow (t6 with q10); partition 0.222 ns (q10) | `make flat-clocks`, `make quad-clocks` |
+| Skew at crossing registers | 0.5 ns | -0.35 to 0.28 ns slow (t6 with q10); partition 0.228 ns (q10) | `make flat-clocks`, `make quad-clocks` |
 | Partition utilization | 52 % (50 to 54 %) routed | 51.96 % (q10) | `make quad-utilization` |
-| Channels | at most 25 um | 15.12 to 22.68 um (t5) | `make channels` |
+| Channels | at most 25 um | 15.12 to 22.68 um (t6) | `make channels` |
 | Outline | 1.2:1, at most 7,928,348 um2 | 3084.48 x 2570.40 um, 7,928,300 um2 | `signoff` goal `die_area_um2` |
-| Static IR drop | 1.5 % per level | partition 0.27 % (q10), top 0.19 % (t5) | `signoff` |
+| Static IR drop | 1.5 % per level | partition 0.27 % (q10), top 0.19 % (t6) | `signoff` |
+| Capacitance | 300 fF | partition passes; top 2 nets over, worst 342.9 fF (t6) | `signoff` |
 | Partition size | 17,000 cells (estimate) | 38,337 synthesized, 42,875 routed | q10 |
-| Spine size | 15,000 cells (estimate) | 23,666 synthesized, 29,838 routed | t6 |
-| Deliverable 1 | crossing report | `doc/crossing_report.rst`, still from t5 with q10 | `make crossing-report` |
-| Deliverable 2 | scan-netlist simulation | pass on the routed top of t5 | `make deliverable2` |
+| Spine size | 15,000 cells (estimate) | 23,666 synthesized, 425,200 um2 routed | t6 |
+| Deliverable 1 | crossing report | `doc/crossing_report.rst` (t6 with q10), fails on the two flat hold misses | `make crossing-report` |
+| Deliverable 2 | scan-netlist simulation | pass on the final routed top (Verilator, four starts); four-state (Icarus) pass on the routed top before its slow ECO round | `make deliverable2` |
 
 ## State
 
@@ -53,30 +56,32 @@ Closed:
   synthesized and final netlists of both levels.
 - `mtr_quad` (run q10): **SIGNOFF PASS**, 28 checks, mutants 26 of 30 and
   15 of 20, figures recorded in `runs/signoff.csv`.
-- `mtr_top` (run t6, base layout before its ECO): 27 checks pass, the
-  reset crossing, setup at every corner, slew, DRC, LVS, IR drop, the
-  outline goal, mutants and coverage among them.
-- Flat clocks of t6 with q10: insertion delay, skew in each domain and at
-  crossings pass in both modes and at both corners.
+- `mtr_top` (run t6 with its ECO): 29 checks pass, among them setup and
+  hold at every corner and mode, the reset crossing, DRC, LVS, IR drop,
+  mutants, coverage, levels and the outline goal; figures recorded.
+- Flat clocks pass in both modes and at both corners. Scan flush of 20
+  chains (19,792 flip-flops), deliverable 2, channels, the hand-off views
+  of both levels with their read-back, and the interface check pass on the
+  final layouts.
 - CI runs its nine parts at once, the partition's mutants included: 14
   minutes on a clean clone with an empty HOME (trial at commit cac0b21).
 
-Open (each with its figure in `signoff/pending` or above):
-- `mtr_top` hold: -0.058 ns at the fast corner on `det_w_ready` into the
-  partitions, and 9 routed nets over 300 fF (worst 325 fF). The ECO stage
-  `top-eco` repairs both; its result has not yet been signed off.
-- Flat hold: the detector-ready miss above, and -0.032 ns on the scan hop
-  into `u_quad0/u_read/prime_pending` (`clk_smp` to `clk_half`), where the
-  partition pins see `clk_half` about 0.1 ns after `clk_smp`.
-- The top's figures are not yet recorded in `runs/signoff.csv`.
-- The crossing report, deliverable 2, the scan flush and the hand-off
-  views have still to be run on the final top.
+Open (each with its figure in `signoff/pending`):
+- `mtr_top` electrical: two routed nets over 300 fF (342.9 and 327.1 fF at
+  the slow corner, one at typical), after three attempts; the cause is
+  long routed nets above the global-route estimate.
+- Flat hold -0.031 ns at the fast corner on the scan hop into
+  `u_quad0/u_read/prime_pending` (`clk_smp` to `clk_half`), and -0.009 ns
+  from `clk_smp` to `clk_qtr`. The partition pins see `clk_half` about
+  0.1 ns after `clk_smp`. The crossing report fails on these two.
+- The release run from a clean checkout (`make signoff`) has not been made.
 - The solver's own clamp of the offset to 0x0BFF can never act, because
   the register file already limits OFF_CLAMP to that value.
 - Loop pull-in is below 0.5 %, so speed steps above 0.3 % must be ramped;
   roll-off 0.10 with amplitude 32 below the top rate is a listed miss.
 
-Figures are from commit cac0b21 and the runs named in `runs/runs.csv`.
+Figures are from commit 90f2422 onward and the runs named in
+`runs/runs.csv`, with the record of the top in `runs/t6.rst`.
 
 ### RTL freeze
 
