@@ -80,7 +80,7 @@ Open (each with its figure in `signoff/pending`):
 - Loop pull-in is below 0.5 %, so speed steps above 0.3 % must be ramped;
   roll-off 0.10 with amplitude 32 below the top rate is a listed miss.
 
-Figures are from commit 90f2422 onward and the runs named in
+Figures are from commit 56a1d12 and the runs named in
 `runs/runs.csv`, with the record of the top in `runs/t6.rst`.
 
 ### RTL freeze
