@@ -471,12 +471,13 @@ starved at a fill of 896                         none in practice: such a fill i
 6. Coverage
 ===========
 
-The coverage check of each level runs all eleven runs on the RTL and counts
+The coverage check of each level runs all twelve runs on the RTL and counts
 lines and branches over the modules of the level, each module once. Both
-levels pass on the RTL of commit 0e2bebb with the testbench of commit
-48b2a14, as listed below. The bar is 90 % of lines and 90 % of branches, and
-no exclusion is used. The wall times are those of ``make coverage`` with
-three jobs, 3 min 37 s for both levels.
+levels pass on the RTL of commit 98b1a05 with the testbench of commit
+8a8d751, in the whole sign-off runs of q10 and t6, with the figures listed
+below, which equal those of the eleven runs of commit 48b2a14. The bar is
+90 % of lines and 90 % of branches, and no exclusion is used. The wall
+times are those of ``make coverage`` with three jobs on the eleven runs.
 
 ======== =================== =================== ===========
 Level    Lines               Branches            Wall time
