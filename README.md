@@ -63,8 +63,8 @@ Closed:
   chains (19,792 flip-flops), deliverable 2, channels, the hand-off views
   of both levels with their read-back, and the interface check pass on the
   final layouts.
-- CI runs its nine parts at once, the partition's mutants included: 14
-  minutes on a clean clone with an empty HOME (trial at commit cac0b21).
+- CI runs its nine parts at once, the partition's mutants included: 8 min
+  25 s on a clean clone with an empty HOME (trial at commit 3a3e377).
 
 Open (each with its figure in `signoff/pending`):
 - `mtr_top` electrical: two routed nets over 300 fF (342.9 and 327.1 fF at
@@ -75,6 +75,7 @@ Open (each with its figure in `signoff/pending`):
   from `clk_smp` to `clk_qtr`. The partition pins see `clk_half` about
   0.1 ns after `clk_smp`. The crossing report fails on these two.
 - The release run from a clean checkout (`make signoff`) has not been made.
+- The integration notes still give the figures of run t5.
 - The solver's own clamp of the offset to 0x0BFF can never act, because
   the register file already limits OFF_CLAMP to that value.
 - Loop pull-in is below 0.5 %, so speed steps above 0.3 % must be ramped;
@@ -108,8 +109,8 @@ The test command is `make ci`. It lints the RTL, runs the benches, the
 mutants and the coverage of both levels under `signoff`, takes `mtr_quad`
 through placement with the constraint and floorplan checks, and runs
 `signoff run --early` on both levels. Its nine parts run at once, each with
-its log in `build/ci`. A trial on a clean clone with an empty HOME took 14
-minutes (commit cac0b21, thread counts halved beside other jobs).
+its log in `build/ci`. A trial of `.ci/run` on a clean clone with an empty
+HOME took 8 min 25 s on the idle 15-core machine (commit 3a3e377).
 
 | Command | Result |
 |---|---|
