@@ -109,27 +109,65 @@ early-top: top-synth
 # Sign-off of both levels from a clean checkout
 # ----------------------------------------------------------------------------
 
-# The layout of each level is built first and stops the target if it
-# fails. Every check then runs, and the target fails at the end if any
-# check failed, so one run lists every miss. A level passes only with
-# SIGNOFF PASS: an OPEN verdict leaves it open.
-SIGNOFF_JOBS ?= 8
-OWN_CHECKS = quad-utilization quad-clocks channels flat-timing flat-clocks crossing-report \
-             xcheck scan-sim deliverable2
+# The partition's layout is built first and stops the target if it fails.
+# Its sign-off and own checks then run beside the top's layout, and once
+# that is built, the top's sign-off beside its own checks, so that the two
+# long runs overlap. Each part writes its log to build/signoff, a failed
+# part stops no other one except those that need its layout, and the target
+# fails at the end if any part failed, so one run lists every miss. A level
+# passes only with SIGNOFF PASS: an OPEN verdict leaves it open.
+SIGNOFF_JOBS      ?= 8
+QUAD_SIGNOFF_JOBS ?= 6
+SIGNOFF_PARTS      = build/signoff/parts
+OWN_CHECKS_QUAD    = quad-utilization quad-clocks
+OWN_CHECKS_TOP     = xcheck channels flat-timing flat-clocks crossing-report scan-sim deliverable2 deliverable2-fourstate
+OWN_CHECKS         = $(OWN_CHECKS_QUAD) $(OWN_CHECKS_TOP)
+
+.PHONY: signoff-parts signoff-level-mtr_quad signoff-level-mtr_top signoff-top-layout \
+        signoff-checks-quad signoff-checks-top
 
 signoff:
-	$(MAKE) -f flow/flow.mk quad-views top-eco FLOW_JOBS=$(SIGNOFF_JOBS)
-	@failed=""; \
-	for level in mtr_quad mtr_top; do \
-	    mkdir -p build/signoff; \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level | tee build/signoff/$$level.log; \
-	    grep -q "^SIGNOFF PASS" build/signoff/$$level.log || failed="$$failed $$level"; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	$(MAKE) -f flow/flow.mk quad-views FLOW_JOBS=$(SIGNOFF_JOBS)
+	@rm -rf $(SIGNOFF_PARTS); mkdir -p $(SIGNOFF_PARTS); \
+	$(MAKE) --no-print-directory -k -j 5 signoff-parts; \
+	failed=$$(cat $(SIGNOFF_PARTS)/failed 2>/dev/null | tr '\n' ' '); \
+	for level in mtr_quad mtr_top; do grep -h "^SIGNOFF " build/signoff/$$level.log 2>/dev/null; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every level and own check passed"
+
+signoff-parts: signoff-level-mtr_quad signoff-checks-quad signoff-level-mtr_top signoff-checks-top
+
+signoff-top-layout:
+	@$(MAKE) -f flow/flow.mk top-eco FLOW_JOBS=$(SIGNOFF_JOBS) > build/signoff/top_layout.log 2>&1 || \
+	    { echo top-layout >> $(SIGNOFF_PARTS)/failed; tail -30 build/signoff/top_layout.log; exit 1; }
+
+# $(call signoff_level,NAME,CORES)
+define signoff_level
+	@$(SIGNOFF) run signoff/$(1).toml -j $(2) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	grep -q "^SIGNOFF PASS" build/signoff/$(1).log || { echo $(1) >> $(SIGNOFF_PARTS)/failed; }; \
+	tail -3 build/signoff/$(1).log
+endef
+
+# $(call signoff_checks,CHECKS)
+define signoff_checks
+	@for check in $(1); do \
+	    $(MAKE) --no-print-directory $$check > build/signoff/check_$$check.log 2>&1 \
+	        && echo "own check $$check: pass" \
+	        || { echo "own check $$check: FAIL (build/signoff/check_$$check.log)"; echo $$check >> $(SIGNOFF_PARTS)/failed; }; \
+	done
+endef
+
+signoff-level-mtr_quad:
+	$(call signoff_level,mtr_quad,$(QUAD_SIGNOFF_JOBS))
+
+signoff-level-mtr_top: signoff-top-layout
+	$(call signoff_level,mtr_top,$(SIGNOFF_JOBS))
+
+signoff-checks-quad:
+	$(call signoff_checks,$(OWN_CHECKS_QUAD))
+
+signoff-checks-top: signoff-top-layout
+	$(call signoff_checks,$(OWN_CHECKS_TOP))
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -146,7 +146,7 @@ TOP_FLOORPLAN_INPUTS = $(MTR_ROOT)/flow/mtr_top/config.mk $(MTR_ROOT)/constraint
 TOP_PLACE_INPUTS     = $(addprefix $(TOP_SCRIPTS)/,mtr_top_post_gpl.tcl mtr_top_pin_align.tcl mtr_top_port_buffers.tcl \
                        mtr_top_clock_cells.tcl mtr_top_scan_stitch.tcl)
 TOP_CTS_INPUTS       = $(QUAD_RESULTS)/mtr_quad_slow.lib $(QUAD_RESULTS)/mtr_quad_fast.lib \
-                       $(addprefix $(TOP_SCRIPTS)/,mtr_top_trunks.tcl mtr_top_post_cts.tcl)
+                       $(addprefix $(TOP_SCRIPTS)/,mtr_top_trunks.tcl mtr_top_post_cts.tcl mtr_top_pin_arrivals.tcl)
 TOP_ROUTE_INPUTS     = $(addprefix $(TOP_SCRIPTS)/,mtr_top_pre_grt.tcl mtr_top_post_grt.tcl mtr_top_fill.tcl mtr_top_post_drt.tcl)
 
 # $(call top_restart,STAGE,INPUTS,CLEAN TARGETS)

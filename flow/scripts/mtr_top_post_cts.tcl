@@ -144,6 +144,179 @@ proc unpad_tap {tap inst} {
 }
 
 set ::mtr_pad_count 0
+
+# ----------------------------------------------------------------------------
+# Partition pins
+# ----------------------------------------------------------------------------
+
+# The partition is signed off with its three clocks arriving together at
+# its pins. The divider's flip-flop puts clk_half behind clk_smp, and flat
+# timing of run t6 found the partition pins seeing clk_half 0.11 ns after
+# clk_smp and 0.06 ns after clk_qtr at the slow corner, which failed hold
+# on the partition's shortest scan hops from clk_smp to clk_half (-0.031 ns)
+# and to clk_qtr (-0.009 ns) at the fast corner. The clk_smp and clk_qtr
+# trunks to each side's partition pins are therefore padded ahead of their
+# first buffer to the mean clk_half arrival at that side's pins, at both
+# corners. The spine taps below follow the padded pins.
+proc side_pins {root side} {
+    set block [ord::get_db_block]
+    set net [$block findNet "clk_${root}_${side}_pins"]
+    if {$net eq "NULL"} {
+        utl::error FLW 996 "no net clk_${root}_${side}_pins"
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $pins] != 2} {
+        utl::error FLW 996 "clk_${root}_${side}_pins reaches [llength $pins] partition pins, not 2"
+    }
+    return $pins
+}
+
+# Arrivals at every partition pin from one session a corner, on a copy of
+# this database (mtr_top_pin_arrivals.tcl): a dict of pin, corner and ns.
+proc single_corner_arrivals {label} {
+    set odb "$::env(RESULTS_DIR)/4_1_cts_arrivals.odb"
+    set sdc "$::env(RESULTS_DIR)/4_1_cts_arrivals.sdc"
+    write_db $odb
+    write_sdc $sdc
+    set arrivals {}
+    set corners $::env(CORNERS)
+    foreach corner {slow fast} {
+        set ::env(CORNERS) $corner
+        set ::env(MTR_ARRIVAL_ODB) $odb
+        set ::env(MTR_ARRIVAL_SDC) $sdc
+        set failed [catch {exec $::env(OPENROAD_EXE) -no_splash -threads 2 -exit \
+            $::env(MTR_SCRIPTS)/mtr_top_pin_arrivals.tcl 2>@1} output]
+        set ::env(CORNERS) $corners
+        if {$failed || [string first "ARRIVALS DONE" $output] < 0} {
+            utl::error FLW 983 "$label: arrivals at $corner failed: [string range $output end-2000 end]"
+        }
+        foreach line [split $output "\n"] {
+            if {[lindex $line 0] eq "ARRIVAL"} {
+                dict set arrivals [lindex $line 1] [lindex $line 3] [lindex $line 4]
+            }
+        }
+    }
+    file delete $odb $sdc
+    if {[dict size $arrivals] != 12} {
+        utl::error FLW 983 "$label: [dict size $arrivals] partition pins read, not 12"
+    }
+    return $arrivals
+}
+
+# Mean arrival at a list of pins in this session, both corners, with the
+# correction of each clock for the corners' mixing
+proc pins_mean {clock pins} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set means {}
+    foreach corner {slow fast} {
+        set sum 0.0
+        foreach pin $pins {
+            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            set sum [expr {$sum + [dict get $found $clock $corner]}]
+        }
+        dict set means $corner [expr {[sta::time_sta_ui [expr {$sum / [llength $pins]}]] + \
+            [dict get $::mtr_mixing $clock $corner]}]
+    }
+    return $means
+}
+
+proc pins_error {clock pins targets} {
+    set means [pins_mean $clock $pins]
+    set worst 0.0
+    foreach corner {slow fast} {
+        set worst [expr {max($worst, abs([dict get $targets $corner] - [dict get $means $corner]))}]
+    }
+    return [list $worst [dict get $means slow] [dict get $means fast]]
+}
+
+# The correction of each clock: one-corner arrival less this session's, as
+# a mean over the four partition pins. It lies upstream of every padding
+# cell, in the divided clocks' source latency, so it is taken once.
+set ::mtr_mixing {}
+foreach clock {clk_smp clk_half clk_qtr} {
+    foreach corner {slow fast} {
+        dict set ::mtr_mixing $clock $corner 0.0
+    }
+}
+set true_arrivals [single_corner_arrivals "before padding"]
+foreach clock {clk_smp clk_half clk_qtr} {
+    set pins [lmap quad {u_quad0 u_quad1 u_quad2 u_quad3} {get_pins $quad/$clock}]
+    set session [pins_mean $clock $pins]
+    foreach corner {slow fast} {
+        set sum 0.0
+        foreach quad {u_quad0 u_quad1 u_quad2 u_quad3} {
+            set sum [expr {$sum + [dict get $true_arrivals $quad/$clock $corner]}]
+        }
+        dict set ::mtr_mixing $clock $corner [expr {$sum / 4 - [dict get $session $corner]}]
+    }
+    utl::info FLW 984 [format "%s at the partition pins: %.3f / %.3f ns with one corner loaded, %+.3f / %+.3f ns from this session" \
+        $clock [expr {[dict get $session slow] + [dict get $::mtr_mixing $clock slow]}] \
+        [expr {[dict get $session fast] + [dict get $::mtr_mixing $clock fast]}] \
+        [dict get $::mtr_mixing $clock slow] [dict get $::mtr_mixing $clock fast]]
+}
+
+foreach side {north south} {
+    set targets [pins_mean clk_half [side_pins half $side]]
+    foreach root {smp qtr} {
+        set clock "clk_$root"
+        set pins [side_pins $root $side]
+        set first [$block findInst "clk_${root}_${side}_buffer_1"]
+        if {$first eq "NULL"} {
+            utl::error FLW 996 "no trunk buffer clk_${root}_${side}_buffer_1"
+        }
+        lassign [pins_error $clock $pins $targets] error slow fast
+        utl::info FLW 997 [format "%s %s pins at %.3f / %.3f ns, clk_half at %.3f / %.3f ns (slow / fast)" \
+            $clock $side $slow $fast [dict get $targets slow] [dict get $targets fast]]
+        set cells 0
+        while {1} {
+            set best ""
+            set best_error $error
+            foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_buf_1} {
+                set inst [pad_tap $first $cell]
+                set trial [lindex [pins_error $clock $pins $targets] 0]
+                unpad_tap $first $inst
+                if {$trial < $best_error} {
+                    set best $cell
+                    set best_error $trial
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            pad_tap $first $best
+            lassign [pins_error $clock $pins $targets] error slow fast
+            incr cells
+            utl::info FLW 997 [format "%s %s pins padded with %s, %.3f / %.3f ns" $clock $side $best $slow $fast]
+        }
+        utl::info FLW 998 [format "%s %s pins: %d padding cells, %.3f / %.3f ns against clk_half %.3f / %.3f ns" \
+            $clock $side $cells $slow $fast [dict get $targets slow] [dict get $targets fast]]
+    }
+}
+
+# The padded pins read again with one corner loaded, for the log
+set true_arrivals [single_corner_arrivals "after padding"]
+foreach corner {slow fast} {
+    set line "partition pins at $corner with one corner loaded:"
+    foreach clock {clk_smp clk_half clk_qtr} {
+        set sum 0.0
+        foreach quad {u_quad0 u_quad1 u_quad2 u_quad3} {
+            set sum [expr {$sum + [dict get $true_arrivals $quad/$clock $corner]}]
+        }
+        append line [format " %s %.3f ns" $clock [expr {$sum / 4}]]
+    }
+    utl::info FLW 999 $line
+}
+
+# ----------------------------------------------------------------------------
+# Spine taps
+# ----------------------------------------------------------------------------
+
 foreach {root name} $::mtr_taps {
     set clock "clk_$root"
     set tap [$block findInst $name]

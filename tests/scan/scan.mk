@@ -3,7 +3,7 @@
 # Scan flush and deliverable 2 on the routed netlists
 # ============================================================================
 
-.PHONY: scan-sim scan-sim-broken deliverable2 deliverable2-late
+.PHONY: scan-sim scan-sim-broken deliverable2 deliverable2-late deliverable2-fourstate
 
 # Every partition and top chain flushed in shift mode
 scan-sim:
@@ -20,3 +20,7 @@ scan-sim-broken:
 
 deliverable2-late:
 	sh tests/deliverable2/run.sh --late-apply | grep "D2 FAIL offsets of tracks"
+
+# Deliverable 2 once four-state, in Icarus, about 16 minutes
+deliverable2-fourstate:
+	D2_SIM=icarus sh tests/deliverable2/run.sh
