@@ -137,8 +137,10 @@ signoff:
 
 signoff-parts: signoff-level-mtr_quad signoff-checks-quad signoff-level-mtr_top signoff-checks-top
 
+# The flow's and the checks' own makes run serially: given the parts' job
+# server, ORFS looked for its floorplan constraints before writing them.
 signoff-top-layout:
-	@$(MAKE) -f flow/flow.mk top-eco FLOW_JOBS=$(SIGNOFF_JOBS) > build/signoff/top_layout.log 2>&1 || \
+	@MAKEFLAGS= $(MAKE) -j1 -f flow/flow.mk top-eco FLOW_JOBS=$(SIGNOFF_JOBS) > build/signoff/top_layout.log 2>&1 || \
 	    { echo top-layout >> $(SIGNOFF_PARTS)/failed; tail -30 build/signoff/top_layout.log; exit 1; }
 
 # $(call signoff_level,NAME,CORES)
@@ -151,7 +153,7 @@ endef
 # $(call signoff_checks,CHECKS)
 define signoff_checks
 	@for check in $(1); do \
-	    $(MAKE) --no-print-directory $$check > build/signoff/check_$$check.log 2>&1 \
+	    MAKEFLAGS= $(MAKE) -j1 --no-print-directory $$check > build/signoff/check_$$check.log 2>&1 \
 	        && echo "own check $$check: pass" \
 	        || { echo "own check $$check: FAIL (build/signoff/check_$$check.log)"; echo $$check >> $(SIGNOFF_PARTS)/failed; }; \
 	done
