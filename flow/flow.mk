@@ -182,14 +182,15 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# ECO on the routed top, in two rounds of one corner each. Sign-off
+# ECO on the routed top, in three rounds of one corner each. Sign-off
 # extracts the layout, the ECO script repairs at one corner and routes the
 # touched nets again, and the flow's final report makes 6_final of a new
 # variant: eco_setup from base at the slow corner (slew and capacitance on
-# the global-route estimate with a 40 % margin, then setup), then eco from
-# eco_setup at the fast corner (hold). The eco variant is the top's result,
-# with its GDS. The ECO runs again when the base layout or the script
-# changes.
+# the global-route estimate with a 40 % margin, then setup), eco_size from
+# eco_setup at the slow corner (setup by sizing alone, on the extraction),
+# then eco from eco_size at the fast corner (hold). The eco variant is the
+# top's result, with its GDS. The ECO runs again when the base layout or the
+# script changes.
 SIGNOFF        ?= signoff
 TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/mtr_top
 TOP_FINAL       = $(TOP_VARIANTS)/eco
@@ -209,12 +210,14 @@ top-eco: top-final
 	@sum=$$(cat $(TOP_ECO_INPUTS) | sha256sum | cut -c1-16); \
 	if [ "$(TOP_FROM)" != "eco" ] && [ "$$(cat $(TOP_FINAL)/.inputs_eco 2>/dev/null)" = "$$sum" ] && \
 	    [ -f $(TOP_FINAL)/6_final.gds ]; then echo "top-eco: up to date"; else \
-	    rm -rf $(TOP_VARIANTS)/eco_setup $(TOP_FINAL) && $(MAKE) -f $(MTR_ROOT)/flow/flow.mk top-eco-rounds && \
+	    rm -rf $(TOP_VARIANTS)/eco_setup $(TOP_VARIANTS)/eco_size $(TOP_FINAL) && \
+	    $(MAKE) -f $(MTR_ROOT)/flow/flow.mk top-eco-rounds && \
 	    echo $$sum > $(TOP_FINAL)/.inputs_eco; fi
 
 top-eco-rounds:
 	$(call top_eco_round,base,eco_setup,slow,CAP_MARGIN=40)
-	$(call top_eco_round,eco_setup,eco,fast)
+	$(call top_eco_round,eco_setup,eco_size,slow,MTR_ECO_SIZING=1)
+	$(call top_eco_round,eco_size,eco,fast)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 
 top-clean:

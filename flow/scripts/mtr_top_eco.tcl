@@ -11,8 +11,8 @@
 # One corner is loaded a session. With both loaded, the divided clocks took
 # the slow corner's latency up to the divider at the fast corner too, and
 # hold read -0.93 ns where sign-off found -0.06 ns (run t5). A slow session
-# therefore repairs slew, capacitance and setup, and a fast session after
-# it repairs hold.
+# therefore repairs slew, capacitance and setup, a second slow session sizes
+# for setup on the extraction, and a fast session after them repairs hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set corner  $::env(MTR_ECO_CORNER)
@@ -95,7 +95,14 @@ global_route -start_incremental
 # alone it fell back to wire-load models (EST-0027) and its buffers took
 # setup to -0.29 ns (run t6). The estimate lies below the extraction on
 # long nets, so this round runs with a capacitance margin of 40 %.
-if {$corner eq "slow"} {
+# The buffers of that round drive nets that had only a placement estimate,
+# and some route long: a sg13g2_buf_1 on 354 fF took setup to -0.20 ns in
+# sign-off (run t7). A second slow round therefore repairs setup on the
+# extraction by sizing alone, which keeps every net and its parasitics.
+if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
+    repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -verbose
+} elseif {$corner eq "slow"} {
     estimate_parasitics -global_routing
     repair_design_helper
     repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -verbose
