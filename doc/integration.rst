@@ -16,21 +16,25 @@ contains every cell of the block, the partitions' SRAMs included. Signals are
 routed on Metal1 to TopMetal1. TopMetal2 carries the supply straps only. The
 outline is given below.
 
-=========================== ============================== ====================================
-Figure                      Value                          Source
-=========================== ============================== ====================================
-die                         3084.48 x 2570.40 um, 1.2:1    Samburu-MTR Physical Implementation, section 3.1
-area                        7.928 mm2                      same
-partitions                  four of 1360.32 x 1254.96 um   run q10
-standard cells of the spine 29,436 (414,052 um2)           run t5
-signal pins                 826 on all four edges          run t5, pin report
-supply pins                 VDD and VSS on TopMetal2       run t5, pin report
-=========================== ============================== ====================================
+=========================== ================================ ====================================
+Figure                      Value                            Source
+=========================== ================================ ====================================
+die                         3084.48 x 2570.40 um, 1.2:1      run t7, pin report (Samburu-MTR
+                                                             Physical Implementation, section 3.1)
+area                        7.928 mm2                        run t7
+partitions                  four of 1360.32 x 1254.96 um     run q10, LEF
+standard cells of the spine 30,084 (426,025 um2), fill       run t7
+                            aside, 2,119 of them antenna
+                            diodes
+signal pins                 826 on all four edges            run t7, pin report
+supply pins                 VDD and VSS on TopMetal2         run t7, pin report
+=========================== ================================ ====================================
 
-The figures of this document come from the routed top of run t5 and the
-partition of run q10, which it was built on, and they are to be taken again
-on the final run. The block is not signed off. Its open items are listed in
-the README.
+The figures of this document come from the final top of run t7 and the
+partition of run q10, which it was built on. The block is not signed off.
+The sign-off checks of timing and parasitics on run t7 find a setup miss of
+0.203 ns at the slow corner on five endpoints of the spine and two nets
+over their 300 fF limit (354.2 fF worst).
 
 2. Pins
 =======
@@ -40,7 +44,7 @@ the README.
 
 Every signal pin lies on a die edge. The pin counts below are read from the
 top's database by ``make handoff-views`` (pin report ``mtr_top_pins.rpt``,
-run t5).
+run t7).
 
 ====== ====== ================================================================================
 Edge   Pins   Ports
@@ -56,7 +60,7 @@ east   197    ``smp_e_data``, detector port east with ``det_e_clk``
 
 The span of each port along its edge is given below, in um from the west end
 of the north and south edges and from the south end of the west and east
-edges (run t5). North and south pins are on Metal2, west and east pins on
+edges (run t7). North and south pins are on Metal2, west and east pins on
 Metal3.
 
 ================= ======= ======== ======= ============ ============
@@ -103,7 +107,7 @@ partitions of their column.
 
 The block has one supply, VDD and VSS at 1.2 V. The SRAMs' array supply
 joins VDD inside the block. Each net has 34 TopMetal2 straps of 5.0 um
-running east-west over the whole die at a pitch of 75.6 um. The lowest VSS
+running east-west over the whole die at a pitch of 75.6 um (run t7). The lowest VSS
 strap starts at y = 21.28 um and the lowest VDD strap at y = 31.28 um. Every
 strap is a pin at the west and at the east die edge, and the block must be
 fed at both ends of every strap. The LEF blocks every routing layer over the
@@ -111,27 +115,30 @@ whole die, TopMetal2 included, so the chip routes no signal over the block.
 
 The block's static IR-drop limit of 3 % per rail is shared between the two
 levels, because their drops add. Each level has 1.5 % of VDD as its
-sign-off limit. The drops measured by sign-off are listed below.
+sign-off limit. The drops measured by sign-off are listed below. The
+sign-off checks run on t7 did not include IR drop, so the top's figure is
+that of run t6 with its two ECO rounds, which has the same grid.
 
-=========== ========== ============ ===========
-Level       Limit      Measured     Run
-=========== ========== ============ ===========
-mtr_quad    1.5 %      0.27 %       q10
-mtr_top     1.5 %      0.19 %       t5
-block       3.0 %      0.46 %       q10 in t5
-=========== ========== ============ ===========
+=========== ========== ==================== ===============
+Level       Limit      Measured             Run
+=========== ========== ==================== ===============
+mtr_quad    1.5 %      0.27 % (3.21 mV)     q10
+mtr_top     1.5 %      0.14 % (1.71 mV)     t6 with its ECO
+block       3.0 %      0.41 % (4.91 mV)     q10 in t6
+=========== ========== ==================== ===============
 
-The block therefore uses 0.46 % (5.5 mV) of its 3 % in its own grids. A
-drop of the chip's grid up to the block's TopMetal2 pins adds to it.
-Each partition draws 92.5 mW under the sign-off workload (run q10). The
-top's power was not recorded.
+The block therefore uses 0.41 % of its 3 % in its own grids. A drop of the
+chip's grid up to the block's TopMetal2 pins adds to it. Each partition
+draws 92.5 mW under the sign-off workload (run q10), and the whole block
+394 mW (run t6 with its ECO). The power of run t7 was not measured.
 
 4. Clocks
 =========
 
 The block's clocks are listed below. Both input clocks enter on the north
 edge next to the spine, where the trunk of the clock tree starts, and the
-divided clocks are made at the die centre.
+divided clocks are made at the die centre (run t7). The forwarded clocks
+leave the block on the edges of their ports.
 
 =========== ======== ============ ================ ======================================================
 Clock       Pin      Edge         Frequency        Origin
@@ -146,20 +153,20 @@ srv_clk     out      south        45 MHz           ``clk_qtr`` forwarded
 Every divided rising edge is a rising edge of ``clk_smp``, and the divider
 starts at the release of ``rst_n`` (Samburu-MTR Timing Recovery and Deskew, section 3.1).
 The mean register latency of the spine from the clock pins is given below
-in ns (run t5, pin driven ideally).
+in ns (run t7, pin driven ideally, one corner a session).
 
 =========== ========= ========= =========
 Clock       Slow      Typical   Fast
 =========== ========= ========= =========
-clk_smp     3.468     2.184     1.476
-clk_half    3.646     2.300     1.555
-clk_qtr     3.677     2.317     1.566
-clk_bus     0.537     0.339     0.229
+clk_smp     3.583     2.262     1.537
+clk_half    3.532     2.241     1.532
+clk_qtr     3.654     2.304     1.563
+clk_bus     0.535     0.336     0.226
 =========== ========= ========= =========
 
-The latest register of the block, partitions included, is clocked 4.021 ns
-after the ``clk_smp`` pin at the slow corner and 1.901 ns at the fast corner
-(flat timing of run t5 with q10).
+The latest clock pin of the block, partitions and SRAMs included, is
+reached 3.762 ns after the ``clk_smp`` pin at the slow corner and 1.663 ns
+at the fast corner (flat clocks of run t7 with q10, ``func``).
 
 A port on a divided clock is timed against the forwarded clock of its
 interface at the block's pin. The detector ports are timed against
@@ -197,8 +204,8 @@ request (Samburu-MTR Spine Control Units, section 3.1).
 The budgets below are the block's constraints, in ns, as the largest input
 or output delay that the chip may use. The smallest is 0 on every port.
 Budgets named at the mean arrival count from the clock edge at the mean of
-the block's registers of that clock, and the hand-off SDC names the register
-used. Both modes assume an ``sg13g2_buf_4`` driver on every input and 20 fF
+the block's registers of that clock, and the hand-off SDC of run t7 names
+the register used. Both modes assume an ``sg13g2_buf_4`` driver on every input and 20 fF
 on every output. The budgets of ``func`` are listed below.
 
 =========================================== ====== ============================== =========
@@ -236,21 +243,25 @@ inputs and both resets are bounded by 22.2223 ns without a hold check.
 
 ``test_mode`` and ``scan_en`` are high in scan shift. ``test_mode`` holds
 every internal reset inactive and makes every internal clock a copy of
-``clk_smp``. The block has 20 scan chains, listed below (run t5).
+``clk_smp``. The block has 20 scan chains, listed below as traced through
+the hand-off netlists of run t7 with q10.
 
 ============ ================= ============ ===============================================
 Chains       Clock in shift    Flip-flops   Content
 ============ ================= ============ ===============================================
 0 to 15      clk_smp           1,086        chain 4p + k is chain k of ``u_quad<p>``
                                or 1,087     (1,087 for k = 3)
-16           clk_smp           1,056        spine, from ``u_vloop`` to ``u_regs``
-17           clk_smp           1,057        spine, from ``u_solver`` to ``u_srv_out``
-18           clk_bus           147          write-bus stage 1
-19           clk_bus           147          write-bus stages 1 and 2
+16           clk_smp           1,059        spine, from ``u_vloop`` to ``u_regs``
+17           clk_smp           1,059        spine, from ``u_regs`` to ``u_vloop``
+18           clk_bus           147          write-bus stages 1 (94) and 2 (53)
+19           clk_bus           147          write-bus stages 1 (52) and 2 (93), and the
+                                            two flip-flops of the ``bus_rst_n``
+                                            synchronizer
 ============ ================= ============ ===============================================
 
-The chains hold 19,787 flip-flops. The scan flush passes on the routed top of
-run t5.
+The chains hold 19,792 flip-flops, which are every scan flip-flop of the
+netlists. The scan flush was not run on run t7. It passed with the same
+chain lengths on the final top of run t6.
 
 8. Write bus
 ============
@@ -259,19 +270,21 @@ run t5.
 stages are cleared by ``bus_rst_n`` and by nothing else. Stage 1 is planned
 at the north end of the spine and stage 2 at the south end (Samburu-MTR
 Spine Control Units, section 5).
-The flip-flops of both stages as placed in run t5 are given below, in um.
+The bounding boxes of the flip-flops of both stages as placed in run t7
+are given below, in um (pin report).
 
 ======= =========== ============ ============ ============ ============
 Stage   Flip-flops  West         South        East         North
 ======= =========== ============ ============ ============ ============
-1       146         1400.16      2317.14      1685.28      2540.16
-2       146         1395.36      2294.46      1681.92      2513.70
+1       146         1410.24      2324.70      1699.68      2555.28
+2       146         1402.56      2313.36      1699.20      2547.72
 ======= =========== ============ ============ ============ ============
 
-In run t5 both stages therefore stand at the north end, and the route from
+In run t7 both stages therefore stand at the north end, and the route from
 stage 2 to ``wbus_out`` on the south edge crosses the die inside the block.
-It meets the 6.0 ns that the output budget leaves of the ``clk_bus`` period,
-so the chip may use the budgets of section 6 as they stand.
+It meets the 6.0 ns that the output budget leaves of the ``clk_bus`` period
+with 2.519 ns of slack at the slow corner (run t7), so the chip may use the
+budgets of section 6 as they stand.
 
 9. Hand-off views
 =================
@@ -301,14 +314,14 @@ The partition's LEF and Liberty are the views that the top was built on
 (``make -f flow/flow.mk quad-views``). Both LEF files are written with
 ``write_abstract_lef -bloat_occupied_layers``, so each layer that a level
 uses is blocked by one rectangle over its outline. Without the option the
-top's abstract lists its blockages shape by shape (8,114 rectangles in the
-file against 1,875), with gaps between the top's wires that the chip router
+top's abstract lists its blockages shape by shape (8,410 rectangles in the
+file against 1,875, run t7), with gaps between the top's wires that the chip router
 could not use.
 
 The netlists are written from the final databases with the antenna diodes
 kept, because the SPEF names them.
-With the flow's netlist, which leaves them out, sta warns on 11,547 lines
-of the top's SPEF that name nothing. The SDC files are the mode constraints
+With the flow's netlist, which leaves them out, sta warns on 12,060 lines
+of the top's SPEF that name nothing (run t7). The SDC files are the mode constraints
 read on the routed layout and written back, so they need none of the
 sign-off command's procedures and name the reference register of each
 budget.
@@ -359,23 +372,34 @@ factors of their corner.
 -------------------------
 
 ``make handoff-check`` reads each level's netlist, SPEF and SDC together in
-sta, one corner and mode a session, and fails on any warning. On run t5 with
-q10 every session reads without a warning. The worst slacks are given below
-in ns.
+sta, one corner and mode a session, and fails on any warning. On run t7 with
+q10 it passes, and every session reads without a warning. The worst slacks
+are given below in ns.
 
 =========== ====== ========== ========== ==========
 Level       Mode   Corner     Setup      Hold
 =========== ====== ========== ========== ==========
 mtr_quad    func   slow       +0.067     +0.209
+mtr_quad    func   typical    +0.625     +0.132
 mtr_quad    func   fast       +0.937     +0.041
-mtr_top     func   slow       -0.496     -0.037
-mtr_top     func   typical    +1.731     -0.050
-mtr_top     func   fast       +2.286     -0.058
-mtr_top     shift  fast       +18.750    -0.032
+mtr_quad    shift  slow       +24.981    +0.209
+mtr_quad    shift  typical    +26.455    +0.132
+mtr_quad    shift  fast       +27.290    +0.041
+mtr_top     func   slow       -0.172     +0.205
+mtr_top     func   typical    +1.941     +0.115
+mtr_top     func   fast       +2.276     +0.057
+mtr_top     shift  slow       +12.258    +0.230
+mtr_top     shift  typical    +16.534    +0.136
+mtr_top     shift  fast       +18.856    +0.070
 =========== ====== ========== ========== ==========
 
 The top is timed here on the partition's model, so these figures are those
-of the top alone. The misses are the open items of run t5.
+of the top alone. The setup miss of the top is an open item of run t7. It
+lies on five endpoints at the slow corner, four bits of
+``u_dsk_ctrl.read_count`` on ``clk_half`` (-0.172 ns worst) and the divider
+flip-flop ``u_clk_ctrl.div_half_q`` on ``clk_smp`` (-0.03 ns), with a total
+of -0.61 ns. The sign-off timing check of run t7 also finds five endpoints,
+with -0.203 ns worst on ``u_dsk_ctrl.read_count[6]``.
 
 The same sessions give the worst slack of each port group of the top
 against its budget of section 6. The figures of ``func`` are given below in
@@ -385,24 +409,23 @@ worst.
 =============================== ========== ==========
 Ports                           Setup      Hold
 =============================== ========== ==========
-``smp_w_data``, ``smp_e_data``  +1.312     +0.217
-``det_*_ready``                 +4.340     -0.032
-``det_*_data``, ``det_*_valid`` +4.107     +0.609
-``srv_*``                       +7.161     +0.535
-register port inputs            +11.983    no check
-``reg_ack``, ``reg_rdata``      +13.956    +0.310
-``rst_n``, ``bus_rst_n``        +4.498     no check
-``wbus_in``                     +3.915     +0.088
-``wbus_out``                    +2.160     +0.516
-``scan_in``                     +1.266     +0.093
-``scan_out``                    +1.112     +0.194
+``smp_w_data``, ``smp_e_data``  +1.334     +0.202
+``det_*_ready``                 +3.663     +0.212
+``det_*_data``, ``det_*_valid`` +4.116     +0.582
+``srv_*``                       +7.240     +0.544
+register port inputs            +12.258    no check
+``reg_ack``, ``reg_rdata``      +14.004    +0.288
+``rst_n``, ``bus_rst_n``        +4.501     no check
+``wbus_in``                     +3.899     +0.084
+``wbus_out``                    +2.519     +0.490
+``scan_in``                     +1.158     +0.115
+``scan_out``                    +1.069     +0.179
 =============================== ========== ==========
 
-Every port group meets its budget except the hold of ``det_w_ready`` and
-``det_e_ready``, which miss by 0.032 ns at the fast corner (0.009 ns of
-margin at the typical corner). Until that is repaired, the receiver must
-hold each ready input at least 0.032 ns after the rising edge of its
-forwarded clock at the block's pin.
+Every port group meets its budget in ``func`` at every corner (run t7). In
+``shift`` every group keeps at least 12.258 ns of setup slack (register
+port inputs, slow corner) and 0.084 ns of hold slack (``wbus_in``, fast
+corner).
 
 10. Rebuild
 ===========
@@ -414,7 +437,8 @@ rule, so a target redoes only what its inputs changed.
 Target                        Result
 ============================= ====================================================================
 ``make handoff``              both levels through the flow and the top's ECO, then the views (hours)
-``make handoff-views``        the views from the results as they stand, about 3 minutes on 2 threads
+``make handoff-views``        the views from the results as they stand, about 2 minutes on 2 threads
+                              for the top's views (run t7)
 ``make handoff-check``        the views read back in sta, 12 sessions, about 2 minutes
 ``make interface-check``      the interface document against the RTL, the hand-off netlists, the
                               top's LEF and the register file
