@@ -107,9 +107,9 @@ partitions of their column.
 
 The block has one supply, VDD and VSS at 1.2 V. The SRAMs' array supply
 joins VDD inside the block. Each net has 34 TopMetal2 straps of 5.0 um
-running east-west over the whole die at a pitch of 75.6 um (run t7). The lowest VSS
-strap starts at y = 21.28 um and the lowest VDD strap at y = 31.28 um. Every
-strap is a pin at the west and at the east die edge, and the block must be
+running east-west over the whole die at a pitch of 75.6 um (run t7). The
+lowest VSS strap starts at y = 21.28 um and the lowest VDD strap at
+y = 31.28 um. Every strap is a pin at the west and at the east die edge, and the block must be
 fed at both ends of every strap. The LEF blocks every routing layer over the
 whole die, TopMetal2 included, so the chip routes no signal over the block.
 
@@ -137,8 +137,7 @@ draws 92.5 mW under the sign-off workload (run q10), and the whole block
 
 The block's clocks are listed below. Both input clocks enter on the north
 edge next to the spine, where the trunk of the clock tree starts, and the
-divided clocks are made at the die centre (run t7). The forwarded clocks
-leave the block on the edges of their ports.
+divided clocks are made at the die centre (run t7).
 
 =========== ======== ============ ================ ======================================================
 Clock       Pin      Edge         Frequency        Origin
@@ -426,6 +425,27 @@ Every port group meets its budget in ``func`` at every corner (run t7). In
 ``shift`` every group keeps at least 12.258 ns of setup slack (register
 port inputs, slow corner) and 0.084 ns of hold slack (``wbus_in``, fast
 corner).
+
+Flat timing (``make flat-timing``) reads the partitions' netlists and SPEF
+in place of their model. On run t7 with q10 it passes in both modes at both
+corners, with the worst slacks given below in ns.
+
+====== ========== ========== ==========
+Mode   Corner     Setup      Hold
+====== ========== ========== ==========
+func   slow       +0.156     +0.166
+func   fast       +2.192     +0.034
+shift  slow       +13.094    +0.143
+shift  fast       +18.565    +0.018
+====== ========== ========== ==========
+
+Flat timing reads the flow's extraction at both corners, and that
+extraction equals the typical SPEF of section 9.3. Its setup figure at the
+slow corner is therefore not sign-off's. The path into
+``u_dsk_ctrl.read_count[6]`` keeps +0.488 ns on the hand-off netlist at the
+slow corner with the typical SPEF and misses by 0.172 ns with the slow
+SPEF. It runs through the net of ``fanout9600``, one of the two nets over
+300 fF.
 
 10. Rebuild
 ===========
