@@ -165,7 +165,8 @@ clk_bus     0.535     0.336     0.226
 
 The latest clock pin of the block, partitions and SRAMs included, is
 reached 3.762 ns after the ``clk_smp`` pin at the slow corner and 1.663 ns
-at the fast corner (flat clocks of run t7 with q10, ``func``).
+at the fast corner (flat clocks of run t7 with q10, ``func``, on the
+typical extraction).
 
 A port on a divided clock is timed against the forwarded clock of its
 interface at the block's pin. The detector ports are timed against
@@ -440,8 +441,8 @@ shift  fast       +18.565    +0.018
 ====== ========== ========== ==========
 
 Flat timing reads the flow's extraction at both corners, and that
-extraction equals the typical SPEF of section 9.3. Its setup figure at the
-slow corner is therefore not sign-off's. The path into
+extraction equals the typical SPEF of section 9.3. Its figures at the slow
+and the fast corner are therefore not sign-off's. The path into
 ``u_dsk_ctrl.read_count[6]`` keeps +0.488 ns on the hand-off netlist at the
 slow corner with the typical SPEF and misses by 0.172 ns with the slow
 SPEF. It runs through the net of ``fanout9600``, one of the two nets over
