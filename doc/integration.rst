@@ -205,8 +205,8 @@ The budgets below are the block's constraints, in ns, as the largest input
 or output delay that the chip may use. The smallest is 0 on every port.
 Budgets named at the mean arrival count from the clock edge at the mean of
 the block's registers of that clock, and the hand-off SDC of run t7 names
-the register used. Both modes assume an ``sg13g2_buf_4`` driver on every input and 20 fF
-on every output. The budgets of ``func`` are listed below.
+the register used. Both modes assume an ``sg13g2_buf_4`` driver on every
+input and 20 fF on every output. The budgets of ``func`` are listed below.
 
 =========================================== ====== ============================== =========
 Ports                                       Dir    Reference                      Budget
@@ -315,16 +315,26 @@ The partition's LEF and Liberty are the views that the top was built on
 ``write_abstract_lef -bloat_occupied_layers``, so each layer that a level
 uses is blocked by one rectangle over its outline. Without the option the
 top's abstract lists its blockages shape by shape (8,410 rectangles in the
-file against 1,875, run t7), with gaps between the top's wires that the chip router
-could not use.
+file against 1,875, run t7), with gaps between the top's wires that the
+chip router could not use. ``make handoff-views`` checks the top's LEF
+against its database. On run t7 the LEF has all 828 pins of the database,
+every signal pin on its edge and VDD and VSS as TopMetal2 pins at the west
+and east edges.
 
 The netlists are written from the final databases with the antenna diodes
-kept, because the SPEF names them.
-With the flow's netlist, which leaves them out, sta warns on 12,060 lines
-of the top's SPEF that name nothing (run t7). The SDC files are the mode constraints
-read on the routed layout and written back, so they need none of the
-sign-off command's procedures and name the reference register of each
-budget.
+kept, because the SPEF names them. With the flow's netlist, which leaves
+them out, sta warns on 12,060 lines of the top's SPEF that name nothing
+(run t7). The SDC files are the mode constraints read on the routed layout
+and written back, so they need none of the sign-off command's procedures
+and name the reference register of each budget.
+
+``make interface-check`` compares the ports and registers of the interface
+document (Samburu-MTR Ports and Registers) with the RTL, the hand-off
+netlists, the top's LEF and the register file. It passes on run t7 with
+q10 for 32 top-level ports, 37 partition ports and 21 registers. The reset
+values of LOCK, DROP, SOLVE, FREQ, FIT_OFFSET and FIT_SLOPE are not
+compared, because these registers are driven from outside the register
+file.
 
 9.2 Timing models
 -----------------
@@ -398,7 +408,7 @@ of the top alone. The setup miss of the top is an open item of run t7. It
 lies on five endpoints at the slow corner, four bits of
 ``u_dsk_ctrl.read_count`` on ``clk_half`` (-0.172 ns worst) and the divider
 flip-flop ``u_clk_ctrl.div_half_q`` on ``clk_smp`` (-0.03 ns), with a total
-of -0.61 ns. The sign-off timing check of run t7 also finds five endpoints,
+negative slack of 0.61 ns. The sign-off timing check of run t7 also finds five endpoints,
 with -0.203 ns worst on ``u_dsk_ctrl.read_count[6]``.
 
 The same sessions give the worst slack of each port group of the top
