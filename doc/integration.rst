@@ -232,10 +232,11 @@ its first register, counted without clock latency.
 
 In ``shift`` every clock runs at 25 MHz (40 ns), ``test_mode`` and
 ``scan_en`` are held at 1, and every clock inside the block is ``clk_smp``.
-Each port is then given 10.0 ns, 25 % of the period, against the clock of
-its interface: ``clk_smp`` for the samples, the register outputs and scan
-bits 17 to 0, the forwarded clocks for the detector and servo ports, and
-``clk_bus`` for the write bus and scan bits 19 and 18. The register port
+Each port is then given 10.0 ns, 25 % of the period (hand-off SDC of run
+t7), against the clock of its interface: ``clk_smp`` for the samples, the
+register outputs and scan bits 17 to 0, the forwarded clocks for the
+detector and servo ports, and ``clk_bus`` for the write bus and scan bits
+19 and 18. The register port
 inputs and both resets are bounded by 22.2223 ns without a hold check.
 
 7. Scan
