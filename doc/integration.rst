@@ -261,8 +261,9 @@ Chains       Clock in shift    Flip-flops   Content
 ============ ================= ============ ===============================================
 
 The chains hold 19,792 flip-flops, which are every scan flip-flop of the
-netlists. The scan flush was not run on run t7. It passed with the same
-chain lengths on the final top of run t6.
+netlists. The scan flush of ``make scan-sim`` passes on the final netlists
+of run t7 with q10, with 1,024 bits through every chain and no wrong or
+unknown bit.
 
 8. Write bus
 ============
