@@ -216,7 +216,7 @@ top-eco: top-final
 
 top-eco-rounds:
 	$(call top_eco_round,base,eco_setup,slow,CAP_MARGIN=40)
-	$(call top_eco_round,eco_setup,eco_size,slow,MTR_ECO_SIZING=1)
+	$(call top_eco_round,eco_setup,eco_size,slow,MTR_ECO_SIZING=1 MTR_ECO_SIZING_MARGIN=0.3)
 	$(call top_eco_round,eco_size,eco,fast)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 

@@ -98,9 +98,11 @@ global_route -start_incremental
 # The buffers of that round drive nets that had only a placement estimate,
 # and some route long: a sg13g2_buf_1 on 354 fF took setup to -0.20 ns in
 # sign-off (run t7). A second slow round therefore repairs setup on the
-# extraction by sizing alone, which keeps every net and its parasitics.
+# extraction by sizing alone, which keeps every net and its parasitics. Its
+# margin is wider, because a resized cell moves and its nets are routed
+# again: at 0.05 ns it stopped at +0.036 ns and sign-off then read -0.016 ns.
 if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
-    repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    repair_timing -setup -setup_margin $::env(MTR_ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -verbose
 } elseif {$corner eq "slow"} {
     estimate_parasitics -global_routing
