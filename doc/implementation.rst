@@ -466,6 +466,38 @@ The clock muxes are left free, because a kept select pin stops the repair
 of the ``test_mode`` net (RSZ-3006), and repair does not touch clock-network
 cells.
 
+The partition is signed off with its three clocks arriving together at its
+pins. On the tree of run t6 the divider's flip-flop put ``clk_half`` at the
+partition pins 0.116 ns (slow) and 0.048 ns (fast) after ``clk_smp``, and
+flat timing found hold misses of up to -0.031 ns on the partition's
+shortest scan hops from ``clk_smp`` into ``clk_half`` and ``clk_qtr``
+registers at the fast corner. The ``clk_smp`` and ``clk_qtr`` trunks to
+each side's partition pins are therefore padded ahead of their first buffer
+to the mean ``clk_half`` arrival at that side's pins, at both corners, with
+the cells and the rule of the tap padding below. The flow times both
+corners in one session, in which OpenSTA mixes the corners in the source
+latency of the divided clocks: at the partition pins of run t7 the session
+read ``clk_half`` 0.363 ns early at the slow corner and 0.401 ns late at the
+fast one, and ``clk_smp`` as with one corner loaded. The hook therefore
+writes a copy of its database, reads the pins with one corner loaded in a
+session a corner (``mtr_top_pin_arrivals.tcl``), and corrects its own
+figures of each clock by the difference, which lies upstream of every
+padding cell. The results of run t7, with one corner loaded, are given
+below.
+
+=========================== ==================== ==================== =======
+Partition pins              Before, slow / fast  After, slow / fast   Cells
+=========================== ==================== ==================== =======
+``clk_smp``                 1.982 / 0.931 ns     2.119 / 0.982 ns     1 a side
+``clk_half``                2.098 / 0.979 ns     2.098 / 0.979 ns     0
+``clk_qtr``                 2.048 / 0.955 ns     2.048 / 0.955 ns     0
+=========================== ==================== ==================== =======
+
+One ``sg13g2_buf_2`` on each ``clk_smp`` side trunk is the nearest that the
+cells come: ``clk_smp`` is then 0.021 ns (slow) and 0.003 ns (fast) after
+``clk_half``. ``clk_qtr`` stays 0.050 ns and 0.024 ns before it, because
+the smallest cell would overshoot further.
+
 The spine's registers are padded to the partition's pin-to-register
 latency. For each clock and corner, the target is the mean clock arrival at
 the four partition pins plus the partition's latency from its Liberty view,
@@ -477,11 +509,10 @@ chain ends when no cell brings it nearer. Each tap is padded on the mean of
 its own registers, which are found by walking up from each register's
 clock pin through the tree's buffers. ``sg13g2_dlygate4sd1_1`` is kept
 out of the flow, because its simulation model serves the matched delay
-alone. The flow times both corners in one session, in which a divided
-clock's fast latency takes the slow latency up to the divider. The fast
-figures of ``clk_half`` and ``clk_qtr`` in the flow are therefore not
-sign-off's, although the difference between spine and partition is, because
-both carry the same error. The latencies are checked with one corner loaded
+alone. The mixed corners put the same error on a tap's registers and on the
+partition pins of its clock, so the tap padding needs no correction,
+although the flow's figures of ``clk_half`` and ``clk_qtr`` below are not
+sign-off's. The latencies are checked with one corner loaded
 in the table below.
 
 The results of run t6 are given below for the first tap of each clock.
@@ -497,14 +528,15 @@ Tap                  Target, slow / fast  Padded, slow / fast  Cells
 ``clk_qtr_tap_0``    3.218 / 2.034 ns     3.321 / 2.079 ns     1
 ==================== ==================== ==================== =======
 
-Flat over the die with one corner loaded (``make flat-clocks``, run t6
-before its ECO, with partition q10), the latest register is clocked at
-3.75 ns against the 5.1 ns limit, the skew in each domain is at most
-0.31 ns in ``func`` and 0.37 ns in ``shift``, and the skew at crossing
-registers lies within -0.35 and 0.28 ns, all at the slow corner. The
-partition pins see ``clk_half`` about 0.1 ns after ``clk_smp`` at the slow
-corner, which costs the partition's shortest ``clk_smp`` to ``clk_half``
-scan hops up to 0.07 ns of hold in flat timing.
+Flat over the die with one corner loaded (``make flat-clocks``, run t7
+after its first ECO rounds, with partition q10), the latest register is
+clocked at 3.76 ns against the 5.1 ns limit, the skew in each domain is at
+most 0.32 ns in ``func`` and 0.35 ns in ``shift``, and the skew at crossing
+registers lies within -0.27 and 0.24 ns, all at the slow corner. In run t6,
+before the partition pins were padded, the crossing skew was -0.35 to
+0.28 ns, and flat hold missed by 0.031 ns on the partition's shortest
+``clk_smp`` to ``clk_half`` scan hops. In run t7 flat hold is +0.034 ns in
+``func`` and +0.018 ns in ``shift`` at the fast corner.
 
 After the padding the flow SDC is read again with ``::clock_tree_built``
 set, and timing is repaired at both corners with a hold margin of 0.1 ns.
@@ -588,7 +620,7 @@ Target               Result
 ``top-route``        detailed route with fill cells and antenna repair (``5_route.odb``)
 ``top-final``        final database, netlist, SPEF and GDS with the partitions merged
                      (``6_final.*``)
-``top-eco``          two ECO rounds on the routed top, slow then fast, and the final
+``top-eco``          three ECO rounds on the routed top, slow, slow and fast, and the final
                      database, netlist, SPEF and GDS of the ``eco`` variant, which is
                      the top's result
 ``ci-quad-check``    constraint, macro and supply checks on the placed partition
@@ -634,7 +666,7 @@ the router routes around them.
 The top repairs at global route with the flow's own repair and
 incremental routes, which end in seconds once the trunks are off the
 centre column. The routed top then passes through an ECO stage
-(``top-eco``, ``flow/scripts/mtr_top_eco.tcl``) in two rounds. Each round
+(``top-eco``, ``flow/scripts/mtr_top_eco.tcl``) in three rounds. Each round
 reads sign-off's extraction of the layout at one corner, repairs, lets only
 new and resized cells move in legalization, removes the wires of every net
 whose pins changed or moved and of the non-default-rule trunk nets, and
@@ -647,8 +679,14 @@ global-route estimate with a capacitance margin of 40 %, and its setup
 repair the extraction. On the extracted nets alone the repair fell back to
 wire-load models (EST-0027), and its 46 new buffers took setup from
 +0.09 ns to -0.29 ns (run t6). The estimate lies below the extraction on
-long nets, which is why the margin is twice the flow's. The second round
-loads the fast corner and repairs hold with a margin of 0.05 ns. One
+long nets, which is why the margin is twice the flow's. The buffers of
+that round get only a placement estimate, and on run t7 one of them, an
+``sg13g2_buf_1``, routed to 354 fF and took sign-off setup to -0.20 ns. The
+second round therefore loads the slow corner again and repairs setup on the
+extraction by sizing alone (``repair_timing -skip_buffering
+-skip_gate_cloning -skip_buffer_removal``), which keeps every net and so
+its extracted parasitics. The third round loads the fast corner and
+repairs hold with a margin of 0.05 ns. One
 corner is loaded a session, because with both loaded OpenSTA takes the
 slow corner's latency up to the divider into the divided clocks at the
 fast corner too. On the routed top of run t5, hold read -0.93 ns with both
