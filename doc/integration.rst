@@ -23,18 +23,21 @@ die                         3084.48 x 2570.40 um, 1.2:1      run t7, pin report 
                                                              Physical Implementation, section 3.1)
 area                        7.928 mm2                        run t7
 partitions                  four of 1360.32 x 1254.96 um     run q10, LEF
-standard cells of the spine 30,084 (426,025 um2), fill       run t7
+standard cells of the spine 30,084 (426,027 um2), fill       run t7
                             aside, 2,119 of them antenna
                             diodes
 signal pins                 826 on all four edges            run t7, pin report
 supply pins                 VDD and VSS on TopMetal2         run t7, pin report
 =========================== ================================ ====================================
 
-The figures of this document come from the final top of run t7 and the
-partition of run q10, which it was built on. The block is not signed off.
-The sign-off checks of timing and parasitics on run t7 find a setup miss of
-0.203 ns at the slow corner on five endpoints of the spine and two nets
-over their 300 fF limit (354.2 fF worst).
+The figures of this document come from the final top of run t7, built with
+three ECO rounds (setup, sizing and hold), and the partition of run q10,
+which it was built on. The block is not signed off. Sign-off of run t7 with
+q10 passes 29 checks, timing, parasitics, IR drop and power among them,
+with a worst setup slack of +0.073 ns, a worst hold slack of +0.056 ns and
+no net over its 300 fF limit (270.4 fF worst, slow corner). It fails the
+record check only, because the figures recorded for the top are those of
+run t6 (804 excepted endpoints measured against 820 recorded).
 
 2. Pins
 =======
@@ -115,22 +118,20 @@ whole die, TopMetal2 included, so the chip routes no signal over the block.
 
 The block's static IR-drop limit of 3 % per rail is shared between the two
 levels, because their drops add. Each level has 1.5 % of VDD as its
-sign-off limit. The drops measured by sign-off are listed below. The
-sign-off checks run on t7 did not include IR drop, so the top's figure is
-that of run t6 with its two ECO rounds, which has the same grid.
+sign-off limit. The worst drops measured by sign-off are listed below.
 
 =========== ========== ==================== ===============
 Level       Limit      Measured             Run
 =========== ========== ==================== ===============
 mtr_quad    1.5 %      0.27 % (3.21 mV)     q10
-mtr_top     1.5 %      0.14 % (1.71 mV)     t6 with its ECO
-block       3.0 %      0.41 % (4.91 mV)     q10 in t6
+mtr_top     1.5 %      0.15 % (1.75 mV)     t7
+block       3.0 %      0.41 % (4.90 mV)     q10 in t7
 =========== ========== ==================== ===============
 
 The block therefore uses 0.41 % of its 3 % in its own grids. A drop of the
 chip's grid up to the block's TopMetal2 pins adds to it. Each partition
 draws 92.5 mW under the sign-off workload (run q10), and the whole block
-394 mW (run t6 with its ECO). The power of run t7 was not measured.
+394.1 mW (run t7 with q10).
 
 4. Clocks
 =========
@@ -157,14 +158,14 @@ in ns (run t7, pin driven ideally, one corner a session).
 =========== ========= ========= =========
 Clock       Slow      Typical   Fast
 =========== ========= ========= =========
-clk_smp     3.583     2.262     1.537
-clk_half    3.532     2.241     1.532
-clk_qtr     3.654     2.304     1.563
+clk_smp     3.581     2.260     1.534
+clk_half    3.529     2.238     1.529
+clk_qtr     3.650     2.301     1.560
 clk_bus     0.535     0.336     0.226
 =========== ========= ========= =========
 
 The latest clock pin of the block, partitions and SRAMs included, is
-reached 3.762 ns after the ``clk_smp`` pin at the slow corner and 1.663 ns
+reached 3.758 ns after the ``clk_smp`` pin at the slow corner and 1.659 ns
 at the fast corner (flat clocks of run t7 with q10, ``func``, on the
 typical extraction).
 
@@ -316,7 +317,7 @@ The partition's LEF and Liberty are the views that the top was built on
 (``make -f flow/flow.mk quad-views``). Both LEF files are written with
 ``write_abstract_lef -bloat_occupied_layers``, so each layer that a level
 uses is blocked by one rectangle over its outline. Without the option the
-top's abstract lists its blockages shape by shape (8,410 rectangles in the
+top's abstract lists its blockages shape by shape (8,406 rectangles in the
 file against 1,875, run t7), with gaps between the top's wires that the
 chip router could not use. ``make handoff-views`` checks the top's LEF
 against its database. On run t7 the LEF has all 828 pins of the database,
@@ -325,7 +326,7 @@ and east edges.
 
 The netlists are written from the final databases with the antenna diodes
 kept, because the SPEF names them. With the flow's netlist, which leaves
-them out, sta warns on 12,060 lines of the top's SPEF that name nothing
+them out, sta warns on 12,070 lines of the top's SPEF that name nothing
 (run t7). The SDC files are the mode constraints read on the routed layout
 and written back, so they need none of the sign-off command's procedures
 and name the reference register of each budget.
@@ -397,21 +398,16 @@ mtr_quad    func   fast       +0.937     +0.041
 mtr_quad    shift  slow       +24.981    +0.209
 mtr_quad    shift  typical    +26.455    +0.132
 mtr_quad    shift  fast       +27.290    +0.041
-mtr_top     func   slow       -0.172     +0.205
+mtr_top     func   slow       +0.079     +0.205
 mtr_top     func   typical    +1.941     +0.115
-mtr_top     func   fast       +2.276     +0.057
-mtr_top     shift  slow       +12.258    +0.230
-mtr_top     shift  typical    +16.534    +0.136
-mtr_top     shift  fast       +18.856    +0.070
+mtr_top     func   fast       +2.275     +0.057
+mtr_top     shift  slow       +12.258    +0.224
+mtr_top     shift  typical    +16.535    +0.133
+mtr_top     shift  fast       +18.856    +0.068
 =========== ====== ========== ========== ==========
 
 The top is timed here on the partition's model, so these figures are those
-of the top alone. The setup miss of the top is an open item of run t7. It
-lies on five endpoints at the slow corner, four bits of
-``u_dsk_ctrl.read_count`` on ``clk_half`` (-0.172 ns worst) and the divider
-flip-flop ``u_clk_ctrl.div_half_q`` on ``clk_smp`` (-0.03 ns), with a total
-negative slack of 0.61 ns. The sign-off timing check of run t7 also finds five endpoints,
-with -0.203 ns worst on ``u_dsk_ctrl.read_count[6]``.
+of the top alone.
 
 The same sessions give the worst slack of each port group of the top
 against its budget of section 6. The figures of ``func`` are given below in
@@ -421,17 +417,17 @@ worst.
 =============================== ========== ==========
 Ports                           Setup      Hold
 =============================== ========== ==========
-``smp_w_data``, ``smp_e_data``  +1.334     +0.202
+``smp_w_data``, ``smp_e_data``  +1.334     +0.203
 ``det_*_ready``                 +3.663     +0.212
 ``det_*_data``, ``det_*_valid`` +4.116     +0.582
 ``srv_*``                       +7.240     +0.544
 register port inputs            +12.258    no check
 ``reg_ack``, ``reg_rdata``      +14.004    +0.288
-``rst_n``, ``bus_rst_n``        +4.501     no check
+``rst_n``, ``bus_rst_n``        +4.500     no check
 ``wbus_in``                     +3.899     +0.084
 ``wbus_out``                    +2.519     +0.490
-``scan_in``                     +1.158     +0.115
-``scan_out``                    +1.069     +0.179
+``scan_in``                     +1.157     +0.115
+``scan_out``                    +1.070     +0.179
 =============================== ========== ==========
 
 Every port group meets its budget in ``func`` at every corner (run t7). In
@@ -446,19 +442,15 @@ corners, with the worst slacks given below in ns.
 ====== ========== ========== ==========
 Mode   Corner     Setup      Hold
 ====== ========== ========== ==========
-func   slow       +0.156     +0.166
-func   fast       +2.192     +0.034
-shift  slow       +13.094    +0.143
-shift  fast       +18.565    +0.018
+func   slow       +0.257     +0.165
+func   fast       +2.193     +0.034
+shift  slow       +13.096    +0.143
+shift  fast       +18.566    +0.017
 ====== ========== ========== ==========
 
 Flat timing reads the flow's extraction at both corners, and that
 extraction equals the typical SPEF of section 9.3. Its figures at the slow
-and the fast corner are therefore not sign-off's. The path into
-``u_dsk_ctrl.read_count[6]`` keeps +0.488 ns on the hand-off netlist at the
-slow corner with the typical SPEF and misses by 0.172 ns with the slow
-SPEF. It runs through the net of ``fanout9600``, one of the two nets over
-300 fF.
+and the fast corner are therefore not sign-off's.
 
 10. Rebuild
 ===========
