@@ -21,3 +21,5 @@ q10,mtr_quad,44d21f3,GDS and views,0.085,0.00,0.058,0,0,636446,51.96,"q9 placeme
 t5,mtr_top,0e2bebb,detailed route and antenna repair,-0.63,-4.67,-0.17,0,,,,"q9 views; edge pins level with partition pins, reserve 0.4 / 0.3 / 0.1, forwarded-clock port hold left to one-corner timing, no incremental repair at global route; timing at global route with one corner loaded (hold at fast, 40 endpoints); detailed route 0 violations, 136 antenna nets before repair; sign-off not run"
 t6,mtr_top,98b1a05,GDS (base) and sign-off,0.09,0.00,-0.058 (fast; 4 endpoints),0,0,422733,,"q10 views; spine registers in four bands per clock with their own taps; trunks on own columns; flow repair at global route with incremental routes of 6 s; whole sign-off of the base: 27 pass, hold -0.058 ns on det_w_ready, 9 nets over 300 fF; flat clocks pass (crossing skew -0.351 to 0.281 ns slow, shift skew 0.365 ns)"
 t6e,mtr_top,98b1a05,ECO (slow then fast) and sign-off,0.099,0.00,0.073,0,0,425200,,"t6 with its two ECO rounds: 108 buffers on the global-route estimate at 40 % capacitance margin, 9 hold buffers at the fast corner; SIGNOFF OPEN, 29 checks pass, 2 nets over 300 fF (worst 342.9 fF); recorded in runs/signoff.csv; flat clocks pass, flat hold -0.031 ns on a partition scan hop"
+t7,mtr_top,98b1a05,GDS (base) in the release run,-0.01,,0.08,0,0,,,"release run from a clean checkout; partition rebuilt bit-identical to q10; clk_smp side trunks padded to clk_half at the partition pins (pins 2.119 / 2.098 / 2.048 ns slow); route 1 h 39 min with five antenna rounds; slack from the ECO's first session on sign-off's slow extraction"
+t7e,mtr_top,98b1a05,ECO (slow estimate; slow sizing; fast hold) and sign-off,0.073,0.00,0.056,0,0,426027,,"release 1.0: 103 buffers on the global-route estimate, 10 cells upsized on the extraction, 5 hold buffers; SIGNOFF PASS with --record, 29 checks, worst net 270.4 fF; flat setup +0.257 ns, hold +0.034 ns (func) and +0.017 ns (shift), crossing skew -0.27 to 0.24 ns; every own check passes"
