@@ -10,42 +10,51 @@ ports deliver the 16 streams aligned in content and in time. The block is
 built in two levels: the partition `mtr_quad` (four tracks, four SRAMs) is
 hardened once and placed four times around the spine in the top `mtr_top`.
 
-![Routed top, run t6](doc/layout_top.png)
+![Routed top, run t7](doc/layout_top.png)
 
-The picture shows the floorplan of the final top of run t6: the four
+The picture shows the floorplan of the final top of run t7: the four
 partitions of run q10 with their SRAMs, standard-cell density, the spine,
 the port buffers in the edge channels and the clock trunks, with the supply
 straps dimmed. It is made by `make picture` (`scripts/layout_picture.py`).
 
+## Release 1.0
+
+Release 1.0 is the commit whose README gives these figures. Its release
+run is run t7 (`runs/t7.rst`): `make signoff` from a clean checkout, then
+`signoff run --release` at both levels, which both give SIGNOFF PASS.
+Every own check of `make signoff` passes. Its plain run of the top failed
+only the record check, which compared with the figures of run t6, so the
+target ended failed on that level, and a run with `--record` wrote the
+figures of run t7 before the release runs. The RTL
+is that of commit 98b1a05 (the frozen RTL of 0e2bebb with two changes from
+sign-off reports, listed below), the bench that of commit 8a8d751 and the
+flow that of commit 49f67ed. The partition built by the release run is
+bit-identical to run q10.
+
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement. The RTL is that of commit 98b1a05 (the frozen RTL of 0e2bebb
-with two changes from sign-off reports, listed below), the bench that of
-commit 8a8d751, the partition is run q10 and the top run t6 with its two
-ECO rounds, each named in `runs/runs.csv`. `mtr_quad` is signed off;
-`mtr_top` is not (SIGNOFF OPEN on two routed nets over their capacitance
-limit).
+The table gives each target of the specification against the release run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 samples per sample clock | 16.000 | bench `workload` |
 | Velocity loop latency | at most 22 `clk_smp` | 17 | RTL stage count, Samburu-MTR Velocity Loop |
 | Solve-and-update latency | at most 30 `clk_qtr` | 25 by stage count, 26.9 measured at the ports | bench `latency` |
-| Setup, slow corner, 3 % uncertainty | slack >= 0 | partition +0.068 ns (q10); top +0.099 ns (t6); flat +0.294 ns (t6 with q10) | `signoff`, `make flat-timing` |
-| Hold, slow and fast, 50 ps | slack >= 0 | partition +0.041 ns (q10); top +0.073 ns (t6); flat -0.031 ns fast on one partition scan hop | `signoff`, `make flat-timing` |
-| Insertion delay, synchronous clocks | at most 5.1 ns | 3.75 ns flat, slow (t6 with q10) | `make flat-clocks` |
-| Skew in a domain | 0.6 ns | at most 0.31 ns in `func` and 0.37 ns in `shift`, slow (t6 with q10); partition 0.222 ns (q10) | `make flat-clocks`, `make quad-clocks` |
-| Skew at crossing registers | 0.5 ns | -0.35 to 0.28 ns slow (t6 with q10); partition 0.228 ns (q10) | `make flat-clocks`, `make quad-clocks` |
+| Setup, slow corner, 3 % uncertainty | slack >= 0 | partition +0.068 ns (q10); top +0.073 ns (t7); flat +0.257 ns (t7 with q10) | `signoff`, `make flat-timing` |
+| Hold, slow and fast, 50 ps | slack >= 0 | partition +0.041 ns (q10); top +0.056 ns (t7); flat +0.034 ns in `func`, +0.017 ns in `shift`, fast | `signoff`, `make flat-timing` |
+| Insertion delay, synchronous clocks | at most 5.1 ns | 3.76 ns flat, slow (t7 with q10) | `make flat-clocks` |
+| Skew in a domain | 0.6 ns | at most 0.32 ns in `func` and 0.35 ns in `shift`, slow (t7 with q10); partition 0.222 ns (q10) | `make flat-clocks`, `make quad-clocks` |
+| Skew at crossing registers | 0.5 ns | -0.27 to 0.24 ns slow (t7 with q10); partition 0.228 ns (q10) | `make flat-clocks`, `make quad-clocks` |
 | Partition utilization | 52 % (50 to 54 %) routed | 51.96 % (q10) | `make quad-utilization` |
-| Channels | at most 25 um | 15.12 to 22.68 um (t6) | `make channels` |
+| Channels | at most 25 um | 15.12 to 22.68 um (t7) | `make channels` |
 | Outline | 1.2:1, at most 7,928,348 um2 | 3084.48 x 2570.40 um, 7,928,300 um2 | `signoff` goal `die_area_um2` |
-| Static IR drop | 1.5 % per level | partition 0.27 % (q10), top 0.19 % (t6) | `signoff` |
-| Capacitance | 300 fF | partition passes; top 2 nets over, worst 342.9 fF (t6) | `signoff` |
+| Static IR drop | 1.5 % per level | partition 0.27 % (q10), top 0.15 % (t7) | `signoff` |
+| Capacitance | 300 fF | every net within, worst 270.4 fF at the top (t7) | `signoff` |
+| Power | | 92.5 mW a partition (q10), 394.1 mW the block (t7) | `signoff` |
 | Partition size | 17,000 cells (estimate) | 38,337 synthesized, 42,875 routed | q10 |
-| Spine size | 15,000 cells (estimate) | 23,666 synthesized, 425,200 um2 routed | t6 |
-| Deliverable 1 | crossing report | `doc/crossing_report.rst` (t6 with q10), fails on the two flat hold misses | `make crossing-report` |
-| Deliverable 2 | scan-netlist simulation | pass on the final routed top (Verilator, four starts); four-state (Icarus) pass on the routed top before its slow ECO round | `make deliverable2` |
+| Spine size | 15,000 cells (estimate) | 23,666 synthesized, 426,027 um2 routed | t7 |
+| Deliverable 1 | crossing report | `doc/crossing_report.rst` (t7 with q10), every crossing positive | `make crossing-report` |
+| Deliverable 2 | scan-netlist simulation | pass on the final routed netlists, Verilator from four starts and once four-state in Icarus | `make deliverable2 deliverable2-fourstate` |
 
 ## State
 
@@ -54,35 +63,39 @@ Closed:
   closed-loop system model and unit checks.
 - The self-checking testbench: twelve runs pass on RTL and on the
   synthesized and final netlists of both levels.
-- `mtr_quad` (run q10): **SIGNOFF PASS**, 28 checks, mutants 26 of 30 and
-  15 of 20, figures recorded in `runs/signoff.csv`.
-- `mtr_top` (run t6 with its ECO): 29 checks pass, among them setup and
-  hold at every corner and mode, the reset crossing, DRC, LVS, IR drop,
-  mutants, coverage, levels and the outline goal; figures recorded.
-- Flat clocks pass in both modes and at both corners. Scan flush of 20
-  chains (19,792 flip-flops), deliverable 2, channels, the hand-off views
-  of both levels with their read-back, and the interface check pass on the
-  final layouts.
+- `mtr_quad` (q10, rebuilt identically by the release run): **SIGNOFF
+  PASS**, 28 checks, also with `--release`; mutants 26 of 30 and 15 of 20.
+- `mtr_top` (t7 with its three ECO rounds): **SIGNOFF PASS**, 29 checks,
+  setup and hold at every corner and mode, DRC, LVS, IR drop, capacitance,
+  mutants, coverage, levels and the outline goal; figures recorded in
+  `runs/signoff.csv`, and SIGNOFF PASS with `--release` (30 checks).
+- Own checks of the release run, all passing: partition utilization and
+  clocks, four-state check after reset, channels, flat timing, flat clocks,
+  the crossing report, scan flush of 20 chains (19,792 flip-flops) and
+  deliverable 2 (Verilator and four-state Icarus) on the final netlists.
+- Hand-off views of both levels with their read-back, and the interface
+  check, on the final layouts.
 - CI runs its nine parts at once, the partition's mutants included: 8 min
   25 s on a clean clone with an empty HOME (trial at commit 3a3e377).
 
-Open (each with its figure in `signoff/pending`):
-- `mtr_top` electrical: two routed nets over 300 fF (342.9 and 327.1 fF at
-  the slow corner, one at typical), after three attempts; the cause is
-  long routed nets above the global-route estimate.
-- Flat hold -0.031 ns at the fast corner on the scan hop into
-  `u_quad0/u_read/prime_pending` (`clk_smp` to `clk_half`), and -0.009 ns
-  from `clk_smp` to `clk_qtr`. The partition pins see `clk_half` about
-  0.1 ns after `clk_smp`. The crossing report fails on these two.
-- The release run from a clean checkout (`make signoff`) has not been made.
-- The integration notes still give the figures of run t5.
+Open and known weaknesses:
+- Flat timing reads the flow's one extraction of each level at both
+  corners, not sign-off's extraction per corner. On the preview of run t7
+  one path read +0.488 ns there and -0.172 ns on sign-off's slow
+  extraction, so flat figures do not stand in for sign-off at a corner.
+- The top's `make signoff` run judged its record check against the
+  figures of run t6 and failed it. A run with `--record` then wrote the
+  figures of run t7, and the release run compared against them.
+- The `lock` check is not applicable in a checkout outside the project's
+  workspace, where the locked copies cannot be compared, and passes in
+  the workspace.
 - The solver's own clamp of the offset to 0x0BFF can never act, because
   the register file already limits OFF_CLAMP to that value.
 - Loop pull-in is below 0.5 %, so speed steps above 0.3 % must be ramped;
   roll-off 0.10 with amplitude 32 below the top rate is a listed miss.
 
-Figures are from commit 56a1d12 and the runs named in
-`runs/runs.csv`, with the record of the top in `runs/t6.rst`.
+Figures are from the release run t7 (records in `runs/t7.rst`,
+`runs/runs.csv` and `runs/signoff.csv`), on the flow of commit 49f67ed.
 
 ### RTL freeze
 
@@ -99,7 +112,7 @@ Implementation, sections 2.1 and 3.1) from the routed growth of run q8:
 | `mtr_quad` routed standard-cell area | 636,446 um2 (42,875 cells) | q10 |
 | `mtr_quad` macro area | 230,082 um2 (four SRAMs) | q10 |
 | `mtr_quad` outline and utilization | 1360.32 x 1254.96 um, 51.96 % routed | q10 |
-| spine area | 414,052 um2 of standard cells (29,436 cells, 2,077 of them antenna diodes), spine and edge channels | t5 |
+| spine area | 426,027 um2 of standard cells (30,084 cells, 2,119 of them antenna diodes), spine and edge channels | t7 |
 | die | 3084.48 x 2570.40 um, 7.928 mm2, 1.2:1 | implementation document, section 3.1 |
 | channels | 15.12 um between partitions, 20.16 and 22.68 um at the edges | `make channels` |
 
@@ -115,14 +128,14 @@ HOME took 8 min 25 s on the idle 15-core machine (commit 3a3e377).
 | Command | Result |
 |---|---|
 | `make ci` | the continuous-integration checks above |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check; fails unless every level gives SIGNOFF PASS and every check passes (hours) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, the partition's sign-off beside the top's layout and the top's beside the own checks; fails unless every level gives SIGNOFF PASS and every check passes (about 4 h 30 min) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make -f flow/flow.mk quad-views` | `mtr_quad` to GDS and its timing views, one corner a session |
-| `make -f flow/flow.mk top-eco` | `mtr_top` to GDS on the routed partition, then its two ECO rounds |
+| `make -f flow/flow.mk top-eco` | `mtr_top` to GDS on the routed partition, then its three ECO rounds |
 | `make handoff-views handoff-check interface-check` | hand-off views from the results as they stand, their read-back, the interface document against the netlists |
 | `make quad-utilization quad-clocks channels` | partition utilization, partition clocks, channel widths |
 | `make flat-timing flat-clocks crossing-report` | flat timing and clock figures of both levels, deliverable 1 |
-| `make scan-sim deliverable2 xcheck` | scan flush of every chain, deliverable 2, four-state check after reset |
+| `make scan-sim deliverable2 deliverable2-fourstate xcheck` | scan flush of every chain, deliverable 2 in Verilator and four-state in Icarus, four-state check after reset |
 | `make picture` | the layout picture above |
 
 The project needs these tools on the machine: `signoff` (the sign-off
