@@ -76,7 +76,8 @@ Closed:
 - Hand-off views of both levels with their read-back, and the interface
   check, on the final layouts.
 - CI runs its nine parts at once, the partition's mutants included: 8 min
-  25 s on a clean clone with an empty HOME (trial at commit 3a3e377).
+  26 s for `.ci/run` on a clean clone with an empty HOME (trial at commit
+  3ddbd92).
 
 Open and known weaknesses:
 - Flat timing reads the flow's one extraction of each level at both
@@ -89,6 +90,10 @@ Open and known weaknesses:
 - The `lock` check is not applicable in a checkout outside the project's
   workspace, where the locked copies cannot be compared, and passes in
   the workspace.
+- Deliverable 2 simulates the top with its four partitions. The partition
+  alone has no clock divider, so the divided-edge and apply checks are not
+  run on it; its final netlist runs the bench in sign-off's gatesim and the
+  scan flush.
 - The solver's own clamp of the offset to 0x0BFF can never act, because
   the register file already limits OFF_CLAMP to that value.
 - Loop pull-in is below 0.5 %, so speed steps above 0.3 % must be ramped;
@@ -123,7 +128,7 @@ mutants and the coverage of both levels under `signoff`, takes `mtr_quad`
 through placement with the constraint and floorplan checks, and runs
 `signoff run --early` on both levels. Its nine parts run at once, each with
 its log in `build/ci`. A trial of `.ci/run` on a clean clone with an empty
-HOME took 8 min 25 s on the idle 15-core machine (commit 3a3e377).
+HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92).
 
 | Command | Result |
 |---|---|
