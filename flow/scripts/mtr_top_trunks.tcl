@@ -9,9 +9,12 @@ set die    [$block getDieArea]
 set ::mtr_centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set ::mtr_centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 
-# A trunk buffer drives at most 250 um of wire.
+# A trunk buffer drives at most 250 um of wire. An sg13g2_buf_16 drove
+# its segment of about 50 fF in 0.12 ns and drew 2.06 mW over 83 buffers
+# (run t8). An sg13g2_buf_8 has half its internal energy and drives the
+# segment in about 0.15 ns (Samburu-MTR Power, section 2.3).
 set ::mtr_trunk_step [expr {250 * $micron}]
-set ::mtr_trunk_cell sg13g2_buf_16
+set ::mtr_trunk_cell sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Helpers
