@@ -9,7 +9,7 @@ Samburu-MTR Clock Gating
 
 Release 1.1 gates the clock of every register group in ``mtr_quad`` that
 already has a load enable, holds for most cycles and has enough bits to pay
-for a gate. Each gate is the kit's integrated clock gate behind the wrapper
+for a gate, and the two offset groups of the spine. Each gate is the kit's integrated clock gate behind the wrapper
 ``clk_gate``, placed in the module that holds its registers. A gated register
 takes the value on the same edge as the register with a load enable that it
 replaces, so the function and the latency at every port are those of
@@ -44,7 +44,7 @@ clock-tree buffers.
 1.2 Test enable
 ---------------
 
-Every gate's ``test_enable`` is the partition port ``scan_en``. In ``shift``
+Every gate's ``test_enable`` is the level's port ``scan_en``. In ``shift``
 (``scan_en`` high) every gate is open, so every flip-flop is clocked on every
 edge and the scan chains are those of release 1.0. In capture (``test_mode``
 high, ``scan_en`` low) each gate follows its enable, so that the enable logic
@@ -91,7 +91,26 @@ Enable                          High
 crossing from ``clk_smp`` to ``clk_half``, timed like the data path from
 ``mark_smp`` to ``mark_pos`` that it qualifies.
 
-2.2 Groups left ungated
+2.2 Spine
+---------
+
+The spine has the five gates below, all on ``clk_qtr``, for 512 flip-flops.
+Each group was written in release 1.0 under an ``if`` on exactly the enable
+given, and held its value otherwise.
+
+=============================== ========= ======================================= ==== =================================================
+Gate                            Clock     Registers                               Bits Enable
+=============================== ========= ======================================= ==== =================================================
+u_solver.g_group[g].u_cg_offset clk_qtr   ``held_offset``, the offsets of tracks  64   ``write && group == g``, from the register
+                                          4g to 4g + 3 (``off_data``)                  ``count`` (steps 13 to 16 of a solve)
+u_regs.u_cg_offset              clk_qtr   ``offset_q``, the offsets in effect     256  ``srv_update``, a register of the solver
+=============================== ========= ======================================= ==== =================================================
+
+Each enable is high in one ``clk_qtr`` cycle of each solve: the four group
+gates in consecutive cycles and the register file's gate once the apply
+handshake has returned.
+
+2.3 Groups left ungated
 -----------------------
 
 The register groups below hold for most cycles in the workload but are not
@@ -111,9 +130,9 @@ SRAM ports                              ``A_MEN`` and ``B_MEN`` are already the 
                                         and the workload writes and reads in every ``clk_half`` cycle
 solver multipliers and dividers         combinational, on registers that change only during a solve,
                                         so they switch only during a solve
-solver offsets, register file offsets   ``clk_qtr`` (about 1.6 uW a flip-flop), and the top's leaf trees
-(512 bits in the spine)                 are built only on the listed tap nets, so a gated net would
-                                        need a tree and a latency target of its own
+solver ``queue``, velocity loop         no load enable, or one on a few bits only
+``act_in`` and ``act_prev``, deskew
+control ``due_q``
 ======================================= =============================================================
 
 3. Resets and mode changes
@@ -128,6 +147,11 @@ register therefore holds its reset value exactly as long as the release 1.0
 register did. While ``rst_n`` is low the divided clocks are stopped low, so
 the ``clk_half`` gate's latch is transparent and holds the low enable. The
 first ``clk_half`` edge after the release, at divider phase 0, is not passed.
+
+The spine's enables come from the solver's ``count`` and ``srv_update``,
+which ``rst_qtr_n`` clears, so the spine's gates are closed from the
+assertion of ``rst_n`` until the first solve. While the divided clocks are
+stopped low the latch holds the low enable, as in the partition.
 
 No gate is on ``clk_bus``, so ``bus_rst_n`` alone touches no gate.
 
@@ -183,6 +207,15 @@ clk_half     ungated, 597                 1.898          1.753 to 1.993 ns
 Every gated register lies within the spread of the ungated registers of its
 domain, so the gates add no skew within a domain or at a crossing. The
 partition's clock check measures the spread after every tree.
+
+The top builds its leaf trees only on the nets that it lists, behind the
+taps of its clock trunks. Each spine gate therefore takes the place of a
+tap: it is fed from the centre buffer of ``clk_qtr`` by a chain of its own,
+stands on the trunk column at the mean height of its registers, its output
+net is listed for the tree builder, and the tap padding brings the mean
+latency of its registers to the partition's ``clk_qtr`` latency like that
+of every tap. A gate hung on a tap's tree would put its registers one gate
+and one tree behind the others of their domain.
 
 The gates alone are a small part of the saving of release 1.1. Its main
 measure is the clock tree itself, whose buffers are sized and spaced for

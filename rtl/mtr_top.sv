@@ -331,6 +331,7 @@ module mtr_top (
   solver u_solver (
     .clk_qtr       (clk_qtr_root),
     .rst_qtr_n     (rst_qtr_n),
+    .scan_en       (scan_en),
     .blk_err       (blk_err),
     .blk_drop      (blk_drop),
     .blk_done      (blk_done),
@@ -384,6 +385,7 @@ module mtr_top (
   regs u_regs (
     .clk_qtr       (clk_qtr_root),
     .rst_qtr_n     (rst_qtr_n),
+    .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

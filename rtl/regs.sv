@@ -6,6 +6,7 @@
 module regs (
   input  logic         clk_qtr,
   input  logic         rst_qtr_n,
+  input  logic         scan_en,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -191,12 +192,21 @@ module regs (
   // Offsets in effect
   // ==========================================================================
 
+  // Clocked only on the update that follows a solve
   logic [255:0] offset_q;
+  logic         clk_offset;
 
-  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+  clk_gate u_cg_offset (
+    .clk_in      (clk_qtr),
+    .enable      (srv_update),
+    .test_enable (scan_en),
+    .clk_out     (clk_offset)
+  );
+
+  always_ff @(posedge clk_offset or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       offset_q <= '0;
-    end else if (srv_update) begin
+    end else begin
       offset_q <= off_data;
     end
   end

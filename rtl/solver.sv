@@ -6,6 +6,7 @@
 module solver (
   input  logic         clk_qtr,
   input  logic         rst_qtr_n,
+  input  logic         scan_en,
   input  logic [255:0] blk_err,
   input  logic [15:0]  blk_drop,
   input  logic [15:0]  blk_done,
@@ -418,17 +419,42 @@ module solver (
     if (!rst_qtr_n) begin
       line  <= '0;
       slope <= '0;
-      for (int t = 0; t < 16; t++) begin
-        offset[t] <= '0;
-      end
     end else if (count == STEP_RESULT) begin
       line  <= held ? 21'sd0 : 21'(quotient_a);
       slope <= held ? 16'sd0 : quotient_b;
     end else if (write) begin
       line <= line + (21'(slope) <<< 2);
-      for (int j = 0; j < 4; j++) begin
-        offset[4*group + j] <= offset[4*group + j] + offset_step[j];
+    end
+  end
+
+  // Each group of four offsets is clocked only in its own write step,
+  // which comes once a solve.
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    logic clk_group;
+
+    clk_gate u_cg_offset (
+      .clk_in      (clk_qtr),
+      .enable      (write && (group == 2'(g))),
+      .test_enable (scan_en),
+      .clk_out     (clk_group)
+    );
+
+    logic [15:0] held_offset [4];
+
+    always_ff @(posedge clk_group or negedge rst_qtr_n) begin
+      if (!rst_qtr_n) begin
+        for (int j = 0; j < 4; j++) begin
+          held_offset[j] <= '0;
+        end
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          held_offset[j] <= held_offset[j] + offset_step[j];
+        end
       end
+    end
+
+    for (genvar j = 0; j < 4; j++) begin : g_lane
+      assign offset[4*g + j] = held_offset[j];
     end
   end
 

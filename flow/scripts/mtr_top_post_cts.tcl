@@ -59,7 +59,7 @@ proc partition_latency {clock corner} {
 # walking up from its clock pin through the tree's buffers.
 set tap_nets {}
 foreach {root tap} $::mtr_taps {
-    dict set tap_nets [[[[$block findInst $tap] findITerm X] getNet] getName] $tap
+    dict set tap_nets [[[::mtr_clock_pin [$block findInst $tap] out] getNet] getName] $tap
 }
 
 proc tap_above {net tap_nets} {
@@ -113,12 +113,12 @@ proc tap_error {clock pins targets} {
     return [list $worst {*}$means]
 }
 
-# Delay cells go in series ahead of each tap buffer. Every step tries each
+# Delay cells go in series ahead of each tap buffer or spine clock gate. Every step tries each
 # cell and keeps the one that brings the worse corner nearest its target,
 # and the chain ends when no cell brings it nearer.
 proc pad_tap {tap cell} {
     set block [ord::get_db_block]
-    set input [$tap findITerm A]
+    set input [::mtr_clock_pin $tap in]
     set source [$input getNet]
     set name "[$tap getName]_pad_[incr ::mtr_pad_count]"
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
@@ -137,7 +137,7 @@ proc unpad_tap {tap inst} {
     set source [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     odb::dbInst_destroy $inst
-    set input [$tap findITerm A]
+    set input [::mtr_clock_pin $tap in]
     $input disconnect
     $input connect $source
     odb::dbNet_destroy $output

@@ -74,6 +74,18 @@ proc loads_of {net} {
     return $loads
 }
 
+# Clock input and output of a tap: a buffer's A and X, or a clock gate's
+# CLK and GCLK
+proc ::mtr_clock_pin {inst direction} {
+    foreach name [expr {$direction eq "in" ? {A CLK} : {X GCLK}}] {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    utl::error FLW 979 "[$inst getName] has no clock $direction pin"
+}
+
 proc centre_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -180,6 +192,7 @@ foreach root {smp half qtr} {
     set north {}
     set south {}
     set spine {}
+    set gates {}
     set fanout {}
     foreach iterm [loads_of $root_net] {
         set inst [$iterm getInst]
@@ -192,6 +205,8 @@ foreach root {smp half qtr} {
             }
         } elseif {[string match {u_clk_ctrl.u_fwd_*} [$inst getName]]} {
             dict set fanout [$inst getName] $iterm
+        } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend gates $iterm
         } else {
             lappend spine $iterm
         }
@@ -238,6 +253,33 @@ foreach root {smp half qtr} {
             [llength $members] [expr {$band_y / double($micron)}]]
     }
 
+    # A spine clock gate takes the place of a tap: it is fed from the centre
+    # buffer by its own chain, stands on the trunk column at the mean height
+    # of its registers, and the builder makes the tree behind it. Hung on a
+    # tap's tree instead, its registers would lag the others by the gate and
+    # a second tree.
+    set gate_index 0
+    foreach iterm $gates {
+        set gate [$iterm getInst]
+        set loads [loads_of [[::mtr_clock_pin $gate out] getNet]]
+        if {![llength $loads]} {
+            utl::error FLW 978 "[$gate getName] clocks no register"
+        }
+        set gate_y 0
+        foreach load $loads {
+            set gate_y [expr {$gate_y + [lindex [[$load getInst] getLocation] 1]}]
+        }
+        set gate_y [expr {$gate_y / [llength $loads]}]
+        set feed [trunk_chain "clk_${root}_gate_$gate_index" $centre $column $::mtr_centre_y $column $gate_y]
+        move_loads [list $iterm] $feed
+        $gate setLocation [expr {round($column)}] [expr {round($gate_y)}]
+        $gate setPlacementStatus PLACED
+        lappend ::mtr_taps $root [$gate getName]
+        utl::info FLW 977 [format "clk_%s gate %s: %d registers, on the trunk at y %.1f um" $root \
+            [$gate getName] [llength $loads] [expr {$gate_y / double($micron)}]]
+        incr gate_index
+    }
+
     # Forwarded clocks: det_w_clk and det_e_clk along the channel between
     # the partitions of each column, srv_clk down the spine and along the
     # south edge channel.
@@ -258,8 +300,8 @@ foreach root {smp half qtr} {
             move_loads [list $driver] $end
         }
     }
-    utl::info FLW 987 [format "clk_%s: %d and %d partition pins, %d spine sinks on %d taps" $root \
-        [llength $north] [llength $south] [llength $spine] $bands]
+    utl::info FLW 987 [format "clk_%s: %d and %d partition pins, %d spine sinks on %d taps and %d gates" $root \
+        [llength $north] [llength $south] [llength $spine] $bands [llength $gates]]
 }
 
 # ----------------------------------------------------------------------------
@@ -269,7 +311,7 @@ foreach root {smp half qtr} {
 # clk_bus has no partition, and the builder takes it from its port.
 set leaf_nets [list [[[$block findBTerm clk_bus] getNet] getName]]
 foreach {root tap} $::mtr_taps {
-    lappend leaf_nets [[[[$block findInst $tap] findITerm X] getNet] getName]
+    lappend leaf_nets [[[::mtr_clock_pin [$block findInst $tap] out] getNet] getName]
 }
 # Leaves of at most eight flip-flops take sg13g2_buf_2, and no load cells
 # balance the branches, as in the partition (Samburu-MTR Power, section 2).

@@ -21,7 +21,8 @@ vloop:
 solver:
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) --Mdir $(BUILD)/solver --top-module solver_apply_tb \
-	  $(RTL)/solver.sv $(RTL)/solver_div.sv $(RTL)/apply.sv solver_apply_tb.sv tb_solver.cpp
+	  $(RTL)/solver.sv $(RTL)/solver_div.sv $(RTL)/apply.sv $(RTL)/clk_gate.sv $(RTL)/sim/sg13g2_slgcp_1.v \
+	  solver_apply_tb.sv tb_solver.cpp
 	$(BUILD)/solver/Vsolver_apply_tb $(CASES)/solver.vec
 
 closed:

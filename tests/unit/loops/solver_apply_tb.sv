@@ -33,6 +33,7 @@ module solver_apply_tb (
   solver u_solver (
     .clk_qtr       (clk_qtr),
     .rst_qtr_n     (rst_qtr_n),
+    .scan_en       (1'b0),
     .blk_err       (blk_err),
     .blk_drop      (blk_drop),
     .blk_done      (blk_done),
