@@ -183,10 +183,36 @@ foreach {chain order} $chains {
         [lindex $order 0 2] [lindex $order end 2]]
 }
 
-# Flip-flops whose scan enable is still tied hold the RTL's constant
+# Flip-flops whose scan enable is still tied hold the RTL's constant. A
+# clock gate's test enable comes from the synthesis netlist, and the
+# placer's repair may have buffered it, so it is traced back to the port.
+proc from_port {net port_net} {
+    while {$net ne $port_net} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+set port_net [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
     set mode [$inst findITerm SCE]
-    if {$mode ne "NULL" && [$mode getNet] ne $enable} {
+    if {$mode eq "NULL"} {
+        continue
+    }
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+        if {[$mode getNet] eq "NULL" || ![from_port [$mode getNet] $port_net]} {
+            utl::error FLW 976 "[$inst getName]: test enable not driven from scan_en"
+        }
+    } elseif {[$mode getNet] ne $enable} {
         utl::error FLW 983 "[$inst getName] is on no chain"
     }
 }
