@@ -268,3 +268,61 @@ the findings below did not.
        the flat clock check leaves them out by that rule. The scan stitch
        places them beside the divider, so one hop carries the hold delay.
      - flat clock check and scan flush on the top trial
+
+The spine's offset gates (Samburu-MTR Clock Gating, sections 2.2 and 5)
+were added to the plan after the partition's gates were built, and the
+addition was reviewed in the same way, with the requirements, the plan, the
+changed RTL and the changed tree scripts as input. The review worked every
+value of the solver's step count against the old group write, the first
+solve after reset, a solve with too few tracks and a held solve, scan
+capture and shift, reset assertion with the clock high and low, the
+release at a ``clk_qtr`` edge, the enable timing at a gate on the trunk
+column, the Tcl that takes each gate as a tap, and the cell count (about 20
+cells more in a generic synthesis of both modules). These held, and the
+findings below did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-5
+     - ``offset_q`` now takes ``off_data`` with no enable mux, and both
+       groups hang on separately padded gate trees, so a padding error of
+       0.1 ns can put hold delay on up to 256 inputs.
+     - risk
+     - The hold cells on ``u_regs.offset_q`` are counted after the tree and
+       in the final layout.
+     - top run record of release 1.1 and sign-off hold
+   * - CG-6
+     - Padding only adds delay. A gate's clock-to-output (0.29 to 0.36 ns
+       at slow) is longer than a tap buffer's, so a gate can end late of
+       its target, and the padding step only logs that.
+     - risk
+     - The flat clock check measures every gated register against its
+       domain at both corners, and the run record gives each gate's
+       padded latency.
+     - flat clock check on the release 1.1 top
+   * - CG-7
+     - The enable timing of section 4 described the partition's gates
+       only.
+     - remark
+     - Section 4 now gives the spine's enables and their margins.
+     - the plan
+   * - CG-8
+     - A gate that is not a load of a clock root net would fall among the
+       spine registers and hang on a tap's tree without a message.
+     - remark
+     - The trunk script stops with an error unless every clock gate of
+       the spine is taken as a tap.
+     - the trunk script, on every top build
+   * - CG-9
+     - Several spine groups with a load enable were neither gated nor
+       listed, about 0.5 mW together at release 1.0 figures.
+     - remark
+     - Section 2.3 lists them with the reason for leaving them ungated.
+     - the plan

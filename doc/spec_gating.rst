@@ -133,6 +133,12 @@ solver multipliers and dividers         combinational, on registers that change 
 solver ``queue``, velocity loop         no load enable, or one on a few bits only
 ``act_in`` and ``act_prev``, deskew
 control ``due_q``
+register file control registers         each register has its own write enable, 8 to 16 bits
+(101 bits)                              a gate
+solver ``line``, ``slope``,             loaded in two to four steps of a solve under different
+``numerator_a``, ``sy``, ``sxy``,       enables, 7 to 36 bits per enable, together about 0.3 mW
+``next_*``, ``fit_*``, ``mask``,        at 1.6 uW a flip-flop
+``entry``, ``exponent``
 ======================================= =============================================================
 
 3. Resets and mode changes
@@ -175,6 +181,12 @@ enable is a register output or one gate after registers, except
 of release 1.0. The enable's hold at the gate is the latency from the gate to
 the launching register's clock pin plus its clock-to-output, which is
 positive when the gate and its registers sit in one leaf cluster.
+
+The spine's enables are decoded from the solver's ``count`` by a few
+gates, or are a register (``srv_update``). A spine gate stands a whole leaf
+tree above its registers, so the enable's hold margin at the gate is that
+tree's latency, and its setup loses the same amount out of the 22.2 ns
+period.
 
 In ``shift``, ``scan_en`` is held high by case analysis and every flip-flop is
 timed at 40 ns as in release 1.0.

@@ -304,6 +304,18 @@ foreach root {smp half qtr} {
         [llength $north] [llength $south] [llength $spine] $bands [llength $gates]]
 }
 
+# Every clock gate of the spine must be on a root net and so taken as a tap.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        incr gate_count
+    }
+}
+set gate_taps [llength [lsearch -all -glob $::mtr_taps {*u_cg_*}]]
+if {$gate_count != $gate_taps} {
+    utl::error FLW 975 "$gate_count clock gates in the spine, $gate_taps of them taken as taps"
+}
+
 # ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
