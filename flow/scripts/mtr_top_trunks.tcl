@@ -270,6 +270,8 @@ foreach root {smp half qtr} {
             set gate_y [expr {$gate_y + [lindex [[$load getInst] getLocation] 1]}]
         }
         set gate_y [expr {$gate_y / [llength $loads]}]
+        # The builder cannot find a listed net whose name holds brackets.
+        [[::mtr_clock_pin $gate out] getNet] rename "clk_${root}_gated_$gate_index"
         set feed [trunk_chain "clk_${root}_gate_$gate_index" $centre $column $::mtr_centre_y $column $gate_y]
         move_loads [list $iterm] $feed
         $gate setLocation [expr {round($column)}] [expr {round($gate_y)}]
