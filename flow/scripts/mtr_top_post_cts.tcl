@@ -392,8 +392,14 @@ set_false_path -hold -to [get_ports {det_w_data[*] det_w_valid[*] det_e_data[*] 
 set_false_path -hold -to [get_ports {srv_offset[*] srv_slope[*] srv_update srv_lock[*] srv_loop_lock}]
 set_false_path -hold -from [get_ports {det_w_ready[*] det_e_ready[*]}]
 
+# The same mixing put the slow latency of clk_half and clk_qtr on their
+# registers inside the spine too, so hold repair here placed 1,228 delay
+# cells (run t8), 1,079 of them on paths that sign-off's fast corner, one
+# corner loaded, timed at over 0.5 ns of hold slack. Hold is therefore
+# repaired only in the fast session of the ECO, on sign-off's extraction,
+# and the flow repairs setup alone.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 source $::env(MTR_SCRIPTS)/global_connect.tcl

@@ -25,6 +25,19 @@ set_global_routing_layer_adjustment TopMetal1 0.1
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
 # ----------------------------------------------------------------------------
+# Setup repair only
+# ----------------------------------------------------------------------------
+
+# The stage's repair after global routing takes setup alone, for the reason
+# given where the tree is repaired (mtr_top_post_cts.tcl).
+if {[info commands ::orfs_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::orfs_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        ::orfs_repair_timing_helper -setup {*}$args
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Antenna diodes at the partition edges
 # ----------------------------------------------------------------------------
 
