@@ -118,6 +118,9 @@ early-top: top-synth
 # passes only with SIGNOFF PASS: an OPEN verdict leaves it open.
 SIGNOFF_JOBS      ?= 8
 QUAD_SIGNOFF_JOBS ?= 6
+# The partition of record was built with five flow jobs, and the router's
+# result follows the job count, so the release builds it the same way.
+QUAD_FLOW_JOBS    ?= 5
 SIGNOFF_PARTS      = build/signoff/parts
 OWN_CHECKS_QUAD    = quad-utilization quad-clocks
 OWN_CHECKS_TOP     = xcheck channels flat-timing flat-clocks crossing-report scan-sim deliverable2 deliverable2-fourstate
@@ -127,7 +130,7 @@ OWN_CHECKS         = $(OWN_CHECKS_QUAD) $(OWN_CHECKS_TOP)
         signoff-checks-quad signoff-checks-top
 
 signoff:
-	$(MAKE) -f flow/flow.mk quad-views FLOW_JOBS=$(SIGNOFF_JOBS)
+	$(MAKE) -f flow/flow.mk quad-views FLOW_JOBS=$(QUAD_FLOW_JOBS)
 	@rm -rf $(SIGNOFF_PARTS); mkdir -p $(SIGNOFF_PARTS); \
 	$(MAKE) --no-print-directory -k -j 5 signoff-parts; \
 	failed=$$(cat $(SIGNOFF_PARTS)/failed 2>/dev/null | tr '\n' ' '); \
