@@ -118,8 +118,8 @@ early-top: top-synth
 # passes only with SIGNOFF PASS: an OPEN verdict leaves it open.
 SIGNOFF_JOBS      ?= 8
 QUAD_SIGNOFF_JOBS ?= 6
-# The partition of record was built with five flow jobs, and the router's
-# result follows the job count, so the release builds it the same way.
+# The partition of record was built with five flow jobs. The release builds
+# it with the same count, because another count may route it differently.
 QUAD_FLOW_JOBS    ?= 5
 SIGNOFF_PARTS      = build/signoff/parts
 OWN_CHECKS_QUAD    = quad-utilization quad-clocks
