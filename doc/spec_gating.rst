@@ -222,8 +222,8 @@ partition's clock check measures the spread after every tree.
 
 The top builds its leaf trees only on the nets that it lists, behind the
 taps of its clock trunks. Each spine gate therefore takes the place of a
-tap: it is fed from the centre buffer of ``clk_qtr`` by a chain of its own,
-stands on the trunk column at the mean height of its registers, its output
+tap: it shares the trunk feed of the band nearest the mean height of its
+registers, stands on the trunk column beside that band's tap, its output
 net is listed for the tree builder, and the tap padding brings the mean
 latency of its registers to the partition's ``clk_qtr`` latency like that
 of every tap. A gate hung on a tap's tree would put its registers one gate

@@ -228,6 +228,7 @@ foreach root {smp half qtr} {
         move_loads $pins $end
     }
 
+    set feeds {}
     set ranked {}
     foreach iterm $spine {
         lappend ranked [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
@@ -245,6 +246,7 @@ foreach root {smp half qtr} {
         }
         set band_y [expr {$band_y / [llength $members]}]
         set feed [trunk_chain "clk_${root}_band_$band" $centre $column $::mtr_centre_y $column $band_y]
+        lappend feeds $band_y $feed
         set tap [trunk_buffer "clk_${root}_tap_${band}_buffer" sg13g2_buf_8 $column $band_y $feed \
             "clk_${root}_tap_$band"]
         move_loads [lmap member $members {lindex $member 1}] $tap
@@ -253,11 +255,12 @@ foreach root {smp half qtr} {
             [llength $members] [expr {$band_y / double($micron)}]]
     }
 
-    # A spine clock gate takes the place of a tap: it is fed from the centre
-    # buffer by its own chain, stands on the trunk column at the mean height
-    # of its registers, and the builder makes the tree behind it. Hung on a
-    # tap's tree instead, its registers would lag the others by the gate and
-    # a second tree.
+    # A spine clock gate takes the place of a tap: it shares the feed of the
+    # band nearest the mean height of its registers, stands on the trunk
+    # column beside that band's tap, and the builder makes the tree behind
+    # it. Hung on a tap's tree instead, its registers would lag the others
+    # by the gate and a second tree. A chain of its own from the centre
+    # buffer took that buffer's fanout to 12 (run t9b).
     set gate_index 0
     foreach iterm $gates {
         set gate [$iterm getInst]
@@ -270,15 +273,22 @@ foreach root {smp half qtr} {
             set gate_y [expr {$gate_y + [lindex [[$load getInst] getLocation] 1]}]
         }
         set gate_y [expr {$gate_y / [llength $loads]}]
+        set nearest ""
+        foreach {band_y feed} $feeds {
+            if {$nearest eq "" || abs($band_y - $gate_y) < abs($nearest_y - $gate_y)} {
+                set nearest $feed
+                set nearest_y $band_y
+            }
+        }
         # The builder cannot find a listed net whose name holds brackets.
         [[::mtr_clock_pin $gate out] getNet] rename "clk_${root}_gated_$gate_index"
-        set feed [trunk_chain "clk_${root}_gate_$gate_index" $centre $column $::mtr_centre_y $column $gate_y]
-        move_loads [list $iterm] $feed
-        $gate setLocation [expr {round($column)}] [expr {round($gate_y)}]
+        move_loads [list $iterm] $nearest
+        $gate setLocation [expr {round($column)}] [expr {round($nearest_y)}]
         $gate setPlacementStatus PLACED
         lappend ::mtr_taps $root [$gate getName]
-        utl::info FLW 977 [format "clk_%s gate %s: %d registers, on the trunk at y %.1f um" $root \
-            [$gate getName] [llength $loads] [expr {$gate_y / double($micron)}]]
+        utl::info FLW 977 [format "clk_%s gate %s: %d registers at y %.1f um, on the feed of the band at %.1f um" \
+            $root [$gate getName] [llength $loads] [expr {$gate_y / double($micron)}] \
+            [expr {$nearest_y / double($micron)}]]
         incr gate_index
     }
 
