@@ -402,3 +402,48 @@ segment in 0.12 ns. An ``sg13g2_buf_8`` draws half the internal energy and
 drives that load in about 0.15 ns, so the trunk would give back about
 0.8 mW for about 0.3 ns more latency to the partition pins, which the
 insertion limit of 5.1 ns allows (3.82 ns flat in run f3).
+
+2.4 Spine measures
+------------------
+
+Three measures at the top followed, each built to a routed base layout on
+the views of partition run q14 and measured by sign-off's power check on
+that base layout, before the ECO. Sign-off counted the spine alone there,
+so the block is the spine plus four times run q14 (78.19 mW).
+
+======================================= ======= ============================================
+Measure                                 Run     Change
+======================================= ======= ============================================
+trunk buffers ``sg13g2_buf_8``          t9a     the 83 trunk buffers of ``sg13g2_buf_16``
+spine offset gates                      t9b     five gates on the 512 ``clk_qtr`` offset
+                                                bits (Samburu-MTR Clock Gating, section 2.2),
+                                                with the trunk of t9a
+setup repair alone before the ECO       t9c     the flow's repair at the tree and at global
+                                                route leaves hold to the ECO's fast session
+======================================= ======= ============================================
+
+Run t9a was stopped at global routing once t9b was under way, so its trunk
+is measured in t9b and t9c. The spine's power by class is given below.
+
+================== ========== ========== ==========
+Class              t8         t9b        t9c
+================== ========== ========== ==========
+flip-flops         9.28 mW    8.61 mW    8.64 mW
+clock tree         7.78 mW    6.27 mW    6.27 mW
+data buffers       4.58 mW    4.43 mW    3.48 mW
+logic              1.39 mW    1.45 mW    1.46 mW
+port buffers       0.56 mW    0.57 mW    0.57 mW
+spine              23.58 mW   21.31 mW   20.42 mW
+block (estimate)   336.36 mW  334.09 mW  333.20 mW
+================== ========== ========== ==========
+
+The trunk drew 1.31 mW in t9c against 2.04 mW in t8, and the tree builder's
+buffers 4.60 mW against 5.45 mW, because the gated registers' leaves switch
+only on a solve. The gated flip-flops gave back 0.64 mW. In t8 the flow's
+hold repair, with both corners loaded, had placed 1,228 delay cells in the
+spine. With one corner loaded, sign-off's fast corner timed 1,079 of them on
+paths with over 0.5 ns of hold slack, because the divided clocks took the
+slow corner's latency up to the divider in the flow's session. Run t9c
+repairs hold in the ECO's fast session only. Its base layout holds no
+hold delay cell, against 1,521 in t9b, and leaves 22 hold endpoints at the
+fast corner to the ECO.
