@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. t9.rst
+.. Top trials of release 1.1 on partition run q14
+.. ===========================================================================
+
+Runs t9a to t9d: spine power measures
+=====================================
+
+Runs t9a to t9d built ``mtr_top`` on the views of partition run q14, each
+from a commit of its own in a scratch checkout, with eight flow jobs (t9b
+with seven). They carry the second attempt at the block's power goal of
+334.9 mW, for which run t8 was estimated 1.5 mW short. Sign-off's power,
+slack and electrical checks were run on the base layouts of t9b and t9c.
+
+======= ======== ==================================================== ==================================
+Run     Commit   Change against run t8                                Reached
+======= ======== ==================================================== ==================================
+t9a     5980353  trunk buffers ``sg13g2_buf_8`` for ``sg13g2_buf_16`` global routing, then stopped
+t9b     48e7e51  t9a with the five spine offset gates                 base layout, then stopped
+t9c     2e8f8df  t9b with hold repaired in the ECO's fast session     base layout and ECO
+                 only
+t9d     d98d8b9  t9c with each spine gate on the feed of its band     base layout
+======= ======== ==================================================== ==================================
+
+Run t9a was stopped at global routing, because t9b carried its trunk too.
+
+Spine offset gates
+------------------
+
+Run t9b stopped twice before its base layout. The scan stitch failed on the
+first gate, whose test enable the placer had buffered::
+
+   [ERROR FLW-0983] u_regs.u_cg_offset.u_cell is on no chain
+
+The stitch now traces a gate's test enable back to ``scan_en`` through
+buffers. The tree builder then could not find the gates' output nets by
+their bracketed names (CTS-0056), and the trunk script renames them
+``clk_qtr_gated_0`` to ``_4``. Each gate was padded like a tap, to the
+partition's ``clk_qtr`` latency at both corners::
+
+   [INFO FLW-0992] u_regs.u_cg_offset.u_cell: partition latency 3.349 / 2.079 ns, 256 registers at 2.454 / 1.672 ns (slow / fast)
+   [INFO FLW-0994] u_regs.u_cg_offset.u_cell: 3 padding cells, 3.393 / 2.078 ns against 3.349 / 2.079 ns
+   [INFO FLW-0994] u_solver.g_group\[0\].u_cg_offset.u_cell: 2 padding cells, 3.484 / 2.134 ns against 3.349 / 2.079 ns
+
+Every gate's registers came out between 0.03 ns early and 0.14 ns late of
+the target at slow, inside the spread of the taps (3.34 to 3.39 ns). Each
+gate had its own trunk chain from the centre buffer of ``clk_qtr``, which
+sign-off's electrical check then failed on every corner::
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clk_qtr_centre_buffer/X 12 (at most 8)
+
+Run t9d hangs each gate on the feed of the band nearest its registers,
+which leaves the centre buffer with seven loads as in release 1.0.
+
+Hold repair
+-----------
+
+With both corners loaded, the flow's repair at the tree and at global route
+sees the divided clocks with the slow corner's latency up to the divider at
+the fast corner too. In run t8 it placed 1,228 hold delay cells in the
+spine. Timed by sign-off's fast extraction with one corner loaded, 1,079 of
+them lay on paths with more than 0.5 ns of hold slack and 647 on paths with
+more than 1.0 ns, among them every ``u_vloop`` path from ``err_in`` and
+``err_prev`` into the ``clk_half`` register ``pair``. Run t9c repairs setup
+alone in the flow and leaves hold to the fast session of the ECO, which
+reads sign-off's fast extraction with that corner alone.
+
+================================== =========== =========== ===========
+Base layout                        t8          t9b         t9c
+================================== =========== =========== ===========
+hold delay cells                   1,228       1,521       0
+setup, slow func                   -0.679 ns   -0.126 ns   -0.149 ns
+hold, fast func                    -0.011 ns   -0.036 ns   -1.127 ns
+hold endpoints missed, fast func   3           4           21
+spine power                        23.58 mW    21.31 mW    20.42 mW
+================================== =========== =========== ===========
+
+The worst hold miss of t9c is the scan hop from ``u_sync_div`` on the port
+net into ``u_sync_rst`` on a spine tap, about 2.7 ns apart in clock
+latency at slow::
+
+   fail hold/func/slow_1p08V_125C: -2.6241 ns (at least 0), u_clk_ctrl.u_sync_div.data_sync_q1$_DFF_P_/Q to u_rst_ctrl.u_sync_rst.rst_sync_q1$_DFF_PN0_/SCD
+
+Power
+-----
+
+Sign-off's power check on the base layouts counted the spine alone, with
+the note that the partition's power is only what its Liberty view states,
+so the block is estimated as the spine plus four times run q14 (78.19 mW).
+
+================== ========== ========== ==========
+Class              t8         t9b        t9c
+================== ========== ========== ==========
+flip-flops         9.28 mW    8.61 mW    8.64 mW
+clock tree         7.78 mW    6.27 mW    6.27 mW
+data buffers       4.58 mW    4.43 mW    3.48 mW
+logic              1.39 mW    1.45 mW    1.46 mW
+port buffers       0.56 mW    0.57 mW    0.57 mW
+spine              23.58 mW   21.31 mW   20.42 mW
+block (estimate)   336.36 mW  334.09 mW  333.20 mW
+================== ========== ========== ==========
+
+The trunk of t9c drew 1.31 mW against 2.04 mW, and the tree builder's
+buffers 4.60 mW against 5.45 mW.
