@@ -107,6 +107,13 @@ module scan_tb;
       window[c] = '0;
     end
 
+    // The stream starts after two clock cycles in shift. The model of the
+    // matched delay drives no clock until its first input edge, and a clock
+    // gate whose latch has not yet seen the clock low passes no first edge,
+    // so a chain that begins on a gated flip-flop lost the marker's first
+    // bit when the stream began at time zero.
+    repeat (2) @(negedge clk);
+
     // Bit n is driven on the falling edge before rising edge n, and the
     // outputs are read 1 ns later, so a chain of length L shows bit n - L
     // and a chain without any flip-flop shows bit n itself.
