@@ -35,40 +35,54 @@ bit-identical to run q10.
 
 Release 1.1 lowers the power on the sustained workload to 85 % of release
 1.0, with no change of function or latency: at most 78.6 mW a partition
-and 334.9 mW in all, against 92.48 and 394.06 mW. It is not released yet.
-Its measures, the breakdown of release 1.0 and the expected and measured
-saving of each are in the power document (`doc/power.rst`), and its clock
-gates in the clock gating document (`doc/spec_gating.rst`), reviewed as
-recorded in `doc/design_review.rst`, section 3.
+and 334.9 mW in all, against 92.48 and 394.06 mW. It is not released yet:
+its release run, `make signoff` from a clean checkout of one commit, has
+not been made. Its measures, the breakdown of release 1.0 and the expected
+and measured saving of each are in the power document (`doc/power.rst`),
+and its clock gates in the clock gating document (`doc/spec_gating.rst`),
+reviewed as recorded in `doc/design_review.rst`, section 3.
 
 | Figure | Release 1.0 | Release 1.1 so far | Source |
 |---|---|---|---|
-| Partition power | 92.48 mW (q10) | 78.19 mW, goal 78.6 mW met | run q14 |
+| Partition power | 92.48 mW (q10) | 78.19 mW, goal 78.6 mW met | run q14, sign-off of every check |
 | Partition clock tree | 23.11 mW | 10.69 mW | run q14 |
 | Partition flip-flops | 40.92 mW | 39.17 mW (20 clock gates) | run q14 |
-| Spine power | 24.14 mW (t7) | 23.58 mW, base layout before ECO | run t8 |
-| Block power | 394.06 mW (t7) | 336.4 mW estimated, goal 334.9 mW missed | t8 and four times q14 |
+| Spine power | 24.14 mW (t7) | 20.50 mW | run t9c after its ECO |
+| Block power | 394.06 mW (t7) | 333.28 mW, goal 334.9 mW met | run t9c, sign-off with q14 |
 | Partition setup / hold, sign-off | +0.068 / +0.041 ns | +0.096 / +0.033 ns | run q14 |
+| Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.039 / +0.022 ns | run t9c after its ECO |
 | Partition skew smp / half / qtr, slow | 0.222 ns | 0.316 / 0.236 / 0.214 ns | run q14, `make quad-clocks` |
 | Partition utilization | 51.96 % | 50.80 % | run q14 |
+| Top hold delay cells | 1,290 (t7) | 32, all placed by the ECO | run t9c |
 | Divider run path, top setup | +0.074 ns | +2.11 ns | run t8 |
 
 The changes are these. Twenty clock gates a partition on register groups
 with a load enable that hold for most cycles (block results, offsets, mark
-and skip records, mark position). Clock trees without load cells, with
-`sg13g2_buf_2` leaves, `sg13g2_buf_4` roots and buffers every 200 um.
-The divider takes its run condition from its own synchronizer beside it, so
-the release 1.0 worst path of the top, a `sg13g2_nor2_2` on 200 fF from a
-spine tap, is gone. The flat checks read each corner at that corner's
-extraction (run f3).
+and skip records, mark position), and five in the spine on the solver's and
+the register file's offsets (512 `clk_qtr` flip-flops). Clock trees without
+load cells, with `sg13g2_buf_2` leaves, `sg13g2_buf_4` roots and buffers
+every 200 um in the partition, `sg13g2_buf_8` trunk buffers at the top,
+and each spine gate taking the place of a trunk tap. The top's flow repairs
+setup alone and leaves hold to the ECO's fast session, because with both
+corners loaded it had placed 1,228 hold delay cells that sign-off's fast
+corner did not need (run t8). The divider takes its run condition from its
+own synchronizer beside it, so the release 1.0 worst path of the top, a
+`sg13g2_nor2_2` on 200 fF from a spine tap, is gone. The flat checks read
+each corner at that corner's extraction (run f3).
 
-The partition of run q14 passes every sign-off check that was run on it,
-timing, power, DRC, LVS, equivalence, gate-level simulation and IR drop
-among them, with mutants open. Not yet done for release 1.1: the top's ECO
-rounds, its sign-off and own checks, the block's power goal and the
-release run. The run records `runs/q11.rst` to `runs/q14.rst`,
-`runs/t8.rst` and `runs/f3.rst` give the trials. These figures come from
-commit 61a342a and the flow of this README's commit.
+The partition of run q14 was signed off in one run of every check: each
+passes except mutants, which stay open as listed, and goals and record,
+which compared against the removed power row and the release 1.0 figures
+(both since updated). The top of run t9c was signed off in one run of every
+check: DRC, LVS, IR drop, gate-level simulation, equivalence, slack and
+power pass, the block draws 333.28 mW, and the electrical check failed on
+one clock buffer with a fanout of 12 (over 8), which this README's commit
+mends (run t9d, each spine gate on the feed of its band). Not yet done for
+release 1.1: the sign-off of a top with that fix, the own checks on it, the
+hand-off views and the release run. The run records `runs/q11.rst` to
+`runs/q14.rst`, `runs/t8.rst`, `runs/t9.rst` and `runs/f3.rst` give the
+trials. The top's figures come from run t9c (commit 2e8f8df, RTL of commit
+96c8182) and the partition's from run q14 (commit 61a342a).
 
 ## Targets and results
 
@@ -121,19 +135,18 @@ Closed:
   ran a top layout with eight threads).
 
 Open and known weaknesses:
-- Release 1.1 power goals: the block is estimated 1.5 mW over its goal of
-  334.9 mW, and neither goal is met by a layout that sign-off reads (both
-  rows in `tb/pending`). The next measure is gating the spine's 512 offset
-  bits at `clk_qtr` (about 1.5 mW with their leaf trees), which needs the
-  top's leaf trees to balance gated branches.
+- Release 1.1 is not released: no release run has been made, and the top
+  with the fanout fix (run t9d) has not been signed off.
+- Scan flush: the flush bench now starts its stream after two shift
+  cycles, since chains that begin on a gated flip-flop lost the marker's
+  first bit at time zero in simulation. With it all 20 top chains (19,794
+  flip-flops) pass on the netlists of run t9c; the flush has not been run
+  on a final layout of the release.
 - Mutants with the gated RTL: 24 of 30 on the partition and 25 of 30 on the
   top against a bar of 26. The gates moved the draw, and the locked
   testbench misses new mutants in the block error accumulator and one clock
   gate's inverted clock. Listed in `tb/pending`; a better test needs a
   bench beside the locked one.
-- Top trial t8 before its ECO: the reset of `clk_smp` to `u_quad1` misses
-  setup by 0.68 ns through placement buffers, three hold endpoints miss by
-  up to 0.011 ns and four nets are over 300 fF; the ECO rounds were not run.
 - The top's `make signoff` run judged its record check against the
   figures of run t6 and failed it. A run with `--record` then wrote the
   figures of run t7, and the release run compared against them.
