@@ -569,7 +569,12 @@ bits of 0011 repeated. The length of a chain is the number of shifts after
 which its marker appears at ``scan_out``, and every later bit must match.
 The flush runs in Icarus, because an unknown bit must fail it. Every
 flip-flop's Q follows its clock by 0.1 ns, so that the registers behind the
-matched delay do not take the divider flip-flops' bit of the same edge.
+matched delay do not take the divider flip-flops' bit of the same edge. The
+stream starts after two clock cycles in ``shift``, because the matched
+delay's model drives no clock until its first input edge, and a clock gate
+whose latch has not yet seen the clock low passes no first edge. Started at
+time zero, every chain that begins on a gated flip-flop lost the first bit
+of its marker (run t9).
 
 The flush prints the length of every chain and fails with a ``SCAN FAIL``
 line in the cases below.

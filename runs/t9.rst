@@ -148,3 +148,50 @@ level, and a gate whose latch had not yet seen the clock low passed no edge.
 The flush bench now starts its stream after two clock cycles in shift. With
 that bench the partition's flush passes and its copy with a broken chain
 still fails (``SCAN FAIL chain 2``).
+
+Deliverable 2 on the t9c netlists passed in Verilator::
+
+   summary: 5476 clk_smp cycles, 30 resets, 20837 divided edges, 2 applies, 2 of them in all 16 tracks
+   D2 PASS divided edges aligned after every reset, every apply on one clk_smp edge in all tracks
+
+Run t9d
+-------
+
+Run t9d repeated t9c from its placement with each spine gate on the feed of
+its band, and went through the three ECO rounds (2 h 3 min from the
+floorplan). Each gate's registers came out within 0.04 ns of the target
+at slow. Sign-off was run with every check on its ECO layout. The fanout
+miss is gone and the block draws 333.18 mW, but the ECO left two misses
+that it had repaired in t9c::
+
+   fail setup/func/slow_1p08V_125C: -0.12782 ns (at least 0), u_vloop.step[1]$_DFF_PN0_/Q to u_vloop.loop_phase[31]$_DFF_PN0_/D; 2 of 5439 endpoints miss, by 0.132 ns in all
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst _37818_/A 2.709 ns (at most 2.507), _37819_/B 2.709 ns (at most 2.507)
+
+The setup path crosses from the ``clk_half`` register ``step`` on a six-level
+leaf tree (4.16 ns at slow) to the ``clk_smp`` register ``loop_phase``
+(3.50 ns). The sizing round read -0.25 ns on the extraction and +0.21 ns
+on its own estimate after the edits, and sign-off then read -0.128 ns. The
+slew miss is an ``sg13g2_o21ai_1`` on five loads that the first round,
+which repairs on the global-route estimate, did not see. Its base layout
+had shown the same net at 2.59 ns in t9c, where the first round repaired
+it. A fourth round on the ECO layout, repairing slew on its extraction,
+stopped before any edit::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_39310_/Y' and net '_03971_' at grid (1537200, 1803600): found route to 1 pins, expected 2
+
+The ECO therefore does not yet close a top whose misses differ from those
+of t9c. Hold held at +0.044 ns, DRC, LVS, IR drop, gate-level simulation,
+equivalence, clocks and power passed, and the power goal passed.
+Levels failed on the partition run's verdict and record on the release 1.0
+figures, as in t9c.
+
+============================ ============ ============ ============
+Figure                       t7           t9c          t9d
+============================ ============ ============ ============
+block power                  394.06 mW    333.28 mW    333.18 mW
+setup, slow func             +0.073 ns    +0.039 ns    -0.128 ns
+hold                         +0.056 ns    +0.022 ns    +0.044 ns
+electrical                   pass         fanout 12    slew 2.709 ns
+cell area                    426,027 um2  399,244 um2  399,264 um2
+hold delay cells             1,290        32           91
+============================ ============ ============ ============
