@@ -447,3 +447,10 @@ slow corner's latency up to the divider in the flow's session. Run t9c
 repairs hold in the ECO's fast session only. Its base layout holds no
 hold delay cell, against 1,521 in t9b, and leaves 22 hold endpoints at the
 fast corner to the ECO.
+
+After their ECO rounds, sign-off read the block with every check at
+333.28 mW in run t9c and 333.18 mW in run t9d, with the partitions counted
+at their own run's 78.19 mW, so the block meets its goal of 334.9 mW by
+about 1.7 mW. The ECO of t9c, with its 32 hold buffers, added 0.08 mW to
+the spine (20.50 mW against 20.42 mW on the base layout), and the spine of
+t9d draws 20.40 mW.

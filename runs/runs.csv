@@ -29,7 +29,7 @@ q12,mtr_quad,f4db8e4,GDS and checks power clocks slack electrical,0.089,0.00,0.0
 q13,mtr_quad,f4db8e4,GDS and checks power clocks slack electrical,0.079,0.00,-0.013,0,0,614877,50.67,"q12 with leaf clusters up to 100 um and buf_4 roots; power 77.00 mW (tree 9.58 mW); clk_smp skew 0.432 ns and crossing skew 0.434 ns in the partition, hold -0.013 ns on a scan hop; not taken"
 q14,mtr_quad,f4db8e4,GDS and checks power clocks slack electrical,0.096,0.00,0.033,0,0,616969,50.80,"q12 with buf_4 roots; power 78.19 mW (tree 10.69 mW), goal 78.6 mW met; latency 1.76 ns slow; skew 0.316 / 0.236 / 0.214 ns, crossing 0.248 ns"
 t8,mtr_top,f4db8e4,GDS (base) and checks power slack clocks electrical,-0.679,,-0.011,0,,,,"q12 views; buf_2 spine leaves without load cells; divider D path +2.11 ns (was the release 1.0 worst), rst_chain_n to u_sync_div -0.006 ns; reset of clk_smp to u_quad1 -0.68 ns through placement buffers, 4 nets over 300 fF, ECO not run; spine 23.58 mW, block estimate 336.4 mW with q14"
-t9a,mtr_top,96c8182,global route (stopped),,,,,,,,"q14 views, trunk buffers sg13g2_buf_8 (commit 5980353, RTL of f4db8e4); stopped once t9b carried the same trunk"
+t9a,mtr_top,f4db8e4,global route (stopped),,,,,,,,"q14 views, trunk buffers sg13g2_buf_8 (commit 5980353, RTL of f4db8e4); stopped once t9b carried the same trunk"
 t9b,mtr_top,96c8182,GDS (base) and checks power slack electrical,-0.126,,-0.036,0,,,,"t9a with the five spine offset gates, each padded like a tap (commit 48e7e51); gates 0.03 ns early to 0.14 ns late of the target at slow; centre-buffer fanout 12 over 8; 1,521 hold delay cells; spine 21.31 mW, block estimate 334.09 mW"
 t9c,mtr_top,96c8182,GDS with three ECO rounds; every sign-off check,0.039,0.00,0.022,0,0,399244,,"t9b with setup-only repair in the flow and hold left to the ECO's fast session (commit 2e8f8df); base layout without hold cells, ECO placed 32; block 333.28 mW (goal 334.9 met); DRC, LVS, IR, gatesim, equiv, slack pass; electrical fails on centre-buffer fanout 12; scan flush of all 20 chains passes with the bench started after two shift cycles"
 t9d,mtr_top,96c8182,GDS with three ECO rounds; every sign-off check,-0.128,-0.132,0.044,0,0,399264,,"t9c with each spine gate on the feed of its band (commit d98d8b9); fanout fixed; block 333.18 mW, goal met; ECO left setup -0.128 ns (u_vloop.step to loop_phase, clk_half to clk_smp) and slew 2.709 ns on an o21ai_1 net at slow; a fourth ECO round stopped on RSZ-0074"

@@ -51,6 +51,7 @@ reviewed as recorded in `doc/design_review.rst`, section 3.
 | Block power | 394.06 mW (t7) | 333.28 mW, goal 334.9 mW met | run t9c, sign-off with q14 |
 | Partition setup / hold, sign-off | +0.068 / +0.041 ns | +0.096 / +0.033 ns | run q14 |
 | Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.039 / +0.022 ns | run t9c after its ECO |
+| Top setup / hold with the fanout fix | | -0.128 / +0.044 ns, one slew miss | run t9d after its ECO |
 | Partition skew smp / half / qtr, slow | 0.222 ns | 0.316 / 0.236 / 0.214 ns | run q14, `make quad-clocks` |
 | Partition utilization | 51.96 % | 50.80 % | run q14 |
 | Top hold delay cells | 1,290 (t7) | 32, all placed by the ECO | run t9c |
@@ -73,16 +74,21 @@ each corner at that corner's extraction (run f3).
 The partition of run q14 was signed off in one run of every check: each
 passes except mutants, which stay open as listed, and goals and record,
 which compared against the removed power row and the release 1.0 figures
-(both since updated). The top of run t9c was signed off in one run of every
-check: DRC, LVS, IR drop, gate-level simulation, equivalence, slack and
-power pass, the block draws 333.28 mW, and the electrical check failed on
-one clock buffer with a fanout of 12 (over 8), which this README's commit
-mends (run t9d, each spine gate on the feed of its band). Not yet done for
-release 1.1: the sign-off of a top with that fix, the own checks on it, the
-hand-off views and the release run. The run records `runs/q11.rst` to
-`runs/q14.rst`, `runs/t8.rst`, `runs/t9.rst` and `runs/f3.rst` give the
-trials. The top's figures come from run t9c (commit 2e8f8df, RTL of commit
-96c8182) and the partition's from run q14 (commit 61a342a).
+(both since updated). The tops of runs t9c and t9d were each signed off in
+one run of every check. DRC, LVS, IR drop, gate-level simulation,
+equivalence, clocks and power pass on both, and the block draws 333.28 and
+333.18 mW. Run t9c failed only the electrical check, on one clock buffer
+with a fanout of 12 (over 8). Run t9d, with the fix for it (each spine gate
+on the feed of its band), left setup at -0.128 ns on one `clk_half` to
+`clk_smp` path in `u_vloop` and a 2.709 ns slew on one net at slow (limit
+2.507 ns), which its ECO rounds did not repair. The scan flush (all 20
+chains) and deliverable 2 pass on the netlists of run t9c. Not yet done for
+release 1.1: an ECO that closes t9d, the flat checks and crossing report on
+a 1.1 top, the hand-off views and the release run. The run records
+`runs/q11.rst` to `runs/q14.rst`, `runs/t8.rst`, `runs/t9.rst` and
+`runs/f3.rst` give the trials. The top's figures come from runs t9c (commit
+2e8f8df) and t9d (commit d98d8b9), both with the RTL of commit 96c8182, and
+the partition's from run q14 (commit 61a342a).
 
 ## Targets and results
 
@@ -135,8 +141,10 @@ Closed:
   ran a top layout with eight threads).
 
 Open and known weaknesses:
-- Release 1.1 is not released: no release run has been made, and the top
-  with the fanout fix (run t9d) has not been signed off.
+- Release 1.1 is not released: no release run has been made. The top
+  with the fanout fix (run t9d) misses setup by 0.128 ns and one slew limit
+  after its ECO rounds, and a fourth round on its ECO layout stopped on
+  RSZ-0074 (stale global routes).
 - Scan flush: the flush bench now starts its stream after two shift
   cycles, since chains that begin on a gated flip-flop lost the marker's
   first bit at time zero in simulation. With it all 20 top chains (19,794
