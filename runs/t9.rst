@@ -195,3 +195,24 @@ electrical                   pass         fanout 12    slew 2.709 ns
 cell area                    426,027 um2  399,244 um2  399,264 um2
 hold delay cells             1,290        32           91
 ============================ ============ ============ ============
+
+Flat timing of t9c
+------------------
+
+``make flat-timing`` was run on the t9c top with the partition of q14, each
+level read at sign-off's extraction of that corner from the two sign-off
+runs above. Setup held at both corners, and hold missed by 6 ps in
+``func`` at fast on one scan hop inside ``u_quad1``::
+
+   FLAT TIMING: func slow setup worst slack 0.044 ns
+   FLAT TIMING: func slow hold worst slack 0.059 ns
+   FLAT TIMING: func fast hold worst slack -0.006 ns
+   FLAT TIMING: shift fast hold worst slack 0.016 ns
+   hold  clk_smp  clk_qtr  -0.0059  u_quad1/g_track[3].u_track.u_sync_det/since[6]$_DFF_PN0_/Q  u_quad1/blk_len_q[9]$_DFF_PN0_/SCD
+
+The hop runs from ``clk_smp`` to ``clk_qtr`` inside the partition, whose
+own sign-off gives it at least +0.033 ns. At the top, ``u_quad1`` receives
+``clk_qtr`` a few picoseconds earlier against ``clk_smp`` than the
+partition's views assume. The flat check times scan hops in ``func`` as
+well, where sign-off holds ``scan_en`` low. In ``shift`` the same hop holds
+by +0.016 ns. The miss stands as a failure of the flat check.
