@@ -208,11 +208,12 @@ runs above. Setup held at both corners, and hold missed by 6 ps in
    FLAT TIMING: func slow hold worst slack 0.059 ns
    FLAT TIMING: func fast hold worst slack -0.006 ns
    FLAT TIMING: shift fast hold worst slack 0.016 ns
-   hold  clk_smp  clk_qtr  -0.0059  u_quad1/g_track[3].u_track.u_sync_det/since[6]$_DFF_PN0_/Q  u_quad1/blk_len_q[9]$_DFF_PN0_/SCD
+   hold  clk_smp  clk_qtr  -0.0059  u_quad1/g_track[3].u_track.u_sync_det/since[6]$_DFFE_PN0P_/Q  u_quad1/blk_len_q[9]$_DFF_PN0_/SCD
 
 The hop runs from ``clk_smp`` to ``clk_qtr`` inside the partition, whose
-own sign-off gives it at least +0.033 ns. At the top, ``u_quad1`` receives
-``clk_qtr`` a few picoseconds earlier against ``clk_smp`` than the
-partition's views assume. The flat check times scan hops in ``func`` as
-well, where sign-off holds ``scan_en`` low. In ``shift`` the same hop holds
-by +0.016 ns. The miss stands as a failure of the flat check.
+own sign-off gives every hold path at least +0.033 ns, so the top's clocks
+at the pins of ``u_quad1`` take about 0.04 ns from it. The arrival of each
+clock at those pins was not read for this record. The flat check times
+scan hops in ``func`` as well, where sign-off holds ``scan_en`` low, and in
+``shift`` the same hop holds by +0.016 ns. The miss stands as a failure of
+the flat check.
