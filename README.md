@@ -82,9 +82,10 @@ with a fanout of 12 (over 8). Run t9d, with the fix for it (each spine gate
 on the feed of its band), left setup at -0.128 ns on one `clk_half` to
 `clk_smp` path in `u_vloop` and a 2.709 ns slew on one net at slow (limit
 2.507 ns), which its ECO rounds did not repair. The scan flush (all 20
-chains) and deliverable 2 pass on the netlists of run t9c. Not yet done for
-release 1.1: an ECO that closes t9d, the flat checks and crossing report on
-a 1.1 top, the hand-off views and the release run. The run records
+chains) and deliverable 2 pass on the netlists of run t9c, and flat timing
+misses hold by 6 ps on one scan hop there. Not yet done for release 1.1: an
+ECO that closes t9d, flat hold at the top, the crossing report on a 1.1
+top, the hand-off views and the release run. The run records
 `runs/q11.rst` to `runs/q14.rst`, `runs/t8.rst`, `runs/t9.rst` and
 `runs/f3.rst` give the trials. The top's figures come from runs t9c (commit
 2e8f8df) and t9d (commit d98d8b9), both with the RTL of commit 96c8182, and
@@ -145,6 +146,10 @@ Open and known weaknesses:
   with the fanout fix (run t9d) misses setup by 0.128 ns and one slew limit
   after its ECO rounds, and a fourth round on its ECO layout stopped on
   RSZ-0074 (stale global routes).
+- Flat timing of run t9c with partition q14, at sign-off's extraction of
+  each corner: setup holds (+0.044 ns slow), and hold misses by 6 ps in
+  `func` at fast on one `clk_smp` to `clk_qtr` scan hop inside `u_quad1`
+  (+0.016 ns in `shift`), so the flat check fails on that layout.
 - Scan flush: the flush bench now starts its stream after two shift
   cycles, since chains that begin on a gated flip-flop lost the marker's
   first bit at time zero in simulation. With it all 20 top chains (19,794
