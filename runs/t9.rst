@@ -217,3 +217,14 @@ clock at those pins was not read for this record. The flat check times
 scan hops in ``func`` as well, where sign-off holds ``scan_en`` low, and in
 ``shift`` the same hop holds by +0.016 ns. The miss stands as a failure of
 the flat check.
+
+``make flat-clocks`` on the same layouts passed in both modes at both
+corners. At slow in ``func`` the mean insertion was 3.93, 3.95 and 3.99 ns
+(``clk_smp``, ``clk_half``, ``clk_qtr``, at most 4.19 ns against 5.1 ns),
+the skew within each domain 0.369, 0.306 and 0.503 ns against 0.6 ns, and
+the crossing skew -0.305 to +0.287 ns against 0.5 ns, so the gated spine
+registers stay within their domain's targets::
+
+   func   slow   clk_qtr      2191   3.988   3.688   4.191   0.503      -
+   func   slow   clk_qtr>clk_half           835  -0.305   0.120
+   FLAT CLOCKS: pass in func at slow

@@ -149,7 +149,9 @@ Open and known weaknesses:
 - Flat timing of run t9c with partition q14, at sign-off's extraction of
   each corner: setup holds (+0.044 ns slow), and hold misses by 6 ps in
   `func` at fast on one `clk_smp` to `clk_qtr` scan hop inside `u_quad1`
-  (+0.016 ns in `shift`), so the flat check fails on that layout.
+  (+0.016 ns in `shift`), so the flat check fails on that layout. Flat
+  clocks pass there: insertion at most 4.19 ns, domain skew at most
+  0.503 ns (`clk_qtr`), crossing skew -0.305 to +0.287 ns at slow.
 - Scan flush: the flush bench now starts its stream after two shift
   cycles, since chains that begin on a gated flip-flop lost the marker's
   first bit at time zero in simulation. With it all 20 top chains (19,794
