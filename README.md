@@ -136,10 +136,10 @@ Closed:
   deliverable 2 (Verilator and four-state Icarus) on the final netlists.
 - Hand-off views of both levels with their read-back, and the interface
   check, on the final layouts.
-- CI runs its nine parts at once, the partition's mutants included: 12 min
-  50 s for `.ci/run` on a clean clone with an empty HOME, with the
-  mutants open as listed (trial at commit 5c6413e, on a machine that also
-  ran a top layout with eight threads).
+- CI runs its nine parts at once, the partition's mutants included: 8 min
+  32 s for `make ci` within `.ci/run` on a clean clone with an empty HOME,
+  with the mutants open as listed (trial at commit 7b5ef4c, on a machine
+  that also ran a top layout and a sign-off run).
 
 Open and known weaknesses:
 - Release 1.1 is not released: no release run has been made. The top
