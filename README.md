@@ -137,7 +137,7 @@ Closed:
 - Hand-off views of both levels with their read-back, and the interface
   check, on the final layouts.
 - CI runs its nine parts at once, the partition's mutants included: 8 min
-  33 s for `make ci` within `.ci/run` on a clean clone with an empty HOME,
+  33 s for `.ci/run` on a clean clone with an empty HOME,
   with the mutants open as listed (trial at commit 7b5ef4c, on a machine
   that also ran a top layout and a sign-off run).
 
