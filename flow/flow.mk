@@ -186,22 +186,23 @@ top-final: top-route
 # extracts the layout, the ECO script repairs at one corner and routes the
 # touched nets again, and the flow's final report makes 6_final of a new
 # variant: eco_setup from base at the slow corner (slew and capacitance on
-# the global-route estimate with a 40 % margin, then setup), eco_size from
-# eco_setup at the slow corner (setup by sizing alone, on the extraction),
-# then eco from eco_size at the fast corner (hold). The eco variant is the
-# top's result, with its GDS. The ECO runs again when the base layout or the
-# script changes.
+# the global-route estimate with 40 % margins, then setup), eco_size from
+# eco_setup at the slow corner (tap padding, then setup by sizing alone, on
+# the extraction), then eco from eco_size at the fast corner (hold). The eco
+# variant is the top's result, with its GDS. The ECO runs again when the
+# base layout, the script or the settings here change.
 SIGNOFF        ?= signoff
 TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/mtr_top
 TOP_FINAL       = $(TOP_VARIANTS)/eco
-TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/mtr_top_eco.tcl $(MTR_ROOT)/flow/mtr_top/config.mk
+TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/mtr_top_eco.tcl $(MTR_ROOT)/flow/mtr_top/config.mk \
+                  $(MTR_ROOT)/flow/flow.mk
 
 # $(call top_eco_round,FROM,TO,CORNER,SETTINGS)
 define top_eco_round
 	$(SIGNOFF) run $(MTR_ROOT)/signoff/mtr_top.toml --only parasitics -D variant=$(1) -j $(FLOW_JOBS) \
 	    --out $(MTR_ROOT)/build/signoff/mtr_top_$(1)_parasitics
 	MTR_ECO_CORNER=$(3) MTR_ECO_FROM=$(TOP_VARIANTS)/$(1) MTR_ECO_SPEF=$(MTR_ROOT)/build/signoff/mtr_top_$(1)_parasitics/parasitics \
-	MTR_ECO_SETUP_MARGIN=0.05 MTR_ECO_HOLD_MARGIN=0.05 \
+	MTR_ECO_SETUP_MARGIN=0.05 MTR_ECO_HOLD_MARGIN=0.05 MTR_ECO_TAP_MARGIN=0.1 MTR_ECO_TAP_FLOOR=0.3 \
 	    $(TOP_FLOW) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(TOP_SCRIPTS)/mtr_top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_FLOW) FLOW_VARIANT=$(2) do-6_report
 endef
@@ -215,7 +216,7 @@ top-eco: top-final
 	    echo $$sum > $(TOP_FINAL)/.inputs_eco; fi
 
 top-eco-rounds:
-	$(call top_eco_round,base,eco_setup,slow,CAP_MARGIN=40)
+	$(call top_eco_round,base,eco_setup,slow,CAP_MARGIN=40 SLEW_MARGIN=40)
 	$(call top_eco_round,eco_setup,eco_size,slow,MTR_ECO_SIZING=1 MTR_ECO_SIZING_MARGIN=0.3)
 	$(call top_eco_round,eco_size,eco,fast)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds

@@ -11,8 +11,9 @@
 # One corner is loaded a session. With both loaded, the divided clocks took
 # the slow corner's latency up to the divider at the fast corner too, and
 # hold read -0.93 ns where sign-off found -0.06 ns (run t5). A slow session
-# therefore repairs slew, capacitance and setup, a second slow session sizes
-# for setup on the extraction, and a fast session after them repairs hold.
+# therefore repairs slew, capacitance and setup, a second slow session
+# trims the padding of late spine taps and sizes for setup on the
+# extraction, and a fast session after them repairs hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set corner  $::env(MTR_ECO_CORNER)
@@ -91,6 +92,153 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Spine tap padding on the extraction
+# ----------------------------------------------------------------------------
+
+# The tree step pads each spine tap to the partition latency on placement
+# estimates. On the extraction of run t9d the 133 registers of
+# clk_half_tap_1, under the deepest leaf tree of the spine (seven buffers
+# from the tap), arrived at 4.19 ns on the mean against 4.03 to 4.12 ns for
+# the other clk_half taps and 3.88 ns for clk_smp_tap_1 at the slow corner,
+# and the velocity loop's step registers on that tap launched into clk_smp
+# at -0.128 ns. Neither sizing nor buffering recovers that on the path: on
+# the base layout of run t9d, with the pin swaps left out so that the
+# estimate keeps every net's route, the repair stopped at -0.115 ns on its
+# own estimate. In the sizing round, on the extraction and before any other
+# edit, a tap whose launched paths still miss MTR_ECO_TAP_MARGIN therefore
+# gives back padding: one pad cell at a time is swapped to another cell of
+# the padding list, the smallest swap that brings the launched slack to the
+# margin, or else the one that most improves the worse of the launched and
+# captured slacks, while the captured slack stays above MTR_ECO_TAP_FLOOR.
+# A swap keeps every net and its extracted parasitics. Hold that the earlier
+# clock costs is left to the fast round.
+proc tap_registers {tap} {
+    set found {}
+    set nets {}
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set seen {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                lappend found [sta::find_instance [$inst getName]]
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc worst_setup {args} {
+    set worst 1e9
+    foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc tap_slacks {registers} {
+    return [list [worst_setup -from $registers] [worst_setup -to $registers]]
+}
+
+if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
+    set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_buf_1}
+    set tap_margin $::env(MTR_ECO_TAP_MARGIN)
+    set tap_floor $::env(MTR_ECO_TAP_FLOOR)
+    set pads {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(.*)_pad_[0-9]+$} [$inst getName] -> tap_name]
+                && [lsearch -exact $pad_cells [[$inst getMaster] getName]] >= 0} {
+            dict lappend pads $tap_name $inst
+        }
+    }
+    set swaps 0
+    dict for {tap_name tap_pads} $pads {
+        set tap [$block findInst $tap_name]
+        if {$tap eq "NULL"} {
+            continue
+        }
+        set registers [tap_registers $tap]
+        if {[llength $registers] == 0} {
+            continue
+        }
+        lassign [tap_slacks $registers] launched captured
+        if {$launched >= $tap_margin} {
+            continue
+        }
+        utl::info FLW 963 [format "%s: %d registers, launched setup %.3f ns, captured %.3f ns" \
+            $tap_name [llength $registers] $launched $captured]
+        while {$launched < $tap_margin} {
+            # The smallest swap that reaches the margin, else the one that
+            # comes nearest: the less the clock moves, the less hold it costs.
+            set best ""
+            set best_score [expr {min($launched, $captured)}]
+            set best_reach ""
+            foreach pad $tap_pads {
+                set was [[$pad getMaster] getName]
+                foreach cell $pad_cells {
+                    if {$cell eq $was} {
+                        continue
+                    }
+                    $pad swapMaster [[ord::get_db] findMaster $cell]
+                    lassign [tap_slacks $registers] trial_launched trial_captured
+                    $pad swapMaster [[ord::get_db] findMaster $was]
+                    if {$trial_captured < $tap_floor} {
+                        continue
+                    }
+                    if {$trial_launched >= $tap_margin && $trial_captured >= $tap_margin} {
+                        if {$best_reach eq "" || $trial_launched < $best_reach} {
+                            set best [list $pad $cell]
+                            set best_reach $trial_launched
+                        }
+                        continue
+                    }
+                    set score [expr {min($trial_launched, $trial_captured)}]
+                    if {$best_reach eq "" && $score > $best_score + 0.001} {
+                        set best [list $pad $cell]
+                        set best_score $score
+                    }
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            lassign $best pad cell
+            set was [[$pad getMaster] getName]
+            $pad swapMaster [[ord::get_db] findMaster $cell]
+            lassign [tap_slacks $registers] launched captured
+            incr swaps
+            utl::info FLW 964 [format "%s: %s %s -> %s, launched setup %.3f ns, captured %.3f ns" \
+                $tap_name [$pad getName] $was $cell $launched $captured]
+        }
+    }
+    utl::info FLW 965 "$swaps tap padding cells swapped"
+    eco_report "after the tap padding ($corner, on the extraction)"
+}
+
 # The repair reads the global-route estimate, because on the extracted nets
 # alone it fell back to wire-load models (EST-0027) and its buffers took
 # setup to -0.29 ns (run t6). The estimate lies below the extraction on
@@ -101,13 +249,22 @@ global_route -start_incremental
 # extraction by sizing alone, which keeps every net and its parasitics. Its
 # margin is wider, because a resized cell moves and its nets are routed
 # again: at 0.05 ns it stopped at +0.036 ns and sign-off then read -0.016 ns.
+# Neither round swaps pins. A swap moves a load to another pin of its gate,
+# and the net is then estimated anew without its route: on the base layout
+# of run t9d the step[1] net of the velocity loop read 154 fF after a swap
+# for 223 fF on its global route and 279 fF extracted, and both rounds of
+# run t9d closed on that gain (+0.05 and +0.21 ns) where sign-off read
+# -0.128 ns. The first round's slew margin is 40 %: extracted long nets
+# carry a median 1.27 times, and one in ten 1.49 times, the global-route
+# estimate's wire capacitance on that layout, and an o21ai_1 net of 116 fF
+# on the estimate extracted at 165 fF and a 2.71 ns slew (limit 2.51 ns).
 if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
     repair_timing -setup -setup_margin $::env(MTR_ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -verbose
+        -skip_buffer_removal -skip_pin_swap -verbose
 } elseif {$corner eq "slow"} {
     estimate_parasitics -global_routing
     repair_design_helper
-    repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 } else {
     repair_timing -hold -hold_margin $::env(MTR_ECO_HOLD_MARGIN) -verbose
 }
