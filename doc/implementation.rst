@@ -682,8 +682,8 @@ router. Without the trunk nets in that list, the router had left five of
 them open at their drivers with no violation reported.
 
 The first round loads the slow corner. Its ``repair_design`` reads the
-global-route estimate with a capacitance margin of 40 %, and its setup
-repair the extraction. On the extracted nets alone the repair fell back to
+global-route estimate with capacitance and slew margins of 40 %, and its
+setup repair the extraction. On the extracted nets alone the repair fell back to
 wire-load models (EST-0027), and its 46 new buffers took setup from
 +0.09 ns to -0.29 ns (run t6). The estimate lies below the extraction on
 long nets, which is why the margin is twice the flow's. The buffers of
@@ -693,7 +693,36 @@ second round therefore loads the slow corner again and repairs setup on the
 extraction by sizing alone (``repair_timing -skip_buffering
 -skip_gate_cloning -skip_buffer_removal``), which keeps every net and so
 its extracted parasitics. The third round loads the fast corner and
-repairs hold with a margin of 0.05 ns. One
+repairs hold with a margin of 0.05 ns.
+
+Neither slow round swaps pins (``-skip_pin_swap``). A swap moves a load to
+another pin of its gate, and the net is then estimated anew without its
+route. On the base layout of run t9d the ``step[1]`` net of the velocity
+loop read 154 fF after a swap, against 223 fF on its global route and
+279 fF extracted, and the two slow rounds of t9d ended at +0.05 and
++0.21 ns on such gains where sign-off read -0.128 ns. The slew margin of
+the first round is 40 % because extracted long nets (over 50 fF) carry a
+median 1.27 times, and one in ten 1.49 times, the wire capacitance of the
+global-route estimate on that layout: an ``sg13g2_o21ai_1`` net of 116 fF
+on the estimate extracted at 165 fF and a 2.71 ns slew, over the 2.51 ns
+limit, and the 20 % margin had let it through.
+
+The second round first trims the padding of late spine taps. The tree step
+pads each tap to the partition latency on placement estimates, and the
+extraction moves taps by up to 0.16 ns against each other: in run t9d the
+133 registers of ``clk_half_tap_1``, under the spine's deepest leaf tree
+(seven buffers from the tap), arrived at 4.19 ns on the mean against 4.03
+to 4.12 ns for the other ``clk_half`` taps and 3.88 ns for
+``clk_smp_tap_1``, and the velocity loop's ``step`` registers on that tap
+launched into ``clk_smp`` at -0.128 ns, which neither sizing nor buffering
+recovered (-0.115 ns on the repair's own estimate without pin swaps). A
+tap whose launched paths miss 0.1 ns on the extraction gives back one pad
+cell at a time: the pad is swapped to another cell of the padding list,
+the smallest swap that brings the launched slack to 0.1 ns, or else the one
+that most improves the worse of the launched and captured slacks, as long
+as the captured slack stays above 0.3 ns. A swap keeps every net and its
+extracted parasitics, so the slack read after it is the extraction's.
+The hold that the earlier clock costs is left to the third round. One
 corner is loaded a session, because with both loaded OpenSTA takes the
 slow corner's latency up to the divider into the divided clocks at the
 fast corner too. On the routed top of run t5, hold read -0.93 ns with both

@@ -105,8 +105,8 @@ global_route -start_incremental
 # at -0.128 ns. Neither sizing nor buffering recovers that on the path: on
 # the base layout of run t9d, with the pin swaps left out so that the
 # estimate keeps every net's route, the repair stopped at -0.115 ns on its
-# own estimate. In the sizing round, on the extraction and before any other
-# edit, a tap whose launched paths still miss MTR_ECO_TAP_MARGIN therefore
+# own estimate. In the sizing round, on the extraction and after the
+# sizing, a tap whose launched paths still miss MTR_ECO_TAP_MARGIN therefore
 # gives back padding: one pad cell at a time is swapped to another cell of
 # the padding list, the smallest swap that brings the launched slack to the
 # margin, or else the one that most improves the worse of the launched and
@@ -152,16 +152,59 @@ proc tap_registers {tap} {
     return $found
 }
 
-proc worst_setup {args} {
-    set worst 1e9
-    foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1] {
-        set worst [expr {min($worst, [get_property $path slack])}]
+# Worst setup slack of the paths that a tap's registers launch (at their
+# outputs) and capture (at their other inputs). Pin slacks come from the
+# timer's full search; path queries with -from and -to ran a filtered
+# search each, which took over half an hour in the ECO session.
+proc tap_slacks {registers} {
+    set launched 1e9
+    set captured 1e9
+    foreach pin [get_pins -of_objects $registers] {
+        if {[get_property $pin is_register_clock]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set launched [expr {min($launched, $slack)}]
+        } else {
+            set captured [expr {min($captured, $slack)}]
+        }
     }
-    return $worst
+    return [list $launched $captured]
 }
 
-proc tap_slacks {registers} {
-    return [list [worst_setup -from $registers] [worst_setup -to $registers]]
+
+# The repair reads the global-route estimate, because on the extracted nets
+# alone it fell back to wire-load models (EST-0027) and its buffers took
+# setup to -0.29 ns (run t6). The estimate lies below the extraction on
+# long nets, so this round runs with a capacitance margin of 40 %.
+# The buffers of that round drive nets that had only a placement estimate,
+# and some route long: a sg13g2_buf_1 on 354 fF took setup to -0.20 ns in
+# sign-off (run t7). A second slow round therefore repairs setup on the
+# extraction by sizing alone, which keeps every net and its parasitics. Its
+# margin is wider, because a resized cell moves and its nets are routed
+# again: at 0.05 ns it stopped at +0.036 ns and sign-off then read -0.016 ns.
+# Neither round swaps pins. A swap moves a load to another pin of its gate,
+# and the net is then estimated anew without its route: on the base layout
+# of run t9d the step[1] net of the velocity loop read 154 fF after a swap
+# for 223 fF on its global route and 279 fF extracted, and both rounds of
+# run t9d closed on that gain (+0.05 and +0.21 ns) where sign-off read
+# -0.128 ns. The first round's slew margin is 40 %: extracted long nets
+# carry a median 1.27 times, and one in ten 1.49 times, the global-route
+# estimate's wire capacitance on that layout, and an o21ai_1 net of 116 fF
+# on the estimate extracted at 165 fF and a 2.71 ns slew (limit 2.51 ns).
+if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
+    repair_timing -setup -setup_margin $::env(MTR_ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap -verbose
+} elseif {$corner eq "slow"} {
+    estimate_parasitics -global_routing
+    repair_design_helper
+    repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+} else {
+    repair_timing -hold -hold_margin $::env(MTR_ECO_HOLD_MARGIN) -verbose
 }
 
 if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
@@ -237,36 +280,6 @@ if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
     }
     utl::info FLW 965 "$swaps tap padding cells swapped"
     eco_report "after the tap padding ($corner, on the extraction)"
-}
-
-# The repair reads the global-route estimate, because on the extracted nets
-# alone it fell back to wire-load models (EST-0027) and its buffers took
-# setup to -0.29 ns (run t6). The estimate lies below the extraction on
-# long nets, so this round runs with a capacitance margin of 40 %.
-# The buffers of that round drive nets that had only a placement estimate,
-# and some route long: a sg13g2_buf_1 on 354 fF took setup to -0.20 ns in
-# sign-off (run t7). A second slow round therefore repairs setup on the
-# extraction by sizing alone, which keeps every net and its parasitics. Its
-# margin is wider, because a resized cell moves and its nets are routed
-# again: at 0.05 ns it stopped at +0.036 ns and sign-off then read -0.016 ns.
-# Neither round swaps pins. A swap moves a load to another pin of its gate,
-# and the net is then estimated anew without its route: on the base layout
-# of run t9d the step[1] net of the velocity loop read 154 fF after a swap
-# for 223 fF on its global route and 279 fF extracted, and both rounds of
-# run t9d closed on that gain (+0.05 and +0.21 ns) where sign-off read
-# -0.128 ns. The first round's slew margin is 40 %: extracted long nets
-# carry a median 1.27 times, and one in ten 1.49 times, the global-route
-# estimate's wire capacitance on that layout, and an o21ai_1 net of 116 fF
-# on the estimate extracted at 165 fF and a 2.71 ns slew (limit 2.51 ns).
-if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
-    repair_timing -setup -setup_margin $::env(MTR_ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -skip_pin_swap -verbose
-} elseif {$corner eq "slow"} {
-    estimate_parasitics -global_routing
-    repair_design_helper
-    repair_timing -setup -setup_margin $::env(MTR_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-} else {
-    repair_timing -hold -hold_margin $::env(MTR_ECO_HOLD_MARGIN) -verbose
 }
 
 set moved 0
