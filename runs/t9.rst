@@ -3,8 +3,8 @@
 .. Top trials of release 1.1 on partition run q14
 .. ===========================================================================
 
-Runs t9a to t9d: spine power measures
-=====================================
+Runs t9a to t9e: spine power measures and the ECO
+=================================================
 
 Runs t9a to t9d built ``mtr_top`` on the views of partition run q14, each
 from a commit of its own in a scratch checkout, with eight flow jobs (t9b
@@ -19,7 +19,8 @@ t9a     5980353  trunk buffers ``sg13g2_buf_8`` for ``sg13g2_buf_16`` global rou
 t9b     48e7e51  t9a with the five spine offset gates                 base layout, then stopped
 t9c     2e8f8df  t9b with hold repaired in the ECO's fast session     base layout and ECO
                  only
-t9d     d98d8b9  t9c with each spine gate on the feed of its band     base layout
+t9d     d98d8b9  t9c with each spine gate on the feed of its band     base layout and ECO
+t9e     b6c91f7  the ECO of b6c91f7 on the base layout of t9d         ECO
 ======= ======== ==================================================== ==================================
 
 Run t9a was stopped at global routing, because t9b carried its trunk too.
@@ -228,3 +229,119 @@ registers stay within their domain's targets::
    func   slow   clk_qtr      2191   3.988   3.688   4.191   0.503      -
    func   slow   clk_qtr>clk_half           835  -0.305   0.120
    FLAT CLOCKS: pass in func at slow
+
+Run t9e
+-------
+
+Run t9e is the ECO of commit b6c91f7 on the base layout of t9d, whose flow
+that commit leaves as it was, run with eight jobs in the t9d checkout with
+the ECO script and flow makefile of b6c91f7. Probes on the t9d databases
+had found the causes of its two misses:
+
+* Pin swaps. ``repair_timing`` swaps the inputs of a gate, and the net is
+  then estimated anew without its route. On the t9d base layout the
+  ``step[1]`` net of the velocity loop (an ``sg13g2_buf_16`` on six loads)
+  read 154 fF after a swap against 223 fF on its global route and 279 fF
+  extracted, and the 0.3 ns that the swap seemed to gain were not there.
+  Both slow rounds of t9d had closed on such gains (+0.05 and +0.21 ns on
+  their estimates). With the pin swaps left out, the same repair on the
+  same layout stopped at -0.115 ns (global-route estimate) and the sizing
+  alone at -0.193 ns (extraction).
+* Tap padding. The ``clk_half_tap_1`` registers, under the deepest leaf
+  tree of the spine, arrived at 4.19 ns on the mean at slow against 4.03 to
+  4.12 ns for the other ``clk_half`` taps and 3.88 ns for ``clk_smp_tap_1``,
+  so the ``step`` registers launched 0.3 ns late into ``clk_smp``.
+* Slew. Extracted nets over 50 fF carry a median 1.27 times (one in ten
+  1.49 times) the wire capacitance of the global-route estimate; the
+  ``sg13g2_o21ai_1`` net read 116 fF on the estimate and 165 fF extracted,
+  and the first round's 20 % slew margin let it through.
+
+Commit bc23dbd took the pin swaps out of both slow rounds, set the first
+round's slew margin to 40 % and let a tap whose launched paths miss 0.1 ns
+give back padding on the extraction. Its tap search queried paths with
+``-from`` and ``-to``, one filtered search per trial, and the sizing round
+had not ended its first tap after half an hour; it was stopped, and
+commit b6c91f7 reads pin slacks instead (the same swaps in seconds on a
+copy of the database) and trims only after the sizing. The rounds of t9e:
+
+======= ========================================================= =========================
+Round   Edits                                                     Slack on the extraction
+                                                                  before the round
+======= ========================================================= =========================
+slow    116 buffers in 112 nets and 16 resized (design repair,    -0.17 ns (base layout)
+        42 slew violations at the 40 % margin), then 7 buffers
+        and 1 resized for setup; 263 nets routed again
+slow    12 resized for setup, then the tap pad                    -0.12 ns
+        ``clk_half_tap_1_buffer_pad_126`` from
+        ``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd2_1``
+        (launched setup -0.120 to +0.189 ns, captured 1.234 to
+        0.954 ns); 36 nets routed again
+fast    102 hold buffers; 209 nets routed again                   hold -1.06 ns (the
+                                                                  session's own reading)
+======= ========================================================= =========================
+
+Sign-off with every check on the ECO layout, from the t9d checkout (so the
+lock was not compared)::
+
+   pass setup/func/slow_1p08V_125C: 0.18069 ns (at least 0), u_vloop.step[1]$_DFF_PN0_/Q to u_vloop.loop_phase[31]$_DFF_PN0_/D
+   pass hold/func/fast_1p32V_m40C: 0.050079 ns (at least 0)
+   pass slew/func/slow_1p08V_125C: 0 pins over; worst _39086_/A1 2.141 ns (at most 2.507)
+   pass goals: power_mw 333.18 (at most 334.9)
+
+Slack, electrical, DRC, LVS, IR drop, antenna, routing, gate-level
+simulation, equivalence, clocks, power and goals pass. Mutants stay open at
+25 of 30 (listed in ``tb/pending``), levels failed on the q14 report of that
+checkout, which predates the pending list's last change, and record on the
+release 1.0 figures (cell area 399,714 against 426,027 um2, power, wire
+length, excepted endpoints).
+
+Flat timing of t9e
+~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` with partition q14, each corner at sign-off's
+extraction of both levels, missed hold::
+
+   FLAT TIMING: func slow setup worst slack 0.134 ns
+   FLAT TIMING: func slow hold worst slack -0.051 ns
+   FLAT TIMING: func fast hold worst slack -0.058 ns
+   FLAT TIMING: shift fast hold worst slack -0.012 ns
+   FLAT TIMING: shift slow hold worst slack 0.066 ns
+
+A probe on the same inputs took the worst hold slack of every pair of
+launch and capture place and clock. Only the partitions' scan hops from
+``clk_smp`` into a ``clk_qtr`` or ``clk_half`` register miss, on the same
+two flip-flops in every partition (``blk_len_q[9]`` and
+``g_track[2].u_fifo/mark_pos[0]``, on their scan inputs):
+
+================================ ============ ============
+Hold inside a partition          func, fast   func, slow
+================================ ============ ============
+``clk_smp`` to ``clk_qtr``       -0.058 ns    -0.051 ns
+``clk_smp`` to ``clk_half``      -0.019 ns    -0.039 ns
+``clk_half`` to ``clk_smp``      +0.137 ns    over 0.3 ns
+``clk_qtr`` to ``clk_smp``       +0.219 ns    over 0.3 ns
+``clk_half`` to ``clk_qtr``      +0.050 ns    over 0.3 ns
+================================ ============ ============
+
+At the fast corner ``clk_smp`` reached the partition pins 0.02 to 0.05 ns
+before the later of ``clk_half`` and ``clk_qtr``, and the flat check also
+derates the three trunks, which part at the clock divider: the launch of
+the worst hop came through ``u_quad1``'s ``clk_smp`` pin at 0.869 ns and
+its capture through the ``clk_qtr`` pin at 1.008 ns. The partition itself
+holds that hop by +0.033 ns with its clocks arriving together.
+
+Swapping the ``sg13g2_buf_2`` pad ahead of each side's ``clk_smp`` trunk to
+``sg13g2_dlygate4sd2_1`` would move ``clk_smp`` at the pins by about
++0.09 ns at fast (probe on the t9e databases) and +0.19 ns at slow, enough
+for the hops, but the sink latencies of ``make flat-clocks`` put the skew of
+the ``shift`` domain at slow at 0.625 ns with that move, over 0.6 ns (0.502
+now), because the spine's trimmed ``clk_half_tap_1`` registers are the
+domain's earliest in shift (3.559 ns). That swap was not taken. The
+partition instead keeps 0.15 ns more hold margin on paths between two of
+its clocks (commit 5e58134), for the top's trunks.
+
+``make flat-clocks`` passed in both modes at both corners. At slow in
+``func`` the skew within a domain was 0.356, 0.477 and 0.401 ns
+(``clk_smp``, ``clk_half``, ``clk_qtr``, against 0.6 ns), the crossing
+skew -0.477 to +0.395 ns (against 0.5 ns, ``clk_qtr`` to ``clk_half`` the
+widest), and in ``shift`` the domain skew 0.502 ns.
