@@ -16,22 +16,6 @@ create_clock -name clk_qtr  -period 40.0 [get_ports clk_qtr]
 set_clock_uncertainty -setup 1.2  [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
-# The three clocks reach the partition pins through trunks of their own at
-# the top, which part at the clock divider in the spine's centre. Flat
-# timing of run t9e, which derates those trunks too, missed hold by up to
-# 0.058 ns on the partition's scan hops from clk_smp into clk_qtr and
-# clk_half registers, which held by +0.033 ns here with the clocks arriving
-# together: the trunks took about 0.09 ns from them at the fast corner.
-# Paths between two of the clocks therefore hold with 0.20 ns, 0.15 ns
-# above the rest, so that the partition keeps that margin for the top.
-foreach launch {clk_smp clk_half clk_qtr} {
-    foreach capture {clk_smp clk_half clk_qtr} {
-        if {$launch ne $capture} {
-            set_clock_uncertainty -hold 0.200 -from [get_clocks $launch] -to [get_clocks $capture]
-        }
-    }
-}
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
