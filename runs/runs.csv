@@ -28,6 +28,7 @@ q11,mtr_quad,f4db8e4,GDS and power check,0.07,0.00,,0,0,,52,"gated RTL (20 gates
 q12,mtr_quad,f4db8e4,GDS and checks power clocks slack electrical,0.089,0.00,0.048,0,0,619748,50.96,"q11 with no load cells, buf_2 leaves, buffers every 200 um, buf_8 on SRAM leaves; power 79.39 mW (tree 11.85 mW); latency 1.60 ns slow; skew 0.272 / 0.402 / 0.195 ns, crossing 0.278 ns"
 q13,mtr_quad,f4db8e4,GDS and checks power clocks slack electrical,0.079,0.00,-0.013,0,0,614877,50.67,"q12 with leaf clusters up to 100 um and buf_4 roots; power 77.00 mW (tree 9.58 mW); clk_smp skew 0.432 ns and crossing skew 0.434 ns in the partition, hold -0.013 ns on a scan hop; not taken"
 q14,mtr_quad,f4db8e4,GDS and checks power clocks slack electrical,0.096,0.00,0.033,0,0,616969,50.80,"q12 with buf_4 roots; power 78.19 mW (tree 10.69 mW), goal 78.6 mW met; latency 1.76 ns slow; skew 0.316 / 0.236 / 0.214 ns, crossing 0.248 ns"
+q15,mtr_quad,f4db8e4,GDS and every sign-off check; flat timing with t9e,0.084,0.00,-0.009,0,0,622410,51.12,"commit 5e58134: hold uncertainty 0.20 ns between two clocks; 758 hold buffers (q14 482); 78.31 mW; hold -8.5 ps fast on drop to sts_drop[0]; flat with t9e hold -0.054 ns fast, setup -0.158 ns slow; reverted in 1703414"
 t8,mtr_top,f4db8e4,GDS (base) and checks power slack clocks electrical,-0.679,,-0.011,0,,,,"q12 views; buf_2 spine leaves without load cells; divider D path +2.11 ns (was the release 1.0 worst), rst_chain_n to u_sync_div -0.006 ns; reset of clk_smp to u_quad1 -0.68 ns through placement buffers, 4 nets over 300 fF, ECO not run; spine 23.58 mW, block estimate 336.4 mW with q14"
 t9a,mtr_top,f4db8e4,global route (stopped),,,,,,,,"q14 views, trunk buffers sg13g2_buf_8 (commit 5980353, RTL of f4db8e4); stopped once t9b carried the same trunk"
 t9b,mtr_top,96c8182,GDS (base) and checks power slack electrical,-0.126,,-0.036,0,,,,"t9a with the five spine offset gates, each padded like a tap (commit 48e7e51); gates 0.03 ns early to 0.14 ns late of the target at slow; centre-buffer fanout 12 over 8; 1,521 hold delay cells; spine 21.31 mW, block estimate 334.09 mW"

@@ -336,9 +336,9 @@ Swapping the ``sg13g2_buf_2`` pad ahead of each side's ``clk_smp`` trunk to
 for the hops, but the sink latencies of ``make flat-clocks`` put the skew of
 the ``shift`` domain at slow at 0.625 ns with that move, over 0.6 ns (0.502
 now), because the spine's trimmed ``clk_half_tap_1`` registers are the
-domain's earliest in shift (3.559 ns). That swap was not taken. The
-partition instead keeps 0.15 ns more hold margin on paths between two of
-its clocks (commit 5e58134), for the top's trunks.
+domain's earliest in shift (3.559 ns). That swap was not taken. A hold
+margin between the partition's clocks was tried instead (run q15,
+``runs/q15.rst``) and reverted.
 
 ``make flat-clocks`` passed in both modes at both corners. At slow in
 ``func`` the skew within a domain was 0.356, 0.477 and 0.401 ns
