@@ -187,8 +187,12 @@ top-final: top-route
 # touched nets again, and the flow's final report makes 6_final of a new
 # variant: eco_setup from base at the slow corner (slew and capacitance on
 # the global-route estimate with 40 % margins, then setup), eco_size from
-# eco_setup at the slow corner (tap padding, then setup by sizing alone, on
-# the extraction), then eco from eco_size at the fast corner (hold). The eco
+# eco_setup at the slow corner (setup by sizing alone, then tap padding, on
+# the extraction), then eco from eco_size at the fast corner (partition pin
+# lead of clk_smp, then hold). A tap gives back padding up to a launched
+# slack of 0.05 ns only: on run t9e a trim to 0.1 ns (0.31 ns of padding at
+# slow) made its registers the shift domain's earliest, 0.502 ns from the
+# latest, which left no room for the pin lead. The eco
 # variant is the top's result, with its GDS. The ECO runs again when the
 # base layout, the script or the settings here change.
 SIGNOFF        ?= signoff
@@ -202,7 +206,8 @@ define top_eco_round
 	$(SIGNOFF) run $(MTR_ROOT)/signoff/mtr_top.toml --only parasitics -D variant=$(1) -j $(FLOW_JOBS) \
 	    --out $(MTR_ROOT)/build/signoff/mtr_top_$(1)_parasitics
 	MTR_ECO_CORNER=$(3) MTR_ECO_FROM=$(TOP_VARIANTS)/$(1) MTR_ECO_SPEF=$(MTR_ROOT)/build/signoff/mtr_top_$(1)_parasitics/parasitics \
-	MTR_ECO_SETUP_MARGIN=0.05 MTR_ECO_HOLD_MARGIN=0.05 MTR_ECO_TAP_MARGIN=0.1 MTR_ECO_TAP_FLOOR=0.3 \
+	MTR_ECO_SETUP_MARGIN=0.05 MTR_ECO_HOLD_MARGIN=0.05 MTR_ECO_TAP_MARGIN=0.05 MTR_ECO_TAP_FLOOR=0.3 \
+	MTR_ECO_PIN_LEAD=0.0 MTR_ECO_PIN_LEAD_MAX=0.1 \
 	    $(TOP_FLOW) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(TOP_SCRIPTS)/mtr_top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_FLOW) FLOW_VARIANT=$(2) do-6_report
 endef

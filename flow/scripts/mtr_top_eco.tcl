@@ -196,6 +196,97 @@ proc tap_slacks {registers} {
 # carry a median 1.27 times, and one in ten 1.49 times, the global-route
 # estimate's wire capacitance on that layout, and an o21ai_1 net of 116 fF
 # on the estimate extracted at 165 fF and a 2.71 ns slew (limit 2.51 ns).
+# ----------------------------------------------------------------------------
+# Partition pin lead
+# ----------------------------------------------------------------------------
+
+# The partition is signed off with its clocks arriving together at its
+# pins, and its shortest scan hops from clk_smp into clk_qtr and clk_half
+# registers hold by +0.033 ns there. On the extraction of run t9e clk_smp
+# reached the partition pins 0.02 to 0.05 ns before clk_half and clk_qtr at
+# the fast corner and about 0.1 ns before them at slow, and flat timing,
+# which also derates the top's separate trunks of the three clocks, missed
+# hold by up to 0.058 ns on those hops (blk_len_q[9] and mark_pos[0] on
+# their scan inputs) at both corners, while the hops the other way held by
+# 0.137 ns or more at fast and 0.3 ns or more at slow. A hold margin inside
+# the partition did not answer it (run q15). In the fast round, on the
+# extraction and before the hold repair, the pad ahead of each side's
+# clk_smp trunk to the partition pins is therefore swapped to the cell of
+# the padding list that gives clk_smp the smallest lead of at least
+# MTR_ECO_PIN_LEAD over the later of clk_half and clk_qtr at that side's
+# pins, and at most MTR_ECO_PIN_LEAD_MAX. On the t9e databases that is
+# sg13g2_dlygate4sd2_1 for sg13g2_buf_2 on both sides, about +0.09 ns at
+# fast and +0.19 ns at slow.
+proc side_pin_mean {root side} {
+    set net [[ord::get_db_block] findNet "clk_${root}_${side}_pins"]
+    if {$net eq "NULL"} {
+        utl::error FLW 966 "no net clk_${root}_${side}_pins"
+    }
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {$count != 2} {
+        utl::error FLW 966 "clk_${root}_${side}_pins reaches $count partition pins, not 2"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc side_lead {side} {
+    return [expr {[side_pin_mean smp $side] - max([side_pin_mean half $side], [side_pin_mean qtr $side])}]
+}
+
+if {$corner eq "fast"} {
+    set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_buf_1}
+    set lead_min $::env(MTR_ECO_PIN_LEAD)
+    set lead_max $::env(MTR_ECO_PIN_LEAD_MAX)
+    foreach side {north south} {
+        set side_pads {}
+        foreach inst [$block getInsts] {
+            if {[regexp "^clk_smp_${side}_buffer_1_pad_\[0-9\]+\$" [$inst getName]]} {
+                lappend side_pads $inst
+            }
+        }
+        set lead [side_lead $side]
+        utl::info FLW 967 [format "clk_smp %s pins lead clk_half and clk_qtr by %.3f ns, %d pads" \
+            $side $lead [llength $side_pads]]
+        if {$lead >= $lead_min} {
+            continue
+        }
+        set best ""
+        set best_lead ""
+        foreach pad $side_pads {
+            set was [[$pad getMaster] getName]
+            foreach cell $pad_cells {
+                if {$cell eq $was} {
+                    continue
+                }
+                $pad swapMaster [[ord::get_db] findMaster $cell]
+                set trial [side_lead $side]
+                $pad swapMaster [[ord::get_db] findMaster $was]
+                if {$trial >= $lead_min && $trial <= $lead_max && ($best_lead eq "" || $trial < $best_lead)} {
+                    set best [list $pad $cell]
+                    set best_lead $trial
+                }
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 968 "clk_smp $side pins: no pad swap gives a lead within $lead_min to $lead_max ns"
+            continue
+        }
+        lassign $best pad cell
+        set was [[$pad getMaster] getName]
+        $pad swapMaster [[ord::get_db] findMaster $cell]
+        utl::info FLW 969 [format "clk_smp %s pins: %s %s -> %s, lead %.3f ns" \
+            $side [$pad getName] $was $cell [side_lead $side]]
+    }
+}
+
 if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
     repair_timing -setup -setup_margin $::env(MTR_ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -skip_pin_swap -verbose
