@@ -454,3 +454,14 @@ at their own run's 78.19 mW, so the block meets its goal of 334.9 mW by
 about 1.7 mW. The ECO of t9c, with its 32 hold buffers, added 0.08 mW to
 the spine (20.50 mW against 20.42 mW on the base layout), and the spine of
 t9d draws 20.40 mW.
+
+2.5 Candidate of release 1.1
+----------------------------
+
+The clean ``make signoff`` of commit b6c91f7 (run t10, ``runs/t10.rst``)
+rebuilt the partition of run q14 and the top of run t9e, and sign-off's
+power check read 78.19 mW a partition and 333.18 mW for the block, 84.5 %
+of release 1.0 on the same workload. Against release 1.0 the partition's
+clock tree gave 12.42 mW and its flip-flops 1.75 mW, and the spine 3.74 mW
+(clock tree 2.24 mW, data buffers 0.77 mW, flip-flops 0.76 mW). The tables
+by class and unit for both releases are in that record.

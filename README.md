@@ -31,31 +31,54 @@ sign-off reports, listed below), the bench that of commit 8a8d751 and the
 flow that of commit 49f67ed. The partition built by the release run is
 bit-identical to run q10.
 
-## Release 1.1, in progress
+## Release 1.1, not yet released
 
 Release 1.1 lowers the power on the sustained workload to 85 % of release
 1.0, with no change of function or latency: at most 78.6 mW a partition
-and 334.9 mW in all, against 92.48 and 394.06 mW. It is not released yet:
-its release run, `make signoff` from a clean checkout of one commit, has
-not been made. Its measures, the breakdown of release 1.0 and the expected
-and measured saving of each are in the power document (`doc/power.rst`),
-and its clock gates in the clock gating document (`doc/spec_gating.rst`),
-reviewed as recorded in `doc/design_review.rst`, section 3.
+and 334.9 mW in all, against 92.48 and 394.06 mW. Its candidate is commit
+b6c91f7, whose clean `make signoff` in the workspace is run t10
+(`runs/t10.rst`): both power goals pass (78.19 and 333.18 mW, 84.5 % of
+release 1.0), and the top closes at sign-off, but it is not released for
+three reasons:
 
-| Figure | Release 1.0 | Release 1.1 so far | Source |
+- Flat timing and the crossing report (deliverable 1) miss hold on the
+  partition's scan hops from `clk_smp` into `clk_qtr` and `clk_half`
+  registers: -0.058 ns at fast and -0.051 ns at slow. The top's `clk_smp`
+  reaches the partition pins 0.02 to 0.05 ns (fast) and about 0.1 ns (slow)
+  before the divided clocks, and the flat check derates the three trunks,
+  which part at the divider. A hold margin inside the partition (run q15)
+  did not answer it and was reverted; a pad move at the top was not taken,
+  because it would put the `shift` domain's skew at slow over 0.6 ns.
+- Mutants: 24 of 30 at the partition and 25 of 30 at the top, against 26.
+  The survivors are faults of the locked testbench (`tb/pending`), which
+  checks block errors only through the solver's tolerance. The release bars
+  (`signoff run --release`) allow nothing open, and a bench beside the
+  locked one does not count at a release, so neither level can pass them
+  while the bench is locked.
+- The top's record check compares with the figures of release 1.0 and
+  fails on the changes of 1.1 (power, cell area, wire length, excepted
+  endpoints); the 1.1 figures are written only for a release.
+
+Its measures, the breakdown of release 1.0 and the expected and measured
+saving of each are in the power document (`doc/power.rst`), its clock gates
+in the clock gating document (`doc/spec_gating.rst`), reviewed as recorded
+in `doc/design_review.rst`, section 3, and the power of 1.0 and of the
+candidate by class and unit in `runs/t10.rst`.
+
+| Figure | Release 1.0 | Candidate (run t10) | Source |
 |---|---|---|---|
-| Partition power | 92.48 mW (q10) | 78.19 mW, goal 78.6 mW met | run q14, sign-off of every check |
-| Partition clock tree | 23.11 mW | 10.69 mW | run q14 |
-| Partition flip-flops | 40.92 mW | 39.17 mW (20 clock gates) | run q14 |
-| Spine power | 24.14 mW (t7) | 20.50 mW | run t9c after its ECO |
-| Block power | 394.06 mW (t7) | 333.28 mW, goal 334.9 mW met | run t9c, sign-off with q14 |
-| Partition setup / hold, sign-off | +0.068 / +0.041 ns | +0.096 / +0.033 ns | run q14 |
-| Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.039 / +0.022 ns | run t9c after its ECO |
-| Top setup / hold with the fanout fix | | -0.128 / +0.044 ns, one slew miss | run t9d after its ECO |
-| Partition skew smp / half / qtr, slow | 0.222 ns | 0.316 / 0.236 / 0.214 ns | run q14, `make quad-clocks` |
-| Partition utilization | 51.96 % | 50.80 % | run q14 |
-| Top hold delay cells | 1,290 (t7) | 32, all placed by the ECO | run t9c |
-| Divider run path, top setup | +0.074 ns | +2.11 ns | run t8 |
+| Partition power | 92.48 mW (q10) | 78.19 mW, goal 78.6 mW met | sign-off, rebuilt identical to q14 |
+| Partition clock tree | 23.11 mW | 10.69 mW | `scripts/power_breakdown.py` |
+| Partition flip-flops | 40.92 mW | 39.17 mW (20 clock gates) | same |
+| Spine power | 24.14 mW (t7) | 20.40 mW | same |
+| Block power | 394.06 mW (t7) | 333.18 mW, goal 334.9 mW met | sign-off |
+| Partition setup / hold, sign-off | +0.068 / +0.041 ns | +0.096 / +0.033 ns | sign-off |
+| Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.181 / +0.032 ns | sign-off, identical to t9e |
+| Flat setup / hold | +0.074 / +0.019 ns (f3) | +0.134 / -0.058 ns | `make flat-timing` |
+| Flat skew in a domain / at crossings, slow | 0.35 / -0.27 to 0.24 ns (f3) | 0.502 / -0.477 to 0.395 ns | `make flat-clocks` |
+| Partition utilization | 51.96 % | 50.80 % | `make quad-utilization` |
+| Top hold delay cells | 1,290 (t7) | 102, all placed by the ECO | run t9e |
+| Mutants, partition / top | 26 / 26 of 30 | 24 / 25 of 30 | sign-off, open |
 
 The changes are these. Twenty clock gates a partition on register groups
 with a load enable that hold for most cycles (block results, offsets, mark
@@ -63,33 +86,15 @@ and skip records, mark position), and five in the spine on the solver's and
 the register file's offsets (512 `clk_qtr` flip-flops). Clock trees without
 load cells, with `sg13g2_buf_2` leaves, `sg13g2_buf_4` roots and buffers
 every 200 um in the partition, `sg13g2_buf_8` trunk buffers at the top,
-and each spine gate taking the place of a trunk tap. The top's flow repairs
-setup alone and leaves hold to the ECO's fast session, because with both
-corners loaded it had placed 1,228 hold delay cells that sign-off's fast
-corner did not need (run t8). The divider takes its run condition from its
-own synchronizer beside it, so the release 1.0 worst path of the top, a
-`sg13g2_nor2_2` on 200 fF from a spine tap, is gone. The flat checks read
-each corner at that corner's extraction (run f3).
-
-The partition of run q14 was signed off in one run of every check: each
-passes except mutants, which stay open as listed, and goals and record,
-which compared against the removed power row and the release 1.0 figures
-(both since updated). The tops of runs t9c and t9d were each signed off in
-one run of every check. DRC, LVS, IR drop, gate-level simulation,
-equivalence, clocks and power pass on both, and the block draws 333.28 and
-333.18 mW. Run t9c failed only the electrical check, on one clock buffer
-with a fanout of 12 (over 8). Run t9d, with the fix for it (each spine gate
-on the feed of its band), left setup at -0.128 ns on one `clk_half` to
-`clk_smp` path in `u_vloop` and a 2.709 ns slew on one net at slow (limit
-2.507 ns), which its ECO rounds did not repair. The scan flush (all 20
-chains) and deliverable 2 pass on the netlists of run t9c, and flat timing
-misses hold by 6 ps on one scan hop there. Not yet done for release 1.1: an
-ECO that closes t9d, flat hold at the top, the crossing report on a 1.1
-top, the hand-off views and the release run. The run records
-`runs/q11.rst` to `runs/q14.rst`, `runs/t8.rst`, `runs/t9.rst` and
-`runs/f3.rst` give the trials. The top's figures come from runs t9c (commit
-2e8f8df) and t9d (commit d98d8b9), both with the RTL of commit 96c8182, and
-the partition's from run q14 (commit 61a342a).
+and each spine gate on the feed of its band. The top's flow repairs setup
+alone and leaves hold to the ECO's fast session. The ECO's slow rounds no
+longer swap pins, whose gains its estimates showed and sign-off did not,
+its first round repairs slew with a 40 % margin, and its sizing round
+gives back tap padding where a tap's registers launch late on the
+extraction (run t9e, `runs/t9.rst`). The divider takes its run condition
+from its own synchronizer beside it, so the release 1.0 worst path of the
+top is gone. The flat checks read each corner at that corner's extraction
+(run f3).
 
 ## Targets and results
 
@@ -119,7 +124,7 @@ of release 1.0.
 
 ## State
 
-Closed:
+Closed (release 1.0):
 - Full-size RTL of both levels (`NTAPS` = 4), bit-exact unit models, the
   closed-loop system model and unit checks.
 - The self-checking testbench: twelve runs pass on RTL and on the
@@ -137,32 +142,31 @@ Closed:
 - Hand-off views of both levels with their read-back, and the interface
   check, on the final layouts.
 - CI runs its nine parts at once, the partition's mutants included: 8 min
-  33 s for `.ci/run` on a clean clone with an empty HOME,
-  with the mutants open as listed (trial at commit 7b5ef4c, on a machine
-  that also ran a top layout and a sign-off run).
+  51 s for `.ci/run` on a clean clone with an empty HOME, with the mutants
+  open as listed (trial at commit ea12fca, beside the last own check of run
+  t10 and a top ECO round).
 
 Open and known weaknesses:
-- Release 1.1 is not released: no release run has been made. The top
-  with the fanout fix (run t9d) misses setup by 0.128 ns and one slew limit
-  after its ECO rounds, and a fourth round on its ECO layout stopped on
-  RSZ-0074 (stale global routes).
-- Flat timing of run t9c with partition q14, at sign-off's extraction of
-  each corner: setup holds (+0.044 ns slow), and hold misses by 6 ps in
-  `func` at fast on one `clk_smp` to `clk_qtr` scan hop inside `u_quad1`
-  (+0.016 ns in `shift`), so the flat check fails on that layout. Flat
-  clocks pass there: insertion at most 4.19 ns, domain skew at most
-  0.503 ns (`clk_qtr`), crossing skew -0.305 to +0.287 ns at slow.
-- Scan flush: the flush bench now starts its stream after two shift
-  cycles, since chains that begin on a gated flip-flop lost the marker's
-  first bit at time zero in simulation. With it all 20 top chains (19,794
-  flip-flops) pass on the netlists of run t9c; the flush has not been run
-  on a final layout of the release.
+- Release 1.1 is not released (section above). Its candidate, run t10
+  (commit b6c91f7), gives SIGNOFF OPEN at the partition (mutants) and
+  SIGNOFF FAIL at the top (record against release 1.0; mutants and levels
+  open); flat timing and the crossing report fail on the partition's
+  `clk_smp` to `clk_qtr` and `clk_half` scan hops (hold -0.058 ns at fast,
+  -0.051 ns at slow, -0.012 ns in `shift` at fast). `signoff run --release`
+  was not run on it, because its own checks fail and its mutants are open.
+  The cause to close is the skew of the top's `clk_smp` against the divided
+  clocks at the partition pins (`runs/t9.rst`, run t9e; `runs/q15.rst`).
+- Scan flush: the flush bench starts its stream after two shift cycles,
+  since chains that begin on a gated flip-flop lost the marker's first bit
+  at time zero in simulation. With it all 20 top chains (19,794
+  flip-flops) pass on the final netlists of run t10.
 - Mutants with the gated RTL: 24 of 30 on the partition and 25 of 30 on the
   top against a bar of 26. The gates moved the draw, and the locked
   testbench misses new mutants in the block error accumulator and one clock
   gate's inverted clock. Listed in `tb/pending`; a better test needs a
-  bench beside the locked one.
-- The top's `make signoff` run judged its record check against the
+  bench beside the locked one, and sign-off does not count such a bench at
+  a release, so the release bars need the locked bench itself to change.
+- Release 1.0: the top's `make signoff` run judged its record check against the
   figures of run t6 and failed it. A run with `--record` then wrote the
   figures of run t7, and the release run compared against them.
 - The `lock` check is not applicable in a checkout outside the project's
@@ -185,8 +189,16 @@ corners. The thinnest is flat setup at slow, +0.074 ns on the divider's
 run path, which sign-off of the top also gives (+0.073 ns). The flat rows
 of the table above are those of run f3.
 
-Figures are from the release run t7 (records in `runs/t7.rst`,
-`runs/runs.csv` and `runs/signoff.csv`), on the flow of commit 49f67ed.
+Figures of release 1.0 are from its release run t7 (records in
+`runs/t7.rst`, `runs/runs.csv` and `runs/signoff.csv`), on the flow of
+commit 49f67ed. Figures of release 1.1 are from run t10, the clean
+`make signoff` of commit b6c91f7 (`runs/t10.rst`), whose layouts are
+identical to runs q14 and t9e. Since then the partition constraint of
+commit 5e58134 was reverted (1703414), and commit 9f303c9 changes the
+top's ECO for the flat misses: `clk_smp` leads the divided clocks at the
+partition pins, and a late tap gives back padding only to 0.05 ns. That
+ECO is being checked on the t9d base layout (run t9f) and has no figures
+in this README yet.
 
 ### RTL freeze
 
@@ -224,7 +236,7 @@ HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92), and
 | Command | Result |
 |---|---|
 | `make ci` | the continuous-integration checks above |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, the partition's sign-off beside the top's layout and the top's beside the own checks; fails unless every level gives SIGNOFF PASS and every check passes (about 4 h 30 min) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, the partition's sign-off beside the top's layout and the top's beside the own checks; fails unless every level gives SIGNOFF PASS and every check passes (3 h 10 min in run t10) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make -f flow/flow.mk quad-views` | `mtr_quad` to GDS and its timing views, one corner a session |
 | `make -f flow/flow.mk top-eco` | `mtr_top` to GDS on the routed partition, then its three ECO rounds |
