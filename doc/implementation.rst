@@ -715,14 +715,30 @@ extraction moves taps by up to 0.16 ns against each other: in run t9d the
 to 4.12 ns for the other ``clk_half`` taps and 3.88 ns for
 ``clk_smp_tap_1``, and the velocity loop's ``step`` registers on that tap
 launched into ``clk_smp`` at -0.128 ns, which neither sizing nor buffering
-recovered (-0.115 ns on the repair's own estimate without pin swaps). A
-tap whose launched paths miss 0.1 ns on the extraction gives back one pad
-cell at a time: the pad is swapped to another cell of the padding list,
-the smallest swap that brings the launched slack to 0.1 ns, or else the one
-that most improves the worse of the launched and captured slacks, as long
-as the captured slack stays above 0.3 ns. A swap keeps every net and its
-extracted parasitics, so the slack read after it is the extraction's.
-The hold that the earlier clock costs is left to the third round. One
+recovered (-0.115 ns on the repair's own estimate without pin swaps).
+After the sizing, a tap whose launched paths miss 0.05 ns on the
+extraction gives back one pad cell at a time: the pad is swapped to
+another cell of the padding list, the smallest swap that brings the
+launched slack to 0.05 ns, or else the one that most improves the worse of
+the launched and captured slacks, as long as the captured slack stays
+above 0.3 ns. A swap keeps every net and its extracted parasitics, so the
+slack read after it is the extraction's. The hold that the earlier clock
+costs is left to the third round. With a margin of 0.1 ns the trim took
+0.31 ns of padding at slow from ``clk_half_tap_1`` in run t9e, and those
+registers became the earliest of the ``shift`` domain at slow (0.502 ns
+from the latest).
+
+The third round first sets the lead of ``clk_smp`` at the partition pins.
+The partition is signed off with its clocks arriving together, and its
+shortest scan hops from ``clk_smp`` into ``clk_qtr`` and ``clk_half``
+registers hold by +0.033 ns. In run t9e ``clk_smp`` reached the pins 0.02
+to 0.05 ns before the divided clocks at fast and about 0.1 ns at slow, and
+flat timing, which derates the three trunks from the divider on, missed
+hold on those hops by up to 0.058 ns (``runs/t9.rst``). On the fast
+extraction, the pad ahead of each side's ``clk_smp`` trunk to the partition
+pins is swapped to the cell that gives ``clk_smp`` the smallest lead of at
+least 0 ns, and at most 0.1 ns, over the later of ``clk_half`` and
+``clk_qtr`` at that side's pins. One
 corner is loaded a session, because with both loaded OpenSTA takes the
 slow corner's latency up to the divider into the divided clocks at the
 fast corner too. On the routed top of run t5, hold read -0.93 ns with both
