@@ -35,4 +35,5 @@ t9b,mtr_top,96c8182,GDS (base) and checks power slack electrical,-0.126,,-0.036,
 t9c,mtr_top,96c8182,GDS with three ECO rounds; every sign-off check,0.039,0.00,0.022,0,0,399244,,"t9b with setup-only repair in the flow and hold left to the ECO's fast session (commit 2e8f8df); base layout without hold cells, ECO placed 32; block 333.28 mW (goal 334.9 met); DRC, LVS, IR, gatesim, equiv, slack pass; electrical fails on centre-buffer fanout 12; scan flush of all 20 chains passes with the bench started after two shift cycles"
 t9d,mtr_top,96c8182,GDS with three ECO rounds; every sign-off check,-0.128,-0.132,0.044,0,0,399264,,"t9c with each spine gate on the feed of its band (commit d98d8b9); fanout fixed; block 333.18 mW, goal met; ECO left setup -0.128 ns (u_vloop.step to loop_phase, clk_half to clk_smp) and slew 2.709 ns on an o21ai_1 net at slow; a fourth ECO round stopped on RSZ-0074"
 t9e,mtr_top,96c8182,ECO of b6c91f7 on the t9d base layout; every sign-off check,0.181,0.00,0.050,0,0,399714,,"no pin swaps in the slow rounds, 40 % slew margin, clk_half_tap_1 pad sd3 to sd2 after sizing (launched setup -0.120 to +0.189 ns); 102 hold buffers; block 333.18 mW; slack, electrical, DRC, LVS, IR, gatesim, equiv, clocks pass; flat hold -0.058 ns fast, -0.051 ns slow on partition scan hops clk_smp to clk_qtr and clk_half; flat clocks pass"
+t9f,mtr_top,96c8182,ECO of 9f303c9 on the t9d base layout; every sign-off check and the own flat checks,0.070,0.00,0.045,0,0,399540,,"tap trim to 0.05 ns (clk_half_tap_1 pad_131 sd2 to buf_1), clk_smp side pads buf_2 to dlygate4sd2_1 (lead 0.046 / 0.064 ns at fast), 91 hold buffers; 333.18 mW; sign-off passes but mutants (open), levels and record (1.0 figures); flat timing passes (hold +0.019 ns fast, setup +0.071 ns slow); flat clocks pass (shift skew 0.546 ns); every crossing positive; deliverable 2 passes"
 t10,both,96c8182,clean make signoff of b6c91f7 (release 1.1 candidate),0.181,0.00,0.032,0,0,399714,50.80,"partition identical to q14, top identical to t9e; mtr_quad SIGNOFF OPEN (mutants), mtr_top SIGNOFF FAIL (record vs 1.0; mutants, levels open); power 78.19 / 333.18 mW; flat-timing and crossing-report fail (hold -0.058 ns fast on partition scan hops clk_smp to clk_qtr); flat-clocks, scan-sim, deliverable2, xcheck, channels, quad checks pass"

@@ -3,7 +3,7 @@
 .. Top trials of release 1.1 on partition run q14
 .. ===========================================================================
 
-Runs t9a to t9e: spine power measures and the ECO
+Runs t9a to t9f: spine power measures and the ECO
 =================================================
 
 Runs t9a to t9d built ``mtr_top`` on the views of partition run q14, each
@@ -21,6 +21,7 @@ t9c     2e8f8df  t9b with hold repaired in the ECO's fast session     base layou
                  only
 t9d     d98d8b9  t9c with each spine gate on the feed of its band     base layout and ECO
 t9e     b6c91f7  the ECO of b6c91f7 on the base layout of t9d         ECO
+t9f     9f303c9  the ECO of 9f303c9 on the base layout of t9d         ECO
 ======= ======== ==================================================== ==================================
 
 Run t9a was stopped at global routing, because t9b carried its trunk too.
@@ -345,3 +346,58 @@ margin between the partition's clocks was tried instead (run q15,
 (``clk_smp``, ``clk_half``, ``clk_qtr``, against 0.6 ns), the crossing
 skew -0.477 to +0.395 ns (against 0.5 ns, ``clk_qtr`` to ``clk_half`` the
 widest), and in ``shift`` the domain skew 0.502 ns.
+
+Run t9f
+-------
+
+Run t9f is the ECO of commit 9f303c9 on the base layout of t9d, in the
+t9d checkout with that commit's ECO script and flow makefile and eight
+jobs. Its first round is that of t9e, whose database it reuses: the
+commit changes only the second and third rounds. The second round sized
+12 cells and then swapped ``clk_half_tap_1_buffer_pad_131`` from
+``sg13g2_dlygate4sd2_1`` to ``sg13g2_buf_1`` (launched setup -0.120 to
++0.071 ns on the extraction), the smaller trim that the margin of 0.05 ns
+allows. The third round swapped the pad ahead of each side's ``clk_smp``
+trunk before its hold repair::
+
+   [INFO FLW-0967] clk_smp north pins lead clk_half and clk_qtr by -0.046 ns, 1 pads
+   [INFO FLW-0969] clk_smp north pins: clk_smp_north_buffer_1_pad_5 sg13g2_buf_2 -> sg13g2_dlygate4sd2_1, lead 0.046 ns
+   [INFO FLW-0967] clk_smp south pins lead clk_half and clk_qtr by -0.028 ns, 1 pads
+   [INFO FLW-0969] clk_smp south pins: clk_smp_south_buffer_1_pad_23 sg13g2_buf_2 -> sg13g2_dlygate4sd2_1, lead 0.064 ns
+   [INFO RSZ-0032] Inserted 91 hold buffers.
+
+Flat timing with partition q14, each corner at sign-off's extraction of
+both levels, passes in both modes at both corners::
+
+   FLAT TIMING: func slow setup worst slack 0.071 ns
+   FLAT TIMING: func slow hold worst slack 0.119 ns
+   FLAT TIMING: func fast hold worst slack 0.019 ns
+   FLAT TIMING: shift fast hold worst slack 0.030 ns
+   FLAT TIMING: shift slow hold worst slack 0.169 ns
+
+``make flat-clocks`` passes in both modes at both corners. At slow in
+``func`` the skew within a domain is 0.521, 0.373 and 0.406 ns
+(``clk_smp``, ``clk_half``, ``clk_qtr``), the crossing skew -0.381 to
++0.381 ns, and the ``shift`` domain's skew 0.546 ns, against 0.6 and
+0.5 ns. The crossing report (``make crossing-report``, written in the
+t9d checkout and not committed) gives every crossing positive at both
+corners, the thinnest ``clk_smp`` to ``clk_qtr`` hold at fast (+0.019 ns,
+the ``blk_len_q[9]`` scan hop) and ``clk_half`` to ``clk_smp`` setup at
+slow (+0.071 ns, the velocity loop's ``step`` path).
+
+Sign-off with every check on the ECO layout, from the t9d checkout::
+
+   pass setup/func/slow_1p08V_125C: 0.069843 ns (at least 0), u_vloop.step[1]$_DFF_PN0_/Q to u_vloop.loop_phase[31]$_DFF_PN0_/D
+   pass hold/func/fast_1p32V_m40C: 0.04534 ns (at least 0)
+   pass hold/shift/fast_1p32V_m40C: 0.050777 ns (at least 0)
+   pass slew/func/slow_1p08V_125C: 0 pins over; worst _39086_/A1 2.141 ns (at most 2.507)
+   figures: power_mw=333.18 cell_area_um2=3.9954e+05 setup_slack_ns=0.069843 hold_slack_ns=0.04534
+
+Every check passes except mutants (open, 25 of 30, listed), levels (the
+q14 report of that checkout) and record (release 1.0 figures: power, cell
+area, excepted endpoints). Deliverable 2 passes on the t9f netlists
+(5,476 ``clk_smp`` cycles, 30 resets, 2 applies), and the scan flush of
+all 20 chains (19,794 flip-flops) passes with the flush bench of commit
+7b5ef4c. A first flush in that checkout ran the older bench of its
+commit, which loses the first marker bit of chains that begin on a gated
+flip-flop, and failed on chains 1, 5, 9, 13 and 17 as it had on t9c.

@@ -41,14 +41,19 @@ b6c91f7, whose clean `make signoff` in the workspace is run t10
 release 1.0), and the top closes at sign-off, but it is not released for
 three reasons:
 
-- Flat timing and the crossing report (deliverable 1) miss hold on the
-  partition's scan hops from `clk_smp` into `clk_qtr` and `clk_half`
-  registers: -0.058 ns at fast and -0.051 ns at slow. The top's `clk_smp`
-  reaches the partition pins 0.02 to 0.05 ns (fast) and about 0.1 ns (slow)
-  before the divided clocks, and the flat check derates the three trunks,
-  which part at the divider. A hold margin inside the partition (run q15)
-  did not answer it and was reverted; a pad move at the top was not taken,
-  because it would put the `shift` domain's skew at slow over 0.6 ns.
+- Flat timing and the crossing report (deliverable 1) of run t10 miss
+  hold on the partition's scan hops from `clk_smp` into `clk_qtr` and
+  `clk_half` registers: -0.058 ns at fast and -0.051 ns at slow. The top's
+  `clk_smp` reached the partition pins 0.02 to 0.05 ns (fast) and about
+  0.1 ns (slow) before the divided clocks, and the flat check derates the
+  three trunks, which part at the divider. A hold margin inside the
+  partition (run q15) did not answer it and was reverted. Commit 9f303c9
+  gives `clk_smp` a lead at the partition pins in the ECO's fast round and
+  trims a late tap less. Its ECO on the same base layout (run t9f) passes
+  flat timing (hold +0.019 ns at fast, setup +0.071 ns at slow), flat
+  clocks (`shift` skew 0.546 ns) and sign-off at the top (setup +0.070,
+  hold +0.045 ns), with every crossing positive; it has not yet been built
+  by a clean `make signoff`.
 - Mutants: 24 of 30 at the partition and 25 of 30 at the top, against 26.
   The survivors are faults of the locked testbench (`tb/pending`), which
   checks block errors only through the solver's tolerance. The release bars
@@ -76,6 +81,9 @@ candidate by class and unit in `runs/t10.rst`.
 | Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.181 / +0.032 ns | sign-off, identical to t9e |
 | Flat setup / hold | +0.074 / +0.019 ns (f3) | +0.134 / -0.058 ns | `make flat-timing` |
 | Flat skew in a domain / at crossings, slow | 0.35 / -0.27 to 0.24 ns (f3) | 0.502 / -0.477 to 0.395 ns | `make flat-clocks` |
+| Top setup / hold, ECO of 9f303c9 | | +0.070 / +0.045 ns | run t9f, sign-off |
+| Flat setup / hold, ECO of 9f303c9 | | +0.071 / +0.019 ns | run t9f, `make flat-timing` |
+| Flat skew in a domain / at crossings, slow, ECO of 9f303c9 | | 0.546 / -0.381 to 0.381 ns | run t9f, `make flat-clocks` |
 | Partition utilization | 51.96 % | 50.80 % | `make quad-utilization` |
 | Top hold delay cells | 1,290 (t7) | 102, all placed by the ECO | run t9e |
 | Mutants, partition / top | 26 / 26 of 30 | 24 / 25 of 30 | sign-off, open |
@@ -154,8 +162,10 @@ Open and known weaknesses:
   `clk_smp` to `clk_qtr` and `clk_half` scan hops (hold -0.058 ns at fast,
   -0.051 ns at slow, -0.012 ns in `shift` at fast). `signoff run --release`
   was not run on it, because its own checks fail and its mutants are open.
-  The cause to close is the skew of the top's `clk_smp` against the divided
-  clocks at the partition pins (`runs/t9.rst`, run t9e; `runs/q15.rst`).
+  The cause, the skew of the top's `clk_smp` against the divided clocks at
+  the partition pins, is closed by the ECO of commit 9f303c9 on the same
+  base layout (run t9f, flat timing and the crossing report pass), which
+  no clean `make signoff` has built yet.
 - Scan flush: the flush bench starts its stream after two shift cycles,
   since chains that begin on a gated flip-flop lost the marker's first bit
   at time zero in simulation. With it all 20 top chains (19,794
@@ -196,9 +206,10 @@ commit 49f67ed. Figures of release 1.1 are from run t10, the clean
 identical to runs q14 and t9e. Since then the partition constraint of
 commit 5e58134 was reverted (1703414), and commit 9f303c9 changes the
 top's ECO for the flat misses: `clk_smp` leads the divided clocks at the
-partition pins, and a late tap gives back padding only to 0.05 ns. That
-ECO is being checked on the t9d base layout (run t9f) and has no figures
-in this README yet.
+partition pins, and a late tap gives back padding only to 0.05 ns. Its
+figures are those of run t9f (`runs/t9.rst`), the ECO of 9f303c9 on the
+base layout that t10 rebuilt; the next clean `make signoff` is of a
+commit with that ECO.
 
 ### RTL freeze
 
