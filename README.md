@@ -150,9 +150,9 @@ Closed (release 1.0):
 - Hand-off views of both levels with their read-back, and the interface
   check, on the final layouts.
 - CI runs its nine parts at once, the partition's mutants included: 8 min
-  51 s for `.ci/run` on a clean clone with an empty HOME, with the mutants
-  open as listed (trial at commit ea12fca, beside the last own check of run
-  t10 and a top ECO round).
+  15 s for `.ci/run` on a clean clone with an empty HOME, with the mutants
+  open as listed (trial at commit acc20a1 on an otherwise idle machine;
+  later commits change documents only).
 
 Open and known weaknesses:
 - Release 1.1 is not released (section above). Its candidate, run t10
