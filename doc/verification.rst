@@ -448,10 +448,11 @@ clock of ``u_cg_hold`` inverted at the gate cell             partition 11
 ``data_delayed`` stuck at 1 in the block error accumulator   top 15
 ============================================================ =============
 
-The testbench is locked, so the survivors stand in the open items as a
-fault of the testbench. The better test is a bench of the partition that
-compares ``blk_err`` with the model cycle by cycle. Sign-off counts such a
-bench beside the locked one, but not at a release.
+The testbench is locked, so the better test is the second bench of
+section 5.4, which sign-off runs beside the locked one and which catches
+all three. Sign-off does not count a second bench at a release, so with
+``--release`` both levels stay at the figures of f4db8e4 above, below
+their bar.
 
 The run first holds every track at its symbol centres, with whole-sample
 skews and an amplitude of 56.5, so that the ADC rounding gives symbol
@@ -502,6 +503,93 @@ odd flag of a read loaded always                 only when a read waits in the S
 due of an unaligned track, bit 3 of the age      moves the first start by up to 8 symbols and leaves every stream aligned; every run begins its streams at data symbol 14 (from 0) of block 0 with and without it, and the interface does not fix that symbol
 starved at a fill of 896                         none in practice: such a fill is an overflow, which stops the track in the next cycle
 ================================================ ===========================================================================
+
+5.4 Second bench
+----------------
+
+``tests/bench/blk_err_tb.sv`` places ``mtr_top`` once as ``dut`` and is run
+beside the locked testbench through ``[[extra_bench]]`` in both
+configurations. Sign-off counts it for mutants and coverage, not at a
+release. It writes no register, so ``BLK_LEN`` stays at 1,024 and every
+track and the solver stay on. The tape follows section 1.1 at roll-off 0.25
+and 56 counts, with rate 1.00, whole skews within +-20 samples and ready
+held high on every port.
+
+The bench forms each block result from the detector ports. A lane carries
+the interpolants of its track, so after a mark the bench adds the
+Mueller-Muller error of every data interpolant and the one before it, as
+``ted.sv`` forms it, and shifts the sum right by 6, as ``blk_err.sv`` does.
+A recentre repeats only preamble symbols, so the last mark symbol and every
+data interpolant come through in order. The first 32 data symbols name the
+block.
+
+Two checks use these results:
+
+- At each ``srv_update``, the steps of ``srv_offset`` and ``srv_slope``
+  must equal the fit of the sixteen results of the last block that every
+  track has ended, formed as the solver forms it: line fit, rounded and
+  saturated divisions, and the gain entry for ``BLK_LEN`` (Skew Solver,
+  section 3.2).
+- With ``PARTITION_PINS`` defined, the partition pin ``blk_err`` of each
+  track must equal the bench's result at the toggle of ``blk_done``, and in
+  run ``pins`` each change of ``blk_err`` from block 2 on must come 18 to 21
+  ``clk_smp`` cycles after the last data sample reached the sample pins.
+
+The pins are nets of ``mtr_top``. The partition's mutant check simulates
+``mtr_top`` as written around a flat, mutated ``mtr_quad``, so the nets are
+there, and only ``signoff/mtr_quad.toml`` sets the define. The top's check
+flattens ``mtr_top`` into one module whose only net names are its ports, and
+a bench that names an inner net does not build there. No net inside a
+partition can be named in either check.
+
+Run ``pins`` holds every symbol centre half a sample from the sample
+instants. The block results then stay within a few counts of zero and the
+fit does not move, but the result is loaded 17 cycles after the last data
+sample in every block from block 2 on, so the cycle of the pin change is
+exact. Run ``fit`` turns a line of fractional skew, +-0.15 sample at the
+outer tracks, every two blocks, so the first block after each turn leaves
+large errors. It judges 8 of its 14 solves, all of which move the fit. The
+other six lack the result of one to three tracks, whose mark or first data
+symbols the bench did not decode exactly. Each run takes about a second.
+
+Each check was seen to fail on a copy of the RTL with a fault put in by a
+plusarg, built outside ``rtl/``. The faults copy the survivors of section
+5.3 and, like the partition's mutants, the first two go into track 2 or
+track 1 of every partition. The inverted hold clock shows only on track 1,
+whose results are loaded on a ``clk_qtr`` edge, and only where the result
+differs from the one before.
+
+============================ ============================ ==============================================================
+Fault                        Configuration, run           Failing checks
+============================ ============================ ==============================================================
+none                         both, ``pins`` and ``fit``   none, from a start of zeros and of all ones
+err[1] at 0 in the sum       partition, ``pins``          ``blk_err`` of tracks 2, 6, 10 and 14 in every block, 67 errors
+err[1] at 0 in the sum       top, ``pins`` and ``fit``    the fit, 11 and 4 solves
+hold clock inverted          partition, ``pins``          cycle of the pin change, track 1 in 6 blocks, 6 errors
+hold clock inverted          top, both                    none, as expected: the fit takes the result long after
+``data_delayed`` at 1        partition, ``pins``          ``blk_err`` of track 0, 14 errors
+``data_delayed`` at 1        top, ``pins`` and ``fit``    the fit, 1 and 7 solves
+============================ ============================ ==============================================================
+
+With the bench, the mutant checks of the current draw give the figures
+below.
+
+================ ============ ============ ============ ============ =========
+Draw             Partition    Partition    Top          Top          Required
+                 locked       with bench   locked       with bench
+================ ============ ============ ============ ============ =========
+all modules      24 of 30     26 of 30     25 of 30     26 of 30     26 of 30
+control logic    18 of 20     19 of 20     16 of 20     16 of 20     14 of 20
+================ ============ ============ ============ ============ =========
+
+Run ``fit`` catches partition 9, top 15 and a control mutant that inverts
+``start | in_block`` in the data tag of ``sync_det``, and run ``pins``
+catches partition 11. Top 15 also fails run ``pins``, through one solve, as
+in the fault runs above. The survivors left are
+those of the tables above: ``loop_phase_q`` and ``off_apply_q`` never reset,
+the Farrow ``not`` in the ``h1`` rows and sum bit 2, the dropout envelope
+LSB, the divider overflow, the due of an unaligned track and the starved
+flag at a fill of 896.
 
 6. Coverage
 ===========

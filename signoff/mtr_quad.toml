@@ -97,3 +97,18 @@ reason = "the partition has no clock mux or reset bypass; the spine holds its do
 scheme = "static"
 from   = ["test_mode", "scan_en"]
 reason = "test controls, constant in each mode"
+
+# -----------------------------------------------------------------------------
+# Second bench
+# -----------------------------------------------------------------------------
+
+# The partition stands in the top, as in the design's bench. PARTITION_PINS
+# adds the checks of blk_err and blk_done, which read these nets of mtr_top.
+[[extra_bench]]
+top      = "blk_err_tb"
+files    = ["rtl/mtr_top.sv", "rtl/clk_ctrl.sv", "rtl/clk_mux2.sv", "rtl/clk_buf.sv", "rtl/clk_dly.sv",
+            "rtl/rst_ctrl.sv", "rtl/rst_sync.sv", "rtl/sync_2ff.sv", "rtl/vloop.sv", "rtl/solver.sv",
+            "rtl/solver_div.sv", "rtl/apply.sv", "rtl/dsk_ctrl.sv", "rtl/regs.sv", "rtl/srv_out.sv",
+            "rtl/wbus_pipe.sv", "tb/mtr_tape_pkg.sv", "tests/bench/blk_err_tb.sv"]
+defines  = ["PARTITION_PINS"]
+plusargs = ["+test=pins", "+test=fit"]

@@ -86,3 +86,13 @@ reason = "test controls, constant in each mode"
 
 [power]
 workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Second bench
+# -----------------------------------------------------------------------------
+
+# Block errors formed from the detector streams against the solver's fit.
+[[extra_bench]]
+top      = "blk_err_tb"
+files    = ["tb/mtr_tape_pkg.sv", "tests/bench/blk_err_tb.sv"]
+plusargs = ["+test=pins", "+test=fit"]
