@@ -15,16 +15,16 @@ mtr_quad,timed_endpoints,26854
 mtr_quad,wire_length_um,1.41361e+06
 mtr_top,bench_samples_per_clock,16
 mtr_top,bench_solve_latency_qtr,26.9
-mtr_top,cell_area_um2,426027
+mtr_top,cell_area_um2,399540
 mtr_top,core_area_um2,7.90011e+06
 mtr_top,die_area_um2,7.92835e+06
-mtr_top,excepted_endpoints,804
+mtr_top,excepted_endpoints,712
 mtr_top,exceptions,10
-mtr_top,hold_slack_ns,0.056296
+mtr_top,hold_slack_ns,0.04534
 mtr_top,max_delays_ns,37.7779
 mtr_top,period_ns,5.5556
-mtr_top,power_mw,394.064
-mtr_top,setup_slack_ns,0.073485
-mtr_top,synth_cells,23666
-mtr_top,timed_endpoints,14291
-mtr_top,wire_length_um,2.32881e+06
+mtr_top,power_mw,333.181
+mtr_top,setup_slack_ns,0.069843
+mtr_top,synth_cells,23715
+mtr_top,timed_endpoints,14262
+mtr_top,wire_length_um,2.27512e+06
