@@ -10,6 +10,10 @@ Samburu-MTR Integration Notes
 1. Block
 ========
 
+This edition describes the release 1.1 candidate of Samburu-MTR, which adds clock gating
+to lower the block's power. The figures of release 1.0 are kept in the run
+records of run t7.
+
 Samburu-MTR is delivered as the hard macro ``mtr_top``. It holds four placed
 copies of the partition ``mtr_quad`` and the spine between them, and its GDS
 contains every cell of the block, the partitions' SRAMs included. Signals are
@@ -19,23 +23,35 @@ outline is given below.
 =========================== ================================ ====================================
 Figure                      Value                            Source
 =========================== ================================ ====================================
-die                         3084.48 x 2570.40 um, 1.2:1      run t7, pin report (Samburu-MTR
+die                         3084.48 x 2570.40 um, 1.2:1      run t11, pin report (Samburu-MTR
                                                              Physical Implementation, section 3.1)
-area                        7.928 mm2                        run t7
-partitions                  four of 1360.32 x 1254.96 um     run q10, LEF
-standard cells of the spine 30,084 (426,027 um2), fill       run t7
-                            aside, 2,119 of them antenna
+area                        7.928 mm2                        run t11
+partitions                  four of 1360.32 x 1254.96 um     run q14, LEF
+standard cells of the spine 28,642 (399,540 um2), fill       run t11
+                            aside, 1,993 of them antenna
                             diodes
-signal pins                 826 on all four edges            run t7, pin report
-supply pins                 VDD and VSS on TopMetal2         run t7, pin report
+signal pins                 826 on all four edges            run t11, pin report
+supply pins                 VDD and VSS on TopMetal2         run t11, pin report
 =========================== ================================ ====================================
 
-The figures of this document come from the final top of run t7, built with
-three ECO rounds (setup, sizing and hold), and the partition of run q10,
-which it was built on, in the release run. Sign-off of run t7 with q10
-passes 29 checks, timing, parasitics, IR drop and power among them, with a
-worst setup slack of +0.073 ns, a worst hold slack of +0.056 ns and no net
-over its 300 fF limit (270.4 fF worst, slow corner).
+The figures of this document come from run t11, a clean ``make signoff``
+of the release 1.1 candidate (commit d6b1231). The final top of run t11 was built with three ECO rounds
+(setup, sizing and hold) on the partition that the same run rebuilt, and
+that partition is byte-identical to partition run q14. Sign-off of run t11
+with q14 passes 28 checks at the top, timing, parasitics, IR drop and power
+among them, with a worst setup slack of +0.070 ns, a worst hold slack of
++0.045 ns and no net over its 300 fF limit (291.3 fF worst, slow corner).
+Every own check of the run passes, flat timing, flat clocks, the crossing
+report and the scan flush included.
+
+Release 1.1 is not yet released. Sign-off of run t11 passes every layout,
+timing and electrical check at both levels. It misses the mutant bars of
+the locked testbench (24 of 30 mutants caught at the partition and 25 of 30
+at the top, against a bar of 26), which a second bench now meets in plain
+runs but which sign-off's release bars count without that bench, and the
+top's record, which compared with release 1.0 and now holds the figures of
+run t11. Neither finding concerns the layout or its timing. The layouts of run t11
+equal those of runs q14 and t9f, built earlier from the same scripts.
 
 2. Pins
 =======
@@ -45,7 +61,7 @@ over its 300 fF limit (270.4 fF worst, slow corner).
 
 Every signal pin lies on a die edge. The pin counts below are read from the
 top's database by ``make handoff-views`` (pin report ``mtr_top_pins.rpt``,
-run t7).
+run t11).
 
 ====== ====== ================================================================================
 Edge   Pins   Ports
@@ -61,7 +77,7 @@ east   197    ``smp_e_data``, detector port east with ``det_e_clk``
 
 The span of each port along its edge is given below, in um from the west end
 of the north and south edges and from the south end of the west and east
-edges (run t7). North and south pins are on Metal2, west and east pins on
+edges (run t11). North and south pins are on Metal2, west and east pins on
 Metal3.
 
 ================= ======= ======== ======= ============ ============
@@ -100,15 +116,16 @@ det_e_*, smp_e_*                   east    as west
 Each west and east pin stands level with the partition pin that it serves,
 so the pins of ``u_quad0`` and ``u_quad2`` lie in the upper half of their
 edge and those of ``u_quad1`` and ``u_quad3`` in the lower half. The
-forwarded detector clocks lie level with the channel between the two
-partitions of their column.
+forwarded detector clocks lie 648.06 um from the south die edge, level with
+the ``clk_half`` pin of the south partition of their column (``u_quad1``
+and ``u_quad3``).
 
 3. Power
 ========
 
 The block has one supply, VDD and VSS at 1.2 V. The SRAMs' array supply
 joins VDD inside the block. Each net has 34 TopMetal2 straps of 5.0 um
-running east-west over the whole die at a pitch of 75.6 um (run t7). The
+running east-west over the whole die at a pitch of 75.6 um (run t11). The
 lowest VSS strap starts at y = 21.28 um and the lowest VDD strap at
 y = 31.28 um. Every strap is a pin at the west and at the east die edge, and the block must be
 fed at both ends of every strap. The LEF blocks every routing layer over the
@@ -121,22 +138,23 @@ sign-off limit. The worst drops measured by sign-off are listed below.
 =========== ========== ==================== ===============
 Level       Limit      Measured             Run
 =========== ========== ==================== ===============
-mtr_quad    1.5 %      0.27 % (3.21 mV)     q10
-mtr_top     1.5 %      0.15 % (1.75 mV)     t7
-block       3.0 %      0.41 % (4.90 mV)     q10 in t7
+mtr_quad    1.5 %      0.21 % (2.48 mV)     q14
+mtr_top     1.5 %      0.16 % (1.89 mV)     t11
+block       3.0 %      0.36 % (4.37 mV)     q14 in t11
 =========== ========== ==================== ===============
 
-The block therefore uses 0.41 % of its 3 % in its own grids. A drop of the
-chip's grid up to the block's TopMetal2 pins adds to it. Each partition
-draws 92.5 mW under the sign-off workload (run q10), and the whole block
-394.1 mW (run t7 with q10).
+VDD is the worse rail at both levels, and the block row adds the two
+levels' drops on it. The block therefore uses 0.36 % of its 3 % in its own
+grids. A drop of the chip's grid up to the block's TopMetal2 pins adds to
+it. Each partition draws 78.19 mW under the sign-off workload (run q14), and
+the whole block 333.18 mW (run t11 with q14).
 
 4. Clocks
 =========
 
 The block's clocks are listed below. Both input clocks enter on the north
 edge next to the spine, where the trunk of the clock tree starts, and the
-divided clocks are made at the die centre (run t7).
+divided clocks are made at the die centre (run t11).
 
 =========== ======== ============ ================ ======================================================
 Clock       Pin      Edge         Frequency        Origin
@@ -151,21 +169,22 @@ srv_clk     out      south        45 MHz           ``clk_qtr`` forwarded
 Every divided rising edge is a rising edge of ``clk_smp``, and the divider
 starts at the release of ``rst_n`` (Samburu-MTR Timing Recovery and Deskew, section 3.1).
 The mean register latency of the spine from the clock pins is given below
-in ns (run t7, pin driven ideally, one corner a session).
+in ns (run t11, pin driven ideally, one corner a session, as the top's
+timing models are written).
 
 =========== ========= ========= =========
 Clock       Slow      Typical   Fast
 =========== ========= ========= =========
-clk_smp     3.581     2.260     1.534
-clk_half    3.529     2.238     1.529
-clk_qtr     3.650     2.301     1.560
-clk_bus     0.535     0.336     0.226
+clk_smp     3.644     2.276     1.520
+clk_half    3.816     2.377     1.582
+clk_qtr     3.956     2.459     1.635
+clk_bus     0.565     0.356     0.240
 =========== ========= ========= =========
 
 The latest clock pin of the block, partitions and SRAMs included, is
-reached 3.82 ns after the ``clk_smp`` pin at the slow corner and 1.62 ns
-at the fast corner (flat clocks of run t7 with q10, ``func``, each corner
-on sign-off's extraction of that corner, run f3).
+reached 4.20 ns after the ``clk_smp`` pin at the slow corner and 1.70 ns
+at the fast corner (flat clocks of run t11 with q14, ``func``, each corner
+on sign-off's own extraction of that corner).
 
 A port on a divided clock is timed against the forwarded clock of its
 interface at the block's pin. The detector ports are timed against
@@ -203,7 +222,7 @@ request (Samburu-MTR Spine Control Units, section 3.1).
 The budgets below are the block's constraints, in ns, as the largest input
 or output delay that the chip may use. The smallest is 0 on every port.
 Budgets named at the mean arrival count from the clock edge at the mean of
-the block's registers of that clock, and the hand-off SDC of run t7 names
+the block's registers of that clock, and the hand-off SDC of run t11 names
 the register used. Both modes assume an ``sg13g2_buf_4`` driver on every
 input and 20 fF on every output. The budgets of ``func`` are listed below.
 
@@ -232,7 +251,7 @@ its first register, counted without clock latency.
 In ``shift`` every clock runs at 25 MHz (40 ns), ``test_mode`` and
 ``scan_en`` are held at 1, and every clock inside the block is ``clk_smp``.
 Each port is then given 10.0 ns, 25 % of the period (hand-off SDC of run
-t7), against the clock of its interface: ``clk_smp`` for the samples, the
+t11), against the clock of its interface: ``clk_smp`` for the samples, the
 register outputs and scan bits 17 to 0, the forwarded clocks for the
 detector and servo ports, and ``clk_bus`` for the write bus and scan bits
 19 and 18. The register port
@@ -244,24 +263,24 @@ inputs and both resets are bounded by 22.2223 ns without a hold check.
 ``test_mode`` and ``scan_en`` are high in scan shift. ``test_mode`` holds
 every internal reset inactive and makes every internal clock a copy of
 ``clk_smp``. The block has 20 scan chains, listed below as traced through
-the hand-off netlists of run t7 with q10.
+the hand-off netlists of run t11 with q14.
 
 ============ ================= ============ ===============================================
 Chains       Clock in shift    Flip-flops   Content
 ============ ================= ============ ===============================================
 0 to 15      clk_smp           1,086        chain 4p + k is chain k of ``u_quad<p>``
                                or 1,087     (1,087 for k = 3)
-16           clk_smp           1,059        spine, from ``u_vloop`` to ``u_regs``
-17           clk_smp           1,059        spine, from ``u_regs`` to ``u_vloop``
-18           clk_bus           147          write-bus stages 1 (94) and 2 (53)
-19           clk_bus           147          write-bus stages 1 (52) and 2 (93), and the
+16           clk_smp           1,060        spine, from ``u_vloop`` to ``u_regs``
+17           clk_smp           1,060        spine, from ``u_regs`` to ``u_srv_out``
+18           clk_bus           147          write-bus stages 1 (87) and 2 (60)
+19           clk_bus           147          write-bus stages 1 (59) and 2 (86), and the
                                             two flip-flops of the ``bus_rst_n``
                                             synchronizer
 ============ ================= ============ ===============================================
 
-The chains hold 19,792 flip-flops, which are every scan flip-flop of the
+The chains hold 19,794 flip-flops, which are every scan flip-flop of the
 netlists. The scan flush of ``make scan-sim`` passes on the final netlists
-of run t7 with q10, with 1,024 bits through every chain and no wrong or
+of run t11 with q14, with 1,024 bits through every chain and no wrong or
 unknown bit.
 
 8. Write bus
@@ -271,20 +290,20 @@ unknown bit.
 stages are cleared by ``bus_rst_n`` and by nothing else. Stage 1 is planned
 at the north end of the spine and stage 2 at the south end (Samburu-MTR
 Spine Control Units, section 5).
-The bounding boxes of the flip-flops of both stages as placed in run t7
+The bounding boxes of the flip-flops of both stages as placed in run t11
 are given below, in um (pin report).
 
 ======= =========== ============ ============ ============ ============
 Stage   Flip-flops  West         South        East         North
 ======= =========== ============ ============ ============ ============
-1       146         1410.24      2324.70      1699.68      2555.28
-2       146         1402.56      2313.36      1699.20      2547.72
+1       146         1396.80      2332.26      1686.24      2555.28
+2       146         1401.60      2324.70      1671.36      2536.38
 ======= =========== ============ ============ ============ ============
 
-In run t7 both stages therefore stand at the north end, and the route from
+In run t11 both stages therefore stand at the north end, and the route from
 stage 2 to ``wbus_out`` on the south edge crosses the die inside the block.
 It meets the 6.0 ns that the output budget leaves of the ``clk_bus`` period
-with 2.519 ns of slack at the slow corner (run t7), so the chip may use the
+with 2.432 ns of slack at the slow corner (run t11), so the chip may use the
 budgets of section 6 as they stand.
 
 9. Hand-off views
@@ -315,24 +334,24 @@ The partition's LEF and Liberty are the views that the top was built on
 (``make -f flow/flow.mk quad-views``). Both LEF files are written with
 ``write_abstract_lef -bloat_occupied_layers``, so each layer that a level
 uses is blocked by one rectangle over its outline. Without the option the
-top's abstract lists its blockages shape by shape (8,406 rectangles in the
-file against 1,875, run t7), with gaps between the top's wires that the
+top's abstract lists its blockages shape by shape (7,730 rectangles in the
+file against 1,875, run t11), with gaps between the top's wires that the
 chip router could not use. ``make handoff-views`` checks the top's LEF
-against its database. On run t7 the LEF has all 828 pins of the database,
+against its database. On run t11 the LEF has all 828 pins of the database,
 every signal pin on its edge and VDD and VSS as TopMetal2 pins at the west
 and east edges.
 
 The netlists are written from the final databases with the antenna diodes
 kept, because the SPEF names them. With the flow's netlist, which leaves
-them out, sta warns on 12,070 lines of the top's SPEF that name nothing
-(run t7). The SDC files are the mode constraints read on the routed layout
-and written back, so they need none of the sign-off command's procedures
-and name the reference register of each budget.
+them out, sta warns on 11,044 lines of the top's typical SPEF that name
+nothing (run t11). The SDC files are the mode constraints read on the
+routed layout and written back, so they need none of the sign-off command's
+procedures and name the reference register of each budget.
 
 ``make interface-check`` compares the ports and registers of the interface
 document (Samburu-MTR Ports and Registers) with the RTL, the hand-off
-netlists, the top's LEF and the register file. It passes on run t7 with
-q10 for 32 top-level ports, 37 partition ports and 21 registers. The reset
+netlists, the top's LEF and the register file. It passes on run t11 with
+q14 for 32 top-level ports, 37 partition ports and 21 registers. The reset
 values of LOCK, DROP, SOLVE, FREQ, FIT_OFFSET and FIT_SLOPE are not
 compared, because these registers are driven from outside the register
 file.
@@ -363,16 +382,17 @@ The kit gives one reference rule set for OpenRCX, which is nominal, and
 three rule sets (min, nom, max) generated with open tools. The latter
 extract 2.2 to 2.8 times the capacitance of the reference set, so the
 reference set is extracted at every corner and scaled by the spread between
-the kit's max, nom and min sets. The totals of each set on the partition of
-run q10 and the factors taken from them are given below.
+the kit's max, nom and min sets. The factors were first taken on the
+partition of run q10. The totals of each set on the partition of run q14
+are given below, and they give the same factors to three places.
 
 ==================== ============ ============= ============ ============
 Rule set             Capacitance  Resistance    C factor     R factor
 ==================== ============ ============= ============ ============
-reference            207.2 pF     5.962 Mohm    typical      typical
-open nom             519.4 pF     5.974 Mohm    1            1
-open max             579.0 pF     6.086 Mohm    1.115 slow   1.019 slow
-open min             456.0 pF     5.862 Mohm    0.878 fast   0.981 fast
+reference            205.9 pF     5.874 Mohm    typical      typical
+open nom             517.9 pF     5.886 Mohm    1            1
+open max             577.3 pF     5.997 Mohm    1.115 slow   1.019 slow
+open min             454.9 pF     5.775 Mohm    0.878 fast   0.981 fast
 ==================== ============ ============= ============ ============
 
 The typical SPEF therefore equals the flow's own extraction, and the slow and
@@ -383,25 +403,25 @@ factors of their corner.
 -------------------------
 
 ``make handoff-check`` reads each level's netlist, SPEF and SDC together in
-sta, one corner and mode a session, and fails on any warning. On run t7 with
-q10 it passes, and every session reads without a warning. The worst slacks
-are given below in ns.
+sta, one corner and mode a session, and fails on any warning. On run t11
+with q14 it passes, and every session reads without a warning. The worst
+slacks are given below in ns.
 
 =========== ====== ========== ========== ==========
 Level       Mode   Corner     Setup      Hold
 =========== ====== ========== ========== ==========
-mtr_quad    func   slow       +0.067     +0.209
-mtr_quad    func   typical    +0.625     +0.132
-mtr_quad    func   fast       +0.937     +0.041
-mtr_quad    shift  slow       +24.981    +0.209
-mtr_quad    shift  typical    +26.455    +0.132
-mtr_quad    shift  fast       +27.290    +0.041
-mtr_top     func   slow       +0.079     +0.205
-mtr_top     func   typical    +1.941     +0.115
-mtr_top     func   fast       +2.275     +0.057
-mtr_top     shift  slow       +12.258    +0.224
-mtr_top     shift  typical    +16.535    +0.133
-mtr_top     shift  fast       +18.856    +0.068
+mtr_quad    func   slow       +0.102     +0.208
+mtr_quad    func   typical    +0.643     +0.100
+mtr_quad    func   fast       +0.941     +0.032
+mtr_quad    shift  slow       +25.052    +0.208
+mtr_quad    shift  typical    +26.481    +0.100
+mtr_quad    shift  fast       +27.307    +0.032
+mtr_top     func   slow       +0.072     +0.120
+mtr_top     func   typical    +2.079     +0.083
+mtr_top     func   fast       +2.358     +0.046
+mtr_top     shift  slow       +13.930    +0.170
+mtr_top     shift  typical    +17.443    +0.108
+mtr_top     shift  fast       +19.394    +0.052
 =========== ====== ========== ========== ==========
 
 The top is timed here on the partition's model, so these figures are those
@@ -415,40 +435,47 @@ worst.
 =============================== ========== ==========
 Ports                           Setup      Hold
 =============================== ========== ==========
-``smp_w_data``, ``smp_e_data``  +1.334     +0.203
-``det_*_ready``                 +3.663     +0.212
-``det_*_data``, ``det_*_valid`` +4.116     +0.582
-``srv_*``                       +7.240     +0.544
-register port inputs            +12.258    no check
-``reg_ack``, ``reg_rdata``      +14.004    +0.288
-``rst_n``, ``bus_rst_n``        +4.500     no check
-``wbus_in``                     +3.899     +0.084
-``wbus_out``                    +2.519     +0.490
-``scan_in``                     +1.157     +0.115
-``scan_out``                    +1.070     +0.179
+``smp_w_data``, ``smp_e_data``  +1.550     +0.110
+``det_*_ready``                 +3.624     +0.239
+``det_*_data``, ``det_*_valid`` +4.010     +0.608
+``srv_*``                       +7.313     +0.543
+register port inputs            +13.930    no check
+``reg_ack``, ``reg_rdata``      +14.302    +0.265
+``rst_n``, ``bus_rst_n``        +3.875     no check
+``wbus_in``                     +4.354     +0.059
+``wbus_out``                    +2.432     +0.538
+``scan_in``                     +1.692     +0.104
+``scan_out``                    +0.973     +0.200
 =============================== ========== ==========
 
-Every port group meets its budget in ``func`` at every corner (run t7). In
-``shift`` every group keeps at least 12.258 ns of setup slack (register
-port inputs, slow corner) and 0.084 ns of hold slack (``wbus_in``, fast
+Every port group meets its budget in ``func`` at every corner (run t11). In
+``shift`` every group keeps at least 13.930 ns of setup slack (register
+port inputs, slow corner) and 0.059 ns of hold slack (``wbus_in``, fast
 corner).
 
 Flat timing (``make flat-timing``) reads the partitions' netlists and SPEF
-in place of their model. On run t7 with q10 it passes in both modes at both
+in place of their model. On run t11 with q14 it passes in both modes at both
 corners, with the worst slacks given below in ns.
 
 ====== ========== ========== ==========
 Mode   Corner     Setup      Hold
 ====== ========== ========== ==========
-func   slow       +0.257     +0.165
-func   fast       +2.193     +0.034
-shift  slow       +13.096    +0.143
-shift  fast       +18.566    +0.017
+func   slow       +0.071     +0.119
+func   fast       +2.190     +0.019
+shift  slow       +13.921    +0.169
+shift  fast       +19.394    +0.030
 ====== ========== ========== ==========
 
-Flat timing reads the flow's extraction at both corners, and that
-extraction equals the typical SPEF of section 9.3. Its figures at the slow
-and the fast corner are therefore not sign-off's.
+Since run f3, flat timing and flat clocks read sign-off's own extraction of
+each corner for both levels, where they earlier read the flow's typical
+extraction at both corners. Sign-off extracts with the kit's reference set
+and scales the capacitance by 1.12 at the slow corner and by 0.88 at the
+fast corner, with the resistance as extracted. The flat figures are
+therefore sign-off's at each corner. The slow and fast SPEF of section 9.3
+are scaled differently, by 1.115 and 0.878 in capacitance and by 1.019 and
+0.981 in resistance, so the slacks read with the hand-off views differ from
+sign-off's by a few picoseconds (+0.072 against +0.070 ns of setup at the
+top, slow corner).
 
 10. Rebuild
 ===========
@@ -461,7 +488,7 @@ Target                        Result
 ============================= ====================================================================
 ``make handoff``              both levels through the flow and the top's ECO, then the views (hours)
 ``make handoff-views``        the views from the results as they stand, about 2 minutes on 2 threads
-                              for the top's views (run t7)
+                              for the top's views (run t11)
 ``make handoff-check``        the views read back in sta, 12 sessions, about 2 minutes
 ``make interface-check``      the interface document against the RTL, the hand-off netlists, the
                               top's LEF and the register file

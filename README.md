@@ -10,12 +10,12 @@ ports deliver the 16 streams aligned in content and in time. The block is
 built in two levels: the partition `mtr_quad` (four tracks, four SRAMs) is
 hardened once and placed four times around the spine in the top `mtr_top`.
 
-![Routed top, run t7](doc/layout_top.png)
+![Routed top, run t11](doc/layout_top.png)
 
-The picture shows the floorplan of the final top of run t7: the four
-partitions of run q10 with their SRAMs, standard-cell density, the spine,
-the port buffers in the edge channels and the clock trunks, with the supply
-straps dimmed. It is made by `make picture` (`scripts/layout_picture.py`).
+The picture shows the floorplan of the final top of run t11, the release
+1.1 candidate: the four partitions of run q14 with their SRAMs,
+standard-cell density, the spine, the port buffers in the edge channels and
+the clock trunks, with the supply straps dimmed. It is made by `make picture` (`scripts/layout_picture.py`).
 
 ## Release 1.0
 
@@ -35,42 +35,51 @@ bit-identical to run q10.
 
 Release 1.1 lowers the power on the sustained workload to 85 % of release
 1.0, with no change of function or latency: at most 78.6 mW a partition
-and 334.9 mW in all, against 92.48 and 394.06 mW. Its candidate is commit
-b6c91f7, whose clean `make signoff` in the workspace is run t10
-(`runs/t10.rst`): both power goals pass (78.19 and 333.18 mW, 84.5 % of
-release 1.0), and the top closes at sign-off, but it is not released for
-three reasons:
+and 334.9 mW in all, against 92.48 and 394.06 mW. Its candidate is run
+t11 (`runs/t11.rst`), a clean `make signoff` of commit d6b1231 in the
+workspace, 3 h 08 min:
 
-- Flat timing and the crossing report (deliverable 1) of run t10 miss
-  hold on the partition's scan hops from `clk_smp` into `clk_qtr` and
-  `clk_half` registers: -0.058 ns at fast and -0.051 ns at slow. The top's
-  `clk_smp` reached the partition pins 0.02 to 0.05 ns (fast) and about
-  0.1 ns (slow) before the divided clocks, and the flat check derates the
-  three trunks, which part at the divider. A hold margin inside the
-  partition (run q15) did not answer it and was reverted. Commit 9f303c9
-  gives `clk_smp` a lead at the partition pins in the ECO's fast round and
-  trims a late tap less. Its ECO on the same base layout (run t9f) passes
-  flat timing (hold +0.019 ns at fast, setup +0.071 ns at slow), flat
-  clocks (`shift` skew 0.546 ns) and sign-off at the top (setup +0.070,
-  hold +0.045 ns), with every crossing positive; it has not yet been built
-  by a clean `make signoff`.
-- Mutants: 24 of 30 at the partition and 25 of 30 at the top, against 26.
-  The survivors are faults of the locked testbench (`tb/pending`), which
-  checks block errors only through the solver's tolerance. The release bars
-  (`signoff run --release`) allow nothing open, and a bench beside the
-  locked one does not count at a release, so neither level can pass them
-  while the bench is locked.
-- The top's record check compares with the figures of release 1.0 and
-  fails on the changes of 1.1 (power, cell area, wire length, excepted
-  endpoints); the 1.1 figures are written only for a release.
+- The partition is identical to run q14 and the top to run t9f (final
+  netlists and DEF compare equal byte for byte).
+- Both power goals pass: 78.19 and 333.18 mW, 84.55 % of release 1.0.
+- Every own check passes, each corner read at sign-off's extraction of that
+  corner for both levels: flat timing, flat clocks, the crossing report
+  (deliverable 1), the scan flush of all 20 chains and deliverable 2 in
+  Verilator and four-state Icarus on the final netlists.
+- The hand-off views of both levels pass their read-back and the interface
+  check.
+- Sign-off passes every layout, timing and electrical check at both levels.
+  Not passed are the mutant bars of the locked testbench (24 and 25 of 30
+  against 26), the top's check of its levels (the partition was OPEN on
+  mutants), and the top's record, which compared with release 1.0.
+
+It is not the release, for two reasons that do not concern the layout:
+
+- Mutants. Commit 0324194 adds a second bench beside the locked one
+  (Samburu-MTR Verification, section 5.4), which catches the three new
+  survivors of the gated RTL in the block error accumulator. With it the
+  plain mutant checks pass at 26 of 30 at both levels (CI trial of
+  0324194), and the two mutant rows have left `tb/pending`. Sign-off counts
+  no second bench at a release, so `signoff run --release` on t11 failed on
+  mutants alone at the partition (29 checks pass) and on mutants and
+  levels at the top (29 checks pass, the record of t11 included). It will
+  do so on any commit while the testbench is locked.
+- Record. A run of the top with `--record` on t11 wrote the figures of
+  release 1.1 into `runs/signoff.csv`, so the next plain run compares with
+  them.
+
+The release run is therefore a clean `make signoff` of a commit with the
+second bench and the record of t11. Its layouts should again be those of
+q14 and t9f, and its plain runs should give SIGNOFF PASS at both levels,
+with the release bars failing on the locked bench's mutant count alone.
 
 Its measures, the breakdown of release 1.0 and the expected and measured
 saving of each are in the power document (`doc/power.rst`), its clock gates
 in the clock gating document (`doc/spec_gating.rst`), reviewed as recorded
-in `doc/design_review.rst`, section 3, and the power of 1.0 and of the
-candidate by class and unit in `runs/t10.rst`.
+in `doc/design_review.rst`, section 3, and the power of 1.0 and 1.1 by
+class and unit in `runs/t11.rst`.
 
-| Figure | Release 1.0 | Candidate (run t10) | Source |
+| Figure | Release 1.0 | Release 1.1 candidate (run t11) | Source |
 |---|---|---|---|
 | Partition power | 92.48 mW (q10) | 78.19 mW, goal 78.6 mW met | sign-off, rebuilt identical to q14 |
 | Partition clock tree | 23.11 mW | 10.69 mW | `scripts/power_breakdown.py` |
@@ -78,15 +87,15 @@ candidate by class and unit in `runs/t10.rst`.
 | Spine power | 24.14 mW (t7) | 20.40 mW | same |
 | Block power | 394.06 mW (t7) | 333.18 mW, goal 334.9 mW met | sign-off |
 | Partition setup / hold, sign-off | +0.068 / +0.041 ns | +0.096 / +0.033 ns | sign-off |
-| Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.181 / +0.032 ns | sign-off, identical to t9e |
-| Flat setup / hold | +0.074 / +0.019 ns (f3) | +0.134 / -0.058 ns | `make flat-timing` |
-| Flat skew in a domain / at crossings, slow | 0.35 / -0.27 to 0.24 ns (f3) | 0.502 / -0.477 to 0.395 ns | `make flat-clocks` |
-| Top setup / hold, ECO of 9f303c9 | | +0.070 / +0.045 ns | run t9f, sign-off |
-| Flat setup / hold, ECO of 9f303c9 | | +0.071 / +0.019 ns | run t9f, `make flat-timing` |
-| Flat skew in a domain / at crossings, slow, ECO of 9f303c9 | | 0.546 / -0.381 to 0.381 ns | run t9f, `make flat-clocks` |
+| Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.070 / +0.045 ns | sign-off, identical to t9f |
+| Flat setup / hold | +0.074 / +0.019 ns (f3) | +0.071 / +0.019 ns | `make flat-timing` |
+| Flat skew in a domain / at crossings, slow | 0.35 / -0.27 to 0.24 ns (f3) | 0.546 / -0.381 to 0.381 ns | `make flat-clocks` |
+| Worst crossing hold, fast | +0.034 ns (f3) | +0.019 ns (`clk_smp` to `clk_qtr`) | `make crossing-report` |
 | Partition utilization | 51.96 % | 50.80 % | `make quad-utilization` |
-| Top hold delay cells | 1,290 (t7) | 102, all placed by the ECO | run t9e |
-| Mutants, partition / top | 26 / 26 of 30 | 24 / 25 of 30 | sign-off, open |
+| Top hold delay cells | 1,290 (t7) | 91, all placed by the ECO | run t9f |
+| Static IR drop, partition / top | 0.27 / 0.15 % | 0.21 / 0.16 % | sign-off |
+| Mutants, partition / top, plain runs | 26 / 26 of 30 | 26 / 26 of 30 with the second bench of 0324194 (24 / 25 in t11) | sign-off |
+| Mutants, partition / top, `--release` | 26 / 26 of 30 | 24 / 25 of 30, locked bench only | sign-off |
 
 The changes are these. Twenty clock gates a partition on register groups
 with a load enable that hold for most cycles (block results, offsets, mark
@@ -97,38 +106,41 @@ every 200 um in the partition, `sg13g2_buf_8` trunk buffers at the top,
 and each spine gate on the feed of its band. The top's flow repairs setup
 alone and leaves hold to the ECO's fast session. The ECO's slow rounds no
 longer swap pins, whose gains its estimates showed and sign-off did not,
-its first round repairs slew with a 40 % margin, and its sizing round
-gives back tap padding where a tap's registers launch late on the
-extraction (run t9e, `runs/t9.rst`). The divider takes its run condition
-from its own synchronizer beside it, so the release 1.0 worst path of the
-top is gone. The flat checks read each corner at that corner's extraction
-(run f3).
+its first round repairs slew with a 40 % margin, its sizing round gives
+back tap padding where a tap's registers launch late on the extraction,
+and its fast round gives `clk_smp` a lead at the partition pins over the
+divided clocks (runs t9e and t9f, `runs/t9.rst`). The divider takes its
+run condition from its own synchronizer beside it, so the release 1.0
+worst path of the top is gone. The flat checks read each corner at that
+corner's extraction (run f3).
 
 ## Targets and results
 
 The table gives each target of the specification against the release run
-of release 1.0.
+of release 1.0 (runs t7 and q10, flat figures of run f3) and the release
+1.1 candidate, run t11 with the partition of run q14.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Throughput | 16 samples per sample clock | 16.000 | bench `workload` |
-| Velocity loop latency | at most 22 `clk_smp` | 17 | RTL stage count, Samburu-MTR Velocity Loop |
-| Solve-and-update latency | at most 30 `clk_qtr` | 25 by stage count, 26.9 measured at the ports | bench `latency` |
-| Setup, slow corner, 3 % uncertainty | slack >= 0 | partition +0.068 ns (q10); top +0.073 ns (t7); flat +0.074 ns (t7 with q10, run f3) | `signoff`, `make flat-timing` |
-| Hold, slow and fast, 50 ps | slack >= 0 | partition +0.041 ns (q10); top +0.056 ns (t7); flat +0.029 ns in `func`, +0.019 ns in `shift`, fast (run f3) | `signoff`, `make flat-timing` |
-| Insertion delay, synchronous clocks | at most 5.1 ns | 3.82 ns flat, slow (run f3) | `make flat-clocks` |
-| Skew in a domain | 0.6 ns | at most 0.33 ns in `func` and 0.35 ns in `shift`, slow (run f3); partition 0.222 ns (q10) | `make flat-clocks`, `make quad-clocks` |
-| Skew at crossing registers | 0.5 ns | -0.27 to 0.24 ns slow (run f3); partition 0.228 ns (q10) | `make flat-clocks`, `make quad-clocks` |
-| Partition utilization | 52 % (50 to 54 %) routed | 51.96 % (q10) | `make quad-utilization` |
-| Channels | at most 25 um | 15.12 to 22.68 um (t7) | `make channels` |
-| Outline | 1.2:1, at most 7,928,348 um2 | 3084.48 x 2570.40 um, 7,928,300 um2 | `signoff` goal `die_area_um2` |
-| Static IR drop | 1.5 % per level | partition 0.27 % (q10), top 0.15 % (t7) | `signoff` |
-| Capacitance | 300 fF | every net within, worst 270.4 fF at the top (t7) | `signoff` |
-| Power | release 1.1: 78.6 mW a partition, 334.9 mW the block | 92.5 mW a partition (q10), 394.1 mW the block (t7) | `signoff` goal `power_mw` |
-| Partition size | 17,000 cells (estimate) | 38,337 synthesized, 42,875 routed | q10 |
-| Spine size | 15,000 cells (estimate) | 23,666 synthesized, 426,027 um2 routed | t7 |
-| Deliverable 1 | crossing report | `doc/crossing_report.rst` (t7 with q10, each corner at its own extraction), every crossing positive | `make crossing-report` |
-| Deliverable 2 | scan-netlist simulation | pass on the final routed netlists, Verilator from four starts and once four-state in Icarus | `make deliverable2 deliverable2-fourstate` |
+| Target | Specification | Release 1.0 | Release 1.1 candidate (t11) | Source |
+|---|---|---|---|---|
+| Throughput | 16 samples per sample clock | 16.000 | 16.000 | bench `workload` |
+| Velocity loop latency | at most 22 `clk_smp` | 17 | 17 | RTL stage count, Samburu-MTR Velocity Loop |
+| Solve-and-update latency | at most 30 `clk_qtr` | 25 by stage count, 26.9 measured at the ports | 26.9 measured at the ports | bench `latency` |
+| Setup, slow corner, 3 % uncertainty | slack >= 0 | partition +0.068 ns, top +0.073 ns, flat +0.074 ns | partition +0.096 ns, top +0.070 ns, flat +0.071 ns | `signoff`, `make flat-timing` |
+| Hold, slow and fast, 50 ps | slack >= 0 | partition +0.041 ns, top +0.056 ns, flat +0.029 ns in `func` and +0.019 ns in `shift` (fast) | partition +0.033 ns, top +0.045 ns, flat +0.019 ns in `func` and +0.030 ns in `shift` (fast) | `signoff`, `make flat-timing` |
+| Insertion delay, synchronous clocks | at most 5.1 ns | 3.82 ns flat, slow | 4.20 ns flat, slow | `make flat-clocks` |
+| Skew in a domain | 0.6 ns | 0.33 ns in `func`, 0.35 ns in `shift` (flat, slow); partition 0.222 ns | 0.521 ns in `func`, 0.546 ns in `shift` (flat, slow); partition 0.316 ns | `make flat-clocks`, `make quad-clocks` |
+| Skew at crossing registers | 0.5 ns | -0.27 to 0.24 ns (flat, slow); partition 0.228 ns | -0.381 to 0.381 ns (flat, slow); partition -0.236 to 0.248 ns | `make flat-clocks`, `make quad-clocks` |
+| Partition utilization | 52 % (50 to 54 %) routed | 51.96 % | 50.80 % | `make quad-utilization` |
+| Channels | at most 25 um | 15.12 to 22.68 um | 15.12 to 22.68 um | `make channels` |
+| Outline | 1.2:1, at most 7,928,348 um2 | 3084.48 x 2570.40 um, 7,928,300 um2 | same | `signoff` goal `die_area_um2` |
+| Static IR drop | 1.5 % per level | partition 0.27 %, top 0.15 % | partition 0.21 %, top 0.16 % | `signoff` |
+| Capacitance | 300 fF | worst 270.4 fF at the top | worst 291.3 fF at the top | `signoff` |
+| Power | release 1.1: 78.6 mW a partition, 334.9 mW the block | 92.48 mW a partition, 394.06 mW the block | 78.19 mW a partition, 333.18 mW the block | `signoff` goal `power_mw` |
+| Partition size | 17,000 cells (estimate) | 38,337 synthesized, 42,875 routed | 37,790 synthesized, 42,131 placed | sign-off figures |
+| Spine size | 15,000 cells (estimate) | 23,666 synthesized, 426,027 um2 routed | 23,715 synthesized, 399,540 um2 routed | sign-off figures |
+| Deliverable 1 | crossing report | every crossing positive at both corners | every crossing positive at both corners, `doc/crossing_report.rst` | `make crossing-report` |
+| Deliverable 2 | scan-netlist simulation | pass on the final routed netlists | pass on the final routed netlists, Verilator from four starts and four-state in Icarus | `make deliverable2 deliverable2-fourstate` |
+| Scan flush | every chain | 20 chains, 19,792 flip-flops | 20 chains, 19,794 flip-flops | `make scan-sim` |
 
 ## State
 
@@ -154,28 +166,43 @@ Closed (release 1.0):
   open as listed (trial at commit acc20a1 on an otherwise idle machine;
   later commits change documents only).
 
+Release 1.1 candidate (run t11, commit d6b1231):
+- Both power goals met, every own check passing at each corner's own
+  extraction, both deliverables passing on the final netlists, and the
+  hand-off views with their read-back and the interface check passing.
+- Sign-off passes every check of both levels except the mutant bars of the
+  locked testbench, the top's check of its levels (which follows the
+  partition's mutants) and the top's record against release 1.0. The
+  figures of t11 are now the record (`runs/signoff.csv`).
+- The second bench of commit 0324194 brings the plain mutant checks to 26
+  of 30 at both levels (CI trial of 0324194: `.ci/run` on a clean clone
+  with an empty HOME passed in 10 min 17 s, beside a layout run).
+
 Open and known weaknesses:
-- Release 1.1 is not released (section above). Its candidate, run t10
-  (commit b6c91f7), gives SIGNOFF OPEN at the partition (mutants) and
-  SIGNOFF FAIL at the top (record against release 1.0; mutants and levels
-  open); flat timing and the crossing report fail on the partition's
-  `clk_smp` to `clk_qtr` and `clk_half` scan hops (hold -0.058 ns at fast,
-  -0.051 ns at slow, -0.012 ns in `shift` at fast). `signoff run --release`
-  was not run on it, because its own checks fail and its mutants are open.
-  The cause, the skew of the top's `clk_smp` against the divided clocks at
-  the partition pins, is closed by the ECO of commit 9f303c9 on the same
-  base layout (run t9f, flat timing and the crossing report pass), which
-  no clean `make signoff` has built yet.
+- Release 1.1 is not released (section above). The release run, a clean
+  `make signoff` of a commit with the second bench and the record of t11,
+  is still to be made.
+- The release bars of sign-off (`--release`) count only the locked
+  testbench, which catches 24 of 30 mutants at the partition and 25 of 30
+  at the top against a bar of 26. The gates moved the draw, and the locked
+  testbench misses new mutants in the block error accumulator and one
+  clock gate's inverted clock. The second bench catches them, but sign-off
+  counts no second bench at a release, so neither level can pass the
+  release bars until the locked testbench itself changes.
+- Mutants that no bench catches: at the partition the Farrow `not` in the
+  `h1` rows, the due of an unaligned track, the starved flag at a fill of
+  896 and `loop_phase_q` never reset; at the top the divider overflow,
+  the dropout envelope LSB, Farrow sum bit 2 and `off_apply_q` never reset
+  (Samburu-MTR Verification, sections 5.3 and 5.4).
+- The second bench decodes the mark or first data symbols of one to three
+  tracks wrongly in six of the 14 solves of its run `fit`, which it then
+  leaves unjudged, and the 18 to 21 cycle window of its run `pins` was
+  measured on this design, not derived (Samburu-MTR Verification, section
+  5.4).
 - Scan flush: the flush bench starts its stream after two shift cycles,
   since chains that begin on a gated flip-flop lost the marker's first bit
   at time zero in simulation. With it all 20 top chains (19,794
-  flip-flops) pass on the final netlists of run t10.
-- Mutants with the gated RTL: 24 of 30 on the partition and 25 of 30 on the
-  top against a bar of 26. The gates moved the draw, and the locked
-  testbench misses new mutants in the block error accumulator and one clock
-  gate's inverted clock. Listed in `tb/pending`; a better test needs a
-  bench beside the locked one, and sign-off does not count such a bench at
-  a release, so the release bars need the locked bench itself to change.
+  flip-flops) pass on the final netlists of run t11.
 - Release 1.0: the top's `make signoff` run judged its record check against the
   figures of run t6 and failed it. A run with `--record` then wrote the
   figures of run t7, and the release run compared against them.
@@ -196,20 +223,17 @@ with sign-off's extraction of each corner for both levels (run f3,
 `runs/f3.rst`), where the release had read the flow's one typical
 extraction at both corners. Every flat and crossing figure holds at both
 corners. The thinnest is flat setup at slow, +0.074 ns on the divider's
-run path, which sign-off of the top also gives (+0.073 ns). The flat rows
-of the table above are those of run f3.
+run path, which sign-off of the top also gives (+0.073 ns). The release
+1.0 flat figures of the tables above are those of run f3.
 
 Figures of release 1.0 are from its release run t7 (records in
-`runs/t7.rst`, `runs/runs.csv` and `runs/signoff.csv`), on the flow of
-commit 49f67ed. Figures of release 1.1 are from run t10, the clean
-`make signoff` of commit b6c91f7 (`runs/t10.rst`), whose layouts are
-identical to runs q14 and t9e. Since then the partition constraint of
-commit 5e58134 was reverted (1703414), and commit 9f303c9 changes the
-top's ECO for the flat misses: `clk_smp` leads the divided clocks at the
-partition pins, and a late tap gives back padding only to 0.05 ns. Its
-figures are those of run t9f (`runs/t9.rst`), the ECO of 9f303c9 on the
-base layout that t10 rebuilt; the next clean `make signoff` is of a
-commit with that ECO.
+`runs/t7.rst`, `runs/runs.csv` and `runs/signoff.csv` at commit 4dae82c),
+on the flow of commit 49f67ed. Figures of the release 1.1 candidate are
+from run t11, the clean `make signoff` of commit d6b1231 (`runs/t11.rst`),
+whose layouts are identical to runs q14 and t9f, and from the runs that
+followed it in its checkout (`--record`, `--release`, the hand-off views
+and the power breakdown). Commit 0324194 changes sign-off's configuration
+and adds the second bench, and changes no layout.
 
 ### RTL freeze
 
@@ -247,7 +271,7 @@ HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92), and
 | Command | Result |
 |---|---|
 | `make ci` | the continuous-integration checks above |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, the partition's sign-off beside the top's layout and the top's beside the own checks; fails unless every level gives SIGNOFF PASS and every check passes (3 h 10 min in run t10) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, the partition's sign-off beside the top's layout and the top's beside the own checks; fails unless every level gives SIGNOFF PASS and every check passes (3 h 08 min in run t11) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make -f flow/flow.mk quad-views` | `mtr_quad` to GDS and its timing views, one corner a session |
 | `make -f flow/flow.mk top-eco` | `mtr_top` to GDS on the routed partition, then its three ECO rounds |
