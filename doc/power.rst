@@ -465,3 +465,10 @@ of release 1.0 on the same workload. Against release 1.0 the partition's
 clock tree gave 12.42 mW and its flip-flops 1.75 mW, and the spine 3.74 mW
 (clock tree 2.24 mW, data buffers 0.77 mW, flip-flops 0.76 mW). The tables
 by class and unit for both releases are in that record.
+
+The clean ``make signoff`` of commit d6b1231 (run t11, ``runs/t11.rst``)
+rebuilt the same partition and the top of run t9f, whose ECO differs from
+that of t9e in a few clock-path and hold cells. Sign-off's power check read
+the same 78.19 mW a partition and 333.18 mW for the block (333.181 against
+394.064 mW, 84.55 %), and the tables of that record give each class and
+unit within 0.01 mW of run t10.

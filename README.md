@@ -53,7 +53,8 @@ workspace, 3 h 08 min:
   against 26), the top's check of its levels (the partition was OPEN on
   mutants), and the top's record, which compared with release 1.0.
 
-It is not the release, for two reasons that do not concern the layout:
+It is not the release. Its commit lacks two later changes, neither of
+which touches the layout:
 
 - Mutants. Commit 0324194 adds a second bench beside the locked one
   (Samburu-MTR Verification, section 5.4), which catches the three new
