@@ -162,10 +162,11 @@ Closed (release 1.0):
   deliverable 2 (Verilator and four-state Icarus) on the final netlists.
 - Hand-off views of both levels with their read-back, and the interface
   check, on the final layouts.
-- CI runs its nine parts at once, the partition's mutants included: 8 min
-  15 s for `.ci/run` on a clean clone with an empty HOME, with the mutants
-  open as listed (trial at commit acc20a1 on an otherwise idle machine;
-  later commits change documents only).
+- CI runs its nine parts at once, the mutants of both levels included:
+  8 min 29 s for `.ci/run` on a clean clone with an empty HOME, every part
+  passing with the mutants at 26 of 30 at both levels (trial at commit
+  cc14c23 on an otherwise idle machine; later commits change documents
+  only).
 
 Release 1.1 candidate (run t11, commit d6b1231):
 - Both power goals met, every own check passing at each corner's own
