@@ -216,3 +216,24 @@ stays at 24 and 25 of 30 on any commit while the testbench is locked. The
 release run is therefore a clean ``make signoff`` of a commit with that
 bench and the record of this run, which should give SIGNOFF PASS at both
 levels in its plain runs, and fail the release bars on mutants alone.
+
+Sign-off of the later configuration on the t11 layouts
+------------------------------------------------------
+
+To see what that release run should give, the run's checkout was moved to
+commit 1295515 (second bench, empty open-items list, record of t11) once
+the runs above had ended, and sign-off was run again on the layouts of
+t11, which that commit does not change. This is a check of the
+configuration, not a clean run.
+
+=================================== =============================== =================================
+Run                                 Verdict                         Mutants
+=================================== =============================== =================================
+``mtr_quad``                        SIGNOFF PASS, 30 checks         26 of 30, 19 of 20 in control
+``mtr_top``                         SIGNOFF PASS, 31 checks         26 of 30, 16 of 20 in control
+=================================== =============================== =================================
+
+The top's record check compared the 17 figures with the record of t11 and
+passed, and its check of the levels read the partition's PASS. Both runs
+took about 20 minutes on 6 and 12 threads. The release run must still be
+a clean ``make signoff`` of one commit.

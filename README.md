@@ -73,6 +73,10 @@ The release run is therefore a clean `make signoff` of a commit with the
 second bench and the record of t11. Its layouts should again be those of
 q14 and t9f, and its plain runs should give SIGNOFF PASS at both levels,
 with the release bars failing on the locked bench's mutant count alone.
+Sign-off with the configuration of commit 1295515 on the layouts of t11
+already gives SIGNOFF PASS at both levels (30 checks at the partition, 31
+at the top, record and levels included; `runs/t11.rst`), but that is a
+check of the configuration and not a clean run.
 
 Its measures, the breakdown of release 1.0 and the expected and measured
 saving of each are in the power document (`doc/power.rst`), its clock gates
