@@ -34,6 +34,7 @@ class Stream:
         self.period = PREAMBLE + MARK_LEN + blk_len
         self.index = 0
         self.missing_marks = set()
+        self.false_marks = set()
         self.skip = 0
 
     def symbol(self):
@@ -41,7 +42,8 @@ class Stream:
         self.index += 1
         position = index % self.period
         block = index // self.period
-        first = int(position == PREAMBLE + MARK_LEN and block not in self.missing_marks)
+        first = int(position == PREAMBLE + MARK_LEN and block not in self.missing_marks
+                    or index in self.false_marks)
         skip, self.skip = self.skip, 0
         return first, index & 0xFF, skip
 
@@ -63,6 +65,24 @@ class Scenario:
         self.flagged = True
         self.exempt = {}
         self.heads = {}
+        # first data flags inside the data, by symbol index per track
+        self.false_marks = {}
+        # (first symbol, length in symbols, final rate) of a linear rate ramp
+        self.ramp = None
+        # half cycles of det_ready low on every port
+        self.stall_all = None
+
+    def stall_every_port(self, start, halves):
+        self.stall_all = (start // 2, start // 2 + halves)
+        for p in range(4):
+            self.set_range(self.ready, start, start + 2 * halves, p, 0)
+
+    def rate_at(self, emitted):
+        if self.ramp is None:
+            return self.rate
+        first, length, final = self.ramp
+        done = min(max(emitted - first, 0) / length, 1.0)
+        return self.rate + (final - self.rate) * done
 
     def set_range(self, table, start, stop, index, value):
         for c in range(start & ~1, min(stop & ~1, self.cycles)):
@@ -70,11 +90,13 @@ class Scenario:
 
     def emits(self):
         acc = 0.0
+        emitted = 0
         pattern = []
         for _ in range(self.cycles + 600):
-            acc += self.rate
+            acc += self.rate_at(emitted)
             if acc >= 1.0 - 1e-9:
                 acc -= 1.0
+                emitted += 1
                 pattern.append(1)
             else:
                 pattern.append(0)
@@ -129,6 +151,7 @@ def run(scn):
             record["nomark"] = [v for q in model.quads for v in q.nomark]
             record["ready"] = list(ready)
             record["enable"] = list(enable)
+            record["index"] = [s.index for s in streams]
             trace.append(record)
         word = 0
         for t in range(16):
@@ -158,6 +181,7 @@ def run(scn):
 def deskew_stream(scn, t):
     s = Stream(scn.skews[t], scn.blk_len)
     s.missing_marks = scn.missing.get(t, set())
+    s.false_marks = scn.false_marks.get(t, set())
     s.index = scn.heads.get(t, 0)
     return s
 
