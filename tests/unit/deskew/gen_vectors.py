@@ -69,8 +69,15 @@ class Scenario:
         self.false_marks = {}
         # (first symbol, length in symbols, final rate) of a linear rate ramp
         self.ramp = None
-        # half cycles of det_ready low on every port
+        # NOMARK per block: tracks that must raise it and tracks that may
+        self.nomarks = None
+        self.nomark_may = {}
+        self.last_block = 0
+        # block from whose start on a track's lane must be aligned
+        self.lanes_from = {}
+        # half cycles of det_ready low on every port, starts needed after it
         self.stall_all = None
+        self.starts_after = 0
 
     def stall_every_port(self, start, halves):
         self.stall_all = (start // 2, start // 2 + halves)
@@ -201,9 +208,11 @@ def check(scn, trace, expect_ovf=False, moves=False):
     carry equal bytes, each pair must hold consecutive symbols, every
     partition's stream must advance by one pair per transfer unless a start
     moved it, and overflow must appear only where expected."""
-    fails = []
+    starts = start_blocks(scn, trace)
+    fails, strict, steady = settle(scn, trace, starts)
     transfers = [0] * 4
     last = [None] * 4
+    last_half = [0] * 4
     ovf_seen = False
     # a lane that repeats a symbol next to a drop: the symbol before it, or
     # one of the two after it
@@ -227,8 +236,13 @@ def check(scn, trace, expect_ovf=False, moves=False):
                 t = 4 * p + k
                 if t in scn.exempt.get(h // 64, ()):
                     continue
-                if all(trace[max(0, h - j)]["aligned"][t] for j in range(5)) and r["enable"][t]:
+                held = r["enable"][t] and h >= strict[t]
+                settled = all(trace[max(0, h - j)]["aligned"][t] for j in range(5))
+                if held or settled and r["enable"][t]:
                     value = r["data"][p][k]
+                    if held and value == 0:
+                        fails.append(f"half {h} track {t}: lane zero")
+                        continue
                     if value >> 8 == value & 0xFF and value & 0xFF in repeats.get(t, ()):
                         repeated[t] += 1
                         continue
@@ -242,11 +256,15 @@ def check(scn, trace, expect_ovf=False, moves=False):
             for t, v in low.items():
                 if v != common:
                     fails.append(f"half {h} track {t}: byte {v:02x} against {common:02x}")
-            if last[p] is not None and (common - last[p]) & 0xFF != 2 and not moves:
+            watched = not moves or last_half[p] >= steady
+            if last[p] is not None and (common - last[p]) & 0xFF != 2 and watched:
                 fails.append(f"half {h} quad {p}: stream jumps from {last[p]:02x} to {common:02x}")
             last[p] = common
+            last_half[p] = h
     if ovf_seen != expect_ovf:
         fails.append(f"overflow seen {ovf_seen}, expected {expect_ovf}")
+    # event failures lead, so the printed head of the list shows them
+    fails[:0] = events(scn, trace, starts, steady, transfers)
     # every dropped symbol gives exactly one repeated lane
     expected = [0] * 16
     for (t, _), count in scn.drops.items():
@@ -254,6 +272,94 @@ def check(scn, trace, expect_ovf=False, moves=False):
     if repeated != expected:
         fails.append(f"repeated lanes {repeated}, expected {expected}")
     return fails, transfers
+
+
+SETTLE = 8
+
+
+def start_blocks(scn, trace):
+    """Half cycle and block of every start.  A start belongs to the block
+    whose mark the earliest track presented last."""
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    return [(h, (max(r["index"]) - PREAMBLE - MARK_LEN) // period)
+            for h, r in enumerate(trace) if r["start"]]
+
+
+def settle(scn, trace, starts):
+    """Half cycle from which each track's lane must be aligned whatever the
+    model's flags say, and the half cycle from which a stall on every port
+    must have left no trace."""
+    fails = []
+    never = len(trace)
+    strict = [never] * 16
+    for t, block in scn.lanes_from.items():
+        at = [h for h, b in starts if b == block]
+        if at:
+            strict[t] = at[0] + SETTLE
+        else:
+            fails.append(f"track {t}: no start of block {block}")
+    steady = never
+    if scn.stall_all is not None:
+        first, stop = scn.stall_all
+        drained = next((h for h in range(stop, len(trace)) if not any(trace[h]["owed"])), None)
+        if drained is None:
+            owed = trace[-1]["owed"]
+            fails.append(f"owed words never drain after the stall, owed {owed} at the end")
+        else:
+            after = [h for h, _ in starts if h >= drained]
+            if after:
+                steady = after[0] + SETTLE
+                strict = [min(strict[t], steady) for t in range(16)]
+            else:
+                fails.append(f"no start after the drain at half {drained}")
+    return fails, strict, steady
+
+
+def events(scn, trace, starts, steady, transfers):
+    """NOMARK per block, one start per block, overflow of a stall on every
+    port and nothing after it, equal transfers on the ports."""
+    fails = []
+    if scn.nomarks is not None:
+        count = {}
+        for h, block in starts:
+            count.setdefault(block, []).append(h)
+        final = max(count) if count else -1
+        for block in range(0, final + 1):
+            if len(count.get(block, ())) != 1:
+                halves = count.get(block, [])
+                fails.append(f"block {block}: starts at halves {halves}, expected one")
+        if final < scn.last_block:
+            fails.append(f"starts end with block {final}, expected to reach block {scn.last_block}")
+        raised = {}
+        for h, r in enumerate(trace):
+            tracks = {t for t in range(16) if r["nomark"][t]}
+            before = [b for s, b in starts if s < h]
+            if tracks and before:
+                raised.setdefault(before[-1], set()).update(tracks)
+            elif tracks:
+                fails.append(f"half {h}: NOMARK on {sorted(tracks)} before any start")
+        for block in range(0, final + 1):
+            got = raised.get(block, set())
+            want = scn.nomarks.get(block, set())
+            may = scn.nomark_may.get(block, set())
+            if not want <= got <= want | may:
+                text = f"block {block}: NOMARK on tracks {sorted(got)}, expected {sorted(want)}"
+                fails.append(text + (f" and at most {sorted(may)}" if may else ""))
+    if scn.stall_all is not None:
+        first, stop = scn.stall_all
+        hit = {t for h in range(first, stop) for t in range(16) if trace[h]["ovf"][t]}
+        missed = sorted(set(range(16)) - hit)
+        if missed:
+            fails.append(f"tracks {missed} did not overflow in halves {first} to {stop - 1}")
+        late = [(h, t) for h in range(steady, len(trace)) for t in range(16) if trace[h]["ovf"][t]]
+        for h, t in late[:4]:
+            fails.append(f"half {h} track {t}: overflow after the realigning start")
+        after = sum(1 for h, _ in starts if h >= steady)
+        if steady < len(trace) and after < scn.starts_after:
+            fails.append(f"{after} starts after the realigning start, expected {scn.starts_after}")
+        if len(set(transfers)) != 1:
+            fails.append(f"transfers {transfers} differ between the ports")
+    return fails
 
 
 def first_word(h, p, r, first):
@@ -426,6 +532,8 @@ def main():
               f"max owed {max(max(r['owed']) for r in trace)}")
         for f in fails[:10]:
             print("  model property:", f)
+        if len(fails) > 10:
+            print(f"  model property: {len(fails) - 10} more failures")
         failed |= bool(fails)
         with open(os.path.join(out, scn.name + ".stim"), "w") as fh:
             for w in stim:
