@@ -473,6 +473,27 @@ def case_recentre(flagged=True):
     return scn, {}
 
 
+def case_earlymiss():
+    """Rate 1.0 and BLK_LEN 512 (period 608).  Track 3 is the earliest at
+    skew 0, every other track lies 140 to 480 samples later, and all are
+    locked and aligned from block 0.  Track 3 misses its block-3 mark.
+    Track 3 must keep its base and raise NOMARK at the block-3 start alone,
+    and no other track may raise it at any start.  There is exactly one
+    start per block, no stream jumps and nothing overflows.  From the
+    block-0 start on, every enabled lane, track 3's included, is non-zero
+    and carries the symbol index of the others."""
+    scn = Scenario("earlymiss", 6500, seed=13)
+    scn.skews = [scn.rng.randrange(140, 481) for _ in range(16)]
+    scn.skews[3] = 0
+    scn.skews[8] = 140
+    scn.skews[15] = 480
+    scn.missing = {3: {3}}
+    scn.nomarks = {3: {3}}
+    scn.last_block = 8
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -507,7 +528,7 @@ def main():
     global STALL_BUDGET
     out = sys.argv[1]
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
-                            "stall"]
+                            "stall", "earlymiss"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
