@@ -489,6 +489,8 @@ dropback    rate 0.95, the latest track in dropout while a backlog drains, every
 latemark    rate 1.0, the latest tracks without a mark in one block and in dropout across it in the next, their marks found in the cycles around and after the start, no start moves a track
 recentre    rate 1.0, ``BLK_LEN`` 1024, spread 480, drops of one and two preamble symbols on 16 tracks over three blocks, the latest track among them
 earlymiss   rate 1.0, ``BLK_LEN`` 512, the earliest track 140 to 480 samples ahead of the others and without its block-3 mark, NOMARK on it at that start alone, one start per block, every lane aligned and never zero
+firstmiss   rate 1.0, ``BLK_LEN`` 1024, the latest track at 474 samples without its first mark and unlocked until its second, NOMARK on it alone at the first start, that track aligned from the second start on, no other track moved
+firstdrop   as firstmiss with every mark present, the latest track in dropout across its first mark 20 samples after the others' marks, NOMARK on that track alone and at most at the first start
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a

@@ -494,6 +494,50 @@ def case_earlymiss():
     return scn, {}
 
 
+def first_mark(name):
+    scn = Scenario(name, 9000, blk_len=1024, seed=19)
+    scn.skews = [scn.rng.randrange(0, 449) for _ in range(16)]
+    scn.skews[0] = 0
+    scn.skews[9] = 448
+    scn.last_block = 7
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[5] = 1
+    return scn
+
+
+def case_firstmiss():
+    """Rate 1.0 and BLK_LEN 1024.  Track 5 is the latest at skew 474, the
+    others lie at 0 to 448.  Its block-0 mark is missing, so it is neither
+    locked nor found before its block-1 mark.  Track 5 alone must raise
+    NOMARK at the block-0 start, and no track at any later start.  There is
+    exactly one start per block, no stream jumps and nothing overflows.
+    Every other track is aligned and non-zero from the block-0 start on,
+    and track 5 from the block-1 start on."""
+    scn = first_mark("firstmiss")
+    scn.skews[5] = 474
+    scn.missing = {5: {0}}
+    scn.nomarks = {0: {5}}
+    return scn, {}
+
+
+def case_firstdrop():
+    """As firstmiss, with every mark present and track 5 in dropout across
+    its block-0 mark, which comes 20 samples after the latest other mark,
+    so the block-0 start goes without it and its mark is found after that
+    start.  Track 5 may raise NOMARK at the block-0 start, and no track may
+    raise it anywhere else.  There is exactly one start per block, no
+    stream jumps and nothing overflows.  Every other track is aligned and
+    non-zero from the block-0 start on, and track 5 from the block-1 start
+    on."""
+    scn = first_mark("firstdrop")
+    scn.skews[5] = max(scn.skews[:5] + scn.skews[6:]) + 20
+    mark = scn.skews[5] + PREAMBLE + MARK_LEN
+    scn.set_range(scn.drop, mark - 40, mark + 40, 5, 1)
+    scn.nomarks = {}
+    scn.nomark_may = {0: {5}}
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -528,7 +572,7 @@ def main():
     global STALL_BUDGET
     out = sys.argv[1]
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
-                            "stall", "earlymiss"]
+                            "stall", "earlymiss", "firstmiss", "firstdrop"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
