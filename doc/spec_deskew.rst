@@ -491,6 +491,8 @@ recentre    rate 1.0, ``BLK_LEN`` 1024, spread 480, drops of one and two preambl
 earlymiss   rate 1.0, ``BLK_LEN`` 512, the earliest track 140 to 480 samples ahead of the others and without its block-3 mark, NOMARK on it at that start alone, one start per block, every lane aligned and never zero
 firstmiss   rate 1.0, ``BLK_LEN`` 1024, the latest track at 474 samples without its first mark and unlocked until its second, NOMARK on it alone at the first start, that track aligned from the second start on, no other track moved
 firstdrop   as firstmiss with every mark present, the latest track in dropout across its first mark 20 samples after the others' marks, NOMARK on that track alone and at most at the first start
+falsemark   rate 1.0, ``BLK_LEN`` 1024, skews within 200 samples, one track without its block-3 mark and with a false first-data flag 171 symbols later, NOMARK on it at that start alone, no other track moved, that track aligned from the block-4 start on
+falselate   as falsemark, with the false flag 200 symbols before the end of the block's data
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a

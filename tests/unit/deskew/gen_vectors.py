@@ -538,6 +538,38 @@ def case_firstdrop():
     return scn, {}
 
 
+def false_mark(name, data):
+    scn = Scenario(name, 9000, blk_len=1024, seed=23)
+    scn.skews = [scn.rng.randrange(140, 341) for _ in range(16)]
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    scn.missing = {0: {3}}
+    scn.false_marks = {0: {3 * period + PREAMBLE + MARK_LEN + data}}
+    scn.nomarks = {3: {0}}
+    scn.last_block = 7
+    scn.lanes_from = dict.fromkeys(range(1, 16), 0)
+    scn.lanes_from[0] = 4
+    return scn, {}
+
+
+def case_falsemark():
+    """Rate 1.0, BLK_LEN 1024 and skews of 140 to 340 samples.  Track 0
+    misses its block-3 mark, and a false first-data flag lies at data
+    symbol 171 of block 3, 171 symbols after the missing one.  The false
+    flag must move no track.  Track 0 raises NOMARK at the block-3 start,
+    no track raises it at any other start, and there is exactly one start
+    per block.  The other 15 tracks keep their bases, so they are aligned
+    and non-zero from the block-0 start on and no stream jumps.  Track 0 is
+    aligned and non-zero from the block-4 start on, and nothing
+    overflows."""
+    return false_mark("falsemark", 171)
+
+
+def case_falselate():
+    """As falsemark, with the false flag 200 symbols before the end of block
+    3's data, after the block-3 start.  The expectations are the same."""
+    return false_mark("falselate", 1024 - 200)
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -572,7 +604,7 @@ def main():
     global STALL_BUDGET
     out = sys.argv[1]
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
-                            "stall", "earlymiss", "firstmiss", "firstdrop"]
+                            "stall", "earlymiss", "firstmiss", "firstdrop", "falsemark", "falselate"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
