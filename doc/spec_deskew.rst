@@ -493,6 +493,7 @@ firstmiss   rate 1.0, ``BLK_LEN`` 1024, the latest track at 474 samples without 
 firstdrop   as firstmiss with every mark present, the latest track in dropout across its first mark 20 samples after the others' marks, NOMARK on that track alone and at most at the first start
 falsemark   rate 1.0, ``BLK_LEN`` 1024, skews within 200 samples, one track without its block-3 mark and with a false first-data flag 171 symbols later, NOMARK on it at that start alone, no other track moved, that track aligned from the block-4 start on
 falselate   as falsemark, with the false flag 200 symbols before the end of the block's data
+stallall    rate ramped from 1.0 to 0.9 over 9500 symbols, ``det_ready`` low on every port for 320 cycles, overflow on all 16 tracks, then after the drain and the next start no overflow, every lane aligned and never zero, equal word counts on every port
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a

@@ -570,6 +570,24 @@ def case_falselate():
     return false_mark("falselate", 1024 - 200)
 
 
+def case_stallall():
+    """BLK_LEN 512, skews of 160 to 320 samples, and a rate that falls
+    linearly from 1.0 to 0.9 over the first 9500 symbols and then holds.
+    From cycle 11000 det_ready is low on every port for 320 half cycles,
+    then high for good.  Every one of the 16 tracks must overflow during
+    the stall.  The owed words then drain to zero on every port, and from
+    the first start after the drain no track overflows again, every enabled
+    lane is non-zero and aligned and no stream jumps, over at least three
+    more starts.  At the end every port has transferred the same number of
+    words."""
+    scn = Scenario("stallall", 30000, seed=29)
+    scn.ramp = (0, 9500, 0.9)
+    scn.skews = [scn.rng.randrange(160, 321) for _ in range(16)]
+    scn.stall_every_port(11000, 320)
+    scn.starts_after = 3
+    return scn, {"expect_ovf": True, "moves": True}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -604,7 +622,8 @@ def main():
     global STALL_BUDGET
     out = sys.argv[1]
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
-                            "stall", "earlymiss", "firstmiss", "firstdrop", "falsemark", "falselate"]
+                            "stall", "earlymiss", "firstmiss", "firstdrop", "falsemark", "falselate",
+                            "stallall"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
