@@ -494,6 +494,7 @@ firstdrop   as firstmiss with every mark present, the latest track in dropout ac
 falsemark   rate 1.0, ``BLK_LEN`` 1024, skews within 200 samples, one track without its block-3 mark and with a false first-data flag 171 symbols later, NOMARK on it at that start alone, no other track moved, that track aligned from the block-4 start on
 falselate   as falsemark, with the false flag 200 symbols before the end of the block's data
 stallall    rate ramped from 1.0 to 0.9 over 9500 symbols, ``det_ready`` low on every port for 320 cycles, overflow on all 16 tracks, then after the drain and the next start no overflow, every lane aligned and never zero, equal word counts on every port
+period1024  rate 1.0, ``BLK_LEN`` 928 (period 1024 symbols), a locked track without its block-3 mark, NOMARK on it at that start alone and its later marks found
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a

@@ -588,6 +588,25 @@ def case_stallall():
     return scn, {"expect_ovf": True, "moves": True}
 
 
+def case_period1024():
+    """Rate 1.0 and BLK_LEN 928, so the period is exactly 1024 symbols and
+    every block's mark lies at the same write count.  Skews of 0 to 480
+    samples.  Track 9, locked, misses its block-3 mark.  Track 9 must raise
+    NOMARK at the block-3 start and at no other, so its marks of block 4
+    and later are found, and no other track may raise it.  There is exactly
+    one start per block, no stream jumps and nothing overflows, and every
+    enabled lane is non-zero and aligned from the block-0 start on."""
+    scn = Scenario("period1024", 9500, blk_len=928, seed=17)
+    scn.skews = [scn.rng.randrange(0, 481) for _ in range(16)]
+    scn.skews[2] = 0
+    scn.skews[11] = 480
+    scn.missing = {9: {3}}
+    scn.nomarks = {3: {9}}
+    scn.last_block = 8
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -623,7 +642,7 @@ def main():
     out = sys.argv[1]
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
                             "stall", "earlymiss", "firstmiss", "firstdrop", "falsemark", "falselate",
-                            "stallall"]
+                            "stallall", "period1024"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
