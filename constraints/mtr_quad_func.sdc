@@ -86,8 +86,8 @@ set_input_delay  {*}$half -min 0.0   [get_ports {dsk_start dsk_pos[*] dsk_cadenc
 set_input_delay  {*}$half -max 5.556 [get_ports det_ready]
 set_input_delay  {*}$half -min 0.0   [get_ports det_ready]
 
-set_output_delay {*}$half -max 7.778 [get_ports {det_data[*] det_valid dsk_mark[*] dsk_have[*] dsk_found[*]}]
-set_output_delay {*}$half -min 0.0   [get_ports {det_data[*] det_valid dsk_mark[*] dsk_have[*] dsk_found[*]}]
+set_output_delay {*}$half -max 7.778 [get_ports {det_data[*] det_valid dsk_mark[*] dsk_have[*] dsk_found[*] dsk_aligned[*]}]
+set_output_delay {*}$half -min 0.0   [get_ports {det_data[*] det_valid dsk_mark[*] dsk_have[*] dsk_found[*] dsk_aligned[*]}]
 
 # ----------------------------------------------------------------------------
 # Quarter-rate interface

@@ -321,7 +321,7 @@ Ports                                                  Clock    Share       Dela
 ``loop_err``, ``loop_act``                             clk_smp  70 %        3.889 ns
 ``dsk_start``, ``dsk_pos``, ``dsk_cadence``            clk_half 70 %        7.778 ns
 ``det_data``, ``det_valid``, ``dsk_mark``              clk_half 70 %        7.778 ns
-``dsk_have``, ``dsk_found``                            clk_half 70 %        7.778 ns
+``dsk_have``, ``dsk_found``, ``dsk_aligned``           clk_half 70 %        7.778 ns
 ``det_ready``                                          clk_half 50 %        5.556 ns
 ``off_data``, ``cfg_*``                                clk_qtr  70 %        15.556 ns
 ``blk_err``, ``blk_drop``, ``blk_done``, ``sts_*``     clk_qtr  70 %        15.556 ns

@@ -144,6 +144,7 @@ off_apply       in    1     clk_smp     apply strobe, one cycle
 dsk_mark        out   40    clk_half    four due positions, 10 bits each
 dsk_have        out   11    clk_half    serviceable position and no-limit flag
 dsk_found       out   4     clk_half    mark found and not yet started, per track
+dsk_aligned     out   4     clk_half    track aligned by one of its own marks, per track
 dsk_start       in    1     clk_half    read start strobe
 dsk_pos         in    10    clk_half    common due position of the start
 dsk_cadence     in    1     clk_half    one pair per track to be read
@@ -270,11 +271,12 @@ A track's sync mark and a common start can meet on the same track.
 Case                                    Outcome
 ======================================= ====================================================================
 mark in the cycle of a start            on a track found at that start, the found flag stays set, and the mark is used at the next start
-mark in or after a start without it     an aligned track whose mark lies at that start's position stays as it is and sets no found flag, any other track's mark is used at the next start, except one checked in the cycle of a later start, which is dropped
+mark in or after a start without it     within 240 ``clk_half`` cycles of that start, an aligned track whose mark lies at that start's position stays as it is and sets no found flag, and any other mark is used at the next start, except one checked in the cycle of a later start, which is dropped
 mark of a track while it is idle        the track is realigned at the next start with its mark, once the backlog of its partition leaves room (Deskew and Partition Logic, section 6)
 overflow in the cycle of a start        the track becomes idle, and the start does not move it
 start without this track's mark         an aligned track keeps its read position, and NOMARK is set
-two marks of one track in one round     cannot occur: marks of one track are at least 608 symbols apart, and a round ends within 512 symbols
+mark of another block, or a false mark  the start is set by the due that most aligned tracks share, the track keeps its read position, and NOMARK is set
+marks that fewer than half agree with   no start is made, and the round goes on until enough marks agree or the flags expire
 ======================================= ====================================================================
 
 4.5 Reset and handshakes

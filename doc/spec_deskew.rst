@@ -58,20 +58,27 @@ State               run   aligned Entered by
 =================== ===== ======= ===================================================================
 idle                0     0       reset, disable, overflow
 positioned          1     0       a start while idle and without a mark of this track
-aligned             1     1       a start with a mark of this track, from any state
+aligned             1     1       a start that the track takes with its mark, from any state
 =================== ===== ======= ===================================================================
 
-A start applies to each enabled track in the priority below. Every enabled
-track without a mark at a start raises ``sts_nomark``.
+An aligned track takes a start with its mark when the mark's due position
+(section 1.3) lies within 8 symbols of the start position ``P``, either
+way. A mark further off belongs to another block or is false, so the track
+keeps its base and raises ``sts_nomark``, and it is marked as off. A track
+found off again at a later start, with no start taken in between, takes
+that start, because then its base is wrong rather than its mark. A track that is
+not aligned takes every start at which it has a mark. A start applies to
+each enabled track in the priority below, and every enabled track that does
+not take it raises ``sts_nomark``.
 
-======================== ===================================================
-Condition                New read position
-======================== ===================================================
-found                    ``R = mark - P + S`` (``aligned``), section 1.6
-overflow in this cycle   unchanged, track becomes idle
-not found, ``run`` set   unchanged, the track keeps its alignment
-not found, idle          ``R = Wh - lag`` (positioned)
-======================== ===================================================
+=========================== ===================================================
+Condition                   New read position
+=========================== ===================================================
+takes the start             ``R = mark - P + S`` (``aligned``), section 1.6
+overflow in this cycle      unchanged, track becomes idle
+does not take, ``run`` set  unchanged, the track keeps its alignment
+does not take, idle         ``R = Wh - lag`` (positioned)
+=========================== ===================================================
 
 ``P`` is the start position ``dsk_pos``, and ``lag`` is
 ``2 * (owed + cadence + 1)``, the largest distance between the spine's read
@@ -79,37 +86,40 @@ count and the partition's own (section 2). A positioned track therefore
 starts at its write count, and its content is not aligned to the others.
 
 The found flag is cleared by a start, by disable, and when the mark has aged
-past 576 symbols (``Wh - mark`` in 576 to 639), because marks of one track
-are at least 608 symbols apart and a start comes at most 512 symbols after
-the first mark of its round. A new mark in the cycle of a start keeps the
-flag set.
+past 576 symbols (``Wh - mark`` in 576 to 639). A new mark in the cycle of a
+start keeps the flag set, and a new mark of a track whose flag is set
+replaces the earlier one.
 
-A track that missed the last start (enabled and not found at it) can find
-the mark of that block afterwards, for example when it was in dropout and
-so not waited for. Such a mark is checked one cycle after it is taken. If
-the track is aligned and its due position (section 1.3) equals the
-position of the last start, the track already reads the block in line with
-the others, and the found flag is not set. The mark would otherwise open a
-round of its own, which waits for tracks that have already started and
-runs into the marks of the next block. That round's start then moves
-tracks by the difference of two blocks' due positions. Any other mark after
-a missed start sets the flag one cycle late. When a start arrives in the
-cycle of the check, the due position is compared with that start's
-position. A match raises no ``sts_nomark``, and a mark that does not match
-is dropped, because it belongs to the block of that start and would move
-the track by a block at the next one.
+A track that missed the last start (enabled and not taking it) can find the
+mark of that block afterwards, for example when it was in dropout and so
+not waited for. Such a mark is checked one cycle after it is taken, and only
+while the start is at most 240 ``clk_half`` cycles old. Marks of one block
+come within 480 samples of each other, so a mark of the missed block is
+always inside this window, and at a block period of 1024 symbols the next
+block's mark, which is due at the same position, is always outside it. If
+the track is aligned and its due position (section 1.3) equals the position
+of the last start, the track already reads the block in line with the
+others, and the found flag is not set. Any other mark after a missed start
+sets the flag one cycle late. When a start arrives in the cycle of the
+check, the due position is compared with that start's position. A match
+raises no ``sts_nomark``, and a mark that does not match is dropped, because
+it belongs to the block of that start and would move the track by a block at
+the next one.
 
 1.3 Due position
 ----------------
 
-Each track reports a due position on ``dsk_mark``. For an aligned track it
-is ``mark + n - R + S``, the read count at which its first data symbol is read
-under its present base, where ``n`` is the count of dropped symbols that
-the reads have not yet passed (section 1.6). For any other track it is the start position at
-which its data will just about exist when the start arrives:
-``S + lag - min(age, 256) - 16`` where ``age = Wh - mark`` and ages of 512 and
-above count as 0. The limit of 256 keeps the value within half the position
-range of ``S``.
+Each track reports a due position on ``dsk_mark``. For an aligned track with
+a found mark it is ``mark + n - R + S``, the read count at which its first data
+symbol is read under its present base, where ``n`` is the count of dropped
+symbols that the reads have not yet passed (section 1.6). For an aligned
+track without a found mark it is ``Wh + n - R + S``, the due that a mark
+written now would have, which tells the spine that the track's mark can no
+longer come for a round whose due it has passed. For any other track it is
+the start position at which its data will just about exist when the start
+arrives: ``S + lag - min(age, 256) - 16`` where ``age = Wh - mark`` and ages of
+512 and above count as 0. The limit of 256 keeps the value within half the
+position range of ``S``. ``dsk_aligned`` carries the ``aligned`` flags.
 
 1.4 Overflow
 ------------
@@ -122,6 +132,16 @@ track goes on from the last of them at the realigned block, and the
 symbols in between are not output. A fill of 960 and above is a read
 position up to 64 symbols ahead of the write count, which a start may
 leave for a few cycles. It is no overflow, and reads wait for data.
+
+A track that is aligned later than the others, with a mark less than 128
+symbols old (or up to 16 ahead of ``Wh``), can be left further ahead of its
+write count, when it lies more than 64 symbols after the latest aligned
+track. A fill of 512 and above right
+after such a move marks the track as ahead. An ahead track never overflows
+and holds the reads, like a fill of 960 and above, until its writes reach the
+read position. Every other track then gains the same number of symbols of
+fill, which the skew of 240 samples either way leaves room for. An older mark
+with such a fill lies behind, and the track overflows.
 
 A running track is read only with a fill from 2 to 508. The write at the next
 edge then lies at most 255 entries ahead of the oldest entry still needed, so
@@ -143,7 +163,7 @@ lanes in place of symbols written after the signal returned.
 A read of the pair at ``R`` reads entry ``(R + 1) >> 1`` on port B. For an
 even ``R`` the entry holds the pair. For an odd ``R`` the earlier symbol is
 the high byte of the previous entry, which the FIFO keeps from its last read.
-When a start moves a track to an odd ``R``, the partition issues one prime
+When a start or a late mark moves a track to an odd ``R``, the partition issues one prime
 read of entry ``R >> 1`` before the next word, which loads the previous entry
 and produces no word. The prime waits for data under the same fill rule as a
 word (section 2.1). A start usually leaves the latest track ahead of its
@@ -186,27 +206,22 @@ from the last read is the right one for an odd ``R``.
 
 Only a running track repeats. The record is set by every new drop, and
 cleared by disable and when ``Wh - D`` lies in 576 to 639, so that a track
-that was idle never finds an old record. A start with a mark of the track
-keeps the read position when ``mark + n - P + S`` equals ``R``. Otherwise
-it takes that value when it lies at or before ``D``, which keeps the record,
-and ``mark - P + S`` with the record cleared when it lies after ``D``.
+that was idle never finds an old record. A start that the track takes keeps
+the read position when ``mark + n - P + S`` equals ``R``. Otherwise it takes
+that value when it lies at or before ``D``, which keeps the record, and
+``mark - P + S`` with the record cleared when it lies after ``D``.
 
 The drop lies about 80 symbols before the next mark, and at the top rate the
 reads pass it 8 to 500 symbols after it was written. A record is therefore
-always passed before the next drop of the same track. The logic adds about
-340 cells per track. The deskew part of the partition (four FIFOs with the
-SRAM as a black box and ``dsk_read``) was synthesized as in section 1 of the
-track data path document. It gives 5,546 cells and a worst ``clk_half``
-slack of +1.20 ns, against 4,197 cells and +2.05 ns without the record.
-The check of late marks (section 1.2) adds two flip-flops and a 10-bit
-compare per track and the last start position per partition, and the
-dropout flag no longer enters the FIFO. A synthesis of the same part with
-the SRAM left unlinked, so that its paths are not timed, gives 5,687 cells
-and +1.93 ns, against 5,552 cells and +1.69 ns before these changes. With
-the prime read waiting for data (section 1.5) the same script gives 5,666
-cells and +3.01 ns. The wait lengthens the port B address path, which is
-timed only with the SRAM model linked, and its slack there falls from
-+6.87 ns to +5.89 ns.
+always passed before the next drop of the same track. No start moves an
+aligned track back past a drop whose record its reads have already passed,
+which would leave the track one symbol off the others up to that drop. A
+start moves an aligned track only to its own mark, by at most 8 symbols
+(section 1.2), and a move of that size that would end at or before the
+position after the last repeat, with the record empty, is not made, so the
+track keeps its base until its next start. The one exception is a track that
+takes the second of two starts that found it off. Its base was wrong, and
+the symbols it reads again before the drop are one place off as well.
 
 2. Partition read control and detector output
 =============================================
@@ -223,7 +238,8 @@ when all of the following hold.
 * No prime read is pending.
 * The SRAM output, read register, output register and skid entry are not
   all full.
-* No counted track has a fill below 2 or of 960 and above.
+* No counted track has a fill below 2 or of 960 and above, or is ahead
+  (section 1.4).
 
 A pending prime read is issued under the last two conditions, and words
 wait until it has been issued. So an owed word is served in any later cycle,
@@ -330,6 +346,7 @@ clk_half    in    1     half-rate clock
 rst_half_n  in    1     domain reset
 dsk_mark    in    160   due positions, partition ``p`` at bits ``40p + 39`` to ``40p``
 dsk_found   in    16    found flags, partition ``p`` at bits ``4p + 3`` to ``4p``
+dsk_aligned in    16    aligned flags, partition ``p`` at bits ``4p + 3`` to ``4p``
 dsk_have    in    44    serviceable positions, partition ``p`` at bits ``11p + 10`` to ``11p``
 trk_en      in    16    track enables (``clk_qtr``, register TRACK_EN)
 trk_drop    in    16    dropout flags (``clk_qtr``, the partitions' ``sts_drop``)
@@ -339,33 +356,54 @@ dsk_pos     out   40    start position, partition ``p`` at bits ``10p + 9`` to `
 dsk_cadence out   4     read cadence, bit ``p``
 =========== ===== ===== ======================================================================
 
-``dsk_mark``, ``dsk_found`` and the ``trk_*`` inputs are registered on entry.
+``dsk_mark``, ``dsk_found``, ``dsk_aligned`` and the ``trk_*`` inputs are registered on entry.
 ``dsk_have`` is used as it arrives from the partitions' output registers.
 
 4.2 Start
 ---------
 
 A round opens with the first found flag. The expected tracks are those
-enabled and not in dropout, and after the first start also locked, because
-no track is locked before its first mark. The start is issued when every
-expected track has found its mark, or 256 ``clk_half`` cycles after the round
-opened. The largest spread of 480 samples takes 240 of them. After a start,
-found flags are ignored for five cycles, until the partitions' cleared flags
-have come back.
+enabled and not in dropout that are locked or not aligned. A track that is
+not aligned is waited for without lock, so that its first mark aligns it,
+and no track is locked before that mark.
 
-The start position ``P`` is the due position of the found tracks that lies
-furthest ahead of the read count ``S``, with distances read as signed. For a
-block whose tracks are aligned, every due is the same and no base moves. A
-track that lies behind the others in content moves them back, so that its
-first data symbol is read with theirs. A track that lies ahead adopts ``P``.
+The round's due is chosen from the aligned found tracks in every cycle. Two
+candidates are counted, the due of the aligned found track with the lowest
+index and the first aligned due that differs from it, and the one with more
+votes is the round's due (the first on a tie). For a block whose tracks are
+aligned every due is the same, so one track's mark of another block, or a
+false mark, is always outvoted. Against the round's due of the cycle before,
+an aligned expected track is settled when its found mark is due no more
+than 8 symbols before it, or when, without a found mark, its due (section
+1.3) has passed it by more than 16 symbols, because its mark of this block
+would have been written already. A found mark due earlier belongs to an
+earlier block or is false, and the round waits for the track's true mark,
+which replaces it. Any other expected track is settled by its found flag.
+
+The round closes when every expected track is settled, or 256 ``clk_half``
+cycles after it opened. The largest spread of 480 samples takes 240 of
+them, and a track's next mark comes at least 304 cycles after its own mark
+of the round, so a round never holds two marks of one track. At the close,
+a round with an aligned mark starts at the round's due ``P`` when the
+candidate's votes are at least half the number of enabled, aligned tracks
+not in dropout. A round without an aligned mark, such as the first, starts
+only while no such track is aligned, and ``P`` is then the due of the found
+tracks that lies furthest ahead of the read count ``S``, with distances read
+as signed. Otherwise no start is made and the round goes on, until enough
+aligned marks agree or the flags expire, so that a lone late or false mark
+never sets a start for the other tracks. After a start, found flags are
+ignored for five cycles, until the partitions' cleared flags have come back.
 
 4.3 Cadence
 -----------
 
 Reading begins six cycles after the first start decision, once the
 partitions' serviceable positions reflect the start. From then on a cadence
-is sent in every cycle in which, for every partition with ``dsk_have[10]`` low,
+is sent in every cycle in which at least one partition has ``dsk_have[10]``
+low and, for every partition with ``dsk_have[10]`` low,
 ``dsk_have[9:0] - (S + 2)`` lies in 0 to 511, and ``S`` then advances by 2.
+While no partition counts a track, no cadence is sent, so the words that
+the partitions owe drain at one a cycle.
 At a symbol rate equal to the sample rate and with every ready high, a
 cadence leaves in every cycle and every partition transfers a word in every
 ``clk_half`` cycle, which is 16 samples per ``clk_smp`` cycle.
@@ -393,14 +431,14 @@ in four ``clk_half`` cycles: pin register, SRAM read, read register and output
 register.
 
 Note that the new bases are used 14 or 15 ``clk_smp`` cycles after the last
-mark's ``sym_first``, while at a symbol rate equal to the sample rate the read
-count reaches the latest track's first data symbol about 12 cycles after it.
-A start therefore usually arrives after ``S`` has passed ``P``. This is
-harmless because no base moves at a start of aligned tracks. The symbols that
-a recentre drops are given back at the drop (section 1.6), so they do not
-change the due. Only a track that lies apart from the others by a whole
-symbol, after a slip or a missed mark, is moved late, and its mark then
-leaves one word away from the others.
+mark's ``sym_first``, while at a symbol rate equal to the sample rate the
+read count reaches the latest track's first data symbol about 12 cycles
+after it. A start therefore usually arrives after ``S`` has passed ``P``.
+This is harmless because no base moves at a start of aligned tracks. The
+symbols that a recentre drops are given back at the drop (section 1.6), so
+they do not change the due. Only a track that lies apart from the others by
+a few symbols, after a slip, is moved late, and its mark then leaves a word
+or more away from the others.
 
 6. Stall budget
 ===============
@@ -442,12 +480,16 @@ raises ``sts_ovf``, and the track is realigned at the next start with its
 mark.
 
 Note that the realignment needs the backlog to have drained. At a symbol
-rate equal to the sample rate the backlog never drains, so after 11 cycles
-the earliest track of that partition would need a fill of 489 + 2 * 11 = 511
-symbols or more at every word. Each start with its mark therefore realigns
-it and it overflows again in the next cycle, until the symbol rate falls.
-Skipping the owed words would free the space, but the partition's words
-would then no longer match the other partitions' words one for one.
+rate equal to the sample rate the backlog of one partition never drains, so
+after 11 cycles the earliest track of that partition would need a fill of
+489 + 2 * 11 = 511 symbols or more at every word. Each start with its mark
+therefore realigns it and it overflows again in the next cycle, until the
+symbol rate falls. Skipping the owed words would free the space, but the
+partition's words would then no longer match the other partitions' words one
+for one. When every track of every partition has overflowed, no cadence is
+sent (section 4.3), so every partition reads its owed words at one a cycle
+with ``det_ready`` high, and the next start with the marks realigns every
+track at any symbol rate.
 
 7. Cases at the limits
 ======================
@@ -458,9 +500,10 @@ each one are listed with it.
 =============================================== ============================================================================
 Case                                            Rule and directed cases
 =============================================== ============================================================================
-a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark. A mark found after the start at that start's position sets no found flag (section 1.2). Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump); the first mark of one track missing (NOMARK set, that track aligned from the second block on); a track in dropout across its mark, whose mark is found after the start (no start moves a track).
+a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A locked track is no longer waited for once its writes have passed the round's due, so its next mark cannot join the round. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark, which waits for it without lock. A mark found after the start at that start's position sets no found flag (section 1.2), and at a block period of 1024 symbols the next block's mark is not taken for it. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump), the earliest track's mark among them; the first mark of one track missing (NOMARK set, that track aligned from its next mark on); a track in dropout across its mark, whose mark is found after the start (no start moves a track); a missed mark at a period of 1024 symbols (NOMARK for that block alone).
+a false mark or a mark of another block         The start position is the due that most aligned tracks share, and no start is made while fewer than half of them agree, so one track's mark never moves another track. The track keeps its base and raises ``sts_nomark``. Cases: a false mark 171 symbols into the data of a block whose mark was missed, and one 200 symbols before its end (no other track moved, NOMARK for that track alone).
 every track must finish a block                 ``blk_done[k]`` toggles once per block end of track ``k``. Cases: a toggle per block on every enabled track; no toggle on a track without blocks; two block ends of one track in consecutive ``clk_qtr`` windows give two toggles.
-backlog from a stall on one detector port       Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark once the backlog has drained below the top rate, section 6).
+backlog from a stall on the detector ports      Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark once the backlog has drained below the top rate, section 6); a stall of 320 cycles on every port at a symbol rate of 0.9 (overflow on every track, then the drain and realignment for good at the next start, equal word counts on every port).
 odd and even mark differences                   The base is kept in symbols. Cases: skews of 0, 1, 239, 240, 241, 479 and 480 samples over all four partitions (every lane carries the same symbol index).
 =============================================== ============================================================================
 
@@ -473,8 +516,12 @@ odd and even mark differences                   The base is kept in symbols. Cas
 the overflow and no-mark events with the model. The model run also checks
 that the lanes of aligned tracks carry equal symbol indices, that each pair
 holds consecutive symbols, that the first word of every partition does so on
-every aligned track, and that overflow appears only where expected.
-The cases are listed below.
+every aligned track, and that overflow appears only where expected. In the
+cases with a missed, late or false mark and with a stall on every port, it
+also checks which tracks raise NOMARK at each block's start, that every block
+has exactly one start, that every lane is aligned and never zero from a given
+start on, whatever the model's flags say, and that the owed words drain and
+the word counts of the four ports end equal. The cases are listed below.
 
 =========== ========================================================================================
 Case        Content
@@ -491,6 +538,9 @@ recentre    rate 1.0, ``BLK_LEN`` 1024, spread 480, drops of one and two preambl
 earlymiss   rate 1.0, ``BLK_LEN`` 512, the earliest track 140 to 480 samples ahead of the others and without its block-3 mark, NOMARK on it at that start alone, one start per block, every lane aligned and never zero
 firstmiss   rate 1.0, ``BLK_LEN`` 1024, the latest track at 474 samples without its first mark and unlocked until its second, NOMARK on it alone at the first start, that track aligned from the second start on, no other track moved
 firstdrop   as firstmiss with every mark present, the latest track in dropout across its first mark 20 samples after the others' marks, NOMARK on that track alone and at most at the first start
+firstlate   as firstmiss with the others at 0 to 260 samples, so that track 5 lies 214 samples after them, the block-1 round waits for it and it takes that start far ahead of its writes while the reads wait
+silentup    rate 1.0, ``BLK_LEN`` 512, four tracks in dropout without marks until cycle 6000 and ``det_ready`` low two cycles in three around the next two blocks' marks, their late marks found and those tracks aligned at a later start, no other track raising NOMARK or moved
+falsefirst  as firstmiss with a false first-data flag on track 5 40 symbols after its missing first mark, taken at the first start, NOMARK at the block-1 start alone, the track realigned at the block-2 start
 falsemark   rate 1.0, ``BLK_LEN`` 1024, skews within 200 samples, one track without its block-3 mark and with a false first-data flag 171 symbols later, NOMARK on it at that start alone, no other track moved, that track aligned from the block-4 start on
 falselate   as falsemark, with the false flag 200 symbols before the end of the block's data
 stallall    rate ramped from 1.0 to 0.9 over 9500 symbols, ``det_ready`` low on every port for 320 cycles, overflow on all 16 tracks, then after the drain and the next start no overflow, every lane aligned and never zero, equal word counts on every port
@@ -503,9 +553,16 @@ the skip counts, which is the design without the drop record, gives several
 hundred misaligned words. With a prime read that does not wait for data,
 the case prime gives a first word whose earlier symbol is 0x00 on tracks 1,
 7 and 9. With reads that go on without a track in dropout,
-the case dropback gives zero lanes on the faded track, and without the check
-of late marks, the case latemark moves the late track by a block's due
-difference and overflows it.
+the case dropback gives zero lanes on the faded track. With the start
+position taken as the furthest-ahead due of any found track and a cadence in
+every cycle while no track is counted, the cases earlymiss, firstmiss,
+firstdrop, firstlate, falsefirst, falsemark, falselate and period1024 give
+wrong NOMARK events and moved or misaligned streams, and stallall leaves 291
+owed words that never drain. Without the wait of a track ahead of its writes
+(section 1.4) the case firstlate gives zero lanes on track 5, without the
+realignment of a track found off twice the case falsefirst raises NOMARK for
+track 5 at every later start, and with the late marks of tracks that are not
+aligned dropped the case silentup never aligns two of its four tracks.
 
 ``tests/unit/quad/run.sh`` builds ``mtr_quad`` with its real tracks and the
 kit's SRAM model and checks the partition's own registers against the

@@ -62,8 +62,11 @@ data            ``BLK_LEN`` (register)  user data
 =============== ======================= =====================================
 
 The next block's preamble follows the data directly. ``BLK_LEN`` is at least
-512, so consecutive marks of one track are further apart than the largest
-skew between tracks (480 symbols) plus the deskew search time.
+512, so consecutive marks of one track are at least 608 symbols apart, more
+than the largest skew between tracks (480 symbols). A track's next mark can
+still come while the deskew control waits for the marks of the block that it
+missed, so the deskew control tells the blocks apart by the marks' due
+positions (Samburu-MTR Deskew and Partition Logic, section 4.2).
 
 2.2 Symbol rate
 ---------------

@@ -14,6 +14,10 @@ DUE_LEAD = 16
 ROUND_LIMIT = 255
 HOLDOFF = 5
 OWED_MAX = 0x1FF
+MEMBER_TOL = 8
+PASSED_TOL = 16
+LATE_WINDOW = 240
+FRESH_AGE = 128
 
 
 def wrap10(value):
@@ -62,6 +66,8 @@ class Fifo:
         self.drop_count = 0
         self.missed = 0
         self.late_mark = 0
+        self.suspect = 0
+        self.ahead = 0
         self.sram_odd = 0
         self.sram_repeat = 0
         self.sram_lane = 0
@@ -93,7 +99,7 @@ class Fifo:
             self.skip_count_smp = skip
             self.skip_toggle ^= 1
 
-    def comb(self, enable, read_count, read_lag, start, start_pos, last_pos):
+    def comb(self, enable, read_count, read_lag, start, start_pos, last_pos, window):
         c = {}
         c["fill"] = fill = wrap10(self.wr_count - self.read_pos)
         # a track in dropout stays counted, so the reads never pass its writes
@@ -109,30 +115,50 @@ class Fifo:
         else:
             limited = age & 0xFF
         ahead = wrap10(read_count + read_lag)
+        # an aligned track without a mark reports the due of a mark written now
+        c["due_mark"] = due_mark = wrap10(self.mark_pos + self.drop_count - self.read_pos + read_count)
+        due_written = wrap10(self.wr_count + self.drop_count - self.read_pos + read_count)
         if self.aligned:
-            c["due"] = wrap10(self.mark_pos + self.drop_count - self.read_pos + read_count)
+            c["due"] = due_mark if self.found else due_written
         else:
             c["due"] = wrap10(ahead - limited - DUE_LEAD)
         # symbols dropped by a recentre and not yet passed by the reads
         c["drop_here"] = int(self.drop_count != 0 and wrap10(self.drop_pos - self.read_pos) < 2)
         c["drop_expired"] = int((wrap10(self.wr_count - self.drop_pos) >> 6) == 9)
-        c["aligned_base"] = base = wrap10(self.mark_pos - start_pos + read_count)
+        # a start aligns at its own position, a late mark at the last start's
+        reference = start_pos if start else last_pos
+        c["aligned_base"] = base = wrap10(self.mark_pos - reference + read_count)
         early = wrap10(base + self.drop_count)
         c["keep_drop"] = int(self.drop_count != 0 and not (wrap10(self.drop_pos - early) & 0x200))
         c["still"] = still = int(self.run and early == self.read_pos)
         c["start_base"] = early if c["keep_drop"] else base
         c["nomark_base"] = wrap10(self.wr_count - read_lag)
-        c["moving"] = int(start and self.found and not still)
-        c["prime_need"] = int(c["moving"] and enable and (c["start_base"] & 1))
+        # an aligned track takes a start with its mark only when the mark is
+        # due within MEMBER_TOL of the start position, or when it was off at
+        # the start before as well
+        c["member"] = member = int(wrap10(due_mark - start_pos + MEMBER_TOL) <= 2 * MEMBER_TOL)
+        c["take"] = take = int(start and self.found and (not self.aligned or member or self.suspect))
+        # A member never moves back past a drop that its reads have passed,
+        # which would leave it one symbol off up to that drop.
+        back = wrap10(self.read_pos - c["start_base"])
+        c["held"] = held = int(self.aligned and member and self.drop_count == 0 and 0 < back <= MEMBER_TOL
+                               and wrap10(self.read_pos - self.drop_pos) < back)
+        c["moving"] = int(take and not still and not held)
         c["expired"] = int((age >> 6) == 9)
-        c["ovf_event"] = int(self.run and enable and c["fill_high"])
+        c["ovf_event"] = int(self.run and enable and c["fill_high"] and not self.ahead)
         # a mark after a missed start, checked against that start a cycle later
         c["capture"] = capture = int(self.mark_toggle != self.mark_seen)
-        c["late_capture"] = int(capture and (self.missed or (start and not self.found)))
-        check_pos = start_pos if start else last_pos
-        c["confirmed"] = int(self.run and self.aligned and c["due"] == check_pos)
+        c["late_capture"] = int(capture and (self.missed or (start and not take)))
+        c["confirmed"] = int(self.run and self.aligned and due_mark == reference)
         c["late_start"] = int(start and self.late_mark and c["confirmed"])
-        c["nomark_event"] = int(start and enable and not self.found and not c["late_start"])
+        c["nomark_event"] = int(start and enable and not take and not c["late_start"])
+        c["prime_need"] = int(c["moving"] and enable and (c["start_base"] & 1))
+        # A fresh mark that leaves the read position ahead of the write count
+        # holds the reads until the data is written. An old one is behind.
+        # The mark can lie a pair ahead of the written count.
+        fresh = wrap10(age + 16) < FRESH_AGE + 16
+        c["ahead_set"] = int(bool(wrap10(self.wr_count - c["start_base"]) & 0x200) and fresh)
+        c["window"] = window
         return c
 
     def word(self):
@@ -181,8 +207,20 @@ class Fifo:
             nxt["found"] = 0
         if c["capture"] or not enable:
             nxt["missed"] = 0
-        elif start and not self.found and not c["late_start"]:
+        elif start and not c["take"] and not c["late_start"]:
             nxt["missed"] = 1
+        elif not c["window"]:
+            nxt["missed"] = 0
+        if not enable or c["take"]:
+            nxt["suspect"] = 0
+        elif start and self.found:
+            nxt["suspect"] = 1
+        if not enable:
+            nxt["ahead"] = 0
+        elif c["moving"]:
+            nxt["ahead"] = c["ahead_set"]
+        elif not (c["fill"] & 0x200):
+            nxt["ahead"] = 0
 
         nxt["skip_seen"] = self.skip_toggle
         if self.skip_toggle != self.skip_seen:
@@ -202,10 +240,10 @@ class Fifo:
             nxt["run"] = 1
             nxt["aligned"] = 1
             nxt["read_pos"] = wrap10(c["start_base"] + step)
-        elif start and self.found:
+        elif c["take"]:
             nxt["aligned"] = 1
             nxt["read_pos"] = wrap10(self.read_pos + advance)
-        elif c["fill_high"] and self.run:
+        elif c["fill_high"] and self.run and not self.ahead:
             nxt["run"] = 0
             nxt["aligned"] = 0
             nxt["read_pos"] = wrap10(self.read_pos + advance)
@@ -247,14 +285,18 @@ class Read:
         self.rd_word = 0
         self.out_valid = 0
         self.skid_valid = 0
+        self.since_start = 255
+
+    def window(self):
+        return int(self.since_start < LATE_WINDOW)
 
     def lag(self, cadence):
         pairs = (self.owed + cadence + 1) & 0x3FF
         return ((pairs & 0x1FF) << 1) & 0x3FF
 
-    def comb(self, cadence, det_ready, fills, counted):
+    def comb(self, cadence, det_ready, fills, counted, ahead):
         c = {}
-        starved = any(counted[k] and (fills[k] < 2 or fills[k] >= BEHIND) for k in range(4))
+        starved = any(counted[k] and (fills[k] < 2 or fills[k] >= BEHIND or ahead[k]) for k in range(4))
         room = not (self.sram_full and self.rd_word and self.skid_valid)
         # a prime waits for data like a word, or it reads an unwritten entry
         c["issue_prime"] = int(self.prime_pending and room and not starved)
@@ -291,11 +333,13 @@ class Read:
             nxt["owed"] = self.owed + 1
         elif not cadence and c["issue_word"]:
             nxt["owed"] = self.owed - 1
-        nxt["prime_pending"] = int((self.prime_pending and not c["issue_prime"])
-                                   or (start and any(prime_need)))
+        nxt["prime_pending"] = int((self.prime_pending and not c["issue_prime"]) or any(prime_need))
         # start position of the last start, for marks found after it
         if start:
             nxt["last_pos"] = start_pos
+            nxt["since_start"] = 0
+        elif self.since_start != 255:
+            nxt["since_start"] = self.since_start + 1
         if c["issue_word"]:
             nxt["read_count"] = wrap10(self.read_count + 2)
         issue = c["issue_word"] or c["issue_prime"]
@@ -325,6 +369,7 @@ class Quad:
         self.dsk_mark = [0] * 4
         self.dsk_have = 0x400
         self.dsk_found = [0] * 4
+        self.dsk_aligned = [0] * 4
         self.ovf = [0] * 4
         self.nomark = [0] * 4
 
@@ -339,10 +384,11 @@ class Quad:
         cad = self.cadence_q
         lag = rd.lag(cad)
         fc = [self.fifos[k].comb(enable[k], rd.read_count, lag,
-                                 self.start_q, self.start_pos_q, rd.last_pos) for k in range(4)]
+                                 self.start_q, self.start_pos_q, rd.last_pos, rd.window()) for k in range(4)]
         fills = [c["fill"] for c in fc]
         counted = [c["counted"] for c in fc]
-        ctl = rd.comb(cad, det_ready, fills, counted)
+        ahead = [f.ahead for f in self.fifos]
+        ctl = rd.comb(cad, det_ready, fills, counted, ahead)
         have = rd.have(fills, counted)
         prime_need = [c["prime_need"] for c in fc]
         nf = [self.fifos[k].half_edge(fc[k], enable[k], self.start_q, self.start_pos_q,
@@ -351,6 +397,7 @@ class Quad:
         self.ovf = [c["ovf_event"] for c in fc]
         self.nomark = [c["nomark_event"] for c in fc]
         found = [f.found for f in self.fifos]
+        aligned = [f.aligned for f in self.fifos]
         # commit
         for fifo, nxt in zip(self.fifos, nf):
             fifo.__dict__.update(nxt)
@@ -358,6 +405,7 @@ class Quad:
         self.dsk_mark = [c["due"] for c in fc]
         self.dsk_have = have
         self.dsk_found = found
+        self.dsk_aligned = aligned
         self.start_q = dsk_start
         self.start_pos_q = dsk_pos
         self.cadence_q = dsk_cadence
@@ -370,6 +418,7 @@ class Ctrl:
     def __init__(self):
         self.due_q = [0] * 16
         self.found_q = [0] * 16
+        self.aligned_q = [0] * 16
         self.en_q = [0] * 16
         self.drop_q = [0] * 16
         self.lock_q = [0] * 16
@@ -378,37 +427,85 @@ class Ctrl:
         self.reading = 0
         self.holdoff = 0
         self.round_age = 0
+        self.vote_valid = 0
+        self.vote_due = 0
         self.go_q = 0
+        self.use_vote = 0
         self.part = [(0, 0, 0)] * 4
         self.dsk_start = 0
         self.dsk_pos = 0
         self.dsk_cadence = 0
 
-    def half_edge(self, dsk_mark, dsk_found, dsk_have, trk_en, trk_drop, trk_lock):
-        expected = [self.en_q[t] and not self.drop_q[t] and (self.lock_q[t] or not self.started)
-                    for t in range(16)]
-        all_found = all(self.found_q[t] or not expected[t] for t in range(16))
-        round_open = any(self.found_q) and self.holdoff == 0
-        go = int(round_open and (all_found or self.round_age == ROUND_LIMIT))
+    def half_edge(self, dsk_mark, dsk_found, dsk_aligned, dsk_have, trk_en, trk_drop, trk_lock):
+        found = self.found_q
+        aligned_found = [int(found[t] and self.aligned_q[t]) for t in range(16)]
+        any_aligned = any(aligned_found)
 
-        cands = [(self.found_q[t], wrap10(self.due_q[t] - self.read_count), self.due_q[t])
-                 for t in range(16)]
+        # Two candidates, the due of the first aligned found track and the
+        # first aligned due that differs from it, each counted over the
+        # aligned found tracks. The one with more votes is the round's due.
+        due_a = self.due_q[aligned_found.index(1)] if any_aligned else 0
+        others = [t for t in range(16) if aligned_found[t] and self.due_q[t] != due_a]
+        due_b = self.due_q[others[0]] if others else 0
+        count_a = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == due_a)
+        count_b = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == due_b) if others else 0
+        if count_b > count_a:
+            vote_due, vote_count = due_b, count_b
+        else:
+            vote_due, vote_count = due_a, count_a
+
+        # A track that is not aligned is waited for even without lock, so
+        # that it is aligned by its first mark.
+        expected = [self.en_q[t] and not self.drop_q[t] and (self.lock_q[t] or not self.aligned_q[t])
+                    for t in range(16)]
+        # Against the round's due of the cycle before, an aligned track is
+        # settled when its mark is due within MEMBER_TOL of it or later, or
+        # when, without a mark, its writes have passed it by more than
+        # PASSED_TOL, because its mark of this block can no longer come. A
+        # mark due earlier is another block's or false, and the round waits
+        # for the track's true mark, which replaces it.
+        settled = []
+        for t in range(16):
+            offset = wrap10(self.due_q[t] - self.vote_due)
+            if not self.aligned_q[t]:
+                settled.append(found[t])
+            elif found[t]:
+                settled.append(int(self.vote_valid and wrap10(offset + MEMBER_TOL) < 512 + MEMBER_TOL))
+            else:
+                settled.append(int(self.vote_valid and PASSED_TOL < offset < 512))
+        all_found = all(settled[t] or not expected[t] for t in range(16))
+        round_open = any(found) and self.holdoff == 0
+        close = int(round_open and (all_found or self.round_age == ROUND_LIMIT))
+
+        # A close that fewer than half of the expected aligned tracks agree
+        # with makes no start, and the round goes on until they do or the
+        # flags expire.
+        expected_aligned = sum(1 for t in range(16) if self.en_q[t] and not self.drop_q[t]
+                               and self.aligned_q[t])
+        if any_aligned:
+            go = int(close and 2 * vote_count >= expected_aligned)
+        else:
+            go = int(close and expected_aligned == 0)
+
+        # start position without an aligned mark, the latest due
+        cands = [(found[t], wrap10(self.due_q[t] - self.read_count), self.due_q[t]) for t in range(16)]
         best = [pick(pick(cands[4 * p], cands[4 * p + 1]), pick(cands[4 * p + 2], cands[4 * p + 3]))
                 for p in range(4)]
         top = pick(pick(self.part[0], self.part[1]), pick(self.part[2], self.part[3]))
-        start_pos = top[2]
 
         next_count = wrap10(self.read_count + 2)
         ready = True
+        counting = False
         for p in range(4):
             have = dsk_have[p]
             ahead = wrap10(have - next_count)
             ready = ready and ((have >> 10) or not (ahead & 0x200))
-        cadence = int(self.reading and ready)
+            counting = counting or not (have >> 10)
+        cadence = int(self.reading and ready and counting)
 
         # registers
         self.dsk_start = self.go_q
-        self.dsk_pos = start_pos
+        self.dsk_pos = self.vote_due if self.use_vote else top[2]
         self.dsk_cadence = cadence
         if cadence:
             self.read_count = next_count
@@ -417,14 +514,18 @@ class Ctrl:
         if self.started and holdoff == 1:
             self.reading = 1
         self.go_q = go
+        self.use_vote = int(any_aligned)
+        self.vote_valid = int(any_aligned)
+        self.vote_due = vote_due
         if go:
             self.started = 1
             self.holdoff = HOLDOFF
         elif holdoff:
             self.holdoff = holdoff - 1
-        self.round_age = self.round_age + 1 if (round_open and not go) else 0
+        self.round_age = self.round_age + 1 if (round_open and not close) else 0
         self.due_q = [m for part in dsk_mark for m in part]
         self.found_q = [f for part in dsk_found for f in part]
+        self.aligned_q = [a for part in dsk_aligned for a in part]
         self.en_q = list(trk_en)
         self.drop_q = list(trk_drop)
         self.lock_q = list(trk_lock)
@@ -449,11 +550,12 @@ class Deskew:
             ctrl = self.ctrl
             marks = [q.dsk_mark for q in self.quads]
             founds = [q.dsk_found for q in self.quads]
+            aligns = [q.dsk_aligned for q in self.quads]
             haves = [q.dsk_have for q in self.quads]
             start, pos, cadence = ctrl.dsk_start, ctrl.dsk_pos, ctrl.dsk_cadence
             for p, q in enumerate(self.quads):
                 q.half_edge(enable[4 * p:4 * p + 4], det_ready[p], start, pos, cadence)
-            ctrl.half_edge(marks, founds, haves, enable, drop, lock)
+            ctrl.half_edge(marks, founds, aligns, haves, enable, drop, lock)
         for p, q in enumerate(self.quads):
             for k in range(4):
                 q.fifos[k].smp_edge(*syms[4 * p + k])

@@ -21,6 +21,7 @@ module deskew_fifo (
   input  logic        start,
   input  logic [9:0]  start_pos,
   input  logic [9:0]  last_pos,
+  input  logic        late_window,
   input  logic        issue_word,
   input  logic        issue_prime,
   input  logic        rd_capture,
@@ -32,6 +33,8 @@ module deskew_fifo (
   output logic        counted,
   output logic        prime_need,
   output logic        found,
+  output logic        aligned,
+  output logic        ahead,
   output logic [9:0]  due,
   output logic        ovf_event,
   output logic        nomark_event,
@@ -145,7 +148,6 @@ module deskew_fifo (
 
   logic [9:0] read_pos;
   logic       run;
-  logic       aligned;
   logic       mark_seen;
   logic [9:0] mark_pos;
   logic       skip_seen;
@@ -180,8 +182,15 @@ module deskew_fifo (
   // about when the start arrives, 16 symbols ahead of what is written now,
   // so that it holds the common start back as little as possible.
   // Dropped symbols not yet passed still count, so that a recentre
-  // leaves the due position where it was.
-  assign due = aligned ? (mark_pos + 10'(drop_count) - read_pos + read_count) : (read_ahead - age_limited - 10'd16);
+  // leaves the due position where it was. An aligned track without a mark
+  // reports the due of a mark written now, which tells the spine when its
+  // mark of the round can no longer come.
+  logic [9:0] due_mark;
+  logic [9:0] due_written;
+
+  assign due_mark    = mark_pos + 10'(drop_count) - read_pos + read_count;
+  assign due_written = wr_count + 10'(drop_count) - read_pos + read_count;
+  assign due         = aligned ? (found ? due_mark : due_written) : (read_ahead - age_limited - 10'd16);
 
   // Dropped symbols
   // The pair read at drop_pos - 1 or drop_pos repeats its earlier symbol
@@ -198,6 +207,8 @@ module deskew_fifo (
   assign drop_expired = drop_age[9:6] == 4'b1001;
 
   // start positions
+  // A start aligns at its own position, a late mark at the last start's.
+  logic [9:0] reference;
   logic [9:0] aligned_base;
   logic [9:0] early_base;
   logic [9:0] early_lead;
@@ -208,53 +219,87 @@ module deskew_fifo (
 
   // aligned_base holds for the symbols after the drop, early_base for
   // those before it, where the start leaves the read position.
-  assign aligned_base = mark_pos - start_pos + read_count;
+  assign reference    = start ? start_pos : last_pos;
+  assign aligned_base = mark_pos - reference + read_count;
   assign early_base   = aligned_base + 10'(drop_count);
   assign early_lead   = drop_pos - early_base;
   assign keep_drop    = (drop_count != 2'd0) & ~early_lead[9];
   assign still        = run & (early_base == read_pos);
   assign start_base   = keep_drop ? early_base : aligned_base;
   assign nomark_base  = wr_count - read_lag;
-  assign prime_need   = start & found & enable & ~still & start_base[0];
 
   // events
   logic found_expired;
 
   assign found_expired = mark_age[9:6] == 4'b1001;
-  assign ovf_event     = run & enable & fill_high;
+  assign ovf_event     = run & enable & fill_high & ~ahead;
 
+  // An aligned track takes a start with its mark only when the mark is due
+  // within 8 symbols of the start position, or when it was off at the start
+  // before as well. A mark of another block or a false mark then moves no
+  // track, and a track whose base is wrong is realigned at its second start.
+  logic [9:0] member_offset;
+  logic       member;
+  logic       suspect;
+  logic       take;
   logic       moving;
   logic       repeat_now;
   logic [9:0] step;
   logic [9:0] advance;
 
-  assign moving     = start & found & ~still;
-  assign repeat_now = issue_word & run & drop_here & ~moving;
+  assign member_offset = due_mark - start_pos + 10'd8;
+  assign member        = member_offset <= 10'd16;
+  assign take          = start & found & (~aligned | member | suspect);
+
+  // A member never moves back past a drop that its reads have passed,
+  // which would leave it one symbol off up to that drop.
+  logic [9:0] move_back;
+  logic [9:0] drop_behind;
+  logic       held;
+
+  assign move_back   = read_pos - start_base;
+  assign drop_behind = read_pos - drop_pos;
+  assign held        = aligned & member & (drop_count == 2'd0) & (move_back != 10'd0) & (move_back <= 10'd8)
+                     & (drop_behind < move_back);
+  assign moving      = take & ~still & ~held;
+  assign repeat_now    = issue_word & run & drop_here & ~moving;
   assign step       = issue_word ? 10'd2 : 10'd0;
   assign advance    = repeat_now ? 10'd1 : step;
 
   // Marks after the start
   // A track that missed the last start and then finds a mark exactly at
   // the position of that start is already aligned for the block. The mark
-  // must not open a round of its own, which would run into the next
-  // block's marks, so it is checked one cycle later and dropped. A start
-  // in the cycle of the check is checked against its own position, and a
-  // mark that does not match it is dropped too, because it belongs to the
-  // block of that start and would move the track at the next one.
+  // must not open a round of its own, so it is checked one cycle later and
+  // dropped. A start in the cycle of the check is checked against its own
+  // position, and a mark that does not match it is dropped too, because it
+  // belongs to the block of that start and would move the track at the
+  // next one. The check is open only in the late window after the start,
+  // because at a block period of 1024 symbols the next block's mark is due
+  // at the same position.
   logic       missed;
   logic       late_mark;
   logic       capture;
   logic       late_capture;
-  logic [9:0] check_pos;
   logic       confirmed;
   logic       late_start;
 
   assign capture      = mark_toggle != mark_seen;
-  assign late_capture = capture & (missed | (start & ~found));
-  assign check_pos    = start ? start_pos : last_pos;
-  assign confirmed    = run & aligned & (due == check_pos);
+  assign late_capture = capture & (missed | (start & ~take));
+  assign confirmed    = run & aligned & (due_mark == reference);
   assign late_start   = start & late_mark & confirmed;
-  assign nomark_event = start & enable & ~found & ~late_start;
+  assign nomark_event = start & enable & ~take & ~late_start;
+  assign prime_need   = moving & enable & start_base[0];
+
+  // A fresh mark that leaves the read position ahead of the write count
+  // holds the reads until the data is written. An old one is behind. The
+  // mark can lie a pair ahead of the written count.
+  logic [9:0] start_fill;
+  logic [9:0] fresh_age;
+  logic       ahead_set;
+
+  assign start_fill = wr_count - start_base;
+  assign fresh_age  = mark_age + 10'd16;
+  assign ahead_set  = start_fill[9] & (fresh_age < 10'd144);
 
   // Mark position, clocked when a new mark is taken over only
   logic clk_mark_pos;
@@ -286,6 +331,8 @@ module deskew_fifo (
       drop_count <= '0;
       missed     <= 1'b0;
       late_mark  <= 1'b0;
+      suspect    <= 1'b0;
+      ahead      <= 1'b0;
     end else begin
       mark_seen  <= mark_toggle;
       skip_seen  <= skip_toggle;
@@ -312,8 +359,22 @@ module deskew_fifo (
       end
       if (capture | ~enable) begin
         missed <= 1'b0;
-      end else if (start & ~found & ~late_start) begin
+      end else if (start & ~take & ~late_start) begin
         missed <= 1'b1;
+      end else if (~late_window) begin
+        missed <= 1'b0;
+      end
+      if (~enable | take) begin
+        suspect <= 1'b0;
+      end else if (start & found) begin
+        suspect <= 1'b1;
+      end
+      if (~enable) begin
+        ahead <= 1'b0;
+      end else if (moving) begin
+        ahead <= ahead_set;
+      end else if (~fill[9]) begin
+        ahead <= 1'b0;
       end
 
       // alignment
@@ -325,10 +386,10 @@ module deskew_fifo (
         run      <= 1'b1;
         aligned  <= 1'b1;
         read_pos <= start_base + step;
-      end else if (start & found) begin
+      end else if (take) begin
         aligned  <= 1'b1;
         read_pos <= read_pos + advance;
-      end else if (fill_high & run) begin
+      end else if (fill_high & run & ~ahead) begin
         run      <= 1'b0;
         aligned  <= 1'b0;
         read_pos <= read_pos + advance;

@@ -9,6 +9,7 @@ module dsk_ctrl (
 
   input  logic [159:0] dsk_mark,
   input  logic [15:0]  dsk_found,
+  input  logic [15:0]  dsk_aligned,
   input  logic [43:0]  dsk_have,
   input  logic [15:0]  trk_en,
   input  logic [15:0]  trk_drop,
@@ -25,60 +26,161 @@ module dsk_ctrl (
 
   logic [159:0] due_q;
   logic [15:0]  found_q;
+  logic [15:0]  aligned_q;
   logic [15:0]  en_q;
   logic [15:0]  drop_q;
   logic [15:0]  lock_q;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      due_q   <= '0;
-      found_q <= '0;
-      en_q    <= '0;
-      drop_q  <= '0;
-      lock_q  <= '0;
+      due_q     <= '0;
+      found_q   <= '0;
+      aligned_q <= '0;
+      en_q      <= '0;
+      drop_q    <= '0;
+      lock_q    <= '0;
     end else begin
-      due_q   <= dsk_mark;
-      found_q <= dsk_found;
-      en_q    <= trk_en;
-      drop_q  <= trk_drop;
-      lock_q  <= trk_lock;
+      due_q     <= dsk_mark;
+      found_q   <= dsk_found;
+      aligned_q <= dsk_aligned;
+      en_q      <= trk_en;
+      drop_q    <= trk_drop;
+      lock_q    <= trk_lock;
     end
   end
+
+  // ==========================================================================
+  // Round vote
+  // ==========================================================================
+
+  // Two candidates, the due of the first aligned found track and the first
+  // aligned due that differs from it, are each counted over the aligned
+  // found tracks, and the one with more votes is the round's due. One
+  // track's mark of another block, or a false mark, then sets no start.
+  logic [15:0] aligned_found;
+  logic        any_aligned;
+  logic [9:0]  due_a;
+  logic [9:0]  due_b;
+  logic [15:0] differs;
+  logic [4:0]  count_a;
+  logic [4:0]  count_b;
+  logic [9:0]  vote_due;
+  logic [4:0]  vote_count;
+  logic [4:0]  expected_aligned;
+
+  assign aligned_found = found_q & aligned_q;
+  assign any_aligned   = aligned_found != 16'h0000;
+
+  always_comb begin
+    due_a = '0;
+    for (int t = 15; t >= 0; t--) begin
+      if (aligned_found[t]) begin
+        due_a = due_q[10*t +: 10];
+      end
+    end
+  end
+
+  always_comb begin
+    due_b = '0;
+    for (int t = 0; t < 16; t++) begin
+      differs[t] = aligned_found[t] & (due_q[10*t +: 10] != due_a);
+    end
+    for (int t = 15; t >= 0; t--) begin
+      if (differs[t]) begin
+        due_b = due_q[10*t +: 10];
+      end
+    end
+  end
+
+  always_comb begin
+    count_a          = '0;
+    count_b          = '0;
+    expected_aligned = '0;
+    for (int t = 0; t < 16; t++) begin
+      count_a          = count_a + {4'd0, aligned_found[t] & ~differs[t]};
+      count_b          = count_b + {4'd0, differs[t] & (due_q[10*t +: 10] == due_b)};
+      expected_aligned = expected_aligned + {4'd0, en_q[t] & ~drop_q[t] & aligned_q[t]};
+    end
+  end
+
+  assign vote_due   = (count_b > count_a) ? due_b : due_a;
+  assign vote_count = (count_b > count_a) ? count_b : count_a;
 
   // ==========================================================================
   // Start round
   // ==========================================================================
 
-  logic [9:0] read_count;
-  logic       started;
-  logic       reading;
-  logic [2:0] holdoff;
-  logic [7:0] round_age;
-  logic       go;
-  logic       go_q;
+  logic [9:0]  read_count;
+  logic        started;
+  logic        reading;
+  logic [2:0]  holdoff;
+  logic [7:0]  round_age;
+  logic        vote_valid;
+  logic [9:0]  vote_due_q;
+  logic        go_q;
+  logic        use_vote;
 
   logic [15:0] expected;
+  logic [15:0] settled;
   logic        all_found;
   logic        round_open;
+  logic        close;
+  logic        go;
 
-  // Before the first start every enabled track is waited for, because no
-  // track is locked until its first mark.
-  assign expected   = en_q & ~drop_q & (lock_q | {16{~started}});
-  assign all_found  = (found_q | ~expected) == 16'hFFFF;
+  // A track that is not aligned is waited for even without lock, so that
+  // it is aligned by its first mark. No track is locked before that mark.
+  assign expected = en_q & ~drop_q & (lock_q | ~aligned_q);
+
+  // Against the round's due of the cycle before, an aligned track is
+  // settled when its mark is due within 8 symbols of it or later, or when,
+  // without a mark, its writes have passed it by more than 16 symbols,
+  // because its mark of this block can no longer come. A mark due earlier
+  // is another block's or false, and the round waits for the track's true
+  // mark, which replaces it.
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      logic [9:0] offset;
+      logic [9:0] shifted;
+      offset  = due_q[10*t +: 10] - vote_due_q;
+      shifted = offset + 10'd8;
+      if (!aligned_q[t]) begin
+        settled[t] = found_q[t];
+      end else if (found_q[t]) begin
+        settled[t] = vote_valid & (shifted < 10'd520);
+      end else begin
+        settled[t] = vote_valid & ~offset[9] & (offset > 10'd16);
+      end
+    end
+  end
+
+  assign all_found  = (settled | ~expected) == 16'hFFFF;
   assign round_open = (found_q != 16'h0000) & (holdoff == 3'd0);
-  assign go         = round_open & (all_found | (round_age == 8'd255));
+  assign close      = round_open & (all_found | (round_age == 8'd255));
+
+  // A close that fewer than half of the expected aligned tracks agree with
+  // makes no start, and the round goes on until they do or the flags
+  // expire, so that a lone late or false mark sets no start. Without an
+  // aligned mark a start is made only while no track is aligned.
+  assign go = close & (any_aligned ? ({vote_count, 1'b0} >= {1'b0, expected_aligned})
+                                   : (expected_aligned == 5'd0));
 
   // Found flags stay stale until the start has reached the partitions and
   // their cleared flags have come back, five cycles after go_q.
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      started   <= 1'b0;
-      reading   <= 1'b0;
-      holdoff   <= '0;
-      round_age <= '0;
-      go_q      <= 1'b0;
+      started    <= 1'b0;
+      reading    <= 1'b0;
+      holdoff    <= '0;
+      round_age  <= '0;
+      vote_valid <= 1'b0;
+      vote_due_q <= '0;
+      go_q       <= 1'b0;
+      use_vote   <= 1'b0;
     end else begin
-      go_q <= go;
+      go_q       <= go;
+      use_vote   <= any_aligned;
+      vote_valid <= any_aligned;
+      vote_due_q <= vote_due;
       if (go) begin
         started <= 1'b1;
         holdoff <= 3'd5;
@@ -88,7 +190,7 @@ module dsk_ctrl (
       if (started & (holdoff == 3'd1)) begin
         reading <= 1'b1;
       end
-      if (round_open & ~go) begin
+      if (round_open & ~close) begin
         round_age <= round_age + 8'd1;
       end else begin
         round_age <= '0;
@@ -97,7 +199,7 @@ module dsk_ctrl (
   end
 
   // ==========================================================================
-  // Start position
+  // Start position without an aligned mark
   // ==========================================================================
 
   // Latest due among the found tracks, as a signed distance from the read
@@ -152,7 +254,7 @@ module dsk_ctrl (
   logic [9:0] start_pos;
 
   assign top_best  = pick(pick(part_q[0], part_q[1]), pick(part_q[2], part_q[3]));
-  assign start_pos = top_best.due;
+  assign start_pos = use_vote ? vote_due_q : top_best.due;
 
   // ==========================================================================
   // Cadence
@@ -172,7 +274,12 @@ module dsk_ctrl (
     end
   end
 
-  assign cadence = reading & (data_ready == 4'b1111);
+  // With no track counted in any partition the reads stop, so that owed
+  // words drain in the cycles without a cadence.
+  logic none_counted;
+
+  assign none_counted = dsk_have[10] & dsk_have[21] & dsk_have[32] & dsk_have[43];
+  assign cadence  = reading & (data_ready == 4'b1111) & ~none_counted;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin

@@ -13,11 +13,13 @@ module dsk_read (
   input  logic        det_ready,
   input  logic [39:0] fill,
   input  logic [3:0]  counted,
+  input  logic [3:0]  ahead,
   input  logic [3:0]  prime_need,
 
   output logic [9:0]  read_count,
   output logic [9:0]  read_lag,
   output logic [9:0]  last_pos,
+  output logic        late_window,
   output logic        issue_word,
   output logic        issue_prime,
   output logic        rd_capture,
@@ -45,16 +47,21 @@ module dsk_read (
   assign read_lag  = {lag_pairs[8:0], 1'b0};
 
   // A counted track without a complete pair holds every read. A fill of
-  // 960 and above is a read position ahead of the write count, left by a
-  // start or by reads that went on while the track was in dropout, so it
-  // holds the reads as well.
+  // 960 and above, or a track that a start left ahead of its write count,
+  // is a read position ahead of the data, so it holds the reads as well.
   logic [3:0] starved;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      starved[k] = counted[k] & ((fill[10*k +: 10] < 10'd2) | (fill[10*k + 6 +: 4] == 4'hF));
+      starved[k] = counted[k] & ((fill[10*k +: 10] < 10'd2) | (fill[10*k + 6 +: 4] == 4'hF) | ahead[k]);
     end
   end
+
+  // Marks of a block come at most 240 cycles after its start, so a mark
+  // after a missed start is checked only in that window.
+  logic [7:0] since_start;
+
+  assign late_window = since_start < 8'd240;
 
   // --------------------------------------------------------------------------
   // Issue
@@ -95,6 +102,7 @@ module dsk_read (
       rd_word       <= 1'b0;
       out_valid     <= 1'b0;
       skid_valid    <= 1'b0;
+      since_start   <= 8'hFF;
     end else begin
       if (cadence & ~issue_word & (owed != 9'h1FF)) begin
         owed <= owed + 9'd1;
@@ -104,10 +112,13 @@ module dsk_read (
 
       // start position of the last start, for marks found after it
       if (start) begin
-        last_pos <= start_pos;
+        last_pos    <= start_pos;
+        since_start <= '0;
+      end else if (since_start != 8'hFF) begin
+        since_start <= since_start + 8'd1;
       end
 
-      prime_pending <= (prime_pending & ~issue_prime) | (start & (prime_need != 4'b0000));
+      prime_pending <= (prime_pending & ~issue_prime) | (prime_need != 4'b0000);
 
       if (issue_word) begin
         read_count <= read_count + 10'd2;

@@ -32,6 +32,7 @@ module mtr_quad #(
   output logic [39:0] dsk_mark,
   output logic [10:0] dsk_have,
   output logic [3:0]  dsk_found,
+  output logic [3:0]  dsk_aligned,
   input  logic        dsk_start,
   input  logic [9:0]  dsk_pos,
   input  logic        dsk_cadence,
@@ -133,6 +134,7 @@ module mtr_quad #(
   logic [9:0]  read_count;
   logic [9:0]  read_lag;
   logic [9:0]  last_pos;
+  logic        late_window;
   logic        issue_word;
   logic        issue_prime;
   logic        rd_capture;
@@ -146,6 +148,8 @@ module mtr_quad #(
   logic [3:0]  counted;
   logic [3:0]  prime_need;
   logic [3:0]  found;
+  logic [3:0]  aligned;
+  logic [3:0]  ahead;
   logic [39:0] due;
   logic [3:0]  ovf_event;
   logic [3:0]  nomark_event;
@@ -197,6 +201,7 @@ module mtr_quad #(
       .start         (start_q),
       .start_pos     (start_pos_q),
       .last_pos      (last_pos),
+      .late_window   (late_window),
       .issue_word    (issue_word),
       .issue_prime   (issue_prime),
       .rd_capture    (rd_capture),
@@ -207,6 +212,8 @@ module mtr_quad #(
       .counted       (counted[k]),
       .prime_need    (prime_need[k]),
       .found         (found[k]),
+      .aligned       (aligned[k]),
+      .ahead         (ahead[k]),
       .due           (due[10*k +: 10]),
       .ovf_event     (ovf_event[k]),
       .nomark_event  (nomark_event[k]),
@@ -228,10 +235,12 @@ module mtr_quad #(
     .det_ready     (det_ready),
     .fill          (fill),
     .counted       (counted),
+    .ahead         (ahead),
     .prime_need    (prime_need),
     .read_count    (read_count),
     .read_lag      (read_lag),
     .last_pos      (last_pos),
+    .late_window   (late_window),
     .issue_word    (issue_word),
     .issue_prime   (issue_prime),
     .rd_capture    (rd_capture),
@@ -248,13 +257,15 @@ module mtr_quad #(
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      dsk_mark  <= '0;
-      dsk_have  <= 11'h400;
-      dsk_found <= '0;
+      dsk_mark    <= '0;
+      dsk_have    <= 11'h400;
+      dsk_found   <= '0;
+      dsk_aligned <= '0;
     end else begin
-      dsk_mark  <= due;
-      dsk_have  <= have;
-      dsk_found <= found;
+      dsk_mark    <= due;
+      dsk_have    <= have;
+      dsk_found   <= found;
+      dsk_aligned <= aligned;
     end
   end
 

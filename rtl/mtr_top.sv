@@ -99,6 +99,7 @@ module mtr_top (
   logic [159:0] dsk_mark;
   logic [43:0]  dsk_have;
   logic [15:0]  dsk_found;
+  logic [15:0]  dsk_aligned;
   logic [3:0]   dsk_start;
   logic [39:0]  dsk_pos;
   logic [3:0]   dsk_cadence;
@@ -151,6 +152,7 @@ module mtr_top (
     .dsk_mark      (dsk_mark[39:0]),
     .dsk_have      (dsk_have[10:0]),
     .dsk_found     (dsk_found[3:0]),
+    .dsk_aligned   (dsk_aligned[3:0]),
     .dsk_start     (dsk_start[0]),
     .dsk_pos       (dsk_pos[9:0]),
     .dsk_cadence   (dsk_cadence[0]),
@@ -192,6 +194,7 @@ module mtr_top (
     .dsk_mark      (dsk_mark[79:40]),
     .dsk_have      (dsk_have[21:11]),
     .dsk_found     (dsk_found[7:4]),
+    .dsk_aligned   (dsk_aligned[7:4]),
     .dsk_start     (dsk_start[1]),
     .dsk_pos       (dsk_pos[19:10]),
     .dsk_cadence   (dsk_cadence[1]),
@@ -233,6 +236,7 @@ module mtr_top (
     .dsk_mark      (dsk_mark[119:80]),
     .dsk_have      (dsk_have[32:22]),
     .dsk_found     (dsk_found[11:8]),
+    .dsk_aligned   (dsk_aligned[11:8]),
     .dsk_start     (dsk_start[2]),
     .dsk_pos       (dsk_pos[29:20]),
     .dsk_cadence   (dsk_cadence[2]),
@@ -274,6 +278,7 @@ module mtr_top (
     .dsk_mark      (dsk_mark[159:120]),
     .dsk_have      (dsk_have[43:33]),
     .dsk_found     (dsk_found[15:12]),
+    .dsk_aligned   (dsk_aligned[15:12]),
     .dsk_start     (dsk_start[3]),
     .dsk_pos       (dsk_pos[39:30]),
     .dsk_cadence   (dsk_cadence[3]),
@@ -369,6 +374,7 @@ module mtr_top (
     .rst_half_n  (rst_half_n),
     .dsk_mark    (dsk_mark),
     .dsk_found   (dsk_found),
+    .dsk_aligned (dsk_aligned),
     .dsk_have    (dsk_have),
     .trk_en      (cfg_track_en),
     .trk_drop    (sts_drop),

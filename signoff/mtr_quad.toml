@@ -60,7 +60,7 @@ modes      = ["func"]
 input_pct  = [0, 50]
 
 [[timing.port]]
-name       = ["loop_err*", "loop_act*", "det_data*", "det_valid", "dsk_mark*", "dsk_have*", "dsk_found*", "blk_*", "sts_*"]
+name       = ["loop_err*", "loop_act*", "det_data*", "det_valid", "dsk_mark*", "dsk_have*", "dsk_found*", "dsk_aligned*", "blk_*", "sts_*"]
 modes      = ["func"]
 output_pct = [0, 70]
 

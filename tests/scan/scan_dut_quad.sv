@@ -35,6 +35,7 @@ module scan_dut (
     .dsk_mark      (),
     .dsk_have      (),
     .dsk_found     (),
+    .dsk_aligned   (),
     .dsk_start     (1'b0),
     .dsk_pos       (10'd0),
     .dsk_cadence   (1'b0),

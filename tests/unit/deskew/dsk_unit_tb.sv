@@ -53,6 +53,7 @@ module dsk_unit_tb;
   logic [159:0] dsk_mark;
   logic [43:0]  dsk_have;
   logic [15:0]  dsk_found;
+  logic [15:0]  dsk_aligned;
   logic [3:0]   dsk_start;
   logic [39:0]  dsk_pos;
   logic [3:0]   dsk_cadence;
@@ -82,6 +83,7 @@ module dsk_unit_tb;
     logic [9:0]  read_count;
     logic [9:0]  read_lag;
     logic [9:0]  last_pos;
+    logic        late_window;
     logic        issue_word;
     logic        issue_prime;
     logic        rd_capture;
@@ -93,6 +95,8 @@ module dsk_unit_tb;
     logic [3:0]  counted;
     logic [3:0]  prime_need;
     logic [3:0]  found;
+    logic [3:0]  aligned;
+    logic [3:0]  ahead;
     logic [39:0] due;
 
     for (genvar k = 0; k < 4; k++) begin : g_fifo
@@ -114,6 +118,7 @@ module dsk_unit_tb;
         .start         (start_q),
         .start_pos     (start_pos_q),
         .last_pos      (last_pos),
+        .late_window   (late_window),
         .issue_word    (issue_word),
         .issue_prime   (issue_prime),
         .rd_capture    (rd_capture),
@@ -124,6 +129,8 @@ module dsk_unit_tb;
         .counted       (counted[k]),
         .prime_need    (prime_need[k]),
         .found         (found[k]),
+        .aligned       (aligned[k]),
+        .ahead         (ahead[k]),
         .due           (due[10*k +: 10]),
         .ovf_event     (ovf_event[T]),
         .nomark_event  (nomark_event[T]),
@@ -140,10 +147,12 @@ module dsk_unit_tb;
       .det_ready     (det_ready[p]),
       .fill          (fill),
       .counted       (counted),
+      .ahead         (ahead),
       .prime_need    (prime_need),
       .read_count    (read_count),
       .read_lag      (read_lag),
       .last_pos      (last_pos),
+      .late_window   (late_window),
       .issue_word    (issue_word),
       .issue_prime   (issue_prime),
       .rd_capture    (rd_capture),
@@ -159,10 +168,12 @@ module dsk_unit_tb;
         dsk_mark[40*p +: 40] <= '0;
         dsk_have[11*p +: 11] <= 11'h400;
         dsk_found[4*p +: 4]  <= '0;
+        dsk_aligned[4*p +: 4] <= '0;
       end else begin
         dsk_mark[40*p +: 40] <= due;
         dsk_have[11*p +: 11] <= have;
         dsk_found[4*p +: 4]  <= found;
+        dsk_aligned[4*p +: 4] <= aligned;
       end
     end
 
@@ -173,6 +184,7 @@ module dsk_unit_tb;
     .rst_half_n  (rst_n),
     .dsk_mark    (dsk_mark),
     .dsk_found   (dsk_found),
+    .dsk_aligned (dsk_aligned),
     .dsk_have    (dsk_have),
     .trk_en      (enable),
     .trk_drop    (drop),

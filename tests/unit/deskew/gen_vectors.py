@@ -75,6 +75,8 @@ class Scenario:
         self.last_block = 0
         # block from whose start on a track's lane must be aligned
         self.lanes_from = {}
+        # half cycles after that start before the check begins
+        self.lanes_after = {}
         # half cycles of det_ready low on every port, starts needed after it
         self.stall_all = None
         self.starts_after = 0
@@ -230,7 +232,7 @@ def check(scn, trace, expect_ovf=False, moves=False):
                 continue
             transfers[p] += 1
             if transfers[p] == 1:
-                fails += first_word(h, p, r, first)
+                fails += first_word(h, p, r, first, scn.exempt.get(h // 64, ()))
             low = {}
             for k in range(4):
                 t = 4 * p + k
@@ -295,7 +297,7 @@ def settle(scn, trace, starts):
     for t, block in scn.lanes_from.items():
         at = [h for h, b in starts if b == block]
         if at:
-            strict[t] = at[0] + SETTLE
+            strict[t] = at[0] + SETTLE + scn.lanes_after.get(t, 0)
         else:
             fails.append(f"track {t}: no start of block {block}")
     steady = never
@@ -362,13 +364,13 @@ def events(scn, trace, starts, steady, transfers):
     return fails
 
 
-def first_word(h, p, r, first):
+def first_word(h, p, r, first, exempt=()):
     """The first word of every partition carries consecutive symbols and
     the same symbol index on every aligned, enabled track."""
     fails = []
     for k in range(4):
         t = 4 * p + k
-        if not (r["aligned"][t] and r["enable"][t]):
+        if not (r["aligned"][t] and r["enable"][t]) or t in exempt:
             continue
         value = r["data"][p][k]
         first[t] = value & 0xFF
@@ -538,6 +540,76 @@ def case_firstdrop():
     return scn, {}
 
 
+def case_firstlate():
+    """As firstmiss, with the other tracks at 0 to 260, so that track 5 lies
+    214 samples after the latest of them.  The block-1 round waits for it,
+    although it has no lock, because it is not aligned.  It takes that
+    start with its mark, ahead of its write count by far more than 64
+    symbols, and the reads wait for its data.  Track 5 must raise NOMARK at
+    the block-0 start alone, no other track raises it, nothing overflows,
+    and track 5 is aligned and non-zero from the block-1 start on."""
+    scn = first_mark("firstlate")
+    scn.skews = [scn.rng.randrange(0, 261) for _ in range(16)]
+    scn.skews[0] = 0
+    scn.skews[9] = 260
+    scn.skews[5] = 474
+    scn.missing = {5: {0}}
+    scn.nomarks = {0: {5}}
+    return scn, {}
+
+
+def case_falsefirst():
+    """As firstmiss, with a false first-data flag on track 5 40 symbols after
+    the place of its missing block-0 mark.  The first start takes that flag
+    as the track's mark, so track 5 is aligned 40 symbols off.  At the
+    block-1 start its true mark is found off and it keeps its base, at the
+    block-2 start it is off again and takes the start.  Track 5 must raise
+    NOMARK at the block-1 start alone, no other track raises it, nothing
+    overflows, and track 5 is aligned and non-zero from the block-2 start
+    on."""
+    scn = first_mark("falsefirst")
+    scn.missing = {5: {0}}
+    scn.false_marks = {5: {PREAMBLE + MARK_LEN + 40}}
+    scn.nomarks = {1: {5}}
+    scn.lanes_from[5] = 2
+    # the track is off until the block-2 start
+    for slot in range(23):
+        scn.exempt[slot] = (5,)
+    return scn, {}
+
+
+def case_silentup():
+    """Rate 1.0 and BLK_LEN 512.  Tracks 3, 6, 9 and 12 are in dropout and
+    give no mark until cycle 6000, so they are never aligned and never
+    locked, and det_ready is low in two of every three cycles on every port
+    around the marks of the next two blocks.  Their first marks after that
+    are found, with or after a start, and each of them lines up at a later
+    start with a mark of its own.  No other track raises NOMARK or moves,
+    nothing overflows, and the four tracks are aligned and non-zero from the
+    block-12 start on."""
+    scn = Scenario("silentup", 16000, blk_len=512, seed=3)
+    scn.skews = [scn.rng.randrange(0, 61) for _ in range(16)]
+    scn.skews[5] = 130
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    silent = (3, 6, 9, 12)
+    for t in silent:
+        scn.missing[t] = {b for b in range(40) if b * period + scn.skews[t] < 6000}
+        scn.set_range(scn.drop, 0, 6000, t, 1)
+    first = 6000 // period + 1
+    for block in (first, first + 1):
+        mark = block * period + 30
+        for c in range(mark - 60, mark + 200, 6):
+            for p in range(4):
+                scn.set_range(scn.ready, c, c + 4, p, 0)
+    scn.nomarks = {b: set(silent) for b in range(first)}
+    scn.nomark_may = {b: set(silent) for b in range(first, first + 2)}
+    scn.last_block = 20
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    for t in silent:
+        scn.lanes_from[t] = first + 2
+    return scn, {}
+
+
 def false_mark(name, data):
     scn = Scenario(name, 9000, blk_len=1024, seed=23)
     scn.skews = [scn.rng.randrange(140, 341) for _ in range(16)]
@@ -641,7 +713,7 @@ def main():
     global STALL_BUDGET
     out = sys.argv[1]
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
-                            "stall", "earlymiss", "firstmiss", "firstdrop", "falsemark", "falselate",
+                            "stall", "earlymiss", "firstmiss", "firstdrop", "firstlate", "falsefirst", "silentup", "falsemark", "falselate",
                             "stallall", "period1024"]
     os.makedirs(out, exist_ok=True)
     cases = []

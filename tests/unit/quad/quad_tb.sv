@@ -60,6 +60,7 @@ module quad_tb;
   logic [39:0] dsk_mark;
   logic [10:0] dsk_have;
   logic [3:0]  dsk_found;
+  logic [3:0]  dsk_aligned;
   logic        dsk_start;
   logic [9:0]  dsk_pos;
   logic        dsk_cadence;
@@ -98,6 +99,7 @@ module quad_tb;
     .dsk_mark      (dsk_mark),
     .dsk_have      (dsk_have),
     .dsk_found     (dsk_found),
+    .dsk_aligned   (dsk_aligned),
     .dsk_start     (dsk_start),
     .dsk_pos       (dsk_pos),
     .dsk_cadence   (dsk_cadence),
