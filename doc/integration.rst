@@ -287,11 +287,10 @@ unknown bit.
 ============
 
 ``wbus_out`` is ``wbus_in`` delayed by exactly two ``clk_bus`` cycles. Both
-stages are cleared by ``bus_rst_n`` and by nothing else. Stage 1 is planned
-at the north end of the spine and stage 2 at the south end (Samburu-MTR
-Spine Control Units, section 5).
-The bounding boxes of the flip-flops of both stages as placed in run t11
-are given below, in um (pin report).
+stages are cleared by ``bus_rst_n`` and by nothing else. Their placement and
+the output budget of ``wbus_out`` are given in Samburu-MTR Spine Control
+Units, section 5. The bounding boxes of the flip-flops of both stages as
+placed in run t11 are given below, in um (pin report).
 
 ======= =========== ============ ============ ============ ============
 Stage   Flip-flops  West         South        East         North
@@ -300,11 +299,8 @@ Stage   Flip-flops  West         South        East         North
 2       146         1401.60      2324.70      1671.36      2536.38
 ======= =========== ============ ============ ============ ============
 
-In run t11 both stages therefore stand at the north end, and the route from
-stage 2 to ``wbus_out`` on the south edge crosses the die inside the block.
-It meets the 6.0 ns that the output budget leaves of the ``clk_bus`` period
-with 2.432 ns of slack at the slow corner (run t11), so the chip may use the
-budgets of section 6 as they stand.
+The route from stage 2 to ``wbus_out`` crosses the die inside the block, and
+the chip may use the budgets of section 6 as they stand.
 
 9. Hand-off views
 =================

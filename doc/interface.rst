@@ -184,11 +184,11 @@ Addr  Name           Access Reset    Content
 0x09  OFF_CLAMP      RW     0x0800   largest offset step per apply, 12 fraction bits, values above 0x0BFF act as 0x0BFF
 0x0A  LOCK_THR       RW     0x0030   loop lock threshold on the mean error magnitude
 0x10  LOCK           RO     0x0000   sync lock, bit t for track t
-0x11  DROP           RO     0x0000   dropout, bit t for track t
+0x11  DROP           RO     0xFFFF   dropout, bit t for track t
 0x12  OVF            W1C    0x0000   FIFO overflow seen, bit t for track t
 0x13  STUFF_OVF      W1C    0x0000   stuff beyond the slack seen, bit t for track t
 0x14  NOMARK         W1C    0x0000   start taken without this track's mark, bit t for track t
-0x15  SOLVE          RO     0x0000   bit 0 slope held, bit 1 too few tracks, bits 15:8 solve count
+0x15  SOLVE          RO     0x0000   bit 0 slope held, bit 1 too few tracks, bits 15:8 count of the solves that applied offsets (one per ``srv_update``), modulo 256, a round with fewer than two fitted tracks not counted
 0x16  FREQ           RO     0x0000   loop integrator, most significant 16 bits
 0x17  FIT_OFFSET     RO     0x0000   intercept of the last fit
 0x18  FIT_SLOPE      RO     0x0000   slope of the last fit
@@ -240,7 +240,7 @@ Case                                    Outcome
 KP or KI write while the loop runs      each loop update uses the gains stored at its edge, so updates between a write of KP and a write of KI use one new and one old gain
 CTRL bit 0 cleared while the loop runs  the scaled error is forced to zero, so the integrator and FREQ hold their value
 TRACK_EN write while a round is open    a track disabled before the round closes is left out of its fit, and a locked track enabled during the round is waited for until the round closes, at the latest 128 ``clk_qtr`` cycles after the round's first block end
-BLK_LEN write while a block runs        the solver takes BLK_LEN when a round closes and each track at its next sync mark, so a block in progress keeps its length
+BLK_LEN write while a block runs        the solver takes BLK_LEN when a round closes and each track at its next sync mark, so a block in progress keeps its length, but the lock time-out compares its count with BLK_LEN as it stands, so lowering BLK_LEN during a block can clear a track's lock before its next mark, and the solver's and the deskew rounds of that block then do not wait for that track
 SLOPE_THR write during a solve          the solve compares its fit with SLOPE_THR within 12 ``clk_qtr`` cycles of the round's close and SOLVE bit 0 repeats the comparison at the apply, so a write during a solve may act on it or not and SOLVE bit 0 can differ from the decision made (write SLOPE_THR with CTRL bit 1 low)
 OFF_CLAMP write during a solve          the offset steps are clamped four tracks a cycle, tracks 0 to 3 first, in the 13th to 16th ``clk_qtr`` cycles after the round's close, so a write in that window clamps the tracks stepped before it with the old value (write OFF_CLAMP with CTRL bit 1 low)
 ======================================= ====================================================================
@@ -254,7 +254,7 @@ One solve runs at a time, and its apply strobe reaches every track on the same
 ======================================= ====================================================================
 Case                                    Outcome
 ======================================= ====================================================================
-round closes while a solve runs         the round is held and captured in the cycle after the solve ends
+round closes while a solve runs         the round stays open and keeps collecting block ends, and it closes by the usual rule, with the expected set of that time, in the first cycle in which the solver is idle or later. A solve with fewer than two fitted tracks makes no apply and leaves the solver idle from the third cycle after its close
 new offsets while an apply is pending   cannot occur: the next offsets come from the next round, which needs another block end of every fitted track, at least 100 ``clk_qtr`` cycles after the strobe
 apply strobe and a skip or stuff        the offset step and the common-phase step of that cycle are added together, and one skip or stuff results, because their sum stays below one sample
 solver disabled during a round          the round is dropped and the offsets in effect are kept

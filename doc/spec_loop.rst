@@ -220,6 +220,12 @@ A 56, rate 1.00 to 0.95 over 3,000 cycles  tracked      729          0x0D8      
 A 56, rate 1.00, 4 tracks and 1 track      137, 67      707, 621     0          0.022 sample
 ========================================== ============ ============ ========== ===================
 
+A ramp of at most 0.1 of the sample rate over 10,000 cycles is tracked,
+except at amplitude 32 near a roll-off of 0.10 with a fine skew line of 0.02
+sample per track, where it slips (known miss). Steeper ramps are not
+supported, and a ramp of 0.05 over 3,000 cycles is tracked at amplitude 56
+but not at 48.6.
+
 Every tape phase at rate 1.00 settles within 610 cycles. The worst error
 includes the spread of 0.15 sample across the tracks that the solver
 removes. In the ramps it is the static error of section 3.2 plus that

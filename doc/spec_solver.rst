@@ -51,8 +51,10 @@ flip-flop per partition) and ``apply_ack`` (out), all on ``clk_smp``.
 
 A toggle of ``blk_done[t]`` with ``cfg_track_en[t]`` set marks track *t* as
 seen. The first seen track opens a round. The round closes in the cycle in
-which every expected track (enabled and locked) is seen, or 128 cycles after
-the first toggle. The 128 cycles (512 samples) cover the largest skew of 480
+which every expected track (enabled and locked) is seen or, when not every
+expected track has been seen, in the cycle that begins on the 128th
+``clk_qtr`` edge after the edge that brings the first toggle to the
+partition pin. The 128 cycles (512 samples) cover the largest skew of 480
 samples and are shorter than the shortest block period (608 symbols), so a
 track never ends two blocks within one round and two blocks are never mixed.
 
@@ -62,8 +64,11 @@ go straight into the sums, and the other twelve errors are registered. The
 capture enable therefore leaves a flip-flop and reaches its loads within one
 cycle. A fitted track does not end another block for at least 600 symbols,
 so its error is still the one of the round. A track is fitted when it was seen, is enabled and has
-``blk_drop`` low. Every other track is captured as zero and left out. A round that closes while a solve is
-in progress is held and captured in the cycle after the solve ends. With
+``blk_drop`` low. Every other track is captured as zero and left out. A round that would close while a solve
+runs stays open and keeps collecting block ends, and it closes by the usual
+rule, with the expected set of that time, in the first cycle in which the
+solver is idle or later. A solve with fewer than two fitted tracks makes no
+apply and leaves the solver idle from the third cycle after its close. With
 ``cfg_solver_en`` low, no round opens and a round in progress is dropped.
 
 3. Fit
@@ -293,8 +298,10 @@ would still leave them in effect from edge 20.
 The new offsets are in effect 25 ``clk_qtr`` cycles after the latest track's
 last data sample, against a limit of 30. Every further interpolator stage
 adds one ``clk_smp`` cycle to the first row, so one or two more stages make
-it 6 and the total 26. A solve keeps the solver busy for 20 cycles, and a
-new round can close in the cycle after ``srv_update``.
+it 6 and the total 26. A solve keeps the solver busy for 20 cycles. The
+solver is idle again in the cycle in which it raises its own ``srv_update``,
+one cycle before ``srv_update`` at the servo port, and a new round can close
+in that cycle.
 
 6. Timing
 =========

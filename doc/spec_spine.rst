@@ -326,9 +326,11 @@ a ``srv_update`` pulse, and all of them are zero while ``rst_n`` is low.
 5. Write bus
 ============
 
-``wbus_pipe`` holds two 146-bit registers on ``clk_bus``. Stage 1 is placed at
-the north end of the spine and stage 2 at the south end, so ``wbus_out`` is
-``wbus_in`` two ``clk_bus`` cycles later. ``bus_rst_n`` reaches both stages
+``wbus_pipe`` holds two 146-bit registers on ``clk_bus``, so ``wbus_out`` is
+``wbus_in`` two ``clk_bus`` cycles later. Both stages are placed at the north
+end of the spine, and the route from stage 2 to ``wbus_out`` on the south
+edge meets the output budget with 2.432 ns of slack at the slow corner (run
+t11). ``bus_rst_n`` reaches both stages
 through its own synchronizer (``u_rst_ctrl/u_sync_bus``), which clears them at
 once and releases them on the second ``clk_bus`` edge after ``bus_rst_n``
 rises. No other logic is on ``clk_bus``.

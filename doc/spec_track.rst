@@ -365,11 +365,17 @@ mark's last symbol with ``sym_first``. The interpolants reach ``sym_data``
 two cycles after the interpolator output, so the marked interpolant and its
 flag appear together. The marked interpolant is the first of ``BLK_LEN`` data
 symbols (``BLK_LEN`` = ``cfg_blk_len``, or 512 when smaller). The last of
-them reopens the search and sets the recentre flag of section 4.
+them reopens the search and sets the recentre flag of section 4. The window
+whose newest decision is that last data symbol is the first one compared
+with the search open, so it can hit.
 
 The lock is set by a hit. Each valid interpolant after it is counted, and the
 lock is cleared when the count reaches ``BLK_LEN`` + 1024 without a further
-hit. Reset clears the lock and opens the search.
+hit. The count is compared with ``BLK_LEN`` as it stands, not with the length
+the track took at its mark, so lowering ``BLK_LEN`` during a block can clear
+a track's lock before its next mark, and the solver's and the deskew rounds
+of that block then do not wait for that track. Reset clears the lock and
+opens the search.
 
 6. Dropout detector
 ===================

@@ -10,7 +10,7 @@ module wbus_pipe (
   output logic [145:0] wbus_out
 );
 
-  // Stage 1 is placed at the north end of the spine, stage 2 at the south.
+  // two stages
   logic [145:0] stage1_q;
   logic [145:0] stage2_q;
 
