@@ -136,8 +136,8 @@ leave for a few cycles. It is no overflow, and reads wait for data.
 A track that is aligned later than the others, with a mark less than 128
 symbols old (or up to 16 ahead of ``Wh``), can be left further ahead of its
 write count, when it lies more than 64 symbols after the latest aligned
-track. A fill of 512 and above right
-after such a move marks the track as ahead. An ahead track never overflows
+track. A fill of 784 and above right after such a move, which is a read
+position up to 240 symbols ahead, marks the track as ahead. An ahead track never overflows
 and holds the reads, like a fill of 960 and above, until its writes reach the
 read position. Every other track then gains the same number of symbols of
 fill, which the skew of 240 samples either way leaves room for. An older mark
@@ -287,8 +287,9 @@ taken whenever the read register is loaded.
 ``dsk_have[9:0]`` is ``S_p`` plus the smallest fill of the counted tracks.
 A track is counted when it is running and enabled, in dropout or not
 (section 1.4). A fill of 512 and above counts as 0. ``dsk_have[10]`` is set
-when no track is counted. It is registered at the pin and only grows between
-starts, so a value one cycle old is safe.
+when no track is counted, and ``dsk_have[9:0]`` is then ``S_p`` alone. It is
+registered at the pin and only grows between starts, so a value one cycle
+old is safe.
 
 3. Partition registers
 ======================
@@ -351,43 +352,48 @@ dsk_have    in    44    serviceable positions, partition ``p`` at bits ``11p + 1
 trk_en      in    16    track enables (``clk_qtr``, register TRACK_EN)
 trk_drop    in    16    dropout flags (``clk_qtr``, the partitions' ``sts_drop``)
 trk_lock    in    16    sync lock flags (``clk_qtr``, the partitions' ``sts_lock``)
+cfg_blk_len in    12    register BLK_LEN (``clk_qtr``)
 dsk_start   out   4     start strobe, bit ``p``
 dsk_pos     out   40    start position, partition ``p`` at bits ``10p + 9`` to ``10p``
 dsk_cadence out   4     read cadence, bit ``p``
 =========== ===== ===== ======================================================================
 
-``dsk_mark``, ``dsk_found``, ``dsk_aligned`` and the ``trk_*`` inputs are registered on entry.
+``dsk_mark``, ``dsk_found``, ``dsk_aligned``, ``cfg_blk_len`` and the ``trk_*`` inputs are registered on entry.
 ``dsk_have`` is used as it arrives from the partitions' output registers.
 
 4.2 Start
 ---------
 
 A round opens with the first found flag. The expected tracks are those
-enabled and not in dropout that are locked or not aligned. A track that is
-not aligned is waited for without lock, so that its first mark aligns it,
-and no track is locked before that mark.
+enabled and not in dropout that are locked or not aligned. No track is locked
+before its first mark.
 
-The round's due is chosen from the aligned found tracks in every cycle. Two
-candidates are counted, the due of the aligned found track with the lowest
-index and the first aligned due that differs from it, and the one with more
-votes is the round's due (the first on a tie). For a block whose tracks are
-aligned every due is the same, so one track's mark of another block, or a
-false mark, is always outvoted. Against the round's due of the cycle before,
-an aligned expected track is settled when its found mark is due no more
-than 8 symbols before it, or when, without a found mark, its due (section
-1.3) has passed it by more than 16 symbols, because its mark of this block
-would have been written already. A found mark due earlier belongs to an
-earlier block or is false, and the round waits for the track's true mark,
-which replaces it. Any other expected track is settled by its found flag.
+The round's due is chosen from the aligned found tracks in every cycle. The
+candidates are the dues of the first aligned found track of each partition.
+Each is counted over the aligned found tracks, and the one with most votes
+is the round's due (the lower partition on a tie). For a block whose tracks
+are aligned every due is the same, so one track's mark of another block, or
+a false mark, is outvoted unless the first aligned mark of every partition
+is wrong. Against the round's due of the cycle before, an aligned expected
+track is settled when its found mark is due no more than 8 symbols before
+it, or when, without a found mark, its due (section 1.3) has passed it by
+more than 16 symbols, because its mark of this block would have been written
+already. A found mark due earlier belongs to an earlier block or is false,
+and the round waits for the track's true mark, which replaces it. A track
+that is not aligned is settled by its found flag, or once the round's first
+aligned mark is ``BLK_LEN / 2 - 192`` cycles old, at most 240 (64 at
+``BLK_LEN`` 512). An early track's next mark comes at least
+``(BLK_LEN + 96) / 2 - 240`` cycles after that first aligned mark, so it can
+never join the round.
 
 The round closes when every expected track is settled, or 256 ``clk_half``
 cycles after it opened. The largest spread of 480 samples takes 240 of
-them, and a track's next mark comes at least 304 cycles after its own mark
-of the round, so a round never holds two marks of one track. At the close,
-a round with an aligned mark starts at the round's due ``P`` when the
-candidate's votes are at least half the number of enabled, aligned tracks
+them. At the close, a round with an aligned mark starts at the round's due
+``P`` when its votes are at least half the number of enabled, aligned tracks
 not in dropout. A round without an aligned mark, such as the first, starts
-only while no such track is aligned, and ``P`` is then the due of the found
+only while no such track is aligned, and, when no partition counts a track,
+only once every partition's ``dsk_have[9:0]`` equals ``S``, so that the
+words owed from a stall have been read. ``P`` is then the due of the found
 tracks that lies furthest ahead of the read count ``S``, with distances read
 as signed. Otherwise no start is made and the round goes on, until enough
 aligned marks agree or the flags expire, so that a lone late or false mark
@@ -488,8 +494,11 @@ symbol rate falls. Skipping the owed words would free the space, but the
 partition's words would then no longer match the other partitions' words one
 for one. When every track of every partition has overflowed, no cadence is
 sent (section 4.3), so every partition reads its owed words at one a cycle
-with ``det_ready`` high, and the next start with the marks realigns every
-track at any symbol rate.
+with ``det_ready`` high, no start is made before they are read (section 4.2),
+and the next start with the marks realigns every track at any symbol rate. A
+start that comes while some tracks still run leaves the backlog in place,
+and at a symbol rate equal to the sample rate the tracks that overflowed
+overflow again at each start, as for one partition.
 
 7. Cases at the limits
 ======================
@@ -506,6 +515,18 @@ every track must finish a block                 ``blk_done[k]`` toggles once per
 backlog from a stall on the detector ports      Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark once the backlog has drained below the top rate, section 6); a stall of 320 cycles on every port at a symbol rate of 0.9 (overflow on every track, then the drain and realignment for good at the next start, equal word counts on every port).
 odd and even mark differences                   The base is kept in symbols. Cases: skews of 0, 1, 239, 240, 241, 479 and 480 samples over all four partitions (every lane carries the same symbol index).
 =============================================== ============================================================================
+
+Two limits remain, because a mark carries no block number. At a block
+period below 992 symbols, the first start waits for every enabled track up
+to 256 cycles, so when a track's first mark is missing and the first of the
+other marks comes more than ``period - 512`` samples after it, the track's
+next mark can join that round. The track is then aligned one block off, its
+later marks are due where the others' are, and no later start finds it off
+or raises NOMARK for it. At a block period of exactly 1024 symbols, a round
+that waits the full 240 cycles for a track that is not aligned and gives no
+mark can start so late that the late window of a track that missed its mark
+covers that track's next mark, which is then taken as in line, so NOMARK is
+raised for it again while such rounds go on.
 
 8. Unit checks
 ==============
@@ -543,6 +564,8 @@ silentup    rate 1.0, ``BLK_LEN`` 512, four tracks in dropout without marks unti
 falsefirst  as firstmiss with a false first-data flag on track 5 40 symbols after its missing first mark, taken at the first start, NOMARK at the block-1 start alone, the track realigned at the block-2 start
 falsemark   rate 1.0, ``BLK_LEN`` 1024, skews within 200 samples, one track without its block-3 mark and with a false first-data flag 171 symbols later, NOMARK on it at that start alone, no other track moved, that track aligned from the block-4 start on
 falselate   as falsemark, with the false flag 200 symbols before the end of the block's data
+twofalse    rate 1.0, ``BLK_LEN`` 1024, the two earliest tracks, both in partition 0, without their block-3 marks and with false flags 20 and 40 symbols later, NOMARK on both at that start alone, no other track moved
+twoslips    rate 1.0, ``BLK_LEN`` 512, two tracks of partition 0 slipping two and one symbols in one block, one start per block and both realigned
 stallall    rate ramped from 1.0 to 0.9 over 9500 symbols, ``det_ready`` low on every port for 320 cycles, overflow on all 16 tracks, then after the drain and the next start no overflow, every lane aligned and never zero, equal word counts on every port
 period1024  rate 1.0, ``BLK_LEN`` 928 (period 1024 symbols), a locked track without its block-3 mark, NOMARK on it at that start alone and its later marks found
 =========== ========================================================================================
@@ -561,8 +584,10 @@ wrong NOMARK events and moved or misaligned streams, and stallall leaves 291
 owed words that never drain. Without the wait of a track ahead of its writes
 (section 1.4) the case firstlate gives zero lanes on track 5, without the
 realignment of a track found off twice the case falsefirst raises NOMARK for
-track 5 at every later start, and with the late marks of tracks that are not
-aligned dropped the case silentup never aligns two of its four tracks.
+track 5 at every later start, with the late marks of tracks that are not
+aligned dropped the case silentup never aligns two of its four tracks, and
+with the first aligned due of partition 0 as the only candidate the cases
+twofalse and twoslips make no start for a block.
 
 ``tests/unit/quad/run.sh`` builds ``mtr_quad`` with its real tracks and the
 kit's SRAM model and checks the partition's own registers against the

@@ -18,6 +18,7 @@ MEMBER_TOL = 8
 PASSED_TOL = 16
 LATE_WINDOW = 240
 FRESH_AGE = 128
+AHEAD_MAX = 240
 
 
 def wrap10(value):
@@ -157,7 +158,7 @@ class Fifo:
         # holds the reads until the data is written. An old one is behind.
         # The mark can lie a pair ahead of the written count.
         fresh = wrap10(age + 16) < FRESH_AGE + 16
-        c["ahead_set"] = int(bool(wrap10(self.wr_count - c["start_base"]) & 0x200) and fresh)
+        c["ahead_set"] = int(wrap10(self.wr_count - c["start_base"]) >= 1024 - AHEAD_MAX and fresh)
         c["window"] = window
         return c
 
@@ -325,6 +326,8 @@ class Read:
         else:
             least = low if low_any else high
         none = 0 if (low_any or high_any) else 1
+        if none:
+            least = 0
         return (none << 10) | wrap10(self.read_count + least)
 
     def half_edge(self, c, cadence, det_ready, start, start_pos, prime_need):
@@ -414,8 +417,16 @@ class Quad:
 # ----------------------------------------------------------------------------
 # dsk_ctrl
 # ----------------------------------------------------------------------------
+def unaligned_wait(blk_len):
+    """Cycles after a round's first aligned mark for which a track that is
+    not aligned is waited for.  An early track's next mark comes at least
+    (BLK_LEN + 96) / 2 - 240 cycles after that mark."""
+    return min(240, max(blk_len, 512) // 2 - 192)
+
+
 class Ctrl:
-    def __init__(self):
+    def __init__(self, blk_len=1024):
+        self.blk_len = blk_len
         self.due_q = [0] * 16
         self.found_q = [0] * 16
         self.aligned_q = [0] * 16
@@ -429,6 +440,7 @@ class Ctrl:
         self.round_age = 0
         self.vote_valid = 0
         self.vote_due = 0
+        self.aligned_age = 0
         self.go_q = 0
         self.use_vote = 0
         self.part = [(0, 0, 0)] * 4
@@ -441,21 +453,19 @@ class Ctrl:
         aligned_found = [int(found[t] and self.aligned_q[t]) for t in range(16)]
         any_aligned = any(aligned_found)
 
-        # Two candidates, the due of the first aligned found track and the
-        # first aligned due that differs from it, each counted over the
-        # aligned found tracks. The one with more votes is the round's due.
-        due_a = self.due_q[aligned_found.index(1)] if any_aligned else 0
-        others = [t for t in range(16) if aligned_found[t] and self.due_q[t] != due_a]
-        due_b = self.due_q[others[0]] if others else 0
-        count_a = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == due_a)
-        count_b = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == due_b) if others else 0
-        if count_b > count_a:
-            vote_due, vote_count = due_b, count_b
-        else:
-            vote_due, vote_count = due_a, count_a
+        # Four candidates, the due of the first aligned found track of each
+        # partition, each counted over the aligned found tracks. The one
+        # with most votes, the lower partition on a tie, is the round's due.
+        vote_due, vote_count = 0, 0
+        for p in range(4):
+            own = [t for t in range(4 * p, 4 * p + 4) if aligned_found[t]]
+            if not own:
+                continue
+            due = self.due_q[own[0]]
+            count = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == due)
+            if count > vote_count:
+                vote_due, vote_count = due, count
 
-        # A track that is not aligned is waited for even without lock, so
-        # that it is aligned by its first mark.
         expected = [self.en_q[t] and not self.drop_q[t] and (self.lock_q[t] or not self.aligned_q[t])
                     for t in range(16)]
         # Against the round's due of the cycle before, an aligned track is
@@ -464,11 +474,15 @@ class Ctrl:
         # PASSED_TOL, because its mark of this block can no longer come. A
         # mark due earlier is another block's or false, and the round waits
         # for the track's true mark, which replaces it.
+        # A track that is not aligned is waited for until the cycles of
+        # unaligned_wait() after the round's first aligned mark, so that the
+        # next block's mark of an early track cannot join the round.
+        wait = unaligned_wait(self.blk_len)
         settled = []
         for t in range(16):
             offset = wrap10(self.due_q[t] - self.vote_due)
             if not self.aligned_q[t]:
-                settled.append(found[t])
+                settled.append(int(found[t] or (self.vote_valid and self.aligned_age >= wait)))
             elif found[t]:
                 settled.append(int(self.vote_valid and wrap10(offset + MEMBER_TOL) < 512 + MEMBER_TOL))
             else:
@@ -476,6 +490,10 @@ class Ctrl:
         all_found = all(settled[t] or not expected[t] for t in range(16))
         round_open = any(found) and self.holdoff == 0
         close = int(round_open and (all_found or self.round_age == ROUND_LIMIT))
+        # With no track counted, a start waits until every partition has read
+        # the words it owes, or the realigned tracks would keep that backlog.
+        idle = all(have >> 10 for have in dsk_have)
+        drained = all(wrap10(have) == self.read_count for have in dsk_have)
 
         # A close that fewer than half of the expected aligned tracks agree
         # with makes no start, and the round goes on until they do or the
@@ -485,7 +503,7 @@ class Ctrl:
         if any_aligned:
             go = int(close and 2 * vote_count >= expected_aligned)
         else:
-            go = int(close and expected_aligned == 0)
+            go = int(close and expected_aligned == 0 and (drained or not idle))
 
         # start position without an aligned mark, the latest due
         cands = [(found[t], wrap10(self.due_q[t] - self.read_count), self.due_q[t]) for t in range(16)]
@@ -523,6 +541,10 @@ class Ctrl:
         elif holdoff:
             self.holdoff = holdoff - 1
         self.round_age = self.round_age + 1 if (round_open and not close) else 0
+        if round_open and not close and self.vote_valid:
+            self.aligned_age = min(self.aligned_age + 1, 255)
+        else:
+            self.aligned_age = 0
         self.due_q = [m for part in dsk_mark for m in part]
         self.found_q = [f for part in dsk_found for f in part]
         self.aligned_q = [a for part in dsk_aligned for a in part]
@@ -535,9 +557,9 @@ class Ctrl:
 # Four partitions and the spine control
 # ----------------------------------------------------------------------------
 class Deskew:
-    def __init__(self):
+    def __init__(self, blk_len=1024):
         self.quads = [Quad() for _ in range(4)]
-        self.ctrl = Ctrl()
+        self.ctrl = Ctrl(blk_len)
         self.cycle = 0
 
     def step(self, syms, enable, drop, lock, det_ready):

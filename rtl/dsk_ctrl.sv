@@ -14,6 +14,7 @@ module dsk_ctrl (
   input  logic [15:0]  trk_en,
   input  logic [15:0]  trk_drop,
   input  logic [15:0]  trk_lock,
+  input  logic [11:0]  cfg_blk_len,
 
   output logic [3:0]   dsk_start,
   output logic [39:0]  dsk_pos,
@@ -30,6 +31,7 @@ module dsk_ctrl (
   logic [15:0]  en_q;
   logic [15:0]  drop_q;
   logic [15:0]  lock_q;
+  logic [11:0]  blk_len_q;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
@@ -39,6 +41,7 @@ module dsk_ctrl (
       en_q      <= '0;
       drop_q    <= '0;
       lock_q    <= '0;
+      blk_len_q <= 12'h400;
     end else begin
       due_q     <= dsk_mark;
       found_q   <= dsk_found;
@@ -46,6 +49,7 @@ module dsk_ctrl (
       en_q      <= trk_en;
       drop_q    <= trk_drop;
       lock_q    <= trk_lock;
+      blk_len_q <= cfg_blk_len;
     end
   end
 
@@ -53,17 +57,15 @@ module dsk_ctrl (
   // Round vote
   // ==========================================================================
 
-  // Two candidates, the due of the first aligned found track and the first
-  // aligned due that differs from it, are each counted over the aligned
-  // found tracks, and the one with more votes is the round's due. One
+  // Four candidates, the due of the first aligned found track of each
+  // partition, are each counted over the aligned found tracks, and the one
+  // with most votes, the lower partition on a tie, is the round's due. One
   // track's mark of another block, or a false mark, then sets no start.
   logic [15:0] aligned_found;
   logic        any_aligned;
-  logic [9:0]  due_a;
-  logic [9:0]  due_b;
-  logic [15:0] differs;
-  logic [4:0]  count_a;
-  logic [4:0]  count_b;
+  logic [9:0]  candidate_due   [4];
+  logic        candidate_valid [4];
+  logic [4:0]  candidate_count [4];
   logic [9:0]  vote_due;
   logic [4:0]  vote_count;
   logic [4:0]  expected_aligned;
@@ -72,39 +74,40 @@ module dsk_ctrl (
   assign any_aligned   = aligned_found != 16'h0000;
 
   always_comb begin
-    due_a = '0;
-    for (int t = 15; t >= 0; t--) begin
-      if (aligned_found[t]) begin
-        due_a = due_q[10*t +: 10];
+    for (int p = 0; p < 4; p++) begin
+      candidate_due[p]   = '0;
+      candidate_valid[p] = aligned_found[4*p +: 4] != 4'b0000;
+      for (int k = 3; k >= 0; k--) begin
+        if (aligned_found[4*p + k]) begin
+          candidate_due[p] = due_q[10*(4*p + k) +: 10];
+        end
       end
     end
   end
 
   always_comb begin
-    due_b = '0;
-    for (int t = 0; t < 16; t++) begin
-      differs[t] = aligned_found[t] & (due_q[10*t +: 10] != due_a);
-    end
-    for (int t = 15; t >= 0; t--) begin
-      if (differs[t]) begin
-        due_b = due_q[10*t +: 10];
-      end
-    end
-  end
-
-  always_comb begin
-    count_a          = '0;
-    count_b          = '0;
     expected_aligned = '0;
+    for (int p = 0; p < 4; p++) begin
+      candidate_count[p] = '0;
+    end
     for (int t = 0; t < 16; t++) begin
-      count_a          = count_a + {4'd0, aligned_found[t] & ~differs[t]};
-      count_b          = count_b + {4'd0, differs[t] & (due_q[10*t +: 10] == due_b)};
       expected_aligned = expected_aligned + {4'd0, en_q[t] & ~drop_q[t] & aligned_q[t]};
+      for (int p = 0; p < 4; p++) begin
+        candidate_count[p] = candidate_count[p] + {4'd0, aligned_found[t] & (due_q[10*t +: 10] == candidate_due[p])};
+      end
     end
   end
 
-  assign vote_due   = (count_b > count_a) ? due_b : due_a;
-  assign vote_count = (count_b > count_a) ? count_b : count_a;
+  always_comb begin
+    vote_due   = '0;
+    vote_count = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (candidate_valid[p] & (candidate_count[p] > vote_count)) begin
+        vote_due   = candidate_due[p];
+        vote_count = candidate_count[p];
+      end
+    end
+  end
 
   // ==========================================================================
   // Start round
@@ -117,6 +120,7 @@ module dsk_ctrl (
   logic [7:0]  round_age;
   logic        vote_valid;
   logic [9:0]  vote_due_q;
+  logic [7:0]  aligned_age;
   logic        go_q;
   logic        use_vote;
 
@@ -131,6 +135,18 @@ module dsk_ctrl (
   // it is aligned by its first mark. No track is locked before that mark.
   assign expected = en_q & ~drop_q & (lock_q | ~aligned_q);
 
+  // A track that is not aligned is waited for until BLK_LEN / 2 - 192
+  // cycles, at most 240, after the round's first aligned mark. An early
+  // track's next mark comes at least (BLK_LEN + 96) / 2 - 240 cycles after
+  // that mark, so it cannot join the round.
+  logic [11:0] blk_len;
+  logic [10:0] half_len;
+  logic [7:0]  unaligned_wait;
+
+  assign blk_len        = (blk_len_q < 12'd512) ? 12'd512 : blk_len_q;
+  assign half_len       = blk_len[11:1] - 11'd192;
+  assign unaligned_wait = (half_len > 11'd240) ? 8'd240 : half_len[7:0];
+
   // Against the round's due of the cycle before, an aligned track is
   // settled when its mark is due within 8 symbols of it or later, or when,
   // without a mark, its writes have passed it by more than 16 symbols,
@@ -144,7 +160,7 @@ module dsk_ctrl (
       offset  = due_q[10*t +: 10] - vote_due_q;
       shifted = offset + 10'd8;
       if (!aligned_q[t]) begin
-        settled[t] = found_q[t];
+        settled[t] = found_q[t] | (vote_valid & (aligned_age >= unaligned_wait));
       end else if (found_q[t]) begin
         settled[t] = vote_valid & (shifted < 10'd520);
       end else begin
@@ -161,8 +177,17 @@ module dsk_ctrl (
   // makes no start, and the round goes on until they do or the flags
   // expire, so that a lone late or false mark sets no start. Without an
   // aligned mark a start is made only while no track is aligned.
+  // With no track counted, a start waits until every partition has read
+  // the words it owes, or the realigned tracks would keep that backlog.
+  logic idle;
+  logic drained;
+
+  assign idle    = dsk_have[10] & dsk_have[21] & dsk_have[32] & dsk_have[43];
+  assign drained = (dsk_have[9:0] == read_count) & (dsk_have[20:11] == read_count)
+                 & (dsk_have[31:22] == read_count) & (dsk_have[42:33] == read_count);
+
   assign go = close & (any_aligned ? ({vote_count, 1'b0} >= {1'b0, expected_aligned})
-                                   : (expected_aligned == 5'd0));
+                                   : ((expected_aligned == 5'd0) & (drained | ~idle)));
 
   // Found flags stay stale until the start has reached the partitions and
   // their cleared flags have come back, five cycles after go_q.
@@ -174,6 +199,7 @@ module dsk_ctrl (
       round_age  <= '0;
       vote_valid <= 1'b0;
       vote_due_q <= '0;
+      aligned_age <= '0;
       go_q       <= 1'b0;
       use_vote   <= 1'b0;
     end else begin
@@ -194,6 +220,13 @@ module dsk_ctrl (
         round_age <= round_age + 8'd1;
       end else begin
         round_age <= '0;
+      end
+      if (round_open & ~close & vote_valid) begin
+        if (aligned_age != 8'hFF) begin
+          aligned_age <= aligned_age + 8'd1;
+        end
+      end else begin
+        aligned_age <= '0;
       end
     end
   end
@@ -276,10 +309,7 @@ module dsk_ctrl (
 
   // With no track counted in any partition the reads stop, so that owed
   // words drain in the cycles without a cadence.
-  logic none_counted;
-
-  assign none_counted = dsk_have[10] & dsk_have[21] & dsk_have[32] & dsk_have[43];
-  assign cadence  = reading & (data_ready == 4'b1111) & ~none_counted;
+  assign cadence = reading & (data_ready == 4'b1111) & ~idle;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin

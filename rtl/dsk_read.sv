@@ -178,6 +178,8 @@ module dsk_read (
     end
   end
 
-  assign have = {~(low_any | high_any), read_count + min_fill};
+  // With no track counted the position is the read count itself, which
+  // the spine compares with its own before a start.
+  assign have = {~(low_any | high_any), read_count + ((low_any | high_any) ? min_fill : 10'd0)};
 
 endmodule

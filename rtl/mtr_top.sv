@@ -379,6 +379,7 @@ module mtr_top (
     .trk_en      (cfg_track_en),
     .trk_drop    (sts_drop),
     .trk_lock    (sts_lock),
+    .cfg_blk_len (cfg_blk_len),
     .dsk_start   (dsk_start),
     .dsk_pos     (dsk_pos),
     .dsk_cadence (dsk_cadence)

@@ -38,6 +38,7 @@ module dsk_unit_tb;
   logic [303:0] expected [CYCLES_MAX / 2];
 
   int cycles;
+  int blk_len = 1024;
 
   logic [159:0] symbols;
   logic [31:0]  skips;
@@ -189,6 +190,7 @@ module dsk_unit_tb;
     .trk_en      (enable),
     .trk_drop    (drop),
     .trk_lock    (lock),
+    .cfg_blk_len (12'(blk_len)),
     .dsk_start   (dsk_start),
     .dsk_pos     (dsk_pos),
     .dsk_cadence (dsk_cadence)
@@ -213,6 +215,9 @@ module dsk_unit_tb;
     $readmemh({path, ".exp"}, expected);
     if (!$value$plusargs("cycles=%d", cycles)) begin
       $fatal(1, "no +cycles");
+    end
+    if (!$value$plusargs("blk_len=%d", blk_len)) begin
+      $fatal(1, "no +blk_len");
     end
     {skips, det_ready, lock, drop, enable, symbols} = stimulus[0];
     // release inside the cycle that ends on an edge of clk_smp alone

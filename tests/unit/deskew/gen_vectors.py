@@ -113,7 +113,7 @@ class Scenario:
 
 
 def run(scn):
-    model = deskew.Deskew()
+    model = deskew.Deskew(scn.blk_len)
     pattern = scn.emits()
     streams = [deskew_stream(scn, t) for t in range(16)]
     stim = []
@@ -610,6 +610,50 @@ def case_silentup():
     return scn, {}
 
 
+def case_twofalse():
+    """Rate 1.0, BLK_LEN 1024.  Tracks 0 and 1, the earliest and both in
+    partition 0, miss their block-3 marks and carry false first-data flags
+    20 and 40 symbols after them, so the first aligned mark of partition 0
+    is false.  The other partitions' candidates carry the round.  Tracks 0
+    and 1 must raise NOMARK at the block-3 start alone, every block has one
+    start, nothing overflows and every lane stays aligned."""
+    scn = Scenario("twofalse", 9000, blk_len=1024, seed=23)
+    scn.skews = [max(scn.rng.randrange(0, 201), 100) for _ in range(16)]
+    scn.skews[0] = 0
+    scn.skews[1] = 10
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    scn.missing = {0: {3}, 1: {3}}
+    scn.false_marks = {0: {3 * period + PREAMBLE + MARK_LEN + 20}, 1: {3 * period + PREAMBLE + MARK_LEN + 40}}
+    scn.nomarks = {3: {0, 1}}
+    scn.last_block = 7
+    scn.lanes_from = dict.fromkeys(range(2, 16), 0)
+    scn.lanes_from[0] = 4
+    scn.lanes_from[1] = 4
+    return scn, {}
+
+
+def case_twoslips():
+    """Rate 1.0, BLK_LEN 512.  In block 2, track 0 slips two symbols and
+    track 1 one, so partition 0 votes for a due that no other track has.
+    Every block has one start, nothing overflows, no NOMARK is raised, and
+    both tracks are realigned and every lane aligned from the block-4 start
+    on."""
+    scn = Scenario("twoslips", 8000, blk_len=512, seed=5)
+    scn.skews = [scn.rng.randrange(0, 201) for _ in range(16)]
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    at = 2 * period + 300
+    scn.slips = {(0, at): True, (0, at + 50): True, (1, at): True}
+    scn.nomarks = {}
+    scn.last_block = 10
+    scn.lanes_from = dict.fromkeys(range(2, 16), 0)
+    scn.lanes_from[0] = 4
+    scn.lanes_from[1] = 4
+    # the slipped tracks are off until the block-3 start moves them
+    for slot in range(12, 30):
+        scn.exempt[slot] = (0, 1)
+    return scn, {"moves": True}
+
+
 def false_mark(name, data):
     scn = Scenario(name, 9000, blk_len=1024, seed=23)
     scn.skews = [scn.rng.randrange(140, 341) for _ in range(16)]
@@ -713,7 +757,7 @@ def main():
     global STALL_BUDGET
     out = sys.argv[1]
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
-                            "stall", "earlymiss", "firstmiss", "firstdrop", "firstlate", "falsefirst", "silentup", "falsemark", "falselate",
+                            "stall", "earlymiss", "firstmiss", "firstdrop", "firstlate", "falsefirst", "silentup", "twofalse", "twoslips", "falsemark", "falselate",
                             "stallall", "period1024"]
     os.makedirs(out, exist_ok=True)
     cases = []
@@ -750,6 +794,8 @@ def main():
                 fh.write(f"{w:076x}\n")
         with open(os.path.join(out, scn.name + ".cycles"), "w") as fh:
             fh.write(f"{scn.cycles}\n")
+        with open(os.path.join(out, scn.name + ".blklen"), "w") as fh:
+            fh.write(f"{scn.blk_len}\n")
     return 1 if failed else 0
 
 

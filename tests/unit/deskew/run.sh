@@ -25,7 +25,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 status=0
 for stim in "$work"/vectors/*.stim; do
   case=${stim%.stim}
-  "$work/obj/Vdsk_unit_tb" +vectors="$case" +cycles="$(cat "$case.cycles")" | tee "$case.log"
+  "$work/obj/Vdsk_unit_tb" +vectors="$case" +cycles="$(cat "$case.cycles")" +blk_len="$(cat "$case.blklen")" | tee "$case.log"
   grep -q '^PASS' "$case.log" || status=1
 done
 exit $status
