@@ -326,3 +326,112 @@ findings below did not.
      - remark
      - Section 2.3 lists them with the reason for leaving them ungated.
      - the plan
+
+4. Deskew control review
+========================
+
+The start rules of the deskew control (Samburu-MTR Deskew and Partition
+Logic, sections 1.2 to 1.6 and 4) were changed after three faults were
+found at the detector and register ports with input that the documents
+allow: one track's missed, late or false mark moved every other track, a
+stall on every detector port never recovered, and at a block period of
+1,024 symbols one missed mark dropped every later mark of that track. The
+changed rules were then reviewed apart from their writing, with the
+requirements, the specification and the bit-exact model as input. The
+review worked skews up to 240 samples either way, BLK_LEN from 512, rates
+0.90 to 1.00, missed, late and false marks on one and two tracks, dropout,
+track enables, stalls on some and all ports, and the arithmetic of every
+window and tolerance of the rules against the block periods. The
+findings, those that led to the change among them, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DK-1
+     - The earliest track misses its block-3 mark at BLK_LEN 512, 140 to
+       480 samples ahead of the others. The round waits for it and takes
+       its block-4 mark, whose due is the furthest ahead, so every other
+       track is moved back by 416 symbols and overflows.
+     - serious
+     - An aligned track is no longer waited for once its writes have
+       passed the round's due, and the start position is the due that most
+       aligned tracks share.
+     - deskew unit case earlymiss
+   * - DK-2
+     - A track's first mark is missing, and its late mark of the next
+       block opens a round of its own, whose start raises NOMARK on every
+       track and moves the others by 261 symbols.
+     - serious
+     - A round whose aligned marks fewer than half of the aligned tracks
+       agree with makes no start. A track that is not aligned is waited for
+       without lock.
+     - deskew unit cases firstmiss, firstdrop, firstlate, silentup
+   * - DK-3
+     - A false mark in the data of a block whose mark was missed joins the
+       round and moves the 15 other tracks back by 171 symbols, with no
+       status.
+     - serious
+     - As DK-1. An aligned track takes a start only with a mark due within
+       8 symbols of it, and is realigned at a second start that finds it
+       off.
+     - deskew unit cases falsemark, falselate, falsefirst
+   * - DK-4
+     - After a stall of 320 cycles on every port, no track is counted, a
+       cadence goes out in every cycle and the owed words never drain, so
+       every start realigns the tracks into a new overflow.
+     - serious
+     - No cadence while no partition counts a track, and no start before
+       every partition has read the words it owes.
+     - deskew unit case stallall
+   * - DK-5
+     - At BLK_LEN 928 the next block's mark of a track that missed a start
+       is due at that start's position and is dropped as in line, so
+       NOMARK is raised at every later start.
+     - serious
+     - The check of marks after a missed start is open only 240 cycles
+       after that start.
+     - deskew unit case period1024
+   * - DK-6
+     - Two candidates in the vote miss the majority when the first two
+       aligned marks are both wrong (two slips, or two false marks in one
+       partition), so no start is made for that block.
+     - serious
+     - The first aligned due of each partition is a candidate.
+     - deskew unit cases twoslips, twofalse
+   * - DK-7
+     - Waiting for a track that is not aligned until the round's time-out
+       lets an early track's next-block mark join the round at block
+       periods under 992 symbols, one block off.
+     - serious
+     - The wait ends BLK_LEN / 2 - 192 cycles, at most 240, after the
+       round's first aligned mark. At the first start the limit stays and
+       is stated in section 7 of the specification.
+     - deskew unit case silentup; first-start limit open
+   * - DK-8
+     - A false mark on a track that is not aligned leaves it far ahead of
+       its writes, and the reads wait long enough for healthy tracks to
+       overflow.
+     - serious
+     - The ahead state is limited to 240 symbols; a move further ahead
+       overflows that track alone.
+     - deskew unit case firstlate (the state itself)
+   * - DK-9
+     - A stall on every port at rate 1.00 with a start while words are
+       still owed leaves the realigned tracks with that backlog for good.
+     - serious
+     - As DK-4, the start waits for the owed words.
+     - stated in section 6 of the specification for a start while some
+       tracks still run
+   * - DK-10
+     - At a block period of exactly 1,024 symbols, a round held by a silent
+       track that is not aligned can start so late that the late window
+       covers another track's next mark.
+     - minor
+     - None. The case is stated in section 7 of the specification.
+     - open
