@@ -28,10 +28,20 @@ FLAT_TOP_PARASITICS  ?= $(FLAT_TOP_EXTRACTION)/parasitics
 FLAT_SCRATCH         ?= $(MTR_ROOT)/build/flat_scratch
 FLAT_SPEF_CORNERS     = slow_1p08V_125C fast_1p32V_m40C
 
+# Netlists of both levels with their antenna diodes, written from the final
+# databases as the hand-off netlists are. The flow's 6_final.v leaves the
+# diodes out, while the extraction names them, and a diode's pin inside a
+# net's RC tree would cut the tree there.
+FLAT_NETLISTS     ?= $(MTR_ROOT)/build/flat_netlists
+FLAT_QUAD_NETLIST  = $(FLAT_NETLISTS)/mtr_quad.v
+FLAT_TOP_NETLIST   = $(FLAT_NETLISTS)/mtr_top.v
+
 FLAT_STA = QUAD_RESULTS=$(QUAD_RESULTS) TOP_RESULTS=$(TOP_FINAL) FLAT_OUT=$(FLAT_OUT) \
+           FLAT_QUAD_NETLIST=$(FLAT_QUAD_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
            FLAT_QUAD_PARASITICS=$(FLAT_QUAD_PARASITICS) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) sta -no_splash -exit
 
 .PHONY: flat-timing flat-clocks crossing-report channels flat-parasitics flat-quad-parasitics flat-top-parasitics
+.PHONY: flat-netlists
 
 # ----------------------------------------------------------------------------
 # Parasitics of the flat checks
@@ -79,25 +89,45 @@ flat-top-parasitics:
 flat-parasitics: flat-quad-parasitics flat-top-parasitics
 
 # ----------------------------------------------------------------------------
+# Netlists of the flat checks
+# ----------------------------------------------------------------------------
+
+# $(call flat_netlist,LEVEL,DATABASE,NETLIST)
+# The netlist is stamped with the content hash of its database and of the
+# script, and is not written again while that hash holds.
+define flat_netlist
+	@sum=$$(cat $(2) $(MTR_ROOT)/flow/scripts/handoff_netlist.tcl | sha256sum | cut -c1-16) || exit 1; \
+	if [ -s $(3) ] && [ "$$(cat $(3).inputs 2>/dev/null)" = "$$sum" ]; then echo "$(1) netlist: up to date in $(3)"; exit 0; fi; \
+	mkdir -p $(dir $(3)); rm -f $(3) $(3).inputs; echo "$(1) netlist: writing $(3) from $(2)"; \
+	if HANDOFF_ODB=$(2) HANDOFF_NETLIST=$(3) openroad -no_splash -threads 1 -exit \
+	        $(MTR_ROOT)/flow/scripts/handoff_netlist.tcl > $(basename $(3)).log 2>&1 && [ -s $(3) ]; then \
+	    echo $$sum > $(3).inputs; else echo "$(1) netlist: not written, see $(basename $(3)).log"; exit 1; fi
+endef
+
+flat-netlists:
+	$(call flat_netlist,mtr_quad,$(QUAD_RESULTS)/6_final.odb,$(FLAT_QUAD_NETLIST))
+	$(call flat_netlist,mtr_top,$(TOP_FINAL)/6_final.odb,$(FLAT_TOP_NETLIST))
+
+# ----------------------------------------------------------------------------
 # Flat checks
 # ----------------------------------------------------------------------------
 
 # Every mode and corner is run, each in a session of its own, and the
 # target fails when any of them failed.
-flat-timing: flat-parasitics
+flat-timing: flat-parasitics flat-netlists
 	@mkdir -p $(FLAT_OUT); status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_STA) $(MTR_ROOT)/scripts/flat_timing.tcl \
 	        > $(FLAT_OUT)/timing_$${mode}_$${corner}.log 2>&1 || status=1; \
-	    grep -E '^FLAT TIMING( FAIL)?: ' $(FLAT_OUT)/timing_$${mode}_$${corner}.log | grep -E 'FAIL|worst|pass|extraction of'; \
+	    grep -E '^FLAT TIMING( FAIL)?: ' $(FLAT_OUT)/timing_$${mode}_$${corner}.log | grep -E 'FAIL|worst|pass|extraction of|not fully annotated'; \
 	done; done; exit $$status
 
-flat-clocks: flat-parasitics
+flat-clocks: flat-parasitics flat-netlists
 	@mkdir -p $(FLAT_OUT); status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_STA) $(MTR_ROOT)/scripts/flat_clocks.tcl \
 	        > $(FLAT_OUT)/clocks_$${mode}_$${corner}.log 2>&1 || status=1; \
-	    grep -E '^(FLAT CLOCKS FAIL: |FLAT CLOCKS: pass|FLAT CLOCKS: .*extraction of|mode|func|shift)' \
+	    grep -E '^(FLAT CLOCKS FAIL: |FLAT CLOCKS: pass|FLAT CLOCKS: .*(extraction of|not fully annotated)|mode|func|shift)' \
 	        $(FLAT_OUT)/clocks_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 

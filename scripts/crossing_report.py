@@ -20,8 +20,9 @@ EXTRACTIONS = {"slow": "slow_1p08V_125C.spef", "fast": "fast_1p32V_m40C.spef"}
 
 
 def read_table(path):
-    """Worst slack rows, inputs and SPEF of each level of one flat timing table."""
+    """Worst slack rows, inputs, netlists and SPEF of each level of one flat timing table."""
     inputs = []
+    netlists = {}
     spefs = {}
     rows = {}
     with open(path) as table:
@@ -31,6 +32,10 @@ def read_table(path):
                 day, time, name = line[len("# input "):].split(" ", 2)
                 inputs.append((f"{day} {time}", name))
                 continue
+            if line.startswith("# netlist "):
+                level, name = line[len("# netlist "):].split(" ", 1)
+                netlists[name] = level
+                continue
             if line.startswith("# spef "):
                 level, scale, unit, name = line[len("# spef "):].split(" ", 3)
                 spefs[level] = (name, f"{scale} {unit}")
@@ -39,7 +44,7 @@ def read_table(path):
                 continue
             check, launch, capture, slack, start, end = line.split("\t")
             rows[(check, launch, capture)] = (float(slack), start, end)
-    return inputs, spefs, rows
+    return inputs, netlists, spefs, rows
 
 
 def wrong_extraction(corner, spefs):
@@ -161,10 +166,12 @@ def main():
         if not os.path.exists(path):
             failures.append(f"{path} is missing, run make flat-timing first")
             continue
-        inputs, spefs, rows = read_table(path)
+        inputs, netlists, spefs, rows = read_table(path)
         failures += [f"{corner}: {text}" for text in stale_inputs(inputs)]
         failures += [f"{corner}: {text}" for text in wrong_extraction(corner, spefs)]
-        tables[corner] = (inputs, rows, spefs)
+        failures += [f"{corner}: the table names no netlist of {level}, run make flat-timing again"
+                     for level in LEVELS if level not in netlists.values()]
+        tables[corner] = (inputs, rows, spefs, netlists)
     if failures:
         for failure in failures:
             print(f"CROSSING REPORT FAIL: {failure}")
@@ -205,6 +212,7 @@ def main():
     runs["mtr_top"] = arguments.top_run or runs.get("mtr_top", "")
     kit = [("$PDK_ROOT", arguments.pdk_root, "PDK"), ("$FLOW_HOME", arguments.flow_home, "ORFS platform")]
     extracted = {name: (corner, level) for corner in CORNERS for level, (name, _) in tables[corner][2].items()}
+    netlists = {name: level for corner in CORNERS for name, level in tables[corner][3].items()}
     names = sorted(set(name for _, name in tables["slow"][0] + tables["fast"][0]))
     shown = []
     for name in names:
@@ -212,6 +220,10 @@ def main():
             corner, level = extracted[name]
             run = f"run {runs[level]}" if runs.get(level) else "an unnamed run"
             shown.append((name, f"sign-off's {corner} extraction of {run}"))
+        elif name in netlists:
+            level = netlists[name]
+            run = f"run {runs[level]}" if runs.get(level) else "an unnamed run"
+            shown.append((name, f"netlist with antenna diodes from the final database of {run}"))
         else:
             shown.append(source_of(name, root, kit, runs))
     shown.sort()
@@ -280,9 +292,9 @@ def main():
         "=========",
         "",
         "The flat timing read the files below. Kit files are named from",
-        "``$PDK_ROOT`` and ``$FLOW_HOME``, layouts by the run that built them,",
-        "parasitics by the extraction and run they come from, and constraints by",
-        "the commit that last changed them.",
+        "``$PDK_ROOT`` and ``$FLOW_HOME``, netlists by the run whose final",
+        "database they were written from, parasitics by the extraction and run",
+        "they come from, and constraints by the commit that last changed them.",
         "",
     ]
     lines += table_lines(["File", "Source"], [[f"``{name}``", source] for name, source in shown])

@@ -86,6 +86,8 @@ foreach pin [get_pins -hierarchical */A_CLK] {
 file mkdir $out
 set table [open $out/clocks_${mode}_${corner}.tsv w]
 puts $table "# mode $mode corner $corner"
+puts $table "# netlist mtr_quad $quad_netlist"
+puts $table "# netlist mtr_top $top_netlist"
 foreach {design spef} $spefs {
     puts $table "# spef $design [dict get $spef_units $design] $spef"
 }

@@ -27,8 +27,11 @@ set label  [expr {[info exists ::flat_label] ? $::flat_label : "FLAT TIMING"}]
 
 set quad_results [setting QUAD_RESULTS $root/build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base]
 set top_results  [setting TOP_RESULTS $root/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/eco]
-set quad_netlist [setting FLAT_QUAD_NETLIST $quad_results/6_final.v]
-set top_netlist  [setting FLAT_TOP_NETLIST $top_results/6_final.v]
+# The netlists keep the antenna diodes, which the extraction names
+# (make flat-netlists writes them from the final databases). The flow's
+# 6_final.v leaves them out and fails here on the SPEF lines that name them.
+set quad_netlist [file join [pwd] [setting FLAT_QUAD_NETLIST $root/build/flat_netlists/mtr_quad.v]]
+set top_netlist  [file join [pwd] [setting FLAT_TOP_NETLIST $root/build/flat_netlists/mtr_top.v]]
 set sdc          $root/constraints/mtr_top_$mode.sdc
 
 set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -173,8 +176,7 @@ if {[regexp {Warning} $link_text]} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The final netlists leave out the antenna diodes, which the SPEF still
-# names. Those references are counted apart and every other one fails.
+# Every SPEF line must name an object of the netlists.
 sta::redirect_string_begin
 set spef_error [catch {
     if {$top_spef ne "none"} {
@@ -189,20 +191,12 @@ if {$spef_error} {
     lappend failures "SPEF does not read: $spef_message"
 }
 
-set diodes 0
 set unread {}
 foreach line [split $spef_text \n] {
-    if {$line eq ""} {
-        continue
+    if {$line ne ""} {
+        lappend unread $line
     }
-    if {[regexp {(?:instance|net) (\S+) not found} $line -> name]
-            && [regexp -nocase {antenna} [lindex [split [lindex [split $name :] 0] /] end]]} {
-        incr diodes
-        continue
-    }
-    lappend unread $line
 }
-puts "$label: $diodes SPEF references to antenna diodes skipped"
 foreach line [lrange $unread 0 9] {
     puts $line
 }
@@ -298,25 +292,35 @@ foreach entry $entries {
             continue
         }
     }
-    lappend missing [expr {$partly ? "$name (partly)" : $name}]
+    lappend missing [list $name [expr {$partly ? "partly" : "none"}] $pins]
 }
-# A diode's pin inside a net's RC tree cuts the tree there, so such a net
-# keeps its parasitics but loses a load. Partly annotated drivers therefore
-# get a wider allowance than drivers without any parasitics.
-set partly  [lsearch -all -inline $missing "* (partly)"]
-set missing [lsearch -all -inline -not $missing "* (partly)"]
+
+# Every loaded driver that is not fully annotated, partly or not at all,
+# counts against one limit. The whole list goes to a file beside the
+# tables, with the loads that each driver's parasitics leave out.
 set missing_limit 50
-set partly_limit  500
-puts "$label: [llength $missing] loaded drivers without parasitics (limit $missing_limit),\
-    [llength $partly] partly annotated (limit $partly_limit)"
-foreach name [lrange [concat $missing $partly] 0 9] {
-    puts "  $name"
+set partly [llength [lsearch -all -index 1 $missing partly]]
+set annotation_file $out/[expr {[info exists ::flat_read_only] ? "clocks" : "timing"}]_${mode}_${corner}_unannotated.tsv
+file mkdir $out
+set channel [open $annotation_file w]
+puts $channel "# mode $mode corner $corner, loaded drivers not fully annotated"
+foreach {design spef} $spefs {
+    puts $channel "# spef $design [dict get $spef_units $design] $spef"
+}
+puts $channel [join {driver annotation loads_left_out} \t]
+foreach entry $missing {
+    lassign $entry name kind pins
+    puts $channel [join [list $name $kind [join $pins " "]] \t]
+}
+close $channel
+puts "$label: [llength $missing] loaded drivers not fully annotated (limit $missing_limit),\
+    [expr {[llength $missing] - $partly}] without parasitics and $partly partly annotated, all in $annotation_file"
+foreach entry [lrange $missing 0 9] {
+    lassign $entry name kind pins
+    puts "  $name ($kind)"
 }
 if {[llength $missing] > $missing_limit} {
-    lappend failures "[llength $missing] loaded drivers without parasitics, over $missing_limit"
-}
-if {[llength $partly] > $partly_limit} {
-    lappend failures "[llength $partly] drivers partly annotated, over $partly_limit"
+    lappend failures "[llength $missing] loaded drivers not fully annotated, over $missing_limit"
 }
 
 if {[llength $failures]} {
@@ -346,6 +350,8 @@ puts $table "# mode $mode corner $corner"
 foreach file $files {
     puts $table "# input [clock format [file mtime $file] -format {%Y-%m-%d %H:%M:%S} -timezone :UTC] $file"
 }
+puts $table "# netlist mtr_quad $quad_netlist"
+puts $table "# netlist mtr_top $top_netlist"
 foreach {design spef} $spefs {
     puts $table "# spef $design [dict get $spef_units $design] $spef"
 }
