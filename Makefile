@@ -109,13 +109,15 @@ early-top: top-synth
 # Sign-off of both levels from a clean checkout
 # ----------------------------------------------------------------------------
 
-# The partition's layout is built first and stops the target if it fails.
-# Its sign-off and own checks then run beside the top's layout, and once
-# that is built, the top's sign-off beside its own checks, so that the two
-# long runs overlap. Each part writes its log to build/signoff, a failed
-# part stops no other one except those that need its layout, and the target
-# fails at the end if any part failed, so one run lists every miss. A level
-# passes only with SIGNOFF PASS: an OPEN verdict leaves it open.
+# The partition's layout, sign-off's extraction of it at each corner and
+# its views on that extraction are made first, and stop the target if they
+# fail. Its sign-off and own checks then run beside the top's layout, which
+# is built on those views, and once that is built, the top's sign-off
+# beside its own checks, so that the two long runs overlap. Each part
+# writes its log to build/signoff, a failed part stops no other one except
+# those that need its layout, and the target fails at the end if any part
+# failed, so one run lists every miss. A level passes only with SIGNOFF
+# PASS: an OPEN verdict leaves it open.
 SIGNOFF_JOBS      ?= 8
 QUAD_SIGNOFF_JOBS ?= 6
 # The partition of record was built with five flow jobs. The release builds

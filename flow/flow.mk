@@ -24,9 +24,85 @@ TOP_WORK   ?= $(MTR_ROOT)/build/flow/mtr_top
 TOP_FLOW    = $(ORFS) DESIGN_CONFIG=$(MTR_ROOT)/flow/mtr_top/config.mk WORK_HOME=$(TOP_WORK) QUAD_RESULTS=$(QUAD_RESULTS)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mtr_top/base
 
-.PHONY: quad-synth quad-floorplan quad-place quad-gp quad-cts quad-grt quad-route quad-final quad-views
+.PHONY: quad-synth quad-floorplan quad-place quad-gp quad-cts quad-grt quad-route quad-final quad-views quad-view-files
 .PHONY: quad-abstract quad-clean top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-rounds top-clean
 .PHONY: ci-quad-place ci-quad-check check-floorplan quad-utilization quad-clocks
+
+# ----------------------------------------------------------------------------
+# Sign-off's extraction of each level
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts a level's final database at its slow (maximum RC),
+# typical and fast (minimum RC) corner, one SPEF a corner. The partition's
+# Liberty views, the flat checks and the hand-off SPEF of both levels read
+# these files. QUAD_PARASITICS or TOP_PARASITICS can name the parasitics
+# folder of a finished sign-off run instead, which is then read as it
+# stands.
+SIGNOFF            ?= signoff
+EXTRACTION_JOBS    ?= 4
+QUAD_EXTRACTION     = $(MTR_ROOT)/build/signoff/quad_parasitics
+TOP_EXTRACTION      = $(MTR_ROOT)/build/signoff/top_parasitics
+QUAD_PARASITICS    ?= $(QUAD_EXTRACTION)/parasitics
+TOP_PARASITICS     ?= $(TOP_EXTRACTION)/parasitics
+EXTRACTION_SCRATCH ?= $(MTR_ROOT)/build/signoff/scratch
+SPEF_slow           = slow_1p08V_125C
+SPEF_typ            = typ_1p20V_25C
+SPEF_fast           = fast_1p32V_m40C
+SPEF_FILES          = $(SPEF_slow).spef $(SPEF_typ).spef $(SPEF_fast).spef
+
+.PHONY: quad-parasitics top-parasitics extraction-always
+
+# Sign-off takes the paths of its configuration from its working folder.
+# The extraction therefore runs in a scratch root that links the project's
+# files and puts QUAD_RESULTS and TOP_FINAL where the configuration looks,
+# so the layouts extracted are those that the views and checks read,
+# wherever they lie.
+EXTRACTION_SCRATCH_FLOW = $(EXTRACTION_SCRATCH)/build/flow
+
+define extraction_scratch
+	mkdir -p $(EXTRACTION_SCRATCH_FLOW)/mtr_quad/results/ihp-sg13g2/mtr_quad \
+	    $(EXTRACTION_SCRATCH_FLOW)/mtr_top/results/ihp-sg13g2/mtr_top; \
+	for entry in $(MTR_ROOT)/*; do [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(EXTRACTION_SCRATCH)/; done; \
+	ln -sfn $(abspath $(QUAD_RESULTS)) $(EXTRACTION_SCRATCH_FLOW)/mtr_quad/results/ihp-sg13g2/mtr_quad/base; \
+	ln -sfn $(abspath $(TOP_FINAL)) $(EXTRACTION_SCRATCH_FLOW)/mtr_top/results/ihp-sg13g2/mtr_top/eco
+endef
+
+# $(call extraction,LEVEL,DATABASE,FOLDER,PARASITICS,SETTINGS)
+# The run empties its folder first, so its stamp, the content hash of the
+# database, is written after it. An unchanged layout is not extracted
+# again, and its SPEF files keep their times, so that nothing made from
+# them is made again.
+define extraction
+	@status=0; \
+	if [ "$(4)" != "$(3)/parasitics" ]; then echo "$(1) parasitics: $(4) as given"; else \
+	    sum=$$(sha256sum $(2) | cut -c1-16) || exit 1; \
+	    if [ "$$(cat $(3)/.inputs 2>/dev/null)" = "$$sum" ] && \
+	        [ -z "$$(for spef in $(SPEF_FILES); do [ -s $(4)/$$spef ] || echo $$spef; done)" ]; then \
+	        echo "$(1) parasitics: up to date in $(4)"; \
+	    else \
+	        mkdir -p $(3); $(extraction_scratch); \
+	        echo "$(1) parasitics: extracting $(2) into $(3)"; \
+	        (cd $(EXTRACTION_SCRATCH) && $(SIGNOFF) run signoff/$(1).toml --only parasitics $(5) -j $(EXTRACTION_JOBS) \
+	            --out $(3)) > $(3).log 2>&1; status=$$?; \
+	        grep -E '^SIGNOFF ' $(3).log || tail -5 $(3).log; \
+	        [ $$status -eq 0 ] && echo $$sum > $(3)/.inputs; \
+	    fi; \
+	fi; \
+	for spef in $(SPEF_FILES); do \
+	    [ -s $(4)/$$spef ] || { echo "$(1) parasitics: no $$spef in $(4)"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+$(addprefix $(QUAD_PARASITICS)/,$(SPEF_FILES)) &: extraction-always
+	$(call extraction,mtr_quad,$(QUAD_RESULTS)/6_final.odb,$(QUAD_EXTRACTION),$(QUAD_PARASITICS))
+
+$(addprefix $(TOP_PARASITICS)/,$(SPEF_FILES)) &: extraction-always
+	$(call extraction,mtr_top,$(TOP_FINAL)/6_final.odb,$(TOP_EXTRACTION),$(TOP_PARASITICS),-D variant=eco)
+
+quad-parasitics: $(addprefix $(QUAD_PARASITICS)/,$(SPEF_FILES))
+
+top-parasitics: $(addprefix $(TOP_PARASITICS)/,$(SPEF_FILES))
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -105,14 +181,23 @@ quad-abstract: quad-cts
 	    $(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract && \
 	    $(QUAD_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract; fi
 
-# Views of the routed partition: LEF, one Liberty file per corner and the
-# netlist. Each corner is written in a session of its own, because with
-# several corners loaded every view takes the slow clock-to-output.
+# Views of the routed partition: LEF and one Liberty file per corner. Each
+# corner's Liberty is timed on sign-off's extraction of that corner
+# (quad-parasitics below), and each corner is written in a session of its
+# own, because with several corners loaded every view takes the slow
+# clock-to-output. quad-views builds the partition first, quad-view-files
+# writes the views of the partition as it stands and never starts the flow.
 QUAD_VIEWS = $(MTR_ROOT)/flow/scripts/mtr_quad_views.tcl
 quad-views: quad-final
-	$(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
-	$(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_typ CORNERS=typ
-	$(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(MAKE) --no-print-directory -f $(MTR_ROOT)/flow/flow.mk quad-view-files
+
+quad-view-files: quad-parasitics
+	MTR_VIEW_SPEF=$(QUAD_PARASITICS)/$(SPEF_fast).spef \
+	    $(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	MTR_VIEW_SPEF=$(QUAD_PARASITICS)/$(SPEF_typ).spef \
+	    $(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_typ CORNERS=typ
+	MTR_VIEW_SPEF=$(QUAD_PARASITICS)/$(SPEF_slow).spef \
+	    $(QUAD_FLOW) run RUN_SCRIPT=$(QUAD_VIEWS) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
 
 quad-clean:
 	rm -rf $(QUAD_WORK)
@@ -195,7 +280,6 @@ top-final: top-route
 # latest, which left no room for the pin lead. The eco
 # variant is the top's result, with its GDS. The ECO runs again when the
 # base layout, the script or the settings here change.
-SIGNOFF        ?= signoff
 TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/mtr_top
 TOP_FINAL       = $(TOP_VARIANTS)/eco
 TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/mtr_top_eco.tcl $(MTR_ROOT)/flow/mtr_top/config.mk \

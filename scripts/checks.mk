@@ -16,18 +16,6 @@ FLAT_OUT ?= $(MTR_ROOT)/build/flat
 QUAD_RUN ?=
 TOP_RUN  ?=
 
-# Sign-off's extraction of each level, one SPEF per corner. Either can name
-# the parasitics folder of a finished sign-off run instead, which is then
-# read as it stands.
-SIGNOFF              ?= signoff
-FLAT_SIGNOFF_JOBS    ?= 4
-FLAT_QUAD_EXTRACTION  = $(MTR_ROOT)/build/signoff/flat_quad_parasitics
-FLAT_TOP_EXTRACTION   = $(MTR_ROOT)/build/signoff/flat_top_parasitics
-FLAT_QUAD_PARASITICS ?= $(FLAT_QUAD_EXTRACTION)/parasitics
-FLAT_TOP_PARASITICS  ?= $(FLAT_TOP_EXTRACTION)/parasitics
-FLAT_SCRATCH         ?= $(MTR_ROOT)/build/flat_scratch
-FLAT_SPEF_CORNERS     = slow_1p08V_125C fast_1p32V_m40C
-
 # Netlists of both levels with their antenna diodes, written from the final
 # databases as the hand-off netlists are. The flow's 6_final.v leaves the
 # diodes out, while the extraction names them, and a diode's pin inside a
@@ -38,55 +26,21 @@ FLAT_TOP_NETLIST   = $(FLAT_NETLISTS)/mtr_top.v
 
 FLAT_STA = QUAD_RESULTS=$(QUAD_RESULTS) TOP_RESULTS=$(TOP_FINAL) FLAT_OUT=$(FLAT_OUT) \
            FLAT_QUAD_NETLIST=$(FLAT_QUAD_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-           FLAT_QUAD_PARASITICS=$(FLAT_QUAD_PARASITICS) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) sta -no_splash -exit
+           FLAT_QUAD_PARASITICS=$(QUAD_PARASITICS) FLAT_TOP_PARASITICS=$(TOP_PARASITICS) sta -no_splash -exit
 
-.PHONY: flat-timing flat-clocks crossing-report channels flat-parasitics flat-quad-parasitics flat-top-parasitics
+.PHONY: flat-timing flat-clocks crossing-report channels flat-parasitics
 .PHONY: flat-netlists
 
 # ----------------------------------------------------------------------------
 # Parasitics of the flat checks
 # ----------------------------------------------------------------------------
 
-# Sign-off takes the paths of its configuration from its working folder.
-# The extraction therefore runs in a scratch root that links the project's
-# files and puts QUAD_RESULTS and TOP_FINAL where the configuration looks,
-# so the layouts extracted are those that the flat checks read, wherever
-# they lie. The checks must not read build/signoff/mtr_top, which the top's
-# own sign-off empties while make signoff runs them.
-FLAT_SCRATCH_FLOW = $(FLAT_SCRATCH)/build/flow
-
-define flat_scratch
-	mkdir -p $(FLAT_SCRATCH_FLOW)/mtr_quad/results/ihp-sg13g2/mtr_quad $(FLAT_SCRATCH_FLOW)/mtr_top/results/ihp-sg13g2/mtr_top; \
-	for entry in $(MTR_ROOT)/*; do [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(FLAT_SCRATCH)/; done; \
-	ln -sfn $(abspath $(QUAD_RESULTS)) $(FLAT_SCRATCH_FLOW)/mtr_quad/results/ihp-sg13g2/mtr_quad/base; \
-	ln -sfn $(abspath $(TOP_FINAL)) $(FLAT_SCRATCH_FLOW)/mtr_top/results/ihp-sg13g2/mtr_top/eco
-endef
-
-# $(call flat_extraction,LEVEL,DATABASE,FOLDER,PARASITICS,SETTINGS)
-# The run empties its folder first, so its stamp, the content hash of the
-# database, is written after it. An unchanged layout is not extracted again.
-define flat_extraction
-	@if [ "$(4)" != "$(3)/parasitics" ]; then echo "$(1) parasitics: $(4) as given"; exit 0; fi; \
-	sum=$$(sha256sum $(2) | cut -c1-16) || exit 1; \
-	if [ "$$(cat $(3)/.inputs 2>/dev/null)" = "$$sum" ]; then echo "$(1) parasitics: up to date in $(4)"; exit 0; fi; \
-	mkdir -p $(3); $(flat_scratch); \
-	echo "$(1) parasitics: extracting $(2) into $(3)"; \
-	cd $(FLAT_SCRATCH) && $(SIGNOFF) run signoff/$(1).toml --only parasitics $(5) -j $(FLAT_SIGNOFF_JOBS) --out $(3) \
-	    > $(3).log 2>&1; status=$$?; \
-	grep -E '^SIGNOFF ' $(3).log || tail -5 $(3).log; \
-	for corner in $(FLAT_SPEF_CORNERS); do \
-	    [ -s $(4)/$$corner.spef ] || { echo "$(1) parasitics: no $$corner.spef in $(4)"; status=1; }; \
-	done; \
-	[ $$status -eq 0 ] && echo $$sum > $(3)/.inputs
-endef
-
-flat-quad-parasitics:
-	$(call flat_extraction,mtr_quad,$(QUAD_RESULTS)/6_final.odb,$(FLAT_QUAD_EXTRACTION),$(FLAT_QUAD_PARASITICS))
-
-flat-top-parasitics:
-	$(call flat_extraction,mtr_top,$(TOP_FINAL)/6_final.odb,$(FLAT_TOP_EXTRACTION),$(FLAT_TOP_PARASITICS),-D variant=eco)
-
-flat-parasitics: flat-quad-parasitics flat-top-parasitics
+# Sign-off's extraction of each level, one SPEF per corner, made by the
+# flow's quad-parasitics and top-parasitics (flow/flow.mk), which the
+# partition's views and the hand-off SPEF read too. The checks must not
+# read build/signoff/mtr_top, which the top's own sign-off empties while
+# make signoff runs them.
+flat-parasitics: quad-parasitics top-parasitics
 
 # ----------------------------------------------------------------------------
 # Netlists of the flat checks

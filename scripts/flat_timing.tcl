@@ -57,8 +57,8 @@ switch $corner {
 # is scaled by adjust_rc with no via resistance set, so neither stands in
 # for a corner. A top without its own extraction (FLAT_TOP_SPEF=none) is
 # timed with its nets ideal.
-set quad_parasitics [setting FLAT_QUAD_PARASITICS $root/build/signoff/flat_quad_parasitics/parasitics]
-set top_parasitics  [setting FLAT_TOP_PARASITICS $root/build/signoff/flat_top_parasitics/parasitics]
+set quad_parasitics [setting FLAT_QUAD_PARASITICS $root/build/signoff/quad_parasitics/parasitics]
+set top_parasitics  [setting FLAT_TOP_PARASITICS $root/build/signoff/top_parasitics/parasitics]
 set quad_spef [file join [pwd] [setting FLAT_QUAD_SPEF $quad_parasitics/$extraction.spef]]
 set top_spef  [setting FLAT_TOP_SPEF $top_parasitics/$extraction.spef]
 if {$top_spef ne "none"} {

@@ -11,8 +11,16 @@ if {[llength $::env(CORNERS)] != 1} {
     utl::error FLW 961 "views are written one corner a session, CORNERS is '$::env(CORNERS)'"
 }
 
+# The corner's parasitics are sign-off's extraction of that corner
+# (quad-parasitics), whose file names begin with the corner's name.
+set spef [expr {[info exists ::env(MTR_VIEW_SPEF)] ? $::env(MTR_VIEW_SPEF) : ""}]
+if {![string match "${corner}_*.spef" [file tail $spef]] || ![file readable $spef]} {
+    utl::error FLW 952 "the $corner view needs sign-off's $corner extraction in MTR_VIEW_SPEF, not '$spef'"
+}
+
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $spef
+utl::info FLW 953 "$corner view timed on $spef"
 
 # The views are timed without port drivers, because write_timing_model
 # counts the clock port's driver into every arc of the model.
