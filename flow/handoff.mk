@@ -21,7 +21,7 @@ OPENROAD_HANDOFF = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 .PHONY: handoff handoff-views handoff-quad handoff-top handoff-check interface-check
 
 # ----------------------------------------------------------------------------
-# Libraries and RC rules by corner
+# Libraries and parasitics by corner
 # ----------------------------------------------------------------------------
 
 KIT_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -31,13 +31,21 @@ CELL_LIB_slow = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_typ  = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_fast = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-# Resistance and capacitance factors on the kit's reference rules, from the
-# totals that the kit's max, nom and min rule sets extract on the partition
-# of run q10 (Samburu-MTR Integration Notes, section 9.3)
-HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-RC_SCALE_slow     = 1.019 1.115
-RC_SCALE_typ      = 1.000 1.000
-RC_SCALE_fast     = 0.981 0.878
+# The SPEF of each level and corner is sign-off's extraction of that corner
+# (quad-parasitics and top-parasitics in flow/flow.mk), the same that the
+# partition's views and the flat checks read. A rule copies each corner's
+# file, and is made again only when the extraction is.
+define handoff_spef
+$(QUAD_HANDOFF)/mtr_quad_$(1).spef: $(QUAD_PARASITICS)/$(SPEF_$(1)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(TOP_HANDOFF)/mtr_top_$(1).spef: $(TOP_PARASITICS)/$(SPEF_$(1)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -78,11 +86,6 @@ $(QUAD_HANDOFF)/mtr_quad_%.lib: $(QUAD_RESULTS)/mtr_quad_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(QUAD_HANDOFF)/mtr_quad_%.spef: $(QUAD_RESULTS)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl $(MTR_ROOT)/flow/handoff.mk
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	HANDOFF_ODB=$< HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RC_SCALE="$(RC_SCALE_$*)" HANDOFF_SPEF=$@ \
-	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_spef.tcl > $(HANDOFF_LOGS)/mtr_quad_spef_$*.log 2>&1
-
 $(QUAD_HANDOFF)/mtr_quad_%.sdc: $(QUAD_RESULTS)/6_final.odb $(QUAD_HANDOFF)/mtr_quad_typ.spef \
                                 $(MTR_ROOT)/constraints/mtr_quad_%.sdc $(HANDOFF_TCL)/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_LOGS)
@@ -116,11 +119,6 @@ $(TOP_HANDOFF)/mtr_top.lef $(TOP_HANDOFF)/mtr_top_pins.rpt &: $(TOP_FINAL)/6_fin
 	HANDOFF_ODB=$< HANDOFF_LEF=$(TOP_HANDOFF)/mtr_top.lef HANDOFF_PINS=$(TOP_HANDOFF)/mtr_top_pins.rpt \
 	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/mtr_top_abstract.tcl > $(HANDOFF_LOGS)/mtr_top_abstract.log 2>&1
 	@grep "LEF CHECK" $(TOP_HANDOFF)/mtr_top_pins.rpt
-
-$(TOP_HANDOFF)/mtr_top_%.spef: $(TOP_FINAL)/6_final.odb $(HANDOFF_TCL)/handoff_spef.tcl $(MTR_ROOT)/flow/handoff.mk
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	HANDOFF_ODB=$< HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RC_SCALE="$(RC_SCALE_$*)" HANDOFF_SPEF=$@ \
-	    $(OPENROAD_HANDOFF) $(HANDOFF_TCL)/handoff_spef.tcl > $(HANDOFF_LOGS)/mtr_top_spef_$*.log 2>&1
 
 # One corner a session, because with several corners loaded the fast model
 # takes the slow clock-to-output and hides hold misses. The model is timed

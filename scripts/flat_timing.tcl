@@ -53,9 +53,8 @@ switch $corner {
 }
 
 # Each corner reads sign-off's extraction of that corner for both levels.
-# The flow's 6_final.spef is one typical extraction, and the hand-off SPEF
-# is scaled by adjust_rc with no via resistance set, so neither stands in
-# for a corner. A top without its own extraction (FLAT_TOP_SPEF=none) is
+# The flow's 6_final.spef is one typical extraction, which does not stand
+# in for a corner. A top without its own extraction (FLAT_TOP_SPEF=none) is
 # timed with its nets ideal.
 set quad_parasitics [setting FLAT_QUAD_PARASITICS $root/build/signoff/quad_parasitics/parasitics]
 set top_parasitics  [setting FLAT_TOP_PARASITICS $root/build/signoff/top_parasitics/parasitics]
