@@ -112,3 +112,14 @@ files    = ["rtl/mtr_top.sv", "rtl/clk_ctrl.sv", "rtl/clk_mux2.sv", "rtl/clk_buf
             "rtl/wbus_pipe.sv", "tb/mtr_tape_pkg.sv", "tests/bench/blk_err_tb.sv"]
 defines  = ["PARTITION_PINS"]
 plusargs = ["+test=pins", "+test=fit"]
+
+# The deskew bench, built the same way around the top's RTL
+[[extra_bench]]
+top      = "dsk_tb"
+files    = ["rtl/mtr_top.sv", "rtl/clk_ctrl.sv", "rtl/clk_mux2.sv", "rtl/clk_buf.sv", "rtl/clk_dly.sv",
+            "rtl/rst_ctrl.sv", "rtl/rst_sync.sv", "rtl/sync_2ff.sv", "rtl/vloop.sv", "rtl/solver.sv",
+            "rtl/solver_div.sv", "rtl/apply.sv", "rtl/dsk_ctrl.sv", "rtl/regs.sv", "rtl/srv_out.sv",
+            "rtl/wbus_pipe.sv", "tb/mtr_tape_pkg.sv", "tests/bench/dsk_tb.sv"]
+defines  = ["PARTITION_PINS"]
+plusargs = ["+test=earlymiss", "+test=falsemark", "+test=firstlate", "+test=reenable", "+test=latemark",
+            "+test=period1024", "+test=drops", "+test=stall"]

@@ -96,3 +96,11 @@ workload = "test=workload"
 top      = "blk_err_tb"
 files    = ["tb/mtr_tape_pkg.sv", "tests/bench/blk_err_tb.sv"]
 plusargs = ["+test=pins", "+test=fit"]
+
+# Deskew starts, missed, false and late marks, disable, stall and reset,
+# judged by the lanes' symbol indices and the NOMARK and OVF registers.
+[[extra_bench]]
+top      = "dsk_tb"
+files    = ["tb/mtr_tape_pkg.sv", "tests/bench/dsk_tb.sv"]
+plusargs = ["+test=earlymiss", "+test=falsemark", "+test=firstlate", "+test=reenable", "+test=latemark",
+            "+test=period1024", "+test=drops", "+test=stall"]
