@@ -102,5 +102,5 @@ plusargs = ["+test=pins", "+test=fit"]
 [[extra_bench]]
 top      = "dsk_tb"
 files    = ["tb/mtr_tape_pkg.sv", "tests/bench/dsk_tb.sv"]
-plusargs = ["+test=earlymiss", "+test=falsemark", "+test=firstlate", "+test=reenable", "+test=latemark",
-            "+test=period1024", "+test=drops", "+test=stall"]
+plusargs = ["+test=earlymiss", "+test=falsemark", "+test=falsefirst", "+test=firstlate", "+test=reenable",
+            "+test=latemark", "+test=period1024", "+test=drops", "+test=stall"]

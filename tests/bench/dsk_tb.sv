@@ -639,7 +639,7 @@ module dsk_tb;
   // Run: falsemark
   // ==========================================================================
 
-  // BLK_LEN 1024. Track 9 misses its block-4 mark and then finds the sync
+  // BLK_LEN 1024. Track 8 misses its block-4 mark and then finds the sync
   // word 171 symbols into the data. Its false block still runs when its
   // block-5 mark passes, so it misses that one as well.
   task automatic run_falsemark();
@@ -647,8 +647,8 @@ module dsk_tb;
     for (int t = 0; t < TRACKS; t++)
       skew[t] = random_below(201) - 100;
     tape_setup(1024);
-    corrupt_mark(9, 4);
-    false_mark(9, 4, 171);
+    corrupt_mark(8, 4);
+    false_mark(8, 4, 171);
     set_skew(skew, 0.3);
     power_up();
     judge(16'hFFFF);
@@ -656,7 +656,7 @@ module dsk_tb;
     expect_events(REG_NOMARK, 16'h0000, "blocks 0 to 3");
     for (int block = 4; block < 8; block++) begin
       wait_latest(16'hFFFF, data_first(block) + 300);
-      expect_events(REG_NOMARK, block < 6 ? 16'h0200 : 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_NOMARK, block < 6 ? 16'h0100 : 16'h0000, $sformatf("start of block %0d", block));
     end
     expect_events(REG_OVF, 16'h0000, "end of run");
     require_marks(16'hFFFF, 6);
@@ -689,6 +689,40 @@ module dsk_tb;
       expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
       expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
     end
+    require_marks(16'hFFFF, 3);
+  endtask
+
+  // ==========================================================================
+  // Run: falsefirst
+  // ==========================================================================
+
+  // BLK_LEN 1024. Track 7 misses its first mark and finds the sync word 20
+  // symbols into the data, so the first start aligns it 52 symbols off.
+  // Its block-1 mark is due early, so that round waits the full 256 cycles
+  // for a true mark before it starts without one. The block-2 start, which
+  // finds the track off a second time, realigns it.
+  task automatic run_falsefirst();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(101);
+    skew[7] = 150;
+    tape_setup(1024);
+    corrupt_mark(7, 0);
+    false_mark(7, 0, 20);
+    set_skew(skew, 0.3);
+    power_up();
+    judge(16'hFF7F);
+    wait_latest(16'hFFFF, data_first(0) + 300);
+    expect_events(REG_NOMARK, 16'h0000, "first start");
+    for (int block = 1; block < 6; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + (block == 1 ? 700 : 300));
+      expect_events(REG_NOMARK, block == 1 ? 16'h0080 : 16'h0000, $sformatf("start of block %0d", block));
+      if (block == 2) begin
+        release_tracks(16'h0080);
+        judge(16'hFFFF);
+      end
+    end
+    expect_events(REG_OVF, 16'h0000, "end of run");
     require_marks(16'hFFFF, 3);
   endtask
 
@@ -733,7 +767,7 @@ module dsk_tb;
   // Run: latemark
   // ==========================================================================
 
-  // BLK_LEN 928, tracks 0 and 1 alone. Track 1 fades for three blocks and
+  // BLK_LEN 928, tracks 0 and 3 alone. Track 3 fades for three blocks and
   // loses its lock, and on its return its mark comes after the start that
   // track 0 sets. That mark is due at the start position, so it opens no
   // round and sets no start of its own.
@@ -741,32 +775,32 @@ module dsk_tb;
     int skew [TRACKS];
     for (int t = 0; t < TRACKS; t++)
       skew[t] = 0;
-    skew[1] = 60;
+    skew[3] = 60;
     tape_setup(928);
     set_skew(skew, 0.2);
     power_up();
-    tracks_on = 16'h0003;
+    tracks_on = 16'h0009;
     reg_write_word(REG_TRACK_EN, tracks_on);
-    judge(16'h0003);
+    judge(16'h0009);
     zero_mask = 16'hFFFF;
-    wait_latest(16'h0003, data_first(1) + 300);
+    wait_latest(16'h0009, data_first(1) + 300);
     expect_events(REG_NOMARK, 16'h0000, "blocks 0 and 1");
     judge(16'h0001);
-    zero_mask = 16'hFFFD;
-    amplitude[1] = 0.0;
-    wait_latest(16'h0003, data_first(5) - 200);
+    zero_mask = 16'hFFF7;
+    amplitude[3] = 0.0;
+    wait_latest(16'h0009, data_first(5) - 200);
     reg_write_word(REG_NOMARK, 16'hFFFF);
-    amplitude[1] = signal_level;
-    wait_latest(16'h0003, data_first(5) + 300);
-    expect_events(REG_NOMARK, 16'h0002, "late mark of track 1");
-    judge(16'h0003);
+    amplitude[3] = signal_level;
+    wait_latest(16'h0009, data_first(5) + 300);
+    expect_events(REG_NOMARK, 16'h0008, "late mark of track 3");
+    judge(16'h0009);
     zero_mask = 16'hFFFF;
     for (int block = 6; block < 9; block++) begin
-      wait_latest(16'h0003, data_first(block) + 300);
+      wait_latest(16'h0009, data_first(block) + 300);
       expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
     end
     expect_events(REG_OVF, 16'h0000, "end of run");
-    require_marks(16'h0003, 3);
+    require_marks(16'h0009, 3);
   endtask
 
   // ==========================================================================
@@ -925,6 +959,7 @@ module dsk_tb;
       "earlymiss":  run_earlymiss();
       "falsemark":  run_falsemark();
       "firstlate":  run_firstlate();
+      "falsefirst": run_falsefirst();
       "reenable":   run_reenable();
       "latemark":   run_latemark();
       "period1024": run_period1024();
