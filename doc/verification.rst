@@ -633,7 +633,7 @@ stall        512     skews within +-200, rate ramped to 0.90, ready low on every
 ============ ======= =======================================================================================================
 
 Each run takes 6,200 to 11,000 ``clk_smp`` cycles and 0.24 to 0.33 s, 2.5 s
-for the nine runs, in a build with the flags of sign-off. In ``stall`` the
+for the nine runs, in a local build with the Verilator options of sign-off. In ``stall`` the
 lanes are not judged during the ramp and the stall, and the rate is ramped
 only after block 2, because a ramp from power-up left single symbol errors
 near the marks of some tracks. That case was not followed further.
@@ -666,6 +666,39 @@ reset acts only when the first mark after the release lies between write
 counts 513 and 575 on that track. The ``NOMARK`` check was seen to fail
 once more on the unchanged RTL, in ``falsefirst`` read at 300 symbols into
 block 1, where the round waits the full 256 cycles for track 7.
+
+The mutant figures with the deskew bench are given below. The top's check
+(``build/signoff/hb_top_mut``, 1,429 s with three jobs) ran at commit
+fa6d9a7, with the first eight runs, and the partition's check
+(``build/signoff/hb_quad_mut``, two jobs) at commit 81537f4, with all nine.
+The RTL is that of commit c24ee2a in both, and the figures before the bench
+are those of the continuous-integration runs of the same RTL and draws,
+with the locked testbench and the block-error bench.
+
+================ ============ ============ ============ ============ =========
+Draw             Partition    Partition    Top          Top          Required
+                 before       with bench   before       with bench
+================ ============ ============ ============ ============ =========
+all modules      23 of 30     25 of 30     25 of 30     25 of 30     26 of 30
+control logic    18 of 20     18 of 20     12 of 20     14 of 20     14 of 20
+================ ============ ============ ============ ============ =========
+
+Both control draws meet their bars, and neither draw over all modules does.
+Run ``firstlate`` catches top 92, ``latemark`` top 110 and partition 15,
+and ``falsefirst`` partition 12. Top 102, which holds only ``drop_pos`` at a
+repeat, survived. It can change the output only at a drop of two symbols,
+and run ``drops`` gave none on track 14 that showed it. The top survivors over all
+modules are the divider overflow, the dropout envelope LSB, the move guard,
+Farrow sum bit 2 and ``off_apply_q`` never reset. The partition's are the
+move guard, the late start in the cycle of a start, the due of an unaligned
+track, the Farrow ``not`` in the ``h1`` rows and the starved flag at a fill
+of 896. The move guard is the one survivor that both draws share, and a run
+for it would meet both bars.
+
+With the nine runs of commit 81537f4, coverage still passes at both levels:
+1,261 of 1,271 lines and 456 of 465 branches at the top
+(``build/signoff/hb_top_cov``), and 677 of 681 lines and 221 of 223 branches
+in the partition (``build/signoff/hb_quad_cov``).
 
 6. Coverage
 ===========
