@@ -38,3 +38,4 @@ t9e,mtr_top,96c8182,ECO of b6c91f7 on the t9d base layout; every sign-off check,
 t9f,mtr_top,96c8182,ECO of 9f303c9 on the t9d base layout; every sign-off check and the own flat checks,0.070,0.00,0.045,0,0,399540,,"tap trim to 0.05 ns (clk_half_tap_1 pad_131 sd2 to buf_1), clk_smp side pads buf_2 to dlygate4sd2_1 (lead 0.046 / 0.064 ns at fast), 91 hold buffers; 333.18 mW; sign-off passes but mutants (open), levels and record (1.0 figures); flat timing passes (hold +0.019 ns fast, setup +0.071 ns slow); flat clocks pass (shift skew 0.546 ns); every crossing positive; deliverable 2 passes"
 t10,both,96c8182,clean make signoff of b6c91f7 (release 1.1 candidate),0.181,0.00,0.032,0,0,399714,50.80,"partition identical to q14, top identical to t9e; mtr_quad SIGNOFF OPEN (mutants), mtr_top SIGNOFF FAIL (record vs 1.0; mutants, levels open); power 78.19 / 333.18 mW; flat-timing and crossing-report fail (hold -0.058 ns fast on partition scan hops clk_smp to clk_qtr); flat-clocks, scan-sim, deliverable2, xcheck, channels, quad checks pass"
 t11,both,96c8182,clean make signoff of d6b1231 (release 1.1 candidate),0.070,0.00,0.045,0,0,399540,50.80,"partition identical to q14, top identical to t9f; every own check passes (flat hold +0.019 ns fast, setup +0.071 ns slow; every crossing positive); mtr_quad SIGNOFF OPEN and FAIL with --release (mutants 24 of 30, locked bench), mtr_top SIGNOFF FAIL (record vs 1.0; mutants 25 of 30 and levels open), --record wrote the 1.1 figures; power 78.19 / 333.18 mW; hand-off views and interface check pass"
+q16,mtr_quad,c24ee2a,GDS and every sign-off check,0.029,0.00,0.025,0,0,629390,51.54,"mended deskew control (dsk_aligned, member test, written due, ahead state, late window); power 78.50 mW, goal 78.6 mW met; mutants 23 of 30 with the commit benches, 25 with the deskew bench; record of 1.1 exceeded by the new logic"
