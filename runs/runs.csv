@@ -39,3 +39,4 @@ t9f,mtr_top,96c8182,ECO of 9f303c9 on the t9d base layout; every sign-off check 
 t10,both,96c8182,clean make signoff of b6c91f7 (release 1.1 candidate),0.181,0.00,0.032,0,0,399714,50.80,"partition identical to q14, top identical to t9e; mtr_quad SIGNOFF OPEN (mutants), mtr_top SIGNOFF FAIL (record vs 1.0; mutants, levels open); power 78.19 / 333.18 mW; flat-timing and crossing-report fail (hold -0.058 ns fast on partition scan hops clk_smp to clk_qtr); flat-clocks, scan-sim, deliverable2, xcheck, channels, quad checks pass"
 t11,both,96c8182,clean make signoff of d6b1231 (release 1.1 candidate),0.070,0.00,0.045,0,0,399540,50.80,"partition identical to q14, top identical to t9f; every own check passes (flat hold +0.019 ns fast, setup +0.071 ns slow; every crossing positive); mtr_quad SIGNOFF OPEN and FAIL with --release (mutants 24 of 30, locked bench), mtr_top SIGNOFF FAIL (record vs 1.0; mutants 25 of 30 and levels open), --record wrote the 1.1 figures; power 78.19 / 333.18 mW; hand-off views and interface check pass"
 q16,mtr_quad,c24ee2a,GDS and every sign-off check,0.029,0.00,0.025,0,0,629390,51.54,"mended deskew control (dsk_aligned, member test, written due, ahead state, late window); power 78.50 mW, goal 78.6 mW met; mutants 23 of 30 with the commit benches, 25 with the deskew bench; record of 1.1 exceeded by the new logic"
+t13,mtr_top,d1115df,global route (stopped),,,,11781 edges,,,,"top on the q16 views of each corner's extraction; 31,855 synthesized cells against 23,719 in t12, dsk_ctrl 6,415 generic cells against 2,265; global route did not converge in the spine around the deskew control; stopped"
