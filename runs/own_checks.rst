@@ -23,17 +23,21 @@ Target              Script                         Judges
 
 The two flat scripts run in ``sta``, one mode and one corner a session,
 because with several corners loaded a generated clock's latency mixes them.
-They read both final netlists, link ``mtr_top``, and read the top's SPEF and
-the partition's SPEF once for each instance (``read_spef -path u_quadN``).
-Either script stops with a ``FAIL`` line when a file is missing, a cell has
-no Liberty view, a SPEF line names an object that the netlist lacks, the
-SDC warns, or more than 50 loaded drivers lack parasitics.
+They read the netlists of both levels with their antenna diodes, which
+``make flat-netlists`` writes from the final databases as the hand-off
+netlists are (``build/flat_netlists``), link ``mtr_top``, and read
+sign-off's extraction of the corner: the top's SPEF, and the partition's
+SPEF once for each instance (``read_spef -path u_quadN``). Either script
+stops with a ``FAIL`` line when a file is missing, a cell has no Liberty
+view, a SPEF line names an object that the netlists lack, the SDC warns, or
+more than 50 loaded drivers are not fully annotated, partly or not at all.
+Every such driver is listed, with the loads that its parasitics leave out,
+in ``timing_MODE_CORNER_unannotated.tsv`` (``clocks_...`` for
+``flat-clocks``) beside the tables, and the log shows the first ten.
 
-The final netlists leave out the antenna diodes, but the SPEF still names
-them. The scripts count those references apart (4,600 over the four
-partitions of run q8). Where a diode's pin lies inside a net's RC tree, the
-tree is cut there, so five nets in each partition of run q8 lose one load
-(20 drivers partly annotated).
+The flow's final netlists (``6_final.v``) leave out the antenna diodes,
+which the extraction names. Read with them, the scripts fail on the SPEF
+lines that name the diodes.
 
 Bad inputs
 ----------
@@ -244,6 +248,51 @@ The worst hold at the slow corner is ``det_e_clk`` to ``clk_half`` at
 ``u_quad2/u_read/out_select``. Every target fails on the routed top except
 channels, and the crossing report was written from these data. The
 figures were taken at commit aa29963 with the script change above.
+
+Annotation limit on a bad input
+-------------------------------
+
+The limit of 50 loaded drivers not fully annotated was tried in run f4
+(``runs/f4.rst``) on the layouts of the release run, partition and top
+after its ECO, with the netlists of ``make flat-netlists`` and sign-off's
+extraction of both levels. With those inputs no loaded driver lacks any
+parasitics in any mode or corner. ``flat_timing.tcl`` was then run in
+``func`` at the slow corner with ``FLAT_QUAD_SPEF`` naming a copy of the
+partition's slow SPEF in the build folder (``build/f4``), each copy
+named ``slow_1p08V_125C.spef``, and once with the flow's netlists in place
+of those of ``make flat-netlists``. A ``*D_NET`` section was dropped from a
+copy, header and name map kept, for the first nets of the file with a
+driver and a load.
+
+=========================================== ==== =============== ============================================
+Bad input                                   Exit Not fully       Rule that failed
+                                                 annotated
+=========================================== ==== =============== ============================================
+partition SPEF without the net ``_000_``    0    4 without       none (4 is within the limit)
+partition SPEF without ``_000_`` to         1    52 without      drivers not fully annotated, over 50
+``_012_`` (13 nets)
+flow's ``6_final.v`` of both levels         1    138 partly      drivers not fully annotated, over 50;
+                                                                 16,304 SPEF lines not read
+=========================================== ==== =============== ============================================
+
+The third column gives the drivers without parasitics or partly
+annotated. A net of the partition counts four times, once for each
+instance. The lines of the second and third rows were:
+
+::
+
+   FLAT TIMING: 52 loaded drivers not fully annotated (limit 50), 52 without parasitics and 0 partly annotated, all in .../bad_13/out/timing_func_slow_unannotated.tsv
+     u_quad0/_466_/Y (none)
+   FLAT TIMING FAIL: func slow 52 loaded drivers not fully annotated, over 50
+
+   Warning 1650: .../top_parasitics/parasitics/slow_1p08V_125C.spef line 118855, net partition_antenna_1098 not found.
+   FLAT TIMING: 138 loaded drivers not fully annotated (limit 50), 0 without parasitics and 138 partly annotated, all in .../flow_netlists/out/timing_func_slow_unannotated.tsv
+     _30002_/Y (partly)
+   FLAT TIMING FAIL: func slow 16304 SPEF lines not read
+   FLAT TIMING FAIL: func slow 138 loaded drivers not fully annotated, over 50
+
+The limit was not tried on ``flat_clocks.tcl``, which reads its inputs
+through ``flat_timing.tcl``.
 
 Hand-off views and interface
 ============================

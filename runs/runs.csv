@@ -38,3 +38,4 @@ t9e,mtr_top,96c8182,ECO of b6c91f7 on the t9d base layout; every sign-off check,
 t9f,mtr_top,96c8182,ECO of 9f303c9 on the t9d base layout; every sign-off check and the own flat checks,0.070,0.00,0.045,0,0,399540,,"tap trim to 0.05 ns (clk_half_tap_1 pad_131 sd2 to buf_1), clk_smp side pads buf_2 to dlygate4sd2_1 (lead 0.046 / 0.064 ns at fast), 91 hold buffers; 333.18 mW; sign-off passes but mutants (open), levels and record (1.0 figures); flat timing passes (hold +0.019 ns fast, setup +0.071 ns slow); flat clocks pass (shift skew 0.546 ns); every crossing positive; deliverable 2 passes"
 t10,both,96c8182,clean make signoff of b6c91f7 (release 1.1 candidate),0.181,0.00,0.032,0,0,399714,50.80,"partition identical to q14, top identical to t9e; mtr_quad SIGNOFF OPEN (mutants), mtr_top SIGNOFF FAIL (record vs 1.0; mutants, levels open); power 78.19 / 333.18 mW; flat-timing and crossing-report fail (hold -0.058 ns fast on partition scan hops clk_smp to clk_qtr); flat-clocks, scan-sim, deliverable2, xcheck, channels, quad checks pass"
 t11,both,96c8182,clean make signoff of d6b1231 (release 1.1 candidate),0.070,0.00,0.045,0,0,399540,50.80,"partition identical to q14, top identical to t9f; every own check passes (flat hold +0.019 ns fast, setup +0.071 ns slow; every crossing positive); mtr_quad SIGNOFF OPEN and FAIL with --release (mutants 24 of 30, locked bench), mtr_top SIGNOFF FAIL (record vs 1.0; mutants 25 of 30 and levels open), --record wrote the 1.1 figures; power 78.19 / 333.18 mW; hand-off views and interface check pass"
+f4,mtr_top flat,96c8182,flat checks on netlists with antenna diodes; partition views on each corner's sign-off extraction,0.070,0.00,0.019,,,,,"release run layouts (sign-off figures of q14 and t11) read with netlists that keep the antenna diodes: flat setup +0.070 ns slow func (old input +0.071), hold +0.019 ns func and +0.029 ns shift at fast (+0.019 / +0.030), insertion 4.206 ns, domain skew 0.525 / 0.550 ns, crossing skew -0.381 to 0.381 ns slow; 0 drivers not fully annotated (old input 138 partly, 16,304 diode references skipped), limit 50 fails on 13 nets taken out of the partition SPEF; partition views on sign-off's SPEF: slow clock insertion +0.024 to +0.065 ns, fast -0.010 to -0.026 ns, typical identical; hand-off views, read-back and interface check pass"
