@@ -143,7 +143,8 @@ die area                      7.928 mm2
 The partitions are placed by instance name as shown below. The top reads the
 views of the routed partition (``quad-views``) from the partition's results
 folder (``QUAD_RESULTS``), one Liberty view per corner, each written in a
-session of its own. The top's targets never build the partition. An
+session of its own on sign-off's extraction of that corner. The top's
+targets never build the partition. An
 abstract of the placed partition is not usable for timing, because its clock
 nets are still unbuffered and its views carry a clock insertion of 10.2 ns
 (run t1).
@@ -614,7 +615,12 @@ Target               Result
 ``quad-grt``         global route, repair and antenna repair (``5_1_grt.odb``)
 ``quad-route``       detailed route with fill cells (``5_route.odb``)
 ``quad-final``       final database, netlist, DEF, SPEF and GDS (``6_final.*``)
-``quad-views``       LEF and slow, typical and fast Liberty of the routed partition
+``quad-views``       ``quad-final``, then ``quad-view-files``
+``quad-parasitics``  sign-off's extraction of the routed partition at the slow, typical
+                     and fast corners (``build/signoff/quad_parasitics``)
+``quad-view-files``  ``quad-parasitics``, then the LEF and the slow, typical and fast
+                     Liberty of the routed partition as it stands, each on its corner's
+                     SPEF
 ``quad-abstract``    LEF and slow and fast Liberty of the partition after its tree
 ``top-synth``        top netlist with the partitions as black boxes
 ``top-floorplan``    top outline, partitions, pins, rows and grid
@@ -630,15 +636,21 @@ Target               Result
 ``top-eco``          three ECO rounds on the routed top, slow, slow and fast, and the final
                      database, netlist, SPEF and GDS of the ``eco`` variant, which is
                      the top's result
+``top-parasitics``   sign-off's extraction of the ``eco`` variant at the slow, typical and
+                     fast corners (``build/signoff/top_parasitics``)
 ``ci-quad-check``    constraint, macro and supply checks on the placed partition
 ``check-floorplan``  floorplan and scan targets on the placed partition
 ``ci-quad-place``    ``quad-place``, then both checks
 ``quad-utilization`` utilization of the routed partition
 ``quad-clocks``      insertion delay and skew of the routed partition, both modes
 ``channels``         plain channel widths around the partitions of the routed top
+``flat-netlists``    netlists of both levels with their antenna diodes, written from the
+                     final databases (``build/flat_netlists``)
 ``flat-timing``      flat setup and hold of the routed top with its partitions, both
-                     modes and corners
-``flat-clocks``      flat insertion delay and skew over the die, both modes and corners
+                     modes and corners, on ``flat-netlists`` and each corner's SPEF of
+                     ``quad-parasitics`` and ``top-parasitics``
+``flat-clocks``      flat insertion delay and skew over the die, both modes and corners,
+                     on the inputs of ``flat-timing``
 ``crossing-report``  the crossing report from the ``func`` tables of ``flat-timing``
 ``picture``          layout pictures of the routed partition and top (sections 2.4, 3.5)
 ==================== =================================================================
@@ -746,9 +758,11 @@ corners loaded and -0.06 ns with the fast corner alone, as sign-off found.
 The flow's own repair at the tree and at global route loads both corners,
 so its hold figures for the divided clocks are not used.
 
-The views are written from the final database and its SPEF, one corner in
-each session, because with several corners loaded every view takes the slow
-clock-to-output. They are timed from the flow SDC with ``::mtr_no_drivers``
+The views are written from the final database with sign-off's extraction
+of their corner (``quad-parasitics``): the slow view with the maximum-RC
+SPEF, the typical view with the typical SPEF and the fast view with the
+minimum-RC SPEF. Each corner has a session of its own, because with several
+corners loaded every view takes the slow clock-to-output. They are timed from the flow SDC with ``::mtr_no_drivers``
 set, which leaves out the port drivers, because ``write_timing_model``
 counts the clock port's driver into every arc. The source latency is set to
 zero, so that the views carry the partition's own insertion delay. The files

@@ -325,7 +325,7 @@ File                            Content
 ``<level>_<corner>.lib``        timing model at the slow, typical and fast corner, each written in
                                 a session of its own
 ``<level>.v``                   final netlist with the antenna diodes, without fill and decap
-``<level>_<corner>.spef``       parasitics extracted per corner
+``<level>_<corner>.spef``       sign-off's extraction of the corner (section 9.3)
 ``<level>_<mode>.sdc``          constraints of ``func`` and ``shift`` as resolved on the layout
 ``mtr_top_pins.rpt``            pins by edge, port spans, supply pins and write-bus stages
 =============================== ==================================================================
@@ -359,11 +359,18 @@ file.
 9.2 Timing models
 -----------------
 
-Each Liberty file is written from the final database with that corner's
-SPEF and the flow constraints of the level, without input drivers, because
-the model writer would count a driver into every arc. With several corners
-loaded the fast model takes the slow clock-to-output and hides hold misses,
-so each corner has a session of its own.
+Each Liberty file is written from the final database with sign-off's
+extraction of that corner (section 9.3), the slow model with the
+maximum-RC SPEF, the typical model with the typical SPEF and the fast model
+with the minimum-RC SPEF, and with the flow constraints of the level,
+without input drivers, because the model writer would count a driver into
+every arc. With several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses, so each corner has a session of its
+own. The partition's models are written so by ``make -f flow/flow.mk
+quad-views`` before the top is built, so the top's clock tree, which pads
+the spine's registers to the partition's insertion delay in these models,
+its ECO and its sign-off all read the partition at sign-off's parasitics of
+each corner.
 
 The model writer relates every arc to a port on which a clock is defined.
 The top's divided clocks are defined inside the block, so the top's model
@@ -378,50 +385,64 @@ ports, so its model has arcs on every signal port except ``test_mode``.
 9.3 Parasitics
 --------------
 
-The kit gives one reference rule set for OpenRCX, which is nominal, and
-three rule sets (min, nom, max) generated with open tools. The latter
-extract 2.2 to 2.8 times the capacitance of the reference set, so the
-reference set is extracted at every corner and scaled by the spread between
-the kit's max, nom and min sets. The factors were first taken on the
-partition of run q10. The totals of each set on the partition of run q14
-are given below, and they give the same factors to three places.
+The SPEF of each level and corner is sign-off's extraction of that corner
+(``make -f flow/flow.mk quad-parasitics top-parasitics``, into
+``build/signoff/quad_parasitics`` and ``build/signoff/top_parasitics``),
+the same files from which the partition's models are written and which the
+flat checks read. Sign-off extracts with the kit's reference rule set for
+OpenRCX (``IHP_rcx_patterns.rules``, the flow's ``rcx_patterns.rules``),
+which is nominal, and writes the typical corner as extracted, with
+``*C_UNIT 1 PF``. The slow and fast files hold the same values with
+``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``, so every capacitance is scaled
+by 1.12 at the slow corner (maximum RC) and by 0.88 at the fast corner
+(minimum RC), and the resistance is as extracted at every corner. A reader
+that takes only 1, 10 or 100 as the unit's factor must apply the scale
+itself. The partition's instance names hold ``/``, so its files give
+``|`` as the hierarchy divider; the top's give ``/``.
+
+The kit's three rule sets generated with open tools (min, nom, max) extract
+2.2 to 2.8 times the capacitance of the reference set, so they are not used
+themselves. Their spread on the partition of run q14 is given below, and
+sign-off's factors of 1.12 and 0.88 are its capacitance spread to two
+places. The resistance spreads by about 2 %, which sign-off leaves out.
 
 ==================== ============ ============= ============ ============
 Rule set             Capacitance  Resistance    C factor     R factor
 ==================== ============ ============= ============ ============
 reference            205.9 pF     5.874 Mohm    typical      typical
 open nom             517.9 pF     5.886 Mohm    1            1
-open max             577.3 pF     5.997 Mohm    1.115 slow   1.019 slow
-open min             454.9 pF     5.775 Mohm    0.878 fast   0.981 fast
+open max             577.3 pF     5.997 Mohm    1.115        1.019
+open min             454.9 pF     5.775 Mohm    0.878        0.981
 ==================== ============ ============= ============ ============
 
-The typical SPEF therefore equals the flow's own extraction, and the slow and
-fast SPEF scale the resistance and both capacitances of every net by the
-factors of their corner.
+The typical SPEF equals the flow's own extraction (``6_final.spef``) net
+for net, so the partition's typical model is the one that the flow's
+extraction gives.
 
 9.4 Timing with the views
 -------------------------
 
 ``make handoff-check`` reads each level's netlist, SPEF and SDC together in
-sta, one corner and mode a session, and fails on any warning. On run t11
-with q14 it passes, and every session reads without a warning. The worst
-slacks are given below in ns.
+sta, one corner and mode a session, and fails on any warning. On the
+layouts of the release run, whose sign-off figures equal those of run t11
+(run f4, ``runs/f4.rst``), it passes, and every session reads without a
+warning. The worst slacks are given below in ns.
 
 =========== ====== ========== ========== ==========
 Level       Mode   Corner     Setup      Hold
 =========== ====== ========== ========== ==========
-mtr_quad    func   slow       +0.102     +0.208
+mtr_quad    func   slow       +0.101     +0.210
 mtr_quad    func   typical    +0.643     +0.100
-mtr_quad    func   fast       +0.941     +0.032
-mtr_quad    shift  slow       +25.052    +0.208
+mtr_quad    func   fast       +0.940     +0.033
+mtr_quad    shift  slow       +25.049    +0.210
 mtr_quad    shift  typical    +26.481    +0.100
-mtr_quad    shift  fast       +27.307    +0.032
-mtr_top     func   slow       +0.072     +0.120
+mtr_quad    shift  fast       +27.306    +0.033
+mtr_top     func   slow       +0.070     +0.119
 mtr_top     func   typical    +2.079     +0.083
-mtr_top     func   fast       +2.358     +0.046
-mtr_top     shift  slow       +13.930    +0.170
+mtr_top     func   fast       +2.341     +0.045
+mtr_top     shift  slow       +13.905    +0.169
 mtr_top     shift  typical    +17.443    +0.108
-mtr_top     shift  fast       +19.394    +0.052
+mtr_top     shift  fast       +19.388    +0.051
 =========== ====== ========== ========== ==========
 
 The top is timed here on the partition's model, so these figures are those
@@ -435,47 +456,44 @@ worst.
 =============================== ========== ==========
 Ports                           Setup      Hold
 =============================== ========== ==========
-``smp_w_data``, ``smp_e_data``  +1.550     +0.110
-``det_*_ready``                 +3.624     +0.239
-``det_*_data``, ``det_*_valid`` +4.010     +0.608
-``srv_*``                       +7.313     +0.543
-register port inputs            +13.930    no check
-``reg_ack``, ``reg_rdata``      +14.302    +0.265
-``rst_n``, ``bus_rst_n``        +3.875     no check
-``wbus_in``                     +4.354     +0.059
-``wbus_out``                    +2.432     +0.538
-``scan_in``                     +1.692     +0.104
-``scan_out``                    +0.973     +0.200
+``smp_w_data``, ``smp_e_data``  +1.590     +0.133
+``det_*_ready``                 +3.612     +0.259
+``det_*_data``, ``det_*_valid`` +3.894     +0.577
+``srv_*``                       +7.308     +0.543
+register port inputs            +13.905    no check
+``reg_ack``, ``reg_rdata``      +14.299    +0.265
+``rst_n``, ``bus_rst_n``        +3.872     no check
+``wbus_in``                     +4.352     +0.059
+``wbus_out``                    +2.423     +0.540
+``scan_in``                     +1.694     +0.104
+``scan_out``                    +0.872     +0.200
 =============================== ========== ==========
 
-Every port group meets its budget in ``func`` at every corner (run t11). In
-``shift`` every group keeps at least 13.930 ns of setup slack (register
+Every port group meets its budget in ``func`` at every corner (run f4). In
+``shift`` every group keeps at least 13.905 ns of setup slack (register
 port inputs, slow corner) and 0.059 ns of hold slack (``wbus_in``, fast
 corner).
 
 Flat timing (``make flat-timing``) reads the partitions' netlists and SPEF
-in place of their model. On run t11 with q14 it passes in both modes at both
-corners, with the worst slacks given below in ns.
+in place of their model. On the layouts of run f4 it passes in both modes
+at both corners, with the worst slacks given below in ns.
 
 ====== ========== ========== ==========
 Mode   Corner     Setup      Hold
 ====== ========== ========== ==========
-func   slow       +0.071     +0.119
-func   fast       +2.190     +0.019
-shift  slow       +13.921    +0.169
-shift  fast       +19.394    +0.030
+func   slow       +0.070     +0.119
+func   fast       +2.180     +0.019
+shift  slow       +13.905    +0.169
+shift  fast       +19.388    +0.029
 ====== ========== ========== ==========
 
-Since run f3, flat timing and flat clocks read sign-off's own extraction of
-each corner for both levels, where they earlier read the flow's typical
-extraction at both corners. Sign-off extracts with the kit's reference set
-and scales the capacitance by 1.12 at the slow corner and by 0.88 at the
-fast corner, with the resistance as extracted. The flat figures are
-therefore sign-off's at each corner. The slow and fast SPEF of section 9.3
-are scaled differently, by 1.115 and 0.878 in capacitance and by 1.019 and
-0.981 in resistance, so the slacks read with the hand-off views differ from
-sign-off's by a few picoseconds (+0.072 against +0.070 ns of setup at the
-top, slow corner).
+Flat timing and flat clocks read the netlists of both levels with their
+antenna diodes, written from the final databases as the hand-off netlists
+are, and the SPEF of section 9.3 for both levels, so that every extracted
+net keeps its whole RC tree. The hand-off views, flat timing and sign-off
+therefore read the same parasitics at each corner: the top's worst setup at
+the slow corner is +0.070 ns in the hand-off check, in flat timing and in
+sign-off (+0.0698 ns).
 
 10. Rebuild
 ===========
@@ -487,8 +505,9 @@ rule, so a target redoes only what its inputs changed.
 Target                        Result
 ============================= ====================================================================
 ``make handoff``              both levels through the flow and the top's ECO, then the views (hours)
-``make handoff-views``        the views from the results as they stand, about 2 minutes on 2 threads
-                              for the top's views (run t11)
+``make handoff-views``        the views from the results as they stand, with sign-off's extraction of
+                              each level where it is not up to date (about 1.5 minutes a level with
+                              ``-j 4``), and the top's views in about 2 minutes on 2 threads
 ``make handoff-check``        the views read back in sta, 12 sessions, about 2 minutes
 ``make interface-check``      the interface document against the RTL, the hand-off netlists, the
                               top's LEF and the register file
@@ -499,4 +518,6 @@ The top's views are made from its ECO variant. ``TOP_FINAL`` and
 ``HANDOFF`` the output folder, so that the views can be written from a copy
 of a database, as in
 ``make handoff-views TOP_FINAL=build/top_copy HANDOFF=build/handoff_copy``.
+``QUAD_PARASITICS`` and ``TOP_PARASITICS`` can name the parasitics folder
+of a finished sign-off run, whose SPEF are then taken as they stand.
 ``HANDOFF_THREADS`` sets the threads of each session (2).

@@ -188,6 +188,12 @@ Open and known weaknesses:
 - Release 1.1 is not released (section above). The release run, a clean
   `make signoff` of a commit with the second bench and the record of t11,
   is still to be made.
+- The tops of run t11 and of the release run were built on partition views
+  written from the flow's nominal extraction at every corner. The flow
+  writes each view on sign-off's extraction of its corner, where the slow
+  view clocks the partition's registers 0.02 to 0.07 ns later and the fast
+  view 0.01 to 0.03 ns earlier (run f4, `runs/f4.rst`). No top has been
+  built and signed off on those views yet.
 - The release bars of sign-off (`--release`) count only the locked
   testbench, which catches 24 of 30 mutants at the partition and 25 of 30
   at the top against a bar of 26. The gates moved the draw, and the locked
@@ -278,12 +284,12 @@ HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92), and
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, the partition's sign-off beside the top's layout and the top's beside the own checks; fails unless every level gives SIGNOFF PASS and every check passes (3 h 08 min in run t11) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make -f flow/flow.mk quad-views` | `mtr_quad` to GDS and its timing views, one corner a session |
+| `make handoff` | GDS, LEF, Liberty and sign-off's SPEF per corner, netlist and SDC of both levels in `build/handoff` |
+| `make -f flow/flow.mk quad-views` | `mtr_quad` to GDS, sign-off's extraction of it at each corner, and its timing views, one corner a session on that corner's extraction |
 | `make -f flow/flow.mk top-eco` | `mtr_top` to GDS on the routed partition, then its three ECO rounds |
 | `make handoff-views handoff-check interface-check` | hand-off views from the results as they stand, their read-back, the interface document against the netlists |
 | `make quad-utilization quad-clocks channels` | partition utilization, partition clocks, channel widths |
-| `make flat-timing flat-clocks crossing-report` | flat timing and clock figures of both levels, deliverable 1 |
+| `make flat-timing flat-clocks crossing-report` | flat timing and clock figures of both levels on their netlists with the antenna diodes and sign-off's extraction of each corner, deliverable 1 |
 | `make scan-sim deliverable2 deliverable2-fourstate xcheck` | scan flush of every chain, deliverable 2 in Verilator and four-state in Icarus, four-state check after reset |
 | `make picture` | the layout picture above |
 
