@@ -47,7 +47,8 @@ Sign-off extracted the partition in 97 s and the top in 82 s (``-j 4``),
 three corners each. Its typical SPEF equals the flow's ``6_final.spef`` net
 for net at both levels (205.9 pF and 5.874 Mohm on the partition), and its
 slow and fast SPEF hold the same values with ``*C_UNIT 1.12 PF`` and
-``*C_UNIT 0.88 PF``.
+``*C_UNIT 0.88 PF``. All six files equal those of the release run's own
+sign-off runs of the two levels except for the ``*DATE`` line.
 
 Flat figures
 ------------
@@ -194,8 +195,8 @@ CI
 
 ``make ci CI_PARTS=1 CI_JOBS=4 CI_FLOW_JOBS=4 TOP_MUTANT_JOBS=4
 QUAD_MUTANT_JOBS=4`` at commit db6e09c passed every part, the parts one
-after another, in 42 min 19 s beside the release run. No part reads a
-routed layout.
+after another, in 42 min 19 s beside the release run. No routed layout
+was in the build folder while its flow parts ran.
 
 Not checked
 -----------
