@@ -56,15 +56,14 @@ SPEF_FILES          = $(SPEF_slow).spef $(SPEF_typ).spef $(SPEF_fast).spef
 # The extraction therefore runs in a scratch root that links the project's
 # files and puts QUAD_RESULTS and TOP_FINAL where the configuration looks,
 # so the layouts extracted are those that the views and checks read,
-# wherever they lie.
-EXTRACTION_SCRATCH_FLOW = $(EXTRACTION_SCRATCH)/build/flow
-
+# wherever they lie. Each level has a scratch root of its own, so that the
+# two extractions can run at once.
+# $(call extraction_scratch,ROOT)
 define extraction_scratch
-	mkdir -p $(EXTRACTION_SCRATCH_FLOW)/mtr_quad/results/ihp-sg13g2/mtr_quad \
-	    $(EXTRACTION_SCRATCH_FLOW)/mtr_top/results/ihp-sg13g2/mtr_top; \
-	for entry in $(MTR_ROOT)/*; do [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(EXTRACTION_SCRATCH)/; done; \
-	ln -sfn $(abspath $(QUAD_RESULTS)) $(EXTRACTION_SCRATCH_FLOW)/mtr_quad/results/ihp-sg13g2/mtr_quad/base; \
-	ln -sfn $(abspath $(TOP_FINAL)) $(EXTRACTION_SCRATCH_FLOW)/mtr_top/results/ihp-sg13g2/mtr_top/eco
+	mkdir -p $(1)/build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad $(1)/build/flow/mtr_top/results/ihp-sg13g2/mtr_top; \
+	for entry in $(MTR_ROOT)/*; do [ "$$(basename $$entry)" = build ] || ln -sfn $$entry $(1)/; done; \
+	ln -sfn $(abspath $(QUAD_RESULTS)) $(1)/build/flow/mtr_quad/results/ihp-sg13g2/mtr_quad/base; \
+	ln -sfn $(abspath $(TOP_FINAL)) $(1)/build/flow/mtr_top/results/ihp-sg13g2/mtr_top/eco
 endef
 
 # $(call extraction,LEVEL,DATABASE,FOLDER,PARASITICS,SETTINGS)
@@ -80,9 +79,9 @@ define extraction
 	        [ -z "$$(for spef in $(SPEF_FILES); do [ -s $(4)/$$spef ] || echo $$spef; done)" ]; then \
 	        echo "$(1) parasitics: up to date in $(4)"; \
 	    else \
-	        mkdir -p $(3); $(extraction_scratch); \
+	        mkdir -p $(3); $(call extraction_scratch,$(EXTRACTION_SCRATCH)/$(1)); \
 	        echo "$(1) parasitics: extracting $(2) into $(3)"; \
-	        (cd $(EXTRACTION_SCRATCH) && $(SIGNOFF) run signoff/$(1).toml --only parasitics $(5) -j $(EXTRACTION_JOBS) \
+	        (cd $(EXTRACTION_SCRATCH)/$(1) && $(SIGNOFF) run signoff/$(1).toml --only parasitics $(5) -j $(EXTRACTION_JOBS) \
 	            --out $(3)) > $(3).log 2>&1; status=$$?; \
 	        grep -E '^SIGNOFF ' $(3).log || tail -5 $(3).log; \
 	        [ $$status -eq 0 ] && echo $$sum > $(3)/.inputs; \
