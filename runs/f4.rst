@@ -196,7 +196,10 @@ CI
 ``make ci CI_PARTS=1 CI_JOBS=4 CI_FLOW_JOBS=4 TOP_MUTANT_JOBS=4
 QUAD_MUTANT_JOBS=4`` at commit db6e09c passed every part, the parts one
 after another, in 42 min 19 s beside the release run. No routed layout
-was in the build folder while its flow parts ran.
+was in the build folder while its flow parts ran. After commit fd1ccbb,
+which changed the extraction's scratch folders, ``lint``, ``early-top``
+and ``early-quad`` passed again in 9 min 16 s, with ``QUAD_WORK`` and
+``TOP_WORK`` in a folder of their own.
 
 Not checked
 -----------
