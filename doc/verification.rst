@@ -472,8 +472,11 @@ partition (Deskew and Partition Logic, section 5), and a late mark is
 checked one cycle after it is taken, so the first marks of the three tracks
 are checked one cycle before, in and one cycle after the cycle of the start.
 Only track 12 misses the start, and NOMARK must read exactly 0x1000 (section
-1.2). The start term of the late start, inverted, raises NOMARK for track 5
-as well.
+1.2). On the RTL of release 1.1 the start term of the late start, inverted,
+raises NOMARK for track 5 as well. On the mended deskew control (commit
+c24ee2a) that mutant survives this run (partition mutant 16 of the plain
+sign-off run), so the run no longer shows a mark checked in the cycle of
+the start, and no bench covers that case now.
 
 Port 2 is then held for 90 cycles at rate 1.00, which leaves partition 2
 about 90 words behind for good. Track 10 steps 4 samples ahead in content,

@@ -6,7 +6,7 @@
 Run f4: flat checks with the diodes, views per corner
 =====================================================
 
-Run f4 read the layouts of the release run again with two changes to the
+Run f4 read the layouts of the release run t12 again with two changes to the
 checks and the flow, and compared the figures with those of the checks as
 they stood. The release run is ``make signoff`` of commit d16450a in its own
 checkout, started at 15:43 UTC on 2026-12-26. Its partition (``6_final`` of
