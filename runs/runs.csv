@@ -41,3 +41,4 @@ t11,both,96c8182,clean make signoff of d6b1231 (release 1.1 candidate),0.070,0.0
 q16,mtr_quad,c24ee2a,GDS and every sign-off check,0.029,0.00,0.025,0,0,629390,51.54,"mended deskew control (dsk_aligned, member test, written due, ahead state, late window); power 78.50 mW, goal 78.6 mW met; mutants 23 of 30 with the commit benches, 25 with the deskew bench; record of 1.1 exceeded by the new logic"
 t13,mtr_top,d1115df,global route (stopped),,,,11781 edges,,,,"top on the q16 views of each corner's extraction; 31,855 synthesized cells against 23,719 in t12, dsk_ctrl 6,415 generic cells against 2,265; global route did not converge in the spine around the deskew control; stopped"
 f4,mtr_top flat,96c8182,flat checks on netlists with antenna diodes; partition views on each corner's sign-off extraction,0.070,0.00,0.019,,,,,"release run layouts (sign-off figures of q14 and t11) read with netlists that keep the antenna diodes: flat setup +0.070 ns slow func (old input +0.071), hold +0.019 ns func and +0.029 ns shift at fast (+0.019 / +0.030), insertion 4.206 ns, domain skew 0.525 / 0.550 ns, crossing skew -0.381 to 0.381 ns slow; 0 drivers not fully annotated (old input 138 partly, 16,304 diode references skipped), limit 50 fails on 13 nets taken out of the partition SPEF; partition views on sign-off's SPEF: slow clock insertion +0.024 to +0.065 ns, fast -0.010 to -0.026 ns, typical identical; hand-off views, read-back and interface check pass"
+t12,both,96c8182,release run: clean make signoff of d16450a (release 1.1),0.070,0.00,0.045,0,0,399540,50.80,"every level SIGNOFF PASS and every own check passed in 4 h 48 min beside other runs; figures equal t11 to every digit; --release fails on the locked bench mutants alone (24 and 25 of 30)"

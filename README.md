@@ -12,8 +12,8 @@ hardened once and placed four times around the spine in the top `mtr_top`.
 
 ![Routed top, run t11](doc/layout_top.png)
 
-The picture shows the floorplan of the final top of run t11, the release
-1.1 candidate: the four partitions of run q14 with their SRAMs,
+The picture shows the floorplan of the final top of run t11, whose layout
+release 1.1 (run t12) repeats: the four partitions of run q14 with their SRAMs,
 standard-cell density, the spine, the port buffers in the edge channels and
 the clock trunks, with the supply straps dimmed. It is made by `make picture` (`scripts/layout_picture.py`).
 
@@ -31,52 +31,27 @@ sign-off reports, listed below), the bench that of commit 8a8d751 and the
 flow that of commit 49f67ed. The partition built by the release run is
 bit-identical to run q10.
 
-## Release 1.1, not yet released
+## Release 1.1
 
-Release 1.1 lowers the power on the sustained workload to 85 % of release
-1.0, with no change of function or latency: at most 78.6 mW a partition
-and 334.9 mW in all, against 92.48 and 394.06 mW. Its candidate is run
-t11 (`runs/t11.rst`), a clean `make signoff` of commit d6b1231 in the
-workspace, 3 h 08 min:
+Release 1.1 is commit d16450a. It lowers the power on the sustained
+workload to 85 % of release 1.0, with no change of function or latency: at
+most 78.6 mW a partition and 334.9 mW in all, against 92.48 and 394.06 mW.
+Its release run is run t12 (`runs/t12.rst`), `make signoff` from a clean
+clone of that commit in the workspace, started on an empty build cache,
+which ended with `make signoff: every level and own check passed`:
 
-- The partition is identical to run q14 and the top to run t9f (final
-  netlists and DEF compare equal byte for byte).
+- Both levels give SIGNOFF PASS (30 checks at the partition, 31 at the
+  top, the record of run t11 and the check of the levels included), and
+  every own check passes.
+- Its sign-off figures equal those of run t11 to every digit printed (the
+  partition's those of q14), so the figures below are those of t12.
 - Both power goals pass: 78.19 and 333.18 mW, 84.55 % of release 1.0.
-- Every own check passes, each corner read at sign-off's extraction of that
-  corner for both levels: flat timing, flat clocks, the crossing report
-  (deliverable 1), the scan flush of all 20 chains and deliverable 2 in
-  Verilator and four-state Icarus on the final netlists.
-- The hand-off views of both levels pass their read-back and the interface
-  check.
-- Sign-off passes every layout, timing and electrical check at both levels.
-  Not passed are the mutant bars of the locked testbench (24 and 25 of 30
-  against 26), the top's check of its levels (the partition was OPEN on
-  mutants), and the top's record, which compared with release 1.0.
-
-It is not the release. Its commit lacks two later changes, neither of
-which touches the layout:
-
-- Mutants. Commit 0324194 adds a second bench beside the locked one
-  (Samburu-MTR Verification, section 5.4), which catches the three new
-  survivors of the gated RTL in the block error accumulator. With it the
-  plain mutant checks pass at 26 of 30 at both levels (CI trial of
-  0324194), and the two mutant rows have left `tb/pending`. Sign-off counts
-  no second bench at a release, so `signoff run --release` on t11 failed on
-  mutants alone at the partition (29 checks pass) and on mutants and
-  levels at the top (29 checks pass, the record of t11 included). It will
-  do so on any commit while the testbench is locked.
-- Record. A run of the top with `--record` on t11 wrote the figures of
-  release 1.1 into `runs/signoff.csv`, so the next plain run compares with
-  them.
-
-The release run is therefore a clean `make signoff` of a commit with the
-second bench and the record of t11. Its layouts should again be those of
-q14 and t9f, and its plain runs should give SIGNOFF PASS at both levels,
-with the release bars failing on the locked bench's mutant count alone.
-Sign-off with the configuration of commit 1295515 on the layouts of t11
-already gives SIGNOFF PASS at both levels (30 checks at the partition, 31
-at the top, record and levels included; `runs/t11.rst`), but that is a
-check of the configuration and not a clean run.
+- The release bars (`signoff run --release`) count only the locked
+  testbench, which catches 24 of 30 mutants at the partition and 25 of 30
+  at the top against 26, so they fail on mutants alone at both levels (29
+  and 30 checks pass, `runs/t12.rst`). The second bench catches the rest, but sign-off counts no
+  second bench at a release. This cannot pass while the testbench is
+  locked, and is the one bar of 1.1 that is not met.
 
 Its measures, the breakdown of release 1.0 and the expected and measured
 saving of each are in the power document (`doc/power.rst`), its clock gates
@@ -84,22 +59,22 @@ in the clock gating document (`doc/spec_gating.rst`), reviewed as recorded
 in `doc/design_review.rst`, section 3, and the power of 1.0 and 1.1 by
 class and unit in `runs/t11.rst`.
 
-| Figure | Release 1.0 | Release 1.1 candidate (run t11) | Source |
+| Figure | Release 1.0 | Release 1.1 (runs t12 and t11) | Source |
 |---|---|---|---|
-| Partition power | 92.48 mW (q10) | 78.19 mW, goal 78.6 mW met | sign-off, rebuilt identical to q14 |
+| Partition power | 92.48 mW (q10) | 78.19 mW, goal 78.6 mW met | sign-off |
 | Partition clock tree | 23.11 mW | 10.69 mW | `scripts/power_breakdown.py` |
 | Partition flip-flops | 40.92 mW | 39.17 mW (20 clock gates) | same |
 | Spine power | 24.14 mW (t7) | 20.40 mW | same |
 | Block power | 394.06 mW (t7) | 333.18 mW, goal 334.9 mW met | sign-off |
 | Partition setup / hold, sign-off | +0.068 / +0.041 ns | +0.096 / +0.033 ns | sign-off |
-| Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.070 / +0.045 ns | sign-off, identical to t9f |
-| Flat setup / hold | +0.074 / +0.019 ns (f3) | +0.071 / +0.019 ns | `make flat-timing` |
+| Top setup / hold, sign-off | +0.073 / +0.056 ns | +0.070 / +0.045 ns | sign-off |
+| Flat setup / hold | +0.074 / +0.019 ns (f3) | +0.071 / +0.019 ns, +0.070 / +0.019 ns with the diodes kept (f4) | `make flat-timing` |
 | Flat skew in a domain / at crossings, slow | 0.35 / -0.27 to 0.24 ns (f3) | 0.546 / -0.381 to 0.381 ns | `make flat-clocks` |
 | Worst crossing hold, fast | +0.034 ns (f3) | +0.019 ns (`clk_smp` to `clk_qtr`) | `make crossing-report` |
 | Partition utilization | 51.96 % | 50.80 % | `make quad-utilization` |
 | Top hold delay cells | 1,290 (t7) | 91, all placed by the ECO | run t9f |
 | Static IR drop, partition / top | 0.27 / 0.15 % | 0.21 / 0.16 % | sign-off |
-| Mutants, partition / top, plain runs | 26 / 26 of 30 | 26 / 26 of 30 with the second bench of 0324194 (24 / 25 in t11) | sign-off |
+| Mutants, partition / top, plain runs | 26 / 26 of 30 | 26 / 26 of 30 with the second bench | sign-off |
 | Mutants, partition / top, `--release` | 26 / 26 of 30 | 24 / 25 of 30, locked bench only | sign-off |
 
 The changes are these. Twenty clock gates a partition on register groups
@@ -119,13 +94,50 @@ run condition from its own synchronizer beside it, so the release 1.0
 worst path of the top is gone. The flat checks read each corner at that
 corner's extraction (run f3).
 
+## After release 1.1
+
+The head of `main` is not released and not laid out as a whole. It carries:
+
+- The mended deskew control (commits 2151cde and c24ee2a, Samburu-MTR
+  Deskew and Partition Logic, sections 1, 4, 6 and 7). One track's missed,
+  late or false mark no longer moves the other tracks: the start position is
+  the due that most aligned tracks share, an aligned track takes a start
+  only with a mark within 8 symbols of it, a track that has passed the
+  round's due is no longer waited for, and a round that fewer than half the
+  aligned tracks agree with makes no start. A stall on every detector port
+  drains before the next start, and at a block period of 1,024 symbols a
+  missed mark raises NOMARK for that block alone. Every fault and every
+  finding of the review of the new rules has a unit case
+  (`tests/unit/deskew`, 21 cases, RTL equal to the model), and the deskew
+  bench `tests/bench/dsk_tb.sv` runs nine directed cases through `mtr_top`
+  beside the locked testbench, which passes all 16 of its runs.
+- Specification corrections (commit 5972eb0): the DROP reset value, the
+  tracked speed ramp, the SOLVE count, the solver's time-out, the lock
+  time-out, the reopened search, rounds held by a solve and the write-bus
+  placement.
+- Flat checks on netlists with the antenna diodes, with every driver that
+  is not fully annotated held to 50, and partition views and hand-off SPEF
+  from sign-off's extraction of each corner (run f4, `runs/f4.rst`).
+
+Run q16 (`runs/q16.rst`) built the partition of the mended RTL: sign-off
+passes every layout, timing and electrical check (setup +0.029 ns, hold
++0.025 ns, 78.50 mW against the goal of 78.6 mW), and fails the record of
+1.1 on the new logic's area and the mutants. Run t13 (`runs/t13.rst`) built
+the top on its per-corner views and was stopped at global route: the deskew
+control grew the top from 23,719 to 31,855 synthesized cells and its route
+did not converge in the spine. The head therefore has no routed top and no
+sign-off of the top, and the deskew mend is not closed until the vote logic
+is made smaller and the design is laid out and signed off again.
+
 ## Targets and results
 
 The table gives each target of the specification against the release run
 of release 1.0 (runs t7 and q10, flat figures of run f3) and the release
-1.1 candidate, run t11 with the partition of run q14.
+run of release 1.1, run t12, whose figures repeat those of run t11 with the
+partition of run q14. The head after 1.1 has no routed top, so it has no
+column.
 
-| Target | Specification | Release 1.0 | Release 1.1 candidate (t11) | Source |
+| Target | Specification | Release 1.0 | Release 1.1 (t12) | Source |
 |---|---|---|---|---|
 | Throughput | 16 samples per sample clock | 16.000 | 16.000 | bench `workload` |
 | Velocity loop latency | at most 22 `clk_smp` | 17 | 17 | RTL stage count, Samburu-MTR Velocity Loop |
@@ -172,23 +184,44 @@ Closed (release 1.0):
   cc14c23 on an otherwise idle machine; later commits change documents
   only).
 
-Release 1.1 candidate (run t11, commit d6b1231):
+Closed (release 1.1, commit d16450a, release run t12):
 - Both power goals met, every own check passing at each corner's own
   extraction, both deliverables passing on the final netlists, and the
-  hand-off views with their read-back and the interface check passing.
-- Sign-off passes every check of both levels except the mutant bars of the
-  locked testbench, the top's check of its levels (which follows the
-  partition's mutants) and the top's record against release 1.0. The
-  figures of t11 are now the record (`runs/signoff.csv`).
-- The second bench of commit 0324194 brings the plain mutant checks to 26
-  of 30 at both levels (CI trial of 0324194: `.ci/run` on a clean clone
-  with an empty HOME passed in 10 min 17 s, beside a layout run).
+  hand-off views with their read-back and the interface check passing
+  (run t11 on the same layouts).
+- Sign-off: **SIGNOFF PASS** at both levels in the release run, the record
+  of t11 and the check of the levels included.
+
+Head after release 1.1 (section above):
+- Deskew control mended in RTL, model, unit cases, the deskew bench and
+  the documents; specification corrections; restored flat checks, views
+  and hand-off SPEF per corner. The partition (q16) passes every layout,
+  timing and electrical check of sign-off.
+- CI: `.ci/run` on a clean clone of commit c410a39 with an empty HOME
+  passed every part in 21 min 05 s, beside a layout run and two sign-off
+  runs, with the mutants of both levels open as listed in `tb/pending`.
 
 Open and known weaknesses:
-- Release 1.1 is not released (section above). The release run, a clean
-  `make signoff` of a commit with the second bench and the record of t11,
-  is still to be made.
-- The tops of run t11 and of the release run were built on partition views
+- The deskew mend is not laid out: the top of run t13 did not route
+  because the vote and settled logic of the deskew control take about
+  4,000 generic cells more than before. Neither level has been signed off
+  with it.
+- Mutants at the head: 25 of 30 over all modules at both levels against a
+  bar of 26 (listed in `tb/pending`). No bench yet reaches the move guard
+  of a member that would go back past a passed drop. The control draws pass
+  (partition 16, top 14 of 20).
+- Two limits of the mended deskew control stand in its specification
+  (section 7): at a block period under 992 symbols the first start can
+  align an early track whose first mark is missing one block off, and at a
+  period of exactly 1,024 symbols a round held by a silent track that is
+  not aligned can let a later mark of a track that missed its mark pass as
+  in line.
+- `quad-clocks` still reads the flow's nominal extraction at both corners.
+- The crossing report document (deliverable 1) is that of run t11, made by
+  the flat checks before they kept the antenna diodes. Run f4 made it again
+  on the same layouts with the restored checks: every crossing stays
+  positive and no slack moved by more than 5 ps (`runs/f4.rst`).
+- The tops of runs t11 and t12 were built on partition views
   written from the flow's nominal extraction at every corner. The flow
   writes each view on sign-off's extraction of its corner, where the slow
   view clocks the partition's registers 0.02 to 0.07 ns later and the fast
@@ -240,12 +273,12 @@ run path, which sign-off of the top also gives (+0.073 ns). The release
 
 Figures of release 1.0 are from its release run t7 (records in
 `runs/t7.rst`, `runs/runs.csv` and `runs/signoff.csv` at commit 4dae82c),
-on the flow of commit 49f67ed. Figures of the release 1.1 candidate are
-from run t11, the clean `make signoff` of commit d6b1231 (`runs/t11.rst`),
-whose layouts are identical to runs q14 and t9f, and from the runs that
-followed it in its checkout (`--record`, `--release`, the hand-off views
-and the power breakdown). Commit 0324194 changes sign-off's configuration
-and adds the second bench, and changes no layout.
+on the flow of commit 49f67ed. Figures of release 1.1 are from its release
+run t12, the clean `make signoff` of commit d16450a (`runs/t12.rst`), which
+repeats every sign-off and own-check figure of run t11 (`runs/t11.rst`);
+the power breakdown, the `--record` run and the hand-off views were made on
+the layouts of t11. Figures of the head are from runs q16, t13 and f4 and
+name their commits there.
 
 ### RTL freeze
 
@@ -278,12 +311,12 @@ through placement with the constraint and floorplan checks, and runs
 `signoff run --early` on both levels. Its nine parts run at once, each with
 its log in `build/ci`. A trial of `.ci/run` on a clean clone with an empty
 HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92), and
-12 min 50 s beside a top layout with eight threads (commit 5c6413e).
+21 min 05 s at commit c410a39 beside a layout run and two sign-off runs.
 
 | Command | Result |
 |---|---|
 | `make ci` | the continuous-integration checks above |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, the partition's sign-off beside the top's layout and the top's beside the own checks; fails unless every level gives SIGNOFF PASS and every check passes (3 h 08 min in run t11) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, the partition's sign-off beside the top's layout and the top's beside the own checks; fails unless every level gives SIGNOFF PASS and every check passes (3 h 08 min in run t11, 4 h 48 min in run t12 beside other runs) |
 | `make handoff` | GDS, LEF, Liberty and sign-off's SPEF per corner, netlist and SDC of both levels in `build/handoff` |
 | `make -f flow/flow.mk quad-views` | `mtr_quad` to GDS, sign-off's extraction of it at each corner, and its timing views, one corner a session on that corner's extraction |
 | `make -f flow/flow.mk top-eco` | `mtr_top` to GDS on the routed partition, then its three ECO rounds |
