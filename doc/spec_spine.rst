@@ -381,3 +381,10 @@ apply           11
 dsk_ctrl        2,194
 Total           20,004
 =============== ========
+
+The table predates the vote and settled logic of the deskew control
+(Samburu-MTR Deskew and Partition Logic, section 4.2). A generic synthesis
+of ``dsk_ctrl`` alone (Yosys ``synth``, no kit mapping) gives 6,415 cells
+with it against 2,265 without it, and the flow's synthesis of the top grows
+from 23,719 to 31,855 cells (run t13). This growth is too large for the
+spine as placed, and the logic is to be made smaller.
