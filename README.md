@@ -197,9 +197,10 @@ Head after release 1.1 (section above):
   the documents; specification corrections; restored flat checks, views
   and hand-off SPEF per corner. The partition (q16) passes every layout,
   timing and electrical check of sign-off.
-- CI: `.ci/run` on a clean clone of commit c410a39 with an empty HOME
-  passed every part in 21 min 05 s, beside a layout run and two sign-off
-  runs, with the mutants of both levels open as listed in `tb/pending`.
+- CI: `.ci/run` on a clean clone of commit 062fc95 with an empty HOME
+  passed every part in 13 min 58 s (`make ci`), with the mutants of both
+  levels open as listed in `tb/pending`; later commits change documents
+  only.
 
 Open and known weaknesses:
 - The deskew mend is not laid out: the top of run t13 did not route
@@ -311,7 +312,7 @@ through placement with the constraint and floorplan checks, and runs
 `signoff run --early` on both levels. Its nine parts run at once, each with
 its log in `build/ci`. A trial of `.ci/run` on a clean clone with an empty
 HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92), and
-21 min 05 s at commit c410a39 beside a layout run and two sign-off runs.
+13 min 58 s at commit 062fc95.
 
 | Command | Result |
 |---|---|
