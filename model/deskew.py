@@ -440,6 +440,7 @@ class Ctrl:
         self.round_age = 0
         self.vote_valid = 0
         self.vote_due = 0
+        self.vote_turn = 0
         self.aligned_age = 0
         self.go_q = 0
         self.use_vote = 0
@@ -453,23 +454,32 @@ class Ctrl:
         aligned_found = [int(found[t] and self.aligned_q[t]) for t in range(16)]
         any_aligned = any(aligned_found)
 
-        # Four candidates, the due of the first aligned found track of each
-        # partition, each counted over the aligned found tracks. The one
-        # with most votes, the lower partition on a tie, is the round's due.
-        vote_due, vote_count = 0, 0
+        # The round's due is held in vote_due. Each cycle one candidate, the
+        # due of the first aligned found track of one partition, is counted
+        # over the aligned found tracks, and it replaces the held due when
+        # more tracks agree with it. The partitions are taken in turn; while
+        # no found track agrees with the held due, the lowest partition with
+        # a candidate is taken.
+        part_due = [None] * 4
         for p in range(4):
             own = [t for t in range(4 * p, 4 * p + 4) if aligned_found[t]]
-            if not own:
-                continue
-            due = self.due_q[own[0]]
-            count = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == due)
-            if count > vote_count:
-                vote_due, vote_count = due, count
+            if own:
+                part_due[p] = self.due_q[own[0]]
+        held_count = sum(1 for t in range(16) if self.vote_valid and aligned_found[t]
+                         and self.due_q[t] == self.vote_due)
+        cand_part = self.vote_turn
+        if held_count == 0:
+            valid = [p for p in range(4) if part_due[p] is not None]
+            cand_part = valid[0] if valid else 3
+        cand_due = part_due[cand_part]
+        take_cand = False
+        if cand_due is not None:
+            cand_count = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == cand_due)
+            take_cand = cand_count > held_count
 
         expected = [self.en_q[t] and not self.drop_q[t] and (self.lock_q[t] or not self.aligned_q[t])
                     for t in range(16)]
-        # Against the round's due of the cycle before, an aligned track is
-        # settled when its mark is due within MEMBER_TOL of it or later, or
+        # Against the held due, an aligned track is settled when its mark is due within MEMBER_TOL of it or later, or
         # when, without a mark, its writes have passed it by more than
         # PASSED_TOL, because its mark of this block can no longer come. A
         # mark due earlier is another block's or false, and the round waits
@@ -501,7 +511,7 @@ class Ctrl:
         expected_aligned = sum(1 for t in range(16) if self.en_q[t] and not self.drop_q[t]
                                and self.aligned_q[t])
         if any_aligned:
-            go = int(close and 2 * vote_count >= expected_aligned)
+            go = int(close and 2 * held_count >= expected_aligned)
         else:
             go = int(close and expected_aligned == 0 and (drained or not idle))
 
@@ -534,7 +544,9 @@ class Ctrl:
         self.go_q = go
         self.use_vote = int(any_aligned)
         self.vote_valid = int(any_aligned)
-        self.vote_due = vote_due
+        self.vote_turn = (self.vote_turn + 1) & 3
+        if take_cand and not go:
+            self.vote_due = cand_due
         if go:
             self.started = 1
             self.holdoff = HOLDOFF

@@ -57,57 +57,73 @@ module dsk_ctrl (
   // Round vote
   // ==========================================================================
 
-  // Four candidates, the due of the first aligned found track of each
-  // partition, are each counted over the aligned found tracks, and the one
-  // with most votes, the lower partition on a tie, is the round's due. One
-  // track's mark of another block, or a false mark, then sets no start.
+  // The round's due is held in vote_due_q. Each cycle one candidate, the
+  // due of the first aligned found track of one partition, is counted over
+  // the aligned found tracks, and it replaces the held due when more tracks
+  // agree with it. The partitions are taken in turn; while no due is held,
+  // or no found track agrees with the held due, the lowest partition with
+  // a candidate is taken. The held due is counted every cycle on the
+  // subtractors of the settled test below. One track's mark of another
+  // block, or a false mark, then sets no start.
   logic [15:0] aligned_found;
   logic        any_aligned;
-  logic [9:0]  candidate_due   [4];
-  logic        candidate_valid [4];
-  logic [4:0]  candidate_count [4];
-  logic [9:0]  vote_due;
-  logic [4:0]  vote_count;
+  logic [9:0]  part_due   [4];
+  logic [3:0]  part_valid;
+  logic [1:0]  vote_turn;
+  logic [1:0]  cand_part;
+  logic [9:0]  cand_due;
+  logic        cand_valid;
+  logic [4:0]  cand_count;
+  logic [4:0]  held_count;
+  logic [15:0] held_match;
+  logic        take_cand;
   logic [4:0]  expected_aligned;
+
+  logic        vote_valid;
+  logic [9:0]  vote_due_q;
 
   assign aligned_found = found_q & aligned_q;
   assign any_aligned   = aligned_found != 16'h0000;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      candidate_due[p]   = '0;
-      candidate_valid[p] = aligned_found[4*p +: 4] != 4'b0000;
+      part_due[p]   = '0;
+      part_valid[p] = aligned_found[4*p +: 4] != 4'b0000;
       for (int k = 3; k >= 0; k--) begin
         if (aligned_found[4*p + k]) begin
-          candidate_due[p] = due_q[10*(4*p + k) +: 10];
+          part_due[p] = due_q[10*(4*p + k) +: 10];
         end
       end
     end
   end
 
   always_comb begin
-    expected_aligned = '0;
-    for (int p = 0; p < 4; p++) begin
-      candidate_count[p] = '0;
-    end
-    for (int t = 0; t < 16; t++) begin
-      expected_aligned = expected_aligned + {4'd0, en_q[t] & ~drop_q[t] & aligned_q[t]};
-      for (int p = 0; p < 4; p++) begin
-        candidate_count[p] = candidate_count[p] + {4'd0, aligned_found[t] & (due_q[10*t +: 10] == candidate_due[p])};
+    cand_part = vote_turn;
+    if (held_count == 5'd0) begin
+      cand_part = 2'd3;
+      for (int p = 3; p >= 0; p--) begin
+        if (part_valid[p]) begin
+          cand_part = 2'(p);
+        end
       end
     end
   end
 
+  assign cand_due   = part_due[cand_part];
+  assign cand_valid = part_valid[cand_part];
+
   always_comb begin
-    vote_due   = '0;
-    vote_count = '0;
-    for (int p = 0; p < 4; p++) begin
-      if (candidate_valid[p] & (candidate_count[p] > vote_count)) begin
-        vote_due   = candidate_due[p];
-        vote_count = candidate_count[p];
-      end
+    expected_aligned = '0;
+    cand_count       = '0;
+    held_count       = '0;
+    for (int t = 0; t < 16; t++) begin
+      expected_aligned = expected_aligned + {4'd0, en_q[t] & ~drop_q[t] & aligned_q[t]};
+      cand_count       = cand_count + {4'd0, aligned_found[t] & (due_q[10*t +: 10] == cand_due)};
+      held_count       = held_count + {4'd0, aligned_found[t] & held_match[t]};
     end
   end
+
+  assign take_cand = cand_valid & (cand_count > held_count);
 
   // ==========================================================================
   // Start round
@@ -118,8 +134,6 @@ module dsk_ctrl (
   logic        reading;
   logic [2:0]  holdoff;
   logic [7:0]  round_age;
-  logic        vote_valid;
-  logic [9:0]  vote_due_q;
   logic [7:0]  aligned_age;
   logic        go_q;
   logic        use_vote;
@@ -147,8 +161,7 @@ module dsk_ctrl (
   assign half_len       = blk_len[11:1] - 11'd192;
   assign unaligned_wait = (half_len > 11'd240) ? 8'd240 : half_len[7:0];
 
-  // Against the round's due of the cycle before, an aligned track is
-  // settled when its mark is due within 8 symbols of it or later, or when,
+  // Against the held due, an aligned track is settled when its mark is due within 8 symbols of it or later, or when,
   // without a mark, its writes have passed it by more than 16 symbols,
   // because its mark of this block can no longer come. A mark due earlier
   // is another block's or false, and the round waits for the track's true
@@ -159,6 +172,7 @@ module dsk_ctrl (
       logic [9:0] shifted;
       offset  = due_q[10*t +: 10] - vote_due_q;
       shifted = offset + 10'd8;
+      held_match[t] = vote_valid & (offset == 10'd0);
       if (!aligned_q[t]) begin
         settled[t] = found_q[t] | (vote_valid & (aligned_age >= unaligned_wait));
       end else if (found_q[t]) begin
@@ -186,7 +200,7 @@ module dsk_ctrl (
   assign drained = (dsk_have[9:0] == read_count) & (dsk_have[20:11] == read_count)
                  & (dsk_have[31:22] == read_count) & (dsk_have[42:33] == read_count);
 
-  assign go = close & (any_aligned ? ({vote_count, 1'b0} >= {1'b0, expected_aligned})
+  assign go = close & (any_aligned ? ({held_count, 1'b0} >= {1'b0, expected_aligned})
                                    : ((expected_aligned == 5'd0) & (drained | ~idle)));
 
   // Found flags stay stale until the start has reached the partitions and
@@ -199,6 +213,7 @@ module dsk_ctrl (
       round_age  <= '0;
       vote_valid <= 1'b0;
       vote_due_q <= '0;
+      vote_turn  <= '0;
       aligned_age <= '0;
       go_q       <= 1'b0;
       use_vote   <= 1'b0;
@@ -206,7 +221,10 @@ module dsk_ctrl (
       go_q       <= go;
       use_vote   <= any_aligned;
       vote_valid <= any_aligned;
-      vote_due_q <= vote_due;
+      vote_turn  <= vote_turn + 2'd1;
+      if (take_cand & ~go) begin
+        vote_due_q <= cand_due;
+      end
       if (go) begin
         started <= 1'b1;
         holdoff <= 3'd5;
