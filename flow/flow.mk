@@ -226,7 +226,8 @@ TOP_SCRIPTS = $(MTR_ROOT)/flow/scripts
 TOP_FLOORPLAN_INPUTS = $(MTR_ROOT)/flow/mtr_top/config.mk $(MTR_ROOT)/constraints/mtr_top_func.sdc \
                        $(MTR_ROOT)/constraints/mtr_top_flow.sdc $(QUAD_RESULTS)/mtr_quad.lef \
                        $(addprefix $(TOP_SCRIPTS)/,make_tracks.tcl fastroute.tcl global_connect.tcl mtr_top_keep.tcl \
-                       mtr_top_scan_replace.tcl mtr_top_pins.tcl mtr_top_macros.tcl mtr_top_rows.tcl mtr_top_pdn.tcl)
+                       mtr_top_scan_replace.tcl mtr_top_pins.tcl mtr_top_macros.tcl mtr_top_rows.tcl mtr_top_channel_blockages.tcl \
+                       mtr_top_pdn.tcl)
 TOP_PLACE_INPUTS     = $(addprefix $(TOP_SCRIPTS)/,mtr_top_post_gpl.tcl mtr_top_pin_align.tcl mtr_top_port_buffers.tcl \
                        mtr_top_clock_cells.tcl mtr_top_scan_stitch.tcl)
 TOP_CTS_INPUTS       = $(QUAD_RESULTS)/mtr_quad_slow.lib $(QUAD_RESULTS)/mtr_quad_fast.lib \
