@@ -803,8 +803,8 @@ Two scripts judge the routed partition:
 * ``scripts/check_utilization.tcl`` fails when standard cells and macros,
   without fill and decap cells, cover less than 50 % or more than 54 % of
   the core, or when an instance is not placed;
-* ``scripts/check_clocks.tcl`` reads the extracted database at both corners
-  in one mode (``CLOCK_MODE``). It reports every clock's register and SRAM
+* ``scripts/check_clocks.tcl`` reads the routed database with sign-off's
+  extraction of each corner, slow and fast, in one mode (``CLOCK_MODE``). It reports every clock's register and SRAM
   latencies from its port and fails when the latest register exceeds the
   partition's insertion budget of 2.0 ns, when the spread within a domain
   exceeds 0.6 ns, or when capture less launch latency on a path between

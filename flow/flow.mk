@@ -332,9 +332,11 @@ quad-utilization:
 	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=check_utilization
 
 # Insertion delay and skew of the three clocks at both corners, in both modes
-quad-clocks:
-	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_func CLOCK_MODE=func
-	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_shift CLOCK_MODE=shift
+quad-clocks: quad-parasitics
+	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_func CLOCK_MODE=func \
+	    CLOCK_SPEF_DIR=$(QUAD_PARASITICS)
+	$(QUAD_FLOW) run RUN_SCRIPT=$(MTR_ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_shift CLOCK_MODE=shift \
+	    CLOCK_SPEF_DIR=$(QUAD_PARASITICS)
 
 # The CI runs the partition through placement and stops on any failure of
 # either check.

@@ -4,16 +4,17 @@
 # ============================================================================
 
 # Both corners are loaded and measured one by one. The three clocks are
-# ports of the partition, so no generated clock mixes corners here.
-# CLOCK_MODE names the mode (func or shift), CLOCK_ODB and CLOCK_SPEF
-# another database. An empty CLOCK_SPEF takes placement estimates, for a
-# database before routing.
+# ports of the partition, so no generated clock mixes corners here. Each
+# corner reads sign-off's extraction of that corner from CLOCK_SPEF_DIR.
+# CLOCK_MODE names the mode (func or shift), CLOCK_ODB another database and
+# CLOCK_SPEF one SPEF for every corner. An empty CLOCK_SPEF takes placement
+# estimates, for a database before routing.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set mode     [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
-set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "per-corner"}]
 
 # Partition shares of the clock targets
 set insertion_limit 2.0
@@ -24,8 +25,18 @@ read_db $database
 if {$spef eq ""} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
-} else {
+} elseif {$spef ne "per-corner"} {
     read_spef $spef
+} else {
+    set folder [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+    foreach corner $::env(CORNERS) {
+        set files [glob -nocomplain -directory $folder ${corner}_*.spef]
+        if {[llength $files] != 1} {
+            utl::error FLW 961 "no single $corner extraction in CLOCK_SPEF_DIR '$folder'"
+        }
+        read_spef -corner $corner [lindex $files 0]
+        utl::info FLW 962 "$corner corner timed on [lindex $files 0]"
+    }
 }
 set ::clock_tree_built 1
 read_sdc $::env(MTR_CONSTRAINTS)/mtr_quad_$mode.sdc
