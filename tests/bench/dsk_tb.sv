@@ -339,6 +339,16 @@ module dsk_tb;
       tx_symbol[t][data_first(block) + after + i] = SYNC_MARK[31 - i];
   endfunction
 
+  // The sync word k symbols early, over the block's own mark. One symbol is
+  // inverted, which SYNC_TOL accepts, so that the lane check does not take
+  // it as a mark.
+  function automatic void early_mark(input int t, input int block, input int k);
+    int first;
+    first = block_start(block) + PREAMBLE_LEN - k;
+    for (int i = 0; i < MARK_LEN; i++)
+      tx_symbol[t][first + i] = SYNC_MARK[31 - i] ^ (i == 16);
+  endfunction
+
   function automatic real latest_position(input logic [15:0] mask);
     real latest;
     latest = 1.0e9;
@@ -922,6 +932,51 @@ module dsk_tb;
   endtask
 
   // ==========================================================================
+  // Run: moveback
+  // ==========================================================================
+
+  // BLK_LEN 512. Port 2 falls 39 words behind for good, and four backward
+  // steps of 0.3 sample in block 2 make every track drop preamble symbols
+  // before block 3. Track 10 finds a sync word 8 symbols before its block-3
+  // mark, which that word overwrites, and at that start the reads of port 2
+  // have passed its drop by 4 symbols. Its data is in line, so the start
+  // must not move it back.
+  task automatic run_moveback();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = t % 5;
+    tape_setup(512);
+    early_mark(10, 3, 8);
+    set_skew(skew, 0.2);
+    power_up();
+    reg_write_word(REG_OFF_CLAMP, 16'h0E66);
+    judge(16'hFFFF);
+    wait_latest(16'hFFFF, data_first(1) + 100);
+    expect_events(REG_NOMARK, 16'h0000, "blocks 0 and 1");
+
+    // The backlog places the reads of port 2 at the block-3 start less than
+    // 8 symbols after the drop of track 10. Each word of backlog sets them 2
+    // symbols earlier, and 38 to 41 words fall in that window.
+    ready_low[2] = 39;
+
+    for (int i = 0; i < 4; i++) begin
+      wait_latest(16'hFFFF, data_first(2) + 60 + 100 * i);
+      for (int t = 0; t < TRACKS; t++)
+        mask_near(t, 4, 80);
+      shift_tape(-0.3);
+    end
+    wait_latest(16'hFFFF, data_first(2) + 480);
+    expect_events(REG_NOMARK, 16'h0000, "block 2");
+
+    for (int block = 3; block < 7; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 200);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+    end
+    expect_events(REG_OVF, 16'h0000, "end of run");
+    require_marks(16'hFFFF, 5);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -965,6 +1020,7 @@ module dsk_tb;
       "period1024": run_period1024();
       "drops":      run_drops();
       "stall":      run_stall();
+      "moveback":   run_moveback();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
