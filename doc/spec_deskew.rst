@@ -368,17 +368,17 @@ A round opens with the first found flag. The expected tracks are those
 enabled and not in dropout that are locked or not aligned. No track is locked
 before its first mark.
 
-The round's due is held in a register. In every cycle one candidate, the due
-of the first aligned found track of one partition, is counted over the
-aligned found tracks, and it replaces the held due when more tracks agree
-with it; the held due is kept on a tie. The partitions take their turn in a
-fixed rotation of four cycles, and while no aligned found track agrees with
-the held due (as in the first cycle of a round) the lowest partition with a
-candidate is taken at once. The held due itself is counted in every cycle
-on the subtractors of the settled test. For a block whose tracks are aligned
-every due is the same, so one track's mark of another block, or a false
-mark, is outvoted within four cycles unless the first aligned mark of every
-partition is wrong. Against the held due, an aligned expected
+The round's due is held in a register, and a candidate due in another. In
+every cycle both are counted over the aligned found tracks, and the
+candidate replaces the held due when more tracks agree with it; the held
+due is kept on a tie. The next candidate is the due of the first aligned
+found track of one partition, the partitions taken in a fixed rotation of
+four cycles, or of the lowest partition with such a track while no aligned
+found track agrees with the held due. The first aligned mark of a round is
+therefore held two cycles after its found flag is registered. For a block
+whose tracks are aligned every due is the same, so one track's mark of
+another block, or a false mark, is outvoted within five cycles unless the
+first aligned mark of every partition is wrong. Against the held due, an aligned expected
 track is settled when its found mark is due no more than 8 symbols before
 it, or when, without a found mark, its due (section 1.3) has passed it by
 more than 16 symbols, because its mark of this block would have been written
@@ -394,9 +394,8 @@ The round closes when every expected track is settled, or 256 ``clk_half``
 cycles after it opened. The largest spread of 480 samples takes 240 of
 them. At the close, a round with an aligned mark starts at the round's due
 ``P``, the held due, when the aligned found tracks that agree with it are at
-least half the number of enabled, aligned tracks not in dropout. The held
-due is not replaced in the cycle of a start, so the position sent is the
-one counted. A round without an aligned mark, such as the first, starts
+least half the number of enabled, aligned tracks not in dropout. The
+position sent is the held due of the cycle of the start, the one counted. A round without an aligned mark, such as the first, starts
 only while no such track is aligned, and, when no partition counts a track,
 only once every partition's ``dsk_have[9:0]`` equals ``S``, so that the
 words owed from a stall have been read. ``P`` is then the due of the found

@@ -441,6 +441,8 @@ class Ctrl:
         self.vote_valid = 0
         self.vote_due = 0
         self.vote_turn = 0
+        self.cand_due = 0
+        self.start_due = 0
         self.aligned_age = 0
         self.go_q = 0
         self.use_vote = 0
@@ -454,28 +456,27 @@ class Ctrl:
         aligned_found = [int(found[t] and self.aligned_q[t]) for t in range(16)]
         any_aligned = any(aligned_found)
 
-        # The round's due is held in vote_due. Each cycle one candidate, the
-        # due of the first aligned found track of one partition, is counted
-        # over the aligned found tracks, and it replaces the held due when
-        # more tracks agree with it. The partitions are taken in turn; while
-        # no found track agrees with the held due, the lowest partition with
-        # a candidate is taken.
-        part_due = [None] * 4
+        # The round's due is held in vote_due, and a candidate in cand_due.
+        # Each cycle both are counted over the aligned found tracks, and the
+        # candidate replaces the held due when more tracks agree with it. The
+        # next candidate is the due of the first aligned found track of one
+        # partition, the partitions taken in turn, or of the lowest partition
+        # with one while no found track agrees with the held due.
+        part_due = [0] * 4
+        part_valid = [False] * 4
         for p in range(4):
             own = [t for t in range(4 * p, 4 * p + 4) if aligned_found[t]]
             if own:
                 part_due[p] = self.due_q[own[0]]
+                part_valid[p] = True
         held_count = sum(1 for t in range(16) if self.vote_valid and aligned_found[t]
                          and self.due_q[t] == self.vote_due)
+        cand_count = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == self.cand_due)
+        take_cand = cand_count > held_count
         cand_part = self.vote_turn
         if held_count == 0:
-            valid = [p for p in range(4) if part_due[p] is not None]
+            valid = [p for p in range(4) if part_valid[p]]
             cand_part = valid[0] if valid else 3
-        cand_due = part_due[cand_part]
-        take_cand = False
-        if cand_due is not None:
-            cand_count = sum(1 for t in range(16) if aligned_found[t] and self.due_q[t] == cand_due)
-            take_cand = cand_count > held_count
 
         expected = [self.en_q[t] and not self.drop_q[t] and (self.lock_q[t] or not self.aligned_q[t])
                     for t in range(16)]
@@ -533,7 +534,7 @@ class Ctrl:
 
         # registers
         self.dsk_start = self.go_q
-        self.dsk_pos = self.vote_due if self.use_vote else top[2]
+        self.dsk_pos = self.start_due if self.use_vote else top[2]
         self.dsk_cadence = cadence
         if cadence:
             self.read_count = next_count
@@ -543,20 +544,23 @@ class Ctrl:
             self.reading = 1
         self.go_q = go
         self.use_vote = int(any_aligned)
-        self.vote_valid = int(any_aligned)
-        self.vote_turn = (self.vote_turn + 1) & 3
-        if take_cand and not go:
-            self.vote_due = cand_due
-        if go:
-            self.started = 1
-            self.holdoff = HOLDOFF
-        elif holdoff:
-            self.holdoff = holdoff - 1
         self.round_age = self.round_age + 1 if (round_open and not close) else 0
         if round_open and not close and self.vote_valid:
             self.aligned_age = min(self.aligned_age + 1, 255)
         else:
             self.aligned_age = 0
+        if go:
+            self.start_due = self.vote_due
+        self.vote_valid = int(any_aligned and (self.vote_valid or take_cand))
+        self.vote_turn = (self.vote_turn + 1) & 3
+        if take_cand:
+            self.vote_due = self.cand_due
+        self.cand_due = part_due[cand_part]
+        if go:
+            self.started = 1
+            self.holdoff = HOLDOFF
+        elif holdoff:
+            self.holdoff = holdoff - 1
         self.due_q = [m for part in dsk_mark for m in part]
         self.found_q = [f for part in dsk_found for f in part]
         self.aligned_q = [a for part in dsk_aligned for a in part]

@@ -57,25 +57,23 @@ module dsk_ctrl (
   // Round vote
   // ==========================================================================
 
-  // The round's due is held in vote_due_q. Each cycle one candidate, the
-  // due of the first aligned found track of one partition, is counted over
-  // the aligned found tracks, and it replaces the held due when more tracks
-  // agree with it. The partitions are taken in turn; while no due is held,
-  // or no found track agrees with the held due, the lowest partition with
-  // a candidate is taken. The held due is counted every cycle on the
-  // subtractors of the settled test below. One track's mark of another
-  // block, or a false mark, then sets no start.
+  // The round's due is held in vote_due_q, and a candidate in cand_due_q.
+  // Each cycle both are counted over the aligned found tracks, and the
+  // candidate replaces the held due when more tracks agree with it. The next
+  // candidate is the due of the first aligned found track of one partition,
+  // the partitions taken in turn, or of the lowest partition with one while
+  // no found track agrees with the held due. The candidate is registered so
+  // that no path runs from one count through the other. One track's mark of
+  // another block, or a false mark, then sets no start.
   logic [15:0] aligned_found;
   logic        any_aligned;
   logic [9:0]  part_due   [4];
   logic [3:0]  part_valid;
   logic [1:0]  vote_turn;
   logic [1:0]  cand_part;
-  logic [9:0]  cand_due;
-  logic        cand_valid;
+  logic [9:0]  cand_due_q;
   logic [4:0]  cand_count;
   logic [4:0]  held_count;
-  logic [15:0] held_match;
   logic        take_cand;
   logic [4:0]  expected_aligned;
 
@@ -98,6 +96,19 @@ module dsk_ctrl (
   end
 
   always_comb begin
+    expected_aligned = '0;
+    cand_count       = '0;
+    held_count       = '0;
+    for (int t = 0; t < 16; t++) begin
+      expected_aligned = expected_aligned + {4'd0, en_q[t] & ~drop_q[t] & aligned_q[t]};
+      cand_count       = cand_count + {4'd0, aligned_found[t] & (due_q[10*t +: 10] == cand_due_q)};
+      held_count       = held_count + {4'd0, aligned_found[t] & vote_valid & (due_q[10*t +: 10] == vote_due_q)};
+    end
+  end
+
+  assign take_cand = cand_count > held_count;
+
+  always_comb begin
     cand_part = vote_turn;
     if (held_count == 5'd0) begin
       cand_part = 2'd3;
@@ -108,22 +119,6 @@ module dsk_ctrl (
       end
     end
   end
-
-  assign cand_due   = part_due[cand_part];
-  assign cand_valid = part_valid[cand_part];
-
-  always_comb begin
-    expected_aligned = '0;
-    cand_count       = '0;
-    held_count       = '0;
-    for (int t = 0; t < 16; t++) begin
-      expected_aligned = expected_aligned + {4'd0, en_q[t] & ~drop_q[t] & aligned_q[t]};
-      cand_count       = cand_count + {4'd0, aligned_found[t] & (due_q[10*t +: 10] == cand_due)};
-      held_count       = held_count + {4'd0, aligned_found[t] & held_match[t]};
-    end
-  end
-
-  assign take_cand = cand_valid & (cand_count > held_count);
 
   // ==========================================================================
   // Start round
@@ -137,6 +132,7 @@ module dsk_ctrl (
   logic [7:0]  aligned_age;
   logic        go_q;
   logic        use_vote;
+  logic [9:0]  start_due_q;
 
   logic [15:0] expected;
   logic [15:0] settled;
@@ -172,7 +168,6 @@ module dsk_ctrl (
       logic [9:0] shifted;
       offset  = due_q[10*t +: 10] - vote_due_q;
       shifted = offset + 10'd8;
-      held_match[t] = vote_valid & (offset == 10'd0);
       if (!aligned_q[t]) begin
         settled[t] = found_q[t] | (vote_valid & (aligned_age >= unaligned_wait));
       end else if (found_q[t]) begin
@@ -214,16 +209,22 @@ module dsk_ctrl (
       vote_valid <= 1'b0;
       vote_due_q <= '0;
       vote_turn  <= '0;
+      cand_due_q <= '0;
+      start_due_q <= '0;
       aligned_age <= '0;
       go_q       <= 1'b0;
       use_vote   <= 1'b0;
     end else begin
       go_q       <= go;
       use_vote   <= any_aligned;
-      vote_valid <= any_aligned;
+      vote_valid <= any_aligned & (vote_valid | take_cand);
       vote_turn  <= vote_turn + 2'd1;
-      if (take_cand & ~go) begin
-        vote_due_q <= cand_due;
+      cand_due_q <= part_due[cand_part];
+      if (take_cand) begin
+        vote_due_q <= cand_due_q;
+      end
+      if (go) begin
+        start_due_q <= vote_due_q;
       end
       if (go) begin
         started <= 1'b1;
@@ -305,7 +306,7 @@ module dsk_ctrl (
   logic [9:0] start_pos;
 
   assign top_best  = pick(pick(part_q[0], part_q[1]), pick(part_q[2], part_q[3]));
-  assign start_pos = use_vote ? vote_due_q : top_best.due;
+  assign start_pos = use_vote ? start_due_q : top_best.due;
 
   // ==========================================================================
   // Cadence
