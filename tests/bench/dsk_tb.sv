@@ -935,18 +935,19 @@ module dsk_tb;
   // Run: moveback
   // ==========================================================================
 
-  // BLK_LEN 512. Port 2 falls 39 words behind for good, and four backward
-  // steps of 0.3 sample in block 2 make every track drop preamble symbols
-  // before block 3. Track 10 finds a sync word 8 symbols before its block-3
-  // mark, which that word overwrites, and at that start the reads of port 2
-  // have passed its drop by 4 symbols. Its data is in line, so the start
-  // must not move it back.
-  task automatic run_moveback();
+  // BLK_LEN 512. The track's port falls a few tens of words behind for
+  // good, and four backward steps of 0.3 sample in block 2 make every track
+  // drop preamble symbols before block 3. The track finds a sync word 8
+  // symbols before its block-3 mark, which that word overwrites, and at that
+  // start the reads of its port have passed its drop by up to 7 symbols.
+  // Its data is in line, so the start must not move it back.
+  task automatic run_moveback(input int track, input int words);
     int skew [TRACKS];
     for (int t = 0; t < TRACKS; t++)
       skew[t] = t % 5;
     tape_setup(512);
-    early_mark(10, 3, 8);
+    void'($value$plusargs("move_words=%d", words));
+    early_mark(track, 3, 8);
     set_skew(skew, 0.2);
     power_up();
     reg_write_word(REG_OFF_CLAMP, 16'h0E66);
@@ -954,10 +955,10 @@ module dsk_tb;
     wait_latest(16'hFFFF, data_first(1) + 100);
     expect_events(REG_NOMARK, 16'h0000, "blocks 0 and 1");
 
-    // The backlog places the reads of port 2 at the block-3 start less than
-    // 8 symbols after the drop of track 10. Each word of backlog sets them 2
-    // symbols earlier, and 38 to 41 words fall in that window.
-    ready_low[2] = 39;
+    // The backlog places the port's reads at the block-3 start less than 8
+    // symbols after the track's drop. Each word of backlog sets them 2
+    // symbols earlier.
+    ready_low[track / 4] = words;
 
     for (int i = 0; i < 4; i++) begin
       wait_latest(16'hFFFF, data_first(2) + 60 + 100 * i);
@@ -1020,7 +1021,8 @@ module dsk_tb;
       "period1024": run_period1024();
       "drops":      run_drops();
       "stall":      run_stall();
-      "moveback":   run_moveback();
+      "moveback":   run_moveback(10, 39);
+      "movewest":   run_moveback(7, 39);
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
