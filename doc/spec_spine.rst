@@ -383,8 +383,10 @@ Total           20,004
 =============== ========
 
 The table predates the vote and settled logic of the deskew control
-(Samburu-MTR Deskew and Partition Logic, section 4.2). A generic synthesis
-of ``dsk_ctrl`` alone (Yosys ``synth``, no kit mapping) gives 6,415 cells
-with it against 2,265 without it, and the flow's synthesis of the top grows
-from 23,719 to 31,855 cells (run t13). This growth is too large for the
-spine as placed, and the logic is to be made smaller.
+(Samburu-MTR Deskew and Partition Logic, section 4.2). With the same
+synthesis, ``dsk_ctrl`` takes 4,007 cells, against 1,938 for the unit of
+release 1.1. The first form of the vote, four candidates each compared with
+all 16 dues in every cycle, took 4,855 cells and spread the spine's logic
+into the channels beside the partitions (run t13). The flow's synthesis of
+the top gives 30,810 cells with the held vote (run t15), against 23,719 in
+release 1.1 (run t12).

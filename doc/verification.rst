@@ -633,10 +633,22 @@ latemark     928     tracks 0 and 3 alone, track 3 60 samples later, faded for f
 period1024   928     skews within +-150, track 7 without its block-4 mark, NOMARK 0x0080 at that start alone
 drops        512     track 3 at -50, the others at 0 to 8, four backward steps of 0.3 sample per block in blocks 2 to 5, ``rst_n`` low from track 3's block-6 drop until its block-7 mark is 545 symbols away, no NOMARK after the reset
 stall        512     skews within +-200, rate ramped to 0.90, ready low on every port for 320 cycles, OVF 0xFFFF, then equal word counts and no NOMARK or OVF at the next three starts
+moveback     512     skews 0 to 4, port 2 39 words behind, four backward steps of 0.3 sample in block 2, a sync word 8 symbols before track 10's block-3 mark, no NOMARK or OVF and track 10 in line
+movewest     512     as moveback, on track 7 and port 1
 ============ ======= =======================================================================================================
 
-Each run takes 6,200 to 11,000 ``clk_smp`` cycles and 0.24 to 0.33 s, 2.5 s
-for the nine runs, in a local build with the Verilator options of sign-off. In ``stall`` the
+Each run takes 4,700 to 11,000 ``clk_smp`` cycles and about 0.4 to 1.2 s in
+a local build with the Verilator options of sign-off. In ``moveback`` and
+``movewest`` the start of block 3 finds the track's reads 0 to 7 symbols
+past its drop only with a backlog of 38 to 41 words, each word moving the
+reads by 2 symbols. Outside that window the start moves the track and the
+run fails on the RTL as well, so a change of the read or start latency
+needs the backlog set again. In a trial of ``moveback`` with the four
+backward steps in block 3 in place of block 2, every track read one symbol
+ahead from inside the masked stretch until the block-4 drop, with
+``STUFF_OVF`` at 0 and one stuff and no overflow in track 0's count. It
+looks like a cycle slip of the timing loop rather than a fault of the
+deskew logic, and it was not followed further. In ``stall`` the
 lanes are not judged during the ramp and the stall, and the rate is ramped
 only after block 2, because a ramp from power-up left single symbol errors
 near the marks of some tracks. That case was not followed further.
@@ -654,49 +666,44 @@ Fault                                    Run         Failing check
 ``late_window`` inverted (partition 0)   latemark    ``NOMARK`` 0x0009 in place of 0x0008
 ``missed`` set on a taken start          latemark    ``NOMARK`` 0x0009 in place of 0x0008
 ``suspect`` cleared in every cycle       falsefirst  ``NOMARK`` 0x0080 at every later start, track 7 off by 52 symbols
+move guard ``held`` never set            moveback    track 10 moved back 8 symbols, symbols decoded 0 up to the block-4 start
+move guard ``held`` never set            movewest    track 7 moved back 8 symbols, 12 preamble symbols repeated before block 4
 ======================================== =========== ========================================================================
 
 The drop record never reset and ``skip_seen`` never reset (tracks 3 and 4),
-``fresh_age < 144`` at 1, ``~start`` inverted for a late mark, the move
-guard ``held`` never set and ``suspect`` held at 1 were not caught by any
-run. ``keep_drop`` with ``drop_count != 0`` at 1 and ``skip_seen`` never
+``fresh_age < 144`` at 1, ``~start`` inverted for a late mark and
+``suspect`` held at 1 were not caught by any run. ``keep_drop`` with ``drop_count != 0`` at 1 and ``skip_seen`` never
 reset give the design's own outputs in every case, since an empty record
 gives ``early_base`` equal to ``aligned_base`` and the record taken after
-the release is the reset value. The move guard acts only when a start
-moves an aligned track back within a few symbols after its reads pass a
-drop, which needs a backlog tuned to the symbol, and the drop record never
+the release is the reset value. The drop record never
 reset acts only when the first mark after the release lies between write
 counts 513 and 575 on that track. The ``NOMARK`` check was seen to fail
 once more on the unchanged RTL, in ``falsefirst`` read at 300 symbols into
 block 1, where the round waits the full 256 cycles for track 7.
 
-The mutant figures with the deskew bench are given below. The top's check
-(``build/signoff/hb_top_mut``, 1,429 s with three jobs) ran at commit
-fa6d9a7, with the first eight runs, and the partition's check
-(``build/signoff/hb_quad_mut``, two jobs) at commit 81537f4, with all nine.
-The RTL is that of commit c24ee2a in both, and the figures before the bench
-are those of the continuous-integration runs of the same RTL and draws,
-with the locked testbench and the block-error bench.
+The mutant figures with the deskew bench are given below. The checks ran at
+commit b3fca76, whose RTL is that of commit 30bb855, with all eleven runs:
+the top's in ``build/signoff/dev_top_mut`` (1,139 s with four jobs) and the
+partition's in ``build/signoff/dev_quad_mut`` (608 s with three jobs). The
+figures before the bench are those of the continuous-integration runs of
+the RTL of commit c24ee2a, with the locked testbench and the block-error
+bench.
 
 ================ ============ ============ ============ ============ =========
 Draw             Partition    Partition    Top          Top          Required
                  before       with bench   before       with bench
 ================ ============ ============ ============ ============ =========
-all modules      23 of 30     25 of 30     25 of 30     25 of 30     26 of 30
-control logic    18 of 20     18 of 20     12 of 20     14 of 20     14 of 20
+all modules      23 of 30     26 of 30     25 of 30     26 of 30     26 of 30
+control logic    18 of 20     16 of 20     12 of 20     15 of 20     14 of 20
 ================ ============ ============ ============ ============ =========
 
-Both control draws meet their bars, and neither draw over all modules does.
-Run ``firstlate`` catches top 92, ``latemark`` top 110 and partition 15,
-and ``falsefirst`` partition 12. Top 102, which holds only ``drop_pos`` at a
-repeat, survived. It can change the output only at a drop of two symbols,
-and run ``drops`` gave none on track 14 that showed it. The top survivors over all
-modules are the divider overflow, the dropout envelope LSB, the move guard,
-Farrow sum bit 2 and ``off_apply_q`` never reset. The partition's are the
-move guard, the late start in the cycle of a start, the due of an unaligned
-track, the Farrow ``not`` in the ``h1`` rows and the starved flag at a fill
-of 896. The move guard is the one survivor that both draws share, and a run
-for it would meet both bars.
+Every draw meets its bar. ``moveback`` catches the partition's move guard
+(13), which sits in the third track of every partition, and ``movewest``
+the top's (27), which sits in track 7 alone. The top survivors over all
+modules are the divider overflow, the dropout envelope LSB, Farrow sum bit
+2 and ``off_apply_q`` never reset. The partition's are the late start in
+the cycle of a start, the due of an unaligned track, the Farrow ``not`` in
+the ``h1`` rows and the starved flag at a fill of 896.
 
 With the nine runs of commit 81537f4, coverage still passes at both levels:
 1,261 of 1,271 lines and 456 of 465 branches at the top
