@@ -12,8 +12,9 @@
 # routing spilled onto TopMetal1 over the partitions and had not converged
 # after 20 rounds (run t4). The top keeps a lighter reserve. With the
 # deskew control's vote, 2,000 edges in the spine stayed over by about one
-# vertical track at a Metal2 reserve of 0.4 (run t15), so Metal2 keeps 0.3.
-set_global_routing_layer_adjustment Metal2 0.3
+# vertical track at a Metal2 reserve of 0.4, and 300 at 0.3 (run t15), so
+# Metal2 keeps 0.25.
+set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
