@@ -56,3 +56,20 @@ checks ``quad-utilization`` and ``quad-clocks`` pass (crossing skew
 -0.247 to +0.234 ns at slow). Its views were then written on sign-off's
 extraction of each corner (``make -f flow/flow.mk quad-views``), and the
 top of run t13 is built on them.
+
+Sign-off at commit 67f3a74
+--------------------------
+
+The layout of q16 was signed off again at commit 67f3a74, whose partition
+RTL is that of c24ee2a, with the held vote of the deskew control in the
+top's RTL and the deskew bench's runs ``moveback`` and ``movewest`` (four
+jobs, ``--record``, in the checkout of run t14)::
+
+   PASS  mutants      2 of 2 items passed, 2282 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mtr_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure equals that of the first sign-off but the power, 78.499 mW
+against 78.4989 mW, on the activity of the new benches' RTL. The
+recorded figures are those of this run. The mutant check reports 70 % by
+the locked testbench alone, which is what binds at a release.

@@ -43,3 +43,4 @@ t13,mtr_top,d1115df,global route (stopped),,,,11781 edges,,,,"top on the q16 vie
 f4,mtr_top flat,96c8182,flat checks on netlists with antenna diodes; partition views on each corner's sign-off extraction,0.070,0.00,0.019,,,,,"release run layouts (sign-off figures of q14 and t11) read with netlists that keep the antenna diodes: flat setup +0.070 ns slow func (old input +0.071), hold +0.019 ns func and +0.029 ns shift at fast (+0.019 / +0.030), insertion 4.206 ns, domain skew 0.525 / 0.550 ns, crossing skew -0.381 to 0.381 ns slow; 0 drivers not fully annotated (old input 138 partly, 16,304 diode references skipped), limit 50 fails on 13 nets taken out of the partition SPEF; partition views on sign-off's SPEF: slow clock insertion +0.024 to +0.065 ns, fast -0.010 to -0.026 ns, typical identical; hand-off views, read-back and interface check pass"
 t12,both,96c8182,release run: clean make signoff of d16450a (release 1.1),0.070,0.00,0.045,0,0,399540,50.80,"every level SIGNOFF PASS and every own check passed in 4 h 48 min beside other runs; figures equal t11 to every digit; --release fails on the locked bench mutants alone (24 and 25 of 30)"
 t14,mtr_top,e541715,global route (stopped),-2.563,-194.3,,2701 edges,,,,"held vote of e51014a, channels closed to global placement (0 cells in the middle channel, 531 in the edge channels); setup -2.563 ns after the tree at u_dsk_ctrl.vote_due_q, south due registers drawn north, overflow 7,802 to 2,701 edges over 25 extra iterations in the spine at y 1,700 to 1,900 um; stopped"
+q16s,mtr_quad,67f3a74,sign-off of the q16 layout,0.029,0.00,0.025,0,0,629390,51.54,"SIGNOFF PASS, 29 checks, with --record (record n/a); mutants 26 of 30 and control 16 of 20 with runs moveback and movewest; 78.499 mW"

@@ -1,0 +1,57 @@
+.. ===========================================================================
+.. t15.rst
+.. Top with the registered candidate, routed and signed off
+.. ===========================================================================
+
+Run t15: top with the registered candidate
+==========================================
+
+Run t15 built ``mtr_top`` from commit 30bb855 in the checkout of run t14,
+with eight flow jobs, on the routed partition of run q16 and its views of
+each corner's extraction. The route stage was started three times, with the
+Metal2 reserve of global route at 0.4, 0.3 and 0.25 (commits 30bb855,
+9a8f26a and 8b8f204), and the layout is that of the third start. Sign-off
+ran in the same checkout at commit 67f3a74, whose RTL and flow are those of
+the layout.
+
+1. Placement and clock tree
+---------------------------
+
+Synthesis gave 30,810 cells, and the floorplan stage removed 6,081 ABC
+buffers. Global placement left no cell in the channel between the
+partitions and 521 in the edge channels (27,736 in the spine), and the due
+registers of each partition lay by its pins again, between y = 762 and
+2,153 um. After the tree setup was -0.998 ns before repair and -0.033 ns
+after it, on the velocity loop's phase register as in run t12, which had
+-1.170 and -0.062 ns::
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -0.998 | -1.5 | -2.2 | 11 | u_clk_ctrl.u_sync_div.data_sync_q1$_DFF_P_/D
+  16* | 0 | 8 | 4 | 0 | 3 | +0.0% | -0.033 | -0.0 | -0.0 | 11 | u_vloop.loop_phase\[15\]$_DFF_PN0_/D
+
+2. Global route
+---------------
+
+The table gives the overflowing edges that each start's congestion reports
+listed after 5 to 20 extra iterations.
+
+=============== ====== ====== ====== ======
+Metal2 reserve  5      10     15     20
+=============== ====== ====== ====== ======
+0.4             2,519  1,858  2,073  
+0.3             483    308    281    308
+0.25            26     3      ended  
+=============== ====== ====== ====== ======
+
+At 0.4 and 0.3 every overflowing edge was vertical, one track over, in the
+spine between y = 1,400 and 1,700 um. The first start was stopped at the
+16th iteration. At 0.25 the iterations ended after the 14th. Against run t12 the nets that cross
+a line across the spine grew by 3 to 20 % (1,036 against 976 at y =
+1,500 um), the cost of the vote's connections between the north and south
+partitions. The second start began a second set of iterations with the
+trunks' double-width rule disabled and was stopped. At 0.25 global route
+ended with no overflow::
+
+   Metal2          230739        120932           52.41%             0 /  0 /  0
+   Total          1110387        356271           32.09%             0 /  0 /  0
+
+and the stage's repair left -0.026 ns of setup (run t12: -0.099 ns).
