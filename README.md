@@ -96,38 +96,46 @@ corner's extraction (run f3).
 
 ## After release 1.1
 
-The head of `main` is not released and not laid out as a whole. It carries:
+The head of `main` is not released. It carries:
 
-- The mended deskew control (commits 2151cde and c24ee2a, Samburu-MTR
-  Deskew and Partition Logic, sections 1, 4, 6 and 7). One track's missed,
-  late or false mark no longer moves the other tracks: the start position is
-  the due that most aligned tracks share, an aligned track takes a start
-  only with a mark within 8 symbols of it, a track that has passed the
-  round's due is no longer waited for, and a round that fewer than half the
-  aligned tracks agree with makes no start. A stall on every detector port
-  drains before the next start, and at a block period of 1,024 symbols a
-  missed mark raises NOMARK for that block alone. Every fault and every
-  finding of the review of the new rules has a unit case
+- The mended deskew control (commits 2151cde, c24ee2a, e51014a and 30bb855,
+  Samburu-MTR Deskew and Partition Logic, sections 1, 4, 6 and 7). One
+  track's missed, late or false mark no longer moves the other tracks: the
+  start position is a held due that most aligned tracks share, against which
+  one partition's candidate is counted in every cycle, an aligned track
+  takes a start only with a mark within 8 symbols of it, a track that has
+  passed the round's due is no longer waited for, and a round that fewer
+  than half the aligned tracks agree with makes no start. A stall on every
+  detector port drains before the next start, and at a block period of
+  1,024 symbols a missed mark raises NOMARK for that block alone. Every
+  fault and every finding of the review of the new rules has a unit case
   (`tests/unit/deskew`, 21 cases, RTL equal to the model), and the deskew
-  bench `tests/bench/dsk_tb.sv` runs nine directed cases through `mtr_top`
-  beside the locked testbench, which passes all 16 of its runs.
+  bench `tests/bench/dsk_tb.sv` runs eleven directed cases through
+  `mtr_top` beside the locked testbench, which passes all 16 of its runs.
 - Specification corrections (commit 5972eb0): the DROP reset value, the
   tracked speed ramp, the SOLVE count, the solver's time-out, the lock
   time-out, the reopened search, rounds held by a solve and the write-bus
   placement.
 - Flat checks on netlists with the antenna diodes, with every driver that
   is not fully annotated held to 50, and partition views and hand-off SPEF
-  from sign-off's extraction of each corner (run f4, `runs/f4.rst`).
+  from sign-off's extraction of each corner (run f4, `runs/f4.rst`). The
+  partition clock check reads the same extractions (commit de01abe).
+- The top's flow closes the channels outside the spine to global placement
+  (commit e541715) and keeps a Metal2 reserve of 0.25 in global route
+  (commit 8b8f204), because the vote's connections between the north and
+  south partitions added 3 to 20 % to the nets crossing the spine.
 
-Run q16 (`runs/q16.rst`) built the partition of the mended RTL: sign-off
-passes every layout, timing and electrical check (setup +0.029 ns, hold
-+0.025 ns, 78.50 mW against the goal of 78.6 mW), and fails the record of
-1.1 on the new logic's area and the mutants. Run t13 (`runs/t13.rst`) built
-the top on its per-corner views and was stopped at global route: the deskew
-control grew the top from 23,719 to 31,855 synthesized cells and its route
-did not converge in the spine. The head therefore has no routed top and no
-sign-off of the top, and the deskew mend is not closed until the vote logic
-is made smaller and the design is laid out and signed off again.
+The first form of the vote grew the spine so that its top did not route
+(run t13, `runs/t13.rst`), and the second missed setup by 2.6 ns on the
+vote and drew the due registers of the south partitions north (run t14,
+`runs/t14.rst`). With the candidate registered (commit 30bb855) the top of
+run t15 (`runs/t15.rst`) met setup after its tree and routed globally with
+no overflow.
+
+The partition's layout is that of run q16 (`runs/q16.rst`). Its sign-off at
+commit 67f3a74, with the RTL and benches of the head, gives **SIGNOFF
+PASS** (29 checks, figures recorded with `--record`): setup +0.029 ns, hold
++0.025 ns, 78.50 mW against the goal of 78.6 mW, mutants 26 of 30.
 
 ## Targets and results
 
@@ -194,30 +202,29 @@ Closed (release 1.1, commit d16450a, release run t12):
 
 Head after release 1.1 (section above):
 - Deskew control mended in RTL, model, unit cases, the deskew bench and
-  the documents; specification corrections; restored flat checks, views
-  and hand-off SPEF per corner. The partition (q16) passes every layout,
-  timing and electrical check of sign-off.
-- CI: `.ci/run` on a clean clone of commit 062fc95 with an empty HOME
-  passed every part in 13 min 58 s (`make ci`), with the mutants of both
-  levels open as listed in `tb/pending`; later commits change documents
-  only.
+  the documents; specification corrections; restored flat checks, views,
+  partition clocks and hand-off SPEF per corner.
+- `mtr_quad` (layout of q16) at commit 67f3a74: **SIGNOFF PASS**, 29
+  checks, mutants 26 of 30 (control 16 of 20), figures recorded.
+- Mutants of the top at commit b3fca76: 26 of 30 (control 15 of 20), with
+  the deskew bench's runs `moveback` and `movewest`; `tb/pending` is empty.
 
 Open and known weaknesses:
-- The deskew mend is not laid out: the top of run t13 did not route
-  because the vote and settled logic of the deskew control take about
-  4,000 generic cells more than before. Neither level has been signed off
-  with it.
-- Mutants at the head: 25 of 30 over all modules at both levels against a
-  bar of 26 (listed in `tb/pending`). No bench yet reaches the move guard
-  of a member that would go back past a passed drop. The control draws pass
-  (partition 16, top 14 of 20).
+- The top of the head (run t15) is being laid out. No top with the mended
+  deskew control has been routed to the end or signed off yet.
+- The deskew bench's runs `moveback` and `movewest` reach the move guard
+  only with a backlog of 38 to 41 words on their port. A change of the
+  read or start latency needs that backlog set again (Samburu-MTR
+  Verification, section 5.5). A trial with the four backward steps of
+  `moveback` in block 3 in place of block 2 left every track one symbol
+  ahead until the next drop, with no stuff overflow reported. It looks like
+  a cycle slip of the timing loop and was not followed further.
 - Two limits of the mended deskew control stand in its specification
   (section 7): at a block period under 992 symbols the first start can
   align an early track whose first mark is missing one block off, and at a
   period of exactly 1,024 symbols a round held by a silent track that is
   not aligned can let a later mark of a track that missed its mark pass as
   in line.
-- `quad-clocks` still reads the flow's nominal extraction at both corners.
 - The crossing report document (deliverable 1) is that of run t11, made by
   the flat checks before they kept the antenna diodes. Run f4 made it again
   on the same layouts with the restored checks: every crossing stays
