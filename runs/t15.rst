@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. t15.rst
-.. Top with the registered candidate, routed and signed off
+.. Top with the registered candidate
 .. ===========================================================================
 
 Run t15: top with the registered candidate
@@ -55,3 +55,19 @@ ended with no overflow::
    Total          1110387        356271           32.09%             0 /  0 /  0
 
 and the stage's repair left -0.026 ns of setup (run t12: -0.099 ns).
+
+3. Detailed route
+-----------------
+
+Detailed routing started from a Metal2 load a third above that of run t12
+(885,994 um against 665,484 um after two iterations), and Metal2 shorts
+made most of its violations::
+
+   Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5 To..a1 To..l1
+   Metal Spacing     5825      0    127    179     25      0     17
+   Short            14467      1    631   1289     77      1      8
+
+Its violations fell from 35,404 after the first iteration to 0 after the
+15th, about 90 minutes, against 21,387 and six iterations in run t12. The
+antenna repair then found 127 nets and 16 nets in two rounds, each followed
+by another detailed route.
