@@ -182,8 +182,12 @@ from the channel between the partitions.
 3.4 Spine cells
 ---------------
 
-The spine's cells are placed by the global placer. A script then moves the
-cells listed below, and detailed placement legalizes them.
+The spine's cells are placed by the global placer. Hard placement
+blockages close the edge channels and the channel between the partitions
+outside the spine's span while it runs, because it otherwise spreads spine
+logic into them once the spine fills, and their nets then cross the
+partitions. A script then removes the blockages and moves the cells listed
+below, and detailed placement legalizes them.
 
 =============================================== ===============================================
 Cells                                           Place
@@ -682,6 +686,9 @@ after global and after detailed routing. Fill cells without decap
 (``sg13g2_fill_1`` to ``_8``) are placed before detailed routing, so that
 the router routes around them.
 
+The top's global route keeps 25 % of the Metal2 tracks, 30 % of Metal3 and
+10 % of the layers above. The nets of the deskew control's vote between the
+north and south partitions leave no more room than that in the spine.
 The top repairs at global route with the flow's own repair and
 incremental routes, which end in seconds once the trunks are off the
 centre column. The routed top then passes through an ECO stage
