@@ -130,7 +130,11 @@ The first form of the vote grew the spine so that its top did not route
 vote and drew the due registers of the south partitions north (run t14,
 `runs/t14.rst`). With the candidate registered (commit 30bb855) the top of
 run t15 (`runs/t15.rst`) met setup after its tree and routed globally with
-no overflow.
+no overflow at a Metal2 reserve of 0.25. Its detailed route took about 90
+minutes to reach no violation, with Metal2 a third fuller than in run t12,
+and its antenna rounds were still running when the working session ended.
+The head therefore has no signed-off top, and the deskew mend is not closed
+until the top is laid out to the end and signed off.
 
 The partition's layout is that of run q16 (`runs/q16.rst`). Its sign-off at
 commit 67f3a74, with the RTL and benches of the head, gives **SIGNOFF
@@ -208,10 +212,18 @@ Head after release 1.1 (section above):
   checks, mutants 26 of 30 (control 16 of 20), figures recorded.
 - Mutants of the top at commit b3fca76: 26 of 30 (control 15 of 20), with
   the deskew bench's runs `moveback` and `movewest`; `tb/pending` is empty.
+- CI: `.ci/run` on a clean clone of commit 8b8f204 with an empty HOME
+  passed every part in 19 min 58 s (`make ci`); later commits change
+  documents and run records only.
 
 Open and known weaknesses:
-- The top of the head (run t15) is being laid out. No top with the mended
-  deskew control has been routed to the end or signed off yet.
+- The deskew mend is not signed off at the top. The top of the head
+  (run t15, commit 30bb855) met setup after its tree, routed globally with
+  no overflow and reached its antenna rounds of detailed routing in this
+  working session, but has no final layout, no ECO rounds and no sign-off
+  (`runs/t15.rst`). Until it has, the flat checks, the crossing report,
+  the scan flush, deliverable 2 and the hand-off views of the head are not
+  made.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
   only with a backlog of 38 to 41 words on their port. A change of the
   read or start latency needs that backlog set again (Samburu-MTR
@@ -231,20 +243,24 @@ Open and known weaknesses:
   positive and no slack moved by more than 5 ps (`runs/f4.rst`).
 - The tops of runs t11 and t12 were built on partition views
   written from the flow's nominal extraction at every corner. The flow
-  writes each view on sign-off's extraction of its corner, where the slow
-  view clocks the partition's registers 0.02 to 0.07 ns later and the fast
-  view 0.01 to 0.03 ns earlier (run f4, `runs/f4.rst`). No top has been
-  built and signed off on those views yet.
+  writes each view on sign-off's extraction of its corner, one corner a
+  session, where the slow view clocks the partition's registers 0.02 to
+  0.07 ns later and the fast view 0.01 to 0.03 ns earlier (run f4,
+  `runs/f4.rst`). Run t15 is built on those views of partition q16, but no
+  top on them has been signed off yet, so the top's slack at either corner
+  on them is not known.
 - The release bars of sign-off (`--release`) count only the locked
   testbench, which catches 24 of 30 mutants at the partition and 25 of 30
-  at the top against a bar of 26. The gates moved the draw, and the locked
+  at the top against a bar of 26 in release 1.1, and 21 and 24 of 30 at
+  the head. The gates moved the draw, and the locked
   testbench misses new mutants in the block error accumulator and one
   clock gate's inverted clock. The second bench catches them, but sign-off
   counts no second bench at a release, so neither level can pass the
   release bars until the locked testbench itself changes.
-- Mutants that no bench catches: at the partition the Farrow `not` in the
-  `h1` rows, the due of an unaligned track, the starved flag at a fill of
-  896 and `loop_phase_q` never reset; at the top the divider overflow,
+- Mutants that no bench catches at the head: at the partition the late
+  start in the cycle of a start, the due of an unaligned track, the Farrow
+  `not` in the `h1` rows and the starved flag at a fill of 896; at the top
+  the divider overflow,
   the dropout envelope LSB, Farrow sum bit 2 and `off_apply_q` never reset
   (Samburu-MTR Verification, sections 5.3 and 5.4).
 - The second bench decodes the mark or first data symbols of one to three
@@ -285,7 +301,7 @@ on the flow of commit 49f67ed. Figures of release 1.1 are from its release
 run t12, the clean `make signoff` of commit d16450a (`runs/t12.rst`), which
 repeats every sign-off and own-check figure of run t11 (`runs/t11.rst`);
 the power breakdown, the `--record` run and the hand-off views were made on
-the layouts of t11. Figures of the head are from runs q16, t13 and f4 and
+the layouts of t11. Figures of the head are from runs q16, t13, t14, t15 and f4 and
 name their commits there.
 
 ### RTL freeze
@@ -318,8 +334,10 @@ mutants and the coverage of both levels under `signoff`, takes `mtr_quad`
 through placement with the constraint and floorplan checks, and runs
 `signoff run --early` on both levels. Its nine parts run at once, each with
 its log in `build/ci`. A trial of `.ci/run` on a clean clone with an empty
-HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92), and
-13 min 58 s at commit 062fc95.
+HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92), 13 min
+58 s at commit 062fc95, and 19 min 58 s at commit 8b8f204 beside a
+detailed route of eight threads, with every part passing and the mutants
+of both levels at 26 of 30.
 
 | Command | Result |
 |---|---|
