@@ -44,4 +44,4 @@ f4,mtr_top flat,96c8182,flat checks on netlists with antenna diodes; partition v
 t12,both,96c8182,release run: clean make signoff of d16450a (release 1.1),0.070,0.00,0.045,0,0,399540,50.80,"every level SIGNOFF PASS and every own check passed in 4 h 48 min beside other runs; figures equal t11 to every digit; --release fails on the locked bench mutants alone (24 and 25 of 30)"
 t14,mtr_top,e541715,global route (stopped),-2.563,-194.3,,2701 edges,,,,"held vote of e51014a, channels closed to global placement (0 cells in the middle channel, 531 in the edge channels); setup -2.563 ns after the tree at u_dsk_ctrl.vote_due_q, south due registers drawn north, overflow 7,802 to 2,701 edges over 25 extra iterations in the spine at y 1,700 to 1,900 um; stopped"
 q16s,mtr_quad,67f3a74,sign-off of the q16 layout,0.029,0.00,0.025,0,0,629390,51.54,"SIGNOFF PASS, 29 checks, with --record (record n/a); mutants 26 of 30 and control 16 of 20 with runs moveback and movewest; 78.499 mW"
-t15,mtr_top,30bb855,detailed route (antenna rounds),-0.026,0.00,,0,,,,"registered vote candidate; channels closed; Metal2 reserve 0.4, 0.3 and 0.25 in three starts of the route stage (overflow 2,073 and 308 edges, then 0 after 14 iterations); setup -0.033 ns after the tree, -0.026 ns after the global-route repair; detailed route 35,404 violations to 0 in 15 iterations, antenna rounds of 127 and 16 nets"
+t15,mtr_top,30bb855,detailed route (stopped in the third antenna round),-0.026,0.00,,0,,,,"registered vote candidate; channels closed; Metal2 reserve 0.4, 0.3 and 0.25 in three starts of the route stage (overflow 2,073 and 308 edges, then 0 after 14 iterations); setup -0.033 ns after the tree, -0.026 ns after the global-route repair; detailed route 35,404 violations to 0 in 15 iterations, antenna rounds of 127, 16 and 5 nets; the third detailed route held at 45 violations for 38 min and was stopped"

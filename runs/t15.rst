@@ -69,5 +69,21 @@ made most of its violations::
 
 Its violations fell from 35,404 after the first iteration to 0 after the
 15th, about 90 minutes, against 21,387 and six iterations in run t12. The
-antenna repair then found 127 nets and 16 nets in two rounds, each followed
-by another detailed route.
+antenna repair then found 127, 16 and 5 nets in three rounds, each
+followed by another detailed route that again reached no violation after
+the first two. The third began at 419 violations and fell to 88 after
+three iterations, and its guides-tiles iteration then ran for 38 minutes
+without a report at 45 violations::
+
+   [INFO ANT-0002] Found 5 net violations.
+   [INFO DRT-0199]   Number of violations = 419.
+   [INFO DRT-0199]   Number of violations = 125.
+   [INFO DRT-0199]   Number of violations = 88.
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+       Completing 60% with 45 violations.
+
+The run was stopped there at 02:41 UTC, with no final database, so it has
+no ECO rounds, no sign-off and no flat checks. A route this slow to clear
+Metal2 after each antenna round is the cost of the lower Metal2 reserve;
+the next run should judge, at global route, whether the vote's north-south
+nets can move to Metal4 and TopMetal1, before it routes in detail again.

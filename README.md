@@ -132,7 +132,8 @@ vote and drew the due registers of the south partitions north (run t14,
 run t15 (`runs/t15.rst`) met setup after its tree and routed globally with
 no overflow at a Metal2 reserve of 0.25. Its detailed route took about 90
 minutes to reach no violation, with Metal2 a third fuller than in run t12,
-and its antenna rounds were still running when the working session ended.
+and the third antenna round's detailed route held at 45 violations for 38
+minutes, so the run was stopped without a final layout.
 The head therefore has no signed-off top, and the deskew mend is not closed
 until the top is laid out to the end and signed off.
 
@@ -219,9 +220,9 @@ Head after release 1.1 (section above):
 Open and known weaknesses:
 - The deskew mend is not signed off at the top. The top of the head
   (run t15, commit 30bb855) met setup after its tree, routed globally with
-  no overflow and reached its antenna rounds of detailed routing in this
-  working session, but has no final layout, no ECO rounds and no sign-off
-  (`runs/t15.rst`). Until it has, the flat checks, the crossing report,
+  no overflow and reached no violation in detailed routing, but its third
+  antenna round's detailed route held at 45 violations and was stopped, so
+  it has no final layout, no ECO rounds and no sign-off (`runs/t15.rst`). Until it has, the flat checks, the crossing report,
   the scan flush, deliverable 2 and the hand-off views of the head are not
   made.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
