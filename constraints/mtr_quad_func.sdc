@@ -78,8 +78,8 @@ set_output_delay {*}$smp -min 0.0   [get_ports {loop_err[*] loop_act[*]}]
 
 set half [at_mean_arrival clk_half]
 
-set_input_delay  {*}$half -max 7.778 [get_ports {dsk_start dsk_pos[*] dsk_cadence}]
-set_input_delay  {*}$half -min 0.0   [get_ports {dsk_start dsk_pos[*] dsk_cadence}]
+set_input_delay  {*}$half -max 7.778 [get_ports {dsk_start dsk_pos[*] dsk_cadence dsk_window}]
+set_input_delay  {*}$half -min 0.0   [get_ports {dsk_start dsk_pos[*] dsk_cadence dsk_window}]
 
 # det_ready comes from a top port through its buffer and feeds the skid
 # control without a register, so it is given half of the period.

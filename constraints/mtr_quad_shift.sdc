@@ -58,8 +58,8 @@ set_input_delay  {*}$smp  -min 0.0  [get_ports {smp_data[*] loop_phase[*] off_ap
 set_output_delay {*}$smp  -max 10.0 [get_ports {loop_err[*] loop_act[*] scan_out[*]}]
 set_output_delay {*}$smp  -min 0.0  [get_ports {loop_err[*] loop_act[*] scan_out[*]}]
 
-set_input_delay  {*}$half -max 10.0 [get_ports {dsk_start dsk_pos[*] dsk_cadence det_ready rst_half_n}]
-set_input_delay  {*}$half -min 0.0  [get_ports {dsk_start dsk_pos[*] dsk_cadence det_ready rst_half_n}]
+set_input_delay  {*}$half -max 10.0 [get_ports {dsk_start dsk_pos[*] dsk_cadence dsk_window det_ready rst_half_n}]
+set_input_delay  {*}$half -min 0.0  [get_ports {dsk_start dsk_pos[*] dsk_cadence dsk_window det_ready rst_half_n}]
 set_output_delay {*}$half -max 10.0 [get_ports {det_data[*] det_valid dsk_mark[*] dsk_have[*] dsk_found[*] dsk_aligned[*]}]
 set_output_delay {*}$half -min 0.0  [get_ports {det_data[*] det_valid dsk_mark[*] dsk_have[*] dsk_found[*] dsk_aligned[*]}]
 

@@ -394,9 +394,10 @@ findings, those that led to the change among them, are below.
        is due at that start's position and is dropped as in line, so
        NOMARK is raised at every later start.
      - serious
-     - The check of marks after a missed start is open only 240 cycles
-       after that start.
-     - deskew unit case period1024
+     - The check of marks after a missed start is open only in the late
+       window, which closes 243 cycles after the round's held due was set,
+       however long the round waited.
+     - deskew unit cases period1024, period1024b
    * - DK-6
      - Two candidates in the vote miss the majority when the first two
        aligned marks are both wrong (two slips, or two false marks in one
@@ -410,9 +411,13 @@ findings, those that led to the change among them, are below.
        periods under 992 symbols, one block off.
      - serious
      - The wait ends BLK_LEN / 2 - 192 cycles, at most 240, after the
-       round's first aligned mark. At the first start the limit stays and
-       is stated in section 7 of the specification.
-     - deskew unit case silentup; first-start limit open
+       round's first aligned mark, and a track not waited for takes the
+       start in the late window. Every round, the first included, closes
+       242 cycles after its held due was set or it opened. A track that is
+       not aligned, misses its mark and lies more than BLK_LEN - 388 samples
+       before the round's first mark cannot be told from a late track, and
+       this is stated in section 7 of the specification.
+     - deskew unit cases silentup, earlynext, latejoin; the stated case open
    * - DK-8
      - A false mark on a track that is not aligned leaves it far ahead of
        its writes, and the reads wait long enough for healthy tracks to
@@ -433,5 +438,6 @@ findings, those that led to the change among them, are below.
        track that is not aligned can start so late that the late window
        covers another track's next mark.
      - minor
-     - None. The case is stated in section 7 of the specification.
-     - open
+     - The late window closes 243 cycles after the held due was set,
+       whatever the wait for a silent track.
+     - deskew unit case period1024b

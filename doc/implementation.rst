@@ -325,6 +325,7 @@ Ports                                                  Clock    Share       Dela
 ``smp_data``, ``loop_phase``, ``off_apply``            clk_smp  70 %        3.889 ns
 ``loop_err``, ``loop_act``                             clk_smp  70 %        3.889 ns
 ``dsk_start``, ``dsk_pos``, ``dsk_cadence``            clk_half 70 %        7.778 ns
+``dsk_window``                                         clk_half 70 %        7.778 ns
 ``det_data``, ``det_valid``, ``dsk_mark``              clk_half 70 %        7.778 ns
 ``dsk_have``, ``dsk_found``, ``dsk_aligned``           clk_half 70 %        7.778 ns
 ``det_ready``                                          clk_half 50 %        5.556 ns

@@ -148,6 +148,7 @@ dsk_aligned     out   4     clk_half    track aligned by one of its own marks, p
 dsk_start       in    1     clk_half    read start strobe
 dsk_pos         in    10    clk_half    common due position of the start
 dsk_cadence     in    1     clk_half    one pair per track to be read
+dsk_window      in    1     clk_half    late window of the last start
 cfg_track_en    in    4     clk_qtr     track enables
 cfg_drop_thr    in    8     clk_qtr     envelope threshold
 cfg_sync_tol    in    3     clk_qtr     mark mismatch tolerance
@@ -271,8 +272,9 @@ A track's sync mark and a common start can meet on the same track.
 Case                                    Outcome
 ======================================= ====================================================================
 mark in the cycle of a start            on a track found at that start, the found flag stays set, and the mark is used at the next start
-mark in or after a start without it     within 240 ``clk_half`` cycles of that start, an aligned track whose mark lies at that start's position stays as it is and sets no found flag, and any other mark is used at the next start, except one checked in the cycle of a later start, which is dropped
-mark of a track while it is idle        the track is realigned at the next start with its mark, once the backlog of its partition leaves room (Deskew and Partition Logic, section 6)
+every track in dropout                  every track is waited for as if none were in dropout, and a start is made only at a due that at least one aligned found track has
+mark in or after a start without it     while the marks of that start's block can still come (the late window), an aligned track whose mark lies at that start's position stays as it is and sets no found flag, a track that is not aligned takes that start with the mark at once, and any other mark is used at the next start, except one checked in the cycle of a later start, which is dropped
+mark of a track while it is idle        the track is realigned at the next start with its mark, or at once if the mark comes in the late window, once the backlog of its partition leaves room (Deskew and Partition Logic, section 6)
 overflow in the cycle of a start        the track becomes idle, and the start does not move it
 start without this track's mark         an aligned track keeps its read position, and NOMARK is set
 mark of another block, or a false mark  the start is set by the due that most aligned tracks share, the track keeps its read position, and NOMARK is set

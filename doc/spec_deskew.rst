@@ -58,7 +58,7 @@ State               run   aligned Entered by
 =================== ===== ======= ===================================================================
 idle                0     0       reset, disable, overflow
 positioned          1     0       a start while idle and without a mark of this track
-aligned             1     1       a start that the track takes with its mark, from any state
+aligned             1     1       a start that the track takes with its mark, from any state, or a mark in the late window while not aligned
 =================== ===== ======= ===================================================================
 
 An aligned track takes a start with its mark when the mark's due position
@@ -90,21 +90,35 @@ past 576 symbols (``Wh - mark`` in 576 to 639). A new mark in the cycle of a
 start keeps the flag set, and a new mark of a track whose flag is set
 replaces the earlier one.
 
-A track that missed the last start (enabled and not taking it) can find the
-mark of that block afterwards, for example when it was in dropout and so
-not waited for. Such a mark is checked one cycle after it is taken, and only
-while the start is at most 240 ``clk_half`` cycles old. Marks of one block
-come within 480 samples of each other, so a mark of the missed block is
-always inside this window, and at a block period of 1024 symbols the next
-block's mark, which is due at the same position, is always outside it. If
-the track is aligned and its due position (section 1.3) equals the position
-of the last start, the track already reads the block in line with the
-others, and the found flag is not set. Any other mark after a missed start
-sets the flag one cycle late. When a start arrives in the cycle of the
-check, the due position is compared with that start's position. A match
-raises no ``sts_nomark``, and a mark that does not match is dropped, because
-it belongs to the block of that start and would move the track by a block at
-the next one.
+A track can find the mark of a block after that block's start, for example
+when it was in dropout and so not waited for. The spine holds the late
+window ``dsk_window`` open from each start until every mark of its block has
+come (section 4.2). A mark found while the window is open, by a track that
+missed the start (enabled and not taking it) or by a track that is not
+aligned, belongs to the block of the last start and is checked one cycle
+after it is taken. At a block period of 1024 symbols the next block's mark,
+which is due at the same position, always comes after the window has
+closed.
+
+=================================== ==========================================================================
+Track at the check                  Outcome
+=================================== ==========================================================================
+aligned, due equal to the last P    already in line, the found flag is not set
+aligned, any other due              the found flag is set one cycle late
+not aligned                         takes the last start with this mark, ``R = mark - P + S``, and is aligned
+=================================== ==========================================================================
+
+When a start arrives in the cycle of the check, its own position is used.
+A match, or a track that is not aligned taking that start with the mark,
+raises no ``sts_nomark``, and an aligned track's mark that does not match
+is dropped, because it belongs to the block of that start and would move
+the track by a block at the next one.
+
+A track in dropout, or one enabled during a block, is not waited for, so
+its mark usually comes after the start. If the track is not aligned, it
+takes that start in the late window and is aligned from then on. If it is
+aligned, its mark is checked as above. Either way it raises ``sts_nomark``
+at every start that goes without its mark.
 
 1.3 Due position
 ----------------
@@ -117,9 +131,13 @@ track without a found mark it is ``Wh + n - R + S``, the due that a mark
 written now would have, which tells the spine that the track's mark can no
 longer come for a round whose due it has passed. For any other track it is
 the start position at which its data will just about exist when the start
-arrives: ``S + lag - min(age, 256) - 16`` where ``age = Wh - mark`` and ages of
-512 and above count as 0. The limit of 256 keeps the value within half the
-position range of ``S``. ``dsk_aligned`` carries the ``aligned`` flags.
+arrives: ``S + lag - min(age, 480) - 16`` where ``age = Wh - mark``. Ages of
+1008 and above are a mark up to 16 symbols ahead of the written count and
+count as 0. A found mark can be about 500 symbols old when a round without
+an aligned mark starts (section 4.2), and the track that sets ``P`` is then
+placed near its write count. The limit of 480 keeps the distance from ``S``
+within the signed range that the spine compares. ``dsk_aligned`` carries
+the ``aligned`` flags.
 
 1.4 Overflow
 ------------
@@ -229,7 +247,7 @@ the symbols it reads again before the drop are one place off as well.
 2.1 Cadence and owed reads
 --------------------------
 
-``dsk_cadence``, ``dsk_start`` and ``dsk_pos`` are registered at the pin. A
+``dsk_cadence``, ``dsk_start``, ``dsk_pos`` and ``dsk_window`` are registered at the pin. A
 registered cadence asks for one word. The partition counts the words it owes
 in ``owed`` (9 bits, saturating at 511) and issues a word read in a cycle
 when all of the following hold.
@@ -356,6 +374,7 @@ cfg_blk_len in    12    register BLK_LEN (``clk_qtr``)
 dsk_start   out   4     start strobe, bit ``p``
 dsk_pos     out   40    start position, partition ``p`` at bits ``10p + 9`` to ``10p``
 dsk_cadence out   4     read cadence, bit ``p``
+dsk_window  out   4     late window of the last start, bit ``p``
 =========== ===== ===== ======================================================================
 
 ``dsk_mark``, ``dsk_found``, ``dsk_aligned``, ``cfg_blk_len`` and the ``trk_*`` inputs are registered on entry.
@@ -365,8 +384,9 @@ dsk_cadence out   4     read cadence, bit ``p``
 ---------
 
 A round opens with the first found flag. The expected tracks are those
-enabled and not in dropout that are locked or not aligned. No track is locked
-before its first mark.
+enabled and not in dropout that are locked or not aligned. While every
+enabled track is in dropout, the tracks in dropout count as not in dropout
+here and in the start rule below. No track is locked before its first mark.
 
 The round's due is held in a register, and a candidate due in another. In
 every cycle both are counted over the aligned found tracks, and the
@@ -390,11 +410,17 @@ aligned mark is ``BLK_LEN / 2 - 192`` cycles old, at most 240 (64 at
 ``(BLK_LEN + 96) / 2 - 240`` cycles after that first aligned mark, so it can
 never join the round.
 
-The round closes when every expected track is settled, or 256 ``clk_half``
-cycles after it opened. The largest spread of 480 samples takes 240 of
-them. At the close, a round with an aligned mark starts at the round's due
-``P``, the held due, when the aligned found tracks that agree with it are at
-least half the number of enabled, aligned tracks not in dropout. The
+Marks of one block come within 480 samples of each other, which is 240
+``clk_half`` cycles. The round closes when every expected track is settled,
+or 242 cycles after the held due was last set, or, while no aligned track is
+found, 242 cycles after the round opened. A mark of the next block, which
+comes at least ``BLK_LEN + 96`` samples after the same track's mark, then
+stays out of a round that waits for a missing first mark, unless that track
+lies more than ``BLK_LEN - 388`` samples before the first mark of the
+round. At the close, a round with an aligned mark starts at the round's due
+``P``, the held due, when at least one aligned found track agrees with it
+and these tracks are at least half the number of enabled, aligned tracks not
+in dropout. The
 position sent is the held due of the cycle of the start, the one counted. A round without an aligned mark, such as the first, starts
 only while no such track is aligned, and, when no partition counts a track,
 only once every partition's ``dsk_have[9:0]`` equals ``S``, so that the
@@ -404,6 +430,11 @@ as signed. Otherwise no start is made and the round goes on, until enough
 aligned marks agree or the flags expire, so that a lone late or false mark
 never sets a start for the other tracks. After a start, found flags are
 ignored for five cycles, until the partitions' cleared flags have come back.
+
+The late window ``dsk_window`` opens at the partitions in the cycle in which
+a start arrives, and it closes when the round's age used for the close
+above would have reached 243. A mark found after that belongs to the next
+block.
 
 4.3 Cadence
 -----------
@@ -514,24 +545,24 @@ each one are listed with it.
 =============================================== ============================================================================
 Case                                            Rule and directed cases
 =============================================== ============================================================================
-a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A locked track is no longer waited for once its writes have passed the round's due, so its next mark cannot join the round. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark, which waits for it without lock. A mark found after the start at that start's position sets no found flag (section 1.2), and at a block period of 1024 symbols the next block's mark is not taken for it. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump), the earliest track's mark among them; the first mark of one track missing (NOMARK set, that track aligned from its next mark on); a track in dropout across its mark, whose mark is found after the start (no start moves a track); a missed mark at a period of 1024 symbols (NOMARK for that block alone).
+a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A locked track is no longer waited for once its writes have passed the round's due, so its next mark cannot join the round. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark, which waits for it without lock, or, if its mark comes after that start, in the late window (section 1.2). A mark found after the start at that start's position sets no found flag, and at a block period of 1024 symbols the next block's mark comes after the late window. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump), the earliest track's mark among them; the first mark of one track missing (NOMARK set, that track aligned from its next mark on); a track in dropout across its mark, whose mark is found after the start (no start moves a track); a missed mark at a period of 1024 symbols (NOMARK for that block alone).
 a false mark or a mark of another block         The start position is the due that most aligned tracks share, and no start is made while fewer than half of them agree, so one track's mark never moves another track. The track keeps its base and raises ``sts_nomark``. Cases: a false mark 171 symbols into the data of a block whose mark was missed, and one 200 symbols before its end (no other track moved, NOMARK for that track alone).
 every track must finish a block                 ``blk_done[k]`` toggles once per block end of track ``k``. Cases: a toggle per block on every enabled track; no toggle on a track without blocks; two block ends of one track in consecutive ``clk_qtr`` windows give two toggles.
 backlog from a stall on the detector ports      Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark once the backlog has drained below the top rate, section 6); a stall of 320 cycles on every port at a symbol rate of 0.9 (overflow on every track, then the drain and realignment for good at the next start, equal word counts on every port).
 odd and even mark differences                   The base is kept in symbols. Cases: skews of 0, 1, 239, 240, 241, 479 and 480 samples over all four partitions (every lane carries the same symbol index).
 =============================================== ============================================================================
 
-Two limits remain, because a mark carries no block number. At a block
-period below 992 symbols, the first start waits for every enabled track up
-to 256 cycles, so when a track's first mark is missing and the first of the
-other marks comes more than ``period - 512`` samples after it, the track's
-next mark can join that round. The track is then aligned one block off, its
-later marks are due where the others' are, and no later start finds it off
-or raises NOMARK for it. At a block period of exactly 1024 symbols, a round
-that waits the full 240 cycles for a track that is not aligned and gives no
-mark can start so late that the late window of a track that missed its mark
-covers that track's next mark, which is then taken as in line, so NOMARK is
-raised for it again while such rounds go on.
+One limit remains, because a mark carries no block number and a track that
+is not aligned has no due of its own to compare. When such a track misses
+its mark and lies more than ``BLK_LEN - 388`` samples before the first mark
+of the round, its next mark comes inside the round or its late window and is
+taken as the mark of this block (section 4.2). Within the skew of 480
+samples this needs a ``BLK_LEN`` below 868. The track is then aligned one
+block off, its later marks are due where the others' are, and no later start
+finds it off or raises ``sts_nomark`` for it. A track that lies that much
+later than the others gives the same mark times, so no rule on mark times
+alone can tell the two apart. An aligned track, whose due is compared with
+the others', is never affected.
 
 8. Unit checks
 ==============
@@ -573,6 +604,12 @@ twofalse    rate 1.0, ``BLK_LEN`` 1024, the two earliest tracks, both in partiti
 twoslips    rate 1.0, ``BLK_LEN`` 512, two tracks of partition 0 slipping two and one symbols in one block, one start per block and both realigned
 stallall    rate ramped from 1.0 to 0.9 over 9500 symbols, ``det_ready`` low on every port for 320 cycles, overflow on all 16 tracks, then after the drain and the next start no overflow, every lane aligned and never zero, equal word counts on every port
 period1024  rate 1.0, ``BLK_LEN`` 928 (period 1024 symbols), a locked track without its block-3 mark, NOMARK on it at that start alone and its later marks found
+alldrop     rate 1.0, ``BLK_LEN`` 1024, every track in dropout from after the block-2 start to after the block-5 marks with its marks unchanged, one start per block at whole periods from the first, no NOMARK, no track moved
+latefirst   rate 1.0, ``BLK_LEN`` 1024, every track sending from reset with every block-0 mark but the latest track's passed, so the first round holds that mark alone until its time-out, NOMARK on the other 15 at that start, no overflow and every lane aligned from the block-1 start on
+earlynext   rate 1.0, ``BLK_LEN`` 512, the earliest track 100 samples before the others and without its first mark, its block-1 mark kept out of the first round, NOMARK on it alone at the first start and that track aligned from the block-1 start on
+latejoin    rate 1.0, ``BLK_LEN`` 512, the latest track at 456 samples without its first mark, its block-1 mark after the block-1 start, taken in the late window, NOMARK on it at most at the first two starts, no other track raising it
+dropjoin    rate 1.0, ``BLK_LEN`` 512, one track in dropout throughout 116 samples after the others and one enabled during block 1 80 samples after them, both aligned in the late window, no other track raising NOMARK, no overflow
+period1024b rate 1.0, ``BLK_LEN`` 928, a track enabled without any mark so that every round waits the longest for it, and the earliest track without its block-3 mark, NOMARK on that track at the block-3 start alone
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a
@@ -593,6 +630,16 @@ track 5 at every later start, with the late marks of tracks that are not
 aligned dropped the case silentup never aligns two of its four tracks, and
 with the first aligned due of partition 0 as the only candidate the cases
 twofalse and twoslips make no start for a block.
+
+The six cases from alldrop on fail on the design without the late window
+and the rules of section 4.2 that go with it. There alldrop makes two or
+three starts a block at the held due of the block before and moves tracks
+0 and 2 by 96 symbols, latefirst leaves track 1 about 250 symbols behind
+its writes so that five tracks overflow at every start, earlynext takes
+track 12's block-1 mark into the first round so that tracks 3 and 11
+overflow, latejoin and dropjoin take the late tracks' marks at the next
+block's start, a block off, so that they overflow and other tracks raise
+NOMARK, and period1024b raises NOMARK on track 10 after blocks 4 to 8.
 
 ``tests/unit/quad/run.sh`` builds ``mtr_quad`` with its real tracks and the
 kit's SRAM model and checks the partition's own registers against the

@@ -344,7 +344,7 @@ rises. No other logic is on ``clk_bus``.
 ``mtr_top`` places the partitions without a parameter override. Partition *p*
 takes its slice of every spine bus, which is bits ``w*p + w - 1`` down to
 ``w*p`` for a port of *w* bits per partition, and its own bit of
-``off_apply``, ``dsk_start`` and ``dsk_cadence``. The sample and detector
+``off_apply``, ``dsk_start``, ``dsk_cadence`` and ``dsk_window``. The sample and detector
 slices are listed below.
 
 =========== ====================== ====================== ===================

@@ -11,12 +11,12 @@ edge methods compute the next registers from them."""
 FILL_LIMIT = 508
 BEHIND = 960
 DUE_LEAD = 16
-ROUND_LIMIT = 255
+ROUND_LIMIT = 242
 HOLDOFF = 5
 OWED_MAX = 0x1FF
 MEMBER_TOL = 8
 PASSED_TOL = 16
-LATE_WINDOW = 240
+AGE_LIMIT = 480
 FRESH_AGE = 128
 AHEAD_MAX = 240
 
@@ -109,12 +109,11 @@ class Fifo:
         c["fill_ok"] = int(2 <= fill <= FILL_LIMIT)
         age = wrap10(self.wr_count - self.mark_pos)
         c["age"] = age
-        if age & 0x200:
+        # a mark up to 16 symbols ahead of the written count is fresh
+        if age >= 1008:
             limited = 0
-        elif age & 0x100:
-            limited = 256
         else:
-            limited = age & 0xFF
+            limited = min(age, AGE_LIMIT)
         ahead = wrap10(read_count + read_lag)
         # an aligned track without a mark reports the due of a mark written now
         c["due_mark"] = due_mark = wrap10(self.mark_pos + self.drop_count - self.read_pos + read_count)
@@ -139,19 +138,23 @@ class Fifo:
         # the start before as well
         c["member"] = member = int(wrap10(due_mark - start_pos + MEMBER_TOL) <= 2 * MEMBER_TOL)
         c["take"] = take = int(start and self.found and (not self.aligned or member or self.suspect))
+        # a late mark of a track that is not aligned, checked a cycle after it
+        c["late_join"] = late_join = int(self.late_mark and not self.aligned and enable)
         # A member never moves back past a drop that its reads have passed,
         # which would leave it one symbol off up to that drop.
         back = wrap10(self.read_pos - c["start_base"])
         c["held"] = held = int(self.aligned and member and self.drop_count == 0 and 0 < back <= MEMBER_TOL
                                and wrap10(self.read_pos - self.drop_pos) < back)
-        c["moving"] = int(take and not still and not held)
+        c["moving"] = int((take or late_join) and not still and not held)
         c["expired"] = int((age >> 6) == 9)
         c["ovf_event"] = int(self.run and enable and c["fill_high"] and not self.ahead)
         # a mark after a missed start, checked against that start a cycle later
         c["capture"] = capture = int(self.mark_toggle != self.mark_seen)
-        c["late_capture"] = int(capture and (self.missed or (start and not take)))
+        # a track that is not aligned joins the start of the window's block
+        c["late_capture"] = int(capture and (self.missed or (start and not take)
+                                             or (not self.aligned and window and not start)))
         c["confirmed"] = int(self.run and self.aligned and due_mark == reference)
-        c["late_start"] = int(start and self.late_mark and c["confirmed"])
+        c["late_start"] = int(start and self.late_mark and (c["confirmed"] or not self.aligned))
         c["nomark_event"] = int(start and enable and not take and not c["late_start"])
         c["prime_need"] = int(c["moving"] and enable and (c["start_base"] & 1))
         # A fresh mark that leaves the read position ahead of the write count
@@ -203,7 +206,7 @@ class Fifo:
         if c["capture"]:
             nxt["found"] = int(enable and not c["late_capture"])
         elif self.late_mark:
-            nxt["found"] = int(enable and not c["confirmed"] and not start)
+            nxt["found"] = int(enable and self.aligned and not c["confirmed"] and not start)
         elif start or c["expired"] or not enable:
             nxt["found"] = 0
         if c["capture"] or not enable:
@@ -212,7 +215,7 @@ class Fifo:
             nxt["missed"] = 1
         elif not c["window"]:
             nxt["missed"] = 0
-        if not enable or c["take"]:
+        if not enable or c["take"] or c["late_join"]:
             nxt["suspect"] = 0
         elif start and self.found:
             nxt["suspect"] = 1
@@ -241,7 +244,7 @@ class Fifo:
             nxt["run"] = 1
             nxt["aligned"] = 1
             nxt["read_pos"] = wrap10(c["start_base"] + step)
-        elif c["take"]:
+        elif c["take"] or c["late_join"]:
             nxt["aligned"] = 1
             nxt["read_pos"] = wrap10(self.read_pos + advance)
         elif c["fill_high"] and self.run and not self.ahead:
@@ -286,10 +289,6 @@ class Read:
         self.rd_word = 0
         self.out_valid = 0
         self.skid_valid = 0
-        self.since_start = 255
-
-    def window(self):
-        return int(self.since_start < LATE_WINDOW)
 
     def lag(self, cadence):
         pairs = (self.owed + cadence + 1) & 0x3FF
@@ -340,9 +339,6 @@ class Read:
         # start position of the last start, for marks found after it
         if start:
             nxt["last_pos"] = start_pos
-            nxt["since_start"] = 0
-        elif self.since_start != 255:
-            nxt["since_start"] = self.since_start + 1
         if c["issue_word"]:
             nxt["read_count"] = wrap10(self.read_count + 2)
         issue = c["issue_word"] or c["issue_prime"]
@@ -369,6 +365,7 @@ class Quad:
         self.start_q = 0
         self.start_pos_q = 0
         self.cadence_q = 0
+        self.window_q = 0
         self.dsk_mark = [0] * 4
         self.dsk_have = 0x400
         self.dsk_found = [0] * 4
@@ -382,12 +379,12 @@ class Quad:
     def det_data(self):
         return [f.out_data for f in self.fifos]
 
-    def half_edge(self, enable, det_ready, dsk_start, dsk_pos, dsk_cadence):
+    def half_edge(self, enable, det_ready, dsk_start, dsk_pos, dsk_cadence, dsk_window):
         rd = self.read
         cad = self.cadence_q
         lag = rd.lag(cad)
         fc = [self.fifos[k].comb(enable[k], rd.read_count, lag,
-                                 self.start_q, self.start_pos_q, rd.last_pos, rd.window()) for k in range(4)]
+                                 self.start_q, self.start_pos_q, rd.last_pos, self.window_q) for k in range(4)]
         fills = [c["fill"] for c in fc]
         counted = [c["counted"] for c in fc]
         ahead = [f.ahead for f in self.fifos]
@@ -412,6 +409,7 @@ class Quad:
         self.start_q = dsk_start
         self.start_pos_q = dsk_pos
         self.cadence_q = dsk_cadence
+        self.window_q = dsk_window
 
 
 # ----------------------------------------------------------------------------
@@ -446,10 +444,12 @@ class Ctrl:
         self.aligned_age = 0
         self.go_q = 0
         self.use_vote = 0
+        self.window_left = 0
         self.part = [(0, 0, 0)] * 4
         self.dsk_start = 0
         self.dsk_pos = 0
         self.dsk_cadence = 0
+        self.dsk_window = 0
 
     def half_edge(self, dsk_mark, dsk_found, dsk_aligned, dsk_have, trk_en, trk_drop, trk_lock):
         found = self.found_q
@@ -478,7 +478,10 @@ class Ctrl:
             valid = [p for p in range(4) if part_valid[p]]
             cand_part = valid[0] if valid else 3
 
-        expected = [self.en_q[t] and not self.drop_q[t] and (self.lock_q[t] or not self.aligned_q[t])
+        # while every enabled track is in dropout, each is waited for as usual
+        all_drop = not any(self.en_q[t] and not self.drop_q[t] for t in range(16))
+        drop = [self.drop_q[t] and not all_drop for t in range(16)]
+        expected = [self.en_q[t] and not drop[t] and (self.lock_q[t] or not self.aligned_q[t])
                     for t in range(16)]
         # Against the held due, an aligned track is settled when its mark is due within MEMBER_TOL of it or later, or
         # when, without a mark, its writes have passed it by more than
@@ -500,7 +503,10 @@ class Ctrl:
                 settled.append(int(self.vote_valid and PASSED_TOL < offset < 512))
         all_found = all(settled[t] or not expected[t] for t in range(16))
         round_open = any(found) and self.holdoff == 0
-        close = int(round_open and (all_found or self.round_age == ROUND_LIMIT))
+        # a round closes ROUND_LIMIT cycles after the held due was set, or
+        # after it opened while no aligned track is found
+        age = self.aligned_age if self.vote_valid else self.round_age
+        close = int(round_open and (all_found or age == ROUND_LIMIT))
         # With no track counted, a start waits until every partition has read
         # the words it owes, or the realigned tracks would keep that backlog.
         idle = all(have >> 10 for have in dsk_have)
@@ -509,10 +515,10 @@ class Ctrl:
         # A close that fewer than half of the expected aligned tracks agree
         # with makes no start, and the round goes on until they do or the
         # flags expire.
-        expected_aligned = sum(1 for t in range(16) if self.en_q[t] and not self.drop_q[t]
+        expected_aligned = sum(1 for t in range(16) if self.en_q[t] and not drop[t]
                                and self.aligned_q[t])
         if any_aligned:
-            go = int(close and 2 * held_count >= expected_aligned)
+            go = int(close and held_count != 0 and 2 * held_count >= expected_aligned)
         else:
             go = int(close and expected_aligned == 0 and (drained or not idle))
 
@@ -536,6 +542,11 @@ class Ctrl:
         self.dsk_start = self.go_q
         self.dsk_pos = self.start_due if self.use_vote else top[2]
         self.dsk_cadence = cadence
+        self.dsk_window = int(self.window_left != 0)
+        if go:
+            self.window_left = ROUND_LIMIT + 1 - age
+        elif self.window_left:
+            self.window_left -= 1
         if cadence:
             self.read_count = next_count
         self.part = best
@@ -545,7 +556,7 @@ class Ctrl:
         self.go_q = go
         self.use_vote = int(any_aligned)
         self.round_age = self.round_age + 1 if (round_open and not close) else 0
-        if round_open and not close and self.vote_valid:
+        if round_open and not close and self.vote_valid and not take_cand:
             self.aligned_age = min(self.aligned_age + 1, 255)
         else:
             self.aligned_age = 0
@@ -590,9 +601,9 @@ class Deskew:
             founds = [q.dsk_found for q in self.quads]
             aligns = [q.dsk_aligned for q in self.quads]
             haves = [q.dsk_have for q in self.quads]
-            start, pos, cadence = ctrl.dsk_start, ctrl.dsk_pos, ctrl.dsk_cadence
+            start, pos, cadence, window = ctrl.dsk_start, ctrl.dsk_pos, ctrl.dsk_cadence, ctrl.dsk_window
             for p, q in enumerate(self.quads):
-                q.half_edge(enable[4 * p:4 * p + 4], det_ready[p], start, pos, cadence)
+                q.half_edge(enable[4 * p:4 * p + 4], det_ready[p], start, pos, cadence, window)
             ctrl.half_edge(marks, founds, aligns, haves, enable, drop, lock)
         for p, q in enumerate(self.quads):
             for k in range(4):

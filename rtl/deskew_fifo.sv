@@ -174,8 +174,9 @@ module deskew_fifo (
   logic [9:0] age_limited;
   logic [9:0] read_ahead;
 
+  // A mark up to 16 symbols ahead of the written count counts as fresh.
   assign mark_age    = wr_count - mark_pos;
-  assign age_limited = mark_age[9] ? 10'd0 : (mark_age[8] ? 10'd256 : {2'b00, mark_age[7:0]});
+  assign age_limited = (mark_age[9:4] == 6'h3F) ? 10'd0 : ((mark_age > 10'd480) ? 10'd480 : mark_age);
   assign read_ahead  = read_count + read_lag;
 
   // An unaligned track reports a start position that its data reaches
@@ -242,6 +243,8 @@ module deskew_fifo (
   logic       member;
   logic       suspect;
   logic       take;
+  logic       late_join;
+  logic       late_mark;
   logic       moving;
   logic       repeat_now;
   logic [9:0] step;
@@ -250,6 +253,7 @@ module deskew_fifo (
   assign member_offset = due_mark - start_pos + 10'd8;
   assign member        = member_offset <= 10'd16;
   assign take          = start & found & (~aligned | member | suspect);
+  assign late_join     = late_mark & ~aligned & enable;
 
   // A member never moves back past a drop that its reads have passed,
   // which would leave it one symbol off up to that drop.
@@ -261,32 +265,29 @@ module deskew_fifo (
   assign drop_behind = read_pos - drop_pos;
   assign held        = aligned & member & (drop_count == 2'd0) & (move_back != 10'd0) & (move_back <= 10'd8)
                      & (drop_behind < move_back);
-  assign moving      = take & ~still & ~held;
+  assign moving      = (take | late_join) & ~still & ~held;
   assign repeat_now    = issue_word & run & drop_here & ~moving;
   assign step       = issue_word ? 10'd2 : 10'd0;
   assign advance    = repeat_now ? 10'd1 : step;
 
   // Marks after the start
-  // A track that missed the last start and then finds a mark exactly at
-  // the position of that start is already aligned for the block. The mark
-  // must not open a round of its own, so it is checked one cycle later and
-  // dropped. A start in the cycle of the check is checked against its own
-  // position, and a mark that does not match it is dropped too, because it
-  // belongs to the block of that start and would move the track at the
-  // next one. The check is open only in the late window after the start,
-  // because at a block period of 1024 symbols the next block's mark is due
-  // at the same position.
+  // While the spine's late window is open, a mark belongs to the block of
+  // the last start. It is checked one cycle later. An aligned track whose
+  // mark lies at that start's position is already in line, and the mark is
+  // dropped so that it opens no round. A track that is not aligned joins
+  // the start at once. A start in the cycle of the check is checked against
+  // its own position, and an aligned track's mark that does not match it is
+  // dropped too, because it would move the track at the next start.
   logic       missed;
-  logic       late_mark;
   logic       capture;
   logic       late_capture;
   logic       confirmed;
   logic       late_start;
 
   assign capture      = mark_toggle != mark_seen;
-  assign late_capture = capture & (missed | (start & ~take));
+  assign late_capture = capture & (missed | (start & ~take) | (~aligned & late_window & ~start));
   assign confirmed    = run & aligned & (due_mark == reference);
-  assign late_start   = start & late_mark & confirmed;
+  assign late_start   = start & late_mark & (confirmed | ~aligned);
   assign nomark_event = start & enable & ~take & ~late_start;
   assign prime_need   = moving & enable & start_base[0];
 
@@ -353,7 +354,7 @@ module deskew_fifo (
       if (capture) begin
         found <= enable & ~late_capture;
       end else if (late_mark) begin
-        found <= enable & ~confirmed & ~start;
+        found <= enable & aligned & ~confirmed & ~start;
       end else if (start | found_expired | ~enable) begin
         found <= 1'b0;
       end
@@ -364,7 +365,7 @@ module deskew_fifo (
       end else if (~late_window) begin
         missed <= 1'b0;
       end
-      if (~enable | take) begin
+      if (~enable | take | late_join) begin
         suspect <= 1'b0;
       end else if (start & found) begin
         suspect <= 1'b1;
@@ -386,7 +387,7 @@ module deskew_fifo (
         run      <= 1'b1;
         aligned  <= 1'b1;
         read_pos <= start_base + step;
-      end else if (take) begin
+      end else if (take | late_join) begin
         aligned  <= 1'b1;
         read_pos <= read_pos + advance;
       end else if (fill_high & run & ~ahead) begin

@@ -18,7 +18,8 @@ module dsk_ctrl (
 
   output logic [3:0]   dsk_start,
   output logic [39:0]  dsk_pos,
-  output logic [3:0]   dsk_cadence
+  output logic [3:0]   dsk_cadence,
+  output logic [3:0]   dsk_window
 );
 
   // ==========================================================================
@@ -76,12 +77,18 @@ module dsk_ctrl (
   logic [4:0]  held_count;
   logic        take_cand;
   logic [4:0]  expected_aligned;
+  logic        all_drop;
+  logic [15:0] drop;
 
   logic        vote_valid;
   logic [9:0]  vote_due_q;
 
   assign aligned_found = found_q & aligned_q;
   assign any_aligned   = aligned_found != 16'h0000;
+
+  // While every enabled track is in dropout, each is waited for as usual.
+  assign all_drop = (en_q & ~drop_q) == 16'h0000;
+  assign drop     = all_drop ? 16'h0000 : drop_q;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -100,7 +107,7 @@ module dsk_ctrl (
     cand_count       = '0;
     held_count       = '0;
     for (int t = 0; t < 16; t++) begin
-      expected_aligned = expected_aligned + {4'd0, en_q[t] & ~drop_q[t] & aligned_q[t]};
+      expected_aligned = expected_aligned + {4'd0, en_q[t] & ~drop[t] & aligned_q[t]};
       cand_count       = cand_count + {4'd0, aligned_found[t] & (due_q[10*t +: 10] == cand_due_q)};
       held_count       = held_count + {4'd0, aligned_found[t] & vote_valid & (due_q[10*t +: 10] == vote_due_q)};
     end
@@ -143,7 +150,7 @@ module dsk_ctrl (
 
   // A track that is not aligned is waited for even without lock, so that
   // it is aligned by its first mark. No track is locked before that mark.
-  assign expected = en_q & ~drop_q & (lock_q | ~aligned_q);
+  assign expected = en_q & ~drop & (lock_q | ~aligned_q);
 
   // A track that is not aligned is waited for until BLK_LEN / 2 - 192
   // cycles, at most 240, after the round's first aligned mark. An early
@@ -178,9 +185,17 @@ module dsk_ctrl (
     end
   end
 
+  // Marks of one block come within 480 samples, 240 cycles. A round closes
+  // 242 cycles after its held due was set, or after it opened while no
+  // aligned track is found, so that the next block's marks stay out.
+  localparam logic [7:0] ROUND_LIMIT = 8'd242;
+
+  logic [7:0] age;
+
+  assign age        = vote_valid ? aligned_age : round_age;
   assign all_found  = (settled | ~expected) == 16'hFFFF;
   assign round_open = (found_q != 16'h0000) & (holdoff == 3'd0);
-  assign close      = round_open & (all_found | (round_age == 8'd255));
+  assign close      = round_open & (all_found | (age == ROUND_LIMIT));
 
   // A close that fewer than half of the expected aligned tracks agree with
   // makes no start, and the round goes on until they do or the flags
@@ -195,7 +210,7 @@ module dsk_ctrl (
   assign drained = (dsk_have[9:0] == read_count) & (dsk_have[20:11] == read_count)
                  & (dsk_have[31:22] == read_count) & (dsk_have[42:33] == read_count);
 
-  assign go = close & (any_aligned ? ({held_count, 1'b0} >= {1'b0, expected_aligned})
+  assign go = close & (any_aligned ? ((held_count != 5'd0) & ({held_count, 1'b0} >= {1'b0, expected_aligned}))
                                    : ((expected_aligned == 5'd0) & (drained | ~idle)));
 
   // Found flags stay stale until the start has reached the partitions and
@@ -240,7 +255,7 @@ module dsk_ctrl (
       end else begin
         round_age <= '0;
       end
-      if (round_open & ~close & vote_valid) begin
+      if (round_open & ~close & vote_valid & ~take_cand) begin
         if (aligned_age != 8'hFF) begin
           aligned_age <= aligned_age + 8'd1;
         end
@@ -339,6 +354,25 @@ module dsk_ctrl (
   end
 
   // ==========================================================================
+  // Late window
+  // ==========================================================================
+
+  // Marks of the last start's block can still come until the round's age
+  // would have reached its limit. The window opens with the start at the
+  // partitions.
+  logic [7:0] window_left;
+
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      window_left <= '0;
+    end else if (go) begin
+      window_left <= ROUND_LIMIT + 8'd1 - age;
+    end else if (window_left != 8'd0) begin
+      window_left <= window_left - 8'd1;
+    end
+  end
+
+  // ==========================================================================
   // Output registers, one set per partition
   // ==========================================================================
 
@@ -347,11 +381,13 @@ module dsk_ctrl (
       dsk_start   <= '0;
       dsk_pos     <= '0;
       dsk_cadence <= '0;
+      dsk_window  <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         dsk_start[p]         <= go_q;
         dsk_pos[10*p +: 10]  <= start_pos;
         dsk_cadence[p]       <= cadence;
+        dsk_window[p]        <= window_left != 8'd0;
       end
     end
   end

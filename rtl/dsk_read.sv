@@ -19,7 +19,6 @@ module dsk_read (
   output logic [9:0]  read_count,
   output logic [9:0]  read_lag,
   output logic [9:0]  last_pos,
-  output logic        late_window,
   output logic        issue_word,
   output logic        issue_prime,
   output logic        rd_capture,
@@ -56,12 +55,6 @@ module dsk_read (
       starved[k] = counted[k] & ((fill[10*k +: 10] < 10'd2) | (fill[10*k + 6 +: 4] == 4'hF) | ahead[k]);
     end
   end
-
-  // Marks of a block come at most 240 cycles after its start, so a mark
-  // after a missed start is checked only in that window.
-  logic [7:0] since_start;
-
-  assign late_window = since_start < 8'd240;
 
   // --------------------------------------------------------------------------
   // Issue
@@ -102,7 +95,6 @@ module dsk_read (
       rd_word       <= 1'b0;
       out_valid     <= 1'b0;
       skid_valid    <= 1'b0;
-      since_start   <= 8'hFF;
     end else begin
       if (cadence & ~issue_word & (owed != 9'h1FF)) begin
         owed <= owed + 9'd1;
@@ -112,10 +104,7 @@ module dsk_read (
 
       // start position of the last start, for marks found after it
       if (start) begin
-        last_pos    <= start_pos;
-        since_start <= '0;
-      end else if (since_start != 8'hFF) begin
-        since_start <= since_start + 8'd1;
+        last_pos <= start_pos;
       end
 
       prime_pending <= (prime_pending & ~issue_prime) | (prime_need != 4'b0000);

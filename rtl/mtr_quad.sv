@@ -36,6 +36,7 @@ module mtr_quad #(
   input  logic        dsk_start,
   input  logic [9:0]  dsk_pos,
   input  logic        dsk_cadence,
+  input  logic        dsk_window,
 
   input  logic [3:0]  cfg_track_en,
   input  logic [7:0]  cfg_drop_thr,
@@ -101,16 +102,19 @@ module mtr_quad #(
   logic       start_q;
   logic [9:0] start_pos_q;
   logic       cadence_q;
+  logic       late_window;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       start_q     <= 1'b0;
       start_pos_q <= '0;
       cadence_q   <= 1'b0;
+      late_window <= 1'b0;
     end else begin
       start_q     <= dsk_start;
       start_pos_q <= dsk_pos;
       cadence_q   <= dsk_cadence;
+      late_window <= dsk_window;
     end
   end
 
@@ -134,7 +138,6 @@ module mtr_quad #(
   logic [9:0]  read_count;
   logic [9:0]  read_lag;
   logic [9:0]  last_pos;
-  logic        late_window;
   logic        issue_word;
   logic        issue_prime;
   logic        rd_capture;
@@ -240,7 +243,6 @@ module mtr_quad #(
     .read_count    (read_count),
     .read_lag      (read_lag),
     .last_pos      (last_pos),
-    .late_window   (late_window),
     .issue_word    (issue_word),
     .issue_prime   (issue_prime),
     .rd_capture    (rd_capture),

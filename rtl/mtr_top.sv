@@ -103,6 +103,7 @@ module mtr_top (
   logic [3:0]   dsk_start;
   logic [39:0]  dsk_pos;
   logic [3:0]   dsk_cadence;
+  logic [3:0]   dsk_window;
   logic [15:0]  sts_lock;
   logic [15:0]  sts_drop;
   logic [15:0]  sts_ovf;
@@ -156,6 +157,7 @@ module mtr_top (
     .dsk_start     (dsk_start[0]),
     .dsk_pos       (dsk_pos[9:0]),
     .dsk_cadence   (dsk_cadence[0]),
+    .dsk_window    (dsk_window[0]),
     .cfg_track_en  (cfg_track_en[3:0]),
     .cfg_drop_thr  (cfg_drop_thr),
     .cfg_sync_tol  (cfg_sync_tol),
@@ -198,6 +200,7 @@ module mtr_top (
     .dsk_start     (dsk_start[1]),
     .dsk_pos       (dsk_pos[19:10]),
     .dsk_cadence   (dsk_cadence[1]),
+    .dsk_window    (dsk_window[1]),
     .cfg_track_en  (cfg_track_en[7:4]),
     .cfg_drop_thr  (cfg_drop_thr),
     .cfg_sync_tol  (cfg_sync_tol),
@@ -240,6 +243,7 @@ module mtr_top (
     .dsk_start     (dsk_start[2]),
     .dsk_pos       (dsk_pos[29:20]),
     .dsk_cadence   (dsk_cadence[2]),
+    .dsk_window    (dsk_window[2]),
     .cfg_track_en  (cfg_track_en[11:8]),
     .cfg_drop_thr  (cfg_drop_thr),
     .cfg_sync_tol  (cfg_sync_tol),
@@ -282,6 +286,7 @@ module mtr_top (
     .dsk_start     (dsk_start[3]),
     .dsk_pos       (dsk_pos[39:30]),
     .dsk_cadence   (dsk_cadence[3]),
+    .dsk_window    (dsk_window[3]),
     .cfg_track_en  (cfg_track_en[15:12]),
     .cfg_drop_thr  (cfg_drop_thr),
     .cfg_sync_tol  (cfg_sync_tol),
@@ -382,7 +387,8 @@ module mtr_top (
     .cfg_blk_len (cfg_blk_len),
     .dsk_start   (dsk_start),
     .dsk_pos     (dsk_pos),
-    .dsk_cadence (dsk_cadence)
+    .dsk_cadence (dsk_cadence),
+    .dsk_window  (dsk_window)
   );
 
   // ==========================================================================

@@ -50,7 +50,7 @@ driver     = "sg13g2_buf_4"
 load_ff    = 20
 
 [[timing.port]]
-name       = ["smp_data*", "loop_phase*", "off_apply", "off_data*", "cfg_*", "dsk_start", "dsk_pos*", "dsk_cadence"]
+name       = ["smp_data*", "loop_phase*", "off_apply", "off_data*", "cfg_*", "dsk_start", "dsk_pos*", "dsk_cadence", "dsk_window"]
 modes      = ["func"]
 input_pct  = [0, 70]
 

@@ -39,6 +39,7 @@ module scan_dut (
     .dsk_start     (1'b0),
     .dsk_pos       (10'd0),
     .dsk_cadence   (1'b0),
+    .dsk_window    (1'b0),
     .cfg_track_en  (4'hF),
     .cfg_drop_thr  (8'd0),
     .cfg_sync_tol  (3'd0),

@@ -58,6 +58,7 @@ module dsk_unit_tb;
   logic [3:0]   dsk_start;
   logic [39:0]  dsk_pos;
   logic [3:0]   dsk_cadence;
+  logic [3:0]   dsk_window;
   logic [255:0] det_data;
   logic [3:0]   det_valid;
   logic [15:0]  ovf_event;
@@ -68,23 +69,25 @@ module dsk_unit_tb;
     logic       start_q;
     logic [9:0] start_pos_q;
     logic       cadence_q;
+    logic       late_window;
 
     always_ff @(posedge clk_half or negedge rst_n) begin
       if (!rst_n) begin
         start_q     <= 1'b0;
         start_pos_q <= '0;
         cadence_q   <= 1'b0;
+        late_window <= 1'b0;
       end else begin
         start_q     <= dsk_start[p];
         start_pos_q <= dsk_pos[10*p +: 10];
         cadence_q   <= dsk_cadence[p];
+        late_window <= dsk_window[p];
       end
     end
 
     logic [9:0]  read_count;
     logic [9:0]  read_lag;
     logic [9:0]  last_pos;
-    logic        late_window;
     logic        issue_word;
     logic        issue_prime;
     logic        rd_capture;
@@ -153,7 +156,6 @@ module dsk_unit_tb;
       .read_count    (read_count),
       .read_lag      (read_lag),
       .last_pos      (last_pos),
-      .late_window   (late_window),
       .issue_word    (issue_word),
       .issue_prime   (issue_prime),
       .rd_capture    (rd_capture),
@@ -193,7 +195,8 @@ module dsk_unit_tb;
     .cfg_blk_len (12'(blk_len)),
     .dsk_start   (dsk_start),
     .dsk_pos     (dsk_pos),
-    .dsk_cadence (dsk_cadence)
+    .dsk_cadence (dsk_cadence),
+    .dsk_window  (dsk_window)
   );
 
   // --------------------------------------------------------------------------

@@ -73,6 +73,10 @@ class Scenario:
         self.nomarks = None
         self.nomark_may = {}
         self.last_block = 0
+        # every start at the first start's due plus whole periods
+        self.periodic_starts = False
+        # tracks whose symbol count dates the starts, all when None
+        self.dating = None
         # block from whose start on a track's lane must be aligned
         self.lanes_from = {}
         # half cycles after that start before the check begins
@@ -281,9 +285,10 @@ SETTLE = 8
 
 def start_blocks(scn, trace):
     """Half cycle and block of every start.  A start belongs to the block
-    whose mark the earliest track presented last."""
+    whose mark the earliest dating track presented last."""
     period = PREAMBLE + MARK_LEN + scn.blk_len
-    return [(h, (max(r["index"]) - PREAMBLE - MARK_LEN) // period)
+    dating = range(16) if scn.dating is None else scn.dating
+    return [(h, (max(r["index"][t] for t in dating) - PREAMBLE - MARK_LEN) // period)
             for h, r in enumerate(trace) if r["start"]]
 
 
@@ -327,11 +332,19 @@ def events(scn, trace, starts, steady, transfers):
             count.setdefault(block, []).append(h)
         final = max(count) if count else -1
         for block in range(0, final + 1):
-            if len(count.get(block, ())) != 1:
-                halves = count.get(block, [])
+            halves = count.get(block, [])
+            if len(halves) != 1:
                 fails.append(f"block {block}: starts at halves {halves}, expected one")
         if final < scn.last_block:
             fails.append(f"starts end with block {final}, expected to reach block {scn.last_block}")
+        if scn.periodic_starts and starts:
+            period = PREAMBLE + MARK_LEN + scn.blk_len
+            first_half, first_block = starts[0]
+            origin = trace[first_half]["pos"]
+            for h, block in starts:
+                due = (origin + (block - first_block) * period) & 0x3FF
+                if trace[h]["pos"] != due:
+                    fails.append(f"half {h}: start of block {block} at {trace[h]['pos']}, expected {due}")
         raised = {}
         for h, r in enumerate(trace):
             tracks = {t for t in range(16) if r["nomark"][t]}
@@ -723,6 +736,152 @@ def case_period1024():
     return scn, {}
 
 
+def case_alldrop():
+    """Rate 1.0, BLK_LEN 1024 and skews of 12 to 468 samples, track 2 the
+    earliest.  Every track is locked and aligned from block 0.  Every track
+    enters dropout after the block-2 start and leaves it after the block-5
+    marks, while its signal and its marks go on unchanged.  With every
+    track in dropout each round waits for every track as usual, so every
+    block has exactly one start, at the due that the found tracks share.
+    Every start is a whole number of periods from the block-0 start, no
+    track moves and no track raises NOMARK.  No stream jumps, nothing
+    overflows, and every lane is aligned and non-zero from the block-0
+    start on."""
+    scn = Scenario("alldrop", 9000, blk_len=1024, seed=31)
+    scn.skews = [scn.rng.randrange(12, 469) for _ in range(16)]
+    scn.skews[2] = 12
+    scn.skews[9] = 468
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    for t in range(16):
+        scn.set_range(scn.drop, 2 * period + 700, 5 * period + 700, t, 1)
+    scn.nomarks = {}
+    scn.periodic_starts = True
+    scn.last_block = 7
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    return scn, {}
+
+
+def case_latefirst():
+    """Rate 1.0, BLK_LEN 1024 and skews of 0 to 480 samples, track 1 the
+    latest at 480.  Every track is already sending at reset, and the
+    block-0 mark of every track but track 1 has passed, so the first round
+    holds track 1's mark alone and times out.  Every track but track 1
+    raises NOMARK at that start.  The start on the old mark must not leave
+    track 1 so far behind its writes that the tracks leading it overflow.
+    There is exactly one start per block and no other NOMARK, nothing
+    overflows, no stream jumps, and every lane is aligned and non-zero from
+    the block-1 start on."""
+    scn = Scenario("latefirst", 9000, blk_len=1024, seed=37)
+    scn.skews = [scn.rng.randrange(0, 471) for _ in range(16)]
+    scn.skews[6] = 0
+    scn.skews[1] = 480
+    # every track sends from cycle 0, track 1 five symbols before its mark
+    head = PREAMBLE + MARK_LEN - 5 + max(scn.skews)
+    scn.heads = {t: head - scn.skews[t] for t in range(16)}
+    scn.skews = [0] * 16
+    scn.nomarks = {0: set(range(16)) - {1}}
+    scn.last_block = 7
+    scn.lanes_from = dict.fromkeys(range(16), 1)
+    return scn, {}
+
+
+def case_earlynext():
+    """Rate 1.0 and BLK_LEN 512 (period 608).  Track 12 is the earliest at
+    skew 40 and misses its block-0 mark, every other track lies at 140 to
+    480.  Its block-1 mark comes shortly before the first round would time
+    out and must not join that round.  Track 12 alone raises NOMARK at the
+    block-0 start and no track at any later one.  There is exactly one
+    start per block, no stream jumps and nothing overflows.  Every other
+    track is aligned and non-zero from the block-0 start on, and track 12
+    from the block-1 start on."""
+    scn = Scenario("earlynext", 7000, blk_len=512, seed=41)
+    scn.skews = [scn.rng.randrange(140, 481) for _ in range(16)]
+    scn.skews[12] = 40
+    scn.skews[3] = 140
+    scn.skews[14] = 480
+    scn.missing = {12: {0}}
+    # a first start after track 12's block-1 mark still belongs to block 0
+    scn.dating = [t for t in range(16) if t != 12]
+    scn.nomarks = {0: {12}}
+    scn.last_block = 9
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[12] = 1
+    return scn, {}
+
+
+def case_latejoin():
+    """Rate 1.0 and BLK_LEN 512.  Track 7 is the latest at skew 456 and
+    misses its block-0 mark, track 4 lies at 60 and the others at 0 to 420.
+    Later rounds wait for track 7 only a short time, so its marks can come
+    after the start.  Track 7 must raise NOMARK at the block-0 start and
+    may raise it at the block-1 start.  A track that is not aligned takes a
+    start only with a mark of that start's block, no other track raises
+    NOMARK, there is exactly one start per block and nothing overflows.
+    Every other track is aligned and non-zero from the block-0 start on,
+    and track 7 from the block-2 start on."""
+    scn = Scenario("latejoin", 9000, blk_len=512, seed=43)
+    scn.skews = [scn.rng.randrange(0, 421) for _ in range(16)]
+    scn.skews[4] = 60
+    scn.skews[7] = 456
+    scn.missing = {7: {0}}
+    scn.nomarks = {0: {7}}
+    scn.nomark_may = {1: {7}}
+    scn.last_block = 12
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[7] = 2
+    return scn, {}
+
+
+def case_dropjoin():
+    """Rate 1.0 and BLK_LEN 512, the others at 100 to 300.  Track 13 is in
+    dropout throughout at skew 416, so no round waits for it and its marks
+    come after the starts.  Track 6 at skew 380 is enabled in the data of
+    block 1, after the block-1 start, and its marks also come after the
+    starts.  Neither track may take a start with a mark of an earlier
+    block.  Both may raise NOMARK at any start, no other track raises it,
+    there is exactly one start per block and nothing overflows.  Every
+    other track is aligned and non-zero from the block-0 start on, track
+    13 from the block-1 start on and track 6 from the block-3 start on."""
+    scn = Scenario("dropjoin", 11000, blk_len=512, seed=47)
+    scn.skews = [scn.rng.randrange(100, 301) for _ in range(16)]
+    scn.skews[0] = 100
+    scn.skews[11] = 300
+    scn.skews[13] = 416
+    scn.skews[6] = 380
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    scn.set_range(scn.drop, 0, scn.cycles, 13, 1)
+    scn.set_range(scn.enable, 0, 2 * period, 6, 0)
+    scn.nomarks = {}
+    scn.nomark_may = {b: {6, 13} for b in range(20)}
+    scn.last_block = 15
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[13] = 1
+    scn.lanes_from[6] = 3
+    return scn, {}
+
+
+def case_period1024b():
+    """Rate 1.0 and BLK_LEN 928 (period 1024 symbols).  Track 10 is the
+    earliest at skew 20, the others lie at 120 to 480.  Track 12 is enabled
+    and never gives a mark, so every round waits the longest time for it.
+    Track 10 misses its block-3 mark.  Track 12 must raise NOMARK at every
+    start, and track 10 at the block-3 start alone, so its later marks are
+    found.  No other track raises it, there is exactly one start per block,
+    no stream jumps and nothing overflows, and every lane but track 12's is
+    aligned and non-zero from the block-0 start on."""
+    scn = Scenario("period1024b", 9500, blk_len=928, seed=53)
+    scn.skews = [scn.rng.randrange(120, 481) for _ in range(16)]
+    scn.skews[10] = 20
+    scn.skews[5] = 480
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    scn.missing = {10: {3}, 12: set(range(scn.cycles // period + 1))}
+    scn.nomarks = {b: {12} for b in range(12)}
+    scn.nomarks[3] = {10, 12}
+    scn.last_block = 8
+    scn.lanes_from = {t: 0 for t in range(16) if t != 12}
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -758,7 +917,8 @@ def main():
     out = sys.argv[1]
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
                             "stall", "earlymiss", "firstmiss", "firstdrop", "firstlate", "falsefirst", "silentup", "twofalse", "twoslips", "falsemark", "falselate",
-                            "stallall", "period1024"]
+                            "stallall", "period1024", "alldrop", "latefirst", "earlynext", "latejoin", "dropjoin",
+                            "period1024b"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:

@@ -10,7 +10,12 @@ work=${WORK:-$root/build/deskew/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$work"
-python3 "$root/tests/unit/deskew/gen_vectors.py" "$work/vectors" "$@"
+rm -rf "$work/vectors"
+
+# A model property that fails still leaves vectors, so the RTL is compared
+# in every case.
+status=0
+python3 "$root/tests/unit/deskew/gen_vectors.py" "$work/vectors" "$@" || status=1
 
 # The kit model needs FUNCTIONAL, its timing branch uses specify delays.
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -22,7 +27,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > "$work/build.log"
 
-status=0
 for stim in "$work"/vectors/*.stim; do
   case=${stim%.stim}
   "$work/obj/Vdsk_unit_tb" +vectors="$case" +cycles="$(cat "$case.cycles")" +blk_len="$(cat "$case.blklen")" | tee "$case.log"

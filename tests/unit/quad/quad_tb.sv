@@ -64,6 +64,7 @@ module quad_tb;
   logic        dsk_start;
   logic [9:0]  dsk_pos;
   logic        dsk_cadence;
+  logic        dsk_window;
   logic [3:0]  cfg_track_en;
   logic [7:0]  cfg_drop_thr;
   logic [2:0]  cfg_sync_tol;
@@ -103,6 +104,7 @@ module quad_tb;
     .dsk_start     (dsk_start),
     .dsk_pos       (dsk_pos),
     .dsk_cadence   (dsk_cadence),
+    .dsk_window    (dsk_window),
     .cfg_track_en  (cfg_track_en),
     .cfg_drop_thr  (cfg_drop_thr),
     .cfg_sync_tol  (cfg_sync_tol),
@@ -214,6 +216,7 @@ module quad_tb;
     dsk_start   <= (half_cycle % 700 == 300) || (half_cycle % 1900 == 301) || (half_cycle % 2300 == 302);
     dsk_pos     <= 10'($urandom(half_cycle));
     dsk_cadence <= ((half_cycle / 3000) % 2 == 0) && ($urandom(half_cycle + 5) % 8 != 0);
+    dsk_window  <= (half_cycle % 700 >= 300) && (half_cycle % 700 < 500);
     det_ready   <= ($urandom(half_cycle + 11) % 5 != 0);
     half_cycle++;
   end
@@ -244,6 +247,7 @@ module quad_tb;
     dsk_start    = 1'b0;
     dsk_pos      = '0;
     dsk_cadence  = 1'b0;
+    dsk_window   = 1'b0;
     det_ready    = 1'b1;
     cfg_track_en = 4'b1111;
     cfg_drop_thr = 8'd24;
