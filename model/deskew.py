@@ -506,7 +506,7 @@ class Ctrl:
         # a round closes ROUND_LIMIT cycles after the held due was set, or
         # after it opened while no aligned track is found
         age = self.aligned_age if self.vote_valid else self.round_age
-        close = int(round_open and (all_found or age == ROUND_LIMIT))
+        close = int(round_open and (all_found or age >= ROUND_LIMIT))
         # With no track counted, a start waits until every partition has read
         # the words it owes, or the realigned tracks would keep that backlog.
         idle = all(have >> 10 for have in dsk_have)
@@ -544,7 +544,7 @@ class Ctrl:
         self.dsk_cadence = cadence
         self.dsk_window = int(self.window_left != 0)
         if go:
-            self.window_left = ROUND_LIMIT + 1 - age
+            self.window_left = 1 if age >= ROUND_LIMIT else ROUND_LIMIT + 1 - age
         elif self.window_left:
             self.window_left -= 1
         if cadence:
@@ -555,7 +555,7 @@ class Ctrl:
             self.reading = 1
         self.go_q = go
         self.use_vote = int(any_aligned)
-        self.round_age = self.round_age + 1 if (round_open and not close) else 0
+        self.round_age = min(self.round_age + 1, 255) if (round_open and not close) else 0
         if round_open and not close and self.vote_valid and not take_cand:
             self.aligned_age = min(self.aligned_age + 1, 255)
         else:

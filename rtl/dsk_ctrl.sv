@@ -195,7 +195,7 @@ module dsk_ctrl (
   assign age        = vote_valid ? aligned_age : round_age;
   assign all_found  = (settled | ~expected) == 16'hFFFF;
   assign round_open = (found_q != 16'h0000) & (holdoff == 3'd0);
-  assign close      = round_open & (all_found | (age == ROUND_LIMIT));
+  assign close      = round_open & (all_found | (age >= ROUND_LIMIT));
 
   // A close that fewer than half of the expected aligned tracks agree with
   // makes no start, and the round goes on until they do or the flags
@@ -251,7 +251,9 @@ module dsk_ctrl (
         reading <= 1'b1;
       end
       if (round_open & ~close) begin
-        round_age <= round_age + 8'd1;
+        if (round_age != 8'hFF) begin
+          round_age <= round_age + 8'd1;
+        end
       end else begin
         round_age <= '0;
       end
@@ -366,7 +368,7 @@ module dsk_ctrl (
     if (!rst_half_n) begin
       window_left <= '0;
     end else if (go) begin
-      window_left <= ROUND_LIMIT + 8'd1 - age;
+      window_left <= (age >= ROUND_LIMIT) ? 8'd1 : ROUND_LIMIT + 8'd1 - age;
     end else if (window_left != 8'd0) begin
       window_left <= window_left - 8'd1;
     end
