@@ -635,6 +635,9 @@ drops        512     track 3 at -50, the others at 0 to 8, four backward steps o
 stall        512     skews within +-200, rate ramped to 0.90, ready low on every port for 320 cycles, OVF 0xFFFF, then equal word counts and no NOMARK or OVF at the next three starts
 moveback     512     skews 0 to 4, port 2 39 words behind, four backward steps of 0.3 sample in block 2, a sync word 8 symbols before track 10's block-3 mark, no NOMARK or OVF and track 10 in line
 movewest     512     as moveback, on track 7 and port 1
+resetlate    1024    track 1 at 240, track 0 at -240, the others at -240 to 100, ``rst_n`` low for 24 cycles until 44 symbols before track 1's block-4 mark, NOMARK 0xFFFD at the first start after the reset, whose round holds track 1's mark alone, no NOMARK or OVF at the later starts
+latejoin     512     others at -240 to 180, track 4 at -180, track 7 at 216 without its first mark, NOMARK 0x0080 at the first and block-1 starts, track 7 taken in the late window after the block-1 start and judged from its block-2 mark on
+alldrop      1024    skews within +-228, ``DROP_THR`` at 0xFF from the block-2 start to the block-5 start, so that every track is in dropout with its signal and marks unchanged, no NOMARK or OVF and no track moved
 ============ ======= =======================================================================================================
 
 Each run takes 4,700 to 11,000 ``clk_smp`` cycles and about 0.4 to 1.2 s in

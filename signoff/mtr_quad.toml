@@ -122,4 +122,5 @@ files    = ["rtl/mtr_top.sv", "rtl/clk_ctrl.sv", "rtl/clk_mux2.sv", "rtl/clk_buf
             "rtl/wbus_pipe.sv", "tb/mtr_tape_pkg.sv", "tests/bench/dsk_tb.sv"]
 defines  = ["PARTITION_PINS"]
 plusargs = ["+test=earlymiss", "+test=falsemark", "+test=falsefirst", "+test=firstlate", "+test=reenable",
-            "+test=latemark", "+test=period1024", "+test=drops", "+test=stall", "+test=moveback", "+test=movewest"]
+            "+test=latemark", "+test=period1024", "+test=drops", "+test=stall", "+test=moveback", "+test=movewest",
+            "+test=resetlate", "+test=latejoin", "+test=alldrop"]

@@ -978,6 +978,133 @@ module dsk_tb;
   endtask
 
   // ==========================================================================
+  // Run: resetlate
+  // ==========================================================================
+
+  // BLK_LEN 1024. Track 1 lies 240 samples late and the others at least 140
+  // samples before it. rst_n is low for 24 cycles and is released just
+  // before track 1's block-4 mark, after every other track's, so the first
+  // round after the reset holds that mark alone until it closes, about 500
+  // symbols later. That start must still place track 1 near its writes, or
+  // the tracks leading it by more than about 250 samples overflow at every
+  // later start.
+  task automatic run_resetlate();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(341) - 240;
+    skew[0] = -240;
+    skew[1] = 240;
+    tape_setup(1024);
+    set_skew(skew, 0.3);
+    power_up();
+    judge(16'hFFFF);
+    wait_latest(16'hFFFF, data_first(3) + 200);
+    expect_events(REG_NOMARK, 16'h0000, "blocks 0 to 3");
+    expect_events(REG_OVF, 16'h0000, "blocks 0 to 3");
+
+    wait_track(1, block_start(4) - 4);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    checker_clear();
+    smp_cycles(24);
+    rst_n = 1'b1;
+    smp_cycles(14);
+    in_reset = 1'b0;
+    reg_write_word(REG_BLK_LEN, 16'(blk_len));
+    for (int t = 0; t < TRACKS; t++)
+      marks_judged[t] = 0;
+
+    // The first start positions the other tracks without a mark, so they
+    // are judged only after the block-5 start has aligned them.
+    judge(16'h0002);
+    wait_track(1, data_first(4) + 600);
+    expect_events(REG_NOMARK, 16'hFFFD, "first start after the reset");
+    expect_events(REG_OVF, 16'h0000, "first start after the reset");
+    for (int block = 5; block < 9; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 300);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+      if (block == 5) begin
+        release_tracks(16'hFFFD);
+        judge(16'hFFFF);
+      end
+    end
+    require_marks(16'hFFFF, 3);
+  endtask
+
+  // ==========================================================================
+  // Run: latejoin
+  // ==========================================================================
+
+  // BLK_LEN 512. Track 7 lies 216 samples late, the others at -240 to 180,
+  // and its block-0 mark is corrupted. Rounds wait for a track that is not
+  // aligned only 64 cycles after their first aligned mark, so its block-1
+  // mark comes after the block-1 start. It must take that start in the late
+  // window, not the block-2 start, and no other track may raise NOMARK.
+  task automatic run_latejoin();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(421) - 240;
+    skew[4] = -180;
+    skew[7] = 216;
+    tape_setup(512);
+    corrupt_mark(7, 0);
+    set_skew(skew, 0.2);
+    power_up();
+    judge(16'hFF7F);
+    wait_latest(16'hFFFF, data_first(0) + 200);
+    expect_events(REG_NOMARK, 16'h0080, "first start");
+    expect_events(REG_OVF, 16'h0000, "first start");
+    wait_latest(16'hFFFF, data_first(1) + 200);
+    expect_events(REG_NOMARK, 16'h0080, "start of block 1");
+    expect_events(REG_OVF, 16'h0000, "start of block 1");
+
+    release_tracks(16'h0080);
+    judge(16'hFFFF);
+    for (int block = 2; block < 12; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 200);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+    end
+    require_marks(16'hFFFF, 8);
+  endtask
+
+  // ==========================================================================
+  // Run: alldrop
+  // ==========================================================================
+
+  // BLK_LEN 1024. DROP_THR is raised to 0xFF after the block-2 start and set
+  // back after the block-5 start, so all tracks are in dropout across three
+  // blocks while their signals and marks go on unchanged. Each round must
+  // still wait for all tracks and start once, at the due they share.
+  task automatic run_alldrop();
+    int skew [TRACKS];
+    logic [15:0] threshold;
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(457) - 228;
+    skew[2] = -228;
+    skew[9] = 228;
+    tape_setup(1024);
+    set_skew(skew, 0.5);
+    power_up();
+    judge(16'hFFFF);
+    wait_latest(16'hFFFF, data_first(2) + 200);
+    expect_events(REG_NOMARK, 16'h0000, "blocks 0 to 2");
+    expect_events(REG_OVF, 16'h0000, "blocks 0 to 2");
+
+    reg_read_word(REG_DROP_THR, threshold);
+    reg_write_word(REG_DROP_THR, 16'h00FF);
+    for (int block = 3; block < 9; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 300);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+      if (block == 5)
+        reg_write_word(REG_DROP_THR, threshold);
+    end
+    require_marks(16'hFFFF, 6);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1023,6 +1150,9 @@ module dsk_tb;
       "stall":      run_stall();
       "moveback":   run_moveback(10, 39);
       "movewest":   run_moveback(7, 39);
+      "resetlate":  run_resetlate();
+      "latejoin":   run_latejoin();
+      "alldrop":    run_alldrop();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
