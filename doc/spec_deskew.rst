@@ -404,11 +404,11 @@ it, or when, without a found mark, its due (section 1.3) has passed it by
 more than 16 symbols, because its mark of this block would have been written
 already. A found mark due earlier belongs to an earlier block or is false,
 and the round waits for the track's true mark, which replaces it. A track
-that is not aligned is settled by its found flag, or once the round's first
-aligned mark is ``BLK_LEN / 2 - 192`` cycles old, at most 240 (64 at
-``BLK_LEN`` 512). An early track's next mark comes at least
-``(BLK_LEN + 96) / 2 - 240`` cycles after that first aligned mark, so it can
-never join the round.
+that is not aligned is settled by its found flag, or once the held due has
+stood for ``BLK_LEN / 2 - 192`` cycles, at most 240 (64 at ``BLK_LEN``
+512). An early track's next mark comes at least ``(BLK_LEN + 96) / 2 - 240``
+cycles after the first aligned mark, so it does not join the round, and a
+late track's mark after the start is taken in the late window below.
 
 Marks of one block come within 480 samples of each other, which is 240
 ``clk_half`` cycles. The round closes when every expected track is settled,

@@ -602,7 +602,7 @@ second ``[[extra_bench]]`` of both configurations, built for the partition
 with the top's RTL and ``PARTITION_PINS`` as the block-error bench is. Its
 tape follows section 1.1 at roll-off 0.25 and 56 counts, with the first 32
 data symbols of every block naming the block. It writes ``BLK_LEN`` after
-each reset and drives ``TRACK_EN``, ready on every port, fades, corrupted
+each reset and drives ``TRACK_EN``, ``DROP_THR``, ready on every port, fades, corrupted
 marks, sync words in the data and ``rst_n`` in mid-run.
 
 Four checks are made in every run:
