@@ -9,3 +9,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Antenna ratios on the global route
+check_antennas -verbose -report_file $::env(REPORTS_DIR)/grt_antennas_verbose.rpt

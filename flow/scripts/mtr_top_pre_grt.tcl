@@ -10,15 +10,16 @@
 # The spine and the edge channels hold all of the top's routing, and with
 # the partition's reserve (0.65 on Metal2, 0.5 on Metal3, 0.15 above) global
 # routing spilled onto TopMetal1 over the partitions and had not converged
-# after 20 rounds (run t4). The top keeps a lighter reserve. With the
-# deskew control's vote, 2,000 edges in the spine stayed over by about one
-# vertical track at a Metal2 reserve of 0.4, and 300 at 0.3 (run t15), so
-# Metal2 keeps 0.25.
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-set_global_routing_layer_adjustment TopMetal1 0.1
+# after 20 rounds (run t4). With the deskew control's vote, 2,000 edges in
+# the spine stayed over at a Metal2 reserve of 0.4 while the layers above
+# Metal3 kept 0.1 (run t15). With no reserve above Metal3, the placement of
+# t15 routed with no overflow at 0.4 on Metal2 and a quarter less Metal2
+# than at 0.25, which had made each detailed route of t15 slow.
+set_global_routing_layer_adjustment Metal2    0.4
+set_global_routing_layer_adjustment Metal3    0.3
+set_global_routing_layer_adjustment Metal4    0
+set_global_routing_layer_adjustment Metal5    0
+set_global_routing_layer_adjustment TopMetal1 0
 
 # Run t5 ended with eight tracks of overflow in the column of cells at the
 # die centre, where every clock trunk ran, and the incremental route after
@@ -54,10 +55,10 @@ set core   [$block getCoreArea]
 set inset  [expr {2 * [$block getDbUnitsPerMicron]}]
 set ::mtr_diodes 0
 
-proc place_diode {net x y} {
+proc place_diode {net x y {prefix partition_antenna}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
-    set inst [odb::dbInst_create $block $master "partition_antenna_[incr ::mtr_diodes]"]
+    set inst [odb::dbInst_create $block $master "${prefix}_[incr ::mtr_diodes]"]
     [$inst findITerm A] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -93,6 +94,56 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 996 "antenna diodes: $inputs at partition inputs, $loads at gates driven by partitions"
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at far gates
+# ----------------------------------------------------------------------------
+
+# The long north-south nets of the spine reach their far gates on Metal4 or
+# Metal5, joined to the driver only through a layer above. Global route
+# passes them, and the check after detailed routing fails them (127 nets in
+# run t15, 131 of their 146 pins more than 400 um from the driver). A diode
+# therefore goes beside the gates more than 400 um from their driver, the
+# farthest first. Repair counts a diode as a load, so a net gets no more
+# diodes than keep it within the Liberty fanout limit of 8, to avoid
+# buffering it again. Clock pins are left alone.
+set far_limit    [expr {400 * [$block getDbUnitsPerMicron]}]
+set fanout_limit 8
+set far_loads    0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads 0
+    set far {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        incr loads
+        set gate [$load getInst]
+        if {[[$load getMTerm] getSigType] eq "CLOCK" || [[$gate getMaster] isBlock]
+            || [[$gate getMaster] getType] eq "CORE_ANTENNACELL"} {
+            continue
+        }
+        lassign [$load getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $far_limit} {
+            lappend far [list $distance $gate]
+        }
+    }
+    set far [lsort -decreasing -integer -index 0 $far]
+    foreach entry [lrange $far 0 [expr {$fanout_limit - $loads - 1}]] {
+        place_diode $net {*}[[lindex $entry 1] getLocation] far_antenna
+        incr far_loads
+    }
+}
+utl::info FLW 995 "antenna diodes: $far_loads at gates over 400 um from their drivers"
 
 detailed_placement
 source $::env(MTR_SCRIPTS)/global_connect.tcl
