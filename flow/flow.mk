@@ -187,8 +187,31 @@ quad-abstract: quad-cts
 # clock-to-output. quad-views builds the partition first, quad-view-files
 # writes the views of the partition as it stands and never starts the flow.
 QUAD_VIEWS = $(MTR_ROOT)/flow/scripts/mtr_quad_views.tcl
-quad-views: quad-final
+quad-views: quad-eco
 	$(MAKE) --no-print-directory -f $(MTR_ROOT)/flow/flow.mk quad-view-files
+
+# Hold ECO on the routed partition at the fast corner, on sign-off's
+# extraction. The eco variant's final database, netlist, DEF, SPEF and GDS
+# replace those of the base, which every later step reads, and the stamp
+# holds the content of that result, so a new layout from the flow runs the
+# ECO again and the ECO's own result does not.
+QUAD_VARIANTS = $(QUAD_WORK)/results/ihp-sg13g2/mtr_quad
+QUAD_ECO_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.def 6_final.spef 6_final.sdc
+
+quad-eco: quad-final
+	@sum=$$(cat $(QUAD_RESULTS)/6_final.odb $(MTR_ROOT)/flow/scripts/mtr_quad_eco.tcl | sha256sum | cut -c1-16); \
+	if [ "$(QUAD_FROM)" != "eco" ] && [ "$$(cat $(QUAD_RESULTS)/.inputs_eco 2>/dev/null)" = "$$sum" ]; then \
+	    echo "quad-eco: up to date"; else \
+	    $(MAKE) --no-print-directory -f $(MTR_ROOT)/flow/flow.mk quad-eco-round && \
+	    for file in $(QUAD_ECO_FILES); do cp $(QUAD_VARIANTS)/eco/$$file $(QUAD_RESULTS)/$$file || exit 1; done && \
+	    cat $(QUAD_RESULTS)/6_final.odb $(MTR_ROOT)/flow/scripts/mtr_quad_eco.tcl | sha256sum | cut -c1-16 \
+	        > $(QUAD_RESULTS)/.inputs_eco; fi
+
+quad-eco-round: quad-parasitics
+	rm -rf $(QUAD_VARIANTS)/eco
+	MTR_ECO_FROM=$(QUAD_RESULTS) MTR_ECO_SPEF=$(QUAD_PARASITICS) MTR_ECO_HOLD_MARGIN=0.03 \
+	    $(QUAD_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(MTR_ROOT)/flow/scripts/mtr_quad_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(QUAD_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 quad-view-files: quad-parasitics
 	MTR_VIEW_SPEF=$(QUAD_PARASITICS)/$(SPEF_fast).spef \
@@ -235,8 +258,10 @@ TOP_CTS_INPUTS       = $(QUAD_RESULTS)/mtr_quad_slow.lib $(QUAD_RESULTS)/mtr_qua
 TOP_ROUTE_INPUTS     = $(addprefix $(TOP_SCRIPTS)/,mtr_top_pre_grt.tcl mtr_top_post_grt.tcl mtr_top_fill.tcl mtr_top_post_drt.tcl)
 
 # $(call top_restart,STAGE,INPUTS,CLEAN TARGETS)
+# The partition views' area attribute is left out of the sum, because no
+# stage of the top reads it and the partition's hold ECO changes it.
 define top_restart
-	@mkdir -p $(TOP_RESULTS); sum=$$(cat $(2) | sha256sum | cut -c1-16); stamp=$(TOP_RESULTS)/.inputs_$(1); \
+	@mkdir -p $(TOP_RESULTS); sum=$$(cat $(2) | grep -v '^ *area : ' | sha256sum | cut -c1-16); stamp=$(TOP_RESULTS)/.inputs_$(1); \
 	if [ "$(TOP_FROM)" = "$(1)" ] || [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
 	    $(TOP_FLOW) $(3) && echo $$sum > $$stamp; fi
 endef
