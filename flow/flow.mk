@@ -194,9 +194,10 @@ quad-views: quad-eco
 # extraction. The eco variant's final database, netlist, DEF, SPEF and GDS
 # replace those of the base, which every later step reads, and the stamp
 # holds the content of that result, so a new layout from the flow runs the
-# ECO again and the ECO's own result does not.
+# ECO again and the ECO's own result does not. The constraints do not
+# change, so the base's 6_final.sdc stays.
 QUAD_VARIANTS = $(QUAD_WORK)/results/ihp-sg13g2/mtr_quad
-QUAD_ECO_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.def 6_final.spef 6_final.sdc
+QUAD_ECO_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.def 6_final.spef
 
 quad-eco: quad-final
 	@sum=$$(cat $(QUAD_RESULTS)/6_final.odb $(MTR_ROOT)/flow/scripts/mtr_quad_eco.tcl | sha256sum | cut -c1-16); \
