@@ -259,10 +259,8 @@ TOP_CTS_INPUTS       = $(QUAD_RESULTS)/mtr_quad_slow.lib $(QUAD_RESULTS)/mtr_qua
 TOP_ROUTE_INPUTS     = $(addprefix $(TOP_SCRIPTS)/,mtr_top_pre_grt.tcl mtr_top_post_grt.tcl mtr_top_fill.tcl mtr_top_post_drt.tcl)
 
 # $(call top_restart,STAGE,INPUTS,CLEAN TARGETS)
-# The partition views' area attribute is left out of the sum, because no
-# stage of the top reads it and the partition's hold ECO changes it.
 define top_restart
-	@mkdir -p $(TOP_RESULTS); sum=$$(cat $(2) | grep -v '^ *area : ' | sha256sum | cut -c1-16); stamp=$(TOP_RESULTS)/.inputs_$(1); \
+	@mkdir -p $(TOP_RESULTS); sum=$$(cat $(2) | sha256sum | cut -c1-16); stamp=$(TOP_RESULTS)/.inputs_$(1); \
 	if [ "$(TOP_FROM)" = "$(1)" ] || [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
 	    $(TOP_FLOW) $(3) && echo $$sum > $$stamp; fi
 endef
