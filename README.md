@@ -98,20 +98,34 @@ corner's extraction (run f3).
 
 The head of `main` is not released. It carries:
 
-- The mended deskew control (commits 2151cde, c24ee2a, e51014a and 30bb855,
-  Samburu-MTR Deskew and Partition Logic, sections 1, 4, 6 and 7). One
-  track's missed, late or false mark no longer moves the other tracks: the
-  start position is a held due that most aligned tracks share, against which
-  one partition's candidate is counted in every cycle, an aligned track
-  takes a start only with a mark within 8 symbols of it, a track that has
-  passed the round's due is no longer waited for, and a round that fewer
-  than half the aligned tracks agree with makes no start. A stall on every
-  detector port drains before the next start, and at a block period of
-  1,024 symbols a missed mark raises NOMARK for that block alone. Every
-  fault and every finding of the review of the new rules has a unit case
-  (`tests/unit/deskew`, 21 cases, RTL equal to the model), and the deskew
-  bench `tests/bench/dsk_tb.sv` runs eleven directed cases through
-  `mtr_top` beside the locked testbench, which passes all 16 of its runs.
+- The mended deskew control (Samburu-MTR Deskew and Partition Logic,
+  sections 1, 4 and 7). One track's missed, late or false mark no longer
+  moves the other tracks: the start position is a held due that most
+  aligned tracks share, against which one partition's candidate is counted
+  in every cycle, an aligned track takes a start only with a mark within 8
+  symbols of it, a track that has passed the round's due is no longer
+  waited for, and a round that fewer than half the aligned tracks agree
+  with makes no start (commits 2151cde, c24ee2a, e51014a and 30bb855).
+  Since commits 3cb1d68 and 4cf9098 the spine also sends each partition a
+  late window (new partition input `dsk_window`), open from a start until
+  the marks of its block can no longer come, in which a track that is not
+  aligned takes the last start with its mark. Every round closes 242 cycles
+  after its held due was set, or after it opened while no aligned track is
+  found, a start needs at least one aligned mark that agrees with the held
+  due, every track is waited for while all are in dropout, and the due of a
+  track that is not aligned counts mark ages up to 480 symbols. So a
+  dropout of every track, a first start on an old mark after a reset, the
+  earliest track's missing first mark at short block periods, a late
+  track's mark after its block's start and a silent track at a block period
+  of 1,024 symbols no longer lose, repeat or misreport data. The two limits
+  that section 7 listed are gone. One case that mark times cannot decide
+  stands there instead (see below).
+- Tests: the deskew unit check (`tests/unit/deskew`, 27 cases, RTL equal to
+  the model), whose cases alldrop, latefirst, earlynext, latejoin, dropjoin
+  and period1024b fail before 3cb1d68, and the deskew bench
+  `tests/bench/dsk_tb.sv`, whose 14 runs through `mtr_top` include
+  resetlate, latejoin and alldrop, which fail before 3cb1d68. The locked
+  testbench passes all 16 of its runs.
 - Specification corrections (commit 5972eb0): the DROP reset value, the
   tracked speed ramp, the SOLVE count, the solver's time-out, the lock
   time-out, the reopened search, rounds held by a solve and the write-bus
@@ -120,27 +134,21 @@ The head of `main` is not released. It carries:
   is not fully annotated held to 50, and partition views and hand-off SPEF
   from sign-off's extraction of each corner (run f4, `runs/f4.rst`). The
   partition clock check reads the same extractions (commit de01abe).
-- The top's flow closes the channels outside the spine to global placement
-  (commit e541715) and keeps a Metal2 reserve of 0.25 in global route
-  (commit 8b8f204), because the vote's connections between the north and
-  south partitions added 3 to 20 % to the nets crossing the spine.
+- Flow: the partition gets a hold ECO on sign-off's fast extraction before
+  its views are written (commit ace9d9f, `quad-eco`). The top's global
+  route keeps a Metal2 reserve of 0.4 and none above Metal3, and places
+  antenna diodes beside gates more than 400 um from their drivers (commit
+  8cddeaa), because the vote's long north-south nets crowded Metal2 and
+  failed the antenna check after detailed routing in run t15. The top's
+  channels outside the spine stay closed to global placement (commit
+  e541715).
 
-The first form of the vote grew the spine so that its top did not route
-(run t13, `runs/t13.rst`), and the second missed setup by 2.6 ns on the
-vote and drew the due registers of the south partitions north (run t14,
-`runs/t14.rst`). With the candidate registered (commit 30bb855) the top of
-run t15 (`runs/t15.rst`) met setup after its tree and routed globally with
-no overflow at a Metal2 reserve of 0.25. Its detailed route took about 90
-minutes to reach no violation, with Metal2 a third fuller than in run t12,
-and the third antenna round's detailed route held at 45 violations for 38
-minutes, so the run was stopped without a final layout.
-The head therefore has no signed-off top, and the deskew mend is not closed
+The partition of the head is that of run q17 (`runs/q17.rst`), built from
+commit 3cb1d68, with its hold ECO. Its first sign-off missed hold by
+0.011 ns at the fast corner on one SRAM address pin, which the ECO mended.
+The top of the head is run t16 (`runs/t16.rst`), under way on the q17
+views. The head has no signed-off top, so the deskew mend is not closed
 until the top is laid out to the end and signed off.
-
-The partition's layout is that of run q16 (`runs/q16.rst`). Its sign-off at
-commit 67f3a74, with the RTL and benches of the head, gives **SIGNOFF
-PASS** (29 checks, figures recorded with `--record`): setup +0.029 ns, hold
-+0.025 ns, 78.50 mW against the goal of 78.6 mW, mutants 26 of 30.
 
 ## Targets and results
 
@@ -209,22 +217,16 @@ Head after release 1.1 (section above):
 - Deskew control mended in RTL, model, unit cases, the deskew bench and
   the documents; specification corrections; restored flat checks, views,
   partition clocks and hand-off SPEF per corner.
-- `mtr_quad` (layout of q16) at commit 67f3a74: **SIGNOFF PASS**, 29
-  checks, mutants 26 of 30 (control 16 of 20), figures recorded.
-- Mutants of the top at commit b3fca76: 26 of 30 (control 15 of 20), with
-  the deskew bench's runs `moveback` and `movewest`; `tb/pending` is empty.
-- CI: `.ci/run` on a clean clone of commit 8b8f204 with an empty HOME
-  passed every part in 19 min 58 s (`make ci`); later commits change
-  documents and run records only.
+- `mtr_quad` (layout of q17 with its hold ECO): sign-off under way.
+- Mutants at the head: the partition's draw over all modules catches 26 of
+  30 and its control draw 17 of 20 (sign-off of q17 before its ECO).
+- CI: see below.
 
 Open and known weaknesses:
-- The deskew mend is not signed off at the top. The top of the head
-  (run t15, commit 30bb855) met setup after its tree, routed globally with
-  no overflow and reached no violation in detailed routing, but its third
-  antenna round's detailed route held at 45 violations and was stopped, so
-  it has no final layout, no ECO rounds and no sign-off (`runs/t15.rst`). Until it has, the flat checks, the crossing report,
-  the scan flush, deliverable 2 and the hand-off views of the head are not
-  made.
+- The deskew mend is not signed off at the top. The top of the head is
+  run t16 (`runs/t16.rst`), still under way. Until it is signed off, the
+  flat checks, the crossing report, the scan flush, deliverable 2 and the
+  hand-off views of the head are not made.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
   only with a backlog of 38 to 41 words on their port. A change of the
   read or start latency needs that backlog set again (Samburu-MTR
@@ -232,12 +234,12 @@ Open and known weaknesses:
   `moveback` in block 3 in place of block 2 left every track one symbol
   ahead until the next drop, with no stuff overflow reported. It looks like
   a cycle slip of the timing loop and was not followed further.
-- Two limits of the mended deskew control stand in its specification
-  (section 7): at a block period under 992 symbols the first start can
-  align an early track whose first mark is missing one block off, and at a
-  period of exactly 1,024 symbols a round held by a silent track that is
-  not aligned can let a later mark of a track that missed its mark pass as
-  in line.
+- One case of the deskew control cannot be decided from mark times, and
+  its specification states it (section 7): a track that is not aligned,
+  misses its mark and lies more than `BLK_LEN - 388` samples before the
+  first mark of the round, which needs a `BLK_LEN` below 868, is aligned
+  one block off, and no later start finds it. A track that late by that
+  much gives the same mark times, and a mark carries no block number.
 - The crossing report document (deliverable 1) is that of run t11, made by
   the flat checks before they kept the antenna diodes. Run f4 made it again
   on the same layouts with the restored checks: every crossing stays
@@ -247,7 +249,7 @@ Open and known weaknesses:
   writes each view on sign-off's extraction of its corner, one corner a
   session, where the slow view clocks the partition's registers 0.02 to
   0.07 ns later and the fast view 0.01 to 0.03 ns earlier (run f4,
-  `runs/f4.rst`). Run t15 is built on those views of partition q16, but no
+  `runs/f4.rst`). Run t16 is built on those views of partition q17, but no
   top on them has been signed off yet, so the top's slack at either corner
   on them is not known.
 - The release bars of sign-off (`--release`) count only the locked
@@ -302,7 +304,7 @@ on the flow of commit 49f67ed. Figures of release 1.1 are from its release
 run t12, the clean `make signoff` of commit d16450a (`runs/t12.rst`), which
 repeats every sign-off and own-check figure of run t11 (`runs/t11.rst`);
 the power breakdown, the `--record` run and the hand-off views were made on
-the layouts of t11. Figures of the head are from runs q16, t13, t14, t15 and f4 and
+the layouts of t11. Figures of the head are from runs q17, t13, t14, t15, t16 and f4 and
 name their commits there.
 
 ### RTL freeze
