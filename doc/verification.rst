@@ -616,7 +616,8 @@ Four checks are made in every run:
 - After each start of interest, ``NOMARK`` must read exactly the bits
   expected, and it is then cleared.
 - ``OVF`` must read exactly the bits expected, 0x0000 in every run but
-  ``stall``.
+  ``stall`` and ``oldmark``. In ``fadeslip`` both registers are cleared
+  without a comparison after the block-6 start (see below).
 
 The runs are listed below. Skews are in samples, and a positive skew is a
 later track.
@@ -638,6 +639,9 @@ movewest     512     as moveback, on track 7 and port 1
 resetlate    1024    track 1 at 240, track 0 at -240, the others at -240 to 100, ``rst_n`` low for 24 cycles until 44 symbols before track 1's block-4 mark, NOMARK 0xFFFD at the first start after the reset, whose round holds track 1's mark alone, no NOMARK or OVF at the later starts
 latejoin     512     others at -240 to 180, track 4 at -180, track 7 at 216 without its first mark, NOMARK 0x0080 at the first and block-1 starts, track 7 taken in the late window after the block-1 start and judged from its block-2 mark on
 alldrop      1024    skews within +-228, ``DROP_THR`` at 0xFF from the block-2 start to the block-5 start, so that every track is in dropout with its signal and marks unchanged, no NOMARK or OVF and no track moved
+dropsodd     512     skews 0 to 8, track 5 without its first mark, so that the first start comes at the round's age limit and at an odd position, the steps of ``drops`` in blocks 2 to 5 without the reset, NOMARK 0x0020 at the first start alone and every lane in line through its two-symbol drops
+oldmark      1024    others at 0 to 8, track 12 at 150 without its first mark, track 13 without its first two, NOMARK 0x3000 at the first start, NOMARK 0x2000 and OVF 0x1000 at the block-1 start, which takes track 12's mark when it is over 300 symbols old, then no NOMARK or OVF, tracks 12 and 13 judged from their block-3 marks
+fadeslip     512     others at 0 to 8, track 1 at 60, faded from the block-1 start until before its block-4 mark and back 40 samples later, NOMARK and OVF cleared after the block-6 start, no NOMARK or OVF from the block-7 start on and track 1 in line
 ============ ======= =======================================================================================================
 
 Each run takes 4,700 to 11,000 ``clk_smp`` cycles and about 0.4 to 1.2 s in
@@ -665,6 +669,9 @@ mutants, in that track of every partition.
 Fault                                    Run         Failing check
 ======================================== =========== ========================================================================
 ``fresh_age < 144`` at 0 (track 4)       firstlate   ``OVF`` 0x0010 at every start from block 1, no mark of track 4 in line
+``fresh_age < 144`` at 1 (track 12)      oldmark     ``OVF`` 0x0000 in place of 0x1000 at the block-1 start
+``drop_pos`` not moved (track 14)        dropsodd    two symbols of track 14's block-5 mark decoded wrong after 25 repeated preamble symbols, the other marks of block 5 one symbol off
+late mark ``~start`` inverted (track 1)  fadeslip    ``NOMARK`` 0x0002 at every start from block 7, track 1's marks 40 symbols off
 ``repeat_now`` at 0 in the record        drops       preamble symbol in a word of two symbols, track 14
 ``late_window`` inverted (partition 0)   latemark    ``NOMARK`` 0x0009 in place of 0x0008
 ``missed`` set on a taken start          latemark    ``NOMARK`` 0x0009 in place of 0x0008
@@ -674,15 +681,28 @@ move guard ``held`` never set            movewest    track 7 moved back 8 symbol
 ======================================== =========== ========================================================================
 
 The drop record never reset and ``skip_seen`` never reset (tracks 3 and 4),
-``fresh_age < 144`` at 1, ``~start`` inverted for a late mark and
-``suspect`` held at 1 were not caught by any run. ``keep_drop`` with ``drop_count != 0`` at 1 and ``skip_seen`` never
+``~start`` at 1 in the late capture (track 11) and ``suspect`` held at 1
+were not caught by any run. ``keep_drop`` with ``drop_count != 0`` at 1 and ``skip_seen`` never
 reset give the design's own outputs in every case, since an empty record
 gives ``early_base`` equal to ``aligned_base`` and the record taken after
-the release is the reset value. The drop record never
-reset acts only when the first mark after the release lies between write
-counts 513 and 575 on that track. The ``NOMARK`` check was seen to fail
-once more on the unchanged RTL, in ``falsefirst`` read at 300 symbols into
-block 1, where the round waits the full 256 cycles for track 7.
+the release is the reset value. The drop record never reset cannot act
+either. ``rst_n`` also clears the partition's copy of ``TRACK_EN``, and
+the first ``clk_half`` edge after the release finds every track disabled
+and clears the record. ``~start`` at 1 in the late capture only delays by
+one cycle the found flag of a track that takes a start with an earlier
+mark, and the spine ignores found flags for five cycles after a start.
+The ``NOMARK`` check was seen to fail once more on the unchanged RTL, in
+``falsefirst`` read at 300 symbols into block 1, where the round waits the
+full 256 cycles for track 7.
+
+In ``fadeslip`` the RTL raises ``NOMARK`` 0x0002 at the starts of blocks 4
+and 5 and ``OVF`` 0x0002 at the block-6 start, as sections 1.2 and 4.2 of
+the deskew specification give. The late mark that track 1 finds after each
+start is kept, is still found at the next round, and settles the track
+there, because a mark due a block before the held due reads as later. The
+second start that finds the track off takes that block-old mark and moves
+the track back by a block, so it overflows, and its next late mark aligns
+it. These events are not compared.
 
 The mutant figures with the deskew bench are given below. The checks ran at
 commit b3fca76, whose RTL is that of commit 30bb855, with all eleven runs:

@@ -123,4 +123,5 @@ files    = ["rtl/mtr_top.sv", "rtl/clk_ctrl.sv", "rtl/clk_mux2.sv", "rtl/clk_buf
 defines  = ["PARTITION_PINS"]
 plusargs = ["+test=earlymiss", "+test=falsemark", "+test=falsefirst", "+test=firstlate", "+test=reenable",
             "+test=latemark", "+test=period1024", "+test=drops", "+test=stall", "+test=moveback", "+test=movewest",
-            "+test=resetlate", "+test=latejoin", "+test=alldrop"]
+            "+test=resetlate", "+test=latejoin", "+test=alldrop", "+test=dropsodd", "+test=oldmark",
+            "+test=fadeslip"]

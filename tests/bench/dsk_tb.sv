@@ -1105,6 +1105,128 @@ module dsk_tb;
   endtask
 
   // ==========================================================================
+  // Run: dropsodd
+  // ==========================================================================
+
+  // BLK_LEN 512. The steps of drops in blocks 2 to 5, without the reset.
+  // Track 5 misses its first mark, so the first round closes at its age
+  // limit and its start position is odd. Every two-symbol drop is then met
+  // by a read at the drop position itself, and its second symbol repeats
+  // only from the moved record.
+  task automatic run_dropsodd();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(9);
+    tape_setup(512);
+    corrupt_mark(5, 0);
+    set_skew(skew, 0.2);
+    power_up();
+    reg_write_word(REG_OFF_CLAMP, 16'h0E66);
+    judge(16'hFFFF);
+    wait_latest(16'hFFFF, data_first(1) + 100);
+    expect_events(REG_NOMARK, 16'h0020, "blocks 0 and 1");
+
+    for (int block = 2; block < 6; block++) begin
+      for (int i = 0; i < 4; i++) begin
+        wait_latest(16'hFFFF, data_first(block) + 60 + 100 * i);
+        for (int t = 0; t < TRACKS; t++)
+          mask_near(t, 4, 80);
+        shift_tape(-0.3);
+      end
+    end
+    for (int block = 6; block < 9; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 200);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+    end
+    expect_events(REG_OVF, 16'h0000, "end of run");
+    require_marks(16'hFFFF, 7);
+  endtask
+
+  // ==========================================================================
+  // Run: oldmark
+  // ==========================================================================
+
+  // BLK_LEN 1024. Track 12 lies 150 samples after the others and misses its
+  // first mark. Track 13 misses its first two, so the block-1 round waits
+  // the full 240 cycles for it and takes track 12's mark when it is more
+  // than 300 symbols old. That start leaves track 12 over 64 symbols ahead
+  // of its writes, which an old mark does not allow, so the track overflows
+  // and is aligned again at the block-2 start.
+  task automatic run_oldmark();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(9);
+    skew[12] = 150;
+    tape_setup(1024);
+    corrupt_mark(12, 0);
+    corrupt_mark(13, 0);
+    corrupt_mark(13, 1);
+    set_skew(skew, 0.3);
+    power_up();
+    judge(16'hCFFF);
+    wait_latest(16'hFFFF, data_first(0) + 400);
+    expect_events(REG_NOMARK, 16'h3000, "first start");
+    expect_events(REG_OVF, 16'h0000, "first start");
+    wait_latest(16'hFFFF, data_first(1) + 400);
+    expect_events(REG_NOMARK, 16'h2000, "start of block 1");
+    expect_events(REG_OVF, 16'h1000, "start of block 1");
+
+    for (int block = 2; block < 7; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 300);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+      if (block == 2) begin
+        release_tracks(16'h3000);
+        judge(16'hFFFF);
+      end
+    end
+    require_marks(16'hFFFF, 4);
+  endtask
+
+  // ==========================================================================
+  // Run: fadeslip
+  // ==========================================================================
+
+  // BLK_LEN 512. Track 1 lies 60 samples after the others. It fades after
+  // the block-1 start and comes back before its block-4 mark 40 samples
+  // later still, so its base is 40 symbols off and its marks come after the
+  // starts. The track must be back in line, and every start from block 7
+  // on must take it.
+  task automatic run_fadeslip();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(9);
+    skew[1] = 60;
+    tape_setup(512);
+    set_skew(skew, 0.2);
+    power_up();
+    judge(16'hFFFF);
+    wait_latest(16'hFFFF, data_first(1) + 200);
+    expect_events(REG_NOMARK, 16'h0000, "blocks 0 and 1");
+
+    judge(16'hFFFD);
+    amplitude[1] = 0.0;
+    wait_latest(16'hFFFF, data_first(2) + 200);
+    delay[1] += 40.0 * rate;
+    wait_latest(16'hFFFF, data_first(4) - 200);
+    amplitude[1] = signal_level;
+
+    // The starts of blocks 4 to 6 realign track 1 by the rules for late
+    // marks and tracks found off, with events that are not compared here.
+    wait_latest(16'hFFFF, data_first(6) + 200);
+    reg_write_word(REG_NOMARK, 16'hFFFF);
+    reg_write_word(REG_OVF, 16'hFFFF);
+    release_tracks(16'h0002);
+    judge(16'hFFFF);
+    for (int block = 7; block < 12; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 200);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+    end
+    require_marks(16'hFFFF, 4);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1153,6 +1275,9 @@ module dsk_tb;
       "resetlate":  run_resetlate();
       "latejoin":   run_latejoin();
       "alldrop":    run_alldrop();
+      "dropsodd":   run_dropsodd();
+      "oldmark":    run_oldmark();
+      "fadeslip":   run_fadeslip();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
