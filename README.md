@@ -240,6 +240,17 @@ Open and known weaknesses:
   first mark of the round, which needs a `BLK_LEN` below 868, is aligned
   one block off, and no later start finds it. A track that late by that
   much gives the same mark times, and a mark carries no block number.
+- An aligned track that slips by more than 8 symbols while it is in
+  dropout across its mark keeps the mark found after the start, as the
+  deskew specification gives (sections 1.2 and 4.2). At a block period of
+  608 symbols that mark is still found at the next round, where a mark due
+  a block before the held due reads as later and settles the track, so it
+  raises NOMARK at two starts, is moved back a block and overflows once
+  before its next late mark aligns it (deskew bench run `fadeslip`, which
+  leaves those three events uncompared). Only that track's data is
+  affected. A rule that drops such a mark and marks the track as off, as a
+  start that finds it off does, would realign it at the next start; it
+  changes the partition and was not made after the layouts of q17 and t16.
 - The crossing report document (deliverable 1) is that of run t11, made by
   the flat checks before they kept the antenna diodes. Run f4 made it again
   on the same layouts with the restored checks: every crossing stays
