@@ -10,12 +10,16 @@
 # The spine and the edge channels hold all of the top's routing, and with
 # the partition's reserve (0.65 on Metal2, 0.5 on Metal3, 0.15 above) global
 # routing spilled onto TopMetal1 over the partitions and had not converged
-# after 20 rounds (run t4). With the deskew control's vote, 2,000 edges in
-# the spine stayed over at a Metal2 reserve of 0.4 while the layers above
-# Metal3 kept 0.1 (run t15). With no reserve above Metal3, the placement of
-# t15 routed with no overflow at 0.4 on Metal2 and a quarter less Metal2
-# than at 0.25, which had made each detailed route of t15 slow.
-set_global_routing_layer_adjustment Metal2    0.4
+# after 20 rounds (run t4). An adjustment takes whole tracks off each
+# 7.2 um edge, which holds 15 Metal2, 15 Metal4 and 3 TopMetal1 tracks
+# upright. With the deskew control's vote the spine needs about 28 of them:
+# t15's placement routed in three rounds with 27 (Metal2 at 0.4 and no
+# reserve above Metal3) and slowly with 26, and t16's placement kept 208
+# overflowing edges with 27, in the spine beside the north partitions' dsk
+# pins. Metal2 at 0.3 leaves 10 of its tracks and the layers above Metal3
+# keep all of theirs, 28 in all, with less Metal2 than the 0.25 of t15,
+# which had made each detailed route slow.
+set_global_routing_layer_adjustment Metal2    0.3
 set_global_routing_layer_adjustment Metal3    0.3
 set_global_routing_layer_adjustment Metal4    0
 set_global_routing_layer_adjustment Metal5    0
