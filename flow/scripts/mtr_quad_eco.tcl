@@ -79,7 +79,40 @@ foreach inst [$block getInsts] {
 # Hold repair
 # ----------------------------------------------------------------------------
 
+# The repair times the nets it touches on estimates in place of the
+# extraction, and on q17 it read the SRAM address pin as mended at +0.05 ns
+# while sign-off read the same -0.011 ns again. A macro input under the
+# margin on the extraction therefore first gets a delay cell of its own.
+set late {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+            utl::error FLW 976 "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack eq "INF" || $slack >= $::env(MTR_ECO_HOLD_MARGIN)} {
+            continue
+        }
+        lappend late $pin
+        utl::info FLW 974 [format "%s: hold %.3f ns" [get_full_name $pin] $slack]
+    }
+}
 global_route -start_incremental
+
+set delays 0
+foreach pin $late {
+    incr delays
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+}
+utl::info FLW 975 "$delays delay cells at macro pins"
 repair_timing -hold -hold_margin $::env(MTR_ECO_HOLD_MARGIN) -verbose
 
 set moved 0
