@@ -620,7 +620,9 @@ Target               Result
 ``quad-grt``         global route, repair and antenna repair (``5_1_grt.odb``)
 ``quad-route``       detailed route with fill cells (``5_route.odb``)
 ``quad-final``       final database, netlist, DEF, SPEF and GDS (``6_final.*``)
-``quad-views``       ``quad-final``, then ``quad-view-files``
+``quad-eco``         hold ECO of the routed partition on sign-off's fast extraction, whose
+                     final files replace the base's
+``quad-views``       ``quad-eco``, then ``quad-view-files``
 ``quad-parasitics``  sign-off's extraction of the routed partition at the slow, typical
                      and fast corners (``build/signoff/quad_parasitics``)
 ``quad-view-files``  ``quad-parasitics``, then the LEF and the slow, typical and fast
@@ -687,12 +689,22 @@ after global and after detailed routing. Fill cells without decap
 (``sg13g2_fill_1`` to ``_8``) are placed before detailed routing, so that
 the router routes around them.
 
-The top's global route keeps 25 % of the Metal2 tracks, 30 % of Metal3 and
-10 % of the layers above. The nets of the deskew control's vote between the
-north and south partitions leave no more room than that in the spine.
-The top repairs at global route with the flow's own repair and
+The top's global route keeps 30 % of the Metal2 tracks and 30 % of Metal3,
+and none of the layers above. A reserve takes whole tracks off each 7.2 um
+edge, and the nets of the deskew control's vote between the north and south
+partitions need about 28 upright tracks an edge in the spine (10 of Metal2,
+15 of Metal4 and 3 of TopMetal1). Before global routing, a diode is also
+placed beside every gate more than 400 um from its driver, the farthest
+first and within the fanout limit of 8, because the long nets of the spine
+reach their far gates on the upper layers and failed the antenna check only
+after detailed routing (run t15). The top repairs at global route with the flow's own repair and
 incremental routes, which end in seconds once the trunks are off the
-centre column. The routed top then passes through an ECO stage
+centre column. The routed partition passes through a hold ECO (``quad-eco``,
+``flow/scripts/mtr_quad_eco.tcl``) on sign-off's fast extraction before its
+views are written. A macro input under the margin of 0.03 ns on the
+extraction gets a delay cell of its own first, because the flow's repair
+times the nets it touches on estimates (run q17), and the repair then takes
+the rest. The routed top then passes through an ECO stage
 (``top-eco``, ``flow/scripts/mtr_top_eco.tcl``) in three rounds. Each round
 reads sign-off's extraction of the layout at one corner, repairs, lets only
 new and resized cells move in legalization, removes the wires of every net
