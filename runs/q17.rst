@@ -29,20 +29,30 @@ whose partition RTL is that of 3cb1d68 with the deskew bench's runs
 The path runs from the write counter through a ``sg13g2_buf_1`` to the
 SRAM's write address, and the flow's hold repair, on its own estimates with
 a margin of 0.1 ns, had not seen it. The partition flow therefore gained a
-hold ECO on sign-off's fast extraction (commit ace9d9f, ``quad-eco``), the
-stage before the views. On q17 it found three endpoints under its margin
-of 0.03 ns, inserted two hold buffers, routed four nets again with no
-violation and no antenna fault, and ended at +0.05 ns on its estimate::
+hold ECO on sign-off's fast extraction (``quad-eco``), the stage before the
+views. Its first form (commit ace9d9f) left the miss in place. Its repair
+found three endpoints under the margin of 0.03 ns, reported the SRAM pin at
++0.046 ns afterwards and inserted its two buffers on other nets, and a
+second sign-off (commit ace9d9f, four jobs) read the same -0.0108 ns again:
+the repair times the nets it touches on placement estimates in place of the
+extraction. In its second form (commit e5a6c5e) a macro input under the
+margin on the extraction first gets a delay cell of its own, and the
+repair takes the rest. On the layout of the first round it put one
+``sg13g2_dlygate4sd1_1`` ahead of that pin and one hold buffer elsewhere,
+and routed four nets again with no violation and no antenna fault::
 
-   before the ECO (fast)   worst slack min -0.01
-   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO FLW-0974] g_track[1].u_fifo/u_sram/u_macro/A_ADDR[0]: hold -0.011 ns
+   [INFO FLW-0975] 1 delay cells at macro pins
+   [INFO RSZ-0032] Inserted 1 hold buffers.
    [INFO FLW-0972] 4 nets routed again
-   after the ECO (fast, touched nets not extracted)   worst slack min 0.05
 
-Its final files replaced the base's, and the views were written again on
-the new extraction. They differ from the views before the ECO by up to 6 ps
-in the clock-tree latencies at the partition's clock pins. The top of run
-t16 was built through its tree on the views before the ECO (``runs/t16.rst``).
+The result carries both rounds, as a clean build would not: a clean build
+runs the ECO once, in its second form, on the flow's final layout. Its
+final files replaced the base's, and the views were written again on the
+new extraction. They differ from the views before the ECO by up to 6 ps in
+the clock-tree latencies at the partition's clock pins. The top of run t16
+was built through its tree on the views before the ECO
+(``runs/t16.rst``).
 
 The table gives the figures of q16 and of q17 before its ECO, from
 sign-off.

@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. t16.rst
+.. Top with the late window on partition q17
+.. ===========================================================================
+
+Run t16: top with the late window on partition q17
+==================================================
+
+Run t16 builds ``mtr_top`` in the checkout of run q17, from commit 06ff393
+through its tree and from commit 51c3df6 from global route on, with eight
+flow jobs through the tree and twelve after it, on the views of partition
+q17 before its hold ECO. Its RTL carries the late window of the deskew
+control (commits 3cb1d68 and 4cf9098). The top's flow is that of run t15,
+with the channels outside the spine closed to global placement, and with
+the global-route settings of run t15g.
+
+Synthesis gave 30,811 cells (30,810 in t15). The tree took 34 minutes. Its
+repair ended at -0.239 ns on the placement estimates, at the velocity
+loop's ``loop_phase[19]`` register, against -0.033 ns in t15::
+
+   0* |  ... |   -1.515 |  ...  | u_clk_ctrl.u_sync_div.data_sync_q1$_DFF_P_/D
+   final | ... |   -0.239 |  ...  | u_vloop.loop_phase\[19\]$_DFF_PN0_/D
+
+Global route
+------------
+
+The first global route ran with the reserves of t15g's variant v5 (Metal2
+0.4, none above Metal3, 27 upright tracks an edge) and placed 664 diodes at
+partition inputs, 1,044 at gates driven by partitions and 1,663 at gates
+more than 400 um from their drivers. It kept 208 overflowing edges after
+30 rounds, 117 of them on Metal4 and 75 on Metal2, in the spine at y 1,770
+to 1,840 um beside the north partitions' ``dsk`` pins, where t15's
+placement had routed clean with the same settings. The incremental route
+after the repair had not ended after 35 minutes, so that route was
+stopped. With Metal2 at 0.3 (28 tracks, commit 51c3df6) the route kept 21
+overflowing edges of one track each::
+
+   Metal2     209155   102016   48.78%   0 / 1 / 10
+   Metal4     315951   135244   42.81%   0 / 1 / 10
+   TopMetal1   62403    20615   33.04%   0 / 1 /  1
+   Total     1196933   353673   29.55%   0 / 3 / 21
+
+The partition's views were written again after its hold ECO while the first
+global route ran (``runs/q17.rst``). Their new dates made the flow start the
+top again from synthesis when the route stage was restarted, which was
+stopped after the first steps of the floorplan. The synthesis and floorplan
+databases that this wrote are those of the same inputs. The databases
+through the tree were kept, their dates set in order again, and the stamp
+of the tree stage set to the new views by hand, so the route stage
+restarted on the same tree. The views after the ECO differ from those that
+the tree was built on by up to 6 ps in the clock-tree latencies at the
+partition's clock pins. Sign-off reads the views after the ECO.
