@@ -220,7 +220,9 @@ Head after release 1.1 (section above):
 - `mtr_quad` (layout of q17 with its hold ECO): sign-off under way.
 - Mutants at the head: the partition's draw over all modules catches 26 of
   30 and its control draw 17 of 20 (sign-off of q17 before its ECO).
-- CI: see below.
+- CI: `.ci/run` on a clean clone of commit e5a6c5e with an empty HOME
+  passed every part in 15 min 43 s (`make ci`), the mutants of both levels
+  included, beside the runs of the partition and the top.
 
 Open and known weaknesses:
 - The deskew mend is not signed off at the top. The top of the head is
