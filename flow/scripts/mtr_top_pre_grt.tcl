@@ -12,14 +12,15 @@
 # routing spilled onto TopMetal1 over the partitions and had not converged
 # after 20 rounds (run t4). An adjustment takes whole tracks off each
 # 7.2 um edge, which holds 15 Metal2, 15 Metal4 and 3 TopMetal1 tracks
-# upright. With the deskew control's vote the spine needs about 28 of them:
-# t15's placement routed in three rounds with 27 (Metal2 at 0.4 and no
-# reserve above Metal3) and slowly with 26, and t16's placement kept 208
-# overflowing edges with 27, in the spine beside the north partitions' dsk
-# pins. Metal2 at 0.3 leaves 10 of its tracks and the layers above Metal3
-# keep all of theirs, 28 in all, with less Metal2 than the 0.25 of t15,
-# which had made each detailed route slow.
-set_global_routing_layer_adjustment Metal2    0.3
+# upright. With the deskew control's vote the spine needs 28 or more of
+# them: t15's placement routed in three rounds with 27 (Metal2 at 0.4 and
+# no reserve above Metal3) and slowly with 26 (run t15g). t16's placement
+# kept 208 overflowing edges with 27, in the spine beside the north
+# partitions' dsk pins, and 21 with 28 (Metal2 at 0.3), and each incremental
+# route after its repair then ran for over half an hour. Metal2 at 0.25
+# leaves 11 of its tracks, 29 in all, with the layers above Metal3 kept
+# whole.
+set_global_routing_layer_adjustment Metal2    0.25
 set_global_routing_layer_adjustment Metal3    0.3
 set_global_routing_layer_adjustment Metal4    0
 set_global_routing_layer_adjustment Metal5    0
