@@ -54,21 +54,40 @@ the clock-tree latencies at the partition's clock pins. The top of run t16
 was built through its tree on the views before the ECO
 (``runs/t16.rst``).
 
-The table gives the figures of q16 and of q17 before its ECO, from
-sign-off.
+Sign-off of the partition after the second round (four jobs, ``--record``,
+in the run's checkout at commit 716e022, whose partition RTL and benches
+are those of the head)::
 
-============================== ========== ==========
-Figure                         q16        q17
-============================== ========== ==========
-power, workload                78.50 mW   78.47 mW
-setup slack, sign-off          +0.029 ns  +0.096 ns
-hold slack, sign-off           +0.025 ns  -0.011 ns
-cell area                      629,390    630,880 um2
-synthesized cells              39,189     39,320
-wire length                    1.47 m     1.46 m
+   PASS  slack        42 of 42 items passed, 1760 s
+   PASS  mutants      2 of 2 items passed, 2246 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mtr_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks pass on that layout. ``quad-utilization`` gives 51.63 %.
+``quad-clocks`` gives an insertion delay of at most 1.957 ns, a skew of at
+most 0.331 ns in a domain and crossings of -0.453 to +0.489 ns at the slow
+corner, against 0.5 ns, in both modes. The crossings are 0.14 ns wider than
+those of q16.
+
+The table gives the figures of q16, of q17 before its ECO and of q17 after
+it, from sign-off.
+
+============================== ========== ========== ==========
+Figure                         q16        q17 before q17
+============================== ========== ========== ==========
+power, workload                78.50 mW   78.47 mW   78.48 mW
+setup slack, sign-off          +0.029 ns  +0.096 ns  +0.095 ns
+hold slack, sign-off           +0.025 ns  -0.011 ns  +0.051 ns
+cell area                      629,390    630,880    630,941 um2
+synthesized cells              39,189     39,320     39,320
+wire length                    1.47 m     1.46 m     1.46 m
+utilization                    51.54 %               51.63 %
 flow time                      49 min     60 min
-============================== ========== ==========
+============================== ========== ========== ==========
 
 The mutant check over all modules catches 26 of 30, and the control draw
-17 of 20. The control mutant that stops a track that is not aligned from
-joining in the late window is caught by the run ``latejoin``.
+17 of 20 before the ECO and 18 of 20 with the runs ``dropsodd``,
+``oldmark`` and ``fadeslip``. The control mutant that stops a track that is
+not aligned from joining in the late window is caught by the run
+``latejoin``. By the locked testbench alone the draw over all modules
+catches 70 %, which is what binds at a release.

@@ -1,18 +1,18 @@
 name,figure,value
 mtr_quad,bench_samples_per_clock,16
 mtr_quad,bench_solve_latency_qtr,26.9
-mtr_quad,cell_area_um2,629390
+mtr_quad,cell_area_um2,630941
 mtr_quad,core_area_um2,1.66754e+06
 mtr_quad,die_area_um2,1.70715e+06
 mtr_quad,excepted_endpoints,0
 mtr_quad,exceptions,2
-mtr_quad,hold_slack_ns,0.025025
+mtr_quad,hold_slack_ns,0.051175
 mtr_quad,period_ns,5.5555
-mtr_quad,power_mw,78.4994
-mtr_quad,setup_slack_ns,0.029231
-mtr_quad,synth_cells,39189
-mtr_quad,timed_endpoints,26982
-mtr_quad,wire_length_um,1.46744e+06
+mtr_quad,power_mw,78.4752
+mtr_quad,setup_slack_ns,0.094529
+mtr_quad,synth_cells,39320
+mtr_quad,timed_endpoints,26940
+mtr_quad,wire_length_um,1.46336e+06
 mtr_top,bench_samples_per_clock,16
 mtr_top,bench_solve_latency_qtr,26.9
 mtr_top,cell_area_um2,399540

@@ -146,6 +146,10 @@ The head of `main` is not released. It carries:
 The partition of the head is that of run q17 (`runs/q17.rst`), built from
 commit 3cb1d68, with its hold ECO. Its first sign-off missed hold by
 0.011 ns at the fast corner on one SRAM address pin, which the ECO mended.
+Its sign-off at commit 716e022, with the RTL and benches of the head, gives
+**SIGNOFF PASS** (29 checks, figures recorded with `--record`): setup
++0.095 ns, hold +0.051 ns, 78.48 mW against the goal of 78.6 mW, mutants 26
+of 30 and control 18 of 20, utilization 51.63 %.
 The top of the head is run t16 (`runs/t16.rst`), under way on the q17
 views. The head has no signed-off top, so the deskew mend is not closed
 until the top is laid out to the end and signed off.
@@ -217,9 +221,12 @@ Head after release 1.1 (section above):
 - Deskew control mended in RTL, model, unit cases, the deskew bench and
   the documents; specification corrections; restored flat checks, views,
   partition clocks and hand-off SPEF per corner.
-- `mtr_quad` (layout of q17 with its hold ECO): sign-off under way.
-- Mutants at the head: the partition's draw over all modules catches 26 of
-  30 and its control draw 17 of 20 (sign-off of q17 before its ECO).
+- `mtr_quad` (layout of q17 with its hold ECO) at commit 716e022:
+  **SIGNOFF PASS**, 29 checks, mutants 26 of 30 (control 18 of 20),
+  figures recorded; `quad-utilization` and `quad-clocks` pass on it
+  (crossings -0.453 to +0.489 ns against 0.5 ns).
+- Mutants of the top at commit 1ba1496: 26 of 30 (control 16 of 20), with
+  the deskew bench's runs `dropsodd`, `oldmark` and `fadeslip`.
 - CI: `.ci/run` on a clean clone of commit e5a6c5e with an empty HOME
   passed every part in 15 min 43 s (`make ci`), the mutants of both levels
   included, beside the runs of the partition and the top.
