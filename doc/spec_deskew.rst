@@ -564,6 +564,15 @@ later than the others gives the same mark times, so no rule on mark times
 alone can tell the two apart. An aligned track, whose due is compared with
 the others', is never affected.
 
+An aligned track that slips by more than 8 symbols while it is in dropout
+across its mark keeps the mark that it finds after the start, by the rule
+of section 1.2. At block periods under 1,024 symbols that mark can still be
+found at the next round, where a due a block before the held due reads as
+later, so the track is settled by it and the round does not wait for its
+mark. The track then raises ``sts_nomark`` at two starts, is moved back a
+block at the second and overflows once, before its next late mark aligns
+it. Only that track's data is affected.
+
 8. Unit checks
 ==============
 
