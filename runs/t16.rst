@@ -40,6 +40,26 @@ overflowing edges of one track each::
    TopMetal1   62403    20615   33.04%   0 / 1 /  1
    Total     1196933   353673   29.55%   0 / 3 / 21
 
+Both incremental routes at 28 tracks iterated on the remaining congestion:
+the one after the repair had not ended after 47 minutes and was stopped.
+With the repair at global route left out (``SKIP_INCREMENTAL_REPAIR=1`` on
+the command line) the incremental route of the power recovery stopped on
+the same congestion (GRT-0116). With Metal2 at 0.25 (29 tracks, commit
+a5eec9c) the route ended with no overflow, and the whole stage, repair,
+antenna repair and incremental routes included, took 2 min 30 s::
+
+   Metal2     230739   107407   46.55%   0 / 0 / 0
+   Metal4     315951   131164   41.51%   0 / 0 / 0
+   TopMetal1   62403    21275   34.09%   0 / 0 / 0
+   Total     1218517   348488   28.60%   0 / 0 / 0
+   [INFO GRT-0012] Found 100 antenna violations.   (then 7, 1 and 0)
+
+The stage's repair ended at -0.666 ns of setup on the global-route
+estimates, at the velocity loop's ``loop_phase[31]`` register, and its
+report gives -0.79 ns of setup and -2.35 ns of hold with both corners
+loaded. The top's flow repairs setup only there and leaves hold to the
+ECO's fast round (Samburu-MTR Physical Implementation, section 7).
+
 The partition's views were written again after its hold ECO while the first
 global route ran (``runs/q17.rst``). Their new dates made the flow start the
 top again from synthesis when the route stage was restarted, which was
@@ -47,6 +67,13 @@ stopped after the first steps of the floorplan. The synthesis and floorplan
 databases that this wrote are those of the same inputs. The databases
 through the tree were kept, their dates set in order again, and the stamp
 of the tree stage set to the new views by hand, so the route stage
-restarted on the same tree. The views after the ECO differ from those that
-the tree was built on by up to 6 ps in the clock-tree latencies at the
-partition's clock pins. Sign-off reads the views after the ECO.
+restarted on the same tree. The views were written once more after the
+ECO's second round, and the stamp set again in the same way. The views
+after the ECO differ from those that the tree was built on by up to 6 ps in
+the clock-tree latencies at the partition's clock pins. Sign-off reads the
+views after the ECO.
+
+Detailed route
+--------------
+
+Detailed routing started at 08:06 UTC with twelve threads.
