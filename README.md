@@ -135,11 +135,13 @@ The head of `main` is not released. It carries:
   from sign-off's extraction of each corner (run f4, `runs/f4.rst`). The
   partition clock check reads the same extractions (commit de01abe).
 - Flow: the partition gets a hold ECO on sign-off's fast extraction before
-  its views are written (commit ace9d9f, `quad-eco`). The top's global
-  route keeps a Metal2 reserve of 0.4 and none above Metal3, and places
-  antenna diodes beside gates more than 400 um from their drivers (commit
-  8cddeaa), because the vote's long north-south nets crowded Metal2 and
-  failed the antenna check after detailed routing in run t15. The top's
+  its views are written (commits ace9d9f and e5a6c5e, `quad-eco`). The
+  top's global route keeps a Metal2 reserve of 0.25 and none above Metal3
+  (commit a5eec9c), which gives the spine 29 upright tracks an edge, and
+  places antenna diodes beside gates more than 400 um from their drivers
+  (commit 8cddeaa), because the vote's long north-south nets crowded the
+  spine and failed the antenna check after detailed routing in run t15
+  (runs t15g and t16). The top's
   channels outside the spine stay closed to global placement (commit
   e541715).
 
