@@ -689,11 +689,12 @@ after global and after detailed routing. Fill cells without decap
 (``sg13g2_fill_1`` to ``_8``) are placed before detailed routing, so that
 the router routes around them.
 
-The top's global route keeps 30 % of the Metal2 tracks and 30 % of Metal3,
+The top's global route keeps 25 % of the Metal2 tracks and 30 % of Metal3,
 and none of the layers above. A reserve takes whole tracks off each 7.2 um
 edge, and the nets of the deskew control's vote between the north and south
-partitions need about 28 upright tracks an edge in the spine (10 of Metal2,
-15 of Metal4 and 3 of TopMetal1). Before global routing, a diode is also
+partitions need more than 28 upright tracks an edge in the spine. The
+reserves give 29 (11 of Metal2, 15 of Metal4 and 3 of TopMetal1), with
+which run t16 routed globally with no overflow. Before global routing, a diode is also
 placed beside every gate more than 400 um from its driver, the farthest
 first and within the fanout limit of 8, because the long nets of the spine
 reach their far gates on the upper layers and failed the antenna check only
