@@ -118,14 +118,16 @@ The head of `main` is not released. It carries:
   earliest track's missing first mark at short block periods, a late
   track's mark after its block's start and a silent track at a block period
   of 1,024 symbols no longer lose, repeat or misreport data. The two limits
-  that section 7 listed are gone. One case that mark times cannot decide
-  stands there instead (see below).
+  that section 7 listed are gone. One case that mark times cannot decide,
+  and a slipped track in dropout that is realigned late, stand there
+  instead (see below).
 - Tests: the deskew unit check (`tests/unit/deskew`, 27 cases, RTL equal to
   the model), whose cases alldrop, latefirst, earlynext, latejoin, dropjoin
   and period1024b fail before 3cb1d68, and the deskew bench
-  `tests/bench/dsk_tb.sv`, whose 14 runs through `mtr_top` include
-  resetlate, latejoin and alldrop, which fail before 3cb1d68. The locked
-  testbench passes all 16 of its runs.
+  `tests/bench/dsk_tb.sv`, whose 17 runs through `mtr_top` include
+  resetlate, latejoin and alldrop, which fail before 3cb1d68, and
+  dropsodd, oldmark and fadeslip, which catch three mutants of the late
+  window's RTL. The locked testbench passes all 16 of its runs.
 - Specification corrections (commit 5972eb0): the DROP reset value, the
   tracked speed ramp, the SOLVE count, the solver's time-out, the lock
   time-out, the reopened search, rounds held by a solve and the write-bus
