@@ -76,4 +76,23 @@ views after the ECO.
 Detailed route
 --------------
 
-Detailed routing started at 08:06 UTC with twelve threads.
+Detailed routing started at 08:06 UTC with twelve threads. Its violations
+after each round up to 09:09 UTC are given below, against t15 (eight
+threads) and t15g's variant v5 (eight threads).
+
+======= ======= ======= =======
+Round   t15     v5      t16
+======= ======= ======= =======
+0       35,404  34,287  37,527
+1                       22,844
+2                       20,822
+3                       5,324
+4                       2,653
+5                       1,458
+6                       991
+======= ======= ======= =======
+
+The run goes on. No final layout, ECO round, extraction or sign-off of the
+top was made when this record was written, so the flat checks, the
+crossing report, the scan flush, deliverable 2 and the hand-off views of
+the head were not made either.

@@ -154,8 +154,10 @@ Its sign-off at commit 716e022, with the RTL and benches of the head, gives
 **SIGNOFF PASS** (29 checks, figures recorded with `--record`): setup
 +0.095 ns, hold +0.051 ns, 78.48 mW against the goal of 78.6 mW, mutants 26
 of 30 and control 18 of 20, utilization 51.63 %.
-The top of the head is run t16 (`runs/t16.rst`), under way on the q17
-views. The head has no signed-off top, so the deskew mend is not closed
+The top of the head is run t16 (`runs/t16.rst`), on the q17 views. It
+routed globally with no overflow at 29 upright tracks an edge, and its
+detailed route had gone from 37,527 to 991 violations in seven rounds when
+these lines were written. The head has no signed-off top, so the deskew mend is not closed
 until the top is laid out to the end and signed off.
 
 ## Targets and results
@@ -237,7 +239,7 @@ Head after release 1.1 (section above):
 
 Open and known weaknesses:
 - The deskew mend is not signed off at the top. The top of the head is
-  run t16 (`runs/t16.rst`), still under way. Until it is signed off, the
+  run t16 (`runs/t16.rst`), in its detailed route. Until it is signed off, the
   flat checks, the crossing report, the scan flush, deliverable 2 and the
   hand-off views of the head are not made.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
