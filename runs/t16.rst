@@ -77,7 +77,7 @@ Detailed route
 --------------
 
 Detailed routing started at 08:06 UTC with twelve threads. Its violations
-after each round up to 09:09 UTC are given below, against t15 (eight
+after each round up to 10:20 UTC are given below, against t15 (eight
 threads) and t15g's variant v5 (eight threads).
 
 ======= ======= ======= =======

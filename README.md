@@ -156,8 +156,8 @@ Its sign-off at commit 716e022, with the RTL and benches of the head, gives
 of 30 and control 18 of 20, utilization 51.63 %.
 The top of the head is run t16 (`runs/t16.rst`), on the q17 views. It
 routed globally with no overflow at 29 upright tracks an edge, and its
-detailed route had gone from 37,527 to 991 violations in seven rounds when
-these lines were written. The head has no signed-off top, so the deskew mend is not closed
+detailed route had gone from 37,527 to 93 violations in twelve rounds at
+10:20 UTC, when these lines were written. The head has no signed-off top, so the deskew mend is not closed
 until the top is laid out to the end and signed off.
 
 ## Targets and results
