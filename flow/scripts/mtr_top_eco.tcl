@@ -90,6 +90,17 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Layers and capacity of the flow's global route (mtr_top_pre_grt.tcl),
+# because the trunk nets below are routed again. With the platform's 0.3 on
+# every layer and the clocks from Metal3 up, the incremental route of run
+# t17 ended with congestion (GRT-0116).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock Metal3-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2    0.25
+set_global_routing_layer_adjustment Metal3    0.3
+set_global_routing_layer_adjustment Metal4    0
+set_global_routing_layer_adjustment Metal5    0
+set_global_routing_layer_adjustment TopMetal1 0
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

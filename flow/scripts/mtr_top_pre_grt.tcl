@@ -26,6 +26,13 @@ set_global_routing_layer_adjustment Metal4    0
 set_global_routing_layer_adjustment Metal5    0
 set_global_routing_layer_adjustment TopMetal1 0
 
+# Clock nets start on Metal3. Run t16 routed the clk_smp trunk's last net,
+# with its double rule, 200 um down Metal2 over the spine's logic, and
+# detailed routing was left with shorts and spacing misses to the pins
+# under it, then held for over an hour on that area.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock Metal3-$::env(MAX_ROUTING_LAYER)
+
 # Run t5 ended with eight tracks of overflow in the column of cells at the
 # die centre, where every clock trunk ran, and the incremental route after
 # repair did not end on it. The trunks now have columns of their own, and
