@@ -48,4 +48,4 @@ t15,mtr_top,30bb855,detailed route (stopped in the third antenna round),-0.026,0
 t15g,mtr_top,30bb855,global route variants on the tree database of t15,-0.113,,,0,0,,,"upright tracks an edge: 26 at t15's reserves (Metal2 0.25, above Metal3 0.1), 27 at Metal2 0.4 with none above Metal3 (0 overflow in 3 rounds, Metal2 demand 91,488 against 120,932); diodes beside gates over 400 um from their drivers within fanout 8 (1,666): detailed route 34,287 to 0, antenna rounds of 22 and 1 nets, route stage ended with no violation in 2 h 25 min where t15 did not end; setup after repair -0.113 ns with the diodes, -0.021 ns without"
 q17,mtr_quad,3cb1d68,routed partition with the late window; sign-off at ace9d9f,0.096,0.00,-0.011,0,0,630880,,"SIGNOFF FAIL on hold alone: -0.011 ns fast at the SRAM address pin of track 1 (wr_count[1] through a sg13g2_buf_1); 78.467 mW; mutants 26 of 30, control 17 of 20; flow 60 min; hold ECO stage added (quad-eco)"
 q17s,mtr_quad,716e022,sign-off of the q17 layout after its hold ECO,0.095,0.00,0.051,0,0,630941,51.63,"SIGNOFF PASS, 29 checks, with --record; the ECO's second form put a delay cell ahead of the SRAM address pin of track 1; mutants 26 of 30, control 18 of 20; 78.475 mW; quad-clocks crossings -0.453 to +0.489 ns slow"
-t16,mtr_top,a5eec9c,detailed route (under way at the record),-0.666,-6.48,,0,,,,"late window RTL on q17 views before its hold ECO; tree repair -0.239 ns; global route at 27 and 28 upright tracks kept 208 and 21 overflowing edges with incremental routes that did not end (stopped), 0 at 29 tracks (Metal2 0.25, none above Metal3) in 2.5 min; 3,371 antenna diodes before global route; detailed route 37,527 to 93 violations in 12 rounds by 10:20 UTC"
+t16,mtr_top,a5eec9c,routed; first ECO round stopped in its detailed route,-0.80,,,0,0,,,"late window RTL on q17 views before its hold ECO; tree repair -0.239 ns; global route at 27 and 28 upright tracks kept 208 and 21 overflowing edges with incremental routes that did not end (stopped), 0 at 29 tracks (Metal2 0.25, none above Metal3) in 2.5 min; 3,371 antenna diodes before global route; detailed route 37,527 to 0 in 17 rounds and 3 h 10 min, 1 h 15 min of it on one thread in the first guides-tiles round around the clk_smp trunk on Metal2; antenna rounds of 32, 2 and 1 nets; route stage 3 h 30 min; setup -0.80 ns slow on sign-off's extraction at the velocity loop's clk_half to clk_smp crossing, -0.50 ns after the first ECO round's repair, whose detailed route was stopped"

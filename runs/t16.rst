@@ -76,23 +76,70 @@ views after the ECO.
 Detailed route
 --------------
 
-Detailed routing started at 08:06 UTC with twelve threads. Its violations
-after each round up to 10:20 UTC are given below, against t15 (eight
-threads) and t15g's variant v5 (eight threads).
+Detailed routing started at 08:06 UTC with twelve threads. The session
+that ran it ended during its twelfth round, so the route was started again
+from the same global-route database in a clean checkout of commit cf0f078,
+whose flow equals that of the run, at 11:48 UTC with twelve threads. Both
+starts gave the same count after every round, given below against t15
+(eight threads).
 
-======= ======= ======= =======
-Round   t15     v5      t16
-======= ======= ======= =======
-0       35,404  34,287  37,527
-1                       22,844
-2                       20,822
-3                       5,324
-4                       2,653
-5                       1,458
-6                       991
-======= ======= ======= =======
+======= ======= =======
+Round   t15     t16
+======= ======= =======
+0       35,404  37,527
+1               22,844
+2               20,822
+3               5,324
+4               2,653
+5               1,458
+6               991
+7               652
+8               508
+9               393
+10              228
+11              93
+======= ======= =======
 
-The run goes on. No final layout, ECO round, extraction or sign-off of the
-top was made when this record was written, so the flat checks, the
-crossing report, the scan flush, deliverable 2 and the hand-off views of
-the head were not made either.
+Rounds 0 to 11 took 1 h 49 min. The twelfth round, the router's first on
+tiles drawn around the guides of the nets that still fail, ran on one
+thread for 1 h 15 min, the same in both starts, and left 41 violations.
+Four more rounds took them to 0, and the first detailed route ended after
+3 h 10 min. The report after round 10 places all 228 of its violations in
+the spine between x 1,400 and 1,700 um and y 1,300 and 1,850 um, 225 of
+them on Metal2 (139 shorts, 89 spacing)::
+
+   Short srcs: net:clk_smp_trunk_buffer_5_net net:net5595
+     bbox = (1534.7000, 1385.4150) - (1534.9000, 1385.7050) on Layer Metal2
+   Metal Spacing srcs: net:_11856_ net:u_dsk_ctrl.due_q\[126\]
+     bbox = (1592.0600, 1558.7650) - (1592.2550, 1558.9400) on Layer Metal2
+
+The net with the most of them (34) is the last net of the ``clk_smp``
+trunk, from its buffer at y 1,497 um to the buffer at the die centre. Its
+guide runs 200 um down Metal2 over the spine's logic, with the trunk's
+double width and spacing, where the cells below reach their pins on
+Metal2. The cell density there is 30 to 70 % in 25 um bins, no higher than
+elsewhere in the spine. Run t17 routes the clock nets from Metal3 up.
+
+The antenna check after the route found 32 nets, then 2 and 1 after each
+repair and detailed route (13 min, 1 min and 1 min), and none after the
+third. The route stage ended with no violation and no antenna miss after
+3 h 30 min in all, at 15:16 UTC.
+
+ECO and stop
+------------
+
+The first ECO round read sign-off's slow extraction of the routed layout,
+where setup was -0.80 ns. The velocity loop's crossing from ``step[1]``
+(``clk_half``, tap 3 at 4.35 ns) into ``loop_phase[19]`` (``clk_smp``,
+tap 0 at 3.63 ns) binds, and the reset of ``loop_phase[29]`` from
+``rst_smp_q`` misses recovery by 0.23 ns on the same early tap. The round's
+repair took setup to -0.50 ns::
+
+       0* | ... |   -0.660 | ... | u_vloop.loop_phase\[31\]$_DFF_PN0_/D
+    final | ... |   -0.500 | ... | u_vloop.loop_phase\[31\]$_DFF_PN0_/D
+
+Its detailed route of the touched nets and the trunk nets was in a
+guides-tiles round on one thread, with 37 violations, when the run was
+stopped at 15:40 UTC in favour of run t17, whose route had ended. No final
+layout of this run was made, and no sign-off, flat check, crossing report,
+scan flush, deliverable 2 or hand-off view was run on it.
