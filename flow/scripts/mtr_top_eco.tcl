@@ -90,17 +90,10 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Layers and capacity of the flow's global route (mtr_top_pre_grt.tcl),
-# because the trunk nets below are routed again. With the platform's 0.3 on
-# every layer and the clocks from Metal3 up, the incremental route of run
-# t17 ended with congestion (GRT-0116).
+# Clocks keep off Metal2, as in the flow's global route
+# (mtr_top_pre_grt.tcl).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock Metal3-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2    0.25
-set_global_routing_layer_adjustment Metal3    0.3
-set_global_routing_layer_adjustment Metal4    0
-set_global_routing_layer_adjustment Metal5    0
-set_global_routing_layer_adjustment TopMetal1 0
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -408,18 +401,21 @@ source $::env(MTR_SCRIPTS)/global_connect.tcl
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
-# The detailed router also rips up nets near the changes. On the clk_smp
-# trunk, whose nets have a non-default rule, that left five nets open at
-# their drivers in run t6, with no violation reported. Those nets are
-# therefore routed afresh too.
+# Only the nets whose pins changed or moved are routed again. The clk_smp
+# trunk's nets, with their non-default rule, were routed afresh as well
+# until run t17, because in run t6 the detailed router had ripped up five of
+# them near the changes and left them open at their drivers with no
+# violation reported. Since the clocks keep off Metal2, those nets have no
+# room left in the routed spine on the upper layers, and the incremental
+# route of t17 ended with congestion (GRT-0116) even with every track given.
+# Sign-off's LVS finds a net left open.
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]
-            || [$net getNonDefaultRule] ne "NULL"} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
