@@ -90,10 +90,17 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Clocks keep off Metal2, as in the flow's global route
-# (mtr_top_pre_grt.tcl).
+# Layers and capacity of the flow's global route (mtr_top_pre_grt.tcl),
+# because the trunk nets below are routed again. With the platform's 0.3 on
+# every layer and the clocks from Metal3 up, the incremental route of run
+# t17 ended with congestion (GRT-0116).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock Metal3-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2    0.25
+set_global_routing_layer_adjustment Metal3    0.3
+set_global_routing_layer_adjustment Metal4    0
+set_global_routing_layer_adjustment Metal5    0
+set_global_routing_layer_adjustment TopMetal1 0
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -401,21 +408,18 @@ source $::env(MTR_SCRIPTS)/global_connect.tcl
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
-# Only the nets whose pins changed or moved are routed again. The clk_smp
-# trunk's nets, with their non-default rule, were routed afresh as well
-# until run t17, because in run t6 the detailed router had ripped up five of
-# them near the changes and left them open at their drivers with no
-# violation reported. Since the clocks keep off Metal2, those nets have no
-# room left in the routed spine on the upper layers, and the incremental
-# route of t17 ended with congestion (GRT-0116) even with every track given.
-# Sign-off's LVS finds a net left open.
+# The detailed router also rips up nets near the changes. On the clk_smp
+# trunk, whose nets have a non-default rule, that left five nets open at
+# their drivers in run t6, with no violation reported. Those nets are
+# therefore routed afresh too.
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]
+            || [$net getNonDefaultRule] ne "NULL"} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -425,9 +429,34 @@ foreach net [$block getNets] {
 }
 utl::info FLW 972 "$touched nets routed again"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# The routed nets hold more of the spine's tracks than their guides did,
+# and the incremental route of run t17 ended with congestion there with
+# every track given. As in the flow's global route, what is left goes to
+# the detailed router, which cleared it. The antenna repair's own route
+# then marks the guides that stay over capacity as congested, and the
+# detailed router refuses a database with such a mark (DRT-0352), so the
+# marks are cleared before each detailed route.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+proc clear_congested_guides {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} {
+                continue
+            }
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsJumper [$guide isJumper]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            incr cleared
+        }
+    }
+    utl::info FLW 974 "$cleared congested guide marks cleared"
+}
 
 set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+clear_congested_guides
 detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rule again.
@@ -436,6 +465,7 @@ while {[check_antennas] && $round < 3} {
     repair_antennas
     detailed_placement
     source $::env(MTR_SCRIPTS)/global_connect.tcl
+    clear_congested_guides
     detailed_route {*}$route_args
     incr round
 }
