@@ -63,9 +63,46 @@ detailed route. The route stage took 1 h 39 min in all, against 3 h 30 min.
 ECO
 ---
 
-The first ECO round stopped in its incremental global route with
-congestion (GRT-0116), because the ECO session read the platform's
-adjustment of 0.3 on every layer and then kept the clocks off Metal2. Since
-commit 4bde780 the ECO sets the layers and capacities of the flow's global
-route before its incremental route, and the three rounds were run again
-from the same base layout at 15:40 UTC.
+The ECO's first round stopped five times before it ran through, each
+time on the incremental route of the repaired nets among the routed ones:
+
+======================================================== =====================================
+ECO setting                                              Result
+======================================================== =====================================
+clocks from Metal3, platform's 0.3, trunk nets rerouted   GRT-0116, congestion
+flow's reserves (Metal2 0.25, Metal3 0.3, none above)     GRT-0116
+same, congestion allowed                                  detailed route 6,464 to 0 violations,
+                                                          then DRT-0352 after the antenna repair
+every track (no reserve), trunk nets rerouted             GRT-0116
+platform's 0.3, trunk nets kept (194 nets)                GRT-0116
+flow's reserves, congestion allowed, marks cleared        passes (commit f2ad21e)
+======================================================== =====================================
+
+The antenna repair routes its diodes' nets with the global router, which
+marks the guides that stay over capacity as congested, and the detailed
+router then refuses the whole database (DRT-0352). Commit f2ad21e clears
+those marks before each detailed route of the ECO. The clk_smp trunk's
+nets are routed afresh again in every round, as run t6's opens require.
+
+Round 1 (slow, estimates with 40 % margins) inserted 81 buffers for 70
+capacitance, 7 fanout and 6 slew misses, and its setup repair went from
+-0.722 to -0.445 ns on the estimate. Its route of 202 nets ended with no
+violation after one antenna repair of 5 nets. On sign-off's extraction of
+that result, round 2 (slow, sizing only) started at -0.952 ns and ended at
+-0.857 ns with 79 cells resized. The tap padding gave nothing back, because
+the launching tap's registers capture with too little slack to spare::
+
+   [INFO FLW-0963] clk_half_tap_3_buffer: 153 registers, launched setup -0.857 ns, captured 0.335 ns
+   [INFO FLW-0963] clk_half_tap_2_buffer: 152 registers, launched setup -0.595 ns, captured 0.340 ns
+   [INFO FLW-0965] 0 tap padding cells swapped
+
+The paths that miss are the velocity loop's crossings from ``step`` on
+``clk_half`` into ``loop_phase`` on ``clk_smp``, as in t16. On the base
+layout's extraction the launching tap ``clk_half_tap_3`` reaches its
+registers at 4.30 ns and the capturing ``clk_smp_tap_1`` at 3.63 ns, so
+the crossing loses 0.66 ns to skew alone, more than the crossing skew
+target of 0.5 ns. The velocity loop's registers are spread from y 673 to
+2,431 um (5th to 95th percentile) along the spine. A second group of misses
+lies inside ``dsk_ctrl`` on ``clk_half``, from ``vote_due_q`` to
+``start_due_q`` (-0.554 ns on the base layout), whose path has 25 cells and
+starts on a flip-flop that drives 158 fF.

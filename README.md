@@ -145,7 +145,14 @@ The head of `main` is not released. It carries:
   spine and failed the antenna check after detailed routing in run t15
   (runs t15g and t16). The top's
   channels outside the spine stay closed to global placement (commit
-  e541715).
+  e541715). The top routes its clock nets from Metal3 up (commit
+  4bde780), because in run t16 the `clk_smp` trunk's double-rule net ran
+  200 um down Metal2 over the spine's logic and the detailed route spent
+  75 minutes on one thread around it (route stage 3 h 30 min, against
+  1 h 39 min in run t17). The top's ECO routes its touched nets on the
+  same layers, leaves what congestion remains in the routed spine to the
+  detailed router, and clears the antenna repair's congestion marks from
+  the guides before each detailed route (commit f2ad21e).
 
 The partition of the head is that of run q17 (`runs/q17.rst`), built from
 commit 3cb1d68, with its hold ECO. Its first sign-off missed hold by
