@@ -161,19 +161,32 @@ Its sign-off at commit 716e022, with the RTL and benches of the head, gives
 **SIGNOFF PASS** (29 checks, figures recorded with `--record`): setup
 +0.095 ns, hold +0.051 ns, 78.48 mW against the goal of 78.6 mW, mutants 26
 of 30 and control 18 of 20, utilization 51.63 %.
-The top of the head is run t16 (`runs/t16.rst`), on the q17 views. It
-routed globally with no overflow at 29 upright tracks an edge, and its
-detailed route had gone from 37,527 to 93 violations in twelve rounds at
-10:20 UTC, when these lines were written. The head has no signed-off top, so the deskew mend is not closed
-until the top is laid out to the end and signed off.
+The head has no signed-off top. Run t16 (`runs/t16.rst`) built it on the
+q17 views and routed it to no violation in 3 h 30 min, and run t17
+(`runs/t17.rst`) routed the same tree database again with the clocks from
+Metal3 up in 1 h 39 min. On sign-off's slow extraction both miss setup at
+the velocity loop's crossing from `step` (`clk_half`) into `loop_phase`
+(`clk_smp`): -0.80 ns on t16 and -0.76 ns on t17 before the ECO, and
+-0.857 ns after the sizing of t17's second ECO round. The launching `clk_half` tap
+reaches its registers 0.66 ns after the capturing `clk_smp` tap, more than
+the crossing skew target of 0.5 ns, and the ECO's tap padding can give
+nothing back, because those registers capture with 0.335 ns against its
+floor of 0.3 ns. A second group misses inside `dsk_ctrl` on `clk_half`
+(-0.55 ns on t17's base layout). Run t15, on the RTL before the late
+window with the same tree step, met setup at -0.033 ns after its tree,
+against -0.239 ns for t16, and in t16 the velocity loop's registers are
+spread over 1,750 um of the spine. That cause has not been followed
+further. The top's sign-off, the flat checks, the crossing report, the scan flush, deliverable 2 and the
+hand-off views were not made on a final layout of the head, so the deskew
+mend and the restored checks are not closed.
 
 ## Targets and results
 
 The table gives each target of the specification against the release run
 of release 1.0 (runs t7 and q10, flat figures of run f3) and the release
 run of release 1.1, run t12, whose figures repeat those of run t11 with the
-partition of run q14. The head after 1.1 has no routed top, so it has no
-column.
+partition of run q14. The head after 1.1 has no signed-off top, so it has
+no column.
 
 | Target | Specification | Release 1.0 | Release 1.1 (t12) | Source |
 |---|---|---|---|---|
@@ -245,8 +258,15 @@ Head after release 1.1 (section above):
   included, beside the runs of the partition and the top.
 
 Open and known weaknesses:
-- The deskew mend is not signed off at the top. The top of the head is
-  run t16 (`runs/t16.rst`), in its detailed route. Until it is signed off, the
+- The top of the head is not signed off. Its layout (run t17) misses
+  setup at the slow corner by 0.857 ns after the sizing of its second ECO
+  round, on the
+  velocity loop's `clk_half` to `clk_smp` crossing, where the tree's spine
+  taps leave 0.66 ns of skew, and on `dsk_ctrl`'s vote paths on
+  `clk_half` (listed in `tb/pending`). The tree step pads each spine tap to
+  the partition's latency and does not balance the taps of a crossing
+  against each other, and the placement spreads the velocity loop along
+  the spine. Neither has been changed yet. Until a top is signed off, the
   flat checks, the crossing report, the scan flush, deliverable 2 and the
   hand-off views of the head are not made.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
@@ -337,8 +357,8 @@ on the flow of commit 49f67ed. Figures of release 1.1 are from its release
 run t12, the clean `make signoff` of commit d16450a (`runs/t12.rst`), which
 repeats every sign-off and own-check figure of run t11 (`runs/t11.rst`);
 the power breakdown, the `--record` run and the hand-off views were made on
-the layouts of t11. Figures of the head are from runs q17, t13, t14, t15, t16 and f4 and
-name their commits there.
+the layouts of t11. Figures of the head are from runs q17, t13, t14, t15, t16, t17 and f4
+and name their commits there.
 
 ### RTL freeze
 
