@@ -104,5 +104,33 @@ the crossing loses 0.66 ns to skew alone, more than the crossing skew
 target of 0.5 ns. The velocity loop's registers are spread from y 673 to
 2,431 um (5th to 95th percentile) along the spine. A second group of misses
 lies inside ``dsk_ctrl`` on ``clk_half``, from ``vote_due_q`` to
-``start_due_q`` (-0.554 ns on the base layout), whose path has 25 cells and
-starts on a flip-flop that drives 158 fF.
+``start_due_q`` (-0.554 ns on the base layout). The path compares the held
+due with the 16 tracks' dues, counts the agreeing tracks (``held_count``)
+and settles each track against it, forms ``go`` and enables
+``start_due_q``: 25 cells and 9.8 ns of data path, starting on a flip-flop
+that drives 158 fF through a ``sg13g2_buf_1`` on 193 fF.
+
+The tap figures below were read with OpenSTA on the first ECO round's
+layout and its slow extraction, with the ECO's own tap search (mean clock
+arrival at the tap's registers, worst setup slack launched and captured).
+Every ``clk_half`` tap reaches its registers 0.2 to 0.6 ns after every
+``clk_smp`` tap, so each crossing from ``clk_half`` into ``clk_smp`` in the
+spine starts with that skew against it::
+
+   TAP clk_smp_tap_0:   51 registers, mean clock 3.885 ns, launched  0.839, captured -0.857
+   TAP clk_smp_tap_1:   51 registers, mean clock 4.059 ns, launched  0.073, captured -0.952
+   TAP clk_smp_tap_2:   51 registers, mean clock 3.977 ns, launched  0.493, captured -0.011
+   TAP clk_smp_tap_3:   52 registers, mean clock 3.929 ns, launched -0.182, captured  0.176
+   TAP clk_half_tap_0: 152 registers, mean clock 4.423 ns, launched -0.488, captured  0.839
+   TAP clk_half_tap_1: 153 registers, mean clock 4.454 ns, launched -0.533, captured -0.553
+   TAP clk_half_tap_2: 152 registers, mean clock 4.377 ns, launched -0.689, captured -0.533
+   TAP clk_half_tap_3: 153 registers, mean clock 4.285 ns, launched -0.952, captured -0.502
+
+A later ``clk_smp_tap_0`` would recover its captured paths from its
+launched slack, but ``clk_smp_tap_1`` launches with 0.073 ns and captures
+at -0.952 ns, so its padding cannot mend it, and ``clk_half_tap_1`` and
+``clk_half_tap_2`` miss on both sides, from ``dsk_ctrl``'s vote paths,
+which no clock move mends. Closing the top needs a shorter vote path in
+``dsk_ctrl`` (the held due compared a cycle ahead of its use, for example)
+and the velocity loop's crossing placed and clocked together; both change
+the top from synthesis on and were not tried in this run.
