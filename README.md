@@ -260,13 +260,14 @@ Head after release 1.1 (section above):
 Open and known weaknesses:
 - The top of the head is not signed off. Its layout (run t17) misses
   setup at the slow corner by 0.857 ns after the sizing of its second ECO
-  round, on the
-  velocity loop's `clk_half` to `clk_smp` crossing, where the tree's spine
-  taps leave 0.66 ns of skew, and on `dsk_ctrl`'s vote paths on
-  `clk_half` (listed in `tb/pending`). The tree step pads each spine tap to
-  the partition's latency and does not balance the taps of a crossing
-  against each other, and the placement spreads the velocity loop along
-  the spine. Neither has been changed yet. Until a top is signed off, the
+  round (listed in `tb/pending`). Every `clk_half` tap of the spine reaches
+  its registers 0.2 to 0.6 ns after every `clk_smp` tap, so the velocity
+  loop's crossing from `step` into `loop_phase` misses, and `dsk_ctrl`'s
+  path from the held due through the count of agreeing tracks to `go` and
+  `start_due_q` (25 cells, 9.8 ns) misses within `clk_half`. Closing it
+  needs a shorter vote path in `dsk_ctrl` and the velocity loop's crossing
+  placed and clocked together, which change the top from synthesis on and
+  have not been tried (`runs/t17.rst`). Until a top is signed off, the
   flat checks, the crossing report, the scan flush, deliverable 2 and the
   hand-off views of the head are not made.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
