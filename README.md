@@ -253,9 +253,9 @@ Head after release 1.1 (section above):
   (crossings -0.453 to +0.489 ns against 0.5 ns).
 - Mutants of the top at commit 1ba1496: 26 of 30 (control 16 of 20), with
   the deskew bench's runs `dropsodd`, `oldmark` and `fadeslip`.
-- CI: `.ci/run` on a clean clone of commit e5a6c5e with an empty HOME
-  passed every part in 15 min 43 s (`make ci`), the mutants of both levels
-  included, beside the runs of the partition and the top.
+- CI: `.ci/run` on a clean clone of commit 32997c9 with an empty HOME
+  passed every part in 8 min 55 s (`make ci`), the mutants of both levels
+  included, beside the top's ECO on one thread.
 
 Open and known weaknesses:
 - The top of the head is not signed off. Its layout (run t17) misses
