@@ -303,9 +303,9 @@ Open and known weaknesses:
   writes each view on sign-off's extraction of its corner, one corner a
   session, where the slow view clocks the partition's registers 0.02 to
   0.07 ns later and the fast view 0.01 to 0.03 ns earlier (run f4,
-  `runs/f4.rst`). Run t16 is built on those views of partition q17, but no
-  top on them has been signed off yet, so the top's slack at either corner
-  on them is not known.
+  `runs/f4.rst`). Runs t16 and t17 are built on those views of partition
+  q17. No top on them has been signed off, and only the slow corner's
+  setup has been read on their extraction (above).
 - The release bars of sign-off (`--release`) count only the locked
   testbench, which catches 24 of 30 mutants at the partition and 25 of 30
   at the top against a bar of 26 in release 1.1, and 21 and 24 of 30 at
