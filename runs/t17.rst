@@ -126,11 +126,22 @@ spine starts with that skew against it::
    TAP clk_half_tap_2: 152 registers, mean clock 4.377 ns, launched -0.689, captured -0.533
    TAP clk_half_tap_3: 153 registers, mean clock 4.285 ns, launched -0.952, captured -0.502
 
+The offset comes from the partition. The tree step pads each spine tap to
+the partition's mean register latency of its clock, which the views of
+q17 give at the slow corner as 1.455 ns for ``clk_smp``, 1.792 ns for
+``clk_half`` and 1.615 ns for ``clk_qtr``. The partition's own padding had
+left ``clk_half`` 0.13 ns after ``clk_smp`` on its estimates (1.890 against
+1.758 ns), where q14's had 1.782 against 1.761 ns::
+
+   [INFO FLW-0945] mean latency at slow, after padding: clk_smp 1.758 clk_half 1.890 clk_qtr 1.725 ns, 3 cells
+
 A later ``clk_smp_tap_0`` would recover its captured paths from its
 launched slack, but ``clk_smp_tap_1`` launches with 0.073 ns and captures
 at -0.952 ns, so its padding cannot mend it, and ``clk_half_tap_1`` and
 ``clk_half_tap_2`` miss on both sides, from ``dsk_ctrl``'s vote paths,
-which no clock move mends. Closing the top needs a shorter vote path in
+which no clock move mends. Closing the top needs the partition's ``clk_half`` padded
+to its ``clk_smp`` latency on the extraction, a shorter vote path in
 ``dsk_ctrl`` (the held due compared a cycle ahead of its use, for example)
-and the velocity loop's crossing placed and clocked together; both change
-the top from synthesis on and were not tried in this run.
+and the velocity loop's crossing placed and clocked together. The first
+changes the partition and the others the top from synthesis on, and none
+was tried in this run.

@@ -261,13 +261,15 @@ Open and known weaknesses:
 - The top of the head is not signed off. Its layout (run t17) misses
   setup at the slow corner by 0.857 ns after the sizing of its second ECO
   round (listed in `tb/pending`). Every `clk_half` tap of the spine reaches
-  its registers 0.2 to 0.6 ns after every `clk_smp` tap, so the velocity
-  loop's crossing from `step` into `loop_phase` misses, and `dsk_ctrl`'s
-  path from the held due through the count of agreeing tracks to `go` and
-  `start_due_q` (25 cells, 9.8 ns) misses within `clk_half`. Closing it
-  needs a shorter vote path in `dsk_ctrl` and the velocity loop's crossing
-  placed and clocked together, which change the top from synthesis on and
-  have not been tried (`runs/t17.rst`). Until a top is signed off, the
+  its registers 0.2 to 0.6 ns after every `clk_smp` tap, because the taps
+  follow the partition's latencies and q17's views give `clk_half` 0.34 ns
+  after `clk_smp` at slow. So the velocity loop's crossing from `step` into
+  `loop_phase` misses, and `dsk_ctrl`'s path from the held due through the
+  count of agreeing tracks to `go` and `start_due_q` (25 cells, 9.8 ns)
+  misses within `clk_half`. Closing it needs the partition's `clk_half`
+  padded to its `clk_smp` latency, a shorter vote path in `dsk_ctrl` and
+  the velocity loop's crossing placed and clocked together, none of which
+  has been tried (`runs/t17.rst`). Until a top is signed off, the
   flat checks, the crossing report, the scan flush, deliverable 2 and the
   hand-off views of the head are not made.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
