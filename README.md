@@ -167,18 +167,18 @@ q17 views and routed it to no violation in 3 h 30 min, and run t17
 Metal3 up in 1 h 39 min. On sign-off's slow extraction both miss setup at
 the velocity loop's crossing from `step` (`clk_half`) into `loop_phase`
 (`clk_smp`): -0.80 ns on t16 and -0.76 ns on t17 before the ECO, and
--0.857 ns after the sizing of t17's second ECO round. The launching `clk_half` tap
-reaches its registers 0.66 ns after the capturing `clk_smp` tap, more than
-the crossing skew target of 0.5 ns, and the ECO's tap padding can give
+-0.857 ns after the sizing of t17's second ECO round. The launching
+`clk_half` tap reaches its registers 0.66 ns after the capturing `clk_smp`
+tap, more than the crossing skew target of 0.5 ns, and the ECO's tap padding can give
 nothing back, because those registers capture with 0.335 ns against its
 floor of 0.3 ns. A second group misses inside `dsk_ctrl` on `clk_half`
-(-0.55 ns on t17's base layout). Run t15, on the RTL before the late
-window with the same tree step, met setup at -0.033 ns after its tree,
-against -0.239 ns for t16, and in t16 the velocity loop's registers are
-spread over 1,750 um of the spine. That cause has not been followed
-further. The top's sign-off, the flat checks, the crossing report, the scan flush, deliverable 2 and the
-hand-off views were not made on a final layout of the head, so the deskew
-mend and the restored checks are not closed.
+(-0.55 ns on t17's base layout). The spine's taps are padded to the
+partition's latencies, and q17's slow view gives `clk_half` 0.34 ns after
+`clk_smp` (its root padding left 0.13 ns on placement estimates, where
+q14's left 0.02 ns). The top's
+sign-off, the flat checks, the crossing report, the scan flush,
+deliverable 2 and the hand-off views were not made on a final layout of
+the head, so the deskew mend and the restored checks are not closed.
 
 ## Targets and results
 
