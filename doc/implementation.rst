@@ -694,7 +694,12 @@ and none of the layers above. A reserve takes whole tracks off each 7.2 um
 edge, and the nets of the deskew control's vote between the north and south
 partitions need more than 28 upright tracks an edge in the spine. The
 reserves give 29 (11 of Metal2, 15 of Metal4 and 3 of TopMetal1), with
-which run t16 routed globally with no overflow. Before global routing, a diode is also
+which run t16 routed globally with no overflow. Clock nets are routed from
+Metal3 up. On Metal2 the ``clk_smp`` trunk's last net, with its double
+width and spacing, ran 200 um over the spine's logic, whose cells reach
+their pins on Metal2, and detailed routing spent 75 minutes on one thread
+around it (run t16; 1 h 39 min for the whole route stage in run t17
+against 3 h 30 min). Before global routing, a diode is also
 placed beside every gate more than 400 um from its driver, the farthest
 first and within the fanout limit of 8, because the long nets of the spine
 reach their far gates on the upper layers and failed the antenna check only
@@ -712,7 +717,13 @@ new and resized cells move in legalization, removes the wires of every net
 whose pins changed or moved and of the non-default-rule trunk nets, and
 routes those nets again with an incremental global route and the detailed
 router. Without the trunk nets in that list, the router had left five of
-them open at their drivers with no violation reported.
+them open at their drivers with no violation reported. The incremental
+route keeps the clocks off Metal2 and the flow's reserves. The routed nets
+around the touched ones hold more of the spine's tracks than their guides
+did, so it ends with congestion, which the detailed router clears (run
+t17). The antenna repair's own route marks the guides that stay over
+capacity as congested, and the detailed router refuses a database with
+such a mark, so the marks are cleared before each detailed route.
 
 The first round loads the slow corner. Its ``repair_design`` reads the
 global-route estimate with capacitance and slew margins of 40 %, and its
