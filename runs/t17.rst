@@ -135,6 +135,15 @@ left ``clk_half`` 0.13 ns after ``clk_smp`` on its estimates (1.890 against
 
    [INFO FLW-0945] mean latency at slow, after padding: clk_smp 1.758 clk_half 1.890 clk_qtr 1.725 ns, 3 cells
 
+A probe in OpenROAD on q17's final database with sign-off's slow
+extraction and the partition's flow constraints (port drivers included,
+so its means differ from the views') read mean register latencies of
+1.659, 1.847 and 1.714 ns for ``clk_smp``, ``clk_half`` and ``clk_qtr``.
+The root pad of ``clk_half`` is one ``sg13g2_buf_2``, so it cannot be made
+faster. One ``sg13g2_dlygate4sd1_1`` added ahead of the ``clk_smp`` root
+took ``clk_smp`` to 1.845 ns, within 2 ps of ``clk_half``, with the two new
+nets left unextracted.
+
 A later ``clk_smp_tap_0`` would recover its captured paths from its
 launched slack, but ``clk_smp_tap_1`` launches with 0.073 ns and captures
 at -0.952 ns, so its padding cannot mend it, and ``clk_half_tap_1`` and
