@@ -13,13 +13,14 @@ top's global route: clock nets are routed from Metal3 up (commit
 width and spacing, ran 200 um down Metal2 over the spine's logic, and the
 detailed router spent 1 h 15 min on one thread in its first round on the
 tiles around the guides of the failing nets. The run used twelve flow
-jobs. Its detailed route ran beside the end of t16's, at a lower priority
-from 15:05 UTC.
+jobs, in a clean checkout of commit cf0f078 with the route-stage hook of
+commit 4bde780. Its detailed route ran beside the end of t16's, at a lower
+priority from 15:05 UTC.
 
 Global route
 ------------
 
-The route stage restarted from t16's ``4_cts.odb`` at 13:50 UTC. The trunk
+The route stage started from t16's ``4_cts.odb`` at 13:50 UTC. The trunk
 net now runs on Metal4, with Metal1 to Metal3 only at its pins::
 
    1512000 1281600 1519200 1411200 Metal4
@@ -34,8 +35,10 @@ clocks leave::
    Metal4     41.51 %   40.84 %
    Total      28.60 %   28.63 %
 
-The stage's setup repair ended at -0.82 ns on the estimate (t16: -0.79 ns),
-at the velocity loop's ``loop_phase`` registers, as in t16.
+The stage's setup repair ended at -0.718 ns on the estimate, at the
+velocity loop's ``loop_phase[31]`` register (t16: -0.666 ns at the same
+register), and the stage's report with both corners loaded gave -0.82 ns
+(t16: -0.79 ns).
 
 Detailed route
 --------------
