@@ -99,6 +99,11 @@ the launching tap's registers capture with too little slack to spare::
    [INFO FLW-0963] clk_half_tap_2_buffer: 152 registers, launched setup -0.595 ns, captured 0.340 ns
    [INFO FLW-0965] 0 tap padding cells swapped
 
+The sizing round's antenna re-route (one net) spent 35 min on one thread
+in a guides-tiles round and ended with no violation. Round 3 (fast, on the
+extraction) repaired hold from -1.08 to +0.050 ns with 16 buffers and
+routed to no violation. The ECO ended at 17:41 UTC.
+
 The paths that miss are the velocity loop's crossings from ``step`` on
 ``clk_half`` into ``loop_phase`` on ``clk_smp``, as in t16. On the base
 layout's extraction the launching tap ``clk_half_tap_3`` reaches its
@@ -151,9 +156,60 @@ A later ``clk_smp_tap_0`` would recover its captured paths from its
 launched slack, but ``clk_smp_tap_1`` launches with 0.073 ns and captures
 at -0.952 ns, so its padding cannot mend it, and ``clk_half_tap_1`` and
 ``clk_half_tap_2`` miss on both sides, from ``dsk_ctrl``'s vote paths,
-which no clock move mends. Closing the top needs the partition's ``clk_half`` padded
-to its ``clk_smp`` latency on the extraction, a shorter vote path in
-``dsk_ctrl`` (the held due compared a cycle ahead of its use, for example)
-and the velocity loop's crossing placed and clocked together. The first
-changes the partition and the others the top from synthesis on, and none
-was tried in this run.
+which no clock move mends. The sizing round mended those (below). Closing the top needs the partition's ``clk_half`` padded
+to its ``clk_smp`` latency on the extraction and the velocity loop's
+crossing placed and clocked together. The first changes the partition's
+views and the second the top's placement, and neither was tried in this
+run.
+
+Own checks on the final layout
+------------------------------
+
+The own checks ran on the ECO's final layout, with sign-off's extraction
+of each corner and netlists that keep the antenna diodes. Every loaded
+driver was fully annotated in each session (0 against the limit of 50).
+``channels``, ``xcheck`` and ``scan-sim`` pass. ``flat-timing``,
+``flat-clocks`` and ``crossing-report`` fail:
+
+============ ====== ======================================== =========================================================
+Check        Corner Worst                                    Endpoint or group
+============ ====== ======================================== =========================================================
+flat setup   slow   -0.828 ns (``func``)                     ``u_vloop.loop_phase[31]``, ``clk_half`` to ``clk_smp``
+flat setup   slow   -0.027 ns (``func``)                     ``u_clk_ctrl.u_sync_div.data_sync_q1``, ``clk_smp``
+flat hold    slow   -0.176 ns (``func``), -0.046 (``shift``) ``u_quad3`` ``mark_pos[2]`` scan input, ``clk_smp`` to ``clk_half``
+flat hold    fast   -0.061 ns (``func``), -0.010 (``shift``) ``u_quad3`` ``mark_pos[0]``, ``clk_smp`` to ``clk_half``
+domain skew  slow   0.649 ns ``func``, 0.650 ns ``shift``    ``clk_smp``, against 0.6 ns
+crossings    slow   -0.148 to 0.673 ns, -0.637 to 0.147 ns   ``clk_smp`` to ``clk_half`` and back, against 0.5 ns
+============ ====== ======================================== =========================================================
+
+After the ECO's sizing, ``dsk_ctrl``'s vote path on ``clk_half`` holds
+(+0.140 ns at ``start_due_q[4]``), so the setup miss is the velocity loop's
+crossing alone, which the tap skew and the partition's late ``clk_half``
+explain. The hold misses are hops from ``clk_smp`` into ``clk_half``
+inside the partitions, where ``clk_half`` arrives late for the same reason.
+The crossing report therefore fails as well, and the committed crossing
+report document is not replaced.
+
+Sign-off
+--------
+
+``signoff run signoff/mtr_top.toml`` on the final layout, in the run's
+checkout, started at 17:41 UTC. Its LVS stopped with an error there,
+because that checkout held no sign-off of the partition, and passed (10 of
+10) in a run of its own once the partition's sign-off report of q17 had
+been copied in. The checks that fail::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.82786 ns (at least 0), u_vloop.step[1]$_DFF_PN0_/Q
+              to u_vloop.loop_phase[31]$_DFF_PN0_/D; 13 of 5769 endpoints miss, by 5.78 ns in all
+   FAIL  electrical   15 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fanout7995/X 333 fF (at most 300),
+              u_regs.reg_rdata[5]$_DFFE_PN0P_/Q 305 fF (at most 300)
+   FAIL  clocks       17 of 19 items passed
+         fail slew/func/typ_1p20V_25C: 171.72 ps (at most 150), u_rst_ctrl.u_sync_rst.rst_sync_q1$_DFF_PN0_/CLK
+
+Hold passes at the top, where the partitions are timed by their views, and
+so do the bench, gate-level simulation, coverage, mutants, equivalence,
+crossings, routing, antennas, the grid, IR drop and power. The flat checks
+above find the hold misses inside the partitions.
+

@@ -164,21 +164,25 @@ of 30 and control 18 of 20, utilization 51.63 %.
 The head has no signed-off top. Run t16 (`runs/t16.rst`) built it on the
 q17 views and routed it to no violation in 3 h 30 min, and run t17
 (`runs/t17.rst`) routed the same tree database again with the clocks from
-Metal3 up in 1 h 39 min. On sign-off's slow extraction both miss setup at
-the velocity loop's crossing from `step` (`clk_half`) into `loop_phase`
-(`clk_smp`): -0.80 ns on t16 and -0.76 ns on t17 before the ECO, and
--0.857 ns after the sizing of t17's second ECO round. The launching
-`clk_half` tap reaches its registers 0.66 ns after the capturing `clk_smp`
-tap, more than the crossing skew target of 0.5 ns, and the ECO's tap padding can give
-nothing back, because those registers capture with 0.335 ns against its
-floor of 0.3 ns. A second group misses inside `dsk_ctrl` on `clk_half`
-(-0.55 ns on t17's base layout). The spine's taps are padded to the
-partition's latencies, and q17's slow view gives `clk_half` 0.34 ns after
-`clk_smp` (its root padding left 0.13 ns on placement estimates, where
-q14's left 0.02 ns). The top's
-sign-off, the flat checks, the crossing report, the scan flush,
-deliverable 2 and the hand-off views were not made on a final layout of
-the head, so the deskew mend and the restored checks are not closed.
+Metal3 up in 1 h 39 min and passed through the three ECO rounds. On its
+final layout the flat checks, with the antenna diodes kept and every
+loaded driver fully annotated, miss setup by 0.828 ns at slow on the
+velocity loop's crossing from `step` (`clk_half`) into `loop_phase`
+(`clk_smp`), hold by 0.176 ns at slow and 0.061 ns at fast on scan and
+data hops from `clk_smp` into `clk_half` inside the partitions, the
+`clk_smp` domain skew by 0.049 ns and the crossing skew by 0.173 ns, so
+the crossing report fails too. Every `clk_half` tap of the spine reaches
+its registers 0.2 to 0.6 ns after every `clk_smp` tap, because the taps
+follow the partition's latencies, and q17's slow view gives `clk_half`
+0.34 ns after `clk_smp` (its root padding left 0.13 ns on placement
+estimates, where q14's left 0.02 ns). The scan flush, deliverable 2 in
+Verilator and in four-state Icarus, `channels`, `xcheck`, the hand-off
+views with their read-back and the interface check pass on that layout.
+Its sign-off fails on setup (-0.828 ns, the same crossing), on three pins
+over 300 fF and on one clock pin's slew at typical (171.7 ps against
+150 ps), and passes hold, LVS, the bench, mutants, equivalence, crossings,
+antennas, the grid, IR drop and power (`runs/t17.rst`). The deskew mend
+and the restored checks are therefore not closed.
 
 ## Targets and results
 
@@ -258,20 +262,18 @@ Head after release 1.1 (section above):
   included, beside the top's ECO on one thread.
 
 Open and known weaknesses:
-- The top of the head is not signed off. Its layout (run t17) misses
-  setup at the slow corner by 0.857 ns after the sizing of its second ECO
-  round (listed in `tb/pending`). Every `clk_half` tap of the spine reaches
-  its registers 0.2 to 0.6 ns after every `clk_smp` tap, because the taps
-  follow the partition's latencies and q17's views give `clk_half` 0.34 ns
-  after `clk_smp` at slow. So the velocity loop's crossing from `step` into
-  `loop_phase` misses, and `dsk_ctrl`'s path from the held due through the
-  count of agreeing tracks to `go` and `start_due_q` (25 cells, 9.8 ns)
-  misses within `clk_half`. Closing it needs the partition's `clk_half`
-  padded to its `clk_smp` latency, a shorter vote path in `dsk_ctrl` and
-  the velocity loop's crossing placed and clocked together, none of which
-  has been tried (`runs/t17.rst`). Until a top is signed off, the
-  flat checks, the crossing report, the scan flush, deliverable 2 and the
-  hand-off views of the head are not made.
+- The top of the head is not signed off. On its layout (run t17) the
+  velocity loop's crossing from `clk_half` into `clk_smp` misses setup
+  by 0.828 ns at slow, hops from `clk_smp` into `clk_half` inside the
+  partitions miss hold by up to 0.176 ns, and the flat clock skews exceed
+  their targets (0.649 ns in `clk_smp`, crossings -0.637 to 0.673 ns),
+  listed in `tb/pending`. The partition's `clk_half` arrives 0.34 ns after
+  its `clk_smp` at slow, and the spine's taps follow it. A probe on q17's
+  extraction brought the two within 2 ps with one `sg13g2_dlygate4sd1_1`
+  ahead of the `clk_smp` root. That and a velocity loop placed together
+  have not been tried (`runs/t17.rst`). Until a top is signed off, the
+  crossing report document stays that of run t11, and deliverable 2 and
+  the hand-off views of the head stand on a layout that fails sign-off.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
   only with a backlog of 38 to 41 words on their port. A change of the
   read or start latency needs that backlog set again (Samburu-MTR
