@@ -165,6 +165,13 @@ run.
 Own checks on the final layout
 ------------------------------
 
+The picture shows the final layout, made from the ECO's database and the
+partition of q17 by ``scripts/layout_picture.py`` with the settings of
+``make picture``.
+
+.. image:: t17_layout.png
+   :alt: Final mtr_top of run t17 with its four partitions, spine and clock trunks
+
 The own checks ran on the ECO's final layout, with sign-off's extraction
 of each corner and netlists that keep the antenna diodes. Every loaded
 driver was fully annotated in each session (0 against the limit of 50).
