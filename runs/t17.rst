@@ -218,5 +218,8 @@ been copied in. The checks that fail::
 Hold passes at the top, where the partitions are timed by their views, and
 so do the bench, gate-level simulation, coverage, mutants, equivalence,
 crossings, routing, antennas, the grid, IR drop and power. The flat checks
-above find the hold misses inside the partitions.
+above find the hold misses inside the partitions. The DRC decks were still
+running at 18:55 UTC, 74 minutes in, when this record was written, so the
+layout's DRC is not judged and the run has no verdict line. The figures
+were not recorded (no ``--record``).
 

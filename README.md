@@ -181,7 +181,8 @@ views with their read-back and the interface check pass on that layout.
 Its sign-off fails on setup (-0.828 ns, the same crossing), on three pins
 over 300 fF and on one clock pin's slew at typical (171.7 ps against
 150 ps), and passes hold, LVS, the bench, mutants, equivalence, crossings,
-antennas, the grid, IR drop and power (`runs/t17.rst`). The deskew mend
+antennas, the grid, IR drop and power. Its DRC had not ended when these
+lines were written (`runs/t17.rst`). The deskew mend
 and the restored checks are therefore not closed.
 
 ## Targets and results
