@@ -258,9 +258,9 @@ Head after release 1.1 (section above):
   (crossings -0.453 to +0.489 ns against 0.5 ns).
 - Mutants of the top at commit 1ba1496: 26 of 30 (control 16 of 20), with
   the deskew bench's runs `dropsodd`, `oldmark` and `fadeslip`.
-- CI: `.ci/run` on a clean clone of commit 32997c9 with an empty HOME
-  passed every part in 8 min 55 s (`make ci`), the mutants of both levels
-  included, beside the top's ECO on one thread.
+- CI: `.ci/run` on a clean clone of commit 720b780 with an empty HOME
+  passed every part in 10 min 34 s (`make ci`), the mutants of both levels
+  included, beside the DRC decks of the top's sign-off.
 
 Open and known weaknesses:
 - The top of the head is not signed off. On its layout (run t17) the
