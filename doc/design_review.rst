@@ -342,7 +342,9 @@ review worked skews up to 240 samples either way, BLK_LEN from 512, rates
 0.90 to 1.00, missed, late and false marks on one and two tracks, dropout,
 track enables, stalls on some and all ports, and the arithmetic of every
 window and tolerance of the rules against the block periods. The
-findings, those that led to the change among them, are below.
+findings, those that led to the change among them, are below. DK-11 and
+DK-12 were found later at the same ports, with input that the documents
+allow, and were not part of that review.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +397,8 @@ findings, those that led to the change among them, are below.
        NOMARK is raised at every later start.
      - serious
      - The check of marks after a missed start is open only in the late
-       window, which closes 243 cycles after the round's held due was set,
-       however long the round waited.
+       window, which closes 241 cycles after the partition took the mark
+       that set the round's held due, however long the round waited.
      - deskew unit cases period1024, period1024b
    * - DK-6
      - Two candidates in the vote miss the majority when the first two
@@ -412,20 +414,26 @@ findings, those that led to the change among them, are below.
      - serious
      - The wait ends BLK_LEN / 2 - 192 cycles, at most 240, after the
        round's first aligned mark, and a track not waited for takes the
-       start in the late window. Every round, the first included, closes
-       242 cycles after its held due was set or it opened. A track that is
+       start in the late window. A round without an aligned mark reaches
+       the partitions at its time-out 241 cycles after its first mark was
+       taken there, and every late window ends then (DK-11). A track that is
        not aligned, misses its mark and lies more than BLK_LEN - 388 samples
        before the round's first mark cannot be told from a late track, and
        this is stated in section 7 of the specification.
-     - deskew unit cases silentup, earlynext, latejoin; the stated case open
+     - deskew unit cases silentup, earlynext, latejoin, and blockoff for the
+       stated case
    * - DK-8
      - A false mark on a track that is not aligned leaves it far ahead of
        its writes, and the reads wait long enough for healthy tracks to
        overflow.
      - serious
-     - The ahead state is limited to 240 symbols; a move further ahead
-       overflows that track alone.
-     - deskew unit case firstlate (the state itself)
+     - The ahead state was limited to 240 symbols, and a move further
+       ahead overflowed that track alone. It now covers 512 symbols, the
+       lead of a true mark 480 samples late (DK-12), so a false mark on a
+       track that is not aligned, up to 480 samples after the others, can
+       again hold the reads until the earliest tracks overflow. This
+       follows from the rules and has no directed case.
+     - deskew unit case firstlate (the state itself); the stated case open
    * - DK-9
      - A stall on every port at rate 1.00 with a start while words are
        still owed leaves the realigned tracks with that backlog for good.
@@ -438,6 +446,33 @@ findings, those that led to the change among them, are below.
        track that is not aligned can start so late that the late window
        covers another track's next mark.
      - minor
-     - The late window closes 243 cycles after the held due was set,
-       whatever the wait for a silent track.
+     - The late window closes 241 cycles after the mark that set the held
+       due was taken, whatever the wait for a silent track.
      - deskew unit case period1024b
+   * - DK-11
+     - The time-out and the late window were counted from the spine's view
+       of the round, and a track's missed flag outlasted the window by a
+       cycle, so marks were joined up to about 249 cycles after the round's
+       first mark. At BLK_LEN 512 a track 109 to 124 samples before the
+       others, without its first mark or enabled after it, took the next
+       block's mark and carried the data of the block after the others'
+       for good.
+     - serious
+     - A round without an aligned mark times out 235 cycles after it
+       opened, and every late window ends 233 cycles after the held due
+       was set or 235 after the opening, so that neither admits a mark
+       later than 241 cycles after the first was taken. A missed flag
+       admits a mark only while the window is open. A round with an
+       aligned mark still times out 242 cycles after its held due, for an
+       aligned track's late mark below the top rate.
+     - deskew unit cases nextnear, nextedge, windownear, windowedge, and
+       roundfar and windowfar for the lower bound
+   * - DK-12
+     - A track that is not aligned and lies more than 240 samples after
+       every aligned track was moved more than 240 symbols ahead of its
+       writes and overflowed at every start that it took. At BLK_LEN 1024
+       a track 283 samples late gave zero lanes for good.
+     - serious
+     - A fresh mark that leaves a fill of 512 and above marks the track as
+       ahead, which covers a track 480 samples after the latest aligned one.
+     - deskew unit cases farlate, farjoin

@@ -73,8 +73,9 @@ valid and ready are high. Valid, once high, stays high with the same data
 until the word is transferred. While valid is low, the data holds its last
 word, or zero after a reset. Every track starts its output at the same
 symbol, and the four valid bits follow one common cadence, so the 16 streams
-are aligned in content always, and in time while the four ready inputs are
-equal. Every ``clk_half`` cycle of ready low at a partition leaves that
+are aligned in content always, except in the one case that Samburu-MTR
+Deskew and Partition Logic, section 7, gives as a limit, and in time while
+the four ready inputs are equal. Every ``clk_half`` cycle of ready low at a partition leaves that
 partition one word behind for good. At a symbol rate equal to the sample
 rate and a skew of 240 samples either way, the receiver may hold a ready
 input low for at most 9 ``clk_half`` cycles in all before the fullest track
@@ -273,8 +274,8 @@ Case                                    Outcome
 ======================================= ====================================================================
 mark in the cycle of a start            on a track found at that start, the found flag stays set, and the mark is used at the next start
 every track in dropout                  every track is waited for as if none were in dropout, and a start is made only at a due that at least one aligned found track has
-mark in or after a start without it     while the marks of that start's block can still come (the late window), an aligned track whose mark lies at that start's position stays as it is and sets no found flag, a track that is not aligned takes that start with the mark at once, and any other mark is used at the next start, except one checked in the cycle of a later start, which is dropped
-mark of a track while it is idle        the track is realigned at the next start with its mark, or at once if the mark comes in the late window, once the backlog of its partition leaves room (Deskew and Partition Logic, section 6)
+mark in or after a start without it     while the marks of that start's block can still come (the late window, Deskew and Partition Logic, section 4.2), an aligned track whose mark lies at that start's position stays as it is and sets no found flag, a track that is not aligned takes that start with the mark at once, and any other mark is used at the next start, except one checked in the cycle of a later start, which is dropped
+mark of a track while it is idle        the track is realigned at the next start with its mark, or at once if the mark comes in the late window, once the backlog of its partition leaves room (Deskew and Partition Logic, section 6). A track left up to 512 symbols ahead of its writes holds the reads until its data is written and does not overflow
 overflow in the cycle of a start        the track becomes idle, and the start does not move it
 start without this track's mark         an aligned track keeps its read position, and NOMARK is set
 mark of another block, or a false mark  the start is set by the due that most aligned tracks share, the track keeps its read position, and NOMARK is set

@@ -93,10 +93,12 @@ replaces the earlier one.
 A track can find the mark of a block after that block's start, for example
 when it was in dropout and so not waited for. The spine holds the late
 window ``dsk_window`` open from each start until every mark of its block has
-come (section 4.2). A mark found while the window is open, by a track that
-missed the start (enabled and not taking it) or by a track that is not
-aligned, belongs to the block of the last start and is checked one cycle
-after it is taken. At a block period of 1024 symbols the next block's mark,
+come (section 4.2). A mark found in the cycle of a start by a track that
+does not take it, or found while the window is open by a track that missed
+the start (enabled and not taking it) or by a track that is not aligned,
+belongs to the block of the last start and is checked one cycle after it
+is taken. A mark found after the window has closed is a found mark for the
+next round. At a block period of 1024 symbols the next block's mark,
 which is due at the same position, always comes after the window has
 closed.
 
@@ -154,11 +156,14 @@ leave for a few cycles. It is no overflow, and reads wait for data.
 A track that is aligned later than the others, with a mark less than 128
 symbols old (or up to 16 ahead of ``Wh``), can be left further ahead of its
 write count, when it lies more than 64 symbols after the latest aligned
-track. A fill of 784 and above right after such a move, which is a read
-position up to 240 symbols ahead, marks the track as ahead. An ahead track never overflows
-and holds the reads, like a fill of 960 and above, until its writes reach the
-read position. Every other track then gains the same number of symbols of
-fill, which the skew of 240 samples either way leaves room for. An older mark
+track. Within the skew of 240 samples either way it can lie up to 480
+samples after that track, when the aligned tracks lie close together. A
+fill of 512 and above right after such a move, which is a read position up
+to 512 symbols ahead, marks the track as ahead. An ahead track never
+overflows and holds the reads, like a fill of 960 and above, until its
+writes reach the read position. Every other track then gains the same
+number of symbols of fill, so the fullest track holds about as many symbols
+as it lies before the moved track, at most 480 within the skew. An older mark
 with such a fill lies behind, and the track overflows.
 
 A running track is read only with a fill from 2 to 508. The write at the next
@@ -413,11 +418,26 @@ late track's mark after the start is taken in the late window below.
 Marks of one block come within 480 samples of each other, which is 240
 ``clk_half`` cycles. The round closes when every expected track is settled,
 or 242 cycles after the held due was last set, or, while no aligned track is
-found, 242 cycles after the round opened. A mark of the next block, which
-comes at least ``BLK_LEN + 96`` samples after the same track's mark, then
-stays out of a round that waits for a missing first mark, unless that track
-lies more than ``BLK_LEN - 388`` samples before the first mark of the
-round. At the close, a round with an aligned mark starts at the round's due
+found, 235 cycles after the round opened. A partition takes the round's
+first mark three cycles before the round opens in the spine and five cycles
+before that mark is held, and a start reaches the partitions six cycles
+after the close. A start at the time-out of a round without an aligned mark
+therefore arrives 241 cycles after its first mark was taken, so a mark 480
+samples after that one is taken before the start and a later mark is not.
+The late window below ends in the same cycle. A mark of the next block,
+which comes at least ``BLK_LEN + 96`` samples after the same track's mark,
+then stays out of a round that waits for a missing first mark, unless that
+track lies more than ``BLK_LEN - 388`` samples before the first mark of the
+round.
+
+A round with an aligned mark waits longer for an aligned track, whose mark
+of another block is told apart by its due, and which is settled once its
+writes have passed the held due. The longer limit serves a skew of 240
+symbols either way below the top rate, where the marks of one block come
+up to 480 symbols, or 480 / rate samples, apart. A track that is not
+aligned is not waited for beyond ``BLK_LEN / 2 - 192`` cycles, so its next
+block's mark can only reach a round that closes late when the tracks lie
+further apart than that skew. At the close, a round with an aligned mark starts at the round's due
 ``P``, the held due, when at least one aligned found track agrees with it
 and these tracks are at least half the number of enabled, aligned tracks not
 in dropout. The
@@ -432,9 +452,13 @@ never sets a start for the other tracks. After a start, found flags are
 ignored for five cycles, until the partitions' cleared flags have come back.
 
 The late window ``dsk_window`` opens at the partitions in the cycle in which
-a start arrives, and it closes when the round's age used for the close
-above would have reached 243. A mark found after that belongs to the next
-block.
+a start arrives. Its last cycle at the partitions is 241 cycles after the
+round's first mark, or the mark that set the held due last, was taken, so
+it closes when the round's age would have passed 235 in a round without an
+aligned mark and 233 in a round with one. After a start at the time-out of
+a round without an aligned mark it is open in the cycle of the start alone,
+and after a start later than its last cycle it does not open. A mark found
+after that belongs to the next block.
 
 4.3 Cadence
 -----------
@@ -545,7 +569,7 @@ each one are listed with it.
 =============================================== ============================================================================
 Case                                            Rule and directed cases
 =============================================== ============================================================================
-a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A locked track is no longer waited for once its writes have passed the round's due, so its next mark cannot join the round. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark, which waits for it without lock, or, if its mark comes after that start, in the late window (section 1.2). A mark found after the start at that start's position sets no found flag, and at a block period of 1024 symbols the next block's mark comes after the late window. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump), the earliest track's mark among them; the first mark of one track missing (NOMARK set, that track aligned from its next mark on); a track in dropout across its mark, whose mark is found after the start (no start moves a track); a missed mark at a period of 1024 symbols (NOMARK for that block alone).
+a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A locked track is no longer waited for once its writes have passed the round's due, so its next mark cannot join the round. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark, which waits for it without lock, or, if its mark comes after that start, in the late window (section 1.2). A mark found after the start at that start's position sets no found flag, and at a block period of 1024 symbols the next block's mark comes after the late window. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump), the earliest track's mark among them; the first mark of one track missing (NOMARK set, that track aligned from its next mark on); a track in dropout across its mark, whose mark is found after the start (no start moves a track); a missed mark at a period of 1024 symbols (NOMARK for that block alone); the first mark of the earliest track missing 109 and 124 samples before the next track, and a track enabled after its mark 112 and 124 samples before the others (its next mark stays out of the round and the late window, NOMARK at that start alone); the first mark missing on a track 273 and 283 samples after the others (it takes the next start, or joins in the late window, ahead of its writes, and never overflows).
 a false mark or a mark of another block         The start position is the due that most aligned tracks share, and no start is made while fewer than half of them agree, so one track's mark never moves another track. The track keeps its base and raises ``sts_nomark``. Cases: a false mark 171 symbols into the data of a block whose mark was missed, and one 200 symbols before its end (no other track moved, NOMARK for that track alone).
 every track must finish a block                 ``blk_done[k]`` toggles once per block end of track ``k``. Cases: a toggle per block on every enabled track; no toggle on a track without blocks; two block ends of one track in consecutive ``clk_qtr`` windows give two toggles.
 backlog from a stall on the detector ports      Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark once the backlog has drained below the top rate, section 6); a stall of 320 cycles on every port at a symbol rate of 0.9 (overflow on every track, then the drain and realignment for good at the next start, equal word counts on every port).
@@ -555,11 +579,11 @@ odd and even mark differences                   The base is kept in symbols. Cas
 One limit remains, because a mark carries no block number and a track that
 is not aligned has no due of its own to compare. When such a track misses
 its mark and lies more than ``BLK_LEN - 388`` samples before the first mark
-of the round, its next mark comes inside the round or its late window and is
-taken as the mark of this block (section 4.2). Within the skew of 480
+of the round, its next mark can come inside the round or its late window and
+is then taken as the mark of this block (section 4.2). Within the skew of 480
 samples this needs a ``BLK_LEN`` below 868. The track is then aligned one
 block off, its later marks are due where the others' are, and no later start
-finds it off or raises ``sts_nomark`` for it. A track that lies that much
+finds it off or raises ``sts_nomark`` for it (unit case blockoff). A track that lies that much
 later than the others gives the same mark times, so no rule on mark times
 alone can tell the two apart. An aligned track, whose due is compared with
 the others', is never affected.
@@ -619,6 +643,15 @@ earlynext   rate 1.0, ``BLK_LEN`` 512, the earliest track 100 samples before the
 latejoin    rate 1.0, ``BLK_LEN`` 512, the latest track at 456 samples without its first mark, its block-1 mark after the block-1 start, taken in the late window, NOMARK on it at most at the first two starts, no other track raising it
 dropjoin    rate 1.0, ``BLK_LEN`` 512, one track in dropout throughout 116 samples after the others and one enabled during block 1 80 samples after them, both aligned in the late window, no other track raising NOMARK, no overflow
 period1024b rate 1.0, ``BLK_LEN`` 928, a track enabled without any mark so that every round waits the longest for it, and the earliest track without its block-3 mark, NOMARK on that track at the block-3 start alone
+nextnear    rate 1.0, ``BLK_LEN`` 512, the earliest track 109 samples before the next and without its first mark, its block-1 mark 499 samples after the round's first mark kept out of the first round and its late window, NOMARK on it alone at the first start, that track aligned from the block-1 start on
+nextedge    as nextnear, 124 samples before the next track, its block-1 mark 484 samples after the round's first mark
+windownear  rate 1.0, ``BLK_LEN`` 512, the earliest track 112 samples before the others and disabled until just after its block-2 mark, positioned at the block-2 start, its block-3 mark 496 samples after that round's first mark kept out of the late window, NOMARK on it at the block-2 start alone, aligned from the block-3 start on
+windowedge  as windownear, 124 samples before the others, its block-3 mark 484 samples after the round's first mark
+farlate     rate 1.0, ``BLK_LEN`` 1024, a track 283 samples after the latest other and without its first mark, taking the block-1 start about 275 symbols ahead of its writes, no overflow, NOMARK on it at the first start alone
+farjoin     rate 1.0, ``BLK_LEN`` 512, a track 273 samples after the latest other and without its first mark, joining in the late window of the block-1 start about 265 symbols ahead of its writes, no overflow, NOMARK on it at most at the first two starts
+blockoff    rate 1.0, ``BLK_LEN`` 512, the earliest track 150 samples before the others and without its first mark, its block-1 mark taken in the first round (the limit of section 7), that track aligned one block off, no NOMARK, no overflow
+roundfar    rate 1.0, ``BLK_LEN`` 1024, tracks at 0 and 480 samples and a third without its first mark, so that the first round runs to its time-out and the mark 480 samples after its first is taken with the start, NOMARK on the third track alone
+windowfar   rate 1.0, ``BLK_LEN`` 512, tracks at 0 and 480 samples, the latter without its first mark and so joining the block-1 start in the late window with its mark 480 samples after that round's first, NOMARK on it at most at the first two starts
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a
@@ -639,6 +672,18 @@ track 5 at every later start, with the late marks of tracks that are not
 aligned dropped the case silentup never aligns two of its four tracks, and
 with the first aligned due of partition 0 as the only candidate the cases
 twofalse and twoslips make no start for a block.
+
+The cases nextnear, nextedge, windownear and windowedge fail on the
+design whose round and late window ended 242 cycles after the round opened
+in the spine or its held due was set: the early track takes a start with
+its next block's mark and carries the data of the block after the others'
+for good. With those limits lowered to 235 and 233 alone, nextedge and
+windowedge still fail, because a track that missed the start took marks
+one cycle after the late window had closed. farlate and farjoin fail on the design that marked a
+track as ahead only up to 240 symbols, because the late track overflows at
+every start that it takes. roundfar and windowfar hold the limits from
+below: 234 cycles in place of 235 fail roundfar, and a late window that
+closes at 231 in place of 233 fails windowfar.
 
 The six cases from alldrop on fail on the design without the late window
 and the rules of section 4.2 that go with it. There alldrop makes two or

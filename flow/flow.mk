@@ -190,8 +190,8 @@ QUAD_VIEWS = $(MTR_ROOT)/flow/scripts/mtr_quad_views.tcl
 quad-views: quad-eco
 	$(MAKE) --no-print-directory -f $(MTR_ROOT)/flow/flow.mk quad-view-files
 
-# Hold ECO on the routed partition at the fast corner, on sign-off's
-# extraction. The eco variant's final database, netlist, DEF, SPEF and GDS
+# Clock root balance at the slow corner and hold ECO on the routed
+# partition, on sign-off's extraction. The eco variant's final database, netlist, DEF, SPEF and GDS
 # replace those of the base, which every later step reads, and the stamp
 # holds the content of that result, so a new layout from the flow runs the
 # ECO again and the ECO's own result does not. The constraints do not

@@ -11,14 +11,16 @@ edge methods compute the next registers from them."""
 FILL_LIMIT = 508
 BEHIND = 960
 DUE_LEAD = 16
-ROUND_LIMIT = 242
+ROUND_LIMIT = 235
+ALIGNED_LIMIT = 242
+WINDOW_LIMIT = 233
 HOLDOFF = 5
 OWED_MAX = 0x1FF
 MEMBER_TOL = 8
 PASSED_TOL = 16
 AGE_LIMIT = 480
 FRESH_AGE = 128
-AHEAD_MAX = 240
+AHEAD_MAX = 512
 
 
 def wrap10(value):
@@ -151,7 +153,7 @@ class Fifo:
         # a mark after a missed start, checked against that start a cycle later
         c["capture"] = capture = int(self.mark_toggle != self.mark_seen)
         # a track that is not aligned joins the start of the window's block
-        c["late_capture"] = int(capture and (self.missed or (start and not take)
+        c["late_capture"] = int(capture and ((self.missed and window) or (start and not take)
                                              or (not self.aligned and window and not start)))
         c["confirmed"] = int(self.run and self.aligned and due_mark == reference)
         c["late_start"] = int(start and self.late_mark and (c["confirmed"] or not self.aligned))
@@ -503,10 +505,14 @@ class Ctrl:
                 settled.append(int(self.vote_valid and PASSED_TOL < offset < 512))
         all_found = all(settled[t] or not expected[t] for t in range(16))
         round_open = any(found) and self.holdoff == 0
-        # a round closes ROUND_LIMIT cycles after the held due was set, or
-        # after it opened while no aligned track is found
+        # a round closes ALIGNED_LIMIT cycles after the held due was set, or
+        # ROUND_LIMIT cycles after it opened while no aligned track is found;
+        # every late window ends WINDOW_LIMIT or ROUND_LIMIT cycles after
+        # those events
         age = self.aligned_age if self.vote_valid else self.round_age
-        close = int(round_open and (all_found or age >= ROUND_LIMIT))
+        limit = ALIGNED_LIMIT if self.vote_valid else ROUND_LIMIT
+        window_limit = WINDOW_LIMIT if self.vote_valid else ROUND_LIMIT
+        close = int(round_open and (all_found or age >= limit))
         # With no track counted, a start waits until every partition has read
         # the words it owes, or the realigned tracks would keep that backlog.
         idle = all(have >> 10 for have in dsk_have)
@@ -544,7 +550,7 @@ class Ctrl:
         self.dsk_cadence = cadence
         self.dsk_window = int(self.window_left != 0)
         if go:
-            self.window_left = 1 if age >= ROUND_LIMIT else ROUND_LIMIT + 1 - age
+            self.window_left = 0 if age > window_limit else window_limit + 1 - age
         elif self.window_left:
             self.window_left -= 1
         if cadence:

@@ -285,22 +285,24 @@ module deskew_fifo (
   logic       late_start;
 
   assign capture      = mark_toggle != mark_seen;
-  assign late_capture = capture & (missed | (start & ~take) | (~aligned & late_window & ~start));
+  assign late_capture = capture & ((missed & late_window) | (start & ~take) | (~aligned & late_window & ~start));
   assign confirmed    = run & aligned & (due_mark == reference);
   assign late_start   = start & late_mark & (confirmed | ~aligned);
   assign nomark_event = start & enable & ~take & ~late_start;
   assign prime_need   = moving & enable & start_base[0];
 
-  // A fresh mark that leaves the read position up to 240 symbols ahead of
-  // the write count holds the reads until the data is written. An old one
-  // is behind. The mark can lie a pair ahead of the written count.
+  // A fresh mark that leaves the read position ahead of the write count,
+  // up to 512 symbols, holds the reads until the data is written. A track
+  // 480 samples after the latest aligned one lands up to about 496 ahead.
+  // An old mark with such a fill is behind. The mark can lie a pair ahead
+  // of the written count.
   logic [9:0] start_fill;
   logic [9:0] fresh_age;
   logic       ahead_set;
 
   assign start_fill = wr_count - start_base;
   assign fresh_age  = mark_age + 10'd16;
-  assign ahead_set  = (start_fill >= 10'd784) & (fresh_age < 10'd144);
+  assign ahead_set  = start_fill[9] & (fresh_age < 10'd144);
 
   // Mark position, clocked when a new mark is taken over only
   logic clk_mark_pos;

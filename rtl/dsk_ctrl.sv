@@ -185,17 +185,30 @@ module dsk_ctrl (
     end
   end
 
-  // Marks of one block come within 480 samples, 240 cycles. A round closes
-  // 242 cycles after its held due was set, or after it opened while no
-  // aligned track is found, so that the next block's marks stay out.
-  localparam logic [7:0] ROUND_LIMIT = 8'd242;
+  // Marks of one block come within 480 samples, 240 cycles, of the round's
+  // first mark, and the next block's mark of a track that lies up to
+  // BLK_LEN - 388 samples early comes 242 cycles or more after it. The
+  // partition takes that first mark 3 cycles before the round opens here
+  // and 5 before the held due is set, and a start reaches it 6 cycles
+  // after the close. ROUND_LIMIT and WINDOW_LIMIT put the start of a round
+  // without an aligned mark, and the end of every late window, 241 cycles
+  // after that mark is taken. A round with an aligned mark waits longer
+  // for aligned tracks, whose marks of another block are told apart by
+  // their due, so a skew of 240 symbols still holds at a lower rate.
+  localparam logic [7:0] ROUND_LIMIT   = 8'd235;
+  localparam logic [7:0] ALIGNED_LIMIT = 8'd242;
+  localparam logic [7:0] WINDOW_LIMIT  = 8'd233;
 
   logic [7:0] age;
+  logic [7:0] limit;
+  logic [7:0] window_limit;
 
-  assign age        = vote_valid ? aligned_age : round_age;
+  assign age          = vote_valid ? aligned_age : round_age;
+  assign limit        = vote_valid ? ALIGNED_LIMIT : ROUND_LIMIT;
+  assign window_limit = vote_valid ? WINDOW_LIMIT : ROUND_LIMIT;
   assign all_found  = (settled | ~expected) == 16'hFFFF;
   assign round_open = (found_q != 16'h0000) & (holdoff == 3'd0);
-  assign close      = round_open & (all_found | (age >= ROUND_LIMIT));
+  assign close      = round_open & (all_found | (age >= limit));
 
   // A close that fewer than half of the expected aligned tracks agree with
   // makes no start, and the round goes on until they do or the flags
@@ -368,7 +381,7 @@ module dsk_ctrl (
     if (!rst_half_n) begin
       window_left <= '0;
     end else if (go) begin
-      window_left <= (age >= ROUND_LIMIT) ? 8'd1 : ROUND_LIMIT + 8'd1 - age;
+      window_left <= (age > window_limit) ? 8'd0 : window_limit + 8'd1 - age;
     end else if (window_left != 8'd0) begin
       window_left <= window_left - 8'd1;
     end

@@ -384,6 +384,54 @@ if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
     eco_report "after the tap padding ($corner, on the extraction)"
 }
 
+# ----------------------------------------------------------------------------
+# Load capacitance on the extraction
+# ----------------------------------------------------------------------------
+
+# The first round repairs capacitance on the global-route estimate, and on
+# the extraction of run t17 three drivers were left over sign-off's 300 fF
+# (fanout7995/X 333 fF). Each driver over 290 fF is sized up here, which
+# keeps its net and that net's parasitics.
+proc cap_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match {*VIOLATED*} $line] && [regexp {^\s*(\S+/\S+)\s} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+if {$corner eq "slow" && [env_var_equals MTR_ECO_SIZING 1]} {
+    set_max_capacitance 0.29 [current_design]
+    set sized 0
+    foreach pin [cap_violators] {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL" || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> base size]} {
+            utl::warn FLW 956 "$pin: no larger drive to size up to"
+            continue
+        }
+        set was [[$inst getMaster] getName]
+        foreach larger {2 4 8 16} {
+            set master [[ord::get_db] findMaster "$base$larger"]
+            if {$larger <= $size || $master eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $master
+            if {[lsearch -exact [cap_violators] $pin] < 0} {
+                break
+            }
+        }
+        incr sized
+        utl::info FLW 957 "$pin: $was -> [[$inst getMaster] getName]"
+    }
+    utl::info FLW 958 "$sized drivers sized for load capacitance"
+    eco_report "after the capacitance sizing ($corner, on the extraction)"
+}
+
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -64,6 +64,8 @@ class Scenario:
         self.drops = {}
         self.flagged = True
         self.exempt = {}
+        # tracks whose lane must carry the symbols of a later block
+        self.block_shift = {}
         self.heads = {}
         # first data flags inside the data, by symbol index per track
         self.false_marks = {}
@@ -216,6 +218,7 @@ def check(scn, trace, expect_ovf=False, moves=False):
     moved it, and overflow must appear only where expected."""
     starts = start_blocks(scn, trace)
     fails, strict, steady = settle(scn, trace, starts)
+    period = PREAMBLE + MARK_LEN + scn.blk_len
     transfers = [0] * 4
     last = [None] * 4
     last_half = [0] * 4
@@ -236,7 +239,7 @@ def check(scn, trace, expect_ovf=False, moves=False):
                 continue
             transfers[p] += 1
             if transfers[p] == 1:
-                fails += first_word(h, p, r, first, scn.exempt.get(h // 64, ()))
+                fails += first_word(h, p, r, first, scn.exempt.get(h // 64, ()), scn.block_shift, period)
             low = {}
             for k in range(4):
                 t = 4 * p + k
@@ -252,7 +255,7 @@ def check(scn, trace, expect_ovf=False, moves=False):
                     if value >> 8 == value & 0xFF and value & 0xFF in repeats.get(t, ()):
                         repeated[t] += 1
                         continue
-                    low[t] = value & 0xFF
+                    low[t] = ((value & 0xFF) - scn.block_shift.get(t, 0) * period) & 0xFF
                     if value >> 8 != ((value & 0xFF) + 1) & 0xFF:
                         fails.append(f"half {h} track {t}: pair {value:04x} not consecutive")
             if not low:
@@ -377,7 +380,7 @@ def events(scn, trace, starts, steady, transfers):
     return fails
 
 
-def first_word(h, p, r, first, exempt=()):
+def first_word(h, p, r, first, exempt=(), block_shift=None, period=0):
     """The first word of every partition carries consecutive symbols and
     the same symbol index on every aligned, enabled track."""
     fails = []
@@ -386,7 +389,7 @@ def first_word(h, p, r, first, exempt=()):
         if not (r["aligned"][t] and r["enable"][t]) or t in exempt:
             continue
         value = r["data"][p][k]
-        first[t] = value & 0xFF
+        first[t] = ((value & 0xFF) - (block_shift or {}).get(t, 0) * period) & 0xFF
         if value >> 8 != ((value & 0xFF) + 1) & 0xFF:
             fails.append(f"half {h} track {t}: first pair {value:04x} not consecutive")
     if len(set(first.values())) > 1:
@@ -882,6 +885,190 @@ def case_period1024b():
     return scn, {}
 
 
+def near_next(name, gap):
+    """Rate 1.0 and BLK_LEN 512 (period 608).  Track 4 is the earliest and
+    misses its block-0 mark, and the earliest other track lies GAP samples
+    after it, the others up to 324 samples later still.  Its block-1 mark
+    then comes 608 - GAP samples after the round's first mark, at least 484
+    for a GAP of 124 and less, and must stay out of the first round and its
+    late window.  Track 4 alone raises NOMARK at the block-0 start and no
+    track at any later one.  There is exactly one start per block, no
+    stream jumps and nothing overflows.  Every other track is aligned and
+    non-zero from the block-0 start on, and track 4 from the block-1 start
+    on."""
+    scn = Scenario(name, 7000, blk_len=512, seed=59)
+    scn.skews = [scn.rng.randrange(40 + gap, 40 + gap + 325) for _ in range(16)]
+    scn.skews[4] = 40
+    scn.skews[9] = 40 + gap
+    scn.skews[14] = 40 + gap + 324
+    scn.missing = {4: {0}}
+    scn.dating = [t for t in range(16) if t != 4]
+    scn.nomarks = {0: {4}}
+    scn.last_block = 9
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[4] = 1
+    return scn, {}
+
+
+def case_nextnear():
+    return near_next("nextnear", 109)
+
+
+def case_nextedge():
+    return near_next("nextedge", 124)
+
+
+def near_window(name, gap):
+    """Rate 1.0 and BLK_LEN 512.  Track 7 is the earliest at skew 40, and
+    the others lie GAP to GAP + 324 samples after it.  Track 7 is disabled
+    until just after its block-2 mark, so the block-2 round, whose held due
+    comes from the aligned tracks, goes without it and positions it.  Its
+    block-3 mark comes 608 - GAP samples after that round's first mark, at
+    least 484 for a GAP of 124 and less, and must stay out of the late
+    window of the block-2 start.  Track 7 raises NOMARK at the block-2
+    start alone, and no other track at any start.  There is exactly one
+    start per block and nothing overflows.  Every other track is aligned
+    and non-zero from the block-0 start on, and track 7 from the block-3
+    start on."""
+    scn = Scenario(name, 7000, blk_len=512, seed=61)
+    scn.skews = [scn.rng.randrange(40 + gap, 40 + gap + 325) for _ in range(16)]
+    scn.skews[7] = 40
+    scn.skews[2] = 40 + gap
+    scn.skews[11] = 40 + gap + 324
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    mark = scn.skews[7] + 2 * period + PREAMBLE + MARK_LEN
+    scn.set_range(scn.enable, 0, mark + 8, 7, 0)
+    scn.dating = [t for t in range(16) if t != 7]
+    scn.nomarks = {2: {7}}
+    scn.last_block = 9
+    scn.lanes_from = {t: 0 for t in range(16) if t != 7}
+    scn.lanes_from[7] = 3
+    return scn, {}
+
+
+def case_windownear():
+    return near_window("windownear", 112)
+
+
+def case_windowedge():
+    return near_window("windowedge", 124)
+
+
+def case_farlate():
+    """Rate 1.0 and BLK_LEN 1024.  Track 13 misses its block-0 mark and
+    lies 283 samples after the latest other track, the others at 0 to 179.
+    The block-1 round waits for it, and it takes that start with its mark
+    about 275 symbols ahead of its write count.  The reads wait for its
+    data, so it must not overflow.  Track 13 alone raises NOMARK at the
+    block-0 start and no track at any later one.  There is exactly one
+    start per block and nothing overflows.  Every other track is aligned
+    and non-zero from the block-0 start on, and track 13 from the block-1
+    start on."""
+    scn = Scenario("farlate", 9000, blk_len=1024, seed=67)
+    scn.skews = [scn.rng.randrange(0, 180) for _ in range(16)]
+    scn.skews[0] = 0
+    scn.skews[6] = 179
+    scn.skews[13] = 462
+    scn.missing = {13: {0}}
+    scn.nomarks = {0: {13}}
+    scn.last_block = 6
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[13] = 1
+    return scn, {}
+
+
+def case_farjoin():
+    """Rate 1.0 and BLK_LEN 512.  Track 2 misses its block-0 mark and lies
+    273 samples after the latest other track, the others at 0 to 171.  The
+    block-1 round waits only 64 cycles for it, so it joins in the late
+    window with its mark about 265 symbols ahead of its write count, and
+    must not overflow.  Track 2 raises NOMARK at the block-0 start and may
+    raise it at the block-1 start, and no other track raises it.  There is
+    exactly one start per block and nothing overflows.  Every other track
+    is aligned and non-zero from the block-0 start on, and track 2 from
+    the block-2 start on."""
+    scn = Scenario("farjoin", 7000, blk_len=512, seed=71)
+    scn.skews = [scn.rng.randrange(0, 172) for _ in range(16)]
+    scn.skews[0] = 0
+    scn.skews[9] = 171
+    scn.skews[2] = 444
+    scn.missing = {2: {0}}
+    scn.nomarks = {0: {2}}
+    scn.nomark_may = {1: {2}}
+    scn.last_block = 9
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[2] = 2
+    return scn, {}
+
+
+def case_blockoff():
+    """Rate 1.0 and BLK_LEN 512.  Track 4 is the earliest at skew 0 and
+    misses its block-0 mark, and the others lie 150 to 300 samples after
+    it.  Its block-1 mark comes 458 samples after the round's first mark,
+    inside the round, and is taken as its block-0 mark, the limit that the
+    specification leaves.  Track 4 is then aligned one block off: its lane
+    carries the symbols of the next block, no start finds it off, no track
+    raises NOMARK and nothing overflows.  There is exactly one start per
+    block, and every lane is aligned and non-zero from the block-0 start
+    on."""
+    scn = Scenario("blockoff", 7000, blk_len=512, seed=73)
+    scn.skews = [scn.rng.randrange(150, 301) for _ in range(16)]
+    scn.skews[4] = 0
+    scn.skews[8] = 150
+    scn.skews[12] = 300
+    scn.missing = {4: {0}}
+    scn.dating = [t for t in range(16) if t != 4]
+    scn.block_shift = {4: 1}
+    scn.nomarks = {}
+    scn.last_block = 9
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    return scn, {}
+
+
+def case_roundfar():
+    """Rate 1.0 and BLK_LEN 1024.  Track 0 lies at skew 0 and track 5 at
+    480, with every other track between them.  Track 9 misses its block-0
+    mark, so the first round runs to its time-out, and track 5's mark,
+    480 samples after the round's first, must still be taken with that
+    start.  Track 9 alone raises NOMARK at the block-0 start and no track
+    at any later one.  There is exactly one start per block and nothing
+    overflows.  Every other track is aligned and non-zero from the block-0
+    start on, and track 9 from the block-1 start on."""
+    scn = Scenario("roundfar", 9000, blk_len=1024, seed=79)
+    scn.skews = [scn.rng.randrange(0, 481) for _ in range(16)]
+    scn.skews[0] = 0
+    scn.skews[5] = 480
+    scn.missing = {9: {0}}
+    scn.nomarks = {0: {9}}
+    scn.last_block = 6
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[9] = 1
+    return scn, {}
+
+
+def case_windowfar():
+    """Rate 1.0 and BLK_LEN 512.  Track 0 lies at skew 0 and track 11 at
+    480, the others at 0 to 300.  Track 11 misses its block-0 mark, so it
+    is not aligned at the block-1 round, which waits only 64 cycles for it.
+    Its block-1 mark, 480 samples after the round's first, comes after the
+    start and must be taken in that start's late window.  Track 11 raises
+    NOMARK at the block-0 start and may raise it at the block-1 start, and
+    no other track raises it.  There is exactly one start per block and
+    nothing overflows.  Every other track is aligned and non-zero from the
+    block-0 start on, and track 11 from the block-2 start on."""
+    scn = Scenario("windowfar", 7000, blk_len=512, seed=83)
+    scn.skews = [scn.rng.randrange(0, 301) for _ in range(16)]
+    scn.skews[0] = 0
+    scn.skews[11] = 480
+    scn.missing = {11: {0}}
+    scn.nomarks = {0: {11}}
+    scn.nomark_may = {1: {11}}
+    scn.last_block = 9
+    scn.lanes_from = dict.fromkeys(range(16), 0)
+    scn.lanes_from[11] = 2
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -918,7 +1105,8 @@ def main():
     names = sys.argv[2:] or ["skew", "prime", "rate90", "nomark", "dropback", "latemark", "recentre",
                             "stall", "earlymiss", "firstmiss", "firstdrop", "firstlate", "falsefirst", "silentup", "twofalse", "twoslips", "falsemark", "falselate",
                             "stallall", "period1024", "alldrop", "latefirst", "earlynext", "latejoin", "dropjoin",
-                            "period1024b"]
+                            "period1024b", "nextnear", "nextedge", "windownear", "windowedge", "farlate", "farjoin", "blockoff",
+                            "roundfar", "windowfar"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:

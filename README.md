@@ -282,12 +282,10 @@ Open and known weaknesses:
   `moveback` in block 3 in place of block 2 left every track one symbol
   ahead until the next drop, with no stuff overflow reported. It looks like
   a cycle slip of the timing loop and was not followed further.
-- One case of the deskew control cannot be decided from mark times, and
-  its specification states it (section 7): a track that is not aligned,
-  misses its mark and lies more than `BLK_LEN - 388` samples before the
-  first mark of the round, which needs a `BLK_LEN` below 868, is aligned
-  one block off, and no later start finds it. A track that late by that
-  much gives the same mark times, and a mark carries no block number.
+- One case of the deskew control cannot be decided from mark times. It is
+  the limit that Samburu-MTR Deskew and Partition Logic, section 7, gives,
+  and the only case in which the streams are not aligned in content
+  (Samburu-MTR Ports and Registers, section 1.2).
 - An aligned track that slips by more than 8 symbols while it is in
   dropout across its mark keeps the mark found after the start, as the
   deskew specification gives (sections 1.2 and 4.2). At a block period of
