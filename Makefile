@@ -120,9 +120,10 @@ early-top: top-synth
 # PASS: an OPEN verdict leaves it open.
 SIGNOFF_JOBS      ?= 8
 QUAD_SIGNOFF_JOBS ?= 6
-# The partition of record was built with five flow jobs. The release builds
-# it with the same count, because another count may route it differently.
-QUAD_FLOW_JOBS    ?= 5
+# The partition of record (run q18) was built with eight flow jobs. The
+# release builds it with the same count, because another count may route it
+# differently.
+QUAD_FLOW_JOBS    ?= 8
 SIGNOFF_PARTS      = build/signoff/parts
 OWN_CHECKS_QUAD    = quad-utilization quad-clocks
 OWN_CHECKS_TOP     = xcheck channels flat-timing flat-clocks crossing-report scan-sim deliverable2 deliverable2-fourstate

@@ -190,27 +190,35 @@ QUAD_VIEWS = $(MTR_ROOT)/flow/scripts/mtr_quad_views.tcl
 quad-views: quad-eco
 	$(MAKE) --no-print-directory -f $(MTR_ROOT)/flow/flow.mk quad-view-files
 
-# Clock root balance at the slow corner and hold ECO on the routed
-# partition, on sign-off's extraction. The eco variant's final database, netlist, DEF, SPEF and GDS
-# replace those of the base, which every later step reads, and the stamp
+# Clock root balance at the slow corner and hold ECO at the fast corner on
+# the routed partition, on sign-off's extraction. The eco variant's final
+# database, netlist, DEF, SPEF and GDS replace those of the base, which
+# every later step reads, and the stamp
 # holds the content of that result, so a new layout from the flow runs the
 # ECO again and the ECO's own result does not. The constraints do not
 # change, so the base's 6_final.sdc stays.
 QUAD_VARIANTS = $(QUAD_WORK)/results/ihp-sg13g2/mtr_quad
 QUAD_ECO_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.def 6_final.spef
 
+QUAD_ECO_SCRIPTS = $(MTR_ROOT)/flow/scripts/mtr_quad_balance.tcl $(MTR_ROOT)/flow/scripts/mtr_quad_eco.tcl
+
 quad-eco: quad-final
-	@sum=$$(cat $(QUAD_RESULTS)/6_final.odb $(MTR_ROOT)/flow/scripts/mtr_quad_eco.tcl | sha256sum | cut -c1-16); \
+	@sum=$$(cat $(QUAD_RESULTS)/6_final.odb $(QUAD_ECO_SCRIPTS) | sha256sum | cut -c1-16); \
 	if [ "$(QUAD_FROM)" != "eco" ] && [ "$$(cat $(QUAD_RESULTS)/.inputs_eco 2>/dev/null)" = "$$sum" ]; then \
 	    echo "quad-eco: up to date"; else \
 	    $(MAKE) --no-print-directory -f $(MTR_ROOT)/flow/flow.mk quad-eco-round && \
 	    for file in $(QUAD_ECO_FILES); do cp $(QUAD_VARIANTS)/eco/$$file $(QUAD_RESULTS)/$$file || exit 1; done && \
-	    cat $(QUAD_RESULTS)/6_final.odb $(MTR_ROOT)/flow/scripts/mtr_quad_eco.tcl | sha256sum | cut -c1-16 \
+	    cat $(QUAD_RESULTS)/6_final.odb $(QUAD_ECO_SCRIPTS) | sha256sum | cut -c1-16 \
 	        > $(QUAD_RESULTS)/.inputs_eco; fi
+
+QUAD_BALANCE_NETS = $(QUAD_VARIANTS)/eco/6_0_balance_nets.txt
 
 quad-eco-round: quad-parasitics
 	rm -rf $(QUAD_VARIANTS)/eco
-	MTR_ECO_FROM=$(QUAD_RESULTS) MTR_ECO_SPEF=$(QUAD_PARASITICS) MTR_ECO_HOLD_MARGIN=0.03 \
+	MTR_ECO_FROM=$(QUAD_RESULTS) MTR_ECO_SPEF=$(QUAD_PARASITICS) MTR_BALANCE_NETS=$(QUAD_BALANCE_NETS) \
+	    $(QUAD_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(MTR_ROOT)/flow/scripts/mtr_quad_balance.tcl RUN_LOG_NAME_STEM=6_0_balance
+	MTR_ECO_ODB=$(QUAD_VARIANTS)/eco/6_0_balance.odb MTR_ECO_SPEF=$(QUAD_PARASITICS) \
+	MTR_BALANCE_NETS=$(QUAD_BALANCE_NETS) MTR_ECO_HOLD_MARGIN=0.03 \
 	    $(QUAD_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(MTR_ROOT)/flow/scripts/mtr_quad_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(QUAD_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

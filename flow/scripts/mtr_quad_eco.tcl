@@ -1,34 +1,27 @@
 # ============================================================================
 # mtr_quad_eco.tcl
-# Clock root balance and hold ECO on the routed partition
+# Hold ECO on the routed partition at the fast corner
 # ============================================================================
 
-# Reads the routed partition with sign-off's slow and fast extraction,
-# balances the three clock roots at the slow corner, repairs hold and
-# routes the touched nets again. The flow pads the roots on its own
-# estimates, and on the extraction of run q17 clk_half reached the
-# registers 0.34 ns after clk_smp. The flow's hold repair works on its
-# estimates too, and on the same extraction one SRAM address pin missed
-# hold by 0.011 ns at the fast corner. The result is 6_1_fill of the eco
-# variant, from which the flow's final report and GDS steps make 6_final.
-# The partition has no generated clock, so the two corners can share one
-# session.
+# Reads the routed partition after the clock root balance
+# (mtr_quad_balance.tcl) with sign-off's fast extraction, repairs hold and
+# routes the touched nets again, those of the balance's moved cells
+# included. The flow's hold repair works on its own estimates, and on the
+# extraction of run q17 one SRAM address pin missed hold by 0.011 ns at the
+# fast corner. The result is 6_1_fill of the eco variant, from which the
+# flow's final report and GDS steps make 6_final.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set from    $::env(MTR_ECO_FROM)
 set spef    $::env(MTR_ECO_SPEF)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $library
-}
+define_corners fast
 foreach library $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $library
 }
-read_db $from/6_final.odb
+read_db $::env(MTR_ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source /opt/signoff/sdc.tcl
@@ -39,7 +32,6 @@ set_thread_count $::env(NUM_CORES)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-read_spef -corner slow [glob $spef/slow_*.spef]
 read_spef -corner fast [glob $spef/fast_*.spef]
 
 proc eco_report {label} {
@@ -49,7 +41,7 @@ proc eco_report {label} {
     report_tns
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-eco_report "before the ECO"
+eco_report "before the ECO (fast)"
 
 # ----------------------------------------------------------------------------
 # State before the edits
@@ -84,93 +76,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Clock root balance
-# ----------------------------------------------------------------------------
-
-# Each clock's mean register latency at slow is brought within 0.02 ns of
-# the latest by a chain of up to two cells between its port and its root
-# buffer, placed beside that buffer. The chain's own short nets are timed
-# without wire, and sign-off's extraction of the result gives the figures.
-proc balance_pad {port cell location} {
-    set block [ord::get_db_block]
-    set input [[$block findBTerm $port] getNet]
-    set output [odb::dbNet_create $block "${port}_balanced_[incr ::mtr_balance_count]"]
-    foreach iterm [$input getITerms] {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${port}_balance_$::mtr_balance_count"]
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc balance_unpad {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    foreach iterm [$output getITerms] {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbNet_destroy $output
-}
-
-set ::mtr_balance_count 0
-set clocks {clk_smp clk_half clk_qtr}
-set target 0.0
-foreach clock $clocks {
-    set latency($clock) [mean_clock_arrival $clock slow]
-    set target [expr {max($target, $latency($clock))}]
-}
-utl::info FLW 977 [format "mean latency at slow on the extraction: clk_smp %.3f clk_half %.3f clk_qtr %.3f ns" \
-    $latency(clk_smp) $latency(clk_half) $latency(clk_qtr)]
-
-set cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set chains {}
-foreach first $cells {
-    lappend chains [list $first]
-    foreach second [lrange $cells [lsearch $cells $first] end] {
-        lappend chains [list $first $second]
-    }
-}
-
-foreach clock $clocks {
-    if {$target - $latency($clock) < 0.02} {
-        continue
-    }
-    set root [lindex [[[$block findBTerm $clock] getNet] getITerms] 0]
-    set location [[$root getInst] getLocation]
-    set best {}
-    set best_error [expr {$target - $latency($clock)}]
-    foreach chain $chains {
-        set added {}
-        foreach cell $chain {
-            lappend added [balance_pad $clock $cell $location]
-        }
-        set padded [mean_clock_arrival $clock slow]
-        foreach inst [lreverse $added] {
-            balance_unpad $inst
-        }
-        if {abs($target - $padded) < $best_error - 0.001} {
-            set best $chain
-            set best_error [expr {abs($target - $padded)}]
-        }
-    }
-    foreach cell $best {
-        balance_pad $clock $cell $location
-    }
-    set latency($clock) [mean_clock_arrival $clock slow]
-    utl::info FLW 978 [format "%s balanced with {%s}, mean %.3f ns" $clock $best $latency($clock)]
-}
-utl::info FLW 979 [format "mean latency at slow after the balance: clk_smp %.3f clk_half %.3f clk_qtr %.3f ns" \
-    $latency(clk_smp) $latency(clk_half) $latency(clk_qtr)]
-
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
@@ -179,6 +84,10 @@ utl::info FLW 979 [format "mean latency at slow after the balance: clk_smp %.3f 
 # extraction, and on q17 it read the SRAM address pin as mended at +0.05 ns
 # while sign-off read the same -0.011 ns again. A macro input under the
 # margin on the extraction therefore first gets a delay cell of its own.
+# The cell is an sg13g2_dlygate4sd2_1: the project's model of the smaller
+# sg13g2_dlygate4sd1_1 serves the top's clock root alone, and on run q18 it
+# held a random start value on an SRAM read address bit that did not
+# toggle before the first read, so the netlist simulation failed.
 set late {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -200,11 +109,12 @@ foreach inst [$block getInsts] {
         utl::info FLW 974 [format "%s: hold %.3f ns" [get_full_name $pin] $slack]
     }
 }
+global_route -start_incremental
 
 set delays 0
 foreach pin $late {
     incr delays
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $pin \
         -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
 }
 utl::info FLW 975 "$delays delay cells at macro pins"
@@ -234,13 +144,18 @@ source $::env(MTR_SCRIPTS)/global_connect.tcl
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
+set channel [open $::env(MTR_BALANCE_NETS)]
+set balanced [split [string trim [read $channel]] "\n"]
+close $channel
+
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]
+            || [lsearch -exact $balanced $name] >= 0} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -274,7 +189,7 @@ source $::env(MTR_SCRIPTS)/global_connect.tcl
 # Result
 # ----------------------------------------------------------------------------
 
-eco_report "after the ECO (touched nets not extracted)"
+eco_report "after the ECO (fast, touched nets not extracted)"
 
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc
