@@ -774,6 +774,51 @@ module dsk_tb;
   endtask
 
   // ==========================================================================
+  // Run: enablejoin
+  // ==========================================================================
+
+  // BLK_LEN 512. Tracks 1, 6, 11 and 14, one in each partition, lie 190
+  // samples or more after the others and are disabled across block 3. They
+  // are enabled again after the block-4 start, while the late window is
+  // open, so each is idle, has no missed start and is not aligned when its
+  // block-4 mark comes. Each joins that start with the mark and raises no
+  // NOMARK. A track that kept the mark for the next start would take it
+  // there a block off.
+  task automatic run_enablejoin();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(81) - 40;
+    skew[1] = 230;
+    skew[6] = 234;
+    skew[11] = 232;
+    skew[14] = 236;
+    tape_setup(512);
+    set_skew(skew, 0.3);
+    power_up();
+    judge(16'hFFFF);
+    wait_latest(16'hFFFF, data_first(2) + 200);
+    expect_events(REG_NOMARK, 16'h0000, "blocks 0 to 2");
+    tracks_on = 16'hB7BD;
+    judge(16'hB7BD);
+    release_tracks(16'h4842);
+    reg_write_word(REG_TRACK_EN, tracks_on);
+    zero_mask = 16'hFFFF;
+    wait_latest(16'hB7BD, data_first(4) + 40);
+    reg_write_word(REG_TRACK_EN, 16'hFFFF);
+    zero_mask = 16'hB7BD;
+    tracks_on = 16'hFFFF;
+    wait_latest(16'hFFFF, data_first(4) + 200);
+    expect_events(REG_NOMARK, 16'h0000, "tracks disabled and enabled in the late window");
+    judge(16'hFFFF);
+    for (int block = 5; block < 10; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 200);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+    end
+    expect_events(REG_OVF, 16'h0000, "end of run");
+    require_marks(16'hFFFF, 4);
+  endtask
+
+  // ==========================================================================
   // Run: latemark
   // ==========================================================================
 
@@ -1278,6 +1323,7 @@ module dsk_tb;
       "dropsodd":   run_dropsodd();
       "oldmark":    run_oldmark();
       "fadeslip":   run_fadeslip();
+      "enablejoin": run_enablejoin();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
