@@ -642,7 +642,7 @@ alldrop      1024    skews within +-228, ``DROP_THR`` at 0xFF from the block-2 s
 dropsodd     512     skews 0 to 8, track 5 without its first mark, so that the first start comes at the round's age limit and at an odd position, the steps of ``drops`` in blocks 2 to 5 without the reset, NOMARK 0x0020 at the first start alone and every lane in line through its two-symbol drops
 oldmark      1024    others at 0 to 8, track 12 at 150 without its first mark, track 13 without its first two, NOMARK 0x3000 at the first start, NOMARK 0x2000 and OVF 0x1000 at the block-1 start, which takes track 12's mark when it is over 300 symbols old, then no NOMARK or OVF, tracks 12 and 13 judged from their block-3 marks
 fadeslip     512     others at 0 to 8, track 1 at 60, faded from the block-1 start until before its block-4 mark and back 40 samples later, NOMARK and OVF cleared after the block-6 start, no NOMARK or OVF from the block-7 start on and track 1 in line
-enablejoin   512     others within +-40, tracks 1, 6, 11 and 14 at 230 to 236, disabled across block 3 and enabled again after the block-4 start, each taken in the late window with its block-4 mark, no NOMARK or OVF
+enablejoin   512     others within +-40, tracks 1, 6, 11 and 14 at 230 to 236, disabled from block 3 on, each in turn enabled again after the start of block 4, 7, 10 or 13 and disabled two blocks later, each taken in the late window with its mark, no NOMARK or OVF
 ============ ======= =======================================================================================================
 
 Each run takes 4,700 to 11,000 ``clk_smp`` cycles and about 0.4 to 1.2 s in
@@ -679,13 +679,15 @@ late mark ``~start`` inverted (track 1)  fadeslip    ``NOMARK`` 0x0002 at every 
 ``suspect`` cleared in every cycle       falsefirst  ``NOMARK`` 0x0080 at every later start, track 7 off by 52 symbols
 move guard ``held`` never set            moveback    track 10 moved back 8 symbols, symbols decoded 0 up to the block-4 start
 move guard ``held`` never set            movewest    track 7 moved back 8 symbols, 12 preamble symbols repeated before block 4
-late capture ``~start`` at 0 (all)       enablejoin  ``OVF`` 0x4842 at the end, two marks of tracks 1, 6, 11 and 14 in line
+late capture ``~start`` at 0 (track 11)  enablejoin  no mark of track 11 in line after it joined, ``OVF`` 0x0800 at the end
 ======================================== =========== ========================================================================
 
-The fault of the last row was made by an edit of a copy of the RTL in place
-of a plusarg, in every track. It copies survivor 105 of the top's control
-draw at commit adbf4a4 (track 11), and the same run passes on the RTL with
-the seeds 1 and 2.
+The fault of the last row was made by an edit of a copy of the RTL and its
+bench in place of a plusarg. It copies survivor 105 of the top's control
+draw at commit adbf4a4, and the same run passes on the RTL with the seeds 1
+and 2. A first form of the run enabled the four tracks together, and the
+other three, aligned and late, held each round open until track 11's next
+mark had replaced the kept one, so the survivor stood.
 
 The drop record never reset and ``skip_seen`` never reset (tracks 3 and 4),
 ``~start`` at 1 in the late capture (track 11) and ``suspect`` held at 1

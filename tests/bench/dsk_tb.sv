@@ -778,14 +778,16 @@ module dsk_tb;
   // ==========================================================================
 
   // BLK_LEN 512. Tracks 1, 6, 11 and 14, one in each partition, lie 190
-  // samples or more after the others and are disabled across block 3. They
-  // are enabled again after the block-4 start, while the late window is
-  // open, so each is idle, has no missed start and is not aligned when its
-  // block-4 mark comes. Each joins that start with the mark and raises no
-  // NOMARK. A track that kept the mark for the next start would take it
-  // there a block off.
+  // samples or more after the others and are disabled from block 3 on. Each
+  // in turn is enabled again after a start, while the late window is open,
+  // and disabled two blocks later, so that it is idle, has no missed start,
+  // is not aligned and is the latest enabled track when its mark comes. It
+  // joins that start with the mark and raises no NOMARK. A track that kept
+  // the mark for the next start would take it there a block off.
   task automatic run_enablejoin();
-    int skew [TRACKS];
+    int          skew [TRACKS];
+    int          late [4] = '{1, 6, 11, 14};
+    logic [15:0] others;
     for (int t = 0; t < TRACKS; t++)
       skew[t] = random_below(81) - 40;
     skew[1] = 230;
@@ -798,24 +800,38 @@ module dsk_tb;
     judge(16'hFFFF);
     wait_latest(16'hFFFF, data_first(2) + 200);
     expect_events(REG_NOMARK, 16'h0000, "blocks 0 to 2");
-    tracks_on = 16'hB7BD;
-    judge(16'hB7BD);
+    others = 16'hB7BD;
+    tracks_on = others;
+    judge(others);
     release_tracks(16'h4842);
     reg_write_word(REG_TRACK_EN, tracks_on);
     zero_mask = 16'hFFFF;
-    wait_latest(16'hB7BD, data_first(4) + 40);
-    reg_write_word(REG_TRACK_EN, 16'hFFFF);
-    zero_mask = 16'hB7BD;
-    tracks_on = 16'hFFFF;
-    wait_latest(16'hFFFF, data_first(4) + 200);
-    expect_events(REG_NOMARK, 16'h0000, "tracks disabled and enabled in the late window");
-    judge(16'hFFFF);
-    for (int block = 5; block < 10; block++) begin
-      wait_latest(16'hFFFF, data_first(block) + 200);
-      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+    for (int i = 0; i < 4; i++) begin
+      int block;
+      int judged;
+      block = 4 + 3 * i;
+      judged = marks_judged[late[i]];
+      wait_latest(others, data_first(block) + 40);
+      tracks_on = others | (16'h0001 << late[i]);
+      reg_write_word(REG_TRACK_EN, tracks_on);
+      zero_mask = others;
+      wait_latest(tracks_on, data_first(block) + 200);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("track %0d enabled in the late window of block %0d", late[i], block));
+      judge(tracks_on);
+      for (int next = block + 1; next < block + 3; next++) begin
+        wait_latest(tracks_on, data_first(next) + 200);
+        expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", next));
+      end
+      if (marks_judged[late[i]] - judged < 2)
+        fail($sformatf("track %0d: %0d marks judged in line after it joined, 2 expected", late[i],
+                       marks_judged[late[i]] - judged));
+      tracks_on = others;
+      judge(others);
+      release_tracks(16'h0001 << late[i]);
+      reg_write_word(REG_TRACK_EN, tracks_on);
+      zero_mask = 16'hFFFF;
     end
     expect_events(REG_OVF, 16'h0000, "end of run");
-    require_marks(16'hFFFF, 4);
   endtask
 
   // ==========================================================================
