@@ -1,0 +1,51 @@
+.. ===========================================================================
+.. t18.rst
+.. Top with both deskew mends on the q18 views
+.. ===========================================================================
+
+Run t18: top with both deskew mends on the q18 views
+====================================================
+
+Run t18 builds ``mtr_top`` at commit adbf4a4 from synthesis, on the views
+of partition q18 (``runs/q18.rst``), with eight flow jobs: ``make -f
+flow/flow.mk top-eco FLOW_JOBS=8``, started at 00:26 UTC on 2026-12-28. Its
+spine carries the mended deskew control (Samburu-MTR Deskew and Partition
+Logic, section 4.2): a round without an aligned mark times out 235 cycles
+after it opens, every late window ends 233 cycles after the held due is
+set, and a round with an aligned mark still closes 242 cycles after it.
+The floorplan, trunk, tap padding, routing and ECO scripts are those of
+t17, with the capacitance sizing of the ECO's second round (commit
+adbf4a4).
+
+Tree and global route
+---------------------
+
+The tree step took 30 min. With one corner loaded, the trunks reach the
+partition pins together::
+
+   [INFO FLW-0999] partition pins at slow with one corner loaded: clk_smp 2.263 ns clk_half 2.248 ns clk_qtr 2.269 ns
+   [INFO FLW-0999] partition pins at fast with one corner loaded: clk_smp 0.985 ns clk_half 0.984 ns clk_qtr 0.993 ns
+
+Its repair ended at +0.007 ns on placement estimates, where t16's tree
+step of the same scripts ended at -0.239 ns on the q17 views. Global route
+took 2 min 11 s with no overflow on any layer (Metal2 44.9 %, Metal3
+32.3 %, Metal4 40.4 %, TopMetal1 41.4 % of their capacity), and its repair
+ended at -0.312 ns on the global-route estimate, with 7 endpoints in the
+velocity loop's pair sum::
+
+       final |       8 |      48 |       35 |      0 |    30 |    +0.0% |   -0.312 |       -1.6 |       -1.2 |      7 | u_vloop.pair\[37\]$_DFF_PN0_/D
+
+Detailed route
+--------------
+
+The detailed route started at 01:05 UTC from 39,942 violations. Its
+rounds ran mostly on one thread and took 7 to 15 minutes each from the
+tenth on::
+
+   [INFO DRT-0195] Start 12th optimization iteration.
+   [INFO DRT-0267] cpu time = 00:16:40, elapsed time = 00:15:17, memory = 2568.82 (MB), peak = 4556.10 (MB)
+   [INFO DRT-0199]   Number of violations = 174.
+
+It had not ended at 03:10 UTC, when this record was written, so the run
+has no extraction, ECO or sign-off yet. A continuous-integration trial ran
+on the same machine from 02:36 to 02:49 UTC, beside rounds 11 and 12.

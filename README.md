@@ -109,10 +109,8 @@ The head of `main` is not released. It carries:
   Since commits 3cb1d68 and 4cf9098 the spine also sends each partition a
   late window (new partition input `dsk_window`), open from a start until
   the marks of its block can no longer come, in which a track that is not
-  aligned takes the last start with its mark. Every round closes 242 cycles
-  after its held due was set, or after it opened while no aligned track is
-  found, a start needs at least one aligned mark that agrees with the held
-  due, every track is waited for while all are in dropout, and the due of a
+  aligned takes the last start with its mark. A start needs at least one
+  aligned mark that agrees with the held due, every track is waited for while all are in dropout, and the due of a
   track that is not aligned counts mark ages up to 480 symbols. So a
   dropout of every track, a first start on an old mark after a reset, the
   earliest track's missing first mark at short block periods, a late
@@ -121,13 +119,28 @@ The head of `main` is not released. It carries:
   that section 7 listed are gone. One case that mark times cannot decide,
   and a slipped track in dropout that is realigned late, stand there
   instead (see below).
-- Tests: the deskew unit check (`tests/unit/deskew`, 27 cases, RTL equal to
+- Two more faults of the deskew control mended (commit adbf4a4). A round
+  and its late window joined marks up to about 249 `clk_half` cycles after
+  the round's first mark, so at `BLK_LEN` 512 a track 109 to 124 samples
+  before the others, without its first mark or enabled after it, took the
+  next block's mark and stayed a block off. A round without an aligned
+  mark now times out 235 cycles after it opens and every late window ends
+  233 cycles after the held due is set, both 241 cycles after the first
+  mark is taken at the partitions, and a missed start admits a mark only
+  while the window is open. A round with an aligned mark still waits 242
+  cycles for aligned tracks, because the locked testbench's run `stall`
+  spreads 480 symbols over 490 samples at rate 0.97. A track that is not
+  aligned and lies more than 240 samples after every aligned track
+  overflowed at every start that it took; a fresh mark that leaves a fill
+  of 512 and above now marks it as ahead, and the reads wait for it.
+- Tests: the deskew unit check (`tests/unit/deskew`, 36 cases, RTL equal to
   the model), whose cases alldrop, latefirst, earlynext, latejoin, dropjoin
-  and period1024b fail before 3cb1d68, and the deskew bench
-  `tests/bench/dsk_tb.sv`, whose 17 runs through `mtr_top` include
+  and period1024b fail before 3cb1d68, and nextnear, nextedge, windownear,
+  windowedge, farlate and farjoin before adbf4a4, and the deskew bench
+  `tests/bench/dsk_tb.sv`, whose 18 runs through `mtr_top` include
   resetlate, latejoin and alldrop, which fail before 3cb1d68, and
-  dropsodd, oldmark and fadeslip, which catch three mutants of the late
-  window's RTL. The locked testbench passes all 16 of its runs.
+  dropsodd, oldmark, fadeslip and enablejoin, which catch four mutants of
+  the late window's RTL. The locked testbench passes all 16 of its runs.
 - Specification corrections (commit 5972eb0): the DROP reset value, the
   tracked speed ramp, the SOLVE count, the solver's time-out, the lock
   time-out, the reopened search, rounds held by a solve and the write-bus
@@ -137,7 +150,14 @@ The head of `main` is not released. It carries:
   from sign-off's extraction of each corner (run f4, `runs/f4.rst`). The
   partition clock check reads the same extractions (commit de01abe).
 - Flow: the partition gets a hold ECO on sign-off's fast extraction before
-  its views are written (commits ace9d9f and e5a6c5e, `quad-eco`). The
+  its views are written (commits ace9d9f and e5a6c5e, `quad-eco`), and
+  ahead of it a balance of its three clock roots on the slow extraction,
+  which swaps the masters of the tree step's root delay cells (commit
+  1f2f43c). The hold ECO's cell at an SRAM pin is an
+  `sg13g2_dlygate4sd2_1`, since the project's model of
+  `sg13g2_dlygate4sd1_1` failed the netlist simulation there. The top's
+  sizing ECO round also sizes up drivers over 290 fF on the extraction
+  (commit adbf4a4). The
   top's global route keeps a Metal2 reserve of 0.25 and none above Metal3
   (commit a5eec9c), which gives the spine 29 upright tracks an edge, and
   places antenna diodes beside gates more than 400 um from their drivers
@@ -154,36 +174,30 @@ The head of `main` is not released. It carries:
   detailed router, and clears the antenna repair's congestion marks from
   the guides before each detailed route (commit f2ad21e).
 
-The partition of the head is that of run q17 (`runs/q17.rst`), built from
-commit 3cb1d68, with its hold ECO. Its first sign-off missed hold by
-0.011 ns at the fast corner on one SRAM address pin, which the ECO mended.
-Its sign-off at commit 716e022, with the RTL and benches of the head, gives
-**SIGNOFF PASS** (29 checks, figures recorded with `--record`): setup
-+0.095 ns, hold +0.051 ns, 78.48 mW against the goal of 78.6 mW, mutants 26
-of 30 and control 18 of 20, utilization 51.63 %.
-The head has no signed-off top. Run t16 (`runs/t16.rst`) built it on the
-q17 views and routed it to no violation in 3 h 30 min, and run t17
-(`runs/t17.rst`) routed the same tree database again with the clocks from
-Metal3 up in 1 h 39 min and passed through the three ECO rounds. On its
-final layout the flat checks, with the antenna diodes kept and every
-loaded driver fully annotated, miss setup by 0.828 ns at slow on the
-velocity loop's crossing from `step` (`clk_half`) into `loop_phase`
-(`clk_smp`), hold by 0.176 ns at slow and 0.061 ns at fast on scan and
-data hops from `clk_smp` into `clk_half` inside the partitions, the
-`clk_smp` domain skew by 0.049 ns and the crossing skew by 0.173 ns, so
-the crossing report fails too. Every `clk_half` tap of the spine reaches
-its registers 0.2 to 0.6 ns after every `clk_smp` tap, because the taps
-follow the partition's latencies, and q17's slow view gives `clk_half`
-0.34 ns after `clk_smp` (its root padding left 0.13 ns on placement
-estimates, where q14's left 0.02 ns). The scan flush, deliverable 2 in
-Verilator and in four-state Icarus, `channels`, `xcheck`, the hand-off
-views with their read-back and the interface check pass on that layout.
-Its sign-off fails on setup (-0.828 ns, the same crossing), on three pins
-over 300 fF and on one clock pin's slew at typical (171.7 ps against
-150 ps), and passes hold, LVS, the bench, mutants, equivalence, crossings,
-antennas, the grid, IR drop and power. Its DRC had not ended when these
-lines were written (`runs/t17.rst`). The deskew mend
-and the restored checks are therefore not closed.
+The partition of the head is that of run q18 (`runs/q18.rst`), built
+from commit adbf4a4 with both deskew mends, its clock root balance (which
+swapped nothing) and its hold ECO. Its sign-off at commit 1f2f43c gives
+**SIGNOFF PASS** (30 checks): setup +0.119 ns, hold +0.047 ns, 78.41 mW
+against the goal of 78.6 mW, mutants 26 of 30 and control 17 of 20,
+utilization 51.64 %, and `quad-clocks` crossings of -0.319 to +0.313 ns.
+Its slow view clocks `clk_half` 0.073 ns after `clk_smp`, where q17's
+clocked it 0.34 ns after. Its first sign-off failed the netlist simulation
+on an `sg13g2_dlygate4sd1_1` of the hold ECO, and the ECO cell changed.
+
+The head has no signed-off top. Run t18 (`runs/t18.rst`) builds the top
+at commit adbf4a4 on the q18 views, from synthesis. Its global route had
+no overflow and read setup -0.312 ns at slow after repair (the velocity
+loop's pair sum), and its detailed route had not ended when these lines
+were written, so it has no extraction, ECO or sign-off yet. The last top
+that finished is that of run t17 (commit f2ad21e, partition q17), which
+fails sign-off on setup (-0.828 ns at slow on the velocity loop's
+crossing from `step` on `clk_half` into `loop_phase` on `clk_smp`), three
+loads over 300 fF and one clock pin's slew at typical (171.7 ps against
+150 ps), and whose flat checks and crossing report fail. The last top that
+was signed off is that of release 1.1 (commit d16450a, run t12), which
+holds none of the deskew-control mends. The deskew mends, the restored
+checks, the crossing report and both deliverables are therefore not closed
+at the top.
 
 ## Targets and results
 
@@ -252,29 +266,37 @@ Head after release 1.1 (section above):
 - Deskew control mended in RTL, model, unit cases, the deskew bench and
   the documents; specification corrections; restored flat checks, views,
   partition clocks and hand-off SPEF per corner.
-- `mtr_quad` (layout of q17 with its hold ECO) at commit 716e022:
-  **SIGNOFF PASS**, 29 checks, mutants 26 of 30 (control 18 of 20),
-  figures recorded; `quad-utilization` and `quad-clocks` pass on it
-  (crossings -0.453 to +0.489 ns against 0.5 ns).
-- Mutants of the top at commit 1ba1496: 26 of 30 (control 16 of 20), with
-  the deskew bench's runs `dropsodd`, `oldmark` and `fadeslip`.
-- CI: `.ci/run` on a clean clone of commit 720b780 with an empty HOME
-  passed every part in 10 min 34 s (`make ci`), the mutants of both levels
-  included, beside the DRC decks of the top's sign-off.
+- `mtr_quad` (layout of q18 with its hold ECO) at commit 1f2f43c:
+  **SIGNOFF PASS**, 30 checks, mutants 26 of 30 (control 17 of 20);
+  `quad-utilization` and `quad-clocks` pass on it (crossings -0.319 to
+  +0.313 ns against 0.5 ns).
+- Mutants of the top at commit f6c01b7: 26 of 30 (control 17 of 20).
+- CI: `.ci/run` on a clean clone of commit f6c01b7 with an empty HOME
+  passed every part in 12 min 36 s (`make ci`), the mutants of both levels
+  included, beside the top's detailed route.
 
 Open and known weaknesses:
-- The top of the head is not signed off. On its layout (run t17) the
-  velocity loop's crossing from `clk_half` into `clk_smp` misses setup
-  by 0.828 ns at slow, hops from `clk_smp` into `clk_half` inside the
-  partitions miss hold by up to 0.176 ns, and the flat clock skews exceed
-  their targets (0.649 ns in `clk_smp`, crossings -0.637 to 0.673 ns),
-  listed in `tb/pending`. The partition's `clk_half` arrives 0.34 ns after
-  its `clk_smp` at slow, and the spine's taps follow it. A probe on q17's
-  extraction brought the two within 2 ps with one `sg13g2_dlygate4sd1_1`
-  ahead of the `clk_smp` root. That and a velocity loop placed together
-  have not been tried (`runs/t17.rst`). Until a top is signed off, the
-  crossing report document stays that of run t11, and deliverable 2 and
-  the hand-off views of the head stand on a layout that fails sign-off.
+- The top of the head is not signed off, and its layout (run t18) had not
+  finished its detailed route when these lines were written. The misses
+  listed in `tb/pending` are those of run t17, the last top that finished,
+  built on partition q17: the velocity loop's crossing from `clk_half`
+  into `clk_smp` misses setup by 0.828 ns at slow, hops from `clk_smp`
+  into `clk_half` inside the partitions miss hold by up to 0.176 ns, and
+  the flat clock skews exceed their targets (0.649 ns in `clk_smp`,
+  crossings -0.637 to 0.673 ns). q17's slow view clocked `clk_half`
+  0.34 ns after `clk_smp`, and the spine's taps followed it; q18's clocks
+  it 0.073 ns after. A velocity loop placed together has not been tried.
+  Until a top is signed off, the crossing report document stays that of
+  run t11, and deliverable 2 and the hand-off views of the head stand on
+  the t17 layout, which fails sign-off and holds the deskew RTL of commit
+  3cb1d68.
+- Control mutants that no bench catches at commit f6c01b7: at the
+  partition `suspect` held at 1, a bit of the stuff count's increment
+  inverted and the load condition of the odd-position byte held at 1; at the
+  top the drop record and `skip_seen` never reset (which cannot act,
+  Samburu-MTR Verification, section 5.5). The late capture's `~start` held
+  at 0 (track 11), which survived there, fails the deskew bench's run
+  `enablejoin` of commit 6bbbaac in a copy of the RTL with that fault.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
   only with a backlog of 38 to 41 words on their port. A change of the
   read or start latency needs that backlog set again (Samburu-MTR
@@ -295,8 +317,8 @@ Open and known weaknesses:
   before its next late mark aligns it (deskew bench run `fadeslip`, which
   leaves those three events uncompared). Only that track's data is
   affected. A rule that drops such a mark and marks the track as off, as a
-  start that finds it off does, would realign it at the next start; it
-  changes the partition and was not made after the layouts of q17 and t16.
+  start that finds it off does, would realign it at the next start. It
+  would be a new rule and was not made.
 - The crossing report document (deliverable 1) is that of run t11, made by
   the flat checks before they kept the antenna diodes. Run f4 made it again
   on the same layouts with the restored checks: every crossing stays
@@ -307,8 +329,9 @@ Open and known weaknesses:
   session, where the slow view clocks the partition's registers 0.02 to
   0.07 ns later and the fast view 0.01 to 0.03 ns earlier (run f4,
   `runs/f4.rst`). Runs t16 and t17 are built on those views of partition
-  q17. No top on them has been signed off, and only the slow corner's
-  setup has been read on their extraction (above).
+  q17, and run t18 on those of q18. No top on them has been signed off,
+  and only the slow corner's setup has been read on the extraction of t16
+  and t17 (above).
 - The release bars of sign-off (`--release`) count only the locked
   testbench, which catches 24 of 30 mutants at the partition and 25 of 30
   at the top against a bar of 26 in release 1.1, and 21 and 24 of 30 at
@@ -361,8 +384,8 @@ on the flow of commit 49f67ed. Figures of release 1.1 are from its release
 run t12, the clean `make signoff` of commit d16450a (`runs/t12.rst`), which
 repeats every sign-off and own-check figure of run t11 (`runs/t11.rst`);
 the power breakdown, the `--record` run and the hand-off views were made on
-the layouts of t11. Figures of the head are from runs q17, t13, t14, t15, t16, t17 and f4
-and name their commits there.
+the layouts of t11. Figures of the head are from runs q17, q18, t13, t14,
+t15, t16, t17, t18 and f4 and name their commits there.
 
 ### RTL freeze
 
