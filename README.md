@@ -110,8 +110,9 @@ The head of `main` is not released. It carries:
   late window (new partition input `dsk_window`), open from a start until
   the marks of its block can no longer come, in which a track that is not
   aligned takes the last start with its mark. A start needs at least one
-  aligned mark that agrees with the held due, every track is waited for while all are in dropout, and the due of a
-  track that is not aligned counts mark ages up to 480 symbols. So a
+  aligned mark that agrees with the held due, every track is waited for
+  while all are in dropout, and the due of a track that is not aligned
+  counts mark ages up to 480 symbols. So a
   dropout of every track, a first start on an old mark after a reset, the
   earliest track's missing first mark at short block periods, a late
   track's mark after its block's start and a silent track at a block period
@@ -157,8 +158,8 @@ The head of `main` is not released. It carries:
   `sg13g2_dlygate4sd2_1`, since the project's model of
   `sg13g2_dlygate4sd1_1` failed the netlist simulation there. The top's
   sizing ECO round also sizes up drivers over 290 fF on the extraction
-  (commit adbf4a4). The
-  top's global route keeps a Metal2 reserve of 0.25 and none above Metal3
+  (commit adbf4a4). The top's global route keeps a Metal2 reserve of 0.25
+  and none above Metal3
   (commit a5eec9c), which gives the spine 29 upright tracks an edge, and
   places antenna diodes beside gates more than 400 um from their drivers
   (commit 8cddeaa), because the vote's long north-south nets crowded the
