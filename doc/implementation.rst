@@ -620,8 +620,8 @@ Target               Result
 ``quad-grt``         global route, repair and antenna repair (``5_1_grt.odb``)
 ``quad-route``       detailed route with fill cells (``5_route.odb``)
 ``quad-final``       final database, netlist, DEF, SPEF and GDS (``6_final.*``)
-``quad-eco``         hold ECO of the routed partition on sign-off's fast extraction, whose
-                     final files replace the base's
+``quad-eco``         clock root balance on sign-off's slow extraction and hold ECO on its
+                     fast extraction, whose final files replace the base's
 ``quad-views``       ``quad-eco``, then ``quad-view-files``
 ``quad-parasitics``  sign-off's extraction of the routed partition at the slow, typical
                      and fast corners (``build/signoff/quad_parasitics``)
@@ -705,12 +705,20 @@ first and within the fanout limit of 8, because the long nets of the spine
 reach their far gates on the upper layers and failed the antenna check only
 after detailed routing (run t15). The top repairs at global route with the flow's own repair and
 incremental routes, which end in seconds once the trunks are off the
-centre column. The routed partition passes through a hold ECO (``quad-eco``,
-``flow/scripts/mtr_quad_eco.tcl``) on sign-off's fast extraction before its
-views are written. A macro input under the margin of 0.03 ns on the
-extraction gets a delay cell of its own first, because the flow's repair
-times the nets it touches on estimates (run q17), and the repair then takes
-the rest. The routed top then passes through an ECO stage
+centre column. The routed partition passes through a clock root balance
+and a hold ECO (``quad-eco``) before its views are written. The balance
+(``flow/scripts/mtr_quad_balance.tcl``) reads sign-off's slow extraction
+as the views do, without port drivers, and swaps the masters of the tree
+step's root delay cells until each clock's mean register latency lies
+within 0.02 ns of the latest, because the padding on placement estimates
+left ``clk_half`` 0.34 ns after ``clk_smp`` on the extraction of run q17.
+A swap keeps every net and its extraction, and the nets of cells that
+legalization moves are routed again by the hold ECO. A clock without a
+root delay cell is reported and left. The hold ECO
+(``flow/scripts/mtr_quad_eco.tcl``) works on sign-off's fast extraction. A
+macro input under the margin of 0.03 ns gets an ``sg13g2_dlygate4sd2_1``
+of its own first, because the flow's repair times the nets it touches on
+estimates (run q17), and the repair then takes the rest. The routed top then passes through an ECO stage
 (``top-eco``, ``flow/scripts/mtr_top_eco.tcl``) in three rounds. Each round
 reads sign-off's extraction of the layout at one corner, repairs, lets only
 new and resized cells move in legalization, removes the wires of every net
