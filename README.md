@@ -271,7 +271,7 @@ Head after release 1.1 (section above):
   **SIGNOFF PASS**, 30 checks, mutants 26 of 30 (control 17 of 20);
   `quad-utilization` and `quad-clocks` pass on it (crossings -0.319 to
   +0.313 ns against 0.5 ns).
-- Mutants of the top at commit f6c01b7: 26 of 30 (control 17 of 20).
+- Mutants of the top at commit 6bbbaac: 26 of 30 (control 18 of 20).
 - CI: `.ci/run` on a clean clone of commit f6c01b7 with an empty HOME
   passed every part in 12 min 36 s (`make ci`), the mutants of both levels
   included, beside the top's detailed route.
@@ -291,13 +291,13 @@ Open and known weaknesses:
   run t11, and deliverable 2 and the hand-off views of the head stand on
   the t17 layout, which fails sign-off and holds the deskew RTL of commit
   3cb1d68.
-- Control mutants that no bench catches at commit f6c01b7: at the
+- Control mutants that no bench catches at commit 6bbbaac: at the
   partition `suspect` held at 1, a bit of the stuff count's increment
   inverted and the load condition of the odd-position byte held at 1; at the
   top the drop record and `skip_seen` never reset (which cannot act,
   Samburu-MTR Verification, section 5.5). The late capture's `~start` held
-  at 0 (track 11), which survived there, fails the deskew bench's run
-  `enablejoin` of commit 6bbbaac in a copy of the RTL with that fault.
+  at 0 (track 11), which survived at commit f6c01b7, is caught by the
+  deskew bench's run `enablejoin` since commit 6bbbaac.
 - The deskew bench's runs `moveback` and `movewest` reach the move guard
   only with a backlog of 38 to 41 words on their port. A change of the
   read or start latency needs that backlog set again (Samburu-MTR
