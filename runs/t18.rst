@@ -46,6 +46,25 @@ tenth on::
    [INFO DRT-0267] cpu time = 00:16:40, elapsed time = 00:15:17, memory = 2568.82 (MB), peak = 4556.10 (MB)
    [INFO DRT-0199]   Number of violations = 174.
 
-It had not ended at 03:10 UTC, when this record was written, so the run
-has no extraction, ECO or sign-off yet. A continuous-integration trial ran
+============ ============ ==========
+Round        Violations   Ended
+============ ============ ==========
+0            39,942
+12           174          03:05 UTC
+13           144          03:20 UTC
+15           110
+16           110          03:51 UTC
+============ ============ ==========
+
+Rounds 15 and 16 left the same 110 violations, all but one on Metal2::
+
+   Viol/Layer      Metal2 Metal4
+   Metal Spacing       36      0
+   Short               73      1
+
+The route had not ended at 03:55 UTC, when this record was written, so the
+run has no extraction, ECO or sign-off yet. t17's detailed route reached
+no violation after 17 rounds in 1 h 30 min; t18's had run 2 h 50 min. The
+router writes where its violations lie only at its end, so their place is
+not known. A continuous-integration trial ran
 on the same machine from 02:36 to 02:49 UTC, beside rounds 11 and 12.
