@@ -35,6 +35,12 @@ velocity loop's pair sum::
 
        final |       8 |      48 |       35 |      0 |    30 |    +0.0% |   -0.312 |       -1.6 |       -1.2 |      7 | u_vloop.pair\[37\]$_DFF_PN0_/D
 
+The reset synchronizer's clock pin, whose slew failed t17's sign-off at
+typical (171.7 ps against 150 ps), hangs on a leaf net of seven sinks over
+about 270 x 140 um behind an ``sg13g2_buf_8`` (``clknet_3_4_0_clk_smp_tap_1``).
+On t18's global-route estimate at typical its slew is 64 ps, with 0.081 pF
+of wire, so the cause of t17's figure is not known.
+
 Detailed route
 --------------
 
