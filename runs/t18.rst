@@ -41,6 +41,17 @@ about 270 x 140 um behind an ``sg13g2_buf_8`` (``clknet_3_4_0_clk_smp_tap_1``).
 On t18's global-route estimate at typical its slew is 64 ps, with 0.081 pF
 of wire, so the cause of t17's figure is not known.
 
+A session of one corner (slow) on the global-route database and its
+estimate reads setup -0.061 ns, on the velocity loop's crossing from
+``step`` (``clk_half``) into the phase accumulator of partition 3
+(``loop_phase[63]``, ``clk_smp``), the path that failed t17. The twelve
+``step`` registers stand at y 1761 to 1916 um, and the 64 accumulator
+registers over y 775 to 2109 um, near the partitions' ``loop_phase`` pins,
+so the crossing runs up to about 1 mm. A copy of ``step`` beside each
+accumulator, one ``clk_half`` stage outside the loop's bound of 22 cycles,
+or a placement region for the accumulators would shorten it. Neither has
+been tried.
+
 Detailed route
 --------------
 
