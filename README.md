@@ -272,8 +272,8 @@ Head after release 1.1 (section above):
   `quad-utilization` and `quad-clocks` pass on it (crossings -0.319 to
   +0.313 ns against 0.5 ns).
 - Mutants of the top at commit 6bbbaac: 26 of 30 (control 18 of 20).
-- CI: `.ci/run` on a clean clone of commit f6c01b7 with an empty HOME
-  passed every part in 12 min 36 s (`make ci`), the mutants of both levels
+- CI: `.ci/run` on a clean clone of commit 7b560e1 with an empty HOME
+  passed every part in 12 min 50 s (`make ci`), the mutants of both levels
   included, beside the top's detailed route.
 
 Open and known weaknesses:
