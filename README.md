@@ -286,7 +286,11 @@ Open and known weaknesses:
   the flat clock skews exceed their targets (0.649 ns in `clk_smp`,
   crossings -0.637 to 0.673 ns). q17's slow view clocked `clk_half`
   0.34 ns after `clk_smp`, and the spine's taps followed it; q18's clocks
-  it 0.073 ns after. A velocity loop placed together has not been tried.
+  it 0.073 ns after. On t18's global-route database, one corner loaded,
+  the same crossing from `step` into the phase accumulators still reads
+  -0.061 ns at slow, with those registers up to 1 mm apart. A copy of
+  `step` beside each accumulator, or a region for them, has not been
+  tried (`runs/t18.rst`).
   Until a top is signed off, the crossing report document stays that of
   run t11, and deliverable 2 and the hand-off views of the head stand on
   the t17 layout, which fails sign-off and holds the deskew RTL of commit
