@@ -49,8 +49,16 @@ estimate reads setup -0.061 ns, on the velocity loop's crossing from
 registers over y 775 to 2109 um, near the partitions' ``loop_phase`` pins,
 so the crossing runs up to about 1 mm. A copy of ``step`` beside each
 accumulator, one ``clk_half`` stage outside the loop's bound of 22 cycles,
-or a placement region for the accumulators would shorten it. Neither has
-been tried.
+or a placement region for the accumulators would shorten it. A trial of
+the region, in a scratch checkout that was not committed, grouped the 76
+``step`` and accumulator registers into a region of 240 x 240 um of the
+spine around the ``step`` registers (x 1420 to 1660 um, y 1700 to
+1940 um) from the floorplan on. Global placement then stopped at its
+iteration 700 with the region's overflow held at 1.2645 from the start::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The copy of ``step`` has not been tried.
 
 Detailed route
 --------------
