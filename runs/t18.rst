@@ -79,6 +79,10 @@ Round        Violations   Ended
 13           144          03:20 UTC
 15           110
 16           110          03:51 UTC
+17           129
+18           92
+19           66           04:22 UTC
+20           59           04:34 UTC
 ============ ============ ==========
 
 Rounds 15 and 16 left the same 110 violations, all but one on Metal2::
@@ -87,9 +91,10 @@ Rounds 15 and 16 left the same 110 violations, all but one on Metal2::
    Metal Spacing       36      0
    Short               73      1
 
-The route had not ended at 03:55 UTC, when this record was written, so the
-run has no extraction, ECO or sign-off yet. t17's detailed route reached
-no violation after 17 rounds in 1 h 30 min; t18's had run 2 h 50 min. The
+The rounds from 19 on work on guide tiles. The route had not ended at
+04:35 UTC, when this record was written, so the run has no extraction, ECO
+or sign-off yet. t17's detailed route reached no violation after 17 rounds
+in 1 h 30 min; t18's had run 3 h 30 min. The
 router writes where its violations lie only at its end, so their place is
 not known. A continuous-integration trial ran
 on the same machine from 02:36 to 02:49 UTC, beside rounds 11 and 12.
