@@ -51,4 +51,4 @@ q17s,mtr_quad,716e022,sign-off of the q17 layout after its hold ECO,0.095,0.00,0
 t16,mtr_top,a5eec9c,routed; first ECO round stopped in its detailed route,-0.80,,,0,0,,,"late window RTL on q17 views before its hold ECO; tree repair -0.239 ns; global route at 27 and 28 upright tracks kept 208 and 21 overflowing edges with incremental routes that did not end (stopped), 0 at 29 tracks (Metal2 0.25, none above Metal3) in 2.5 min; 3,371 antenna diodes before global route; detailed route 37,527 to 0 in 17 rounds and 3 h 10 min, 1 h 15 min of it on one thread in the first guides-tiles round around the clk_smp trunk on Metal2; antenna rounds of 32, 2 and 1 nets; route stage 3 h 30 min; setup -0.80 ns slow on sign-off's extraction at the velocity loop's clk_half to clk_smp crossing, -0.50 ns after the first ECO round's repair, whose detailed route was stopped"
 t17,mtr_top,f2ad21e,GDS after three ECO rounds; sign-off fails slack electrical and clocks (DRC not ended),-0.828,-5.78,0.050,0,0,,,"t16 tree database routed again with the clock nets from Metal3 up (trunk on Metal4): global route 0 overflow in 4 min 23 s; detailed route 37,978 to 0 in 17 rounds and 1 h 30 min (first guides-tiles round 1 min 33 s against 1 h 15 min in t16); route stage 1 h 39 min; ECO first round stopped five times on congestion of its incremental route (GRT-0116, DRT-0352) until congestion was allowed and guide marks cleared; round 2 sizing -0.952 to -0.857 ns, tap padding 0 swaps; round 3 hold -1.08 to +0.050 ns (16 buffers); sign-off: setup -0.828 ns slow (u_vloop.step to loop_phase, 13 endpoints), 3 pins over 300 fF, clock slew 171.7 ps at typ; hold, LVS (own run with the partition report), bench, mutants, equiv pass; flat hold -0.176 ns slow, clk_smp skew 0.649 ns, crossings -0.637 to 0.673 ns; scan flush, deliverable 2, hand-off views pass"
 q18,mtr_quad,adbf4a4,routed partition with the mended deskew FIFO; balance and hold ECO; sign-off at 1f2f43c,0.119,0.00,0.047,0,0,631001,51.64,"SIGNOFF PASS, 30 checks; flow 45 min at 8 jobs after a restart from synthesis; balance on the slow extraction swapped nothing (clk_smp 1.447, clk_half 1.522, clk_qtr 1.628 ns, clk_smp without a root cell); its first form, an inserted buffer timed without wire, gave a slow view with clk_smp 0.24 ns late and was replaced; hold ECO 3 delay cells at SRAM address pins: with sg13g2_dlygate4sd1_1 gatesim failed 7 runs from seed 3 (read address bit held at a random start value), with sg13g2_dlygate4sd2_1 it passes 24 of 24; 78.41 mW; mutants 26 of 30, control 17 of 20; quad-clocks crossings -0.319 to +0.313 ns slow"
-t18,mtr_top,adbf4a4,detailed route (not ended at the record),-0.312,-1.6,,0,,,,"both deskew mends on the q18 views, from synthesis at 8 flow jobs; tree step 30 min, repair +0.007 ns on placement estimates (t16: -0.239 ns); trunks at the partition pins at slow 2.263, 2.248 and 2.269 ns with one corner loaded; global route 0 overflow in 2 min 11 s, repair -0.312 ns (u_vloop.pair, 7 endpoints); detailed route from 39,942 violations, 174 after round 12, 110 after rounds 15 and 16, 59 after round 20 at 3 h 30 min, rounds of 7 to 15 min from the tenth, mostly on one thread; one-corner slow setup on the global-route estimate -0.061 ns (step to phase accumulator, registers up to 1 mm apart)"
+t18,mtr_top,adbf4a4,detailed route stopped at round 22 (not converging),-0.312,-1.6,,0,,,,"both deskew mends on the q18 views, from synthesis at 8 flow jobs; tree step 30 min, repair +0.007 ns on placement estimates (t16: -0.239 ns); trunks at the partition pins at slow 2.263, 2.248 and 2.269 ns with one corner loaded; global route 0 overflow in 2 min 11 s, repair -0.312 ns (u_vloop.pair, 7 endpoints); detailed route from 39,942 violations, 174 after round 12, 110 after rounds 15 and 16, 59 after round 20, 55 after round 22 at 4 h 20 min, stopped, rounds of 7 to 15 min from the tenth, mostly on one thread; one-corner slow setup on the global-route estimate -0.061 ns (step to phase accumulator, registers up to 1 mm apart)"

@@ -6,7 +6,7 @@
 Run t18: top with both deskew mends on the q18 views
 ====================================================
 
-Run t18 builds ``mtr_top`` at commit adbf4a4 from synthesis, on the views
+Run t18 built ``mtr_top`` at commit adbf4a4 from synthesis, on the views
 of partition q18 (``runs/q18.rst``), with eight flow jobs: ``make -f
 flow/flow.mk top-eco FLOW_JOBS=8``, started at 00:26 UTC on 2026-12-28. Its
 spine carries the mended deskew control (Samburu-MTR Deskew and Partition
@@ -83,6 +83,8 @@ Round        Violations   Ended
 18           92
 19           66           04:22 UTC
 20           59           04:34 UTC
+21           56           04:58 UTC
+22           55           05:24 UTC
 ============ ============ ==========
 
 Rounds 15 and 16 left the same 110 violations, all but one on Metal2::
@@ -91,10 +93,13 @@ Rounds 15 and 16 left the same 110 violations, all but one on Metal2::
    Metal Spacing       36      0
    Short               73      1
 
-The rounds from 19 on work on guide tiles. The route had not ended at
-04:35 UTC, when this record was written, so the run has no extraction, ECO
-or sign-off yet. t17's detailed route reached no violation after 17 rounds
-in 1 h 30 min; t18's had run 3 h 30 min. The
+The rounds from 19 on work on guide tiles, at about 25 minutes and three
+violations a round by round 22. The route was stopped at 05:25 UTC,
+4 h 20 min in, as not converging, and its database was not written, so
+the run has no routed layout, extraction, ECO or sign-off. t17's detailed
+route reached no violation after 17 rounds in 1 h 30 min. The place of
+the last violations is not known, because the router writes it only at
+its end. The
 router writes where its violations lie only at its end, so their place is
 not known. A continuous-integration trial ran
 on the same machine from 02:36 to 02:49 UTC, beside rounds 11 and 12.

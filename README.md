@@ -185,11 +185,13 @@ Its slow view clocks `clk_half` 0.073 ns after `clk_smp`, where q17's
 clocked it 0.34 ns after. Its first sign-off failed the netlist simulation
 on an `sg13g2_dlygate4sd1_1` of the hold ECO, and the ECO cell changed.
 
-The head has no signed-off top. Run t18 (`runs/t18.rst`) builds the top
+The head has no signed-off top. Run t18 (`runs/t18.rst`) built the top
 at commit adbf4a4 on the q18 views, from synthesis. Its global route had
-no overflow and read setup -0.312 ns at slow after repair (the velocity
-loop's pair sum), and its detailed route had not ended when these lines
-were written, so it has no extraction, ECO or sign-off yet. The last top
+no overflow and read setup -0.312 ns at slow after repair in the flow's
+two-corner session, and -0.061 ns with the slow corner alone, on the
+velocity loop's crossing. Its detailed route went from 39,942 violations
+to 55 on Metal2 in 22 rounds and was stopped after 4 h 20 min as not
+converging, so it has no routed layout, extraction, ECO or sign-off. The last top
 that finished is that of run t17 (commit f2ad21e, partition q17), which
 fails sign-off on setup (-0.828 ns at slow on the velocity loop's
 crossing from `step` on `clk_half` into `loop_phase` on `clk_smp`), three
@@ -277,8 +279,8 @@ Head after release 1.1 (section above):
   included, beside the top's detailed route.
 
 Open and known weaknesses:
-- The top of the head is not signed off, and its layout (run t18) had not
-  finished its detailed route when these lines were written. The misses
+- The top of the head is not signed off, and its layout (run t18) was
+  stopped in its detailed route at 55 violations, not converging. The misses
   listed in `tb/pending` are those of run t17, the last top that finished,
   built on partition q17: the velocity loop's crossing from `clk_half`
   into `clk_smp` misses setup by 0.828 ns at slow, hops from `clk_smp`
