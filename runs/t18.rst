@@ -97,9 +97,25 @@ The rounds from 19 on work on guide tiles, at about 25 minutes and three
 violations a round by round 22. The route was stopped at 05:25 UTC,
 4 h 20 min in, as not converging, and its database was not written, so
 the run has no routed layout, extraction, ECO or sign-off. t17's detailed
-route reached no violation after 17 rounds in 1 h 30 min. The place of
-the last violations is not known, because the router writes it only at
-its end. The
+route reached no violation after 17 rounds in 1 h 30 min.
+
+The router's reports of every fifth round place the violations that
+stayed. Half of them lie in one 20 um tile of the spine's Metal2, at
+x 1520 to 1540 um and y 1540 to 1560 um, in every report from round 10
+on, and 19 of the 59 after round 20 name nets of the deskew control's
+vote (``u_dsk_ctrl.due_q[48]`` in 12):
+
+=========== ========== =====================
+Report      Violations In that tile
+=========== ========== =====================
+round 10    280        54
+round 15    110        34
+round 20    59         30
+=========== ========== =====================
+
+The 40 x 40 um around that tile hold 83 cells with 418 pins, 45 % of its
+area, on the global-route database. Placement padding or a lower density
+for the vote's logic there has not been tried. The
 router writes where its violations lie only at its end, so their place is
 not known. A continuous-integration trial ran
 on the same machine from 02:36 to 02:49 UTC, beside rounds 11 and 12.
