@@ -191,7 +191,9 @@ no overflow and read setup -0.312 ns at slow after repair in the flow's
 two-corner session, and -0.061 ns with the slow corner alone, on the
 velocity loop's crossing. Its detailed route went from 39,942 violations
 to 55 on Metal2 in 22 rounds and was stopped after 4 h 20 min as not
-converging, so it has no routed layout, extraction, ECO or sign-off. The last top
+converging, so it has no routed layout, extraction, ECO or sign-off. Half
+of the violations that stayed lie in one 20 um tile of the spine, on nets
+of the deskew control's vote. The last top
 that finished is that of run t17 (commit f2ad21e, partition q17), which
 fails sign-off on setup (-0.828 ns at slow on the velocity loop's
 crossing from `step` on `clk_half` into `loop_phase` on `clk_smp`), three
