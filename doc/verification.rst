@@ -619,6 +619,10 @@ Four checks are made in every run:
   ``stall`` and ``oldmark``. In ``fadeslip`` both registers are cleared
   without a comparison after the block-6 start (see below).
 
+The run ``looplock`` judges no lane and reads neither register. It times
+the velocity loop lock at ``srv_loop_lock`` against section 2.4 of the loop
+specification.
+
 The runs are listed below. Skews are in samples, and a positive skew is a
 later track.
 
@@ -643,6 +647,7 @@ dropsodd     512     skews 0 to 8, track 5 without its first mark, so that the f
 oldmark      1024    others at 0 to 8, track 12 at 150 without its first mark, track 13 without its first two, NOMARK 0x3000 at the first start, NOMARK 0x2000 and OVF 0x1000 at the block-1 start, which takes track 12's mark when it is over 300 symbols old, then no NOMARK or OVF, tracks 12 and 13 judged from their block-3 marks
 fadeslip     512     others at 0 to 8, track 1 at 60, faded from the block-1 start until before its block-4 mark and back 40 samples later, NOMARK and OVF cleared after the block-6 start, no NOMARK or OVF from the block-7 start on and track 1 in line
 enablejoin   512     others within +-40, tracks 1, 6, 11 and 14 at 230 to 236, disabled from block 3 on, each in turn enabled again after the start of block 4, 7, 10 or 13 and disabled two blocks later, each taken in the late window with its mark, no NOMARK or OVF
+looplock     512     skews within +-40, ``LOCK_THR`` 0 until every track has sync lock, then twice 0xFFFF and 0 again, ``srv_loop_lock`` clear under 0, rising no sooner than 256 ``clk_half`` cycles after the request of the 0xFFFF write and no later than 264 after its access, and clear 8 ``clk_smp`` cycles after the access of the 0 write
 ============ ======= =======================================================================================================
 
 Each run takes 4,700 to 11,000 ``clk_smp`` cycles and about 0.4 to 1.2 s in
@@ -688,6 +693,15 @@ draw at commit adbf4a4, and the same run passes on the RTL with the seeds 1
 and 2. A first form of the run enabled the four tracks together, and the
 other three, aligned and late, held each round open until track 11's next
 mark had replaced the kept one, so the survivor stood.
+
+The loop lock fault in ``tests/faults/vloop_lock_count.patch`` inverts the
+count's end test in ``vloop``, so that ``loop_lock`` is set in the first
+``clk_half`` cycle below the threshold. The main bench passes it. In a local
+build of the bench on a patched copy of the RTL, ``looplock`` failed both
+passes, with ``srv_loop_lock`` up 12.0 and 11.8 ``clk_half`` cycles after
+the request, and passed on the RTL at 263.9 cycles. The top's configuration
+names the patch as a ``[[fault]]``, so every full sign-off run plants it and
+needs the bench to fail.
 
 The drop record never reset and ``skip_seen`` never reset (tracks 3 and 4),
 ``~start`` at 1 in the late capture (track 11) and ``suspect`` held at 1

@@ -98,11 +98,22 @@ files    = ["tb/mtr_tape_pkg.sv", "tests/bench/blk_err_tb.sv"]
 plusargs = ["+test=pins", "+test=fit"]
 
 # Deskew starts, missed, false and late marks, disable, stall and reset,
-# judged by the lanes' symbol indices and the NOMARK and OVF registers.
+# judged by the lanes' symbol indices and the NOMARK and OVF registers, and
+# the velocity loop lock at srv_loop_lock.
 [[extra_bench]]
 top      = "dsk_tb"
 files    = ["tb/mtr_tape_pkg.sv", "tests/bench/dsk_tb.sv"]
 plusargs = ["+test=earlymiss", "+test=falsemark", "+test=falsefirst", "+test=firstlate", "+test=reenable",
             "+test=latemark", "+test=period1024", "+test=drops", "+test=stall", "+test=moveback", "+test=movewest",
             "+test=resetlate", "+test=latejoin", "+test=alldrop", "+test=dropsodd", "+test=oldmark",
-            "+test=fadeslip", "+test=enablejoin"]
+            "+test=fadeslip", "+test=enablejoin", "+test=looplock"]
+
+# -----------------------------------------------------------------------------
+# Project faults
+# -----------------------------------------------------------------------------
+
+# The loop lock set in the first cycle below the threshold, which the main
+# bench passes and the deskew bench's run looplock fails.
+[[fault]]
+patch = "tests/faults/vloop_lock_count.patch"
+fails = "bench"

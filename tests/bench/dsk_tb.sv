@@ -1,6 +1,6 @@
 // ============================================================================
 // dsk_tb.sv
-// Deskew starts, marks and lane alignment at the ports
+// Deskew, lane alignment and loop lock at the ports
 // ============================================================================
 
 module dsk_tb;
@@ -1288,6 +1288,58 @@ module dsk_tb;
   endtask
 
   // ==========================================================================
+  // Run: looplock
+  // ==========================================================================
+
+  // Velocity loop lock at srv_loop_lock. LOCK_THR 0 holds the lock clear.
+  // LOCK_THR 0xFFFF lets it rise 256 clk_half cycles after the write takes
+  // effect, and srv_out adds up to one clk_qtr cycle. The rise is timed from
+  // the write's request, which comes before its effect, and from the end of
+  // the access, which comes after it, twice, with LOCK_THR 0 in between.
+  task automatic run_looplock();
+    int   skew [TRACKS];
+    real  half_period;
+    real  requested;
+    real  written;
+    real  rise;
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(81) - 40;
+    tape_setup(512);
+    set_skew(skew, 0.2);
+    power_up();
+    reg_write_word(REG_LOCK_THR, 16'h0000);
+    half_period = 2.0 * smp_period;
+    wait_lock(16'hFFFF);
+    smp_cycles(600);
+    if (srv_loop_lock !== 1'b0)
+      fail("srv_loop_lock set with LOCK_THR 0");
+    for (int pass = 0; pass < 2; pass++) begin
+      requested = $realtime;
+      reg_write_word(REG_LOCK_THR, 16'hFFFF);
+      written = $realtime;
+      while (srv_loop_lock !== 1'b1 && $realtime < written + 300.0 * half_period)
+        @(posedge clk_smp);
+      rise = $realtime;
+      $display("%0.1f ns srv_loop_lock rose %0.1f clk_half cycles after the LOCK_THR request, %0.1f after the access",
+               rise, (rise - requested) / half_period, (rise - written) / half_period);
+      if (srv_loop_lock !== 1'b1)
+        fail($sformatf("pass %0d: srv_loop_lock still clear 300 clk_half cycles after LOCK_THR 0xFFFF", pass));
+      else if (rise - requested < 256.0 * half_period)
+        fail($sformatf("pass %0d: srv_loop_lock rose %0.1f clk_half cycles after the LOCK_THR request, 256 at least",
+                       pass, (rise - requested) / half_period));
+      else if (rise - written > 256.0 * half_period + 4.0 * 2.0 * half_period)
+        fail($sformatf("pass %0d: srv_loop_lock rose %0.1f clk_half cycles after the LOCK_THR access, 264 at most",
+                       pass, (rise - written) / half_period));
+      smp_cycles(100);
+      reg_write_word(REG_LOCK_THR, 16'h0000);
+      smp_cycles(8);
+      if (srv_loop_lock !== 1'b0)
+        fail($sformatf("pass %0d: srv_loop_lock still set 8 clk_smp cycles after LOCK_THR 0", pass));
+      smp_cycles(100);
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1340,6 +1392,7 @@ module dsk_tb;
       "oldmark":    run_oldmark();
       "fadeslip":   run_fadeslip();
       "enablejoin": run_enablejoin();
+      "looplock":   run_looplock();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
