@@ -125,8 +125,8 @@ QUAD_SIGNOFF_JOBS ?= 6
 # differently.
 QUAD_FLOW_JOBS    ?= 8
 SIGNOFF_PARTS      = build/signoff/parts
-OWN_CHECKS_QUAD    = quad-utilization quad-clocks
-OWN_CHECKS_TOP     = xcheck channels flat-timing flat-clocks crossing-report scan-sim deliverable2 deliverable2-fourstate
+OWN_CHECKS_QUAD    = quad-utilization quad-clocks antenna-quad
+OWN_CHECKS_TOP     = xcheck channels antenna-top flat-timing flat-clocks crossing-report scan-sim deliverable2 deliverable2-fourstate
 OWN_CHECKS         = $(OWN_CHECKS_QUAD) $(OWN_CHECKS_TOP)
 
 .PHONY: signoff-parts signoff-level-mtr_quad signoff-level-mtr_top signoff-top-layout \

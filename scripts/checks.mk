@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Flat timing, clock, crossing and channel checks of the top
+# Flat timing, clock, crossing, channel and antenna checks
 # ============================================================================
 
 MTR_ROOT     ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -92,3 +92,34 @@ crossing-report:
 
 channels:
 	CHANNEL_ODB=$(TOP_FINAL)/6_final.odb openroad -no_splash -exit $(MTR_ROOT)/scripts/check_channels.tcl
+
+# ----------------------------------------------------------------------------
+# Strict antenna check of each level's GDS
+# ----------------------------------------------------------------------------
+
+# The GDS holds the SRAMs' and partitions' own metal and gates, which
+# check_antennas does not read. antenna-case runs the check on two small
+# layouts from tests/cases/antenna: the first must fail, the second pass.
+ANTENNA_OUT     ?= $(MTR_ROOT)/build/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_CHECK    = $(ANTENNA_PYTHON) $(MTR_ROOT)/scripts/antenna_strict.py --threads $(ANTENNA_THREADS)
+
+.PHONY: antenna-quad antenna-top antenna-case
+
+antenna-quad:
+	$(ANTENNA_CHECK) --gds $(QUAD_RESULTS)/6_final.gds --top mtr_quad --out $(ANTENNA_OUT)/mtr_quad
+
+antenna-top:
+	$(ANTENNA_CHECK) --gds $(TOP_FINAL)/6_final.gds --top mtr_top --out $(ANTENNA_OUT)/mtr_top
+
+antenna-case:
+	@mkdir -p $(ANTENNA_OUT)/case; status=0; \
+	for layout in bad good; do \
+	    $(ANTENNA_PYTHON) $(MTR_ROOT)/tests/cases/antenna/make_case.py $$layout $(ANTENNA_OUT)/case/$$layout.gds || exit 1; \
+	done; \
+	if $(ANTENNA_CHECK) --gds $(ANTENNA_OUT)/case/bad.gds --top antenna_case --out $(ANTENNA_OUT)/case/bad; then \
+	    echo "antenna-case: FAIL, the bad layout passed"; status=1; fi; \
+	$(ANTENNA_CHECK) --gds $(ANTENNA_OUT)/case/good.gds --top antenna_case --out $(ANTENNA_OUT)/case/good || \
+	    { echo "antenna-case: FAIL, the good layout failed"; status=1; }; \
+	[ $$status -eq 0 ] && echo "antenna-case: pass"; exit $$status
