@@ -651,6 +651,9 @@ Target               Result
 ``quad-utilization`` utilization of the routed partition
 ``quad-clocks``      insertion delay and skew of the routed partition, both modes
 ``channels``         plain channel widths around the partitions of the routed top
+``antenna-quad``     strict antenna check of the partition's GDS with its SRAMs
+``antenna-top``      strict antenna check of the top's GDS with its partitions
+``antenna-case``     the strict antenna check on two small layouts, one that must fail
 ``flat-netlists``    netlists of both levels with their antenna diodes, written from the
                      final databases (``build/flat_netlists``)
 ``flat-timing``      flat setup and hold of the routed top with its partitions, both
@@ -661,6 +664,19 @@ Target               Result
 ``crossing-report``  the crossing report from the ``func`` tables of ``flat-timing``
 ``picture``          layout pictures of the routed partition and top (sections 2.4, 3.5)
 ==================== =================================================================
+
+The strict antenna check runs the kit's antenna deck on the whole GDS,
+edited at run time so that a diode or a driver protects only the metal at
+and above the layer that joins it to the gate. The kit's deck protects a
+gate with any diffusion on its net, and check_antennas reads no metal or
+gate inside an SRAM or a partition, so both pass nets whose lower metal
+reaches a gate before any diode. A gate fails above a ratio of 220 against
+the deck's 200, which allows for the strict reading, and every gate above
+200 is listed. ``antenna-case`` builds two layouts with
+``tests/cases/antenna/make_case.py``. In the first, one gate has 40 um2 of
+Metal2 and no diode, and another has the same with a diode that only Metal3
+joins, which the kit's deck passes. Both fail at ratios of 309.8 and 310.8.
+The second layout joins the diode on Metal1 and passes.
 
 Each partition stage starts again, with every later stage, when one of its
 own hook scripts or constraints is newer than its database. ORFS does not
@@ -684,7 +700,11 @@ escapes. Placement still reads a flat 0.3 on every layer. Signals route on
 Metal2 to Metal5 and Metal1 serves pin access only. Ahead of global routing,
 an ``sg13g2_antennanp`` diode is placed beside every input pin, because the
 partition's abstract carries no antenna gate area and the top's router
-cannot see the gates behind a partition input. Antenna repair then runs
+cannot see the gates behind a partition input. A diode is also placed
+beside every SRAM input and beside every gate that an SRAM output drives,
+up to the Liberty fanout limit of 8 on each net. The SRAM's own wire behind
+an address pin takes up to 41 % of the antenna limit in the GDS, while the
+LEF gives check_antennas only its pin's share. Antenna repair then runs
 after global and after detailed routing. Fill cells without decap
 (``sg13g2_fill_1`` to ``_8``) are placed before detailed routing, so that
 the router routes around them.

@@ -1,6 +1,6 @@
 # ============================================================================
 # mtr_quad_pre_grt.tcl
-# Routing capacity per layer and port antenna diodes
+# Routing capacity per layer, port and SRAM antenna diodes
 # ============================================================================
 
 # Capacity per layer
@@ -44,6 +44,64 @@ foreach bterm [$block getBTerms] {
     incr placed
 }
 utl::info FLW 951 "$placed antenna diodes beside the input pins"
+
+# SRAM antenna diodes
+#
+# The SRAM's own wire behind an input pin takes up to 41% of the antenna
+# limit in the GDS, and check_antennas sees only the LEF's share of it.
+# Repair left ratios of 246 to 257 on address pins, so a diode goes beside
+# every SRAM input and beside every gate that an SRAM output drives. A net
+# gets no more diodes than keep it within the Liberty fanout limit of 8.
+set fanout_limit  8
+set sram_inputs   0
+set sram_loads    0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+
+        if {[$iterm isInputSignal]} {
+            if {$loads >= $fanout_limit} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+                set y [expr {[$macro yMin] - [$diode getHeight]}]
+            } else {
+                set y [$macro yMax]
+            }
+            set diode_inst [odb::dbInst_create $block $diode "sram_antenna_[incr sram_inputs]"]
+            [$diode_inst findITerm A] connect $net
+            $diode_inst setLocation [$pin xMin] $y
+            $diode_inst setPlacementStatus PLACED
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set gate [$load getInst]
+                if {![$load isInputSignal] || [[$gate getMaster] isBlock] || $loads >= $fanout_limit} {
+                    continue
+                }
+                set diode_inst [odb::dbInst_create $block $diode "sram_load_antenna_[incr sram_loads]"]
+                [$diode_inst findITerm A] connect $net
+                $diode_inst setLocation {*}[$gate getLocation]
+                $diode_inst setPlacementStatus PLACED
+                incr loads
+            }
+        }
+    }
+}
+utl::info FLW 954 "antenna diodes: $sram_inputs at SRAM inputs, $sram_loads at gates driven by SRAMs"
 
 detailed_placement
 source $::env(MTR_SCRIPTS)/global_connect.tcl
