@@ -342,9 +342,9 @@ review worked skews up to 240 samples either way, BLK_LEN from 512, rates
 0.90 to 1.00, missed, late and false marks on one and two tracks, dropout,
 track enables, stalls on some and all ports, and the arithmetic of every
 window and tolerance of the rules against the block periods. The
-findings, those that led to the change among them, are below. DK-11 and
-DK-12 were found later at the same ports, with input that the documents
-allow, and were not part of that review.
+findings, those that led to the change among them, are below. DK-11 to DK-14
+were found later at the same ports, with input that the documents allow,
+and were not part of that review.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +396,9 @@ allow, and were not part of that review.
        is due at that start's position and is dropped as in line, so
        NOMARK is raised at every later start.
      - serious
-     - The check of marks after a missed start is open only in the late
-       window, which closes 241 cycles after the partition took the mark
-       that set the round's held due, however long the round waited.
+          - The check of marks after a missed start is open only in the late
+       window, which closes 241 cycles after the partition took the round's
+       first mark, however long the round waited.
      - deskew unit cases period1024, period1024b
    * - DK-6
      - Two candidates in the vote miss the majority when the first two
@@ -427,13 +427,13 @@ allow, and were not part of that review.
        its writes, and the reads wait long enough for healthy tracks to
        overflow.
      - serious
-     - The ahead state was limited to 240 symbols, and a move further
-       ahead overflowed that track alone. It now covers 512 symbols, the
-       lead of a true mark 480 samples late (DK-12), so a false mark on a
-       track that is not aligned, up to 480 samples after the others, can
-       again hold the reads until the earliest tracks overflow. This
-       follows from the rules and has no directed case.
-     - deskew unit case firstlate (the state itself); the stated case open
+          - A track that is not aligned is no longer waited for, and the late
+       window closes, once an aligned track without a mark has passed the
+       round's due by 480 symbols, because a mark taken later would hold the
+       reads until that track overflows. The ahead state covers the lead of
+       a true mark 480 samples late (DK-12) and no more than the spread of
+       the tracks leaves room for.
+     - deskew unit cases firstlate (the state itself) and falseahead
    * - DK-9
      - A stall on every port at rate 1.00 with a start while words are
        still owed leaves the realigned tracks with that backlog for good.
@@ -446,8 +446,8 @@ allow, and were not part of that review.
        track that is not aligned can start so late that the late window
        covers another track's next mark.
      - minor
-     - The late window closes 241 cycles after the mark that set the held
-       due was taken, whatever the wait for a silent track.
+          - The late window closes 241 cycles after the round's first mark was
+       taken, whatever the wait for a silent track.
      - deskew unit case period1024b
    * - DK-11
      - The time-out and the late window were counted from the spine's view
@@ -458,10 +458,10 @@ allow, and were not part of that review.
        block's mark and carried the data of the block after the others'
        for good.
      - serious
-     - A round without an aligned mark times out 235 cycles after it
-       opened, and every late window ends 233 cycles after the held due
-       was set or 235 after the opening, so that neither admits a mark
-       later than 241 cycles after the first was taken. A missed flag
+          - A round without an aligned mark times out 235 cycles after it
+       opened, and every late window ends 235 cycles after the opening, so
+       that neither admits a mark later than 241 cycles after the first was
+       taken (DK-13). A missed flag
        admits a mark only while the window is open. A round with an
        aligned mark still times out 242 cycles after its held due, for an
        aligned track's late mark below the top rate.
@@ -473,6 +473,30 @@ allow, and were not part of that review.
        writes and overflowed at every start that it took. At BLK_LEN 1024
        a track 283 samples late gave zero lanes for good.
      - serious
-     - A fresh mark that leaves a fill of 512 and above marks the track as
-       ahead, which covers a track 480 samples after the latest aligned one.
+          - A fresh mark that leaves the track up to 511 symbols ahead of its
+       writes at the spine's read count marks it as ahead, which covers a
+       track 480 samples after the latest aligned one (DK-14).
      - deskew unit cases farlate, farjoin
+   * - DK-13
+     - The late window ended 241 cycles after the mark that set the held
+       due, not after the round's first mark. When a track that is not
+       aligned opened the round, a mark up to that much later was joined.
+       At BLK_LEN 512, with the held due set 57 samples after the first
+       mark, a track enabled 121 samples before the round's first mark
+       joined with its next block's mark and carried the data of the block
+       after the others' for good.
+     - serious
+     - The window and the wait for a track that is not aligned count from
+       the round's first found flag.
+     - deskew unit case windowheld, deskew bench run windowheld
+   * - DK-14
+     - After a stall on one port beyond the budget, a start while that
+       port still owed words left its tracks about 600 symbols behind their
+       writes, and the fill read as a lead, so they were held as ahead.
+       They then carried the tape symbols 1,024 places after the others'
+       for good, with no status.
+     - serious
+     - The lead of a moved track is judged at the spine's read count, which
+       runs ahead of the partition's by its owed words, so a track behind
+       its writes overflows.
+     - deskew unit case stallahead, deskew bench run stallahead

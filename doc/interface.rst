@@ -275,10 +275,10 @@ Case                                    Outcome
 mark in the cycle of a start            on a track found at that start, the found flag stays set, and the mark is used at the next start
 every track in dropout                  every track is waited for as if none were in dropout, and a start is made only at a due that at least one aligned found track has
 mark in or after a start without it     while the marks of that start's block can still come (the late window, Deskew and Partition Logic, section 4.2), an aligned track whose mark lies at that start's position stays as it is and sets no found flag, a track that is not aligned takes that start with the mark at once, and any other mark is used at the next start, except one checked in the cycle of a later start, which is dropped
-mark of a track while it is idle        the track is realigned at the next start with its mark, or at once if the mark comes in the late window, once the backlog of its partition leaves room (Deskew and Partition Logic, section 6). A track left up to 512 symbols ahead of its writes holds the reads until its data is written and does not overflow
+mark of a track while it is idle        the track is realigned at the next start with its mark, or at once if the mark comes in the late window, once the backlog of its partition leaves room (Deskew and Partition Logic, section 6). A track left ahead of its writes, by no more than the spread of the tracks leaves room for, holds the reads until its data is written and does not overflow. A track moved while its partition still owes words from a stall lies behind its writes and overflows again at once
 overflow in the cycle of a start        the track becomes idle, and the start does not move it
 start without this track's mark         an aligned track keeps its read position, and NOMARK is set
-mark of another block, or a false mark  the start is set by the due that most aligned tracks share, the track keeps its read position, and NOMARK is set
+mark of another block, or a false mark  the start is set by the due that most aligned tracks share, the track keeps its read position, and NOMARK is set. A track that is not aligned takes a false mark only while it comes within the spread of the tracks (Deskew and Partition Logic, section 4.2)
 marks that fewer than half agree with   no start is made, and the round goes on until enough marks agree or the flags expire
 ======================================= ====================================================================
 

@@ -157,14 +157,20 @@ A track that is aligned later than the others, with a mark less than 128
 symbols old (or up to 16 ahead of ``Wh``), can be left further ahead of its
 write count, when it lies more than 64 symbols after the latest aligned
 track. Within the skew of 240 samples either way it can lie up to 480
-samples after that track, when the aligned tracks lie close together. A
-fill of 512 and above right after such a move, which is a read position up
-to 512 symbols ahead, marks the track as ahead. An ahead track never
-overflows and holds the reads, like a fill of 960 and above, until its
-writes reach the read position. Every other track then gains the same
-number of symbols of fill, so the fullest track holds about as many symbols
-as it lies before the moved track, at most 480 within the skew. An older mark
-with such a fill lies behind, and the track overflows.
+samples after that track, when the aligned tracks lie close together. The
+lead is judged at the spine's read count, ``lag`` symbols ahead of the
+partition's own (section 1.2). A move that leaves ``R + lag - Wh`` between
+``lag + 1`` and 511 puts the read position ahead of the write count and
+marks the track as ahead. An ahead track never overflows and holds the
+reads, like a fill of 960 and above, until its writes reach the read
+position. Every other track then gains the same number of symbols of fill,
+so the fullest track holds about as many symbols as it lies before the
+moved track, at most 480 within the skew. The spine admits no mark that
+would leave more (section 4.2). A move made while the partition owes words
+from a stall can read as up to 512 symbols ahead at the partition's own
+count while it lies behind the writes at the spine's. It is no lead, and
+the track overflows at once. So does a track moved with an older mark and
+such a fill.
 
 A running track is read only with a fill from 2 to 508. The write at the next
 edge then lies at most 255 entries ahead of the oldest entry still needed, so
@@ -409,11 +415,13 @@ it, or when, without a found mark, its due (section 1.3) has passed it by
 more than 16 symbols, because its mark of this block would have been written
 already. A found mark due earlier belongs to an earlier block or is false,
 and the round waits for the track's true mark, which replaces it. A track
-that is not aligned is settled by its found flag, or once the held due has
-stood for ``BLK_LEN / 2 - 192`` cycles, at most 240 (64 at ``BLK_LEN``
-512). An early track's next mark comes at least ``(BLK_LEN + 96) / 2 - 240``
-cycles after the first aligned mark, so it does not join the round, and a
-late track's mark after the start is taken in the late window below.
+that is not aligned is settled by its found flag. Once a due is held, it
+is also settled ``BLK_LEN / 2 - 192`` cycles, at most 240 (64 at
+``BLK_LEN`` 512), after the round opened, or once an aligned track without
+a found mark has passed the held due by twice that many symbols. An early
+track's next mark comes at least ``(BLK_LEN + 96) / 2 - 240`` cycles after
+the block's first mark, so it does not join the round, and a late track's
+mark after the start is taken in the late window below.
 
 Marks of one block come within 480 samples of each other, which is 240
 ``clk_half`` cycles. The round closes when every expected track is settled,
@@ -435,9 +443,9 @@ of another block is told apart by its due, and which is settled once its
 writes have passed the held due. The longer limit serves a skew of 240
 symbols either way below the top rate, where the marks of one block come
 up to 480 symbols, or 480 / rate samples, apart. A track that is not
-aligned is not waited for beyond ``BLK_LEN / 2 - 192`` cycles, so its next
-block's mark can only reach a round that closes late when the tracks lie
-further apart than that skew. At the close, a round with an aligned mark starts at the round's due
+aligned is not waited for beyond ``BLK_LEN / 2 - 192`` cycles after the
+round opened, so its next block's mark can only reach a round that closes
+late when the tracks lie further apart than that skew. At the close, a round with an aligned mark starts at the round's due
 ``P``, the held due, when at least one aligned found track agrees with it
 and these tracks are at least half the number of enabled, aligned tracks not
 in dropout. The
@@ -453,12 +461,25 @@ ignored for five cycles, until the partitions' cleared flags have come back.
 
 The late window ``dsk_window`` opens at the partitions in the cycle in which
 a start arrives. Its last cycle at the partitions is 241 cycles after the
-round's first mark, or the mark that set the held due last, was taken, so
-it closes when the round's age would have passed 235 in a round without an
-aligned mark and 233 in a round with one. After a start at the time-out of
-a round without an aligned mark it is open in the cycle of the start alone,
-and after a start later than its last cycle it does not open. A mark found
-after that belongs to the next block.
+round's first mark was taken, aligned or not, so it closes when the
+round's age would have passed 235. The age counts from the round's first
+found flag and starts again at a close without a start. After a start at
+the time-out of a round without an aligned mark the window is open in the
+cycle of the start alone, and after a start later than its last cycle it
+does not open. A mark found after that belongs to the next block.
+
+The spread of the tracks bounds the round and the window as well. An
+aligned track without a found mark reports the due of a mark written now
+(section 1.3), so its due less the held due is the number of symbols by
+which it lies before a mark of the round. The spine registers the largest
+of these in each partition and takes the largest of the four a cycle
+later. Once that reaches 480, a late or false mark taken then would move a
+track so far ahead of its writes that, while the reads wait for it, the
+earliest track would overflow, and no track within the skew lies that
+late. A track that is not aligned is then settled, and the window does not
+open or closes. During the window the due is that of the last start, when
+it was a held due. A round whose earliest track has missed its mark
+therefore ends as if that mark had been found.
 
 4.3 Cadence
 -----------
@@ -569,10 +590,10 @@ each one are listed with it.
 =============================================== ============================================================================
 Case                                            Rule and directed cases
 =============================================== ============================================================================
-a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A locked track is no longer waited for once its writes have passed the round's due, so its next mark cannot join the round. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark, which waits for it without lock, or, if its mark comes after that start, in the late window (section 1.2). A mark found after the start at that start's position sets no found flag, and at a block period of 1024 symbols the next block's mark comes after the late window. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump), the earliest track's mark among them; the first mark of one track missing (NOMARK set, that track aligned from its next mark on); a track in dropout across its mark, whose mark is found after the start (no start moves a track); a missed mark at a period of 1024 symbols (NOMARK for that block alone); the first mark of the earliest track missing 109 and 124 samples before the next track, and a track enabled after its mark 112 and 124 samples before the others (its next mark stays out of the round and the late window, NOMARK at that start alone); the first mark missing on a track 273 and 283 samples after the others (it takes the next start, or joins in the late window, ahead of its writes, and never overflows).
-a false mark or a mark of another block         The start position is the due that most aligned tracks share, and no start is made while fewer than half of them agree, so one track's mark never moves another track. The track keeps its base and raises ``sts_nomark``. Cases: a false mark 171 symbols into the data of a block whose mark was missed, and one 200 symbols before its end (no other track moved, NOMARK for that track alone).
+a track misses its sync mark                    An aligned track keeps its base and raises ``sts_nomark``. A locked track is no longer waited for once its writes have passed the round's due, so its next mark cannot join the round. A track never aligned is positioned at its write count, raises ``sts_nomark`` and is aligned at the next start with its mark, which waits for it without lock, or, if its mark comes after that start, in the late window (section 1.2). A mark found after the start at that start's position sets no found flag, and at a block period of 1024 symbols the next block's mark comes after the late window. Cases: one locked track's mark corrupted in one block (its output stays aligned, NOMARK set, no jump), the earliest track's mark among them; the first mark of one track missing (NOMARK set, that track aligned from its next mark on); a track in dropout across its mark, whose mark is found after the start (no start moves a track); a missed mark at a period of 1024 symbols (NOMARK for that block alone); the first mark of the earliest track missing 109 and 124 samples before the next track, and a track enabled after its mark 112 and 124 samples before the others (its next mark stays out of the round and the late window, NOMARK at that start alone); the same with the round opened by the mark of another track that is not aligned, 57 samples before the first aligned mark (the window ends 241 cycles after that mark); the first mark missing on a track 273 and 283 samples after the others (it takes the next start, or joins in the late window, ahead of its writes, and never overflows).
+a false mark or a mark of another block         The start position is the due that most aligned tracks share, and no start is made while fewer than half of them agree, so one track's mark never moves another track. The track keeps its base and raises ``sts_nomark``. A false mark of a track that is not aligned is taken only while the move leaves every track within the FIFO (section 4.2). Cases: a false mark 171 symbols into the data of a block whose mark was missed, and one 200 symbols before its end (no other track moved, NOMARK for that track alone); a false mark 408 symbols into the data of a track that is not aligned, while the earliest track, 215 samples before the others, misses its mark (the false mark is not taken, no track overflows).
 every track must finish a block                 ``blk_done[k]`` toggles once per block end of track ``k``. Cases: a toggle per block on every enabled track; no toggle on a track without blocks; two block ends of one track in consecutive ``clk_qtr`` windows give two toggles.
-backlog from a stall on the detector ports      Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark once the backlog has drained below the top rate, section 6); a stall of 320 cycles on every port at a symbol rate of 0.9 (overflow on every track, then the drain and realignment for good at the next start, equal word counts on every port).
+backlog from a stall on the detector ports      Owed words are read in later cycles without a cadence. Cases: isolated one-cycle stalls on one port at a symbol rate of 0.9 (no overflow, equal word counts on every port at the end); a burst and scattered cycles of 9 in all at +-240 samples and rate 1.0 (no overflow); 11 cycles (overflow on the earliest tracks of that partition, realignment at the next mark once the backlog has drained below the top rate, section 6); a stall of 320 cycles on one port at a symbol rate of 0.9 (a start while that port owes words leaves its tracks behind their writes, so they overflow again, and they realign once the words have drained); a stall of 320 cycles on every port at a symbol rate of 0.9 (overflow on every track, then the drain and realignment for good at the next start, equal word counts on every port).
 odd and even mark differences                   The base is kept in symbols. Cases: skews of 0, 1, 239, 240, 241, 479 and 480 samples over all four partitions (every lane carries the same symbol index).
 =============================================== ============================================================================
 
@@ -587,6 +608,17 @@ finds it off or raises ``sts_nomark`` for it (unit case blockoff). A track that 
 later than the others gives the same mark times, so no rule on mark times
 alone can tell the two apart. An aligned track, whose due is compared with
 the others', is never affected.
+
+The late window counts from the round's first found flag, and a round that
+closes without a start counts again from that close. A round opened by a
+false mark, or by an old mark of a track that is not aligned, more than
+480 samples before the block's own marks, therefore gives the start of
+that block a shorter window, or none. A late track that is not aligned
+then raises ``sts_nomark`` at that start and takes a later one. No
+directed case shows this. The spread rule of section 4.2 reads the spread
+in symbols from the aligned tracks that have not found their marks, so
+below the top rate it admits marks up to 480 symbols, which is 480 / rate
+samples, after the earliest track.
 
 An aligned track that slips by more than 8 symbols while it is in dropout
 across its mark keeps the mark that it finds after the start, by the rule
@@ -652,6 +684,9 @@ farjoin     rate 1.0, ``BLK_LEN`` 512, a track 273 samples after the latest othe
 blockoff    rate 1.0, ``BLK_LEN`` 512, the earliest track 150 samples before the others and without its first mark, its block-1 mark taken in the first round (the limit of section 7), that track aligned one block off, no NOMARK, no overflow
 roundfar    rate 1.0, ``BLK_LEN`` 1024, tracks at 0 and 480 samples and a third without its first mark, so that the first round runs to its time-out and the mark 480 samples after its first is taken with the start, NOMARK on the third track alone
 windowfar   rate 1.0, ``BLK_LEN`` 512, tracks at 0 and 480 samples, the latter without its first mark and so joining the block-1 start in the late window with its mark 480 samples after that round's first, NOMARK on it at most at the first two starts
+windowheld  rate 1.0, ``BLK_LEN`` 512, tracks 8 and 9 disabled until just before track 8's block-2 mark and just after track 9's, track 9 121 samples before track 8 and the others 57 to 351 samples after it, so that track 8's mark opens the block-2 round and the held due is set 57 samples later, track 9's block-3 mark 487 samples after the round's first mark kept out of the late window, NOMARK on track 9 at the block-2 start alone, track 9 aligned from the block-3 start on and every aligned track at the others' tape index from the block-4 start on
+stallahead  rate ramped from 1.0 to 0.9 over 9500 symbols, ``BLK_LEN`` 1024, skews within 80 samples either way, ``det_ready`` low on port 2 alone for 320 cycles, overflow expected, every aligned track at the others' tape index from the first start after port 2's owed words have drained
+falseahead  rate 1.0, ``BLK_LEN`` 1024, track 8 215 samples before the others, which lie within 30 samples, track 3 without its marks of blocks 0 to 3 and with a false first-data flag 408 symbols into block 3's data, track 8 without its block-3 mark, NOMARK on track 3 at the starts of blocks 0 to 3 and on track 8 at the block-3 start alone, no overflow, every track but 3 aligned and never zero from the block-0 start on, track 3 from the block-4 start on
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a
@@ -683,7 +718,22 @@ one cycle after the late window had closed. farlate and farjoin fail on the desi
 track as ahead only up to 240 symbols, because the late track overflows at
 every start that it takes. roundfar and windowfar hold the limits from
 below: 234 cycles in place of 235 fail roundfar, and a late window that
-closes at 231 in place of 233 fails windowfar.
+closes two cycles earlier fails windowfar.
+
+The cases windowheld, stallahead and falseahead fail on the design whose
+late window ended 241 cycles after the mark that set the held due and
+whose ahead rule took every fresh move with a fill of 512 and above as a
+lead. In windowheld track 9 joins the block-2 start with its block-3 mark
+and carries the data of the next block for good. In stallahead the start
+after the stall takes tracks 8 to 11 as ahead while port 2 still owes
+words, and at the end of the run port 2 still owes 481 words and has sent
+481 fewer than the others. In
+falseahead track 3 takes the block-3 start with its false flag about 400
+symbols ahead of its writes, the reads wait for it and track 8 overflows.
+The check of the tape index in windowheld, stallahead and falseahead
+follows the read position of every aligned track back to the index of the
+symbol written there, so it sees a track off by a multiple of 256 symbols,
+which the lanes' bytes do not show.
 
 The six cases from alldrop on fail on the design without the late window
 and the rules of section 4.2 that go with it. There alldrop makes two or

@@ -13,7 +13,7 @@ BEHIND = 960
 DUE_LEAD = 16
 ROUND_LIMIT = 235
 ALIGNED_LIMIT = 242
-WINDOW_LIMIT = 233
+SPREAD_LIMIT = 480
 HOLDOFF = 5
 OWED_MAX = 0x1FF
 MEMBER_TOL = 8
@@ -160,10 +160,14 @@ class Fifo:
         c["nomark_event"] = int(start and enable and not take and not c["late_start"])
         c["prime_need"] = int(c["moving"] and enable and (c["start_base"] & 1))
         # A fresh mark that leaves the read position ahead of the write count
-        # holds the reads until the data is written. An old one is behind.
-        # The mark can lie a pair ahead of the written count.
+        # holds the reads until the data is written. The lead is judged at
+        # the spine's read count, read_lag ahead of this one, where it lies
+        # below 512, so a move behind the writes with words owed is no lead.
+        # An old mark is behind. The mark can lie a pair ahead of the written
+        # count.
         fresh = wrap10(age + 16) < FRESH_AGE + 16
-        c["ahead_set"] = int(wrap10(self.wr_count - c["start_base"]) >= 1024 - AHEAD_MAX and fresh)
+        spine_lead = wrap10(c["start_base"] + read_lag - self.wr_count)
+        c["ahead_set"] = int(read_lag < spine_lead < AHEAD_MAX and fresh)
         c["window"] = window
         return c
 
@@ -418,9 +422,9 @@ class Quad:
 # dsk_ctrl
 # ----------------------------------------------------------------------------
 def unaligned_wait(blk_len):
-    """Cycles after a round's first aligned mark for which a track that is
-    not aligned is waited for.  An early track's next mark comes at least
-    (BLK_LEN + 96) / 2 - 240 cycles after that mark."""
+    """Cycles after a round's first mark for which a track that is not
+    aligned is waited for.  An early track's next mark comes at least
+    (BLK_LEN + 96) / 2 - 240 cycles after the block's first mark."""
     return min(240, max(blk_len, 512) // 2 - 192)
 
 
@@ -447,6 +451,8 @@ class Ctrl:
         self.go_q = 0
         self.use_vote = 0
         self.window_left = 0
+        self.window_vote = 0
+        self.passed = [0] * 4
         self.part = [(0, 0, 0)] * 4
         self.dsk_start = 0
         self.dsk_pos = 0
@@ -490,15 +496,35 @@ class Ctrl:
         # PASSED_TOL, because its mark of this block can no longer come. A
         # mark due earlier is another block's or false, and the round waits
         # for the track's true mark, which replaces it.
+        # An aligned track without a found mark whose writes have passed the
+        # round's due by N symbols lies N symbols before a mark of that due.
+        # Once the earliest has passed it by SPREAD_LIMIT, a late or false
+        # mark taken would hold the reads until that track overflows. During
+        # the late window the due is that of the last start.
+        ref_due = self.start_due if self.window_left else self.vote_due
+        passed_max = max(self.passed)
+        spread_valid = self.window_vote if self.window_left else self.vote_valid
+        spread_over = int(spread_valid and passed_max >= SPREAD_LIMIT)
+        part_passed = []
+        for p in range(4):
+            most = 0
+            for t in range(4 * p, 4 * p + 4):
+                passed = wrap10(self.due_q[t] - ref_due)
+                if self.aligned_q[t] and not found[t] and passed < 512:
+                    most = max(most, passed)
+            part_passed.append(most)
         # A track that is not aligned is waited for until the cycles of
-        # unaligned_wait() after the round's first aligned mark, so that the
-        # next block's mark of an early track cannot join the round.
+        # unaligned_wait() after the round's first mark, or until an aligned
+        # track without a mark has passed the held due by twice as many
+        # symbols, so that the next block's mark of an early track cannot
+        # join the round.
         wait = unaligned_wait(self.blk_len)
         settled = []
         for t in range(16):
             offset = wrap10(self.due_q[t] - self.vote_due)
             if not self.aligned_q[t]:
-                settled.append(int(found[t] or (self.vote_valid and self.aligned_age >= wait)))
+                settled.append(int(found[t] or (self.vote_valid and (self.round_age >= wait
+                                                                      or passed_max >= 2 * wait))))
             elif found[t]:
                 settled.append(int(self.vote_valid and wrap10(offset + MEMBER_TOL) < 512 + MEMBER_TOL))
             else:
@@ -507,11 +533,9 @@ class Ctrl:
         round_open = any(found) and self.holdoff == 0
         # a round closes ALIGNED_LIMIT cycles after the held due was set, or
         # ROUND_LIMIT cycles after it opened while no aligned track is found;
-        # every late window ends WINDOW_LIMIT or ROUND_LIMIT cycles after
-        # those events
+        # every late window ends ROUND_LIMIT cycles after the round opened
         age = self.aligned_age if self.vote_valid else self.round_age
         limit = ALIGNED_LIMIT if self.vote_valid else ROUND_LIMIT
-        window_limit = WINDOW_LIMIT if self.vote_valid else ROUND_LIMIT
         close = int(round_open and (all_found or age >= limit))
         # With no track counted, a start waits until every partition has read
         # the words it owes, or the realigned tracks would keep that backlog.
@@ -550,9 +574,12 @@ class Ctrl:
         self.dsk_cadence = cadence
         self.dsk_window = int(self.window_left != 0)
         if go:
-            self.window_left = 0 if age > window_limit else window_limit + 1 - age
+            over = self.round_age > ROUND_LIMIT or spread_over
+            self.window_left = 0 if over else ROUND_LIMIT + 1 - self.round_age
+            self.window_vote = int(any_aligned)
         elif self.window_left:
-            self.window_left -= 1
+            self.window_left = 0 if spread_over else self.window_left - 1
+        self.passed = part_passed
         if cadence:
             self.read_count = next_count
         self.part = best

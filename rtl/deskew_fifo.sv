@@ -291,18 +291,21 @@ module deskew_fifo (
   assign nomark_event = start & enable & ~take & ~late_start;
   assign prime_need   = moving & enable & start_base[0];
 
-  // A fresh mark that leaves the read position ahead of the write count,
-  // up to 512 symbols, holds the reads until the data is written. A track
-  // 480 samples after the latest aligned one lands up to about 496 ahead.
-  // An old mark with such a fill is behind. The mark can lie a pair ahead
-  // of the written count.
-  logic [9:0] start_fill;
+  // A fresh mark that leaves the read position ahead of the write count
+  // holds the reads until the data is written. A track 480 samples after
+  // the latest aligned one lands up to about 496 ahead. The lead is judged
+  // at the spine's read count, which runs read_lag ahead of this one, and
+  // lies below 512 there. With words owed from a stall, a move that reads
+  // as up to 512 ahead here is a position behind the writes, which must
+  // overflow. An old mark with such a fill is behind too. The mark can lie
+  // a pair ahead of the written count.
+  logic [9:0] spine_lead;
   logic [9:0] fresh_age;
   logic       ahead_set;
 
-  assign start_fill = wr_count - start_base;
+  assign spine_lead = start_base + read_lag - wr_count;
   assign fresh_age  = mark_age + 10'd16;
-  assign ahead_set  = start_fill[9] & (fresh_age < 10'd144);
+  assign ahead_set  = ~spine_lead[9] & (spine_lead > read_lag) & (fresh_age < 10'd144);
 
   // Mark position, clocked when a new mark is taken over only
   logic clk_mark_pos;

@@ -153,9 +153,11 @@ module dsk_ctrl (
   assign expected = en_q & ~drop & (lock_q | ~aligned_q);
 
   // A track that is not aligned is waited for until BLK_LEN / 2 - 192
-  // cycles, at most 240, after the round's first aligned mark. An early
-  // track's next mark comes at least (BLK_LEN + 96) / 2 - 240 cycles after
-  // that mark, so it cannot join the round.
+  // cycles, at most 240, after the round's first mark, or until the writes
+  // of an aligned track without a mark have passed the held due by twice
+  // that many symbols. An early track's next mark comes at least
+  // (BLK_LEN + 96) / 2 - 240 cycles after the block's first mark, so it
+  // cannot join the round.
   logic [11:0] blk_len;
   logic [10:0] half_len;
   logic [7:0]  unaligned_wait;
@@ -163,6 +165,56 @@ module dsk_ctrl (
   assign blk_len        = (blk_len_q < 12'd512) ? 12'd512 : blk_len_q;
   assign half_len       = blk_len[11:1] - 11'd192;
   assign unaligned_wait = (half_len > 11'd240) ? 8'd240 : half_len[7:0];
+
+  // An aligned track without a found mark whose writes have passed the
+  // round's due by N symbols lies N symbols before a mark of that due. A
+  // late or false mark taken once the earliest such track has passed it by
+  // SPREAD_LIMIT would hold the reads until that track overflows, and no
+  // track within the skew of 480 samples lies that late. During the late
+  // window the due is that of the last start, when it was the held due.
+  localparam logic [8:0] SPREAD_LIMIT = 9'd480;
+
+  logic [9:0] ref_due;
+  logic [8:0] part_passed [4];
+  logic [8:0] passed_q    [4];
+  logic [8:0] passed_low;
+  logic [8:0] passed_high;
+  logic [8:0] passed_max;
+  logic       spread_over;
+  logic [7:0] window_left;
+  logic       window_vote;
+
+  assign ref_due = (window_left != 8'd0) ? start_due_q : vote_due_q;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      part_passed[p] = '0;
+      for (int k = 0; k < 4; k++) begin
+        logic [9:0] passed;
+        passed = due_q[10*(4*p + k) +: 10] - ref_due;
+        if (aligned_q[4*p + k] & ~found_q[4*p + k] & ~passed[9] & (passed[8:0] > part_passed[p])) begin
+          part_passed[p] = passed[8:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      for (int p = 0; p < 4; p++) begin
+        passed_q[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        passed_q[p] <= part_passed[p];
+      end
+    end
+  end
+
+  assign passed_low  = (passed_q[0] > passed_q[1]) ? passed_q[0] : passed_q[1];
+  assign passed_high = (passed_q[2] > passed_q[3]) ? passed_q[2] : passed_q[3];
+  assign passed_max  = (passed_low > passed_high) ? passed_low : passed_high;
+  assign spread_over = ((window_left != 8'd0) ? window_vote : vote_valid) & (passed_max >= SPREAD_LIMIT);
 
   // Against the held due, an aligned track is settled when its mark is due within 8 symbols of it or later, or when,
   // without a mark, its writes have passed it by more than 16 symbols,
@@ -176,7 +228,8 @@ module dsk_ctrl (
       offset  = due_q[10*t +: 10] - vote_due_q;
       shifted = offset + 10'd8;
       if (!aligned_q[t]) begin
-        settled[t] = found_q[t] | (vote_valid & (aligned_age >= unaligned_wait));
+        settled[t] = found_q[t] | (vote_valid & ((round_age >= unaligned_wait)
+                                               | (passed_max >= {unaligned_wait, 1'b0})));
       end else if (found_q[t]) begin
         settled[t] = vote_valid & (shifted < 10'd520);
       end else begin
@@ -188,24 +241,21 @@ module dsk_ctrl (
   // Marks of one block come within 480 samples, 240 cycles, of the round's
   // first mark, and the next block's mark of a track that lies up to
   // BLK_LEN - 388 samples early comes 242 cycles or more after it. The
-  // partition takes that first mark 3 cycles before the round opens here
-  // and 5 before the held due is set, and a start reaches it 6 cycles
-  // after the close. ROUND_LIMIT and WINDOW_LIMIT put the start of a round
-  // without an aligned mark, and the end of every late window, 241 cycles
-  // after that mark is taken. A round with an aligned mark waits longer
-  // for aligned tracks, whose marks of another block are told apart by
-  // their due, so a skew of 240 symbols still holds at a lower rate.
+  // partition takes that first mark 3 cycles before the round opens here,
+  // and a start reaches it 6 cycles after the close. ROUND_LIMIT puts the
+  // start of a round without an aligned mark, and the end of every late
+  // window, 241 cycles after that mark is taken. A round with an aligned
+  // mark waits longer for aligned tracks, whose marks of another block are
+  // told apart by their due, so a skew of 240 symbols still holds at a
+  // lower rate.
   localparam logic [7:0] ROUND_LIMIT   = 8'd235;
   localparam logic [7:0] ALIGNED_LIMIT = 8'd242;
-  localparam logic [7:0] WINDOW_LIMIT  = 8'd233;
 
   logic [7:0] age;
   logic [7:0] limit;
-  logic [7:0] window_limit;
 
-  assign age          = vote_valid ? aligned_age : round_age;
-  assign limit        = vote_valid ? ALIGNED_LIMIT : ROUND_LIMIT;
-  assign window_limit = vote_valid ? WINDOW_LIMIT : ROUND_LIMIT;
+  assign age        = vote_valid ? aligned_age : round_age;
+  assign limit      = vote_valid ? ALIGNED_LIMIT : ROUND_LIMIT;
   assign all_found  = (settled | ~expected) == 16'hFFFF;
   assign round_open = (found_q != 16'h0000) & (holdoff == 3'd0);
   assign close      = round_open & (all_found | (age >= limit));
@@ -373,17 +423,18 @@ module dsk_ctrl (
   // ==========================================================================
 
   // Marks of the last start's block can still come until the round's age
-  // would have reached its limit. The window opens with the start at the
-  // partitions.
-  logic [7:0] window_left;
-
+  // would have reached ROUND_LIMIT, and while the earliest aligned track
+  // has not passed the start's due by SPREAD_LIMIT. The window opens with
+  // the start at the partitions.
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       window_left <= '0;
+      window_vote <= 1'b0;
     end else if (go) begin
-      window_left <= (age > window_limit) ? 8'd0 : window_limit + 8'd1 - age;
+      window_left <= ((round_age > ROUND_LIMIT) | spread_over) ? 8'd0 : ROUND_LIMIT + 8'd1 - round_age;
+      window_vote <= any_aligned;
     end else if (window_left != 8'd0) begin
-      window_left <= window_left - 8'd1;
+      window_left <= spread_over ? 8'd0 : window_left - 8'd1;
     end
   end
 

@@ -86,6 +86,18 @@ class Scenario:
         # half cycles of det_ready low on every port, starts needed after it
         self.stall_all = None
         self.starts_after = 0
+        # (port, first cycle, half cycles) of det_ready low on one port, whose
+        # tape index check starts at the first start after its owed words drain
+        self.stall_one = None
+        # block from whose start on every aligned lane must carry the tape
+        # index of the others, or None
+        self.index_block = None
+        # stream index of every written symbol, per track
+        self.written = [[] for _ in range(16)]
+
+    def stall_port(self, port, start, halves):
+        self.stall_one = (port, start // 2, start // 2 + halves)
+        self.set_range(self.ready, start, start + 2 * halves, port, 0)
 
     def stall_every_port(self, start, halves):
         self.stall_all = (start // 2, start // 2 + halves)
@@ -140,6 +152,7 @@ def run(scn):
                 s.index += count
                 s.skip = count if scn.flagged else 0
             if valid:
+                scn.written[t].append(s.index)
                 first, data, skip = s.symbol()
                 if first:
                     lock[t] = 1
@@ -159,6 +172,9 @@ def run(scn):
                 "owed": [q.read.owed for q in model.quads],
                 "run": [f.run for q in model.quads for f in q.fifos],
                 "aligned": [f.aligned for q in model.quads for f in q.fifos],
+                "read_pos": [f.read_pos for q in model.quads for f in q.fifos],
+                "read_count": [q.read.read_count for q in model.quads],
+                "written": [len(scn.written[t]) for t in range(16)],
             }
         model.step(syms, enable, drop, list(lock), ready)
         if record is not None:
@@ -270,6 +286,7 @@ def check(scn, trace, expect_ovf=False, moves=False):
                 fails.append(f"half {h} quad {p}: stream jumps from {last[p]:02x} to {common:02x}")
             last[p] = common
             last_half[p] = h
+    fails += index_check(scn, trace, starts)
     if ovf_seen != expect_ovf:
         fails.append(f"overflow seen {ovf_seen}, expected {expect_ovf}")
     # event failures lead, so the printed head of the list shows them
@@ -284,6 +301,65 @@ def check(scn, trace, expect_ovf=False, moves=False):
 
 
 SETTLE = 8
+INDEX_TOL = 8
+
+
+def index_check(scn, trace, starts):
+    """From the start of scn.index_block, or the first start after the
+    owed words of scn.stall_one drain, every running, aligned and enabled
+    track must read the tape index that the other tracks read at the same
+    read count.  The data bytes repeat every 256 symbols, so this catches
+    what the lane check cannot, such as a track 1024 symbols off.  A read
+    position is taken as the write count within 511 behind and 512 ahead
+    of the written symbols, and the partition's read count is unwrapped."""
+    fails = []
+    if scn.stall_one is not None:
+        port, first, stop = scn.stall_one
+        drained = next((h for h in range(stop, len(trace)) if not trace[h]["owed"][port]), None)
+        after = [h for h, _ in starts if drained is not None and h >= drained]
+        if not after:
+            return [f"no start after the owed words of port {port} drained"]
+        begin = after[0] + SETTLE
+    elif scn.index_block is not None:
+        at = [h for h, b in starts if b == scn.index_block]
+        if not at:
+            return [f"no start of block {scn.index_block} for the index check"]
+        begin = at[0] + SETTLE
+    else:
+        return fails
+    counts = [0] * 4
+    last = list(trace[0]["read_count"])
+    for h, r in enumerate(trace):
+        for p in range(4):
+            counts[p] += (r["read_count"][p] - last[p]) & 0x3FF
+            last[p] = r["read_count"][p]
+        if h < begin:
+            continue
+        keys = {}
+        for t in range(16):
+            if not (r["run"][t] and r["aligned"][t] and r["enable"][t]):
+                continue
+            n = r["written"][t]
+            if n == 0:
+                continue
+            position = n + ((r["read_pos"][t] - n + 511) & 0x3FF) - 511
+            if position < 0:
+                continue
+            if position < n:
+                index = scn.written[t][position]
+            else:
+                index = scn.written[t][n - 1] + position - n + 1
+            keys[t] = index - counts[t // 4]
+        if not keys:
+            continue
+        values = sorted(keys.values())
+        common = max(set(values), key=values.count)
+        for t, key in keys.items():
+            if abs(key - common) > INDEX_TOL:
+                fails.append(f"half {h} track {t}: tape index {key - common:+d} from the others'")
+                if len(fails) >= 8:
+                    return fails
+    return fails
 
 
 def start_blocks(scn, trace):
@@ -1069,6 +1145,84 @@ def case_windowfar():
     return scn, {}
 
 
+def case_windowheld():
+    """Rate 1.0 and BLK_LEN 512 (period 608).  Track 9 lies 121 samples
+    before track 8 and the other 14 tracks 57 to 351 samples after track
+    8.  Tracks 8 and 9 are disabled until 35 samples before track 8's
+    block-2 mark and 8 samples after track 9's, so track 8's mark, not
+    aligned, opens the block-2 round, and the held due is set by the first
+    aligned mark 57 samples later.  Track 9's block-3 mark comes 487
+    samples after the round's first mark and must stay out of the late
+    window of the block-2 start.  Track 9 alone raises NOMARK, at the
+    block-2 start.  There is exactly one start per block and nothing
+    overflows.  The other tracks are aligned and non-zero from the block-0
+    start on, track 8 from the block-2 start and track 9 from the block-3
+    start."""
+    scn = Scenario("windowheld", 7000, blk_len=512, seed=73)
+    scn.skews = [scn.rng.randrange(186, 481) for _ in range(16)]
+    scn.skews[9] = 8
+    scn.skews[8] = 129
+    scn.skews[0] = 186
+    scn.skews[15] = 480
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    mark = [scn.skews[t] + 2 * period + PREAMBLE + MARK_LEN for t in range(16)]
+    scn.set_range(scn.enable, 0, mark[8] - 35, 8, 0)
+    scn.set_range(scn.enable, 0, mark[9] + 8, 9, 0)
+    scn.dating = [t for t in range(16) if t not in (8, 9)]
+    scn.nomarks = {2: {9}}
+    scn.last_block = 9
+    scn.lanes_from = {t: 0 for t in range(16) if t not in (8, 9)}
+    scn.lanes_from[8] = 2
+    scn.lanes_from[9] = 3
+    scn.index_block = 4
+    return scn, {}
+
+
+def case_stallahead():
+    """BLK_LEN 1024, skews within 80 samples either way and a rate that
+    falls linearly from 1.0 to 0.9 over the first 9500 symbols.  From cycle
+    11000 det_ready is low on port 2 alone for 320 half cycles.  Tracks 8
+    to 11 overflow, and a start that takes their fresh marks while the port
+    still owes words leaves them behind their writes, where they must
+    overflow again rather than be held as ahead.  From the first start
+    after the owed words have drained, every aligned track must read the
+    same tape index as the others at each read count."""
+    scn = Scenario("stallahead", 26000, blk_len=1024, seed=79)
+    scn.ramp = (0, 9500, 0.9)
+    scn.skews = [scn.rng.randrange(80, 241) for _ in range(16)]
+    scn.stall_port(2, 11000, 320)
+    return scn, {"expect_ovf": True, "moves": True}
+
+
+def case_falseahead():
+    """Rate 1.0 and BLK_LEN 1024.  Track 8 lies 215 samples before the
+    other tracks, which lie within 30 samples.  Track 3 misses its marks
+    of blocks 0 to 3 and has a false first-data flag 408 symbols into the
+    data of block 3, and track 8 misses its block-3 mark.  The false flag
+    comes when the reads could no longer wait for it without overflowing
+    track 8, so it must move no track.  Track 3 raises NOMARK at the starts
+    of blocks 0 to 3, track 8 at the block-3 start, and no track at a later
+    start.  There is exactly one start per block and nothing overflows.
+    Every track but track 3 is aligned and non-zero from the block-0 start
+    on, and track 3 from the block-4 start."""
+    scn = Scenario("falseahead", 9000, blk_len=1024, seed=83)
+    scn.skews = [scn.rng.randrange(220, 251) for _ in range(16)]
+    scn.skews[8] = 5
+    scn.skews[3] = 230
+    scn.skews[0] = 220
+    scn.skews[15] = 250
+    period = PREAMBLE + MARK_LEN + scn.blk_len
+    scn.missing = {3: {0, 1, 2, 3}, 8: {3}}
+    scn.false_marks = {3: {3 * period + PREAMBLE + MARK_LEN + 408}}
+    scn.dating = [t for t in range(16) if t not in (3, 8)]
+    scn.nomarks = {0: {3}, 1: {3}, 2: {3}, 3: {3, 8}}
+    scn.last_block = 6
+    scn.lanes_from = {t: 0 for t in range(16) if t != 3}
+    scn.lanes_from[3] = 4
+    scn.index_block = 4
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -1106,7 +1260,7 @@ def main():
                             "stall", "earlymiss", "firstmiss", "firstdrop", "firstlate", "falsefirst", "silentup", "twofalse", "twoslips", "falsemark", "falselate",
                             "stallall", "period1024", "alldrop", "latefirst", "earlynext", "latejoin", "dropjoin",
                             "period1024b", "nextnear", "nextedge", "windownear", "windowedge", "farlate", "farjoin", "blockoff",
-                            "roundfar", "windowfar"]
+                            "roundfar", "windowfar", "windowheld", "stallahead", "falseahead"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
