@@ -616,8 +616,10 @@ Four checks are made in every run:
 - After each start of interest, ``NOMARK`` must read exactly the bits
   expected, and it is then cleared.
 - ``OVF`` must read exactly the bits expected, 0x0000 in every run but
-  ``stall`` and ``oldmark``. In ``fadeslip`` both registers are cleared
-  without a comparison after the block-6 start (see below).
+  ``stall``, ``oldmark`` and ``stallahead``. In ``fadeslip`` both registers
+  are cleared without a comparison after the block-6 start (see below). In
+  ``stallahead`` the starts before port 2 has drained may set any bits of
+  0x0F00.
 
 The run ``looplock`` judges no lane and reads neither register. It times
 the velocity loop lock at ``srv_loop_lock`` against section 2.4 of the loop
@@ -648,10 +650,14 @@ oldmark      1024    others at 0 to 8, track 12 at 150 without its first mark, t
 fadeslip     512     others at 0 to 8, track 1 at 60, faded from the block-1 start until before its block-4 mark and back 40 samples later, NOMARK and OVF cleared after the block-6 start, no NOMARK or OVF from the block-7 start on and track 1 in line
 enablejoin   512     others within +-40, tracks 1, 6, 11 and 14 at 230 to 236, disabled from block 3 on, each in turn enabled again after the start of block 4, 7, 10 or 13 and disabled two blocks later, each taken in the late window with its mark, no NOMARK or OVF
 looplock     512     skews within +-40, ``LOCK_THR`` 0 until every track has sync lock, then twice 0xFFFF and 0 again, ``srv_loop_lock`` clear under 0, rising no sooner than 256 ``clk_half`` cycles after the request of the 0xFFFF write and no later than 264 after its access, and clear 8 ``clk_smp`` cycles after the access of the 0 write
+windowheld   512     others at -50 to 240, track 8 at -111 and track 9 at -232, both disabled from the reset, track 8 enabled 35 samples before its block-2 mark, after the block-1 late window, and track 9 8 samples after that mark, so that track 8 opens the block-2 round 57 samples before the held due is set, NOMARK 0x0200 at the block-2 start alone, track 9's block-3 mark 488 samples after that round's first mark kept out of the late window, no OVF, tracks 8 and 9 judged from the block-2 and block-3 starts on
+stallahead   1024    skews within +-80, rate ramped to 0.90, ready low on port 2 for 320 cycles, OVF 0x0F00, then no NOMARK and OVF within 0x0F00 at each start until port 2 is within two words of port 0, no NOMARK or OVF from the first start after that, tracks 8 to 11 judged from there, equal word counts
+falseahead   1024    others at -40 to -10, track 3 at -30 without its marks of blocks 0 to 3 and with the sync word just before symbol 408 of its block-3 data, track 8 at -255 without its block-3 mark, NOMARK 0x0008 at the first three starts, NOMARK 0x0108 at the block-3 start, whose round does not wait for the false word, NOMARK 0x0008 at the block-4 start, whose mark track 3's sync search misses after the false word, then no NOMARK, no OVF in the run, track 3 judged from the block-5 start on
 ============ ======= =======================================================================================================
 
-Each run takes 4,700 to 11,000 ``clk_smp`` cycles and about 0.4 to 1.2 s in
-a local build with the Verilator options of sign-off. In ``moveback`` and
+Each run takes 4,700 to 11,000 ``clk_smp`` cycles, ``stallahead`` about
+22,000, and about 0.4 to 2.5 s in a local build with the Verilator options
+of sign-off. In ``moveback`` and
 ``movewest`` the start of block 3 finds the track's reads 0 to 7 symbols
 past its drop only with a backlog of 38 to 41 words, each word moving the
 reads by 2 symbols. Outside that window the start moves the track and the
@@ -693,6 +699,26 @@ draw at commit adbf4a4, and the same run passes on the RTL with the seeds 1
 and 2. A first form of the run enabled the four tracks together, and the
 other three, aligned and late, held each round open until track 11's next
 mark had replaced the kept one, so the survivor stood.
+
+The runs ``windowheld``, ``stallahead`` and ``falseahead`` fail on the RTL
+of the commit before the deskew control's late window and unaligned wait
+were counted from the round's first mark and a moved track's lead was
+judged at the spine's read count. The local build of the bench on that RTL
+gives, for seed 1::
+
+   windowheld  17498.6 ns ERROR track 9 symbol 3001 decoded 1 (lane 0x333d)
+   stallahead  108018.3 ns ERROR port 2 still 494 words behind port 0 at block 16
+   falseahead  26858.3 ns ERROR start of block 3: NOMARK 0x0100, 0x0108 expected
+   falseahead  28343.9 ns ERROR track 8 lane zero in word 1796 of port 2
+
+In ``windowheld`` track 9 joins the block-2 start with its block-3 mark and
+carries the next block's data, with NOMARK and OVF as expected, so only the
+lane check fails. In ``stallahead`` the start after the stall holds tracks
+8 to 11 as ahead while port 2 owes words, and the backlog never drains.
+All three pass seeds 1 to 5 on the mended RTL. The ``falseahead`` run
+shows a behaviour of the track's own sync search. The false word stops it
+for one block (Samburu-MTR Track Data Path, section 5), so track 3 also misses its
+block-4 mark and is aligned at the block-5 start.
 
 The loop lock fault in ``tests/faults/vloop_lock_count.patch`` inverts the
 count's end test in ``vloop``, so that ``loop_lock`` is set in the first

@@ -124,4 +124,5 @@ defines  = ["PARTITION_PINS"]
 plusargs = ["+test=earlymiss", "+test=falsemark", "+test=falsefirst", "+test=firstlate", "+test=reenable",
             "+test=latemark", "+test=period1024", "+test=drops", "+test=stall", "+test=moveback", "+test=movewest",
             "+test=resetlate", "+test=latejoin", "+test=alldrop", "+test=dropsodd", "+test=oldmark",
-            "+test=fadeslip", "+test=enablejoin"]
+            "+test=fadeslip", "+test=enablejoin", "+test=windowheld", "+test=stallahead",
+            "+test=falseahead"]

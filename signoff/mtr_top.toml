@@ -106,7 +106,8 @@ files    = ["tb/mtr_tape_pkg.sv", "tests/bench/dsk_tb.sv"]
 plusargs = ["+test=earlymiss", "+test=falsemark", "+test=falsefirst", "+test=firstlate", "+test=reenable",
             "+test=latemark", "+test=period1024", "+test=drops", "+test=stall", "+test=moveback", "+test=movewest",
             "+test=resetlate", "+test=latejoin", "+test=alldrop", "+test=dropsodd", "+test=oldmark",
-            "+test=fadeslip", "+test=enablejoin", "+test=looplock"]
+            "+test=fadeslip", "+test=enablejoin", "+test=looplock", "+test=windowheld",
+            "+test=stallahead", "+test=falseahead"]
 
 # -----------------------------------------------------------------------------
 # Project faults

@@ -527,6 +527,19 @@ module dsk_tb;
         synced[t] = 1'b0;
   endfunction
 
+  // A lane joins the check at the symbol count of an in-line lane, and its
+  // marks are counted afresh. Every port carries the same read counts, so
+  // the count holds across ports.
+  function automatic void follow_lane(input logic [15:0] mask, input int reference);
+    for (int t = 0; t < TRACKS; t++)
+      if (mask[t]) begin
+        synced[t] = synced[reference];
+        next_index[t] = int'(received[t] - received[reference]) + next_index[reference];
+        repeats[t] = 0;
+        marks_judged[t] = 0;
+      end
+  endfunction
+
   function automatic void require_marks(input logic [15:0] mask, input int count);
     for (int t = 0; t < TRACKS; t++)
       if (mask[t] && marks_judged[t] < count)
@@ -583,6 +596,19 @@ module dsk_tb;
     if (value != expected)
       fail($sformatf("%s: %s 0x%04h, 0x%04h expected", what, addr == REG_NOMARK ? "NOMARK" : "OVF", value,
                      expected));
+    if (value != 16'h0000)
+      reg_write_word(addr, value);
+  endtask
+
+  // Reads a W1C register, fails on any bit outside those allowed and clears
+  // what it read
+  task automatic allow_events(input logic [7:0] addr, input logic [15:0] allowed, input string what);
+    logic [15:0] value;
+    reg_read_word(addr, value);
+    $display("%0.1f ns %s: %s 0x%04h", $realtime, what, addr == REG_NOMARK ? "NOMARK" : "OVF", value);
+    if ((value & ~allowed) != 16'h0000)
+      fail($sformatf("%s: %s 0x%04h, no bit outside 0x%04h expected", what, addr == REG_NOMARK ? "NOMARK" : "OVF",
+                     value, allowed));
     if (value != 16'h0000)
       reg_write_word(addr, value);
   endtask
@@ -1288,6 +1314,182 @@ module dsk_tb;
   endtask
 
   // ==========================================================================
+  // Run: windowheld
+  // ==========================================================================
+
+  // BLK_LEN 512. Track 9 lies 121 samples before track 8 and track 8 57
+  // samples before the others, and both are disabled. Track 8 is enabled
+  // just before its block-2 mark and track 9 just after it, so track 8, not
+  // aligned, opens the block-2 round and the first aligned mark sets the
+  // held due 57 samples later. Track 9 is positioned at that start and
+  // raises NOMARK there alone. Its block-3 mark comes 488 samples after the
+  // round's first mark, so it must stay out of the late window and align
+  // the track at the block-3 start. No OVF, and tracks 8 and 9 are judged
+  // from the block-2 and block-3 starts on.
+  task automatic run_windowheld();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(291) - 50;
+    skew[4] = -54;
+    skew[8] = -111;
+    skew[9] = -232;
+    skew[15] = 240;
+    tape_setup(512);
+    set_skew(skew, -0.3);
+    power_up();
+    tracks_on = 16'hFCFF;
+    reg_write_word(REG_TRACK_EN, tracks_on);
+    judge(16'hFCFF);
+    zero_mask = 16'hFFFF;
+    wait_latest(tracks_on, data_first(1) + 100);
+    expect_events(REG_NOMARK, 16'h0000, "blocks 0 and 1");
+    expect_events(REG_OVF, 16'h0000, "blocks 0 and 1");
+
+    // Track 8 is enabled 35 samples before its block-2 mark, which is
+    // about 35 samples after the block-1 late window has closed, so that it
+    // is idle and not aligned when the mark comes. Track 9's block-2 mark
+    // has passed before either write.
+    wait_track(8, data_first(2) - 35);
+    reg_write_word(REG_TRACK_EN, 16'hFDFF);
+    tracks_on = 16'hFDFF;
+    wait_track(8, data_first(2) + 8);
+    reg_write_word(REG_TRACK_EN, 16'hFFFF);
+    tracks_on = 16'hFFFF;
+    wait_latest(16'hFFFF, data_first(2) + 200);
+    expect_events(REG_NOMARK, 16'h0200, "start of block 2");
+    follow_lane(16'h0100, 10);
+    judge(16'hFDFF);
+
+    wait_latest(16'hFFFF, data_first(3) + 200);
+    expect_events(REG_NOMARK, 16'h0000, "start of block 3");
+    follow_lane(16'h0200, 10);
+    judge(16'hFFFF);
+    for (int block = 4; block < 8; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 200);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+    end
+    require_marks(16'hFFFF, 3);
+  endtask
+
+  // ==========================================================================
+  // Run: stallahead
+  // ==========================================================================
+
+  // BLK_LEN 1024, rate ramped to 0.9. Ready low on port 2 for 320 cycles
+  // overflows tracks 8 to 11 alone while the other ports read on. Until
+  // the port's backlog has drained, a start that takes their marks leaves
+  // them behind their writes by the backlog, so they may overflow again
+  // there (OVF within 0x0F00), and no start raises NOMARK. From the first
+  // start after the drain they must be in line with no OVF, and the four
+  // ports end with equal word counts.
+  task automatic run_stallahead();
+    int skew [TRACKS];
+    int block;
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(161) - 80;
+    tape_setup(1024);
+    set_skew(skew, 0.5);
+
+    // The drain runs past the common watchdog
+    cycle_limit = 30000;
+    power_up();
+    judge(16'hFFFF);
+    wait_latest(16'hFFFF, data_first(2) + 200);
+    judge(16'h0000);
+    ramp_rate(0.9, 5000);
+    wait_latest(16'hFFFF, data_first(7) + 200);
+    expect_events(REG_NOMARK, 16'h0000, "blocks 0 to 7");
+    expect_events(REG_OVF, 16'h0000, "blocks 0 to 7");
+    judge(16'hF0FF);
+
+    ready_low[2] = 320;
+    wait_latest(16'hFFFF, data_first(8) + 300);
+    expect_events(REG_OVF, 16'h0F00, "stall of 320 cycles on port 2");
+    expect_events(REG_NOMARK, 16'h0000, "stall of 320 cycles on port 2");
+
+    // Port 2 counts as drained within two words of port 0
+    block = 9;
+    while (words[0] - words[2] > 2 && block < 16) begin
+      wait_latest(16'hFFFF, data_first(block) + 300);
+      allow_events(REG_OVF, 16'h0F00, $sformatf("start of block %0d", block));
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      block++;
+    end
+    if (words[0] - words[2] > 2)
+      fail($sformatf("port 2 still %0d words behind port 0 at block %0d", words[0] - words[2], block));
+
+    wait_latest(16'hFFFF, data_first(block) + 300);
+    expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d after the drain", block));
+    expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d after the drain", block));
+    follow_lane(16'h0F00, 0);
+    judge(16'hFFFF);
+    for (int next = block + 1; next < block + 4; next++) begin
+      wait_latest(16'hFFFF, data_first(next) + 300);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", next));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", next));
+    end
+    if (words[0] != words[1] || words[0] != words[2] || words[0] != words[3])
+      fail($sformatf("word counts %0d, %0d, %0d and %0d on the four ports", words[0], words[1], words[2], words[3]));
+    require_marks(16'hFFFF, 3);
+  endtask
+
+  // ==========================================================================
+  // Run: falseahead
+  // ==========================================================================
+
+  // BLK_LEN 1024. Fifteen tracks lie within -40 to -10 samples and track 8
+  // at -255. Track 3 misses its marks of blocks 0 to 3, so it is positioned
+  // and raises NOMARK 0x0008 at the starts of blocks 0 to 2. Its block-3
+  // data holds the sync word just before data symbol 408, and track 8
+  // misses its block-3 mark. The false word comes about 400 symbols after
+  // the round's due, when track 8's writes have passed it by more than 480
+  // symbols, so reads held for it would overflow track 8. The word is not
+  // taken, and the block-3 start gives NOMARK 0x0108 and no OVF. The false
+  // hit also stops track 3's own sync search for a block, so it misses its
+  // block-4 mark as well (NOMARK 0x0008). Its block-5 mark aligns it, no
+  // NOMARK or OVF follows, and no track ever overflows. Track 3 is judged
+  // from the block-5 start on.
+  task automatic run_falseahead();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = random_below(31) - 40;
+    skew[3] = -30;
+    skew[8] = -255;
+    tape_setup(1024);
+    for (int block = 0; block < 4; block++)
+      corrupt_mark(3, block);
+    false_mark(3, 3, 408 - MARK_LEN);
+    corrupt_mark(8, 3);
+    set_skew(skew, -0.5);
+    power_up();
+    judge(16'hFFF7);
+    for (int block = 0; block < 3; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 400);
+      expect_events(REG_NOMARK, 16'h0008, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+    end
+
+        wait_latest(16'hFFFF, data_first(3) + 600);
+    expect_events(REG_NOMARK, 16'h0108, "start of block 3");
+    expect_events(REG_OVF, 16'h0000, "start of block 3");
+    wait_latest(16'hFFFF, data_first(4) + 300);
+    expect_events(REG_NOMARK, 16'h0008, "start of block 4");
+    expect_events(REG_OVF, 16'h0000, "start of block 4");
+    wait_latest(16'hFFFF, data_first(5) + 300);
+    expect_events(REG_NOMARK, 16'h0000, "start of block 5");
+    expect_events(REG_OVF, 16'h0000, "start of block 5");
+    follow_lane(16'h0008, 0);
+    judge(16'hFFFF);
+    for (int block = 6; block < 10; block++) begin
+      wait_latest(16'hFFFF, data_first(block) + 300);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+    end
+        require_marks(16'hFFFF, 4);
+  endtask
+
+  // ==========================================================================
   // Run: looplock
   // ==========================================================================
 
@@ -1392,6 +1594,9 @@ module dsk_tb;
       "oldmark":    run_oldmark();
       "fadeslip":   run_fadeslip();
       "enablejoin": run_enablejoin();
+      "windowheld": run_windowheld();
+      "stallahead": run_stallahead();
+      "falseahead": run_falseahead();
       "looplock":   run_looplock();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
