@@ -433,7 +433,8 @@ and were not part of that review.
        reads until that track overflows. The ahead state covers the lead of
        a true mark 480 samples late (DK-12) and no more than the spread of
        the tracks leaves room for.
-     - deskew unit cases firstlate (the state itself) and falseahead
+          - deskew unit cases firstlate (the state itself) and falseahead, deskew
+       bench run falseahead
    * - DK-9
      - A stall on every port at rate 1.00 with a start while words are
        still owed leaves the realigned tracks with that backlog for good.
