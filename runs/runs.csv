@@ -52,3 +52,5 @@ t16,mtr_top,a5eec9c,routed; first ECO round stopped in its detailed route,-0.80,
 t17,mtr_top,f2ad21e,GDS after three ECO rounds; sign-off fails slack electrical and clocks (DRC not ended),-0.828,-5.78,0.050,0,0,,,"t16 tree database routed again with the clock nets from Metal3 up (trunk on Metal4): global route 0 overflow in 4 min 23 s; detailed route 37,978 to 0 in 17 rounds and 1 h 30 min (first guides-tiles round 1 min 33 s against 1 h 15 min in t16); route stage 1 h 39 min; ECO first round stopped five times on congestion of its incremental route (GRT-0116, DRT-0352) until congestion was allowed and guide marks cleared; round 2 sizing -0.952 to -0.857 ns, tap padding 0 swaps; round 3 hold -1.08 to +0.050 ns (16 buffers); sign-off: setup -0.828 ns slow (u_vloop.step to loop_phase, 13 endpoints), 3 pins over 300 fF, clock slew 171.7 ps at typ; hold, LVS (own run with the partition report), bench, mutants, equiv pass; flat hold -0.176 ns slow, clk_smp skew 0.649 ns, crossings -0.637 to 0.673 ns; scan flush, deliverable 2, hand-off views pass"
 q18,mtr_quad,adbf4a4,routed partition with the mended deskew FIFO; balance and hold ECO; sign-off at 1f2f43c,0.119,0.00,0.047,0,0,631001,51.64,"SIGNOFF PASS, 30 checks; flow 45 min at 8 jobs after a restart from synthesis; balance on the slow extraction swapped nothing (clk_smp 1.447, clk_half 1.522, clk_qtr 1.628 ns, clk_smp without a root cell); its first form, an inserted buffer timed without wire, gave a slow view with clk_smp 0.24 ns late and was replaced; hold ECO 3 delay cells at SRAM address pins: with sg13g2_dlygate4sd1_1 gatesim failed 7 runs from seed 3 (read address bit held at a random start value), with sg13g2_dlygate4sd2_1 it passes 24 of 24; 78.41 mW; mutants 26 of 30, control 17 of 20; quad-clocks crossings -0.319 to +0.313 ns slow"
 t18,mtr_top,adbf4a4,detailed route stopped at round 22 (not converging),-0.312,-1.6,,0,,,,"both deskew mends on the q18 views, from synthesis at 8 flow jobs; tree step 30 min, repair +0.007 ns on placement estimates (t16: -0.239 ns); trunks at the partition pins at slow 2.263, 2.248 and 2.269 ns with one corner loaded; global route 0 overflow in 2 min 11 s, repair -0.312 ns (u_vloop.pair, 7 endpoints); detailed route from 39,942 violations, 174 after round 12, 110 after rounds 15 and 16, 59 after round 20, 55 after round 22 at 4 h 20 min, stopped, rounds of 7 to 15 min from the tenth, mostly on one thread; one-corner slow setup on the global-route estimate -0.061 ns (step to phase accumulator, registers up to 1 mm apart)"
+q19,mtr_quad,3490a5b,routed partition with SRAM antenna diodes (trial of the hook; not signed off),,,,0,0,,,"718 diodes at SRAM inputs and 64 at gates driven by SRAMs; strict antenna check 0 gates above 200; flow final report setup +0.13 ns; early top with its views: excepted_endpoints 676"
+q20,mtr_quad,4d7db0c,routed partition with the last deskew mends and SRAM antenna diodes; sign-off at b9c33d9,0.047,0.00,0.039,0,0,634190,51.83,"SIGNOFF PASS, 29 checks (lock not applicable outside the workspace); 78.39 mW; mutants 26 of 30, control 16 of 20; antenna-quad 0 gates above 200; quad-clocks crossings -0.326 to +0.326 ns slow; flow 62 min at 8 jobs"

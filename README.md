@@ -134,14 +134,45 @@ The head of `main` is not released. It carries:
   aligned and lies more than 240 samples after every aligned track
   overflowed at every start that it took; a fresh mark that leaves a fill
   of 512 and above now marks it as ahead, and the reads wait for it.
-- Tests: the deskew unit check (`tests/unit/deskew`, 36 cases, RTL equal to
+- Three more faults of the deskew control mended (commit 4d7db0c). The
+  late window ended 241 cycles after the mark that set the held due, so
+  when a track that is not aligned opened the round, a track 121 samples
+  before it joined with its next block's mark. After a stall on one port
+  beyond the budget, a start while that port still owed words left its
+  tracks behind their writes, and their fill was taken as a lead, so they
+  ran 1,024 symbols off for good. A false mark of a track that is not
+  aligned was taken with a lead of about 400 symbols, and the reads waited
+  until the earliest track overflowed. The window and the wait for a track
+  that is not aligned now count from the round's first found flag, a
+  moved track's lead is judged at the spine's read count, and once an
+  aligned track without a mark has passed the round's due by 480 symbols
+  the round no longer waits for a track that is not aligned and the late
+  window closes (Samburu-MTR Deskew and Partition Logic, sections 1.4 and
+  4.2).
+- Tests: the deskew unit check (`tests/unit/deskew`, 39 cases, RTL equal to
   the model), whose cases alldrop, latefirst, earlynext, latejoin, dropjoin
-  and period1024b fail before 3cb1d68, and nextnear, nextedge, windownear,
-  windowedge, farlate and farjoin before adbf4a4, and the deskew bench
-  `tests/bench/dsk_tb.sv`, whose 18 runs through `mtr_top` include
-  resetlate, latejoin and alldrop, which fail before 3cb1d68, and
-  dropsodd, oldmark, fadeslip and enablejoin, which catch four mutants of
-  the late window's RTL. The locked testbench passes all 16 of its runs.
+  and period1024b fail before 3cb1d68, nextnear, nextedge, windownear,
+  windowedge, farlate and farjoin before adbf4a4, and windowheld,
+  stallahead and falseahead before 4d7db0c, and the deskew bench
+  `tests/bench/dsk_tb.sv`, whose 22 runs through `mtr_top` include
+  resetlate, latejoin and alldrop, which fail before 3cb1d68, windowheld,
+  stallahead and falseahead, which fail before 4d7db0c, and dropsodd,
+  oldmark, fadeslip and enablejoin, which catch four mutants of the late
+  window's RTL. Its run looplock times `srv_loop_lock` against the lock
+  count of 256 cycles, and the top's configuration plants the inverted end
+  test of that count as a project fault (`tests/faults`), which the main
+  bench passes and looplock fails (commit a5e418b). The locked testbench
+  passes all 16 of its runs.
+- Antennas at the SRAMs: the partition places a diode beside every SRAM
+  input and every gate that an SRAM output drives before global routing
+  (commit 3490a5b), because the SRAM's own wire takes up to 41 % of the
+  antenna limit and its LEF shows check_antennas only the pin. A strict
+  form of the kit's antenna deck, in which a diode or driver protects only
+  the metal that joins it, reads the whole GDS of each level with the
+  macros' metal and gates (`make antenna-quad antenna-top`, with
+  `antenna-case` seen to fail on a bad layout), and both are own checks of
+  `make signoff` (commit 244a1c5). It stands beside sign-off's antenna
+  check, which reads no metal inside a macro.
 - Specification corrections (commit 5972eb0): the DROP reset value, the
   tracked speed ramp, the SOLVE count, the solver's time-out, the lock
   time-out, the reopened search, rounds held by a solve and the write-bus
