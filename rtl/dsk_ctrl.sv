@@ -174,30 +174,35 @@ module dsk_ctrl (
   // window the due is that of the last start, when it was the held due.
   localparam logic [8:0] SPREAD_LIMIT = 9'd480;
 
-  logic [9:0] ref_due;
-  logic [8:0] part_passed [4];
-  logic [8:0] passed_q    [4];
+    logic [9:0] ref_due;
+  logic [8:0] track_passed [16];
+  logic [8:0] pair_passed  [8];
+  logic [8:0] part_passed  [4];
+  logic [8:0] passed_q     [4];
   logic [8:0] passed_low;
   logic [8:0] passed_high;
   logic [8:0] passed_max;
   logic       spread_over;
   logic [7:0] window_left;
+  logic       window_open;
   logic       window_vote;
 
-  assign ref_due = (window_left != 8'd0) ? start_due_q : vote_due_q;
+  assign ref_due = window_open ? start_due_q : vote_due_q;
 
   always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      logic [9:0] passed;
+      passed          = due_q[10*t +: 10] - ref_due;
+      track_passed[t] = (aligned_q[t] & ~found_q[t] & ~passed[9]) ? passed[8:0] : 9'd0;
+    end
+    for (int j = 0; j < 8; j++) begin
+      pair_passed[j] = (track_passed[2*j] > track_passed[2*j + 1]) ? track_passed[2*j] : track_passed[2*j + 1];
+    end
     for (int p = 0; p < 4; p++) begin
-      part_passed[p] = '0;
-      for (int k = 0; k < 4; k++) begin
-        logic [9:0] passed;
-        passed = due_q[10*(4*p + k) +: 10] - ref_due;
-        if (aligned_q[4*p + k] & ~found_q[4*p + k] & ~passed[9] & (passed[8:0] > part_passed[p])) begin
-          part_passed[p] = passed[8:0];
-        end
-      end
+      part_passed[p] = (pair_passed[2*p] > pair_passed[2*p + 1]) ? pair_passed[2*p] : pair_passed[2*p + 1];
     end
   end
+
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
@@ -214,7 +219,7 @@ module dsk_ctrl (
   assign passed_low  = (passed_q[0] > passed_q[1]) ? passed_q[0] : passed_q[1];
   assign passed_high = (passed_q[2] > passed_q[3]) ? passed_q[2] : passed_q[3];
   assign passed_max  = (passed_low > passed_high) ? passed_low : passed_high;
-  assign spread_over = ((window_left != 8'd0) ? window_vote : vote_valid) & (passed_max >= SPREAD_LIMIT);
+    assign spread_over = (window_open ? window_vote : vote_valid) & (passed_max >= SPREAD_LIMIT);
 
   // Against the held due, an aligned track is settled when its mark is due within 8 symbols of it or later, or when,
   // without a mark, its writes have passed it by more than 16 symbols,
@@ -425,18 +430,34 @@ module dsk_ctrl (
   // Marks of the last start's block can still come until the round's age
   // would have reached ROUND_LIMIT, and while the earliest aligned track
   // has not passed the start's due by SPREAD_LIMIT. The window opens with
-  // the start at the partitions.
+    // the start at the partitions. window_open is window_left != 0 in a
+  // register of its own, which keeps the count's decode off the spread's
+  // path.
+  logic [7:0] window_next;
+
+  always_comb begin
+    window_next = window_left;
+    if (go) begin
+      window_next = ((round_age > ROUND_LIMIT) | spread_over) ? 8'd0 : ROUND_LIMIT + 8'd1 - round_age;
+    end else if (window_open) begin
+      window_next = spread_over ? 8'd0 : window_left - 8'd1;
+    end
+  end
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       window_left <= '0;
+      window_open <= 1'b0;
       window_vote <= 1'b0;
-    end else if (go) begin
-      window_left <= ((round_age > ROUND_LIMIT) | spread_over) ? 8'd0 : ROUND_LIMIT + 8'd1 - round_age;
-      window_vote <= any_aligned;
-    end else if (window_left != 8'd0) begin
-      window_left <= spread_over ? 8'd0 : window_left - 8'd1;
+    end else begin
+      window_left <= window_next;
+      window_open <= window_next != 8'd0;
+      if (go) begin
+        window_vote <= any_aligned;
+      end
     end
   end
+
 
   // ==========================================================================
   // Output registers, one set per partition
@@ -453,7 +474,7 @@ module dsk_ctrl (
         dsk_start[p]         <= go_q;
         dsk_pos[10*p +: 10]  <= start_pos;
         dsk_cadence[p]       <= cadence;
-        dsk_window[p]        <= window_left != 8'd0;
+                dsk_window[p]        <= window_open;
       end
     end
   end
