@@ -54,3 +54,4 @@ q18,mtr_quad,adbf4a4,routed partition with the mended deskew FIFO; balance and h
 t18,mtr_top,adbf4a4,detailed route stopped at round 22 (not converging),-0.312,-1.6,,0,,,,"both deskew mends on the q18 views, from synthesis at 8 flow jobs; tree step 30 min, repair +0.007 ns on placement estimates (t16: -0.239 ns); trunks at the partition pins at slow 2.263, 2.248 and 2.269 ns with one corner loaded; global route 0 overflow in 2 min 11 s, repair -0.312 ns (u_vloop.pair, 7 endpoints); detailed route from 39,942 violations, 174 after round 12, 110 after rounds 15 and 16, 59 after round 20, 55 after round 22 at 4 h 20 min, stopped, rounds of 7 to 15 min from the tenth, mostly on one thread; one-corner slow setup on the global-route estimate -0.061 ns (step to phase accumulator, registers up to 1 mm apart)"
 q19,mtr_quad,3490a5b,routed partition with SRAM antenna diodes (trial of the hook; not signed off),,,,0,0,,,"718 diodes at SRAM inputs and 64 at gates driven by SRAMs; strict antenna check 0 gates above 200; flow final report setup +0.13 ns; early top with its views: excepted_endpoints 676"
 q20,mtr_quad,4d7db0c,routed partition with the last deskew mends and SRAM antenna diodes; sign-off at b9c33d9,0.047,0.00,0.039,0,0,634190,51.83,"SIGNOFF PASS, 29 checks (lock not applicable outside the workspace); 78.39 mW; mutants 26 of 30, control 16 of 20; antenna-quad 0 gates above 200; quad-clocks crossings -0.326 to +0.326 ns slow; flow 62 min at 8 jobs"
+t19,mtr_top,4d7db0c,global route on the q20 views; stopped in detailed route,-1.165,-28.75,,0,,,,"32,806 synthesized cells; tree step 36 min 22 s; global route 0 overflow (Metal2 49.8 %); 664 + 1042 + 1527 antenna diodes; repair stopped at -0.986 ns; one-corner slow setup -1.165 ns from window_left[0] to passed_q[15] through the spread's chained maximum; next paths +0.43 ns; mended by the RTL of 652abec (run t20)"
