@@ -206,25 +206,28 @@ The head of `main` is not released. It carries:
   detailed router, and clears the antenna repair's congestion marks from
   the guides before each detailed route (commit f2ad21e).
 
-The partition of the head is that of run q18 (`runs/q18.rst`), built
-from commit adbf4a4 with both deskew mends, its clock root balance (which
-swapped nothing) and its hold ECO. Its sign-off at commit 1f2f43c gives
-**SIGNOFF PASS** (30 checks): setup +0.119 ns, hold +0.047 ns, 78.41 mW
-against the goal of 78.6 mW, mutants 26 of 30 and control 17 of 20,
-utilization 51.64 %, and `quad-clocks` crossings of -0.319 to +0.313 ns.
-Its slow view clocks `clk_half` 0.073 ns after `clk_smp`, where q17's
-clocked it 0.34 ns after. Its first sign-off failed the netlist simulation
-on an `sg13g2_dlygate4sd1_1` of the hold ECO, and the ECO cell changed.
+The partition of the head is that of run q20 (`runs/q20.rst`), built
+from commit 4d7db0c with every deskew-control mend and the SRAM antenna
+diodes. Its sign-off at commit b9c33d9 gives **SIGNOFF PASS** (29 checks,
+the lock check not applicable in the worktree of the run): setup +0.047 ns,
+hold +0.039 ns, 78.39 mW against the goal of 78.6 mW, mutants 26 of 30
+and control 16 of 20. Its own checks pass: the strict antenna check finds
+no gate above 200, utilization is 51.83 %, and `quad-clocks` gives
+crossings of -0.326 to +0.326 ns at slow. Run q19 (`runs/q19.rst`) had
+shown the diodes on the RTL of q18, whose partition (commit adbf4a4)
+signed off at commit 1f2f43c but broke the strict antenna rule at five
+SRAM address pins (ratios 246 to 257) in a clean build of commit
+fd59d8d.
 
-The head has no signed-off top. Run t18 (`runs/t18.rst`) built the top
-at commit adbf4a4 on the q18 views, from synthesis. Its global route had
-no overflow and read setup -0.312 ns at slow after repair in the flow's
-two-corner session, and -0.061 ns with the slow corner alone, on the
-velocity loop's crossing. Its detailed route went from 39,942 violations
-to 55 on Metal2 in 22 rounds and was stopped after 4 h 20 min as not
-converging, so it has no routed layout, extraction, ECO or sign-off. Half
-of the violations that stayed lie in one 20 um tile of the spine, on nets
-of the deskew control's vote. The last top
+The head has no signed-off top, and no top with every deskew-control mend
+has finished its layout. Run t19 (`runs/t19.rst`) built the top at commit
+4d7db0c on the q20 views. Its global route had no overflow, and setup
+missed by 1.165 ns at slow on the new spread logic, whose maximum was a
+chain of four compare stages. Commit 652abec makes it a tree and the run
+was stopped. Run t20 builds the top at commit 652abec on the same views
+and had not finished its layout when this was written (`runs/t20.rst`).
+Run t18 (`runs/t18.rst`, commit adbf4a4) was stopped in its detailed
+route at 55 violations on Metal2, not converging. The last top
 that finished is that of run t17 (commit f2ad21e, partition q17), which
 fails sign-off on setup (-0.828 ns at slow on the velocity loop's
 crossing from `step` on `clk_half` into `loop_phase` on `clk_smp`), three
@@ -300,20 +303,25 @@ Closed (release 1.1, commit d16450a, release run t12):
 
 Head after release 1.1 (section above):
 - Deskew control mended in RTL, model, unit cases, the deskew bench and
-  the documents; specification corrections; restored flat checks, views,
-  partition clocks and hand-off SPEF per corner.
-- `mtr_quad` (layout of q18 with its hold ECO) at commit 1f2f43c:
-  **SIGNOFF PASS**, 30 checks, mutants 26 of 30 (control 17 of 20);
-  `quad-utilization` and `quad-clocks` pass on it (crossings -0.319 to
-  +0.313 ns against 0.5 ns).
+  the documents, the three faults of commit 4d7db0c included; specification
+  corrections; restored flat checks, views, partition clocks and hand-off
+  SPEF per corner.
+- `mtr_quad` (layout of q20, commit 4d7db0c) at commit b9c33d9:
+  **SIGNOFF PASS**, 29 checks, mutants 26 of 30 (control 16 of 20);
+  `antenna-quad`, `quad-utilization` and `quad-clocks` pass on it
+  (crossings -0.326 to +0.326 ns against 0.5 ns).
+- The loop lock count's end test, which no test caught, fails the deskew
+  bench's run looplock, and the top's configuration holds it as a project
+  fault.
 - Mutants of the top at commit 6bbbaac: 26 of 30 (control 18 of 20).
 - CI: `.ci/run` on a clean clone of commit 7b560e1 with an empty HOME
   passed every part in 12 min 50 s (`make ci`), the mutants of both levels
   included, beside the top's detailed route.
 
 Open and known weaknesses:
-- The top of the head is not signed off, and its layout (run t18) was
-  stopped in its detailed route at 55 violations, not converging. The misses
+- The top of the head is not signed off, and its layout (run t20) has not
+  finished (see above). Run t18 was stopped in its detailed route at 55
+  violations, not converging, and run t19 after its global route. The misses
   listed in `tb/pending` are those of run t17, the last top that finished,
   built on partition q17: the velocity loop's crossing from `clk_half`
   into `clk_smp` misses setup by 0.828 ns at slow, hops from `clk_smp`
@@ -330,9 +338,32 @@ Open and known weaknesses:
   run t11, and deliverable 2 and the hand-off views of the head stand on
   the t17 layout, which fails sign-off and holds the deskew RTL of commit
   3cb1d68.
-- Control mutants that no bench catches at commit 6bbbaac: at the
-  partition `suspect` held at 1, a bit of the stuff count's increment
-  inverted and the load condition of the odd-position byte held at 1; at the
+- A clean `make signoff` of commit fd59d8d failed the top on items that
+  the open-items list did not hold: power 338.94 mW against at most
+  334.9 mW, cell area 443,310 um2 and 1,138 excepted endpoints against the
+  399,540 um2 and 712 recorded from run t11, and setup -7.068 ns. Its
+  layout was not kept here. The setup path and the cause of the excepted
+  endpoints are not found. The early run on the head's synthesized top
+  with the partition views of run q19 counts 676 excepted endpoints, so the
+  rise comes with the layout's netlist. Each stands in `tb/pending` with
+  its figure until a top with the mends signs off, whose figures then
+  renew the record.
+- `antenna-top` has not yet read a top's GDS, because no top with the
+  partition's diodes has finished its layout.
+- The spine unit check's `regs_tb` no longer builds, since `regs` gained
+  its scan enable port (commit 96c8182); `clk_rst_tb` and `top_tb` pass on
+  the head. It is a local check outside CI and sign-off.
+- The deskew control's late window counts from the round's first found
+  flag and again from a close without a start, so a round opened by a
+  false or old mark of a track that is not aligned, more than 480 samples
+  before the block's own marks, shortens the window of that block's start.
+  A late track that is not aligned then takes a later start (Samburu-MTR
+  Deskew and Partition Logic, section 7). No directed case shows it.
+- Control mutants that no bench catches at the partition of run q20:
+  `suspect` held at 1, a bit of the stuff count's increment inverted,
+  the load condition of the odd-position byte held at 1 and `keep_drop`'s
+  record test at 1 (which gives the design's own outputs, Samburu-MTR
+  Verification, section 5.5); at the
   top the drop record and `skip_seen` never reset (which cannot act,
   Samburu-MTR Verification, section 5.5). The late capture's `~start` held
   at 0 (track 11), which survived at commit f6c01b7, is caught by the
@@ -380,6 +411,14 @@ Open and known weaknesses:
   clock gate's inverted clock. The second bench catches them, but sign-off
   counts no second bench at a release, so neither level can pass the
   release bars until the locked testbench itself changes.
+- Control mutant 96 of the top's draw at commit 25ce19d, the spread
+  bound's qualifier held at 1, survives. It acts only when a start without
+  an aligned mark, or its late window, finds an aligned track without a mark
+  480 to 511 symbols past the last held due. A family of about 130 model
+  scenarios of that form (aligned tracks faded without marks, tracks that
+  are not aligned enabled later, one of them late in dropout, at
+  `BLK_LEN` 928) gave the same results with and without the mutant, so no
+  case for it exists yet.
 - Mutants that no bench catches at the head: at the partition the late
   start in the cycle of a start, the due of an unaligned track, the Farrow
   `not` in the `h1` rows and the starved flag at a fill of 896; at the top
@@ -424,8 +463,8 @@ on the flow of commit 49f67ed. Figures of release 1.1 are from its release
 run t12, the clean `make signoff` of commit d16450a (`runs/t12.rst`), which
 repeats every sign-off and own-check figure of run t11 (`runs/t11.rst`);
 the power breakdown, the `--record` run and the hand-off views were made on
-the layouts of t11. Figures of the head are from runs q17, q18, t13, t14,
-t15, t16, t17, t18 and f4 and name their commits there.
+the layouts of t11. Figures of the head are from runs q17 to q20, t13 to
+t20 and f4 and name their commits there.
 
 ### RTL freeze
 
