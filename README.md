@@ -125,15 +125,14 @@ The head of `main` is not released. It carries:
   the round's first mark, so at `BLK_LEN` 512 a track 109 to 124 samples
   before the others, without its first mark or enabled after it, took the
   next block's mark and stayed a block off. A round without an aligned
-  mark now times out 235 cycles after it opens and every late window ends
-  233 cycles after the held due is set, both 241 cycles after the first
+  mark times out 235 cycles after it opens, 241 cycles after the first
   mark is taken at the partitions, and a missed start admits a mark only
   while the window is open. A round with an aligned mark still waits 242
   cycles for aligned tracks, because the locked testbench's run `stall`
   spreads 480 symbols over 490 samples at rate 0.97. A track that is not
   aligned and lies more than 240 samples after every aligned track
-  overflowed at every start that it took; a fresh mark that leaves a fill
-  of 512 and above now marks it as ahead, and the reads wait for it.
+  overflowed at every start that it took, and such a track is now held as
+  ahead while the reads wait for it.
 - Three more faults of the deskew control mended (commit 4d7db0c). The
   late window ended 241 cycles after the mark that set the held due, so
   when a track that is not aligned opened the round, a track 121 samples
@@ -313,10 +312,11 @@ Head after release 1.1 (section above):
 - The loop lock count's end test, which no test caught, fails the deskew
   bench's run looplock, and the top's configuration holds it as a project
   fault.
-- Mutants of the top at commit 6bbbaac: 26 of 30 (control 18 of 20).
-- CI: `.ci/run` on a clean clone of commit 7b560e1 with an empty HOME
-  passed every part in 12 min 50 s (`make ci`), the mutants of both levels
-  included, beside the top's detailed route.
+- Mutants in CI at commit 5f29628: top 26 of 30 (control 17 of 20),
+  partition 26 of 30 (control 18 of 20).
+- CI: `.ci/run` on a clean clone of commit 5f29628 with an empty HOME
+  passed every part in 17 min 48 s (`make ci`), the mutants of both levels
+  included, beside the detailed route of run t20.
 
 Open and known weaknesses:
 - The top of the head is not signed off, and its layout (run t20) has not
@@ -412,7 +412,8 @@ Open and known weaknesses:
   counts no second bench at a release, so neither level can pass the
   release bars until the locked testbench itself changes.
 - Control mutant 96 of the top's draw at commit 25ce19d, the spread
-  bound's qualifier held at 1, survives. It acts only when a start without
+  bound's qualifier held at 1, survived there. The draw at commit 5f29628
+  does not hold it. It acts only when a start without
   an aligned mark, or its late window, finds an aligned track without a mark
   480 to 511 symbols past the last held due. A family of about 130 model
   scenarios of that form (aligned tracks faded without marks, tracks that
@@ -497,9 +498,10 @@ through placement with the constraint and floorplan checks, and runs
 `signoff run --early` on both levels. Its nine parts run at once, each with
 its log in `build/ci`. A trial of `.ci/run` on a clean clone with an empty
 HOME took 8 min 26 s on the idle 15-core machine (commit 3ddbd92), 13 min
-58 s at commit 062fc95, and 19 min 58 s at commit 8b8f204 beside a
-detailed route of eight threads, with every part passing and the mutants
-of both levels at 26 of 30.
+58 s at commit 062fc95, 19 min 58 s at commit 8b8f204 beside a
+detailed route of eight threads, and 17 min 48 s at commit 5f29628 beside
+the detailed route of run t20, with every part passing and the mutants of
+both levels at 26 of 30.
 
 | Command | Result |
 |---|---|
