@@ -73,3 +73,13 @@ Check                        Result
 ``quad-utilization``         cells 634,193 um2, macros 230,082 um2, 51.83 %, pass
 ``quad-clocks``              pass in both modes; ``clk_smp`` skew 0.457 ns at slow, crossings -0.326 to +0.326 ns at slow
 ============================ ==================================================
+
+Layout
+------
+
+``runs/q20_layout.png`` was made by ``scripts/layout_picture.py`` from a
+DEF of the final database (``scripts/write_def.tcl``). The SRAMs sit at
+the top and bottom edges with their pins facing the logic, and the cells
+fill the middle at 0.57 of a 15 um tile on the mean.
+
+.. image:: q20_layout.png
