@@ -12,7 +12,8 @@ q20, with eight flow jobs, from synthesis, in the worktree of run q20
 2026-12-29 after run t19 was stopped.
 
 The run had not finished when this record was written. Its state then is
-given below.
+given below. The clock tree step took 31 min 30 s and the global route
+stage 2 min 24 s.
 
 Global route
 ------------
@@ -32,3 +33,26 @@ partitions, the spread's compare and the window's next count, and the
 velocity loop's ``loop_phase[46]`` at +0.059 ns on ``clk_smp``. The
 spread logic's path of run t19 (-1.165 ns) is gone. The detailed route
 was started on this database.
+
+Detailed route and the first ECO round
+--------------------------------------
+
+The detailed route went from 37,384 violations to none in 22 rounds and
+1 h 13 min 57 s, where run t18 held at 55 after 4 h 20 min, and left no
+antenna violation::
+
+   [INFO DRT-0199]   Number of violations = 37384.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The first ECO round (slow corner, on the extraction of the routed base)
+read setup -1.16 ns and a total of -13.36 ns before its repair. Its path
+was not read here. The round's slew and capacitance repair on the
+global-route estimate inserted 110 buffers, and its setup repair resized
+5 cells and inserted 2 buffers, ending at +0.056 ns on its estimate
+(``u_dsk_ctrl.window_open``). It routed 238 nets again with one round of
+antenna repair. The reset synchronizer's ``RESET_B`` pins read a slew of
+2.84 ns against 2.51 ns before the round. The second round (sizing on the
+extraction) was running when the run was stopped, so the top has no final
+layout, extraction, sign-off, flat checks, crossing report or deliverable
+on this RTL.

@@ -224,7 +224,12 @@ has finished its layout. Run t19 (`runs/t19.rst`) built the top at commit
 missed by 1.165 ns at slow on the new spread logic, whose maximum was a
 chain of four compare stages. Commit 652abec makes it a tree and the run
 was stopped. Run t20 builds the top at commit 652abec on the same views
-and had not finished its layout when this was written (`runs/t20.rst`).
+(`runs/t20.rst`). Its global route had no overflow and met setup at slow
+with one corner loaded, and its detailed route ended with no violation in
+1 h 14 min. Its first ECO round read setup -1.16 ns on the slow
+extraction before repair and +0.056 ns on its own estimate after, and the
+run was stopped in its second ECO round, so it has no final layout or
+sign-off.
 Run t18 (`runs/t18.rst`, commit adbf4a4) was stopped in its detailed
 route at 55 violations on Metal2, not converging. The last top
 that finished is that of run t17 (commit f2ad21e, partition q17), which
