@@ -320,8 +320,9 @@ Head after release 1.1 (section above):
 - Mutants in CI at commit 5f29628: top 26 of 30 (control 17 of 20),
   partition 26 of 30 (control 18 of 20).
 - CI: `.ci/run` on a clean clone of commit 5f29628 with an empty HOME
-  passed every part in 17 min 48 s (`make ci`), the mutants of both levels
-  included, beside the detailed route of run t20.
+    passed every part in 17 min 48 s (`make ci`), the mutants of both levels
+  included, beside the detailed route of run t20. Later commits change
+  documents and run records only.
 
 Open and known weaknesses:
 - The top of the head is not signed off, and its layout (run t20) has not
