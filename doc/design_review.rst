@@ -342,7 +342,7 @@ review worked skews up to 240 samples either way, BLK_LEN from 512, rates
 0.90 to 1.00, missed, late and false marks on one and two tracks, dropout,
 track enables, stalls on some and all ports, and the arithmetic of every
 window and tolerance of the rules against the block periods. The
-findings, those that led to the change among them, are below. DK-11 to DK-14
+findings, those that led to the change among them, are below. DK-11 to DK-15
 were found later at the same ports, with input that the documents allow,
 and were not part of that review.
 
@@ -501,3 +501,19 @@ and were not part of that review.
        runs ahead of the partition's by its owed words, so a track behind
        its writes overflows.
      - deskew unit case stallahead, deskew bench run stallahead
+   * - DK-15
+     - The round's age started again at a close without a start and then
+       counted from the cycle in which the round stopped closing, which a
+       flag left from a block without a start can set before the next
+       block's marks. At BLK_LEN 512, after a block in which three of four
+       aligned tracks missed their marks, the late window of the next start
+       ended 47 cycles early, before the mark of a track 437 samples after
+       that block's first mark, and that track, with intact marks, took the
+       following start a block off and overflowed at every start from there
+       on.
+     - serious
+     - At a close without a start the age starts again, and once more at
+       the first found flag raised after that close, so the wait for a track
+       that is not aligned and the late window count from the first mark of
+       the block that starts.
+     - deskew unit case oldflag, deskew bench run oldflag

@@ -416,17 +416,24 @@ more than 16 symbols, because its mark of this block would have been written
 already. A found mark due earlier belongs to an earlier block or is false,
 and the round waits for the track's true mark, which replaces it. A track
 that is not aligned is settled by its found flag. Once a due is held, it
-is also settled ``BLK_LEN / 2 - 192`` cycles, at most 240 (64 at
-``BLK_LEN`` 512), after the round opened, or once an aligned track without
-a found mark has passed the held due by twice that many symbols. An early
+is also settled when the round's age (below) reaches ``BLK_LEN / 2 - 192``
+cycles, at most 240 (64 at ``BLK_LEN`` 512), or once an aligned track
+without a found mark has passed the held due by twice that many symbols. An early
 track's next mark comes at least ``(BLK_LEN + 96) / 2 - 240`` cycles after
 the block's first mark, so it does not join the round, and a late track's
 mark after the start is taken in the late window below.
 
+The round's age counts the cycles from the round's first found flag. At
+a close without a start it starts again, and once more at the first found
+flag raised after that close, so that a flag left from a block without a
+start, which can hold the round open until the next block's marks come,
+does not shorten the wait or the late window of that block's start: both
+count from that block's first mark.
+
 Marks of one block come within 480 samples of each other, which is 240
 ``clk_half`` cycles. The round closes when every expected track is settled,
 or 242 cycles after the held due was last set, or, while no aligned track is
-found, 235 cycles after the round opened. A partition takes the round's
+found, when the round's age reaches 235. A partition takes the round's
 first mark three cycles before the round opens in the spine and five cycles
 before that mark is held, and a start reaches the partitions six cycles
 after the close. A start at the time-out of a round without an aligned mark
@@ -444,8 +451,8 @@ writes have passed the held due. The longer limit serves a skew of 240
 symbols either way below the top rate, where the marks of one block come
 up to 480 symbols, or 480 / rate samples, apart. A track that is not
 aligned is not waited for beyond ``BLK_LEN / 2 - 192`` cycles after the
-round opened, so its next block's mark can only reach a round that closes
-late when the tracks lie further apart than that skew. At the close, a round with an aligned mark starts at the round's due
+round's age began, so its next block's mark can only reach a round that
+closes late when the tracks lie further apart than that skew. At the close, a round with an aligned mark starts at the round's due
 ``P``, the held due, when at least one aligned found track agrees with it
 and these tracks are at least half the number of enabled, aligned tracks not
 in dropout. The
@@ -461,9 +468,8 @@ ignored for five cycles, until the partitions' cleared flags have come back.
 
 The late window ``dsk_window`` opens at the partitions in the cycle in which
 a start arrives. Its last cycle at the partitions is 241 cycles after the
-round's first mark was taken, aligned or not, so it closes when the
-round's age would have passed 235. The age counts from the round's first
-found flag and starts again at a close without a start. After a start at
+mark that began the round's age was taken, aligned or not, so it closes
+when the round's age would have passed 235. After a start at
 the time-out of a round without an aligned mark the window is open in the
 cycle of the start alone, and after a start later than its last cycle it
 does not open. A mark found after that belongs to the next block.
@@ -609,11 +615,11 @@ later than the others gives the same mark times, so no rule on mark times
 alone can tell the two apart. An aligned track, whose due is compared with
 the others', is never affected.
 
-The late window counts from the round's first found flag, and a round that
-closes without a start counts again from that close. A round opened by a
-false mark, or by an old mark of a track that is not aligned, more than
-480 samples before the block's own marks, therefore gives the start of
-that block a shorter window, or none. A late track that is not aligned
+The round's age, which times the late window, counts from the round's
+first found flag, or from the first flag raised after a close without a
+start. A false mark that opens a round less than 480 samples before the
+block's own marks, with no close between them, therefore gives the start
+of that block a shorter window, or none. A late track that is not aligned
 then raises ``sts_nomark`` at that start and takes a later one. No
 directed case shows this. The spread rule of section 4.2 reads the spread
 in symbols from the aligned tracks that have not found their marks, so
@@ -687,6 +693,7 @@ windowfar   rate 1.0, ``BLK_LEN`` 512, tracks at 0 and 480 samples, the latter w
 windowheld  rate 1.0, ``BLK_LEN`` 512, tracks 8 and 9 disabled until just before track 8's block-2 mark and just after track 9's, track 9 121 samples before track 8 and the others 57 to 351 samples after it, so that track 8's mark opens the block-2 round and the held due is set 57 samples later, track 9's block-3 mark 487 samples after the round's first mark kept out of the late window, NOMARK on track 9 at the block-2 start alone, track 9 aligned from the block-3 start on and every aligned track at the others' tape index from the block-4 start on
 stallahead  rate ramped from 1.0 to 0.9 over 9500 symbols, ``BLK_LEN`` 1024, skews within 80 samples either way, ``det_ready`` low on port 2 alone for 320 cycles, overflow expected, every aligned track at the others' tape index from the first start after port 2's owed words have drained
 falseahead  rate 1.0, ``BLK_LEN`` 1024, track 8 215 samples before the others, which lie within 30 samples, track 3 without its marks of blocks 0 to 3 and with a false first-data flag 408 symbols into block 3's data, track 8 without its block-3 mark, NOMARK on track 3 at the starts of blocks 0 to 3 and on track 8 at the block-3 start alone, no overflow, every track but 3 aligned and never zero from the block-0 start on, track 3 from the block-4 start on
+oldflag     rate 1.0, ``BLK_LEN`` 512, tracks 0, 6, 11 and 14 alone, track 14 437 samples after track 0, tracks 0, 6 and 11 without their block-2 marks, so that track 14's block-2 mark makes no start and its flag holds the round open until the block-3 marks come, track 14's block-3 mark taken in that start's late window, no overflow, every enabled track aligned and never zero from the block-0 start on and at the others' tape index from the block-4 start on
 =========== ========================================================================================
 
 In the case recentre, every dropped symbol must give exactly one word with a
@@ -730,7 +737,15 @@ words, and at the end of the run port 2 still owes 481 words and has sent
 481 fewer than the others. In
 falseahead track 3 takes the block-3 start with its false flag about 400
 symbols ahead of its writes, the reads wait for it and track 8 overflows.
-The check of the tape index in windowheld, stallahead and falseahead
+The case oldflag fails on the design whose round's age started again at
+a close without a start alone: the age of the block-3 start then counts
+from the cycle in which track 14's old flag stops closing the round, 47
+cycles before track 0's block-3 mark, the late window ends before track
+14's block-3 mark, and track 14 takes the block-4 start with that mark, a
+block off, and overflows at every start from there on, with zero lanes and
+a tape index 416 symbols off the others'.
+
+The check of the tape index in windowheld, stallahead, falseahead and oldflag
 follows the read position of every aligned track back to the index of the
 symbol written there, so it sees a track off by a multiple of 256 symbols,
 which the lanes' bytes do not show.

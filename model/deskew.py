@@ -422,8 +422,8 @@ class Quad:
 # dsk_ctrl
 # ----------------------------------------------------------------------------
 def unaligned_wait(blk_len):
-    """Cycles after a round's first mark for which a track that is not
-    aligned is waited for.  An early track's next mark comes at least
+    """Cycles of the round's age for which a track that is not aligned is
+    waited for.  An early track's next mark comes at least
     (BLK_LEN + 96) / 2 - 240 cycles after the block's first mark."""
     return min(240, max(blk_len, 512) // 2 - 192)
 
@@ -442,6 +442,7 @@ class Ctrl:
         self.reading = 0
         self.holdoff = 0
         self.round_age = 0
+        self.rearm = 0
         self.vote_valid = 0
         self.vote_due = 0
         self.vote_turn = 0
@@ -513,8 +514,8 @@ class Ctrl:
                 if self.aligned_q[t] and not found[t] and passed < 512:
                     most = max(most, passed)
             part_passed.append(most)
-        # A track that is not aligned is waited for until the cycles of
-        # unaligned_wait() after the round's first mark, or until an aligned
+        # A track that is not aligned is waited for until the round's age
+        # reaches unaligned_wait(), or until an aligned
         # track without a mark has passed the held due by twice as many
         # symbols, so that the next block's mark of an early track cannot
         # join the round.
@@ -533,7 +534,7 @@ class Ctrl:
         round_open = any(found) and self.holdoff == 0
         # a round closes ALIGNED_LIMIT cycles after the held due was set, or
         # ROUND_LIMIT cycles after it opened while no aligned track is found;
-        # every late window ends ROUND_LIMIT cycles after the round opened
+        # every late window ends when the round's age would pass ROUND_LIMIT
         age = self.aligned_age if self.vote_valid else self.round_age
         limit = ALIGNED_LIMIT if self.vote_valid else ROUND_LIMIT
         close = int(round_open and (all_found or age >= limit))
@@ -588,7 +589,17 @@ class Ctrl:
             self.reading = 1
         self.go_q = go
         self.use_vote = int(any_aligned)
-        self.round_age = min(self.round_age + 1, 255) if (round_open and not close) else 0
+        # At a close without a start the age starts again, and once more at
+        # the first found flag raised after it, so that it counts from the
+        # first mark of the block that starts and not from a flag that is
+        # left from the block before.
+        new_found = [f for part in dsk_found for f in part]
+        raised = any(f and not o for f, o in zip(new_found, found))
+        if round_open and not close:
+            self.round_age = 0 if (self.rearm and raised) else min(self.round_age + 1, 255)
+        else:
+            self.round_age = 0
+        self.rearm = int(round_open and not raised and ((not go) if close else self.rearm))
         if round_open and not close and self.vote_valid and not take_cand:
             self.aligned_age = min(self.aligned_age + 1, 255)
         else:

@@ -136,6 +136,8 @@ module dsk_ctrl (
   logic        reading;
   logic [2:0]  holdoff;
   logic [7:0]  round_age;
+  logic        rearm;
+  logic        raised;
   logic [7:0]  aligned_age;
   logic        go_q;
   logic        use_vote;
@@ -152,8 +154,8 @@ module dsk_ctrl (
   // it is aligned by its first mark. No track is locked before that mark.
   assign expected = en_q & ~drop & (lock_q | ~aligned_q);
 
-  // A track that is not aligned is waited for until BLK_LEN / 2 - 192
-  // cycles, at most 240, after the round's first mark, or until the writes
+  // A track that is not aligned is waited for until the round's age reaches
+  // BLK_LEN / 2 - 192 cycles, at most 240, or until the writes
   // of an aligned track without a mark have passed the held due by twice
   // that many symbols. An early track's next mark comes at least
   // (BLK_LEN + 96) / 2 - 240 cycles after the block's first mark, so it
@@ -263,6 +265,13 @@ module dsk_ctrl (
   assign limit      = vote_valid ? ALIGNED_LIMIT : ROUND_LIMIT;
   assign all_found  = (settled | ~expected) == 16'hFFFF;
   assign round_open = (found_q != 16'h0000) & (holdoff == 3'd0);
+
+  // At a close without a start the age starts again, and once more at the
+  // first found flag raised after it (rearm), so that it counts from the
+  // first mark of the block that starts and not from a flag that is left
+  // from the block before. raised is a flag that found_q takes in this
+  // cycle's edge.
+  assign raised     = (dsk_found & ~found_q) != 16'h0000;
   assign close      = round_open & (all_found | (age >= limit));
 
   // A close that fewer than half of the expected aligned tracks agree with
@@ -289,6 +298,7 @@ module dsk_ctrl (
       reading    <= 1'b0;
       holdoff    <= '0;
       round_age  <= '0;
+      rearm      <= 1'b0;
       vote_valid <= 1'b0;
       vote_due_q <= '0;
       vote_turn  <= '0;
@@ -319,12 +329,15 @@ module dsk_ctrl (
         reading <= 1'b1;
       end
       if (round_open & ~close) begin
-        if (round_age != 8'hFF) begin
+        if (rearm & raised) begin
+          round_age <= '0;
+        end else if (round_age != 8'hFF) begin
           round_age <= round_age + 8'd1;
         end
       end else begin
         round_age <= '0;
       end
+      rearm <= round_open & ~raised & (close ? ~go : rearm);
       if (round_open & ~close & vote_valid & ~take_cand) begin
         if (aligned_age != 8'hFF) begin
           aligned_age <= aligned_age + 8'd1;

@@ -125,4 +125,4 @@ plusargs = ["+test=earlymiss", "+test=falsemark", "+test=falsefirst", "+test=fir
             "+test=latemark", "+test=period1024", "+test=drops", "+test=stall", "+test=moveback", "+test=movewest",
             "+test=resetlate", "+test=latejoin", "+test=alldrop", "+test=dropsodd", "+test=oldmark",
             "+test=fadeslip", "+test=enablejoin", "+test=windowheld", "+test=stallahead",
-            "+test=falseahead"]
+            "+test=falseahead", "+test=oldflag"]

@@ -107,7 +107,7 @@ plusargs = ["+test=earlymiss", "+test=falsemark", "+test=falsefirst", "+test=fir
             "+test=latemark", "+test=period1024", "+test=drops", "+test=stall", "+test=moveback", "+test=movewest",
             "+test=resetlate", "+test=latejoin", "+test=alldrop", "+test=dropsodd", "+test=oldmark",
             "+test=fadeslip", "+test=enablejoin", "+test=looplock", "+test=windowheld",
-            "+test=stallahead", "+test=falseahead"]
+            "+test=stallahead", "+test=falseahead", "+test=oldflag"]
 
 # -----------------------------------------------------------------------------
 # Project faults

@@ -1373,6 +1373,50 @@ module dsk_tb;
   endtask
 
   // ==========================================================================
+  // Run: oldflag
+  // ==========================================================================
+
+  // BLK_LEN 512, tracks 0, 6, 11 and 14 enabled, track 14 437 samples
+  // after track 0. Tracks 0, 6 and 11 miss their block-2 marks, so track
+  // 14's block-2 mark, one aligned mark of four, makes no start, and its
+  // found flag stays until the block-3 marks of the other three start the
+  // round. The window of that start must end 241 cycles after track 0's
+  // block-3 mark, so track 14's block-3 mark, 437 samples after it, is
+  // taken in the window: NOMARK 0x4000 at the block-3 start at most, no
+  // OVF at any start, and every enabled track in line throughout.
+  task automatic run_oldflag();
+    int skew [TRACKS];
+    for (int t = 0; t < TRACKS; t++)
+      skew[t] = 0;
+    skew[0] = -237;
+    skew[6] = -164;
+    skew[11] = -151;
+    skew[14] = 200;
+    tape_setup(512);
+    corrupt_mark(0, 2);
+    corrupt_mark(6, 2);
+    corrupt_mark(11, 2);
+    set_skew(skew, -0.1);
+    power_up();
+    tracks_on = 16'h4841;
+    reg_write_word(REG_TRACK_EN, tracks_on);
+    judge(16'h4841);
+    zero_mask = 16'hFFFF;
+    wait_latest(tracks_on, data_first(1) + 100);
+    expect_events(REG_NOMARK, 16'h0000, "blocks 0 and 1");
+    expect_events(REG_OVF, 16'h0000, "blocks 0 and 1");
+    wait_latest(tracks_on, data_first(3) + 200);
+    allow_events(REG_NOMARK, 16'h4000, "blocks 2 and 3");
+    expect_events(REG_OVF, 16'h0000, "blocks 2 and 3");
+    for (int block = 4; block < 8; block++) begin
+      wait_latest(tracks_on, data_first(block) + 200);
+      expect_events(REG_NOMARK, 16'h0000, $sformatf("start of block %0d", block));
+      expect_events(REG_OVF, 16'h0000, $sformatf("start of block %0d", block));
+    end
+    require_marks(tracks_on, 5);
+  endtask
+
+  // ==========================================================================
   // Run: stallahead
   // ==========================================================================
 
@@ -1597,6 +1641,7 @@ module dsk_tb;
       "windowheld": run_windowheld();
       "stallahead": run_stallahead();
       "falseahead": run_falseahead();
+      "oldflag":    run_oldflag();
       "looplock":   run_looplock();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase

@@ -1223,6 +1223,33 @@ def case_falseahead():
     return scn, {}
 
 
+def case_oldflag():
+    """Rate 1.0 and BLK_LEN 512 (period 608).  Only tracks 0, 6, 11 and 14
+    are enabled, track 6 73, track 11 86 and track 14 437 samples after
+    track 0.  Tracks 0, 6 and 11 miss their block-2 marks, so track 14's
+    block-2 mark, one aligned mark of four, makes no start: its round
+    closes without a start until track 0's writes have passed its due by
+    512 symbols, and then stays open on that old flag until the block-3
+    marks come.  The window of the block-3 start must still end 241 cycles
+    after track 0's block-3 mark, so that track 14's block-3 mark, 437
+    samples after it, is taken in the window.  Nothing overflows, and every
+    enabled track is aligned and non-zero from the block-0 start on and at
+    the others' tape index from the block-4 start on."""
+    scn = Scenario("oldflag", 8000, blk_len=512, seed=89)
+    scn.skews = [0] * 16
+    scn.skews[0] = 13
+    scn.skews[6] = 86
+    scn.skews[11] = 99
+    scn.skews[14] = 450
+    for t in range(16):
+        if t not in (0, 6, 11, 14):
+            scn.set_range(scn.enable, 0, scn.cycles, t, 0)
+    scn.missing = {0: {2}, 6: {2}, 11: {2}}
+    scn.lanes_from = dict.fromkeys((0, 6, 11, 14), 0)
+    scn.index_block = 4
+    return scn, {}
+
+
 def case_stall(extra):
     """Largest spread at rate 1.0 and one stall of det_ready on partition 0;
     the budget holds, one cycle more overflows."""
@@ -1260,7 +1287,7 @@ def main():
                             "stall", "earlymiss", "firstmiss", "firstdrop", "firstlate", "falsefirst", "silentup", "twofalse", "twoslips", "falsemark", "falselate",
                             "stallall", "period1024", "alldrop", "latefirst", "earlynext", "latejoin", "dropjoin",
                             "period1024b", "nextnear", "nextedge", "windownear", "windowedge", "farlate", "farjoin", "blockoff",
-                            "roundfar", "windowfar", "windowheld", "stallahead", "falseahead"]
+                            "roundfar", "windowfar", "windowheld", "stallahead", "falseahead", "oldflag"]
     os.makedirs(out, exist_ok=True)
     cases = []
     for name in names:
