@@ -607,13 +607,15 @@ One limit remains, because a mark carries no block number and a track that
 is not aligned has no due of its own to compare. When such a track misses
 its mark and lies more than ``BLK_LEN - 388`` samples before the first mark
 of the round, its next mark can come inside the round or its late window and
-is then taken as the mark of this block (section 4.2). Within the skew of 480
-samples this needs a ``BLK_LEN`` below 868. The track is then aligned one
-block off, its later marks are due where the others' are, and no later start
-finds it off or raises ``sts_nomark`` for it (unit case blockoff). A track that lies that much
-later than the others gives the same mark times, so no rule on mark times
-alone can tell the two apart. An aligned track, whose due is compared with
-the others', is never affected.
+is then taken as the mark of this block (section 4.2). Within the skew of
+480 samples this needs a ``BLK_LEN`` below 868. The track is then aligned
+one block off, its later marks are due where the others' are, and no later
+start finds it off or raises ``sts_nomark`` for it (unit case blockoff).
+While it stays so, a track that is not aligned and lies more than 480
+samples before its marks overflows at every start that it takes. A track
+that lies that much later than the others gives the same mark times, so no
+rule on mark times alone can tell the two apart. An aligned track, whose due
+is compared with the others', is never affected.
 
 The round's age, which times the late window, counts from the round's
 first found flag, or from the first flag raised after a close without a
