@@ -148,14 +148,29 @@ The head of `main` is not released. It carries:
   the round no longer waits for a track that is not aligned and the late
   window closes (Samburu-MTR Deskew and Partition Logic, sections 1.4 and
   4.2).
-- Tests: the deskew unit check (`tests/unit/deskew`, 39 cases, RTL equal to
+- One more fault of the deskew control mended (commit f4bd8af). The
+  round's age started again at a close without a start and then counted
+  from the cycle in which the round stopped closing, which a flag left
+  from a block without a start sets before the next block's marks come.
+  At `BLK_LEN` 512, after a block in which three of four aligned tracks
+  missed their marks, the late window of the next start ended 47 cycles
+  early, and a track 437 samples late, with intact marks, took the
+  following start a block off and overflowed at every start from there
+  on. At a close without a start the age now starts again, and once more
+  at the first found flag raised after that close, so the wait for a
+  track that is not aligned and the late window count from the first mark
+  of the block that starts (Samburu-MTR Deskew and Partition Logic,
+  section 4.2).
+- Tests: the deskew unit check (`tests/unit/deskew`, 40 cases, RTL equal to
   the model), whose cases alldrop, latefirst, earlynext, latejoin, dropjoin
   and period1024b fail before 3cb1d68, nextnear, nextedge, windownear,
-  windowedge, farlate and farjoin before adbf4a4, and windowheld,
-  stallahead and falseahead before 4d7db0c, and the deskew bench
-  `tests/bench/dsk_tb.sv`, whose 22 runs through `mtr_top` include
+  windowedge, farlate and farjoin before adbf4a4, windowheld,
+  stallahead and falseahead before 4d7db0c, and oldflag before f4bd8af,
+  and the deskew bench
+  `tests/bench/dsk_tb.sv`, whose 23 runs through `mtr_top` include
   resetlate, latejoin and alldrop, which fail before 3cb1d68, windowheld,
-  stallahead and falseahead, which fail before 4d7db0c, and dropsodd,
+  stallahead and falseahead, which fail before 4d7db0c, oldflag, which
+  fails before f4bd8af, and dropsodd,
   oldmark, fadeslip and enablejoin, which catch four mutants of the late
   window's RTL. Its run looplock times `srv_loop_lock` against the lock
   count of 256 cycles, and the top's configuration plants the inverted end
@@ -175,7 +190,9 @@ The head of `main` is not released. It carries:
 - Specification corrections (commit 5972eb0): the DROP reset value, the
   tracked speed ramp, the SOLVE count, the solver's time-out, the lock
   time-out, the reopened search, rounds held by a solve and the write-bus
-  placement.
+  placement. The limit of the deskew specification's section 7 also names
+  the track that is not aligned and overflows at every start it takes
+  while another track stays aligned one block off (commit d8768b1).
 - Flat checks on netlists with the antenna diodes, with every driver that
   is not fully annotated held to 50, and partition views and hand-off SPEF
   from sign-off's extraction of each corner (run f4, `runs/f4.rst`). The
@@ -205,21 +222,26 @@ The head of `main` is not released. It carries:
   detailed router, and clears the antenna repair's congestion marks from
   the guides before each detailed route (commit f2ad21e).
 
-The partition of the head is that of run q20 (`runs/q20.rst`), built
-from commit 4d7db0c with every deskew-control mend and the SRAM antenna
-diodes. Its sign-off at commit b9c33d9 gives **SIGNOFF PASS** (29 checks,
-the lock check not applicable in the worktree of the run): setup +0.047 ns,
-hold +0.039 ns, 78.39 mW against the goal of 78.6 mW, mutants 26 of 30
-and control 16 of 20. Its own checks pass: the strict antenna check finds
-no gate above 200, utilization is 51.83 %, and `quad-clocks` gives
-crossings of -0.326 to +0.326 ns at slow. Run q19 (`runs/q19.rst`) had
-shown the diodes on the RTL of q18, whose partition (commit adbf4a4)
-signed off at commit 1f2f43c but broke the strict antenna rule at five
-SRAM address pins (ratios 246 to 257) in a clean build of commit
-fd59d8d.
+The partition of the head is that of run q21 (`runs/q21.rst`), built
+with eight flow jobs from commit 3c8bed2, whose partition RTL, flow and
+constraints equal those of commit 4d7db0c (run q20): it holds every
+deskew-control mend, the fault of commit f4bd8af lying in the spine alone,
+and the SRAM antenna diodes. Its sign-off at commit f4bd8af gives
+**SIGNOFF PASS** (29 checks, the lock check not applicable in the worktree
+of the run): setup +0.047 ns, hold +0.039 ns, 78.39 mW against the goal of
+78.6 mW, cell area 634,193 um2, mutants 26 of 30 and control 16 of 20, the
+figures of q20 to every digit printed. Its own checks pass: the strict
+antenna check finds no gate above 200, utilization is 51.83 %, and
+`quad-clocks` gives crossings of -0.326 to +0.326 ns at slow. Run q19
+(`runs/q19.rst`) had shown the diodes on the RTL of q18, whose partition
+(commit adbf4a4) signed off at commit 1f2f43c but broke the strict
+antenna rule at five SRAM address pins (ratios 246 to 257) in a clean
+build of commit fd59d8d.
 
 The head has no signed-off top, and no top with every deskew-control mend
-has finished its layout. Run t19 (`runs/t19.rst`) built the top at commit
+has finished its layout. Run t21 (`runs/t21.rst`) builds the top at commit
+f4bd8af, which holds every deskew-control mend, on the q21 views; its
+state at this commit is given in its run record. Run t19 (`runs/t19.rst`) built the top at commit
 4d7db0c on the q20 views. Its global route had no overflow, and setup
 missed by 1.165 ns at slow on the new spread logic, whose maximum was a
 chain of four compare stages. Commit 652abec makes it a tree and the run
@@ -307,10 +329,11 @@ Closed (release 1.1, commit d16450a, release run t12):
 
 Head after release 1.1 (section above):
 - Deskew control mended in RTL, model, unit cases, the deskew bench and
-  the documents, the three faults of commit 4d7db0c included; specification
+  the documents, the three faults of commit 4d7db0c and the fault of
+  commit f4bd8af included; specification
   corrections; restored flat checks, views, partition clocks and hand-off
   SPEF per corner.
-- `mtr_quad` (layout of q20, commit 4d7db0c) at commit b9c33d9:
+- `mtr_quad` (layout of q21, equal in figures to q20) at commit f4bd8af:
   **SIGNOFF PASS**, 29 checks, mutants 26 of 30 (control 16 of 20);
   `antenna-quad`, `quad-utilization` and `quad-clocks` pass on it
   (crossings -0.326 to +0.326 ns against 0.5 ns).
@@ -325,8 +348,9 @@ Head after release 1.1 (section above):
   documents and run records only.
 
 Open and known weaknesses:
-- The top of the head is not signed off, and its layout (run t20) has not
-  finished (see above). Run t18 was stopped in its detailed route at 55
+- The top of the head is not signed off, and its layout (run t21) has not
+  finished (see above). Run t20 (commit 652abec) was stopped in its second
+  ECO round, without the mend of commit f4bd8af. Run t18 was stopped in its detailed route at 55
   violations, not converging, and run t19 after its global route. The misses
   listed in `tb/pending` are those of run t17, the last top that finished,
   built on partition q17: the velocity loop's crossing from `clk_half`
@@ -356,15 +380,21 @@ Open and known weaknesses:
   renew the record.
 - `antenna-top` has not yet read a top's GDS, because no top with the
   partition's diodes has finished its layout.
+- The deskew bench's run period1024 fails with seed 2, on the RTL of
+  commit f4bd8af and of the commit before it alike: track 7 raises NOMARK
+  at the block-5 start as well as at the block-4 start, whose mark it
+  misses (`start of block 5: NOMARK 0x0080, 0x0000 expected`). Seeds 1 and
+  3 to 5 pass, and sign-off runs seed 1. The cause has not been followed.
 - The spine unit check's `regs_tb` no longer builds, since `regs` gained
   its scan enable port (commit 96c8182); `clk_rst_tb` and `top_tb` pass on
   the head. It is a local check outside CI and sign-off.
 - The deskew control's late window counts from the round's first found
-  flag and again from a close without a start, so a round opened by a
-  false or old mark of a track that is not aligned, more than 480 samples
-  before the block's own marks, shortens the window of that block's start.
-  A late track that is not aligned then takes a later start (Samburu-MTR
-  Deskew and Partition Logic, section 7). No directed case shows it.
+  flag, or from the first flag raised after a close without a start, so a
+  round opened by a false mark less than 480 samples before the block's
+  own marks, with no close between them, shortens the window of that
+  block's start. A late track that is not aligned then takes a later start
+  (Samburu-MTR Deskew and Partition Logic, section 7). No directed case
+  shows it.
 - Control mutants that no bench catches at the partition of run q20:
   `suspect` held at 1, a bit of the stuff count's increment inverted,
   the load condition of the odd-position byte held at 1 and `keep_drop`'s
@@ -470,8 +500,9 @@ on the flow of commit 49f67ed. Figures of release 1.1 are from its release
 run t12, the clean `make signoff` of commit d16450a (`runs/t12.rst`), which
 repeats every sign-off and own-check figure of run t11 (`runs/t11.rst`);
 the power breakdown, the `--record` run and the hand-off views were made on
-the layouts of t11. Figures of the head are from runs q17 to q20, t13 to
-t20 and f4 and name their commits there.
+the layouts of t11. Figures of the head are from runs q17 to q21, t13 to
+t21 and f4 and name their commits there, and those of the deskew tests
+from the unit check and bench builds of commit f4bd8af.
 
 ### RTL freeze
 
