@@ -653,6 +653,7 @@ looplock     512     skews within +-40, ``LOCK_THR`` 0 until every track has syn
 windowheld   512     others at -50 to 240, track 8 at -111 and track 9 at -232, both disabled from the reset, track 8 enabled 35 samples before its block-2 mark, after the block-1 late window, and track 9 8 samples after that mark, so that track 8 opens the block-2 round 57 samples before the held due is set, NOMARK 0x0200 at the block-2 start alone, track 9's block-3 mark 488 samples after that round's first mark kept out of the late window, no OVF, tracks 8 and 9 judged from the block-2 and block-3 starts on
 stallahead   1024    skews within +-80, rate ramped to 0.90, ready low on port 2 for 320 cycles, OVF 0x0F00, then no NOMARK and OVF within 0x0F00 at each start until port 2 is within two words of port 0, no NOMARK or OVF from the first start after that, tracks 8 to 11 judged from there, equal word counts
 falseahead   1024    others at -40 to -10, track 3 at -30 without its marks of blocks 0 to 3 and with the sync word just before symbol 408 of its block-3 data, track 8 at -255 without its block-3 mark, NOMARK 0x0008 at the first three starts, NOMARK 0x0108 at the block-3 start, whose round does not wait for the false word, NOMARK 0x0008 at the block-4 start, whose mark track 3's sync search misses after the false word, then no NOMARK, no OVF in the run, track 3 judged from the block-5 start on
+oldflag      512     tracks 0, 6, 11 and 14 alone (``TRACK_EN`` 0x4841) at -237, -164, -151 and 200, the block-2 marks of tracks 0, 6 and 11 corrupted, so that track 14's block-2 mark makes no start and holds the round open until the block-3 marks come, NOMARK within 0x4000 over blocks 2 and 3, then no NOMARK, no OVF in the run, every enabled track judged throughout
 ============ ======= =======================================================================================================
 
 Each run takes 4,700 to 11,000 ``clk_smp`` cycles, ``stallahead`` about
@@ -719,6 +720,20 @@ All three pass seeds 1 to 5 on the mended RTL. The ``falseahead`` run
 shows a behaviour of the track's own sync search. The false word stops it
 for one block (Samburu-MTR Track Data Path, section 5), so track 3 also misses its
 block-4 mark and is aligned at the block-5 start.
+
+The run ``oldflag`` fails on the RTL of the commit before the round's age
+started again at the first found flag raised after a close without a
+start. The local build of the bench on that RTL gives, for seeds 1 to 3::
+
+   oldflag  17665.3 ns ERROR track 14 lane zero in word 1036 of port 3
+   oldflag  20808.3 ns start of block 4:    OVF 0x4000
+
+with OVF 0x4000 again at the starts of blocks 5 to 7: track 14's intact
+block-3 mark comes after the late window, takes the block-4 start a block
+off, and the track overflows at every start from there on. The run passes
+seeds 1 to 5 on the mended RTL, and the other 22 runs pass seeds 1 and 2
+there, but for period1024 with seed 2, which fails on both RTLs (NOMARK
+0x0080 at the block-5 start as well) and is an open item.
 
 The loop lock fault in ``tests/faults/vloop_lock_count.patch`` inverts the
 count's end test in ``vloop``, so that ``loop_lock`` is set in the first
