@@ -38,7 +38,43 @@ proc partition_pin {net} {
     return NULL
 }
 
+# Edge pins by edge and layer, each with the lower edge of its box. A pin
+# is never moved within two track pitches of another pin on its edge and
+# layer: in run t21 two pins whose nets reach no partition pin kept their
+# placed positions, two others were moved onto them, and global routing
+# stopped on the shared positions (GRT-0080). Such a move goes to the
+# nearest free slot above or below, in steps of two pitches.
+set slots [dict create]
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict set slots [$bterm getName] [list [$box xMin] [[$box getTechLayer] getName] [$box yMin]]
+        }
+    }
+}
+
+proc slot_free {slots name edge layer ymin step} {
+    dict for {other slot} $slots {
+        if {$other ne $name && [lindex $slot 0] == $edge && [lindex $slot 1] eq $layer
+            && abs([lindex $slot 2] - $ymin) < $step} {
+            return 0
+        }
+    }
+    return 1
+}
+set shifted 0
+
+# MTR_PIN_ALIGN_CHECK_ONLY=1 moves nothing and runs the check below alone,
+# as on the global-route database of run t21, where it fails.
+set check_only [expr {[info exists ::env(MTR_PIN_ALIGN_CHECK_ONLY)] && $::env(MTR_PIN_ALIGN_CHECK_ONLY) == 1}]
+
+foreach bterm [$block getBTerms] {
+    if {$check_only} {
+        break
+    }
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -56,10 +92,43 @@ foreach bterm [$block getBTerms] {
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set micron [$block getDbUnitsPerMicron]
-    place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] \
+    set layer [$box getTechLayer]
+    set step [expr {2 * [$layer getPitch]}]
+    set edge [$box xMin]
+    set name [$bterm getName]
+    set want [expr {$y - [$box getDY] / 2}]
+    set offset 0
+    for {set k 0} {$k < 200} {incr k} {
+        set offset [expr {(($k + 1) / 2) * $step * (($k % 2) ? 1 : -1)}]
+        if {[slot_free $slots $name $edge [$layer getName] [expr {$want + $offset}] $step]} {
+            break
+        }
+    }
+    if {$k == 200} {
+        utl::error FLW 986 "no free slot for $name near [expr {double($y) / $micron}] um"
+    }
+    if {$offset != 0} {
+        incr shifted
+    }
+    set y [expr {$y + $offset}]
+    place_pin -pin_name $name -layer [$layer getName] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
         -pin_size [list [expr {double([$box getDX]) / $micron}] [expr {double([$box getDY]) / $micron}]] \
         -force_to_die_boundary
+    set placed [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    dict set slots $name [list [$placed xMin] [$layer getName] [$placed yMin]]
     incr moved
 }
-utl::info FLW 984 "$moved edge pins level with their partition pins"
+utl::info FLW 984 "$moved edge pins level with their partition pins, $shifted of them moved off a taken slot"
+
+# No two signal pins may share a slot on an edge and layer.
+set clash 0
+dict for {name slot} $slots {
+    if {![slot_free $slots $name {*}$slot 1]} {
+        utl::warn FLW 987 "$name shares its position [lindex $slot 2] on [lindex $slot 1] with another pin"
+        incr clash
+    }
+}
+if {$clash > 0} {
+    utl::error FLW 988 "$clash edge pins share a position"
+}
