@@ -239,9 +239,17 @@ antenna rule at five SRAM address pins (ratios 246 to 257) in a clean
 build of commit fd59d8d.
 
 The head has no signed-off top, and no top with every deskew-control mend
-has finished its layout. Run t21 (`runs/t21.rst`) builds the top at commit
-f4bd8af, which holds every deskew-control mend, on the q21 views; its
-state at this commit is given in its run record. Run t19 (`runs/t19.rst`) built the top at commit
+has finished its layout. Run t21 (`runs/t21.rst`) built the top at
+commit f4bd8af, which holds every deskew-control mend, on the q21 views.
+Its global route stopped on two pairs of west edge pins that the pin
+alignment had moved onto one position (GRT-0080); commit d695449 keeps
+every moved pin off another pin's slot and checks it, and run t21b started
+the top again from placement at that commit, but it has no layout at this
+commit. So the head has no finished top with every mend: no top layout,
+sign-off, flat check, crossing report, strict antenna check of the top's
+GDS or deliverable on the mended design. The last top that finished is
+that of run t17 (commit f2ad21e), and the last signed off that of run t12
+(release 1.1, commit d16450a). Run t19 (`runs/t19.rst`) built the top at commit
 4d7db0c on the q20 views. Its global route had no overflow, and setup
 missed by 1.165 ns at slow on the new spread logic, whose maximum was a
 chain of four compare stages. Commit 652abec makes it a tree and the run
@@ -340,16 +348,17 @@ Head after release 1.1 (section above):
 - The loop lock count's end test, which no test caught, fails the deskew
   bench's run looplock, and the top's configuration holds it as a project
   fault.
-- Mutants in CI at commit 5f29628: top 26 of 30 (control 17 of 20),
-  partition 26 of 30 (control 18 of 20).
-- CI: `.ci/run` on a clean clone of commit 5f29628 with an empty HOME
-    passed every part in 17 min 48 s (`make ci`), the mutants of both levels
-  included, beside the detailed route of run t20. Later commits change
-  documents and run records only.
+- Mutants in CI at commit a6d03e5: top 26 of 30 (control 18 of 20),
+  partition 26 of 30 (control 16 of 20).
+- CI: `.ci/run` on a clean clone of commit a6d03e5 with an empty HOME
+  passed every part in 16 min 42 s (`make ci`), the mutants of both levels
+  included, beside the placement of run t21. Later commits change the
+  verification plan, run records and the top's pin alignment, which CI
+  does not run.
 
 Open and known weaknesses:
-- The top of the head is not signed off, and its layout (run t21) has not
-  finished (see above). Run t20 (commit 652abec) was stopped in its second
+- The top of the head is not signed off, and its layout (runs t21 and
+  t21b) has not finished (see above). Run t20 (commit 652abec) was stopped in its second
   ECO round, without the mend of commit f4bd8af. Run t18 was stopped in its detailed route at 55
   violations, not converging, and run t19 after its global route. The misses
   listed in `tb/pending` are those of run t17, the last top that finished,
