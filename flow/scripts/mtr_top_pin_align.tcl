@@ -39,11 +39,15 @@ proc partition_pin {net} {
 }
 
 # Edge pins by edge and layer, each with the lower edge of its box. A pin
-# is never moved within two track pitches of another pin on its edge and
+# is never moved within one track pitch of another pin on its edge and
 # layer: in run t21 two pins whose nets reach no partition pin kept their
 # placed positions, two others were moved onto them, and global routing
-# stopped on the shared positions (GRT-0080). Such a move goes to the
-# nearest free slot above or below, in steps of two pitches.
+# stopped on the shared positions (GRT-0080). The pins to be moved are
+# found first and give up their slots, and each move goes to the nearest
+# slot above or below, in steps of one pitch, that neither a pin that stays
+# nor a pin already moved takes. With steps and
+# distances of two pitches, and the slots of pins still to be moved taken,
+# run t21b moved 370 of 392 pins off their partition pins' level.
 set slots [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -70,6 +74,7 @@ set shifted 0
 # MTR_PIN_ALIGN_CHECK_ONLY=1 moves nothing and runs the check below alone,
 # as on the global-route database of run t21, where it fails.
 set check_only [expr {[info exists ::env(MTR_PIN_ALIGN_CHECK_ONLY)] && $::env(MTR_PIN_ALIGN_CHECK_ONLY) == 1}]
+set moves {}
 
 foreach bterm [$block getBTerms] {
     if {$check_only} {
@@ -88,12 +93,19 @@ foreach bterm [$block getBTerms] {
     if {$target eq "NULL"} {
         continue
     }
+    lappend moves [list $bterm $box $target]
+    dict unset slots [$bterm getName]
+}
+
+# The pins that stay, and the moved pins once placed, take their slots.
+foreach move $moves {
+    lassign $move bterm box target
     set pin [$target getBBox]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set micron [$block getDbUnitsPerMicron]
     set layer [$box getTechLayer]
-    set step [expr {2 * [$layer getPitch]}]
+    set step [$layer getPitch]
     set edge [$box xMin]
     set name [$bterm getName]
     set want [expr {$y - [$box getDY] / 2}]
@@ -105,7 +117,7 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$k == 200} {
-        utl::error FLW 986 "no free slot for $name near [expr {double($y) / $micron}] um"
+        utl::error FLW 903 "no free slot for $name near [expr {double($y) / $micron}] um"
     }
     if {$offset != 0} {
         incr shifted
@@ -125,10 +137,10 @@ utl::info FLW 984 "$moved edge pins level with their partition pins, $shifted of
 set clash 0
 dict for {name slot} $slots {
     if {![slot_free $slots $name {*}$slot 1]} {
-        utl::warn FLW 987 "$name shares its position [lindex $slot 2] on [lindex $slot 1] with another pin"
+        utl::warn FLW 904 "$name shares its position [lindex $slot 2] on [lindex $slot 1] with another pin"
         incr clash
     }
 }
 if {$clash > 0} {
-    utl::error FLW 988 "$clash edge pins share a position"
+    utl::error FLW 905 "$clash edge pins share a position"
 }
