@@ -39,12 +39,22 @@ stage if two edge pins still share a position. On this run's failed
 database the check alone fails on the four pins, and the script moves five
 pins off taken slots and then passes.
 
-Run t21b
---------
+Runs t21b and t21c
+------------------
 
 The same worktree, checked out at commit d695449, started the top again at
-14:23 from placement, whose hook changed. At the commit of this record it
-was in its placement stage. Its clock tree step takes about an hour, so it
-cannot reach a routed, signed-off layout within the time left to it here:
-this record gives no layout, sign-off, flat check, crossing report, strict
-antenna check of the top's GDS or deliverable of the mended top.
+14:23 from placement, whose hook changed. Its alignment moved 370 of 392
+edge pins off their partition pins' level, because d695449 judged slots at
+two track pitches and against the places of pins still to be moved::
+
+   [INFO FLW-0984] 392 edge pins level with their partition pins, 370 of them moved off a taken slot
+
+That defeats the alignment's purpose, straight routes across the edge
+channel, so t21b was stopped in its clock tree step at 14:57. Commit
+cf869e0 lets the pins to be moved give up their slots first and steps one
+pitch; on t21b's database before the alignment it moves 2 of 394 pins off
+a taken slot. Run t21c started from placement at that commit at 14:58. Its
+clock tree step takes about an hour, so it cannot reach a routed,
+signed-off layout within the time left to it here: this record gives no
+layout, sign-off, flat check, crossing report, strict antenna check of the
+top's GDS or deliverable of the mended top.

@@ -242,10 +242,10 @@ The head has no signed-off top, and no top with every deskew-control mend
 has finished its layout. Run t21 (`runs/t21.rst`) built the top at
 commit f4bd8af, which holds every deskew-control mend, on the q21 views.
 Its global route stopped on two pairs of west edge pins that the pin
-alignment had moved onto one position (GRT-0080); commit d695449 keeps
-every moved pin off another pin's slot and checks it, and run t21b started
-the top again from placement at that commit, but it has no layout at this
-commit. So the head has no finished top with every mend: no top layout,
+alignment had moved onto one position (GRT-0080); commits d695449 and
+cf869e0 keep every moved pin off another pin's slot and check it, and run
+t21c started the top again from placement at cf869e0, but it has no
+layout at this commit. So the head has no finished top with every mend: no top layout,
 sign-off, flat check, crossing report, strict antenna check of the top's
 GDS or deliverable on the mended design. The last top that finished is
 that of run t17 (commit f2ad21e), and the last signed off that of run t12
@@ -357,8 +357,8 @@ Head after release 1.1 (section above):
   does not run.
 
 Open and known weaknesses:
-- The top of the head is not signed off, and its layout (runs t21 and
-  t21b) has not finished (see above). Run t20 (commit 652abec) was stopped in its second
+- The top of the head is not signed off, and its layout (runs t21 to
+  t21c) has not finished (see above). Run t20 (commit 652abec) was stopped in its second
   ECO round, without the mend of commit f4bd8af. Run t18 was stopped in its detailed route at 55
   violations, not converging, and run t19 after its global route. The misses
   listed in `tb/pending` are those of run t17, the last top that finished,
