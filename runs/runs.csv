@@ -59,4 +59,4 @@ t20,mtr_top,652abec,detailed route and first ECO round on the q20 views; stopped
 q21,mtr_quad,3c8bed2,routed partition of the head for run t21; sign-off at f4bd8af,0.047,0.00,0.039,0,0,634193,51.83,"SIGNOFF PASS, 29 checks (lock not applicable outside the workspace); 78.39 mW; mutants 26 of 30, control 16 of 20; antenna-quad 0 gates above 200; quad-clocks crossings -0.326 to +0.326 ns slow; flow 76 min at 8 jobs; every figure equal to q20"
 t21,mtr_top,f4bd8af,clock tree on the q21 views; global route stopped on GRT-0080,,,,,,,,"30,076 synthesized cells; tree step 1 h 0 min 47 s; global route stopped after pin access: smp_w_data[8] and [17] moved by the pin alignment onto the slots of [18] and [9]; mended by commit d695449 (run t21b)"
 t21b,mtr_top,d695449,started again from placement; stopped in the tree step,,,,,,,,"pin alignment moved 370 of 392 edge pins off their partition pins' level; mended by cf869e0 (run t21c)"
-t21c,mtr_top,cf869e0,started again from placement; not finished,,,,,,,,"in placement at the commit of its record; no layout or sign-off"
+t21c,mtr_top,cf869e0,global route; in detailed route,-0.69,,,0,,,,"4 of 392 edge pins moved off a taken slot; global route 0 overflow (Metal2 48.12 %); flow two-corner setup -0.69 ns, hold -2.61 ns before the ECO; no layout or sign-off"

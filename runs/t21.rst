@@ -58,3 +58,12 @@ clock tree step takes about an hour, so it cannot reach a routed,
 signed-off layout within the time left to it here: this record gives no
 layout, sign-off, flat check, crossing report, strict antenna check of the
 top's GDS or deliverable of the mended top.
+
+Run t21c reached its detailed route: 4 of 392 edge pins moved off a taken
+slot, the global route ended with no overflow (Metal2 48.12 %, Metal3
+35.43 %, Metal4 43.01 %, TopMetal1 37.09 %), with 664 diodes at partition
+inputs, 1,059 at gates driven by partitions and 1,311 at gates over 400 um
+from their drivers. The flow's two-corner report after global route reads
+setup -0.69 ns and hold -2.61 ns (hold is left to the ECO's fast round);
+the one-corner slow setup was not read. The run had not finished its
+detailed route when this was recorded.
